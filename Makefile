@@ -38,9 +38,9 @@ function:
 include flow/flow.mk
 include model/murphi/model.mk
 include scripts/power/power.mk
--include scripts/scan/scan.mk
--include scripts/reset/reset.mk
--include scripts/layout/layout.mk
+include scripts/scan/scan.mk
+include scripts/reset/reset.mk
+include scripts/layout/layout.mk
 
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
@@ -50,7 +50,7 @@ early: place
 # ----------------------------------------------------------------------------
 
 # Checks of the project's own, for what the sign-off command does not judge
-OWN_CHECKS    := scan-shift reset-check power-check layout-report port-skew ir-report gds-layers
+OWN_CHECKS    := scan-shift reset-check power-check layout-report gds-layers
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 

@@ -3,7 +3,12 @@
 # ============================================================================
 
 POWER_DIR      = $(abspath $(BUILD)/power)
-POWER_ODB     ?= $(PLACED_ODB)
+POWER_ODB     ?= $(FINAL_ODB)
+
+# The extracted parasitics belong to the final database only. Another
+# database given as POWER_ODB gets placement estimates unless POWER_SPEF is
+# named as well.
+POWER_SPEF    ?= $(if $(filter $(abspath $(FINAL_ODB)),$(abspath $(POWER_ODB))),$(FINAL_SPEF))
 POWER_THREADS  = 2
 POWER_SIM      = $(POWER_DIR)/sim/rtb_power_sim
 POWER_ACTIVITY = $(POWER_DIR)/activity
@@ -15,9 +20,10 @@ POWER_SIM_SOURCES = scripts/power/rtb_power_trace.vlt $(POWER_DIR)/cells_tt.v \
                     $(POWER_BENCH_FILES) scripts/power/rtb_power_top.sv
 
 POWER_CHECK_INPUTS = $(POWER_ODB) $(POWER_ACTIVITY)/idle.vcd.gz scripts/power/power_ratio.tcl \
-                     constraints/cholet_rtb_func.sdc
+                     constraints/cholet_rtb_func.sdc $(wildcard $(POWER_SPEF))
 
-POWER_RATIO_ENV = env PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) POWER_ODB=$(POWER_ODB)
+POWER_RATIO_ENV = env PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) POWER_ODB=$(POWER_ODB) \
+                  POWER_SPEF=$(POWER_SPEF)
 POWER_OPENROAD  = openroad -exit -no_splash -threads $(POWER_THREADS)
 
 .PHONY: power-check power-check-selftest
@@ -36,7 +42,7 @@ $(POWER_DIR)/cells_tt.v: $(PLATFORM_STAMP) scripts/power/cell_models.tcl
 	    -c scripts/power/cell_models.tcl
 
 # ----------------------------------------------------------------------------
-# Workload on the placed netlist
+# Workload on the netlist
 # ----------------------------------------------------------------------------
 
 # Gate optimization stays off: with tracing on, Verilator 5.046 stops with
@@ -62,11 +68,20 @@ power-check: $(POWER_CHECK_INPUTS)
 	    POWER_FULL_VCD=$(POWER_ACTIVITY)/full.vcd.gz POWER_IDLE_VCD=$(POWER_ACTIVITY)/idle.vcd.gz \
 	    $(POWER_OPENROAD) scripts/power/power_ratio.tcl 2>&1 | tee $(POWER_DIR)/power_check.log
 
-# The idle dump given as full load and the other way round must fail
-power-check-selftest: $(POWER_CHECK_INPUTS)
+# The idle dump given as full load and the other way round must fail on the
+# ratio, and an idle dump without the clock tree's nets on its annotation
+power-check-selftest: $(POWER_CHECK_INPUTS) tests/cases/power_tree_nets_dropped.sh
 	if $(POWER_RATIO_ENV) POWER_REPORT_DIR=$(POWER_DIR)/reports_swapped \
 	    POWER_FULL_VCD=$(POWER_ACTIVITY)/idle.vcd.gz POWER_IDLE_VCD=$(POWER_ACTIVITY)/full.vcd.gz \
 	    $(POWER_OPENROAD) scripts/power/power_ratio.tcl > $(POWER_DIR)/power_check_swapped.log 2>&1; then \
 	    echo "power check passed with the activities swapped"; exit 1; fi
 	grep "FAIL idle power is" $(POWER_DIR)/power_check_swapped.log
 	@echo "power check failed on the swapped activities, as it must"
+	@mkdir -p $(POWER_DIR)/bad
+	bash tests/cases/power_tree_nets_dropped.sh $(POWER_ACTIVITY)/idle.vcd.gz $(POWER_DIR)/bad/idle_no_tree.vcd.gz
+	if $(POWER_RATIO_ENV) POWER_REPORT_DIR=$(POWER_DIR)/reports_no_tree \
+	    POWER_FULL_VCD=$(POWER_ACTIVITY)/full.vcd.gz POWER_IDLE_VCD=$(POWER_DIR)/bad/idle_no_tree.vcd.gz \
+	    $(POWER_OPENROAD) scripts/power/power_ratio.tcl > $(POWER_DIR)/power_check_no_tree.log 2>&1; then \
+	    echo "power check passed an idle dump without the clock tree"; exit 1; fi
+	grep "FAIL idle activity leaves [0-9]* clock network pins unannotated" $(POWER_DIR)/power_check_no_tree.log
+	@echo "power check failed on the dump without the clock tree, as it must"

@@ -1,5 +1,5 @@
 # ============================================================================
-# power_netlist.tcl : netlist of the placed database for simulation
+# power_netlist.tcl : netlist of a database for simulation
 # ============================================================================
 
 read_db $::env(POWER_ODB)
@@ -20,6 +20,21 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 puts "Left out of the netlist: [llength $physical_only] masters without signal pins"
+
+# Verilog keeps instances and nets in one name space, and the simulator
+# refuses a net named as an instance (the flow names each SRAM clock tap
+# and the scan lockup latch after their own output net). Such nets are
+# renamed in this session only.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "Renamed $renamed nets that share a name with an instance"
 
 write_verilog -remove_cells $physical_only $::env(POWER_NETLIST)
 puts "Wrote $::env(POWER_NETLIST)"

@@ -5,10 +5,10 @@
 `timescale 1ns/1ps
 
 // ----------------------------------------------------------------------------
-// Clock gate
+// Clock gates
 // ----------------------------------------------------------------------------
 
-module ICGx1_ASAP7_75t_R (
+module rtb_power_gate_latch (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,
@@ -24,6 +24,30 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// The kit's gates have no Liberty function, so every drive strength of the
+// three threshold flavours is mapped onto the latch above. The clock tree
+// stage resizes gates, and the SRAM gates are larger than the leaf gates.
+`define RTB_POWER_GATE(name) \
+  module name (output logic GCLK, input logic ENA, input logic SE, input logic CLK); \
+    rtb_power_gate_latch gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK)); \
+  endmodule
+
+`define RTB_POWER_GATES(flavour) \
+  `RTB_POWER_GATE(ICGx1_ASAP7_75t_``flavour) \
+  `RTB_POWER_GATE(ICGx2_ASAP7_75t_``flavour) \
+  `RTB_POWER_GATE(ICGx2p67DC_ASAP7_75t_``flavour) \
+  `RTB_POWER_GATE(ICGx3_ASAP7_75t_``flavour) \
+  `RTB_POWER_GATE(ICGx4_ASAP7_75t_``flavour) \
+  `RTB_POWER_GATE(ICGx4DC_ASAP7_75t_``flavour) \
+  `RTB_POWER_GATE(ICGx5_ASAP7_75t_``flavour) \
+  `RTB_POWER_GATE(ICGx5p33DC_ASAP7_75t_``flavour) \
+  `RTB_POWER_GATE(ICGx6p67DC_ASAP7_75t_``flavour) \
+  `RTB_POWER_GATE(ICGx8DC_ASAP7_75t_``flavour)
+
+`RTB_POWER_GATES(R)
+`RTB_POWER_GATES(L)
+`RTB_POWER_GATES(SL)
 
 // ----------------------------------------------------------------------------
 // SRAM macros
