@@ -10,7 +10,7 @@ BUILD       := build
 
 export TMPDIR := /tmp
 
-.PHONY: all test bench function early signoff clean help
+.PHONY: all test bench function early signoff clean help picture picture-routed
 
 all: test
 
@@ -53,12 +53,13 @@ early: place
 OWN_CHECKS    := scan-shift reset-check power-check layout-report gds-layers
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 SIGNOFF_OUT   := $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?=
 
 # The command's verdict is kept in its log. Every own check then runs, and
 # the target fails if any of them failed.
 signoff: final $(FEED_TOML)
 	mkdir -p $(SIGNOFF_OUT)-log
-	set -o pipefail; $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 \
+	set -o pipefail; $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
 	    | tee $(SIGNOFF_OUT)-log/signoff.log
 	failed=""; for check in $(OWN_CHECKS) $(OWN_SELFTESTS); do \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)-log/$$check.log 2>&1 \
@@ -77,8 +78,11 @@ clean:
 	rm -rf $(BUILD)/*
 
 # ----------------------------------------------------------------------------
-# README picture, generated from the placement stage's picture
+# README pictures, generated from the placement and final stages' pictures
 # ----------------------------------------------------------------------------
 
 picture: place
 	klayout -zz -rd source=$(PNR_DIR)/placed.png -rd target=doc/images/placed.png -r scripts/layout_picture.py
+
+picture-routed: $(FINAL_ODB)
+	klayout -zz -rd source=$(PNR_DIR)/routed.png -rd target=doc/images/routed.png -r scripts/layout_picture.py

@@ -904,6 +904,12 @@ gives (12,093.2 + 25,280.6) / 0.52 = 71,872.8 µm² and a core of 339.12 x
 floorplan and 52.7% placed. This outline is the one reported for the RTL
 freeze.
 
+The RTL is frozen at commit 486ddf7. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and none has been
+made. The frozen outline is a die of 341.28 x 214.11 µm (1.59 to 1) around a
+core of 339.12 x 211.95 µm (1.60 to 1), read from the placed database of
+R12.
+
 6.2 Macro rows
 --------------
 

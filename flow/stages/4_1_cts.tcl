@@ -191,11 +191,114 @@ puts "Took [dict size $macro_gates] SRAM clock pins off the tree"
 # Clock tree
 # ----------------------------------------------------------------------------
 
-timed clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# The tree is built on the clock ports' own nets only, so that the gates
+# are its sinks and drive their registers directly. Built below every gate
+# as well, it put 4,273 BUFx24 buffers under 1,309 gates of 3 to 24
+# registers each, and they took 6.3 mW with no traffic.
+set tree_roots {}
+foreach port {core_clk link_clk} {
+    set net [$block findNet $port]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set root [$net getName]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            set root [[[$buffer findITerm Y] getNet] getName]
+        }
+    }
+    lappend tree_roots $root
+}
+puts "Tree roots: $tree_roots"
+
+timed clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets $tree_roots \
     -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Ungated registers against gated ones
+# ----------------------------------------------------------------------------
+
+# Late clock arrival of the registers below a tree root, mean of those behind
+# a gate and of the rest
+proc register_arrivals {root} {
+    set gated {}
+    set ungated {}
+    set pending [list [list $root 0]]
+    while {[llength $pending] > 0} {
+        lassign [lindex $pending 0] net behind_gate
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|ICG)} $master]} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$behind_gate || [string match ICG* $master]}]]
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+                set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+                if {$behind_gate} {
+                    lappend gated $arrival
+                } else {
+                    lappend ungated $arrival
+                }
+            }
+        }
+    }
+    set means {}
+    foreach values [list $gated $ungated] {
+        lappend means [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+    }
+    return $means
+}
+
+# Gates are the tree's sinks, so their registers are clocked one gate delay
+# and one wire after the ungated registers, which are mostly port and status
+# registers (95 ps at SS without this step). Delay buffers go in front of
+# the ungated part of each tree until the two means agree at SS.
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+foreach root $tree_roots {
+    set regs_net [$block findNet "${root}_regs"]
+    if {$regs_net eq "NULL"} {
+        continue
+    }
+    set top_input [[[net_driver $regs_net] getInst] findITerm A]
+    lassign [[[net_driver $regs_net] getInst] getLocation] top_x top_y
+    set stages 0
+    while {$stages < $clock_delay_stages_max} {
+        lassign [register_arrivals [$block findNet $root]] gated_mean ungated_mean
+        puts [format "Tree %s: gated registers %.1f ps, ungated %.1f ps after %d delay stages" \
+            $root $gated_mean $ungated_mean $stages]
+        if {$gated_mean - $ungated_mean < $clock_delay_tolerance} {
+            break
+        }
+        incr stages
+        set buffer [odb::dbInst_create $block $delay_master "clkdelay_${stages}_$root"]
+        set net [odb::dbNet_create $block "clkdelay_${stages}_${root}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$top_input getNet]
+        [$buffer findITerm Y] connect $net
+        $top_input disconnect
+        $top_input connect $net
+        set top_input [$buffer findITerm A]
+        $buffer setLocation $top_x $top_y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+    }
+}
+connect_supplies
+detailed_placement
 estimate_parasitics -placement
 set cells_tree [placed_cell_count]
 

@@ -24,7 +24,20 @@ slack_heading $summary
 # Global route
 # ----------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+if {$clock_ndr_cleared} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts $summary [format "  %-34s %10d" "clock nets set to default rules" $cleared]
+}
+
+dict for {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 timed global_route -congestion_report_file $pnr_dir/reports/congestion_grt.rpt -verbose
 estimate_parasitics -global_routing
 slack_line $summary "after global route"
@@ -32,6 +45,17 @@ slack_line $summary "after global route"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# The clock gates' enables are data nets. With the gates dont_touch the
+# resizer stops at the first enable it would buffer (RSZ-3006), so the gates
+# are free during repair and held again after it.
+set held_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend held_gates $inst
+    }
+}
 
 set cells_routed [placed_cell_count]
 global_route -start_incremental
@@ -46,6 +70,10 @@ unset_dont_use [get_lib_cells [lmap cell $hold_cells { expr {"*/$cell"} }]]
 timed repair_timing -hold -hold_margin $hold_margin -max_utilization $cts_utilization -verbose
 apply_dont_use
 set_case_analysis 0 [get_ports scan_en]
+
+foreach inst $held_gates {
+    $inst setDoNotTouch 1
+}
 
 detailed_placement
 optimize_mirroring

@@ -13,8 +13,7 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock $min_clock_layer-$max_clock_layer
 
-timed detailed_route -output_drc $pnr_dir/reports/drt_violations.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
+timed detailed_route -output_drc $pnr_dir/reports/drt_violations.rpt -droute_end_iter $route_iterations -verbose 1
 
 # No antenna rules in the kit's LEF; the check still runs on the routed wires
 set violations [check_antennas -report_file $pnr_dir/reports/drt_antennas.rpt]

@@ -58,3 +58,11 @@ foreach corner $cts_corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The image is saved last, since the batch session ends with it
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $pnr_dir/routed.png

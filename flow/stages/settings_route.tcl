@@ -7,13 +7,23 @@
 # ----------------------------------------------------------------------------
 
 set cts_corners         {ss tt ff}
-set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set clock_root_buffer   BUFx24_ASAP7_75t_R
+# Given BUFx24, the tree builder used it on every level, and the part of the
+# tree above the gates, which runs with no traffic, took 5.5 mW of internal
+# power. BUFx12 at most also cut the spread of core_clk from 109 to 93 ps.
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer   BUFx12_ASAP7_75t_R
 
-# Leaf clusters of up to 30 sinks within 60 um: the default clusters took
-# four times the buffers for a 30 ps wider spread of latencies
-set clock_cluster_size  30
-set clock_cluster_span  60.0
+# Leaf clusters of up to 12 sinks within 40 um. The tree's sinks are the
+# clock gates and the 766 ungated registers, which lie scattered over the
+# core, and clusters of 30 spread over 150 um with 112 ps of slew at TT.
+set clock_cluster_size  12
+set clock_cluster_span  40.0
+
+# Delay buffers in front of the ungated registers' part of each tree, until
+# its mean late arrival is within the tolerance of the gated registers'
+set clock_delay_buffer      BUFx4_ASAP7_75t_R
+set clock_delay_tolerance   10.0
+set clock_delay_stages_max  10
 
 # SRAM clocks arrive before the registers that talk to the macro, which
 # covers the macros' 50 ps input hold without delay buffers. The lead is set
@@ -59,14 +69,27 @@ set clock_slew_limit    60.0
 # 400 ps, which the enable paths lost.
 set gate_cluster_size   24
 set gate_cluster_span   30.0
-set gate_cell           ICGx2_ASAP7_75t_R
+# With no tree below it, a gate drives its registers itself: an ICGx5 gives
+# about 45 ps of slew at 23 fF at TT, an ICGx2 about 100
+set gate_cell           ICGx5_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# The platform's own capacity reduction on every routing layer
-set route_adjustment    0.25
+# Capacity held back from global routing, by layer. Over the macro rows M6
+# is the only free horizontal layer, and the platform's 0.25 on every layer
+# left 2,096 overflows there and in the channels between macros after two
+# extra iterations (765 of them in gcells with six M6 tracks). The upper
+# layers, mostly empty, get less reduction: 76 overflows after the same two
+# iterations.
+set route_adjustment    {M2 0.25 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+
+# The tree builder gives its nets double spacing, which takes the same
+# scarce tracks (2,585 nets when it built below every gate). Clock slew is
+# held by the buffers' size and the cluster span, so routing uses default
+# rules on every net.
+set clock_ndr_cleared   1
 
 # Setup repair at global route: the worst 10 % of violating endpoints
 set grt_repair_tns      10
