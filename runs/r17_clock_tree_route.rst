@@ -150,3 +150,42 @@ Detailed routing of C4 stopped at once on an option that the installed
 router no longer takes (``DRT-0509 -bottom_routing_layer is deprecated``);
 the stage now sets the layers with ``set_routing_layers`` only. C4 was not
 routed further, since R17 replaced its tree.
+
+5 Detailed route of R17
+-----------------------
+
+R17's global route converged with no overflow (234 s), and repair on the
+routed parasitics gave:
+
+.. code-block:: text
+
+   worst slack, setup and hold (ps)       SS                TT                FF
+   after global route                 -139.4    -18.0     86.3    -17.0    208.4    -24.8
+   after repair                       -100.8     10.9    107.4     12.7    213.1      7.8
+   cells added by setup repair            27
+   hold cells                            268
+   placed cells                        76816
+
+Detailed routing then stopped twice in track assignment, after 5 minutes of
+pin access, with the same trace, once as written and once without the
+clock layer setting::
+
+   [INFO DRT-0181] Start track assignment.
+   Signal 11 received
+    3# drt::FlexTAWorker::initFixedObjs() in /usr/local/bin/openroad.bin
+    4# drt::FlexTAWorker::main_mt() in /usr/local/bin/openroad.bin
+
+The router's own list showed the cause::
+
+   [INFO DRT-0167] List of default vias:
+     Layer V6
+       default via: VIA67
+     Layer V9
+       default via: none
+
+The trimmed stack keeps the kit's V9 and Pad above M7, and removes VIA9Pad
+with M9, so the cut layer right above the top routing layer has no via,
+which track assignment looks up. The stage now defines a via from M7 to Pad
+in its own session, shaped as the kit's VIA9Pad, and track assignment
+passed (``default via: VIA7Pad``). No route can use it, since M7 is the top
+routing layer, and the GDS check confirms that no shape lies above M7.

@@ -27,6 +27,10 @@ R10    8         placed    +2.3          0          +11.9       0         52.6% 
 R12    8         placed    +2.7          0          +11.7       0         52.7%     .    12,239      73,568      r12_final_placement.rst
 C1     8         placed    +2.7          0          +11.7       0         52.7%     .    12,239      73,568      c01_clean_clone.rst
 T1     8         cts       about -260    .          .           .         .         .    .           .           t01_trial_clock_tree.rst (stopped)
+C2     8         cts       -132.9        .          -1.2        .         .         .    .           82,422      r17_clock_tree_route.rst
+C3     8         cts       -92.9         .          +2.5        .         .         .    .           76,629      r17_clock_tree_route.rst
+C4     8         grt       -131.7        .          +3.6        0         .         .    .           77,523      r17_clock_tree_route.rst
+R17    8         grt       -100.8        .          +7.8        0         .         .    .           76,816      r17_clock_tree_route.rst
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its

@@ -7,6 +7,20 @@ source $::env(PROJECT_ROOT)/flow/stages/settings_route.tcl
 source $::env(PROJECT_ROOT)/flow/stages/setup.tcl
 
 read_db $pnr_dir/5_1_grt.odb
+
+# The trimmed stack puts V9 right above M7 with no via on it, and track
+# assignment looks up the via above the top routing layer: without one it
+# stops with a segmentation fault in FlexTAWorker::initFixedObjs. A via from
+# M7 to Pad, shaped as the kit's VIA9Pad, is defined in this session only.
+# No route reaches Pad, since M7 is the top routing layer.
+set tech [[ord::get_db] getTech]
+if {[$tech findVia VIA7Pad] eq "NULL"} {
+    set via [odb::dbTechVia_create $tech VIA7Pad]
+    foreach layer {M7 V9 Pad} {
+        odb::dbBox_create $via [$tech findLayer $layer] -50 -50 50 50
+    }
+    $via setDefault
+}
 if {![grt::have_routes]} {
     read_guides $pnr_dir/5_1_grt.guide
 }

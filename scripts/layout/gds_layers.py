@@ -11,7 +11,9 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as db
 
 METALS  = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
-REMOVED = ["M8", "M9", "V7", "V8"]
+# V9 stays in the trimmed stack above M7, and the detailed route stage
+# defines a via on it for the router; no shape may use it.
+REMOVED = ["M8", "M9", "V7", "V8", "V9"]
 
 parser = argparse.ArgumentParser(description="Counts shapes per metal layer and rejects any above M7")
 parser.add_argument("--gds", required=True)

@@ -64,7 +64,27 @@ bad-input test. Other targets:
 | `make platform` | the ASAP7 platform with M8, M9, V7 and V8 removed, in `build/platform` |
 | `make synth` | ORFS synthesis |
 | `make place` | own stages from floorplan through global placement and placed timing |
-| `make power-check` | idle and full-load standard-cell power on the placed netlist |
+| `make cts` | clock gate copies, clock trees, SRAM clocks, setup and hold repair |
+| `make route` | global route with repair, and detailed route |
+| `make final` | fill, final database, extraction, netlist and GDS |
+| `make signoff` | everything above, the complete sign-off run and the own checks below |
+| `make picture-routed` | the README picture from the final stage's picture |
+
+The own checks cover what the sign-off command does not measure. Each has a
+`-selftest` target that builds a bad input and must see the check fail.
+
+| target | what it checks | bad input of its self-test |
+|---|---|---|
+| `make scan-shift` | a pattern shifted through each of the 16 chains of the final netlist | two flops exchanged between chains 3 and 4 |
+| `make reset-check` | no control output unknown after reset, four-state simulation in Icarus | `cpl_valid_q` without its reset |
+| `make power-check` | idle power at most 15% of full load, standard cells and clock network, TT | idle and full-load activity swapped; the tree missing from the idle dump |
+| `make layout-report` | SLVT cells at most 32% of the logic cells, utilization and outline | 41% of the cells swapped to SLVT |
+| `make gds-layers` | no shape on M8, M9, V7, V8 or V9 in the GDS | one box on M8 |
+
+Port-register skew, clock slew and the static drop per rail (3%) are judged
+by the sign-off command's clocks and ir checks. The clock tree stage also
+reports the port-register skew, insertion delay and SRAM clock lead at each
+corner in `build/pnr/reports/cts_summary.txt`.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
@@ -85,7 +105,7 @@ packages when it is missing.
 | `model/` | SystemVerilog reference model, Murphi models in `model/murphi` |
 | `constraints/` | SDC for the func and shift modes, in ps and fF |
 | `flow/` | technology script, synthesis settings and own Tcl stages |
-| `scripts/` | own checks: floorplan, power |
+| `scripts/` | own checks: floorplan, scan, reset, power, layout |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, model checking |
 | `runs/` | run table and records of the runs that decided something |
