@@ -48,6 +48,26 @@ names  = ["scan_lockup_0"]
 reason = "lockup latch where a scan chain passes from link_clk to core_clk flops"
 
 # ----------------------------------------------------------------------------
+# Fixed and unread port bits
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cpl_data[30]", "cpl_data[31]"]
+reason = "a completion word's kind in bits 31:28 is 1, 2 or 3, so its two top bits are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ack_data[16]", "ack_data[17]", "ack_data[18]", "ack_data[19]", "ack_data[20]", "ack_data[21]",
+          "ack_data[22]", "ack_data[23]", "ack_data[24]", "ack_data[25]", "ack_data[26]", "ack_data[27]",
+          "ack_data[28]", "ack_data[29]", "ack_data[30]", "ack_data[31]", "ack_data[32]", "ack_data[33]",
+          "ack_data[34]", "ack_data[35]", "ack_data[36]", "ack_data[37]", "ack_data[38]", "ack_data[39]",
+          "ack_data[40]", "ack_data[41]", "ack_data[42]", "ack_data[43]", "ack_data[44]", "ack_data[45]",
+          "ack_data[46]", "ack_data[47]", "ack_data[53]", "ack_data[54]", "ack_data[55]", "ack_data[56]",
+          "ack_data[57]", "ack_data[58]", "ack_data[59]", "ack_data[60]", "ack_data[61]"]
+reason = "reserved fields of the ack/nack message (bits 61:53 and 47:16), which the block ignores"
+
+# ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
 
@@ -69,6 +89,11 @@ reason = "asynchronous resets, each released through rtb_reset_sync in its own d
 scheme = "synchroniser"
 from   = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray"]
 reason = "Gray pointers of the egress FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress_fifo.read_pointer[4]"]
+reason = "top bit of the read pointer, which equals the top bit of its Gray code and which synthesis kept in place of that Gray register"
 
 [[crossing]]
 scheme = "synchroniser"

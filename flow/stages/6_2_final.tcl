@@ -9,7 +9,29 @@ source $::env(PROJECT_ROOT)/flow/stages/late_reports.tcl
 
 load_corners $cts_corners
 read_db $pnr_dir/6_1_fill.odb
+
+# global_connect passes over dont_touch cells, so the SRAM clock taps,
+# placed after the tree's cells were held, had no supply nets
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+}
 connect_supplies
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+
+# Verilog keeps cells and nets in one name space. The SRAM clock taps and
+# the scan lockup latch share their name with their output net, which
+# stops Yosys from reading the netlist, so those nets are renamed.
+foreach net [[ord::get_db_block] getNets] {
+    if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Views

@@ -103,4 +103,7 @@ set route_iterations    64
 
 # Plain fill only: decap cells placed after routing can break spacing to the
 # wires over them
-set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour has its own implant, and the filler placer needs a
+# filler of each (DPL-0050 with RVT fillers only)
+set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
