@@ -9,8 +9,9 @@ The table lists every flow run that decided something. Timing is at SS
 (0.63 V, 100 C) in func mode with 5% OCV (10% on the SRAM macros), 30 ps
 setup uncertainty, scan flops and clock gates in, and ideal clocks before
 the clock tree. Hold before the tree is with ideal clocks and says little.
-Overflow is global routing's. No run has been routed in detail yet, so the
-DRC count is not measured. Area is the standard-cell area of the placed
+From the clock tree on, hold is the worst of SS and FF with propagated
+clocks. Overflow is global routing's, and DRC is the detailed router's
+count at the end of routing. Area is the standard-cell area of the placed
 design (taps, fill and macros excluded). The records beside this table give
 the cause and fix of each.
 
@@ -31,6 +32,7 @@ C2     8         cts       -132.9        .          -1.2        .         .     
 C3     8         cts       -92.9         .          +2.5        .         .         .    .           76,629      r17_clock_tree_route.rst
 C4     8         grt       -131.7        .          +3.6        0         .         .    .           77,523      r17_clock_tree_route.rst
 R17    8         grt       -100.8        .          +7.8        0         .         .    .           76,816      r17_clock_tree_route.rst
+R17    8         routed    -91.3         -1.82      -8.8        0         53.6%     0    12,880      76,816      s1_first_signoff.rst (S1)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its

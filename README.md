@@ -9,42 +9,47 @@ packet of its oldest unsatisfied fence epoch, while the other streams keep
 sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 1.0 GHz on both clocks.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed design (run R12): the payload banks as
+The picture shows the routed design (run R17): the payload banks as
 face-to-face macro pairs in the north and south rows, the record log at the
 east end of the north row, and the logic in the central strip and the west
-and east regions.
+and east regions. It is made by `make picture-routed` from the final
+stage's own picture.
 
 ## Targets
 
 The table gives each target of the specification with its measured figure.
-The design is **not signed off**: routing, GDS and the complete sign-off run
-have not been made yet, and every open item is listed in `signoff/pending`.
+The design is **not signed off**. It has been routed to GDS (run R17), and
+every check of the sign-off command has been run on that database (run S1),
+with the misses listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +2.7 ps, TNS 0, placed with ideal clocks | R12 |
-| hold at SS and FF | slack >= 0 | not measured: no clock tree in the committed flow yet | . |
-| uncertainty 30 ps setup, 10 ps hold; port delays 450/500/450/400 ps | in the SDC | early sign-off sdc and constrained checks pass | R12 early |
-| SLVT share | at most 32% | 7.1% of placed cells | R12 |
-| idle power, clock network included | at most 15% of full load | 8.65% (TT, placed netlist, no clock tree yet: estimate) | R12 power |
-| static IR drop per rail | at most 3% | not analysed yet | . |
-| replay latency, nack to FIFO input | at most 10 core cycles | 9 (worst over the bench runs) | bench |
-| throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) | bench |
-| epoch retirement | one-cycle loop | one register stage, +81.4 ps at placement | R12 |
-| starting utilization | 52% | 52.0% at floorplan, 52.7% placed | R12 |
-| outline | about 1.6:1, long east to west | 339.1 x 211.9 um core, 1.60:1 | R12 |
-| size | about 50,000 instances and 20 macros | 73,568 placed cells at STREAMS = 8, 20 macros | R12 |
-| metal stack | no shape above M7 | routing and grid settings end at M7; no GDS yet | R12 |
-| bench, coverage, mutants | sign-off bars | 16 of 16 items; lines 99.2%, branches 97.9%; mutants 29 of 30, and 19 of 20 in control logic | CI |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -91.3 ps, 121 endpoints, extracted | S1 |
+| hold at SS and FF | slack >= 0 | func -8.8 ps at SS, -3.2 ps at FF; shift -135.6 ps at SS | S1 |
+| port registers within 50 ps of the mean | at SS, TT and FF | 418 of 419 within; message_select[1] 54.8 ps early at SS | S1 |
+| clock pin slew at TT | at most 60 ps | 81.8 ps, 52 pins on one ungated leaf | S1 |
+| SLVT share | at most 32% | 8.3% of the logic cells | R17 |
+| idle power, clock network included | at most 15% of full load | 24.1% (TT, final netlist, extracted) | R17 |
+| static IR drop per rail | at most 3% | VDD 13.4%, VSS 11.3%, at the SRAM macros | S1 |
+| replay latency, nack to FIFO input | at most 10 core cycles | 9 (worst over the bench runs) | F1 |
+| throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) | F1 |
+| starting utilization | 52% | 52.0% at floorplan, 52.7% placed, 53.6% routed | R17 |
+| outline | about 1.6:1, long east to west | core 339.12 x 211.95 µm (1.60:1), die 341.28 x 214.11 µm | R17 |
+| size | about 50,000 instances and 20 macros | 76,816 routed cells, 20 macros | R17 |
+| metal stack | no shape above M7 | no shape on M8, M9, V7, V8 or V9 in the GDS | R17 |
+| bench, coverage, mutants | sign-off bars | 16 of 16 items; lines 99.2%, branches 97.9%; mutants 29 of 30, and 19 of 20 in control logic | F1 |
 
-R12 is the placement of the frozen RTL (commit 486ddf7) with the flow of
-commit 3a4c67d, recorded in `runs/r12_final_placement.rst`. "bench" and
-"CI" are `make test` from a clean clone of commit 3a4c67d, whose first step
-is `signoff run --only lock,design,bench,coverage,mutants`
-(`runs/c01_clean_clone.rst`). The run table is `runs/runs.rst`. The picture
-is made by `make picture` from the placement stage's own picture.
+R17 is the run of the frozen RTL (commit 486ddf7) through clock tree,
+routing, fill and GDS with the flow of commit 6a70431, recorded in
+`runs/r17_clock_tree_route.rst`. S1 is the sign-off command run on that
+database in five groups side by side, and F1 its function groups, both
+recorded in `runs/s1_first_signoff.rst`. `make signoff` has not yet been
+run from a clean checkout in one piece. The run table is `runs/runs.rst`.
+
+The RTL is frozen at commit 486ddf7. From then on an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 ## Building and testing
 
