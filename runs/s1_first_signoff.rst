@@ -117,3 +117,26 @@ the clock gates, which the RTL instantiates) and has not been diagnosed.
 The drc check had not finished when this record was written. The
 allowances and the crossing entry that structure and crossings asked for
 were added to the configuration afterwards and have not been run.
+
+4 Surviving mutants (F2)
+------------------------
+
+The two mutants that survived F1 both break the rule of the interface
+document (section 5.3) that no replay is in progress once every packet of a
+stream is acknowledged and its space returned, so that a packet logged
+after that leaves with ``eg_replay`` low. The bench's ``long_replay`` run
+now checks it after a replay ends beside another stream's held replay, and
+after two rewinds start just ahead of a long walk. F2 (``--only
+lock,design,bench,mutants -j 2`` on the bench of commit that follows this
+record) caught 30 of 30 mutants, and 20 of 20 in control logic, with 16 of
+16 bench items passing.
+
+A first form of the second case failed on the frozen RTL itself: stream 4
+with two 8-flit packets, stream 6 with 100, a nack on stream 4 and one on
+stream 6 20 to 70 cycles later, and stream 4 acknowledged 200 cycles after
+the second nack. Stream 4's walk, slowed by stream 6's records in the kept
+queue, was still open when its space came back, and its next packet left
+with ``eg_replay`` set (also with a wait of 300 cycles, for offsets up to
+60). That case is not in the bench yet. It is listed as an open miss: either
+the interface's rule needs a bound on the wait, or the RTL must end a walk
+once its stream is fully acknowledged.

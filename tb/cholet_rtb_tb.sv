@@ -1221,6 +1221,119 @@ module cholet_rtb_tb;
     finish_run();
   endtask
 
+  // Once every packet of a stream is acknowledged and its space returned, a
+  // packet that it logs is a first sending, whatever other replays still do.
+  // Only the packets logged after the stream's may then hold space.
+  task automatic log_after_return(int stream, longint later_flits, longint later_records, output longint first);
+    longint limit;
+    first = -1;
+    limit = core_cycle + 300;
+    while ((model.engine_flits < LOG_FLITS - later_flits || model.engine_records < LOG_RECORDS - later_records)
+           && core_cycle < limit)
+      @(posedge core_clk);
+    if (model.engine_flits < LOG_FLITS - later_flits || model.engine_records < LOG_RECORDS - later_records) begin
+      bench_fail($sformatf("stream %0d space not returned 300 cycles after its last acknowledgement: engine holds %0d flits and %0d records",
+                           stream, model.engine_flits, model.engine_records));
+      return;
+    end
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 1));
+    wait_engine_idle();
+  endtask
+
+  task automatic expect_first_sending(int stream, longint first);
+    if (first < 0)
+      return;
+    wait_sent(stream, first, 1500);
+    if (model.stream_state[stream].packets.exists(first) && model.stream_state[stream].packets[first].first_replay)
+      bench_fail($sformatf("stream %0d packet %0d logged after its stream was acknowledged and its space returned is first sent with eg_replay set",
+                           stream, first));
+  endtask
+
+  // Each stream in turn ends a one-packet replay beside a replay of the next
+  // stream that egress back-pressure holds in the kept queue. Every stream
+  // goes twice, because the queue entries then held differ by one.
+  task automatic replay_end_beside_held_replay();
+    for (int i = 0; i < 2 * model.streams; i++) begin
+      int     early;
+      int     late;
+      longint early_first;
+      longint late_first;
+      longint first;
+      early = i / 2;
+      late  = (early + 1) % model.streams;
+      drain(5000);
+      link.hold_ns[early] = 100000;
+      link.hold_ns[late]  = 100000;
+      early_first = model.stream_state[early].max_sent + 1;
+      late_first  = model.stream_state[late].max_sent + 1;
+      push(request(OP_PUT, early, 1, 1));
+      push(request(OP_PUT, late, 1, 1));
+      for (int k = 0; k < 5; k++)
+        push(request(OP_PUT, late, 8));
+      wait_engine_idle();
+      wait_sent(early, early_first);
+      wait_sent(late, late_first + 5);
+      wait_core(40);
+
+      // the late replay fills the egress FIFO and leaves three records kept,
+      // so the early walk still reads on to the write position
+      eg_hold = 1;
+      wait_core(4);
+      link.inject.push_back(ack_message(ACK_NACK, early, int'(early_first)));
+      link.inject.push_back(ack_message(ACK_NACK, late, int'(late_first)));
+      wait_core(60);
+      link.inject.push_back(ack_message(ACK_ACK, early, int'(early_first)));
+      log_after_return(early, 41, 6, first);
+      wait_core(30);
+      eg_hold = 0;
+      expect_first_sending(early, first);
+      link.release_holds($realtime);
+    end
+    drain(5000);
+  endtask
+
+  // Two rewinds start just ahead of the early walk and walk alone until it
+  // catches them up. The early walk keeps the walker's shared turn and reaches
+  // the write position in the 850 cycles before its acknowledgement.
+  task automatic replay_end_before_rewinds();
+    int     early;
+    int     filler;
+    int     ahead[2] = '{5, 6};
+    longint early_first;
+    longint filler_last;
+    longint first;
+    early  = 4;
+    filler = 7;
+    drain(5000);
+    link.hold_ns[early] = 100000;
+    foreach (ahead[i])
+      link.hold_ns[ahead[i]] = 100000;
+    early_first = model.stream_state[early].max_sent + 1;
+    filler_last = model.stream_state[filler].max_sent + 350;
+    push(request(OP_PUT, early, 8, 1));
+    push(request(OP_PUT, early, 8));
+    foreach (ahead[i]) begin
+      for (int k = 0; k < 8; k++)
+        push(request(OP_PUT, filler, 1));
+      push(request(OP_PUT, ahead[i], 1, 1));
+    end
+    for (int i = 0; i < 334; i++)
+      push(request(OP_PUT, filler, 1));
+    wait_engine_idle();
+    wait_sent(filler, filler_last);
+    wait_core(40);
+    link.inject.push_back(ack_message(ACK_NACK, early, int'(early_first)));
+    foreach (ahead[i])
+      link.inject.push_back(ack_message(ACK_NACK, ahead[i], int'(model.stream_state[ahead[i]].max_sent)));
+    wait_core(850);
+    link.inject.push_back(ack_message(ACK_ACK, early, int'(early_first + 1)));
+    log_after_return(early, 352, 352, first);
+    expect_first_sending(early, first);
+    link.release_holds($realtime);
+    drain(5000);
+  endtask
+
   // A long replay with new records of its stream while other streams send,
   // then the stream past a full turn of the record log and idle after replays.
   task automatic run_long_replay();
@@ -1403,6 +1516,10 @@ module cholet_rtb_tb;
         push(request(OP_PUT, 1, 1 + i % 3));
       wait_engine_idle();
     end
+
+    // replays that have sent their packets end beside other replays
+    replay_end_beside_held_replay();
+    replay_end_before_rewinds();
     drain();
     finish_run();
   endtask

@@ -39,13 +39,14 @@ with the misses listed in `signoff/pending`.
 | outline | about 1.6:1, long east to west | core 339.12 x 211.95 µm (1.60:1), die 341.28 x 214.11 µm | R17 |
 | size | about 50,000 instances and 20 macros | 76,816 routed cells, 20 macros | R17 |
 | metal stack | no shape above M7 | no shape on M8, M9, V7, V8 or V9 in the GDS | R17 |
-| bench, coverage, mutants | sign-off bars | 16 of 16 items; lines 99.2%, branches 97.9%; mutants 29 of 30, and 19 of 20 in control logic | F1 |
+| bench, coverage, mutants | sign-off bars | 16 of 16 items; lines 99.2%, branches 97.9% (F1); mutants 30 of 30, and 20 of 20 in control logic (F2) | F1, F2 |
 
 R17 is the run of the frozen RTL (commit 486ddf7) through clock tree,
 routing, fill and GDS with the flow of commit 6a70431, recorded in
 `runs/r17_clock_tree_route.rst`. S1 is the sign-off command run on that
 database in five groups side by side, and F1 its function groups, both
-recorded in `runs/s1_first_signoff.rst`. `make signoff` has not yet been
+recorded in `runs/s1_first_signoff.rst`. F2 is the bench and mutants
+check after the bench's replay-end checks were added. `make signoff` has not yet been
 run from a clean checkout in one piece. The run table is `runs/runs.rst`.
 
 The RTL is frozen at commit 486ddf7. From then on an RTL change needs a
