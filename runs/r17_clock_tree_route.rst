@@ -189,3 +189,21 @@ which track assignment looks up. The stage now defines a via from M7 to Pad
 in its own session, shaped as the kit's VIA9Pad, and track assignment
 passed (``default via: VIA7Pad``). No route can use it, since M7 is the top
 routing layer, and the GDS check confirms that no shape lies above M7.
+
+Detailed routing then took 4,262 s on 8 threads, from 42,663 violations
+after the first pass to none after the eighth, at up to 28 GB. Fill needed
+a filler of each threshold flavour (``DPL-0050 No fillers found for LVTN``
+with RVT fillers only). The final stage's extracted timing, with the three
+corners loaded in one session:
+
+.. code-block:: text
+
+   worst slack, setup and hold (ps)       SS                TT                FF
+   functional mode                    -110.1    -28.7     97.9     -7.5    203.0     -6.4
+   placed cells                        76816
+
+The sign-off run on this database, one corner at a time, read -91.3 ps of
+setup at SS and -8.8 ps of hold (run S1). The own checks on the final
+database: the GDS has no shape on M8, M9, V7, V8 or V9; SLVT cells are 8.3%
+of the logic cells; utilization is 53.6%; the scan shift simulation passes
+through all 16 chains; idle power is 24.1% of full load (limit 15%).
