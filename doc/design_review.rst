@@ -309,7 +309,205 @@ the same form.
        the restart ack is dropped and counted, and the restart packet is
        resent on the timeout)
 
-4 Budgets
+4 Gating above the leaves
+=========================
+
+The plan of two-level clock gating (specification, section 7.5) changes the
+clock architecture, so it was worked through against concrete cases before
+its RTL is written. G1 to G4 are faults of the plan as first drawn. G5 to G12
+came from working further cases against section 7.5 while it was written,
+and that section carries every fix. The cases were worked on paper against
+the leaf-gated RTL and N1's netlist and tree report. None has been
+simulated, because the change is not in the RTL. No bench run or assertion
+named below is written yet, and the existing checks named have not been run
+on the change. The table gives each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Every branch is closed at full idle and core_rst_n is asserted. No
+       register behind a branch sees an edge while its synchronous reset is
+       active. After the release a configuration read returns the old
+       WINDOW and STREAM_ENABLE, and a stream restarts at its old sequence
+       instead of with its restart packet.
+     - high: stale state after a reset
+     - Every branch enable, and every leaf enable whose registers have a
+       synchronous reset, ORs a synchronously asserted copy of the reset.
+       A reset is held for at least three cycles of each clock (section
+       7.5.5).
+     - Bench runs of each reset alone from full idle, with a configuration
+       read and a check of each stream's first sequence after the release,
+       and the four-state reset script on the changed RTL. Not yet written.
+   * - G2
+     - A branch gate in series below the root adds one gate delay (about
+       60 ps at SS, N1's ICGx5) to every gated register. Dropping the
+       ungated registers' delay stages to hold the insertion delay puts
+       every port register outside the 50 ps bar. Keeping them keeps the
+       insertion near 600 ps, and the series gate adds about 6 ps of setup
+       to every path between regions at 5% OCV. The worst setup path, a
+       leaf enable (N1, -79.0 ps routed), is not changed by the new level.
+     - high: a sign-off bar missed
+     - Each branch gate takes the place of one level of its region's tree,
+       and the ungated registers are balanced to the same depth with
+       enable-tied gates of the same cells. A leaf enable that fails setup
+       is registered one cycle ahead from its feeding stage (section 7.5.7).
+     - The sign-off clocks check at SS, TT and FF, the tree stage's report
+       of insertion delay and skew, and setup at SS, on the first database
+       with the change. Not yet run.
+   * - G3
+     - The link_clk side. Gated from a core_clk valid, the link-side gate's
+       enable is asynchronous to its clock, and the gate can pass a runt
+       pulse. Gated from a registered not-empty flag while ``eg_valid``
+       stays ungated and loads from the unregistered comparison,
+       ``eg_valid`` rises one link edge before ``eg_data`` and the read
+       pointer are clocked, so the last word before idle is offered again.
+     - medium: a word repeated after idle
+     - Link-side gates take link_clk registers only. ``eg_valid``,
+       ``eg_data`` and the read pointer move at the same link edge from the
+       registered not-empty flag. The FIFO latency becomes 4 link cycles
+       (section 7.5.4).
+     - A bench run of a first flit after a long idle on both clocks, with
+       the replay latency figure, and the sign-off crossings check. Not yet
+       written.
+   * - G4
+     - A result that just meets 15% at placement reads about 16.7% routed,
+       since routing raised the ratio by a factor of about 1.12 (R17 21.58%
+       placed, S2 24.10% routed).
+     - medium: the idle target missed at sign-off
+     - The limit is judged on the routed database only, and the budget at
+       placement is 13.4% of full load (section 7.5.8).
+     - The power check on the routed database. Not yet run on the change.
+   * - G5
+     - A link reset alone at full idle while the FIFO holds five flits
+       (``eg_ready`` low). If the core enables are forced on only by the
+       core reset's copy, the FIFO's write half takes no edge. Its write
+       pointer stays at 5 while the read side clears to 0, and after the
+       release the link side offers the five flits from before the reset
+       ahead of the rewind. A core reset alone leaves the read pointer in
+       the same way if the link side takes only the link reset's copy.
+     - high: data repeated out of order
+     - Core enables OR the copies of ``u_core_reset_sync`` and of the FIFO's
+       write-side synchronizer, and link enables the copy of the read-side
+       synchronizer. Either reset asserts both FIFO synchronizers (section
+       7.5.5).
+     - Bench runs of link_rst_n alone and of core_rst_n alone from full idle
+       with flits held in the FIFO by ``eg_ready`` low, checking that no
+       flit from before the reset leaves after it. Not yet written.
+   * - G6
+     - The registered not-empty flag is loaded from the present read
+       pointer. The FIFO holds one flit and ``eg_ready`` is high. The flit
+       is loaded at a link edge, but the flag, loaded at the same edge from
+       the old pointer, still reads not empty. At the next edge the read
+       side loads again and offers an entry written 16 flits earlier. The
+       read pointer passes the write pointer, and the FIFO then offers 15
+       more stale entries until the pointers meet.
+     - high: data repeated
+     - ``not_empty_q`` is loaded from the synchronized write pointer against
+       the read pointer as it will be after the edge (section 7.5.4).
+     - A bench run of single flits spaced further apart than the FIFO
+       latency and of bursts that drain the FIFO, with the scoreboard
+       counting every flit once. Not yet written.
+   * - G7
+     - A region's activity flag is loaded from its present state alone. A
+       single-flit replay after full idle: ``read_issue`` opens the bank's
+       branch at edge 4, where the address register loads, but the flag
+       loaded at edge 4 still shows the idle bank and ``read_issue`` has
+       fallen, so the branch is closed at edge 5. The macro is not clocked,
+       the read is lost, and the tag check drops the flit. The timeout's
+       replay is again a single flit after idle and is lost the same way,
+       until the stream fails.
+     - high: data lost
+     - Each flag is loaded from its region's next state, or from its
+       present state ORed with the enable's other terms (section 7.5.1).
+     - A testbench assertion bound to every branch that no register below
+       a closed branch would change at the next edge, on every bench run,
+       and bench runs of single-flit packets and replays after full idle.
+       Not yet written.
+   * - G8
+     - The scheduler's decision registers have a branch of their own, whose
+       terms are its flag and the ack port's valid. A stream's last packet
+       is lost by the link and no message follows. Its timer runs and
+       expires and sets the stream's pending rewind, but ``pending_any``
+       lies behind the closed decision branch and is never loaded. The
+       rewind never starts, and the packet is never sent again.
+     - high: packet lost
+     - The contexts, timers and decision registers form one region (S1 and
+       S2, one enable), whose terms include ``unacked_any``, and ``unacked``
+       is always clocked (sections 7.5.2 and 7.5.3).
+     - A bench run in which the link drops the last packet of a stream at
+       the end of traffic, the port then idles, and the timeout must replay
+       it. Not yet written.
+   * - G9
+     - A write of TIMEOUT or PRESCALE at full idle, as at start-up. The
+       timer product registers sit behind the scheduler's branch, which no
+       term opens, so the product keeps its old value and the next timer
+       loads the old timeout. A shorter old value gives needless replays, a
+       longer one a slow recovery.
+     - medium: recovered at a cost
+     - ``timer_written`` is a term of S1 and S2, and ``timer_written_q``
+       holds their flag for the second stage of the product (section
+       7.5.2).
+     - A bench run that writes TIMEOUT at full idle, then withholds an ack
+       and measures the time to the replay. Not yet written.
+   * - G10
+     - A stream fails while the configuration and completion regions are
+       closed. STREAM_ENABLE keeps the failed stream's bit until the
+       configuration region next opens. A request of that stream that
+       opens it is decoded with the old bit in that same cycle, logged and
+       then discarded without an error completion. The failure's own error
+       completion waits for the next activity of the completion unit.
+     - low: needs a dead destination
+     - ``fail_event``, set for one cycle at the edge at which a stream
+       fails, is a term of W7 and W8 (section 7.5.2).
+     - ``+test=silent`` extended: the failure at full idle, its error
+       completion, and a request of the failed stream right after it,
+       which must be refused. Not yet written.
+   * - G11
+     - The registered FIFO free count lies behind the arbiter's branch. The
+       last flits fill the FIFO while ``eg_ready`` is low, the arbiter goes
+       idle, and the link then drains the FIFO. A nack's first flit finds
+       the stale count of 0 at edge 3 and issues at edge 4, so the replay
+       takes 9 of its 10 cycles.
+     - low: margin lost, the bound still met
+     - ``write_free_q`` is always clocked (section 7.5.3).
+     - A bench run of a nack after the link has drained a full FIFO with
+       the core idle, with the replay latency figure. Not yet written.
+   * - G12
+     - G5's fix is applied to the leaf gates as well as to the branches. A
+       link reset alone asserts the core copy of the FIFO's write-side
+       synchronizer, so every leaf gate of the core opens, including those
+       whose registers have no reset. Each epoch entry loads
+       the current commit's sequence and pointers, and a bank's waiting
+       write buffer loads the write bus, whose drain then writes it over a
+       logged flit. On the release the rewind reads the overwritten epoch
+       tables. On link_clk the egress output register changes ``eg_data``
+       in reset, which must hold its last value.
+     - high: logged data overwritten
+     - Branch enables take every copy of their domain. A leaf enable is
+       forced on only by the copy of the reset that its own registers take,
+       and a leaf gate whose registers have no reset is never forced on
+       (section 7.5.5).
+     - A bench run of link_rst_n alone in mid-traffic with writes waiting in
+       the bank buffers, checking every flit replayed after the release
+       against the scoreboard, and ``eg_data`` held through the reset. Not
+       yet written.
+
+Four more cases were worked and showed no fault. A nack that arrives in the
+cycle in which a branch closes is held by the OR, because every term is a
+register on the branch's own clock. A configuration write to a closed region
+opens it on ``port_valid`` at the edge at which the write takes effect. In
+scan capture a pattern can open any branch, because the activity flags and
+reset copies are scan flops. A core reset during a link reset opens every
+branch of both domains through the FIFO synchronizers' copies.
+
+5 Budgets
 =========
 
 The budgets that close on paper are derived in the specification: the
@@ -326,6 +524,9 @@ outline at 52%            344.47 x 215.46 µm, 1.60 to 1,       R9
 placed timing, SS         WNS +2.3 ps, TNS 0 with ideal        R10
                           clocks
 idle / full-load power    14.07%, ideal clocks, TT             R8
+idle / full-load power    21.58%, clock tree, placement        R17
+                          parasitics, TT
+idle / full-load power    24.10%, routed, TT                   S2
 placed_cells              86,263 at STREAMS = 8                R9, R10
 ========================  ===================================  =========
 

@@ -1130,7 +1130,407 @@ On the R8 figures it may add at most (0.15 x 21.219 - 2.985) / 0.85 =
 On the placed database of the frozen RTL (R12, 737 ungated flops) the check
 gives 20.473 mW at full load and 1.772 mW at idle, of which the clock network
 takes 1.132 mW and 0.635 mW, so idle is 8.65% of full load, with ideal clocks.
-The check is to be run again on the database with the clock tree.
+With the clock tree built, the same check read 21.58% on R17's tree database
+and 24.10% on S2's routed database, against the limit of 15%. Section 7.5
+gives the planned cure.
+
+7.5 Gating above the leaves
+---------------------------
+
+This section is a plan. The RTL and the clock tree do not yet implement it:
+the implemented state is the one level of leaf gates of section 7.3, which
+sections 7.3 and 7.4 describe, and the change is planned after the run of
+release 1.0.
+
+With leaf gates alone the idle power misses its limit. R17's power check
+read 5.493 mW at idle against 25.449 mW at full load (TT, placement
+parasitics), and 4.371 mW of the idle power was in the clock network. S2 read
+24.10% on the routed database, with 83.3% of the idle power in the clock
+network. At idle the tree down to the leaf gates, the clock pins of every
+gate copy (1,313 in R17, 1,414 in N1) and the ungated flops (812 in N1) all
+toggle. At 15% of 25.449 mW the idle power may be 3.82 mW, so most of the
+tree must stop at idle.
+
+7.5.1 Structure
+~~~~~~~~~~~~~~~
+
+The clock is gated at two levels. A branch gate sits at the top of the
+subtree of each branch region of section 7.5.2, 33 on core_clk and 1 on
+link_clk. The leaf gates of section 7.3 and their copies hang below it
+unchanged. A branch gate is an ``rtb_clock_gate`` and is one level of its
+region's tree (section 7.5.7), never an extra level in series.
+
+A branch enable is the OR of a few registers, with no other logic: the
+region's activity flag, the valid registers of the stages that feed the
+region, and the reset copies of its domain (section 7.5.5). Where a region is
+fed by several registers of another region, that region's activity flag
+stands in for them, as a superset. Every term is a register on the branch's
+own clock. A term that falls and a term that rises at the same edge are
+simply ORed, so a branch never closes on work that arrives in the cycle in
+which its region goes idle.
+
+The activity flag of a region is a register that is always clocked. It is
+loaded at every edge from the region's next state, so it is high after any
+edge after which a register of the region holds work (a valid bit, a
+non-empty queue or count, an open slot or epoch, a running timer or a
+replay), as the table of section 7.5.2 states for each region. A flag taken
+from the present state alone is one edge late, and it closes a branch over
+the second edge of a pipeline that a one-cycle valid has woken. The present
+state ORed with the enable's other terms is an accepted superset of the next
+state. It holds the branch one edge longer after each wake-up and keeps the
+flag's logic shallow.
+
+A branch enable covers every condition that can change a register below it
+at the next edge, so a branch never closes while a leaf below it needs a
+clock. A register loaded every cycle from registers of another region (the
+acknowledgement state ``unacked`` and the registered FIFO free count
+``write_free_q``) is always clocked. A register that is a term of another
+region's enable is covered by its own region's flag at the edges at which it
+changes.
+
+7.5.2 Branch regions
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives the 34 branch regions with the leaf gates and registers below
+them, what holds each region's activity flag high, and the further terms of
+its enable. The reset copies are left out of the table. A region marked
+*none* holds only storage that loads on a valid of the stage that feeds it,
+so it has no flag.
+
+======  =====  ================================  ==========================  ===========================
+branch  count  region and registers              flag set while              further terms
+======  =====  ================================  ==========================  ===========================
+W1      1      ``u_ingress``: skid entries (2    a beat waits in the skid,   ``port_valid``
+               leaf gates), skid count and       or ``return_flit`` or
+               pointers, request state, credit   ``return_record`` is set
+               return registers
+W2      1      ``u_combiner``: input stage,      ``stage_valid``,            ``port_valid``, the flags
+               flush choice, head, write bus     ``head_pending``,           of W1 and W3 to W6
+               (4 leaf gates), restart and       ``flush_any``,
+               request state, write pointer,     ``restart_active``,
+               ``saved_credits``; the core copy  ``write_valid``, saved
+               of the restart tag (``tag``,      credits, or ``tag_ready``
+               ``settle``, ``tag_ready``)        low
+W3-W6   4      ``u_combiner.g_slot[s]`` for      ``open_q`` of either        ``stage_valid``
+               streams 2k and 2k + 1: control,   stream
+               first element, words 1 and 2
+               (8 leaf gates)
+W7      1      ``u_config``: configuration       a read response waits, or   ``port_valid``, the W1
+               registers, dropped-ack counter,   ``timer_written`` is set    flag, ``dropped_q``,
+               response queue,                                               ``fail_event``
+               ``timer_written`` (4 leaf gates)
+W8      1      ``u_completion``: error queue,    ``cpl_valid_q``, an error   ``port_valid``, the flags
+               failure flags, credit counters,   or failure waits, a credit  of W1, W2, W7 and R,
+               ``cpl_data``, absolute message    count is not zero, or the   ``fail_event``
+               and ingress opening (4 leaf       absolute message or the
+               gates)                            opening of ingress after
+                                                 it is not yet done
+B0-B7   8      ``u_payload_log.g_bank[b]``:      a read in the bank's        ``u_combiner.write_valid``,
+               address register, write buffer,   pipeline                    ``u_egress_arbiter``
+               both macro clocks, read register  (``read_valid_q``,          ``.read_issue``
+               (5 leaf gates), ``buffer_full``,  ``read_pending_q``,
+               ``buffer_hit_q``                  ``read_valid``), or
+                                                 ``buffer_full``
+B8      1      ``u_payload_log``: east register  ``read_valid``              ``read_valid`` of the eight
+               (1 leaf gate), ``read_valid``                                 banks
+R       1      ``u_record_log``: write           ``write_valid_q``, a        the W2 flag,
+               register, four macro clocks,      record not yet fetched, a   ``u_replay_scheduler``
+               fetch entries, walker register    fetched record not yet      ``.request_valid``
+               (10 leaf gates), all pointers     freed, a fetch or walker
+               and fetch counts, ``freeable``,   read in flight,
+               ``free_valid``                    ``walker_valid`` or
+                                                 ``free_valid``
+T0-T7   8      ``u_epoch_tracker.g_stream[s]``:  ``count_q`` not zero, or    the W2 flag,
+               table and state (18 leaf gates),  ``open_flag``               ``u_replay_scheduler``
+               ``far_q``                                                     ``.decide_valid``
+T8      1      ``u_epoch_tracker``: rewind       none                        ``message_candidate``,
+               table copy (1 leaf gate)                                      ``pending_any``
+S1, S2  2      ``u_replay_scheduler``, one       a message or candidate in   ``message_valid``,
+               enable for both. S1: decision,    decision, a rewind in       ``unacked_any``,
+               candidate, setup, pending pick,   setup, a walker request or  ``link_down``,
+               walker request and in-flight      read in flight, a kept      ``link_down_q``,
+               registers, kept queue, timer      record, a stream in         ``u_config``
+               product, release, dropped and     replay, walking, with a     ``.timer_written``
+               failure registers (9 leaf         pending rewind or a valid
+               gates). S2: the contexts and      replay end, a running
+               timers of every stream            timer,
+               (16 leaf gates)                   ``timer_written_q``,
+                                                 ``release_busy`` or
+                                                 ``fail_event``
+A1      1      ``u_egress_arbiter``: the 16      none                        ``u_record_log``
+               new-record queue entries                                      ``.write_valid_q``
+A2      1      ``u_egress_arbiter``: queue       a record queued,            ``u_record_log``
+               pointers and count, prefetch,     ``prefetch_valid``,         ``.write_valid_q``,
+               new and kept engines, start       ``new_valid``,              ``setup_valid``, the S
+               registers, issue register,        ``kept_cur_valid``, a       flag, ``link_down``,
+               ``replay_turn``, tag pipeline,    start pending,              ``link_down_q``
+               ``outstanding``, ``arrived_q``    ``read_issue``, a tag
+               (5 leaf gates)                    valid, ``outstanding``
+                                                 not zero or ``arrived_q``
+F1, F2  2      ``u_egress_fifo`` write half:     none                        ``u_egress_arbiter``
+               entries 0 to 7 with                                           ``.tag_valid[4]``
+               ``write_pointer`` and
+               ``write_gray`` (F1), entries 8
+               to 15 (F2)
+L1      1      ``u_egress_fifo`` read half on    none                        ``not_empty_q``
+               link_clk: ``read_pointer``,
+               ``read_gray``, output data
+               register (1 leaf gate)
+======  =====  ================================  ==========================  ===========================
+
+The regions hold all 305 leaf gates of N1's netlist. ``fail_event`` is a new
+register in S1, set for one cycle at the edge at which a stream fails.
+``unacked_any`` is the OR of the next values of ``unacked``.
+
+7.5.3 Always-clocked registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers below take the clock of the trunk through enable-tied gates
+(section 7.5.7). Everything else is behind a branch gate. The RTL has no
+free-running prescaler: each stream's timer counts core cycles from the
+product TIMEOUT x (PRESCALE + 1) (section 2.5), and the product registers
+sit in S1, so nothing of the timers is always clocked.
+
+======================  =====================================================  ======  ======
+group                   registers                                              clock   flops
+======================  =====================================================  ======  ======
+ingress port            ``port_valid``, ``port_data``, ``port_sop``,           core    283
+                        ``port_eop``, ``port_attr``, ``in_ready_q``
+ack port                ``ack_ready_q``, ``message_valid``,                    core    34
+                        ``message_candidate``, ``message_kind``,
+                        ``message_stream``, ``message_select``,
+                        ``message_sequence``
+completion handshake    ``cpl_valid_q``                                        core    1
+egress handshake        ``read_valid_q`` (``eg_valid``)                        link    1
+reset synchronizers     ``u_core_reset_sync``, the FIFO's write-side           core    4
+                        synchronizer
+reset synchronizers     ``u_link_reset_sync``, the FIFO's read-side            link    6
+                        synchronizer, ``u_restart_tag``'s core reset
+                        synchronizer
+synchronizers           FIFO read pointer, restart tag count                   core    42
+synchronizers           FIFO write pointer, ``u_reset_status_sync``            link    12
+reset copies            ``core_reset_seen``, ``write_reset_seen``              core    2
+reset copies            ``read_reset_seen``                                    link    1
+restart tag counter     ``core_running_q``, ``count``                          link    17
+branch-enable           28 activity flags, ``unacked``, ``unacked_any``,       core    39
+registers               ``link_down``, ``link_down_q``
+branch-enable register  ``not_empty_q``                                        link    1
+follower                ``write_free_q``                                       core    5
+total                                                                                  448
+======================  =====================================================  ======  ======
+
+The restart tag counter stays clocked because it must count every core
+reset, whatever the rest of the link side does. The free count is clocked so
+that the first flit issued after idle sees the space that the link has freed
+in the meantime.
+
+7.5.4 Wake-up
+~~~~~~~~~~~~~
+
+Every path wakes from an always-clocked register, whose valid opens the next
+stage's branch for the following edge, so no beat or message waits. The
+table gives, for each way out of full idle, the register that takes the
+event and the branches that open at each edge after it.
+
+=====================  =======================  =============================================
+event                  taken at edge 0 by       branches open at the edges that follow
+=====================  =======================  =============================================
+first beat after idle  ``port_valid``,          1: W1, W2, W7, W8. 2: W3 to W6
+                       ``port_data``            (``stage_valid``). At the commit: R and T0
+                                                to T7 (W2 flag), a bank (``write_valid``) one
+                                                edge after the write bus
+nack                   ``message_valid``,       1: S1, S2, T8. 2: T0 to T7
+                       ``message_candidate``    (``decide_valid``). 3: A2 (``setup_valid``).
+                                                4: the bank (``read_issue``), held by its
+                                                flag at 5 and 6. 7: B8. 8: F1 or F2
+                                                (``tag_valid[4]``)
+timeout                ``unacked`` of the       S1 and S2 stay open while any stream has
+                       stream                   unacknowledged packets, so the timer runs and
+                                                its rewind follows the nack's path from edge 1
+configuration write    ``port_valid``           1: W7, where the write takes effect. A write
+or read                                         of PRESCALE or TIMEOUT opens S1 at 2 for the
+                                                product. A read response opens W8 at 2
+flit into the egress   ``write_gray``           link edges 1 and 2: synchronizer. 3:
+FIFO                                            ``not_empty_q``. 4: L1, ``eg_valid``
+=====================  =======================  =============================================
+
+For a nack this is the replay latency table of section 2.9 unchanged, 8 core
+cycles to the FIFO input. A timeout can fire only while its stream has
+unacknowledged packets, and ``unacked_any`` then holds S1 and S2 open, so the
+pending rewind reaches ``pending_any`` as it does today.
+
+On the link side every gate takes its enable from link_clk registers only.
+``not_empty_q`` is loaded at every link edge from the synchronized write
+pointer compared with the read pointer as it will be after that edge. The
+read side loads when ``not_empty_q`` is high, the read side is out of reset,
+and ``eg_valid`` is low or ``eg_ready`` is high. ``eg_valid`` (ungated), the
+output data register and the read pointer (behind L1) all move at that one
+edge, so a word is never offered before it is loaded or offered twice.
+
+The FIFO latency is then 4 link cycles: with the FIFO empty and ``eg_ready``
+high, a flit written at a core_clk edge is at the egress port, with
+``eg_valid`` high, after the fourth link_clk edge that follows that core
+edge. That is one cycle more than the implemented FIFO (interface document,
+section *Egress FIFO latency*), and the interface document and the bench take
+the new figure when the change is made. The replay latency to the FIFO input
+is unchanged, and the bound at the port becomes 14 cycles.
+
+7.5.5 Reset
+~~~~~~~~~~~
+
+Each domain has reset copies: flops on the domain's clock, always clocked
+and without reset, each loaded at every edge with the asserted state of one
+reset synchronizer's output. A copy is therefore asserted synchronously, at
+the first or second edge after its synchronizer asserts, and releases one
+edge after it. ``core_reset_seen`` copies ``u_core_reset_sync``,
+``write_reset_seen`` the FIFO's write-side synchronizer, and
+``read_reset_seen`` the FIFO's read-side synchronizer. Both FIFO
+synchronizers are asserted by either reset (section 4.3). Each copy takes a
+synchronizer output of its own domain, so the change adds no crossing to the
+table of section 4.2.
+
+Every branch enable on core_clk ORs both core copies, and the link_clk
+branch enable ORs ``read_reset_seen``. A reset thus reaches every register
+even from full idle, and a link reset alone reaches the FIFO's write half,
+the send engines and every core register that clears on ``link_held``.
+
+A leaf enable is forced on only by the copy of the reset that its own
+registers take, and only where they have one: the gates of section 7.3 that
+include the reset in their enable take ``core_reset_seen`` in place of the
+synchronizer output (the ``!rst_n`` term), which asserts asynchronously and
+could cut a clock pulse short at a gate. A leaf gate whose registers have no
+reset is never forced on. Forced open during a link reset alone, such a gate
+would load the write bus into a bank's waiting write buffer and the current
+commit into every epoch entry, which the link reset must keep, and the
+egress output register would change ``eg_data``, which holds its last value
+in reset.
+
+Because a copy releases one edge after its synchronizer, a forced gate passes
+one edge more after the release than the synchronous reset lasts. Every
+register behind a leaf gate that includes the reset holds or recomputes its
+value when it is clocked without a load condition, so that edge changes
+nothing.
+
+The minimum reset length follows from the structure. The copy may miss the
+first edge after an asynchronous assertion, the gates pass the edge after
+the copy is set, and the synchronizer holds its output low for two edges
+after the port releases. A reset held for three cycles of a clock therefore
+gives every register of that domain at least one edge in reset. Each reset
+acts in both domains, so the gating needs three cycles of each clock for
+either reset. Section 4.3 already asks four cycles of both clocks, for the
+restart tag, and that rule stays the binding one.
+
+7.5.6 Scan
+~~~~~~~~~~
+
+Every gate of both levels takes ``scan_en`` on its test enable, so every gate
+passes the clock while ``scan_en`` is high and shift clocks every chain. In
+capture a branch passes the clock as its terms say. The branch-enable
+registers and the reset copies are ordinary scan flops in the chains, so a
+pattern can open any branch. Only the reset synchronizer flops stay out of
+the chains (section 4.3).
+
+7.5.7 Tree structure and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage report of N1 gives the structure that the branch level goes
+into, at SS: core_clk's port and input buffer take 153 ps and the root buffer
+reaches 205 ps. Four BUFx12 in series follow, on levels of 12, 8 and 16
+buffers, and end at about 490 ps. Below them stand a level of 32 BUFx12
+(about 65 ps), the 416 BUFx8 leaf buffers and the leaf gate copies (ICGx5,
+about 60 ps). The registers' mean is 582.1 ps with a spread of 130.5 ps
+on core_clk, and 415.8 ps on link_clk.
+
+The branch gates take the place of the 32-buffer level. Each is sized like
+the buffer it replaces (ICGx5 to ICGx8DC), so that its delay stays within
+10 ps of it. Below it stand the region's leaf buffers and leaf gates as
+today. The always-clocked registers hang below an enable-tied gate of the
+same cell at the same level and an enable-tied ICGx5 at the leaf level, in
+place of the BUFx4 delay stages of R17 and N1. Every register then sits below
+two gates of the same types at the same depth, so the gated and ungated
+registers track across SS, TT and FF, and the port registers stay within
+50 ps of the mean (section 7.1).
+
+The insertion-delay target follows from the OCV budget. At 5% OCV the launch
+clock is taken 5% late and the capture clock 5% early, so each 100 ps of
+insertion that two registers do not share costs about 10 ps of setup.
+Registers of different regions share the tree only down to the root buffer
+(205 ps in N1), so at S2's insertion of about 580 ps some 380 ps are unshared
+and cost about 38 ps of the period. A branch gate in series would add one
+gate delay (about 60 ps at SS) to every gated register and about 6 ps of
+setup to every path between regions, and the ungated registers would need a
+matching stage. A gate in place of a level adds nothing. The targets are
+therefore a core_clk mean of at most 600 ps at SS and a link_clk mean of at
+most 430 ps, with every port register within 50 ps of its clock's mean at
+SS, TT and FF.
+
+A branch enable has less time than a leaf enable, because the branch gate's
+clock pin is about 490 ps from the port where the registers that drive its
+terms are at 582 ps on average and 647 ps at the latest (N1, SS). With the
+gate's setup of about 70 ps, 30 ps of uncertainty and about 35 ps of OCV,
+the clock-to-output, the OR and the wire to the gate have about 700 ps. The
+gate is placed beside the registers that drive most of its terms, and a term
+from another region is buffered to it.
+
+The new level does not change the leaf enables, and the worst setup path of
+N1 is one of them (``u_epoch_tracker.g_stream[6].count_q`` into a gate copy's
+enable, -79.0 ps routed). A leaf enable that fails setup is registered one
+cycle ahead from its feeding stage, as the branch enables are.
+
+7.5.8 Idle power budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is judged on the routed database only. Routing raised the ratio by
+a factor of about 1.12 (R17 placed 21.58%, S2 routed 24.10%), so the budget
+at placement is 13.4% of full load, 3.41 mW of R17's 25.449 mW at TT, and
+15.0% routed. A placed result between 13.4% and 15% is not a pass.
+
+The estimates below use unit costs from R17 at TT with placement parasitics.
+A flop clocked with static data draws 1.36 µW in its own clock pin (idle
+power outside the clock network, less leakage, over R17's 737 ungated flops),
+and each sink that the tree clocks costs 2.13 µW of clock network (4.371 mW
+over 1,313 gate copies and 737 flops). The trunk is counted as N1's 40
+BUFx12 above the branch level (the 4 buffers of level 0 and the levels of
+12, 8 and 16), at about 16 µW each with their wire. The gates are the 34
+branch gates and about 24 enable-tied gates, one for each 24 always-clocked
+flops at the leaf level and a few at the branch level. Behind a closed
+branch nothing toggles, so the 34 regions appear only through their branch
+gates. The table gives the budget by part, with the region that holds it.
+
+=================================  =================  ============  ==========  ==========
+part                               region             sinks         estimate    budget
+=================================  =================  ============  ==========  ==========
+ingress port and ``cpl_valid_q``   west edge          284 flops     0.99 mW     1.10 mW
+ack port registers                 east edge          34 flops      0.12 mW     0.14 mW
+synchronizers, reset               south corridor,    67 flops      0.23 mW     0.26 mW
+synchronizers and copies           east edge
+branch-enable registers and        with their         45 flops      0.16 mW     0.18 mW
+follower                           regions
+restart tag counter, ``eg_valid``  east edge          18 flops      0.06 mW     0.07 mW
+branch gates and enable-tied       every region       58 gates      0.20 mW     0.25 mW
+gates
+trunk above the branch level       central strip      40 buffers    0.65 mW     0.75 mW
+leakage                            all                              0.12 mW     0.14 mW
+margin                                                                          0.52 mW
+total at placement                                                  2.53 mW     3.41 mW
+share of full load, placement                                       9.9%        13.4%
+share of full load, routed                                          11.1%       15.0%
+=================================  =================  ============  ==========  ==========
+
+The estimates are not a measurement. The power check on the routed database
+judges the total, and the split by part is to be read from the same run's
+power by instance, which the check does not yet report.
+
+7.5.9 Verification
+~~~~~~~~~~~~~~~~~~
+
+The document *cholet_rtb design review*, section *Gating above the leaves*,
+lists the cases that shaped this plan (G1 to G12) with the run or check that
+is to cover each. None of those runs is written yet. The main ones are a
+testbench assertion, bound to every branch, that no register below a closed
+branch would change at the next edge, bench runs of each reset alone and of
+the first beat, nack, timeout and configuration access after full idle, and
+the power check on the routed database.
 
 8 Power grid
 ============
