@@ -314,7 +314,7 @@ the same form.
 
 The plan of two-level clock gating (specification, section 7.5) changes the
 clock architecture, so it was worked through against concrete cases before
-its RTL is written. G1 to G4 are faults of the plan as first drawn. G5 to G12
+its RTL is written. G1 to G4 are faults of the plan as first drawn. G5 to G13
 came from working further cases against section 7.5 while it was written,
 and that section carries every fix. The cases were worked on paper against
 the leaf-gated RTL and N1's netlist and tree report. None has been
@@ -498,6 +498,19 @@ on the change. The table gives each case.
        the bank buffers, checking every flit replayed after the release
        against the scoreboard, and ``eg_data`` held through the reset. Not
        yet written.
+   * - G13
+     - A stream fails on a dead destination, and traffic then stops. Its
+       acknowledged sequence never reaches its last assigned one, so
+       ``unacked`` stays set. If ``unacked_any`` took every stream, the
+       whole replay scheduler (its 25 leaf gates with about 100 copies and
+       the registers below its branches, 136 of them ungated in N1) would
+       stay clocked at idle, about 0.7 mW at R17's unit costs against the
+       0.52 mW margin of the budget.
+     - low: needs a dead destination
+     - ``unacked_any`` takes only the streams that have not failed (section
+       7.5.2).
+     - The power check on an idle window that follows a stream's failure.
+       Not yet written.
 
 Four more cases were worked and showed no fault. A nack that arrives in the
 cycle in which a branch closes is held by the OR, because every term is a

@@ -1280,7 +1280,9 @@ L1      1      ``u_egress_fifo`` read half on    none                        ``n
 
 The regions hold all 305 leaf gates of N1's netlist. ``fail_event`` is a new
 register in S1, set for one cycle at the edge at which a stream fails.
-``unacked_any`` is the OR of the next values of ``unacked``.
+``unacked_any`` is the OR of the next values of ``unacked`` over the streams
+that have not failed, because a failed stream keeps unacknowledged packets
+for good and needs no clock.
 
 7.5.3 Always-clocked registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1525,7 +1527,7 @@ power by instance, which the check does not yet report.
 ~~~~~~~~~~~~~~~~~~
 
 The document *cholet_rtb design review*, section *Gating above the leaves*,
-lists the cases that shaped this plan (G1 to G12) with the run or check that
+lists the cases that shaped this plan (G1 to G13) with the run or check that
 is to cover each. None of those runs is written yet. The main ones are a
 testbench assertion, bound to every branch, that no register below a closed
 branch would change at the next edge, bench runs of each reset alone and of
