@@ -19,6 +19,7 @@ help:
 	@echo "make bench     signoff lock, design and bench groups"
 	@echo "make model     Murphi models of the replay protocol and the pipeline (outside CI)"
 	@echo "make place     technology, synthesis and own stages through global placement"
+	@echo "make views     hand-off views of the final database in build/views"
 	@echo "make signoff   the whole flow to GDS and a complete sign-off run"
 
 # ----------------------------------------------------------------------------
@@ -41,6 +42,7 @@ include scripts/power/power.mk
 include scripts/scan/scan.mk
 include scripts/reset/reset.mk
 include scripts/layout/layout.mk
+include scripts/views/views.mk
 
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
@@ -50,14 +52,14 @@ early: place
 # ----------------------------------------------------------------------------
 
 # Checks of the project's own, for what the sign-off command does not judge
-OWN_CHECKS    := scan-shift reset-check power-check layout-report gds-layers
+OWN_CHECKS    := scan-shift reset-check power-check layout-report gds-layers view-check
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 
 # The command's verdict is kept in its log. Every own check then runs, and
 # the target fails if any of them failed.
-signoff: final $(FEED_TOML)
+signoff: final $(FEED_TOML) views
 	mkdir -p $(SIGNOFF_OUT)-log
 	set -o pipefail; $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
 	    | tee $(SIGNOFF_OUT)-log/signoff.log

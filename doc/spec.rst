@@ -1438,6 +1438,9 @@ port-register skew and insertion delay     within 50 ps of the mean at SS,
 floorplan and scan check (in CI)           outline, keep-outs, pin sides,
                                            macro orientation, chains,
                                            routing layers
+hand-off views against the flat block      interface slack within the
+                                           tolerance of section 12.1, pins
+                                           equal to the RTL ports
 =========================================  ===================================
 
 12 Integration notes
@@ -1452,7 +1455,8 @@ netlist, SPEF and the SDC of each mode.
   variant has none.
 - The port budgets of the interface document, section *Port timing*, count
   from the mean clock arrival at the block's registers. The top balances its
-  clock to the block's insertion delay as the Liberty model states it.
+  clock to the block's clock pin plus the arrival that the Liberty model
+  states (section 12.1).
 - core_clk and link_clk are asynchronous to each other. The block assumes
   no phase relation between its clocks and those of the other blocks.
 - Each reset can be asserted alone and must be held for at least 4 cycles of
@@ -1473,3 +1477,49 @@ netlist, SPEF and the SDC of each mode.
   either is signed off.
 - Scan has 16 chains, shifted at 100 MHz with ``scan_en`` high and both
   resets released.
+
+12.1 Hand-off views
+-------------------
+
+``make views`` writes the views into ``build/views`` from the final
+database. The abstract and the three timing models are also committed under
+``views/``, and the sign-off command's rebuilt check compares them with the
+ones just built. The table lists the views.
+
+=============  ===============================  ==============================
+view           file                             source
+=============  ===============================  ==============================
+layout         cholet_rtb.gds                   the flow's GDS, streamed with
+                                                the platform's layer map
+abstract       cholet_rtb.lef                   write_abstract_lef
+timing models  cholet_rtb_SS.lib, _TT, _FF      write_timing_model, one
+                                                session for each corner
+netlist        cholet_rtb.v                     the final netlist
+parasitics     cholet_rtb_SS.spef, _TT, _FF     the one extraction of the
+                                                flow, as ASAP7 has one rule
+                                                set
+constraints    cholet_rtb_func.sdc, _shift.sdc  each mode as the timer wrote
+                                                it, with all three corners
+                                                loaded
+=============  ===============================  ==============================
+
+The abstract is 340.902 x 214.11 µm with the pins of section 6.5, VDD and
+VSS on the M7 straps, and M1 to M7 obstructed over the whole outline.
+
+Each timing model is written from the functional constraints without
+``set_driving_cell``, because the top drives the pins itself and a driver in
+the model would be counted twice. write_timing_model sets every derate
+aside, so the 5% derates (10% on the SRAMs) are folded into the delays
+before the model is written. The model's second line states the early and
+late clock arrival at the register nearest the mean, counted from the
+block's clock pin. The top's outside registers are balanced to that arrival
+(late for setup, early for hold), and the port budgets count from them.
+
+The view check places the block through its LEF and model in a top of one
+instance, with the drivers, loads and budgets of section 5, and times it at
+SS and FF. Each interface's worst setup and hold slack must lie within
+20 ps of the flat block's, timed from its netlist, SPEF and functional
+constraints. The tolerance covers the models' pin checks, which are taken
+at zero input transition while the flat block sees its drivers' transition
+(up to 16 ps apart on the database of run N1). The LEF pins must equal the
+RTL ports, on the sides and layers of sections 5 and 6.5.

@@ -81,6 +81,26 @@ committed = "signoff/cholet_rtb_feed.toml"
 built     = "$build/pnr/reports/cholet_rtb_feed.toml"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/cholet_rtb.lef"
+built     = "$build/views/cholet_rtb.lef"
+
+[[rebuilt]]
+committed = "views/cholet_rtb_SS.lib"
+built     = "$build/views/cholet_rtb_SS.lib"
+
+[[rebuilt]]
+committed = "views/cholet_rtb_TT.lib"
+built     = "$build/views/cholet_rtb_TT.lib"
+
+[[rebuilt]]
+committed = "views/cholet_rtb_FF.lib"
+built     = "$build/views/cholet_rtb_FF.lib"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

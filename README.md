@@ -89,6 +89,7 @@ bad-input test. Other targets:
 | `make cts` | clock gate copies, clock trees, SRAM clocks, setup and hold repair |
 | `make route` | global route with repair, and detailed route |
 | `make final` | fill, final database, extraction, netlist and GDS |
+| `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF, SDC of each mode |
 | `make signoff` | everything above, the complete sign-off run and the own checks below |
 | `make picture-routed` | the README picture from the final stage's picture |
 
@@ -102,6 +103,7 @@ The own checks cover what the sign-off command does not measure. Each has a
 | `make power-check` | idle power at most 15% of full load, standard cells and clock network, TT | idle and full-load activity swapped; the tree missing from the idle dump |
 | `make layout-report` | SLVT cells at most 32% of the logic cells, utilization and outline | 41% of the cells swapped to SLVT |
 | `make gds-layers` | no shape on M8, M9, V7, V8 or V9 in the GDS | one box on M8 |
+| `make view-check` | the block through its LEF and Liberty in a one-instance top: each interface's worst slack at SS and FF within 20 ps of flat timing; LEF pins equal to the RTL ports, on their sides | a model written with the port drivers in; `in_valid` moved to the east edge |
 
 Port-register skew, clock slew and the static drop per rail (3%) are judged
 by the sign-off command's clocks and ir checks. The clock tree stage also
@@ -127,8 +129,9 @@ packages when it is missing.
 | `model/` | SystemVerilog reference model, Murphi models in `model/murphi` |
 | `constraints/` | SDC for the func and shift modes, in ps and fF |
 | `flow/` | technology script, synthesis settings and own Tcl stages |
-| `scripts/` | own checks: floorplan, scan, reset, power, layout |
+| `scripts/` | own checks: floorplan, scan, reset, power, layout, views |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, model checking |
 | `runs/` | run table and records of the runs that decided something |
+| `views/` | committed hand-off views: LEF abstract and Liberty models, written by `scripts/views/write_views.tcl` |
 | `tests/` | inputs that the checks read |
