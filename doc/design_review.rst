@@ -520,6 +520,227 @@ scan capture a pattern can open any branch, because the activity flags and
 reset copies are scan flops. A core reset during a link reset opens every
 branch of both domains through the FIFO synchronizers' copies.
 
+The findings G14 to G23 come from a later review that read only the
+requirements and the changed specification, and none of their covers is
+written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G14
+     - Every stream is acknowledged and every branch is closed. At edge 0
+       the ack port takes a restart ack for stream 2, which no longer
+       waits. S1 opens at edge 1 on ``message_valid``, and at edge 2 the
+       decision sets ``dropped_q`` and empties the decision stage. Section
+       7.5.1 first defines the flag as the region's next state, and the S
+       flag of section 7.5.2 does not list ``dropped_q``. The S flag is
+       therefore low after edge 2 and S1 stays closed from edge 3, so
+       ``dropped_q`` stays set, W7 stays open on it, and DROPPED_ACKS
+       counts one at every edge until another event opens S1. With the
+       other definition of section 7.5.1 (present state ORed with the other
+       terms) the count is right, so the result depends on which of the two
+       the RTL takes.
+     - medium: a register counts without bound
+     - Define the flag once, as the present state ORed with the enable's
+       other terms. Add ``dropped_q`` to the S flag, and list in the table
+       every register that is a term of another region's enable.
+     - A bench run that sends a restart ack of a stream that does not wait
+       at full idle and then reads DROPPED_ACKS, which must read 1. Not yet
+       written.
+   * - G15
+     - Stream 0 is the last active stream. Its last ack is taken at edge 0
+       and decided at edge 2, where the acknowledged sequence advances and
+       section 2.5 loads the timer with TIMEOUT x (PRESCALE + 1).
+       ``unacked_any`` falls at edge 3. Section 2.5 then counts the timer
+       down every core cycle and gives no condition that stops it, and the
+       S flag holds S1 and S2 open while a timer runs. Both branches stay
+       open for a whole timeout after every last ack, about 0.7 mW at the
+       unit costs of case G13, which is more than the margin. At expiry
+       section 2.5 increments the retry count of a stream with nothing
+       outstanding, and with RETRY_LIMIT = 1 it fails the stream. Section
+       7.5.4 assumes that a timeout fires only while its stream has
+       unacknowledged packets, which section 2.5 does not state.
+     - medium: idle power and a false failure
+     - State in section 2.5 that a timer counts only while its stream is
+       active and is cleared when the stream stops being active. The S flag
+       then needs no timer term beyond ``unacked_any``.
+     - A bench assertion that S1 and S2 are closed within 6 edges of the
+       last ack of the last active stream, with TIMEOUT x (PRESCALE + 1)
+       above 2,000 cycles, and the power check with its idle window
+       starting at that ack. Not yet written.
+   * - G16
+     - core_rst_n is held for 4 cycles. ``u_core_reset_sync`` releases at
+       edge r and ``core_reset_seen`` at edge r + 1, so every leaf gate
+       forced by the copy passes edge r + 1 after the synchronous reset has
+       ended. By section 7.3 a group behind its own gate has no load
+       enable. The dropped-ack counter, whose gate opens on ``dropped_q`` or
+       the reset, then loads its count plus 1 at edge r + 1 and reads 1
+       after the reset. A stream timer that counts down wraps from 0 to
+       2^25 - 1 and holds S1 and S2 open. Section 7.5.5 states that every
+       such register holds or recomputes, but names no group and no check.
+     - medium: wrong register values after every core reset
+     - Force a leaf gate with the copy ANDed with the asserted synchronizer
+       output. The term rises only once the copy is set, when the
+       synchronizer output is already low, and falls at the release edge,
+       so the forced window ends with the synchronous reset. A reset
+       asserted again in the cycle after a release can change the term
+       asynchronously, but only while the registers are being reset.
+     - A bench check that reads DROPPED_ACKS and the timer state in the
+       first cycle after each reset alone and after both, and an assertion
+       that no register behind a forced leaf gate changes at the first edge
+       after the release unless its own load condition holds. Not yet
+       written.
+   * - G17
+     - The worst setup path of N1 ends at a leaf enable
+       (``g_stream[6].count_q``, -79.0 ps routed), and section 7.5.7
+       registers such an enable one cycle ahead, as the branch enables are.
+       A branch enable may be a superset because the leaf enables below it
+       still select the loads, but a leaf enable may not, because its groups
+       have no load enable (section 7.3). An epoch entry whose gate opens
+       one edge more than its write takes the committing packet's pointers
+       and sequence at that edge, and a later rewind reads a wrong first
+       flit. An exact enable registered ahead must be formed from the next
+       value of ``count_q``, which is the end of the one-cycle retirement
+       loop, so the loop that the requirements name as a risk gets longer.
+     - medium: epoch table overwritten, or a slower retirement loop
+     - State that a leaf enable registered ahead equals the enable that it
+       replaces at every edge. Form it from the registered inputs of the
+       stage that feeds the group (the commit, ``decide_valid`` and the
+       registered cover flags), not from the next value of ``count_q``.
+     - A bench assertion, bound to every registered leaf enable, that it
+       equals the unregistered expression in every cycle of every run, and
+       the routed slack of the retirement loop before and after. Not yet
+       written.
+   * - G18
+     - The transmit engine holds in_valid low and keeps driving in_data,
+       as a valid and ready stream allows. The 283 ingress port registers
+       sample it at every edge (section 7.5.3), so at idle about half of the
+       256 data bits toggle in each cycle, and so do the decode, the skid
+       inputs and the input stage multiplexers behind them. At 5 fF a bit
+       the output nets alone draw about 128 x 5 fF x (0.7 V)^2 x 1 GHz =
+       0.31 mW, before the flops' own power and the logic behind them. The
+       budget of section 7.5.8 prices these flops with static data, and
+       neither it nor section 12 asks the engine to hold its data. The 34
+       ack port registers behave the same way on a smaller scale.
+     - medium: the idle limit depends on the transmit engine
+     - Gate ``port_data``, ``port_sop``, ``port_eop`` and ``port_attr`` at
+       their leaf gates with in_valid and ``in_ready_q``, and keep
+       ``port_valid`` and ``in_ready_q`` ungated. in_valid arrives 450 ps
+       after the mean clock, and after one ICGx5 delay (about 60 ps), 70 ps
+       of gate setup and 30 ps of uncertainty about 390 ps remain for the
+       input buffer and the wire, so the first beat after idle is still
+       taken. The reason given in section 7.3 for leaving the port
+       registers ungated changes with it.
+     - The power check with an idle window in which the bench drives random
+       in_data with in_valid low, and the routed setup of the in_valid path
+       to the gates at SS. Not yet written.
+   * - G19
+     - Each branch gate is sized like the BUFx12 that it replaces and must
+       stay within 10 ps of it, with every register at the same depth.
+       N1's 32 buffers of that level drive about 600 flops each (19,136
+       flops in R12), but the regions differ by more than 20 to 1 (section
+       2.1). F1 and F2 hold 8 x 264 = 2,112 FIFO entry flops each, W7 holds
+       105 and W8 98. One gate cell cannot drive both loads within 10 ps,
+       so either a buffer level is added below the large gates or the small
+       regions arrive early. The FIFO entries are then clocked later than
+       the east register and the tag pipeline that write them, which costs
+       hold buffers on the 256-bit bus. T0 to T7 and S2 also lie
+       interleaved in the east region, so each of their subtrees spans the
+       whole unit.
+     - medium: skew between regions and hold repair on wide buses
+     - State a range of load for a branch gate (for example 300 to 900
+       flops). Split F1 and F2 into two gates each on the same enable, give
+       the small regions matched delay at their leaf level, and state the
+       allowed spread of the branch means at SS.
+     - The insertion-delay script on the clock-tree database, reporting the
+       mean insertion of each branch at SS, TT and FF against that spread,
+       and the count of hold buffers in the same run. Not yet written.
+   * - G20
+     - A flit is written into the empty FIFO at core edge 0, and the
+       synchronized write pointer shows it after link edge 2.
+       ``not_empty_q`` registers the comparison at link edge 3, and the
+       read side loads at edge 4, one link cycle later than the implemented
+       FIFO. L1's enable could be the comparison itself, because both of
+       its inputs (the synchronizer output and ``read_pointer``) are link_clk
+       registers, and a 5-bit comparison with the OR fits easily in the
+       700 ps that section 7.5.7 gives a branch enable. The extra cycle, the
+       change to the interface document and the new port figure buy
+       nothing.
+     - low: one link cycle of latency and an interface change
+     - Allow L1's enable to be the comparison of the synchronized write
+       pointer with the read pointer, and keep the FIFO latency of 3 link
+       cycles.
+     - A bench run that writes one flit into the empty FIFO at full idle
+       with eg_ready high and measures 3 link cycles to eg_valid, and the
+       setup slack of L1's enable at SS. Not yet written.
+   * - G21
+     - Section 7.5.7 gives the levels of core_clk's tree only. For link_clk
+       it gives the mean (415.8 ps) and a target of 430 ps, but not the
+       level that L1 and the link side's enable-tied gates take the place
+       of. If that tree has no such level above its leaf gates, L1 goes in
+       series and adds about 60 ps, which gives about 476 ps against the
+       target. The 600 and 430 ps targets are N1's means with about 15 ps
+       added, and the OCV argument of the same paragraph, which prices
+       unshared insertion, does not give them.
+     - low: target without a derivation
+     - Give link_clk's levels from the N1 report, name the level that L1
+       replaces, and derive each target as N1's mean plus the 10 ps allowed
+       for a gate in place of a buffer.
+     - The insertion-delay script on the clock-tree database for both
+       clocks at SS. Not yet written.
+   * - G22
+     - The trunk row counts N1's 40 BUFx12 of core_clk. link_clk's tree,
+       which runs from the south corridor to the east edge and toggles at
+       idle, is in no row. The trunk's 16 µW a buffer has no source, unlike
+       the other unit costs. The enable-tied gates are counted as one for
+       each 24 flops, but the 28 activity flags and the reset copies stand
+       with their regions in the west region, the bank channels of both
+       rows, the central strip and the east region, and each group needs a
+       gate of its own. Each part is small, but together they draw on the
+       0.52 mW margin that G13 and G15 already use.
+     - low: budget incomplete
+     - Add a row for link_clk's tree, give the source of the trunk's unit
+       cost, and count the enable-tied gates by the places where
+       always-clocked flops stand.
+     - The power check reporting power by instance group (core trunk, link
+       tree, branch and enable-tied gates, always-clocked flops), which
+       section 7.5.8 says it does not yet do. Not yet written.
+   * - G23
+     - A bench or script writer finds figures stated twice with different
+       values. The FIFO latency is 3 link cycles in section 2.9 and 4 in
+       section 7.5.4, and the port figure is 11 cycles in section 2.9
+       against a bound of 14 in section 7.5.4. The power check runs on the
+       placed netlist in section 7.4, is judged on the routed database only
+       in section 7.5.8, which also sets 13.4% for a placed result, and has
+       a limit of 15% with no database in section 11.4. The insertion
+       targets of 600 and 430 ps appear only in section 7.5.7, not in the
+       table of section 11.4, and the 50 ps port rule stands in sections
+       7.1, 7.5.7 and 11.4.
+     - low: ambiguous limits for verification
+     - Give the figures that the covers of section 7.5 check in one table
+       in section 7.5.9 (FIFO latency, idle ratio with its database, placed
+       threshold, insertion targets, port skew, branch and always-clocked
+       counts), and let sections 2.9, 7.4 and 11.4 refer to it.
+     - The power check and the insertion-delay script, each printing the
+       limit and the database that it used, so that a mismatch with the
+       table shows in the run. Not yet written.
+
+The same review worked further cases and found no fault in them. The first
+beat after idle reaches the commit, the banks, the record log and the epoch
+tables through the valid terms of section 7.5.4. A nack and a timeout follow
+the replay latency table in 8 cycles. A write of TIMEOUT reaches the timer
+product through ``timer_written``, and the last free of a record reaches the
+credit counters through the R flag. Each reset alone and both together open
+every branch of both domains from full idle. In scan shift every gate passes
+the clock. The branch enables have about 700 ps at SS, which the terms from
+other regions meet with buffering.
+
 5 Budgets
 =========
 
