@@ -1,5 +1,5 @@
 # ============================================================================
-# 2_1_floorplan.tcl : core outline from the cell and macro area
+# 2_1_floorplan.tcl : frozen core outline, rows and tracks
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/stages/settings.tcl
@@ -62,6 +62,13 @@ set row_height [micron [$site getHeight]]
 set site_width [micron [$site getWidth]]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set derived_width  $core_width
+set derived_height $core_height
+
+# The outline was frozen with the RTL. A later netlist keeps it, so the
+# derivation above only reports how far the utilization has moved.
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
 
 puts ""
 puts "Floorplan derivation"
@@ -79,8 +86,10 @@ if {$area_height < $least_height} {
     puts "  height is raised to the rows, the width keeps the ratio, and the"
     puts "  utilization falls below target"
 }
-puts [format "  core %.3f x %.3f um (rows of %.3f um, sites of %.3f um), ratio %.2f" \
-    $core_width $core_height $row_height $site_width [expr {$core_width / $core_height}]]
+puts [format "  derived core %.3f x %.3f um (rows of %.3f um, sites of %.3f um)" \
+    $derived_width $derived_height $row_height $site_width]
+puts [format "  frozen core %.3f x %.3f um, ratio %.2f" \
+    $core_width $core_height [expr {$core_width / $core_height}]]
 puts [format "  utilization at the floorplan %.1f%%" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts ""

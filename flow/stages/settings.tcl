@@ -9,6 +9,8 @@
 set target_utilization  0.52
 set aspect_ratio        1.6
 set core_margin         1.08
+set frozen_core_width   339.12
+set frozen_core_height  211.95
 set place_site          asap7sc7p5t
 
 # Minimum height of the central strip between the macro rows
