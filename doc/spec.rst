@@ -45,9 +45,9 @@ tracked streams                       parameter STREAMS, 8 by default, 8 to
                                       24 accepted (section 10)
 packet                                1 to 8 flits
 open fence epochs                     8 per stream
-size                                  about 50,000 placed instances and 20
-                                      macros as estimated, 73,568 placed at
-                                      STREAMS = 8 (run R12, section 10)
+size                                  about 77,000 placed cells and 20 macros
+                                      at STREAMS = 8 (section 10), against
+                                      the plan's estimate of about 50,000
 utilization at the first placement    52%
 SLVT share                            at most 32% of the cells
 idle power                            at most 15% of full-load standard-cell
@@ -1164,7 +1164,10 @@ fakeram_256x64 1.8 mW, both estimates at 1 GHz, so the macros draw
 16 x 3.0 + 4 x 1.8 = 55.2 mW. With the full-load standard-cell power of
 21.2 mW (section 7.4, an estimate without the clock tree) the block draws
 about 76.4 mW, 109 mA at 0.70 V, or 2.4 mA a feed point if it spreads evenly.
-Static IR drop has not yet been analysed.
+
+The sign-off command's ir check on the routed design of N1 gives 2.03% on
+VDD and 1.98% on VSS, at 92.4 mW with the workload's activity (record
+*Static IR drop, run N1*, made by ``make ir-report``).
 
 9 Technology
 ============
@@ -1173,8 +1176,7 @@ The requirements drop M8, M9 and their vias. A script run by make derives
 the platform from the installed ASAP7 kit into the build folder. It removes
 M8, M9, V7 and V8, with the vias and via rules that name them, from the
 technology LEF, the routing setup and the extraction rules, and changes
-nothing else. The kit's DRC and LVS decks are used unmodified, and sign-off
-reads the trimmed LEF as its platform technology.
+nothing else. The kit's DRC and LVS decks are used unmodified.
 
 The table gives what is removed from the technology LEF.
 
@@ -1218,6 +1220,19 @@ M7     vertical    64 nm
 RVT is the primary threshold (flops, clock buffers, taps), LVT is used for
 the rest, and SLVT for at most 32% of the cells.
 
+The sign-off configuration (``signoff/cholet_rtb.toml``) names no
+``[platform]``, so the sign-off command reads the kit's own technology LEF,
+with M1 to M9, while the flow routes on the trimmed platform with M1 to M7.
+This is deliberate. The trim removes layers and changes nothing else, so
+every rule of M1 to M7 is the kit's, and the kit's technology judges the
+routing exactly as the trimmed one would. The trimmed platform has a check
+of its own, the platform self-test (``make platform`` and its bad-input
+test), which finds no M8, M9, V7 or V8 left and every other line as
+shipped. That nothing lies above M7 is confirmed by the sign-off command's
+routing check (``[routing]`` top layer M7 for signals and supply) and by
+``make gds-layers`` on the GDS. Naming the trimmed platform in the
+configuration would add nothing to these checks.
+
 10 Sizing
 =========
 
@@ -1227,6 +1242,11 @@ macros. STREAMS moves it most, and the flit rate does not depend on it. The
 requirements estimate about 50,000 instances and accept STREAMS from 8 to 24
 once trial synthesis has been seen. The plan set STREAMS = 16 and costed a
 stream at about 1,400 placed cells.
+
+The estimate is corrected to about 77,000 placed cells and 20 macros at
+STREAMS = 8. No STREAMS value from 8 to 24 comes down to 50,000, and
+STREAMS = 8, the smallest, routes to 76,836 placed cells in S2 and 77,767
+in N1. The derivation follows.
 
 The count is close to F + k x STREAMS, where k is the cost of one stream (its
 combining slot, epoch table, replay context and timer) and F the part that
@@ -1250,7 +1270,10 @@ placement                          8         R9      86,263           .
 placement with setup repair        8         R10     86,263           .
 ASAP7 synthesis, frozen RTL        8         R12     73,109           19,136
 placement with setup repair        8         R12     73,568           .
-clock tree and hold repair         8         .       to be measured   .
+routed                             8         S2      76,836           .
+ASAP7 synthesis                    8         N1      71,550           19,136
+clock tree and hold repair         8         N1      77,340           .
+routed                             8         N1      77,767           .
 =================================  ========  ======  ===============  ==========
 
 The runs at 16 and at 8 streams used different revisions of the RTL (the
@@ -1278,10 +1301,30 @@ fewer streams. The area is nearer the plan than the count. R9 has 11,905 µm² o
 assumed.
 
 DR7 asks for the count after a trial placement with clock tree and hold
-repair. That run is under way, and its count is to be measured. The clock
-tree and hold buffers will add to the figures above. The RTL has also
-changed since R9 (more leaf gates, the restart tag), and the next synthesis
-will count it again.
+repair. From synthesis to the routed design N1 adds 6,217 cells. Placement
+adds 2,593 (2,133 of them buffers of the fanout cap), scan stitching 28,
+the clock gate copies 1,372, the tree 584, setup repair 24, hold repair
+1,189 and the repair at global route 427.
+
+The table below divides N1's synthesized netlist (the frozen RTL at
+STREAMS = 8) by unit. The netlist is flat, so a cell is counted in the unit
+named at the start of its instance name, or else of the net that it drives.
+ABC's gates and buffers carry neither, and each is counted in the unit of
+the nearest named cell in its fanout. The logic column holds every cell
+that is neither a flop nor a clock gate, buffers and inverters included.
+The table is generated by ``flow/scripts/unit_cells.py`` from
+``1_2_yosys.v``.
+
+.. include:: unit_cells.inc
+
+Four units hold three quarters of the cells. The payload log (its write
+buffers, read registers and bank multiplexer) and the egress FIFO (16
+entries of 264 bits with their 16:1 read multiplexer) do not depend on
+STREAMS, and take 42% together. The epoch tracker and the replay scheduler,
+which hold the per-stream tables, timers and contexts, take 33%. At
+STREAMS = 8 the part that depends on STREAMS is therefore about a third of
+the block, and each further stream adds more than the plan's 1,400 cells,
+so no larger STREAMS can bring the count nearer 50,000.
 
 11 Verification
 ===============
@@ -1443,33 +1486,11 @@ floorplan and scan check (in CI)           outline, keep-outs, pin sides,
 12 Integration notes
 ====================
 
-The NIC places four cholet_rtb blocks, one per port. Each block is flat, and
-the hand-off views are the GDS, a LEF abstract, Liberty timing models, the
-netlist, SPEF and the SDC of each mode.
-
-- The abstract has pins on M4 (west and east) and M5 (south) and no shape
-  above M7. The top must not route over the block on M8 or M9, because the
-  variant has none.
-- The port budgets of the interface document, section *Port timing*, count
-  from the mean clock arrival at the block's registers. The top balances its
-  clock to the block's insertion delay as the Liberty model states it.
-- core_clk and link_clk are asynchronous to each other. The block assumes
-  no phase relation between its clocks and those of the other blocks.
-- Each reset can be asserted alone and must be held for at least 4 cycles of
-  both clocks. The transmit engine must load the absolute credit message that
-  follows a core reset (interface document, section *Credit messages*).
-- The receiver must answer a restart packet with a restart ack that returns
-  the packet's restart tag (flit bits 79:64) in its sequence field. The block
-  drops a restart ack with any other sequence (interface document, section
-  *Acknowledgement rules*). The link layer need not discard ack messages in
-  flight at a core reset.
-- The restart tag counts core resets from the last link reset, so it tells
-  core resets apart only within one period between link resets.
-- Power is fed on M7 at the package's feed points, 40 µm apart, which land
-  on the block's own M7 straps. No grid of the NIC top lies between them and
-  the block, so the block's share of the 3% per rail is the whole of it. If
-  the NIC top adds grid between the bumps and these straps, its drop adds to
-  the block's, and the 3% must be split between the two levels before
-  either is signed off.
-- Scan has 16 chains, shifted at 100 MHz with ``scan_en`` high and both
-  resets released.
+The NIC places four cholet_rtb blocks, one per port. Each block is flat and
+is handed over as GDS, a LEF abstract, Liberty models at SS, TT and FF, the
+netlist, SPEF and the SDC of each mode, built by ``make views``. Pins,
+clocks, resets, port budgets, scan, power feed and the placement of the
+four copies are given in the document *cholet_rtb integration datasheet*,
+with the requirements on the transmit engine and the link layer. The
+static drop limit of 3% per rail is shared with the NIC top, because their
+drops add.

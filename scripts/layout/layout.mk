@@ -61,3 +61,19 @@ gds-layers-selftest: $(GDS_WORK)/m8_box.gds scripts/layout/gds_layers.py
 	    echo "GDS layer check passed a GDS with an M8 box"; exit 1; fi
 	grep "^FAIL M8: 1 shapes in 1 cells" $(GDS_WORK)/m8_box.log
 	@echo "GDS layer check failed on the M8 box, as it must"
+
+# ----------------------------------------------------------------------------
+# Clock figures per corner
+# ----------------------------------------------------------------------------
+
+CLOCK_ODB  ?= $(FINAL_ODB)
+CLOCK_SPEF ?= $(PNR_DIR)/6_final.spef
+CLOCK_WORK  = $(LAYOUT_DIR)/$(basename $(notdir $(CLOCK_ODB)))_clocks
+
+.PHONY: clock-report
+
+clock-report: $(CLOCK_ODB) $(CLOCK_SPEF) scripts/layout/clock_report.tcl
+	@mkdir -p $(CLOCK_WORK)
+	set -o pipefail; env PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(CLOCK_WORK) FLOW_THREADS=2 \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(CLOCK_WORK)/clock_report.txt \
+	    $(LAYOUT_OPENROAD) scripts/layout/clock_report.tcl 2>&1 | tee $(CLOCK_WORK)/clock_report.log

@@ -85,3 +85,20 @@ power-check-selftest: $(POWER_CHECK_INPUTS) tests/cases/power_tree_nets_dropped.
 	    echo "power check passed an idle dump without the clock tree"; exit 1; fi
 	grep "FAIL idle activity leaves [0-9]* clock network pins unannotated" $(POWER_DIR)/power_check_no_tree.log
 	@echo "power check failed on the dump without the clock tree, as it must"
+
+# ----------------------------------------------------------------------------
+# IR drop record
+# ----------------------------------------------------------------------------
+
+# IR_OUT is the --out folder of a sign-off run that held the ir check, for
+# example make ir-report IR_OUT=build/signoff IR_RUN=S3
+IR_RUN       ?= N1
+IR_RUN_LOWER  = $(shell echo $(IR_RUN) | tr A-Z a-z)
+IR_RECORD    ?= runs/ir_report_$(IR_RUN_LOWER).rst
+IR_IMAGE     ?= doc/images/ir_drop_$(IR_RUN_LOWER).png
+
+.PHONY: ir-report
+
+ir-report: scripts/power/ir_report.py signoff/cholet_rtb.limits.toml signoff/cholet_rtb_feed.toml
+	@test -n "$(IR_OUT)" || { echo "ir-report needs IR_OUT, the sign-off output folder"; exit 1; }
+	python3 scripts/power/ir_report.py --out $(IR_OUT) --run $(IR_RUN) --rst $(IR_RECORD) --image $(IR_IMAGE)

@@ -1,0 +1,367 @@
+.. ===========================================================================
+.. integration.rst : datasheet of cholet_rtb for chip integration
+.. ===========================================================================
+
+=======================================
+cholet_rtb integration datasheet
+=======================================
+
+cholet_rtb is the transmit retry buffer of one NIC port. It is a flat hard
+block on ASAP7 with nothing above M7, 20 SRAM macros and about 77,000 placed
+standard cells, and it runs core_clk and link_clk at 1.0 GHz each. The NIC
+places four copies, one per port, between the transmit engine on the west
+and the link layer on the east. Ports, formats and registers are given in
+the document *cholet_rtb interface*, and the design in *cholet_rtb
+specification*.
+
+The block is **not signed off**. The figures below come from run N1 (the
+flow of commit 086f88f, routed to GDS), read from its final database, its
+extracted parasitics and its sign-off ir check. N1 is not a complete
+sign-off run, and its setup slack at SS is -79.0 ps in the flow's own
+extraction (document *Runs*, record N1). The figures will be replaced from
+the release run.
+
+1 Outline and layers
+====================
+
+The table gives the physical figures of the block.
+
+=========================  ==================================================
+item                       value
+=========================  ==================================================
+die, frozen outline        341.28 x 214.11 µm (73,071 µm²), long east to west
+die in run N1              340.902 x 214.11 µm
+core                       core margin 1.08 µm on every side
+placed cells               77,767 standard cells and 20 macros (N1, routed)
+routing layers             M1 to M7, no shape on V7, M8, V8, M9 or above
+pin layers                 M4 on west and east, M5 on south
+supply                     VDD and VSS on M7 straps, 0.70 V typical
+=========================  ==================================================
+
+The outline was frozen at the RTL freeze from run R12. The floorplan stage
+derives the outline from the synthesized netlist, and N1's netlist had 1,559
+fewer cells than S2's, so its die came out 0.378 µm narrower than the frozen
+one. The hand-off views must have the frozen outline, so the floorplan must
+hold it before the release run.
+
+The top must not route over the block. The variant has no M8 or M9, and the
+block uses M1 to M7 over its whole area for signals and its own supply
+straps, so the whole outline is an obstruction on every routing layer.
+
+2 Pins
+======
+
+Pins are placed by the placement stage on the edges that the floorplan
+gives each interface (``flow/stages/2_3_pins.tcl``), at a least spacing of
+two tracks. Their order within an edge follows the cells behind them, so it
+is not the bit order. The table gives each interface's pins in run N1, read
+from the final DEF. Positions are along the edge from the die's lower-left
+corner.
+
+============  =====  =====  ====  ====================  ================
+interface     edge   layer  pins  span (µm)             least pitch (µm)
+============  =====  =====  ====  ====================  ================
+in\_          west   M4     284   y 83.868 to 213.372   0.096
+cpl\_         west   M4     34    y 2.076 to 120.924    0.096
+ack\_         east   M4     66    y 0.732 to 128.316    0.096
+eg\_          east   M4     266   y 70.620 to 129.084   0.096
+scan_in,      south  M5     32    x 155.484 to 158.460  0.096
+scan_out
+core_clk,     south  M5     5     x 185.052 to 185.436  0.096
+link_clk,
+resets,
+scan_en
+============  =====  =====  ====  ====================  ================
+
+Every signal pin is 0.084 x 0.024 µm on M4 and 0.024 x 0.084 µm on M5, on
+the kit's track grid (48 nm on both layers). The west edge holds 318 pins,
+the east edge 332 and the south edge 37, all south pins within the 30 µm
+span at the centre of the south edge (x = 155.45 to 185.45 µm) where the
+south macro row leaves its corridor. The supply is not on pins at the edge
+but on the M7 straps (section 7).
+
+3 Clocks
+========
+
+Both clocks enter at the south corridor. core_clk has a tree from the core's
+centre over every register, clock gate and SRAM clock tap. link_clk serves
+only the east edge (the read half of the egress FIFO, the egress output
+registers and the link domain's synchronizers). The two clocks are
+asynchronous, and the block assumes no phase relation to the clocks of the
+other blocks.
+
+The table gives the clocks in each mode.
+
+==========  =========  ============  ==================================
+clock       func       shift         note
+==========  =========  ============  ==================================
+core_clk    1000 ps    10,000 ps     uncertainty 30 ps setup, 10 ps hold
+link_clk    1000 ps    10,000 ps     asynchronous to core_clk in func,
+                                     timed with it in shift
+==========  =========  ============  ==================================
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers, so the top balances each clock to the insertion delay
+below. The figures are from ``scripts/layout/clock_report.tcl`` on N1's
+final database with its extracted parasitics, func mode, propagated clocks
+(register arrivals midway between early and late, as the sign-off command
+takes them, without macros and clock gates). The table gives the insertion
+delay of the registers and how far the port registers stand from the mean.
+
+==========  ======  =========  ===============  ===============  ==================
+clock       corner  registers  mean (ps)        least to most    port registers
+                                                (ps)             from the mean (ps)
+==========  ======  =========  ===============  ===============  ==================
+core_clk    SS      18,827     587.2            511.0 to 679.3   -45.5 to +34.4
+core_clk    TT      18,827     405.2            351.3 to 472.6   -33.6 to +34.3
+core_clk    FF      18,827     305.2            263.2 to 359.2   -27.8 to +32.1
+link_clk    SS      310        401.4            357.3 to 428.8   -44.1 to +14.0
+link_clk    TT      310        272.6            241.1 to 295.0   -31.5 to +9.2
+link_clk    FF      310        201.4            177.2 to 221.8   -24.2 to +5.7
+==========  ======  =========  ===============  ===============  ==================
+
+The limit on the port registers is 50 ps (5% of the period) from the mean
+at every corner, and the 388 core_clk and 276 link_clk port registers are
+within it at all three. The sign-off command's clocks check has not been
+run on N1.
+
+The SRAM clock pins are hung on the tree ahead of their bank's registers,
+so that each macro is clocked earlier than the registers that talk to it
+(target 85 ps at SS). This lead covers the macros' 50 ps input hold. The
+table gives the lead over the 20 macros.
+
+======  =========  =========  =========  =====================================
+corner  least      mean       most       least at
+======  =========  =========  =========  =====================================
+SS      39.1 ps    107.3 ps   155.7 ps   u_payload_log.g_bank[7].u_bank.u_sram_lo
+TT      21.0 ps    71.6 ps    108.1 ps   the same macro
+FF      10.8 ps    52.0 ps    81.8 ps    the same macro
+======  =========  =========  =========  =====================================
+
+The lead of each macro at each corner is in the report of
+``clock_report.tcl`` (``make clock-report``), which was run on N1 with 2
+threads.
+
+4 Resets
+========
+
+The block has one active-low reset for each clock, ``core_rst_n`` and
+``link_rst_n``. Each is asserted asynchronously and released through a
+two-flop synchronizer in its own domain. A reset of one domain alone has
+the outcome given below.
+
+==============  ===============================  ================================
+item            core_rst_n alone                 link_rst_n alone
+==============  ===============================  ================================
+log             cleared, logged packets lost     kept
+egress FIFO     emptied                          emptied
+``in_ready``    low in reset, high 4 cycles      unaffected
+                after the first credit message
+                is accepted
+``cpl_valid``   low in reset; the first word     unaffected
+                after it is the absolute credit
+                message
+``ack_ready``   low in reset                     unaffected
+``eg_valid``    low at once, until the flushed   low in reset
+                FIFO has new flits
+``eg_data``,    hold their last value            hold their last value
+tags
+streams         each sends a restart packet and  every stream with unacknowledged
+                waits for its restart ack        packets is rewound on release,
+                                                 as on a timeout
+restart tag     goes up by one                   count cleared; the tag of
+                                                 packets already made is kept
+==============  ===============================  ================================
+
+The resets can be asserted in any order and alone. Each must be held low
+for at least 4 cycles of both clocks, so both clocks must run during a
+reset. At power-up both resets are asserted. No port accepts a transfer while the logic behind it is in reset.
+
+The partners must do the following:
+
+- The transmit engine must load the absolute credit message that follows a
+  core reset in place of the credits that it held, and must send no beat on
+  credits held from before the reset.
+- The receiver must answer each restart packet with a restart ack that
+  returns the packet's restart tag (flit bits 79:64) in its sequence field.
+  The block drops any other restart ack. The link layer need not discard
+  acks in flight at a core reset.
+- The restart tag counts core resets since the last link reset, so it tells
+  core resets apart only between two link resets. The link layer must
+  therefore deliver no restart packet and no restart ack after a link reset
+  that was sent before it, in either direction (for example, by flushing the
+  port's link in both directions with the link reset). The tag is 16 bits,
+  so it also repeats after 65,536 core resets without a link reset.
+
+5 Port budgets
+==============
+
+The budgets outside the block are given below by interface and mode, as
+the constraints state them (``constraints/cholet_rtb_func.sdc``,
+``cholet_rtb_shift.sdc`` and ``cholet_rtb_crossings.sdc``). Each counts from
+the mean clock arrival at the block's registers. Every input is driven by
+BUFx2_ASAP7_75t_R and every output drives 10 fF. The minimum delay is 0 on
+every port.
+
+==========================  ==========  ================  ================
+ports                       clock       func, in / out    shift, in / out
+==========================  ==========  ================  ================
+in\_                        core_clk    450 / 450 ps      3000 / 3000 ps
+cpl\_                       core_clk    450 / 450 ps      3000 / 3000 ps
+ack\_                       core_clk    500 / 500 ps      3000 / 3000 ps
+eg\_                        link_clk    400 / 400 ps      3000 / 3000 ps
+scan_in, scan_en, scan_out  core_clk    300 / 300 ps      3000 / 3000 ps
+core_rst_n                  core_clk    300 ps            case 1
+link_rst_n                  link_clk    300 ps            case 1
+==========================  ==========  ================  ================
+
+In func mode ``scan_en`` is held at 0, and in shift mode ``scan_en``,
+``core_rst_n`` and ``link_rst_n`` are held at 1. The reset inputs are bounded
+to 1,000 ps to their synchronizers, without hold checks, because they are
+asynchronous. The two ready inputs are the tightest: ``eg_ready`` reaches
+the load enable of the 264 egress output registers, and ``cpl_ready`` that
+of the 33 completion output registers, in what is left of the cycle.
+
+6 Scan
+======
+
+The block has full scan in 16 chains, stitched by location after placement.
+In shift mode ``scan_en`` is 1, both resets are released and both clocks
+run at 100 MHz from the tester (10,000 ps, section 5). ``scan_en`` also
+drives the test enable of every clock gate, so every register is clocked
+in shift. The chain of ``scan_in[i]`` ends at ``scan_out[i]``. The table gives
+the chains after the clock tree of N1 (``reports/scan_chains_cts.txt``).
+
+=========  =====================  ==================  =====================
+chain      ports                  scan flops          lockup latch
+=========  =====================  ==================  =====================
+0          scan_in[0], scan_out   1,196 (303 on       scan_lockup_0
+           [0]                    link_clk, 893 on    (DLLx1_ASAP7_75t_R)
+                                  core_clk)
+1 to 5     scan_in[1..5],         1,196 each          none
+           scan_out[1..5]
+6 to 15    scan_in[6..15],        1,195 each          none
+           scan_out[6..15]
+=========  =====================  ==================  =====================
+
+The chains hold 19,126 scan flops. The link_clk flops lead chain 0, and the
+lockup latch, clocked by the last link_clk flop's clock, passes the chain
+to its core_clk part. A pattern therefore needs 1,196 shift cycles, 119.6 µs
+at 100 MHz. The flops of the reset synchronizers have an asynchronous reset
+and are not in the chains. ``make scan-shift`` shifts a pattern through each
+chain of the final netlist.
+
+7 Power
+=======
+
+The package lands VDD and VSS on M7 feed points at a 40 µm pitch, and the
+feed points land on the block's own full-height M7 straps. The table gives
+the feed points of each rail (``signoff/cholet_rtb_feed.toml``) in the
+block's coordinates.
+
+=====  ======  ==========================  ==========================
+rail   points  x (µm)                      y (µm)
+=====  ======  ==========================  ==========================
+VDD    45      4.168 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
+VSS    45      3.080 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
+=====  ======  ==========================  ==========================
+
+The sign-off command's ir check of N1, at the typical corner and the
+workload's power, gives the figures below (record *Static IR drop, run N1*,
+``runs/ir_report_n1.rst``).
+
+=====================================  ==================================
+figure                                 value
+=====================================  ==================================
+power, macros included                 92.4 mW
+current per rail at 0.70 V             132 mA
+mean current per feed point            2.93 mA
+static drop, VDD                       2.03% (14.2 mV)
+static drop, VSS                       1.98% (13.8 mV)
+left of the 3% for the top             0.97% (6.8 mV) on the worse rail
+=====================================  ==================================
+
+The limit is 3% per rail for the block and the top together, because their
+drops add. The block takes 2.03% of it when the feed points land directly on
+its straps. If the top puts any grid between the package and the block, that
+grid must drop at most 0.97% (6.8 mV), or the 3% must be split between the
+two levels and the block judged again against its part.
+
+8 Placing four copies
+=====================
+
+The four copies can be placed in one column, all in the same orientation
+(R0), with the west edges towards the transmit engine and the east edges
+towards the link layer. Each copy's south edge then faces the north edge of
+the copy below. That edge has no pins, and the channel between them carries
+the clocks, resets and scan of the copy above to its south corridor.
+
+The feed points of every copy must fall on the package's 40 µm grid, so the
+copies stand at a multiple of 40 µm. The table gives the figures for a pitch
+of 240 µm.
+
+=====================================  ==================================
+item                                   value
+=====================================  ==================================
+pitch of the copies, north to south    240 µm
+channel between copies                 25.89 µm
+column of four                         341.28 x 934.11 µm
+origin of each copy                    on the package grid less
+                                       (4.168, 21.080) µm for VDD
+=====================================  ==================================
+
+A mirrored copy (MX) would bring two south edges face to face, but its feed
+points move to y = 193.03 - 40 j µm in its own coordinates, so its origin
+must be chosen again for the package grid. Copies side by side would turn
+the east edge of one towards the west edge of the next, away from the link
+layer, and are not recommended. core_clk and link_clk of each copy may come
+from separate trees of the top, since the block needs no phase relation
+between copies.
+
+9 Hand-off views
+================
+
+The hand-off views are built by ``make views`` into ``build/views`` from the
+final database of the run. The table lists them.
+
+=================================  ==============================================
+view                               content
+=================================  ==============================================
+LEF abstract                       outline, signal pins on M4 and M5, supply
+                                   on M7, obstructions up to M7
+Liberty, SS, TT and FF             timing model of the block at each corner,
+                                   from the final netlist and its parasitics
+GDS                                the routed layout, with fill, as the flow
+                                   streams it
+netlist                            the final Verilog netlist, without fill and
+                                   taps
+SPEF, one for each corner          the extracted parasitics
+SDC, one for each mode             the func and shift constraints, with the
+                                   crossing constraints
+=================================  ==============================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+parasitics under the name of their corner. The Liberty models are only as
+good as the SRAM views behind them (section 10).
+
+10 Estimates
+============
+
+The SRAMs are the kit's fakeram macros, with a LEF abstract and a Liberty
+model at the typical corner only, which the flow uses at SS, TT and FF with
+10% derating. The figures below rest on them and are estimates.
+
+- Timing of every path into or out of a macro, at every corner, and so the
+  setup and hold slack of the read and write paths and the block's Liberty
+  models on those paths.
+- The SRAM clock lead (section 3), which depends on the macros' clock pin
+  load and the 50 ps input hold of their typical view.
+- Static IR drop, current per rail and per feed point (section 7). Each
+  macro draws the specification's estimate (3.0 mW for a 256x128 macro and
+  1.8 mW for a 256x64 macro) in addition to its Liberty power.
+- Macro area and obstructions in the LEF abstract, and the outline derived
+  from them.
+- Idle and full-load power of the standard cells, which leave the macros out.
+
+The clock insertion delay of the registers, the port budgets and the pin map
+do not rest on the SRAM models.

@@ -7,15 +7,14 @@ macros, and sends the flits to the link layer through an asynchronous FIFO.
 On a nack or a timeout it rewinds only the affected stream to the first
 packet of its oldest unsatisfied fence epoch, while the other streams keep
 sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
-1.0 GHz on both clocks.
+1.0 GHz on both clocks, with about 77,000 placed cells at STREAMS = 8.
 
-![Routed layout](doc/images/routed.png)
+<img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-The picture shows the routed design of the complete sign-off run S2: the
-payload banks as face-to-face macro pairs in the north and south rows, the
-record log at the east end of the north row, and the logic in the central
-strip and the west and east regions. It is made by `make picture-routed`
-from the final stage's own picture.
+The routed design of run S2: the payload banks as face-to-face macro pairs in
+the north and south rows, the record log at the east end of the north row,
+and the logic in the central strip and the west and east regions (`make
+picture-routed`, from the final stage's own picture).
 
 ## Targets
 
@@ -42,7 +41,7 @@ figure and cause), and then the own checks, of which power-check misses.
 | throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) | S2 |
 | starting utilization | 52% | 52.0% at floorplan, 52.7% placed, 53.6% routed | S2 |
 | outline | about 1.6:1, long east to west | core 339.12 x 211.95 µm (1.60:1), die 341.28 x 214.11 µm | S2 |
-| size | about 50,000 instances and 20 macros | 76,836 routed cells, 20 macros | S2 |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 76,836 routed cells, 20 macros | S2 |
 | metal stack | no shape above M7 | no shape on M8, M9, V7, V8 or V9 in the GDS | S2 |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 967,246 µm of signal wire | S2 |
 | bench, coverage, mutants | sign-off bars | 16 of 16 items; lines 99.21%, branches 97.95%; mutants 30 of 30, 20 of 20 in control logic | S2 |
@@ -54,19 +53,47 @@ earlier runs are R17 (the first route to GDS, `runs/r17_clock_tree_route.rst`)
 and S1 (the sign-off command on R17 in groups, `runs/s1_first_signoff.rst`).
 The run table is `runs/runs.rst`.
 
+## Closed and open
+
+Closed in S2, among the 24 checks that passed: the bench with its coverage
+and mutants, replay latency and throughput, equivalence of the synthesized
+and final netlists, crossings, placement, the grid, routing with nothing
+above M7, DRC, LVS and the constraints. The SLVT share, utilization, outline
+and metal stack also meet their targets by the own checks. The kit has no
+antenna rules, so the antenna check does not apply.
+
 The flow as committed now differs from S2's in five fixes for its misses:
 register arrays mapped to flops before synthesis's memory pass (rtl), a
 macro grid without its own M6 straps (ir), a fanout cap in the placement and
 tree repairs (electrical), setup from scan_en cut during hold repair (slack)
-and registers moved off the upper clock tree nets (clocks). They have been
-judged in run N1 (`runs/n1_flow_fixes.rst`), which routed them to GDS with 0
-violations and ran only the sign-off command's ir and rtl checks: both pass
-(VDD 2.03%, VSS 1.98%; 19,208 of 19,218 registers proved equal to the RTL),
-so their pending rows are gone. Setup at SS reads -79.0 ps in the flow's own
-extraction. The table above stays S2's until the next complete run.
+and registers moved off the upper clock tree nets (clocks). Run N1
+(`runs/n1_flow_fixes.rst`) routed them to GDS with 0 violations and ran only
+the sign-off command's ir and rtl checks. Both pass (VDD 2.03%, VSS 1.98%,
+`runs/ir_report_n1.rst`; 19,208 of 19,218 registers proved equal to the
+RTL), so their pending rows are gone. The table above stays S2's until the
+next complete run.
+
+Open, each with its figure and cause in `signoff/pending`: setup and hold
+(slack; setup at SS reads -79.0 ps in N1's own extraction), slew
+(electrical), clock pin slew and one port register (clocks), idle power
+(24.10% in S2), and the replay end rule of a stream whose walk a long
+rewind slows. N1's floorplan derived a die of 340.902 x 214.11 µm from its
+smaller netlist, narrower than the frozen outline, which the release run
+must hold.
 
 The RTL is frozen at commit 486ddf7. From then on an RTL change needs a
 reason from a report, a review finding or a failing test.
+
+## Hand-off views
+
+`make views` builds the views for chip integration into `build/views` from
+the final database: the LEF abstract, Liberty models at SS, TT and FF, the
+GDS, the netlist, SPEF for each corner and the SDC of each mode. The
+integration datasheet `doc/integration.rst` gives the pins, clocks, resets,
+port budgets, scan, power feed and the placement of the four copies, and
+marks the figures that rest on the SRAMs' typical-only and abstract models
+as estimates. `make ir-report IR_OUT=<sign-off output folder> IR_RUN=<run>`
+writes the IR drop record of a sign-off run.
 
 ## Building and testing
 
@@ -106,7 +133,8 @@ The own checks cover what the sign-off command does not measure. Each has a
 Port-register skew, clock slew and the static drop per rail (3%) are judged
 by the sign-off command's clocks and ir checks. The clock tree stage also
 reports the port-register skew, insertion delay and SRAM clock lead at each
-corner in `build/pnr/reports/cts_summary.txt`.
+corner in `build/pnr/reports/cts_summary.txt`, and `make clock-report` gives
+the same figures for the final database with its extracted parasitics.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
@@ -115,7 +143,7 @@ corner in `build/pnr/reports/cts_summary.txt`.
 The project needs these tools on the path: `signoff` (the sign-off command,
 which is the project's sign-off), OpenROAD-flow-scripts with its ASAP7
 platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
-Verilog, KLayout and Python 3. `make model` installs `rumur` from Debian's
+Verilog, KLayout and Python 3 with NumPy. `make model` installs `rumur` from Debian's
 packages when it is missing.
 
 ## Repository
@@ -129,6 +157,6 @@ packages when it is missing.
 | `flow/` | technology script, synthesis settings and own Tcl stages |
 | `scripts/` | own checks: floorplan, scan, reset, power, layout |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review, model checking |
-| `runs/` | run table and records of the runs that decided something |
+| `doc/` | specification, interface, integration datasheet, design review, model checking |
+| `runs/` | run table, records of the runs that decided something, IR drop records |
 | `tests/` | inputs that the checks read |
