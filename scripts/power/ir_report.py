@@ -303,11 +303,11 @@ def main():
         "3 Macro power",
         "=============",
         "",
-        "The SRAM views carry no realistic power, so the limits file states an estimate for",
-        "each macro at 1 GHz (``signoff/cholet_rtb.limits.toml``, ``[power] macro_mw``, from the",
-        "specification's power grid section). The sign-off command adds it to each instance's",
-        "own Liberty power at the workload. The table gives the estimate and the power that",
-        "the check applied.",
+        "For IR analysis the specification gives each SRAM macro an estimated power at 1 GHz",
+        "(*cholet_rtb specification*, section *Power grid*), which the limits file states as",
+        "``[power] macro_mw`` (``signoff/cholet_rtb.limits.toml``). The sign-off command adds it",
+        "to each instance's own Liberty power at the workload. The table gives the estimate and",
+        "the power that the check applied.",
         "",
     ]
     rows = []
@@ -334,8 +334,8 @@ def main():
         "====================",
         "",
         f"The limit is {limit_pct:g}% of the supply per rail, {limit_pct / 100 * volts * 1e3:.0f} mV at {volts:.2f} V. "
-        f"The block's worst rail takes",
-        f"{worst_pct:.2f}% of it, which leaves {left_pct:.2f}% ({left_pct / 100 * volts * 1e3:.1f} mV) "
+        f"The block's worse rail",
+        f"drops {worst_pct:.2f}%, which leaves {left_pct:.2f}% ({left_pct / 100 * volts * 1e3:.1f} mV) "
         f"for any grid of the NIC top",
         "between the package's feed points and the block's M7 straps. A top's drop adds to the",
         "block's, so the top must stay within that remainder, or the limit must be split between",
