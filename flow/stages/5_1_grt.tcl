@@ -13,6 +13,10 @@ set ::clock_tree_built 1
 read_constraints 1
 set_propagated_clock [all_clocks]
 set_routing_and_rc
+dict for {layer rc} $route_layer_rc {
+    lassign $rc resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 apply_dont_use
 set_case_analysis 0 [get_ports scan_en]
 

@@ -91,6 +91,22 @@ set route_adjustment    {M2 0.25 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
 # rules on every net.
 set clock_ndr_cleared   1
 
+# Wire resistance (kohm/um) and capacitance (fF/um) for the estimate from
+# global routes. The platform's capacitance reads 11 to 14 % under the
+# extraction on nets over 30 um, most on M4, M6 and M7, and setup at SS lost
+# 56 ps from global route to extraction. The capacitance here is fitted to
+# the extracted nets over 30 um. The resistance stays the platform's, which
+# is within 2 % of the extraction on the worst paths. Both are given: with a
+# capacitance alone, set_layer_rc left the layers without resistance.
+set route_layer_rc {
+    M2 {0.0462311 0.195}
+    M3 {0.0363251 0.163}
+    M4 {0.0203083 0.222}
+    M5 {0.0193005 0.186}
+    M6 {0.0118619 0.2015}
+    M7 {0.0125311 0.187}
+}
+
 # Setup repair at global route: the worst 10 % of violating endpoints
 set grt_repair_tns      10
 set grt_repair_passes   5
