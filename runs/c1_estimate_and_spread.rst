@@ -115,23 +115,60 @@ extraction (N1 final)                  -79.0 / -1.1     167.7 / +2.9     225.9 /
 
 The gap in worst setup at SS falls from 56.5 to 24.8 ps, and hold at SS
 now agrees within 1.3 ps. On the worst 20 paths the mean gap falls from
-67.6 to 38.2 ps. The data path is still 27.0 ps short, and the clock now
-reads 29 ps slow at the launch and 37 ps at the capture, because the clock
-nets, which matched before, now carry 12 % more capacitance. Layer values
-cannot separate the two, and the net effect of the clock on these paths is
-8 ps of pessimism.
+67.6 to 38.2 ps. The data path is still 27.0 ps short. The clock now reads
+29 ps late at the launch and 37 ps at the capture, because the clock nets,
+which matched before, now carry about 12 % more capacitance. The clock's
+net effect on these paths is still 8 ps of optimism (11 ps before), and
+layer values cannot correct clock and data nets apart.
 
 4 Global route with the correction (N1d)
 ----------------------------------------
 
 The global-route stage ran alone on a copy of N1's ``4_1_cts.odb`` with the
-corrected settings, 2 threads
-(``PNR_DIR=/var/cache/cholet-rtb/w_corr/grt_fix``). ``grt_summary.txt``,
-against N1c:
+corrected settings and 2 threads, in a folder of its own. Its
+``grt_summary.txt``, against N1c's:
 
-GRT_TABLE
+=============================  ===============  ===============  ===============  ========
+run, line                      SS setup/hold    TT setup/hold    FF setup/hold    cells
+=============================  ===============  ===============  ===============  ========
+N1c, after global route        -97.5 / -23.1    157.6 / -5.7     240.4 / -8.4     .
+N1c, after repair              -22.5 / +10.0    157.6 / +13.2    240.4 / +8.3     77,767
+N1d, after global route        -106.3 / -41.0   139.9 / -22.0    227.5 / -24.9    .
+N1d, after repair              -44.8 / +10.0    139.9 / +13.6    227.5 / -2.8     77,968
+=============================  ===============  ===============  ===============  ========
 
-RESULT_TEXT
+The first global route had the same input in both runs, so its lines
+differ by the estimate, and the rest is the repair's. Under the corrected estimate
+the setup repair inserted 7 buffers and resized 1,057 cells (876 s against
+191 s at 8 threads in N1c), and the hold repair inserted 143 hold buffers
+against N1c's 84 (558 cells on the summary's line against 401). Global
+routing has no overflow. The whole stage took 1,854 s at 2 threads.
+
+Each database read with both estimates shows what the repair gained:
+
+=====================================  ===============  ===============  ===============
+database                               platform values  corrected        extraction
+                                       SS setup/hold    SS setup/hold    SS setup/hold
+=====================================  ===============  ===============  ===============
+N1c (N1's 5_1_grt.odb)                 -22.5 / +10.0    -54.2 / -2.4     -79.0 / -1.1
+N1d                                    -30.6 / +15.2    -44.8 / +10.0    not routed
+=====================================  ===============  ===============  ===============
+
+Judged by the corrected estimate, which is the nearer to the extraction,
+N1d is 9.4 ps better in setup at SS and 12.4 ps better in hold than N1c.
+With the 24.8 ps that the corrected estimate still misses on N1, N1d would
+route at about -70 ps against N1's -79.0 ps; that figure is an expectation,
+not a measurement. N1d's worst setup path at global route runs from
+u_epoch_tracker.g_stream[1].acked[4] to
+u_replay_scheduler.lookup_sequence[7] (-44.8 ps), then from
+u_combiner.write_valid into bank 3's SRAM (-39.5 ps). Hold at FF reads
+-2.8 ps after the reroute at the end of the stage, and on N1 the extraction
+read FF hold 15 ps below the corrected estimate, so FF hold would likely
+route near -18 ps.
+
+The correction stays: it brings the stage's figures within 25 ps of the
+extraction at SS, against 56 ps, and lets the repair see the paths that
+routing makes critical. It does not close setup by itself.
 
 5 Hold cells on port inputs
 ---------------------------
@@ -200,9 +237,10 @@ spread.
 ------
 
 - Whether N1d's global-route figure holds after routing is not known: no
-  detailed routing was run. With the corrected estimate, 24.8 ps of the
-  56.5 ps gap remains at SS on N1, so the routed figure is expected about
-  that much below the global-route one.
+  detailed routing was run. About -70 ps at SS is expected.
+- FF hold: the corrected estimate still reads 15 ps above the extraction
+  on N1, and N1d ends the stage at -2.8 ps. A hold margin at FF, or a hold
+  repair after the final reroute, is needed before the next routed run.
 - The data path still reads 27 ps short on the worst paths (per-net
   coupling in the crowded strip), and the clock 29 to 37 ps long. A
   separate correction of the clock nets is not possible with layer values.

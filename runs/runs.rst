@@ -38,7 +38,12 @@ N1     8         cts       -8.5          .          -12.5       .         .     
 N1a    8         grt       -74.6         .          -59.4       0         .         .    .           .           n1_flow_fixes.rst
 N1c    8         grt       -22.5         .          +8.3        0         .         .    .           77,767      n1_flow_fixes.rst
 N1c    8         routed    -79.0         .          -8.0        0         .         0    .           77,767      n1_flow_fixes.rst
+N1d    8         grt       -44.8         .          -2.8        0         .         .    .           77,968      c1_estimate_and_spread.rst
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
+
+From N1d on, global-route figures use the wire capacitance fitted to the
+extraction, which reads N1c's global-route database 31.7 ps worse in setup
+at SS than the platform's values do.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between
