@@ -37,14 +37,15 @@ layer, taken from ``6_final.def`` (80,191 nets, R fitted within 0.2 %).
 
 The worst 20 paths lose 67.6 ps on average from estimate to extraction:
 
-=============================  ==============  =====================
-part of the path               mean change     note
-=============================  ==============  =====================
-data path                      +54.5 ps        wire capacitance
-launch clock latency           +13.1 ps
-capture clock latency          +1.9 ps
-setup time at the endpoint     +2.7 ps         slower slew
-=============================  ==============  =====================
+=============================  ==============  ==============
+part of the path               delay change    slack change
+=============================  ==============  ==============
+data path                      +54.5 ps        -54.5 ps
+launch clock latency           +13.1 ps        -13.1 ps
+capture clock latency          +1.9 ps         +1.9 ps
+setup time at the endpoint     +2.7 ps         -2.7 ps
+clock reconvergence credit     +0.6 ps         +0.6 ps
+=============================  ==============  ==============
 
 The data path takes most of it. On the 103 nets of those paths the
 estimate's capacitance is 15 % low (425 fF against 501 fF), while its
@@ -54,8 +55,8 @@ _116000_ +26.4 ps (15.9 to 22.8 fF), place12144 +13.6 ps (24.0 to 31.2 fF).
 
 Over all nets the estimate's capacitance equals the platform's per-layer
 values times the routed length on each layer (ratio 1.00 on nets over 30 um),
-so global routing neither shortens the nets nor assigns other layers than
-the router does. The extraction is 11 % higher than those values on nets of
+so the shortfall is not in the lengths or the layers that global routing
+gives. The extraction is 11 % higher than those values on nets of
 30 to 100 um and 14 % on longer ones. The platform's per-layer capacitance is
 low against the extraction, most on M4, M6 and M7. On M6 and M7 the
 signal wires run beside the power straps (M6 every 5.4 um, M7 every 10 um),
@@ -138,8 +139,8 @@ N1d, after repair              -44.8 / +10.0    139.9 / +13.6    227.5 / -2.8   
 =============================  ===============  ===============  ===============  ========
 
 The first global route had the same input in both runs, so its lines
-differ by the estimate, and the rest is the repair's. Under the corrected estimate
-the setup repair inserted 7 buffers and resized 1,057 cells (876 s against
+differ by the estimate, and the rest is the repair's. Under the corrected
+estimate the setup repair inserted 7 buffers and resized 1,057 cells (876 s against
 191 s at 8 threads in N1c), and the hold repair inserted 143 hold buffers
 against N1c's 84 (558 cells on the summary's line against 401). Global
 routing has no overflow. The whole stage took 1,854 s at 2 threads.
@@ -155,7 +156,8 @@ N1d                                    -30.6 / +15.2    -44.8 / +10.0    not rou
 =====================================  ===============  ===============  ===============
 
 Judged by the corrected estimate, which is the nearer to the extraction,
-N1d is 9.4 ps better in setup at SS and 12.4 ps better in hold than N1c.
+N1d is 9.4 ps better in setup and 12.4 ps better in hold at SS than N1c,
+but 10.1 ps worse in hold at FF (-2.8 against +7.3 ps).
 With the 24.8 ps that the corrected estimate still misses on N1, N1d would
 route at about -70 ps against N1's -79.0 ps; that figure is an expectation,
 not a measurement. N1d's worst setup path at global route runs from
@@ -185,13 +187,13 @@ ack_data[48]  hold19023   HB4xp67         8         165.1          +19.5
 ack_data[50]  hold19006   HB4xp67         8         162.7          +28.7
 ack_data[62]  hold19078   HB4xp67         2         173.0          +27.0
 ack_data[63]  hold19022   HB4xp67         2         180.0          +17.9
-ack_data[49]  hold19071   BUFx4           9         42            +166.6
-ack_data[51]  hold19007   BUFx4           6         41            +144.1
-ack_data[52]  hold19241   BUFx4           6         42            +145.1
+ack_data[49]  hold19071   BUFx4           9         42.1           +166.6
+ack_data[51]  hold19007   BUFx4           6         40.9           +144.1
+ack_data[52]  hold19241   BUFx4           6         42.2           +145.1
 ============  ==========  ==============  ========  =============  ==============
 
-None costs a setup miss in N1, but the HB4xp67 cells leave 18 to 29 ps,
-which the correction of section 3 can take away. Through them the worst FF
+None costs a setup miss in N1, but the HB4xp67 cells leave only 18 to
+29 ps in the extraction. Through them the worst FF
 hold slack is +64 to +70 ps, so at least one load of each bit needs far
 less delay than the cell gives. cpl_ready's hold cell (hold18832) now sits
 on a branch with one load, behind input129. scan_en has one HB4xp67 ahead
