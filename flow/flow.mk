@@ -171,6 +171,7 @@ check-floorplan-selftest: $(PLACED_ODB) scripts/check_floorplan.tcl tests/cases/
 
 GRT_ODB       := $(PNR_DIR)/5_1_grt.odb
 ROUTE_ODB     := $(PNR_DIR)/5_2_route.odb
+ECO_ODB       := $(PNR_DIR)/5_3_eco.odb
 FILL_ODB      := $(PNR_DIR)/6_1_fill.odb
 FINAL_ODB     := $(PNR_DIR)/6_final.odb
 FINAL_DEF     := $(PNR_DIR)/6_final.def
@@ -192,12 +193,16 @@ $(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $
 $(ROUTE_ODB): $(GRT_ODB) flow/stages/5_2_drt.tcl $(ROUTE_COMMON)
 	$(call run_stage,5_2_drt)
 
-$(FILL_ODB): $(ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
-	$(call run_stage,6_1_fill)
-
 $(RCX_ORDERED): $(PLATFORM_STAMP) flow/scripts/rcx_renumber.py
 	@mkdir -p $(PNR_DIR)
 	python3 flow/scripts/rcx_renumber.py $(PLATFORM_DIR)/rcx_patterns.rules $@
+
+# Fails when detailed routing leaves violations
+$(ECO_ODB): $(ROUTE_ODB) $(RCX_ORDERED) flow/stages/5_3_eco.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+	$(call run_stage,5_3_eco,RCX_RULES=$(RCX_ORDERED))
+
+$(FILL_ODB): $(ECO_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
+	$(call run_stage,6_1_fill)
 
 $(FINAL_ODB): $(FILL_ODB) $(RCX_ORDERED) flow/stages/6_2_final.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
 	$(call run_stage,6_2_final,RCX_RULES=$(RCX_ORDERED))

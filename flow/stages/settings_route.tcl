@@ -107,3 +107,17 @@ set route_iterations    64
 # filler of each (DPL-0050 with RVT fillers only)
 set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO on the extracted route
+# ----------------------------------------------------------------------------
+
+# Percent below the Liberty limits that the design repair aims for
+set eco_slew_margin     10
+set eco_cap_margin      10
+
+set eco_repair_tns      10
+set eco_repair_passes   5
+
+# Delay cell at a port's load by the hold shortfall in ps (the largest above)
+set eco_hold_steps      {8 HB1xp67_ASAP7_75t_R 16 HB2xp67_ASAP7_75t_R 24 HB3xp67_ASAP7_75t_R}

@@ -1,0 +1,428 @@
+# ============================================================================
+# 5_3_eco.tcl : repair on extracted parasitics, route again
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/stages/settings.tcl
+source $::env(PROJECT_ROOT)/flow/stages/settings_route.tcl
+source $::env(PROJECT_ROOT)/flow/stages/setup.tcl
+source $::env(PROJECT_ROOT)/flow/stages/late_reports.tcl
+
+set stage_start [clock seconds]
+load_corners $cts_corners
+read_db $pnr_dir/5_2_route.odb
+set_routing_and_rc
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# SPEF shares one name space between cells and nets, as Verilog does. The
+# SRAM clock taps and the scan lockup latch share their name with their
+# output net, whose parasitics are then lost, so those nets are renamed
+# here as the final stage renames them.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
+# Extracted as the final stage does it, with the rules' levels in order. Nets
+# that repair makes or splits have none and fall back to wire load models
+# (EST-0027); an estimate ahead of the extraction stops repair with EST-0104.
+define_process_corner -ext_model_index 0 X
+timed extract_parasitics -ext_model_file $::env(RCX_RULES)
+timed write_spef $pnr_dir/5_3_eco.spef
+
+set ::clock_tree_built 1
+read_constraints 1
+set_propagated_clock [all_clocks]
+apply_dont_use
+foreach corner $cts_corners {
+    read_spef -corner $corner $pnr_dir/5_3_eco.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set summary [open $pnr_dir/reports/eco_summary.txt w]
+proc note {text} {
+    global summary
+    puts $text
+    puts $summary $text
+    flush $summary
+}
+
+# Violating pins of one electrical check, and the worst excess
+proc electrical_misses {check} {
+    set text [sta::redirect_string_begin; report_check_types -$check -violators -digits 1; sta::redirect_string_end]
+    set count 0
+    set worst 0.0
+    foreach line [split $text \n] {
+        if {[regexp {^\S+\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$} $line -> limit value slack]} {
+            incr count
+            set worst [expr {max($worst, -$slack)}]
+        }
+    }
+    return [list $count $worst]
+}
+
+proc electrical_lines {title} {
+    foreach {check label} {max_slew "slew misses" max_capacitance "capacitance misses" max_fanout "fanout misses"} {
+        lassign [electrical_misses $check] count worst
+        note [format "  %-34s %8d %8.1f" "$label, $title" $count $worst]
+    }
+}
+
+note "ECO on the extracted route"
+slack_heading $summary
+slack_line $summary "routed, extracted"
+note [format "  %-34s %8s %8s" "" "pins" "worst"]
+electrical_lines "before"
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+
+# Master, place and the net on each pin, so that every net whose pins
+# changed or moved, pin swaps included, is routed again
+proc instance_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [instance_state $inst]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# Clock gates are free during repair, as at global route
+set held_gates {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend held_gates $inst
+    }
+}
+
+# The slew and capacitance margins cover the gap between this extraction
+# and sign-off's
+unset_case_analysis [get_ports scan_en]
+timed repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $cts_utilization
+set_case_analysis 0 [get_ports scan_en]
+timed repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_repair_tns -max_passes $eco_repair_passes \
+    -skip_last_gasp -max_utilization $cts_utilization -verbose
+set cells_setup [placed_cell_count]
+
+# Hold cells stay off the shared part of an input's net, from the port
+# through its buffers to the first fork. A delay there moves every path from
+# the input (S2: 124 ps on cpl_ready's branch, which its setup paths lost).
+# Those nets are held during hold repair, and a load that still misses gets
+# its own delay cell at its pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_branches {}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [lsearch $clock_ports [$term getName]] >= 0} {
+        continue
+    }
+    while {$net ne "NULL" && ![dict exists $port_branches [$net getName]]} {
+        dict set port_branches [$net getName] $net
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+foreach name [dict keys $port_branches] {
+    set_dont_touch [get_nets $name]
+}
+repair_hold_guarded 0
+
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set load_cells 0
+set load_misses {}
+for {set round 0} {$round < 3} {incr round} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set inserted 0
+    foreach {pin_name slack} $misses {
+        set pin [get_pins $pin_name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [lsearch [get_property $pin direction] input] < 0} {
+            continue
+        }
+        set net_name [get_full_name $net]
+        if {![dict exists $port_branches $net_name] && ![dict exists $load_misses $pin_name]} {
+            continue
+        }
+        set shortfall [expr {$hold_margin - $slack}]
+        set setup_slack 1e30
+        foreach setup_path [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
+            set setup_slack [expr {min($setup_slack, [get_property $setup_path slack])}]
+        }
+        # A delay cell is about three times slower at SS than at FF
+        if {$setup_slack < $setup_margin + 3.0 * $shortfall} {
+            dict set load_misses $pin_name skipped
+            continue
+        }
+        set cell [lindex $hold_cells end]
+        foreach {limit choice} $eco_hold_steps {
+            if {$shortfall < $limit} {
+                set cell $choice
+                break
+            }
+        }
+        unset_dont_touch $net
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin \
+            -location [list [micron $x] [micron $y]] -buffer_name eco_hold_$load_cells \
+            -net_name eco_hold_net_$load_cells
+        if {[dict exists $port_branches $net_name]} {
+            set_dont_touch $net
+        }
+        dict set load_misses $pin_name inserted
+        incr load_cells
+        incr inserted
+    }
+    if {$inserted == 0} {
+        break
+    }
+}
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+foreach name [dict keys $port_branches] {
+    unset_dont_touch [get_nets $name]
+}
+foreach inst $held_gates {
+    $inst setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Unchanged cells and threshold swaps keep their place; only new and resized
+# cells move
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master "" base
+    return $base
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+
+set added 0
+set resized 0
+set swapped 0
+set touched {}
+proc touch {name} {
+    global block touched
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $name $net
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [instance_state $inst]
+    if {![dict exists $before $name]} {
+        incr added
+    } else {
+        set old [dict get $before $name]
+        if {$old eq $state} {
+            continue
+        }
+        # A threshold swap in place keeps the footprint, pins and wires
+        lassign $old old_master old_location old_orient old_pins
+        lassign $state master location orient pins
+        if {$old_pins eq $pins && $old_location eq $location && $old_orient eq $orient} {
+            if {[footprint $old_master] eq [footprint $master]} {
+                incr swapped
+                continue
+            }
+        }
+        if {$old_master ne $master} {
+            incr resized
+        }
+
+        # In place, only the pins that changed nets; moved or resized, all
+        if {$old_location eq $location && $old_orient eq $orient
+            && [footprint $old_master] eq [footprint $master]} {
+            set old_nets [dict create {*}$old_pins]
+            foreach {pin net} $pins {
+                if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne $net} {
+                    touch $net
+                    if {[dict exists $old_nets $pin]} {
+                        touch [dict get $old_nets $pin]
+                    }
+                }
+            }
+            continue
+        }
+        foreach {pin net} $old_pins {
+            touch $net
+        }
+    }
+    foreach {pin net} [lindex $state 3] {
+        touch $net
+    }
+}
+set removed 0
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+        foreach {pin net} [lindex $state 3] {
+            touch $net
+        }
+    }
+}
+
+note [format "  %-34s %8d" "cells added" $added]
+note [format "  %-34s %8d" "  of them delay cells at port loads" $load_cells]
+note [format "  %-34s %8d" "cells removed" $removed]
+note [format "  %-34s %8d" "cells resized" $resized]
+note [format "  %-34s %8d" "threshold swaps in place" $swapped]
+note [format "  %-34s %8d" "port loads left to hold repair" \
+    [llength [lsearch -all [dict values $load_misses] skipped]]]
+note [format "  %-34s %8d" "nets routed again" [dict size $touched]]
+slack_line $summary "repaired, new nets unextracted"
+flush $summary
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Session-only via above M7, as in detailed route
+set tech [[ord::get_db] getTech]
+if {[$tech findVia VIA7Pad] eq "NULL"} {
+    set via [odb::dbTechVia_create $tech VIA7Pad]
+    foreach layer {M7 V9 Pad} {
+        odb::dbBox_create $via [$tech findLayer $layer] -50 -50 50 50
+    }
+    $via setDefault
+}
+
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+connect_supplies
+timed global_route -end_incremental -congestion_report_file $pnr_dir/reports/congestion_eco.rpt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock $min_clock_layer-$max_clock_layer
+
+# The router can stop with DRT-1231 on a pin of a net that was not touched,
+# whose neighbour moved. Those nets lose their wires too, and it runs again.
+set violations_file $pnr_dir/reports/eco_drt_violations.rpt
+for {set attempt 1} {1} {incr attempt} {
+    file delete $violations_file
+    set failed [catch {
+        tee -variable route_log [list timed detailed_route -output_drc $violations_file \
+            -droute_end_iter $route_iterations -verbose 1]
+    } message]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+        error "detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        set net [expr {$iterm ne "NULL" ? [$iterm getNet] : "NULL"}]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            puts "Route again: [$net getName] (pin $pin without access)"
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+if {![file exists $violations_file]} {
+    error "detailed route wrote no $violations_file"
+}
+set report [open $violations_file]
+set route_violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+note [format "  %-34s %8d" "detailed route violations" $route_violations]
+
+if {$route_violations > 0} {
+    write_db $pnr_dir/5_3_eco_failed.odb
+    close $summary
+    puts "ERROR detailed route left $route_violations violations; see $violations_file"
+    exit 1
+}
+save_stage 5_3_eco
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+timed extract_parasitics -ext_model_file $::env(RCX_RULES)
+timed write_spef $pnr_dir/5_3_eco.spef
+foreach corner $cts_corners {
+    read_spef -corner $corner $pnr_dir/5_3_eco.spef
+}
+slack_line $summary "routed again, extracted"
+electrical_lines "after"
+note [format "  %-34s %8d" "placed cells" [placed_cell_count]]
+note [format "  %-34s %8d" "stage run time (s)" [expr {[clock seconds] - $stage_start}]]
+close $summary
+file delete $pnr_dir/5_3_eco.spef
