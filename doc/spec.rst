@@ -905,8 +905,8 @@ floorplan and 52.7% placed. This outline is the one reported for the RTL
 freeze.
 
 The RTL is frozen at commit 486ddf7. From then on an RTL change needs a
-reason from a report, a review finding or a failing test, and none has been
-made. The frozen outline is a die of 341.28 x 214.11 µm (1.59 to 1) around a
+reason from a report, a review finding or a failing test. The changes made
+since are listed in section 13. The frozen outline is a die of 341.28 x 214.11 µm (1.59 to 1) around a
 core of 339.12 x 211.95 µm (1.60 to 1), read from the placed database of
 R12.
 
@@ -1473,3 +1473,78 @@ netlist, SPEF and the SDC of each mode.
   either is signed off.
 - Scan has 16 chains, shifted at 100 MHz with ``scan_en`` high and both
   resets released.
+
+13 Changes after the RTL freeze
+===============================
+
+Each change below is made for a line of a timing report and leaves the
+behaviour at the ports cycle for cycle as it was. Its figures are in run
+record T2 (``runs/t02_gate_enable_setup.rst``).
+
+13.1 Epoch table gate enables
+-----------------------------
+
+Reason: the final timing report of run N1 at SS (``final_timing.rpt``)
+starts with -79.0 ps at the enable of
+``u_epoch_tracker.g_stream[5].g_entry_gate[4].u_last_gate``, launched by
+``g_stream[6].count_q[0]``. Of the 30 worst core_clk paths, 10 end at the
+enables of the tracker's entry and state gates, 8 to 15 cells deep. Each
+enable held the whole commit decision (epoch full and open flags, bank write
+ready, the stream select) and the tail as head plus count, and a gate's
+enable is due about one leaf insertion delay ahead of its registers' data.
+
+Change: the combiner registers ``commit_soon``, one bit per stream, which is
+set for the next cycle when the stream's slot is due, its beat is staged,
+its request is in assembly, or the restart counter points at it or at the
+stream before it. It may name streams that then do not commit, but never
+misses one that does. The tracker keeps the tail as a one-hot register
+(``tail_select``) next to head and count. Its gates are enabled as the table
+gives.
+
+=====================  ==========================================  ==============================
+gate                   enable                                      write condition in the flops
+=====================  ==========================================  ==============================
+entry first pointers   commit_soon, tail entry, table not full     none
+entry last sequence    commit_soon, tail entry or the one before   commit to that entry
+open epoch pointers    commit_soon                                 commit of a new epoch
+stream state           commit_soon, ack, failure, retirement,      head_covered only: an event
+                       idle close, reset                           of the stream
+=====================  ==========================================  ==============================
+
+An extra load of the first pointers lands on the entry at the tail, which
+lies outside the table unless it is full, so it is never read. The last
+sequences and the open epoch's pointers are read in every cycle, so their
+flops hold by their write condition, against the rule of section 7.3. This
+costs a multiplexer on each of the 1,192 flops. Assertions in
+``rtb_epoch_tracker`` check in every bench run that each write of an entry,
+of the open epoch's pointers and of the stream state falls in a cycle with
+its gate enabled, that an extra first-pointer load falls outside the table,
+and that ``tail_select`` equals head plus count.
+
+13.2 Combiner flush choice
+--------------------------
+
+Reason: in the same report the flush registers (``u_combiner.flush_payload``
+and its fields) follow with -71.7 ps from ``u_combiner.write_valid``, 18 to 19
+cells deep, and 13 of the 30 worst paths end there. The commit decision
+removed the flushing slot from the candidates, and the lowest remaining slot
+then selected 207 bits from the eight slots.
+
+Change: the next choice is either the present one, whose contents the flush
+registers already hold, or the lowest due slot other than the present one.
+That slot's contents are selected from registers alone, and the commit only
+decides whether they are loaded (``flush_take``). The flush gate is enabled
+when such a slot exists. An assertion in ``rtb_combiner`` checks that the
+slot loaded, or the one held, is the slot that the former choice picks.
+
+13.3 Write bus select
+---------------------
+
+Reason: 3 of the 30 paths end at ``u_combiner.write_data`` (-67.3 ps, 14 cells
+deep), where ``commit_ok`` chose between the packet header and a body beat.
+
+Change: within a cycle with the write gate open, ``commit_ok`` equals
+``commit_want``, because a body beat is written only while no commit is
+wanted. The select uses ``commit_want``, which is formed from registers, and
+an assertion checks the equality in every cycle.
+

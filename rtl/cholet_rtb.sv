@@ -126,6 +126,7 @@ module cholet_rtb
   logic                         restart_done;
   logic                         commit_valid;
   logic [STREAMS-1:0]           commit_streams;
+  logic [STREAMS-1:0]           commit_soon;
   logic [SEQ_BITS-1:0]          commit_sequence;
   logic                         commit_new_epoch;
   logic                         commit_restart;
@@ -294,6 +295,7 @@ module cholet_rtb
     .restart_done         (restart_done),
     .commit_valid         (commit_valid),
     .commit_streams       (commit_streams),
+    .commit_soon          (commit_soon),
     .commit_sequence      (commit_sequence),
     .commit_new_epoch     (commit_new_epoch),
     .commit_restart       (commit_restart),
@@ -411,6 +413,7 @@ module cholet_rtb
     .scan_en              (scan_en),
     .commit_valid         (commit_valid),
     .commit_streams       (commit_streams),
+    .commit_soon          (commit_soon),
     .commit_sequence      (commit_sequence),
     .commit_new_epoch     (commit_new_epoch),
     .commit_restart       (commit_restart),

@@ -40,6 +40,7 @@ module rtb_combiner
   output logic                        restart_done,
   output logic                        commit_valid,
   output logic [STREAMS-1:0]          commit_streams,
+  output logic [STREAMS-1:0]          commit_soon,
   output logic [SEQ_BITS-1:0]         commit_sequence,
   output logic                        commit_new_epoch,
   output logic                        commit_restart,
@@ -185,6 +186,12 @@ module rtb_combiner
   // The chosen slot's contents are registered with the choice. A due slot takes no
   // more elements, so they cannot change before the flush.
   logic [STREAMS-1:0] candidate_select;
+  logic [STREAMS-1:0] other_ready;
+  logic [STREAMS-1:0] other_select;
+  logic               other_any;
+  logic               chosen_lowest;
+  logic               flush_now;
+  logic               flush_take;
   logic               flush_fence;
   logic [11:0]        flush_destination;
   logic [1:0]         flush_elements;
@@ -193,9 +200,17 @@ module rtb_combiner
 
   assign candidate_select = flush_candidates & ~(flush_candidates - 1'b1);
 
+  // The next choice is either the present one, whose contents are already held, or
+  // the lowest other due slot. That slot's contents are selected from registers
+  // alone, and the commit only decides whether they are loaded.
+  assign other_ready   = slot_ready & ~flush_select;
+  assign other_select  = other_ready & ~(other_ready - 1'b1);
+  assign other_any     = other_ready != '0;
+  assign chosen_lowest = flush_any && ((slot_ready & (flush_select - 1'b1)) == '0);
+
   rtb_clock_gate u_flush_gate (
     .clk       (clk),
-    .enable    (candidate_any),
+    .enable    (other_any),
     .scan_en   (scan_en),
     .gated_clk (flush_clk)
   );
@@ -210,15 +225,17 @@ module rtb_combiner
     elements_next    = '0;
     payload_next     = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      fence_next       = fence_next       | (candidate_select[s] & slot_fence[s]);
-      destination_next = destination_next | ({12{candidate_select[s]}} & slot_destination[s]);
-      elements_next    = elements_next    | ({2{candidate_select[s]}} & slot_count[s]);
-      payload_next     = payload_next     | ({192{candidate_select[s]}} & slot_payload[s]);
+      fence_next       = fence_next       | (other_select[s] & slot_fence[s]);
+      destination_next = destination_next | ({12{other_select[s]}} & slot_destination[s]);
+      elements_next    = elements_next    | ({2{other_select[s]}} & slot_count[s]);
+      payload_next     = payload_next     | ({192{other_select[s]}} & slot_payload[s]);
     end
-    flush_fence       <= fence_next;
-    flush_destination <= destination_next;
-    flush_elements    <= elements_next;
-    flush_payload     <= payload_next;
+    if (flush_take) begin
+      flush_fence       <= fence_next;
+      flush_destination <= destination_next;
+      flush_elements    <= elements_next;
+      flush_payload     <= payload_next;
+    end
   end
 
   // ==========================================================================
@@ -372,6 +389,8 @@ module rtb_combiner
   end
 
   assign commit_ok = commit_want && write_ready[flit[2:0]] && !blocked && !queue_almost_full;
+  assign flush_now  = commit_ok && (kind == COMMIT_SLOT);
+  assign flush_take = flush_now || !chosen_lowest;
   assign epoch     = restart ? 8'd0 : (new_epoch ? stream_epoch + 1'b1 : stream_epoch);
 
   assign commit_sequence = restart ? 16'd0 : stream_last + 1'b1;
@@ -455,8 +474,11 @@ module rtb_combiner
     .gated_clk (write_clk)
   );
 
+  // In a cycle with the write gate open, commit_ok equals commit_want, because a body
+  // beat is written only while no commit is wanted. The register select avoids the
+  // write-ready and epoch-full terms of commit_ok.
   always_ff @(posedge write_clk) begin
-    if (commit_ok) begin
+    if (commit_want) begin
       write_flit <= flit;
       write_data <= {payload, header};
     end else begin
@@ -539,6 +561,44 @@ module rtb_combiner
       saved_credits <= elements - 1'b1;
     end else begin
       saved_credits <= '0;
+    end
+  end
+
+  // ==========================================================================
+  // Streams that may commit in the next cycle
+  // ==========================================================================
+
+  // The epoch tracker's clock gates take this register as their enable, so no
+  // commit logic lies in front of them. It may name more streams than commit, but
+  // never fewer: the restart counter's stream and the one after it, the request's
+  // stream while a request is in assembly or a beat waits, the staged beat's
+  // stream, and every due slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_soon <= '1;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        commit_soon[s] <= slot_ready[s] ||
+                          (stage_valid && stage_select[s]) ||
+                          (head_select[s] && (request_active || head_pending || stage_valid)) ||
+                          (restart_active && (restart_select[s] || (s > 0 && restart_select[(s + STREAMS - 1) % STREAMS])));
+      end
+    end
+  end
+
+  // Enable and select checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!commit_want || (commit_select & ~commit_soon) == '0);
+      assert (!(commit_ok || body_write) || (commit_ok == commit_want));
+      assert (!flush_any || (flush_select & ~slot_ready) == '0);
+      if (candidate_any) begin
+        if (other_any && flush_take) begin
+          assert (other_select == candidate_select);
+        end else begin
+          assert (candidate_select == flush_select);
+        end
+      end
     end
   end
 

@@ -14,6 +14,7 @@ module rtb_epoch_tracker
   // Packet commit
   input  logic                        commit_valid,
   input  logic [STREAMS-1:0]          commit_streams,
+  input  logic [STREAMS-1:0]          commit_soon,     // superset of next cycle's commit_streams
   input  logic [SEQ_BITS-1:0]         commit_sequence,
   input  logic                        commit_new_epoch,
   input  logic                        commit_restart,
@@ -89,6 +90,9 @@ module rtb_epoch_tracker
     logic                   head_closed;
     logic                   retire;
     logic                   close;
+    logic                   idle_close;
+    logic                   state_event;
+    logic [EPOCHS-1:0]      tail_select;
     logic                   due_close;
     logic [ENTRY_BITS-1:0]  tail;
     logic                   table_clk;
@@ -134,13 +138,18 @@ module rtb_epoch_tracker
     assign due_close = (open_records[7] || far_q) && (count_q != 4'(EPOCHS));
 
     // Implicit close of the open epoch, unless a packet joins it in this cycle
-    assign close = open_flag && !commit_hit && (seq_at_least(acked, assigned) || due_close);
+    assign idle_close = open_flag && (seq_at_least(acked, assigned) || due_close);
+    assign close      = idle_close && !commit_hit;
 
-    assign state_enable = !rst_n || commit_hit || ack_hit || fail_hit || retire || close;
+    // Gate enables take the combiner's registered commit_soon in place of commit_hit,
+    // so they are asserted in some cycles without a write. Registers that would then
+    // load a different value are held by their own write condition.
+    assign state_event  = commit_hit || ack_hit || retire || close;
+    assign state_enable = !rst_n || commit_soon[s] || ack_hit || fail_hit || retire || idle_close;
 
     rtb_clock_gate u_table_gate (
       .clk       (clk),
-      .enable    (commit_hit && commit_new_epoch),
+      .enable    (commit_soon[s]),
       .scan_en   (scan_en),
       .gated_clk (table_clk)
     );
@@ -157,17 +166,28 @@ module rtb_epoch_tracker
     for (genvar e = 0; e < EPOCHS; e++) begin : g_entry_gate
       logic first_clk;
       logic last_clk;
+      logic first_enable;
+      logic last_enable;
+      logic last_write;
+
+      assign last_write  = commit_hit && (commit_new_epoch ? tail_select[e] : tail_select[(e + 1) % EPOCHS]);
+
+      // The first pointers are loaded without a write condition. The entry at the
+      // tail lies outside the table unless the table is full, so an extra load
+      // there is never read, and a full table takes no new epoch.
+      assign first_enable = commit_soon[s] && tail_select[e] && !count_q[ENTRY_BITS];
+      assign last_enable  = commit_soon[s] && (tail_select[e] || tail_select[(e + 1) % EPOCHS]);
 
       rtb_clock_gate u_first_gate (
         .clk       (clk),
-        .enable    (commit_hit && commit_new_epoch && (tail == 3'(e))),
+        .enable    (first_enable),
         .scan_en   (scan_en),
         .gated_clk (first_clk)
       );
 
       rtb_clock_gate u_last_gate (
         .clk       (clk),
-        .enable    (commit_hit && (commit_new_epoch ? (tail == 3'(e)) : (tail == 3'(e + 1)))),
+        .enable    (last_enable),
         .scan_en   (scan_en),
         .gated_clk (last_clk)
       );
@@ -184,7 +204,19 @@ module rtb_epoch_tracker
       end
 
       always_ff @(posedge last_clk) begin
-        entry_last <= commit_sequence;
+        if (last_write) begin
+          entry_last <= commit_sequence;
+        end
+      end
+
+      // Gates cover every write as first formed from head and count, and an
+      // extra first-pointer load falls outside the table
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          assert (!(commit_hit && commit_new_epoch && (tail == 3'(e))) || first_enable);
+          assert (!(commit_hit && (commit_new_epoch ? (tail == 3'(e)) : (tail == 3'(e + 1)))) || last_enable);
+          assert (!first_enable || ({1'b0, 3'(e) - head_q} >= count_q));
+        end
       end
 
       assign last_q[e]   = entry_last;
@@ -206,17 +238,24 @@ module rtb_epoch_tracker
         number       <= '1;
         head_last    <= '0;
         head_covered <= 1'b0;
+        tail_select  <= EPOCHS'(1);
       end else if (fail_hit) begin
         count_q  <= '0;
         open_flag <= 1'b0;
+        tail_select <= EPOCHS'(1) << head_q;
       end else begin
         if (retire) begin
           head_q  <= next_head;
           retired <= head_last;
         end
         head_last    <= next_last;
-        head_covered <= retire ? move_covered : stay_covered;
+        if (state_event) begin
+          head_covered <= retire ? move_covered : stay_covered;
+        end
         count_q <= count_q + 4'(commit_hit && commit_new_epoch) - 4'(retire);
+        if (commit_hit && commit_new_epoch) begin
+          tail_select <= {tail_select[EPOCHS-2:0], tail_select[EPOCHS-1]};
+        end
 
         if (commit_hit) begin
           assigned <= commit_sequence;
@@ -238,8 +277,19 @@ module rtb_epoch_tracker
     end
 
     always_ff @(posedge table_clk) begin
-      open_first_record <= commit_record;
-      open_first_flit   <= commit_flit;
+      if (commit_hit && commit_new_epoch) begin
+        open_first_record <= commit_record;
+        open_first_flit   <= commit_flit;
+      end
+    end
+
+    // Gates cover every write, and the tail register follows head and count
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(state_event || fail_hit) || state_enable);
+        assert (!commit_hit || commit_soon[s]);
+        assert (tail_select == EPOCHS'(1) << tail);
+      end
     end
 
     // Distance of the open epoch behind the write position, cleared for a new epoch
