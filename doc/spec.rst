@@ -1505,21 +1505,27 @@ gives.
 gate                   enable                                      write condition in the flops
 =====================  ==========================================  ==============================
 entry first pointers   commit_soon, tail entry, table not full     none
-entry last sequence    commit_soon, tail entry or the one before   commit to that entry
+entry last sequence    commit_soon, newest entry (before the       none, loads ``assigned``
+                       tail)
 open epoch pointers    commit_soon                                 commit of a new epoch
 stream state           commit_soon, ack, failure, retirement,      head_covered only: an event
                        idle close, reset                           of the stream
 =====================  ==========================================  ==============================
 
 An extra load of the first pointers lands on the entry at the tail, which
-lies outside the table unless it is full, so it is never read. The last
-sequences and the open epoch's pointers are read in every cycle, so their
-flops hold by their write condition, against the rule of section 7.3. This
-costs a multiplexer on each of the 1,192 flops. Assertions in
-``rtb_epoch_tracker`` check in every bench run that each write of an entry,
-of the open epoch's pointers and of the stream state falls in a cycle with
-its gate enabled, that an extra first-pointer load falls outside the table,
-and that ``tail_select`` equals head plus count.
+lies outside the table unless it is full, so it is never read. The newest
+entry's last sequence always equals the stream's last assigned sequence, so
+the table reads it from ``assigned``, and the entry's own register takes a
+copy of ``assigned`` in every enabled cycle. The copy stops changing when a
+new epoch opens behind the entry, which is a cycle with the gate enabled, so
+an extra load only repeats the value. This costs a multiplexer on the read
+side of each of the 1,024 last-sequence registers, from registers alone. The
+open epoch's pointers are read in every cycle, so their 168 flops hold by
+their write condition. Assertions in ``rtb_epoch_tracker`` check in every
+bench run that each write of an entry, of the open epoch's pointers and of
+the stream state falls in a cycle with its gate enabled, that an extra
+first-pointer load falls outside the table, and that ``tail_select`` equals
+head plus count.
 
 13.2 Combiner flush choice
 --------------------------

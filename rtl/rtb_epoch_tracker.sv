@@ -162,21 +162,24 @@ module rtb_epoch_tracker
     );
 
     // Epoch entries, each with its own gates: the first pointers are written when the
-    // entry opens, the last sequence with every packet that joins it
+    // entry opens, the last sequence when the entry stops being the newest
     for (genvar e = 0; e < EPOCHS; e++) begin : g_entry_gate
       logic first_clk;
       logic last_clk;
       logic first_enable;
       logic last_enable;
-      logic last_write;
-
-      assign last_write  = commit_hit && (commit_new_epoch ? tail_select[e] : tail_select[(e + 1) % EPOCHS]);
+      logic newest;
 
       // The first pointers are loaded without a write condition. The entry at the
       // tail lies outside the table unless the table is full, so an extra load
       // there is never read, and a full table takes no new epoch.
       assign first_enable = commit_soon[s] && tail_select[e] && !count_q[ENTRY_BITS];
-      assign last_enable  = commit_soon[s] && (tail_select[e] || tail_select[(e + 1) % EPOCHS]);
+
+      // The newest entry's last sequence is the stream's last assigned one, so it is
+      // read from there, and the entry keeps a copy that freezes when a new epoch
+      // opens behind it. An extra load copies the same value.
+      assign newest      = tail_select[(e + 1) % EPOCHS];
+      assign last_enable = commit_soon[s] && newest;
 
       rtb_clock_gate u_first_gate (
         .clk       (clk),
@@ -204,9 +207,7 @@ module rtb_epoch_tracker
       end
 
       always_ff @(posedge last_clk) begin
-        if (last_write) begin
-          entry_last <= commit_sequence;
-        end
+        entry_last <= assigned;
       end
 
       // Gates cover every write as first formed from head and count, and an
@@ -214,12 +215,12 @@ module rtb_epoch_tracker
       always_ff @(posedge clk) begin
         if (rst_n) begin
           assert (!(commit_hit && commit_new_epoch && (tail == 3'(e))) || first_enable);
-          assert (!(commit_hit && (commit_new_epoch ? (tail == 3'(e)) : (tail == 3'(e + 1)))) || last_enable);
+          assert (!(commit_hit && commit_new_epoch && (tail == 3'(e + 1))) || last_enable);
           assert (!first_enable || ({1'b0, 3'(e) - head_q} >= count_q));
         end
       end
 
-      assign last_q[e]   = entry_last;
+      assign last_q[e]   = newest ? assigned : entry_last;
       assign record_q[e] = entry_record;
       assign flit_q[e]   = entry_flit;
       assign length_q[e] = entry_length;

@@ -38,6 +38,7 @@ N1     8         cts       -8.5          .          -12.5       .         .     
 N1a    8         grt       -74.6         .          -59.4       0         .         .    .           .           n1_flow_fixes.rst
 N1c    8         grt       -22.5         .          +8.3        0         .         .    .           77,767      n1_flow_fixes.rst
 N1c    8         routed    -79.0         .          -8.0        0         .         0    .           77,767      n1_flow_fixes.rst
+T2     8         placed    +1.6          0          +12.0       .         52.9%     .    12,724      78,254      t02_gate_enable_setup.rst
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
