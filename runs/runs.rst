@@ -39,6 +39,7 @@ N1a    8         grt       -74.6         .          -59.4       0         .     
 N1c    8         grt       -22.5         .          +8.3        0         .         .    .           77,767      n1_flow_fixes.rst
 N1c    8         routed    -79.0         .          -8.0        0         .         0    .           77,767      n1_flow_fixes.rst
 N1d    8         grt       -44.8         .          -2.8        0         .         .    .           77,968      c1_estimate_and_spread.rst
+T2     8         placed    +1.6          0          +12.0       .         52.9%     .    12,724      78,254      t02_gate_enable_setup.rst
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 From N1d on, global-route figures use the wire capacitance fitted to the
