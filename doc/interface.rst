@@ -265,7 +265,8 @@ Data packets then follow from sequence 1.
 Each flit is tagged with ``eg_stream``, ``eg_sop``, ``eg_eop`` and
 ``eg_replay``. A packet's flits leave in order. Flits of different streams may
 interleave, but the packets of one stream are contiguous and leave in
-sequence order, except that a rewind cuts a packet short (section 5.3).
+sequence order, except that a rewind cuts a packet short and that a replay
+ended by the acknowledgement leaves out acknowledged packets (section 5.3).
 
 ``eg_replay`` is set on every flit sent by a replay, including a packet whose
 first sending had not yet taken place when the replay began. Packets that a
@@ -358,10 +359,13 @@ the fragment. The receiver discards a fragment.
 Already acknowledged packets of the rewound epoch are sent again, and the
 receiver discards a packet whose sequence is below the one it expects.
 
-A replay ends once it has sent the stream's newest logged packet. At the
-latest, no replay is in progress once every packet of the stream is
-acknowledged and its space returned, so a packet logged after that leaves
-with ``eg_replay`` low.
+A replay ends once it has sent the stream's newest logged packet, or once
+every packet of the stream is acknowledged, whichever comes first. In the
+second case the acknowledged packets that the replay has not yet sent again
+are not sent, so the stream's next packet can follow the replay's last one
+with a gap in sequence. At the latest, no replay is in progress once every
+packet of the stream is acknowledged and its space returned, so a packet
+logged after that leaves with ``eg_replay`` low.
 
 5.4 Replay latency
 ------------------

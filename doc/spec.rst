@@ -370,9 +370,14 @@ the stream's next sequence, which then increments.
 Record positions carry a wrap bit (11 bits for 1,024 records), so a walk at
 the committed pointer is told apart from a walk at the oldest record of a
 full log. A stream's replay ends in the cycle in which its walk (the sweep,
-when joined) stands at the committed pointer, no read of that walk is in
-flight, no walk is being set up, and the stream has nothing in the kept
-queue, in the kept engine or in a start packet.
+when joined) stands at the committed pointer or its last assigned sequence
+equals its acknowledged sequence, no read of that walk is in flight, no walk
+is being set up, and the stream has nothing in the kept queue, in the kept
+engine or in a start packet. The second condition matters when other
+replays fill the kept queue and hold a walk far behind its stream's
+acknowledgement. Both sequences are registers that change at the same edge
+as the committed pointer, so the replay end latched in that cycle never
+lies past a packet that is not yet acknowledged.
 
 Each stream's timer loads TIMEOUT x (PRESCALE + 1) when the stream becomes
 active (unacknowledged packets, not failed, no link reset and no release
@@ -1332,7 +1337,8 @@ run                     covers
                         packets, ``replay_latency_cycles``
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
-                        record log after a replay
+                        record log after a replay, replay ends beside other
+                        replays, model cases C4 and C5
 +test=silent            a destination that never acknowledges, the failed
                         stream, its space returned, its requests dropped
 +test=registers         every register, dropped requests and acks, every
@@ -1344,6 +1350,13 @@ run                     covers
                         by the seed, link_clk period 0.93 times core_clk's
 +test=stress +seed=2    the same with link_clk period 1.37 times core_clk's
 ======================  =====================================================
+
+Three cases of ``+test=long_replay`` can also be run alone: ``+test=replay_end``
+(a stream acknowledged while a long rewind of another stream holds its walk
+back, with every flit's ``eg_replay`` checked from then on),
+``+test=freed_under_walk`` (C4) and ``+test=rewind_full_log`` (C5). The
+sign-off command takes at most 12 runs, so they are not registered on their
+own.
 
 The bench figures are given below, from ``signoff run --only
 lock,design,bench`` on the RTL of commit 361088d at STREAMS = 8, where all 12
@@ -1473,3 +1486,24 @@ netlist, SPEF and the SDC of each mode.
   either is signed off.
 - Scan has 16 chains, shifted at 100 MHz with ``scan_en`` high and both
   resets released.
+
+13 Changes after the RTL freeze
+===============================
+
+The RTL was frozen at commit 486ddf7. Every change since then is listed
+below with the failing bench run that gave its reason.
+
+======  =================================  ====================================  ==============================
+change  RTL                                what changed                          reason
+======  =================================  ====================================  ==============================
+F3      ``rtb_replay_scheduler.sv``        a replay also ends once its stream's  ``+test=replay_end`` and
+                                           last assigned sequence is             ``+test=long_replay`` failed:
+                                           acknowledged (section 2.5)            a packet logged after its
+                                                                                 stream was acknowledged and
+                                                                                 its space returned left with
+                                                                                 ``eg_replay`` set
+======  =================================  ====================================  ==============================
+
+The run record of F3 gives the failing lines and the figures after the
+change. The pipeline model of the protocol models has not been run with the
+new end condition.

@@ -978,6 +978,8 @@ package rtb_ref_model_pkg;
         rewind.optional      = first_unacked > st.max_sent + st.assigned_unseen($realtime - 24 * core_period_ns);
         st.rewinds.push_back(rewind);
       end
+      if (st.acked >= st.max_sent && st.replay_reached < st.replay_goal)
+        st.replay_reached = st.replay_goal;
       st.prune();
     endfunction
 
@@ -1109,7 +1111,10 @@ package rtb_ref_model_pkg;
       // order and replay rules
       if (!replay) begin
         st.replay_reached = sequence_number;
-        if (sequence_number != st.max_sent + 1 || (sequence_number != st.last_sequence + 1 && !st.replay_void))
+        // a replay that ends on the stream's full acknowledgement leaves the
+        // acknowledged packets after its last one unsent
+        if (sequence_number != st.max_sent + 1 ||
+            (sequence_number != st.last_sequence + 1 && !st.replay_void && !(st.previous_replay && st.acked >= st.max_sent)))
           bench_fail($sformatf("stream %0d new packet %0d after packet %0d (highest sent %0d)", st.number, sequence_number,
                                st.last_sequence, st.max_sent));
         foreach (st.rewinds[i])

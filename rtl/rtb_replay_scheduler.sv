@@ -135,6 +135,19 @@ module rtb_replay_scheduler
   logic [STREAMS-1:0]     unacked;
   logic [STREAMS-1:0]     advance;
 
+  // A walk can trail far behind its stream's acknowledgement when other replays
+  // hold the kept queue, so a stream whose last assigned packet is acknowledged
+  // ends its replay there. The compare is taken from the same registers as the
+  // committed pointer, so a record committed in the cycle before is never
+  // counted as acknowledged.
+  logic [STREAMS-1:0] all_acked;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      all_acked[s] = (last_assigned[s*SEQ_BITS +: SEQ_BITS] == acknowledged[s*SEQ_BITS +: SEQ_BITS]);
+    end
+  end
+
   // Whether a stream has unacknowledged packets is registered. One cycle late is safe,
   // because a rewind that finds nothing left to send ends at once.
   always_ff @(posedge clk) begin
@@ -1010,8 +1023,9 @@ module rtb_replay_scheduler
     assign demote_hit = setup_walk && setup_behind && !setup_mask[s] && walk_q && joined_q;
     assign join_hit   = walk_q && !joined_q && sweep_active && (position_q == sweep);
 
-    // The replay ends when the walk stands at the write pointer and its work has been issued
-    assign end_hit    = walk_q && at_write[s] && !stream_busy[s] && !lookup_busy;
+    // The replay ends when the walk stands at the write pointer, or the stream is
+    // fully acknowledged, and its work has been issued
+    assign end_hit    = walk_q && (at_write[s] || all_acked[s]) && !stream_busy[s] && !lookup_busy;
     assign clear_hit  = end_clear && (end_clear_stream == 5'(s));
     assign answer_hit = restart_answer && decide_select[s];
 

@@ -143,6 +143,9 @@ module cholet_rtb_tb;
   bit           cpl_hold            = 0;
   bit           eg_hold             = 0;
 
+  // streams whose replay is over, so none of their flits is a replay
+  bit           replay_over[STREAM_SLOTS];
+
   // order of completion words after a hold
   int           order_capture       = 0;
   int           order_kinds[$];
@@ -182,6 +185,7 @@ module cholet_rtb_tb;
       last_accept_ns[s]    = 0;
       last_sop_ns[s]       = 0;
       egress_stream_flits[s] = 0;
+      replay_over[s]         = 0;
     end
   end
 
@@ -403,6 +407,8 @@ module cholet_rtb_tb;
           order_flits++;
         end
       end
+      if (eg_replay && replay_over[eg_stream])
+        bench_fail($sformatf("stream %0d flit with eg_replay set after its replay was over", eg_stream));
       if (model.egress_flit(eg_stream, eg_sop, eg_eop, eg_replay, eg_data, $realtime, appear_ns, sequence_number, restart, tag))
         link.packet(eg_stream, sequence_number, restart, tag, $realtime);
     end
@@ -1343,7 +1349,7 @@ module cholet_rtb_tb;
     int     replay_packets;
     int     replays;
     int     others_records[3] = '{500, 700, 1100};
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     model.expect_no_timeouts = 1;
     startup();
     link.latency_min_ns = 60;
@@ -1520,7 +1526,253 @@ module cholet_rtb_tb;
     // replays that have sent their packets end beside other replays
     replay_end_beside_held_replay();
     replay_end_before_rewinds();
+    replay_end_cases();
+
+    // model cases C4 and C5
+    freed_under_walk();
+    freed_ahead_of_walk();
+    rewind_full_log();
     drain();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Replay end and freeing cases
+  // ==========================================================================
+
+  // A long rewind of stream 6 throttles stream 4's walk through the kept
+  // queue. Once stream 4 is acknowledged and its space returned, none of its
+  // flits may carry eg_replay, and its next packet is a first sending.
+  task automatic replay_end_beside_long_rewind(int offset);
+    int     early;
+    int     late;
+    longint early_first;
+    longint late_first;
+    longint first;
+    early = 4;
+    late  = 6;
+    drain(5000);
+    link.hold_ns[early] = 100000;
+    link.hold_ns[late]  = 100000;
+    early_first = model.stream_state[early].max_sent + 1;
+    late_first  = model.stream_state[late].max_sent + 1;
+    push(request(OP_PUT, early, 8, 1));
+    push(request(OP_PUT, early, 8));
+    for (int i = 0; i < 100; i++)
+      push(request(OP_PUT, late, 8, i == 0));
+    wait_engine_idle();
+    wait_sent(early, early_first + 1);
+    wait_sent(late, late_first + 99);
+    wait_core(40);
+
+    link.inject.push_back(ack_message(ACK_NACK, early, int'(early_first)));
+    wait_core(offset);
+    link.inject.push_back(ack_message(ACK_NACK, late, int'(late_first)));
+    wait_core(200);
+    link.inject.push_back(ack_message(ACK_ACK, early, int'(early_first + 1)));
+    log_after_return(early, 800, 100, first);
+    replay_over[early] = first >= 0;
+    expect_first_sending(early, first);
+    wait_core(100);
+    replay_over[early] = 0;
+    link.release_holds($realtime);
+    drain(5000);
+  endtask
+
+  // The near stream is rewound ahead of the far stream's long replay, so its
+  // walk goes alone. With its acknowledgements held, its replay still ends
+  // once it has sent its newest packet, and its next packet is a first sending.
+  task automatic lone_walk_end(int near, int far);
+    longint far_first;
+    longint near_first;
+    longint first;
+    drain(5000);
+    link.hold_ns[far]  = 100000;
+    link.hold_ns[near] = 100000;
+    far_first  = model.stream_state[far].max_sent + 1;
+    near_first = model.stream_state[near].max_sent + 1;
+    for (int i = 0; i < 60; i++)
+      push(request(OP_PUT, far, 8, i == 0));
+    push(request(OP_PUT, near, 1, 1));
+    push(request(OP_PUT, near, 1));
+    wait_engine_idle();
+    wait_sent(far, far_first + 59);
+    wait_sent(near, near_first + 1);
+    wait_core(40);
+
+    link.inject.push_back(ack_message(ACK_NACK, far, int'(far_first)));
+    wait_core(30);
+    link.inject.push_back(ack_message(ACK_NACK, near, int'(near_first)));
+    wait_core(200);
+    require(model.stream_state[near].replay_reached >= near_first + 1, "lone replay of the near stream");
+    replay_over[near] = 1;
+    first = model.stream_state[near].max_sent + 1;
+    push(request(OP_PUT, near, 1));
+    wait_engine_idle();
+    wait_sent(near, first);
+    wait_core(50);
+    replay_over[near] = 0;
+    link.release_holds($realtime);
+    drain(5000);
+  endtask
+
+  task automatic replay_end_cases();
+    int offsets[3] = '{20, 45, 70};
+    foreach (offsets[i])
+      replay_end_beside_long_rewind(offsets[i]);
+    for (int s = 0; s < model.streams; s++)
+      lone_walk_end(s, (s + 3) % model.streams);
+  endtask
+
+  // Model case C4. Stream 1's walk passes over the records of stream 2, which
+  // are acknowledged, while the acknowledgement of stream 1's first epoch
+  // lets the free pointer follow the walk. The log is full and stream 3 waits
+  // for every freed record, so a record freed ahead of the walk would be
+  // written again before the walk has passed it.
+  task automatic freed_under_walk();
+    int     walker;
+    int     fast;
+    int     waiting;
+    longint first;
+    longint later;
+    walker  = 1;
+    fast    = 2;
+    waiting = 3;
+    drain(5000);
+    link.hold_ns[walker] = 100000;
+    link.hold_ns[5]      = 100000;
+    link.hold_ns[6]      = 100000;
+    first = model.stream_state[walker].max_sent + 1;
+    push(request(OP_PUT, walker, 1, 1));
+    push(request(OP_PUT, walker, 1));
+    for (int i = 0; i < 600; i++)
+      push(request(OP_PUT, fast, 1));
+    push(request(OP_PUT, walker, 1, 1));
+    for (int i = 0; i < LOG_RECORDS - 603; i++)
+      push(request(OP_PUT, 5 + i % 2, 1));
+    for (int i = 0; i < 200; i++)
+      push(request(OP_PUT, waiting, 1));
+    while (engine_queue.size() > 200 && core_cycle < watchdog_cycles)
+      @(posedge core_clk);
+    wait_sent(walker, first + 2);
+    wait_core(200);
+    require(model.engine_records == 0 && engine_queue.size() >= 190, "record log full behind the walking stream");
+
+    later = model.stream_state[walker].max_sent;
+    link.inject.push_back(ack_message(ACK_NACK, walker, int'(first)));
+    wait_core(20);
+    link.inject.push_back(ack_message(ACK_ACK, walker, int'(first + 1)));
+    wait_core(900);
+    require(model.stream_state[walker].replay_reached >= later, "walk past the acknowledged stream's records");
+    wait_engine_idle();
+    link.release_holds($realtime);
+    drain();
+  endtask
+
+  // Model case C4 with the walk stopped. Stream 1's walk stands in stream 2's
+  // acknowledged records while stream 4, rewound ahead of it, fills the kept
+  // queue behind held egress. Stream 1's first epoch is then acknowledged, so
+  // the free pointer comes up to the walk. Stream 3's waiting requests take
+  // every freed record, so a record freed ahead of the walk would bring the
+  // write pointer round to the walk before stream 1's last packet is read.
+  task automatic freed_ahead_of_walk();
+    int     walker;
+    int     fast;
+    int     ahead;
+    int     waiting;
+    longint first;
+    longint ahead_first;
+    longint later;
+    walker  = 1;
+    fast    = 2;
+    ahead   = 4;
+    waiting = 3;
+    drain(5000);
+    link.hold_ns[walker] = 100000;
+    link.hold_ns[ahead]  = 100000;
+    link.hold_ns[5]      = 100000;
+    link.hold_ns[6]      = 100000;
+    first       = model.stream_state[walker].max_sent + 1;
+    ahead_first = model.stream_state[ahead].max_sent + 1;
+    push(request(OP_PUT, walker, 1, 1));
+    push(request(OP_PUT, walker, 1));
+    for (int i = 0; i < 200; i++)
+      push(request(OP_PUT, fast, 1));
+    for (int i = 0; i < 10; i++)
+      push(request(OP_PUT, ahead, 8, i == 0));
+    push(request(OP_PUT, walker, 1, 1));
+    for (int i = 0; i < LOG_RECORDS - 213; i++)
+      push(request(OP_PUT, 5 + i % 2, 1));
+    for (int i = 0; i < 300; i++)
+      push(request(OP_PUT, waiting, 1));
+    while (engine_queue.size() > 300 && core_cycle < watchdog_cycles)
+      @(posedge core_clk);
+    wait_sent(walker, first + 2);
+    wait_core(200);
+    require(model.engine_records == 0 && engine_queue.size() >= 290, "record log full behind the stopped walk");
+
+    later = model.stream_state[walker].max_sent;
+    eg_hold = 1;
+    link.inject.push_back(ack_message(ACK_NACK, walker, int'(first)));
+    wait_core(5);
+    link.inject.push_back(ack_message(ACK_NACK, ahead, int'(ahead_first)));
+    wait_core(50);
+    link.inject.push_back(ack_message(ACK_ACK, walker, int'(first + 1)));
+    wait_core(400);
+    eg_hold = 0;
+    wait_core(600);
+    require(model.stream_state[walker].replay_reached >= later, "stopped walk on to the stream's last packet");
+    link.release_holds($realtime);
+    wait_engine_idle();
+    drain();
+  endtask
+
+  // Model case C5. Every record is in use and stream 2's oldest packet is the
+  // oldest record, so its rewind starts where the log is full. The replay must
+  // send all four packets before the stream's next one.
+  task automatic rewind_full_log();
+    int     stream;
+    longint first;
+    stream = 2;
+    drain(5000);
+    for (int s = 0; s < model.streams; s++)
+      link.hold_ns[s] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 1, 1));
+    for (int i = 0; i < 3; i++)
+      push(request(OP_PUT, stream, 1 + i));
+    for (int i = 0; i < LOG_RECORDS - 4; i++)
+      push(request(OP_PUT, 3 + i % 4, 1));
+    push(request(OP_PUT, stream, 2));
+    while (engine_queue.size() > 1 && core_cycle < watchdog_cycles)
+      @(posedge core_clk);
+    wait_sent(stream, first + 3);
+    wait_core(300);
+    require(model.engine_records == 0 && engine_queue.size() == 1, "record log full with the stream's packet waiting");
+
+    link.inject.push_back(ack_message(ACK_NACK, stream, int'(first)));
+    wait_core(100);
+    require(model.stream_state[stream].replay_reached >= first + 3, "replay of the full log's oldest packets");
+    link.release_holds($realtime);
+    wait_engine_idle();
+    drain();
+  endtask
+
+  // One of the cases above alone.
+  task automatic run_replay_case();
+    watchdog_cycles = 40000;
+    model.expect_no_timeouts = 1;
+    startup();
+    link.latency_min_ns = 60;
+    link.latency_max_ns = 120;
+    case (test_name)
+      "replay_end":       replay_end_cases();
+      "freed_under_walk": begin
+        freed_under_walk();
+        freed_ahead_of_walk();
+      end
+      default:            rewind_full_log();
+    endcase
     finish_run();
   endtask
 
@@ -1938,6 +2190,8 @@ module cholet_rtb_tb;
       "registers":    run_registers();
       "timeout":      run_timeout();
       "stress":       run_stress();
+      "replay_end", "freed_under_walk", "rewind_full_log":
+                      run_replay_case();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
         $finish;
