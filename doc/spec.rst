@@ -370,9 +370,14 @@ the stream's next sequence, which then increments.
 Record positions carry a wrap bit (11 bits for 1,024 records), so a walk at
 the committed pointer is told apart from a walk at the oldest record of a
 full log. A stream's replay ends in the cycle in which its walk (the sweep,
-when joined) stands at the committed pointer, no read of that walk is in
-flight, no walk is being set up, and the stream has nothing in the kept
-queue, in the kept engine or in a start packet.
+when joined) stands at the committed pointer or its last assigned sequence
+equals its acknowledged sequence, no read of that walk is in flight, no walk
+is being set up, and the stream has nothing in the kept queue, in the kept
+engine or in a start packet. The second condition matters when other
+replays fill the kept queue and hold a walk far behind its stream's
+acknowledgement. Both sequences are registers that change at the same edge
+as the committed pointer, so the replay end latched in that cycle never
+lies past a packet that is not yet acknowledged.
 
 Each stream's timer loads TIMEOUT x (PRESCALE + 1) when the stream becomes
 active (unacknowledged packets, not failed, no link reset and no release
@@ -1777,7 +1782,8 @@ run                     covers
                         packets, ``replay_latency_cycles``
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
-                        record log after a replay
+                        record log after a replay, replay ends beside other
+                        replays, model cases C4 and C5
 +test=silent            a destination that never acknowledges, the failed
                         stream, its space returned, its requests dropped
 +test=registers         every register, dropped requests and acks, every
@@ -1789,6 +1795,13 @@ run                     covers
                         by the seed, link_clk period 0.93 times core_clk's
 +test=stress +seed=2    the same with link_clk period 1.37 times core_clk's
 ======================  =====================================================
+
+Three cases of ``+test=long_replay`` can also be run alone: ``+test=replay_end``
+(a stream acknowledged while a long rewind of another stream holds its walk
+back, with every flit's ``eg_replay`` checked from then on),
+``+test=freed_under_walk`` (C4) and ``+test=rewind_full_log`` (C5). The
+sign-off command takes at most 12 runs, so they are not registered on their
+own.
 
 The bench figures are given below, from ``signoff run --only
 lock,design,bench`` on the RTL of commit 361088d at STREAMS = 8, where all 12
@@ -1891,6 +1904,24 @@ hand-off views against the flat block      interface slack within the
 12 Integration notes
 ====================
 
+The NIC places four cholet_rtb blocks, one per port. Each block is flat and
+is handed over as GDS, a LEF abstract, Liberty models at SS, TT and FF, the
+netlist, SPEF and the SDC of each mode, built by ``make views``. Pins,
+clocks, resets, port budgets, scan, power feed and the placement of the
+four copies are given in the document *cholet_rtb integration datasheet*,
+with the requirements on the transmit engine and the link layer. The
+static drop limit of 3% per rail is shared with the NIC top, because their
+drops add.
+
+12.1 Hand-off views
+-------------------
+
+``make views`` writes the views into ``build/views`` from the final
+database. The abstract and the three timing models are also committed under
+``views/``, and the sign-off command's rebuilt check compares them with the
+ones just built. The table lists the views.
+
+=============  ===============================  ==============================
 view           file                             source
 =============  ===============================  ==============================
 layout         cholet_rtb.gds                   the flow's GDS, streamed with
@@ -1927,32 +1958,14 @@ constraints. The tolerance covers the models' pin checks, which are taken
 at zero input transition while the flat block sees its drivers' transition
 (up to 16 ps apart on the database of run N1). The LEF pins must equal the
 RTL ports, on the sides and layers of sections 5 and 6.5.
-=======
-The NIC places four cholet_rtb blocks, one per port. Each block is flat and
-is handed over as GDS, a LEF abstract, Liberty models at SS, TT and FF, the
-netlist, SPEF and the SDC of each mode, built by ``make views``. Pins,
-clocks, resets, port budgets, scan, power feed and the placement of the
-four copies are given in the document *cholet_rtb integration datasheet*,
-with the requirements on the transmit engine and the link layer. The
-static drop limit of 3% per rail is shared with the NIC top, because their
-drops add.
-
-12.1 Hand-off views
--------------------
-
-``make views`` writes the views into ``build/views`` from the final
-database. The abstract and the three timing models are also committed under
-``views/``, and the sign-off command's rebuilt check compares them with the
-ones just built. The table lists the views.
-
-=============  ===============================  =======================
 
 13 Changes after the RTL freeze
 ===============================
 
-Each change below is made for a line of a timing report and leaves the
-behaviour at the ports cycle for cycle as it was. Its figures are in run
-record T2 (``runs/t02_gate_enable_setup.rst``).
+Sections 13.1 to 13.3 are made for a line of a timing report and leave the
+behaviour at the ports cycle for cycle as it was. Section 13.4 is made for a
+failing bench run and changes when a replay ends. The figures of 13.1 to
+13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
 -----------------------------
@@ -2027,3 +2040,26 @@ Change: within a cycle with the write gate open, ``commit_ok`` equals
 wanted. The select uses ``commit_want``, which is formed from registers, and
 an assertion checks the equality in every cycle.
 
+13.4 Replay end
+---------------
+
+Reason: the bench runs ``+test=replay_end`` and ``+test=long_replay``
+failed on the frozen RTL. A packet logged after its stream was acknowledged
+and its space returned left with ``eg_replay`` set, when another stream's
+long rewind slowed the stream's walk (run record F3,
+``runs/f1_replay_end_rule.rst``). The table gives the change.
+
+======  =================================  ====================================  ==============================
+change  RTL                                what changed                          reason
+======  =================================  ====================================  ==============================
+F3      ``rtb_replay_scheduler.sv``        a replay also ends once its stream's  ``+test=replay_end`` and
+                                           last assigned sequence is             ``+test=long_replay`` failed:
+                                           acknowledged (section 2.5)            a packet logged after its
+                                                                                 stream was acknowledged and
+                                                                                 its space returned left with
+                                                                                 ``eg_replay`` set
+======  =================================  ====================================  ==============================
+
+The run record of F3 gives the failing lines and the figures after the
+change. The pipeline model of the protocol models has not been run with the
+new end condition.
