@@ -1790,7 +1790,9 @@ run                     covers
                         error code, stream disables, window and timer
                         changes, a configuration read every microsecond
 +test=timeout           timeouts racing acks, lost acks, back-to-back nacks,
-                        ``eg_ready`` and ``cpl_ready`` back-pressure
+                        ``eg_ready`` and ``cpl_ready`` back-pressure, the
+                        timeout and full replay of a stream with exactly
+                        four packets outstanding and every ack lost
 +test=stress +seed=1    every kind of traffic at once, with a reset chosen
                         by the seed, link_clk period 0.93 times core_clk's
 +test=stress +seed=2    the same with link_clk period 1.37 times core_clk's

@@ -2102,6 +2102,40 @@ module cholet_rtb_tb;
       link.release_hold(s, $realtime);
       drain(5000);
     end
+
+    // four packets outstanding with every ack lost still time out and are
+    // replayed in full
+    begin
+      int     stream;
+      int     replays;
+      longint first;
+      longint last;
+      real    start_ns;
+      stream = model.streams - 1;
+      push(request(OP_PUT, stream, 1, 1));
+      drain(5000);
+      first  = model.stream_state[stream].acked;
+      link.hold_ns[stream] = 100000;
+      for (int put = 0; put < 8 && model.stream_state[stream].max_sent - first < 4; put++) begin
+        push(request(OP_PUT, stream, 1, 1));
+        wait_engine_idle();
+        wait_core(30);
+      end
+      last = model.stream_state[stream].max_sent;
+      require(last - model.stream_state[stream].acked == 4, "exactly four packets outstanding before the quiet link");
+      replays  = model.timeout_rewinds;
+      start_ns = $realtime;
+      while ((model.timeout_rewinds == replays || model.stream_state[stream].replay_reached < last)
+             && $realtime < start_ns + 800 * core_period_ns)
+        @(posedge core_clk);
+      if (model.timeout_rewinds == replays)
+        bench_fail($sformatf("stream %0d with four packets outstanding did not time out in 800 cycles with TIMEOUT 600", stream));
+      else if (model.stream_state[stream].replay_reached < last)
+        bench_fail($sformatf("stream %0d timeout replay reached packet %0d of %0d in 800 cycles", stream,
+                             model.stream_state[stream].replay_reached, last));
+      link.release_hold(stream, $realtime);
+      drain(5000);
+    end
     finish_run();
   endtask
 
