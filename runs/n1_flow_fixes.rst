@@ -104,12 +104,42 @@ The sign-off command on N1's final database (``--only ir,rtl``)::
 Both failed only on their pending rows, which have since been removed; 10
 compare points rest on random cycles (a note of the check).
 
+The command's parasitics, slack, clocks and electrical groups were then run
+on the same database (``--only parasitics,slack,clocks,electrical -j 2``,
+2,400 s, most of it in clocks)::
+
+   slack       fail setup/func/SS: -0.04297 ns (at least 0),
+               u_epoch_tracker.g_stream[6].count_q[0]$_SDFF_PP0_/QN to
+               u_epoch_tracker.g_stream[5].g_entry_gate[4].u_last_gate.u_icg_clone3/ENA;
+               554 of 42107 endpoints miss, by 7.071 ns in all
+   clocks      fail port_skew/func/SS/core_clk: 0.067932 ns (at most 0.05),
+               u_payload_log.g_bank[6].u_bank.buffer_data[86]$_DFF_P_/CLK at 0.6347,
+               mean 0.5668; 12 of 419 port registers over
+   clocks      fail slew/func/TT: 66.442 ps (at most 60),
+               u_epoch_tracker.g_stream[2].head_last[10]$_SDFFE_PN0P_/CLK; 61 of 19137 pins over
+   electrical  fail slew/func/SS: 80 pins over; worst
+               u_replay_scheduler.g_context[2].u_timer_gate.u_icg/SE 0.3622 ns (at most 0.32)
+
+Every hold item passed (worst 0.2 ps), and port skew passed at TT (49.8 ps)
+and FF (39.8 ps) and on link_clk. The command's extraction reads setup at SS
+36 ps better than the flow's (-43.0 against -79.0 ps), on the same worst
+path. The table compares N1 with S2 as the command judged them.
+
+=========================================  ======================  ======================
+item                                       S2                      N1
+=========================================  ======================  ======================
+setup at SS (worst, endpoints)             -89.2 ps, 95            -43.0 ps, 554
+hold, worst over corners                   -7.8 ps                 +0.2 ps
+slew over the limit at SS                  311 pins, 0.507 ns      80 pins, 0.362 ns
+port registers over 50 ps at SS            1 of 419 (54.6 ps)      12 of 419 (67.9 ps)
+clock pin slew at TT                       83.5 ps, 40 pins        66.4 ps, 61 pins
+=========================================  ======================  ======================
+
 3 Open
 ------
 
-- Only ir and rtl were judged on N1; slack, clocks, electrical, drc and the
-  rest wait for the next complete run. The grid's DRC over the macros is not
-  known.
+- drc, lvs and the rest were not judged on N1; the grid's DRC over the
+  macros is not known.
 - Setup at SS is -79 ps routed; the enable paths of the clock gate copies
   and the combiner's flush paths need work, by ECO or in the tree stage.
 - An ECO stage on the routed database (repair_design and repair_timing on
