@@ -647,6 +647,324 @@ dict for {name gate} $macro_gates {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Port registers near their clock's mean
+# ----------------------------------------------------------------------------
+
+# Registers whose D comes from an input port or whose Q drives an output
+# port. The scan chains' ends count, as set by the order above; scan_en is
+# held at 0.
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {core_clk link_clk scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set pins {}
+    foreach end [get_fanout -from $inputs -endpoints_only -flat] {
+        set pin [get_pins -quiet [instance_name $end]/CLK]
+        if {$pin ne "" && [get_property $pin is_register_clock]} {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} {
+            dict set pins [get_full_name $start] $start
+        }
+    }
+    return $pins
+}
+
+proc db_iterm {pin} {
+    return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+}
+
+# Port registers of each clock that are off the mean of that clock's port
+# registers at SS by more than the tolerance: clock, name, pin, offset
+proc port_offsets {} {
+    global port_balance_tolerance
+    set ports [port_register_pins]
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set off {}
+    set means {}
+    set members {}
+    dict for {clock pins} $latencies {
+        set times {}
+        dict for {pin corners} $pins {
+            set name [get_full_name $pin]
+            if {[dict exists $ports $name]} {
+                dict set times $name [list $pin [expr {[dict get $corners ss] * 1e12}]]
+                dict lappend members $clock $pin
+            }
+        }
+        if {[dict size $times] == 0} {
+            continue
+        }
+        set sum 0.0
+        dict for {name item} $times {
+            set sum [expr {$sum + [lindex $item 1]}]
+        }
+        set mean [expr {$sum / [dict size $times]}]
+        dict set means $clock $mean
+        dict for {name item} $times {
+            set offset [expr {[lindex $item 1] - $mean}]
+            if {abs($offset) > $port_balance_tolerance} {
+                lappend off [list $clock $name [lindex $item 0] $offset]
+            }
+        }
+    }
+    return [list $means $off $members]
+}
+
+# Nets of the clock trees driven by buffers, with their driver
+proc tree_buffer_nets {} {
+    global block
+    set nets {}
+    foreach clock_port {core_clk link_clk} {
+        set pending [list [[$block findBTerm $clock_port] getNet]]
+        while {[llength $pending] > 0} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && ![string match sram_clock_tap* [$output getName]]} {
+                    lappend nets [list $clock_port $output [$inst findITerm Y]]
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc mean_late_arrival_of {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [late_arrival $iterm]}]
+    }
+    return [expr {$sum / max([llength $iterms], 1)}]
+}
+
+# Late arrival of the registers on a net, empty where it also drives buffers
+proc leaf_arrival {net} {
+    set loads {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set master [[[$load getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            return ""
+        }
+        if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+            lappend loads $load
+        }
+    }
+    if {[llength $loads] == 0} {
+        return ""
+    }
+    return [mean_late_arrival_of $loads]
+}
+
+# The SRAM taps load the tree nets above bank 6, whose gates then clock their
+# registers 50 to 60 ps after the port mean at SS, and the scan order puts
+# six chain ends there. The off registers of each gate get a copy of the
+# gate, fed from the tree net whose arrival brings them to the mean; an
+# ungated register moves to the nearest leaf whose registers are clocked
+# nearer the mean.
+set gate_master [[ord::get_db] findMaster $gate_cell]
+lassign [port_offsets] port_means port_off port_members
+note [format "Port registers over %.0f ps at SS before balancing: %d" $port_balance_tolerance [llength $port_off]]
+set tree_nets [tree_buffer_nets]
+
+# Late means of the port registers, which the moves below aim at
+set late_means {}
+dict for {clock pins} $port_members {
+    set iterms {}
+    foreach pin $pins {
+        lappend iterms [db_iterm $pin]
+    }
+    dict set late_means $clock [mean_late_arrival_of $iterms]
+}
+
+set balance_gates {}
+set balance_moves 0
+foreach item $port_off {
+    lassign $item clock name pin offset
+    set iterm [db_iterm $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+        continue
+    }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        dict lappend balance_gates $gate [list $clock $iterm]
+        continue
+    }
+
+    lassign [[$iterm getInst] getLocation] x y
+    set wanted [dict get $late_means $clock]
+    set best ""
+    set best_error [expr {abs([late_arrival $iterm] - $wanted) - 5.0}]
+    foreach entry $tree_nets {
+        lassign $entry net_clock net output
+        if {$net_clock ne $clock || $net eq [$iterm getNet]} {
+            continue
+        }
+        lassign [[$output getInst] getLocation] net_x net_y
+        if {[micron [expr {abs($net_x - $x) + abs($net_y - $y)}]] > $port_balance_reach} {
+            continue
+        }
+        set arrival [leaf_arrival $net]
+        if {$arrival ne "" && abs($arrival - $wanted) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $wanted)}]
+        }
+    }
+    if {$best ne ""} {
+        puts [format "Port register %s moved from %s to %s" $name [[$iterm getNet] getName] [$best getName]]
+        $iterm disconnect
+        $iterm connect $best
+        incr balance_moves
+    }
+}
+
+# One copy of a gate for each group of its off registers
+set copies {}
+set index 0
+dict for {gate items} $balance_gates {
+    set clock [lindex [lindex $items 0] 0]
+    set loads {}
+    foreach item $items {
+        lappend loads [lindex $item 1]
+    }
+    foreach group [split_loads $loads] {
+        incr index
+        set before [mean_late_arrival_of $group]
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_port$index"]
+        set copy_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_port$index"]
+        $copy_net setSigType CLOCK
+        foreach pin {ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[centre_of $group]
+        $copy setPlacementStatus PLACED
+        dict set copies $copy [dict create gate $gate clock $clock group $group \
+            before [expr {$before - [dict get $late_means $clock]}] \
+            wanted [expr {[late_arrival [$gate findITerm CLK]] - $before + [dict get $late_means $clock]}]]
+    }
+}
+
+# The tree net whose driver output arrives nearest the wanted time, within
+# reach of the copy
+proc balance_net {copy clock wanted} {
+    global tree_nets port_balance_reach
+    lassign [$copy getLocation] x y
+    set best ""
+    set best_error 1e30
+    foreach entry $tree_nets {
+        lassign $entry net_clock net output
+        if {$net_clock ne $clock} {
+            continue
+        }
+        lassign [[$output getInst] getLocation] net_x net_y
+        if {[micron [expr {abs($net_x - $x) + abs($net_y - $y)}]] > $port_balance_reach} {
+            continue
+        }
+        set error [expr {abs([late_arrival $output] - $wanted)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+# The copy's delay is first taken as the gate's. Each later round moves the
+# copy's clock pin by what the last one missed, and the best round is kept.
+foreach round {1 2 3} {
+    dict for {copy info} $copies {
+        set clock_pin [$copy findITerm CLK]
+        if {$round == 1} {
+            set wanted [dict get $info wanted]
+        } else {
+            set wanted [expr {[late_arrival $clock_pin] - [dict get $info miss]}]
+        }
+        set net [balance_net $copy [dict get $info clock] $wanted]
+        if {$net ne "" && [$clock_pin getNet] ne $net} {
+            if {[$clock_pin getNet] ne "NULL"} {
+                $clock_pin disconnect
+            }
+            $clock_pin connect $net
+        }
+    }
+    estimate_parasitics -placement
+    dict for {copy info} $copies {
+        set net [[$copy findITerm CLK] getNet]
+        set miss [expr {[mean_late_arrival_of [dict get $info group]] - [dict get $late_means [dict get $info clock]]}]
+        dict set copies $copy miss $miss
+        if {![dict exists $info best] || abs($miss) < abs([lindex [dict get $info best] 1])} {
+            dict set copies $copy best [list $net $miss]
+        }
+    }
+}
+
+# A copy that brings its registers no nearer the mean is removed again
+set kept {}
+dict for {copy info} $copies {
+    lassign [dict get $info best] net miss
+    set clock_pin [$copy findITerm CLK]
+    if {abs($miss) > abs([dict get $info before]) - 5.0} {
+        set gate_net [[[dict get $info gate] findITerm GCLK] getNet]
+        foreach iterm [dict get $info group] {
+            $iterm disconnect
+            $iterm connect $gate_net
+        }
+        set copy_net [[$copy findITerm GCLK] getNet]
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $copy_net
+        note [format "Port registers of %s left on their gate: %+.1f ps, with a copy %+.1f" \
+            [[dict get $info gate] getName] [dict get $info before] $miss]
+        continue
+    }
+    if {[$clock_pin getNet] ne $net} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    lappend kept $copy
+    incr balance_moves [llength [dict get $info group]]
+    note [format "Port gate copy %s on %s: %d registers from %+.1f to %+.1f ps at SS" [$copy getName] \
+        [$net getName] [llength [dict get $info group]] [dict get $info before] $miss]
+}
+
+# Only the new copies and the SRAM taps are legalized
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $kept && ![string match sram_clock_tap* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+connect_supplies
+estimate_parasitics -placement
+lassign [port_offsets] port_means port_off port_members
+note [format "Port registers: %d moved, %d gate copies, %d still over %.0f ps at SS" \
+    $balance_moves [llength $kept] [llength $port_off] $port_balance_tolerance]
+
 # The tree keeps its cells through repair: clock buffers stay RVT and sized
 # as the tree builder left them.
 foreach clock_port {core_clk link_clk} {
@@ -783,42 +1101,35 @@ dict for {clock pins} $latencies {
     }
 }
 
-# Registers on the paths of the functional ports
-set port_inputs  [get_ports {in_* cpl_ready ack_valid ack_data* eg_ready}]
-set port_outputs [get_ports {in_ready cpl_valid cpl_data* ack_ready eg_*}]
-set port_clock_pins {}
-foreach end [get_fanout -from $port_inputs -endpoints_only -flat] {
-    set clock_pin [get_pins -quiet [instance_name $end]/CLK]
-    if {$clock_pin ne ""} {
-        dict set port_clock_pins [get_full_name $clock_pin] 1
-    }
-}
-foreach start [get_fanin -to $port_outputs -startpoints_only -flat] {
-    if {[get_property $start is_register_clock]} {
-        dict set port_clock_pins [get_full_name $start] 1
-    }
-}
+# Registers on the paths of the ports, scan ports included
+set port_clock_pins [port_register_pins]
 
 note ""
-note "Port registers against their clock's mean (ps, limit $port_skew_limit)"
+note "Port registers against the mean of their clock's port registers (ps, limit $port_skew_limit)"
 dict for {clock pins} $latencies {
     foreach corner $cts_corners {
-        set worst 0.0
-        set worst_pin ""
-        set count 0
+        set times {}
         dict for {pin corners} $pins {
-            if {![dict exists $port_clock_pins [get_full_name $pin]]} {
-                continue
-            }
-            incr count
-            set offset [expr {[dict get $corners $corner] * 1e12 - [dict get $means $clock $corner]}]
-            if {abs($offset) > abs($worst)} {
-                set worst $offset
-                set worst_pin [get_full_name $pin]
+            if {[dict exists $port_clock_pins [get_full_name $pin]]} {
+                dict set times [get_full_name $pin] [expr {[dict get $corners $corner] * 1e12}]
             }
         }
-        note [format "  %-10s %-3s %5d registers, worst %+7.1f  %s%s" $clock [string toupper $corner] \
-            $count $worst $worst_pin [expr {abs($worst) > $port_skew_limit ? "  OVER" : ""}]]
+        set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+        set worst 0.0
+        set worst_pin ""
+        set over 0
+        dict for {name time} $times {
+            set offset [expr {$time - $mean}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+                set worst_pin $name
+            }
+            if {abs($offset) > $port_skew_limit} {
+                incr over
+            }
+        }
+        note [format "  %-10s %-3s %5d registers, worst %+7.1f  %s, %d over" $clock [string toupper $corner] \
+            [dict size $times] $worst $worst_pin $over]
     }
 }
 
@@ -826,6 +1137,7 @@ dict for {clock pins} $latencies {
 note ""
 set worst 0.0
 set worst_pin ""
+set over 0
 set typical [sta::find_scenes tt]
 foreach pin [concat [sta::all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == CLK"]] {
     set slew [[lindex [$pin vertices] 0] slew_scenes_string rise $typical max 0 4]
@@ -833,9 +1145,12 @@ foreach pin [concat [sta::all_registers -clock_pins] [get_pins -of_objects [get_
         set worst $slew
         set worst_pin [get_full_name $pin]
     }
+    if {$slew > $clock_slew_limit} {
+        incr over
+    }
 }
-note [format "Clock pin slew at TT: worst %.1f ps at %s (limit %.0f)%s" $worst $worst_pin \
-    $clock_slew_limit [expr {$worst > $clock_slew_limit ? "  OVER" : ""}]]
+note [format "Clock pin slew at TT: worst %.1f ps at %s, %d pins over %.0f" $worst $worst_pin \
+    $over $clock_slew_limit]
 
 # SRAM clocks against the registers that talk to each macro
 note ""

@@ -54,6 +54,12 @@ set cts_repair_passes   5
 # Delay cells for hold take the core from about 54 % to 56 %
 set cts_utilization     62
 
+# Port registers off their clock's port mean at SS by more than the
+# tolerance are moved after the tree, to a leaf or a gate copy on a tree net
+# within the reach. Routing added 6 ps to the 62 ps of the tree stage.
+set port_balance_tolerance  35.0
+set port_balance_reach      60.0
+
 # Reported against: port registers within 5 % of the period of the mean,
 # clock pins at TT
 set port_skew_limit     50.0
