@@ -40,9 +40,14 @@ N1c    8         grt       -22.5         .          +8.3        0         .     
 N1c    8         routed    -79.0         .          -8.0        0         .         0    .           77,767      n1_flow_fixes.rst
 N1d    8         grt       -44.8         .          -2.8        0         .         .    .           77,968      c1_estimate_and_spread.rst
 T2     8         placed    +1.6          0          +12.0       .         52.9%     .    12,724      78,254      t02_gate_enable_setup.rst
+N1s    8         routed    -43.0         -7.07      +0.2        0         .         0    .           77,767      n1_flow_fixes.rst (command)
+E1     8         eco       -17.7         .          +10.0       .         .         .    .           78,134      e1_eco_stage.rst (stopped)
+K1     8         cts       +0.4          .          -12.9       .         .         .    .           .           k1_clock_port_skew.rst
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
-From N1d on, global-route figures use the wire capacitance fitted to the
+N1s is N1's routed database as the sign-off command's slack group judged
+it. E1's figures are after repair and before routing, with the new nets
+unextracted. From N1d on, global-route figures use the wire capacitance fitted to the
 extraction, which reads N1c's global-route database 31.7 ps worse in setup
 at SS than the platform's values do.
 
