@@ -108,8 +108,6 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
-
 # Clock gates are free during repair, as at global route
 set held_gates {}
 foreach inst [$block getInsts] {
@@ -268,6 +266,42 @@ check_placement -verbose
 # Changes
 # ----------------------------------------------------------------------------
 
+# Pin and obstruction shapes of a master. A threshold swap whose shapes
+# match keeps its pin access, so the wires on it stay.
+set master_shapes_cache {}
+proc master_shapes {name} {
+    global master_shapes_cache
+    if {[dict exists $master_shapes_cache $name]} {
+        return [dict get $master_shapes_cache $name]
+    }
+    set master [[ord::get_db] findMaster $name]
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    # Implant obstructions differ between the threshold flavours
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] in {ROUTING CUT}} {
+            lappend shapes [list OBS [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set shapes [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+    dict set master_shapes_cache $name $shapes
+    return $shapes
+}
+proc box_layer {box} {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL"} {
+        return [$layer getName]
+    }
+    return [[$box getTechVia] getName]
+}
+
 set added 0
 set resized 0
 set swapped 0
@@ -289,22 +323,20 @@ foreach inst [$block getInsts] {
         if {$old eq $state} {
             continue
         }
-        # A threshold swap in place keeps the footprint, pins and wires
         lassign $old old_master old_location old_orient old_pins
         lassign $state master location orient pins
-        if {$old_pins eq $pins && $old_location eq $location && $old_orient eq $orient} {
-            if {[footprint $old_master] eq [footprint $master]} {
+        set same_shapes [expr {[master_shapes $old_master] eq [master_shapes $master]}]
+        if {$old_master ne $master} {
+            if {$same_shapes && [footprint $old_master] eq [footprint $master]} {
                 incr swapped
-                continue
+            } else {
+                incr resized
             }
         }
-        if {$old_master ne $master} {
-            incr resized
-        }
 
-        # In place, only the pins that changed nets; moved or resized, all
-        if {$old_location eq $location && $old_orient eq $orient
-            && [footprint $old_master] eq [footprint $master]} {
+        # In place with the same shapes, only the pins that changed nets;
+        # moved or resized, all
+        if {$old_location eq $location && $old_orient eq $orient && $same_shapes} {
             set old_nets [dict create {*}$old_pins]
             foreach {pin net} $pins {
                 if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne $net} {
@@ -359,16 +391,47 @@ if {[$tech findVia VIA7Pad] eq "NULL"} {
     $via setDefault
 }
 
+connect_supplies
+
+# Only the touched nets lose their wires and get new guides; every other net
+# keeps its wires, which the detailed router leaves alone in its first three
+# passes. Incremental global routing is not used, since it destroys the wires
+# of every net on a cell that repair resized, swapped or moved (moves undone
+# included) and of every net in a congested tile.
+set cleared 0
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr cleared
     }
+    grt::add_net_to_route $net
 }
-connect_supplies
-timed global_route -end_incremental -congestion_report_file $pnr_dir/reports/congestion_eco.rpt
+note [format "  %-34s %8d" "nets with wires destroyed" $cleared]
+timed global_route -allow_congestion -verbose -congestion_report_file $pnr_dir/reports/congestion_eco.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock $min_clock_layer-$max_clock_layer
+
+# Nets without wires outside the touched set would be routed from scratch
+set unrouted 0
+set strays {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+        if {![dict exists $touched [$net getName]]} {
+            lappend strays [$net getName]
+        }
+    }
+}
+note [format "  %-34s %8d" "nets without wires" $unrouted]
+if {$unrouted > [dict size $touched] || [llength $strays] > 0} {
+    close $summary
+    puts "ERROR [llength $strays] nets without wires outside the touched set: [lrange $strays 0 19]"
+    exit 1
+}
 
 # The router can stop with DRT-1231 on a pin of a net that was not touched,
 # whose neighbour moved. Those nets lose their wires too, and it runs again.
