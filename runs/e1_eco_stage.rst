@@ -114,3 +114,100 @@ stage holds.
 - Shift hold of -8.0 ps at ``buffer_data[182]/SI`` is left by the hold
   repair.
 - 6_1_fill and 6_2_final were not run on an ECO database.
+
+4 E2: routing only the changed nets
+-----------------------------------
+
+E1's detailed route took up every net because ``global_route
+-end_incremental`` destroys the wires of every net on a cell that repair
+resized, swapped or moved (moves that repair undid included) and of every
+net in a congested tile. The stage now leaves the incremental global route
+out. After legalization it destroys the wires of the touched nets only,
+hands those nets to ``global_route -allow_congestion`` alone, and stops if
+any net with two or more terminals outside the touched set has no wires.
+The detailed router keeps every net that still has its wires in its first
+three passes (incremental rip-up) and routes the nets without wires. A
+threshold swap in place keeps its wires when the new master's pin and
+routing-layer shapes equal the old one's, which holds for all 424 R/L/SL
+pairs of the kit's cells (implant obstructions aside).
+
+E2 ran the stage on a new copy of N1's ``5_2_route.odb`` with 4 threads, in
+two sessions so that the repair did not wait for memory. The first ran the
+stage up to its detailed route, wrote the database there and ended. The
+second read that database and ran the stage's remaining lines (detailed
+route, retry, violation exit, extraction and summary). Session A took
+13:39 min with a peak of 5.6 GB.
+
+The repair reproduced E1. The summary lines of session A are::
+
+    routed, extracted                     -79.0     -1.1    167.7      2.9    225.9     -8.0
+    slew misses, before                     161     57.4
+    cells added                             367
+      of them delay cells at port loads        4
+    cells resized                            51
+    threshold swaps in place                494
+    nets routed again                       842
+    repaired, new nets unextracted        -17.7     10.4    167.7     15.1    225.9     10.0
+    nets with wires destroyed               475
+    nets without wires                      842
+
+The touched set holds the 367 new nets and 475 nets that had wires. Global
+routing of the 842 nets took 63 s with no overflow (25,881 um). Every other
+net keeps its wires and its guides from N1, so the router still reads about
+918,000 guides (917,932 in the database), but only 842 nets have no wires.
+The guard was seen to fail on session A's database with the wires of one
+untouched net (``_000000_``) destroyed, and to pass on the database as
+written.
+
+Session B waited until more than 30 GB of memory was free (another detailed
+route held up to 31 GB of the machine) and started its detailed route at
+05:58 UTC. It did not finish. A watchdog that ends the session when free
+memory falls below 5 GB stopped it 5.5 minutes into the first iteration,
+when other jobs had started beside it. The router's figures up to then are
+given in the following table.
+
+==================================  ================================================
+figure                              E2, 4 threads
+==================================  ================================================
+guides read                         917,932 (all nets, 842 of them without wires)
+pin access                          9:40 min for 9,576 pins, 1,077 unique
+                                    instance patterns
+track assignment                    35 s
+first iteration at 10%              2:20 min, 0 violations, 14.9 GB
+session size when stopped           21.4 GB, about 5.5 min into the first
+                                    iteration
+end                                 stopped by the memory watchdog
+==================================  ================================================
+
+The log line at 10% is::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:02:20, memory = 14919.32 (MB).
+
+The violation count stays at 0, where E1 had millions, so the kept wires are
+left alone as intended. Each of the three incremental passes still walks the
+whole die, however, and each worker loads every wire in its clip. The first
+pass would take about 23 minutes at this rate, and its memory grew as in a
+full route (N1 had 17.4 GB at 2:31 min into its first iteration with 7
+threads). The time and memory of the detailed route are therefore set by the
+block's area and not by the 842 changed nets.
+
+5 E2 open
+---------
+
+- The detailed route did not finish, so the stage's exit on violations,
+  the retry for DRT-1231 and the after lines of the summary (extraction
+  after routing, slack at SS, TT and FF, slew misses) have not run, and no
+  ``5_3_eco.odb`` exists. The figures after repair above are still the
+  unextracted ones.
+- A route in one session needs about 25 GB for the router on this block,
+  even when only 842 nets are routed. It must run alone on the machine.
+- 6_1_fill and 6_2_final were not run on an ECO database.
+- The global route of the touched nets does not see the wires of the other
+  nets, so its guides are those of an empty block. The detailed router
+  found no violation at 10% of its first pass, but the effect at the end is
+  unknown.
+- The stage's figures counted in E1 and E2 differ slightly because
+  threshold swaps whose nets changed now count as swaps: 51 cells resized
+  and 494 swaps in E2, against 54 and 491 in E1.
