@@ -117,11 +117,6 @@ reason = "Gray pointers of the egress FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_egress_fifo.read_pointer[4]"]
-reason = "top bit of the read pointer, which equals the top bit of its Gray code and which synthesis kept in place of that Gray register"
-
-[[crossing]]
-scheme = "synchroniser"
 from   = ["u_restart_tag.count"]
 reason = "count of core resets, which changes only while the core is in reset and is copied after the release"
 
