@@ -57,17 +57,19 @@ OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 
-# The command's verdict is kept in its log. Every own check then runs, and
-# the target fails if any of them failed.
+# The command's verdict and exit status are kept in its log folder. Every
+# own check runs whatever the verdict, and the target fails if the command
+# or any own check failed.
 signoff: final $(FEED_TOML) views
 	mkdir -p $(SIGNOFF_OUT)-log
 	set -o pipefail; $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 \
-	    | tee $(SIGNOFF_OUT)-log/signoff.log
+	    | tee $(SIGNOFF_OUT)-log/signoff.log; echo $$? > $(SIGNOFF_OUT)-log/signoff.status
 	failed=""; for check in $(OWN_CHECKS) $(OWN_SELFTESTS); do \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)-log/$$check.log 2>&1 \
 	        && echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \
 	done | tee $(SIGNOFF_OUT)-log/own_checks.txt
 	! grep -q '^FAIL' $(SIGNOFF_OUT)-log/own_checks.txt
+	test "$$(cat $(SIGNOFF_OUT)-log/signoff.status)" = 0
 
 # ----------------------------------------------------------------------------
 # CI
