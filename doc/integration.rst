@@ -14,12 +14,13 @@ and the link layer on the east. Ports, formats and registers are given in
 the document *cholet_rtb interface*, and the design in *cholet_rtb
 specification*.
 
-The block is **not signed off**. The figures below come from run N1 (the
-flow of commit 086f88f, routed to GDS), read from its final database, its
-extracted parasitics and its sign-off ir check. N1 is not a complete
-sign-off run, and its setup slack at SS is -79.0 ps in the flow's own
-extraction (document *Runs*, record N1). The figures will be replaced from
-the release run.
+The block is **not signed off**. The figures below come from release 1.0's
+run V1 (``make signoff`` from a clean checkout of commit 397ff4c), read
+from its final database, its extracted parasitics and its sign-off checks.
+V1's verdict was SIGNOFF FAIL, with setup and hold, clock skew and slew and
+signal slew open and the crossing check failed on a stale configuration
+entry (document *Runs*, record V1). The hand-off views in ``views/`` are
+V1's.
 
 1 Outline and layers
 ====================
@@ -31,17 +32,15 @@ item                       value
 =========================  ==================================================
 die, frozen outline        341.28 x 214.11 µm (73,071 µm²), long east to west
 core                       core margin 1.08 µm on every side
-placed cells               77,767 standard cells and 20 macros (N1, routed)
+placed cells               82,617 standard cells and 20 macros (V1, routed)
 routing layers             M1 to M7, no shape on V7, M8, V8, M9 or above
 pin layers                 M4 on west and east, M5 on south
 supply                     VDD and VSS on M7 straps, 0.70 V typical
 =========================  ==================================================
 
-The outline was frozen at the RTL freeze from run R12. The floorplan stage
-derives the outline from the synthesized netlist, and N1's netlist had 1,559
-fewer cells than S2's, so its die came out 0.378 µm narrower than the frozen
-one. The hand-off views must have the frozen outline, so the floorplan must
-hold it before the release run.
+The outline was frozen at the RTL freeze from run R12, and the floorplan
+stage holds it whatever the synthesized netlist (V1: 52.4% utilization at
+the floorplan, 54.4% routed).
 
 The top must not route over the block. The variant has no M8 or M9, and the
 block uses M1 to M7 over its whole area for signals and its own supply
@@ -101,7 +100,7 @@ link_clk    1000 ps    10,000 ps     asynchronous to core_clk in func,
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, so the top balances each clock to the insertion delay
-below. The figures are from ``scripts/layout/clock_report.tcl`` on N1's
+below. The figures are from ``scripts/layout/clock_report.tcl`` on V1's
 final database with its extracted parasitics, func mode, propagated clocks
 (register arrivals midway between early and late, as the sign-off command
 takes them, without macros and clock gates). The table gives the insertion
@@ -111,18 +110,19 @@ delay of the registers and how far the port registers stand from the mean.
 clock       corner  registers  mean (ps)        least to most    port registers
                                                 (ps)             from the mean (ps)
 ==========  ======  =========  ===============  ===============  ==================
-core_clk    SS      18,827     587.2            511.0 to 679.3   -45.5 to +34.4
-core_clk    TT      18,827     405.2            351.3 to 472.6   -33.6 to +34.3
-core_clk    FF      18,827     305.2            263.2 to 359.2   -27.8 to +32.1
-link_clk    SS      310        401.4            357.3 to 428.8   -44.1 to +14.0
-link_clk    TT      310        272.6            241.1 to 295.0   -31.5 to +9.2
-link_clk    FF      310        201.4            177.2 to 221.8   -24.2 to +5.7
+core_clk    SS      18,899     601.9            551.0 to 771.1   -43.3 to +97.4
+core_clk    TT      18,899     418.3            378.2 to 566.4   -35.4 to +84.4
+core_clk    FF      18,899     316.6            283.0 to 448.8   -30.7 to +74.1
+link_clk    SS      310        478.3            421.5 to 557.5   -56.8 to +79.0
+link_clk    TT      310        321.0            279.7 to 392.2   -41.4 to +71.0
+link_clk    FF      310        234.1            201.7 to 299.2   -32.5 to +64.9
 ==========  ======  =========  ===============  ===============  ==================
 
 The limit on the port registers is 50 ps (5% of the period) from the mean
-at every corner, and the 388 core_clk and 276 link_clk port registers are
-within it at all three. The sign-off command's clocks check has not been
-run on N1.
+at every corner, and V1 misses it on both clocks at all three corners. The
+sign-off command's clocks check reads the same (17 of 419 core_clk and 27
+of 276 link_clk port registers over at SS), so a top balanced to the mean
+sees up to 152 ps more skew on the latest core_clk port registers of V1.
 
 The SRAM clock pins are hung on the tree ahead of their bank's registers,
 so that each macro is clocked earlier than the registers that talk to it
@@ -132,13 +132,13 @@ table gives the lead over the 20 macros.
 ======  =========  =========  =========  =====================================
 corner  least      mean       most       least at
 ======  =========  =========  =========  =====================================
-SS      39.1 ps    107.3 ps   155.7 ps   u_payload_log.g_bank[7].u_bank.u_sram_lo
-TT      21.0 ps    71.6 ps    108.1 ps   the same macro
-FF      10.8 ps    52.0 ps    81.8 ps    the same macro
+SS      76.7 ps    105.1 ps   186.3 ps   u_record_log.g_macro[0].u_sram
+TT      50.8 ps    71.6 ps    132.0 ps   u_payload_log.g_bank[2].u_bank.u_sram_lo
+FF      33.2 ps    53.0 ps    101.5 ps   the same macro
 ======  =========  =========  =========  =====================================
 
 The lead of each macro at each corner is in the report of
-``clock_report.tcl`` (``make clock-report``), which was run on N1 with 2
+``clock_report.tcl`` (``make clock-report``), which was run on V1 with 2
 threads.
 
 4 Resets
@@ -229,7 +229,9 @@ In shift mode ``scan_en`` is 1, both resets are released and both clocks
 run at 100 MHz from the tester (10,000 ps, section 5). ``scan_en`` also
 drives the test enable of every clock gate, so every register is clocked
 in shift. The chain of ``scan_in[i]`` ends at ``scan_out[i]``. The table gives
-the chains after the clock tree of N1 (``reports/scan_chains_cts.txt``).
+the chains after the clock tree of N1 (``reports/scan_chains_cts.txt``). In
+V1 the 19,198 scan flops stand 1,199 or 1,200 to a chain, with the same
+ports and the same lockup latch in chain 0.
 
 =========  =====================  ==================  =====================
 chain      ports                  scan flops          lockup latch
@@ -265,25 +267,25 @@ VDD    45      4.168 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
 VSS    45      3.080 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
 =====  ======  ==========================  ==========================
 
-The sign-off command's ir check of N1, at the typical corner and the
-workload's power, gives the figures below (record *Static IR drop, run N1*,
-``runs/ir_report_n1.rst``).
+The sign-off command's ir check of V1, at the typical corner and the
+workload's power, gives the figures below (record *Static IR drop, run V1*,
+``runs/ir_report_v1.rst``).
 
 =====================================  ==================================
 figure                                 value
 =====================================  ==================================
-power, macros included                 92.4 mW
-current per rail at 0.70 V             132 mA
-mean current per feed point            2.93 mA
-static drop, VDD                       2.03% (14.2 mV)
-static drop, VSS                       1.98% (13.8 mV)
-left of the 3% for the top             0.97% (6.8 mV) on the worse rail
+power, macros included                 93.0 mW
+current per rail at 0.70 V             133 mA
+mean current per feed point            2.95 mA
+static drop, VDD                       2.19% (15.3 mV)
+static drop, VSS                       2.22% (15.5 mV)
+left of the 3% for the top             0.78% (5.5 mV) on the worse rail
 =====================================  ==================================
 
 The limit is 3% per rail for the block and the top together, because their
-drops add. The block takes 2.03% of it when the feed points land directly on
+drops add. The block takes 2.22% of it when the feed points land directly on
 its straps. If the top puts any grid between the package and the block, that
-grid must drop at most 0.97% (6.8 mV), or the 3% must be split between the
+grid must drop at most 0.78% (5.5 mV), or the 3% must be split between the
 two levels and the block judged again against its part.
 
 8 Placing four copies

@@ -911,7 +911,8 @@ freeze.
 
 The RTL is frozen at commit 486ddf7. From then on an RTL change needs a
 reason from a report, a review finding or a failing test. The changes made
-since are listed in section 13. The frozen outline is a die of 341.28 x 214.11 µm (1.59 to 1) around a
+since are listed in section 13. Release 1.0 is commit 397ff4c, built and
+checked from a clean checkout by run V1, and is not signed off. The frozen outline is a die of 341.28 x 214.11 µm (1.59 to 1) around a
 core of 339.12 x 211.95 µm (1.60 to 1), read from the placed database of
 R12.
 

@@ -43,10 +43,11 @@ T2     8         placed    +1.6          0          +12.0       .         52.9% 
 N1s    8         routed    -43.0         -7.07      +0.2        0         .         0    .           77,767      n1_flow_fixes.rst (command)
 E1     8         eco       -17.7         .          +10.0       .         .         .    .           78,134      e1_eco_stage.rst (stopped)
 K1     8         cts       +0.4          .          -12.9       .         .         .    .           .           k1_clock_port_skew.rst
+V1     8         routed    -64.4         -2.32      -40.4       0         54.4%     0    13,490      82,617      v1_release_run.rst (release 1.0)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
-it. E1's figures are after repair and before routing, with the new nets
+it, and V1's figures are the command's, from release 1.0's complete run. E1's figures are after repair and before routing, with the new nets
 unextracted. From N1d on, global-route figures use the wire capacitance fitted to the
 extraction, which reads N1c's global-route database 31.7 ps worse in setup
 at SS than the platform's values do.

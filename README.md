@@ -8,87 +8,107 @@ On a nack or a timeout it rewinds only the affected stream to the first
 packet of its oldest unsatisfied fence epoch, while the other streams keep
 sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 1.0 GHz on both clocks, with about 77,000 placed cells at STREAMS = 8.
+Release 1.0 (commit 397ff4c) is **not signed off**: its sign-off run V1
+misses setup and hold, clock skew and slew, and signal slew, as listed
+below.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
-The routed design of run S2: the payload banks as face-to-face macro pairs in
-the north and south rows, the record log at the east end of the north row,
-and the logic in the central strip and the west and east regions (`make
-picture-routed`, from the final stage's own picture).
+The routed design of release 1.0's run V1: the payload banks as
+face-to-face macro pairs in the north and south rows, the record log at the
+east end of the north row, and the logic in the central strip and the west
+and east regions (the final stage's own picture, scaled by
+`scripts/layout_picture.py`).
 
-## Targets
+## Release 1.0
 
-The table gives each target of the specification with its measured figure.
-The design is **not signed off**. `make signoff` has been run once from a
-clean checkout of commit 6a6c7cf (run S2): it rebuilt the design to GDS and
-ran the sign-off command over both modes at SS, TT and FF on the extracted
-parasitics, with the verdict `SIGNOFF OPEN` (24 checks passed; rtl, ir,
-slack, clocks and electrical open, each listed in `signoff/pending` with its
-figure and cause), and then the own checks, of which power-check misses.
+Release 1.0 is commit 397ff4c. The design is **not signed off**. `make
+signoff` from a clean checkout of that commit (run V1,
+`runs/v1_release_run.rst`) rebuilt the design to GDS, wrote the hand-off
+views and ran the sign-off command over both modes at SS, TT and FF on the
+extracted parasitics, with the verdict `SIGNOFF FAIL` (24 checks passed;
+crossings failed on a configuration entry that named a register the new
+netlist no longer has; slack, clocks, electrical and rebuilt open). The
+release bars (`signoff run --release`) on the same build gave `SIGNOFF
+FAIL` (25 passed; failed: crossings, slack, clocks, electrical, rebuilt). The table gives each target of the specification with V1's
+figure; `runs/signoff.csv` holds V1's figures as the command wrote them
+with `--record`.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -89.2 ps, 95 endpoints, extracted | S2 |
-| hold at SS and FF | slack >= 0 | -7.8 ps at SS (7 endpoints), -2.5 ps at FF (1), both modes | S2 |
-| port registers within 50 ps of the mean | at SS, TT and FF | 418 of 419 within; message_select[1] 54.6 ps early at SS | S2 |
-| clock pin slew at TT | at most 60 ps | 83.5 ps, 40 pins | S2 |
-| slew and capacitance | Liberty's limits | slew over the limit on 311 pins at SS, worst 0.507 ns | S2 |
-| SLVT share | at most 32% | 8.3% of the logic cells | S2 |
-| idle power, clock network included | at most 15% of full load | 24.10% (TT, final netlist, extracted) | S2 |
-| static IR drop per rail | at most 3% | VDD 13.44%, VSS 11.27%, at the SRAM macros | S2 |
-| register state equal to the RTL | rtl check | 5,001 of 18,993 registers paired wrongly, by name, after synthesis's memory pass | S2 |
-| replay latency, nack to FIFO input | at most 10 core cycles | 9 (worst over the bench runs) | S2 |
-| throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) | S2 |
-| starting utilization | 52% | 52.0% at floorplan, 52.7% placed, 53.6% routed | S2 |
-| outline | about 1.6:1, long east to west | core 339.12 x 211.95 µm (1.60:1), die 341.28 x 214.11 µm | S2 |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 76,836 routed cells, 20 macros | S2 |
-| metal stack | no shape above M7 | no shape on M8, M9, V7, V8 or V9 in the GDS | S2 |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 967,246 µm of signal wire | S2 |
-| bench, coverage, mutants | sign-off bars | 16 of 16 items; lines 99.21%, branches 97.95%; mutants 30 of 30, 20 of 20 in control logic | S2 |
+| target | specification | measured in V1 |
+|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns |
+| hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes |
+| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 152.4 ps at SS (17 of 419 over); link_clk 65.0 ps (27 of 276 over) |
+| clock pin slew at TT | at most 60 ps | 88.8 ps, 56 pins |
+| slew and capacitance | Liberty's limits | slew over the limit on 59 pins at SS, worst 0.441 ns |
+| SLVT share | at most 32% | 7.8% of the logic cells (layout-report) |
+| idle power, clock network included | at most 15% of full load | 23.03% at TT, final netlist, extracted (power-check misses) |
+| static IR drop per rail | at most 3% | VDD 2.19%, VSS 2.22% (`runs/ir_report_v1.rst`) |
+| register state equal to the RTL | rtl check | 19,280 of 19,290 registers proved, 10 on random cycles; pass |
+| replay latency, nack to FIFO input | at most 10 core cycles | 9 (worst over the bench runs) |
+| throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) |
+| starting utilization | 52% | 52.4% at floorplan, 54.4% routed |
+| outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 82,617 placed cells, 20 macros; 75,747 synthesized |
+| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,068,658 µm of signal wire |
+| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.23%, branches 98.04%; mutants 30 of 30, 20 of 20 in control logic |
+| hand-off views | view check within 20 ps | misses at SS: in_ setup 28.6 ps and eg_ setup 25.8 ps from flat timing (tolerance 20 ps); FF within 13.2 ps; 687 LEF pins equal to the RTL ports, on their sides (view-check) |
 
-S2 is recorded in `runs/s2_complete_signoff.rst`, with the stage times and
-the cause of each miss; `runs/signoff.csv` holds its figures, as the sign-off
-command wrote them with `--record`. The
-earlier runs are R17 (the first route to GDS, `runs/r17_clock_tree_route.rst`)
-and S1 (the sign-off command on R17 in groups, `runs/s1_first_signoff.rst`).
-The run table is `runs/runs.rst`.
+The size estimate of about 50,000 placed cells in the plan was corrected to
+about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
+50,000 (specification, section on size, with the table of cells by unit).
 
 ## Closed and open
 
-Closed in S2, among the 24 checks that passed: the bench with its coverage
-and mutants, replay latency and throughput, equivalence of the synthesized
-and final netlists, crossings, placement, the grid, routing with nothing
-above M7, DRC, LVS and the constraints. The SLVT share, utilization, outline
-and metal stack also meet their targets by the own checks. The kit has no
-antenna rules, so the antenna check does not apply.
+Closed in V1: the bench with its coverage and mutants, replay latency and
+throughput, equivalence of the synthesized and final netlists and of the
+RTL with the final netlist (rtl), placement, macros, the grid and its static
+drop (ir), routing with nothing above M7, power, DRC, LVS, the constraints
+and the die-area goal. The kit has no antenna rules, so the antenna check
+does not apply.
 
-The flow as committed now differs from S2's in five fixes for its misses:
-register arrays mapped to flops before synthesis's memory pass (rtl), a
-macro grid without its own M6 straps (ir), a fanout cap in the placement and
-tree repairs (electrical), setup from scan_en cut during hold repair (slack)
-and registers moved off the upper clock tree nets (clocks). Run N1
-(`runs/n1_flow_fixes.rst`) routed them to GDS with 0 violations and ran only
-the sign-off command's ir and rtl checks. Both pass (VDD 2.03%, VSS 1.98%,
-`runs/ir_report_n1.rst`; 19,208 of 19,218 registers proved equal to the
-RTL), so their pending rows are gone. The table above stays S2's until the
-next complete run.
+Open, each with its figure and cause in `signoff/pending`:
 
-Open, each with its figure and cause in `signoff/pending`: setup and hold
-(slack; setup at SS reads -79.0 ps in N1's own extraction), slew
-(electrical), clock pin slew and one port register (clocks), idle power
-(24.10% in S2), and the replay end rule of a stream whose walk a long
-rewind slows. N1's floorplan derived a die of 340.902 x 214.11 µm from its
-smaller netlist, narrower than the frozen outline; the floorplan stage now
-keeps the frozen outline whatever the netlist.
+- slack: setup at SS and hold at TT and FF. The flow changes since S2 were
+  judged at global route only, and V1's clock tree reads a slow leaf of the
+  ungated registers' tree (171 ps of buffer delay) that launches bank 7's
+  registers 280 ps after their capture gate.
+- clocks: the same leaf makes one bank register 152 ps late. The tree
+  stage's port-register balancing (run K1, after V1) keeps every port
+  register within 34.4 ps on N1's placement, and is not yet through a
+  routed run.
+- electrical: 59 slew misses. The ECO stage on the extracted route
+  (`make eco`, records E1 and E2) repairs them before routing, but its
+  detailed route has not finished in a trial, so it is outside the chain
+  to GDS.
+- idle power: 23.03% of full load in V1 (limit 15%), the clock network
+  82.8% of idle power. The two-level gating that is to bring it under 15%
+  is specified (specification 7.5, findings G1 to G23 in the design
+  review) and not yet in the RTL.
+- view check: at SS the timing models read the in_ and eg_ setup slack
+  28.6 and 25.8 ps worse than flat timing, over the 20 ps tolerance. On N1
+  they were within 15.8 ps. V1's port registers spread much further from
+  their clock's mean, which the models' single reference arrival does not
+  follow. This cause is inferred and not yet shown.
 
-The RTL is frozen at commit 486ddf7. From then on an RTL change needs a
-reason from a report, a review finding or a failing test.
+Fixed after V1 and not yet judged by a complete run: the crossing entry
+that failed (the check passes on V1's database with it removed), the
+views committed from V1 (the rebuilt check passes on V1's build), and the
+`signoff` target, which now runs the own checks whatever the verdict.
+
+The RTL was frozen at commit 486ddf7. The changes since, each with its
+reason, are listed in the specification, section 13: the replay end rule
+(a failing bench run) and the register-fed clock-gate enables and flush
+choice (the timing report of N1).
 
 ## Hand-off views
 
 `make views` builds the views for chip integration into `build/views` from
 the final database: the LEF abstract, Liberty models at SS, TT and FF, the
-GDS, the netlist, SPEF for each corner and the SDC of each mode. The
+GDS, the netlist, SPEF for each corner and the SDC of each mode. The LEF
+and the Liberty models committed in `views/` are V1's, and the sign-off
+command's rebuilt check compares them with the ones just built. The
 integration datasheet `doc/integration.rst` gives the pins, clocks, resets,
 port budgets, scan, power feed and the placement of the four copies, and
 marks the figures that rest on the SRAMs' typical-only and abstract models
