@@ -120,6 +120,14 @@ set dropped [regsub -all -line {^set_driving_cell .*$} $text "" text]
 if {$dropped != 1} {
     error "expected one set_driving_cell line in $func_sdc, found $dropped"
 }
+
+# The output loads are dropped as well. The delays are annotated below, so
+# an output buffer timed into the 10 fF load would keep that delay, and the
+# model's load tables would then add the top's load to it a second time.
+set dropped [regsub -all -line {^set_load .*$} $text "" text]
+if {$dropped != 1} {
+    error "expected one set_load line in $func_sdc, found $dropped"
+}
 regsub -line {\[file dirname \[info script\]\]} $text $project_root/constraints text
 
 # write_timing_model sets every derate aside while it times the block, so
