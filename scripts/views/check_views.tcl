@@ -47,7 +47,7 @@ proc interface_of {name} {
 }
 
 # Worst setup and hold slack, in ps, of the paths from the interface's inputs
-# and to its outputs; "none" where no path is timed
+# and, apart, of those to its outputs; "none" where no path is timed
 proc interface_slacks {prefix} {
     set inputs {}
     set outputs {}
@@ -55,16 +55,17 @@ proc interface_slacks {prefix} {
         if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
     }
     set result {}
-    foreach side {max min} {
-        set worst none
-        foreach {key ports} [list -from $inputs -to $outputs] {
-            if {![llength $ports]} continue
-            foreach path [find_timing_paths $key $ports -path_delay $side -group_path_count 1 -sort_by_slack] {
-                set slack [get_property $path slack]
-                if {$worst eq "none" || $slack < $worst} { set worst $slack }
+    foreach {direction key ports} [list inputs -from $inputs outputs -to $outputs] {
+        foreach side {max min} {
+            set worst none
+            if {[llength $ports]} {
+                foreach path [find_timing_paths $key $ports -path_delay $side -group_path_count 1 -sort_by_slack] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "none" || $slack < $worst} { set worst $slack }
+                }
             }
+            lappend result $direction,$side $worst
         }
-        lappend result $side $worst
     }
     return $result
 }
@@ -312,22 +313,24 @@ foreach line [split [string trim [read_text $work_dir/flat_${corner}.txt]] \n] {
     dict set flat [lindex $line 0] [lrange $line 1 end]
 }
 
-puts [format "\n%-6s %-5s %6s %10s %10s %8s" interface check corner flat abstract diff]
+puts [format "\n%-6s %-7s %-5s %6s %10s %10s %8s" interface ports check corner flat abstract diff]
 foreach prefix $interfaces {
     set abstract [interface_slacks $prefix]
-    foreach {side check} {max setup min hold} {
-        set flat_slack [dict get $flat $prefix $side]
-        set abstract_slack [dict get $abstract $side]
-        if {$flat_slack eq "none" || $abstract_slack eq "none"} {
-            puts [format "%-6s %-5s %6s %10s %10s %8s" $prefix $check $tag $flat_slack $abstract_slack -]
-            if {$flat_slack ne $abstract_slack} { fail "$prefix $check at $tag timed in one view only" }
-            continue
-        }
-        set diff [expr {$abstract_slack - $flat_slack}]
-        puts [format "%-6s %-5s %6s %10.1f %10.1f %8.1f" $prefix $check $tag $flat_slack $abstract_slack $diff]
-        if {abs($diff) > $slack_tolerance} {
-            fail [format "%s %s slack at %s: abstract %.1f ps, flat %.1f ps, %.1f ps apart (tolerance %s ps)" \
-                      $prefix $check $tag $abstract_slack $flat_slack $diff $slack_tolerance]
+    foreach direction {inputs outputs} {
+        foreach {side check} {max setup min hold} {
+            set flat_slack [dict get $flat $prefix $direction,$side]
+            set abstract_slack [dict get $abstract $direction,$side]
+            if {$flat_slack eq "none" || $abstract_slack eq "none"} {
+                puts [format "%-6s %-7s %-5s %6s %10s %10s %8s" $prefix $direction $check $tag $flat_slack $abstract_slack -]
+                if {$flat_slack ne $abstract_slack} { fail "$prefix $direction $check at $tag timed in one view only" }
+                continue
+            }
+            set diff [expr {$abstract_slack - $flat_slack}]
+            puts [format "%-6s %-7s %-5s %6s %10.1f %10.1f %8.1f" $prefix $direction $check $tag $flat_slack $abstract_slack $diff]
+            if {abs($diff) > $slack_tolerance} {
+                fail [format "%s %s %s slack at %s: abstract %.1f ps, flat %.1f ps, %.1f ps apart (tolerance %s ps)" \
+                          $prefix $direction $check $tag $abstract_slack $flat_slack $diff $slack_tolerance]
+            }
         }
     }
 }
