@@ -105,7 +105,8 @@ if {$step eq "flat"} {
 
 set lef_file     $::env(CHECK_LEF)
 set liberty_file $::env(CHECK_LIB)
-foreach file [list $lef_file $liberty_file $work_dir/flat_${corner}.txt $work_dir/flat_${corner}.sdc \
+set early_file   [file rootname $liberty_file]_early.lib
+foreach file [list $lef_file $liberty_file $early_file $work_dir/flat_${corner}.txt $work_dir/flat_${corner}.sdc \
                   $project_root/rtl/cholet_rtb.sv] {
     if {![file readable $file]} {
         fail "$file cannot be read"
@@ -238,7 +239,8 @@ close $top
 
 set tag [string toupper $corner]
 read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
-read_liberty $liberty_file
+read_liberty -max $liberty_file
+read_liberty -min $early_file
 read_verilog $top_file
 link_design cholet_rtb_top
 

@@ -14,7 +14,8 @@ VIEWS_RUN = env PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PN
             openroad -exit -no_splash -threads 1 $(VIEWS_SCRIPT)
 
 VIEWS := $(VIEWS_DIR)/cholet_rtb.gds $(VIEWS_DIR)/cholet_rtb.lef $(VIEWS_DIR)/cholet_rtb.v \
-         $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cholet_rtb_$(corner).lib $(VIEWS_DIR)/cholet_rtb_$(corner).spef) \
+         $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cholet_rtb_$(corner).lib $(VIEWS_DIR)/cholet_rtb_$(corner)_early.lib \
+                                           $(VIEWS_DIR)/cholet_rtb_$(corner).spef) \
          $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/cholet_rtb_$(mode).sdc)
 
 # Runs one session of the views script, keeps its log and its run time
@@ -55,9 +56,13 @@ $(VIEWS_DIR)/cholet_rtb.lef: $(VIEWS_ODB) $(VIEWS_SCRIPT)
 	$(call run_views,lef)
 
 # One session for each corner. With several corners loaded, a model takes
-# the clock-to-output of the slowest one.
+# the clock-to-output of the slowest one. The session also writes the early
+# model, for min analysis at the top.
 $(VIEWS_DIR)/cholet_rtb_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SCRIPT) $(FUNC_SDC)
 	$(call run_views,model_$(shell echo $* | tr A-Z a-z))
+
+$(VIEWS_DIR)/cholet_rtb_%_early.lib: $(VIEWS_DIR)/cholet_rtb_%.lib
+	test -s $@
 
 $(VIEWS_DIR)/cholet_rtb_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SCRIPT) constraints/cholet_rtb_%.sdc \
                                constraints/cholet_rtb_crossings.sdc
@@ -89,7 +94,8 @@ $(CHECK_WORK)/flat_%.txt: $(VIEWS_ODB) $(VIEWS_SPEF) $(CHECK_SCRIPT) $(FUNC_SDC)
 
 # Both corners run, and the target fails if either did
 view-check: $(foreach corner,$(CHECK_CORNERS),$(CHECK_WORK)/flat_$(corner).txt) \
-            $(CHECK_VIEWS_DIR)/cholet_rtb.lef $(CHECK_VIEWS_DIR)/cholet_rtb_SS.lib $(CHECK_VIEWS_DIR)/cholet_rtb_FF.lib
+            $(CHECK_VIEWS_DIR)/cholet_rtb.lef $(CHECK_VIEWS_DIR)/cholet_rtb_SS.lib $(CHECK_VIEWS_DIR)/cholet_rtb_FF.lib \
+            $(CHECK_VIEWS_DIR)/cholet_rtb_SS_early.lib $(CHECK_VIEWS_DIR)/cholet_rtb_FF_early.lib
 	failed=0; for corner in $(CHECK_CORNERS); do \
 	    $(call check_abstract,$$corner,$(CHECK_VIEWS_DIR)/cholet_rtb.lef,$(CHECK_VIEWS_DIR)/cholet_rtb_$${corner^^}.lib,$(CHECK_WORK)/abstract_$$corner.log) \
 	        || failed=1; \
@@ -109,7 +115,8 @@ $(CHECK_WORK)/bad/cholet_rtb_in_valid_east.lef: $(VIEWS_DIR)/cholet_rtb.lef test
 # A model written with the port drivers in, and an abstract with in_valid
 # moved to the east edge, must each fail
 view-check-selftest: $(CHECK_WORK)/flat_ss.txt $(CHECK_WORK)/bad/driver/cholet_rtb_SS.lib \
-                     $(CHECK_WORK)/bad/cholet_rtb_in_valid_east.lef $(VIEWS_DIR)/cholet_rtb.lef $(VIEWS_DIR)/cholet_rtb_SS.lib
+                     $(CHECK_WORK)/bad/cholet_rtb_in_valid_east.lef $(VIEWS_DIR)/cholet_rtb.lef $(VIEWS_DIR)/cholet_rtb_SS.lib \
+                     $(VIEWS_DIR)/cholet_rtb_SS_early.lib
 	if $(call check_abstract,ss,$(VIEWS_DIR)/cholet_rtb.lef,$(CHECK_WORK)/bad/driver/cholet_rtb_SS.lib,$(CHECK_WORK)/bad/driver.log); then \
 	    echo "view check passed a model with the port drivers in"; exit 1; fi
 	grep -E "^FAIL .* slack at SS" $(CHECK_WORK)/bad/driver.log

@@ -174,8 +174,71 @@ exec python3 $project_root/scripts/views/sdf_derate.py $sdf $sdf.derated \
 read_sdf -scene $corner $sdf.derated
 file delete $sdf $sdf.derated
 
-set model $views_dir/cholet_rtb_[string toupper $corner].lib
-write_timing_model -scene $corner -library_name cholet_rtb_[string toupper $corner] -cell_name cholet_rtb $model
+# Earliest and latest arrival at each output from its clock, in ps
+set output_arrivals {}
+foreach port [all_outputs] {
+    foreach edge {rise fall} {
+        foreach side {min max} {
+            set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} continue
+            set end [lindex $ends 0]
+            set point [lindex [get_property $end points] end]
+            dict set output_arrivals [get_full_name $port] [get_name [get_property $end startpoint_clock]] \
+                $edge $side [get_property $point arrival]
+        }
+    }
+}
+
+set tag [string toupper $corner]
+set model $views_dir/cholet_rtb_$tag.lib
+write_timing_model -scene $corner -library_name cholet_rtb_$tag -cell_name cholet_rtb $model
+
+# ----------------------------------------------------------------------------
+# Early timing model
+# ----------------------------------------------------------------------------
+
+# write_timing_model gives each output one clock-to-output arc, from the
+# latest path with late delays, which a top would also take for hold. The
+# early model moves each arc by the earliest path with early delays, and
+# the top reads it for min analysis (read_liberty -min).
+set source [open $model]
+set text [read $source]
+close $source
+set lines {}
+set shifted 0
+set pin ""
+set clock ""
+set timing_type ""
+set table ""
+foreach line [split $text \n] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {^\s*related_pin : "(\w+)";} $line -> clock
+    regexp {^\s*timing_type : (\w+);} $line -> timing_type
+    regexp {^\s*(\w+)\((?:template_\d+|scalar)\) \{} $line -> table
+    if {[regexp {^\s*timing\(\) \{} $line]} {
+        set clock ""
+        set timing_type ""
+    }
+    if {$timing_type eq "rising_edge" && $table in {cell_rise cell_fall}
+        && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+        set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+        if {![dict exists $output_arrivals $pin $clock $edge min] || ![dict exists $output_arrivals $pin $clock $edge max]} {
+            error "no earliest and latest $edge path from $clock to $pin"
+        }
+        set shift [expr {[dict get $output_arrivals $pin $clock $edge min] - [dict get $output_arrivals $pin $clock $edge max]}]
+        set values [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }]
+        set line $head[join $values ,]$tail
+        incr shifted
+    }
+    lappend lines $line
+}
+if {$shifted != 2 * [regexp -all {timing_type : rising_edge;} $text] || !$shifted} {
+    error "early model: $shifted delay tables moved in $model"
+}
+set early_model $views_dir/cholet_rtb_${tag}_early.lib
+set target [open $early_model w]
+puts -nonewline $target [regsub {library \(cholet_rtb_\w+\)} [join $lines \n] "library (cholet_rtb_${tag}_early)"]
+close $target
 
 # The port budgets count from the register nearest the mean clock arrival,
 # early for hold and late for setup, which the clock tree paths (earliest
@@ -195,4 +258,6 @@ foreach clock {core_clk link_clk} {
     }
     lappend arrivals "$clock [join $range { to }] ps"
 }
-stamp $model "/*" "*/" [list "Clock arrival at the register nearest the mean: [join $arrivals {, }]"]
+foreach file [list $model $early_model] {
+    stamp $file "/*" "*/" [list "Clock arrival at the register nearest the mean: [join $arrivals {, }]"]
+}
