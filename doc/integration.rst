@@ -118,6 +118,11 @@ link_clk    TT      310        321.0            279.7 to 392.2   -41.4 to +71.0
 link_clk    FF      310        234.1            201.7 to 299.2   -32.5 to +64.9
 ==========  ======  =========  ===============  ===============  ==================
 
+The table takes the registers of the four interfaces' ports. With the
+scan ports and resets as well, the latest core_clk port register is
+``u_payload_log.g_bank[7].u_bank.buffer_hit_q``, +169.3 ps from the mean at
+SS, +148.1 ps at TT and +131.7 ps at FF, and link_clk is unchanged.
+
 The limit on the port registers is 50 ps (5% of the period) from the mean
 at every corner, and V1 misses it on both clocks at all three corners. The
 sign-off command's clocks check reads the same (17 of 419 core_clk and 27

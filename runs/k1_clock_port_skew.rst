@@ -61,9 +61,12 @@ in 30 um, and the clock pin slew remains open.
 ---------
 
 Both runs were judged at the tree stage with scripts/clock_report.tcl
-(placement parasitics, the stage's set_wire_rc, scan_en held at 0). The
-table compares N1's 4_1_cts.odb with K1, the changed stage run on a copy of
-N1's 3_6_scan_chains.odb.
+(placement parasitics, the stage's set_wire_rc, scan_en held at 0), which
+has since been merged into scripts/layout/clock_report.tcl. The merged
+script takes the same port registers in its "all ports" lines and has no
+slack lines. It was not run again on these databases. The table compares
+N1's 4_1_cts.odb with K1, the changed stage run on a copy of N1's
+3_6_scan_chains.odb.
 
 ====================================  =======================  =======================
 figure (tree stage, estimated)        N1 4_1_cts.odb           K1 after the step

@@ -66,6 +66,8 @@ gds-layers-selftest: $(GDS_WORK)/m8_box.gds scripts/layout/gds_layers.py
 # Clock figures per corner
 # ----------------------------------------------------------------------------
 
+# An empty CLOCK_SPEF times a placed database, such as 4_1_cts.odb, on
+# placement parasitics with the tree stage's wire settings
 CLOCK_ODB  ?= $(FINAL_ODB)
 CLOCK_SPEF ?= $(PNR_DIR)/6_final.spef
 CLOCK_WORK  = $(LAYOUT_DIR)/$(basename $(notdir $(CLOCK_ODB)))_clocks

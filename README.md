@@ -156,7 +156,9 @@ Port-register skew, clock slew and the static drop per rail (3%) are judged
 by the sign-off command's clocks and ir checks. The clock tree stage also
 reports the port-register skew, insertion delay and SRAM clock lead at each
 corner in `build/pnr/reports/cts_summary.txt`, and `make clock-report` gives
-the same figures for the final database with its extracted parasitics.
+the same figures for the final database with its extracted parasitics
+(`scripts/layout/clock_report.tcl`), or for a placed database on placement
+parasitics with `CLOCK_ODB` set and `CLOCK_SPEF` empty.
 
 `build/` holds every generated file and can be a link to a cache folder.
 
