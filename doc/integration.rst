@@ -20,7 +20,7 @@ from its final database, its extracted parasitics and its sign-off checks.
 V1's verdict was SIGNOFF FAIL, with setup and hold, clock skew and slew and
 signal slew open and the crossing check failed on a stale configuration
 entry (document *Runs*, record V1). The hand-off views in ``views/`` are
-V1's.
+V1's, written before the timing model fixes of section 9.
 
 1 Outline and layers
 ====================
@@ -337,6 +337,9 @@ LEF abstract                       outline, signal pins on M4 and M5, supply
                                    on M7, obstructions up to M7
 Liberty, SS, TT and FF             timing model of the block at each corner,
                                    from the final netlist and its parasitics
+Liberty, early, SS, TT and FF      the same models with each clock-to-output
+                                   arc from the earliest path, for min
+                                   analysis (``read_liberty -min``)
 GDS                                the routed layout, with fill, as the flow
                                    streams it
 netlist                            the final Verilog netlist, without fill and
@@ -347,8 +350,20 @@ SDC, one for each mode             the func and shift constraints, with the
 =================================  ==============================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-parasitics under the name of their corner. The Liberty models are only as
-good as the SRAM views behind them (section 10).
+parasitics under the name of their corner. The timing models are written
+without the block's port drivers and loads, which the top supplies. The top
+reads each corner's model for max analysis and its early model for min
+analysis, because a model has one clock-to-output arc for each output and
+write_timing_model takes it from the latest path. On V1's database the view
+check then reads every interface's inputs and outputs within 10.4 ps of
+flat timing at SS and FF (document *Runs*, record H1). The Liberty models
+are only as good as the SRAM views behind them (section 10).
+
+The models committed in ``views/`` were written in V1 with the 10 fF output
+load of the block's constraints, which their clock-to-output arcs count
+twice (9.8 to 37.0 ps late at SS and 5.5 to 18.0 ps at FF), and without
+early models, so they must not be used for hold at the outputs. Models built
+by ``make views`` from the same database have neither fault.
 
 10 Estimates
 ============

@@ -1932,6 +1932,8 @@ layout         cholet_rtb.gds                   the flow's GDS, streamed with
 abstract       cholet_rtb.lef                   write_abstract_lef
 timing models  cholet_rtb_SS.lib, _TT, _FF      write_timing_model, one
                                                 session for each corner
+early models   cholet_rtb_SS_early.lib, _TT,    the same session, output arcs
+               _FF                              moved to the earliest path
 netlist        cholet_rtb.v                     the final netlist
 parasitics     cholet_rtb_SS.spef, _TT, _FF     the one extraction of the
                                                 flow, as ASAP7 has one rule
@@ -1945,22 +1947,36 @@ The abstract is 341.28 x 214.11 µm with the pins of section 6.5, VDD and
 VSS on the M7 straps, and M1 to M7 obstructed over the whole outline.
 
 Each timing model is written from the functional constraints without
-``set_driving_cell``, because the top drives the pins itself and a driver in
-the model would be counted twice. write_timing_model sets every derate
-aside, so the 5% derates (10% on the SRAMs) are folded into the delays
-before the model is written. The model's second line states the early and
-late clock arrival at the register nearest the mean, counted from the
-block's clock pin. The top's outside registers are balanced to that arrival
-(late for setup, early for hold), and the port budgets count from them.
+``set_driving_cell`` and ``set_load``, because the top drives and loads the
+pins itself, and a driver or load in the model would be counted twice.
+write_timing_model sets every derate aside, so the 5% derates (10% on the
+SRAMs) are folded into the delays before the model is written, as annotated
+delays. An output buffer timed into the 10 fF load would keep that delay,
+and the model's load table would add the top's load a second time (29 ps on
+the in_ready and eg_valid arcs at SS in the views of run V1). The model's
+second line states the early and late clock arrival at the register nearest
+the mean, counted from the block's clock pin. The top's outside registers
+are balanced to that arrival (late for setup, early for hold), and the port
+budgets count from them.
 
-The view check places the block through its LEF and model in a top of one
+write_timing_model gives each output one clock-to-output arc, from the
+latest path with late delays. A top that took it for hold too would read the
+output hold of run V1 up to 316.9 ps better than flat timing at SS (in_ready)
+and 44.8 ps better at FF (cpl\_ outputs). Each session therefore also writes
+an early model, in which every clock-to-output arc is moved by the earliest
+arrival with early delays less the latest with late delays. The top reads
+the early model for min analysis (``read_liberty -min``) and the other for
+max analysis. The input setup and hold arcs are the same in both.
+
+The view check places the block through its LEF and models in a top of one
 instance, with the drivers, loads and budgets of section 5, and times it at
-SS and FF. Each interface's worst setup and hold slack must lie within
-20 ps of the flat block's, timed from its netlist, SPEF and functional
-constraints. The tolerance covers the models' pin checks, which are taken
-at zero input transition while the flat block sees its drivers' transition
-(up to 16 ps apart on the database of run N1). The LEF pins must equal the
-RTL ports, on the sides and layers of sections 5 and 6.5.
+SS and FF. The worst setup and hold slack of each interface's inputs, and
+apart of its outputs, must lie within 20 ps of the flat block's, timed from
+its netlist, SPEF and functional constraints. The tolerance covers the
+models' pin checks, which are taken at zero input transition while the flat
+block sees its drivers' transition (up to 16 ps apart on the database of
+run N1, 10.4 ps on that of V1). The LEF pins must equal the RTL ports, on
+the sides and layers of sections 5 and 6.5.
 
 13 Changes after the RTL freeze
 ===============================

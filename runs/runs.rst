@@ -44,6 +44,7 @@ N1s    8         routed    -43.0         -7.07      +0.2        0         .     
 E1     8         eco       -17.7         .          +10.0       .         .         .    .           78,134      e1_eco_stage.rst (stopped)
 K1     8         cts       +0.4          .          -12.9       .         .         .    .           .           k1_clock_port_skew.rst
 V1     8         routed    -64.4         -2.32      -40.4       0         54.4%     0    13,490      82,617      v1_release_run.rst (release 1.0)
+H1     8         views     .             .          .           .         .         .    .           .           h1_view_check.rst (V1's database)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged

@@ -136,6 +136,10 @@ extracted route, which is outside the chain to GDS (records E1 and E2).
 Rebuilt. The committed views were written from N1. V1's views are now
 committed, and ``--only rebuilt`` with them passes on V1's build (5 of 5).
 
+View check. The timing models counted each output's 10 fF load twice, and
+their single clock-to-output arc, the latest, also stood for hold (record
+H1). With both fixed, views rebuilt from V1's database pass the check.
+
 The own checks ran after the command, on V1's build, with the loop of the
 ``signoff`` target. Their results are in the table below.
 

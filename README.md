@@ -86,16 +86,19 @@ Open, each with its figure and cause in `signoff/pending`:
   82.8% of idle power. The two-level gating that is to bring it under 15%
   is specified (specification 7.5, findings G1 to G23 in the design
   review) and not yet in the RTL.
-- view check: at SS the timing models read the in_ and eg_ setup slack
-  28.6 and 25.8 ps worse than flat timing, over the 20 ps tolerance. On N1
-  they were within 15.8 ps. V1's port registers spread much further from
-  their clock's mean, which the models' single reference arrival does not
-  follow. This cause is inferred and not yet shown.
+- view check: at SS V1's timing models read the in_ and eg_ setup slack
+  28.6 and 25.8 ps worse than flat timing, over the 20 ps tolerance. The
+  models counted each output's 10 fF load twice, and their single
+  clock-to-output arc, the latest, made output hold up to 340.9 ps too good
+  (record H1). Rebuilt on V1's database with both fixed, every interface's
+  inputs and outputs read within 10.4 ps of flat timing at SS and FF.
 
 Fixed after V1 and not yet judged by a complete run: the crossing entry
 that failed (the check passes on V1's database with it removed), the
-views committed from V1 (the rebuilt check passes on V1's build), and the
-`signoff` target, which now runs the own checks whatever the verdict.
+views committed from V1 (the rebuilt check passed on V1's build before the
+timing model fixes of record H1, which change the Liberty models), the
+timing models themselves, and the `signoff` target, which now runs the own
+checks whatever the verdict.
 
 The RTL was frozen at commit 486ddf7. The changes since, each with its
 reason, are listed in the specification, section 13: the replay end rule
@@ -105,14 +108,15 @@ choice (the timing report of N1).
 ## Hand-off views
 
 `make views` builds the views for chip integration into `build/views` from
-the final database: the LEF abstract, Liberty models at SS, TT and FF, the
-GDS, the netlist, SPEF for each corner and the SDC of each mode. The LEF
-and the Liberty models committed in `views/` are V1's, and the sign-off
-command's rebuilt check compares them with the ones just built. The
-integration datasheet `doc/integration.rst` gives the pins, clocks, resets,
-port budgets, scan, power feed and the placement of the four copies, and
-marks the figures that rest on the SRAMs' typical-only and abstract models
-as estimates. `make ir-report IR_OUT=<sign-off output folder> IR_RUN=<run>`
+the final database: the LEF abstract, Liberty models at SS, TT and FF with
+an early model of each for min analysis, the GDS, the netlist, SPEF for
+each corner and the SDC of each mode. The LEF and the Liberty models
+committed in `views/` are V1's, written before the fixes of record H1, and
+the sign-off command's rebuilt check compares them with the ones just
+built. The integration datasheet `doc/integration.rst` gives the pins,
+clocks, resets, port budgets, scan, power feed and the placement of the
+four copies, and marks the figures that rest on the SRAMs' typical-only and
+abstract models as estimates. `make ir-report IR_OUT=<sign-off output folder> IR_RUN=<run>`
 writes the IR drop record of a sign-off run.
 
 ## Building and testing
@@ -136,7 +140,7 @@ bad-input test. Other targets:
 | `make cts` | clock gate copies, clock trees, SRAM clocks, setup and hold repair |
 | `make route` | global route with repair, and detailed route |
 | `make final` | fill, final database, extraction, netlist and GDS |
-| `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF, SDC of each mode |
+| `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty models at SS, TT and FF with their early models, netlist, SPEF, SDC of each mode |
 | `make signoff` | everything above, the complete sign-off run and the own checks below |
 | `make picture-routed` | the README picture from the final stage's picture |
 
@@ -150,7 +154,7 @@ The own checks cover what the sign-off command does not measure. Each has a
 | `make power-check` | idle power at most 15% of full load, standard cells and clock network, TT | idle and full-load activity swapped; the tree missing from the idle dump |
 | `make layout-report` | SLVT cells at most 32% of the logic cells, utilization and outline | 41% of the cells swapped to SLVT |
 | `make gds-layers` | no shape on M8, M9, V7, V8 or V9 in the GDS | one box on M8 |
-| `make view-check` | the block through its LEF and Liberty in a one-instance top: each interface's worst slack at SS and FF within 20 ps of flat timing; LEF pins equal to the RTL ports, on their sides | a model written with the port drivers in; `in_valid` moved to the east edge |
+| `make view-check` | the block through its LEF and Liberty in a one-instance top: the worst slack of each interface's inputs and of its outputs at SS and FF within 20 ps of flat timing; LEF pins equal to the RTL ports, on their sides | a model written with the port drivers in; `in_valid` moved to the east edge |
 
 Port-register skew, clock slew and the static drop per rail (3%) are judged
 by the sign-off command's clocks and ir checks. The clock tree stage also
