@@ -1607,9 +1607,12 @@ The extraction rules keep Pad's tables under metal 10, while OpenRCX indexes
 its rules by routing level. With the trimmed rules as they are, parasitic
 extraction in the flow stops with a crash, and with the kit's own rules it
 runs on the same database. The derived platform keeps the strict removal.
-The flow's extraction stage works around the crash with a run-time copy of
-the trimmed rules whose levels are numbered in order, and sign-off extracts
-with the kit's rules.
+The flow extracts with the kit's own rules and the platform's via
+resistances, as sign-off does. A run-time copy of the trimmed rules with its
+levels renumbered, which the flow read before run V1, gave M5 wires up to
+twice the kit rules' capacitance, and the final stage of V1 read -144.9 ps
+of setup at SS where sign-off read -64.4 ps on the same database (run
+record E3).
 
 The routing layers that remain are listed below with their kit pitches.
 

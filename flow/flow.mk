@@ -178,7 +178,7 @@ FINAL_DEF     := $(PNR_DIR)/6_final.def
 FINAL_NETLIST := $(PNR_DIR)/6_final.v
 FINAL_SPEF    := $(PNR_DIR)/6_final.spef
 FINAL_GDS     := $(PNR_DIR)/6_final.gds
-RCX_ORDERED   := $(PNR_DIR)/rcx_rules_in_order.rules
+RCX_RULES     := $(PLATFORM_SRC)/rcx_patterns.rules
 KLAYOUT_TECH  := $(PNR_DIR)/klayout.lyt
 
 LATE_REPORTS  := flow/stages/late_reports.tcl
@@ -193,10 +193,6 @@ $(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $
 $(ROUTE_ODB): $(GRT_ODB) flow/stages/5_2_drt.tcl $(ROUTE_COMMON)
 	$(call run_stage,5_2_drt)
 
-$(RCX_ORDERED): $(PLATFORM_STAMP) flow/scripts/rcx_renumber.py
-	@mkdir -p $(PNR_DIR)
-	python3 flow/scripts/rcx_renumber.py $(PLATFORM_DIR)/rcx_patterns.rules $@
-
 $(FILL_ODB): $(ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
 	$(call run_stage,6_1_fill)
 
@@ -207,11 +203,11 @@ $(FILL_ODB): $(ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
 .PHONY: eco
 eco: $(ECO_ODB)
 
-$(ECO_ODB): $(ROUTE_ODB) $(RCX_ORDERED) flow/stages/5_3_eco.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
-	$(call run_stage,5_3_eco,RCX_RULES=$(RCX_ORDERED))
+$(ECO_ODB): $(ROUTE_ODB) flow/stages/5_3_eco.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+	$(call run_stage,5_3_eco,RCX_RULES=$(RCX_RULES))
 
-$(FINAL_ODB): $(FILL_ODB) $(RCX_ORDERED) flow/stages/6_2_final.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
-	$(call run_stage,6_2_final,RCX_RULES=$(RCX_ORDERED))
+$(FINAL_ODB): $(FILL_ODB) flow/stages/6_2_final.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+	$(call run_stage,6_2_final,RCX_RULES=$(RCX_RULES))
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_ODB)
 

@@ -27,12 +27,10 @@ foreach net [$block getNets] {
     }
 }
 
-# Extracted as the final stage does it, with the rules' levels in order. Nets
-# that repair makes or splits have none and fall back to wire load models
-# (EST-0027); an estimate ahead of the extraction stops repair with EST-0104.
-define_process_corner -ext_model_index 0 X
-timed extract_parasitics -ext_model_file $::env(RCX_RULES)
-timed write_spef $pnr_dir/5_3_eco.spef
+# Extracted as the final stage does it. Nets that repair makes or splits
+# have none and fall back to wire load models (EST-0027); an estimate ahead
+# of the extraction stops repair with EST-0104.
+timed extract_routed $pnr_dir/5_3_eco.spef
 
 set ::clock_tree_built 1
 read_constraints 1
@@ -478,8 +476,7 @@ save_stage 5_3_eco
 # Result
 # ----------------------------------------------------------------------------
 
-timed extract_parasitics -ext_model_file $::env(RCX_RULES)
-timed write_spef $pnr_dir/5_3_eco.spef
+timed extract_routed $pnr_dir/5_3_eco.spef
 foreach corner $cts_corners {
     read_spef -corner $corner $pnr_dir/5_3_eco.spef
 }

@@ -45,12 +45,7 @@ write_verilog -remove_cells [get_lib_cells -quiet {*/FILLER* */TAPCELL*}] $pnr_d
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The trimmed rules still number the pad layer 10, while OpenROAD numbers it
-# 8 once M8 and M9 are gone, and extraction then crashes. A run-time copy
-# with the levels in order is read instead.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $pnr_dir/6_final.spef
+extract_routed $pnr_dir/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -78,6 +78,9 @@ set gate_cluster_span   30.0
 # With no tree below it, a gate drives its registers itself: an ICGx5 gives
 # about 45 ps of slew at 23 fF at TT, an ICGx2 about 100
 set gate_cell           ICGx5_ASAP7_75t_R
+# A branch gate takes the place of one buffer level of its region's tree and
+# drives that tree's root buffer, so it is sized like a BUFx12
+set branch_gate_cell    ICGx8DC_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -98,20 +101,24 @@ set route_adjustment    {M2 0.25 M3 0.25 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
 set clock_ndr_cleared   1
 
 # Wire resistance (kohm/um) and capacitance (fF/um) for the estimate from
-# global routes. The platform's capacitance reads 11 to 14 % under the
-# extraction on nets over 30 um, most on M4, M6 and M7, and setup at SS lost
-# 56 ps from global route to extraction. The capacitance here is fitted to
-# the extracted nets over 30 um. The resistance stays the platform's, which
-# is within 2 % of the extraction on the worst paths. Both are given: with a
-# capacitance alone, set_layer_rc left the layers without resistance.
+# global routes. The capacitance is fitted to sign-off's extraction of V1's
+# routed nets over 30 um (flow/scripts/fit_layer_rc.py). The platform's
+# values read M2 to M4 and M6 to M7 low and M5 high; on V1's global routes
+# the fit reads -81.0 ps of setup at SS against sign-off's -64.4 ps, where
+# the platform's values corrected upwards to the flow's former extraction
+# read -135.0 ps. The resistance stays the platform's. Both are given: with
+# a capacitance alone, set_layer_rc left the layers without resistance.
 set route_layer_rc {
-    M2 {0.0462311 0.195}
-    M3 {0.0363251 0.163}
-    M4 {0.0203083 0.222}
-    M5 {0.0193005 0.186}
-    M6 {0.0118619 0.2015}
-    M7 {0.0125311 0.187}
+    M2 {0.0462311 0.1714}
+    M3 {0.0363251 0.1562}
+    M4 {0.0203083 0.2053}
+    M5 {0.0193005 0.1418}
+    M6 {0.0118619 0.2033}
+    M7 {0.0125311 0.1743}
 }
+
+# Via resistance (ohm per cut) for extraction, the platform's RC values
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
 
 # Setup repair at global route: the worst 10 % of violating endpoints
 set grt_repair_tns      10

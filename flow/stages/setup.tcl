@@ -242,6 +242,22 @@ proc find_site {name} {
 }
 
 # Runs one command and reports its run time when it is noticeable
+# Extraction with the kit's own rules and the platform's via resistances,
+# as sign-off extracts. A copy of the trimmed rules with its levels
+# renumbered read M5 up to twice as high on long nets (V1: 0.181 against
+# 0.142 fF/um fitted), and the final stage read -144.9 ps of setup where
+# sign-off read -64.4 ps on the same database.
+proc extract_routed {spef} {
+    global cut_resistance
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+}
+
 proc timed {args} {
     set start [clock milliseconds]
     set result [uplevel 1 $args]
