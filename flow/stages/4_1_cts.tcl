@@ -74,12 +74,37 @@ proc centre_of {loads} {
     return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
+# A branch gate drives leaf gates. It is one level of its region's tree and
+# gets a tree of its own below it, so it is sized up and never cloned: each
+# copy's clock pin would switch whenever its branch is open.
+proc drives_gate {inst} {
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set branch_master [[ord::get_db] findMaster $branch_gate_cell]
+set branch_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [drives_gate $inst]} {
+        $inst swapMaster $branch_master
+        lappend branch_gates $inst
+    }
+}
+
 # Gates of the SRAM clocks drive one macro pin each and stay as they are
 set gate_master [[ord::get_db] findMaster $gate_cell]
 set leaf_gates 0
 set gate_clones 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $branch_gates} {
         continue
     }
     set output [[$inst findITerm GCLK] getNet]
@@ -128,7 +153,7 @@ estimate_parasitics -placement
 set_max_fanout $repair_max_fanout [current_design]
 timed repair_design -max_utilization $cts_utilization
 detailed_placement
-puts "Clock gates: $leaf_gates leaf gates, $gate_clones copies added"
+note "Clock gates: [llength $branch_gates] branch gates, $leaf_gates leaf gates, $gate_clones copies added"
 set cells_cloned [placed_cell_count]
 
 # ----------------------------------------------------------------------------
@@ -183,7 +208,7 @@ foreach inst [$block getInsts] {
         [$pin getInst] setLocation $x [$clock_box yMin]
     }
 
-    dict set macro_gates $name [dict create pin $pin registers $registers]
+    dict set macro_gates $name [dict create pin $pin registers $registers source [$pin getNet]]
     $pin disconnect
 }
 puts "Took [dict size $macro_gates] SRAM clock pins off the tree"
@@ -214,7 +239,15 @@ foreach port {core_clk link_clk} {
     }
     lappend tree_roots $root
 }
-puts "Tree roots: $tree_roots"
+
+# Each branch gate's output is a root of its own, and its region's tree is
+# balanced there before the trunk is balanced against the ungated registers
+set branch_roots {}
+foreach inst $branch_gates {
+    lappend branch_roots [[[$inst findITerm GCLK] getNet] getName]
+}
+set tree_roots [concat $branch_roots $tree_roots]
+puts "Tree roots: [llength $branch_roots] branch nets, [lrange $tree_roots [llength $branch_roots] end]"
 
 timed clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets $tree_roots \
     -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -516,32 +549,38 @@ estimate_parasitics -placement
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Every net of the core_clk tree above the leaves, with its driver. Leaf
-# nets are left alone, since a gate on one would load its registers.
-set tree {}
-set pending [list [[$block findBTerm core_clk] getNet]]
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set driver [net_driver $net]
-    set inner 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [$master getName]]} {
-            continue
-        }
-        set inner 1
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+# Every net of a tree above the leaves, with its driver. Leaf nets are left
+# alone, since a gate on one would load its registers. Below a branch gate
+# the branch's own net counts as well, so that a macro behind a branch stays
+# behind it.
+proc tree_above_leaves {root} {
+    set tree {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [net_driver $net]
+        set inner 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [$master getName]]} {
+                continue
+            }
+            set inner 1
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
             }
         }
+        if {$driver ne "" && ($inner || ($net eq $root && [string match ICG* [[[$driver getInst] getMaster] getName]]))} {
+            lappend tree $net $driver
+        }
     }
-    if {$driver ne "" && $inner} {
-        lappend tree $net $driver
-    }
+    return $tree
 }
-puts "core_clk tree: [expr {[llength $tree] / 2}] nets above the leaves"
+set core_tree [tree_above_leaves [[$block findBTerm core_clk] getNet]]
+puts "core_clk tree: [expr {[llength $core_tree] / 2}] nets above the leaves"
 
 proc late_arrival {iterm} {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -557,15 +596,27 @@ proc mean_late_arrival {pins} {
 }
 
 # The tree net whose driver's arrival is nearest the one wanted, among those
-# within the reach of the gate
-proc tap_net {gate wanted} {
-    global tree macro_tap_reach
+# within the reach of the gate. A branch's tree may hold no net within
+# reach, and then each of its nets is a candidate.
+proc tap_net {gate wanted tree} {
+    global macro_tap_reach
     lassign [[$gate getInst] getLocation] gate_x gate_y
     set best ""
     set best_error 1e30
+    set reach $macro_tap_reach
+    set near 0
     foreach {net driver} $tree {
         lassign [[$driver getInst] getLocation] x y
-        if {[micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] > $macro_tap_reach} {
+        if {[micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] <= $reach} {
+            set near 1
+        }
+    }
+    if {!$near && [string match ICG* [[[[lindex $tree 1] getInst] getMaster] getName]]} {
+        set reach 1e30
+    }
+    foreach {net driver} $tree {
+        lassign [[$driver getInst] getLocation] x y
+        if {[micron [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] > $reach} {
             continue
         }
         set error [expr {abs([late_arrival $driver] - $wanted)}]
@@ -605,6 +656,12 @@ dict for {name gate} $macro_gates {
     [$tap findITerm Y] connect $tap_output
     $pin connect $tap_output
     dict set macro_gates $name tap $tap
+    set source [dict get $gate source]
+    if {[$source getName] eq "core_clk" || [lsearch $branch_roots [$source getName]] < 0} {
+        dict set macro_gates $name tree $core_tree
+    } else {
+        dict set macro_gates $name tree [tree_above_leaves $source]
+    }
     dict set macro_gates $name target \
         [expr {[mean_late_arrival [dict get $gate registers]] - $macro_clock_lead}]
     incr index
@@ -621,7 +678,7 @@ foreach round {1 2 3} {
         } else {
             set wanted [expr {[late_arrival [net_driver [$input getNet]]] - [dict get $gate miss]}]
         }
-        set net [tap_net [dict get $gate pin] $wanted]
+        set net [tap_net [dict get $gate pin] $wanted [dict get $gate tree]]
         if {[$input getNet] ne $net} {
             $input disconnect
             $input connect $net
