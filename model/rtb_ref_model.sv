@@ -449,6 +449,7 @@ package rtb_ref_model_pkg;
 
     // figures and coverage
     int        worst_latency;
+    int        last_latency;
     int        latency_samples;
     int        rewinds_seen;
     int        timeout_rewinds;
@@ -470,6 +471,7 @@ package rtb_ref_model_pkg;
       latency_valid       = 0;
       link_ready_since_ns = 0;
       worst_latency       = -1;
+      last_latency        = -1;
       latency_samples     = 0;
       rewinds_seen        = 0;
       timeout_rewinds     = 0;
@@ -1217,6 +1219,7 @@ package rtb_ref_model_pkg;
           int latency;
           latency = int'($ceil((appear_ns - rewind.accept_ns) / core_period_ns - 0.001)) - FIFO_LATENCY;
           latency_samples++;
+          last_latency = latency;
           if (latency > worst_latency)
             worst_latency = latency;
           if (latency > REPLAY_LATENCY)

@@ -423,6 +423,63 @@ module cholet_rtb_tb;
   end
 
   // ==========================================================================
+  // Egress watch after idle
+  // ==========================================================================
+
+  // The word expected next at egress, with the bits that must match
+  bit           watch_on        = 0;
+  logic [255:0] watch_data      = '0;
+  logic [255:0] watch_mask      = '0;
+  logic [7:0]   watch_tags      = '0;
+  int           watch_rises     = 0;
+  int           watch_taken     = 0;
+  bit           watch_valid_q   = 0;
+  logic [263:0] watch_rise_word = '0;
+  real          watch_rise_ns   = 0;
+
+  // streams whose next flit must start a replay, after a link reset
+  bit           replay_first[STREAM_SLOTS];
+
+  always @(posedge link_clk) begin
+    logic [263:0] word;
+    word = {eg_data, eg_sop, eg_eop, eg_stream, eg_replay};
+    if (watch_on && link_rst_n && core_rst_n) begin
+      // the word is on eg_data at the edge at which eg_valid rises
+      if (eg_valid && !watch_valid_q) begin
+        watch_rises++;
+        watch_rise_ns   = $realtime;
+        watch_rise_word = word;
+        if (watch_rises > 1)
+          bench_fail($sformatf("egress word offered again after idle (eg_valid rises %0d times): stream %0d sop %0d replay %0d sequence %0d",
+                               watch_rises, eg_stream, eg_sop, eg_replay, eg_data[63:48]));
+        else if ((eg_data & watch_mask) !== (watch_data & watch_mask) || word[7:0] !== watch_tags)
+          bench_fail($sformatf("eg_data at the rise of eg_valid after idle is not the expected word: stream %0d sop %0d eop %0d replay %0d sequence %0d, expected stream %0d sop %0d eop %0d replay %0d sequence %0d",
+                               eg_stream, eg_sop, eg_eop, eg_replay, eg_data[63:48], watch_tags[5:1], watch_tags[7],
+                               watch_tags[6], watch_tags[0], watch_data[63:48]));
+      end
+
+      // taken once, as it was offered
+      if (eg_valid && eg_ready) begin
+        watch_taken++;
+        if (watch_taken > 1)
+          bench_fail($sformatf("%0d egress words taken after idle where one was expected", watch_taken));
+        else if (word !== watch_rise_word)
+          bench_fail("egress word taken after idle differs from the word at the rise of eg_valid");
+      end
+    end
+    watch_valid_q = eg_valid && link_rst_n && core_rst_n;
+  end
+
+  always @(posedge link_clk) begin
+    if (eg_valid && eg_ready && link_rst_n && core_rst_n && replay_first[eg_stream]) begin
+      replay_first[eg_stream] = 0;
+      if (!eg_sop || !eg_replay)
+        bench_fail($sformatf("stream %0d first flit after the link reset has sop %0d and replay %0d, so a flit from before the reset left after it",
+                             eg_stream, eg_sop, eg_replay));
+    end
+  end
+
+  // ==========================================================================
   // Common steps
   // ==========================================================================
 
@@ -680,6 +737,424 @@ module cholet_rtb_tb;
   endtask
 
   // ==========================================================================
+  // Full idle and wake-up
+  // ==========================================================================
+
+  // Nothing is offered on any port for FULL_IDLE_CYCLES core cycles while
+  // both clocks run. A word held at egress by eg_ready low may stay offered.
+  // Acks that the receiver holds back for longer than that do not count.
+  task automatic idle_ports(string what, bit egress_held = 0);
+    longint limit;
+    int     quiet;
+    wait_engine_idle();
+    limit = core_cycle + 3000;
+    quiet = 0;
+    while (quiet < 40 && core_cycle < limit) begin
+      @(posedge core_clk);
+      quiet++;
+      if (in_valid || ack_valid || cpl_valid || (eg_valid && !egress_held) || link.channel_message.size() > 0
+          || link.inject.size() > 0)
+        quiet = 0;
+      foreach (link.ack_pending[s])
+        if (link.ack_pending[s] && link.ack_due_ns[s] < $realtime + 2 * FULL_IDLE_CYCLES * core_period_ns)
+          quiet = 0;
+    end
+    for (int i = 0; i < FULL_IDLE_CYCLES; i++) begin
+      @(posedge core_clk);
+      if (in_valid || ack_valid || cpl_valid || (eg_valid && !egress_held)) begin
+        bench_fail($sformatf("%s: a port is active in full idle (in_valid %0d, ack_valid %0d, cpl_valid %0d, eg_valid %0d)",
+                             what, in_valid, ack_valid, cpl_valid, eg_valid));
+        return;
+      end
+    end
+  endtask
+
+  task automatic full_idle(string what);
+    drain(5000);
+    idle_ports(what);
+  endtask
+
+  // Watch egress for one single-flit word.
+  task automatic watch_word(logic [255:0] data, logic [255:0] mask, int stream, bit replay);
+    watch_data    = data;
+    watch_mask    = mask;
+    watch_tags    = {1'b1, 1'b1, 5'(stream), replay};
+    watch_rises   = 0;
+    watch_taken   = 0;
+    watch_valid_q = eg_valid;
+    watch_on      = 1;
+  endtask
+
+  // The watched word is taken within the given core cycles, and nothing
+  // follows it for 60 link cycles.
+  task automatic end_watch(string what, int cycles);
+    longint limit;
+    limit = core_cycle + cycles;
+    while (watch_taken == 0 && core_cycle < limit)
+      @(posedge core_clk);
+    repeat (60) @(posedge link_clk);
+    watch_on = 0;
+    if (watch_rises != 1 || watch_taken != 1)
+      bench_fail($sformatf("%s: egress word offered %0d times and taken %0d times, expected once", what, watch_rises,
+                           watch_taken));
+  endtask
+
+  // The engine holds every credit again within 40 core cycles.
+  task automatic wait_credits(string what);
+    longint start;
+    wait_engine_idle();
+    start = core_cycle;
+    while ((model.engine_flits != LOG_FLITS || model.engine_records != LOG_RECORDS) && core_cycle < start + 40)
+      @(posedge core_clk);
+    if (model.engine_flits != LOG_FLITS || model.engine_records != LOG_RECORDS)
+      bench_fail($sformatf("%s: credits not returned in 40 core cycles, engine holds %0d flits and %0d records", what,
+                           model.engine_flits, model.engine_records));
+    else
+      $display("%s: credits returned after %0d core cycles", what, core_cycle - start);
+  endtask
+
+  // Ingress to egress delay of a single-flit put behind 40 others, with
+  // every unit of the block busy.
+  task automatic busy_delay(int stream, output real delay_ns);
+    longint first;
+    drain(5000);
+    first = model.stream_state[stream].max_sent + 1;
+    for (int i = 0; i < 40; i++)
+      push(request(OP_PUT, (stream + 1) % model.streams, 1));
+    push(request(OP_PUT, stream, 1));
+    wait_sent(stream, first);
+    wait_core(20);
+    delay_ns = last_sop_ns[stream] - last_accept_ns[stream];
+  endtask
+
+  // A single-flit put after full idle leaves once, its word on eg_data at the
+  // edge at which eg_valid rises, and no later than on a busy block.
+  task automatic first_flit_after_idle(int stream, bit ready_low, real busy_ns);
+    rtb_request   put;
+    logic [255:0] data;
+    logic [255:0] mask;
+    real          idle_ns;
+    string        what;
+    what = "first flit after full idle with eg_ready high";
+    if (ready_low)
+      what = "first flit after full idle with eg_ready low";
+    drain(5000);
+    eg_hold = ready_low;
+    idle_ports(what);
+
+    // payload and sequence
+    put  = request(OP_PUT, stream, 1);
+    data = put.beats[0];
+    data[63:48] = 16'(model.stream_state[stream].max_sent + 1);
+    mask = {{192{1'b1}}, 16'hffff, 48'h0};
+    watch_word(data, mask, stream, 0);
+    push(put);
+
+    // held by eg_ready low, then taken
+    if (ready_low) begin
+      longint limit;
+      limit = core_cycle + 200;
+      while (watch_rises == 0 && core_cycle < limit)
+        @(posedge core_clk);
+      repeat (20) @(posedge link_clk);
+      if (watch_rises != 1 || watch_taken != 0 || eg_valid !== 1'b1)
+        bench_fail($sformatf("%s: word not held at egress (offered %0d times, taken %0d times)", what, watch_rises,
+                             watch_taken));
+      eg_hold = 0;
+    end
+    end_watch(what, 300);
+
+    idle_ns = last_sop_ns[stream] - last_accept_ns[stream];
+    $display("%s: %0.2f core cycles from ingress to egress, %0.2f on a busy block", what, idle_ns / core_period_ns,
+             busy_ns / core_period_ns);
+    if (idle_ns > busy_ns + 0.5 * core_period_ns)
+      bench_fail($sformatf("%s: %0.2f core cycles from ingress to egress, %0.2f on a busy block", what,
+                           idle_ns / core_period_ns, busy_ns / core_period_ns));
+  endtask
+
+  // A nack of the stream's one outstanding single-flit packet after full
+  // idle: the replay meets the replay latency and leaves once.
+  task automatic nack_after_idle(int stream, longint first, string what);
+    int samples;
+    samples = model.latency_samples;
+    watch_word(model.stream_state[stream].packets[first].flits[0], '1, stream, 1);
+    link.inject.push_back(ack_message(ACK_NACK, stream, int'(first)));
+    end_watch(what, 200);
+    if (model.latency_samples != samples + 1)
+      bench_fail($sformatf("%s: no replay latency measured", what));
+    else
+      $display("%s: replay latency %0d core cycles", what, model.last_latency);
+  endtask
+
+  // A first beat after full idle with eg_ready high and low, single flits
+  // spaced across the FIFO latency, and nacks after full idle.
+  task automatic idle_wake_nack();
+    real    busy_ns;
+    longint first;
+    longint flits;
+    longint replayed;
+    int     puts;
+    int     stream;
+
+    busy_delay(3, busy_ns);
+    first_flit_after_idle(3, 0, busy_ns);
+    first_flit_after_idle(4, 1, busy_ns);
+
+    // single flits 1 to 12 core cycles apart, each sent once
+    drain(5000);
+    flits    = egress_flits;
+    replayed = egress_replay_flits;
+    puts     = 0;
+    for (int gap = 1; gap <= 12; gap++)
+      for (int k = 0; k < 3; k++) begin
+        push(request(OP_PUT, 1 + k, 1));
+        wait_engine_idle();
+        wait_core(gap);
+        puts++;
+      end
+    drain(5000);
+    if (egress_flits - flits != puts || egress_replay_flits != replayed)
+      bench_fail($sformatf("%0d single flits sent apart left as %0d flits, %0d of them replayed", puts, egress_flits - flits,
+                           egress_replay_flits - replayed));
+
+    // one packet outstanding at full idle
+    stream = 5;
+    full_idle("before a packet whose ack is held");
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 1, 1));
+    wait_sent(stream, first);
+    idle_ports("with one packet outstanding");
+    nack_after_idle(stream, first, "nack after full idle");
+    link.release_hold(stream, $realtime);
+
+    // the link drains a full FIFO while the core idles
+    full_idle("before the egress FIFO fills");
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    eg_hold = 1;
+    push(request(OP_PUT, stream, 1, 1));
+    for (int i = 0; i < 15; i++)
+      push(request(OP_PUT, i % 4, 1));
+    idle_ports("with the egress FIFO full", 1);
+    eg_hold = 0;
+    wait_sent(stream, first);
+    idle_ports("after the link drained the egress FIFO");
+    nack_after_idle(stream, first, "nack after the link drained a full FIFO");
+    link.release_hold(stream, $realtime);
+    drain(5000);
+  endtask
+
+  // A TIMEOUT write and read at full idle, then a packet whose ack is lost:
+  // the port idles until the timeout replays it, on the new TIMEOUT.
+  task automatic idle_wake_timeout();
+    int     stream;
+    int     replays;
+    longint first;
+    longint limit;
+    real    accept_ns;
+    real    cycles;
+    eg_mode  = 0;
+    cpl_mode = 0;
+    full_idle("before a TIMEOUT write");
+    config_write(REG_TIMEOUT, 400);
+    full_idle("before a TIMEOUT read");
+    config_read(REG_TIMEOUT);
+    wait_reads();
+
+    stream = 2;
+    full_idle("before a packet whose ack is lost");
+    link.hold_ns[stream] = 100000;
+    first   = model.stream_state[stream].max_sent + 1;
+    replays = model.timeout_rewinds;
+    limit   = longint'(model.timeout) * (model.prescale + 1);
+    push(request(OP_PUT, stream, 1, 1));
+    wait_sent(stream, first);
+    accept_ns = last_accept_ns[stream];
+    idle_ports("while the timer runs");
+    watch_word(model.stream_state[stream].packets[first].flits[0], '1, stream, 1);
+    end_watch("timeout after full idle", int'(limit) + 200);
+    cycles = (watch_rise_ns - accept_ns) / core_period_ns;
+    $display("timeout after full idle: replay at the port %0.1f core cycles after the request, TIMEOUT x (PRESCALE + 1) = %0d",
+             cycles, limit);
+    if (model.timeout_rewinds != replays + 1)
+      bench_fail($sformatf("timeout after full idle: %0d timeout replays, expected 1", model.timeout_rewinds - replays));
+    else if (cycles > limit + 60)
+      bench_fail($sformatf("timeout after full idle: replay %0.1f core cycles after the request, TIMEOUT x (PRESCALE + 1) = %0d",
+                           cycles, limit));
+    link.release_hold(stream, $realtime);
+    drain(5000);
+  endtask
+
+  // A configuration write and read, a dropped restart ack and an ack that
+  // frees space, each after full idle.
+  task automatic idle_wake_registers();
+    int     stream;
+    longint last;
+    full_idle("before a configuration write");
+    config_write(REG_WINDOW, 37);
+    wait_credits("configuration write after full idle");
+    full_idle("before a configuration read");
+    config_read(REG_WINDOW);
+    wait_reads();
+    wait_credits("configuration read after full idle");
+
+    // counted once
+    config_write(REG_DROPPED_ACKS, 0);
+    full_idle("before a restart ack of a stream that does not wait");
+    link.inject.push_back(ack_message(ACK_RESTART, 2, model.restart_tag));
+    full_idle("after a restart ack of a stream that does not wait");
+    config_read(REG_DROPPED_ACKS);
+    wait_reads();
+
+    // three packets outstanding, then their ack
+    stream = 3;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    last = model.stream_state[stream].max_sent + 3;
+    for (int i = 0; i < 3; i++)
+      push(request(OP_PUT, stream, 8));
+    wait_sent(stream, last);
+    idle_ports("with three packets outstanding");
+    require(model.engine_flits == LOG_FLITS - 24 && model.engine_records == LOG_RECORDS - 3,
+            "three packets in the log at full idle");
+    link.inject.push_back(ack_message(ACK_ACK, stream, int'(last)));
+    wait_credits("ack after full idle");
+    link.release_hold(stream, $realtime);
+    config_write(REG_WINDOW, 8);
+    drain(5000);
+  endtask
+
+  // Core reset alone from full idle, held for exactly 4 cycles of both
+  // clocks. The first accesses read the reset values, every stream sends
+  // its restart packet and goes on from sequence 1, and nothing logged
+  // before the reset is sent, also when the FIFO held flits at the reset.
+  task automatic core_reset_from_idle(bit fifo_held);
+    string  what;
+    longint limit;
+    what = "core reset from full idle";
+    if (fifo_held)
+      what = "core reset from full idle with flits held in the FIFO";
+    config_write(REG_WINDOW, 23);
+    config_write(REG_PRESCALE, 200);
+    config_write(REG_STREAM_ENABLE, ~(1 << 5));
+    for (int s = 0; s < model.streams; s++)
+      if (s != 5)
+        push(request(OP_PUT, s, 2));
+    full_idle(what);
+    if (fifo_held) begin
+      eg_hold = 1;
+      for (int s = 0; s < 5; s++)
+        push(request(OP_PUT, s, 1));
+      idle_ports(what, 1);
+    end
+
+    require(link_period_ns == core_period_ns, "both clocks at one period, so 4 core cycles are 4 link cycles");
+    fork
+      core_reset_pulse(4, 0.4 * core_period_ns);
+      begin
+        wait (!core_rst_n);
+        config_read(REG_WINDOW);
+        config_read(REG_STREAM_ENABLE);
+        config_read(REG_PRESCALE);
+        config_read(REG_DROPPED_ACKS);
+      end
+    join
+    eg_hold = 0;
+
+    // restart, then one packet of every stream
+    limit = core_cycle + 5000;
+    while (!model.credits_loaded && core_cycle < limit)
+      @(posedge core_clk);
+    wait_reads();
+    for (int s = 0; s < model.streams; s++)
+      while (model.stream_state[s].waiting_restart && core_cycle < limit)
+        @(posedge core_clk);
+    for (int s = 0; s < model.streams; s++)
+      push(request(OP_PUT, s, 1));
+    drain(5000);
+    for (int s = 0; s < model.streams; s++) begin
+      rtb_stream_state st;
+      st = model.stream_state[s];
+      if (!st.restart_seen || st.max_sent != 1 || !st.packets.exists(1) || st.packets[1].restart)
+        bench_fail($sformatf("%s: stream %0d sent restart packet %0d and packets up to %0d, expected its restart packet and packet 1",
+                             what, s, st.restart_seen, st.max_sent));
+    end
+    $display("%s: registers read back, %0d streams restarted and sent packet 1", what, model.streams);
+  endtask
+
+  // Link reset alone from full idle, held for exactly 4 cycles of both
+  // clocks. The registers keep their values, streams go on without a
+  // replay, and flits held in the FIFO at the reset leave only by the replay
+  // that the release starts.
+  task automatic link_reset_from_idle(bit fifo_held);
+    string what;
+    what = "link reset from full idle";
+    if (fifo_held)
+      what = "link reset from full idle with flits held in the FIFO";
+    config_write(REG_WINDOW, 23);
+    config_write(REG_STREAM_ENABLE, ~(1 << 5));
+    full_idle(what);
+    if (fifo_held) begin
+      eg_hold = 1;
+      for (int s = 0; s < 5; s++)
+        push(request(OP_PUT, s, 1));
+      idle_ports(what, 1);
+      for (int s = 0; s < 5; s++)
+        replay_first[s] = 1;
+    end
+
+    require(link_period_ns == core_period_ns, "both clocks at one period, so 4 link cycles are 4 core cycles");
+    fork
+      link_reset_pulse(4, 0.3 * link_period_ns);
+      begin
+        wait (!link_rst_n);
+        wait (link_rst_n);
+        config_read(REG_WINDOW);
+        config_read(REG_STREAM_ENABLE);
+        push(request(OP_PUT, 5, 1));
+      end
+    join
+    eg_hold = 0;
+    wait_reads();
+    drain(5000);
+    for (int s = 0; s < model.streams; s++)
+      if (replay_first[s]) begin
+        replay_first[s] = 0;
+        bench_fail($sformatf("%s: stream %0d sent nothing after the reset", what, s));
+      end
+    check_first_sendings(~(1 << 5));
+    config_write(REG_STREAM_ENABLE, -1);
+    config_write(REG_WINDOW, 8);
+    $display("%s: registers read back, streams went on", what);
+  endtask
+
+  // A stream fails while the rest of the block idles. Its error completion
+  // comes, and a request of the stream offered right after it is refused.
+  task automatic fail_at_idle(int stream);
+    int     refused;
+    longint limit;
+    full_idle("before a stream fails at idle");
+    link.silent[stream] = 1;
+    model.stream_state[stream].silent = 1;
+    push(request(OP_PUT, stream, 1));
+    limit = core_cycle + 20000;
+    while (!model.stream_state[stream].failed && core_cycle < limit)
+      @(posedge core_clk);
+    require(model.stream_state[stream].failed, "stream failed at idle");
+    refused = model.errors_seen[ERROR_DISABLED];
+    push(request(OP_PUT, stream, 2));
+    config_read(REG_FAILED);
+    config_read(REG_STREAM_ENABLE, stream);
+    drain(5000);
+    if (model.errors_seen[ERROR_DISABLED] != refused + 1)
+      bench_fail($sformatf("stream %0d failed at idle: %0d requests refused after the failure, expected 1", stream,
+                           model.errors_seen[ERROR_DISABLED] - refused));
+    else
+      $display("stream %0d failed at idle: error completion, then its next request refused", stream);
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -926,6 +1401,8 @@ module cholet_rtb_tb;
     cpl_hold = 0;
     wait_core(1500);
     drain();
+    core_reset_from_idle(0);
+    core_reset_from_idle(1);
     finish_run();
   endtask
 
@@ -1003,6 +1480,8 @@ module cholet_rtb_tb;
     end
     drain();
     require(model.rewinds_seen >= 8, "replays after link resets");
+    link_reset_from_idle(0);
+    link_reset_from_idle(1);
     finish_run();
   endtask
 
@@ -1224,6 +1703,7 @@ module cholet_rtb_tb;
       check_first_sendings(1 << y);
     end
     require(model.latency_samples >= 20, "replay latency measured");
+    idle_wake_nack();
     finish_run();
   endtask
 
@@ -1842,6 +2322,7 @@ module cholet_rtb_tb;
     link.acknowledge_all($realtime);
     drain();
     require(model.timeout_rewinds - timeouts >= 5, "timeouts on many streams");
+    fail_at_idle(2);
 
     // every stream but the configuration stream fails
     config_write(REG_TIMEOUT, 30);
@@ -2026,6 +2507,7 @@ module cholet_rtb_tb;
     end
     cpl_mode = 0;
     drain();
+    idle_wake_registers();
     finish_run();
   endtask
 
@@ -2136,6 +2618,7 @@ module cholet_rtb_tb;
       link.release_hold(stream, $realtime);
       drain(5000);
     end
+    idle_wake_timeout();
     finish_run();
   endtask
 

@@ -6,6 +6,9 @@ package rtb_tb_pkg;
 
   import rtb_ref_model_pkg::*;
 
+  // Core cycles with no traffic on any port that count as full idle
+  localparam int FULL_IDLE_CYCLES = 250;
+
   // ==========================================================================
   // Random numbers
   // ==========================================================================
