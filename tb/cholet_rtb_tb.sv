@@ -1112,6 +1112,7 @@ module cholet_rtb_tb;
         wait (link_rst_n);
         config_read(REG_WINDOW);
         config_read(REG_STREAM_ENABLE);
+        config_read(REG_DROPPED_ACKS);
         push(request(OP_PUT, 5, 1));
       end
     join
