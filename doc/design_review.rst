@@ -318,9 +318,11 @@ its RTL is written. G1 to G4 are faults of the plan as first drawn. G5 to G13
 came from working further cases against section 7.5 while it was written,
 and that section carries every fix. The cases were worked on paper against
 the leaf-gated RTL and N1's netlist and tree report. None has been
-simulated, because the change is not in the RTL. No bench run or assertion
-named below is written yet, and the existing checks named have not been run
-on the change. The table gives each case.
+simulated on the change, because it is not yet in the RTL. The bench phases
+that cover G1, G3 and G5 to G11 from the ports now exist and pass on the
+leaf-gated RTL (run record B2), so they guard the change. No assertion named
+below is written yet, and neither these phases nor the other checks named
+have been run on the gated RTL. The table gives each case.
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +344,14 @@ on the change. The table gives each case.
        synchronous reset, ORs a synchronously asserted copy of the reset.
        A reset is held for at least three cycles of each clock (section
        7.5.5).
-     - Bench runs of each reset alone from full idle, with a configuration
-       read and a check of each stream's first sequence after the release,
-       and the four-state reset script on the changed RTL. Not yet written.
+     - ``+test=core_reset`` and ``+test=link_reset``: each reset alone
+       after 250 idle core cycles, held for exactly 4 cycles of both
+       clocks, with configuration reads offered in the first cycle after
+       it (reset values after a core reset, written values after a link
+       reset), every stream's restart packet and packet 1 after a core
+       reset, and a packet of every stream after a link reset. Passes on
+       the leaf-gated RTL (B2), not yet run on the gated RTL. The
+       four-state reset script on the changed RTL is not yet run.
    * - G2
      - A branch gate in series below the root adds one gate delay (about
        60 ps at SS, N1's ICGx5) to every gated register. Dropping the
@@ -373,9 +380,14 @@ on the change. The table gives each case.
        ``eg_data`` and the read pointer move at the same link edge from the
        registered not-empty flag. The FIFO latency becomes 4 link cycles
        (section 7.5.4).
-     - A bench run of a first flit after a long idle on both clocks, with
-       the replay latency figure, and the sign-off crossings check. Not yet
-       written.
+     - ``+test=nack``: a single-flit put after 250 idle core cycles, once
+       with ``eg_ready`` high throughout and once with it low when the flit
+       arrives, must show its word on ``eg_data`` at the edge at which
+       ``eg_valid`` rises, be taken once and leave no later than behind a
+       run of puts, and nacks after full idle give the replay latency
+       figure (8 cycles). Passes on the leaf-gated RTL (B2), not yet run on
+       the gated RTL. The sign-off crossings check on the change is not yet
+       run.
    * - G4
      - A result that just meets 15% at placement reads about 16.7% routed,
        since routing raised the ratio by a factor of about 1.12 (R17 21.58%
@@ -399,7 +411,10 @@ on the change. The table gives each case.
        7.5.5).
      - Bench runs of link_rst_n alone and of core_rst_n alone from full idle
        with flits held in the FIFO by ``eg_ready`` low, checking that no
-       flit from before the reset leaves after it. Not yet written.
+       flit from before the reset leaves after it. Written in
+       ``+test=core_reset`` and ``+test=link_reset`` (after a link reset each
+       such stream's first flit must start a replay); passes on the
+       leaf-gated RTL (B2), not yet run on the gated RTL.
    * - G6
      - The registered not-empty flag is loaded from the present read
        pointer. The FIFO holds one flit and ``eg_ready`` is high. The flit
@@ -413,7 +428,10 @@ on the change. The table gives each case.
        the read pointer as it will be after the edge (section 7.5.4).
      - A bench run of single flits spaced further apart than the FIFO
        latency and of bursts that drain the FIFO, with the scoreboard
-       counting every flit once. Not yet written.
+       counting every flit once. Written in ``+test=nack`` (single flits 1
+       to 12 core cycles apart and 16 flits released at once after a full
+       idle); passes on the leaf-gated RTL (B2), not yet run on the gated
+       RTL.
    * - G7
      - A region's activity flag is loaded from its present state alone. A
        single-flit replay after full idle: ``read_issue`` opens the bank's
@@ -429,7 +447,9 @@ on the change. The table gives each case.
      - A testbench assertion bound to every branch that no register below
        a closed branch would change at the next edge, on every bench run,
        and bench runs of single-flit packets and replays after full idle.
-       Not yet written.
+       The bench phases are written in ``+test=nack`` and
+       ``+test=timeout`` and pass on the leaf-gated RTL (B2); the assertion
+       is not yet written.
    * - G8
      - The scheduler's decision registers have a branch of their own, whose
        terms are its flag and the ack port's valid. A stream's last packet
@@ -443,7 +463,9 @@ on the change. The table gives each case.
        is always clocked (sections 7.5.2 and 7.5.3).
      - A bench run in which the link drops the last packet of a stream at
        the end of traffic, the port then idles, and the timeout must replay
-       it. Not yet written.
+       it. Written in ``+test=timeout``, where the ack of the stream's only
+       packet never comes, which the block cannot tell from a lost packet;
+       passes on the leaf-gated RTL (B2), not yet run on the gated RTL.
    * - G9
      - A write of TIMEOUT or PRESCALE at full idle, as at start-up. The
        timer product registers sit behind the scheduler's branch, which no
@@ -455,7 +477,10 @@ on the change. The table gives each case.
        holds their flag for the second stage of the product (section
        7.5.2).
      - A bench run that writes TIMEOUT at full idle, then withholds an ack
-       and measures the time to the replay. Not yet written.
+       and measures the time to the replay. Written in ``+test=timeout``
+       (TIMEOUT from 600 to 400, replay at the port at most 60 cycles after
+       TIMEOUT x (PRESCALE + 1)); passes on the leaf-gated RTL (B2), not yet
+       run on the gated RTL.
    * - G10
      - A stream fails while the configuration and completion regions are
        closed. STREAM_ENABLE keeps the failed stream's bit until the
@@ -468,7 +493,8 @@ on the change. The table gives each case.
        fails, is a term of W7 and W8 (section 7.5.2).
      - ``+test=silent`` extended: the failure at full idle, its error
        completion, and a request of the failed stream right after it,
-       which must be refused. Not yet written.
+       which must be refused. Written; passes on the leaf-gated RTL (B2),
+       not yet run on the gated RTL.
    * - G11
      - The registered FIFO free count lies behind the arbiter's branch. The
        last flits fill the FIFO while ``eg_ready`` is low, the arbiter goes
@@ -478,7 +504,9 @@ on the change. The table gives each case.
      - low: margin lost, the bound still met
      - ``write_free_q`` is always clocked (section 7.5.3).
      - A bench run of a nack after the link has drained a full FIFO with
-       the core idle, with the replay latency figure. Not yet written.
+       the core idle, with the replay latency figure. Written in
+       ``+test=nack`` (8 cycles on the leaf-gated RTL, B2), not yet run on
+       the gated RTL.
    * - G12
      - G5's fix is applied to the leaf gates as well as to the branches. A
        link reset alone asserts the core copy of the FIFO's write-side
@@ -521,8 +549,8 @@ reset copies are scan flops. A core reset during a link reset opens every
 branch of both domains through the FIFO synchronizers' copies.
 
 The findings G14 to G23 come from a later review that read only the
-requirements and the changed specification, and none of their covers is
-written yet.
+requirements and the changed specification. Of their covers only the bench
+parts of G14 and G16 are written (run record B2).
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +579,9 @@ written yet.
        other terms. Add ``dropped_q`` to the S flag, and list in the table
        every register that is a term of another region's enable.
      - A bench run that sends a restart ack of a stream that does not wait
-       at full idle and then reads DROPPED_ACKS, which must read 1. Not yet
-       written.
+       at full idle and then reads DROPPED_ACKS, which must read 1. Written
+       in ``+test=registers`` (read after a further full idle); passes on
+       the leaf-gated RTL (B2), not yet run on the gated RTL.
    * - G15
      - Stream 0 is the last active stream. Its last ack is taken at edge 0
        and decided at edge 2, where the acknowledged sequence advances and
@@ -594,8 +623,12 @@ written yet.
      - A bench check that reads DROPPED_ACKS and the timer state in the
        first cycle after each reset alone and after both, and an assertion
        that no register behind a forced leaf gate changes at the first edge
-       after the release unless its own load condition holds. Not yet
-       written.
+       after the release unless its own load condition holds. The
+       DROPPED_ACKS reads offered in the first cycle after each reset alone
+       from full idle are written in ``+test=core_reset`` and
+       ``+test=link_reset`` and pass on the leaf-gated RTL (B2). The read
+       after both resets, the timer state (seen at the ports only through a
+       timeout) and the assertion are not yet written.
    * - G17
      - The worst setup path of N1 ends at a leaf enable
        (``g_stream[6].count_q``, -79.0 ps routed), and section 7.5.7

@@ -1774,30 +1774,51 @@ run                     covers
 +test=core_reset        core reset alone in mid-traffic and in mid-transfer,
                         with acks in flight and ``cpl_ready`` held low, a
                         late restart ack, a reset while a completion word
-                        waits
+                        waits, a reset of exactly 4 cycles from full idle
+                        with and without flits held in the FIFO
 +test=link_reset        link reset alone in mid-traffic with a flit held at
                         the reset, a transfer in the first cycle after it, a
-                        link reset during a replay
+                        link reset during a replay, a reset of exactly 4
+                        cycles from full idle with and without flits held in
+                        the FIFO
 +test=nack              nacks across the stream's own packet, a nack over
                         several closed epochs, back-to-back nacks, corrupted
-                        packets, ``replay_latency_cycles``
+                        packets, ``replay_latency_cycles``, a first flit
+                        after full idle with ``eg_ready`` high and low,
+                        single flits across the FIFO latency, nacks after
+                        full idle and after the link drained a full FIFO
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
                         record log after a replay, replay ends beside other
                         replays, model cases C4 and C5
 +test=silent            a destination that never acknowledges, the failed
-                        stream, its space returned, its requests dropped
+                        stream, its space returned, its requests dropped, a
+                        stream that fails while the rest idles
 +test=registers         every register, dropped requests and acks, every
                         error code, stream disables, window and timer
-                        changes, a configuration read every microsecond
+                        changes, a configuration read every microsecond, a
+                        write, a read, a dropped restart ack and an ack
+                        that frees space, each after full idle
 +test=timeout           timeouts racing acks, lost acks, back-to-back nacks,
                         ``eg_ready`` and ``cpl_ready`` back-pressure, the
                         timeout and full replay of a stream with exactly
-                        four packets outstanding and every ack lost
+                        four packets outstanding and every ack lost, a
+                        TIMEOUT written at full idle and the timeout of a
+                        packet whose ack never comes
 +test=stress +seed=1    every kind of traffic at once, with a reset chosen
                         by the seed, link_clk period 0.93 times core_clk's
 +test=stress +seed=2    the same with link_clk period 1.37 times core_clk's
 ======================  =====================================================
+
+Full idle in these runs is 250 core cycles in which no port carries a
+transfer or offers one (``FULL_IDLE_CYCLES``), with both clocks running, so
+that every gated clock of section 7.5 can close. The first flit after full
+idle must be on ``eg_data`` at the edge at which ``eg_valid`` rises, be taken
+exactly once, and leave no later than a put behind a run of 40 others. The
+bench reads the FIFO latency from one constant of the reference model
+(``FIFO_LATENCY``), which the change of section 7.5.4 sets to 4. These
+phases pass on the leaf-gated RTL (run record B2) and have not yet run on
+the gated RTL.
 
 Three cases of ``+test=long_replay`` can also be run alone: ``+test=replay_end``
 (a stream acknowledged while a long rewind of another stream holds its walk
