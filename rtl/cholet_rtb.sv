@@ -58,18 +58,39 @@ module cholet_rtb
     .rst_out_n (link_rst_sync_n)
   );
 
+  // Reset copies for the clock gate enables. They are asserted synchronously, one
+  // edge after their synchronizer, so no gate enable changes between edges.
+  logic core_reset_seen;
+  logic write_reset_seen;
+  logic branch_reset;
+  logic leaf_reset;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_seen <= !core_rst_sync_n;
+  end
+
+  // Every branch opens on either copy. A leaf gate is forced open only while its
+  // registers' own reset is asserted, so its window ends with the synchronous reset.
+  assign branch_reset = core_reset_seen || write_reset_seen;
+  assign leaf_reset   = core_reset_seen && !core_rst_sync_n;
+
   // Restart tag: core resets counted on link_clk
   logic        restart_tag_ready;
   logic [15:0] restart_tag;
+  logic        combiner_branch_clk;
+  logic        combiner_branch_enable;
 
   rtb_restart_tag u_restart_tag (
-    .link_clk      (link_clk),
-    .link_rst_n    (link_rst_sync_n),
-    .core_rst_in_n (core_rst_n),
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
-    .tag_ready     (restart_tag_ready),
-    .tag           (restart_tag)
+    .link_clk           (link_clk),
+    .link_rst_n         (link_rst_sync_n),
+    .core_rst_in_n      (core_rst_n),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_sync_n),
+    .core_branch_clk    (combiner_branch_clk),
+    .core_branch_enable (combiner_branch_enable),
+    .scan_en            (scan_en),
+    .tag_ready          (restart_tag_ready),
+    .tag                (restart_tag)
   );
 
   // Scan chains are stitched in layout
@@ -220,6 +241,18 @@ module cholet_rtb
   logic                         fifo_write_rst_n;
   logic [263:0]                 fifo_read_entry;
 
+  // Activity flags and valid registers that open other units' branches
+  logic                         beat_arriving;
+  logic                         ingress_active;
+  logic                         combiner_active;
+  logic                         config_active;
+  logic                         record_active;
+  logic                         scheduler_active;
+  logic                         decide_active;
+  logic                         walker_active;
+  logic                         fail_event;
+  logic                         fifo_write_arrive;
+
   assign free_hold = arbiter_hold | scheduler_hold;
 
   // ==========================================================================
@@ -232,6 +265,9 @@ module cholet_rtb
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
+    .branch_reset      (branch_reset),
+    .ingress_active    (ingress_active),
+    .beat_arriving     (beat_arriving),
     .in_valid          (in_valid),
     .in_ready          (in_ready),
     .in_data           (in_data),
@@ -272,6 +308,13 @@ module cholet_rtb
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
     .scan_en              (scan_en),
+    .branch_reset         (branch_reset),
+    .leaf_reset           (leaf_reset),
+    .beat_arriving        (beat_arriving),
+    .ingress_active       (ingress_active),
+    .combiner_active      (combiner_active),
+    .branch_enable        (combiner_branch_enable),
+    .branch_clk           (combiner_branch_clk),
     .window               (window),
     .stream_enable        (stream_enable),
     .restart_tag_ready    (restart_tag_ready),
@@ -316,6 +359,12 @@ module cholet_rtb
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
+    .branch_reset    (branch_reset),
+    .leaf_reset      (leaf_reset),
+    .beat_arriving   (beat_arriving),
+    .ingress_active  (ingress_active),
+    .fail_event      (fail_event),
+    .config_active   (config_active),
     .config_valid    (config_valid),
     .config_ready    (config_ready),
     .config_write    (config_write),
@@ -341,6 +390,14 @@ module cholet_rtb
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
     .scan_en             (scan_en),
+    .branch_reset        (branch_reset),
+    .leaf_reset          (leaf_reset),
+    .beat_arriving       (beat_arriving),
+    .ingress_active      (ingress_active),
+    .combiner_active     (combiner_active),
+    .config_active       (config_active),
+    .record_active       (record_active),
+    .fail_event          (fail_event),
     .cpl_valid           (cpl_valid),
     .cpl_ready           (cpl_ready),
     .cpl_data            (cpl_data),
@@ -363,9 +420,10 @@ module cholet_rtb
   );
 
   rtb_payload_log u_payload_log (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .scan_en     (scan_en),
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .branch_reset (branch_reset),
     .write_valid (payload_write_valid),
     .write_flit  (payload_write_flit),
     .write_data  (payload_write_data),
@@ -382,6 +440,10 @@ module cholet_rtb
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
+    .branch_reset      (branch_reset),
+    .combiner_active   (combiner_active),
+    .walker_active     (walker_active),
+    .record_active     (record_active),
     .commit_valid      (commit_valid),
     .commit_record     (commit_record),
     .write_pointer     (record_write_pointer),
@@ -411,6 +473,10 @@ module cholet_rtb
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
     .scan_en              (scan_en),
+    .branch_reset         (branch_reset),
+    .leaf_reset           (leaf_reset),
+    .combiner_active      (combiner_active),
+    .decide_active        (decide_active),
     .commit_valid         (commit_valid),
     .commit_streams       (commit_streams),
     .commit_soon          (commit_soon),
@@ -449,6 +515,12 @@ module cholet_rtb
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
     .scan_en             (scan_en),
+    .branch_reset        (branch_reset),
+    .leaf_reset          (leaf_reset),
+    .scheduler_active    (scheduler_active),
+    .decide_active       (decide_active),
+    .walker_active       (walker_active),
+    .fail_event          (fail_event),
     .ack_valid           (ack_valid),
     .ack_ready           (ack_ready),
     .ack_data            (ack_data),
@@ -513,6 +585,9 @@ module cholet_rtb
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
+    .branch_reset      (branch_reset),
+    .leaf_reset        (leaf_reset),
+    .scheduler_active  (scheduler_active),
     .link_held         (link_held),
     .release_hold      (release_hold),
     .written_valid     (written_valid),
@@ -550,6 +625,7 @@ module cholet_rtb
     .read_flit         (read_flit),
     .read_valid        (read_valid),
     .read_data         (read_data),
+    .fifo_write_arrive (fifo_write_arrive),
     .fifo_write_valid  (fifo_write_valid),
     .fifo_write_entry  (fifo_write_entry),
     .fifo_write_free   (fifo_write_free)
@@ -561,8 +637,11 @@ module cholet_rtb
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .link_rst_n      (link_rst_n),
-    .scan_en         (scan_en),
-    .write_rst_n     (fifo_write_rst_n),
+    .scan_en          (scan_en),
+    .core_reset_seen  (core_reset_seen),
+    .write_rst_n      (fifo_write_rst_n),
+    .write_reset_seen (write_reset_seen),
+    .write_arrive     (fifo_write_arrive),
     .write_valid     (fifo_write_valid),
     .write_entry     (fifo_write_entry),
     .write_free      (fifo_write_free),

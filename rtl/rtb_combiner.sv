@@ -10,6 +10,13 @@ module rtb_combiner
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        branch_reset,
+  input  logic                        leaf_reset,
+  input  logic                        beat_arriving,
+  input  logic                        ingress_active,
+  output logic                        combiner_active,
+  output logic                        branch_enable,
+  output logic                        branch_clk,
 
   input  logic [7:0]                  window,
   input  logic [STREAMS-1:0]          stream_enable,
@@ -77,16 +84,32 @@ module rtb_combiner
 
   assign beat_ready = !stage_valid || stage_done;
 
+  // ==========================================================================
+  // Branch gate W2
+  // ==========================================================================
+
+  // The activity flag is loaded from the present state and the enable's other
+  // terms, so it covers the region's state after every edge
+  logic               branch_terms;
+  logic               branch_work;
+  logic [STREAMS-1:0] slot_active;
+
+  assign branch_terms  = beat_arriving || ingress_active || (slot_active != '0);
+  assign branch_enable = combiner_active || branch_terms || branch_reset;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= 1'b0;
-    end else if (beat_ready) begin
-      stage_valid <= beat_valid;
-    end
+    combiner_active <= branch_work || branch_terms;
   end
 
-  rtb_clock_gate u_stage_gate (
+  rtb_clock_gate u_branch_w2 (
     .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
+
+  rtb_clock_gate u_stage_gate (
+    .clk       (branch_clk),
     .enable    (beat_ready && beat_valid),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
@@ -168,20 +191,6 @@ module rtb_combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_any <= 1'b0;
-    end else begin
-      flush_any <= candidate_any;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    flush_stream <= candidate_stream;
-    for (int s = 0; s < STREAMS; s++) begin
-      flush_select[s] <= candidate_any && (candidate_stream == 5'(s));
-    end
-  end
 
   // The chosen slot's contents are registered with the choice. A due slot takes no
   // more elements, so they cannot change before the flush.
@@ -209,7 +218,7 @@ module rtb_combiner
   assign chosen_lowest = flush_any && ((slot_ready & (flush_select - 1'b1)) == '0);
 
   rtb_clock_gate u_flush_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (other_any),
     .scan_en   (scan_en),
     .gated_clk (flush_clk)
@@ -459,16 +468,8 @@ module rtb_combiner
 
   logic write_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= commit_ok || body_write;
-    end
-  end
-
   rtb_clock_gate u_write_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (commit_ok || body_write),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
@@ -493,48 +494,8 @@ module rtb_combiner
 
   logic head_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      restart_active <= 1'b1;
-      restart_stream <= '0;
-      restart_select <= STREAMS'(1);
-      restart_done   <= 1'b0;
-      request_active <= 1'b0;
-      head_pending   <= 1'b0;
-      request_beats  <= '0;
-      request_flit   <= '0;
-      write_pointer  <= '0;
-    end else begin
-      if (restart_active && commit_ok) begin
-        restart_stream <= restart_stream + 1'b1;
-        restart_select <= restart_select << 1;
-        if (restart_stream == 5'(STREAMS - 1)) begin
-          restart_active <= 1'b0;
-          restart_done   <= 1'b1;
-        end
-      end
-
-      if (kind == COMMIT_HEAD && commit_ok) begin
-        head_pending   <= 1'b0;
-        request_active <= 1'b0;
-      end
-
-      if (alone_take) begin
-        request_active <= 1'b1;
-        head_pending   <= stage_last;
-        request_flit   <= write_pointer;
-        request_beats  <= 3'd1;
-      end else if (body_write) begin
-        request_beats <= request_beats + 1'b1;
-        head_pending  <= stage_last;
-      end
-
-      write_pointer <= write_pointer + FLIT_BITS'(((kind != COMMIT_HEAD) && commit_ok) || alone_take || body_write);
-    end
-  end
-
   rtb_clock_gate u_head_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (alone_take),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
@@ -553,16 +514,6 @@ module rtb_combiner
 
   assign flit_write_pointer = write_pointer;
 
-  // Credits saved by combining, k - 1 of each kind
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      saved_credits <= '0;
-    end else if (commit_ok && kind == COMMIT_SLOT && elements != '0) begin
-      saved_credits <= elements - 1'b1;
-    end else begin
-      saved_credits <= '0;
-    end
-  end
 
   // ==========================================================================
   // Streams that may commit in the next cycle
@@ -573,16 +524,138 @@ module rtb_combiner
   // never fewer: the restart counter's stream and the one after it, the request's
   // stream while a request is in assembly or a beat waits, the staged beat's
   // stream, and every due slot.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_soon <= '1;
-    end else begin
-      for (int s = 0; s < STREAMS; s++) begin
-        commit_soon[s] <= slot_ready[s] ||
-                          (stage_valid && stage_select[s]) ||
-                          (head_select[s] && (request_active || head_pending || stage_valid)) ||
-                          (restart_active && (restart_select[s] || (s > 0 && restart_select[(s + STREAMS - 1) % STREAMS])));
+  logic [STREAMS-1:0] commit_soon_next;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      commit_soon_next[s] = !rst_n || slot_ready[s] ||
+                            (stage_valid && stage_select[s]) ||
+                            (head_select[s] && (request_active || head_pending || stage_valid)) ||
+                            (restart_active && (restart_select[s] || (s > 0 && restart_select[(s + STREAMS - 1) % STREAMS])));
+    end
+  end
+
+  // ==========================================================================
+  // Registers behind W2
+  // ==========================================================================
+
+  logic                 stage_valid_next;
+  logic                 flush_any_next;
+  logic [4:0]           flush_stream_next;
+  logic [STREAMS-1:0]   flush_select_next;
+  logic                 write_valid_next;
+  logic                 restart_active_next;
+  logic [4:0]           restart_stream_next;
+  logic [STREAMS-1:0]   restart_select_next;
+  logic                 restart_done_next;
+  logic                 request_active_next;
+  logic                 head_pending_next;
+  logic [2:0]           request_beats_next;
+  logic [FLIT_BITS-1:0] request_flit_next;
+  logic [FLIT_BITS-1:0] write_pointer_next;
+  logic [1:0]           saved_credits_next;
+
+  always_comb begin
+    stage_valid_next    = beat_ready ? beat_valid : stage_valid;
+    flush_any_next      = candidate_any;
+    flush_stream_next   = candidate_stream;
+    for (int s = 0; s < STREAMS; s++) begin
+      flush_select_next[s] = candidate_any && (candidate_stream == 5'(s));
+    end
+    write_valid_next    = commit_ok || body_write;
+    restart_active_next = restart_active;
+    restart_stream_next = restart_stream;
+    restart_select_next = restart_select;
+    restart_done_next   = restart_done;
+    request_active_next = request_active;
+    head_pending_next   = head_pending;
+    request_beats_next  = request_beats;
+    request_flit_next   = request_flit;
+    write_pointer_next  = write_pointer + FLIT_BITS'(((kind != COMMIT_HEAD) && commit_ok) || alone_take || body_write);
+
+    // Credits saved by combining, k - 1 of each kind
+    saved_credits_next = '0;
+    if (commit_ok && kind == COMMIT_SLOT && elements != '0) begin
+      saved_credits_next = elements - 1'b1;
+    end
+
+    if (restart_active && commit_ok) begin
+      restart_stream_next = restart_stream + 1'b1;
+      restart_select_next = restart_select << 1;
+      if (restart_stream == 5'(STREAMS - 1)) begin
+        restart_active_next = 1'b0;
+        restart_done_next   = 1'b1;
       end
+    end
+
+    if (kind == COMMIT_HEAD && commit_ok) begin
+      head_pending_next   = 1'b0;
+      request_active_next = 1'b0;
+    end
+
+    if (alone_take) begin
+      request_active_next = 1'b1;
+      head_pending_next   = stage_last;
+      request_flit_next   = write_pointer;
+      request_beats_next  = 3'd1;
+    end else if (body_write) begin
+      request_beats_next = request_beats + 1'b1;
+      head_pending_next  = stage_last;
+    end
+
+    if (!rst_n) begin
+      stage_valid_next    = 1'b0;
+      flush_any_next      = 1'b0;
+      write_valid_next    = 1'b0;
+      restart_active_next = 1'b1;
+      restart_stream_next = '0;
+      restart_select_next = STREAMS'(1);
+      restart_done_next   = 1'b0;
+      request_active_next = 1'b0;
+      head_pending_next   = 1'b0;
+      request_beats_next  = '0;
+      request_flit_next   = '0;
+      write_pointer_next  = '0;
+      saved_credits_next  = '0;
+    end
+  end
+
+  always_ff @(posedge branch_clk) begin
+    stage_valid    <= stage_valid_next;
+    flush_any      <= flush_any_next;
+    flush_stream   <= flush_stream_next;
+    flush_select   <= flush_select_next;
+    write_valid    <= write_valid_next;
+    restart_active <= restart_active_next;
+    restart_stream <= restart_stream_next;
+    restart_select <= restart_select_next;
+    restart_done   <= restart_done_next;
+    request_active <= request_active_next;
+    head_pending   <= head_pending_next;
+    request_beats  <= request_beats_next;
+    request_flit   <= request_flit_next;
+    write_pointer  <= write_pointer_next;
+    saved_credits  <= saved_credits_next;
+    commit_soon    <= commit_soon_next;
+  end
+
+  // A request in assembly holds the branch open, because commit_soon then keeps
+  // the epoch tracker's gate enables of its stream high
+  assign branch_work = stage_valid || head_pending || request_active || flush_any || restart_active || write_valid ||
+                       (saved_credits != '0) || !restart_tag_ready;
+
+  // A closed branch changes nothing below it
+  always_ff @(posedge clk) begin
+    if (rst_n && !scan_en && !branch_enable) begin
+      assert (!(beat_ready && beat_valid) && !other_any && !(commit_ok || body_write) && !alone_take);
+      assert ({stage_valid_next, flush_any_next, flush_stream_next, flush_select_next, write_valid_next,
+               restart_active_next, restart_stream_next, restart_select_next, restart_done_next,
+               request_active_next, head_pending_next, request_beats_next, request_flit_next, write_pointer_next,
+               saved_credits_next, commit_soon_next} ==
+              {stage_valid, flush_any, flush_stream, flush_select, write_valid,
+               restart_active, restart_stream, restart_select, restart_done,
+               request_active, head_pending, request_beats, request_flit, write_pointer,
+               saved_credits, commit_soon});
     end
   end
 
@@ -605,6 +678,48 @@ module rtb_combiner
   // ==========================================================================
   // Slot state per stream
   // ==========================================================================
+
+  // Branch gates W3 to W6, one for each pair of streams
+  localparam int SLOT_PAIRS = (STREAMS + 1) / 2;
+
+  logic [SLOT_PAIRS-1:0] pair_enable;
+  logic [SLOT_PAIRS-1:0] pair_clk;
+  logic [SLOT_PAIRS-1:0] pair_active;
+  logic [STREAMS-1:0]    slot_work;
+  logic [STREAMS-1:0]    slot_leaf_enable;
+
+  for (genvar k = 0; k < SLOT_PAIRS; k++) begin : g_slot_branch
+    logic pair_work;
+
+    if (2 * k + 1 < STREAMS) begin : g_two
+      assign pair_work = slot_work[2*k] || slot_work[2*k+1];
+    end else begin : g_one
+      assign pair_work = slot_work[2*k];
+    end
+
+    assign pair_enable[k] = pair_active[k] || stage_valid || branch_reset;
+
+    always_ff @(posedge clk) begin
+      pair_active[k] <= pair_work || stage_valid;
+    end
+
+    rtb_clock_gate u_branch_gate (
+      .clk       (clk),
+      .enable    (pair_enable[k]),
+      .scan_en   (scan_en),
+      .gated_clk (pair_clk[k])
+    );
+
+    // A closed branch changes nothing below it
+    always_ff @(posedge clk) begin
+      if (rst_n && !scan_en && !pair_enable[k]) begin
+        assert (slot_leaf_enable[2*k] == 1'b0);
+        if (2 * k + 1 < STREAMS) begin
+          assert (slot_leaf_enable[2*k+1] == 1'b0);
+        end
+      end
+    end
+  end
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_slot
     logic        open_hit;
@@ -630,10 +745,10 @@ module rtb_combiner
     assign flushing[s] = flush_hit;
     assign close_hit = own_flush && stage_select[s] && !restart_active;
 
-    assign control_enable = !rst_n || open_q || open_hit;
+    assign control_enable = leaf_reset || open_q || open_hit;
 
     rtb_clock_gate u_control_gate (
-      .clk       (clk),
+      .clk       (pair_clk[s / 2]),
       .enable    (control_enable),
       .scan_en   (scan_en),
       .gated_clk (control_clk)
@@ -645,21 +760,21 @@ module rtb_combiner
     logic word2_clk;
 
     rtb_clock_gate u_data_gate (
-      .clk       (clk),
+      .clk       (pair_clk[s / 2]),
       .enable    (open_hit),
       .scan_en   (scan_en),
       .gated_clk (data_clk)
     );
 
     rtb_clock_gate u_word1_gate (
-      .clk       (clk),
+      .clk       (pair_clk[s / 2]),
       .enable    (open_hit || (merge_hit && count_q == 2'd1)),
       .scan_en   (scan_en),
       .gated_clk (word1_clk)
     );
 
     rtb_clock_gate u_word2_gate (
-      .clk       (clk),
+      .clk       (pair_clk[s / 2]),
       .enable    (open_hit || (merge_hit && count_q == 2'd2)),
       .scan_en   (scan_en),
       .gated_clk (word2_clk)
@@ -707,6 +822,9 @@ module rtb_combiner
       word2_q <= {64{!open_hit}} & stage_data[127:64];
     end
 
+    assign slot_work[s]        = open_q;
+    assign slot_active[s]      = pair_active[s / 2];
+    assign slot_leaf_enable[s] = control_enable || open_hit || merge_hit;
     assign slot_open[s]        = open_q;
     assign slot_ready[s]       = ready_q;
     assign slot_count[s]       = count_q;

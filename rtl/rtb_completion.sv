@@ -10,6 +10,14 @@ module rtb_completion
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        branch_reset,
+  input  logic        leaf_reset,
+  input  logic        beat_arriving,
+  input  logic        ingress_active,
+  input  logic        combiner_active,
+  input  logic        config_active,
+  input  logic        record_active,
+  input  logic        fail_event,
 
   // Completion port
   output logic        cpl_valid,
@@ -55,30 +63,44 @@ module rtb_completion
 
   assign error_ready = (error_count != 2'd2);
 
+  // ==========================================================================
+  // Branch gate W8
+  // ==========================================================================
+
+  // The activity flag is loaded from the present state and the enable's other
+  // terms, so it covers the region's state after every edge
+  logic branch_terms;
+  logic branch_work;
+  logic branch_enable;
+  logic branch_clk;
+  logic completion_active;
+
+  assign branch_terms  = beat_arriving || ingress_active || combiner_active || config_active || record_active || fail_event;
+  assign branch_enable = completion_active || branch_terms || branch_reset;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error_count <= '0;
-      error_head  <= 1'b0;
-      error_tail  <= 1'b0;
-    end else begin
-      error_count <= error_count + 2'(error_valid) - 2'(error_pop);
-      if (error_valid) begin
-        error_tail <= !error_tail;
-      end
-      if (error_pop) begin
-        error_head <= !error_head;
-      end
-    end
+    completion_active <= branch_work || branch_terms;
   end
+
+  rtb_clock_gate u_branch_w8 (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
+
+  logic [1:0] error_enable;
 
   for (genvar e = 0; e < 2; e++) begin : g_error
     logic       entry_clk;
     logic [8:0] entry_word;
 
+    // Superset of the push from registers; the tail entry is free while there is room
+    assign error_enable[e] = error_seen && error_ready && (error_tail == 1'(e));
+
     rtb_clock_gate u_gate (
-      .clk       (clk),
-      // Superset of the push from registers; the tail entry is free while there is room
-      .enable    (error_seen && error_ready && (error_tail == 1'(e))),
+      .clk       (branch_clk),
+      .enable    (error_enable[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -108,21 +130,6 @@ module rtb_completion
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      failed_q     <= '0;
-      fail_pending <= '0;
-    end else begin
-      failed_q <= stream_failed;
-      for (int s = 0; s < STREAMS; s++) begin
-        if (stream_failed[s] && !failed_q[s]) begin
-          fail_pending[s] <= 1'b1;
-        end else if (fail_pop && fail_pick == 5'(s)) begin
-          fail_pending[s] <= 1'b0;
-        end
-      end
-    end
-  end
 
   // ==========================================================================
   // Credit returns
@@ -138,10 +145,13 @@ module rtb_completion
   assign record_returns = 11'(ingress_record) + 11'(saved_credits) + 11'(free_valid);
 
   logic credit_clk;
+  logic credit_enable;
+
+  assign credit_enable = leaf_reset || credit_pop || (flit_returns != '0) || (record_returns != '0);
 
   rtb_clock_gate u_credit_gate (
-    .clk       (clk),
-    .enable    (!rst_n || credit_pop || (flit_returns != '0) || (record_returns != '0)),
+    .clk       (branch_clk),
+    .enable    (credit_enable),
     .scan_en   (scan_en),
     .gated_clk (credit_clk)
   );
@@ -204,20 +214,16 @@ module rtb_completion
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cpl_valid_q   <= 1'b0;
-      absolute_sent <= 1'b0;
+      cpl_valid_q <= 1'b0;
     end else if (load) begin
       cpl_valid_q <= word_valid;
-      if (word_valid) begin
-        absolute_sent <= 1'b1;
-      end
     end
   end
 
   logic data_clk;
 
   rtb_clock_gate u_data_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (load && word_valid),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
@@ -229,20 +235,83 @@ module rtb_completion
 
   assign cpl_valid = cpl_valid_q && rst_n;
 
-  // Ingress opens four cycles after the absolute message is taken
-  always_ff @(posedge clk) begin
+  // ==========================================================================
+  // Registers behind W8
+  // ==========================================================================
+
+  logic [1:0]         error_count_next;
+  logic               error_head_next;
+  logic               error_tail_next;
+  logic [STREAMS-1:0] failed_next;
+  logic [STREAMS-1:0] fail_pending_next;
+  logic               absolute_sent_next;
+  logic               absolute_accepted_next;
+  logic [2:0]         accept_delay_next;
+  logic               accept_enable_next;
+
+  always_comb begin
+    error_count_next       = error_count + 2'(error_valid) - 2'(error_pop);
+    error_tail_next        = error_tail ^ error_valid;
+    error_head_next        = error_head ^ error_pop;
+    failed_next            = stream_failed;
+    fail_pending_next      = fail_pending;
+    absolute_sent_next     = absolute_sent || (load && word_valid);
+    absolute_accepted_next = absolute_accepted;
+    accept_delay_next      = accept_delay;
+    accept_enable_next     = absolute_accepted && (accept_delay == 3'd2);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      if (stream_failed[s] && !failed_q[s]) begin
+        fail_pending_next[s] = 1'b1;
+      end else if (fail_pop && fail_pick == 5'(s)) begin
+        fail_pending_next[s] = 1'b0;
+      end
+    end
+
+    // Ingress opens four cycles after the absolute message is taken
+    if (cpl_valid_q && cpl_ready && !absolute_accepted) begin
+      absolute_accepted_next = 1'b1;
+    end
+    if (absolute_accepted && accept_delay != 3'd2) begin
+      accept_delay_next = accept_delay + 1'b1;
+    end
+
     if (!rst_n) begin
-      absolute_accepted <= 1'b0;
-      accept_delay      <= '0;
-      accept_enable     <= 1'b0;
-    end else begin
-      if (cpl_valid_q && cpl_ready && !absolute_accepted) begin
-        absolute_accepted <= 1'b1;
-      end
-      if (absolute_accepted && accept_delay != 3'd2) begin
-        accept_delay <= accept_delay + 1'b1;
-      end
-      accept_enable <= absolute_accepted && (accept_delay == 3'd2);
+      error_count_next       = '0;
+      error_head_next        = 1'b0;
+      error_tail_next        = 1'b0;
+      failed_next            = '0;
+      fail_pending_next      = '0;
+      absolute_sent_next     = 1'b0;
+      absolute_accepted_next = 1'b0;
+      accept_delay_next      = '0;
+      accept_enable_next     = 1'b0;
+    end
+  end
+
+  always_ff @(posedge branch_clk) begin
+    error_count       <= error_count_next;
+    error_head        <= error_head_next;
+    error_tail        <= error_tail_next;
+    failed_q          <= failed_next;
+    fail_pending      <= fail_pending_next;
+    absolute_sent     <= absolute_sent_next;
+    absolute_accepted <= absolute_accepted_next;
+    accept_delay      <= accept_delay_next;
+    accept_enable     <= accept_enable_next;
+  end
+
+  assign branch_work = cpl_valid_q || (error_count != '0) || (fail_pending != '0) || (flit_credits != '0) ||
+                       (record_credits != '0) || !accept_enable;
+
+  // A closed branch changes nothing below it
+  always_ff @(posedge clk) begin
+    if (rst_n && !scan_en && !branch_enable) begin
+      assert (error_enable == '0 && !credit_enable && !(load && word_valid));
+      assert ({error_count_next, error_head_next, error_tail_next, failed_next, fail_pending_next, absolute_sent_next,
+               absolute_accepted_next, accept_delay_next, accept_enable_next} ==
+              {error_count, error_head, error_tail, failed_q, fail_pending, absolute_sent,
+               absolute_accepted, accept_delay, accept_enable});
     end
   end
 

@@ -10,6 +10,12 @@ module rtb_config
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               branch_reset,
+  input  logic               leaf_reset,
+  input  logic               beat_arriving,
+  input  logic               ingress_active,
+  input  logic               fail_event,
+  output logic               config_active,
 
   // Decoded configuration requests
   input  logic               config_valid,
@@ -55,16 +61,46 @@ module rtb_config
   assign read_hit     = config_valid && !config_write;
 
   // ==========================================================================
+  // Branch gate W7
+  // ==========================================================================
+
+  // The activity flag is loaded from the present state and the enable's other
+  // terms, so it covers the region's state after every edge
+  logic branch_terms;
+  logic branch_work;
+  logic branch_enable;
+  logic branch_clk;
+
+  assign branch_terms  = beat_arriving || ingress_active || dropped_ack || fail_event;
+  assign branch_enable = config_active || branch_terms || branch_reset;
+
+  always_ff @(posedge clk) begin
+    config_active <= branch_work || branch_terms;
+  end
+
+  rtb_clock_gate u_branch_w7 (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
+
+  // ==========================================================================
   // Registers
   // ==========================================================================
 
   // Clocked while a write waits at the decode, and the enables also when a stream fails
   logic register_clk;
   logic dropped_clk;
+  logic register_enable;
+  logic dropped_enable;
+
+  assign register_enable = leaf_reset || (config_seen && config_write) || ((stream_enable & stream_failed) != '0);
+  assign dropped_enable  = leaf_reset || dropped_ack || (config_seen && config_write);
 
   rtb_clock_gate u_register_gate (
-    .clk       (clk),
-    .enable    (!rst_n || (config_seen && config_write) || ((stream_enable & stream_failed) != '0)),
+    .clk       (branch_clk),
+    .enable    (register_enable),
     .scan_en   (scan_en),
     .gated_clk (register_clk)
   );
@@ -98,18 +134,14 @@ module rtb_config
   end
 
   // A write of PRESCALE or TIMEOUT, for the timer product
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      timer_written <= 1'b0;
-    end else begin
-      timer_written <= write_hit && (config_address == ADDRESS_PRESCALE || config_address == ADDRESS_TIMEOUT);
-    end
-  end
+  logic timer_written_next;
+
+  assign timer_written_next = rst_n && write_hit && (config_address == ADDRESS_PRESCALE || config_address == ADDRESS_TIMEOUT);
 
   // Dropped acknowledgements, saturating, cleared by any write
   rtb_clock_gate u_dropped_gate (
-    .clk       (clk),
-    .enable    (!rst_n || dropped_ack || (config_seen && config_write)),
+    .clk       (branch_clk),
+    .enable    (dropped_enable),
     .scan_en   (scan_en),
     .gated_clk (dropped_clk)
   );
@@ -157,19 +189,31 @@ module rtb_config
   assign response_word  = response[response_head];
   assign config_ready   = (response_count != 2'd2);
 
+  logic [1:0] response_count_next;
+  logic       response_head_next;
+  logic       response_tail_next;
+
+  assign response_count_next = rst_n ? response_count + 2'(read_hit) - 2'(response_pop) : '0;
+  assign response_head_next  = rst_n && (response_head ^ response_pop);
+  assign response_tail_next  = rst_n && (response_tail ^ read_hit);
+
+  always_ff @(posedge branch_clk) begin
+    timer_written  <= timer_written_next;
+    response_count <= response_count_next;
+    response_head  <= response_head_next;
+    response_tail  <= response_tail_next;
+  end
+
+  assign branch_work = (response_count != '0) || timer_written;
+
+  logic [1:0] response_enable;
+
+  // A closed branch changes nothing below it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_count <= '0;
-      response_head  <= 1'b0;
-      response_tail  <= 1'b0;
-    end else begin
-      response_count <= response_count + 2'(read_hit) - 2'(response_pop);
-      if (read_hit) begin
-        response_tail <= !response_tail;
-      end
-      if (response_pop) begin
-        response_head <= !response_head;
-      end
+    if (rst_n && !scan_en && !branch_enable) begin
+      assert (!register_enable && !dropped_enable && response_enable == '0);
+      assert ({timer_written_next, response_count_next, response_head_next, response_tail_next} ==
+              {timer_written, response_count, response_head, response_tail});
     end
   end
 
@@ -177,10 +221,12 @@ module rtb_config
     logic        entry_clk;
     logic [27:0] entry_word;
 
+    // Tail entry is free while there is room, so it may load while the read waits
+    assign response_enable[e] = config_seen && !config_write && config_ready && (response_tail == 1'(e));
+
     rtb_clock_gate u_gate (
-      .clk       (clk),
-      // Tail entry is free while there is room, so it may load while the read waits
-      .enable    (config_seen && !config_write && config_ready && (response_tail == 1'(e))),
+      .clk       (branch_clk),
+      .enable    (response_enable[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -10,6 +10,9 @@ module rtb_egress_arbiter
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
+  input  logic                           branch_reset,
+  input  logic                           leaf_reset,
+  input  logic                           scheduler_active,
   input  logic                           link_held,
   input  logic                           release_hold,
 
@@ -57,6 +60,7 @@ module rtb_egress_arbiter
   input  logic [255:0]                   read_data,
 
   // Egress FIFO write side
+  output logic                           fifo_write_arrive,
   output logic                           fifo_write_valid,
   output logic [263:0]                   fifo_write_entry,
   input  logic [4:0]                     fifo_write_free
@@ -108,23 +112,45 @@ module rtb_egress_arbiter
   logic [4:0]             new_count;
   logic                   new_pop;
 
+  // ==========================================================================
+  // Branch gates
+  // ==========================================================================
+
+  // A1 holds the queue entries, A2 everything else. The activity flag is loaded
+  // from the present state and the enable's other terms.
+  logic arbiter_active;
+  logic queue_branch_enable;
+  logic queue_branch_clk;
+  logic branch_terms;
+  logic branch_work;
+  logic branch_enable;
+  logic branch_clk;
+
+  assign queue_branch_enable = written_valid || branch_reset;
+  assign branch_terms        = written_valid || start_valid || scheduler_active || link_held;
+  assign branch_enable       = arbiter_active || branch_terms || branch_reset;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      new_head  <= '0;
-      new_tail  <= '0;
-      new_count <= '0;
-    end else begin
-      if (written_valid) begin
-        new_tail <= new_tail + 1'b1;
-      end
-      if (new_pop) begin
-        new_head <= new_head + 1'b1;
-      end
-      new_count <= new_count + 5'(written_valid) - 5'(new_pop);
-    end
+    arbiter_active <= branch_work || branch_terms;
   end
 
+  rtb_clock_gate u_branch_a1 (
+    .clk       (clk),
+    .enable    (queue_branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (queue_branch_clk)
+  );
+
+  rtb_clock_gate u_branch_a2 (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
+
   // One gate per queue entry, so an entry's flip-flops need no load enable
+  logic [QUEUE_DEPTH-1:0] queue_enable;
+
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue_entry
     logic                 entry_clk;
     logic [4:0]           entry_stream;
@@ -133,9 +159,11 @@ module rtb_egress_arbiter
     logic [2:0]           entry_length;
     logic [RECORD_BITS:0] entry_index;
 
+    assign queue_enable[q] = written_valid && (new_tail == 4'(q));
+
     rtb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (written_valid && (new_tail == 4'(q))),
+      .clk       (queue_branch_clk),
+      .enable    (queue_enable[q]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -222,20 +250,10 @@ module rtb_egress_arbiter
   assign end_clear        = new_pop && !head_skip && head_end_valid;
   assign end_clear_stream = head_stream;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || link_held) begin
-      prefetch_valid <= 1'b0;
-    end else if (prefetch_load) begin
-      prefetch_valid <= (new_count != '0);
-    end else if (prefetch_take) begin
-      prefetch_valid <= 1'b0;
-    end
-  end
-
   logic prefetch_clk;
 
   rtb_clock_gate u_prefetch_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (new_pop),
     .scan_en   (scan_en),
     .gated_clk (prefetch_clk)
@@ -249,22 +267,10 @@ module rtb_egress_arbiter
     prefetch_gen    <= gen_of(head_stream);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      new_valid <= 1'b0;
-    end else if (link_held) begin
-      new_valid <= 1'b0;
-    end else if (new_load) begin
-      new_valid <= 1'b1;
-    end else if (new_done) begin
-      new_valid <= 1'b0;
-    end
-  end
-
   logic new_clk;
 
   rtb_clock_gate u_new_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (new_load || new_issue),
     .scan_en   (scan_en),
     .gated_clk (new_clk)
@@ -350,22 +356,10 @@ module rtb_egress_arbiter
   assign kept_pop   = kept_valid && kept_done && !link_held;
   assign kept_load  = kept_pop && !kept_stale;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      kept_cur_valid <= 1'b0;
-    end else if (link_held) begin
-      kept_cur_valid <= 1'b0;
-    end else if (kept_load) begin
-      kept_cur_valid <= 1'b1;
-    end else if (kept_done) begin
-      kept_cur_valid <= 1'b0;
-    end
-  end
-
   logic kept_clk;
 
   rtb_clock_gate u_kept_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (kept_load || kept_issue),
     .scan_en   (scan_en),
     .gated_clk (kept_clk)
@@ -504,36 +498,14 @@ module rtb_egress_arbiter
 
   assign issue_any = issue_incoming || issue_first || issue_continue || kept_issue || new_issue;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || link_held) begin
-      read_issue <= 1'b0;
-    end else begin
-      read_issue <= issue_any;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_any) begin
-      read_flit <= issue_flit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      replay_turn <= 1'b0;
-    end else if (want_replay && want_new && credit && !incoming_live && !first_any) begin
-      replay_turn <= !pick_replay;
-    end
-  end
-
   // Start registers
   logic start_clk;
   logic start_enable;
 
-  assign start_enable = !rst_n || start_valid || (start_pending != '0);
+  assign start_enable = leaf_reset || start_valid || (start_pending != '0);
 
   rtb_clock_gate u_start_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (start_enable),
     .scan_en   (scan_en),
     .gated_clk (start_clk)
@@ -581,17 +553,13 @@ module rtb_egress_arbiter
   logic                  tag_write;
   logic                  tag_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || link_held) begin
-      tag_valid <= '0;
-    end else begin
-      tag_valid <= {tag_valid[TAG_STAGES-2:0], issue_any};
-    end
-  end
+  logic tag_enable;
+
+  assign tag_enable = issue_any || (tag_valid[TAG_STAGES-2:0] != '0);
 
   rtb_clock_gate u_tag_gate (
-    .clk       (clk),
-    .enable    (issue_any || (tag_valid[TAG_STAGES-2:0] != '0)),
+    .clk       (branch_clk),
+    .enable    (tag_enable),
     .scan_en   (scan_en),
     .gated_clk (tag_clk)
   );
@@ -617,19 +585,130 @@ module rtb_egress_arbiter
   assign arrive    = tag_valid[TAG_STAGES-1];
   assign tag_write = arrive && read_valid && (tag_gen[TAG_STAGES-1] == gen_of(tag_stream[TAG_STAGES-1]));
 
-  assign fifo_write_valid = tag_write;
+  assign fifo_write_arrive = arrive;
+  assign fifo_write_valid  = tag_write;
   assign fifo_write_entry = {tag_replay[TAG_STAGES-1], tag_stream[TAG_STAGES-1], tag_eop[TAG_STAGES-1], tag_sop[TAG_STAGES-1], read_data};
 
   // A flit stays counted until the registered free count has seen its write
   logic arrived_q;
 
+  // ==========================================================================
+  // Control registers behind A2
+  // ==========================================================================
+
+  logic [3:0]            new_head_next;
+  logic [3:0]            new_tail_next;
+  logic [4:0]            new_count_next;
+  logic                  prefetch_valid_next;
+  logic                  new_valid_next;
+  logic                  kept_cur_valid_next;
+  logic                  read_issue_next;
+  logic [FLIT_BITS-1:0]  read_flit_next;
+  logic                  replay_turn_next;
+  logic [TAG_STAGES-1:0] tag_valid_next;
+  logic [4:0]            outstanding_next;
+  logic                  arrived_next;
+
+  always_comb begin
+    new_head_next       = new_head;
+    new_tail_next       = new_tail;
+    new_count_next      = new_count;
+    prefetch_valid_next = prefetch_valid;
+    new_valid_next      = new_valid;
+    kept_cur_valid_next = kept_cur_valid;
+    read_issue_next     = issue_any;
+    read_flit_next      = issue_any ? issue_flit : read_flit;
+    replay_turn_next    = replay_turn;
+    tag_valid_next      = {tag_valid[TAG_STAGES-2:0], issue_any};
+    outstanding_next    = outstanding + 5'(issue_any) - 5'(arrived_q);
+    arrived_next        = tag_valid[TAG_STAGES-1];
+
+    if (written_valid) begin
+      new_tail_next = new_tail + 1'b1;
+    end
+    if (new_pop) begin
+      new_head_next = new_head + 1'b1;
+    end
+    new_count_next = new_count + 5'(written_valid) - 5'(new_pop);
+
+    if (prefetch_load) begin
+      prefetch_valid_next = (new_count != '0);
+    end else if (prefetch_take) begin
+      prefetch_valid_next = 1'b0;
+    end
+
+    if (new_load) begin
+      new_valid_next = 1'b1;
+    end else if (new_done) begin
+      new_valid_next = 1'b0;
+    end
+
+    if (kept_load) begin
+      kept_cur_valid_next = 1'b1;
+    end else if (kept_done) begin
+      kept_cur_valid_next = 1'b0;
+    end
+
+    if (want_replay && want_new && credit && !incoming_live && !first_any) begin
+      replay_turn_next = !pick_replay;
+    end
+
+    if (link_held) begin
+      prefetch_valid_next = 1'b0;
+      new_valid_next      = 1'b0;
+      kept_cur_valid_next = 1'b0;
+      read_issue_next     = 1'b0;
+      tag_valid_next      = '0;
+      outstanding_next    = '0;
+      arrived_next        = 1'b0;
+    end
+
+    if (!rst_n) begin
+      new_head_next       = '0;
+      new_tail_next       = '0;
+      new_count_next      = '0;
+      prefetch_valid_next = 1'b0;
+      new_valid_next      = 1'b0;
+      kept_cur_valid_next = 1'b0;
+      read_issue_next     = 1'b0;
+      replay_turn_next    = 1'b0;
+      tag_valid_next      = '0;
+      outstanding_next    = '0;
+      arrived_next        = 1'b0;
+    end
+  end
+
+  always_ff @(posedge branch_clk) begin
+    new_head       <= new_head_next;
+    new_tail       <= new_tail_next;
+    new_count      <= new_count_next;
+    prefetch_valid <= prefetch_valid_next;
+    new_valid      <= new_valid_next;
+    kept_cur_valid <= kept_cur_valid_next;
+    read_issue     <= read_issue_next;
+    read_flit      <= read_flit_next;
+    replay_turn    <= replay_turn_next;
+    tag_valid      <= tag_valid_next;
+    outstanding    <= outstanding_next;
+    arrived_q      <= arrived_next;
+  end
+
+  assign branch_work = (new_count != '0) || prefetch_valid || new_valid || kept_cur_valid || (start_pending != '0) ||
+                       read_issue || (tag_valid != '0) || (outstanding != '0) || arrived_q;
+
+  // Closed branches change nothing below them
   always_ff @(posedge clk) begin
-    if (!rst_n || link_held) begin
-      outstanding <= '0;
-      arrived_q   <= 1'b0;
-    end else begin
-      outstanding <= outstanding + 5'(issue_any) - 5'(arrived_q);
-      arrived_q   <= tag_valid[TAG_STAGES-1];
+    if (rst_n && !scan_en) begin
+      if (!queue_branch_enable) begin
+        assert (queue_enable == '0);
+      end
+      if (!branch_enable) begin
+        assert (!new_pop && !(new_load || new_issue) && !(kept_load || kept_issue) && !start_enable && !tag_enable);
+        assert ({new_head_next, new_tail_next, new_count_next, prefetch_valid_next, new_valid_next, kept_cur_valid_next,
+                 read_issue_next, read_flit_next, replay_turn_next, tag_valid_next, outstanding_next, arrived_next} ==
+                {new_head, new_tail, new_count, prefetch_valid, new_valid, kept_cur_valid,
+                 read_issue, read_flit, replay_turn, tag_valid, outstanding, arrived_q});
+      end
     end
   end
 

@@ -10,7 +10,10 @@ module rtb_egress_fifo #(
   input  logic             core_rst_n,
   input  logic             link_rst_n,
   input  logic             scan_en,
+  input  logic             core_reset_seen,
   output logic             write_rst_n,
+  output logic             write_reset_seen,
+  input  logic             write_arrive,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_entry,
   output logic [4:0]       write_free,
@@ -43,12 +46,25 @@ module rtb_egress_fifo #(
     .rst_out_n (read_rst_n)
   );
 
+  // Reset copies for the branch enables, asserted synchronously
+  logic read_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    write_reset_seen <= !write_rst_n;
+  end
+
+  always_ff @(posedge link_clk) begin
+    read_reset_seen <= !read_rst_n;
+  end
+
   // ==========================================================================
   // Write half
   // ==========================================================================
 
   logic [4:0]       write_pointer;
   logic [4:0]       write_gray;
+  logic [4:0]       write_pointer_next;
+  logic [4:0]       write_gray_next;
   logic [4:0]       read_gray_synced;
   logic [4:0]       read_pointer_synced;
   logic [WIDTH-1:0] entry [DEPTH];
@@ -56,22 +72,53 @@ module rtb_egress_fifo #(
   logic [4:0]       read_gray;
   logic [4:0]       write_gray_synced;
 
-  always_ff @(posedge core_clk) begin
+  // Branch gates F1 (entries 0 to 7 and the pointer) and F2 (entries 8 to 15)
+  logic       write_branch_enable;
+  logic [1:0] write_branch_clk;
+
+  assign write_branch_enable = write_arrive || core_reset_seen || write_reset_seen;
+
+  rtb_clock_gate u_branch_f1 (
+    .clk       (core_clk),
+    .enable    (write_branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_branch_clk[0])
+  );
+
+  rtb_clock_gate u_branch_f2 (
+    .clk       (core_clk),
+    .enable    (write_branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_branch_clk[1])
+  );
+
+  always_comb begin
+    write_pointer_next = write_pointer;
+    write_gray_next    = write_gray;
     if (!write_rst_n) begin
-      write_pointer <= '0;
-      write_gray    <= '0;
+      write_pointer_next = '0;
+      write_gray_next    = '0;
     end else if (write_valid) begin
-      write_pointer <= write_pointer + 1'b1;
-      write_gray    <= (write_pointer + 1'b1) ^ ((write_pointer + 1'b1) >> 1);
+      write_pointer_next = write_pointer + 1'b1;
+      write_gray_next    = (write_pointer + 1'b1) ^ ((write_pointer + 1'b1) >> 1);
     end
   end
+
+  always_ff @(posedge write_branch_clk[0]) begin
+    write_pointer <= write_pointer_next;
+    write_gray    <= write_gray_next;
+  end
+
+  logic [DEPTH-1:0] entry_enable;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
+    assign entry_enable[i] = write_valid && (write_pointer[3:0] == 4'(i));
+
     rtb_clock_gate u_gate (
-      .clk       (core_clk),
-      .enable    (write_valid && (write_pointer[3:0] == 4'(i))),
+      .clk       (write_branch_clk[i / 8]),
+      .enable    (entry_enable[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -100,13 +147,28 @@ module rtb_egress_fifo #(
 
   assign write_free = 5'(DEPTH) - (write_pointer - read_pointer_synced);
 
+  // Closed branches change nothing below them
+  always_ff @(posedge core_clk) begin
+    if (write_rst_n && !write_branch_enable && !scan_en) begin
+      assert (entry_enable == '0);
+      assert ({write_pointer_next, write_gray_next} == {write_pointer, write_gray});
+    end
+  end
+
   // ==========================================================================
   // Read half
   // ==========================================================================
 
-  logic       not_empty;
+  // The not-empty flag is a register, loaded from the synchronized write pointer
+  // against the read pointer as it stands after the same edge. eg_valid, the
+  // output register and the read pointer all move at one edge from it, so a word
+  // is never offered before it is loaded or offered twice.
+  logic       not_empty_q;
   logic       load;
   logic       read_valid_q;
+  logic [4:0] read_pointer_next;
+  logic [4:0] read_gray_next;
+  logic       read_branch_clk;
 
   for (genvar b = 0; b < 5; b++) begin : g_write_sync
     rtb_sync_bit u_sync (
@@ -117,23 +179,49 @@ module rtb_egress_fifo #(
     );
   end
 
-  assign not_empty = (write_gray_synced != read_gray);
-  assign load      = read_rst_n && not_empty && (!read_valid_q || read_ready);
+  assign load = read_rst_n && not_empty_q && (!read_valid_q || read_ready);
+
+  always_comb begin
+    read_pointer_next = read_pointer;
+    read_gray_next    = read_gray;
+    if (!read_rst_n) begin
+      read_pointer_next = '0;
+      read_gray_next    = '0;
+    end else if (load) begin
+      read_pointer_next = read_pointer + 1'b1;
+      read_gray_next    = (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    not_empty_q <= read_rst_n && (write_gray_synced != read_gray_next);
+  end
 
   always_ff @(posedge link_clk) begin
     if (!read_rst_n) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
       read_valid_q <= 1'b0;
-    end else begin
-      if (load) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
-        read_valid_q <= 1'b1;
-      end else if (read_ready) begin
-        read_valid_q <= 1'b0;
-      end
+    end else if (load) begin
+      read_valid_q <= 1'b1;
+    end else if (read_ready) begin
+      read_valid_q <= 1'b0;
     end
+  end
+
+  // Branch gate L1
+  logic read_branch_enable;
+
+  assign read_branch_enable = not_empty_q || read_reset_seen;
+
+  rtb_clock_gate u_branch_l1 (
+    .clk       (link_clk),
+    .enable    (read_branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_branch_clk)
+  );
+
+  always_ff @(posedge read_branch_clk) begin
+    read_pointer <= read_pointer_next;
+    read_gray    <= read_gray_next;
   end
 
   // The output data register takes its clock from a gate enabled by the load, so
@@ -141,7 +229,7 @@ module rtb_egress_fifo #(
   logic output_clk;
 
   rtb_clock_gate u_output_gate (
-    .clk       (link_clk),
+    .clk       (read_branch_clk),
     .enable    (load),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
@@ -152,5 +240,12 @@ module rtb_egress_fifo #(
   end
 
   assign read_valid = read_valid_q & read_rst_n & link_sync_rst_n;
+
+  always_ff @(posedge link_clk) begin
+    if (read_rst_n && !read_branch_enable && !scan_en) begin
+      assert (!load);
+      assert ({read_pointer_next, read_gray_next} == {read_pointer, read_gray});
+    end
+  end
 
 endmodule

@@ -10,6 +10,10 @@ module rtb_epoch_tracker
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        branch_reset,
+  input  logic                        leaf_reset,
+  input  logic                        combiner_active,
+  input  logic                        decide_active,
 
   // Packet commit
   input  logic                        commit_valid,
@@ -145,17 +149,40 @@ module rtb_epoch_tracker
     // so they are asserted in some cycles without a write. Registers that would then
     // load a different value are held by their own write condition.
     assign state_event  = commit_hit || ack_hit || retire || close;
-    assign state_enable = !rst_n || commit_soon[s] || ack_hit || fail_hit || retire || idle_close;
+    assign state_enable = leaf_reset || commit_soon[s] || ack_hit || fail_hit || retire || idle_close;
+
+    // Branch gate of the stream. The activity flag is loaded from the present
+    // state and the enable's other terms.
+    logic stream_active;
+    logic branch_terms;
+    logic branch_enable;
+    logic branch_clk;
+    logic far_next;
+    logic [EPOCHS-1:0] entry_enables;
+
+    assign branch_terms  = combiner_active || decide_active;
+    assign branch_enable = stream_active || branch_terms || branch_reset;
+
+    always_ff @(posedge clk) begin
+      stream_active <= (count_q != '0) || open_flag || branch_terms;
+    end
+
+    rtb_clock_gate u_branch_gate (
+      .clk       (clk),
+      .enable    (branch_enable),
+      .scan_en   (scan_en),
+      .gated_clk (branch_clk)
+    );
 
     rtb_clock_gate u_table_gate (
-      .clk       (clk),
+      .clk       (branch_clk),
       .enable    (commit_soon[s]),
       .scan_en   (scan_en),
       .gated_clk (table_clk)
     );
 
     rtb_clock_gate u_state_gate (
-      .clk       (clk),
+      .clk       (branch_clk),
       .enable    (state_enable),
       .scan_en   (scan_en),
       .gated_clk (state_clk)
@@ -181,15 +208,17 @@ module rtb_epoch_tracker
       assign newest      = tail_select[(e + 1) % EPOCHS];
       assign last_enable = commit_soon[s] && newest;
 
+      assign entry_enables[e] = first_enable || last_enable;
+
       rtb_clock_gate u_first_gate (
-        .clk       (clk),
+        .clk       (branch_clk),
         .enable    (first_enable),
         .scan_en   (scan_en),
         .gated_clk (first_clk)
       );
 
       rtb_clock_gate u_last_gate (
-        .clk       (clk),
+        .clk       (branch_clk),
         .enable    (last_enable),
         .scan_en   (scan_en),
         .gated_clk (last_clk)
@@ -295,12 +324,19 @@ module rtb_epoch_tracker
 
     // Distance of the open epoch behind the write position, cleared for a new epoch
     // because the copies of its first pointers load in the same cycle
+    assign far_next = rst_n && !(commit_hit && commit_new_epoch) &&
+                      (((record_write_pointer - open_first_record) >= 10'd256) ||
+                       ((flit_write_pointer - open_first_flit) >= 11'd512));
+
+    always_ff @(posedge branch_clk) begin
+      far_q <= far_next;
+    end
+
+    // A closed branch changes nothing below it
     always_ff @(posedge clk) begin
-      if (!rst_n || (commit_hit && commit_new_epoch)) begin
-        far_q <= 1'b0;
-      end else begin
-        far_q <= ((record_write_pointer - open_first_record) >= 10'd256) ||
-                 ((flit_write_pointer - open_first_flit) >= 11'd512);
+      if (rst_n && !scan_en && !branch_enable) begin
+        assert (!commit_soon[s] && !state_enable && entry_enables == '0);
+        assert (far_next == far_q);
       end
     end
 
@@ -368,8 +404,21 @@ module rtb_epoch_tracker
     end
   end
 
-  rtb_clock_gate u_snap_gate (
+  // Branch gate T8
+  logic snap_branch_enable;
+  logic snap_branch_clk;
+
+  assign snap_branch_enable = lookup_copy || branch_reset;
+
+  rtb_clock_gate u_branch_t8 (
     .clk       (clk),
+    .enable    (snap_branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (snap_branch_clk)
+  );
+
+  rtb_clock_gate u_snap_gate (
+    .clk       (snap_branch_clk),
     .enable    (lookup_copy),
     .scan_en   (scan_en),
     .gated_clk (snap_clk)

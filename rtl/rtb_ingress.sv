@@ -10,6 +10,9 @@ module rtb_ingress
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               branch_reset,
+  output logic               ingress_active,
+  output logic               beat_arriving,
 
   // Ingress port
   input  logic               in_valid,
@@ -79,7 +82,8 @@ module rtb_ingress
     port_attr <= in_attr;
   end
 
-  assign in_ready = in_ready_q && rst_n;
+  assign in_ready      = in_ready_q && rst_n;
+  assign beat_arriving = port_valid;
 
   // ==========================================================================
   // Skid buffer, used only while the decode stalls
@@ -107,31 +111,48 @@ module rtb_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count <= '0;
-      skid_head  <= 1'b0;
-      skid_tail  <= 1'b0;
       in_ready_q <= 1'b0;
     end else begin
-      skid_count <= skid_count_next;
-      if (skid_push) begin
-        skid_tail <= !skid_tail;
-      end
-      if (skid_pop) begin
-        skid_head <= !skid_head;
-      end
       in_ready_q <= accept_enable && (skid_count_next == '0);
     end
   end
 
+  // ==========================================================================
+  // Branch gate W1
+  // ==========================================================================
+
+  // The activity flag is loaded from the present state and the enable's other
+  // terms, so it covers the region's state after every edge
+  logic branch_work;
+  logic branch_enable;
+  logic branch_clk;
+
+  assign branch_enable = ingress_active || port_valid || branch_reset;
+
+  always_ff @(posedge clk) begin
+    ingress_active <= branch_work || port_valid;
+  end
+
+  rtb_clock_gate u_branch_w1 (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
+
   // One gate per skid entry, so an entry's flip-flops need no load enable
+  logic [1:0] skid_enable;
+
   for (genvar e = 0; e < 2; e++) begin : g_skid_entry
     logic                  entry_clk;
     logic [SKID_WIDTH-1:0] entry_word;
 
+    // A beat arrives only while the tail entry is free, so it may load on every beat
+    assign skid_enable[e] = port_valid && (skid_count != 2'd2) && (skid_tail == 1'(e));
+
     rtb_clock_gate u_gate (
-      .clk       (clk),
-      // A beat arrives only while the tail entry is free, so it may load on every beat
-      .enable    (port_valid && (skid_count != 2'd2) && (skid_tail == 1'(e))),
+      .clk       (branch_clk),
+      .enable    (skid_enable[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -230,21 +251,30 @@ module rtb_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic       request_active_next;
+  logic [3:0] request_beats_next;
+  logic [1:0] request_class_next;
+  logic [4:0] request_stream_next;
+
+  always_comb begin
+    request_active_next = request_active;
+    request_beats_next  = request_beats;
+    request_class_next  = request_class;
+    request_stream_next = request_stream;
     if (!rst_n) begin
-      request_active <= 1'b0;
-      request_beats  <= '0;
-      request_class  <= CLASS_LOG;
-      request_stream <= '0;
+      request_active_next = 1'b0;
+      request_beats_next  = '0;
+      request_class_next  = CLASS_LOG;
+      request_stream_next = '0;
     end else if (consume && !beat_stray) begin
       if (head_sop) begin
-        request_class  <= first_class;
-        request_stream <= head_stream;
-        request_beats  <= 4'd1;
+        request_class_next  = first_class;
+        request_stream_next = head_stream;
+        request_beats_next  = 4'd1;
       end else if (request_beats != 4'd15) begin
-        request_beats <= request_beats + 1'b1;
+        request_beats_next = request_beats + 1'b1;
       end
-      request_active <= !head_eop;
+      request_active_next = !head_eop;
     end
   end
 
@@ -275,14 +305,47 @@ module rtb_ingress
   assign error_stream = beat_too_long ? request_stream : head_stream;
   assign error_seen   = head_valid && ((head_sop && first_class == CLASS_DROP) || beat_too_long);
 
+  // ==========================================================================
+  // Registers behind W1
+  // ==========================================================================
+
+  logic [1:0] skid_count_reg_next;
+  logic       skid_head_next;
+  logic       skid_tail_next;
+  logic       return_flit_next;
+  logic       return_record_next;
+
   // Credits of beats that never reach the log
+  always_comb begin
+    skid_count_reg_next = rst_n ? skid_count_next : '0;
+    skid_head_next      = rst_n && (skid_head ^ skid_pop);
+    skid_tail_next      = rst_n && (skid_tail ^ skid_push);
+    return_flit_next    = rst_n && consume && !log_beat;
+    return_record_next  = rst_n && consume && head_sop && (beat_class != CLASS_LOG);
+  end
+
+  always_ff @(posedge branch_clk) begin
+    skid_count     <= skid_count_reg_next;
+    skid_head      <= skid_head_next;
+    skid_tail      <= skid_tail_next;
+    request_active <= request_active_next;
+    request_beats  <= request_beats_next;
+    request_class  <= request_class_next;
+    request_stream <= request_stream_next;
+    return_flit    <= return_flit_next;
+    return_record  <= return_record_next;
+  end
+
+  assign branch_work = (skid_count != '0) || return_flit || return_record;
+
+  // A closed branch changes nothing below it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_flit   <= 1'b0;
-      return_record <= 1'b0;
-    end else begin
-      return_flit   <= consume && !log_beat;
-      return_record <= consume && head_sop && (beat_class != CLASS_LOG);
+    if (rst_n && !scan_en && !branch_enable) begin
+      assert (skid_enable == '0);
+      assert ({skid_count_reg_next, skid_head_next, skid_tail_next, request_active_next, request_beats_next,
+               request_class_next, request_stream_next, return_flit_next, return_record_next} ==
+              {skid_count, skid_head, skid_tail, request_active, request_beats,
+               request_class, request_stream, return_flit, return_record});
     end
   end
 

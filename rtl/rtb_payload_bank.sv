@@ -6,6 +6,9 @@ module rtb_payload_bank (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         branch_reset,
+  input  logic         any_write,
+  input  logic         any_read,
 
   // Read request, registered here
   input  logic         read_request,
@@ -21,22 +24,38 @@ module rtb_payload_bank (
   output logic [255:0] read_data
 );
 
-  // Read address register
-  logic       read_valid_q;
-  logic [7:0] read_row_q;
+  // Branch gate, opened by any write or read issue of the log. The activity flag
+  // is loaded from the present state and the enable's other terms.
+  logic read_valid_q;
+  logic read_pending_q;
+  logic bank_active;
+  logic branch_terms;
+  logic branch_work;
+  logic branch_enable;
+  logic branch_clk;
+
+  assign branch_terms  = any_write || any_read;
+  assign branch_enable = bank_active || branch_terms || branch_reset;
+  assign branch_work   = read_valid_q || read_pending_q || read_valid || buffer_full;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid_q <= 1'b0;
-    end else begin
-      read_valid_q <= read_request;
-    end
+    bank_active <= branch_work || branch_terms;
   end
+
+  rtb_clock_gate u_branch_gate (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
+
+  // Read address register
+  logic [7:0] read_row_q;
 
   logic row_clk;
 
   rtb_clock_gate u_row_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (read_request),
     .scan_en   (scan_en),
     .gated_clk (row_clk)
@@ -87,21 +106,12 @@ module rtb_payload_bank (
   logic buffer_clk;
 
   rtb_clock_gate u_buffer_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (buffer_load),
     .scan_en   (scan_en),
     .gated_clk (buffer_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_full <= 1'b0;
-    end else if (buffer_load) begin
-      buffer_full <= 1'b1;
-    end else if (buffer_drain) begin
-      buffer_full <= 1'b0;
-    end
-  end
 
   always_ff @(posedge buffer_clk) begin
     buffer_row  <= write_row;
@@ -114,14 +124,14 @@ module rtb_payload_bank (
   logic [255:0] macro_read_data;
 
   rtb_clock_gate u_macro_gate_lo (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (macro_access),
     .scan_en   (scan_en),
     .gated_clk (macro_clk_low)
   );
 
   rtb_clock_gate u_macro_gate_hi (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (macro_access),
     .scan_en   (scan_en),
     .gated_clk (macro_clk_high)
@@ -146,26 +156,49 @@ module rtb_payload_bank (
   );
 
   // Read register, loaded only in the cycle after a macro read
-  logic read_pending_q;
   logic buffer_hit_q;
   logic read_clk;
 
+  // Control registers behind the branch
+  logic read_valid_q_next;
+  logic buffer_full_next;
+  logic read_pending_next;
+  logic read_valid_next;
+  logic buffer_hit_next;
+
+  always_comb begin
+    read_valid_q_next = rst_n && read_request;
+    buffer_full_next  = buffer_full;
+    if (buffer_load) begin
+      buffer_full_next = 1'b1;
+    end else if (buffer_drain) begin
+      buffer_full_next = 1'b0;
+    end
+    buffer_full_next  = rst_n && buffer_full_next;
+    read_pending_next = rst_n && read_valid_q;
+    read_valid_next   = rst_n && read_pending_q;
+    buffer_hit_next   = buffer_hit;
+  end
+
+  always_ff @(posedge branch_clk) begin
+    read_valid_q   <= read_valid_q_next;
+    buffer_full    <= buffer_full_next;
+    read_pending_q <= read_pending_next;
+    read_valid     <= read_valid_next;
+    buffer_hit_q   <= buffer_hit_next;
+  end
+
+  // A closed branch changes nothing below it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pending_q <= 1'b0;
-      read_valid     <= 1'b0;
-    end else begin
-      read_pending_q <= read_valid_q;
-      read_valid     <= read_pending_q;
+    if (rst_n && !scan_en && !branch_enable) begin
+      assert (!read_request && !buffer_load && !macro_access && !read_pending_q);
+      assert ({read_valid_q_next, buffer_full_next, read_pending_next, read_valid_next, buffer_hit_next} ==
+              {read_valid_q, buffer_full, read_pending_q, read_valid, buffer_hit_q});
     end
   end
 
-  always_ff @(posedge clk) begin
-    buffer_hit_q <= buffer_hit;
-  end
-
   rtb_clock_gate u_read_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (read_pending_q),
     .scan_en   (scan_en),
     .gated_clk (read_clk)

@@ -8,6 +8,7 @@ module rtb_payload_log
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 branch_reset,
 
   // Write bus
   input  logic                 write_valid,
@@ -40,6 +41,9 @@ module rtb_payload_log
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
+      .branch_reset (branch_reset),
+      .any_write    (write_valid),
+      .any_read     (read_issue),
       .read_request (bank_read),
       .read_row     (read_flit[FLIT_BITS-1:3]),
       .write_valid  (bank_write),
@@ -69,22 +73,42 @@ module rtb_payload_log
     mux_out = mux_level2[0] | mux_level2[1];
   end
 
-  // East register
+  // East register, behind branch gate B8
   logic any_valid;
   logic east_clk;
+  logic east_active;
+  logic east_enable;
+  logic east_branch_clk;
+  logic read_valid_next;
 
-  assign any_valid = |bank_read_valid;
+  assign any_valid       = |bank_read_valid;
+  assign east_enable     = east_active || any_valid || branch_reset;
+  assign read_valid_next = rst_n && any_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= any_valid;
+    east_active <= read_valid || any_valid;
+  end
+
+  rtb_clock_gate u_branch_b8 (
+    .clk       (clk),
+    .enable    (east_enable),
+    .scan_en   (scan_en),
+    .gated_clk (east_branch_clk)
+  );
+
+  always_ff @(posedge east_branch_clk) begin
+    read_valid <= read_valid_next;
+  end
+
+  // A closed branch changes nothing below it
+  always_ff @(posedge clk) begin
+    if (rst_n && !scan_en && !east_enable) begin
+      assert (!any_valid && read_valid_next == read_valid);
     end
   end
 
   rtb_clock_gate u_east_gate (
-    .clk       (clk),
+    .clk       (east_branch_clk),
     .enable    (any_valid),
     .scan_en   (scan_en),
     .gated_clk (east_clk)

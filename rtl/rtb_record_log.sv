@@ -10,6 +10,10 @@ module rtb_record_log
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
+  input  logic                      branch_reset,
+  input  logic                      combiner_active,
+  input  logic                      walker_active,
+  output logic                      record_active,
 
   // Record write from the commit stage
   input  logic                      commit_valid,
@@ -49,26 +53,35 @@ module rtb_record_log
   record_t                write_record_q;
   logic [RECORD_BITS-1:0] write_index_q;
 
+  // ==========================================================================
+  // Branch gate R
+  // ==========================================================================
+
+  // The activity flag is loaded from the present state and the enable's other
+  // terms, so it covers the region's state after every edge
+  logic branch_terms;
+  logic branch_work;
+  logic branch_enable;
+  logic branch_clk;
+
+  assign branch_terms  = combiner_active || walker_active;
+  assign branch_enable = record_active || branch_terms || branch_reset;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid_q     <= 1'b0;
-      write_pointer     <= '0;
-      committed_pointer <= '0;
-    end else begin
-      write_valid_q <= commit_valid;
-      if (commit_valid) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (write_valid_q) begin
-        committed_pointer <= committed_pointer + 1'b1;
-      end
-    end
+    record_active <= branch_work || branch_terms;
   end
+
+  rtb_clock_gate u_branch_r (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
 
   logic write_clk;
 
   rtb_clock_gate u_write_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (commit_valid),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
@@ -122,12 +135,15 @@ module rtb_record_log
   assign free_read    = |macro_free;
   assign walker_grant = |macro_walker;
 
+  logic [MACROS-1:0] macro_access;
+
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic       access;
     logic [7:0] row;
     logic       macro_clk;
 
-    assign access = macro_write[m] || macro_free[m] || macro_walker[m];
+    assign access           = macro_write[m] || macro_free[m] || macro_walker[m];
+    assign macro_access[m]  = access;
 
     always_comb begin
       if (macro_write[m]) begin
@@ -140,7 +156,7 @@ module rtb_record_log
     end
 
     rtb_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (branch_clk),
       .enable    (access),
       .scan_en   (scan_en),
       .gated_clk (macro_clk)
@@ -156,15 +172,6 @@ module rtb_record_log
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      macro_free_q   <= '0;
-      macro_walker_q <= '0;
-    end else begin
-      macro_free_q   <= macro_free;
-      macro_walker_q <= macro_walker;
-    end
-  end
 
   // Read data of the cycle after a read
   record_t free_read_data;
@@ -184,28 +191,7 @@ module rtb_record_log
   // Freeing needs only stream, sequence and length
   assign unused_record = ^{free_read_data.opcode, free_read_data.epoch, free_read_data.restart, free_read_data.flit};
 
-  // Fetch queue
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_pointer  <= '0;
-      fetch_count    <= '0;
-      fetch_inflight <= '0;
-      fetch_head     <= '0;
-      fetch_tail     <= '0;
-    end else begin
-      if (free_read) begin
-        fetch_pointer <= fetch_pointer + 1'b1;
-      end
-      fetch_inflight <= fetch_inflight + 3'(free_read) - 3'(fetch_capture);
-      fetch_count    <= fetch_count + 3'(fetch_capture) - 3'(free_pop);
-      if (fetch_capture) begin
-        fetch_tail <= fetch_tail + 1'b1;
-      end
-      if (free_pop) begin
-        fetch_head <= fetch_head + 1'b1;
-      end
-    end
-  end
+  logic [FETCH_DEPTH-1:0] fetch_enable;
 
   for (genvar e = 0; e < FETCH_DEPTH; e++) begin : g_fetch_entry
     logic                entry_clk;
@@ -213,9 +199,11 @@ module rtb_record_log
     logic [SEQ_BITS-1:0] entry_sequence;
     logic [2:0]          entry_length;
 
+    assign fetch_enable[e] = fetch_capture && (fetch_tail == 2'(e));
+
     rtb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (fetch_capture && (fetch_tail == 2'(e))),
+      .clk       (branch_clk),
+      .enable    (fetch_enable[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -234,8 +222,9 @@ module rtb_record_log
   // Each fetched record learns one cycle late whether its epoch has retired, which is
   // safe because a retired sequence only grows
   logic [FETCH_DEPTH-1:0] freeable;
+  logic [FETCH_DEPTH-1:0] freeable_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < FETCH_DEPTH; e++) begin
       logic [SEQ_BITS-1:0] retired;
       logic                failed;
@@ -247,40 +236,103 @@ module rtb_record_log
           failed  = stream_failed[s];
         end
       end
-      freeable[e] <= !(fetch_capture && fetch_tail == 2'(e)) && (failed || seq_at_least(retired, fetch_sequence[e]));
+      freeable_next[e] = !(fetch_capture && fetch_tail == 2'(e)) && (failed || seq_at_least(retired, fetch_sequence[e]));
     end
   end
 
   // The oldest record is freed once its epoch has retired and no replay still reads it
   assign free_pop = (fetch_count != '0) && freeable[fetch_head] && !free_hold;
 
-  always_ff @(posedge clk) begin
+  // ==========================================================================
+  // Registers behind R
+  // ==========================================================================
+
+  logic                   write_valid_next;
+  logic [RECORD_BITS-1:0] write_pointer_next;
+  logic [RECORD_BITS:0]   committed_pointer_next;
+  logic [MACROS-1:0]      macro_free_next;
+  logic [MACROS-1:0]      macro_walker_next;
+  logic [RECORD_BITS:0]   fetch_pointer_next;
+  logic [2:0]             fetch_count_next;
+  logic [2:0]             fetch_inflight_next;
+  logic [1:0]             fetch_head_next;
+  logic [1:0]             fetch_tail_next;
+  logic [RECORD_BITS:0]   free_pointer_next;
+  logic                   free_valid_next;
+  logic [3:0]             free_flits_next;
+  logic                   walker_valid_next;
+
+  always_comb begin
+    write_valid_next       = commit_valid;
+    write_pointer_next     = write_pointer + RECORD_BITS'(commit_valid);
+    committed_pointer_next = committed_pointer + (RECORD_BITS+1)'(write_valid_q);
+    macro_free_next        = macro_free;
+    macro_walker_next      = macro_walker;
+    fetch_pointer_next     = fetch_pointer + (RECORD_BITS+1)'(free_read);
+    fetch_inflight_next    = fetch_inflight + 3'(free_read) - 3'(fetch_capture);
+    fetch_count_next       = fetch_count + 3'(fetch_capture) - 3'(free_pop);
+    fetch_tail_next        = fetch_tail + 2'(fetch_capture);
+    fetch_head_next        = fetch_head + 2'(free_pop);
+    free_valid_next        = free_pop;
+    free_flits_next        = {1'b0, fetch_length[fetch_head]} + 4'd1;
+    free_pointer_next      = free_pointer + (RECORD_BITS+1)'(free_pop);
+    walker_valid_next      = |macro_walker_q;
     if (!rst_n) begin
-      free_pointer <= '0;
-      free_valid   <= 1'b0;
-      free_flits   <= '0;
-    end else begin
-      free_valid <= free_pop;
-      free_flits <= {1'b0, fetch_length[fetch_head]} + 4'd1;
-      if (free_pop) begin
-        free_pointer <= free_pointer + 1'b1;
-      end
+      write_valid_next       = 1'b0;
+      write_pointer_next     = '0;
+      committed_pointer_next = '0;
+      macro_free_next        = '0;
+      macro_walker_next      = '0;
+      fetch_pointer_next     = '0;
+      fetch_count_next       = '0;
+      fetch_inflight_next    = '0;
+      fetch_head_next        = '0;
+      fetch_tail_next        = '0;
+      free_pointer_next      = '0;
+      free_valid_next        = 1'b0;
+      free_flits_next        = '0;
+      walker_valid_next      = 1'b0;
     end
   end
 
-  // Walker read register
+  always_ff @(posedge branch_clk) begin
+    write_valid_q     <= write_valid_next;
+    write_pointer     <= write_pointer_next;
+    committed_pointer <= committed_pointer_next;
+    macro_free_q      <= macro_free_next;
+    macro_walker_q    <= macro_walker_next;
+    fetch_pointer     <= fetch_pointer_next;
+    fetch_count       <= fetch_count_next;
+    fetch_inflight    <= fetch_inflight_next;
+    fetch_head        <= fetch_head_next;
+    fetch_tail        <= fetch_tail_next;
+    freeable          <= freeable_next;
+    free_pointer      <= free_pointer_next;
+    free_valid        <= free_valid_next;
+    free_flits        <= free_flits_next;
+    walker_valid      <= walker_valid_next;
+  end
+
+  assign branch_work = write_valid_q || (fetch_pointer != committed_pointer) || (fetch_count != '0) ||
+                       (fetch_inflight != '0) || (macro_walker_q != '0) || walker_valid || free_valid;
+
+  // A closed branch changes nothing below it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walker_valid <= 1'b0;
-    end else begin
-      walker_valid <= |macro_walker_q;
+    if (rst_n && !scan_en && !branch_enable) begin
+      assert (!commit_valid && macro_access == '0 && fetch_enable == '0 && macro_walker_q == '0);
+      assert ({write_valid_next, write_pointer_next, committed_pointer_next, macro_free_next, macro_walker_next,
+               fetch_pointer_next, fetch_count_next, fetch_inflight_next, fetch_head_next, fetch_tail_next,
+               freeable_next, free_pointer_next, free_valid_next, free_flits_next, walker_valid_next} ==
+              {write_valid_q, write_pointer, committed_pointer, macro_free_q, macro_walker_q,
+               fetch_pointer, fetch_count, fetch_inflight, fetch_head, fetch_tail,
+               freeable, free_pointer, free_valid, free_flits, walker_valid});
     end
   end
 
   logic walker_clk;
 
   rtb_clock_gate u_walker_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (|macro_walker_q),
     .scan_en   (scan_en),
     .gated_clk (walker_clk)

@@ -10,6 +10,12 @@ module rtb_replay_scheduler
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
+  input  logic                           branch_reset,
+  input  logic                           leaf_reset,
+  output logic                           scheduler_active,
+  output logic                           decide_active,
+  output logic                           walker_active,
+  output logic                           fail_event,
 
   // Ack port
   input  logic                           ack_valid,
@@ -82,6 +88,10 @@ module rtb_replay_scheduler
 
   localparam int QUEUE_DEPTH = 4;
 
+  // Clocks of branches S1 and S2
+  logic branch_clk;
+  logic context_branch_clk;
+
   // ==========================================================================
   // Ack port registers
   // ==========================================================================
@@ -150,14 +160,20 @@ module rtb_replay_scheduler
 
   // Whether a stream has unacknowledged packets is registered. One cycle late is safe,
   // because a rewind that finds nothing left to send ends at once.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unacked <= '0;
-    end else begin
-      for (int s = 0; s < STREAMS; s++) begin
-        unacked[s] <= seq_greater(last_assigned[s*SEQ_BITS +: SEQ_BITS], acknowledged[s*SEQ_BITS +: SEQ_BITS]);
-      end
+  // A failed stream keeps unacknowledged packets for good and needs no clock, so
+  // the branch term takes only the streams that have not failed
+  logic [STREAMS-1:0] unacked_next;
+  logic               unacked_any;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      unacked_next[s] = rst_n && seq_greater(last_assigned[s*SEQ_BITS +: SEQ_BITS], acknowledged[s*SEQ_BITS +: SEQ_BITS]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    unacked     <= unacked_next;
+    unacked_any <= (unacked_next & ~failed) != '0;
   end
 
   // ==========================================================================
@@ -235,22 +251,19 @@ module rtb_replay_scheduler
   // The pending pick is registered. A pick that is no longer pending is dropped in cycle 2.
   logic [STREAMS-1:0] pending_select;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_any <= 1'b0;
-    end else begin
-      pending_any <= (pending_ready != '0);
-    end
-  end
+  logic               pending_any_next;
+  logic [STREAMS-1:0] pending_select_next;
+  logic [4:0]         pending_stream_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     logic picked;
-    picked = 1'b0;
-    pending_stream <= '0;
+    picked              = 1'b0;
+    pending_any_next    = rst_n && (pending_ready != '0);
+    pending_stream_next = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      pending_select[s] <= pending_ready[s] && !picked;
+      pending_select_next[s] = pending_ready[s] && !picked;
       if (pending_ready[s] && !picked) begin
-        pending_stream <= 5'(s);
+        pending_stream_next = 5'(s);
       end
       picked = picked || pending_ready[s];
     end
@@ -304,28 +317,18 @@ module rtb_replay_scheduler
     pending_first = (ack_advance && (decide_select & pending_select) != '0) ? ack_value + 1'b1 : pending_table_acked + 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decide_valid    <= 1'b0;
-      candidate_valid <= 1'b0;
-    end else begin
-      decide_valid    <= message_valid;
-      candidate_valid <= message_candidate || pending_any;
-    end
-  end
-
   logic decide_clk;
   logic candidate_clk;
 
   rtb_clock_gate u_decide_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (message_valid),
     .scan_en   (scan_en),
     .gated_clk (decide_clk)
   );
 
   rtb_clock_gate u_candidate_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (message_candidate || pending_any),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
@@ -503,18 +506,10 @@ module rtb_replay_scheduler
   logic [RECORD_BITS-1:0] setup_record;
   logic [SEQ_BITS-1:0]    setup_before;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      setup_valid <= 1'b0;
-    end else begin
-      setup_valid <= rewind;
-    end
-  end
-
   logic setup_clk;
 
   rtb_clock_gate u_setup_gate (
-    .clk       (clk),
+    .clk       (branch_clk),
     .enable    (rewind),
     .scan_en   (scan_en),
     .gated_clk (setup_clk)
@@ -561,24 +556,16 @@ module rtb_replay_scheduler
   assign prescale_units = {1'b0, prescale} + 9'd1;
 
   // The product registers take a clock only in reset and after a write of either register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      timer_written_q <= 1'b0;
-    end else begin
-      timer_written_q <= timer_written;
-    end
-  end
-
   rtb_clock_gate u_part_gate (
-    .clk       (clk),
-    .enable    (!rst_n || timer_written),
+    .clk       (branch_clk),
+    .enable    (leaf_reset || timer_written),
     .scan_en   (scan_en),
     .gated_clk (part_clk)
   );
 
   rtb_clock_gate u_product_gate (
-    .clk       (clk),
-    .enable    (!rst_n || timer_written_q),
+    .clk       (branch_clk),
+    .enable    (leaf_reset || timer_written_q),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
@@ -607,17 +594,11 @@ module rtb_replay_scheduler
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_down    <= 1'b0;
-      link_down_q  <= 1'b0;
-      release_busy <= 1'b0;
+      link_down   <= 1'b0;
+      link_down_q <= 1'b0;
     end else begin
       link_down   <= !link_rst_n;
       link_down_q <= link_down;
-      if (link_release) begin
-        release_busy <= 1'b1;
-      end else if (pending == '0) begin
-        release_busy <= 1'b0;
-      end
     end
   end
 
@@ -756,31 +737,6 @@ module rtb_replay_scheduler
 
   assign request_hold = request_valid && !walker_grant;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_reader   <= '0;
-      lone_turn     <= 1'b0;
-      request_valid <= 1'b0;
-    end else begin
-      if (walker_grant) begin
-        last_reader <= last_reader_after;
-        lone_turn   <= lone_turn_after;
-      end
-      if (request_drop) begin
-        request_valid <= 1'b0;
-      end else if (!request_hold) begin
-        request_valid <= sweep_read || lone_read;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!request_hold) begin
-      request_sweep  <= sweep_read;
-      request_reader <= reader;
-      request_index  <= sweep_read ? sweep_after : reader_position;
-    end
-  end
 
   assign walker_request = request_valid && queue_room && !link_down;
   assign walker_index   = request_index;
@@ -807,35 +763,6 @@ module rtb_replay_scheduler
     setup_sweep    = !sweep_others || setup_behind;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sweep <= '0;
-    end else if (setup_walk && setup_sweep) begin
-      sweep <= setup_record;
-    end else if (sweep_grant) begin
-      sweep <= sweep + 1'b1;
-    end
-  end
-
-  // Reads in flight, for freeing
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inflight       <= '0;
-      inflight_valid <= '0;
-    end else begin
-      inflight       <= inflight + 2'(walker_grant) - 2'(walker_valid);
-      inflight_valid <= {inflight_valid[0], walker_grant};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    inflight_index[0]  <= walker_index;
-    inflight_index[1]  <= inflight_index[0];
-    inflight_sweep[0]  <= request_sweep;
-    inflight_sweep[1]  <= inflight_sweep[0];
-    inflight_reader[0] <= request_reader;
-    inflight_reader[1] <= inflight_reader[0];
-  end
 
   // Whichever walk read it, a record is kept when it is the next one its own stream needs
   logic [4:0]          walker_stream;
@@ -873,24 +800,7 @@ module rtb_replay_scheduler
   logic [1:0]             queue_tail;
   logic [QUEUE_DEPTH-1:0] queue_valid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || link_held) begin
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
-      queue_valid <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_tail              <= queue_tail + 1'b1;
-        queue_valid[queue_tail] <= 1'b1;
-      end
-      if (queue_pop) begin
-        queue_head              <= queue_head + 1'b1;
-        queue_valid[queue_head] <= 1'b0;
-      end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-    end
-  end
+  logic [QUEUE_DEPTH-1:0] queue_enable;
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue_entry
     logic                   entry_clk;
@@ -900,9 +810,11 @@ module rtb_replay_scheduler
     logic [RECORD_BITS-1:0] entry_record;
     logic [GEN_BITS-1:0]    entry_gen;
 
+    assign queue_enable[q] = queue_push && (queue_tail == 2'(q));
+
     rtb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (queue_push && (queue_tail == 2'(q))),
+      .clk       (branch_clk),
+      .enable    (queue_enable[q]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -980,6 +892,9 @@ module rtb_replay_scheduler
 
   logic [STREAMS-1:0] fail_now;
   logic               dropped_q;
+  logic [STREAMS-1:0] timer_active;
+  logic [STREAMS-1:0] context_enables;
+  logic [STREAMS-1:0] timer_enables;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_context
     logic                rewind_hit;
@@ -1039,10 +954,10 @@ module rtb_replay_scheduler
     assign fail_now[s]   = expire && limit_reached;
 
     // Advance taken as any message of the stream, since an idle timer only reloads
-    assign timer_enable = !rst_n || (decide_valid && decide_select[s]) || active || active_q;
+    assign timer_enable = leaf_reset || (decide_valid && decide_select[s]) || active || active_q;
 
     rtb_clock_gate u_timer_gate (
-      .clk       (clk),
+      .clk       (context_branch_clk),
       .enable    (timer_enable),
       .scan_en   (scan_en),
       .gated_clk (timer_clk)
@@ -1067,13 +982,13 @@ module rtb_replay_scheduler
     logic timer_low;
 
     assign timer_low      = (timer[TIMER_BITS-1:1] == '0);
-    assign context_enable = !rst_n || (decide_valid && decide_select[s]) || (candidate_valid && candidate_select[s]) ||
+    assign context_enable = leaf_reset || (decide_valid && decide_select[s]) || (candidate_valid && candidate_select[s]) ||
                             (setup_valid && setup_mask[s]) || walk_q || (request_valid && !request_sweep && request_reader == 5'(s)) ||
                             end_valid_q || (link_held && in_replay_q) || (active_q && timer_low) || pending_q ||
                             (link_release && unacked[s]);
 
     rtb_clock_gate u_context_gate (
-      .clk       (clk),
+      .clk       (context_branch_clk),
       .enable    (context_enable),
       .scan_en   (scan_en),
       .gated_clk (context_clk)
@@ -1176,20 +1091,230 @@ module rtb_replay_scheduler
     assign position[s]                             = position_q;
     assign joined[s]                               = joined_q;
     assign generation[s*GEN_BITS +: GEN_BITS]      = gen_q;
+    assign timer_active[s]                         = active_q;
+    assign context_enables[s]                      = context_enable;
+    assign timer_enables[s]                        = timer_enable;
     assign end_index[s*(RECORD_BITS+1) +: RECORD_BITS+1] = end_q;
   end
 
   assign stream_failed = failed;
 
-  // Dropped messages, counted by the configuration unit
-  always_ff @(posedge clk) begin
+  assign dropped_ack = dropped_q;
+
+  // ==========================================================================
+  // Control registers behind S1
+  // ==========================================================================
+
+  logic                   decide_valid_next;
+  logic                   candidate_valid_next;
+  logic                   setup_valid_next;
+  logic                   timer_written_next;
+  logic                   release_busy_next;
+  logic [4:0]             last_reader_next;
+  logic                   lone_turn_next;
+  logic                   request_valid_next;
+  logic                   request_sweep_next;
+  logic [4:0]             request_reader_next;
+  logic [RECORD_BITS-1:0] request_index_next;
+  logic [RECORD_BITS-1:0] sweep_next;
+  logic [1:0]             inflight_next;
+  logic [1:0]             inflight_valid_next;
+  logic [RECORD_BITS-1:0] inflight_index_next  [2];
+  logic [1:0]             inflight_sweep_next;
+  logic [4:0]             inflight_reader_next [2];
+  logic [1:0]             queue_head_next;
+  logic [1:0]             queue_tail_next;
+  logic [2:0]             queue_count_next;
+  logic [QUEUE_DEPTH-1:0] queue_valid_next;
+  logic                   dropped_next;
+  logic                   fail_event_next;
+
+  always_comb begin
+    decide_valid_next    = message_valid;
+    candidate_valid_next = message_candidate || pending_any;
+    setup_valid_next     = rewind;
+    timer_written_next   = timer_written;
+    release_busy_next    = release_busy;
+    last_reader_next     = last_reader;
+    lone_turn_next       = lone_turn;
+    request_valid_next   = request_valid;
+    request_sweep_next   = request_sweep;
+    request_reader_next  = request_reader;
+    request_index_next   = request_index;
+    sweep_next           = sweep;
+    inflight_next        = inflight + 2'(walker_grant) - 2'(walker_valid);
+    inflight_valid_next  = {inflight_valid[0], walker_grant};
+    inflight_index_next  = inflight_index;
+    inflight_sweep_next  = inflight_sweep;
+    inflight_reader_next = inflight_reader;
+    queue_head_next      = queue_head;
+    queue_tail_next      = queue_tail;
+    queue_count_next     = queue_count + 3'(queue_push) - 3'(queue_pop);
+    queue_valid_next     = queue_valid;
+    dropped_next         = drop;
+    fail_event_next      = (fail_now != '0);
+
+    if (link_release) begin
+      release_busy_next = 1'b1;
+    end else if (pending == '0) begin
+      release_busy_next = 1'b0;
+    end
+
+    // Request fields are loaded only with a request, and read only while it is valid
+    if (walker_grant) begin
+      last_reader_next = last_reader_after;
+      lone_turn_next   = lone_turn_after;
+    end
+    if (request_drop) begin
+      request_valid_next = 1'b0;
+    end else if (!request_hold) begin
+      request_valid_next = sweep_read || lone_read;
+    end
+    if (!request_hold && (sweep_read || lone_read)) begin
+      request_sweep_next  = sweep_read;
+      request_reader_next = reader;
+      request_index_next  = sweep_read ? sweep_after : reader_position;
+    end
+
+    if (setup_walk && setup_sweep) begin
+      sweep_next = setup_record;
+    end else if (sweep_grant) begin
+      sweep_next = sweep + 1'b1;
+    end
+
+    // Reads in flight, for freeing, each loaded with its valid bit
+    if (walker_grant) begin
+      inflight_index_next[0]  = walker_index;
+      inflight_sweep_next[0]  = request_sweep;
+      inflight_reader_next[0] = request_reader;
+    end
+    if (inflight_valid[0]) begin
+      inflight_index_next[1]  = inflight_index[0];
+      inflight_sweep_next[1]  = inflight_sweep[0];
+      inflight_reader_next[1] = inflight_reader[0];
+    end
+
+    if (queue_push) begin
+      queue_tail_next             = queue_tail + 1'b1;
+      queue_valid_next[queue_tail] = 1'b1;
+    end
+    if (queue_pop) begin
+      queue_head_next             = queue_head + 1'b1;
+      queue_valid_next[queue_head] = 1'b0;
+    end
+    if (link_held) begin
+      queue_head_next  = '0;
+      queue_tail_next  = '0;
+      queue_count_next = '0;
+      queue_valid_next = '0;
+    end
+
     if (!rst_n) begin
-      dropped_q <= 1'b0;
-    end else begin
-      dropped_q <= drop;
+      decide_valid_next    = 1'b0;
+      candidate_valid_next = 1'b0;
+      setup_valid_next     = 1'b0;
+      timer_written_next   = 1'b0;
+      release_busy_next    = 1'b0;
+      last_reader_next     = '0;
+      lone_turn_next       = 1'b0;
+      request_valid_next   = 1'b0;
+      sweep_next           = '0;
+      inflight_next        = '0;
+      inflight_valid_next  = '0;
+      queue_head_next      = '0;
+      queue_tail_next      = '0;
+      queue_count_next     = '0;
+      queue_valid_next     = '0;
+      dropped_next         = 1'b0;
+      fail_event_next      = 1'b0;
     end
   end
 
-  assign dropped_ack = dropped_q;
+  always_ff @(posedge branch_clk) begin
+    pending_any     <= pending_any_next;
+    pending_select  <= pending_select_next;
+    pending_stream  <= pending_stream_next;
+    decide_valid    <= decide_valid_next;
+    candidate_valid <= candidate_valid_next;
+    setup_valid     <= setup_valid_next;
+    timer_written_q <= timer_written_next;
+    release_busy    <= release_busy_next;
+    last_reader     <= last_reader_next;
+    lone_turn       <= lone_turn_next;
+    request_valid   <= request_valid_next;
+    request_sweep   <= request_sweep_next;
+    request_reader  <= request_reader_next;
+    request_index   <= request_index_next;
+    sweep           <= sweep_next;
+    inflight        <= inflight_next;
+    inflight_valid  <= inflight_valid_next;
+    inflight_index  <= inflight_index_next;
+    inflight_sweep  <= inflight_sweep_next;
+    inflight_reader <= inflight_reader_next;
+    queue_head      <= queue_head_next;
+    queue_tail      <= queue_tail_next;
+    queue_count     <= queue_count_next;
+    queue_valid     <= queue_valid_next;
+    dropped_q       <= dropped_next;
+    fail_event      <= fail_event_next;
+  end
+
+  // ==========================================================================
+  // Branch gates S1 and S2, on one enable
+  // ==========================================================================
+
+  // The activity flag is loaded from the present state and the enable's other
+  // terms, so it covers the region's state after every edge
+  logic branch_terms;
+  logic branch_work;
+  logic branch_enable;
+
+  assign branch_terms  = message_valid || unacked_any || link_down || link_down_q || timer_written;
+  assign branch_work   = decide_valid || candidate_valid || pending_any || setup_valid || request_valid ||
+                         (inflight != '0) || (inflight_valid != '0) || (queue_count != '0) ||
+                         ((in_replay | walk | pending | end_valid | timer_active) != '0) ||
+                         timer_written_q || release_busy || fail_event || dropped_q;
+  assign branch_enable = scheduler_active || branch_terms || branch_reset;
+
+  always_ff @(posedge clk) begin
+    scheduler_active <= branch_work || branch_terms;
+  end
+
+  rtb_clock_gate u_branch_s1 (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clk)
+  );
+
+  rtb_clock_gate u_branch_s2 (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (context_branch_clk)
+  );
+
+  assign decide_active = decide_valid;
+  assign walker_active = request_valid;
+
+  // Closed branches change nothing below them
+  always_ff @(posedge clk) begin
+    if (rst_n && !scan_en && !branch_enable) begin
+      assert (!message_valid && !(message_candidate || pending_any) && !rewind && !timer_written && !timer_written_q);
+      assert (queue_enable == '0 && context_enables == '0 && timer_enables == '0);
+      assert ({pending_any_next, pending_select_next, pending_stream_next, decide_valid_next, candidate_valid_next,
+               setup_valid_next, timer_written_next, release_busy_next, last_reader_next, lone_turn_next,
+               request_valid_next, request_sweep_next, request_reader_next, request_index_next, sweep_next,
+               inflight_next, inflight_valid_next, inflight_index_next[0], inflight_index_next[1], inflight_sweep_next,
+               inflight_reader_next[0], inflight_reader_next[1], queue_head_next, queue_tail_next, queue_count_next,
+               queue_valid_next, dropped_next, fail_event_next} ==
+              {pending_any, pending_select, pending_stream, decide_valid, candidate_valid,
+               setup_valid, timer_written_q, release_busy, last_reader, lone_turn,
+               request_valid, request_sweep, request_reader, request_index, sweep,
+               inflight, inflight_valid, inflight_index[0], inflight_index[1], inflight_sweep,
+               inflight_reader[0], inflight_reader[1], queue_head, queue_tail, queue_count,
+               queue_valid, dropped_q, fail_event});
+    end
+  end
 
 endmodule

@@ -11,6 +11,9 @@ module rtb_restart_tag (
   // Core side
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_branch_clk,
+  input  logic        core_branch_enable,
+  input  logic        scan_en,
   output logic        tag_ready,
   output logic [15:0] tag
 );
@@ -72,23 +75,36 @@ module rtb_restart_tag (
 
   // The copy follows the count in reset and for two cycles after it, then holds until
   // the next core reset, so a link reset does not change it
-  logic [1:0] settle;
+  // The copy's registers sit behind the combiner's branch gate, which the low
+  // tag_ready holds open
+  logic [1:0]  settle;
+  logic [1:0]  settle_next;
+  logic        tag_ready_next;
+  logic [15:0] tag_next;
 
-  always_ff @(posedge core_clk) begin
+  always_comb begin
+    settle_next    = settle;
+    tag_ready_next = (settle == 2'd2);
+    tag_next       = tag_ready ? tag : count_synced;
+    if (settle != 2'd2) begin
+      settle_next = settle + 1'b1;
+    end
     if (!core_rst_n) begin
-      settle    <= '0;
-      tag_ready <= 1'b0;
-    end else begin
-      if (settle != 2'd2) begin
-        settle <= settle + 1'b1;
-      end
-      tag_ready <= (settle == 2'd2);
+      settle_next    = '0;
+      tag_ready_next = 1'b0;
     end
   end
 
+  always_ff @(posedge core_branch_clk) begin
+    settle    <= settle_next;
+    tag_ready <= tag_ready_next;
+    tag       <= tag_next;
+  end
+
+  // A closed branch changes nothing below it
   always_ff @(posedge core_clk) begin
-    if (!tag_ready) begin
-      tag <= count_synced;
+    if (core_rst_n && !scan_en && !core_branch_enable) begin
+      assert ({settle_next, tag_ready_next, tag_next} == {settle, tag_ready, tag});
     end
   end
 
