@@ -16,7 +16,7 @@ package rtb_ref_model_pkg;
   localparam int EPOCH_FLIT_SPAN   = 512;
   localparam int EPOCH_RECORD_SPAN = 256;
   localparam int MAX_BEATS         = 8;
-  localparam int FIFO_LATENCY      = 3;
+  localparam int FIFO_LATENCY      = 4;
   localparam int INGRESS_SLACK     = 3;
   localparam int REPLAY_LATENCY    = 10;
 

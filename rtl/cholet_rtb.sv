@@ -252,6 +252,8 @@ module cholet_rtb
   logic                         walker_active;
   logic                         fail_event;
   logic                         fifo_write_arrive;
+  logic                         unacked_any;
+  logic [9:0]                   branch_open;
 
   assign free_hold = arbiter_hold | scheduler_hold;
 
@@ -267,6 +269,7 @@ module cholet_rtb
     .scan_en           (scan_en),
     .branch_reset      (branch_reset),
     .ingress_active    (ingress_active),
+    .branch_open       (branch_open[0]),
     .beat_arriving     (beat_arriving),
     .in_valid          (in_valid),
     .in_ready          (in_ready),
@@ -314,6 +317,7 @@ module cholet_rtb
     .ingress_active       (ingress_active),
     .combiner_active      (combiner_active),
     .branch_enable        (combiner_branch_enable),
+    .branch_open          (branch_open[1]),
     .branch_clk           (combiner_branch_clk),
     .window               (window),
     .stream_enable        (stream_enable),
@@ -365,6 +369,7 @@ module cholet_rtb
     .ingress_active  (ingress_active),
     .fail_event      (fail_event),
     .config_active   (config_active),
+    .branch_open     (branch_open[2]),
     .config_valid    (config_valid),
     .config_ready    (config_ready),
     .config_write    (config_write),
@@ -398,6 +403,7 @@ module cholet_rtb
     .config_active       (config_active),
     .record_active       (record_active),
     .fail_event          (fail_event),
+    .branch_open         (branch_open[3]),
     .cpl_valid           (cpl_valid),
     .cpl_ready           (cpl_ready),
     .cpl_data            (cpl_data),
@@ -424,6 +430,7 @@ module cholet_rtb
     .rst_n        (core_rst_sync_n),
     .scan_en      (scan_en),
     .branch_reset (branch_reset),
+    .branch_open  (branch_open[4]),
     .write_valid (payload_write_valid),
     .write_flit  (payload_write_flit),
     .write_data  (payload_write_data),
@@ -444,6 +451,7 @@ module cholet_rtb
     .combiner_active   (combiner_active),
     .walker_active     (walker_active),
     .record_active     (record_active),
+    .branch_open       (branch_open[5]),
     .commit_valid      (commit_valid),
     .commit_record     (commit_record),
     .write_pointer     (record_write_pointer),
@@ -477,6 +485,7 @@ module cholet_rtb
     .leaf_reset           (leaf_reset),
     .combiner_active      (combiner_active),
     .decide_active        (decide_active),
+    .branch_open          (branch_open[6]),
     .commit_valid         (commit_valid),
     .commit_streams       (commit_streams),
     .commit_soon          (commit_soon),
@@ -521,6 +530,8 @@ module cholet_rtb
     .decide_active       (decide_active),
     .walker_active       (walker_active),
     .fail_event          (fail_event),
+    .branch_open         (branch_open[7]),
+    .unacked_any         (unacked_any),
     .ack_valid           (ack_valid),
     .ack_ready           (ack_ready),
     .ack_data            (ack_data),
@@ -588,6 +599,7 @@ module cholet_rtb
     .branch_reset      (branch_reset),
     .leaf_reset        (leaf_reset),
     .scheduler_active  (scheduler_active),
+    .branch_open       (branch_open[8]),
     .link_held         (link_held),
     .release_hold      (release_hold),
     .written_valid     (written_valid),
@@ -645,12 +657,38 @@ module cholet_rtb
     .write_valid     (fifo_write_valid),
     .write_entry     (fifo_write_entry),
     .write_free      (fifo_write_free),
+    .branch_open     (branch_open[9]),
     .link_clk        (link_clk),
     .link_sync_rst_n (link_rst_sync_n),
     .read_ready      (eg_ready),
     .read_valid      (eg_valid),
     .read_entry      (fifo_read_entry)
   );
+
+  // ==========================================================================
+  // Idle check
+  // ==========================================================================
+
+  // With both resets released, the ports quiet, every packet acknowledged and the
+  // log empty for 512 core cycles, every branch gate must be closed. A combining
+  // window ends within 256 cycles and then logs its packet, so no legal work is
+  // left by then. The check catches an enable term that stays high at idle.
+  logic [9:0] quiet_cycles;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n || !fifo_write_rst_n || in_valid || ack_valid || cpl_valid || eg_valid || unacked_any ||
+        (free_pointer != committed_pointer)) begin
+      quiet_cycles <= '0;
+    end else if (quiet_cycles != 10'd512) begin
+      quiet_cycles <= quiet_cycles + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (quiet_cycles == 10'd512 && !scan_en) begin
+      assert (branch_open == '0);
+    end
+  end
 
   // Egress entry layout: replay, stream, eop, sop, data
   assign eg_data   = fifo_read_entry[255:0];

@@ -16,6 +16,7 @@ module rtb_combiner
   input  logic                        ingress_active,
   output logic                        combiner_active,
   output logic                        branch_enable,
+  output logic                        branch_open,
   output logic                        branch_clk,
 
   input  logic [7:0]                  window,
@@ -683,6 +684,8 @@ module rtb_combiner
   localparam int SLOT_PAIRS = (STREAMS + 1) / 2;
 
   logic [SLOT_PAIRS-1:0] pair_enable;
+
+  assign branch_open = branch_enable || (pair_enable != '0);
   logic [SLOT_PAIRS-1:0] pair_clk;
   logic [SLOT_PAIRS-1:0] pair_active;
   logic [STREAMS-1:0]    slot_work;

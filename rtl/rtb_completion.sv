@@ -18,6 +18,7 @@ module rtb_completion
   input  logic        config_active,
   input  logic        record_active,
   input  logic        fail_event,
+  output logic        branch_open,
 
   // Completion port
   output logic        cpl_valid,
@@ -77,6 +78,7 @@ module rtb_completion
 
   assign branch_terms  = beat_arriving || ingress_active || combiner_active || config_active || record_active || fail_event;
   assign branch_enable = completion_active || branch_terms || branch_reset;
+  assign branch_open   = branch_enable;
 
   always_ff @(posedge clk) begin
     completion_active <= branch_work || branch_terms;

@@ -16,6 +16,7 @@ module rtb_config
   input  logic               ingress_active,
   input  logic               fail_event,
   output logic               config_active,
+  output logic               branch_open,
 
   // Decoded configuration requests
   input  logic               config_valid,
@@ -73,6 +74,7 @@ module rtb_config
 
   assign branch_terms  = beat_arriving || ingress_active || dropped_ack || fail_event;
   assign branch_enable = config_active || branch_terms || branch_reset;
+  assign branch_open   = branch_enable;
 
   always_ff @(posedge clk) begin
     config_active <= branch_work || branch_terms;

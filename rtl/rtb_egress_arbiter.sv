@@ -13,6 +13,7 @@ module rtb_egress_arbiter
   input  logic                           branch_reset,
   input  logic                           leaf_reset,
   input  logic                           scheduler_active,
+  output logic                           branch_open,
   input  logic                           link_held,
   input  logic                           release_hold,
 
@@ -129,6 +130,7 @@ module rtb_egress_arbiter
   assign queue_branch_enable = written_valid || branch_reset;
   assign branch_terms        = written_valid || start_valid || scheduler_active || link_held;
   assign branch_enable       = arbiter_active || branch_terms || branch_reset;
+  assign branch_open         = queue_branch_enable || branch_enable;
 
   always_ff @(posedge clk) begin
     arbiter_active <= branch_work || branch_terms;

@@ -17,6 +17,7 @@ module rtb_egress_fifo #(
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_entry,
   output logic [4:0]       write_free,
+  output logic             branch_open,
 
   // Link side
   input  logic             link_clk,
@@ -240,6 +241,9 @@ module rtb_egress_fifo #(
   end
 
   assign read_valid = read_valid_q & read_rst_n & link_sync_rst_n;
+
+  // The link side's enable is read on core_clk by an assertion only, at idle
+  assign branch_open = write_branch_enable || read_branch_enable;
 
   always_ff @(posedge link_clk) begin
     if (read_rst_n && !read_branch_enable && !scan_en) begin

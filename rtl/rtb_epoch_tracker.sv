@@ -14,6 +14,7 @@ module rtb_epoch_tracker
   input  logic                        leaf_reset,
   input  logic                        combiner_active,
   input  logic                        decide_active,
+  output logic                        branch_open,
 
   // Packet commit
   input  logic                        commit_valid,
@@ -66,6 +67,7 @@ module rtb_epoch_tracker
   logic [EPOCHS*3-1:0]           table_length [STREAMS];
   logic [ENTRY_BITS-1:0]  head           [STREAMS];
   logic [ENTRY_BITS:0]    count          [STREAMS];
+  logic [STREAMS-1:0]     stream_open;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     logic                   commit_hit;
@@ -161,7 +163,8 @@ module rtb_epoch_tracker
     logic [EPOCHS-1:0] entry_enables;
 
     assign branch_terms  = combiner_active || decide_active;
-    assign branch_enable = stream_active || branch_terms || branch_reset;
+    assign branch_enable  = stream_active || branch_terms || branch_reset;
+    assign stream_open[s] = branch_enable;
 
     always_ff @(posedge clk) begin
       stream_active <= (count_q != '0) || open_flag || branch_terms;
@@ -409,6 +412,7 @@ module rtb_epoch_tracker
   logic snap_branch_clk;
 
   assign snap_branch_enable = lookup_copy || branch_reset;
+  assign branch_open        = snap_branch_enable || (stream_open != '0);
 
   rtb_clock_gate u_branch_t8 (
     .clk       (clk),

@@ -12,6 +12,7 @@ module rtb_ingress
   input  logic               scan_en,
   input  logic               branch_reset,
   output logic               ingress_active,
+  output logic               branch_open,
   output logic               beat_arriving,
 
   // Ingress port
@@ -128,6 +129,7 @@ module rtb_ingress
   logic branch_clk;
 
   assign branch_enable = ingress_active || port_valid || branch_reset;
+  assign branch_open   = branch_enable;
 
   always_ff @(posedge clk) begin
     ingress_active <= branch_work || port_valid;

@@ -9,6 +9,7 @@ module rtb_payload_bank (
   input  logic         branch_reset,
   input  logic         any_write,
   input  logic         any_read,
+  output logic         branch_open,
 
   // Read request, registered here
   input  logic         read_request,
@@ -36,6 +37,7 @@ module rtb_payload_bank (
 
   assign branch_terms  = any_write || any_read;
   assign branch_enable = bank_active || branch_terms || branch_reset;
+  assign branch_open   = branch_enable;
   assign branch_work   = read_valid_q || read_pending_q || read_valid || buffer_full;
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module rtb_payload_log
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 branch_reset,
+  output logic                 branch_open,
 
   // Write bus
   input  logic                 write_valid,
@@ -26,6 +27,7 @@ module rtb_payload_log
 );
 
   logic [BANKS-1:0] buffer_full;
+  logic [BANKS-1:0] bank_open;
   logic [BANKS-1:0] bank_read_valid;
   logic [255:0]     bank_read_data [BANKS];
 
@@ -44,6 +46,7 @@ module rtb_payload_log
       .branch_reset (branch_reset),
       .any_write    (write_valid),
       .any_read     (read_issue),
+      .branch_open  (bank_open[b]),
       .read_request (bank_read),
       .read_row     (read_flit[FLIT_BITS-1:3]),
       .write_valid  (bank_write),
@@ -83,6 +86,7 @@ module rtb_payload_log
 
   assign any_valid       = |bank_read_valid;
   assign east_enable     = east_active || any_valid || branch_reset;
+  assign branch_open     = east_enable || (bank_open != '0);
   assign read_valid_next = rst_n && any_valid;
 
   always_ff @(posedge clk) begin

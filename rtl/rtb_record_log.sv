@@ -14,6 +14,7 @@ module rtb_record_log
   input  logic                      combiner_active,
   input  logic                      walker_active,
   output logic                      record_active,
+  output logic                      branch_open,
 
   // Record write from the commit stage
   input  logic                      commit_valid,
@@ -66,6 +67,7 @@ module rtb_record_log
 
   assign branch_terms  = combiner_active || walker_active;
   assign branch_enable = record_active || branch_terms || branch_reset;
+  assign branch_open   = branch_enable;
 
   always_ff @(posedge clk) begin
     record_active <= branch_work || branch_terms;

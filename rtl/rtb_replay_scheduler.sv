@@ -16,6 +16,8 @@ module rtb_replay_scheduler
   output logic                           decide_active,
   output logic                           walker_active,
   output logic                           fail_event,
+  output logic                           branch_open,
+  output logic                           unacked_any,
 
   // Ack port
   input  logic                           ack_valid,
@@ -163,7 +165,6 @@ module rtb_replay_scheduler
   // A failed stream keeps unacknowledged packets for good and needs no clock, so
   // the branch term takes only the streams that have not failed
   logic [STREAMS-1:0] unacked_next;
-  logic               unacked_any;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -1275,6 +1276,7 @@ module rtb_replay_scheduler
                          ((in_replay | walk | pending | end_valid | timer_active) != '0) ||
                          timer_written_q || release_busy || fail_event || dropped_q;
   assign branch_enable = scheduler_active || branch_terms || branch_reset;
+  assign branch_open   = branch_enable;
 
   always_ff @(posedge clk) begin
     scheduler_active <= branch_work || branch_terms;

@@ -625,6 +625,12 @@ module cholet_rtb_tb;
     end
   endtask
 
+  // Quiet ports for longer than the design's idle check needs (512 core
+  // cycles), so that its assertion sees every branch gate closed.
+  task automatic idle_window();
+    wait_core(600);
+  endtask
+
   // Final register values against the model, then the verdict.
   task automatic finish_run();
     check_first_sendings();
@@ -633,7 +639,7 @@ module cholet_rtb_tb;
     config_read(REG_STREAM_ENABLE);
     config_read(REG_ID);
     drain(5000);
-    wait_core(200);
+    idle_window();
     if (model.engine_flits != LOG_FLITS || model.engine_records != LOG_RECORDS)
       bench_fail($sformatf("engine holds %0d flits and %0d records after the run", model.engine_flits, model.engine_records));
     for (int s = 0; s < model.streams; s++)
