@@ -743,6 +743,7 @@ module cholet_rtb_tb;
   // Combining, fences and implicit epoch closes over several turns of the log.
   task automatic run_combine();
     int windows[6] = '{0, 1, 3, 20, 100, 8};
+    int span_closes;
     watchdog_cycles = 90000;
     model.expect_no_timeouts = 1;
     startup();
@@ -837,6 +838,23 @@ module cholet_rtb_tb;
       push(request(OP_PUT, 6, 1));
     wait_engine_idle();
     link.hold_ns[6] = 0;
+
+    // an epoch closes by its span of the log while every other packet opens
+    // an epoch of its own
+    drain(5000);
+    span_closes = model.epoch_implicit_closes;
+    link.hold_ns[1] = 100000;
+    push(request(OP_PUT, 1, 1));
+    wait_engine_idle();
+    for (int i = 0; i < 300; i++)
+      push(request(OP_PUT, 2 + i % 6, 1, 1));
+    wait_engine_idle();
+    wait_core(20);
+    push(request(OP_PUT, 1, 1));
+    wait_engine_idle();
+    wait_core(20);
+    link.release_hold(1, $realtime);
+    require(model.epoch_implicit_closes > span_closes, "an epoch closed by its span among fenced packets");
 
     drain();
     require(model.combined_elements > model.combined_packets + 200, "combined packets");
