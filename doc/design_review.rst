@@ -312,15 +312,17 @@ the same form.
 4 Gating above the leaves
 =========================
 
-The plan of two-level clock gating (specification, section 7.5) changes the
-clock architecture, so it was worked through against concrete cases before
-its RTL is written. G1 to G4 are faults of the plan as first drawn. G5 to G13
-came from working further cases against section 7.5 while it was written,
-and that section carries every fix. The cases were worked on paper against
-the leaf-gated RTL and N1's netlist and tree report. None has been
-simulated, because the change is not in the RTL. No bench run or assertion
-named below is written yet, and the existing checks named have not been run
-on the change. The table gives each case.
+The two-level clock gating (specification, section 7.5) changes the clock
+architecture, so it was worked through against concrete cases before its RTL
+was written. G1 to G4 are faults of the plan as first drawn. G5 to G13 came
+from working further cases against section 7.5 while it was written, and
+that section carries every fix. The cases were worked on paper against the
+leaf-gated RTL and N1's netlist and tree report. The gating is now in the
+RTL, and the last column gives what has been run on it: the 12 bench runs
+with the closed-branch and idle assertions of section 7.5.9, coverage and
+mutants (section 13.5 of the specification). Dedicated bench runs for the
+cases, the tree stage, timing and the power check have not been run on the
+change. The table gives each case.
 
 .. list-table::
    :header-rows: 1
@@ -342,9 +344,13 @@ on the change. The table gives each case.
        synchronous reset, ORs a synchronously asserted copy of the reset.
        A reset is held for at least three cycles of each clock (section
        7.5.5).
-     - Bench runs of each reset alone from full idle, with a configuration
-       read and a check of each stream's first sequence after the release,
-       and the four-state reset script on the changed RTL. Not yet written.
+     - Every branch enable ORs both core copies, and L1 the read-side copy
+       (section 7.5.5). Run: the 12 bench runs, each with the power-up reset of
+       both domains, core_rst_n alone and link_rst_n alone in mid-traffic
+       (``+test=core_reset``, ``+test=link_reset``), pass with the branches
+       gated. Not yet written: the runs of each reset alone from full idle with
+       a configuration read and the first sequences after the release. The
+       four-state reset script has not been run on the change.
    * - G2
      - A branch gate in series below the root adds one gate delay (about
        60 ps at SS, N1's ICGx5) to every gated register. Dropping the
@@ -358,9 +364,12 @@ on the change. The table gives each case.
        and the ungated registers are balanced to the same depth with
        enable-tied gates of the same cells. A leaf enable that fails setup
        is registered one cycle ahead from its feeding stage (section 7.5.7).
-     - The sign-off clocks check at SS, TT and FF, the tree stage's report
-       of insertion delay and skew, and setup at SS, on the first database
-       with the change. Not yet run.
+     - Not yet run: the tree stage has not been changed for the branch level,
+       and no database with the change exists. The balancing of the
+       always-clocked registers is left to the tree stage and does not use
+       enable-tied gates, because the flow's OpenSTA passes no rising edge
+       through an ICG cell whose ENA or SE is held at 1 (specification, section
+       7.5.3).
    * - G3
      - The link_clk side. Gated from a core_clk valid, the link-side gate's
        enable is asynchronous to its clock, and the gate can pass a runt
@@ -373,9 +382,12 @@ on the change. The table gives each case.
        ``eg_data`` and the read pointer move at the same link edge from the
        registered not-empty flag. The FIFO latency becomes 4 link cycles
        (section 7.5.4).
-     - A bench run of a first flit after a long idle on both clocks, with
-       the replay latency figure, and the sign-off crossings check. Not yet
-       written.
+     - In the RTL as given (``not_empty_q``, section 7.5.4). Run: the 12 bench
+       runs pass with the scoreboard counting every flit once and the model
+       taking the FIFO latency of 4, including the stress runs with link_clk at
+       0.93 and 1.37 times core_clk; the worst replay latency figure is 9. Not
+       yet written: a run of a first flit after a long idle on both clocks. The
+       crossings check needs the final netlist and has not been run.
    * - G4
      - A result that just meets 15% at placement reads about 16.7% routed,
        since routing raised the ratio by a factor of about 1.12 (R17 21.58%
@@ -383,7 +395,7 @@ on the change. The table gives each case.
      - medium: the idle target missed at sign-off
      - The limit is judged on the routed database only, and the budget at
        placement is 13.4% of full load (section 7.5.8).
-     - The power check on the routed database. Not yet run on the change.
+     - Not yet run: the power check on the routed database with the change.
    * - G5
      - A link reset alone at full idle while the FIFO holds five flits
        (``eg_ready`` low). If the core enables are forced on only by the
@@ -397,9 +409,10 @@ on the change. The table gives each case.
        write-side synchronizer, and link enables the copy of the read-side
        synchronizer. Either reset asserts both FIFO synchronizers (section
        7.5.5).
-     - Bench runs of link_rst_n alone and of core_rst_n alone from full idle
-       with flits held in the FIFO by ``eg_ready`` low, checking that no
-       flit from before the reset leaves after it. Not yet written.
+     - In the RTL as given. Run: ``+test=link_reset`` and ``+test=core_reset``
+       pass, with link resets while a flit is held by eg_ready low and the
+       scoreboard checking every flit after the release. Not yet written: the
+       same resets from full idle with five flits held in the FIFO.
    * - G6
      - The registered not-empty flag is loaded from the present read
        pointer. The FIFO holds one flit and ``eg_ready`` is high. The flit
@@ -411,9 +424,10 @@ on the change. The table gives each case.
      - high: data repeated
      - ``not_empty_q`` is loaded from the synchronized write pointer against
        the read pointer as it will be after the edge (section 7.5.4).
-     - A bench run of single flits spaced further apart than the FIFO
-       latency and of bursts that drain the FIFO, with the scoreboard
-       counting every flit once. Not yet written.
+     - In the RTL as given. Run: the 12 bench runs pass, with single-flit
+       packets after idle gaps in ``+test=combine`` and bursts that drain the
+       FIFO in the stress runs, each flit counted once. Not yet written: a run
+       aimed at single flits spaced further apart than the FIFO latency.
    * - G7
      - A region's activity flag is loaded from its present state alone. A
        single-flit replay after full idle: ``read_issue`` opens the bank's
@@ -426,10 +440,12 @@ on the change. The table gives each case.
      - high: data lost
      - Each flag is loaded from its region's next state, or from its
        present state ORed with the enable's other terms (section 7.5.1).
-     - A testbench assertion bound to every branch that no register below
-       a closed branch would change at the next edge, on every bench run,
-       and bench runs of single-flit packets and replays after full idle.
-       Not yet written.
+     - In the RTL as given, with the flag of section 7.5.1. Run: the
+       closed-branch assertion of every branch (section 7.5.9) holds in all 12
+       bench runs. Seen to fail once: with ``read_issue`` taken out of the bank
+       branch enable, it fails all 12 runs at the first read (27 ns), output
+       ``signoff/fail_branch_term``. Not yet written: runs of single-flit
+       packets and replays after full idle.
    * - G8
      - The scheduler's decision registers have a branch of their own, whose
        terms are its flag and the ack port's valid. A stream's last packet
@@ -441,9 +457,11 @@ on the change. The table gives each case.
      - The contexts, timers and decision registers form one region (S1 and
        S2, one enable), whose terms include ``unacked_any``, and ``unacked``
        is always clocked (sections 7.5.2 and 7.5.3).
-     - A bench run in which the link drops the last packet of a stream at
-       the end of traffic, the port then idles, and the timeout must replay
-       it. Not yet written.
+     - In the RTL as given. Run: ``+test=timeout`` (a stream with four packets
+       outstanding and every ack lost, replayed on the timeout) passes, and the
+       closed-branch assertion of S1 and S2 covers the pending registers. Not
+       yet written: the run in which the last packet of a stream is lost at the
+       end of traffic and the port then idles.
    * - G9
      - A write of TIMEOUT or PRESCALE at full idle, as at start-up. The
        timer product registers sit behind the scheduler's branch, which no
@@ -454,8 +472,10 @@ on the change. The table gives each case.
      - ``timer_written`` is a term of S1 and S2, and ``timer_written_q``
        holds their flag for the second stage of the product (section
        7.5.2).
-     - A bench run that writes TIMEOUT at full idle, then withholds an ack
-       and measures the time to the replay. Not yet written.
+     - In the RTL as given. Run: ``+test=registers`` passes, and the
+       closed-branch assertion checks the enables of the product gates under a
+       closed S branch. Not yet written: a write of TIMEOUT at full idle with
+       the time to the replay measured.
    * - G10
      - A stream fails while the configuration and completion regions are
        closed. STREAM_ENABLE keeps the failed stream's bit until the
@@ -466,9 +486,9 @@ on the change. The table gives each case.
      - low: needs a dead destination
      - ``fail_event``, set for one cycle at the edge at which a stream
        fails, is a term of W7 and W8 (section 7.5.2).
-     - ``+test=silent`` extended: the failure at full idle, its error
-       completion, and a request of the failed stream right after it,
-       which must be refused. Not yet written.
+     - In the RTL as given. Run: ``+test=silent`` (a stream failed on a dead
+       destination) passes. Not yet written: the extension with the failure at
+       full idle and a refused request right after it.
    * - G11
      - The registered FIFO free count lies behind the arbiter's branch. The
        last flits fill the FIFO while ``eg_ready`` is low, the arbiter goes
@@ -477,8 +497,9 @@ on the change. The table gives each case.
        takes 9 of its 10 cycles.
      - low: margin lost, the bound still met
      - ``write_free_q`` is always clocked (section 7.5.3).
-     - A bench run of a nack after the link has drained a full FIFO with
-       the core idle, with the replay latency figure. Not yet written.
+     - In the RTL as given. Run: the replay latency figure over the bench runs
+       is 9 cycles. Not yet written: a nack after the link has drained a full
+       FIFO with the core idle.
    * - G12
      - G5's fix is applied to the leaf gates as well as to the branches. A
        link reset alone asserts the core copy of the FIFO's write-side
@@ -494,10 +515,10 @@ on the change. The table gives each case.
        forced on only by the copy of the reset that its own registers take,
        and a leaf gate whose registers have no reset is never forced on
        (section 7.5.5).
-     - A bench run of link_rst_n alone in mid-traffic with writes waiting in
-       the bank buffers, checking every flit replayed after the release
-       against the scoreboard, and ``eg_data`` held through the reset. Not
-       yet written.
+     - In the RTL as given (``leaf_reset``, section 7.5.5). Run:
+       ``+test=link_reset`` passes with every replayed flit checked by the
+       scoreboard. Not yet written: a link reset with writes waiting in the
+       bank buffers and a check that ``eg_data`` holds through the reset.
    * - G13
      - A stream fails on a dead destination, and traffic then stops. Its
        acknowledged sequence never reaches its last assigned one, so
@@ -509,8 +530,11 @@ on the change. The table gives each case.
      - low: needs a dead destination
      - ``unacked_any`` takes only the streams that have not failed (section
        7.5.2).
-     - The power check on an idle window that follows a stream's failure.
-       Not yet written.
+     - In the RTL as given. Run: the idle check (section 7.5.9) holds in
+       ``+test=silent``, where a failed stream keeps unacknowledged packets.
+       Seen to fail once: with the S enable on every stream's ``unacked``, the
+       idle check fails ``+test=silent`` and the other 11 runs pass, output
+       ``signoff/fail_idle_check``. Not yet run: the power check.
 
 Four more cases were worked and showed no fault. A nack that arrives in the
 cycle in which a branch closes is held by the OR, because every term is a
@@ -521,8 +545,8 @@ reset copies are scan flops. A core reset during a link reset opens every
 branch of both domains through the FIFO synchronizers' copies.
 
 The findings G14 to G23 come from a later review that read only the
-requirements and the changed specification, and none of their covers is
-written yet.
+requirements and the changed specification. The last column gives what has
+been taken into the RTL and run.
 
 .. list-table::
    :header-rows: 1
@@ -550,9 +574,12 @@ written yet.
      - Define the flag once, as the present state ORed with the enable's
        other terms. Add ``dropped_q`` to the S flag, and list in the table
        every register that is a term of another region's enable.
-     - A bench run that sends a restart ack of a stream that does not wait
-       at full idle and then reads DROPPED_ACKS, which must read 1. Not yet
-       written.
+     - Taken: the flag is the present work indicator ORed with the other terms,
+       and ``dropped_q`` and ``pending_any`` set the S flag (section 7.5.2).
+       Run: the closed-branch assertions of S1, S2 and W7 hold in the 12 runs,
+       and every run reads DROPPED_ACKS at its end against the model. Not yet
+       written: a restart ack of a stream that does not wait, sent at full
+       idle.
    * - G15
      - Stream 0 is the last active stream. Its last ack is taken at edge 0
        and decided at edge 2, where the acknowledged sequence advances and
@@ -570,10 +597,12 @@ written yet.
      - State in section 2.5 that a timer counts only while its stream is
        active and is cleared when the stream stops being active. The S flag
        then needs no timer term beyond ``unacked_any``.
-     - A bench assertion that S1 and S2 are closed within 6 edges of the
-       last ack of the last active stream, with TIMEOUT x (PRESCALE + 1)
-       above 2,000 cycles, and the power check with its idle window
-       starting at that ack. Not yet written.
+     - In the RTL, a timer loads and counts only while its stream is active,
+       and the S flag takes ``active_q``. Run: the idle check closes every
+       branch within 512 core cycles of quiet ports in all 12 runs, with
+       TIMEOUT x (PRESCALE + 1) at 4,096 cycles by default. Not yet written:
+       the bound of 6 edges after the last ack, and the power check from that
+       ack.
    * - G16
      - core_rst_n is held for 4 cycles. ``u_core_reset_sync`` releases at
        edge r and ``core_reset_seen`` at edge r + 1, so every leaf gate
@@ -591,11 +620,11 @@ written yet.
        so the forced window ends with the synchronous reset. A reset
        asserted again in the cycle after a release can change the term
        asynchronously, but only while the registers are being reset.
-     - A bench check that reads DROPPED_ACKS and the timer state in the
-       first cycle after each reset alone and after both, and an assertion
-       that no register behind a forced leaf gate changes at the first edge
-       after the release unless its own load condition holds. Not yet
-       written.
+     - Taken: ``leaf_reset`` is ``core_reset_seen`` ANDed with the asserted
+       synchronizer output (section 7.5.5). Run: the 12 bench runs pass, and
+       each reads DROPPED_ACKS at its end. Not yet written: the check in the
+       first cycle after each reset and the assertion on forced leaf gates at
+       the release edge.
    * - G17
      - The worst setup path of N1 ends at a leaf enable
        (``g_stream[6].count_q``, -79.0 ps routed), and section 7.5.7
@@ -613,10 +642,8 @@ written yet.
        replaces at every edge. Form it from the registered inputs of the
        stage that feeds the group (the commit, ``decide_valid`` and the
        registered cover flags), not from the next value of ``count_q``.
-     - A bench assertion, bound to every registered leaf enable, that it
-       equals the unregistered expression in every cycle of every run, and
-       the routed slack of the retirement loop before and after. Not yet
-       written.
+     - Not yet done: no leaf enable is registered ahead in this change, and no
+       timing has been run on it.
    * - G18
      - The transmit engine holds in_valid low and keeps driving in_data,
        as a valid and ready stream allows. The 283 ingress port registers
@@ -637,9 +664,8 @@ written yet.
        input buffer and the wire, so the first beat after idle is still
        taken. The reason given in section 7.3 for leaving the port
        registers ungated changes with it.
-     - The power check with an idle window in which the bench drives random
-       in_data with in_valid low, and the routed setup of the in_valid path
-       to the gates at SS. Not yet written.
+     - Not yet done: the port registers stay ungated in the RTL, and the power
+       check has not been run.
    * - G19
      - Each branch gate is sized like the BUFx12 that it replaces and must
        stay within 10 ps of it, with every register at the same depth.
@@ -658,9 +684,7 @@ written yet.
        flops). Split F1 and F2 into two gates each on the same enable, give
        the small regions matched delay at their leaf level, and state the
        allowed spread of the branch means at SS.
-     - The insertion-delay script on the clock-tree database, reporting the
-       mean insertion of each branch at SS, TT and FF against that spread,
-       and the count of hold buffers in the same run. Not yet written.
+     - Not yet done: the tree stage has not been changed for the branch level.
    * - G20
      - A flit is written into the empty FIFO at core edge 0, and the
        synchronized write pointer shows it after link edge 2.
@@ -676,9 +700,10 @@ written yet.
      - Allow L1's enable to be the comparison of the synchronized write
        pointer with the read pointer, and keep the FIFO latency of 3 link
        cycles.
-     - A bench run that writes one flit into the empty FIFO at full idle
-       with eg_ready high and measures 3 link cycles to eg_valid, and the
-       setup slack of L1's enable at SS. Not yet written.
+     - Not taken: the RTL follows section 7.5.4 (registered ``not_empty_q``, 4
+       link cycles), as the plan gives, and the interface document, the model
+       and the bench take 4 cycles. Not yet run: the setup slack of L1's
+       enable.
    * - G21
      - Section 7.5.7 gives the levels of core_clk's tree only. For link_clk
        it gives the mean (415.8 ps) and a target of 430 ps, but not the
@@ -692,8 +717,7 @@ written yet.
      - Give link_clk's levels from the N1 report, name the level that L1
        replaces, and derive each target as N1's mean plus the 10 ps allowed
        for a gate in place of a buffer.
-     - The insertion-delay script on the clock-tree database for both
-       clocks at SS. Not yet written.
+     - Not yet done.
    * - G22
      - The trunk row counts N1's 40 BUFx12 of core_clk. link_clk's tree,
        which runs from the south corridor to the east edge and toggles at
@@ -708,9 +732,8 @@ written yet.
      - Add a row for link_clk's tree, give the source of the trunk's unit
        cost, and count the enable-tied gates by the places where
        always-clocked flops stand.
-     - The power check reporting power by instance group (core trunk, link
-       tree, branch and enable-tied gates, always-clocked flops), which
-       section 7.5.8 says it does not yet do. Not yet written.
+     - Not yet done. Section 7.5.8 counts the balancing stages in place of
+       enable-tied gates, which the RTL does not use (section 7.5.3).
    * - G23
      - A bench or script writer finds figures stated twice with different
        values. The FIFO latency is 3 link cycles in section 2.9 and 4 in
@@ -727,9 +750,10 @@ written yet.
        in section 7.5.9 (FIFO latency, idle ratio with its database, placed
        threshold, insertion targets, port skew, branch and always-clocked
        counts), and let sections 2.9, 7.4 and 11.4 refer to it.
-     - The power check and the insertion-delay script, each printing the
-       limit and the database that it used, so that a mismatch with the
-       table shows in the run. Not yet written.
+     - Partly done: the FIFO latency is 4 link cycles and the port bound 14
+       cycles in sections 2.9 and 7.5.4 and in the interface document, and
+       section 7.5.9 gives the figures of the gating checks. The power and
+       insertion figures are not yet gathered in one table.
 
 The same review worked further cases and found no fault in them. The first
 beat after idle reaches the commit, the banks, the record log and the epoch

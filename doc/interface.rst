@@ -285,9 +285,11 @@ payload log, first sends and replays alike.
 
 The egress FIFO crosses from core_clk to link_clk. With the FIFO empty and
 ``eg_ready`` high, a flit written at a core_clk edge is at the egress port,
-with ``eg_valid`` high, after the third link_clk edge that follows that core
-edge. The bench takes this latency of 3 cycles off the replay latency that it
-measures at the port.
+with ``eg_valid`` high, after the fourth link_clk edge that follows that core
+edge. Two edges are taken by the pointer synchronizer, one by the registered
+not-empty flag, and one by the output register, which loads with
+``eg_valid``. The bench takes this latency of 4 cycles off the replay latency
+that it measures at the port.
 
 5 Ack/nack
 ==========
@@ -372,7 +374,7 @@ logged after that leaves with ``eg_replay`` low.
 
 A nack reaches its first replayed flit at the egress FIFO input in at most 10
 core cycles, while the FIFO has space. Measured at the port, that is at most
-13 cycles with the FIFO latency of section 4.4.
+14 cycles with the FIFO latency of section 4.4.
 
 5.5 Fence epochs
 ----------------

@@ -140,7 +140,7 @@ u_link_reset_sync
 
 The restart tag was added after this count and has 72 flip-flops by its
 register list. The gates column counts the leaf clock gates, 304 in all
-(section 7.3).
+(section 7.3). The 34 branch gates of section 7.5 came in after the count.
 
 2.2 Ingress
 -----------
@@ -497,8 +497,8 @@ edge   step
 8      egress FIFO entry written
 =====  ==============================================================
 
-That is 8 core cycles against the bound of 10, and 11 at the port with the
-FIFO latency of 3 link cycles (interface document, section *Egress FIFO
+That is 8 core cycles against the bound of 10, and 12 at the port with the
+FIFO latency of 4 link cycles (interface document, section *Egress FIFO
 latency*). The rewind path gained one register stage after the first
 placement (R5) showed it too deep, and the issue register came in without a
 further cycle, so one of the plan's three spare cycles is used. The bench's
@@ -1063,7 +1063,8 @@ the address stage gives it up (section 2.9).
 ----------------
 
 Clock gating is placed in the RTL through ``rtb_clock_gate`` (ICGx1_ASAP7_75t_R,
-test enable from ``scan_en``) at one level, at the leaves. Each leaf gate's
+test enable from ``scan_en``) at two levels. This section gives the leaf
+gates, and section 7.5 the branch gates above them. Each leaf gate's
 enable combines the unit, stream and bank conditions of its register group,
 and the gate is placed with its group, so every gated branch has the same
 depth. The RTL has 304 gates at STREAMS = 8. Every register group that is
@@ -1088,7 +1089,8 @@ loaded only now and then has its own gate:
 A wide register written one entry at a time has a gate per entry, so its
 flops need no load enable, which would map to a flop and a multiplexer. Every
 gate whose registers have a synchronous reset includes the reset in its
-enable, so the reset acts while the group is gated.
+enable, in the form of section 7.5.5, so the reset acts while the group is
+gated.
 
 The port input registers, the handshake registers at both edges, the
 pointers and valid bits, the synchronizers and a few small control registers
@@ -1137,167 +1139,168 @@ On the placed database of the frozen RTL (R12, 737 ungated flops) the check
 gives 20.473 mW at full load and 1.772 mW at idle, of which the clock network
 takes 1.132 mW and 0.635 mW, so idle is 8.65% of full load, with ideal clocks.
 With the clock tree built, the same check read 21.58% on R17's tree database
-and 24.10% on S2's routed database, against the limit of 15%. Section 7.5
-gives the planned cure.
+and 24.10% on S2's routed database, against the limit of 15%, and release
+1.0's run V1 read 23.03% on the final netlist. The gating above the leaves of
+section 7.5 is the cure, and its RTL has not yet been through the power
+check.
 
 7.5 Gating above the leaves
 ---------------------------
-
-This section is a plan. The RTL and the clock tree do not yet implement it:
-the implemented state is the one level of leaf gates of section 7.3, which
-sections 7.3 and 7.4 describe, and the change is planned after the run of
-release 1.0.
 
 With leaf gates alone the idle power misses its limit. R17's power check
 read 5.493 mW at idle against 25.449 mW at full load (TT, placement
 parasitics), and 4.371 mW of the idle power was in the clock network. S2 read
 24.10% on the routed database, with 83.3% of the idle power in the clock
-network. At idle the tree down to the leaf gates, the clock pins of every
-gate copy (1,313 in R17, 1,414 in N1) and the ungated flops (812 in N1) all
-toggle. At 15% of 25.449 mW the idle power may be 3.82 mW, so most of the
-tree must stop at idle.
+network, and release 1.0's run V1 read 23.03% with 82.8%. At idle the tree
+down to the leaf gates, the clock pins of every gate copy (1,313 in R17,
+1,414 in N1) and the ungated flops (812 in N1) all toggle. At 15% of
+25.449 mW the idle power may be 3.82 mW, so most of the tree must stop at
+idle. The RTL therefore gates the clock at a second level, above the leaf
+gates. The change and its reason are listed in section 13.5.
 
 7.5.1 Structure
 ~~~~~~~~~~~~~~~
 
-The clock is gated at two levels. A branch gate sits at the top of the
-subtree of each branch region of section 7.5.2, 33 on core_clk and 1 on
-link_clk. The leaf gates of section 7.3 and their copies hang below it
-unchanged. A branch gate is an ``rtb_clock_gate`` and is one level of its
+The clock is gated at two levels. A branch gate sits at the top of each
+branch region of section 7.5.2, 33 on core_clk and 1 on link_clk, and drives
+the region's leaf gates of section 7.3 and the region's registers that have
+no leaf gate. Every branch gate is an ``rtb_clock_gate`` with ``scan_en`` on
+its test enable, and its instance name matches ``*u_branch_*``
+(``u_branch_<region>``, or ``u_branch_gate`` inside the generate scope of its
+stream, bank or slot pair). In the layout a branch gate is one level of its
 region's tree (section 7.5.7), never an extra level in series.
 
-A branch enable is the OR of a few registers, with no other logic: the
-region's activity flag, the valid registers of the stages that feed the
-region, and the reset copies of its domain (section 7.5.5). Where a region is
-fed by several registers of another region, that region's activity flag
-stands in for them, as a superset. Every term is a register on the branch's
-own clock. A term that falls and a term that rises at the same edge are
-simply ORed, so a branch never closes on work that arrives in the cycle in
-which its region goes idle.
+A branch enable is the OR of registers, with no other logic: the region's
+activity flag, the valid registers or activity flags of the stages that feed
+the region, and the reset copies of its domain (section 7.5.5). Every term
+is a register on the branch's own clock. A term that falls and a term that
+rises at the same edge are simply ORed, so a branch never closes on work
+that arrives in the cycle in which its region goes idle.
 
-The activity flag of a region is a register that is always clocked. It is
-loaded at every edge from the region's next state, so it is high after any
-edge after which a register of the region holds work (a valid bit, a
-non-empty queue or count, an open slot or epoch, a running timer or a
-replay), as the table of section 7.5.2 states for each region. A flag taken
-from the present state alone is one edge late, and it closes a branch over
-the second edge of a pipeline that a one-cycle valid has woken. The present
-state ORed with the enable's other terms is an accepted superset of the next
-state. It holds the branch one edge longer after each wake-up and keeps the
-flag's logic shallow.
+The activity flag of a region is an always-clocked register, loaded at every
+edge with the region's work indicator ORed with the enable's other terms.
+The work indicator is high while a register of the region holds work (a
+valid bit, a non-empty queue or count, an open slot or epoch, a running
+timer or a replay), as the table of section 7.5.2 gives for each region. A
+flag loaded in this way is high after edge k whenever the region holds work
+after edge k, because the region can only have gained work at edge k from a
+term that was high before it. The enable at edge k + 1 is therefore a
+superset of every condition that can change a register below the branch at
+that edge. The flag holds the branch one edge longer after each wake-up and
+keeps its logic shallow. A region that feeds another gives it its activity
+flag as a term, in place of its several valid registers.
 
-A branch enable covers every condition that can change a register below it
-at the next edge, so a branch never closes while a leaf below it needs a
-clock. A register loaded every cycle from registers of another region (the
-acknowledgement state ``unacked`` and the registered FIFO free count
-``write_free_q``) is always clocked. A register that is a term of another
-region's enable is covered by its own region's flag at the edges at which it
-changes.
+Registers loaded every cycle from registers of other regions are either
+always clocked (the acknowledgement state ``unacked`` and the registered
+FIFO free count ``write_free_q``) or loaded only together with their own
+valid bit (the walker request fields and the walker reads in flight in
+``u_replay_scheduler``), so that nothing below a closed branch follows
+another region.
 
 7.5.2 Branch regions
 ~~~~~~~~~~~~~~~~~~~~
 
 The table gives the 34 branch regions with the leaf gates and registers below
-them, what holds each region's activity flag high, and the further terms of
-its enable. The reset copies are left out of the table. A region marked
-*none* holds only storage that loads on a valid of the stage that feeds it,
+them, what sets each region's work indicator, and the further terms of its
+enable. The reset copies are left out of the table. A region marked *none*
+holds only storage that loads on a valid register of the stage that feeds it,
 so it has no flag.
 
-======  =====  ================================  ==========================  ===========================
-branch  count  region and registers              flag set while              further terms
-======  =====  ================================  ==========================  ===========================
-W1      1      ``u_ingress``: skid entries (2    a beat waits in the skid,   ``port_valid``
-               leaf gates), skid count and       or ``return_flit`` or
-               pointers, request state, credit   ``return_record`` is set
-               return registers
-W2      1      ``u_combiner``: input stage,      ``stage_valid``,            ``port_valid``, the flags
-               flush choice, head, write bus     ``head_pending``,           of W1 and W3 to W6
-               (4 leaf gates), restart and       ``flush_any``,
-               request state, write pointer,     ``restart_active``,
-               ``saved_credits``; the core copy  ``write_valid``, saved
-               of the restart tag (``tag``,      credits, or ``tag_ready``
-               ``settle``, ``tag_ready``)        low
-W3-W6   4      ``u_combiner.g_slot[s]`` for      ``open_q`` of either        ``stage_valid``
-               streams 2k and 2k + 1: control,   stream
-               first element, words 1 and 2
-               (8 leaf gates)
-W7      1      ``u_config``: configuration       a read response waits, or   ``port_valid``, the W1
-               registers, dropped-ack counter,   ``timer_written`` is set    flag, ``dropped_q``,
-               response queue,                                               ``fail_event``
-               ``timer_written`` (4 leaf gates)
-W8      1      ``u_completion``: error queue,    ``cpl_valid_q``, an error   ``port_valid``, the flags
-               failure flags, credit counters,   or failure waits, a credit  of W1, W2, W7 and R,
-               ``cpl_data``, absolute message    count is not zero, or the   ``fail_event``
-               and ingress opening (4 leaf       absolute message or the
-               gates)                            opening of ingress after
-                                                 it is not yet done
-B0-B7   8      ``u_payload_log.g_bank[b]``:      a read in the bank's        ``u_combiner.write_valid``,
-               address register, write buffer,   pipeline                    ``u_egress_arbiter``
-               both macro clocks, read register  (``read_valid_q``,          ``.read_issue``
-               (5 leaf gates), ``buffer_full``,  ``read_pending_q``,
-               ``buffer_hit_q``                  ``read_valid``), or
-                                                 ``buffer_full``
-B8      1      ``u_payload_log``: east register  ``read_valid``              ``read_valid`` of the eight
-               (1 leaf gate), ``read_valid``                                 banks
-R       1      ``u_record_log``: write           ``write_valid_q``, a        the W2 flag,
-               register, four macro clocks,      record not yet fetched, a   ``u_replay_scheduler``
-               fetch entries, walker register    fetched record not yet      ``.request_valid``
-               (10 leaf gates), all pointers     freed, a fetch or walker
-               and fetch counts, ``freeable``,   read in flight,
-               ``free_valid``                    ``walker_valid`` or
-                                                 ``free_valid``
-T0-T7   8      ``u_epoch_tracker.g_stream[s]``:  ``count_q`` not zero, or    the W2 flag,
-               table and state (18 leaf gates),  ``open_flag``               ``u_replay_scheduler``
-               ``far_q``                                                     ``.decide_valid``
-T8      1      ``u_epoch_tracker``: rewind       none                        ``message_candidate``,
-               table copy (1 leaf gate)                                      ``pending_any``
-S1, S2  2      ``u_replay_scheduler``, one       a message or candidate in   ``message_valid``,
-               enable for both. S1: decision,    decision, a rewind in       ``unacked_any``,
-               candidate, setup, pending pick,   setup, a walker request or  ``link_down``,
-               walker request and in-flight      read in flight, a kept      ``link_down_q``,
-               registers, kept queue, timer      record, a stream in         ``u_config``
-               product, release, dropped and     replay, walking, with a     ``.timer_written``
-               failure registers (9 leaf         pending rewind or a valid
-               gates). S2: the contexts and      replay end, a running
-               timers of every stream            timer,
-               (16 leaf gates)                   ``timer_written_q``,
-                                                 ``release_busy`` or
-                                                 ``fail_event``
-A1      1      ``u_egress_arbiter``: the 16      none                        ``u_record_log``
-               new-record queue entries                                      ``.write_valid_q``
-A2      1      ``u_egress_arbiter``: queue       a record queued,            ``u_record_log``
-               pointers and count, prefetch,     ``prefetch_valid``,         ``.write_valid_q``,
-               new and kept engines, start       ``new_valid``,              ``setup_valid``, the S
-               registers, issue register,        ``kept_cur_valid``, a       flag, ``link_down``,
-               ``replay_turn``, tag pipeline,    start pending,              ``link_down_q``
-               ``outstanding``, ``arrived_q``    ``read_issue``, a tag
-               (5 leaf gates)                    valid, ``outstanding``
-                                                 not zero or ``arrived_q``
-F1, F2  2      ``u_egress_fifo`` write half:     none                        ``u_egress_arbiter``
-               entries 0 to 7 with                                           ``.tag_valid[4]``
-               ``write_pointer`` and
-               ``write_gray`` (F1), entries 8
-               to 15 (F2)
-L1      1      ``u_egress_fifo`` read half on    none                        ``not_empty_q``
-               link_clk: ``read_pointer``,
-               ``read_gray``, output data
-               register (1 leaf gate)
-======  =====  ================================  ==========================  ===========================
+======  ==========================  ================================  ==========================  ===========================
+branch  gate instance               region and registers              work indicator              further terms
+======  ==========================  ================================  ==========================  ===========================
+W1      ``u_ingress.u_branch_w1``   skid entries (2 leaf gates),      a beat waits in the skid,   ``port_valid``
+                                    skid count and pointers, request  or ``return_flit`` or
+                                    state, credit return registers    ``return_record`` is set
+W2      ``u_combiner.u_branch_w2``  input stage, flush choice, head,  ``stage_valid``,            ``port_valid``, the flags
+                                    write bus (4 leaf gates),         ``head_pending``,           of W1 and W3 to W6
+                                    restart and request state, write  ``request_active``,
+                                    pointer, ``saved_credits``,       ``flush_any``,
+                                    ``commit_soon``; the core copy    ``restart_active``,
+                                    of the restart tag (``tag``,      ``write_valid``, saved
+                                    ``settle``, ``tag_ready``)        credits, or ``tag_ready``
+                                                                      low
+W3-W6   ``u_combiner``              slots of streams 2k and 2k + 1:   ``open_q`` of either        ``stage_valid``
+        ``.g_slot_branch[k]``       control, first element, words 1   stream
+        ``.u_branch_gate``          and 2 (8 leaf gates)
+W7      ``u_config.u_branch_w7``    configuration registers,          a read response waits, or   ``port_valid``, the W1
+                                    dropped-ack counter, response     ``timer_written`` is set    flag, ``dropped_q``,
+                                    queue, ``timer_written`` (4 leaf                              ``fail_event``
+                                    gates)
+W8      ``u_completion``            error queue, failure flags,       ``cpl_valid_q``, an error   ``port_valid``, the flags
+        ``.u_branch_w8``            credit counters, ``cpl_data``,    or failure waits, a credit  of W1, W2, W7 and R,
+                                    absolute message and ingress      count is not zero, or       ``fail_event``
+                                    opening (4 leaf gates)            ``accept_enable`` is low
+B0-B7   ``u_payload_log``           address register, write buffer,   ``read_valid_q``,           ``u_combiner.write_valid``,
+        ``.g_bank[b].u_bank``       both macro clocks, read register  ``read_pending_q``,         ``u_egress_arbiter``
+        ``.u_branch_gate``          (5 leaf gates), ``buffer_full``,  ``read_valid`` or           ``.read_issue``
+                                    ``buffer_hit_q``                  ``buffer_full``
+B8      ``u_payload_log``           east register (1 leaf gate),      ``read_valid``              ``read_valid`` of the eight
+        ``.u_branch_b8``            ``read_valid``                                                banks
+R       ``u_record_log``            write register, four macro        ``write_valid_q``, a        the W2 flag,
+        ``.u_branch_r``             clocks, fetch entries, walker     record not yet fetched, a   ``u_replay_scheduler``
+                                    register (10 leaf gates), all     fetched record not yet      ``.request_valid``
+                                    pointers and fetch counts,        freed, a fetch or walker
+                                    ``freeable``, ``free_valid``,     read in flight,
+                                    ``free_flits``                    ``walker_valid`` or
+                                                                      ``free_valid``
+T0-T7   ``u_epoch_tracker``         table and state (18 leaf gates),  ``count_q`` not zero, or    the W2 flag,
+        ``.g_stream[s]``            ``far_q``                         ``open_flag``               ``u_replay_scheduler``
+        ``.u_branch_gate``                                                                        ``.decide_valid``
+T8      ``u_epoch_tracker``         rewind table copy (1 leaf gate)   none                        ``message_candidate``,
+        ``.u_branch_t8``                                                                          ``pending_any``
+S1, S2  ``u_replay_scheduler``      one enable for both. S1:          a message or candidate in   ``message_valid``,
+        ``.u_branch_s1``,           decision, candidate, setup,       decision, ``pending_any``,  ``unacked_any``,
+        ``.u_branch_s2``            pending pick, walker request and  a rewind in setup, a        ``link_down``,
+                                    in-flight registers, kept queue,  walker request or read in   ``link_down_q``,
+                                    timer product, release, dropped   flight, a kept record, a    ``u_config``
+                                    and failure registers (9 leaf     stream in replay, walking,  ``.timer_written``
+                                    gates). S2: the contexts and      with a pending rewind or a
+                                    timers of every stream (16 leaf   valid replay end, a
+                                    gates)                            running timer
+                                                                      (``active_q``),
+                                                                      ``timer_written_q``,
+                                                                      ``release_busy``,
+                                                                      ``fail_event`` or
+                                                                      ``dropped_q``
+A1      ``u_egress_arbiter``        the 16 new-record queue entries   none                        ``u_record_log``
+        ``.u_branch_a1``                                                                          ``.write_valid_q``
+A2      ``u_egress_arbiter``        queue pointers and count,         a record queued,            ``u_record_log``
+        ``.u_branch_a2``            prefetch, new and kept engines,   ``prefetch_valid``,         ``.write_valid_q``,
+                                    start registers, issue register,  ``new_valid``,              ``start_valid``, the S
+                                    ``replay_turn``, tag pipeline,    ``kept_cur_valid``, a       flag, ``link_held``
+                                    ``outstanding``, ``arrived_q``    start pending,
+                                    (5 leaf gates)                    ``read_issue``, a tag
+                                                                      valid, ``outstanding`` not
+                                                                      zero or ``arrived_q``
+F1, F2  ``u_egress_fifo``           write half: entries 0 to 7 with   none                        ``u_egress_arbiter``
+        ``.u_branch_f1``,           ``write_pointer`` and                                         ``.tag_valid[4]``
+        ``.u_branch_f2``            ``write_gray`` (F1), entries 8
+                                    to 15 (F2)
+L1      ``u_egress_fifo``           read half on link_clk:            none                        ``not_empty_q``
+        ``.u_branch_l1``            ``read_pointer``, ``read_gray``,
+                                    output data register (1 leaf
+                                    gate)
+======  ==========================  ================================  ==========================  ===========================
 
-The regions hold all 305 leaf gates of N1's netlist. ``fail_event`` is a new
-register in S1, set for one cycle at the edge at which a stream fails.
-``unacked_any`` is the OR of the next values of ``unacked`` over the streams
+The regions hold all 305 leaf gates. ``fail_event`` is a register in S1, set
+for one cycle at the edge at which a stream fails. ``unacked_any`` is loaded
+at every edge with the OR of the next values of ``unacked`` over the streams
 that have not failed, because a failed stream keeps unacknowledged packets
-for good and needs no clock.
+for good and needs no clock. ``link_held`` is the OR of ``link_down`` and
+``link_down_q``, and ``start_valid`` is ``setup_valid`` with the lookup's
+found flag, both from registers. A request in assembly holds W2 open
+because ``commit_soon`` then stays set for its stream, and the epoch
+tracker's leaf enables of that stream take ``commit_soon``.
 
 7.5.3 Always-clocked registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers below take the clock of the trunk through enable-tied gates
-(section 7.5.7). Everything else is behind a branch gate. The RTL has no
-free-running prescaler: each stream's timer counts core cycles from the
-product TIMEOUT x (PRESCALE + 1) (section 2.5), and the product registers
-sit in S1, so nothing of the timers is always clocked.
+The registers below stay on the bare clock in the RTL. Everything else is
+behind a branch gate. The RTL has no free-running prescaler: each stream's
+timer counts core cycles from the product TIMEOUT x (PRESCALE + 1) (section
+2.5), and the product registers sit in S1, so nothing of the timers is always
+clocked.
 
 ======================  =====================================================  ======  ======
 group                   registers                                              clock   flops
@@ -1332,6 +1335,12 @@ reset, whatever the rest of the link side does. The free count is clocked so
 that the first flit issued after idle sees the space that the link has freed
 in the meantime.
 
+The RTL places no gate with its enable tied high in front of these
+registers. The flow's OpenSTA passes no rising edge through an ICG cell whose
+ENA or SE is held at 1, so the registers behind such a gate would be left
+untimed. Their balance against the gated registers is made by the clock tree
+stage (section 7.5.7).
+
 7.5.4 Wake-up
 ~~~~~~~~~~~~~
 
@@ -1345,16 +1354,17 @@ event                  taken at edge 0 by       branches open at the edges that 
 =====================  =======================  =============================================
 first beat after idle  ``port_valid``,          1: W1, W2, W7, W8. 2: W3 to W6
                        ``port_data``            (``stage_valid``). At the commit: R and T0
-                                                to T7 (W2 flag), a bank (``write_valid``) one
-                                                edge after the write bus
+                                                to T7 (W2 flag), every bank
+                                                (``write_valid``) one edge after the write bus
 nack                   ``message_valid``,       1: S1, S2, T8. 2: T0 to T7
-                       ``message_candidate``    (``decide_valid``). 3: A2 (``setup_valid``).
-                                                4: the bank (``read_issue``), held by its
-                                                flag at 5 and 6. 7: B8. 8: F1 or F2
+                       ``message_candidate``    (``decide_valid``). 3: A2 (``start_valid``).
+                                                4: the banks (``read_issue``), held by their
+                                                flags at 5 and 6. 7: B8. 8: F1 and F2
                                                 (``tag_valid[4]``)
-timeout                ``unacked`` of the       S1 and S2 stay open while any stream has
-                       stream                   unacknowledged packets, so the timer runs and
-                                                its rewind follows the nack's path from edge 1
+timeout                ``unacked`` of the       S1 and S2 stay open while any stream that has
+                       stream                   not failed has unacknowledged packets, so the
+                                                timer runs and its rewind follows the nack's
+                                                path from edge 1
 configuration write    ``port_valid``           1: W7, where the write takes effect. A write
 or read                                         of PRESCALE or TIMEOUT opens S1 at 2 for the
                                                 product. A read response opens W8 at 2
@@ -1363,9 +1373,9 @@ FIFO                                            ``not_empty_q``. 4: L1, ``eg_val
 =====================  =======================  =============================================
 
 For a nack this is the replay latency table of section 2.9 unchanged, 8 core
-cycles to the FIFO input. A timeout can fire only while its stream has
-unacknowledged packets, and ``unacked_any`` then holds S1 and S2 open, so the
-pending rewind reaches ``pending_any`` as it does today.
+cycles to the FIFO input. A timer counts only while its stream is active
+(section 2.5), and ``unacked_any`` then holds S1 and S2 open, so the pending
+rewind reaches ``pending_any`` as it does with leaf gates alone.
 
 On the link side every gate takes its enable from link_clk registers only.
 ``not_empty_q`` is loaded at every link edge from the synchronized write
@@ -1375,13 +1385,11 @@ and ``eg_valid`` is low or ``eg_ready`` is high. ``eg_valid`` (ungated), the
 output data register and the read pointer (behind L1) all move at that one
 edge, so a word is never offered before it is loaded or offered twice.
 
-The FIFO latency is then 4 link cycles: with the FIFO empty and ``eg_ready``
-high, a flit written at a core_clk edge is at the egress port, with
-``eg_valid`` high, after the fourth link_clk edge that follows that core
-edge. That is one cycle more than the implemented FIFO (interface document,
-section *Egress FIFO latency*), and the interface document and the bench take
-the new figure when the change is made. The replay latency to the FIFO input
-is unchanged, and the bound at the port becomes 14 cycles.
+The FIFO latency is therefore 4 link cycles: with the FIFO empty and
+``eg_ready`` high, a flit written at a core_clk edge is at the egress port,
+with ``eg_valid`` high, after the fourth link_clk edge that follows that core
+edge (interface document, section *Egress FIFO latency*). The replay latency
+to the FIFO input is unchanged, and the bound at the port is 14 cycles.
 
 7.5.5 Reset
 ~~~~~~~~~~~
@@ -1390,34 +1398,32 @@ Each domain has reset copies: flops on the domain's clock, always clocked
 and without reset, each loaded at every edge with the asserted state of one
 reset synchronizer's output. A copy is therefore asserted synchronously, at
 the first or second edge after its synchronizer asserts, and releases one
-edge after it. ``core_reset_seen`` copies ``u_core_reset_sync``,
-``write_reset_seen`` the FIFO's write-side synchronizer, and
-``read_reset_seen`` the FIFO's read-side synchronizer. Both FIFO
-synchronizers are asserted by either reset (section 4.3). Each copy takes a
-synchronizer output of its own domain, so the change adds no crossing to the
-table of section 4.2.
+edge after it. ``core_reset_seen`` (in ``cholet_rtb``) copies
+``u_core_reset_sync``, ``write_reset_seen`` the FIFO's write-side
+synchronizer, and ``read_reset_seen`` the FIFO's read-side synchronizer. Both
+FIFO synchronizers are asserted by either reset (section 4.3). Each copy
+takes a synchronizer output of its own domain, so the change adds no crossing
+to the table of section 4.2.
 
 Every branch enable on core_clk ORs both core copies, and the link_clk
 branch enable ORs ``read_reset_seen``. A reset thus reaches every register
 even from full idle, and a link reset alone reaches the FIFO's write half,
 the send engines and every core register that clears on ``link_held``.
 
-A leaf enable is forced on only by the copy of the reset that its own
-registers take, and only where they have one: the gates of section 7.3 that
-include the reset in their enable take ``core_reset_seen`` in place of the
-synchronizer output (the ``!rst_n`` term), which asserts asynchronously and
-could cut a clock pulse short at a gate. A leaf gate whose registers have no
-reset is never forced on. Forced open during a link reset alone, such a gate
-would load the write bus into a bank's waiting write buffer and the current
-commit into every epoch entry, which the link reset must keep, and the
-egress output register would change ``eg_data``, which holds its last value
-in reset.
-
-Because a copy releases one edge after its synchronizer, a forced gate passes
-one edge more after the release than the synchronous reset lasts. Every
-register behind a leaf gate that includes the reset holds or recomputes its
-value when it is clocked without a load condition, so that edge changes
-nothing.
+A leaf enable is forced on only by the core reset, and only where its
+registers have that reset. The gates of section 7.3 that include the reset
+take ``leaf_reset`` in place of the synchronizer output, which is
+``core_reset_seen`` ANDed with the asserted output of ``u_core_reset_sync``.
+The term rises only once the copy is set, while the synchronizer output is
+already low, and falls at the edge at which the synchronous reset ends, so the
+forced window ends with the reset and no register behind a forced gate takes
+an edge after it. The term can change between edges only when a reset is
+asserted again in the cycle after a release, while the registers are being
+reset. A leaf gate whose registers have no reset is never forced on. Forced
+open during a link reset alone, such a gate would load the write bus into a
+bank's waiting write buffer and the current commit into every epoch entry,
+which the link reset must keep, and the egress output register would change
+``eg_data``, which holds its last value in reset.
 
 The minimum reset length follows from the structure. The copy may miss the
 first edge after an asynchronous assertion, the gates pass the edge after
@@ -1433,10 +1439,10 @@ restart tag, and that rule stays the binding one.
 
 Every gate of both levels takes ``scan_en`` on its test enable, so every gate
 passes the clock while ``scan_en`` is high and shift clocks every chain. In
-capture a branch passes the clock as its terms say. The branch-enable
-registers and the reset copies are ordinary scan flops in the chains, so a
-pattern can open any branch. Only the reset synchronizer flops stay out of
-the chains (section 4.3).
+capture a branch passes the clock as its terms say. The activity flags and
+the reset copies are ordinary scan flops in the chains, so a pattern can open
+any branch. Only the reset synchronizer flops stay out of the chains
+(section 4.3).
 
 7.5.7 Tree structure and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1452,12 +1458,15 @@ on core_clk, and 415.8 ps on link_clk.
 The branch gates take the place of the 32-buffer level. Each is sized like
 the buffer it replaces (ICGx5 to ICGx8DC), so that its delay stays within
 10 ps of it. Below it stand the region's leaf buffers and leaf gates as
-today. The always-clocked registers hang below an enable-tied gate of the
-same cell at the same level and an enable-tied ICGx5 at the leaf level, in
-place of the BUFx4 delay stages of R17 and N1. Every register then sits below
-two gates of the same types at the same depth, so the gated and ungated
-registers track across SS, TT and FF, and the port registers stay within
-50 ps of the mean (section 7.1).
+today. The always-clocked registers are balanced to the same depth by the
+clock tree stage, with delay cells of matching delay in place of the two
+gates, so the gated and ungated registers track across SS, TT and FF, and
+the port registers stay within 50 ps of the mean (section 7.1). Gates with
+their enable tied high are not used for this, in the RTL or in the tree,
+because the flow's OpenSTA passes no rising edge through an ICG cell whose
+ENA or SE is held at 1 and would leave every register behind it untimed
+(section 7.5.3). The tree stage has not yet been changed for the branch
+level.
 
 The insertion-delay target follows from the OCV budget. At 5% OCV the launch
 clock is taken 5% late and the capture clock 5% early, so each 100 ps of
@@ -1500,8 +1509,9 @@ and each sink that the tree clocks costs 2.13 µW of clock network (4.371 mW
 over 1,313 gate copies and 737 flops). The trunk is counted as N1's 40
 BUFx12 above the branch level (the 4 buffers of level 0 and the levels of
 12, 8 and 16), at about 16 µW each with their wire. The gates are the 34
-branch gates and about 24 enable-tied gates, one for each 24 always-clocked
-flops at the leaf level and a few at the branch level. Behind a closed
+branch gates and about 24 delay stages that balance the always-clocked
+flops, one for each 24 of them at the leaf level and a few at the branch
+level, priced as gates. Behind a closed
 branch nothing toggles, so the 34 regions appear only through their branch
 gates. The table gives the budget by part, with the region that holds it.
 
@@ -1515,8 +1525,8 @@ synchronizers and copies           east edge
 branch-enable registers and        with their         45 flops      0.16 mW     0.18 mW
 follower                           regions
 restart tag counter, ``eg_valid``  east edge          18 flops      0.06 mW     0.07 mW
-branch gates and enable-tied       every region       58 gates      0.20 mW     0.25 mW
-gates
+branch gates and balancing         every region       58 cells      0.20 mW     0.25 mW
+stages
 trunk above the branch level       central strip      40 buffers    0.65 mW     0.75 mW
 leakage                            all                              0.12 mW     0.14 mW
 margin                                                                          0.52 mW
@@ -1532,13 +1542,43 @@ power by instance, which the check does not yet report.
 7.5.9 Verification
 ~~~~~~~~~~~~~~~~~~
 
-The document *cholet_rtb design review*, section *Gating above the leaves*,
-lists the cases that shaped this plan (G1 to G13) with the run or check that
-is to cover each. None of those runs is written yet. The main ones are a
-testbench assertion, bound to every branch, that no register below a closed
-branch would change at the next edge, bench runs of each reset alone and of
-the first beat, nack, timeout and configuration access after full idle, and
-the power check on the routed database.
+Two kinds of assertion in the RTL check the gating in every bench run. They
+are immediate assertions in clocked blocks, as the RTL's other checks, and
+synthesis leaves them out.
+
+- Closed branch: every unit checks each of its branches at every edge at
+  which the branch enable and ``scan_en`` are low and the reset of the
+  registers is released. Every leaf enable below the branch must then be low,
+  and every register directly below it must have its next value equal to its
+  present one. The registers below a branch are written as a next-value
+  expression and a plain register for this check.
+- Idle: with both resets released, ``in_valid``, ``ack_valid``,
+  ``cpl_valid`` and ``eg_valid`` low, no unacknowledged packet of a stream
+  that has not failed, and the free pointer at the committed pointer for 512
+  core cycles, every branch enable must be low (``cholet_rtb``, from each
+  unit's ``branch_open``). A combining window ends within 256 cycles and
+  then logs its packet, so no legal work is left by then. The bench ends
+  every run with an idle window of 600 core cycles after its final drain.
+  This catches an enable term that stays high at idle, which changes only
+  power and which the scoreboard cannot see.
+
+The bench cannot look inside the design, because it must run unchanged on
+the netlists, so the idle check is an assertion of the design rather than of
+the bench. The figures that these checks and the bench use are given below.
+
+==============================================  =============================
+figure                                          value
+==============================================  =============================
+FIFO latency, empty FIFO, ``eg_ready`` high     4 link cycles
+replay latency bound at the port                14 cycles
+idle window of the idle check                   512 core cycles
+branch gates                                    33 on core_clk, 1 on link_clk
+always-clocked flops                            448
+==============================================  =============================
+
+The results of the runs are given in section 13.5. The document *cholet_rtb
+design review*, section *Gating above the leaves*, lists the cases G1 to G23
+with what covers each and what is not yet run.
 
 8 Power grid
 ============
@@ -1967,7 +2007,9 @@ RTL ports, on the sides and layers of sections 5 and 6.5.
 
 Sections 13.1 to 13.3 are made for a line of a timing report and leave the
 behaviour at the ports cycle for cycle as it was. Section 13.4 is made for a
-failing bench run and changes when a replay ends. The figures of 13.1 to
+failing bench run and changes when a replay ends. Section 13.5 is made for
+the idle power of release 1.0 and adds one link cycle to the egress FIFO
+latency. The figures of 13.1 to
 13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
@@ -2066,3 +2108,99 @@ F3      ``rtb_replay_scheduler.sv``        a replay also ends once its stream's 
 The run record of F3 gives the failing lines and the figures after the
 change. The pipeline model of the protocol models has not been run with the
 new end condition.
+
+13.5 Gating above the leaves
+----------------------------
+
+Reason: the power check of release 1.0's run V1 (``make power-check`` on the
+final netlist, TT) read the idle power at 23.03% of full load against the
+limit of 15%, with 82.8% of the idle power in the clock network.
+
+Change: the two-level gating of section 7.5 is in the RTL. Every unit holds
+the branch gates of its regions, their activity flags and the checks of
+section 7.5.9. The reset copies and ``leaf_reset`` come from ``cholet_rtb``
+and ``u_egress_fifo``. The egress read side loads from the registered
+``not_empty_q``, so the FIFO latency is 4 link cycles in place of 3 and the
+replay latency bound at the port is 14 cycles in place of 13. The plan was
+changed where the RTL showed it wrong or incomplete, as the table gives.
+
+=========================================  =============================================  ================================
+plan                                       RTL                                            reason
+=========================================  =============================================  ================================
+flag loaded from the region's next state,  flag loaded from the present work indicator    one definition, and the one
+or from the present state ORed with the    ORed with the enable's other terms             that needs no next-state logic
+other terms                                                                               in the flag (design review G14)
+W2 flag without ``request_active``         ``request_active`` sets the W2 flag            ``commit_soon`` stays set while
+                                                                                          a request waits for its next
+                                                                                          beat, and it opens the leaf
+                                                                                          gates of T0 to T7
+S flag without ``dropped_q`` and           both set the S flag                            ``dropped_q`` falls one edge
+``pending_any``                                                                           after it is set (G14), and
+                                                                                          ``pending_any`` is read by T8
+A2 term ``setup_valid``                    ``start_valid``, and ``link_held`` for the     a start request without a found
+                                           two link terms                                 epoch changes nothing in A2
+walker request fields and reads in flight  loaded only with a request or a read           they followed other regions at
+loaded at every edge                                                                      every edge, and changed below a
+                                                                                          closed S branch
+leaf gates forced by ``core_reset_seen``   forced by ``core_reset_seen`` ANDed with the   the forced window ends with the
+                                           asserted synchronizer output                   synchronous reset (G16)
+always-clocked registers behind            always-clocked registers on the bare clock     OpenSTA passes no rising edge
+enable-tied gates                                                                         through an ICG cell with ENA or
+                                                                                          SE held at 1 (section 7.5.3)
+``absolute_sent`` beside ``cpl_valid_q``   ``absolute_sent`` behind W8, ``cpl_valid_q``   only the handshake register is
+                                           always clocked                                 always clocked
+=========================================  =============================================  ================================
+
+The RTL was run as given below. The output folders lie under the build
+folder's ``signoff`` folder, and synthesis is ``make synth``.
+
+========================================  =============================================  ====================
+run                                       result                                         output
+========================================  =============================================  ====================
+bench, coverage and mutants               12 of 12 runs pass; lines 99.31%, branches     ``function``
+                                          97.88%; mutants 28 of 30, and 19 of 20 in
+                                          control logic
+closed-branch check, ``read_issue``       fails all 12 runs at the assertion of          ``fail_branch_term``
+taken out of the bank branch enable       ``rtb_payload_bank``, at the first read
+                                          (27 ns)
+idle check, S enable on every             fails ``+test=silent`` at the idle assertion   ``fail_idle_check``
+stream's ``unacked``                      of ``cholet_rtb``, the other 11 runs pass
+idle check, F1 and F2 enables tied        fails all 12 runs at the idle assertion        ``mutant10``
+high (survivor 10 of the first mutant
+run)
+synthesis (ORFS, Yosys ``read_slang``)    76,719 standard cells and 20 macros, against   ``synth``
+                                          75,747 in V1; 19,243 flops, 339 clock gates
+                                          (305 leaf, 34 branch)
+size                                      passes, synth_cells 76,719                     ``logic``
+early run on the synthesized netlist      sdc, constrained and exceptions pass           ``early_synth``
+structure and crossings                   fail, since they read the final database,      ``logic``
+                                          which has not been built with the change
+========================================  =============================================  ====================
+
+The first mutant run left four survivors. One, ``commit_hit`` stuck at 1 in
+``far_next`` of stream 1, is now caught by a phase of ``+test=combine`` in
+which an epoch must close by its span of the log while every other packet is
+fenced (the run fails with "stays in epoch 13, which is closed (log span)").
+Three survive, and the bars of 26 of 30 and 14 of 20 are met:
+
+- ``write_arrive`` stuck at 1 in the F1 and F2 enable keeps the FIFO's write
+  half clocked, which changes only power. The mutant runs leave the
+  assertions out, so the idle check, which fails every run with this change
+  made in the RTL, cannot catch it there. The tool's proof finds a
+  difference in the first cycle from a start of zeros without a reset. With
+  a reset held as section 4.3 asks, both forms reset the write half, which is
+  inferred here and not proved.
+- ``timer_written`` inverted delays the timer product by one cycle after a
+  write of TIMEOUT or PRESCALE and reloads it in every cycle without a
+  write. Only a
+  timer restart in exactly that cycle would take the old value, and no bench
+  run aims a restart at it.
+- ``setup_record < sweep`` stuck at 1 takes the sweep forward to a new walk
+  that lies ahead of it and leaves the joined streams to walk alone. Every
+  record is still read and kept, so only the order and the pace of the walker
+  reads change, and no timing rule at the ports binds them.
+
+Not yet run on the change: the clock tree stage with the branch level, the
+power check, timing, gate-level simulation, equivalence and the four-state
+reset script.
+

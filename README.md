@@ -84,8 +84,10 @@ Open, each with its figure and cause in `signoff/pending`:
   to GDS.
 - idle power: 23.03% of full load in V1 (limit 15%), the clock network
   82.8% of idle power. The two-level gating that is to bring it under 15%
-  is specified (specification 7.5, findings G1 to G23 in the design
-  review) and not yet in the RTL.
+  is in the RTL since V1 (specification 7.5 and 13.5, findings G1 to G23
+  in the design review), with the bench, coverage and mutants passing. The
+  clock tree stage does not yet build the branch level, and no power check
+  has been run on it.
 - view check: at SS the timing models read the in_ and eg_ setup slack
   28.6 and 25.8 ps worse than flat timing, over the 20 ps tolerance. On N1
   they were within 15.8 ps. V1's port registers spread much further from
