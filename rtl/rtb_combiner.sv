@@ -652,7 +652,7 @@ module rtb_combiner
       assert ({stage_valid_next, flush_any_next, flush_stream_next, flush_select_next, write_valid_next,
                restart_active_next, restart_stream_next, restart_select_next, restart_done_next,
                request_active_next, head_pending_next, request_beats_next, request_flit_next, write_pointer_next,
-               saved_credits_next, commit_soon_next} ==
+               saved_credits_next, commit_soon_next} ===
               {stage_valid, flush_any, flush_stream, flush_select, write_valid,
                restart_active, restart_stream, restart_select, restart_done,
                request_active, head_pending, request_beats, request_flit, write_pointer,

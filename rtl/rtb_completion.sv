@@ -311,7 +311,7 @@ module rtb_completion
     if (rst_n && !scan_en && !branch_enable) begin
       assert (error_enable == '0 && !credit_enable && !(load && word_valid));
       assert ({error_count_next, error_head_next, error_tail_next, failed_next, fail_pending_next, absolute_sent_next,
-               absolute_accepted_next, accept_delay_next, accept_enable_next} ==
+               absolute_accepted_next, accept_delay_next, accept_enable_next} ===
               {error_count, error_head, error_tail, failed_q, fail_pending, absolute_sent,
                absolute_accepted, accept_delay, accept_enable});
     end

@@ -214,7 +214,7 @@ module rtb_config
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !branch_enable) begin
       assert (!register_enable && !dropped_enable && response_enable == '0);
-      assert ({timer_written_next, response_count_next, response_head_next, response_tail_next} ==
+      assert ({timer_written_next, response_count_next, response_head_next, response_tail_next} ===
               {timer_written, response_count, response_head, response_tail});
     end
   end

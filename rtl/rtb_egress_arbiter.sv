@@ -707,7 +707,7 @@ module rtb_egress_arbiter
       if (!branch_enable) begin
         assert (!new_pop && !(new_load || new_issue) && !(kept_load || kept_issue) && !start_enable && !tag_enable);
         assert ({new_head_next, new_tail_next, new_count_next, prefetch_valid_next, new_valid_next, kept_cur_valid_next,
-                 read_issue_next, read_flit_next, replay_turn_next, tag_valid_next, outstanding_next, arrived_next} ==
+                 read_issue_next, read_flit_next, replay_turn_next, tag_valid_next, outstanding_next, arrived_next} ===
                 {new_head, new_tail, new_count, prefetch_valid, new_valid, kept_cur_valid,
                  read_issue, read_flit, replay_turn, tag_valid, outstanding, arrived_q});
       end

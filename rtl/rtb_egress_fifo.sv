@@ -152,7 +152,7 @@ module rtb_egress_fifo #(
   always_ff @(posedge core_clk) begin
     if (write_rst_n && !write_branch_enable && !scan_en) begin
       assert (entry_enable == '0);
-      assert ({write_pointer_next, write_gray_next} == {write_pointer, write_gray});
+      assert ({write_pointer_next, write_gray_next} === {write_pointer, write_gray});
     end
   end
 
@@ -248,7 +248,7 @@ module rtb_egress_fifo #(
   always_ff @(posedge link_clk) begin
     if (read_rst_n && !read_branch_enable && !scan_en) begin
       assert (!load);
-      assert ({read_pointer_next, read_gray_next} == {read_pointer, read_gray});
+      assert ({read_pointer_next, read_gray_next} === {read_pointer, read_gray});
     end
   end
 

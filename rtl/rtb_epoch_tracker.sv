@@ -339,7 +339,7 @@ module rtb_epoch_tracker
     always_ff @(posedge clk) begin
       if (rst_n && !scan_en && !branch_enable) begin
         assert (!commit_soon[s] && !state_enable && entry_enables == '0);
-        assert (far_next == far_q);
+        assert (far_next === far_q);
       end
     end
 

@@ -345,7 +345,7 @@ module rtb_ingress
     if (rst_n && !scan_en && !branch_enable) begin
       assert (skid_enable == '0);
       assert ({skid_count_reg_next, skid_head_next, skid_tail_next, request_active_next, request_beats_next,
-               request_class_next, request_stream_next, return_flit_next, return_record_next} ==
+               request_class_next, request_stream_next, return_flit_next, return_record_next} ===
               {skid_count, skid_head, skid_tail, request_active, request_beats,
                request_class, request_stream, return_flit, return_record});
     end

@@ -194,7 +194,7 @@ module rtb_payload_bank (
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !branch_enable) begin
       assert (!read_request && !buffer_load && !macro_access && !read_pending_q);
-      assert ({read_valid_q_next, buffer_full_next, read_pending_next, read_valid_next, buffer_hit_next} ==
+      assert ({read_valid_q_next, buffer_full_next, read_pending_next, read_valid_next, buffer_hit_next} ===
               {read_valid_q, buffer_full, read_pending_q, read_valid, buffer_hit_q});
     end
   end

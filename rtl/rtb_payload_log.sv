@@ -107,7 +107,7 @@ module rtb_payload_log
   // A closed branch changes nothing below it
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !east_enable) begin
-      assert (!any_valid && read_valid_next == read_valid);
+      assert (!any_valid && read_valid_next === read_valid);
     end
   end
 

@@ -324,7 +324,7 @@ module rtb_record_log
       assert (!commit_valid && macro_access == '0 && fetch_enable == '0 && macro_walker_q == '0);
       assert ({write_valid_next, write_pointer_next, committed_pointer_next, macro_free_next, macro_walker_next,
                fetch_pointer_next, fetch_count_next, fetch_inflight_next, fetch_head_next, fetch_tail_next,
-               freeable_next, free_pointer_next, free_valid_next, free_flits_next, walker_valid_next} ==
+               freeable_next, free_pointer_next, free_valid_next, free_flits_next, walker_valid_next} ===
               {write_valid_q, write_pointer, committed_pointer, macro_free_q, macro_walker_q,
                fetch_pointer, fetch_count, fetch_inflight, fetch_head, fetch_tail,
                freeable, free_pointer, free_valid, free_flits, walker_valid});

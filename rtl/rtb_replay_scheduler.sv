@@ -1145,9 +1145,11 @@ module rtb_replay_scheduler
     sweep_next           = sweep;
     inflight_next        = inflight + 2'(walker_grant) - 2'(walker_valid);
     inflight_valid_next  = {inflight_valid[0], walker_grant};
-    inflight_index_next  = inflight_index;
     inflight_sweep_next  = inflight_sweep;
-    inflight_reader_next = inflight_reader;
+    for (int i = 0; i < 2; i++) begin
+      inflight_index_next[i]  = inflight_index[i];
+      inflight_reader_next[i] = inflight_reader[i];
+    end
     queue_head_next      = queue_head;
     queue_tail_next      = queue_tail;
     queue_count_next     = queue_count + 3'(queue_push) - 3'(queue_pop);
@@ -1249,9 +1251,11 @@ module rtb_replay_scheduler
     sweep           <= sweep_next;
     inflight        <= inflight_next;
     inflight_valid  <= inflight_valid_next;
-    inflight_index  <= inflight_index_next;
     inflight_sweep  <= inflight_sweep_next;
-    inflight_reader <= inflight_reader_next;
+    for (int i = 0; i < 2; i++) begin
+      inflight_index[i]  <= inflight_index_next[i];
+      inflight_reader[i] <= inflight_reader_next[i];
+    end
     queue_head      <= queue_head_next;
     queue_tail      <= queue_tail_next;
     queue_count     <= queue_count_next;
@@ -1309,7 +1313,7 @@ module rtb_replay_scheduler
                request_valid_next, request_sweep_next, request_reader_next, request_index_next, sweep_next,
                inflight_next, inflight_valid_next, inflight_index_next[0], inflight_index_next[1], inflight_sweep_next,
                inflight_reader_next[0], inflight_reader_next[1], queue_head_next, queue_tail_next, queue_count_next,
-               queue_valid_next, dropped_next, fail_event_next} ==
+               queue_valid_next, dropped_next, fail_event_next} ===
               {pending_any, pending_select, pending_stream, decide_valid, candidate_valid,
                setup_valid, timer_written_q, release_busy, last_reader, lone_turn,
                request_valid, request_sweep, request_reader, request_index, sweep,

@@ -104,7 +104,7 @@ module rtb_restart_tag (
   // A closed branch changes nothing below it
   always_ff @(posedge core_clk) begin
     if (core_rst_n && !scan_en && !core_branch_enable) begin
-      assert ({settle_next, tag_ready_next, tag_next} == {settle, tag_ready, tag});
+      assert ({settle_next, tag_ready_next, tag_next} === {settle, tag_ready, tag});
     end
   end
 
