@@ -350,7 +350,8 @@ change. The table gives each case.
        (``+test=core_reset``, ``+test=link_reset``), pass with the branches
        gated. Not yet written: the runs of each reset alone from full idle with
        a configuration read and the first sequences after the release. The
-       four-state reset script has not been run on the change.
+       four-state reset script (``make reset-check``) passes on the changed
+       RTL, with no assertion message, and its self-test fails as it must.
    * - G2
      - A branch gate in series below the root adds one gate delay (about
        60 ps at SS, N1's ICGx5) to every gated register. Dropping the

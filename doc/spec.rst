@@ -2175,6 +2175,8 @@ size                                      passes, synth_cells 76,719            
 early run on the synthesized netlist      sdc, constrained and exceptions pass           ``early_synth``
 structure and crossings                   fail, since they read the final database,      ``logic``
                                           which has not been built with the change
+four-state reset script                   passes, with no assertion message; its         ``reset``
+                                          self-test fails as it must                     (build folder)
 ========================================  =============================================  ====================
 
 The first mutant run left four survivors. One, ``commit_hit`` stuck at 1 in
@@ -2201,6 +2203,5 @@ Three survive, and the bars of 26 of 30 and 14 of 20 are met:
   reads change, and no timing rule at the ports binds them.
 
 Not yet run on the change: the clock tree stage with the branch level, the
-power check, timing, gate-level simulation, equivalence and the four-state
-reset script.
+power check, timing, gate-level simulation and equivalence.
 
