@@ -388,7 +388,9 @@ change. The table gives each case.
        taking the FIFO latency of 4, including the stress runs with link_clk at
        0.93 and 1.37 times core_clk; the worst replay latency figure is 9. Not
        yet written: a run of a first flit after a long idle on both clocks. The
-       crossings check needs the final netlist and has not been run.
+       crossings check passes (8 of 8) on a database read from the
+       synthesized netlist alone, with the FIFO words qualified through
+       ``not_empty_q``; it has not been run on a final database.
    * - G4
      - A result that just meets 15% at placement reads about 16.7% routed,
        since routing raised the ratio by a factor of about 1.12 (R17 21.58%

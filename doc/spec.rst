@@ -2168,13 +2168,19 @@ stream's ``unacked``                      of ``cholet_rtb``, the other 11 runs p
 idle check, F1 and F2 enables tied        fails all 12 runs at the idle assertion        ``mutant10``
 high (survivor 10 of the first mutant
 run)
-synthesis (ORFS, Yosys ``read_slang``)    76,719 standard cells and 20 macros, against   ``synth``
+synthesis (ORFS, Yosys ``read_slang``)    76,215 standard cells and 20 macros, against   ``synth``
                                           75,747 in V1; 19,243 flops, 339 clock gates
                                           (305 leaf, 34 branch)
-size                                      passes, synth_cells 76,719                     ``logic``
+size                                      passes, synth_cells 76,215                     ``logic``
 early run on the synthesized netlist      sdc, constrained and exceptions pass           ``early_synth``
-structure and crossings                   fail, since they read the final database,      ``logic``
-                                          which has not been built with the change
+gate-level simulation, synthesized        all 12 runs pass from three random starts      ``gatesim``
+netlist                                   and from all ones; the final netlist part
+                                          fails, as no final database exists
+crossings, on a database read from the    passes, 8 of 8, the FIFO words qualified       ``logic_netlist``
+synthesized netlist alone                 through the registered ``not_empty_q``
+structure, on the same database           fails on the scan ports and the lockup         ``logic_netlist``
+                                          latch, which come in with scan insertion;
+                                          its other 4 items pass
 four-state reset script                   passes, with no assertion message; its         ``reset``
                                           self-test fails as it must                     (build folder)
 ========================================  =============================================  ====================
@@ -2203,5 +2209,6 @@ Three survive, and the bars of 26 of 30 and 14 of 20 are met:
   reads change, and no timing rule at the ports binds them.
 
 Not yet run on the change: the clock tree stage with the branch level, the
-power check, timing, gate-level simulation and equivalence.
+power check, timing, gate-level simulation of the final netlist and
+equivalence.
 
