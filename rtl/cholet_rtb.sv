@@ -58,18 +58,39 @@ module cholet_rtb
     .rst_out_n (link_rst_sync_n)
   );
 
+  // Reset copies for the clock gate enables. They are asserted synchronously, one
+  // edge after their synchronizer, so no gate enable changes between edges.
+  logic core_reset_seen;
+  logic write_reset_seen;
+  logic branch_reset;
+  logic leaf_reset;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_seen <= !core_rst_sync_n;
+  end
+
+  // Every branch opens on either copy. A leaf gate is forced open only while its
+  // registers' own reset is asserted, so its window ends with the synchronous reset.
+  assign branch_reset = core_reset_seen || write_reset_seen;
+  assign leaf_reset   = core_reset_seen && !core_rst_sync_n;
+
   // Restart tag: core resets counted on link_clk
   logic        restart_tag_ready;
   logic [15:0] restart_tag;
+  logic        combiner_branch_clk;
+  logic        combiner_branch_enable;
 
   rtb_restart_tag u_restart_tag (
-    .link_clk      (link_clk),
-    .link_rst_n    (link_rst_sync_n),
-    .core_rst_in_n (core_rst_n),
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
-    .tag_ready     (restart_tag_ready),
-    .tag           (restart_tag)
+    .link_clk           (link_clk),
+    .link_rst_n         (link_rst_sync_n),
+    .core_rst_in_n      (core_rst_n),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_sync_n),
+    .core_branch_clk    (combiner_branch_clk),
+    .core_branch_enable (combiner_branch_enable),
+    .scan_en            (scan_en),
+    .tag_ready          (restart_tag_ready),
+    .tag                (restart_tag)
   );
 
   // Scan chains are stitched in layout
@@ -220,6 +241,20 @@ module cholet_rtb
   logic                         fifo_write_rst_n;
   logic [263:0]                 fifo_read_entry;
 
+  // Activity flags and valid registers that open other units' branches
+  logic                         beat_arriving;
+  logic                         ingress_active;
+  logic                         combiner_active;
+  logic                         config_active;
+  logic                         record_active;
+  logic                         scheduler_active;
+  logic                         decide_active;
+  logic                         walker_active;
+  logic                         fail_event;
+  logic                         fifo_write_arrive;
+  logic                         unacked_any;
+  logic [9:0]                   branch_open;
+
   assign free_hold = arbiter_hold | scheduler_hold;
 
   // ==========================================================================
@@ -232,6 +267,10 @@ module cholet_rtb
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
+    .branch_reset      (branch_reset),
+    .ingress_active    (ingress_active),
+    .branch_open       (branch_open[0]),
+    .beat_arriving     (beat_arriving),
     .in_valid          (in_valid),
     .in_ready          (in_ready),
     .in_data           (in_data),
@@ -272,6 +311,14 @@ module cholet_rtb
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
     .scan_en              (scan_en),
+    .branch_reset         (branch_reset),
+    .leaf_reset           (leaf_reset),
+    .beat_arriving        (beat_arriving),
+    .ingress_active       (ingress_active),
+    .combiner_active      (combiner_active),
+    .branch_enable        (combiner_branch_enable),
+    .branch_open          (branch_open[1]),
+    .branch_clk           (combiner_branch_clk),
     .window               (window),
     .stream_enable        (stream_enable),
     .restart_tag_ready    (restart_tag_ready),
@@ -316,6 +363,13 @@ module cholet_rtb
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
+    .branch_reset    (branch_reset),
+    .leaf_reset      (leaf_reset),
+    .beat_arriving   (beat_arriving),
+    .ingress_active  (ingress_active),
+    .fail_event      (fail_event),
+    .config_active   (config_active),
+    .branch_open     (branch_open[2]),
     .config_valid    (config_valid),
     .config_ready    (config_ready),
     .config_write    (config_write),
@@ -341,6 +395,15 @@ module cholet_rtb
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
     .scan_en             (scan_en),
+    .branch_reset        (branch_reset),
+    .leaf_reset          (leaf_reset),
+    .beat_arriving       (beat_arriving),
+    .ingress_active      (ingress_active),
+    .combiner_active     (combiner_active),
+    .config_active       (config_active),
+    .record_active       (record_active),
+    .fail_event          (fail_event),
+    .branch_open         (branch_open[3]),
     .cpl_valid           (cpl_valid),
     .cpl_ready           (cpl_ready),
     .cpl_data            (cpl_data),
@@ -363,9 +426,11 @@ module cholet_rtb
   );
 
   rtb_payload_log u_payload_log (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .scan_en     (scan_en),
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .branch_reset (branch_reset),
+    .branch_open  (branch_open[4]),
     .write_valid (payload_write_valid),
     .write_flit  (payload_write_flit),
     .write_data  (payload_write_data),
@@ -382,6 +447,11 @@ module cholet_rtb
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
+    .branch_reset      (branch_reset),
+    .combiner_active   (combiner_active),
+    .walker_active     (walker_active),
+    .record_active     (record_active),
+    .branch_open       (branch_open[5]),
     .commit_valid      (commit_valid),
     .commit_record     (commit_record),
     .write_pointer     (record_write_pointer),
@@ -411,6 +481,11 @@ module cholet_rtb
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
     .scan_en              (scan_en),
+    .branch_reset         (branch_reset),
+    .leaf_reset           (leaf_reset),
+    .combiner_active      (combiner_active),
+    .decide_active        (decide_active),
+    .branch_open          (branch_open[6]),
     .commit_valid         (commit_valid),
     .commit_streams       (commit_streams),
     .commit_soon          (commit_soon),
@@ -449,6 +524,14 @@ module cholet_rtb
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
     .scan_en             (scan_en),
+    .branch_reset        (branch_reset),
+    .leaf_reset          (leaf_reset),
+    .scheduler_active    (scheduler_active),
+    .decide_active       (decide_active),
+    .walker_active       (walker_active),
+    .fail_event          (fail_event),
+    .branch_open         (branch_open[7]),
+    .unacked_any         (unacked_any),
     .ack_valid           (ack_valid),
     .ack_ready           (ack_ready),
     .ack_data            (ack_data),
@@ -513,6 +596,10 @@ module cholet_rtb
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
+    .branch_reset      (branch_reset),
+    .leaf_reset        (leaf_reset),
+    .scheduler_active  (scheduler_active),
+    .branch_open       (branch_open[8]),
     .link_held         (link_held),
     .release_hold      (release_hold),
     .written_valid     (written_valid),
@@ -550,6 +637,7 @@ module cholet_rtb
     .read_flit         (read_flit),
     .read_valid        (read_valid),
     .read_data         (read_data),
+    .fifo_write_arrive (fifo_write_arrive),
     .fifo_write_valid  (fifo_write_valid),
     .fifo_write_entry  (fifo_write_entry),
     .fifo_write_free   (fifo_write_free)
@@ -561,17 +649,46 @@ module cholet_rtb
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .link_rst_n      (link_rst_n),
-    .scan_en         (scan_en),
-    .write_rst_n     (fifo_write_rst_n),
+    .scan_en          (scan_en),
+    .core_reset_seen  (core_reset_seen),
+    .write_rst_n      (fifo_write_rst_n),
+    .write_reset_seen (write_reset_seen),
+    .write_arrive     (fifo_write_arrive),
     .write_valid     (fifo_write_valid),
     .write_entry     (fifo_write_entry),
     .write_free      (fifo_write_free),
+    .branch_open     (branch_open[9]),
     .link_clk        (link_clk),
     .link_sync_rst_n (link_rst_sync_n),
     .read_ready      (eg_ready),
     .read_valid      (eg_valid),
     .read_entry      (fifo_read_entry)
   );
+
+  // ==========================================================================
+  // Idle check
+  // ==========================================================================
+
+  // With both resets released, the ports quiet, every packet acknowledged and the
+  // log empty for 512 core cycles, every branch gate must be closed. A combining
+  // window ends within 256 cycles and then logs its packet, so no legal work is
+  // left by then. The check catches an enable term that stays high at idle.
+  logic [9:0] quiet_cycles;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n || !fifo_write_rst_n || in_valid || ack_valid || cpl_valid || eg_valid || unacked_any ||
+        (free_pointer != committed_pointer)) begin
+      quiet_cycles <= '0;
+    end else if (quiet_cycles != 10'd512) begin
+      quiet_cycles <= quiet_cycles + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (quiet_cycles == 10'd512 && !scan_en) begin
+      assert (branch_open == '0);
+    end
+  end
 
   // Egress entry layout: replay, stream, eop, sop, data
   assign eg_data   = fifo_read_entry[255:0];

@@ -84,8 +84,12 @@ Open, each with its figure and cause in `signoff/pending`:
   to GDS.
 - idle power: 23.03% of full load in V1 (limit 15%), the clock network
   82.8% of idle power. The two-level gating that is to bring it under 15%
-  is specified (specification 7.5, findings G1 to G23 in the design
-  review) and not yet in the RTL.
+  is in the RTL since V1 (specification 7.5 and 13.5, findings G1 to G23
+  in the design review), with the bench, coverage and mutants passing. The
+  bench phases from full idle (record B2) have not yet run on it. The clock
+  tree stage takes each branch gate as a tree root of its own, but it has
+  not run on a netlist with branch gates, and no power check has been run
+  on the change.
 - view check: at SS V1's timing models read the in_ and eg_ setup slack
   28.6 and 25.8 ps worse than flat timing, over the 20 ps tolerance. The
   models counted each output's 10 fF load twice, and their single
