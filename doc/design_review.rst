@@ -322,9 +322,10 @@ RTL. The 12 bench runs with the closed-branch and idle assertions of section
 7.5.9, coverage and mutants have been run on it (section 13.5 of the
 specification). The bench phases that cover G1, G3 and G5 to G11 from the
 ports were written against the leaf-gated RTL and pass there (run record
-B2), and they have not yet been run on the gated RTL. The tree stage with
-the branch level, timing and the power check have not been run on the
-change. The table gives each case, and its last column what covers the case
+B2). On the gated RTL they pass as well, with the assertions active, and
+coverage, mutants and the four-state reset script give the same results
+(run record B3). The tree stage with the branch level, timing and the power
+check have not been run on the change. The table gives each case, and its last column what covers the case
 and what has been run.
 
 .. list-table::
@@ -350,16 +351,16 @@ and what has been run.
      - Every branch enable ORs both core copies, and L1 the read-side copy
        (section 7.5.5). ``+test=core_reset`` and ``+test=link_reset`` hold
        each reset alone after 250 idle core cycles, for exactly 4 cycles of
-       both clocks, with configuration reads offered in the first cycle
-       after it (reset values after a core reset, written values after a
-       link reset), every stream's restart packet and packet 1 after a core
-       reset, and a packet of every stream after a link reset. These phases
-       pass on the leaf-gated RTL (B2) and are not yet run on the gated RTL.
-       Run on the gated RTL: the 12 bench runs, each with the power-up reset
-       of both domains, core_rst_n alone and link_rst_n alone in
-       mid-traffic, pass with the branches gated. The four-state reset
-       script (``make reset-check``) passes on the changed RTL, with no
-       assertion message, and its self-test fails as it must.
+       both clocks, with configuration reads offered in the first cycle after
+       it (reset values after a core reset, written values after a link
+       reset), every stream's restart packet and packet 1 after a core reset,
+       and a packet of every stream after a link reset. These phases pass on
+       the leaf-gated RTL (B2) and on the gated RTL (B3). Run on the gated
+       RTL: the 12 bench runs, each with the power-up reset of both domains,
+       core_rst_n alone and link_rst_n alone in mid-traffic, pass with the
+       branches gated. The four-state reset script (``make reset-check``)
+       passes on the changed RTL, with no assertion message, and its self-test
+       fails as it must, before the merge and again in B3.
    * - G2
      - A branch gate in series below the root adds one gate delay (about
        60 ps at SS, N1's ICGx5) to every gated register. Dropping the
@@ -393,20 +394,22 @@ and what has been run.
        ``eg_data`` and the read pointer move at the same link edge from the
        registered not-empty flag. The FIFO latency becomes 4 link cycles
        (section 7.5.4).
-     - In the RTL as given (``not_empty_q``, section 7.5.4).
-       ``+test=nack`` sends a single-flit put after 250 idle core cycles,
-       once with ``eg_ready`` high throughout and once with it low when the
-       flit arrives. The word must be on ``eg_data`` at the edge at which
-       ``eg_valid`` rises, be taken once and leave no later than behind a
-       run of puts, and nacks after full idle give the replay latency
-       figure (8 cycles). These phases pass on the leaf-gated RTL (B2) and
-       are not yet run on the gated RTL. Run on the gated RTL: the 12 bench
-       runs pass with the scoreboard counting every flit once and the model
-       taking the FIFO latency of 4, including the stress runs with link_clk
-       at 0.93 and 1.37 times core_clk, and the worst replay latency figure
-       is 9. The crossings check passes (8 of 8) on a database read from the
-       synthesized netlist alone, with the FIFO words qualified through
-       ``not_empty_q``. It has not been run on a final database.
+     - In the RTL as given (``not_empty_q``, section 7.5.4). ``+test=nack``
+       sends a single-flit put after 250 idle core cycles, once with
+       ``eg_ready`` high throughout and once with it low when the flit
+       arrives. The word must be on ``eg_data`` at the edge at which
+       ``eg_valid`` rises, be taken once and leave no later than behind a run
+       of puts, and nacks after full idle give the replay latency figure (8
+       cycles). These phases pass on the leaf-gated RTL (B2) and on the gated
+       RTL (B3), where the first flit leaves 15.37 core cycles after ingress,
+       as on a busy block, one link cycle later than in B2. Run on the gated
+       RTL: the 12 bench runs pass with the scoreboard counting every flit
+       once and the model taking the FIFO latency of 4, including the stress
+       runs with link_clk at 0.93 and 1.37 times core_clk, and the worst
+       replay latency figure is 9. The crossings check passes (8 of 8) on a
+       database read from the synthesized netlist alone, with the FIFO words
+       qualified through ``not_empty_q``. It has not been run on a final
+       database.
    * - G4
      - A result that just meets 15% at placement reads about 16.7% routed,
        since routing raised the ratio by a factor of about 1.12 (R17 21.58%
@@ -428,15 +431,15 @@ and what has been run.
        write-side synchronizer, and link enables the copy of the read-side
        synchronizer. Either reset asserts both FIFO synchronizers (section
        7.5.5).
-     - In the RTL as given. ``+test=core_reset`` and ``+test=link_reset``
-       hold link_rst_n alone and core_rst_n alone from full idle with five
-       flits held in the FIFO by ``eg_ready`` low, and check that no flit
-       from before the reset leaves after it (after a link reset each such
-       stream's first flit must start a replay). These phases pass on the
-       leaf-gated RTL (B2) and are not yet run on the gated RTL. Run on the
-       gated RTL: ``+test=link_reset`` and ``+test=core_reset`` pass, with
-       link resets while a flit is held by ``eg_ready`` low and the
-       scoreboard checking every flit after the release.
+     - In the RTL as given. ``+test=core_reset`` and ``+test=link_reset`` hold
+       link_rst_n alone and core_rst_n alone from full idle with five flits
+       held in the FIFO by ``eg_ready`` low, and check that no flit from
+       before the reset leaves after it (after a link reset each such stream's
+       first flit must start a replay). These phases pass on the leaf-gated
+       RTL (B2) and on the gated RTL (B3). Run on the gated RTL:
+       ``+test=link_reset`` and ``+test=core_reset`` pass, with link resets
+       while a flit is held by ``eg_ready`` low and the scoreboard checking
+       every flit after the release.
    * - G6
      - The registered not-empty flag is loaded from the present read
        pointer. The FIFO holds one flit and ``eg_ready`` is high. The flit
@@ -448,14 +451,13 @@ and what has been run.
      - high: data repeated
      - ``not_empty_q`` is loaded from the synchronized write pointer against
        the read pointer as it will be after the edge (section 7.5.4).
-     - In the RTL as given. ``+test=nack`` sends single flits spaced
-       further apart than the FIFO latency (1 to 12 core cycles apart) and
-       16 flits released at once after a full idle, with the scoreboard
-       counting every flit once. These phases pass on the leaf-gated RTL
-       (B2) and are not yet run on the gated RTL. Run on the gated RTL: the
-       12 bench runs pass, with single-flit packets after idle gaps in
-       ``+test=combine`` and bursts that drain the FIFO in the stress runs,
-       each flit counted once.
+     - In the RTL as given. ``+test=nack`` sends single flits spaced further
+       apart than the FIFO latency (1 to 12 core cycles apart) and 16 flits
+       released at once after a full idle, with the scoreboard counting every
+       flit once. These phases pass on the leaf-gated RTL (B2) and on the
+       gated RTL (B3). Run on the gated RTL: the 12 bench runs pass, with
+       single-flit packets after idle gaps in ``+test=combine`` and bursts
+       that drain the FIFO in the stress runs, each flit counted once.
    * - G7
      - A region's activity flag is loaded from its present state alone. A
        single-flit replay after full idle: ``read_issue`` opens the bank's
@@ -468,14 +470,14 @@ and what has been run.
      - high: data lost
      - Each flag is loaded from its region's next state, or from its
        present state ORed with the enable's other terms (section 7.5.1).
-     - In the RTL as given, with the flag of section 7.5.1. The
-       closed-branch assertion of every branch (section 7.5.9) holds in all
-       12 bench runs on the gated RTL. Seen to fail once: with
-       ``read_issue`` taken out of the bank branch enable, it fails all 12
-       runs at the first read (27 ns), output ``signoff/fail_branch_term``.
-       The runs of single-flit packets and replays after full idle are
-       written in ``+test=nack`` and ``+test=timeout``. They pass on the
-       leaf-gated RTL (B2) and are not yet run on the gated RTL.
+     - In the RTL as given, with the flag of section 7.5.1. The closed-branch
+       assertion of every branch (section 7.5.9) holds in all 12 bench runs on
+       the gated RTL. Seen to fail once: with ``read_issue`` taken out of the
+       bank branch enable, it fails all 12 runs at the first read (27 ns),
+       output ``signoff/fail_branch_term``. The runs of single-flit packets
+       and replays after full idle are written in ``+test=nack`` and
+       ``+test=timeout``. They pass on the leaf-gated RTL (B2) and on the
+       gated RTL (B3).
    * - G8
      - The scheduler's decision registers have a branch of their own, whose
        terms are its flag and the ack port's valid. A stream's last packet
@@ -487,14 +489,14 @@ and what has been run.
      - The contexts, timers and decision registers form one region (S1 and
        S2, one enable), whose terms include ``unacked_any``, and ``unacked``
        is always clocked (sections 7.5.2 and 7.5.3).
-     - In the RTL as given. ``+test=timeout`` holds a stream whose only
-       packet is never acknowledged, which the block cannot tell from a
-       packet that the link lost at the end of traffic. The port then idles
-       and the timeout must replay the packet. This phase passes on the
-       leaf-gated RTL (B2) and is not yet run on the gated RTL. Run on the
-       gated RTL: ``+test=timeout`` (a stream with four packets outstanding
-       and every ack lost, replayed on the timeout) passes, and the
-       closed-branch assertion of S1 and S2 covers the pending registers.
+     - In the RTL as given. ``+test=timeout`` holds a stream whose only packet
+       is never acknowledged, which the block cannot tell from a packet that
+       the link lost at the end of traffic. The port then idles and the
+       timeout must replay the packet. This phase passes on the leaf-gated RTL
+       (B2) and on the gated RTL (B3). Run on the gated RTL: ``+test=timeout``
+       (a stream with four packets outstanding and every ack lost, replayed on
+       the timeout) passes, and the closed-branch assertion of S1 and S2
+       covers the pending registers.
    * - G9
      - A write of TIMEOUT or PRESCALE at full idle, as at start-up. The
        timer product registers sit behind the scheduler's branch, which no
@@ -505,13 +507,12 @@ and what has been run.
      - ``timer_written`` is a term of S1 and S2, and ``timer_written_q``
        holds their flag for the second stage of the product (section
        7.5.2).
-     - In the RTL as given. ``+test=timeout`` writes TIMEOUT at full idle
-       (600 to 400), then withholds an ack, and the replay must be at the
-       port at most 60 cycles after TIMEOUT x (PRESCALE + 1). This phase
-       passes on the leaf-gated RTL (B2) and is not yet run on the gated
-       RTL. Run on the gated RTL: ``+test=registers`` passes, and the
-       closed-branch assertion checks the enables of the product gates
-       under a closed S branch.
+     - In the RTL as given. ``+test=timeout`` writes TIMEOUT at full idle (600
+       to 400), then withholds an ack, and the replay must be at the port at
+       most 60 cycles after TIMEOUT x (PRESCALE + 1). This phase passes on the
+       leaf-gated RTL (B2) and on the gated RTL (B3). Run on the gated RTL:
+       ``+test=registers`` passes, and the closed-branch assertion checks the
+       enables of the product gates under a closed S branch.
    * - G10
      - A stream fails while the configuration and completion regions are
        closed. STREAM_ENABLE keeps the failed stream's bit until the
@@ -522,12 +523,11 @@ and what has been run.
      - low: needs a dead destination
      - ``fail_event``, set for one cycle at the edge at which a stream
        fails, is a term of W7 and W8 (section 7.5.2).
-     - In the RTL as given. ``+test=silent`` lets a stream fail at full
-       idle and checks its error completion and that a request of the
-       failed stream right after it is refused. This phase passes on the
-       leaf-gated RTL (B2) and is not yet run on the gated RTL. Run on the
-       gated RTL: ``+test=silent`` (a stream failed on a dead destination)
-       passes.
+     - In the RTL as given. ``+test=silent`` lets a stream fail at full idle
+       and checks its error completion and that a request of the failed stream
+       right after it is refused. This phase passes on the leaf-gated RTL (B2)
+       and on the gated RTL (B3). Run on the gated RTL: ``+test=silent`` (a
+       stream failed on a dead destination) passes.
    * - G11
      - The registered FIFO free count lies behind the arbiter's branch. The
        last flits fill the FIFO while ``eg_ready`` is low, the arbiter goes
@@ -538,9 +538,9 @@ and what has been run.
      - ``write_free_q`` is always clocked (section 7.5.3).
      - In the RTL as given. ``+test=nack`` sends a nack after the link has
        drained a full FIFO with the core idle and gives the replay latency
-       figure (8 cycles on the leaf-gated RTL, B2). This phase is not yet
-       run on the gated RTL. Run on the gated RTL: the replay latency
-       figure over the bench runs is 9 cycles.
+       figure, 8 cycles on the leaf-gated RTL (B2) and on the gated RTL (B3).
+       Run on the gated RTL: the replay latency figure over the bench runs is
+       9 cycles.
    * - G12
      - G5's fix is applied to the leaf gates as well as to the branches. A
        link reset alone asserts the core copy of the FIFO's write-side
@@ -587,8 +587,8 @@ branch of both domains through the FIFO synchronizers' copies.
 
 The findings G14 to G23 come from a later review that read only the
 requirements and the changed specification. The last column gives what has
-been taken into the RTL and run. The bench phases of run record B2 cover
-parts of G14 and G16.
+been taken into the RTL and run. The bench phases of run records B2 and B3
+cover parts of G14 and G16.
 
 .. list-table::
    :header-rows: 1
@@ -616,14 +616,14 @@ parts of G14 and G16.
      - Define the flag once, as the present state ORed with the enable's
        other terms. Add ``dropped_q`` to the S flag, and list in the table
        every register that is a term of another region's enable.
-     - Taken: the flag is the present work indicator ORed with the other terms,
-       and ``dropped_q`` and ``pending_any`` set the S flag (section 7.5.2).
-       Run on the gated RTL: the closed-branch assertions of S1, S2 and W7
-       hold in the 12 runs, and every run reads DROPPED_ACKS at its end
-       against the model. ``+test=registers`` sends a restart ack of a
-       stream that does not wait at full idle, and DROPPED_ACKS, read after
-       a further full idle, must read 1. This phase passes on the
-       leaf-gated RTL (B2) and is not yet run on the gated RTL.
+     - Taken: the flag is the present work indicator ORed with the other
+       terms, and ``dropped_q`` and ``pending_any`` set the S flag (section
+       7.5.2). Run on the gated RTL: the closed-branch assertions of S1, S2
+       and W7 hold in the 12 runs, and every run reads DROPPED_ACKS at its end
+       against the model. ``+test=registers`` sends a restart ack of a stream
+       that does not wait at full idle, and DROPPED_ACKS, read after a further
+       full idle, must read 1. This phase passes on the leaf-gated RTL (B2)
+       and on the gated RTL (B3).
    * - G15
      - Stream 0 is the last active stream. Its last ack is taken at edge 0
        and decided at edge 2, where the acknowledged sequence advances and
@@ -665,16 +665,15 @@ parts of G14 and G16.
        asserted again in the cycle after a release can change the term
        asynchronously, but only while the registers are being reset.
      - Taken: ``leaf_reset`` is ``core_reset_seen`` ANDed with the asserted
-       synchronizer output (section 7.5.5). Run on the gated RTL: the 12
-       bench runs pass, and each reads DROPPED_ACKS at its end. The
-       DROPPED_ACKS reads offered in the first cycle after each reset alone
-       from full idle are written in ``+test=core_reset`` and
-       ``+test=link_reset``. They pass on the leaf-gated RTL (B2) and are
-       not yet run on the gated RTL. Not yet written: the read after both
-       resets, the timer state (seen at the ports only through a timeout),
-       and an assertion that no register behind a forced leaf gate changes
-       at the first edge after the release unless its own load condition
-       holds.
+       synchronizer output (section 7.5.5). Run on the gated RTL: the 12 bench
+       runs pass, and each reads DROPPED_ACKS at its end. The DROPPED_ACKS
+       reads offered in the first cycle after each reset alone from full idle
+       are written in ``+test=core_reset`` and ``+test=link_reset``. They pass
+       on the leaf-gated RTL (B2) and on the gated RTL (B3). Not yet written:
+       the read after both resets, the timer state (seen at the ports only
+       through a timeout), and an assertion that no register behind a forced
+       leaf gate changes at the first edge after the release unless its own
+       load condition holds.
    * - G17
      - The worst setup path of N1 ends at a leaf enable
        (``g_stream[6].count_q``, -79.0 ps routed), and section 7.5.7

@@ -1860,8 +1860,10 @@ idle must be on ``eg_data`` at the edge at which ``eg_valid`` rises, be taken
 exactly once, and leave no later than a put behind a run of 40 others. The
 bench reads the FIFO latency from one constant of the reference model
 (``FIFO_LATENCY``), which the change of section 7.5.4 sets to 4. These
-phases pass on the leaf-gated RTL (run record B2) and have not yet run on
-the gated RTL.
+phases pass on the leaf-gated RTL (run record B2) and on the gated RTL (run
+record B3), where the first flit after full idle leaves 15.37 core cycles
+after ingress, as on a busy block, and a nack after full idle replays in 8
+cycles.
 
 Three cases of ``+test=long_replay`` can also be run alone: ``+test=replay_end``
 (a stream acknowledged while a long rewind of another stream holds its walk
@@ -2200,6 +2202,12 @@ run                                       result                                
 bench, coverage and mutants               12 of 12 runs pass; lines 99.31%, branches     ``function``
                                           97.88%; mutants 28 of 30, and 19 of 20 in
                                           control logic
+bench, coverage and mutants with the      12 of 12 runs, 16 of 16 items; every phase     ``function``
+phases from full idle (run record B3)     from full idle passes; lines 99.31% (1,588
+                                          of 1,599), branches 97.88% (461 of 471);
+                                          mutants 28 of 30, and 19 of 20 in control
+                                          logic, with the same three survivors; worst
+                                          replay latency 9 cycles
 closed-branch check, ``read_issue``       fails all 12 runs at the assertion of          ``fail_branch_term``
 taken out of the bank branch enable       ``rtb_payload_bank``, at the first read
                                           (27 ns)
@@ -2222,7 +2230,8 @@ structure, on the same database           fails on the scan ports and the lockup
                                           latch, which come in with scan insertion;
                                           its other 4 items pass
 four-state reset script                   passes, with no assertion message; its         ``reset``
-                                          self-test fails as it must                     (build folder)
+                                          self-test fails as it must; the same again     (build folder)
+                                          on the RTL of run record B3
 ========================================  =============================================  ====================
 
 The first mutant run left four survivors. One, ``commit_hit`` stuck at 1 in
@@ -2247,6 +2256,10 @@ Three survive, and the bars of 26 of 30 and 14 of 20 are met:
   that lies ahead of it and leaves the joined streams to walk alone. Every
   record is still read and kept, so only the order and the pace of the walker
   reads change, and no timing rule at the ports binds them.
+
+The bench phases from full idle (run record B3) leave all three alive. The
+phase of ``+test=timeout`` that writes TIMEOUT at full idle restarts no timer
+in the cycle after the write, so a run that does is still to be written.
 
 Not yet run on the change: the clock tree stage with the branch level, the
 power check, timing, gate-level simulation of the final netlist and

@@ -85,8 +85,8 @@ Open, each with its figure and cause in `signoff/pending`:
 - idle power: 23.03% of full load in V1 (limit 15%), the clock network
   82.8% of idle power. The two-level gating that is to bring it under 15%
   is in the RTL since V1 (specification 7.5 and 13.5, findings G1 to G23
-  in the design review), with the bench, coverage and mutants passing. The
-  bench phases from full idle (record B2) have not yet run on it. The clock
+  in the design review), with the bench, coverage and mutants passing,
+  the bench phases from full idle included (record B3). The clock
   tree stage takes each branch gate as a tree root of its own, but it has
   not run on a netlist with branch gates, and no power check has been run
   on the change.
