@@ -247,9 +247,11 @@ foreach inst $branch_gates {
     lappend branch_roots [[[$inst findITerm GCLK] getNet] getName]
 }
 set tree_roots [concat $branch_roots $tree_roots]
-puts "Tree roots: [llength $branch_roots] branch nets, [lrange $tree_roots [llength $branch_roots] end]"
+puts "Tree roots: [join $tree_roots " "]"
 
-timed clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets $tree_roots \
+# Names are passed as one plain string: a Tcl list braces the branch nets'
+# escaped brackets, and the tree builder then finds none of them (CTS-0056)
+timed clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_roots " "] \
     -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
 
@@ -774,9 +776,10 @@ proc port_offsets {} {
     return [list $means $off $members]
 }
 
-# Nets of the clock trees driven by buffers, with their driver
+# Nets of the clock trees driven by buffers, with their driver. The trees
+# below the branch gates count too.
 proc tree_buffer_nets {} {
-    global block
+    global block branch_gates
     set nets {}
     foreach clock_port {core_clk link_clk} {
         set pending [list [[$block findBTerm $clock_port] getNet]]
@@ -785,7 +788,16 @@ proc tree_buffer_nets {} {
             set pending [lrange $pending 1 end]
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {$inst in $branch_gates} {
+                    set output [[$inst findITerm GCLK] getNet]
+                    lappend nets [list $clock_port $output [$inst findITerm GCLK]]
+                    lappend pending $output
+                    continue
+                }
+                if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                     continue
                 }
                 set output [[$inst findITerm Y] getNet]
@@ -797,6 +809,19 @@ proc tree_buffer_nets {} {
         }
     }
     return $nets
+}
+
+# The net at the top of a net's buffer tree: a clock port's net or a branch
+# gate's output. A clock pin is only ever moved within its own tree, since
+# moving it across a branch gate would take it out from behind that gate.
+proc clock_root {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
 }
 
 proc mean_late_arrival_of {iterms} {
@@ -868,9 +893,10 @@ foreach item $port_off {
     set wanted [dict get $late_means $clock]
     set best ""
     set best_error [expr {abs([late_arrival $iterm] - $wanted) - 5.0}]
+    set root [clock_root [$iterm getNet]]
     foreach entry $tree_nets {
         lassign $entry net_clock net output
-        if {$net_clock ne $clock || $net eq [$iterm getNet]} {
+        if {$net_clock ne $clock || $net eq [$iterm getNet] || [clock_root $net] ne $root} {
             continue
         }
         lassign [[$output getInst] getLocation] net_x net_y
@@ -917,6 +943,7 @@ dict for {gate items} $balance_gates {
         $copy setLocation {*}[centre_of $group]
         $copy setPlacementStatus PLACED
         dict set copies $copy [dict create gate $gate clock $clock group $group \
+            root [clock_root [[$gate findITerm CLK] getNet]] \
             before [expr {$before - [dict get $late_means $clock]}] \
             wanted [expr {[late_arrival [$gate findITerm CLK]] - $before + [dict get $late_means $clock]}]]
     }
@@ -924,14 +951,14 @@ dict for {gate items} $balance_gates {
 
 # The tree net whose driver output arrives nearest the wanted time, within
 # reach of the copy
-proc balance_net {copy clock wanted} {
+proc balance_net {copy clock wanted root} {
     global tree_nets port_balance_reach
     lassign [$copy getLocation] x y
     set best ""
     set best_error 1e30
     foreach entry $tree_nets {
         lassign $entry net_clock net output
-        if {$net_clock ne $clock} {
+        if {$net_clock ne $clock || [clock_root $net] ne $root} {
             continue
         }
         lassign [[$output getInst] getLocation] net_x net_y
@@ -957,7 +984,7 @@ foreach round {1 2 3} {
         } else {
             set wanted [expr {[late_arrival $clock_pin] - [dict get $info miss]}]
         }
-        set net [balance_net $copy [dict get $info clock] $wanted]
+        set net [balance_net $copy [dict get $info clock] $wanted [dict get $info root]]
         if {$net ne "" && [$clock_pin getNet] ne $net} {
             if {[$clock_pin getNet] ne "NULL"} {
                 $clock_pin disconnect
@@ -968,6 +995,12 @@ foreach round {1 2 3} {
     estimate_parasitics -placement
     dict for {copy info} $copies {
         set net [[$copy findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            # No tree net within reach: the copy stays unclocked and is removed below
+            dict set copies $copy miss 1e30
+            dict set copies $copy best [list NULL 1e30]
+            continue
+        }
         set miss [expr {[mean_late_arrival_of [dict get $info group]] - [dict get $late_means [dict get $info clock]]}]
         dict set copies $copy miss $miss
         if {![dict exists $info best] || abs($miss) < abs([lindex [dict get $info best] 1])} {
