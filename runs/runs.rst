@@ -45,13 +45,21 @@ E1     8         eco       -17.7         .          +10.0       .         .     
 K1     8         cts       +0.4          .          -12.9       .         .         .    .           .           k1_clock_port_skew.rst
 V1     8         routed    -64.4         -2.32      -40.4       0         54.4%     0    13,490      82,617      v1_release_run.rst (release 1.0)
 H1     8         views     .             .          .           .         .         .    .           .           h1_view_check.rst (V1's database)
+E3     8         eco       -53.4         .          .           .         .         .    .           .           e3_extraction.rst (stopped)
+K2     8         cts       +0.7          .          -11.8       .         .         .    .           .           p1_gated_tree.rst
+K2     8         grt       -112.5        .          -138.3      .         .         .    .           .           p1_gated_tree.rst (stopped)
+P1     8         placed    +1.6          .          .           .         53.4%     .    .           78,992      p1_gated_tree.rst (gated RTL)
+P1     8         cts       -52.5         .          -78.2       .         .         .    .           86,380      p1_gated_tree.rst (gated RTL)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
 it, and V1's figures are the command's, from release 1.0's complete run. E1's figures are after repair and before routing, with the new nets
 unextracted. From N1d on, global-route figures use the wire capacitance fitted to the
 extraction, which reads N1c's global-route database 31.7 ps worse in setup
-at SS than the platform's values do.
+at SS than the platform's values do. E3's figure is after repair and
+before routing, on the flow's former extraction. P1 is the first run of the
+gated RTL (specification 7.5), and its figures were read from logs that
+were not kept.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between
