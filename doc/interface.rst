@@ -472,7 +472,10 @@ address  name           bits      reset       function
 Disabling a stream closes its open combining slot, whose packet is logged.
 Packets of the stream that are already logged are still sent, acknowledged and
 replayed. A change of WINDOW applies to slots opened after it, and a change of
-PRESCALE or TIMEOUT to each timer from its next restart. Timers are held
+PRESCALE or TIMEOUT to each timer from its next restart. An ack that
+restarts a timer and is accepted two or more core cycles after the write's
+beat, with no earlier request waiting at ingress, starts it on the new
+value. One accepted earlier may start it on the old value. Timers are held
 while link_rst_n is asserted, and until the rewinds that its release starts
 have been taken.
 

@@ -359,13 +359,17 @@ when no stream is joined. A walk that starts behind the sweep takes the sweep
 back to it, and the streams joined so far go on alone from where the sweep
 stood. A walk that starts ahead of the sweep goes alone until the sweep
 reaches it, and then joins. The sweep and the lone walks take the walker read
-port in turn, so a rewind far back never stops the other replays. The walker
-request is a register. The next request is chosen as if the present one were
-granted and is loaded only when it is. A read is granted when its macro is
-free (section 3.2), the kept queue (4 entries) has room for the reads in
-flight, and the link is out of reset. A record that has been read is kept,
-whichever walk read it, when its stream is walking and its sequence equals
-the stream's next sequence, which then increments.
+port in turn, so a rewind far back never stops the other replays. A stream
+that holds the sweep keeps it whatever number of walks start ahead of it, and
+while a lone walk wants the port the sweep takes every second granted read.
+With every read granted, such a stream's replay therefore passes the log at
+one record in two cycles or faster. The walker request is a register. The next
+request is chosen as if the present one were granted and is loaded only when
+it is. A read is granted when its macro is free (section 3.2), the kept queue
+(4 entries) has room for the reads in flight, and the link is out of reset. A
+record that has been read is kept, whichever walk read it, when its stream is
+walking and its sequence equals the stream's next sequence, which then
+increments.
 
 Record positions carry a wrap bit (11 bits for 1,024 records), so a walk at
 the committed pointer is told apart from a walk at the oldest record of a
@@ -383,10 +387,16 @@ Each stream's timer loads TIMEOUT x (PRESCALE + 1) when the stream becomes
 active (unacknowledged packets, not failed, no link reset and no release
 rewinds pending) and whenever its acknowledged sequence advances, and counts
 down by one every core cycle. The product is formed from two partial products
-over two register stages and is recomputed only in reset and in the cycles
-after a write of PRESCALE or TIMEOUT, so a register write reaches a timer at
-its next restart. On expiry the stream's retry count is incremented and a
-rewind request is queued. When the count reaches RETRY_LIMIT (not 0) the
+over two register stages and is recomputed only in reset and in the two cycles
+after a write of PRESCALE or TIMEOUT. Counted from the edge that registers the
+write's beat at the port, with no earlier request in the decode, the register
+takes the write at edge 1, the partial products follow at edge 2 and the
+product at edge 3. A timer that restarts at edge 4 or later counts from the
+new value, and one that restarts earlier from the old. An ack restarts its
+timer at the end of its cycle 2, so an ack registered two or more cycles after
+the write's beat restarts it on the new value, and one registered in the cycle
+after the beat on the old. On expiry the stream's retry count is incremented
+and a rewind request is queued. When the count reaches RETRY_LIMIT (not 0) the
 stream is failed instead of rewound: its FAILED bit is set and its
 STREAM_ENABLE bit cleared, its table is emptied, its generation incremented,
 and an error completion (code 2, bits 18:0 at 0) is queued. An advance clears
@@ -1833,7 +1843,9 @@ run                     covers
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
                         record log after a replay, replay ends beside other
-                        replays, model cases C4 and C5
+                        replays, a sweep beside two lone walks that start
+                        ahead of it (at most two cycles a record, plus 60),
+                        model cases C4 and C5
 +test=silent            a destination that never acknowledges, the failed
                         stream, its space returned, its requests dropped, a
                         stream that fails while the rest idles
@@ -1847,7 +1859,9 @@ run                     covers
                         timeout and full replay of a stream with exactly
                         four packets outstanding and every ack lost, a
                         TIMEOUT written at full idle and the timeout of a
-                        packet whose ack never comes
+                        packet whose ack never comes, an ack registered two
+                        cycles after a TIMEOUT write, whose timeout must
+                        follow the new value
 +test=stress +seed=1    every kind of traffic at once, with a reset chosen
                         by the seed, link_clk period 0.93 times core_clk's
 +test=stress +seed=2    the same with link_clk period 1.37 times core_clk's
@@ -2232,34 +2246,53 @@ structure, on the same database           fails on the scan ports and the lockup
 four-state reset script                   passes, with no assertion message; its         ``reset``
                                           self-test fails as it must; the same again     (build folder)
                                           on the RTL of run record B3
+bench, coverage and mutants with the      12 of 12 runs, 16 of 16 items; lines 99.31%,   ``mut``
+phases for survivors 5 and 100 (run       branches 97.88%; mutants 28 of 30, and 20 of
+record B4)                                20 in control logic; survivors 10 and 12
 ========================================  =============================================  ====================
 
 The first mutant run left four survivors. One, ``commit_hit`` stuck at 1 in
 ``far_next`` of stream 1, is now caught by a phase of ``+test=combine`` in
 which an epoch must close by its span of the log while every other packet is
 fenced (the run fails with "stays in epoch 13, which is closed (log span)").
-Three survive, and the bars of 26 of 30 and 14 of 20 are met:
+Two more are caught by bench phases written from section 2.5 (run record
+B4):
+
+- ``timer_written`` inverted takes a write of TIMEOUT or PRESCALE into the
+  timer product one cycle late, so a timer that restarts at edge 4 after the
+  write's beat counts from the old value. ``+test=timeout`` now registers an
+  ack two cycles after a write of TIMEOUT from 400 to 150 and requires the
+  timeout replay at the port 150 to 180 cycles after the ack. The replay
+  comes 165.4 cycles after it on the RTL and 415.4 cycles after it with the
+  mutant.
+- ``setup_record < sweep`` stuck at 1 takes the sweep forward to a new walk
+  that starts ahead of it, and the streams joined to the sweep go on alone
+  and share the lone turns. ``+test=long_replay`` now rewinds two streams
+  ahead of a third stream's sweep and requires that stream's replay to pass
+  its 323 records within two cycles a record plus 60 (706 cycles). It takes
+  646 cycles on the RTL and 946 with the mutant.
+
+Two survive, and the bars of 26 of 30 and 14 of 20 are met. Both hold a
+branch gate open at idle, which changes only power:
 
 - ``write_arrive`` stuck at 1 in the F1 and F2 enable keeps the FIFO's write
-  half clocked, which changes only power. The mutant runs leave the
-  assertions out, so the idle check, which fails every run with this change
-  made in the RTL, cannot catch it there. The tool's proof finds a
-  difference in the first cycle from a start of zeros without a reset. With
-  a reset held as section 4.3 asks, both forms reset the write half, which is
-  inferred here and not proved.
-- ``timer_written`` inverted delays the timer product by one cycle after a
-  write of TIMEOUT or PRESCALE and reloads it in every cycle without a
-  write. Only a
-  timer restart in exactly that cycle would take the old value, and no bench
-  run aims a restart at it.
-- ``setup_record < sweep`` stuck at 1 takes the sweep forward to a new walk
-  that lies ahead of it and leaves the joined streams to walk alone. Every
-  record is still read and kept, so only the order and the pace of the walker
-  reads change, and no timing rule at the ports binds them.
+  half clocked. The tool's proof finds a difference in the first cycle from a
+  start of zeros without a reset. With a reset held as section 4.3 asks, both
+  forms reset the write half, which is inferred here and not proved.
+- ``branch_terms`` stuck at 1 in bank 6 of the payload log keeps that bank's
+  branch clocked. It was not among the survivors of run record B3, and in B4
+  the tool's proof and its check for changes that only reach a RAM's pins
+  both ended without a verdict. The bench before B4 does not catch it
+  either.
 
-The bench phases from full idle (run record B3) leave all three alive. The
-phase of ``+test=timeout`` that writes TIMEOUT at full idle restarts no timer
-in the cycle after the write, so a run that does is still to be written.
+After a reset neither mutant changes a port, because the registers behind
+the open branch load only the values they hold. The bench reads the ports
+alone, because the sign-off rules keep it from reaching inside the design
+and gate-level simulation runs it unchanged on flattened netlists, so no
+bench check can read a gate enable. The idle check of section 7.5.9, an RTL
+assertion, fails every run with the first change and ``+test=silent`` with
+the second (the one run tried), but the mutant runs leave assertions out.
+Both stay listed as survivors.
 
 Not yet run on the change: the clock tree stage with the branch level, the
 power check, timing, gate-level simulation of the final netlist and

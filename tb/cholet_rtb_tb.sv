@@ -249,6 +249,8 @@ module cholet_rtb_tb;
           $display("trace %0.3f ns: request opcode %0d beats %0d fence %0d small %0d ordered %0d destination %0d accepted", $realtime,
                    current.opcode, current.beats.size(), current.fence, current.small_flag, current.ordered, current.destination);
         model.request_accepted(current);
+        if (current.opcode == OP_CONFIG_WRITE && (current.beats[0][7:0] == REG_PRESCALE || current.beats[0][7:0] == REG_TIMEOUT))
+          link.follow_write($realtime);
       end
       ingress_beats++;
       beat++;
@@ -2032,6 +2034,7 @@ module cholet_rtb_tb;
     replay_end_beside_held_replay();
     replay_end_before_rewinds();
     replay_end_cases();
+    sweep_beside_lone_walks();
 
     // model cases C4 and C5
     freed_under_walk();
@@ -2127,6 +2130,76 @@ module cholet_rtb_tb;
       replay_end_beside_long_rewind(offsets[i]);
     for (int s = 0; s < model.streams; s++)
       lone_walk_end(s, (s + 3) % model.streams);
+  endtask
+
+  // Streams 6 and 7 are rewound ahead of stream 5's sweep, so they walk
+  // alone and stream 5 keeps the sweep. The sweep takes every second walker
+  // read, so stream 5's replay passes each record of the log within two cycles.
+  task automatic sweep_beside_lone_walks();
+    int     sweeper;
+    int     filler;
+    int     lone[2];
+    longint lone_first[2];
+    longint sweep_first;
+    longint sweep_last;
+    longint records;
+    longint limit;
+    real    start_ns;
+    real    cycles;
+    sweeper = 5;
+    filler  = 1;
+    lone    = '{6, 7};
+    eg_mode = 0;
+    drain(5000);
+    link.hold_ns[sweeper] = 100000;
+    foreach (lone[i])
+      link.hold_ns[lone[i]] = 100000;
+
+    // Stream 5 has one packet before the lone walks' first records and one in
+    // every ten records after them. A walk ahead of stream 5's own walk passes
+    // those records before stream 5 needs them, so it cannot keep them.
+    sweep_first = model.stream_state[sweeper].max_sent + 1;
+    sweep_last  = sweep_first + 31;
+    records     = 1;
+    push(request(OP_PUT, sweeper, 1, 1));
+    foreach (lone[i]) begin
+      for (int k = 0; k < 10; k++)
+        push(request(OP_PUT, i == 0 && k == 4 ? sweeper : filler, 1));
+      lone_first[i] = model.stream_state[lone[i]].max_sent + 1;
+      push(request(OP_PUT, lone[i], 1, 1));
+      records += 11;
+    end
+    for (int packet = 0; packet < 30; packet++) begin
+      for (int k = 0; k < 9; k++)
+        push(request(OP_PUT, filler, 1));
+      push(request(OP_PUT, sweeper, 1));
+      records += 10;
+    end
+    wait_sent(sweeper, sweep_last);
+    wait_core(100);
+
+    start_ns = $realtime;
+    link.inject.push_back(ack_message(ACK_NACK, sweeper, int'(sweep_first)));
+    foreach (lone[i])
+      link.inject.push_back(ack_message(ACK_NACK, lone[i], int'(lone_first[i])));
+    limit = core_cycle + 100;
+    while (model.stream_state[sweeper].replay_reached != sweep_first && core_cycle < limit)
+      @(posedge core_clk);
+    require(model.stream_state[sweeper].replay_reached == sweep_first, "replay of the sweep's stream");
+    limit = core_cycle + 4 * records;
+    while (model.stream_state[sweeper].replay_reached < sweep_last && core_cycle < limit)
+      @(posedge core_clk);
+    cycles = ($realtime - start_ns) / core_period_ns;
+    $display("sweep beside two lone walks: stream %0d replays its packets over %0d records in %0.1f core cycles", sweeper,
+             records, cycles);
+    if (model.stream_state[sweeper].replay_reached < sweep_last)
+      bench_fail($sformatf("sweep beside two lone walks: stream %0d replay did not reach packet %0d in %0d cycles", sweeper,
+                           sweep_last, 4 * records));
+    else if (cycles > 2 * records + 60)
+      bench_fail($sformatf("sweep beside two lone walks: stream %0d replay took %0.1f core cycles over %0d records, more than %0d",
+                           sweeper, cycles, records, 2 * records + 60));
+    link.release_holds($realtime);
+    drain(5000);
   endtask
 
   // Model case C4. Stream 1's walk passes over the records of stream 2, which
@@ -2644,7 +2717,55 @@ module cholet_rtb_tb;
       drain(5000);
     end
     idle_wake_timeout();
+    timer_restart_after_write();
     finish_run();
+  endtask
+
+  // An ack that advances a stream, registered two cycles after a TIMEOUT
+  // write, restarts its timer on the new value, and the timeout keeps it.
+  task automatic timer_restart_after_write();
+    int     stream;
+    int     replays;
+    longint first;
+    longint limit;
+    real    cycles;
+    stream   = 4;
+    eg_mode  = 0;
+    cpl_mode = 0;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 1, 1));
+    push(request(OP_PUT, stream, 1, 1));
+    wait_sent(stream, first + 1);
+    wait_core(20);
+
+    // The ack is offered at the edge after the write beat is taken, so the
+    // block registers it two cycles after the beat.
+    replays              = model.timeout_rewinds;
+    limit                = 150 * longint'(model.prescale + 1);
+    link.follow_message  = ack_message(ACK_ACK, stream, int'(first));
+    link.follow_delay_ns = 0.5 * core_period_ns;
+    link.follow_sent_ns  = 0;
+    link.follow_armed    = 1;
+    config_write(REG_TIMEOUT, 150);
+    watch_word(model.stream_state[stream].packets[first + 1].flits[0], '1, stream, 1);
+    end_watch("timer restart after a TIMEOUT write", 3 * int'(limit) + 200);
+    cycles = (watch_rise_ns - link.follow_sent_ns) / core_period_ns - 1;
+    $display("timer restart after a TIMEOUT write: replay at the port %0.1f core cycles after the ack, TIMEOUT x (PRESCALE + 1) = %0d",
+             cycles, limit);
+    if (link.follow_sent_ns == 0 || link.follow_armed || link.follow_pending)
+      bench_fail("timer restart after a TIMEOUT write: the ack was not offered after the write");
+    else if (model.timeout_rewinds != replays + 1)
+      bench_fail($sformatf("timer restart after a TIMEOUT write: %0d timeout replays, expected 1", model.timeout_rewinds - replays));
+    else if (cycles < limit || cycles > limit + 30)
+      bench_fail($sformatf("timer restart after a TIMEOUT write: replay %0.1f core cycles after the ack, expected %0d to %0d",
+                           cycles, limit, limit + 30));
+
+    // TIMEOUT back above the ack round trip for the rest of the run
+    config_write(REG_TIMEOUT, 400);
+    link.release_hold(stream, $realtime);
+    drain(5000);
   endtask
 
   // Everything at once, from a seed.

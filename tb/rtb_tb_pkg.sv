@@ -91,6 +91,14 @@ package rtb_tb_pkg;
     logic [63:0] inject[$];
     real         last_due_ns;
 
+    // message sent a set time after the next PRESCALE or TIMEOUT write beat
+    bit          follow_armed;
+    bit          follow_pending;
+    logic [63:0] follow_message;
+    real         follow_delay_ns;
+    real         follow_due_ns;
+    real         follow_sent_ns;
+
     // settings
     real         latency_min_ns;
     real         latency_max_ns;
@@ -128,6 +136,12 @@ package rtb_tb_pkg;
         drop_restart[s]         = 0;
       end
       last_due_ns        = 0;
+      follow_armed       = 0;
+      follow_pending     = 0;
+      follow_message     = '0;
+      follow_delay_ns    = 0;
+      follow_due_ns      = 0;
+      follow_sent_ns     = 0;
       latency_min_ns     = 100;
       latency_max_ns     = 200;
       coalesce_ns        = 16;
@@ -273,6 +287,16 @@ package rtb_tb_pkg;
       channel_message.delete();
       channel_due_ns.delete();
       inject.delete();
+      follow_armed   = 0;
+      follow_pending = 0;
+    endfunction
+
+    function void follow_write(real ns);
+      if (follow_armed) begin
+        follow_armed   = 0;
+        follow_pending = 1;
+        follow_due_ns  = ns + follow_delay_ns;
+      end
     endfunction
 
     // A restart ack carries no reset generation, so none may be in flight
@@ -289,6 +313,12 @@ package rtb_tb_pkg;
 
     function bit next_message(real ns, output logic [63:0] message);
       message = '0;
+      if (follow_pending && ns >= follow_due_ns) begin
+        follow_pending = 0;
+        follow_sent_ns = ns;
+        message        = follow_message;
+        return 1;
+      end
       if (inject.size() > 0) begin
         message = inject.pop_front();
         return 1;
@@ -332,7 +362,7 @@ package rtb_tb_pkg;
       foreach (ack_pending[s])
         if (ack_pending[s])
           return 0;
-      return channel_message.size() == 0 && inject.size() == 0;
+      return channel_message.size() == 0 && inject.size() == 0 && !follow_armed && !follow_pending;
     endfunction
   endclass
 
