@@ -1475,8 +1475,21 @@ the port registers stay within 50 ps of the mean (section 7.1). Gates with
 their enable tied high are not used for this, in the RTL or in the tree,
 because the flow's OpenSTA passes no rising edge through an ICG cell whose
 ENA or SE is held at 1 and would leave every register behind it untimed
-(section 7.5.3). The tree stage has not yet been changed for the branch
-level.
+(section 7.5.3).
+
+The tree stage as implemented keeps the branch gates where global
+placement put them, sizes them to ICGx8DC and hangs them on the core_clk
+tree as sinks. Each branch gate's output is a tree root of its own, and its
+always-clocked registers are balanced against its leaf gates' registers by
+delay stages. On the gated netlist (runs P1 and W2, which gave the same
+tree) this left the branch gates four to a leaf buffer, up to 128 um from
+it, with 154.2 ps of slew at TT on their clock pins, and the branches'
+register means spread from 534 to 747 ps at SS. The core_clk registers
+spread over 285.9 ps, 21 port registers lay more than 50 ps from their
+mean, and hold repair added 5,311 buffers. A trunk of its own for the
+branch gates, built by the tree builder from the clock port (trial Q2),
+gave means of 694 to 865 ps and 302.1 ps of slew, so neither form meets
+the targets below yet (run record P1).
 
 The insertion-delay target follows from the OCV budget. At 5% OCV the launch
 clock is taken 5% late and the capture clock 5% early, so each 100 ps of

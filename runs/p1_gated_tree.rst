@@ -105,7 +105,50 @@ Three causes were read from the stage's log.
 The hold repair of 5,311 buffers follows from the spread: data launched
 from an early root is captured by registers of a late one.
 
-4 Open
+4 Trials Q1 and Q2
+------------------
+
+Two trials changed the stage on a copy of W2's ``3_6_scan_chains.odb``
+(the same placement as P1) and stopped before timing repair, at 3
+threads. Both worked out the number of delay stages of each tree from one
+measured stage (33.6 ps at SS) and one parasitic estimate for all trees,
+where the stage adds one stage and estimates again each time. That took
+the balancing from about 30 minutes to about 2, and left each branch's
+ungated registers within 17 ps of its gated ones, against up to 33 ps of
+overshoot stage by stage.
+
+Q1 took the 33 core_clk branch gates off the clock net before the tree
+builder and hung each on the built tree through a tap buffer, as the SRAM
+gates are. The core_clk tree then held only the always-clocked registers,
+with a mean of 433.8 ps, 19 nets above its leaves, and no net from which a
+branch could reach that mean. Every tap went to the root net or a net just
+below it, and the branches' registers came to between 790 and 1,000 ps.
+The trial was stopped there.
+
+Q2 gave the branch gates a trunk net of their own, driven by a BUFx12
+beside the core_clk input buffer and listed to the tree builder as a root.
+The tree builder built that trunk from the south edge with the gates as
+its sinks, and the result was worse than P1 in every figure. P1's figures
+are after repair and Q2's before it, which leaves the clock figures
+unchanged, since repair does not touch the tree:
+
+=========================================  ==============  ==============
+figure (tree stage, before repair)         P1              T2
+=========================================  ==============  ==============
+core_clk mean, SS                          603.7 ps        743.4 ps
+core_clk spread, SS                        285.9 ps        298.5 ps
+branch register means, SS                  534 to 747 ps   694 to 865 ps
+port registers over 50 ps, SS              21              104
+worst clock pin slew, TT                   154.2 ps        302.1 ps
+=========================================  ==============  ==============
+
+Neither change is in the stage, so Q1 and Q2 cannot be rebuilt from the
+repository. What they show is that the branch gates need a trunk that is
+placed by hand or by a tree builder that knows the gates' own depth below
+them, not a tap on the register tree or a separate builder's tree from the
+clock port.
+
+5 Open
 ------
 
 - Place each branch gate at the centroid of its loads and buffer the trunk
