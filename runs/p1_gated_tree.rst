@@ -133,7 +133,7 @@ are after repair and Q2's before it, which leaves the clock figures
 unchanged, since repair does not touch the tree:
 
 =========================================  ==============  ==============
-figure (tree stage, before repair)         P1              T2
+figure (tree stage)                        P1              Q2
 =========================================  ==============  ==============
 core_clk mean, SS                          603.7 ps        743.4 ps
 core_clk spread, SS                        285.9 ps        298.5 ps
