@@ -50,6 +50,10 @@ K2     8         cts       +0.7          .          -11.8       .         .     
 K2     8         grt       -112.5        .          -138.3      .         .         .    .           .           p1_gated_tree.rst (stopped)
 P1     8         placed    +1.6          .          .           .         53.4%     .    .           78,992      p1_gated_tree.rst (gated RTL)
 P1     8         cts       -52.5         .          -78.2       .         .         .    .           86,380      p1_gated_tree.rst (gated RTL)
+W2     8         placed    +1.6          0          .           .         53.4%     .    12,779      78,992      w2_gated_run.rst
+W2     8         cts       -52.5         .          -78.2       .         .         .    .           86,380      w2_gated_run.rst
+W2     8         grt       -118.7        .          -17.5       0         .         .    .           .           w2_gated_run.rst (stopped in detailed route)
+Q2     8         cts       .             .          .           .         .         .    .           .           p1_gated_tree.rst (trial, before repair)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -59,7 +63,7 @@ extraction, which reads N1c's global-route database 31.7 ps worse in setup
 at SS than the platform's values do. E3's figure is after repair and
 before routing, on the flow's former extraction. P1 is the first run of the
 gated RTL (specification 7.5), and its figures were read from logs that
-were not kept.
+were not kept. W2 repeated P1's tree exactly.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

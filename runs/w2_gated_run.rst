@@ -1,0 +1,102 @@
+.. ===========================================================================
+.. w2_gated_run.rst : first complete flow run of the gated RTL
+.. ===========================================================================
+
+W2 Gated RTL from a clean checkout
+==================================
+
+W2 is ``make -j3 signoff THREADS=12 FLOW_THREADS=12 SIGNOFF_FLAGS=--record``
+on a clean work tree of commit 2e99bc0, the first commit with the
+two-level clock gating of specification 7.5 and a tree stage that runs
+with branch gates. ``build/`` was a link to an empty cache folder and HOME
+was empty. It started at 11:58:54 UTC. The run did not reach the sign-off
+command (section 4), so it gives no verdict and wrote no
+``runs/signoff.csv``.
+
+1 Run times
+-----------
+
+The tree stage took 1 h 45 min, against 810 s in V1, and global route
+1 h, against 1,484 s. Most of the tree stage went to repair (709 s of
+setup repair, 1,164 s of hold repair and 1,419 s of setup repair after it)
+and to the delay stages, which estimated the parasitics of the whole block
+once for each stage added (about 30 minutes).
+
+================  ========  ===============================================
+stage             seconds   note
+================  ========  ===============================================
+synthesis         358       19,233 flops, 339 clock gates (placement log)
+floorplan, pins   82        frozen outline
+placement         981       78,992 cells, 53.4%, +1.6 ps at SS after repair
+clock tree        6,281     86,380 cells, 5,311 hold buffers
+global route      3,611     with repair and hold repair
+detailed route    see 4
+================  ========  ===============================================
+
+2 Timing at the tree stage and at global route
+----------------------------------------------
+
+The tree stage gave the same tree as run P1, with every figure that
+record P1 gives. Worst slack in ps, setup and hold, at each corner:
+
+===========================  ===============  ===============  ===============
+step                         SS               TT               FF
+===========================  ===============  ===============  ===============
+after the tree               -366.8 / -213.7  +37.3 / -167.6   +185.8 / -140.1
+tree stage, after repair     -52.5 / -78.2    +131.1 / -47.2   +203.9 / -31.8
+after global route           -130.3 / -94.5   +63.9 / -77.6    +136.3 / -76.2
+global route, after repair   -118.7 / +10.5   +86.2 / -6.7     +153.1 / -17.5
+===========================  ===============  ===============  ===============
+
+Setup repair at global route stayed near -118 ps, on
+``u_replay_scheduler.start_record[0]`` and then the payload read data
+(``u_payload_log.read_data[218]``). Its hold repair ran 970 passes and
+left -17.5 ps at FF on ``u_epoch_tracker.snap_flit[7][8]``. These
+figures use the global-route capacitance fitted to sign-off's extraction
+(record E3), which read V1's worst path 16.6 ps pessimistic.
+
+3 Idle power at the tree stage
+------------------------------
+
+``make power-check POWER_ODB=<W2>/4_1_cts.odb POWER_THREADS=2`` was run on
+the tree stage's database with placement parasitics, the workload
+simulated on that database's netlist (bench pass), at TT. The limit of 15%
+is judged on the routed database only, and the budget at this stage is
+13.4% (specification 7.5.8)::
+
+    power (mW), TT                     internal  switching    leakage      total
+    full load, standard cells            14.274     12.864      0.105     27.242
+    full load, of which clock network      3.654      2.721      0.001      6.377
+    idle, standard cells                  0.990      0.292      0.123      1.405
+    idle, of which clock network          0.438      0.292      0.002      0.732
+    clock network share                    23.4 %  full load, 52.1 % idle
+    idle / full load                       5.16 %  (limit 15 %)
+    power-check PASS
+
+Against V1 (23.03% on the routed database, clock network 5.59 of 6.76 mW
+idle), the idle clock network falls from 5.59 to 0.73 mW. With routing's
+factor of about 1.12 the ratio would be about 5.8% routed, which is an
+estimate and not a measurement.
+
+4 Detailed route and stop
+-------------------------
+
+Detailed route started at 15:08. Its first pass ended with 49,158
+violations after 36 min (peak 30.0 GB), and the first optimization pass
+with 11,999. The run was stopped by hand during detailed route, because
+the steps left (detailed route, final stage, views, the sign-off command
+and the own checks, about 3 h in V1 and longer here) would not have ended
+within the time set aside for it. No routed database, GDS or view of the
+gated RTL exists yet.
+
+5 Open
+------
+
+- The tree of the gated RTL misses its targets (record P1): 154.2 ps of
+  clock pin slew at the branch gates, 21 port registers over 50 ps at SS
+  and 5,311 hold buffers. Global route then reads -118.7 ps of setup.
+- The tree stage and global route together take 2 h 45 min. The delay
+  stages can be counted from one measured stage (trials Q1 and Q2 in
+  record P1), which saves about 28 minutes.
+- The idle power limit, the views, the rebuilt check and the sign-off
+  verdict on the gated RTL wait for a complete run.

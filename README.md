@@ -10,7 +10,8 @@ sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 1.0 GHz on both clocks, with about 77,000 placed cells at STREAMS = 8.
 Release 1.0 (commit 397ff4c) is **not signed off**: its sign-off run V1
 misses setup and hold, clock skew and slew, and signal slew, as listed
-below.
+below. The RTL has since gained two-level clock gating for the idle power
+limit, and no complete run of it has finished yet.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
@@ -83,13 +84,19 @@ Open, each with its figure and cause in `signoff/pending`:
   detailed route has not finished in a trial, so it is outside the chain
   to GDS.
 - idle power: 23.03% of full load in V1 (limit 15%), the clock network
-  82.8% of idle power. The two-level gating that is to bring it under 15%
-  is in the RTL since V1 (specification 7.5 and 13.5, findings G1 to G23
-  in the design review), with the bench, coverage and mutants passing,
-  the bench phases from full idle included (record B3). The clock
-  tree stage takes each branch gate as a tree root of its own, but it has
-  not run on a netlist with branch gates, and no power check has been run
-  on the change.
+  82.8% of idle power. The two-level gating of specification 7.5 is in the
+  RTL since V1 (findings G1 to G23 in the design review), with the bench,
+  coverage and mutants passing, the bench phases from full idle included
+  (records B3 and B4). Run W2, `make signoff` from a clean checkout of
+  commit 2e99bc0, built the tree of the gated RTL, and the power check on
+  that tree stage's database reads 5.16% with placement parasitics (budget
+  13.4% there). W2 was stopped in detailed route, so the limit, which is
+  judged routed, is not yet measured.
+- clock tree of the gated RTL: the branch gates hang four to a leaf
+  buffer of the register tree, with 154.2 ps of clock pin slew at TT and
+  21 port registers over 50 ps at SS. Global route then reads -118.7 ps of
+  setup at SS (records P1 and W2, with two trials of another trunk that
+  did worse).
 - view check: at SS V1's timing models read the in_ and eg_ setup slack
   28.6 and 25.8 ps worse than flat timing, over the 20 ps tolerance. The
   models counted each output's 10 fF load twice, and their single
