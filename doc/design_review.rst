@@ -374,10 +374,14 @@ and what has been run.
        and the ungated registers are balanced to the same depth with
        enable-tied gates of the same cells. A leaf enable that fails setup
        is registered one cycle ahead from its feeding stage (section 7.5.7).
-     - Not yet run: no database with the change exists. The tree stage
-       sizes a gate that drives leaf gates to ICGx8DC, never clones it and
-       balances its region's tree from its output before the trunk, but it
-       has not run on a netlist with branch gates. The balancing of the
+     - Run at the tree stage and global route, and missed (runs P1 and
+       W2). The tree stage sizes a gate that drives leaf gates to ICGx8DC,
+       never clones it and balances its region's tree from its output, but
+       it hangs the branch gates on leaves of the register tree, four to a
+       buffer. At SS the core_clk mean is 603.7 ps with 285.9 ps of spread,
+       21 port registers lie over 50 ps, the branch gates' clock pins see
+       154.2 ps of slew at TT, and setup reads -118.7 ps at global route.
+       Two other trunks were tried (Q1, Q2) and did worse. The balancing of the
        always-clocked registers is left to the tree stage and does not use
        enable-tied gates, because the flow's OpenSTA passes no rising edge
        through an ICG cell whose ENA or SE is held at 1 (specification, section
@@ -417,7 +421,10 @@ and what has been run.
      - medium: the idle target missed at sign-off
      - The limit is judged on the routed database only, and the budget at
        placement is 13.4% of full load (section 7.5.8).
-     - Not yet run: the power check on the routed database with the change.
+     - Partly run: the power check on the tree stage's database of run W2
+       reads 5.16% with placement parasitics, under the 13.4% budget. The
+       routed database of the gated RTL does not exist yet, so the limit
+       itself is not yet judged.
    * - G5
      - A link reset alone at full idle while the FIFO holds five flits
        (``eg_ready`` low). If the core enables are forced on only by the
