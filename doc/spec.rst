@@ -1562,6 +1562,11 @@ The estimates are not a measurement. The power check on the routed database
 judges the total, and the split by part is to be read from the same run's
 power by instance, which the check does not yet report.
 
+The first measurement is at the tree stage. On run W2's tree-stage
+database with placement parasitics, idle power is 1.405 mW of 27.242 mW at
+full load (5.16%), of which 0.732 mW is clock network, against the
+estimate of 2.53 mW above. The routed figure is not yet measured.
+
 7.5.9 Verification
 ~~~~~~~~~~~~~~~~~~
 
