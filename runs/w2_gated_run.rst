@@ -82,8 +82,16 @@ estimate and not a measurement.
 -------------------------
 
 Detailed route started at 15:08. Its first pass ended with 49,158
-violations after 36 min (peak 30.0 GB), and the first optimization pass
-with 11,999. The run was stopped by hand during detailed route, because
+violations after 36 min (peak 30.0 GB), the first optimization pass with
+11,999 and the second with 10,663, about 25 min each::
+
+    [INFO DRT-0199]   Number of violations = 49158.
+    [INFO DRT-0199]   Number of violations = 11999.
+    [INFO DRT-0199]   Number of violations = 10663.
+
+V1's detailed route ended with 0 violations in 3,967 s, so W2's route
+converged far more slowly. Its violations were not analysed. The run was
+stopped by hand in the third optimization pass, because
 the steps left (detailed route, final stage, views, the sign-off command
 and the own checks, about 3 h in V1 and longer here) would not have ended
 within the time set aside for it. No routed database, GDS or view of the
@@ -100,3 +108,5 @@ gated RTL exists yet.
   record P1), which saves about 28 minutes.
 - The idle power limit, the views, the rebuilt check and the sign-off
   verdict on the gated RTL wait for a complete run.
+- Detailed route of the gated RTL converged slowly (10,663 violations after
+  the second optimization pass) and the cause is not known.
