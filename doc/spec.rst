@@ -1477,19 +1477,24 @@ because the flow's OpenSTA passes no rising edge through an ICG cell whose
 ENA or SE is held at 1 and would leave every register behind it untimed
 (section 7.5.3).
 
-The tree stage as implemented keeps the branch gates where global
-placement put them, sizes them to ICGx8DC and hangs them on the core_clk
-tree as sinks. Each branch gate's output is a tree root of its own, and its
-always-clocked registers are balanced against its leaf gates' registers by
-delay stages. On the gated netlist (runs P1 and W2, which gave the same
-tree) this left the branch gates four to a leaf buffer, up to 128 um from
-it, with 154.2 ps of slew at TT on their clock pins, and the branches'
-register means spread from 534 to 747 ps at SS. The core_clk registers
-spread over 285.9 ps, 21 port registers lay more than 50 ps from their
-mean, and hold repair added 5,311 buffers. A trunk of its own for the
-branch gates, built by the tree builder from the clock port (trial Q2),
-gave means of 694 to 865 ps and 302.1 ps of slew, so neither form meets
-the targets below yet (run record P1).
+The tree stage as implemented copies each branch gate whose loads span
+more than 60 um, one copy for each part, and places every gate and copy
+at the centre of its loads. Each branch gate's output is a tree root of
+its own, and the core_clk and link_clk trees reach the gates with at most
+four to a leaf buffer within 30 um. After the tree builder, a clock pin
+more than 45 um from its leaf buffer gets a buffer of its own cluster.
+Within each branch the ungated registers are balanced against the gated
+ones by delay stages, the branches of a clock are then balanced against
+its latest branch by delay stages in front of their gates, and the
+ungated registers of each clock come last. An SRAM gate behind a branch
+is clocked through a copy of the branch gate beside it, fed from the core
+tree. On W2's placement (trials Q4 and Q6, run record Q3) this gives a
+core_clk mean of about 615 ps with a spread of about 135 ps at SS, every
+port register within 50 ps of its mean and a few clock pins just over
+60 ps at TT. The delay stages and copies run with no traffic and raise
+the idle power at the tree stage from 5.16% to 8.91% of full load (Q4),
+which is within the budget but leaves the idle clock network at
+1.97 mW. The link_clk mean of about 516 ps misses the 430 ps target.
 
 The insertion-delay target follows from the OCV budget. At 5% OCV the launch
 clock is taken 5% late and the capture clock 5% early, so each 100 ps of

@@ -9,9 +9,10 @@ W2 is ``make -j3 signoff THREADS=12 FLOW_THREADS=12 SIGNOFF_FLAGS=--record``
 on a clean work tree of commit 2e99bc0, the first commit with the
 two-level clock gating of specification 7.5 and a tree stage that runs
 with branch gates. ``build/`` was a link to an empty cache folder and HOME
-was empty. It started at 11:58:54 UTC. The run did not reach the sign-off
-command (section 4), so it gives no verdict and wrote no
-``runs/signoff.csv``.
+was empty. It started at 11:58:54 UTC, was stopped in detailed route and
+was resumed from global route's database in the same folder (section 4).
+It is the first routed database of the gated RTL, and its sign-off verdict
+is SIGNOFF FAIL (section 5).
 
 1 Run times
 -----------
@@ -78,8 +79,8 @@ idle), the idle clock network falls from 5.59 to 0.73 mW. With routing's
 factor of about 1.12 the ratio would be about 5.8% routed, which is an
 estimate and not a measurement.
 
-4 Detailed route and stop
--------------------------
+4 Detailed route, resumed
+------------------------
 
 Detailed route started at 15:08. Its first pass ended with 49,158
 violations after 36 min (peak 30.0 GB), the first optimization pass with
@@ -89,15 +90,64 @@ violations after 36 min (peak 30.0 GB), the first optimization pass with
     [INFO DRT-0199]   Number of violations = 11999.
     [INFO DRT-0199]   Number of violations = 10663.
 
-V1's detailed route ended with 0 violations in 3,967 s, so W2's route
-converged far more slowly. Its violations were not analysed. The run was
-stopped by hand in the third optimization pass, because
-the steps left (detailed route, final stage, views, the sign-off command
-and the own checks, about 3 h in V1 and longer here) would not have ended
-within the time set aside for it. No routed database, GDS or view of the
-gated RTL exists yet.
+The run was stopped by hand in the third optimization pass, which had
+reached 3,021 violations at 80%. It was started again at 18:38 UTC with
+the same command in the same work tree and build folder, so make went on
+from global route's database. Detailed route then ran to the end with no
+violation in 8,249 s (V1 3,967 s), and the final stage (392 s), the GDS
+(35 s), the views and the sign-off command followed::
 
-5 Open
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+
+5 Sign-off of the routed database
+---------------------------------
+
+The sign-off command gave::
+
+    SIGNOFF FAIL cholet_rtb (not signed off): 23 passed; failed: equiv,
+    rtl, rebuilt; open: slack, clocks, electrical; not applicable: frozen,
+    antenna, levels, faults, record
+
+The table gives the failed and open checks.
+
+==============  ==============================================================
+check           result
+==============  ==============================================================
+rtl, equiv      16 of 19,333 registers' next states differ from the RTL (16
+                of 19,272 from the synthesized netlist), the gates of the 16
+                payload SRAM macros, and the 16 macro clock pins behind them
+rebuilt         the committed LEF and Liberty views are V1's and differ from
+                the ones built from W2
+slack           setup at SS -126.4 ps, 1,042 of 42,279 endpoints, TNS
+                -25.92 ns, worst ``u_payload_log.g_bank[6].u_bank.read_valid``
+                into ``u_payload_log.read_data[29]``; hold -10.9 ps at TT (6
+                endpoints) and -22.7 ps at FF (127 endpoints, worst into
+                ``u_epoch_tracker.snap_flit[7][8]``)
+clocks          port registers up to 107.4 ps from the mean at SS (105 of
+                419 over 50 ps), 83.7 ps at TT and 68.0 ps at FF, worst
+                ``u_core_reset_sync.rst_out_n``; clock pin slew 173.7 ps at
+                TT, 205 pins over 60 ps
+electrical      slew over Liberty's limit on 137 pins at SS, 30 at TT and 25
+                at FF, worst 0.473 ns at ``place15155/A`` (limit 0.32 ns)
+==============  ==============================================================
+
+The rtl and equiv misses are a fault of the tree stage. It fed each SRAM
+gate from the tree of its branch only when it found the net above the
+gate among the branch roots, and looked it up with a glob match. The bank
+branches' names hold escaped brackets, so the payload macros' gates were
+fed from the core_clk tree and were clocked while their branch gate was
+closed. The bench and gate-level simulation passed, since the macros'
+own enables hold them idle, but the netlist is not the RTL. The fix is in
+record Q3. The bench, coverage, mutants (survivors 5, 10, 12 and 100, as
+in record B3, since W2's commit predates record B4), crossings, gatesim,
+lvs, drc, ir, grid, power, routing and the die-area goal passed. W2's
+figures as the command wrote them with ``--record`` are setup -0.126357
+ns, hold -0.022677 ns, 1.08408e+06 um of wire, 14,030.2 um2 of cell area
+and 76,215 synthesized cells. They stay out of ``runs/signoff.csv``,
+which holds release 1.0's run.
+
+6 Open
 ------
 
 - The tree of the gated RTL misses its targets (record P1): 154.2 ps of
