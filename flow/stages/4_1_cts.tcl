@@ -36,8 +36,12 @@ set cells_placed [placed_cell_count]
 
 # Splits clock pins into groups of at most gate_cluster_size pins that span
 # at most gate_cluster_span um, halving each group across its longer side
-proc split_loads {loads} {
+proc split_loads {loads {size ""} {span ""}} {
     global gate_cluster_size gate_cluster_span
+    if {$size eq ""} {
+        set size $gate_cluster_size
+        set span $gate_cluster_span
+    }
     set xs {}
     set ys {}
     foreach iterm $loads {
@@ -47,7 +51,7 @@ proc split_loads {loads} {
     }
     set width  [micron [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
     set height [micron [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    if {[llength $loads] <= $gate_cluster_size && max($width, $height) <= $gate_cluster_span} {
+    if {[llength $loads] <= $size && max($width, $height) <= $span} {
         return [list $loads]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
@@ -60,7 +64,8 @@ proc split_loads {loads} {
         lappend sorted [lindex $pair 1]
     }
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_loads [lrange $sorted $half end] $size $span]]
 }
 
 proc centre_of {loads} {
@@ -145,6 +150,64 @@ foreach inst [$block getInsts] {
         incr gate_clones
     }
 }
+
+# A branch gate stands at the centre of its leaf gates and registers, where
+# the tree below it starts. Where they span more than the branch span, the
+# gate is copied for each part, since the tree below one gate then took up
+# to 320 ps at SS across 202 um (u_replay_scheduler.u_branch_s1), against
+# about 200 ps for a compact branch, and the deepest branch sets the
+# insertion delay of every register. An SRAM gate stays on the branch
+# gate itself.
+proc drives_macro {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set branch_copies {}
+foreach inst $branch_gates {
+    set output [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && ![drives_macro [$iterm getInst]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set groups [split_loads $loads 100000 $branch_cluster_span]
+    $inst setLocation {*}[centre_of [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block $branch_master "[$inst getName]_part$index"]
+        set copy_net [odb::dbNet_create $block "[$output getName]_part$index"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[centre_of $group]
+        $copy setPlacementStatus PLACED
+        lappend branch_copies $copy
+    }
+}
+set branch_originals [llength $branch_gates]
+set branch_gates [concat $branch_gates $branch_copies]
 connect_supplies
 detailed_placement
 estimate_parasitics -placement
@@ -153,7 +216,7 @@ estimate_parasitics -placement
 set_max_fanout $repair_max_fanout [current_design]
 timed repair_design -max_utilization $cts_utilization
 detailed_placement
-note "Clock gates: [llength $branch_gates] branch gates, $leaf_gates leaf gates, $gate_clones copies added"
+note "Clock gates: $branch_originals branch gates with [llength $branch_copies] copies, $leaf_gates leaf gates, $gate_clones copies added"
 set cells_cloned [placed_cell_count]
 
 # ----------------------------------------------------------------------------
@@ -253,9 +316,63 @@ puts "Tree roots: [join $tree_roots " "]"
 # escaped brackets, and the tree builder then finds none of them (CTS-0056)
 timed clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_roots " "] \
     -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span \
+    -macro_clustering_size $gate_tree_cluster_size -macro_clustering_max_diameter $gate_tree_cluster_span
 
 set_propagated_clock [all_clocks]
+
+# The tree builder stops dividing at 15 sinks a region, and where a
+# branch's registers or gates lie scattered, one leaf buffer drove 14 clock
+# pins up to 126 um away with 148 ps of slew at TT. Each leaf net whose
+# pins lie beyond the leaf reach from its driver gets a buffer for each
+# cluster of them.
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set leaf_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set sinks {}
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+            set sinks {}
+            break
+        }
+        lappend sinks $iterm
+        lassign [$inst getLocation] x y
+        if {[micron [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $clock_leaf_reach} {
+            set far 1
+        }
+    }
+    if {!$far || [llength $sinks] == 0} {
+        continue
+    }
+    foreach group [split_loads $sinks $clock_cluster_size $clock_cluster_span] {
+        incr leaf_buffers
+        set buffer [odb::dbInst_create $block $leaf_master "clkleaf_$leaf_buffers"]
+        set leaf_net [odb::dbNet_create $block "clkleaf_${leaf_buffers}_net"]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        $buffer setLocation {*}[centre_of $group]
+        $buffer setPlacementStatus PLACED
+    }
+}
+note "Leaf buffers added where clock pins lay beyond [format %.0f $clock_leaf_reach] um: $leaf_buffers"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -299,40 +416,218 @@ proc register_arrivals {root} {
     return $means
 }
 
+proc late_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc mean_late_arrival_of {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [late_arrival $iterm]}]
+    }
+    return [expr {$sum / max([llength $iterms], 1)}]
+}
+
+# Late arrival of the registers on a net, empty where it also drives buffers
+proc leaf_arrival {net} {
+    set loads {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set master [[[$load getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            return ""
+        }
+        if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+            lappend loads $load
+        }
+    }
+    if {[llength $loads] == 0} {
+        return ""
+    }
+    return [mean_late_arrival_of $loads]
+}
+
+# Registers below a net, through buffers and gates, with their mean late
+# arrival
+proc mean_below {net} {
+    set arrivals {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|ICG)} $master]} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+                lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+            }
+        }
+    }
+    return [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+}
+
+# The clock port above a net
+proc clock_port_of {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Delay stages go in series in front of a clock pin, placed beside it
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set delay_buffers 0
+proc insert_delay_stages {input count name} {
+    global block delay_master delay_buffers
+    lassign [[$input getInst] getLocation] x y
+    for {set index 1} {$index <= $count} {incr index} {
+        incr delay_buffers
+        set buffer [odb::dbInst_create $block $delay_master "clkdelay_${delay_buffers}_$name"]
+        set net [odb::dbNet_create $block "clkdelay_${delay_buffers}_${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        set input [$buffer findITerm A]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    return $input
+}
+
+# The number of stages is worked out from one measured stage, since each
+# parasitic estimate of the whole block takes about 20 s and stage by stage
+# the balancing took about 30 minutes
+set delay_step ""
+proc stages_for {short} {
+    global delay_step clock_delay_stages_max
+    return [expr {min($clock_delay_stages_max, max(0, int(round($short / $delay_step))))}]
+}
+
 # Gates are the tree's sinks, so their registers are clocked one gate delay
 # and one wire after the ungated registers, which are mostly port and status
 # registers (95 ps at SS without this step). Delay buffers go in front of
 # the ungated part of each tree until the two means agree at SS.
-set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-foreach root $tree_roots {
-    set regs_net [$block findNet "${root}_regs"]
-    if {$regs_net eq "NULL"} {
-        continue
-    }
-    set top_input [[[net_driver $regs_net] getInst] findITerm A]
-    lassign [[[net_driver $regs_net] getInst] getLocation] top_x top_y
-    set stages 0
-    while {$stages < $clock_delay_stages_max} {
-        lassign [register_arrivals [$block findNet $root]] gated_mean ungated_mean
-        puts [format "Tree %s: gated registers %.1f ps, ungated %.1f ps after %d delay stages" \
-            $root $gated_mean $ungated_mean $stages]
-        if {$gated_mean - $ungated_mean < $clock_delay_tolerance} {
-            break
+proc balance_ungated {roots} {
+    global block delay_step clock_delay_tolerance
+    set inputs {}
+    foreach root $roots {
+        set regs_net [$block findNet "${root}_regs"]
+        if {$regs_net eq "NULL"} {
+            continue
         }
-        incr stages
-        set buffer [odb::dbInst_create $block $delay_master "clkdelay_${stages}_$root"]
-        set net [odb::dbNet_create $block "clkdelay_${stages}_${root}_net"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$top_input getNet]
-        [$buffer findITerm Y] connect $net
-        $top_input disconnect
-        $top_input connect $net
-        set top_input [$buffer findITerm A]
-        $buffer setLocation $top_x $top_y
-        $buffer setPlacementStatus PLACED
+        set top_input [[[net_driver $regs_net] getInst] findITerm A]
+        lassign [register_arrivals [$block findNet $root]] gated_mean ungated_mean
+        set short [expr {$gated_mean - $ungated_mean}]
+        puts [format "Tree %s: gated registers %.1f ps, ungated %.1f ps before delay stages" \
+            $root $gated_mean $ungated_mean]
+        if {$ungated_mean == 0.0 || $short < $clock_delay_tolerance} {
+            continue
+        }
+        if {$delay_step eq ""} {
+            set top_input [insert_delay_stages $top_input 1 $root]
+            estimate_parasitics -placement
+            lassign [register_arrivals [$block findNet $root]] gated_mean after_mean
+            set delay_step [expr {$after_mean - $ungated_mean}]
+            note [format "Delay stage: %.1f ps at SS" $delay_step]
+            set short [expr {$gated_mean - $after_mean}]
+        }
+        dict set inputs $root [insert_delay_stages $top_input [stages_for $short] $root]
+    }
+    estimate_parasitics -placement
+
+    # One correction of a stage either way where the estimate missed
+    set corrected 0
+    dict for {root top_input} $inputs {
+        lassign [register_arrivals [$block findNet $root]] gated_mean ungated_mean
+        set short [expr {$gated_mean - $ungated_mean}]
+        if {$short > 0.6 * $delay_step} {
+            insert_delay_stages $top_input 1 $root
+            incr corrected
+        } elseif {$short < -0.6 * $delay_step} {
+            set buffer [$top_input getInst]
+            if {[string match clkdelay_* [$buffer getName]]} {
+                set output [$buffer findITerm Y]
+                set net [$output getNet]
+                set source [$top_input getNet]
+                foreach iterm [$net getITerms] {
+                    if {$iterm ne $output} {
+                        $iterm disconnect
+                        $iterm connect $source
+                    }
+                }
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                incr corrected
+            }
+        }
+    }
+    if {$corrected > 0} {
         estimate_parasitics -placement
     }
+    dict for {root top_input} $inputs {
+        lassign [register_arrivals [$block findNet $root]] gated_mean ungated_mean
+        puts [format "Tree %s: gated registers %.1f ps, ungated %.1f ps after delay stages" \
+            $root $gated_mean $ungated_mean]
+    }
 }
+
+# Within each branch first
+balance_ungated $branch_roots
+
+# Each branch gate is one level of its clock's tree, with the branch's own
+# depth below it, so the branches of one clock are balanced against each
+# other by delay stages in front of the gates' clock pins, up to the latest
+# branch. The tree builder clocks the gates at about the same time, and the
+# branches' depths differ with their size and span.
+proc balance_branches {} {
+    global block branch_gates
+    set means {}
+    foreach inst $branch_gates {
+        set clock [clock_port_of [[$inst findITerm CLK] getNet]]
+        dict set means $clock $inst [mean_below [[$inst findITerm GCLK] getNet]]
+    }
+    set inputs {}
+    dict for {clock gates} $means {
+        set latest [tcl::mathfunc::max {*}[dict values $gates]]
+        dict for {inst mean} $gates {
+            set count [stages_for [expr {$latest - $mean}]]
+            puts [format "Branch %s: %.1f ps, %d delay stages to %.1f" [$inst getName] $mean $count $latest]
+            if {$count > 0} {
+                insert_delay_stages [$inst findITerm CLK] $count [$inst getName]
+            }
+        }
+        dict set inputs $clock $latest
+    }
+    estimate_parasitics -placement
+    return $inputs
+}
+set branch_targets [balance_branches]
+foreach inst $branch_gates {
+    set clock [clock_port_of [[$inst findITerm CLK] getNet]]
+    note [format "Branch %-52s %s %7.1f ps at SS, target %7.1f" [$inst getName] $clock \
+        [mean_below [[$inst findITerm GCLK] getNet]] [dict get $branch_targets $clock]]
+}
+
+# Then the ungated registers of each clock against its branches
+balance_ungated [lrange $tree_roots [llength $branch_roots] end]
 
 # The tree builder hung u_replay_scheduler.message_select[1] on
 # clknet_3_4_0_net126_regs, a level-3 net that drives four leaf buffers and
@@ -356,7 +651,7 @@ proc leaf_nets_below {net} {
                 lappend below $output
             }
         }
-        if {[llength $below] == 0 && $current ne $net} {
+        if {[llength $below] == 0 && $current ne $net && [leaf_arrival $current] ne ""} {
             lappend leaves $current
         }
         lappend pending {*}$below
@@ -584,11 +879,6 @@ proc tree_above_leaves {root} {
 set core_tree [tree_above_leaves [[$block findBTerm core_clk] getNet]]
 puts "core_clk tree: [expr {[llength $core_tree] / 2}] nets above the leaves"
 
-proc late_arrival {iterm} {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [get_property $pin arrival_max_rise]
-}
-
 proc mean_late_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -693,6 +983,15 @@ foreach round {1 2 3} {
         dict set macro_gates $name miss $miss
         if {![dict exists $gate best] || abs($miss) < abs([lindex [dict get $gate best] 1])} {
             dict set macro_gates $name best [list [[[dict get $gate tap] findITerm A] getNet] $miss]
+        }
+
+        # A branch whose gate has delay stages in front of it can be too
+        # late for its macros: every net of the record log's branch tree
+        # clocked its macros 170 to 190 ps after their registers. The
+        # macro is then fed from the core tree, whose nets arrive earlier.
+        if {$round == 1 && $miss > $macro_tap_late && [dict get $gate tree] ne $core_tree} {
+            dict set macro_gates $name tree $core_tree
+            puts [format "SRAM clock of %s %.1f ps late on its branch, fed from the core tree" $name $miss]
         }
     }
 }
@@ -822,35 +1121,6 @@ proc clock_root {net} {
         }
         set net [[[$driver getInst] findITerm A] getNet]
     }
-}
-
-proc mean_late_arrival_of {iterms} {
-    set sum 0.0
-    foreach iterm $iterms {
-        set sum [expr {$sum + [late_arrival $iterm]}]
-    }
-    return [expr {$sum / max([llength $iterms], 1)}]
-}
-
-# Late arrival of the registers on a net, empty where it also drives buffers
-proc leaf_arrival {net} {
-    set loads {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-            continue
-        }
-        set master [[[$load getInst] getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
-            return ""
-        }
-        if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-            lappend loads $load
-        }
-    }
-    if {[llength $loads] == 0} {
-        return ""
-    }
-    return [mean_late_arrival_of $loads]
 }
 
 # The SRAM taps load the tree nets above bank 6, whose gates then clock their

@@ -19,6 +19,20 @@ set clock_root_buffer   BUFx12_ASAP7_75t_R
 set clock_cluster_size  12
 set clock_cluster_span  40.0
 
+# The tree builder clusters gates as it does macros, and took up to four
+# within 168 um by default. The branch gates' clock pins then saw up to
+# 154 ps of slew at TT, and every branch region inherits it.
+set gate_tree_cluster_size  4
+set gate_tree_cluster_span  30.0
+
+# A branch gate is copied for each part of its loads that spans this much
+set branch_cluster_span     60.0
+
+# Clock pins farther than the reach from their leaf buffer get a buffer of
+# their own cluster
+set clock_leaf_reach        45.0
+set clock_leaf_buffer       BUFx8_ASAP7_75t_R
+
 # Delay buffers in front of the ungated registers' part of each tree, until
 # its mean late arrival is within the tolerance of the gated registers'
 set clock_delay_buffer      BUFx4_ASAP7_75t_R
@@ -35,6 +49,7 @@ set macro_clock_lead    85.0
 set macro_tap_reach     150.0
 set macro_gate_cell     ICGx5_ASAP7_75t_R
 set macro_tap_buffer    BUFx16f_ASAP7_75t_R
+set macro_tap_late      40.0
 
 set hold_margin         10.0
 
