@@ -1326,7 +1326,9 @@ note [format "Port registers: %d moved, %d gate copies, %d still over %.0f ps at
     $balance_moves [llength $kept] [llength $port_off] $port_balance_tolerance]
 
 # The tree keeps its cells through repair: clock buffers stay RVT and sized
-# as the tree builder left them.
+# as the tree builder left them. Clock gates are left free, since repair
+# buffers their enable nets, and on a dont_touch gate it stops with
+# ODB-0370 when it moves the gate's ENA pin to a new buffer.
 foreach clock_port {core_clk link_clk} {
     set pending [list [[$block findBTerm $clock_port] getNet]]
     while {[llength $pending] > 0} {
@@ -1337,7 +1339,9 @@ foreach clock_port {core_clk link_clk} {
             if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
                 continue
             }
-            $inst setDoNotTouch 1
+            if {![string match ICG* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+            }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
