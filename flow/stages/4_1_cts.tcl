@@ -946,13 +946,34 @@ dict for {name gate} $macro_gates {
     set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
     set tap_output [odb::dbNet_create $block sram_clock_tap_$index]
     [$tap findITerm Y] connect $tap_output
-    $pin connect $tap_output
     dict set macro_gates $name tap $tap
+    dict set macro_gates $name tree $core_tree
+
+    # A macro behind a branch gate keeps it, through a copy of the branch
+    # gate beside its own gate, fed from the core tree. The branch's own
+    # tree comes after the delay stages in front of the branch gate, and
+    # clocked the record log's macros 170 to 190 ps after their registers.
+    # Fed from the core tree without the copy, the payload macros' gates
+    # were clocked while their branch was closed, and sign-off's equiv
+    # check found their state unequal to the RTL (run W2).
     set source [dict get $gate source]
-    if {[$source getName] eq "core_clk" || [lsearch $branch_roots [$source getName]] < 0} {
-        dict set macro_gates $name tree $core_tree
+    set source_driver [net_driver $source]
+    if {$source_driver ne "" && [$source_driver getInst] in $branch_gates} {
+        set branch [$source_driver getInst]
+        set copy [odb::dbInst_create $block $gate_master "[$branch getName]_sram$index"]
+        set copy_net [odb::dbNet_create $block "sram_clock_branch_$index"]
+        $copy_net setSigType CLOCK
+        foreach term {ENA SE} {
+            [$copy findITerm $term] connect [[$branch findITerm $term] getNet]
+        }
+        [$copy findITerm CLK] connect $tap_output
+        [$copy findITerm GCLK] connect $copy_net
+        $pin connect $copy_net
+        $copy setLocation {*}[[$pin getInst] getLocation]
+        $copy setPlacementStatus PLACED
+        dict set macro_gates $name branch_copy $copy
     } else {
-        dict set macro_gates $name tree [tree_above_leaves $source]
+        $pin connect $tap_output
     }
     dict set macro_gates $name target \
         [expr {[mean_late_arrival [dict get $gate registers]] - $macro_clock_lead}]
@@ -985,14 +1006,6 @@ foreach round {1 2 3} {
             dict set macro_gates $name best [list [[[dict get $gate tap] findITerm A] getNet] $miss]
         }
 
-        # A branch whose gate has delay stages in front of it can be too
-        # late for its macros: every net of the record log's branch tree
-        # clocked its macros 170 to 190 ps after their registers. The
-        # macro is then fed from the core tree, whose nets arrive earlier.
-        if {$round == 1 && $miss > $macro_tap_late && [dict get $gate tree] ne $core_tree} {
-            dict set macro_gates $name tree $core_tree
-            puts [format "SRAM clock of %s %.1f ps late on its branch, fed from the core tree" $name $miss]
-        }
     }
 }
 dict for {name gate} $macro_gates {
@@ -1307,10 +1320,11 @@ dict for {copy info} $copies {
         [$net getName] [llength [dict get $info group]] [dict get $info before] $miss]
 }
 
-# Only the new copies and the SRAM taps are legalized
+# Only the new copies, the SRAM taps and their branch copies are legalized
 set fixed {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $kept && ![string match sram_clock_tap* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $kept && ![string match sram_clock_tap* [$inst getName]]
+        && ![regexp {_sram[0-9]+$} [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend fixed $inst
     }

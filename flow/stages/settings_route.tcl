@@ -49,7 +49,6 @@ set macro_clock_lead    85.0
 set macro_tap_reach     150.0
 set macro_gate_cell     ICGx5_ASAP7_75t_R
 set macro_tap_buffer    BUFx16f_ASAP7_75t_R
-set macro_tap_late      40.0
 
 set hold_margin         10.0
 
