@@ -54,6 +54,12 @@ W2     8         placed    +1.6          0          .           .         53.4% 
 W2     8         cts       -52.5         .          -78.2       .         .         .    .           86,380      w2_gated_run.rst
 W2     8         grt       -118.7        .          -17.5       0         .         .    .           .           w2_gated_run.rst (stopped in detailed route)
 Q2     8         cts       .             .          .           .         .         .    .           .           p1_gated_tree.rst (trial, before repair)
+W2     8         routed    -126.4        -25.92     -22.7       0         .         0    14,030      .           w2_gated_run.rst (resumed, SIGNOFF FAIL)
+Q3     8         cts       -406.7        .          -159.6      .         .         .    .           81,249      q3_branch_balance.rst (trial, before repair)
+Q4     8         cts       -241.8        .          .           .         .         .    .           81,723      q3_branch_balance.rst (trial, before repair)
+Q5     8         cts       -4.1          .          +3.2        .         .         .    .           83,657      q3_branch_balance.rst
+Q5     8         grt       -112.0        .          -17.7       0         .         .    .           84,963      q3_branch_balance.rst
+Q6     8         cts       .             .          .           .         .         .    .           .           q3_branch_balance.rst (trial, before repair)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -63,7 +69,9 @@ extraction, which reads N1c's global-route database 31.7 ps worse in setup
 at SS than the platform's values do. E3's figure is after repair and
 before routing, on the flow's former extraction. P1 is the first run of the
 gated RTL (specification 7.5), and its figures were read from logs that
-were not kept. W2 repeated P1's tree exactly.
+were not kept. W2 repeated P1's tree exactly, and its routed figures are
+the sign-off command's. Q3 to Q6 ran on W2's placement; Q3 and Q4 give
+setup and hold before repair.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between
