@@ -147,16 +147,38 @@ ns, hold -0.022677 ns, 1.08408e+06 um of wire, 14,030.2 um2 of cell area
 and 76,215 synthesized cells. They stay out of ``runs/signoff.csv``,
 which holds release 1.0's run.
 
+The own checks that ``make signoff`` runs after the command passed on
+W2's final database: scan-shift (16 chains of up to 1,202 flops, 0
+mismatches), reset-check, layout-report (SLVT 7.3% of 87,664 logic cells,
+limit 32%), gds-layers and power-check. The power check is the first on a
+routed database of the gated RTL, with the extracted parasitics, at TT::
+
+    power (mW), TT                     internal  switching    leakage      total
+    full load, standard cells            14.554     16.446      0.118     31.118
+    full load, of which clock network      3.725      5.342      0.001      9.068
+    idle, standard cells                  1.003      0.787      0.140      1.929
+    idle, of which clock network          0.454      0.787      0.002      1.243
+    clock network share                    29.1 %  full load, 64.4 % idle
+    idle / full load                       6.20 %  (limit 15 %)
+    power-check PASS
+
+Routing took the ratio from 5.16% at the tree stage to 6.20%, a factor of
+1.20 against the 1.12 that the budget assumed (specification 7.5.8). The
+16 payload SRAM gates that were clocked from the ungated tree switch in
+the idle window here as well, so a netlist with the fault fixed will read
+somewhat differently.
+
 6 Open
 ------
 
-- The tree of the gated RTL misses its targets (record P1): 154.2 ps of
-  clock pin slew at the branch gates, 21 port registers over 50 ps at SS
-  and 5,311 hold buffers. Global route then reads -118.7 ps of setup.
-- The tree stage and global route together take 2 h 45 min. The delay
-  stages can be counted from one measured stage (trials Q1 and Q2 in
-  record P1), which saves about 28 minutes.
-- The idle power limit, the views, the rebuilt check and the sign-off
-  verdict on the gated RTL wait for a complete run.
-- Detailed route of the gated RTL converged slowly (10,663 violations after
-  the second optimization pass) and the cause is not known.
+- rtl and equiv fail on the 16 payload SRAM gates; the tree stage is fixed
+  (record Q3) and has not been through a routed run since.
+- Setup at SS -126.4 ps, hold at FF -22.7 ps, port-register skew 107.4 ps,
+  clock pin slew 173.7 ps and 137 slew misses at SS, on W2's tree. The tree
+  stage that followed (record Q3) changes the clock figures and was judged
+  at global route only.
+- Detailed route took 8,249 s, twice V1's, and the cause of its slow first
+  passes is not known.
+- The rebuilt check compares the committed views, which are release 1.0's,
+  with W2's and fails. The views are left at release 1.0's until a run of
+  the present flow is routed.

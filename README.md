@@ -11,7 +11,8 @@ sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 Release 1.0 (commit 397ff4c) is **not signed off**: its sign-off run V1
 misses setup and hold, clock skew and slew, and signal slew, as listed
 below. The RTL has since gained two-level clock gating for the idle power
-limit, and no complete run of it has finished yet.
+limit. Its first complete run, W2, meets the idle power limit on the
+routed database (6.20% of full load) and is not signed off either.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="480">
 
@@ -86,17 +87,25 @@ Open, each with its figure and cause in `signoff/pending`:
 - idle power: 23.03% of full load in V1 (limit 15%), the clock network
   82.8% of idle power. The two-level gating of specification 7.5 is in the
   RTL since V1 (findings G1 to G23 in the design review), with the bench,
-  coverage and mutants passing, the bench phases from full idle included
-  (records B3 and B4). Run W2, `make signoff` from a clean checkout of
-  commit 2e99bc0, built the tree of the gated RTL, and the power check on
-  that tree stage's database reads 5.16% with placement parasitics (budget
-  13.4% there). W2 was stopped in detailed route, so the limit, which is
-  judged routed, is not yet measured.
-- clock tree of the gated RTL: the branch gates hang four to a leaf
-  buffer of the register tree, with 154.2 ps of clock pin slew at TT and
-  21 port registers over 50 ps at SS. Global route then reads -118.7 ps of
-  setup at SS (records P1 and W2, with two trials of another trunk that
-  did worse).
+  coverage and mutants passing (records B3 and B4). Run W2, `make signoff`
+  from a clean checkout of commit 2e99bc0, resumed once in detailed route,
+  reads 6.20% on its routed database with extracted parasitics
+  (power-check pass, record W2). The tree stage since then adds delay
+  stages and branch copies that read 8.91% at the tree stage (record Q3),
+  so the limit has to be judged again on the next routed run.
+- rtl and equiv on W2: the tree stage of W2 fed the 16 payload SRAM gates
+  from the ungated tree, so they were clocked while their branch was
+  closed and both checks failed on them. The stage now clocks them through
+  a copy of their branch gate (record Q3), not yet through a routed run.
+- clock tree of the gated RTL: in W2 the branch gates hung four to a leaf
+  buffer, and the routed run read port registers up to 107.4 ps off the
+  mean and 173.7 ps of clock pin slew at TT, with -126.4 ps of setup at SS
+  (SIGNOFF FAIL). The tree stage now copies wide branch gates and balances
+  the branches against each other; on W2's placement it reads every port
+  register within 50 ps, a few clock pins just over 60 ps, and -4.1 ps of
+  setup at the tree stage, but -112.0 ps at global route, where the
+  combiner's write paths to the east SRAMs now limit setup (records Q3 to
+  Q6).
 - view check: at SS V1's timing models read the in_ and eg_ setup slack
   28.6 and 25.8 ps worse than flat timing, over the 20 ps tolerance. The
   models counted each output's 10 fF load twice, and their single
