@@ -380,8 +380,14 @@ and what has been run.
        it hangs the branch gates on leaves of the register tree, four to a
        buffer. At SS the core_clk mean is 603.7 ps with 285.9 ps of spread,
        21 port registers lie over 50 ps, the branch gates' clock pins see
-       154.2 ps of slew at TT, and setup reads -118.7 ps at global route.
-       Two other trunks were tried (Q1, Q2) and did worse. The balancing of the
+       154.2 ps of slew at TT, and setup reads -118.7 ps at global route;
+       routed, W2 read 107.4 ps of port-register skew and -126.4 ps of
+       setup. Two other trunks were tried (Q1, Q2) and did worse. The stage
+       now copies wide branch gates and balances the branches against each
+       other with delay stages in front of their gates (Q3 to Q6): mean
+       618.9 ps and spread 142.3 ps at SS, no port register over 50 ps,
+       -4.1 ps of setup at the tree stage and -112.0 ps at global route,
+       not yet routed. The balancing of the
        always-clocked registers is left to the tree stage and does not use
        enable-tied gates, because the flow's OpenSTA passes no rising edge
        through an ICG cell whose ENA or SE is held at 1 (specification, section
@@ -421,10 +427,10 @@ and what has been run.
      - medium: the idle target missed at sign-off
      - The limit is judged on the routed database only, and the budget at
        placement is 13.4% of full load (section 7.5.8).
-     - Partly run: the power check on the tree stage's database of run W2
-       reads 5.16% with placement parasitics, under the 13.4% budget. The
-       routed database of the gated RTL does not exist yet, so the limit
-       itself is not yet judged.
+     - Run: the power check reads 5.16% on the tree stage's database of run
+       W2 and 6.20% on its routed database, a factor of 1.20. The tree stage
+       that followed reads 8.91% at the tree stage (Q4), and its routed
+       figure is not yet measured.
    * - G5
      - A link reset alone at full idle while the FIFO holds five flits
        (``eg_ready`` low). If the core enables are forced on only by the
