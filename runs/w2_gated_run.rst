@@ -150,7 +150,11 @@ which holds release 1.0's run.
 The own checks that ``make signoff`` runs after the command passed on
 W2's final database: scan-shift (16 chains of up to 1,202 flops, 0
 mismatches), reset-check, layout-report (SLVT 7.3% of 87,664 logic cells,
-limit 32%), gds-layers and power-check. The power check is the first on a
+limit 32%), gds-layers, view-check and power-check. The view check built
+the block through W2's LEF and timing models and read every interface
+within 13.2 ps of flat timing at SS (ack_ input hold) and 9.7 ps at FF
+(tolerance 20 ps), with 687 LEF pins equal to the RTL ports; it is the
+first pass of the models as fixed in record H1. The power check is the first on a
 routed database of the gated RTL, with the extracted parasitics, at TT::
 
     power (mW), TT                     internal  switching    leakage      total
