@@ -172,6 +172,11 @@ Routing took the ratio from 5.16% at the tree stage to 6.20%, a factor of
 the idle window here as well, so a netlist with the fault fixed will read
 somewhat differently.
 
+The final stage's picture of W2's routed database, scaled by
+``scripts/layout_picture.py``, is ``doc/images/routed_w2.png``. It shows
+the floorplan of V1 with the same empty corners beside the macro rows
+(record C1).
+
 6 Open
 ------
 
