@@ -154,7 +154,9 @@ limit 32%), gds-layers, view-check and power-check. The view check built
 the block through W2's LEF and timing models and read every interface
 within 13.2 ps of flat timing at SS (ack_ input hold) and 9.7 ps at FF
 (tolerance 20 ps), with 687 LEF pins equal to the RTL ports; it is the
-first pass of the models as fixed in record H1. The power check is the first on a
+first pass of the models as fixed in record H1. Each own check's
+self-test failed on its bad input, as it must (six self-tests pass).
+``make signoff`` ended with status 2, from the command's verdict. The power check is the first on a
 routed database of the gated RTL, with the extracted parasitics, at TT::
 
     power (mW), TT                     internal  switching    leakage      total
