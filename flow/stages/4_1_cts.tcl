@@ -79,6 +79,56 @@ proc centre_of {loads} {
     return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
+# A point inside a macro row, on a macro or in a channel between two macros
+# of the row, moves to the row's edge that faces the core's centre. Over the
+# macros M6 is the only free horizontal layer, and in run X1 a branch gate in
+# the channel of bank 6 (y 60 um) shared a leaf net with a delay stage of
+# bank 7 70 um away: global route took that net around the macros (243 um
+# against 70 um between its pins), its wire delay rose from 7 ps under the
+# placement estimate to 59 ps, and the branches below it were clocked about
+# 105 ps late. A gate at the row's edge reaches its channel vertically.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set core_box [$block getCoreArea]
+set core_mid_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+proc out_of_macro_rows {x y} {
+    global macro_boxes core_mid_y macro_channel_width macro_row_margin
+    set left ""
+    set right ""
+    set inside ""
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$y < $y0 || $y > $y1} {
+            continue
+        }
+        if {$x >= $x0 && $x <= $x1} {
+            set inside $box
+        } elseif {$x1 < $x && ($left eq "" || $x1 > [lindex $left 2])} {
+            set left $box
+        } elseif {$x0 > $x && ($right eq "" || $x0 < [lindex $right 0])} {
+            set right $box
+        }
+    }
+    set row $inside
+    if {$row eq "" && $left ne "" && $right ne ""
+        && [micron [expr {[lindex $right 0] - [lindex $left 2]}]] <= $macro_channel_width} {
+        set row [expr {$x - [lindex $left 2] < [lindex $right 0] - $x ? $left : $right}]
+    }
+    if {$row eq ""} {
+        return [list $x $y]
+    }
+    lassign $row x0 y0 x1 y1
+    if {($y0 + $y1) / 2 < $core_mid_y} {
+        return [list $x [expr {$y1 + [dbu $macro_row_margin]}]]
+    }
+    return [list $x [expr {$y0 - [dbu $macro_row_margin]}]]
+}
+
 # A branch gate drives leaf gates. It is one level of its region's tree and
 # gets a tree of its own below it, so it is sized up and never cloned: each
 # copy's clock pin would switch whenever its branch is open.
@@ -187,7 +237,7 @@ foreach inst $branch_gates {
         continue
     }
     set groups [split_loads $loads 100000 $branch_cluster_span]
-    $inst setLocation {*}[centre_of [lindex $groups 0]]
+    $inst setLocation {*}[out_of_macro_rows {*}[centre_of [lindex $groups 0]]]
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
@@ -201,7 +251,7 @@ foreach inst $branch_gates {
             $iterm disconnect
             $iterm connect $copy_net
         }
-        $copy setLocation {*}[centre_of $group]
+        $copy setLocation {*}[out_of_macro_rows {*}[centre_of $group]]
         $copy setPlacementStatus PLACED
         lappend branch_copies $copy
     }
@@ -373,6 +423,25 @@ foreach net [$block getNets] {
     }
 }
 note "Leaf buffers added where clock pins lay beyond [format %.0f $clock_leaf_reach] um: $leaf_buffers"
+proc clock_cells_in_macro_rows {} {
+    global block
+    set count 0
+    set total 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(clkbuf_|clkdelay_|sram_clock_tap_)} $name] && !([string match ICG* $master] && [regexp {u_branch|_part[0-9]+$} $name])} {
+            continue
+        }
+        incr total
+        lassign [$inst getLocation] x y
+        if {[out_of_macro_rows $x $y] ne [list $x $y]} {
+            incr count
+        }
+    }
+    return "$count of $total"
+}
+note "Tree buffers and branch gates in the macro rows: [clock_cells_in_macro_rows]"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -931,7 +1000,7 @@ proc tap_net {gate wanted tree} {
 proc place_tap {tap net gate} {
     lassign [[[net_driver $net] getInst] getLocation] driver_x driver_y
     lassign [[$gate getInst] getLocation] gate_x gate_y
-    $tap setLocation [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]
+    $tap setLocation {*}[out_of_macro_rows [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]]
     $tap setPlacementStatus PLACED
 }
 
@@ -1532,6 +1601,7 @@ note [format "Clock pin slew at TT: worst %.1f ps at %s, %d pins over %.0f" $wor
 
 # SRAM clocks against the registers that talk to each macro
 note ""
+note "Tree cells in the macro rows after the stage: [clock_cells_in_macro_rows]\n"
 note "SRAM clock lead on their registers (ps; target $macro_clock_lead)"
 dict for {name gate} $macro_gates {
     set sums {}

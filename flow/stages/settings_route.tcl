@@ -28,6 +28,12 @@ set gate_tree_cluster_span  30.0
 # A branch gate is copied for each part of its loads that spans this much
 set branch_cluster_span     60.0
 
+# Branch gates, their copies and the SRAM clock taps stay out of the macro
+# rows: a point in a channel no wider than this between two macros of a row
+# moves to the row's edge that faces the core's centre, this far from it
+set macro_channel_width     20.0
+set macro_row_margin        2.0
+
 # Clock pins farther than the reach from their leaf buffer get a buffer of
 # their own cluster
 set clock_leaf_reach        45.0
