@@ -386,8 +386,13 @@ and what has been run.
        now copies wide branch gates and balances the branches against each
        other with delay stages in front of their gates (Q3 to Q6): mean
        618.9 ps and spread 142.3 ps at SS, no port register over 50 ps,
-       -4.1 ps of setup at the tree stage and -112.0 ps at global route,
-       not yet routed. The balancing of the
+       -4.1 ps of setup at the tree stage and -112.0 ps at global route.
+       Routed with the gates kept out of the macro rows (run X2, record
+       X2), port registers are within 50 ps except two at SS (63.2 ps) and
+       one at TT (50.9 ps), setup reads -59.8 ps at SS, the worst path
+       between two copies of one branch gate clocked 104.9 ps apart after
+       routing, and 129 clock pins exceed 60 ps of slew at TT. The
+       balancing of the
        always-clocked registers is left to the tree stage and does not use
        enable-tied gates, because the flow's OpenSTA passes no rising edge
        through an ICG cell whose ENA or SE is held at 1 (specification, section
@@ -429,8 +434,9 @@ and what has been run.
        placement is 13.4% of full load (section 7.5.8).
      - Run: the power check reads 5.16% on the tree stage's database of run
        W2 and 6.20% on its routed database, a factor of 1.20. The tree stage
-       that followed reads 8.91% at the tree stage (Q4), and its routed
-       figure is not yet measured.
+       that followed reads 8.91% at the tree stage (Q4) and 10.30% on the
+       routed database of run X2 (power-check pass, idle clock network
+       2.70 mW against W2's 1.24 mW).
    * - G5
      - A link reset alone at full idle while the FIFO holds five flits
        (``eg_ready`` low). If the core enables are forced on only by the

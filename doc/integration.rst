@@ -14,13 +14,13 @@ and the link layer on the east. Ports, formats and registers are given in
 the document *cholet_rtb interface*, and the design in *cholet_rtb
 specification*.
 
-The block is **not signed off**. The figures below come from release 1.0's
-run V1 (``make signoff`` from a clean checkout of commit 397ff4c), read
-from its final database, its extracted parasitics and its sign-off checks.
-V1's verdict was SIGNOFF FAIL, with setup and hold, clock skew and slew and
-signal slew open and the crossing check failed on a stale configuration
-entry (document *Runs*, record V1). The hand-off views in ``views/`` are
-V1's, written before the timing model fixes of section 9.
+The block is **not signed off**. The figures below come from run X2
+(``make signoff`` from a clean checkout of commit 3b803f1), read from its
+final database, its extracted parasitics and its sign-off checks, unless a
+figure names release 1.0's run V1 (commit 397ff4c). X2's verdict was
+SIGNOFF FAIL, with setup at SS, clock skew and slew and signal slew open,
+and the rebuilt check failed on the views then committed (document *Runs*,
+record X2). The hand-off views in ``views/`` are X2's.
 
 1 Outline and layers
 ====================
@@ -32,7 +32,7 @@ item                       value
 =========================  ==================================================
 die, frozen outline        341.28 x 214.11 µm (73,071 µm²), long east to west
 core                       core margin 1.08 µm on every side
-placed cells               82,617 standard cells and 20 macros (V1, routed)
+placed cells               84,320 standard cells and 20 macros (X2, routed)
 routing layers             M1 to M7, no shape on V7, M8, V8, M9 or above
 pin layers                 M4 on west and east, M5 on south
 supply                     VDD and VSS on M7 straps, 0.70 V typical
@@ -100,7 +100,7 @@ link_clk    1000 ps    10,000 ps     asynchronous to core_clk in func,
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, so the top balances each clock to the insertion delay
-below. The figures are from ``scripts/layout/clock_report.tcl`` on V1's
+below. The figures are from ``scripts/layout/clock_report.tcl`` on X2's
 final database with its extracted parasitics, func mode, propagated clocks
 (register arrivals midway between early and late, as the sign-off command
 takes them, without macros and clock gates). The table gives the insertion
@@ -110,24 +110,26 @@ delay of the registers and how far the port registers stand from the mean.
 clock       corner  registers  mean (ps)        least to most    port registers
                                                 (ps)             from the mean (ps)
 ==========  ======  =========  ===============  ===============  ==================
-core_clk    SS      18,899     601.9            551.0 to 771.1   -43.3 to +97.4
-core_clk    TT      18,899     418.3            378.2 to 566.4   -35.4 to +84.4
-core_clk    FF      18,899     316.6            283.0 to 448.8   -30.7 to +74.1
-link_clk    SS      310        478.3            421.5 to 557.5   -56.8 to +79.0
-link_clk    TT      310        321.0            279.7 to 392.2   -41.4 to +71.0
-link_clk    FF      310        234.1            201.7 to 299.2   -32.5 to +64.9
+core_clk    SS      18,931     600.5            553.0 to 706.4   -47.5 to +41.1
+core_clk    TT      18,931     419.6            383.7 to 504.3   -29.6 to +42.9
+core_clk    FF      18,931     318.2            288.2 to 391.4   -22.3 to +41.1
+link_clk    SS      313        537.8            517.9 to 570.9   -15.8 to +33.1
+link_clk    TT      313        373.5            344.6 to 390.4   -24.9 to +16.8
+link_clk    FF      313        281.0            247.9 to 296.1   -29.0 to +15.1
 ==========  ======  =========  ===============  ===============  ==================
 
 The table takes the registers of the four interfaces' ports. With the
-scan ports and resets as well, the latest core_clk port register is
-``u_payload_log.g_bank[7].u_bank.buffer_hit_q``, +169.3 ps from the mean at
-SS, +148.1 ps at TT and +131.7 ps at FF, and link_clk is unchanged.
+scan ports and resets as well, and against the mean of the port registers,
+the latest core_clk port register is
+``u_payload_log.g_bank[6].u_bank.read_data[126]``, +84.9 ps at SS, +60.4 ps
+at TT and +47.5 ps at FF, and link_clk stays within 34.1 ps.
 
 The limit on the port registers is 50 ps (5% of the period) from the mean
-at every corner, and V1 misses it on both clocks at all three corners. The
-sign-off command's clocks check reads the same (17 of 419 core_clk and 27
-of 276 link_clk port registers over at SS), so a top balanced to the mean
-sees up to 152 ps more skew on the latest core_clk port registers of V1.
+at every corner. The sign-off command's clocks check finds 2 of 419 core_clk
+port registers over it at SS (63.2 ps) and 1 at TT (50.9 ps) in X2, and none
+on link_clk (release 1.0's V1: 17 of 419 and 27 of 276 over at SS, up to
+152 ps). Clock pin slew at TT reaches 112.0 ps on 129 pins in X2, all behind
+leaf gate copies, against the limit of 60 ps.
 
 The SRAM clock pins are hung on the tree ahead of their bank's registers,
 so that each macro is clocked earlier than the registers that talk to it
@@ -137,13 +139,13 @@ table gives the lead over the 20 macros.
 ======  =========  =========  =========  =====================================
 corner  least      mean       most       least at
 ======  =========  =========  =========  =====================================
-SS      76.7 ps    105.1 ps   186.3 ps   u_record_log.g_macro[0].u_sram
-TT      50.8 ps    71.6 ps    132.0 ps   u_payload_log.g_bank[2].u_bank.u_sram_lo
-FF      33.2 ps    53.0 ps    101.5 ps   the same macro
+SS      62.3 ps    90.3 ps    123.5 ps   u_payload_log.g_bank[7].u_bank.u_sram_hi
+TT      45.5 ps    63.3 ps    84.4 ps    u_payload_log.g_bank[1].u_bank.u_sram_lo
+FF      31.5 ps    47.5 ps    63.4 ps    the same macro
 ======  =========  =========  =========  =====================================
 
 The lead of each macro at each corner is in the report of
-``clock_report.tcl`` (``make clock-report``), which was run on V1 with 2
+``clock_report.tcl`` (``make clock-report``), which was run on X2 with 2
 threads.
 
 4 Resets
@@ -234,25 +236,22 @@ In shift mode ``scan_en`` is 1, both resets are released and both clocks
 run at 100 MHz from the tester (10,000 ps, section 5). ``scan_en`` also
 drives the test enable of every clock gate, so every register is clocked
 in shift. The chain of ``scan_in[i]`` ends at ``scan_out[i]``. The table gives
-the chains after the clock tree of N1 (``reports/scan_chains_cts.txt``). In
-V1 the 19,198 scan flops stand 1,199 or 1,200 to a chain, with the same
-ports and the same lockup latch in chain 0.
+the chains after the clock tree of X2 (``reports/scan_chains_cts.txt``), as
+``make scan-shift`` traced them in the final netlist.
 
 =========  =====================  ==================  =====================
 chain      ports                  scan flops          lockup latch
 =========  =====================  ==================  =====================
-0          scan_in[0], scan_out   1,196 (303 on       scan_lockup_0
-           [0]                    link_clk, 893 on    (DLLx1_ASAP7_75t_R)
+0          scan_in[0], scan_out   1,203 (306 on       scan_lockup_0
+           [0]                    link_clk, 897 on    (DLLx1_ASAP7_75t_R)
                                   core_clk)
-1 to 5     scan_in[1..5],         1,196 each          none
-           scan_out[1..5]
-6 to 15    scan_in[6..15],        1,195 each          none
-           scan_out[6..15]
+1 to 15    scan_in[1..15],        1,202 each          none
+           scan_out[1..15]
 =========  =====================  ==================  =====================
 
-The chains hold 19,126 scan flops. The link_clk flops lead chain 0, and the
+The chains hold 19,233 scan flops. The link_clk flops lead chain 0, and the
 lockup latch, clocked by the last link_clk flop's clock, passes the chain
-to its core_clk part. A pattern therefore needs 1,196 shift cycles, 119.6 µs
+to its core_clk part. A pattern therefore needs 1,203 shift cycles, 120.3 µs
 at 100 MHz. The flops of the reset synchronizers have an asynchronous reset
 and are not in the chains. ``make scan-shift`` shifts a pattern through each
 chain of the final netlist.
@@ -272,25 +271,25 @@ VDD    45      4.168 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
 VSS    45      3.080 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
 =====  ======  ==========================  ==========================
 
-The sign-off command's ir check of V1, at the typical corner and the
-workload's power, gives the figures below (record *Static IR drop, run V1*,
-``runs/ir_report_v1.rst``).
+The sign-off command's ir check of X2, at the typical corner and the
+workload's power, gives the figures below (record *Static IR drop, run X2*,
+``runs/ir_report_x2.rst``).
 
 =====================================  ==================================
 figure                                 value
 =====================================  ==================================
-power, macros included                 93.0 mW
-current per rail at 0.70 V             133 mA
-mean current per feed point            2.95 mA
-static drop, VDD                       2.19% (15.3 mV)
-static drop, VSS                       2.22% (15.5 mV)
-left of the 3% for the top             0.78% (5.5 mV) on the worse rail
+power, macros included                 95.1 mW
+current per rail at 0.70 V             136 mA
+mean current per feed point            3.02 mA
+static drop, VDD                       1.95% (13.6 mV)
+static drop, VSS                       2.07% (14.5 mV)
+left of the 3% for the top             0.93% (6.5 mV) on the worse rail
 =====================================  ==================================
 
 The limit is 3% per rail for the block and the top together, because their
-drops add. The block takes 2.22% of it when the feed points land directly on
+drops add. The block takes 2.07% of it when the feed points land directly on
 its straps. If the top puts any grid between the package and the block, that
-grid must drop at most 0.78% (5.5 mV), or the 3% must be split between the
+grid must drop at most 0.93% (6.5 mV), or the 3% must be split between the
 two levels and the block judged again against its part.
 
 8 Placing four copies
@@ -354,16 +353,16 @@ parasitics under the name of their corner. The timing models are written
 without the block's port drivers and loads, which the top supplies. The top
 reads each corner's model for max analysis and its early model for min
 analysis, because a model has one clock-to-output arc for each output and
-write_timing_model takes it from the latest path. On V1's database the view
-check then reads every interface's inputs and outputs within 10.4 ps of
-flat timing at SS and FF (document *Runs*, record H1). The Liberty models
+write_timing_model takes it from the latest path. On X2's database the view
+check reads every interface's inputs and outputs within 15.7 ps of flat
+timing at SS and 4.0 ps at FF (tolerance 20 ps; document *Runs*, record
+X2). The Liberty models
 are only as good as the SRAM views behind them (section 10).
 
-The models committed in ``views/`` were written in V1 with the 10 fF output
-load of the block's constraints, which their clock-to-output arcs count
-twice (9.8 to 37.0 ps late at SS and 5.5 to 18.0 ps at FF), and without
-early models, so they must not be used for hold at the outputs. Models built
-by ``make views`` from the same database have neither fault.
+The LEF and the SS, TT and FF models committed in ``views/`` are X2's,
+written by ``make views`` without the output load and each in a session of
+its own corner. The early models are built with them and are not
+committed.
 
 10 Estimates
 ============

@@ -1496,6 +1496,18 @@ the idle power at the tree stage from 5.16% to 8.91% of full load (Q4),
 which is within the budget but leaves the idle clock network at
 1.97 mW. The link_clk mean of about 516 ps misses the 430 ps target.
 
+No branch gate, branch copy or SRAM clock tap stands in a macro row. A
+gate whose loads centre on a macro or in a channel of at most 20 um between
+two macros of a row goes to the row's edge that faces the core's centre, and
+the delay stages in front of it stand beside it. Over the macros M6 is the
+only horizontal layer, and in run X1 a trunk net that joined a branch gate
+in bank 6's channel with bank 7's delay stages was routed 243 um around the
+macros for 70 um between its pins, which clocked both banks about 105 ps
+late at global route. A tap for an SRAM gate in a channel stands in the same
+channel, halfway between the row's edge and the gate. With the gates out of
+the rows, run X2 read -43.9 ps of setup at SS at global route against
+-187.9 ps in X1, and -59.8 ps routed (record X2).
+
 The insertion-delay target follows from the OCV budget. At 5% OCV the launch
 clock is taken 5% late and the capture clock 5% early, so each 100 ps of
 insertion that two registers do not share costs about 10 ps of setup.

@@ -60,6 +60,12 @@ Q4     8         cts       -241.8        .          .           .         .     
 Q5     8         cts       -4.1          .          +3.2        .         .         .    .           83,657      q3_branch_balance.rst
 Q5     8         grt       -112.0        .          -17.7       0         .         .    .           84,963      q3_branch_balance.rst
 Q6     8         cts       .             .          .           .         .         .    .           .           q3_branch_balance.rst (trial, before repair)
+X1     8         cts       -0.6          .          -3.8        .         .         .    .           83,585      x1_row_detours.rst
+X1     8         grt       -187.9        .          -27.3       0         .         .    .           85,765      x1_row_detours.rst (stopped in detailed route)
+X2     8         cts       +0.8          .          -6.3        .         .         .    .           83,789      x2_strip_run.rst
+X2     8         grt       -43.9         .          -9.0        0         .         .    .           84,320      x2_strip_run.rst
+X2     8         routed    -59.8         -10.2      -0.6        0         .         0    13,773      84,320      x2_strip_run.rst (SIGNOFF FAIL)
+X3     8         cts       -1.9          .          +0.3        .         .         .    .           83,951      x2_strip_run.rst (trial, taps in the channels)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -71,7 +77,9 @@ before routing, on the flow's former extraction. P1 is the first run of the
 gated RTL (specification 7.5), and its figures were read from logs that
 were not kept. W2 repeated P1's tree exactly, and its routed figures are
 the sign-off command's. Q3 to Q6 ran on W2's placement; Q3 and Q4 give
-setup and hold before repair.
+setup and hold before repair. X1 and X2 are complete runs from a clean checkout (X1 stopped
+in detailed route); X3 ran the tree stage of commit 640db1d on X2's
+placement. X2's routed figures are the sign-off command's.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

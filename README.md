@@ -11,12 +11,16 @@ sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 Release 1.0 (commit 397ff4c) is **not signed off**: its sign-off run V1
 misses setup and hold, clock skew and slew, and signal slew, as listed
 below. The RTL has since gained two-level clock gating for the idle power
-limit. Its first complete run, W2, meets the idle power limit on the
-routed database (6.20% of full load) and is not signed off either.
+limit. The latest complete run, X2 (`make signoff` from a clean checkout of
+commit 3b803f1, `runs/x2_strip_run.rst`), is not signed off either:
+`SIGNOFF FAIL` with setup at SS -59.8 ps, clock skew and slew, and signal
+slew open, and the rebuilt check failed on the views then committed, which
+were release 1.0's. Its equivalence, rtl, DRC, LVS, IR and routing checks
+pass, and hold is met within 0.6 ps.
 
-<img src="doc/images/routed.png" alt="Routed layout" width="480">
+<img src="doc/images/routed_x2.png" alt="Routed layout" width="480">
 
-The routed design of release 1.0's run V1: the payload banks as
+The routed design of run X2 (commit 3b803f1): the payload banks as
 face-to-face macro pairs in the north and south rows, the record log at the
 east end of the north row, and the logic in the central strip and the west
 and east regions (the final stage's own picture, scaled by
@@ -33,29 +37,32 @@ crossings failed on a configuration entry that named a register the new
 netlist no longer has; slack, clocks, electrical and rebuilt open). The
 release bars (`signoff run --release`) on the same build gave `SIGNOFF
 FAIL` (25 passed; failed: crossings, slack, clocks, electrical, rebuilt). The table gives each target of the specification with V1's
-figure; `runs/signoff.csv` holds V1's figures as the command wrote them
-with `--record`.
+figure and with that of X2, the latest complete run (`make signoff` from a
+clean checkout of commit 3b803f1, `SIGNOFF FAIL`, record
+`runs/x2_strip_run.rst`); `runs/signoff.csv` holds V1's figures as the
+command wrote them with `--record`, and X2's recorded figures are in its
+record.
 
-| target | specification | measured in V1 |
-|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns |
-| hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes |
-| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 152.4 ps at SS (17 of 419 over); link_clk 65.0 ps (27 of 276 over) |
-| clock pin slew at TT | at most 60 ps | 88.8 ps, 56 pins |
-| slew and capacitance | Liberty's limits | slew over the limit on 59 pins at SS, worst 0.441 ns |
-| SLVT share | at most 32% | 7.8% of the logic cells (layout-report) |
-| idle power, clock network included | at most 15% of full load | 23.03% at TT, final netlist, extracted (power-check misses) |
-| static IR drop per rail | at most 3% | VDD 2.19%, VSS 2.22% (`runs/ir_report_v1.rst`) |
-| register state equal to the RTL | rtl check | 19,280 of 19,290 registers proved, 10 on random cycles; pass |
-| replay latency, nack to FIFO input | at most 10 core cycles | 9 (worst over the bench runs) |
-| throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) |
-| starting utilization | 52% | 52.4% at floorplan, 54.4% routed |
-| outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 82,617 placed cells, 20 macros; 75,747 synthesized |
-| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,068,658 µm of signal wire |
-| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.23%, branches 98.04%; mutants 30 of 30, 20 of 20 in control logic |
-| hand-off views | view check within 20 ps | misses at SS: in_ setup 28.6 ps and eg_ setup 25.8 ps from flat timing (tolerance 20 ps); FF within 13.2 ps; 687 LEF pins equal to the RTL ports, on their sides (view-check) |
+| target | specification | measured in V1 | measured in X2 |
+|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns | -59.8 ps, 615 endpoints, TNS -10.2 ns |
+| hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes | -0.6 ps at SS (1 endpoint); met at TT and FF, both modes |
+| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 152.4 ps at SS (17 of 419 over); link_clk 65.0 ps (27 of 276 over) | core_clk 63.2 ps at SS (2 of 419 over), 50.9 ps at TT (1), none at FF; link_clk within |
+| clock pin slew at TT | at most 60 ps | 88.8 ps, 56 pins | 112.0 ps, 129 pins |
+| slew and capacitance | Liberty's limits | slew over the limit on 59 pins at SS, worst 0.441 ns | slew over the limit on 99 pins at SS, worst 0.410 ns |
+| SLVT share | at most 32% | 7.8% of the logic cells (layout-report) | 7.0% of the logic cells (layout-report) |
+| idle power, clock network included | at most 15% of full load | 23.03% at TT, final netlist, extracted (power-check misses) | 10.30% at TT, routed, extracted (power-check pass) |
+| static IR drop per rail | at most 3% | VDD 2.19%, VSS 2.22% (`runs/ir_report_v1.rst`) | VDD 1.95%, VSS 2.07% (`runs/ir_report_x2.rst`) |
+| register state equal to the RTL | rtl check | 19,280 of 19,290 registers proved, 10 on random cycles; pass | 10 of 60,703 compare points on random cycles, the rest proved; pass |
+| replay latency, nack to FIFO input | at most 10 core cycles | 9 (worst over the bench runs) | 9 |
+| throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) | 100.0% |
+| starting utilization | 52% | 52.4% at floorplan, 54.4% routed | 54.8% routed |
+| outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as V1 |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 82,617 placed cells, 20 macros; 75,747 synthesized | 84,320 placed cells, 20 macros; 76,215 synthesized |
+| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,068,658 µm of signal wire | drc, lvs and routing pass; 1,073,005 µm of signal wire |
+| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.23%, branches 98.04%; mutants 30 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic |
+| hand-off views | view check within 20 ps | misses at SS: in_ setup 28.6 ps and eg_ setup 25.8 ps from flat timing (tolerance 20 ps); FF within 13.2 ps; 687 LEF pins equal to the RTL ports, on their sides (view-check) | within 15.7 ps of flat timing at SS and 4.0 ps at FF; 687 LEF pins equal to the RTL ports (view-check pass) |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
 about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
@@ -72,53 +79,38 @@ does not apply.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- slack: setup at SS and hold at TT and FF. The flow changes since S2 were
-  judged at global route only, and V1's clock tree reads a slow leaf of the
-  ungated registers' tree (171 ps of buffer delay) that launches bank 7's
-  registers 280 ps after their capture gate.
-- clocks: the same leaf makes one bank register 152 ps late. The tree
-  stage's port-register balancing (run K1, after V1) keeps every port
-  register within 34.4 ps on N1's placement, and is not yet through a
-  routed run.
-- electrical: 59 slew misses. The ECO stage on the extracted route
-  (`make eco`, records E1 and E2) repairs them before routing, but its
+- slack: X2 reads -59.8 ps of setup at SS on 615 endpoints. The tree stage
+  balances the copies of a branch gate under the placement estimate, and
+  routing left two copies of one branch 104.9 ps apart on the worst path.
+  At global route the worst path is a leaf gate's enable 20 logic levels
+  deep, which the specification registers one cycle ahead (section 7.5.7)
+  and the RTL does not yet. Hold is met at TT and FF and misses by 0.6 ps
+  at SS on one endpoint.
+- clocks: in X2, two port registers of 419 lie over 50 ps at SS (63.2 ps)
+  and one at TT; 129 clock pins exceed 60 ps of slew at TT, all
+  behind leaf gate copies that drive 16 to 24 pins over about 20 x 20 µm.
+- electrical: 99 slew misses at SS in X2. The ECO stage on the extracted
+  route (`make eco`, record E1) repairs them before routing, but its
   detailed route has not finished in a trial, so it is outside the chain
   to GDS.
-- idle power: 23.03% of full load in V1 (limit 15%), the clock network
-  82.8% of idle power. The two-level gating of specification 7.5 is in the
-  RTL since V1 (findings G1 to G23 in the design review), with the bench,
-  coverage and mutants passing (records B3 and B4). Run W2, `make signoff`
-  from a clean checkout of commit 2e99bc0, resumed once in detailed route,
-  reads 6.20% on its routed database with extracted parasitics
-  (power-check pass, record W2). The tree stage since then adds delay
-  stages and branch copies that read 8.91% at the tree stage (record Q3),
-  so the limit has to be judged again on the next routed run.
-- rtl and equiv on W2: the tree stage of W2 fed the 16 payload SRAM gates
-  from the ungated tree, so they were clocked while their branch was
-  closed and both checks failed on them. The stage now clocks them through
-  a copy of their branch gate (record Q3), not yet through a routed run.
-- clock tree of the gated RTL: in W2 the branch gates hung four to a leaf
-  buffer, and the routed run read port registers up to 107.4 ps off the
-  mean and 173.7 ps of clock pin slew at TT, with -126.4 ps of setup at SS
-  (SIGNOFF FAIL). The tree stage now copies wide branch gates and balances
-  the branches against each other; on W2's placement it reads every port
-  register within 50 ps, a few clock pins just over 60 ps, and -4.1 ps of
-  setup at the tree stage, but -112.0 ps at global route, where the
-  combiner's write paths to the east SRAMs now limit setup (records Q3 to
-  Q6).
-- view check: at SS V1's timing models read the in_ and eg_ setup slack
-  28.6 and 25.8 ps worse than flat timing, over the 20 ps tolerance. The
-  models counted each output's 10 fF load twice, and their single
-  clock-to-output arc, the latest, made output hold up to 340.9 ps too good
-  (record H1). Rebuilt on V1's database with both fixed, every interface's
-  inputs and outputs read within 10.4 ps of flat timing at SS and FF.
 
-Fixed after V1 and not yet judged by a complete run: the crossing entry
-that failed (the check passes on V1's database with it removed), the
-views committed from V1 (the rebuilt check passed on V1's build before the
-timing model fixes of record H1, which change the Liberty models), the
-timing models themselves, and the `signoff` target, which now runs the own
-checks whatever the verdict.
+Run X1 (`runs/x1_row_detours.rst`), the first run of the present tree
+stage, read -0.6 ps at the tree stage and -206.1 ps at global route. Two
+trunk nets between branch gates placed in the macro rows' channels were
+routed around the macros and clocked two banks about 105 ps late. Branch
+gates, their copies and SRAM taps now stay out of the rows (X2), and
+detailed route took 55 minutes against 2 h 17 min in W2. Commit 640db1d,
+after X2, also moves each SRAM clock tap into its gate's channel (trial
+X3 in the X2 record); it has not been through a routed run.
+
+The gated RTL's rtl and equiv checks, which failed in W2 on the payload
+SRAM gates, pass in X2, as do the crossings check (which failed in V1 on a
+stale entry) and hold at TT and FF. The idle power
+limit, missed in V1 at 23.03%, is met in X2 at 10.30% of full load on the
+routed database (power-check, limit 15%): the clock network is 80.0% of
+idle power, and the delay stages in front of the branch gates and the
+branch copies, which run with no traffic, take it from 1.24 mW in W2
+(6.20%) to 2.70 mW. The view check, missed in V1, passes on X2's views.
 
 The RTL was frozen at commit 486ddf7. The changes since, each with its
 reason, are listed in the specification, section 13: the replay end rule
@@ -131,9 +123,9 @@ choice (the timing report of N1).
 the final database: the LEF abstract, Liberty models at SS, TT and FF with
 an early model of each for min analysis, the GDS, the netlist, SPEF for
 each corner and the SDC of each mode. The LEF and the Liberty models
-committed in `views/` are V1's, written before the fixes of record H1, and
-the sign-off command's rebuilt check compares them with the ones just
-built. The integration datasheet `doc/integration.rst` gives the pins,
+committed in `views/` are X2's, the best routed database so far, and the
+sign-off command's rebuilt check compares them with the ones just built; a
+run of a later flow than X2's builds different views. The integration datasheet `doc/integration.rst` gives the pins,
 clocks, resets, port budgets, scan, power feed and the placement of the
 four copies, and marks the figures that rest on the SRAMs' typical-only and
 abstract models as estimates. `make ir-report IR_OUT=<sign-off output folder> IR_RUN=<run>`
