@@ -997,21 +997,10 @@ proc tap_net {gate wanted tree} {
 # buffer halfway between the chosen tree net's driver and the gate, so that
 # the wire to the gate loads no register's branch. Beside the driver, 150 um
 # of wire gave the gate's clock pin 123 ps of slew at TT.
-#
-# A gate in a macro row's channel gets its tap in the same channel, halfway
-# between the row's edge and the gate, so that both wires run vertically in
-# the channel. Kept at the row's edge (run X2), the tap drove the 85 um to the
-# gates at the row's outer end, and their clock pins saw up to 76.4 ps of slew
-# at TT.
 proc place_tap {tap net gate} {
     lassign [[[net_driver $net] getInst] getLocation] driver_x driver_y
     lassign [[$gate getInst] getLocation] gate_x gate_y
-    set edge [out_of_macro_rows $gate_x $gate_y]
-    if {$edge ne [list $gate_x $gate_y]} {
-        $tap setLocation $gate_x [expr {([lindex $edge 1] + $gate_y) / 2}]
-    } else {
-        $tap setLocation {*}[out_of_macro_rows [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]]
-    }
+    $tap setLocation {*}[out_of_macro_rows [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]]
     $tap setPlacementStatus PLACED
 }
 
