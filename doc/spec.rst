@@ -1503,8 +1503,7 @@ the delay stages in front of it stand beside it. Over the macros M6 is the
 only horizontal layer, and in run X1 a trunk net that joined a branch gate
 in bank 6's channel with bank 7's delay stages was routed 243 um around the
 macros for 70 um between its pins, which clocked both banks about 105 ps
-late at global route. A tap for an SRAM gate in a channel stands in the same
-channel, halfway between the row's edge and the gate. With the gates out of
+late at global route. With the gates out of
 the rows, run X2 read -43.9 ps of setup at SS at global route against
 -187.9 ps in X1, and -59.8 ps routed (record X2).
 

@@ -66,6 +66,7 @@ X2     8         cts       +0.8          .          -6.3        .         .     
 X2     8         grt       -43.9         .          -9.0        0         .         .    .           84,320      x2_strip_run.rst
 X2     8         routed    -59.8         -10.2      -0.6        0         .         0    13,773      84,320      x2_strip_run.rst (SIGNOFF FAIL)
 X3     8         cts       -1.9          .          +0.3        .         .         .    .           83,951      x2_strip_run.rst (trial, taps in the channels)
+X4     8         grt       -79.3         .          -38.5       0         .         .    .           84,465      x2_strip_run.rst (taps in the channels, reverted)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -79,7 +80,8 @@ were not kept. W2 repeated P1's tree exactly, and its routed figures are
 the sign-off command's. Q3 to Q6 ran on W2's placement; Q3 and Q4 give
 setup and hold before repair. X1 and X2 are complete runs from a clean checkout (X1 stopped
 in detailed route); X3 ran the tree stage of commit 640db1d on X2's
-placement. X2's routed figures are the sign-off command's.
+placement, and X4 was the complete run of that commit, stopped in
+detailed route. X2's routed figures are the sign-off command's.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

@@ -60,8 +60,8 @@ tree cells in the macro rows               .                   206 of 1,319
 =========================================  ==================  ==================
 
 The slowest clock pins are the SRAM gates' branch copies at the rows' outer
-ends, which the taps now reach from the rows' edges over about 85 um (commit
-640db1d moves each tap into its channel; trial X3 below). Worst slack in ps,
+ends, which the taps now reach from the rows' edges over about 85 um (trial X3
+below moved each tap into its channel). Worst slack in ps,
 setup and hold:
 
 ===============================  ===============  ===============  ===============
@@ -195,6 +195,30 @@ The figures under global routes are before the global-route stage's repair.
 X3's worst path there is a high-fanout control register
 (``u_replay_scheduler.message_candidate``) through six placement buffers
 and a hold cell into ``u_epoch_tracker.snap_length[7][0]``.
+
+Run X4 was ``make -j3 signoff THREADS=12 FLOW_THREADS=12
+SIGNOFF_FLAGS=--record`` from a clean checkout of 640db1d, started at 03:16
+UTC beside X2's sign-off. Its tree stage repeated X3's figures exactly, at
+12 threads where X3 ran at 3. At global route it read:
+
+===============================  ===============  ===============  ===============
+step                             SS               TT               FF
+===============================  ===============  ===============  ===============
+X2, after global route           -137.6 / -23.1   +125.1 / -36.3   +201.9 / -46.2
+X4, after global route           -94.5 / -47.4    +137.8 / -47.7   +199.8 / -48.9
+X2, global route after repair    -43.9 / +9.8     +143.6 / +11.6   +204.4 / -9.0
+X4, global route after repair    -79.3 / -8.2     +113.4 / -20.6   +199.8 / -38.5
+===============================  ===============  ===============  ===============
+
+Hold repair in X4 ended within its 10 ps margin before the incremental
+route, which then left -38.5 ps at FF from
+``u_epoch_tracker.g_stream[3].g_entry_gate[3].entry_last[3]`` into bank 3's
+``read_data[190]`` and on bank 3's write buffer into its read data. The
+change cuts the tree stage's clock slew on the SRAM gates, but X2's routed
+slew misses lie behind leaf gate copies (section 6), so it was taken back
+(commit 5b794cb), and X4 was stopped in the second pass of detailed route
+at 05:05 UTC, when the continuous-integration run needed its cores. The
+flow of HEAD is X2's.
 
 6 Open
 ------

@@ -99,9 +99,11 @@ stage, read -0.6 ps at the tree stage and -206.1 ps at global route. Two
 trunk nets between branch gates placed in the macro rows' channels were
 routed around the macros and clocked two banks about 105 ps late. Branch
 gates, their copies and SRAM taps now stay out of the rows (X2), and
-detailed route took 55 minutes against 2 h 17 min in W2. Commit 640db1d,
-after X2, also moves each SRAM clock tap into its gate's channel (trial
-X3 in the X2 record); it has not been through a routed run.
+detailed route took 55 minutes against 2 h 17 min in W2. A change after X2
+that moved each SRAM clock tap into its gate's channel cut the clock slew
+at the tree stage (trial X3) but read worse setup and hold at global route
+in run X4 (-79.3 and -38.5 ps against -43.9 and -9.0 ps), and was taken
+back; the flow of HEAD is X2's.
 
 The gated RTL's rtl and equiv checks, which failed in W2 on the payload
 SRAM gates, pass in X2, as do the crossings check (which failed in V1 on a
