@@ -10,7 +10,7 @@ on a clean work tree of commit 3b803f1, which keeps the branch gates, their
 copies and the SRAM clock taps out of the macro rows (record X1).
 ``build/`` was a link to an empty cache folder. It started at 01:37 UTC
 and ran to the end without a stop. Its sign-off verdict is SIGNOFF FAIL
-(section 4), with setup at SS -59.8 ps, hold met within 0.6 ps, and rtl and
+(section 3), with setup at SS -59.8 ps, hold met within 0.6 ps, and rtl and
 equiv passing on the gated RTL for the first time.
 
 1 Run times
@@ -39,9 +39,9 @@ its second::
     [INFO DRT-0199]   Number of violations = 129.
     [INFO DRT-0199]   Number of violations = 0.
 
-The trunk and branch nets that crossed the macros on M6 in X1 and W2 now
-run in the central strip, which is the only change in the flow. The
-run does not show which of the nets the router found hard.
+The only change in the flow since W2's tree stage of record Q3 is where the
+branch gates, their copies and the SRAM taps stand. The run does not show
+which nets the router found hard in W2.
 
 2 The tree stage and global route
 ---------------------------------
@@ -141,7 +141,7 @@ routing moved them apart again.
 ------------
 
 The own checks that ``make signoff`` runs after the command passed on X2's
-final database: scan-shift (16 chains of up to 1,202 flops, 0 mismatches),
+final database: scan-shift (16 chains of 1,202 flops, chain 0 of 1,203 with its lockup latch, 0 mismatches),
 reset-check, power-check, layout-report (SLVT 7.0% of 84,320 logic cells,
 limit 32%), gds-layers (no shape on M8, M9, V7, V8 or V9) and view-check.
 The view check built the block through X2's LEF and timing models and read
@@ -149,8 +149,8 @@ every interface within 15.7 ps of flat timing at SS (ack_ input hold) and
 4.0 ps at FF (tolerance 20 ps), with 687 LEF pins equal to the RTL ports.
 Each own check's self-test failed on its bad input, as it must (six
 self-tests pass). ``make signoff`` ended with status 2, from the command's
-verdict. The sign-off command ended at 04:16 UTC and the own checks at 04:49, 3 h
-12 min after the start.
+verdict. The sign-off command ended at 04:16 UTC and the own checks at
+04:49, 3 h 12 min after the start.
 
 The power check, with the extracted parasitics at TT::
 
@@ -188,7 +188,7 @@ figure                                     X2                  X3
 clock pins over 60 ps at TT (tree stage)   11, worst 76.4 ps   7, worst 60.6 ps
 SRAM clock lead, SS (target 85 ps)         54.6 to 109.8 ps    53.7 to 113.5 ps
 setup at SS under global routes            -137.6 ps, 1,696    -94.5 ps, 1,604
-tree stage after repair, SS / FF hold      +0.8 / -6.3 ps      -1.9 / +0.3 ps
+tree stage, SS setup / FF hold            +0.8 / -6.3 ps      -1.9 / +0.3 ps
 =========================================  ==================  ==================
 
 The figures under global routes are before the global-route stage's repair.
