@@ -137,7 +137,7 @@ CTS_ODB := $(PNR_DIR)/4_1_cts.odb
 
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACED_ODB) flow/stages/4_1_cts.tcl $(ROUTE_COMMON) $(FUNC_SDC)
+$(CTS_ODB): $(PLACED_ODB) flow/stages/4_1_cts.tcl flow/stages/gate_split.tcl $(ROUTE_COMMON) $(FUNC_SDC)
 	$(call run_stage,4_1_cts)
 
 # ----------------------------------------------------------------------------
@@ -193,17 +193,16 @@ $(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $
 $(ROUTE_ODB): $(GRT_ODB) flow/stages/5_2_drt.tcl $(ROUTE_COMMON)
 	$(call run_stage,5_2_drt)
 
-$(FILL_ODB): $(ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
+$(FILL_ODB): $(ECO_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
 	$(call run_stage,6_1_fill)
 
-# The ECO stage is outside the chain to GDS: on run N1 its detailed route
-# took up every net again (913,131 guides) and was stopped. 'make eco'
-# runs it on the routed database alone. It fails when detailed routing
-# leaves violations.
+# The ECO stage repairs the routed database on its extracted parasitics and
+# routes the changed nets again; fill and the final stage read its result.
+# It fails when detailed routing leaves violations.
 .PHONY: eco
 eco: $(ECO_ODB)
 
-$(ECO_ODB): $(ROUTE_ODB) flow/stages/5_3_eco.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+$(ECO_ODB): $(ROUTE_ODB) flow/stages/5_3_eco.tcl flow/stages/gate_split.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
 	$(call run_stage,5_3_eco,RCX_RULES=$(RCX_RULES))
 
 $(FINAL_ODB): $(FILL_ODB) flow/stages/6_2_final.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)

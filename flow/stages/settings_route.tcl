@@ -170,3 +170,11 @@ set eco_repair_passes   5
 
 # Delay cell at a port's load by the hold shortfall in ps (the largest above)
 set eco_hold_steps      {8 HB1xp67_ASAP7_75t_R 16 HB2xp67_ASAP7_75t_R 24 HB3xp67_ASAP7_75t_R}
+
+# Leaf gates with a clock pin over this slew at TT on the extracted route
+# are copied for groups of at most this many pins over this span. On X2's
+# route a limit of 54 ps took 35 gates and 129 copies, which would move the
+# clock of 627 registers; 56 ps leaves 4 ps under the 60 ps limit.
+set eco_clock_slew_limit    56.0
+set eco_gate_split_size     12
+set eco_gate_split_span     15.0
