@@ -137,7 +137,7 @@ CTS_ODB := $(PNR_DIR)/4_1_cts.odb
 
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACED_ODB) flow/stages/4_1_cts.tcl flow/stages/gate_split.tcl $(ROUTE_COMMON) $(FUNC_SDC)
+$(CTS_ODB): $(PLACED_ODB) flow/stages/4_1_cts.tcl flow/stages/clock_common.tcl $(ROUTE_COMMON) $(FUNC_SDC)
 	$(call run_stage,4_1_cts)
 
 # ----------------------------------------------------------------------------
@@ -187,22 +187,25 @@ route: $(ROUTE_ODB)
 
 final: $(FINAL_GDS)
 
-$(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+$(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl flow/stages/clock_common.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
 	$(call run_stage,5_1_grt)
 
 $(ROUTE_ODB): $(GRT_ODB) flow/stages/5_2_drt.tcl $(ROUTE_COMMON)
 	$(call run_stage,5_2_drt)
 
-$(FILL_ODB): $(ECO_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
+$(FILL_ODB): $(ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
 	$(call run_stage,6_1_fill)
 
-# The ECO stage repairs the routed database on its extracted parasitics and
-# routes the changed nets again; fill and the final stage read its result.
-# It fails when detailed routing leaves violations.
+# The ECO stage is outside the chain to GDS. Its detailed route of the
+# changed nets still walks the whole die: on X2's route (run X5) it held
+# 39 GB at 12 threads with the stage's timing data loaded and read 1.7
+# million violations at 30% of its first pass, and was stopped. 'make eco'
+# runs it on the routed database alone. It fails when detailed routing
+# leaves violations.
 .PHONY: eco
 eco: $(ECO_ODB)
 
-$(ECO_ODB): $(ROUTE_ODB) flow/stages/5_3_eco.tcl flow/stages/gate_split.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+$(ECO_ODB): $(ROUTE_ODB) flow/stages/5_3_eco.tcl flow/stages/clock_common.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
 	$(call run_stage,5_3_eco,RCX_RULES=$(RCX_RULES))
 
 $(FINAL_ODB): $(FILL_ODB) flow/stages/6_2_final.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)

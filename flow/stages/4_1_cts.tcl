@@ -34,7 +34,7 @@ set cells_placed [placed_cell_count]
 # Clock gate cloning
 # ----------------------------------------------------------------------------
 
-source $::env(PROJECT_ROOT)/flow/stages/gate_split.tcl
+source $::env(PROJECT_ROOT)/flow/stages/clock_common.tcl
 
 # A point inside a macro row, on a macro or in a channel between two macros
 # of the row, moves to the row's edge that faces the core's centre. Over the
@@ -476,67 +476,9 @@ proc leaf_arrival {net} {
     return [mean_late_arrival_of $loads]
 }
 
-# Registers below a net, through buffers and gates, with their mean late
-# arrival
-proc mean_below {net} {
-    set arrivals {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set current [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|ICG)} $master]} {
-                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
-                lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-            }
-        }
-    }
-    return [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
-}
-
-# The clock port above a net
-proc clock_port_of {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
-    }
-    return [[lindex [$net getBTerms] 0] getName]
-}
-
 # Delay stages go in series in front of a clock pin, placed beside it
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set delay_buffers 0
-proc insert_delay_stages {input count name} {
-    global block delay_master delay_buffers
-    lassign [[$input getInst] getLocation] x y
-    for {set index 1} {$index <= $count} {incr index} {
-        incr delay_buffers
-        set buffer [odb::dbInst_create $block $delay_master "clkdelay_${delay_buffers}_$name"]
-        set net [odb::dbNet_create $block "clkdelay_${delay_buffers}_${name}_net"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$input getNet]
-        [$buffer findITerm Y] connect $net
-        $input disconnect
-        $input connect $net
-        set input [$buffer findITerm A]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-    }
-    return $input
-}
 
 # The number of stages is worked out from one measured stage, since each
 # parasitic estimate of the whole block takes about 20 s and stage by stage

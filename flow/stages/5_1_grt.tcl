@@ -64,11 +64,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 set cells_routed [placed_cell_count]
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Clock balance and slew on the global routes
+# ----------------------------------------------------------------------------
+
+# Branch gates toward their clock's median at SS, and leaf gates copied
+# where a clock pin is over the limit at TT (clock_common.tcl). The
+# incremental route takes the changed clock nets with the repair's.
+proc note {text} {
+    global summary
+    puts $text
+    puts $summary $text
+    flush $summary
+}
+source $::env(PROJECT_ROOT)/flow/stages/clock_common.tcl
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set delay_buffers 0
+set delay_prefix grtdelay
+foreach limit {40 45 50 56 60} {
+    lassign [slow_clock_pins $limit] slow_pins worst_slew
+    note [format "  %-34s %8d %8.1f" "clock pins over $limit ps at TT" [llength $slow_pins] $worst_slew]
+}
+balance_branch_gates
+set gate_copies [split_slow_leaf_gates $grt_clock_slew_limit $eco_gate_split_size $eco_gate_split_span]
+connect_supplies
+set held_gates [concat $held_gates $gate_copies]
+
 # The scan enable is free during the design repair, so that its net, which
 # the tree's clock gate copies joined after placement, is buffered to the
 # slew limit like any other; timing repair then holds it at 0 again.
 unset_case_analysis [get_ports scan_en]
-timed repair_design -max_utilization $cts_utilization
+timed repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin -max_utilization $cts_utilization
 set_case_analysis 0 [get_ports scan_en]
 timed repair_timing -setup -setup_margin $setup_margin -repair_tns $grt_repair_tns -max_passes $grt_repair_passes \
     -skip_last_gasp -max_utilization $cts_utilization -verbose
@@ -87,6 +113,14 @@ connect_supplies
 timed global_route -end_incremental -congestion_report_file $pnr_dir/reports/congestion_grt_repair.rpt
 estimate_parasitics -global_routing
 slack_line $summary "after repair"
+lassign [slow_clock_pins $clock_slew_limit] slow_pins worst_slew
+note [format "  %-34s %8d %8.1f" "clock pins over $clock_slew_limit ps at TT, after" [llength $slow_pins] $worst_slew]
+dict for {clock gates} [branch_gates_by_clock] {
+    if {[dict size $gates] >= 2} {
+        lassign [branch_spread $gates] least most
+        note [format "  %-34s %8.1f %8.1f %8.1f" "$clock branch means, SS, median" $least $most [weighted_median $gates]]
+    }
+}
 
 puts $summary [format "  %-34s %10d" "cells added by setup repair" [expr {$cells_setup - $cells_routed}]]
 puts $summary [format "  %-34s %10d" "hold cells" [expr {[placed_cell_count] - $cells_setup}]]

@@ -116,118 +116,20 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Clock pin slew
+# Clock balance and slew
 # ----------------------------------------------------------------------------
 
-# The tree stage reads leaf nets under the placement estimate. In run X2 the
-# routed leaf nets of 11 gate copies (ICGx5, 16 to 24 clock pins over about
-# 20 x 20 um) gave 129 clock pins over 60 ps at TT, up to 112 ps: bank 7's
-# read gate copy drives 21.6 fF of wire to registers on both sides of its
-# channel. A leaf gate with a clock pin over the ECO limit at TT on the
-# extracted wires is copied for each group of its pins, as the tree stage
-# copies gates, with smaller groups. A copy takes the gate's clock, enable
-# and scan enable, so every register keeps its gate.
-source $::env(PROJECT_ROOT)/flow/stages/gate_split.tcl
-
-set typical [sta::find_scenes tt]
-proc typical_slew {pin} {
-    global typical
-    set vertex [lindex [$pin vertices] 0]
-    return [expr {max([$vertex slew_scenes_string rise $typical max 0 4],
-                      [$vertex slew_scenes_string fall $typical max 0 4])}]
-}
-
-# Register clock pins over a limit at TT, and the worst slew
-proc slow_clock_pins {limit} {
-    set pins {}
-    set worst 0.0
-    foreach pin [sta::all_registers -clock_pins] {
-        set slew [typical_slew $pin]
-        set worst [expr {max($worst, $slew)}]
-        if {$slew > $limit} {
-            lappend pins $pin
-        }
-    }
-    return [list $pins $worst]
-}
-
-lassign [slow_clock_pins $clock_slew_limit] slow_pins worst_slew
-note [format "  %-34s %8d %8.1f" "clock pins over $clock_slew_limit ps at TT, before" [llength $slow_pins] $worst_slew]
-lassign [slow_clock_pins $eco_clock_slew_limit] slow_pins worst_slew
-note [format "  %-34s %8d %8.1f" "clock pins over $eco_clock_slew_limit ps at TT" [llength $slow_pins] $worst_slew]
-
-# Leaf gates driving a slow pin, whose loads are all register clock pins
-set slow_gates {}
-set other_slow_pins 0
-foreach pin $slow_pins {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set net [$iterm getNet]
-    set driver [net_driver $net]
-    set gate [expr {$driver eq "" ? "NULL" : [$driver getInst]}]
-    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
-        incr other_slow_pins
-        continue
-    }
-    set leaf 1
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ([[[$load getInst] getMaster] isBlock]
-                                      || [regexp {^(ICG|BUF)} [[[$load getInst] getMaster] getName]])} {
-            set leaf 0
-        }
-    }
-    if {$leaf} {
-        dict set slow_gates [$gate getName] $gate
-    } else {
-        incr other_slow_pins
-    }
-}
-
-set eco_gate_copies {}
-dict for {name gate} $slow_gates {
-    set output [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    # The gate keeps its place, which legalization holds, and the group
-    # nearest to it
-    lassign [$gate getLocation] gate_x gate_y
-    set keyed {}
-    foreach group [split_loads $loads $eco_gate_split_size $eco_gate_split_span] {
-        lassign [centre_of $group] x y
-        lappend keyed [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $group]
-    }
-    set groups {}
-    foreach pair [lsort -integer -index 0 $keyed] {
-        lappend groups [lindex $pair 1]
-    }
-    set index 0
-    foreach group [lrange $groups 1 end] {
-        incr index
-        set copy [odb::dbInst_create $block [$gate getMaster] "${name}_eco$index"]
-        set copy_net [odb::dbNet_create $block "[$output getName]_eco$index"]
-        $copy_net setSigType CLOCK
-        foreach pin {CLK ENA SE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        [$copy findITerm GCLK] connect $copy_net
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        $copy setLocation {*}[centre_of $group]
-        $copy setPlacementStatus PLACED
-        lappend eco_gate_copies $copy
-    }
-}
+# Branch gates toward their clock's median, and leaf gates copied where a
+# clock pin is over the ECO limit at TT, on the extracted wires
+# (clock_common.tcl)
+source $::env(PROJECT_ROOT)/flow/stages/clock_common.tcl
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set delay_buffers 0
+set delay_prefix ecodelay
+balance_branch_gates
+set gate_copies [split_slow_leaf_gates $eco_clock_slew_limit $eco_gate_split_size $eco_gate_split_span]
 connect_supplies
-note [format "  %-34s %8d" "leaf gates split" [dict size $slow_gates]]
-note [format "  %-34s %8d" "  gate copies added" [llength $eco_gate_copies]]
-note [format "  %-34s %8d" "  slow pins not behind a leaf gate" $other_slow_pins]
-set held_gates [concat $held_gates $eco_gate_copies]
+set held_gates [concat $held_gates $gate_copies]
 
 # The slew and capacitance margins cover the gap between this extraction
 # and sign-off's

@@ -144,6 +144,19 @@ set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}
 set grt_repair_tns      10
 set grt_repair_passes   5
 
+# Design repair at global route aims this many percent under Liberty's slew
+# and capacitance limits. Routing raised slew up to 28% over the global-route
+# estimate in X2 (99 pins over the limit at SS, worst 0.410 ns against
+# 0.320 ns, mostly flop outputs into the next scan input and enables of gate
+# copies).
+set grt_slew_margin     20
+set grt_cap_margin      20
+
+# Leaf gates with a clock pin over this slew at TT under the global routes
+# are copied (clock_common.tcl). Routing raised the leaf nets' slew well over
+# the estimate in X2 (129 pins over 60 ps routed, 11 at the tree stage).
+set grt_clock_slew_limit    50.0
+
 set route_iterations    64
 
 # ----------------------------------------------------------------------------
