@@ -78,6 +78,7 @@ proc note {text} {
     flush $summary
 }
 source $::env(PROJECT_ROOT)/flow/stages/clock_common.tcl
+set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set delay_buffers 0
 set delay_prefix grtdelay
