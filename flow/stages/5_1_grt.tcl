@@ -69,8 +69,7 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 
 # Branch gates toward their clock's median at SS, and leaf gates copied
-# where a clock pin is over the limit at TT (clock_common.tcl). The
-# incremental route takes the changed clock nets with the repair's.
+# where a clock pin is over the limit at TT (clock_common.tcl).
 proc note {text} {
     global summary
     puts $text
@@ -90,6 +89,14 @@ balance_branch_gates
 set gate_copies [split_slow_leaf_gates $grt_clock_slew_limit $eco_gate_split_size $eco_gate_split_span]
 connect_supplies
 set held_gates [concat $held_gates $gate_copies]
+
+# The changed clock nets are routed and estimated before the repair, which
+# stops with EST-0104 on nets changed outside it
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+slack_line $summary "after clock balance"
+global_route -start_incremental
 
 # The scan enable is free during the design repair, so that its net, which
 # the tree's clock gate copies joined after placement, is buffered to the
