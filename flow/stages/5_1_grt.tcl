@@ -61,20 +61,30 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-set cells_routed [placed_cell_count]
-global_route -start_incremental
-
 # ----------------------------------------------------------------------------
-# Clock balance and slew on the global routes
+# Clock slew and balance on the global routes
 # ----------------------------------------------------------------------------
 
-# Branch gates toward their clock's median at SS, and leaf gates copied
-# where a clock pin is over the limit at TT (clock_common.tcl).
+# Leaf gates are copied where a clock pin is over the limit at TT, and then
+# the branch gates are moved toward their clock's median at SS
+# (clock_common.tcl). The copies come first and are routed before the
+# balance reads the branches, since a branch that is late from a slow leaf
+# net is early once the leaf is copied. Each step is routed again in full and
+# estimated: the design repair stops with EST-0104 on nets changed outside
+# an incremental route (X6's first starts).
 proc note {text} {
     global summary
     puts $text
     puts $summary $text
     flush $summary
+}
+proc route_again {title} {
+    global summary
+    connect_supplies
+    detailed_placement
+    timed global_route -verbose
+    estimate_parasitics -global_routing
+    slack_line $summary $title
 }
 source $::env(PROJECT_ROOT)/flow/stages/clock_common.tcl
 set block [ord::get_db_block]
@@ -85,17 +95,15 @@ foreach limit {40 45 50 56 60} {
     lassign [slow_clock_pins $limit] slow_pins worst_slew
     note [format "  %-34s %8d %8.1f" "clock pins over $limit ps at TT" [llength $slow_pins] $worst_slew]
 }
-balance_branch_gates
 set gate_copies [split_slow_leaf_gates $grt_clock_slew_limit $eco_gate_split_size $eco_gate_split_span]
-connect_supplies
 set held_gates [concat $held_gates $gate_copies]
+route_again "after leaf gate copies"
+lassign [slow_clock_pins $clock_slew_limit] slow_pins worst_slew
+note [format "  %-34s %8d %8.1f" "clock pins over $clock_slew_limit ps at TT, after" [llength $slow_pins] $worst_slew]
+balance_branch_gates
+route_again "after branch balance"
 
-# The changed clock nets are routed and estimated before the repair, which
-# stops with EST-0104 on nets changed outside it
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-slack_line $summary "after clock balance"
+set cells_routed [placed_cell_count]
 global_route -start_incremental
 
 # The scan enable is free during the design repair, so that its net, which
