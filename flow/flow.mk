@@ -187,7 +187,7 @@ route: $(ROUTE_ODB)
 
 final: $(FINAL_GDS)
 
-$(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl flow/stages/clock_common.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+$(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
 	$(call run_stage,5_1_grt)
 
 $(ROUTE_ODB): $(GRT_ODB) flow/stages/5_2_drt.tcl $(ROUTE_COMMON)

@@ -61,48 +61,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# ----------------------------------------------------------------------------
-# Clock slew and balance on the global routes
-# ----------------------------------------------------------------------------
-
-# Leaf gates are copied where a clock pin is over the limit at TT, and then
-# the branch gates are moved toward their clock's median at SS
-# (clock_common.tcl). The copies come first and are routed before the
-# balance reads the branches, since a branch that is late from a slow leaf
-# net is early once the leaf is copied. Each step is routed again in full and
-# estimated: the design repair stops with EST-0104 on nets changed outside
-# an incremental route (X6's first starts).
-proc note {text} {
-    global summary
-    puts $text
-    puts $summary $text
-    flush $summary
-}
-proc route_again {title} {
-    global summary
-    connect_supplies
-    detailed_placement
-    timed global_route -verbose
-    estimate_parasitics -global_routing
-    slack_line $summary $title
-}
-source $::env(PROJECT_ROOT)/flow/stages/clock_common.tcl
-set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-set delay_buffers 0
-set delay_prefix grtdelay
-foreach limit {40 45 50 56 60} {
-    lassign [slow_clock_pins $limit] slow_pins worst_slew
-    note [format "  %-34s %8d %8.1f" "clock pins over $limit ps at TT" [llength $slow_pins] $worst_slew]
-}
-set gate_copies [split_slow_leaf_gates $grt_clock_slew_limit $eco_gate_split_size $eco_gate_split_span]
-set held_gates [concat $held_gates $gate_copies]
-route_again "after leaf gate copies"
-lassign [slow_clock_pins $clock_slew_limit] slow_pins worst_slew
-note [format "  %-34s %8d %8.1f" "clock pins over $clock_slew_limit ps at TT, after" [llength $slow_pins] $worst_slew]
-balance_branch_gates
-route_again "after branch balance"
-
 set cells_routed [placed_cell_count]
 global_route -start_incremental
 
@@ -129,14 +87,6 @@ connect_supplies
 timed global_route -end_incremental -congestion_report_file $pnr_dir/reports/congestion_grt_repair.rpt
 estimate_parasitics -global_routing
 slack_line $summary "after repair"
-lassign [slow_clock_pins $clock_slew_limit] slow_pins worst_slew
-note [format "  %-34s %8d %8.1f" "clock pins over $clock_slew_limit ps at TT, after" [llength $slow_pins] $worst_slew]
-dict for {clock gates} [branch_gates_by_clock] {
-    if {[dict size $gates] >= 2} {
-        lassign [branch_spread $gates] least most
-        note [format "  %-34s %8.1f %8.1f %8.1f" "$clock branch means, SS, median" $least $most [weighted_median $gates]]
-    }
-}
 
 puts $summary [format "  %-34s %10d" "cells added by setup repair" [expr {$cells_setup - $cells_routed}]]
 puts $summary [format "  %-34s %10d" "hold cells" [expr {[placed_cell_count] - $cells_setup}]]

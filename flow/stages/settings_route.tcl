@@ -152,12 +152,6 @@ set grt_repair_passes   5
 set grt_slew_margin     20
 set grt_cap_margin      20
 
-# Leaf gates with a clock pin over this slew at TT under the global routes
-# are copied (clock_common.tcl). X2 read 129 clock pins over 60 ps routed
-# (worst 112.0 ps) and 11 at the tree stage; under its global routes 214
-# were over 60 ps (worst 99.1 ps), 495 over 56 and 1,327 over 50.
-set grt_clock_slew_limit    52.0
-
 set route_iterations    64
 
 # ----------------------------------------------------------------------------
