@@ -116,17 +116,12 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Clock balance and slew
+# Clock pin slew
 # ----------------------------------------------------------------------------
 
-# Branch gates toward their clock's median, and leaf gates copied where a
-# clock pin is over the ECO limit at TT, on the extracted wires
-# (clock_common.tcl)
+# Leaf gates copied where a clock pin is over the ECO limit at TT on the
+# extracted wires (clock_common.tcl)
 source $::env(PROJECT_ROOT)/flow/stages/clock_common.tcl
-set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-set delay_buffers 0
-set delay_prefix ecodelay
-balance_branch_gates
 set gate_copies [split_slow_leaf_gates $eco_clock_slew_limit $eco_gate_split_size $eco_gate_split_span]
 connect_supplies
 set held_gates [concat $held_gates $gate_copies]
