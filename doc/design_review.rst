@@ -391,7 +391,10 @@ and what has been run.
        X2), port registers are within 50 ps except two at SS (63.2 ps) and
        one at TT (50.9 ps), setup reads -59.8 ps at SS, the worst path
        between two copies of one branch gate clocked 104.9 ps apart after
-       routing, and 129 clock pins exceed 60 ps of slew at TT. The
+       routing, and 129 clock pins exceed 60 ps of slew at TT. Run X7
+       (record X6), on X2's tree, reads two port registers over at SS
+       (60.1 ps), none at TT or FF, setup -57.2 ps on the same path and
+       154 clock pins over 60 ps at TT. The
        balancing of the
        always-clocked registers is left to the tree stage and does not use
        enable-tied gates, because the flow's OpenSTA passes no rising edge
@@ -436,7 +439,8 @@ and what has been run.
        W2 and 6.20% on its routed database, a factor of 1.20. The tree stage
        that followed reads 8.91% at the tree stage (Q4) and 10.30% on the
        routed database of run X2 (power-check pass, idle clock network
-       2.70 mW against W2's 1.24 mW).
+       2.70 mW against W2's 1.24 mW); run X7 reads 10.23% (idle clock
+       network 2.69 mW).
    * - G5
      - A link reset alone at full idle while the FIFO holds five flits
        (``eg_ready`` low). If the core enables are forced on only by the

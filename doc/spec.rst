@@ -1507,6 +1507,21 @@ late at global route. With the gates out of
 the rows, run X2 read -43.9 ps of setup at SS at global route against
 -187.9 ps in X1, and -59.8 ps routed (record X2).
 
+Routing moves the tree away from the tree stage's estimate in two ways. The
+leaf nets of gate copies that drive 16 to 24 clock pins over about
+20 x 20 um, often on both sides of a macro channel, read under 60 ps of
+slew at TT at the tree stage and up to 112 ps routed (X2, 129 pins), and
+the register means below the branch gates of core_clk spread from 609 to
+709 ps at SS routed. Copying the slow leaf gates and moving the branch
+gates toward their clock's median with delay stages was tried on the
+extracted route in the ECO stage (run X5) and on the global routes (run X6,
+record X6); neither is in the flow. The ECO stage's detailed route of about
+1,000 changed nets took more memory than the machine leaves, and on the
+global routes two routes of the same netlist placed the latest branch mean
+45 ps apart, as much as the correction. The leaf groups are therefore to be
+made smaller at the tree stage itself, and the branch balance left to the
+tree stage's estimate.
+
 The insertion-delay target follows from the OCV budget. At 5% OCV the launch
 clock is taken 5% late and the capture clock 5% early, so each 100 ps of
 insertion that two registers do not share costs about 10 ps of setup.

@@ -67,6 +67,11 @@ X2     8         grt       -43.9         .          -9.0        0         .     
 X2     8         routed    -59.8         -10.2      -0.6        0         .         0    13,773      84,320      x2_strip_run.rst (SIGNOFF FAIL)
 X3     8         cts       -1.9          .          +0.3        .         .         .    .           83,951      x2_strip_run.rst (trial, taps in the channels)
 X4     8         grt       -79.3         .          -38.5       0         .         .    .           84,465      x2_strip_run.rst (taps in the channels, reverted)
+X5     8         eco       -21.1         .          +10.0       0         .         .    .           84,792      x6_route_clocks.rst (ECO on X2's route, stopped in detailed route)
+X6     8         grt       -138.0        .          -130.1      0         .         .    .           .           x6_route_clocks.rst (clock steps at global route, stopped)
+X7     8         grt       -49.0         .          +9.6        0         .         .    .           84,674      x6_route_clocks.rst
+X7     8         routed    -57.2         -12.7      +1.8        0         .         0    13,846      84,674      x6_route_clocks.rst (SIGNOFF FAIL)
+X8     8         cts       0.0           .          -0.4        .         .         .    .           86,811      x6_route_clocks.rst (trial, leaf groups of 12)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -81,7 +86,12 @@ the sign-off command's. Q3 to Q6 ran on W2's placement; Q3 and Q4 give
 setup and hold before repair. X1 and X2 are complete runs from a clean checkout (X1 stopped
 in detailed route); X3 ran the tree stage of commit 640db1d on X2's
 placement, and X4 was the complete run of that commit, stopped in
-detailed route. X2's routed figures are the sign-off command's.
+detailed route. X2's routed figures are the sign-off command's. X5 and X6
+started from X2's databases: X5's figures are after the ECO stage's repair
+with the new nets unextracted, and X6's after the leaf gate copies of its
+fourth start, before repair. X7 ran from X2's clock tree database through
+routing and sign-off, and its routed figures are the sign-off command's; X8
+ran the tree stage alone on X2's placement.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

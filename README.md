@@ -11,16 +11,17 @@ sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 Release 1.0 (commit 397ff4c) is **not signed off**: its sign-off run V1
 misses setup and hold, clock skew and slew, and signal slew, as listed
 below. The RTL has since gained two-level clock gating for the idle power
-limit. The latest complete run, X2 (`make signoff` from a clean checkout of
-commit 3b803f1, `runs/x2_strip_run.rst`), is not signed off either:
-`SIGNOFF FAIL` with setup at SS -59.8 ps, clock skew and slew, and signal
-slew open, and the rebuilt check failed on the views then committed, which
-were release 1.0's. Its equivalence, rtl, DRC, LVS, IR and routing checks
-pass, and hold is met within 0.6 ps.
+limit. The latest complete run, X7 (`make signoff` of commit 19e906e on the
+clock tree of run X2, itself a clean checkout of commit 3b803f1;
+`runs/x6_route_clocks.rst`), is not signed off either: `SIGNOFF FAIL` with
+setup at SS -57.2 ps, clock skew and slew, and signal slew on 4 pins open,
+and the rebuilt check failed on the views then committed, which were X2's
+(X7's are committed now). Its equivalence, rtl, DRC, LVS, IR and routing
+checks pass, hold is met at every corner, and every own check passes.
 
-<img src="doc/images/routed_x2.png" alt="Routed layout" width="480">
+<img src="doc/images/routed_x7.png" alt="Routed layout" width="480">
 
-The routed design of run X2 (commit 3b803f1): the payload banks as
+The routed design of run X7 (commit 19e906e): the payload banks as
 face-to-face macro pairs in the north and south rows, the record log at the
 east end of the north row, and the logic in the central strip and the west
 and east regions (the final stage's own picture, scaled by
@@ -37,32 +38,32 @@ crossings failed on a configuration entry that named a register the new
 netlist no longer has; slack, clocks, electrical and rebuilt open). The
 release bars (`signoff run --release`) on the same build gave `SIGNOFF
 FAIL` (25 passed; failed: crossings, slack, clocks, electrical, rebuilt). The table gives each target of the specification with V1's
-figure and with that of X2, the latest complete run (`make signoff` from a
-clean checkout of commit 3b803f1, `SIGNOFF FAIL`, record
-`runs/x2_strip_run.rst`); `runs/signoff.csv` holds V1's figures as the
-command wrote them with `--record`, and X2's recorded figures are in its
-record.
+figure and with that of X7, the latest complete run (`make signoff` of
+commit 19e906e on X2's clock tree, `SIGNOFF FAIL`, record
+`runs/x6_route_clocks.rst`; X2's figures are in `runs/x2_strip_run.rst`);
+`runs/signoff.csv` holds X7's figures as the command wrote them with
+`--record`.
 
-| target | specification | measured in V1 | measured in X2 |
+| target | specification | measured in V1 | measured in X7 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns | -59.8 ps, 615 endpoints, TNS -10.2 ns |
-| hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes | -0.6 ps at SS (1 endpoint); met at TT and FF, both modes |
-| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 152.4 ps at SS (17 of 419 over); link_clk 65.0 ps (27 of 276 over) | core_clk 63.2 ps at SS (2 of 419 over), 50.9 ps at TT (1), none at FF; link_clk within |
-| clock pin slew at TT | at most 60 ps | 88.8 ps, 56 pins | 112.0 ps, 129 pins |
-| slew and capacitance | Liberty's limits | slew over the limit on 59 pins at SS, worst 0.441 ns | slew over the limit on 99 pins at SS, worst 0.410 ns |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns | -57.2 ps, 756 endpoints, TNS -12.74 ns |
+| hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes | met at SS, TT and FF, both modes (+2.5, +5.2, +1.8 ps) |
+| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 152.4 ps at SS (17 of 419 over); link_clk 65.0 ps (27 of 276 over) | core_clk 60.1 ps at SS (2 of 419 over), none at TT or FF; link_clk within |
+| clock pin slew at TT | at most 60 ps | 88.8 ps, 56 pins | 119.1 ps, 154 pins |
+| slew and capacitance | Liberty's limits | slew over the limit on 59 pins at SS, worst 0.441 ns | slew over the limit on 4 pins at SS, worst 0.342 ns; none at TT or FF |
 | SLVT share | at most 32% | 7.8% of the logic cells (layout-report) | 7.0% of the logic cells (layout-report) |
-| idle power, clock network included | at most 15% of full load | 23.03% at TT, final netlist, extracted (power-check misses) | 10.30% at TT, routed, extracted (power-check pass) |
-| static IR drop per rail | at most 3% | VDD 2.19%, VSS 2.22% (`runs/ir_report_v1.rst`) | VDD 1.95%, VSS 2.07% (`runs/ir_report_x2.rst`) |
+| idle power, clock network included | at most 15% of full load | 23.03% at TT, final netlist, extracted (power-check misses) | 10.23% at TT, routed, extracted (power-check pass) |
+| static IR drop per rail | at most 3% | VDD 2.19%, VSS 2.22% (`runs/ir_report_v1.rst`) | VDD 1.94%, VSS 2.01% (`runs/ir_report_x7.rst`) |
 | register state equal to the RTL | rtl check | 19,280 of 19,290 registers proved, 10 on random cycles; pass | 10 of 60,703 compare points on random cycles, the rest proved; pass |
 | replay latency, nack to FIFO input | at most 10 core cycles | 9 (worst over the bench runs) | 9 |
 | throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) | 100.0% |
-| starting utilization | 52% | 52.4% at floorplan, 54.4% routed | 54.8% routed |
+| starting utilization | 52% | 52.4% at floorplan, 54.4% routed | 54.9% routed |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as V1 |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 82,617 placed cells, 20 macros; 75,747 synthesized | 84,320 placed cells, 20 macros; 76,215 synthesized |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 82,617 placed cells, 20 macros; 75,747 synthesized | 84,674 placed cells, 20 macros; 76,215 synthesized |
 | metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,068,658 µm of signal wire | drc, lvs and routing pass; 1,073,005 µm of signal wire |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,068,658 µm of signal wire | drc, lvs and routing pass; 1,071,556 µm of signal wire |
 | bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.23%, branches 98.04%; mutants 30 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic |
-| hand-off views | view check within 20 ps | misses at SS: in_ setup 28.6 ps and eg_ setup 25.8 ps from flat timing (tolerance 20 ps); FF within 13.2 ps; 687 LEF pins equal to the RTL ports, on their sides (view-check) | within 15.7 ps of flat timing at SS and 4.0 ps at FF; 687 LEF pins equal to the RTL ports (view-check pass) |
+| hand-off views | view check within 20 ps | misses at SS: in_ setup 28.6 ps and eg_ setup 25.8 ps from flat timing (tolerance 20 ps); FF within 13.2 ps; 687 LEF pins equal to the RTL ports, on their sides (view-check) | within 12.6 ps of flat timing at SS and 3.7 ps at FF; 687 LEF pins equal to the RTL ports (view-check pass) |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
 about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
@@ -79,20 +80,31 @@ does not apply.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- slack: X2 reads -59.8 ps of setup at SS on 615 endpoints. The tree stage
+- slack: X7 reads -57.2 ps of setup at SS on 756 endpoints. The tree stage
   balances the copies of a branch gate under the placement estimate, and
-  routing left two copies of one branch 104.9 ps apart on the worst path.
-  At global route the worst path is a leaf gate's enable 20 logic levels
-  deep, which the specification registers one cycle ahead (section 7.5.7)
-  and the RTL does not yet. Hold is met at TT and FF and misses by 0.6 ps
-  at SS on one endpoint.
-- clocks: in X2, two port registers of 419 lie over 50 ps at SS (63.2 ps)
-  and one at TT; 129 clock pins exceed 60 ps of slew at TT, all
-  behind leaf gate copies that drive 16 to 24 pins over about 20 x 20 µm.
-- electrical: 99 slew misses at SS in X2. The ECO stage on the extracted
-  route (`make eco`, record E1) repairs them before routing, but its
-  detailed route has not finished in a trial, so it is outside the chain
-  to GDS.
+  routing moves them apart; the worst path runs between parts 5 and 1 of
+  `u_replay_scheduler.u_branch_s2`, as in X2. The combiner's slot gate
+  enables, 20 logic levels deep at global route, are still to be
+  registered one cycle ahead (specification 7.5.7). Hold is met at every
+  corner.
+- clocks: in X7, two port registers of 419 lie over 50 ps at SS (60.1 ps),
+  none at TT or FF; 154 clock pins exceed 60 ps of slew at TT, all behind
+  leaf gate copies that drive 16 to 24 pins over about 20 x 20 µm.
+- electrical: 4 slew misses at SS in X7, none at TT or FF, after the
+  global-route stage's design repair was set to aim 20% under the limits
+  (99 in X2).
+
+Runs X5 to X8 (`runs/x6_route_clocks.rst`) tried to correct the clock tree
+after the tree stage. The ECO stage on X2's extracted route copied the slow
+leaf gates and repaired to -21.1 ps with the new nets unextracted, but its
+detailed route of the 1,025 changed nets took the whole die (39 GB at 12
+threads, 1.7 million violations at 30% of its first pass) and was stopped,
+so `make eco` stays outside the chain to GDS. The same leaf copies and a
+balance of the branch gates on the global routes were not kept: a second
+global route of the unchanged netlist moved the latest branch mean by
+45 ps, as much as the correction. Smaller leaf groups at the tree stage
+(trial X8) doubled the gate copies and added 1,133 hold buffers. The flow of
+HEAD is X7's in every stage of the chain to GDS.
 
 Run X1 (`runs/x1_row_detours.rst`), the first run of the present tree
 stage, read -0.6 ps at the tree stage and -206.1 ps at global route. Two
@@ -100,19 +112,17 @@ trunk nets between branch gates placed in the macro rows' channels were
 routed around the macros and clocked two banks about 105 ps late. Branch
 gates, their copies and SRAM taps now stay out of the rows (X2), and
 detailed route took 55 minutes against 2 h 17 min in W2. A change after X2
-that moved each SRAM clock tap into its gate's channel cut the clock slew
-at the tree stage (trial X3) but read worse setup and hold at global route
-in run X4 (-79.3 and -38.5 ps against -43.9 and -9.0 ps), and was taken
-back; the flow of HEAD is X2's.
+that moved each SRAM clock tap into its gate's channel read worse setup and
+hold at global route in run X4 and was taken back.
 
 The gated RTL's rtl and equiv checks, which failed in W2 on the payload
-SRAM gates, pass in X2, as do the crossings check (which failed in V1 on a
-stale entry) and hold at TT and FF. The idle power
-limit, missed in V1 at 23.03%, is met in X2 at 10.30% of full load on the
-routed database (power-check, limit 15%): the clock network is 80.0% of
-idle power, and the delay stages in front of the branch gates and the
-branch copies, which run with no traffic, take it from 1.24 mW in W2
-(6.20%) to 2.70 mW. The view check, missed in V1, passes on X2's views.
+SRAM gates, pass in X2 and X7, as do the crossings check (which failed in
+V1 on a stale entry) and hold. The idle power limit, missed in V1 at
+23.03%, is met in X7 at 10.23% of full load on the routed database
+(power-check, limit 15%): the clock network is 79.9% of idle power, and the
+delay stages in front of the branch gates and the branch copies, which run
+with no traffic, take it from 1.24 mW in W2 (6.20%) to 2.69 mW. The view
+check, missed in V1, passes on X7's views.
 
 The RTL was frozen at commit 486ddf7. The changes since, each with its
 reason, are listed in the specification, section 13: the replay end rule
@@ -125,9 +135,9 @@ choice (the timing report of N1).
 the final database: the LEF abstract, Liberty models at SS, TT and FF with
 an early model of each for min analysis, the GDS, the netlist, SPEF for
 each corner and the SDC of each mode. The LEF and the Liberty models
-committed in `views/` are X2's, the best routed database so far, and the
+committed in `views/` are X7's, the latest routed database, and the
 sign-off command's rebuilt check compares them with the ones just built; a
-run of a later flow than X2's builds different views. The integration datasheet `doc/integration.rst` gives the pins,
+run of a later flow than X7's builds different views. The integration datasheet `doc/integration.rst` gives the pins,
 clocks, resets, port budgets, scan, power feed and the placement of the
 four copies, and marks the figures that rest on the SRAMs' typical-only and
 abstract models as estimates. `make ir-report IR_OUT=<sign-off output folder> IR_RUN=<run>`
@@ -153,6 +163,7 @@ bad-input test. Other targets:
 | `make place` | own stages from floorplan through global placement and placed timing |
 | `make cts` | clock gate copies, clock trees, SRAM clocks, setup and hold repair |
 | `make route` | global route with repair, and detailed route |
+| `make eco` | ECO stage on the routed database: extraction, leaf gate copies and branch balance, slew, setup and hold repair, route of the changed nets (outside the chain to GDS, record X6) |
 | `make final` | fill, final database, extraction, netlist and GDS |
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty models at SS, TT and FF with their early models, netlist, SPEF, SDC of each mode |
 | `make signoff` | everything above, the complete sign-off run and the own checks below |
