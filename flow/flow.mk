@@ -172,6 +172,7 @@ check-floorplan-selftest: $(PLACED_ODB) scripts/check_floorplan.tcl tests/cases/
 GRT_ODB       := $(PNR_DIR)/5_1_grt.odb
 ROUTE_ODB     := $(PNR_DIR)/5_2_route.odb
 ECO_ODB       := $(PNR_DIR)/5_3_eco.odb
+ECO_ROUTE_ODB := $(PNR_DIR)/5_4_eco_route.odb
 FILL_ODB      := $(PNR_DIR)/6_1_fill.odb
 FINAL_ODB     := $(PNR_DIR)/6_final.odb
 FINAL_DEF     := $(PNR_DIR)/6_final.def
@@ -193,20 +194,23 @@ $(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $
 $(ROUTE_ODB): $(GRT_ODB) flow/stages/5_2_drt.tcl $(ROUTE_COMMON)
 	$(call run_stage,5_2_drt)
 
-$(FILL_ODB): $(ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
+$(FILL_ODB): $(ECO_ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
 	$(call run_stage,6_1_fill)
 
-# The ECO stage is outside the chain to GDS. Its detailed route of the
-# changed nets still walks the whole die: on X2's route (run X5) it held
-# 39 GB at 12 threads with the stage's timing data loaded and read 1.7
-# million violations at 30% of its first pass, and was stopped. 'make eco'
-# runs it on the routed database alone. It fails when detailed routing
-# leaves violations.
+# The ECO stages repair the routed design on its extracted parasitics
+# (5_3_eco: slow leaf gates copied, slew, setup and hold repaired, changed
+# nets routed globally) and route the changed nets in detail in a session
+# without timing data (5_4_eco_route), since the router's first passes
+# walk the whole die and load every kept wire. Fill reads the result. The
+# route stage fails when detailed routing leaves violations.
 .PHONY: eco
-eco: $(ECO_ODB)
+eco: $(ECO_ROUTE_ODB)
 
-$(ECO_ODB): $(ROUTE_ODB) flow/stages/5_3_eco.tcl flow/stages/clock_common.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+$(ECO_ODB): $(ROUTE_ODB) flow/stages/5_3_eco.tcl flow/stages/eco_common.tcl flow/stages/clock_common.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
 	$(call run_stage,5_3_eco,RCX_RULES=$(RCX_RULES))
+
+$(ECO_ROUTE_ODB): $(ECO_ODB) flow/stages/5_4_eco_route.tcl flow/stages/eco_common.tcl flow/stages/clock_common.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+	$(call run_stage,5_4_eco_route,RCX_RULES=$(RCX_RULES))
 
 $(FINAL_ODB): $(FILL_ODB) flow/stages/6_2_final.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
 	$(call run_stage,6_2_final,RCX_RULES=$(RCX_RULES))

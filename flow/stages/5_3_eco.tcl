@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_3_eco.tcl : repair on extracted parasitics, route again
+# 5_3_eco.tcl : repair on extracted parasitics, global route of the changed nets
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/stages/settings.tcl
@@ -46,33 +46,7 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 set summary [open $pnr_dir/reports/eco_summary.txt w]
-proc note {text} {
-    global summary
-    puts $text
-    puts $summary $text
-    flush $summary
-}
-
-# Violating pins of one electrical check, and the worst excess
-proc electrical_misses {check} {
-    set text [sta::redirect_string_begin; report_check_types -$check -violators -digits 1; sta::redirect_string_end]
-    set count 0
-    set worst 0.0
-    foreach line [split $text \n] {
-        if {[regexp {^\S+\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$} $line -> limit value slack]} {
-            incr count
-            set worst [expr {max($worst, -$slack)}]
-        }
-    }
-    return [list $count $worst]
-}
-
-proc electrical_lines {title} {
-    foreach {check label} {max_slew "slew misses" max_capacitance "capacitance misses" max_fanout "fanout misses"} {
-        lassign [electrical_misses $check] count worst
-        note [format "  %-34s %8d %8.1f" "$label, $title" $count $worst]
-    }
-}
+source $::env(PROJECT_ROOT)/flow/stages/eco_common.tcl
 
 note "ECO on the extracted route"
 slack_heading $summary
@@ -390,16 +364,6 @@ flush $summary
 # Route
 # ----------------------------------------------------------------------------
 
-# Session-only via above M7, as in detailed route
-set tech [[ord::get_db] getTech]
-if {[$tech findVia VIA7Pad] eq "NULL"} {
-    set via [odb::dbTechVia_create $tech VIA7Pad]
-    foreach layer {M7 V9 Pad} {
-        odb::dbBox_create $via [$tech findLayer $layer] -50 -50 50 50
-    }
-    $via setDefault
-}
-
 connect_supplies
 
 # Only the touched nets lose their wires and get new guides; every other net
@@ -418,8 +382,6 @@ dict for {name net} $touched {
 }
 note [format "  %-34s %8d" "nets with wires destroyed" $cleared]
 timed global_route -allow_congestion -verbose -congestion_report_file $pnr_dir/reports/congestion_eco.rpt
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock $min_clock_layer-$max_clock_layer
 
 # Nets without wires outside the touched set would be routed from scratch
 set unrouted 0
@@ -442,60 +404,9 @@ if {$unrouted > [dict size $touched] || [llength $strays] > 0} {
     exit 1
 }
 
-# The router can stop with DRT-1231 on a pin of a net that was not touched,
-# whose neighbour moved. Those nets lose their wires too, and it runs again.
-set violations_file $pnr_dir/reports/eco_drt_violations.rpt
-for {set attempt 1} {1} {incr attempt} {
-    file delete $violations_file
-    set failed [catch {
-        tee -variable route_log [list timed detailed_route -output_drc $violations_file \
-            -droute_end_iter $route_iterations -verbose 1]
-    } message]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= 3 || [llength $pins] == 0} {
-        error "detailed route failed: $message"
-    }
-    foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        set net [expr {$iterm ne "NULL" ? [$iterm getNet] : "NULL"}]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            puts "Route again: [$net getName] (pin $pin without access)"
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-if {![file exists $violations_file]} {
-    error "detailed route wrote no $violations_file"
-}
-set report [open $violations_file]
-set route_violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-note [format "  %-34s %8d" "detailed route violations" $route_violations]
-
-if {$route_violations > 0} {
-    write_db $pnr_dir/5_3_eco_failed.odb
-    close $summary
-    puts "ERROR detailed route left $route_violations violations; see $violations_file"
-    exit 1
-}
-save_stage 5_3_eco
-
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
-timed extract_routed $pnr_dir/5_3_eco.spef
-foreach corner $cts_corners {
-    read_spef -corner $corner $pnr_dir/5_3_eco.spef
-}
-slack_line $summary "routed again, extracted"
-electrical_lines "after"
-lassign [slow_clock_pins $clock_slew_limit] slow_pins worst_slew
-note [format "  %-34s %8d %8.1f" "clock pins over $clock_slew_limit ps at TT, after" [llength $slow_pins] $worst_slew]
-note [format "  %-34s %8d" "placed cells" [placed_cell_count]]
-note [format "  %-34s %8d" "stage run time (s)" [expr {[clock seconds] - $stage_start}]]
+# The detailed route runs in a stage of its own (5_4_eco_route.tcl), in a
+# session without this one's timing data
+note [format "  %-34s %8d" "repair stage run time (s)" [expr {[clock seconds] - $stage_start}]]
 close $summary
 file delete $pnr_dir/5_3_eco.spef
+save_stage 5_3_eco
