@@ -194,15 +194,18 @@ $(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $
 $(ROUTE_ODB): $(GRT_ODB) flow/stages/5_2_drt.tcl $(ROUTE_COMMON)
 	$(call run_stage,5_2_drt)
 
-$(FILL_ODB): $(ECO_ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
+$(FILL_ODB): $(ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
 	$(call run_stage,6_1_fill)
 
 # The ECO stages repair the routed design on its extracted parasitics
 # (5_3_eco: slow leaf gates copied, slew, setup and hold repaired, changed
 # nets routed globally) and route the changed nets in detail in a session
-# without timing data (5_4_eco_route), since the router's first passes
-# walk the whole die and load every kept wire. Fill reads the result. The
-# route stage fails when detailed routing leaves violations.
+# without timing data (5_4_eco_route). They are outside the chain to GDS:
+# the router's first pass over the kept wires of the whole die read 4.4
+# million violations and held 38 GB at 12 threads (run X9), though only the
+# 829 changed nets kept guides, and was stopped. 'make eco' runs them on the
+# routed database alone. The route stage fails when detailed routing leaves
+# violations.
 .PHONY: eco
 eco: $(ECO_ROUTE_ODB)
 

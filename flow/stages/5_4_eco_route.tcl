@@ -29,13 +29,13 @@ if {[$tech findVia VIA7Pad] eq "NULL"} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock $min_clock_layer-$max_clock_layer
 
-# The routed database keeps every net's guides from the global-route stage.
-# With them, track assignment and the router's first pass take every net
-# again and lay new wires over the kept ones (X5: 785,000 wires in track
-# assignment, 1.7 million violations at 30% of the first pass). Only nets
-# without wires keep their guides; every other net keeps its wires, which
-# the router reads as its initial routing and leaves alone in its first
-# three passes.
+# The routed database keeps every net's guides from the global-route stage,
+# and with them track assignment took every net again (X5: 785,000 wires).
+# Only nets without wires keep their guides here; every other net keeps its
+# wires, which the router reads as its initial routing. Track assignment
+# then takes only the changed nets (X9: 11,206 wires), but the first pass
+# still read 1.7 million violations at 30% and 4.4 million at its end (X9,
+# as X5); their cause is not found.
 proc keep_guides_of_unrouted {} {
     global block
     set cleared 0
