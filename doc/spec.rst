@@ -1515,8 +1515,10 @@ the register means below the branch gates of core_clk spread from 609 to
 709 ps at SS routed. Copying the slow leaf gates and moving the branch
 gates toward their clock's median with delay stages was tried on the
 extracted route in the ECO stage (run X5) and on the global routes (run X6,
-record X6); neither is in the flow. The ECO stage's detailed route of about
-1,000 changed nets took more memory than the machine leaves, and on the
+record X6); neither is in the flow. The ECO stages' detailed route of
+about 1,000 changed nets read 1.7 million violations at 30% of its first
+pass over the kept wires and 4.4 million at its end, also with only the
+changed nets carrying guides (runs X5 and X9, record X9), and on the
 global routes two routes of the same netlist placed the latest branch mean
 45 ps apart, as much as the correction. The leaf groups are therefore to be
 made smaller at the tree stage itself, and the branch balance left to the

@@ -72,6 +72,9 @@ X6     8         grt       -138.0        .          -130.1      0         .     
 X7     8         grt       -49.0         .          +9.6        0         .         .    .           84,674      x6_route_clocks.rst
 X7     8         routed    -57.2         -12.7      +1.8        0         .         0    13,846      84,674      x6_route_clocks.rst (SIGNOFF FAIL)
 X8     8         cts       0.0           .          -0.4        .         .         .    .           86,811      x6_route_clocks.rst (trial, leaf groups of 12)
+X9     8         grt       -49.0         .          +9.6        0         .         .    .           84,674      x9_eco_route.rst
+X9     8         eco       -8.5          .          +10.0       .         .         .    .           85,058      x9_eco_route.rst (route stopped)
+X9     8         routed    -57.2         -12.7      +1.8        0         .         0    13,846      84,674      x9_eco_route.rst (SIGNOFF OPEN)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -91,7 +94,11 @@ started from X2's databases: X5's figures are after the ECO stage's repair
 with the new nets unextracted, and X6's after the leaf gate copies of its
 fourth start, before repair. X7 ran from X2's clock tree database through
 routing and sign-off, and its routed figures are the sign-off command's; X8
-ran the tree stage alone on X2's placement.
+ran the tree stage alone on X2's placement. X9 is a complete run from a
+clean clone of commit 3773913 and repeats X7's figures and final database
+exactly; its ECO row gives the repair with the new nets unextracted. The
+ECO route read 4,414,824 violations after its first pass over the kept
+wires and was stopped there, so the chain to GDS does not use it.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

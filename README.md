@@ -11,17 +11,19 @@ sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 Release 1.0 (commit 397ff4c) is **not signed off**: its sign-off run V1
 misses setup and hold, clock skew and slew, and signal slew, as listed
 below. The RTL has since gained two-level clock gating for the idle power
-limit. The latest complete run, X7 (`make signoff` of commit 19e906e on the
-clock tree of run X2, itself a clean checkout of commit 3b803f1;
-`runs/x6_route_clocks.rst`), is not signed off either: `SIGNOFF FAIL` with
-setup at SS -57.2 ps, clock skew and slew, and signal slew on 4 pins open,
-and the rebuilt check failed on the views then committed, which were X2's
-(X7's are committed now). Its equivalence, rtl, DRC, LVS, IR and routing
-checks pass, hold is met at every corner, and every own check passes.
+limit. The latest complete run, X9 (`make signoff` from a clean clone of commit
+3773913, whose chain to GDS is the present one; `runs/x9_eco_route.rst`),
+is not signed off either: `SIGNOFF OPEN` with setup at SS -57.2 ps, clock
+skew and slew, and signal slew on 4 pins open, each as listed in
+`signoff/pending`. X9 repeats run X7 (`runs/x6_route_clocks.rst`) in every
+figure, with the same final database and views, so the rebuilt check
+passes on the committed views. Its equivalence, rtl, DRC, LVS, IR and
+routing checks pass, hold is met at every corner, and every own check
+passes.
 
 <img src="doc/images/routed_x7.png" alt="Routed layout" width="480">
 
-The routed design of run X7 (commit 19e906e): the payload banks as
+The routed design of runs X7 and X9 (the same final database): the payload banks as
 face-to-face macro pairs in the north and south rows, the record log at the
 east end of the north row, and the logic in the central strip and the west
 and east regions (the final stage's own picture, scaled by
@@ -38,13 +40,14 @@ crossings failed on a configuration entry that named a register the new
 netlist no longer has; slack, clocks, electrical and rebuilt open). The
 release bars (`signoff run --release`) on the same build gave `SIGNOFF
 FAIL` (25 passed; failed: crossings, slack, clocks, electrical, rebuilt). The table gives each target of the specification with V1's
-figure and with that of X7, the latest complete run (`make signoff` of
-commit 19e906e on X2's clock tree, `SIGNOFF FAIL`, record
+figure and with that of X9, the latest complete run (`make signoff` from a
+clean clone of commit 3773913, `SIGNOFF OPEN`, record
+`runs/x9_eco_route.rst`), whose figures equal those of run X7 (record
 `runs/x6_route_clocks.rst`; X2's figures are in `runs/x2_strip_run.rst`);
-`runs/signoff.csv` holds X7's figures as the command wrote them with
+`runs/signoff.csv` holds X9's figures as the command wrote them with
 `--record`.
 
-| target | specification | measured in V1 | measured in X7 |
+| target | specification | measured in V1 | measured in X9 (as X7) |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns | -57.2 ps, 756 endpoints, TNS -12.74 ns |
 | hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes | met at SS, TT and FF, both modes (+2.5, +5.2, +1.8 ps) |
@@ -80,17 +83,17 @@ does not apply.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- slack: X7 reads -57.2 ps of setup at SS on 756 endpoints. The tree stage
+- slack: X9, as X7, reads -57.2 ps of setup at SS on 756 endpoints. The tree stage
   balances the copies of a branch gate under the placement estimate, and
   routing moves them apart; the worst path runs between parts 5 and 1 of
   `u_replay_scheduler.u_branch_s2`, as in X2. The combiner's slot gate
   enables, 20 logic levels deep at global route, are still to be
   registered one cycle ahead (specification 7.5.7). Hold is met at every
   corner.
-- clocks: in X7, two port registers of 419 lie over 50 ps at SS (60.1 ps),
+- clocks: in X9 and X7, two port registers of 419 lie over 50 ps at SS (60.1 ps),
   none at TT or FF; 154 clock pins exceed 60 ps of slew at TT, all behind
   leaf gate copies that drive 16 to 24 pins over about 20 x 20 µm.
-- electrical: 4 slew misses at SS in X7, none at TT or FF, after the
+- electrical: 4 slew misses at SS in X9 and X7, none at TT or FF, after the
   global-route stage's design repair was set to aim 20% under the limits
   (99 in X2).
 
@@ -99,12 +102,17 @@ after the tree stage. The ECO stage on X2's extracted route copied the slow
 leaf gates and repaired to -21.1 ps with the new nets unextracted, but its
 detailed route of the 1,025 changed nets took the whole die (39 GB at 12
 threads, 1.7 million violations at 30% of its first pass) and was stopped,
-so `make eco` stays outside the chain to GDS. The same leaf copies and a
+so `make eco` stays outside the chain to GDS. Run X9 (`runs/x9_eco_route.rst`)
+cleared the guides of every kept net, since X5's router had taken all
+nets from their guides again: track assignment then took 11,206 wires
+against 785,108, but the first pass still read 4.4 million violations
+over the kept wires at 38.7 GB, and was stopped. The same leaf copies and a
 balance of the branch gates on the global routes were not kept: a second
 global route of the unchanged netlist moved the latest branch mean by
 45 ps, as much as the correction. Smaller leaf groups at the tree stage
 (trial X8) doubled the gate copies and added 1,133 hold buffers. The flow of
-HEAD is X7's in every stage of the chain to GDS.
+HEAD is X7's in every stage of the chain to GDS, and X9 ran it from a
+clean clone.
 
 Run X1 (`runs/x1_row_detours.rst`), the first run of the present tree
 stage, read -0.6 ps at the tree stage and -206.1 ps at global route. Two
@@ -135,9 +143,9 @@ choice (the timing report of N1).
 the final database: the LEF abstract, Liberty models at SS, TT and FF with
 an early model of each for min analysis, the GDS, the netlist, SPEF for
 each corner and the SDC of each mode. The LEF and the Liberty models
-committed in `views/` are X7's, the latest routed database, and the
-sign-off command's rebuilt check compares them with the ones just built; a
-run of a later flow than X7's builds different views. The integration datasheet `doc/integration.rst` gives the pins,
+committed in `views/` are X7's, and the sign-off command's rebuilt check
+compares them with the ones just built; X9, from a clean clone, built the
+same views and its rebuilt check passed. The integration datasheet `doc/integration.rst` gives the pins,
 clocks, resets, port budgets, scan, power feed and the placement of the
 four copies, and marks the figures that rest on the SRAMs' typical-only and
 abstract models as estimates. `make ir-report IR_OUT=<sign-off output folder> IR_RUN=<run>`
@@ -163,7 +171,7 @@ bad-input test. Other targets:
 | `make place` | own stages from floorplan through global placement and placed timing |
 | `make cts` | clock gate copies, clock trees, SRAM clocks, setup and hold repair |
 | `make route` | global route with repair, and detailed route |
-| `make eco` | ECO stage on the routed database: extraction, leaf gate copies and branch balance, slew, setup and hold repair, route of the changed nets (outside the chain to GDS, record X6) |
+| `make eco` | ECO stages on the routed database: extraction, leaf gate copies, slew, setup and hold repair and global route of the changed nets (`5_3_eco`), then their detailed route in a session without timing data (`5_4_eco_route`); outside the chain to GDS, since that route fails (record X9) |
 | `make final` | fill, final database, extraction, netlist and GDS |
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty models at SS, TT and FF with their early models, netlist, SPEF, SDC of each mode |
 | `make signoff` | everything above, the complete sign-off run and the own checks below |
