@@ -203,7 +203,8 @@ $(FILL_ODB): $(ROUTE_ODB) flow/stages/6_1_fill.tcl $(ROUTE_COMMON)
 # without timing data (5_4_eco_route). They are outside the chain to GDS:
 # the router's first pass over the kept wires of the whole die read 4.4
 # million violations and held 38 GB at 12 threads (run X9), though only the
-# 829 changed nets kept guides, and was stopped. 'make eco' runs them on the
+# 829 changed nets kept guides, and was stopped; the violations lie between
+# kept nets that the stage did not touch (run E11). 'make eco' runs them on the
 # routed database alone. The route stage fails when detailed routing leaves
 # violations.
 .PHONY: eco

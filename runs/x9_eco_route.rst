@@ -177,10 +177,36 @@ six self-tests failed on their bad inputs, as they must.
 ------
 
 - The ECO route: the first pass over kept wires reads millions of
-  violations whether or not the kept nets carry guides. The router wrote
-  no report before it was stopped, so their type and layer are not known;
-  a run of the route stage with one pass and its violation report is the
-  next step. ``drt::check_drc`` over the core of X7's route returned an
-  empty report within seconds, which shows nothing either way.
+  violations whether or not the kept nets carry guides. Their kind is in
+  section 7; how to route changed nets beside kept wires with this router
+  is open.
 - Setup, clock pin slew, port skew and the 4 slew pins stay as in X7
   (record ``x6_route_clocks.rst``, section 5).
+
+7 E11: the violations of the ECO route
+--------------------------------------
+
+E11 ran the route stage's script on E10's database (X7's route after the
+ECO repair) with the machine otherwise idle, at 12 threads, with two
+passes (``-droute_end_iter 1``), and wrote the router's violation report
+(a copy of ``5_4_eco_route.tcl`` that stops after the report). The passes
+read 4,414,824 and 4,404,892 violations and took 1,832 s. The report holds
+at most 10,000 entries of each kind: short, metal spacing, corner spacing,
+min area, rect only, end-of-line spacing, end-of-line keep-out and
+enclosure each reach that cap, with 75 cut spacing and 13 NS metal entries
+besides. The shorts lie on M2 (2,455), M3 (4,852), M4 (2,553), M5 (122) and
+M6 (18). The first ones in the report are between nets that the stage did
+not touch and that keep their wires in the database, for example::
+
+    violation type: Short
+        srcs: net:in_data[215] net:in_data[239]
+        bbox = (0.6120, 79.2030) - (0.6300, 79.2210) on Layer M3
+
+The sign-off command's drc and routing checks pass on the same route (X7,
+X9), so these shorts and spacing errors come from the way the router reads
+kept wires back from the database, not from the wires or from the ECO's
+changes. The ECO stages stay outside the chain until the changed nets can
+be routed beside kept wires. A detailed route of the whole die from the
+repaired database, with every wire destroyed and the guides kept, is the
+other way; it would take about as long as the detailed-route stage (an
+hour here) and was not run.

@@ -35,7 +35,10 @@ set_routing_layers -clock $min_clock_layer-$max_clock_layer
 # wires, which the router reads as its initial routing. Track assignment
 # then takes only the changed nets (X9: 11,206 wires), but the first pass
 # still read 1.7 million violations at 30% and 4.4 million at its end (X9,
-# as X5); their cause is not found.
+# as X5). They lie between kept nets that the stage did not touch (run
+# E11: shorts on M2 to M6, spacing and min-area errors), on a route that
+# the sign-off command's drc passes, so they come from the router's reading
+# of the kept wires.
 proc keep_guides_of_unrouted {} {
     global block
     set cleared 0

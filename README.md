@@ -106,7 +106,9 @@ so `make eco` stays outside the chain to GDS. Run X9 (`runs/x9_eco_route.rst`)
 cleared the guides of every kept net, since X5's router had taken all
 nets from their guides again: track assignment then took 11,206 wires
 against 785,108, but the first pass still read 4.4 million violations
-over the kept wires at 38.7 GB, and was stopped. The same leaf copies and a
+over the kept wires at 38.7 GB, and was stopped; in run E11 they are
+shorts and spacing errors between kept nets that the stage did not touch.
+The same leaf copies and a
 balance of the branch gates on the global routes were not kept: a second
 global route of the unchanged netlist moved the latest branch mean by
 45 ps, as much as the correction. Smaller leaf groups at the tree stage
