@@ -2,8 +2,8 @@
 .. x9_eco_route.rst : the ECO route on kept wires, and a clean run of X7's flow
 .. ===========================================================================
 
-E9, E10 and X9 The ECO route on kept wires, and a clean run of X7's flow
-========================================================================
+E9 to E11 and X9 The ECO route on kept wires, and a clean run of X7's flow
+==========================================================================
 
 X5 (record ``x6_route_clocks.rst``) ran the ECO stage on X2's route: its
 repair reached -21.1 ps at SS with the new nets unextracted, but the
