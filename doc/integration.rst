@@ -14,14 +14,16 @@ and the link layer on the east. Ports, formats and registers are given in
 the document *cholet_rtb interface*, and the design in *cholet_rtb
 specification*.
 
-The block is **not signed off**. The figures below come from run X7
-(``make signoff`` of commit 19e906e, run on the clock tree of run X2, a
-clean checkout of commit 3b803f1), read from its final database, its
-extracted parasitics and its sign-off checks, unless a figure names release
-1.0's run V1 (commit 397ff4c). X7's verdict was SIGNOFF FAIL, with setup at
-SS, clock skew and slew and signal slew open, and the rebuilt check failed
-on the views then committed, which were X2's (document *Runs*, record X6).
-The hand-off views in ``views/`` are X7's.
+The figures below come from run X10, read from its final database, its
+extracted parasitics, its sign-off checks and the project's own checks,
+unless a figure names another run. The sign-off command's verdict on X10
+was SIGNOFF PASS (28 checks passed, none failed; document *Runs*, record
+X10). X10 is not one make from a clean checkout: it continued the clean
+build of commit 3773913 through the commits that added the ECO stages
+(ab9b927 and the views of 2483fa3), with databases whose inputs had not
+changed in content touched rather than rebuilt. Release 1.0 (commit
+397ff4c, run V1) is the latest release and is not signed off. The hand-off
+views in ``views/`` are X10's.
 
 1 Outline and layers
 ====================
@@ -33,7 +35,7 @@ item                       value
 =========================  ==================================================
 die, frozen outline        341.28 x 214.11 µm (73,071 µm²), long east to west
 core                       core margin 1.08 µm on every side
-placed cells               84,674 standard cells and 20 macros (X7, routed)
+placed cells               85,166 standard cells and 20 macros (X10, routed)
 routing layers             M1 to M7, no shape on V7, M8, V8, M9 or above
 pin layers                 M4 on west and east, M5 on south
 supply                     VDD and VSS on M7 straps, 0.70 V typical
@@ -41,7 +43,7 @@ supply                     VDD and VSS on M7 straps, 0.70 V typical
 
 The outline was frozen at the RTL freeze from run R12, and the floorplan
 stage holds it whatever the synthesized netlist (V1: 52.4% utilization at
-the floorplan, 54.4% routed).
+the floorplan; X10: 55.0% routed, standard cells and macros over the core).
 
 The top must not route over the block. The variant has no M8 or M9, and the
 block uses M1 to M7 over its whole area for signals and its own supply
@@ -101,7 +103,7 @@ link_clk    1000 ps    10,000 ps     asynchronous to core_clk in func,
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, so the top balances each clock to the insertion delay
-below. The figures are from ``scripts/layout/clock_report.tcl`` on X7's
+below. The figures are from ``scripts/layout/clock_report.tcl`` on X10's
 final database with its extracted parasitics, func mode, propagated clocks
 (register arrivals midway between early and late, as the sign-off command
 takes them, without macros and clock gates). The table gives the insertion
@@ -111,26 +113,28 @@ delay of the registers and how far the port registers stand from the mean.
 clock       corner  registers  mean (ps)        least to most    port registers
                                                 (ps)             from the mean (ps)
 ==========  ======  =========  ===============  ===============  ==================
-core_clk    SS      18,931     597.9            550.5 to 710.1   -47.4 to +39.1
-core_clk    TT      18,931     417.7            382.1 to 507.1   -29.3 to +41.1
-core_clk    FF      18,931     316.6            286.9 to 393.7   -19.7 to +39.5
-link_clk    SS      313        538.3            519.0 to 573.6   -15.1 to +35.3
-link_clk    TT      313        374.0            345.5 to 391.1   -24.2 to +17.1
-link_clk    FF      313        281.2            248.5 to 296.4   -28.4 to +15.3
+core_clk    SS      18,931     599.0            554.4 to 703.6   -44.5 to +40.8
+core_clk    TT      18,931     418.5            383.9 to 500.9   -27.2 to +42.4
+core_clk    FF      18,931     317.2            288.3 to 386.1   -18.0 to +40.5
+link_clk    SS      313        541.0            517.0 to 570.3   -20.0 to +29.4
+link_clk    TT      313        376.5            343.5 to 393.9   -29.1 to +17.4
+link_clk    FF      313        283.7            246.7 to 299.3   -33.0 to +15.6
 ==========  ======  =========  ===============  ===============  ==================
 
 The table takes the registers of the four interfaces' ports. With the
 scan ports and resets as well, and against the mean of the port registers,
 the latest core_clk port register is
-``u_payload_log.g_bank[6].u_bank.read_data[126]``, +81.4 ps at SS, +57.7 ps
-at TT and +45.0 ps at FF, and link_clk stays within 36.3 ps.
+``u_payload_log.g_bank[6].u_bank.buffer_data[97]``, +67.1 ps at SS, and
+``u_core_reset_sync.first_stage`` +50.6 ps at TT and +42.9 ps at FF;
+link_clk stays within 37.6 ps.
 
 The limit on the port registers is 50 ps (5% of the period) from the mean
-at every corner. The sign-off command's clocks check finds 2 of 419 core_clk
-port registers over it at SS (60.1 ps) and none at TT or FF in X7, and none
-on link_clk (release 1.0's V1: 17 of 419 and 27 of 276 over at SS, up to
-152 ps). Clock pin slew at TT reaches 119.1 ps on 154 pins in X7, all behind
-leaf gate copies, against the limit of 60 ps.
+at every corner. The sign-off command's clocks check, which takes the mean
+of all registers, finds no port register over it in X10: core_clk within
+47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419), link_clk within 29.4,
+29.1 and 33.0 ps (0 of 278). Release 1.0's V1 had 17 of 419 and 27 of 276
+over at SS, up to 152 ps. Clock pin slew at TT reaches at most 55.8 ps in
+X10 (0 of 19,264 pins over the limit of 60 ps).
 
 The SRAM clock pins are hung on the tree ahead of their bank's registers,
 so that each macro is clocked earlier than the registers that talk to it
@@ -140,14 +144,14 @@ table gives the lead over the 20 macros.
 ======  =========  =========  =========  =====================================
 corner  least      mean       most       least at
 ======  =========  =========  =========  =====================================
-SS      62.3 ps    90.5 ps    123.7 ps   u_payload_log.g_bank[7].u_bank.u_sram_hi
-TT      45.0 ps    63.6 ps    84.5 ps    u_payload_log.g_bank[1].u_bank.u_sram_lo
-FF      31.1 ps    47.9 ps    61.9 ps    the same macro
+SS      64.5 ps    90.9 ps    124.2 ps   u_payload_log.g_bank[7].u_bank.u_sram_hi
+TT      44.6 ps    63.8 ps    84.9 ps    u_payload_log.g_bank[1].u_bank.u_sram_lo
+FF      30.8 ps    48.0 ps    62.2 ps    the same macro
 ======  =========  =========  =========  =====================================
 
 The lead of each macro at each corner is in the report of
-``clock_report.tcl`` (``make clock-report``), which was run on X7 with 2
-threads.
+``clock_report.tcl`` (``make clock-report``), which was run on X10's
+final database with 2 threads.
 
 4 Resets
 ========
@@ -237,9 +241,8 @@ In shift mode ``scan_en`` is 1, both resets are released and both clocks
 run at 100 MHz from the tester (10,000 ps, section 5). ``scan_en`` also
 drives the test enable of every clock gate, so every register is clocked
 in shift. The chain of ``scan_in[i]`` ends at ``scan_out[i]``. The table gives
-the chains after the clock tree of X2, which X7 keeps
-(``reports/scan_chains_cts.txt``), as ``make scan-shift`` traced them in
-X7's final netlist.
+the chains after the clock tree (``reports/scan_chains_cts.txt``), as
+``make scan-shift`` traced them in X10's final netlist.
 
 =========  =====================  ==================  =====================
 chain      ports                  scan flops          lockup latch
@@ -273,14 +276,14 @@ VDD    45      4.168 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
 VSS    45      3.080 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
 =====  ======  ==========================  ==========================
 
-The sign-off command's ir check of X7, at the typical corner and the
-workload's power, gives the figures below (record *Static IR drop, run X7*,
-``runs/ir_report_x7.rst``).
+The sign-off command's ir check of X10, at the typical corner and the
+workload's power, gives the figures below (record *Static IR drop, run X10*,
+``runs/ir_report_x10.rst``).
 
 =====================================  ==================================
 figure                                 value
 =====================================  ==================================
-power, macros included                 95.3 mW
+power, macros included                 95.4 mW
 current per rail at 0.70 V             136 mA
 mean current per feed point            3.03 mA
 static drop, VDD                       1.94% (13.6 mV)
@@ -291,7 +294,7 @@ left of the 3% for the top             0.99% (6.9 mV) on the worse rail
 The limit is 3% per rail for the block and the top together, because their
 drops add. The block takes 2.01% of it when the feed points land directly on
 its straps. If the top puts any grid between the package and the block, that
-grid must drop at most 0.93% (6.5 mV), or the 3% must be split between the
+grid must drop at most 0.99% (6.9 mV), or the 3% must be split between the
 two levels and the block judged again against its part.
 
 8 Placing four copies
@@ -355,13 +358,13 @@ parasitics under the name of their corner. The timing models are written
 without the block's port drivers and loads, which the top supplies. The top
 reads each corner's model for max analysis and its early model for min
 analysis, because a model has one clock-to-output arc for each output and
-write_timing_model takes it from the latest path. On X7's database the view
-check reads every interface's inputs and outputs within 12.6 ps of flat
-timing at SS and 3.7 ps at FF (tolerance 20 ps; document *Runs*, record
-X6). The Liberty models
+write_timing_model takes it from the latest path. On X10's database the view
+check reads every interface's inputs and outputs within 14.9 ps of flat
+timing at SS and 4.9 ps at FF (tolerance 20 ps; document *Runs*, record
+X10). The Liberty models
 are only as good as the SRAM views behind them (section 10).
 
-The LEF and the SS, TT and FF models committed in ``views/`` are X7's,
+The LEF and the SS, TT and FF models committed in ``views/`` are X10's,
 written by ``make views`` without the output load and each in a session of
 its own corner. The early models are built with them and are not
 committed.

@@ -314,12 +314,64 @@ passed at 04:06 UTC and power-check was running; power-check,
 layout-report, gds-layers, view-check and the six self-tests have no
 result on record for X10.
 
-9 Open
-------
+9 Own checks on X10's build
+---------------------------
 
-- Of the own checks of X10's last make (section 8) only scan-shift and
-  reset-check have a result (pass); power-check, layout-report,
-  gds-layers, view-check and the self-tests are to be run on X10's build.
+The make of section 8 had passed scan-shift and reset-check, and
+power-check passed after the record above was written (its log in X10's
+build: ``power-check PASS``, idle 10.24% of full load against the limit of
+15%). The make was then stopped. The remaining own checks
+were run on 2026-12-25 from 04:30 UTC in X10's build, each by ``make
+<check>`` in the same way as the signoff target runs them, with nothing
+rebuilt (``make -n`` listed only the checks' own commands). Their results,
+with the run time of each::
+
+    PASS scan-shift              (section 8)
+    PASS reset-check             (section 8)
+    PASS power-check             (after section 8)
+    PASS layout-report           16 s
+    PASS gds-layers              11 s
+    PASS view-check             252 s
+    PASS scan-shift-selftest    128 s
+    PASS reset-check-selftest     1 s
+    PASS power-check-selftest   266 s
+    PASS layout-report-selftest  24 s
+    PASS gds-layers-selftest     17 s
+    PASS view-check-selftest    177 s
+
+The checks' own lines give these figures.
+
+==========================  ==================================================
+check                       figure
+==========================  ==================================================
+scan-shift                  16 chains, 2,470 cycles, no mismatch; chain 0
+                            1,203 cells with the lockup latch, chains 1 to 15
+                            1,202 each
+reset-check                 in_ready, cpl_valid, ack_ready, eg_valid and
+                            scan_out known on every sample
+power-check                 idle / full load 10.24%; clock network 33.8% of
+                            full-load power and 79.4% of idle power
+layout-report               SLVT 8.2% (7,026 of 85,166 logic cells), LVT
+                            10.3%, RVT 81.4%; standard cells and macros 55.0%
+                            of the core
+gds-layers                  no shape on M8, M9, V7, V8 or V9; M7 2,481 shapes
+                            in cells and 9,845 placed
+view-check                  687 RTL port bits, 687 LEF signal pins on their
+                            sides; worst difference from flat timing 14.9 ps
+                            at SS (ack_ inputs, hold) and 4.9 ps at FF (scan_
+                            inputs, hold), tolerance 20 ps
+==========================  ==================================================
+
+``make clock-report`` on the same database (``scripts/layout/clock_report.tcl``,
+2 threads) gives the register insertion delay, the port registers and the
+SRAM clock lead that ``doc/integration.rst`` quotes: core_clk mean 599.0,
+418.5 and 317.2 ps at SS, TT and FF, link_clk 541.0, 376.5 and 283.7 ps,
+SRAM clock lead 64.5 to 124.2 ps at SS. ``make ir-report`` on the sign-off
+output of section 8 wrote ``runs/ir_report_x10.rst`` and its drop map.
+
+10 Open
+-------
+
 - The chain is not one make from a clean checkout of its last commit:
   X10 continued X9's clean build of 3773913 through commits 63d1b4b,
   964ed2d, 4dcfe47, 38378cf, d1cb51d, b80e96c and 95ce385, with the

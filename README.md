@@ -8,33 +8,22 @@ On a nack or a timeout it rewinds only the affected stream to the first
 packet of its oldest unsatisfied fence epoch, while the other streams keep
 sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 1.0 GHz on both clocks, with about 77,000 placed cells at STREAMS = 8.
-Release 1.0 (commit 397ff4c) is **not signed off**: its sign-off run V1
-misses setup and hold, clock skew and slew, and signal slew, as listed
-below. The RTL has since gained two-level clock gating for the idle power
-limit. The latest complete run, X9 (`make signoff` from a clean clone of commit
-3773913; `runs/x9_eco_route.rst`), is not signed off either: `SIGNOFF OPEN`
-with setup at SS -57.2 ps, clock skew and slew, and signal slew on 4 pins
-open. Run X10 (`runs/x10_eco_full_route.rst`) continued X9's build with
-the ECO stages now in the chain to GDS, three rounds that each repair the
-extracted route and route the whole die again, and a threshold swap stage:
-the rounds took setup at SS to +6.2 ps, the clock pin slew at TT to at
-most 55.8 ps and the slew misses to none in the flow's figures, and the
-sign-off command's clocks check passed on round 2's database, but its
-sign-off on round 3's database read -0.4 ps of setup on one input path.
-The swap stage added for it closed slack in the next sign-off, which
-failed lvs and drc on router patches that the stage's extraction had
-dropped. The sign-off of the corrected chain (commit ab9b927, views of
-2483fa3, `make signoff` with `--record`, 02:42 to 03:53 UTC) gave
-**`SIGNOFF PASS cholet_rtb: 28 passed; not applicable: lock, frozen,
-antenna, levels, faults, record`**: setup at SS +15.5 ps, hold +11.3,
-+14.2 and +7.0 ps at SS, TT and FF, every port register within 47.1 ps of
-its clock's mean, clock pin slew at most 55.8 ps at TT, no slew or
-capacitance miss, static drop at most 2.01%, 85,166 placed cells and
-1,073,664 um of wire (record X10, `runs/signoff.csv`). X10 is a
-continuation of X9's clean build through the commits that added the ECO
-stages, with unaffected stage databases touched rather than rebuilt (record
-X10), not one make from a clean checkout of HEAD; of that make's own
-checks only scan-shift and reset-check have a result (pass).
+
+**Status.** Release 1.0 (commit 397ff4c) is **not signed off**: its
+sign-off run V1 missed setup and hold, clock skew and slew, and signal
+slew. The design has since been closed in run X10
+(`runs/x10_eco_full_route.rst`): the sign-off command gave **`SIGNOFF PASS
+cholet_rtb: 28 passed; not applicable: lock, frozen, antenna, levels,
+faults, record`** on X10's final database (commit ab9b927, views of
+2483fa3, `make signoff` with `--record`), and every own check of the
+project passes on the same build (scan-shift, reset-check, power-check,
+layout-report, gds-layers, view-check and their six self-tests). X10 is
+not one make from a clean checkout: it continued the clean build of
+3773913 through the commits that added the ECO stages, with databases
+whose inputs had not changed in content touched rather than rebuilt
+(record X10, section 9). No release has been made from X10, and no make
+from a clean checkout of HEAD has finished; the chain takes about 7 h 20
+min at 12 threads.
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
 
@@ -44,51 +33,37 @@ east end of the north row, and the logic in the central strip and the west
 and east regions (the final stage's own picture, scaled by
 `scripts/layout_picture.py`).
 
-## Release 1.0
+## Targets and results
 
-Release 1.0 is commit 397ff4c. The design is **not signed off**. `make
-signoff` from a clean checkout of that commit (run V1,
-`runs/v1_release_run.rst`) rebuilt the design to GDS, wrote the hand-off
-views and ran the sign-off command over both modes at SS, TT and FF on the
-extracted parasitics, with the verdict `SIGNOFF FAIL` (24 checks passed;
-crossings failed on a configuration entry that named a register the new
-netlist no longer has; slack, clocks, electrical and rebuilt open). The
-release bars (`signoff run --release`) on the same build gave `SIGNOFF
-FAIL` (25 passed; failed: crossings, slack, clocks, electrical, rebuilt). The table gives each target of the specification with V1's
-figure and with that of X9, the latest complete run (`make signoff` from a
-clean clone of commit 3773913, `SIGNOFF OPEN`, record
-`runs/x9_eco_route.rst`), whose figures equal those of run X7 (record
-`runs/x6_route_clocks.rst`; X2's figures are in `runs/x2_strip_run.rst`);
-`runs/signoff.csv` holds X9's figures as the command wrote them with
+The table gives each target of the specification with the figure of
+release 1.0's run V1 (commit 397ff4c, `make signoff` from a clean checkout,
+`SIGNOFF FAIL`, record `runs/v1_release_run.rst`) and that of run X10
+(`SIGNOFF PASS`, record `runs/x10_eco_full_route.rst`; the sign-off
+command's figures from its run of 02:42 to 03:53 UTC on 2026-12-25, the own
+checks' from `make` of each in X10's build on the same day).
+`runs/signoff.csv` holds X10's figures as the command wrote them with
 `--record`.
 
-| target | specification | measured in V1 | measured in X9 (as X7) |
+| target | specification | measured in V1 (release 1.0) | measured in X10 |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns | -57.2 ps, 756 endpoints, TNS -12.74 ns |
-| hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes | met at SS, TT and FF, both modes (+2.5, +5.2, +1.8 ps) |
-| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 152.4 ps at SS (17 of 419 over); link_clk 65.0 ps (27 of 276 over) | core_clk 60.1 ps at SS (2 of 419 over), none at TT or FF; link_clk within |
-| clock pin slew at TT | at most 60 ps | 88.8 ps, 56 pins | 119.1 ps, 154 pins |
-| slew and capacitance | Liberty's limits | slew over the limit on 59 pins at SS, worst 0.441 ns | slew over the limit on 4 pins at SS, worst 0.342 ns; none at TT or FF |
-| SLVT share | at most 32% | 7.8% of the logic cells (layout-report) | 7.0% of the logic cells (layout-report) |
-| idle power, clock network included | at most 15% of full load | 23.03% at TT, final netlist, extracted (power-check misses) | 10.23% at TT, routed, extracted (power-check pass) |
-| static IR drop per rail | at most 3% | VDD 2.19%, VSS 2.22% (`runs/ir_report_v1.rst`) | VDD 1.94%, VSS 2.01% (`runs/ir_report_x7.rst`) |
-| register state equal to the RTL | rtl check | 19,280 of 19,290 registers proved, 10 on random cycles; pass | 10 of 60,703 compare points on random cycles, the rest proved; pass |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps |
+| hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes |
+| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 152.4 ps at SS (17 of 419 over); link_clk 65.0 ps (27 of 276 over) | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) |
+| clock pin slew at TT | at most 60 ps | 88.8 ps, 56 pins | 55.8 ps, 0 of 19,244 pins over |
+| slew and capacitance | Liberty's limits | slew over the limit on 59 pins at SS, worst 0.441 ns | no pin over either limit at SS, TT or FF |
+| SLVT share | at most 32% | 7.8% of the logic cells (layout-report) | 8.2%, 7,026 of 85,166 logic cells (layout-report) |
+| idle power, clock network included | at most 15% of full load | 23.03% at TT, final netlist, extracted (power-check misses) | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) |
+| static IR drop per rail | at most 3% | VDD 2.19%, VSS 2.22% (`runs/ir_report_v1.rst`) | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) |
+| register state equal to the RTL | rtl check | 19,280 of 19,290 registers proved, 10 on random cycles; pass | 10 of 60,703 compare points on 20,000 random cycles, the rest proved; pass |
 | replay latency, nack to FIFO input | at most 10 core cycles | 9 (worst over the bench runs) | 9 |
 | throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) | 100.0% |
-| starting utilization | 52% | 52.4% at floorplan, 54.4% routed | 54.9% routed |
+| starting utilization | 52% | 52.4% at floorplan, 54.4% routed | 55.0% routed (standard cells and macros over the core) |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as V1 |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 82,617 placed cells, 20 macros; 75,747 synthesized | 84,674 placed cells, 20 macros; 76,215 synthesized |
-| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,068,658 µm of signal wire | drc, lvs and routing pass; 1,071,556 µm of signal wire |
-| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.23%, branches 98.04%; mutants 30 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic |
-| hand-off views | view check within 20 ps | misses at SS: in_ setup 28.6 ps and eg_ setup 25.8 ps from flat timing (tolerance 20 ps); FF within 13.2 ps; 687 LEF pins equal to the RTL ports, on their sides (view-check) | within 12.6 ps of flat timing at SS and 3.7 ps at FF; 687 LEF pins equal to the RTL ports (view-check pass) |
-
-The table's last column is X9's. Run X10, which signed off, changed the
-rows for setup (+15.5 ps), hold (+11.3, +14.2, +7.0 ps), port registers
-(within 47.1 ps), clock pin slew (at most 55.8 ps at TT), slew (no miss),
-static drop (at most 2.01%), size (85,166 placed cells) and wire length
-(1,073,664 um), all from the sign-off command (record X10); its own-check
-figures (SLVT share, idle power, view check) are not on record.
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 82,617 placed cells, 20 macros; 75,747 synthesized | 85,166 placed cells, 20 macros; 76,215 synthesized |
+| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | as V1 (routing, gds-layers) |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,068,658 µm of signal wire | drc, lvs and routing pass; 1,073,664 µm of signal wire |
+| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.23%, branches 98.04%; mutants 30 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.31%, branches 97.88%; mutants 29 of 30 (survivor 10; 12 set aside by the command and redrawn), 20 of 20 in control logic |
+| hand-off views | view check within 20 ps | misses at SS: in_ setup 28.6 ps and eg_ setup 25.8 ps from flat timing; FF within 13.2 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
 about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
@@ -96,63 +71,52 @@ about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
 
 ## Closed and open
 
-Closed in V1: the bench with its coverage and mutants, replay latency and
-throughput, equivalence of the synthesized and final netlists and of the
-RTL with the final netlist (rtl), placement, macros, the grid and its static
-drop (ir), routing with nothing above M7, power, DRC, LVS, the constraints
-and the die-area goal. The kit has no antenna rules, so the antenna check
-does not apply.
+Closed in X10, by the sign-off command: every check it makes, with lock and
+frozen not applicable in the clone's folder (the repository's copy of the
+locked limits equals them, `signoff lock`), antenna not applicable (the kit
+has no antenna rules) and levels not applicable (no hardened sub-block).
+`signoff/pending` has no row. Closed by the own checks on X10's build:
+scan shift, reset, idle power, SLVT share and utilization, the metal stack
+in the GDS, and the hand-off views.
 
-Open: `signoff/pending` has no row since commit b80e96c, and X10's last
-sign-off passed every check (record X10, section 8).
-Outside the sign-off checks:
+Open:
 
-- the combiner's slot gate enables are still to be registered one cycle
-  ahead, as the specification requires (7.5.7);
-- mutants 10 and 12 survive (record B4): each holds a branch gate open at
+- the sign-off of one make from a clean checkout of HEAD, and a release
+  made from it (see Status);
+- mutant 10 survives: it holds the egress FIFO's write branch gate open at
   idle and changes only power, which no bench check can see through the
-  ports;
-- link_clk insertion is about 536 ps at SS against the 430 ps target;
-- the chain to GDS with its three ECO rounds takes about 7 h 20 min from a
-  clean checkout, and X10 is a continuation of X9's clean build, not one
-  make from a clean checkout of HEAD (record X10).
+  ports (record B4); the idle assertion of specification 7.5.9 catches it
+  with assertions on, and mutant runs leave assertions out;
+- link_clk's mean insertion is 541 ps at SS against the 430 ps target of
+  specification 7.5.7 (core_clk 599 ps against 600 ps); the port skew
+  limit is met on both clocks;
+- the combiner's slot gate enables are about 20 levels deep; in X10 they
+  meet setup at SS by 20.9 ps (`g_slot[5].u_control_gate`), so the rule of
+  specification 7.5.7 that registers a failing leaf enable one cycle ahead
+  has not been applied to them;
+- two of the three ECO rounds repair setup to 0 ps and do not split slow
+  nets; only the third does (record X10).
+
+## History
 
 Runs X5 to X8 (`runs/x6_route_clocks.rst`) tried to correct the clock tree
-after the tree stage. The ECO stage on X2's extracted route copied the slow
-leaf gates and repaired to -21.1 ps with the new nets unextracted, but its
-detailed route of the 1,025 changed nets took the whole die (39 GB at 12
-threads, 1.7 million violations at 30% of its first pass) and was stopped,
-so `make eco` stayed outside the chain to GDS. Run X9 (`runs/x9_eco_route.rst`)
-cleared the guides of every kept net, since X5's router had taken all
-nets from their guides again: track assignment then took 11,206 wires
-against 785,108, but the first pass still read 4.4 million violations
-over the kept wires at 38.7 GB, and was stopped; in run E11 they are
-shorts and spacing errors between kept nets that the stage did not touch.
-Run X10 therefore routes the whole die again after each ECO round, every
-signal wire destroyed and the guides kept. The leaf copies and a
-balance of the branch gates on the global routes were not kept: a second
-global route of the unchanged netlist moved the latest branch mean by
-45 ps, as much as the correction. Smaller leaf groups at the tree stage
-(trial X8) doubled the gate copies and added 1,133 hold buffers. The flow of
-HEAD is X7's up to the detailed route, followed by X10's ECO stages.
+after the tree stage; run X9 (`runs/x9_eco_route.rst`, a clean make of
+3773913, `SIGNOFF OPEN` with setup at SS -57.2 ps) routed only the changed
+nets after the ECO stage, and its first pass read 4.4 million violations
+over the kept wires. Run X10 therefore routes the whole die again after
+each ECO round, every signal wire destroyed and the guides kept, in three
+rounds (setup at SS -35.5, -3.5 and +6.2 ps routed in the flow's
+extraction), and then swaps the cells of the setup paths under 15 ps one
+threshold flavour faster (87 cells). Its first sign-off read -0.4 ps on one
+input path; the second failed lvs and drc on router patches that the swap
+stage's extraction had dropped, and the swap stage now writes its swaps to
+a list that is applied to the route stage's database as saved.
 
 Run X1 (`runs/x1_row_detours.rst`), the first run of the present tree
-stage, read -0.6 ps at the tree stage and -206.1 ps at global route. Two
-trunk nets between branch gates placed in the macro rows' channels were
-routed around the macros and clocked two banks about 105 ps late. Branch
-gates, their copies and SRAM taps now stay out of the rows (X2), and
-detailed route took 55 minutes against 2 h 17 min in W2. A change after X2
-that moved each SRAM clock tap into its gate's channel read worse setup and
-hold at global route in run X4 and was taken back.
-
-The gated RTL's rtl and equiv checks, which failed in W2 on the payload
-SRAM gates, pass in X2 and X7, as do the crossings check (which failed in
-V1 on a stale entry) and hold. The idle power limit, missed in V1 at
-23.03%, is met in X7 at 10.23% of full load on the routed database
-(power-check, limit 15%): the clock network is 79.9% of idle power, and the
-delay stages in front of the branch gates and the branch copies, which run
-with no traffic, take it from 1.24 mW in W2 (6.20%) to 2.69 mW. The view
-check, missed in V1, passes on X7's views.
+stage, showed that trunk nets between branch gates in the macro rows'
+channels are routed around the macros; branch gates, their copies and SRAM
+taps stay out of the rows since X2. The idle power limit, missed in V1 at
+23.03%, is met since X7 on the routed database.
 
 The RTL was frozen at commit 486ddf7. The changes since, each with its
 reason, are listed in the specification, section 13: the replay end rule
