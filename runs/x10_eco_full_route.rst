@@ -379,7 +379,8 @@ output of section 8 wrote ``runs/ir_report_x10.rst`` and its drop map.
   only the names of ECO files, reports or settings that those stages do
   not read had changed (sections 3 and 4). A clean run of the whole chain
   takes about 7 h 20 min at 12 threads (X9's stages to detailed route,
-  three ECO rounds of about 75 minutes, views, sign-off and own checks),
-  longer than one working session, and was not run.
+  three ECO rounds of about 75 minutes, views, sign-off and own checks).
+  Run X11 (record X11) is that make from a clean clone of ed025da, and
+  rebuilt every stage database byte for byte equal to X10's.
 - Rounds 1 and 2 repair setup to 0 ps and do not split slow nets; only
   round 3 does.

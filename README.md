@@ -21,9 +21,11 @@ layout-report, gds-layers, view-check and their six self-tests). X10 is
 not one make from a clean checkout: it continued the clean build of
 3773913 through the commits that added the ECO stages, with databases
 whose inputs had not changed in content touched rather than rebuilt
-(record X10, section 9). No release has been made from X10, and no make
-from a clean checkout of HEAD has finished; the chain takes about 7 h 20
-min at 12 threads.
+(record X10, section 10). Run X11 (`runs/x11_clean_make.rst`), one `make
+signoff` from a clean clone of commit ed025da at 12 threads, rebuilt every
+stage database from the floorplan to the final one byte for byte equal to
+X10's in 4 h 59 min; its sign-off run and own checks are not yet on record,
+and no release has been made since release 1.0.
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
 
@@ -81,8 +83,8 @@ in the GDS, and the hand-off views.
 
 Open:
 
-- the sign-off of one make from a clean checkout of HEAD, and a release
-  made from it (see Status);
+- the sign-off run and own checks of X11, the make from a clean checkout,
+  and a release made from it (see Status);
 - mutant 10 survives: it holds the egress FIFO's write branch gate open at
   idle and changes only power, which no bench check can see through the
   ports (record B4); the idle assertion of specification 7.5.9 catches it
