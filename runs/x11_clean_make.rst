@@ -57,5 +57,26 @@ confirmed for every stage.
 2 Sign-off
 ----------
 
-The sign-off command started after the GDS and the views. Its result was
-not on record when this record was written.
+The GDS and the views followed the final stage (09:32 to 09:41 UTC). The
+views equal the committed ones, which are X10's, and the sign-off command
+ran from 09:41:47 to 10:53:53 UTC with ``--record``. Its last line::
+
+    SIGNOFF PASS cholet_rtb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The clone's folder had the locked limits beside it this time, so the lock
+check ran and passed (2 of 2 items), where it was not applicable in X10.
+The command wrote ``runs/signoff.csv`` equal to the committed one, which
+X10's run wrote. Of the 269 items of the two reports, only three differ:
+the two lock items, and the mutant check's ``all`` item. There X10's run
+set mutant 12 aside by rule and redrew it (29 of 30 caught), and X11's run
+counted it as a survivor beside mutant 10 (28 of 30 caught, 93.3% against
+the bar of 85%). Mutant 12 holds payload bank 6's branch gate open at idle
+(record B4). Every other item and figure is X10's, among them setup at SS
++15.536 ps, hold +11.3, +14.2 and +7.0 ps at SS, TT and FF, port skew
+47.1 ps, clock pin slew 55.76 ps at TT, static drop 2.01%, power 95.43 mW
+and 85,166 placed cells.
+
+The own checks of the make followed from 10:54 UTC, and the release bars
+(``signoff run signoff/cholet_rtb.toml --release -j 12``, output folder
+``build/signoff/release``) were started on the same build at 10:54:16 UTC.
+Neither had a result when this section was written.
