@@ -18,10 +18,9 @@ The figures below come from run X10, read from its final database, its
 extracted parasitics, its sign-off checks and the project's own checks,
 unless a figure names another run. The sign-off command's verdict on X10
 was SIGNOFF PASS (28 checks passed, none failed; document *Runs*, record
-X10). X10 is not one make from a clean checkout: it continued the clean
-build of commit 3773913 through the commits that added the ECO stages
-(ab9b927 and the views of 2483fa3), with databases whose inputs had not
-changed in content touched rather than rebuilt. Release 1.0 (commit
+X10). Run X11, one ``make signoff`` from a clean checkout of commit
+ed025da, rebuilt every stage database of X10 byte for byte and gave SIGNOFF
+PASS with the same figures (record X11). Release 1.0 (commit
 397ff4c, run V1) is the latest release and is not signed off. The hand-off
 views in ``views/`` are X10's.
 

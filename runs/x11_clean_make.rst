@@ -76,7 +76,29 @@ the bar of 85%). Mutant 12 holds payload bank 6's branch gate open at idle
 47.1 ps, clock pin slew 55.76 ps at TT, static drop 2.01%, power 95.43 mW
 and 85,166 placed cells.
 
-The own checks of the make followed from 10:54 UTC, and the release bars
-(``signoff run signoff/cholet_rtb.toml --release -j 12``, output folder
-``build/signoff/release``) were started on the same build at 10:54:16 UTC.
-Neither had a result when this section was written.
+3 Own checks
+------------
+
+The own checks of the make ran from 10:54 to 11:22 UTC, and every one
+passed::
+
+    PASS scan-shift              PASS scan-shift-selftest
+    PASS reset-check             PASS reset-check-selftest
+    PASS power-check             PASS power-check-selftest
+    PASS layout-report           PASS layout-report-selftest
+    PASS gds-layers              PASS gds-layers-selftest
+    PASS view-check              PASS view-check-selftest
+
+Their figures equal those of X10's build (record X10, section 9): idle
+power 10.24% of full load with the clock network at 79.4% of idle, SLVT
+8.2% of 85,166 logic cells, no shape above M7 in the GDS, 16 chains
+shifted without a mismatch, and the views within 14.9 ps of flat timing
+at SS and 4.9 ps at FF. The make ended at 11:22:24 UTC with exit status 0,
+6 h 50 min after it started.
+
+4 Release bars
+--------------
+
+``signoff run signoff/cholet_rtb.toml --release -j 12`` (output folder
+``build/signoff/release``) was started on the same build at 10:54:16 UTC,
+beside the own checks. It had no verdict when this section was written.

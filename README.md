@@ -9,27 +9,22 @@ packet of its oldest unsatisfied fence epoch, while the other streams keep
 sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 1.0 GHz on both clocks, with about 77,000 placed cells at STREAMS = 8.
 
-**Status.** Release 1.0 (commit 397ff4c) is **not signed off**: its
-sign-off run V1 missed setup and hold, clock skew and slew, and signal
-slew. The design has since been closed in run X10
-(`runs/x10_eco_full_route.rst`): the sign-off command gave **`SIGNOFF PASS
-cholet_rtb: 28 passed; not applicable: lock, frozen, antenna, levels,
-faults, record`** on X10's final database (commit ab9b927, views of
-2483fa3, `make signoff` with `--record`), and every own check of the
-project passes on the same build (scan-shift, reset-check, power-check,
-layout-report, gds-layers, view-check and their six self-tests). X10 is
-not one make from a clean checkout: it continued the clean build of
-3773913 through the commits that added the ECO stages, with databases
-whose inputs had not changed in content touched rather than rebuilt
-(record X10, section 10). Run X11 (`runs/x11_clean_make.rst`), one `make
-signoff` from a clean clone of commit ed025da at 12 threads, rebuilt every
-stage database from the floorplan to the final one byte for byte equal to
-X10's in 4 h 59 min; its sign-off run and own checks are not yet on record,
-and no release has been made since release 1.0.
+**Status.** The design is signed off. Run X11
+(`runs/x11_clean_make.rst`), one `make signoff` with `--record` from a
+clean clone of commit ed025da at 12 threads, gave **`SIGNOFF PASS
+cholet_rtb: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`**, and every own check of the project passed in the same make
+(scan-shift, reset-check, power-check, layout-report, gds-layers,
+view-check and their six self-tests). Every stage database of X11 equals
+that of run X10 (`runs/x10_eco_full_route.rst`), which first closed the
+design as a continuation of an earlier build. The release bars
+(`signoff run --release`) on X11's build have no result on record yet, so
+the latest release is still release 1.0 (commit 397ff4c), which is not
+signed off (run V1).
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
 
-The routed design of run X10 after its third ECO round: the payload banks as
+The routed design of run X10, which X11 rebuilt identically: the payload banks as
 face-to-face macro pairs in the north and south rows, the record log at the
 east end of the north row, and the logic in the central strip and the west
 and east regions (the final stage's own picture, scaled by
@@ -39,14 +34,14 @@ and east regions (the final stage's own picture, scaled by
 
 The table gives each target of the specification with the figure of
 release 1.0's run V1 (commit 397ff4c, `make signoff` from a clean checkout,
-`SIGNOFF FAIL`, record `runs/v1_release_run.rst`) and that of run X10
-(`SIGNOFF PASS`, record `runs/x10_eco_full_route.rst`; the sign-off
-command's figures from its run of 02:42 to 03:53 UTC on 2026-12-25, the own
-checks' from `make` of each in X10's build on the same day).
-`runs/signoff.csv` holds X10's figures as the command wrote them with
-`--record`.
+`SIGNOFF FAIL`, record `runs/v1_release_run.rst`) and that of run X11
+(commit ed025da, `make signoff` from a clean checkout, `SIGNOFF PASS`,
+record `runs/x11_clean_make.rst`). X11's sign-off and own-check figures
+equal those of run X10 (record `runs/x10_eco_full_route.rst`) except the
+mutant count. `runs/signoff.csv` holds the figures as the command wrote
+them with `--record` in X11, equal to X10's.
 
-| target | specification | measured in V1 (release 1.0) | measured in X10 |
+| target | specification | measured in V1 (release 1.0) | measured in X11 |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps |
 | hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes |
@@ -64,7 +59,7 @@ checks' from `make` of each in X10's build on the same day).
 | size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 82,617 placed cells, 20 macros; 75,747 synthesized | 85,166 placed cells, 20 macros; 76,215 synthesized |
 | metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | as V1 (routing, gds-layers) |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 1,068,658 µm of signal wire | drc, lvs and routing pass; 1,073,664 µm of signal wire |
-| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.23%, branches 98.04%; mutants 30 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.31%, branches 97.88%; mutants 29 of 30 (survivor 10; 12 set aside by the command and redrawn), 20 of 20 in control logic |
+| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.23%, branches 98.04%; mutants 30 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic |
 | hand-off views | view check within 20 ps | misses at SS: in_ setup 28.6 ps and eg_ setup 25.8 ps from flat timing; FF within 13.2 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
@@ -73,22 +68,21 @@ about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
 
 ## Closed and open
 
-Closed in X10, by the sign-off command: every check it makes, with lock and
-frozen not applicable in the clone's folder (the repository's copy of the
-locked limits equals them, `signoff lock`), antenna not applicable (the kit
-has no antenna rules) and levels not applicable (no hardened sub-block).
-`signoff/pending` has no row. Closed by the own checks on X10's build:
+Closed in X11, by the sign-off command: every check it makes, with frozen
+not applicable (nothing is frozen), antenna not applicable (the kit has no
+antenna rules) and levels not applicable (no hardened sub-block).
+`signoff/pending` has no row. Closed by the own checks in the same make:
 scan shift, reset, idle power, SLVT share and utilization, the metal stack
 in the GDS, and the hand-off views.
 
 Open:
 
-- the sign-off run and own checks of X11, the make from a clean checkout,
-  and a release made from it (see Status);
-- mutant 10 survives: it holds the egress FIFO's write branch gate open at
-  idle and changes only power, which no bench check can see through the
-  ports (record B4); the idle assertion of specification 7.5.9 catches it
-  with assertions on, and mutant runs leave assertions out;
+- a release from X11's build (see Status);
+- mutants 10 and 12 survive: each holds a branch gate open at idle (the
+  egress FIFO's write half, payload bank 6) and changes only power, which
+  no bench check can see through the ports (record B4); the idle assertion
+  of specification 7.5.9 catches both with assertions on, and mutant runs
+  leave assertions out;
 - link_clk's mean insertion is 541 ps at SS against the 430 ps target of
   specification 7.5.7 (core_clk 599 ps against 600 ps); the port skew
   limit is met on both clocks;
