@@ -100,13 +100,14 @@ link_clk    1000 ps    10,000 ps     asynchronous to core_clk in func,
                                      timed with it in shift
 ==========  =========  ============  ==================================
 
-The port budgets of section 5 count from the mean clock arrival at the
-block's registers, so the top balances each clock to the insertion delay
-below. The figures are from ``scripts/layout/clock_report.tcl`` on X10's
-final database with its extracted parasitics, func mode, propagated clocks
-(register arrivals midway between early and late, as the sign-off command
-takes them, without macros and clock gates). The table gives the insertion
-delay of the registers and how far the port registers stand from the mean.
+The port budgets of section 5, but for the resets, count from the mean clock
+arrival at the block's registers, so the top balances each clock to the
+insertion delay below. The figures are from
+``scripts/layout/clock_report.tcl`` on X10's final database with its
+extracted parasitics, func mode, propagated clocks (register arrivals midway
+between early and late, as the sign-off command takes them, without macros
+and clock gates). The table gives the insertion delay of the registers and
+how far the port registers stand from the mean.
 
 ==========  ======  =========  ===============  ===============  ==================
 clock       corner  registers  mean (ps)        least to most    port registers
@@ -183,9 +184,12 @@ restart tag     goes up by one                   count cleared; the tag of
                                                  packets already made is kept
 ==============  ===============================  ================================
 
-The resets can be asserted in any order and alone. Each must be held low
-for at least 4 cycles of both clocks, so both clocks must run during a
-reset. At power-up both resets are asserted. No port accepts a transfer while the logic behind it is in reset.
+The resets can be asserted in any order and alone, except that link_rst_n
+must not be asserted in the 8 core cycles after core_rst_n is released,
+while the core copies the restart tag. Each must be held low for at least 4
+cycles of both clocks, so both clocks must run during a reset. At power-up
+both resets are asserted. No port accepts a transfer while the logic behind
+it is in reset.
 
 The partners must do the following:
 
@@ -201,17 +205,20 @@ The partners must do the following:
   therefore deliver no restart packet and no restart ack after a link reset
   that was sent before it, in either direction (for example, by flushing the
   port's link in both directions with the link reset). The tag is 16 bits,
-  so it also repeats after 65,536 core resets without a link reset.
+  so it also repeats after 65,536 core resets without a link reset. A core
+  reset that overlaps a link reset, or that is asserted within 2 link
+  cycles after link_rst_n is released, gives tag 0.
 
 5 Port budgets
 ==============
 
-The budgets outside the block are given below by interface and mode, as
-the constraints state them (``constraints/cholet_rtb_func.sdc``,
+The budgets outside the block are given below by interface and mode, as the
+constraints state them (``constraints/cholet_rtb_func.sdc``,
 ``cholet_rtb_shift.sdc`` and ``cholet_rtb_crossings.sdc``). Each counts from
-the mean clock arrival at the block's registers. Every input is driven by
-BUFx2_ASAP7_75t_R and every output drives 10 fF. The minimum delay is 0 on
-every port.
+the mean clock arrival at the block's registers, except that core_rst_n and
+link_rst_n count from their clock's edge at the block's pin. Every input is
+driven by BUFx2_ASAP7_75t_R and every output drives 10 fF. The minimum delay
+is 0 on every port.
 
 ==========================  ==========  ================  ================
 ports                       clock       func, in / out    shift, in / out

@@ -68,8 +68,10 @@ domain is reset.
 ---------------
 
 The table gives the budgets outside the block. Each counts from the mean
-clock arrival at the block's registers. Every input is driven by
-BUFx2_ASAP7_75t_R and every output drives 10 fF.
+clock arrival at the block's registers, except that core_rst_n and
+link_rst_n count from their clock's edge at the block's pin and are bounded
+to 1,000 ps to their synchronizers, without hold checks. Every input is
+driven by BUFx2_ASAP7_75t_R and every output drives 10 fF.
 
 ==================  ==========  ======================  ======================
 group               clock       input delay (max)       output delay (max)
@@ -78,7 +80,9 @@ in\_                core_clk    450 ps                  450 ps
 cpl\_               core_clk    450 ps                  450 ps
 ack\_               core_clk    500 ps                  500 ps
 eg\_                link_clk    400 ps                  400 ps
-scan\_, resets      core_clk    30% of the period       30% of the period
+scan\_              core_clk    30% of the period       30% of the period
+core_rst_n          core_clk    30% of the period       .
+link_rst_n          link_clk    30% of the period       .
 ==================  ==========  ======================  ======================
 
 2 Ingress
@@ -156,10 +160,13 @@ The slot closes, and its packet is logged, at the first of these events:
   not small); the slot's packet then takes the earlier sequence number;
 - the stream is disabled by a configuration write.
 
-With WINDOW = 0 a small put forms a packet of one element at once. Packets of
-one stream are logged in the order of their requests. The order between
-streams is free: a request of one stream can be logged ahead of an older
-open slot of another.
+The window counts from the cycle in which the opener reaches the combiner, so
+a small put accepted WINDOW cycles after the opener still merges if ingress
+has not stalled in between. A later one merges only when ingress stalled in
+between. With WINDOW = 0 a small put forms a packet of one element at once.
+Packets of one stream are logged in the order of their requests. The order
+between streams is free: a request of one stream can be logged ahead of an
+older open slot of another.
 
 2.4 Dropped and cut requests
 ----------------------------
@@ -170,7 +177,9 @@ dropped, its credits are returned and an error completion is sent when its
 stream is disabled or failed, when its stream number is STREAMS or
 above, or when its opcode is reserved. A request of more than 8 beats is
 logged as its first 8 beats, the rest up to ``in_eop`` is dropped with its
-credits returned, and an error completion is sent.
+credits returned, and an error completion is sent. A request that waits at
+the commit when its stream fails is dropped with the stream's packets. Its
+credits are returned, and it gets no error completion of its own.
 
 2.5 Ingress flow control
 ------------------------
@@ -246,7 +255,8 @@ epoch         47:40    fence epoch number within the stream, modulo 256
 restart       39       first packet of the stream since a core reset
 fence         38       the packet's first request carried a fence
 length        37:35    flits in the packet minus 1
-elements      34:33    elements of a combined packet (1 to 3), 0 otherwise
+elements      34:33    elements of a packet formed from small puts (1 to 3,
+                       and 1 for an ordered small put), 0 otherwise
 opcode        32:30    0 put, 1 get, 2 atomic, 3 restart
 stream        29:25    stream number
 destination   24:13    remote node
@@ -255,8 +265,9 @@ reserved      12:0     0
 
 A packet has as many flits as its request had beats, or one flit if it is a
 combined packet. After a core reset each stream's first packet is a restart
-packet: opcode 3, sequence 0, epoch 0, restart set, one flit with the restart
-tag in bits 79:64 and the rest of bits 255:64 at 0. It carries no operation.
+packet: opcode 3, sequence 0, epoch 0, restart set, with fence, length,
+elements and destination at 0, and one flit with the restart tag in bits
+79:64 and the rest of bits 255:64 at 0. It carries no operation.
 Data packets then follow from sequence 1.
 
 4.2 Flit stream
@@ -315,7 +326,8 @@ sequence     15:0     sequence number
 
 Sequence numbers compare in 16-bit serial arithmetic. Messages are applied in
 the order of arrival, and the link layer delivers them in the order in which
-the receiver sent them.
+the receiver sent them. An ack or nack must not cover a packet that has not
+left the block.
 
 - An ack with sequence q acknowledges every packet of its stream up to q.
 - A nack with sequence q acknowledges every packet before q, and then rewinds
@@ -333,15 +345,18 @@ it, and the receiver answers it. The restart tag tells the two apart. It is a
 count of core resets, kept on link_clk and cleared only by link_rst_n, so it
 differs from one core reset to the next. The block reads it when core_rst_n
 is released and puts it into every restart packet of that reset, a resent
-one included.
+one included. A core reset that overlaps a link reset, or that is asserted
+within 2 link cycles after link_rst_n is released, gives tag 0.
 
 A message is dropped and counted in DROPPED_ACKS when its kind is reserved,
 its stream is STREAMS or above, its sequence lies beyond the last sequence
 that the stream has assigned, it is an ack or nack of a stream that waits for
-its restart ack, or it is a restart ack of a stream that does not wait for
-one or whose sequence is not the stream's restart tag. Messages of a failed stream are ignored
-and not counted. Reserved fields are not checked. An ack at or below the stream's acknowledged sequence changes nothing
-and is not counted.
+its restart ack, or it is a restart ack of a stream that does not wait for one
+or whose sequence is not the stream's restart tag. Messages of a failed stream
+are ignored and not counted. Reserved fields are not checked. An ack at or
+below the stream's acknowledged sequence changes nothing and is not counted.
+An ack or nack of a stream that waits for its restart ack is dropped and
+counted, whatever its sequence.
 
 5.3 Rewind and replay
 ---------------------
@@ -356,13 +371,17 @@ stream starts the replay again.
 
 If the stream has a packet partly sent when it is rewound, the rest of that
 packet is not sent. The replay's first flit, which has ``eg_sop`` set, ends
-the fragment. The receiver discards a fragment.
+the fragment. A rewind that finds every packet acknowledged sends nothing
+again. A packet that it cuts short is ended by the stream's next packet. The
+receiver discards a fragment.
 
 Already acknowledged packets of the rewound epoch are sent again, and the
 receiver discards a packet whose sequence is below the one it expects.
 
 A replay ends once it has sent the stream's newest logged packet, or once
-every packet of the stream is acknowledged, whichever comes first. In the
+every packet of the stream is acknowledged, whichever comes first. A replay
+has sent a packet once the packet's last flit has been read from the
+payload log, although the flit may still wait in the egress FIFO. In the
 second case the acknowledged packets that the replay has not yet sent again
 are not sent, so the stream's next packet can follow the replay's last one
 with a gap in sequence. At the latest, no replay is in progress once every
@@ -406,11 +425,11 @@ PRESCALE + 1 core cycles. It restarts whenever the acknowledged sequence
 advances, and after it expires. When it reaches TIMEOUT units the stream is
 rewound as on a nack at its first unacknowledged sequence, and the stream's
 count of timeouts without progress goes up by one. The count is cleared when
-the acknowledged sequence advances. When the count reaches RETRY_LIMIT (not
-0), the stream is failed instead of rewound: its packets are dropped, their space is freed and
-returned as credits, its bit in FAILED is set, its bit in STREAM_ENABLE is
-cleared and an error completion (code 2) is sent. A failed stream stays failed
-until a core reset.
+the acknowledged sequence advances. When an expiry brings the count to
+RETRY_LIMIT (not 0) or above it, the stream is failed instead of rewound: its
+packets are dropped, their space is freed and returned as credits, its bit in
+FAILED is set, its bit in STREAM_ENABLE is cleared and an error completion
+(code 2) is sent. A failed stream stays failed until a core reset.
 
 A rewind resends the whole epoch, acknowledged packets included, and only an
 advance of the acknowledged sequence restarts the timer. TIMEOUT x (PRESCALE +
@@ -482,10 +501,11 @@ have been taken.
 7 Resets
 ========
 
-Each reset is asserted asynchronously and released in its own domain through
-a synchronizer. Each must be held for at least 4 cycles of both clocks, so
-that the restart tag counts every core reset. The outcome of each reset alone
-is given below, port by port.
+Each reset is asserted asynchronously and released in its own domain through a
+synchronizer. Each must be held for at least 4 cycles of both clocks, so that
+the restart tag counts every core reset. link_rst_n must not be asserted in
+the 8 core cycles after core_rst_n is released, while the core copies the
+restart tag. The outcome of each reset alone is given below, port by port.
 
 ==============  ===============================  ================================
 port            core_rst_n alone                 link_rst_n alone

@@ -593,8 +593,10 @@ tag[15:0]                           core_clk   copy of the synchronized count,
                                                held until the next core reset
 ==================================  =========  =====================================
 
-The count changes only while the core is in reset, so its bits may cross one
-by one. It moves about three link cycles after core_rst_n asserts, and the
+The count changes while the core is in reset, or on a link reset, which the
+interface keeps out of the 8 core cycles after core_rst_n is released, while
+the core copies it. Its bits may therefore cross one by one. It moves about
+three link cycles after core_rst_n asserts, and the
 core side needs two more core cycles, so the copy holds the new value when
 core_rst_n has been low for at least 4 cycles of both clocks. The interface
 asks for that length of reset. The copy keeps loading for two cycles after
@@ -615,9 +617,10 @@ never counted twice.
 The block returns two kinds of credit, flits and records. Each return is
 given in the interface document, section *Credits*. Configuration requests
 spend credits like every other request, and all of them are returned once
-the request has been decoded, so a long run of configuration reads never
-drains the engine's credits. A freed record returns its flits and one record
-credit, registered one cycle after the free.
+the request has been decoded. A credit message waits behind read responses,
+so a run of reads at one per cycle can use up the engine's credits until the
+read queue empties and the message goes out. A freed record returns its flits
+and one record credit, registered one cycle after the free.
 
 The credit counters add every return of a cycle. When a credit message is
 loaded into the output register, the counters restart from that cycle's
@@ -765,8 +768,10 @@ write and read pointers are 5-bit Gray counts, and each bit crosses through a
 two-flop ``rtb_sync_bit``. The FIFO entries are written on core_clk, each
 behind its own clock gate, and read into the egress output registers on
 link_clk only behind the synchronized write pointer. The restart tag is the
-only other data that crosses. It changes only while the core is in reset, so
-its bits cross one by one (section 2.10). The two resets are asserted
+only other data that crosses. It changes while the core is in reset, or on a
+link reset, which the interface keeps out of the 8 core cycles after
+core_rst_n is released, so its bits cross one by one (section 2.10). The two
+resets are asserted
 asynchronously, and each domain sees each reset through a reset
 synchronizer. The table gives every crossing.
 
@@ -787,8 +792,11 @@ core_rst_n                   port         link_clk     u_restart_tag reset
                                                        synchronizer, then a
                                                        two-flop synchronizer
                                                        as data
-restart tag count            link_clk     core_clk     two flops a bit, static
-                                                       while the core runs
+restart tag count            link_clk     core_clk     two flops a bit, changes
+                                                       while the core is in
+                                                       reset or on a link
+                                                       reset, kept out of the
+                                                       8 cycles of the copy
 ===========================  ===========  ===========  ==========================
 
 Every crossing path is bounded to one period (1.0 ns) of the receiving clock.

@@ -59,9 +59,10 @@ module rtb_restart_tag (
   // Core side: the copy taken in reset
   // ==========================================================================
 
-  // The count changes only while the core is in reset, so each bit crosses on its own.
-  // These synchronizers have no reset, because they must follow the count during the
-  // core reset.
+  // The count changes while the core is in reset, or on a link reset, which the
+  // interface keeps out of the 8 core cycles after the core reset's release in which
+  // the core copies it, so each bit crosses on its own. These synchronizers have no
+  // reset, because they must follow the count during the core reset.
   logic [15:0] count_synced;
 
   for (genvar b = 0; b < 16; b++) begin : g_tag_sync
