@@ -871,7 +871,9 @@ scan         scan\_
 ===========  ============  =====  ==========  ====  =========================
 
 Every input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF. The
-budgets count from the mean clock arrival at the block's registers.
+budgets count from the mean clock arrival at the block's registers, except
+that core_rst_n and link_rst_n count from their clock's edge at the block's
+pin and are bounded to 1,000 ps to their synchronizers, without hold checks.
 
 The two ready inputs set the tightest port paths. ``eg_ready`` arrives 400 ps
 into the cycle and must reach the load enables of the 264 egress output
