@@ -451,7 +451,6 @@ module rtb_egress_arbiter
   logic                 issue_sop;
   logic                 issue_eop;
   logic                 issue_replay;
-  logic [GEN_BITS-1:0]  issue_gen;
   logic [4:0]           start_pick;
 
   assign start_pick = select_first ? first_stream : continue_stream;
@@ -462,24 +461,20 @@ module rtb_egress_arbiter
     issue_sop    = new_cur_first;
     issue_eop    = (new_cur_left == '0);
     issue_replay = 1'b0;
-    issue_gen    = new_cur_gen;
     if (select_incoming) begin
       issue_stream = start_stream;
       issue_flit   = start_flit;
       issue_sop    = 1'b1;
       issue_eop    = (start_length == '0);
       issue_replay = 1'b1;
-      issue_gen    = start_generation;
     end else if (select_first || select_continue) begin
       issue_stream = start_pick;
       issue_flit   = '0;
       issue_eop    = 1'b0;
-      issue_gen    = '0;
       for (int s = 0; s < STREAMS; s++) begin
         if (start_pick == 5'(s)) begin
           issue_flit = start_ptr[s];
           issue_eop  = (start_left[s] == '0);
-          issue_gen  = start_gen[s];
         end
       end
       issue_sop    = select_first;
@@ -490,7 +485,6 @@ module rtb_egress_arbiter
       issue_sop    = kept_cur_first;
       issue_eop    = (kept_cur_left == '0);
       issue_replay = 1'b1;
-      issue_gen    = kept_cur_gen;
     end
   end
 
@@ -551,7 +545,6 @@ module rtb_egress_arbiter
   logic                  tag_sop    [TAG_STAGES];
   logic                  tag_eop    [TAG_STAGES];
   logic                  tag_replay [TAG_STAGES];
-  logic [GEN_BITS-1:0]   tag_gen    [TAG_STAGES];
   logic                  tag_write;
   logic                  tag_clk;
 
@@ -571,21 +564,22 @@ module rtb_egress_arbiter
     tag_sop[0]    <= issue_sop;
     tag_eop[0]    <= issue_eop;
     tag_replay[0] <= issue_replay;
-    tag_gen[0]    <= issue_gen;
     for (int i = 1; i < TAG_STAGES; i++) begin
       tag_stream[i] <= tag_stream[i-1];
       tag_sop[i]    <= tag_sop[i-1];
       tag_eop[i]    <= tag_eop[i-1];
       tag_replay[i] <= tag_replay[i-1];
-      tag_gen[i]    <= tag_gen[i-1];
     end
   end
 
-  // Flits of a rewound stream still on their way are dropped here
+  // A rewind kills its stream's old contexts at issue and lets the flits already
+  // issued through, so the first flit of a rewind still on its way when another
+  // rewind of the stream follows leaves within the replay latency. Only a failed
+  // stream's flits are dropped here.
   logic arrive;
 
   assign arrive    = tag_valid[TAG_STAGES-1];
-  assign tag_write = arrive && read_valid && (tag_gen[TAG_STAGES-1] == gen_of(tag_stream[TAG_STAGES-1]));
+  assign tag_write = arrive && read_valid && !bit_of(stream_failed, tag_stream[TAG_STAGES-1]);
 
   assign fifo_write_arrive = arrive;
   assign fifo_write_valid  = tag_write;

@@ -1731,6 +1731,7 @@ module cholet_rtb_tb;
     end
     require(model.latency_samples >= 20, "replay latency measured");
     idle_wake_nack();
+    second_nack_latency();
     finish_run();
   endtask
 
@@ -2718,6 +2719,7 @@ module cholet_rtb_tb;
     end
     idle_wake_timeout();
     timer_restart_after_write();
+    nack_beside_expiry();
     finish_run();
   endtask
 
@@ -2765,6 +2767,158 @@ module cholet_rtb_tb;
     // TIMEOUT back above the ack round trip for the rest of the run
     config_write(REG_TIMEOUT, 400);
     link.release_hold(stream, $realtime);
+    drain(5000);
+  endtask
+
+  // ==========================================================================
+  // Replay latency of each nack when a second rewind follows
+  // ==========================================================================
+
+  // Nacks taken and replay start flits at the port, for one watched stream
+  int          latency_stream = -1;
+  real         latency_nack_ns[$];
+  real         latency_start_ns[$];
+  logic [15:0] latency_start_sequence[$];
+  real         latency_previous_ns = 0;
+  bit          latency_waiting     = 0;
+  real         latency_appear_ns   = 0;
+
+  always @(posedge core_clk)
+    if (latency_stream >= 0 && ack_valid && ack_ready && ack_data[63:62] == ACK_NACK && int'(ack_data[52:48]) == latency_stream)
+      latency_nack_ns.push_back($realtime);
+
+  always @(posedge link_clk) begin
+    if (eg_valid && !latency_waiting)
+      latency_appear_ns = latency_previous_ns;
+    latency_waiting     = eg_valid && !eg_ready;
+    latency_previous_ns = $realtime;
+    if (latency_stream >= 0 && eg_valid && eg_ready && link_rst_n && core_rst_n && eg_sop && eg_replay
+        && int'(eg_stream) == latency_stream) begin
+      latency_start_ns.push_back(latency_appear_ns);
+      latency_start_sequence.push_back(eg_data[63:48]);
+    end
+  end
+
+  task automatic latency_watch(int stream);
+    latency_nack_ns.delete();
+    latency_start_ns.delete();
+    latency_start_sequence.delete();
+    latency_stream = stream;
+  endtask
+
+  // Each nack reaches the first replay start flit at its target that enters
+  // the FIFO after the nack was taken, within the replay latency. Measured at
+  // the port less the FIFO latency, as the reference model does.
+  task automatic check_nack_latencies(string what, longint target[$]);
+    string text;
+    text           = "";
+    latency_stream = -1;
+    if (latency_nack_ns.size() != target.size()) begin
+      bench_fail($sformatf("%s: %0d nacks taken, %0d sent", what, latency_nack_ns.size(), target.size()));
+      return;
+    end
+    foreach (latency_nack_ns[k]) begin
+      int latency;
+      bit found;
+      found = 0;
+      foreach (latency_start_ns[j]) begin
+        latency = int'($ceil((latency_start_ns[j] - latency_nack_ns[k]) / core_period_ns - 0.001)) - FIFO_LATENCY;
+        if (!found && latency >= 1 && latency_start_sequence[j] == 16'(target[k])) begin
+          found = 1;
+          break;
+        end
+      end
+      if (!found) begin
+        bench_fail($sformatf("%s: nack %0d at %0.3f ns has no replay start at packet %0d", what, k + 1, latency_nack_ns[k],
+                             target[k]));
+        continue;
+      end
+      text = {text, $sformatf(" %0d", latency)};
+      model.latency_samples++;
+      model.last_latency = latency;
+      if (latency > model.worst_latency)
+        model.worst_latency = latency;
+      if (latency > REPLAY_LATENCY)
+        bench_fail($sformatf("%s: nack %0d replay latency %0d core cycles at packet %0d, limit %0d", what, k + 1, latency,
+                             target[k], REPLAY_LATENCY));
+    end
+    $display("%s: replay latency of each nack%s core cycles, %0d replay starts", what, text, latency_start_ns.size());
+  endtask
+
+  // Two nacks of stream 2 d = 1 to 8 cycles apart, at packets 2 and 3 of
+  // four 4-flit packets. With one fence the second rewind restarts the first
+  // one's epoch, and with a fence on packet 3 as well it starts the next.
+  task automatic second_nack_latency();
+    int stream;
+    stream = 2;
+    for (int fences = 1; fences <= 2; fences++)
+      for (int d = 1; d <= 8; d++) begin
+        longint base;
+        longint target[$];
+        string  what;
+        drain(3000);
+        link.hold_ns[stream] = 100000;
+        base = model.stream_state[stream].max_sent + 1;
+        for (int i = 0; i < 4; i++)
+          push(request(OP_PUT, stream, 4, i == 0 || (fences == 2 && i == 2)));
+        wait_sent(stream, base + 3);
+        wait_core(60);
+        latency_watch(stream);
+        link.inject.push_back(ack_message(ACK_NACK, stream, int'(base + 1)));
+        wait_core(d);
+        link.inject.push_back(ack_message(ACK_NACK, stream, int'(base + 2)));
+        wait_core(80);
+        target.push_back(base);
+        target.push_back(fences == 2 ? base + 2 : base);
+        what = $sformatf("nacks %0d cycles apart, %0s epoch", d, fences == 2 ? "next" : "same");
+        check_nack_latencies(what, target);
+        link.release_hold(stream, $realtime);
+      end
+    drain(5000);
+  endtask
+
+  // A nack of stream 1's one outstanding packet, taken from about 12 cycles
+  // before its timer expires to just after (TIMEOUT 100, PRESCALE 2).
+  task automatic nack_beside_expiry();
+    int stream;
+    int close;
+    stream = 1;
+    close  = 0;
+    eg_mode  = 0;
+    cpl_mode = 0;
+    link.latency_min_ns = 20;
+    link.latency_max_ns = 40;
+    config_write(REG_PRESCALE, 2);
+    config_write(REG_TIMEOUT, 100);
+    drain(5000);
+    for (int offset = 294; offset <= 306; offset++) begin
+      longint first;
+      longint target[$];
+      drain(3000);
+      link.hold_ns[stream] = 100000;
+      first = model.stream_state[stream].max_sent + 1;
+      push(request(OP_PUT, stream, 2, 1));
+      wait_sent(stream, first);
+      latency_watch(stream);
+      while ($realtime < last_accept_ns[stream] + offset * core_period_ns)
+        @(posedge core_clk);
+      link.inject.push_back(ack_message(ACK_NACK, stream, int'(first)));
+      wait_core(80);
+      target.push_back(first);
+      check_nack_latencies($sformatf("nack %0d cycles after its packet", offset), target);
+      if (latency_start_ns.size() >= 2)
+        $display("nack %0d cycles after its packet: second replay start %0.1f cycles after the first", offset,
+                 (latency_start_ns[1] - latency_start_ns[0]) / core_period_ns);
+      // the timeout's rewind follows while the nack's first flit is in the read pipeline
+      if (latency_start_ns.size() >= 2 && latency_start_ns[1] - latency_start_ns[0] < 5.5 * core_period_ns)
+        close++;
+      link.release_hold(stream, $realtime);
+    end
+    require(close > 0, "a timeout rewind within 5 cycles of a nack's");
+    config_write(REG_PRESCALE, 0);
+    config_write(REG_TIMEOUT, 400);
+    link.latency_min_ns = 100;
+    link.latency_max_ns = 230;
     drain(5000);
   endtask
 
