@@ -458,12 +458,17 @@ while the link accepts flits.
 The issue decision is registered in the arbiter (the issue register) and
 again at the bank, so the way across the macro field has a cycle of its own.
 A five-stage tag pipeline runs beside the read path and carries each flit's
-stream, start, end and replay flags and generation. At the FIFO write a flit
-whose generation no longer matches its stream is dropped. This ends a packet
-cut by a rewind, and the replay's first flit, which has ``eg_sop``, marks the
-fragment's end at the receiver. Within one stream the packets are contiguous
-and in sequence order, and flits of different streams may interleave
-(interface document, section *Flit stream*).
+stream, start, end and replay flags. The generation is checked at issue
+only. A rewind increments it at the edge that registers its start request,
+so every context of the stream's former generation stops issuing at that
+edge, while the flits that it issued before go on to the FIFO. They lie
+ahead of the replay's first flit, which is issued in the next cycle at the
+earliest. A packet cut by the rewind therefore ends as a fragment, and the
+replay's first flit, which has ``eg_sop``, marks the fragment's end at the
+receiver. At the FIFO write only the flits of a failed stream are dropped.
+Within one stream the packets are contiguous and in sequence order, and
+flits of different streams may interleave (interface document, section
+*Flit stream*).
 
 2.8 Read pipeline
 -----------------
@@ -513,6 +518,17 @@ latency*). The rewind path gained one register stage after the first
 placement (R5) showed it too deep, and the issue register came in without a
 further cycle, so one of the plan's three spare cycles is used. The bench's
 figure, measured at the port, is given in section 11.2.
+
+The count also holds for a rewind that another rewind of the same stream
+follows within a few cycles, such as a second nack or a timer that expires
+just after the nack. The later rewind stops the earlier one's contexts at
+issue, but the earlier first flit, issued at edge 3, is already in the read
+pipeline and is still written at edge 8 (section 2.7). When the later
+rewind restarts the same epoch, that flit also answers the later nack, and
+the receiver discards the fragment that it starts. When the later nack
+starts a later epoch, the earlier flit belongs to a packet that the later
+nack acknowledged, and the receiver discards it as well. The later rewind's
+own first flit is written 8 cycles after the later nack in both cases.
 
 The kit's fakeram views give 218 ps from clock to ``rd_out`` at the typical
 corner only, which the constraints derate by 10%, and 50 ps of setup and hold
@@ -1893,7 +1909,10 @@ run                     covers
                         packets, ``replay_latency_cycles``, a first flit
                         after full idle with ``eg_ready`` high and low,
                         single flits across the FIFO latency, nacks after
-                        full idle and after the link drained a full FIFO
+                        full idle and after the link drained a full FIFO,
+                        two nacks of one stream 1 to 8 cycles apart into the
+                        same and the next epoch, each within the replay
+                        latency
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
                         record log after a replay, replay ends beside other
@@ -1915,7 +1934,9 @@ run                     covers
                         TIMEOUT written at full idle and the timeout of a
                         packet whose ack never comes, an ack registered two
                         cycles after a TIMEOUT write, whose timeout must
-                        follow the new value
+                        follow the new value, a nack taken in the cycles
+                        before its stream's timer expires, within the
+                        replay latency
 +test=stress +seed=1    every kind of traffic at once, with a reset chosen
                         by the seed, link_clk period 0.93 times core_clk's
 +test=stress +seed=2    the same with link_clk period 1.37 times core_clk's
@@ -2119,7 +2140,8 @@ Sections 13.1 to 13.3 are made for a line of a timing report and leave the
 behaviour at the ports cycle for cycle as it was. Section 13.4 is made for a
 failing bench run and changes when a replay ends. Section 13.5 is made for
 the idle power of release 1.0 and adds one link cycle to the egress FIFO
-latency. The figures of 13.1 to
+latency. Section 13.6 is made for failing bench cases and changes which
+flits of a rewound stream enter the egress FIFO. The figures of 13.1 to
 13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
@@ -2352,3 +2374,35 @@ Not yet run on the change: the clock tree stage with the branch level, the
 power check, timing, gate-level simulation of the final netlist and
 equivalence.
 
+
+13.6 Rewind latency
+-------------------
+
+Reason: two bench cases failed on the RTL of commit bef56c8 (run record L1,
+``runs/f3_rewind_latency.rst``). Two nacks of one stream 3 to 5 cycles
+apart, and a nack taken one or two cycles before its stream's timer
+expires, put the first nack's first replayed flit 11 to 13 core cycles
+after the nack at the egress FIFO input, against the bound of 10. The
+second rewind's generation increment dropped the first rewind's start flit
+at the FIFO write while that flit was in the read pipeline. The table gives
+the change.
+
+======  =================================  ====================================  ==============================
+change  RTL                                what changed                          reason
+======  =================================  ====================================  ==============================
+L1      ``rtb_egress_arbiter.sv``          the generation is checked at issue    ``+test=nack`` and
+                                           only, the FIFO write drops only the   ``+test=timeout`` failed: the
+                                           flits of a failed stream, and the     first replayed flit came 11 to
+                                           tag pipeline no longer carries the    13 cycles after the nack
+                                           generation (sections 2.7 and 2.9)
+======  =================================  ====================================  ==============================
+
+The flits that a stream's former generation issued before its rewind now
+enter the FIFO ahead of the replay's first flit, which ends the fragment as
+before. The replay scheduler is unchanged. The tag pipeline loses its 15
+generation flip-flops, and the FIFO write enable loses the generation
+multiplexer and compare. The bench, coverage and mutant groups pass on the
+change, and synthesis, timing, gate-level simulation and equivalence have
+not been run on it. The pipeline model of the
+protocol models still drops at egress the flit of a stream rewound in its
+issue cycle and has not been run with the change.
