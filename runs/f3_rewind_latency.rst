@@ -30,7 +30,7 @@ cycles. On the RTL of bef56c8 both runs fail::
    +test=nack
    BENCH FAIL stream 2 replay latency 11 core cycles, limit 10 (at 65956.870 ns)
    +test=timeout
-   BENCH FAIL nack 301 cycles after its packet: nack 1 replay latency 13 core cycles at packet 255, limit 10 (at 25415.501 ns)
+   BENCH FAIL nack 301 cycles after its packet: nack 1 replay latency 13 core cycles at packet 255, limit 10 (at 25384.501 ns)
 
 The bench stops 20 cycles after its first failure. A local build, not
 committed, ran the new cases first and without that stop. The table gives
@@ -134,7 +134,7 @@ mutants, all                      .                           29 of 30
 mutants, control logic            .                           20 of 20
 replay_latency_cycles, worst      9                           8
 core cycles of ``+test=nack``     66,120                      68,133
-core cycles of ``+test=timeout``  22,846                      28,890
+core cycles of ``+test=timeout``  22,846                      28,955
 bench simulation time             8.7 s of 40 s               8.9 s of 40 s
 ================================  ==========================  ==========================
 

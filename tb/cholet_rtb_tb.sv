@@ -2878,7 +2878,8 @@ module cholet_rtb_tb;
   endtask
 
   // A nack of stream 1's one outstanding packet, taken from about 12 cycles
-  // before its timer expires to just after (TIMEOUT 100, PRESCALE 2).
+  // before its timer expires to just after (TIMEOUT 100, PRESCALE 2,
+  // RETRY_LIMIT 0).
   task automatic nack_beside_expiry();
     int stream;
     int close;
@@ -2888,6 +2889,7 @@ module cholet_rtb_tb;
     cpl_mode = 0;
     link.latency_min_ns = 20;
     link.latency_max_ns = 40;
+    config_write(REG_RETRY_LIMIT, 0);
     config_write(REG_PRESCALE, 2);
     config_write(REG_TIMEOUT, 100);
     drain(5000);
