@@ -1858,19 +1858,51 @@ the bench checks properties rather than a cycle trace.
 11.2 Bench runs
 ---------------
 
-The bench has at most 12 runs, all within 40 seconds together. The workload
-run holds both clocks at 1.000 ns and prints ``FIGURE throughput_pct``, 100
-times the lesser of ingress beats per core cycle and egress flits per link
-cycle over at least 10,000 cycles of full-size puts. Replay runs print
-``FIGURE replay_latency_cycles``, measured at the port less the FIFO latency.
+The bench has at most 12 runs, all within 40 seconds together. Replay runs
+print ``FIGURE replay_latency_cycles``, measured at the port less the FIFO
+latency.
+
+The workload run holds both clocks at 1.000 ns. It sends 8-beat puts on six
+streams and measures 12,000 cycles of them, which give the activity for
+full-load power (``load_start_ns`` to ``load_end_ns``). After a drain comes
+an idle window of 2,000 cycles (``idle_start_ns`` to ``idle_end_ns``), and
+then the throughput phases given below. Each phase has its own traffic, with
+the acks returned 20 to 40 cycles after the packet, and measures 4,000
+cycles after 600 cycles of settling, before a drain. It prints ``FIGURE
+throughput_NAME_pct``, 100 times the lesser of the beats taken at the ingress
+and the flits sent at the egress per core cycle. A combined flit counts once
+for each of its elements, so that the two rates compare. ``throughput_pct``
+is the least of these figures and of the 8-beat window's
+(``throughput_workload_pct``), and the run fails when it is below 99.9. The
+phases come after the idle window, so that the power windows keep their
+place and the power runs, which stop at the end of their window, do not
+simulate them.
+
+=================================  ==============================================
+phase                              traffic
+=================================  ==============================================
+``len1`` to ``len8``               puts of one length, back to back on stream 1
+``alt1_8`` to ``alt4_5``           puts of 1 and 8, 2 and 7, 3 and 6 or 4 and 5
+                                   beats in turn, each on the next stream
+``mixed``                          puts of 1 to 8 beats, gets of 1 or 2, atomics
+                                   of 1 to 4 and ordered puts of 1 to 8, each on
+                                   the next stream
+``small``                          small puts, each on the next stream, one
+                                   destination per stream, WINDOW 8
+``small_ordered``                  the same with ``ordered`` set
+``small_scattered``                the same without ``ordered``, to 800
+                                   destinations per stream
+=================================  ==============================================
+
 The table gives the runs and what each covers.
 
 ======================  =====================================================
 run                     covers
 ======================  =====================================================
-+test=workload          sustained 8-beat puts on six streams with the link
-                        always ready, ``throughput_pct``, activity for
-                        full-load power, then an idle window for idle power
++test=workload          8-beat puts on six streams with the link always
+                        ready for full-load power, an idle window for idle
+                        power, then the throughput phases and
+                        ``throughput_pct``
 +test=four_streams      four unfenced streams with a 200-cycle ack latency,
                         epochs closed by their distance from the write
                         position, throughput
@@ -1948,10 +1980,13 @@ latency, and the table gives the worst over all runs.
 ==================================  ===========  ========
 figure                              target       measured
 ==================================  ===========  ========
-throughput_pct (workload)           >= 99.9      100.0
+throughput_workload_pct             >= 99.9      100.0
 throughput_four_streams_pct         >= 99.9      100.0
 replay_latency_cycles, worst        <= 10        9
 ==================================  ===========  ========
+
+The throughput phases came in after these runs, and their figures are given
+in run record F4 (``runs/f4_bank_writes.rst``).
 
 The bench measures the replay latency at the port, rounds it up to whole core
 cycles and takes off the FIFO latency. Its worst figure is one cycle above the

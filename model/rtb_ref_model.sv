@@ -1628,7 +1628,7 @@ package rtb_ref_model_pkg;
           end else if (rewind.optional && ns > rewind.accept_ns + 300 * core_period_ns) begin
             st.rewinds.delete(i);
             break;
-          end else if (latency_valid && link_ready_since_ns < rewind.accept_ns
+          end else if (!rewind.optional && latency_valid && link_ready_since_ns < rewind.accept_ns
                        && ns > rewind.accept_ns + 60 * core_period_ns) begin
             bench_fail($sformatf("stream %0d nack of packet %0d produced no replay", s, rewind.first_unacked));
             st.rewinds.delete();

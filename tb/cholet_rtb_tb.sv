@@ -129,6 +129,7 @@ module cholet_rtb_tb;
   longint       ingress_refused     = 0;
   longint       in_ready_low_cycles = 0;
   longint       egress_flits        = 0;
+  longint       egress_elements     = 0;
   longint       egress_replay_flits = 0;
   longint       egress_stream_flits[STREAM_SLOTS];
   longint       completions         = 0;
@@ -384,6 +385,7 @@ module cholet_rtb_tb;
 
     if (eg_valid && eg_ready && link_rst_n && core_rst_n) begin
       egress_flits++;
+      egress_elements += (eg_sop && eg_data[34:33] != 0) ? longint'(eg_data[34:33]) : 1;
       egress_stream_flits[eg_stream]++;
       if (eg_replay)
         egress_replay_flits++;
@@ -742,6 +744,97 @@ module cholet_rtb_tb;
     percent = 100.0 * (ingress_rate < egress_rate ? ingress_rate : egress_rate);
     $display("throughput over %0d cycles: ingress %0.4f beats per core cycle, egress %0.4f flits per link cycle",
              cycles, ingress_rate, egress_rate);
+  endtask
+
+  // One sustained traffic phase with the acks returned 20 to 40 cycles after
+  // the packet. A combined flit counts once for each of its elements, so that
+  // the egress rate compares with the beats taken at the ingress.
+  task automatic throughput_phase(string name, output real percent);
+    longint beats_start;
+    longint elements_start;
+    longint ready_low_start;
+    real    start_ns;
+    real    ingress_rate;
+    real    egress_rate;
+    link.latency_min_ns = 16;
+    link.latency_max_ns = 36;
+    link.coalesce_ns    = 4;
+    traffic_on = 1;
+    wait_core(600);
+    beats_start     = ingress_beats;
+    elements_start  = egress_elements;
+    ready_low_start = in_ready_low_cycles;
+    start_ns        = $realtime;
+    wait_core(4000);
+    ingress_rate = real'(ingress_beats - beats_start) / 4000.0;
+    egress_rate  = real'(egress_elements - elements_start) / (($realtime - start_ns) / core_period_ns);
+    percent = 100.0 * (ingress_rate < egress_rate ? ingress_rate : egress_rate);
+    $display("FIGURE throughput_%s_pct %0.3f", name, percent);
+    $display("throughput %s over 4000 cycles: ingress %0.4f beats per core cycle, egress %0.4f flits per core cycle, in_ready low %0d cycles",
+             name, ingress_rate, egress_rate, in_ready_low_cycles - ready_low_start);
+    drain();
+  endtask
+
+  // Every request length, alternating lengths, a mix of opcodes and three
+  // kinds of small put, each sustained. The least figure is returned.
+  task automatic throughput_phases(inout real least);
+    real percent;
+    int  pairs[4][2] = '{'{1, 8}, '{2, 7}, '{3, 6}, '{4, 5}};
+
+    // each length on one stream
+    stream_list(1, 1);
+    for (int length = 1; length <= 8; length++) begin
+      traffic.set_full_puts();
+      traffic.put_lengths.push_back(length);
+      throughput_phase($sformatf("len%0d", length), percent);
+      if (percent < least)
+        least = percent;
+    end
+
+    // two lengths alternating over the streams
+    stream_list(0, model.streams - 1);
+    foreach (pairs[i]) begin
+      traffic.set_full_puts();
+      traffic.put_lengths.push_back(pairs[i][0]);
+      traffic.put_lengths.push_back(pairs[i][1]);
+      throughput_phase($sformatf("alt%0d_%0d", pairs[i][0], pairs[i][1]), percent);
+      if (percent < least)
+        least = percent;
+    end
+
+    // puts, gets, atomics and ordered puts of every length
+    traffic.set_full_puts();
+    traffic.weight_full    = 0;
+    traffic.weight_long    = 4;
+    traffic.weight_single  = 1;
+    traffic.weight_get     = 1;
+    traffic.weight_atomic  = 1;
+    traffic.weight_ordered = 1;
+    throughput_phase("mixed", percent);
+    if (percent < least)
+      least = percent;
+
+    // small puts on every stream in turn, one destination for each stream
+    traffic.set_full_puts();
+    traffic.weight_full  = 0;
+    traffic.weight_small = 1;
+    throughput_phase("small", percent);
+    if (percent < least)
+      least = percent;
+
+    // the same with the ordered flag
+    traffic.ordered_percent = 100;
+    throughput_phase("small_ordered", percent);
+    if (percent < least)
+      least = percent;
+
+    // the same to scattered destinations, so that few can be combined
+    traffic.ordered_percent = 0;
+    traffic.destinations    = 800;
+    throughput_phase("small_scattered", percent);
+    if (percent < least)
+      least = percent;
+    traffic.set_full_puts();
   endtask
 
   // ==========================================================================
@@ -1167,10 +1260,14 @@ module cholet_rtb_tb;
   // Runs
   // ==========================================================================
 
-  // Sustained 8-beat puts, then an idle window for power.
+  // Sustained 8-beat puts, an idle window for power, then the throughput
+  // phases. The phases come after the idle window so that the power windows
+  // keep their place and the power runs, which stop at a window's end, do
+  // not simulate them.
   task automatic run_workload();
     real percent;
-    watchdog_cycles = 40000;
+    real least;
+    watchdog_cycles = 120000;
     model.expect_no_timeouts = 1;
     startup();
     stream_list(0, 5);
@@ -1180,9 +1277,8 @@ module cholet_rtb_tb;
     traffic_on = 1;
     wait_core(3000);
     measure_throughput(12000, percent);
-    $display("FIGURE throughput_pct %0.3f", percent);
-    if (percent < 99.9)
-      bench_fail($sformatf("throughput %0.3f%% is below 99.9%%", percent));
+    $display("FIGURE throughput_workload_pct %0.3f", percent);
+    least = percent;
     drain();
     config_read(REG_DROPPED_ACKS);
     drain(5000);
@@ -1190,6 +1286,10 @@ module cholet_rtb_tb;
     $display("FIGURE idle_start_ns %0.1f", $realtime);
     wait_core(2000);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+    throughput_phases(least);
+    $display("FIGURE throughput_pct %0.3f", least);
+    if (least < 99.9)
+      bench_fail($sformatf("throughput %0.3f%% is below 99.9%%", least));
     finish_run();
   endtask
 

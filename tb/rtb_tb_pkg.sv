@@ -392,6 +392,9 @@ package rtb_tb_pkg;
     int        fence_percent;
     int        small_burst;
     int        destinations;
+    int        ordered_percent;
+    int        put_lengths[$];
+    int        length_index;
     int        streams;
     int        config_stream;
 
@@ -428,6 +431,19 @@ package rtb_tb_pkg;
       fence_percent        = 0;
       small_burst          = 1;
       destinations         = 1;
+      ordered_percent      = 0;
+      length_index         = 0;
+      put_lengths.delete();
+    endfunction
+
+    // Length of the next full put, taken in turn from put_lengths
+    function int put_length();
+      int length;
+      if (put_lengths.size() == 0)
+        return 8;
+      length = put_lengths[length_index % put_lengths.size()];
+      length_index++;
+      return length;
     endfunction
 
     function int pick_stream();
@@ -470,7 +486,7 @@ package rtb_tb_pkg;
               + weight_config_read + weight_bad_opcode + weight_bad_stream + weight_too_long + weight_small_ignored;
       pick = random.range(0, total - 1);
       if ((pick -= weight_full) < 0) begin
-        make(request, OP_PUT, pick_stream(), -1, 8);
+        make(request, OP_PUT, pick_stream(), -1, put_length());
       end else if ((pick -= weight_long) < 0) begin
         make(request, OP_PUT, pick_stream(), -1, random.range(2, 8));
       end else if ((pick -= weight_single) < 0) begin
@@ -482,6 +498,8 @@ package rtb_tb_pkg;
         make(request, OP_PUT, burst_stream, burst_destination, 1);
         request.small_flag = 1;
         request.beats[0][255:128] = '0;
+        if (ordered_percent > 0)
+          request.ordered = random.chance(ordered_percent);
       end else if ((pick -= weight_get) < 0) begin
         make(request, OP_GET, pick_stream(), -1, random.range(1, 2));
       end else if ((pick -= weight_atomic) < 0) begin
