@@ -26,6 +26,7 @@ module rtb_payload_log
   output logic [255:0]         read_data
 );
 
+  logic [BANKS-1:0] buffer_used;
   logic [BANKS-1:0] buffer_full;
   logic [BANKS-1:0] bank_open;
   logic [BANKS-1:0] bank_read_valid;
@@ -52,13 +53,15 @@ module rtb_payload_log
       .write_valid  (bank_write),
       .write_row    (write_flit[FLIT_BITS-1:3]),
       .write_data   (write_data),
+      .buffer_used  (buffer_used[b]),
       .buffer_full  (buffer_full[b]),
       .read_valid   (bank_read_valid[b]),
       .read_data    (bank_read_data[b])
     );
 
-    // A bank takes a new write when its buffer is free and the write in flight goes elsewhere
-    assign write_ready[b] = !buffer_full[b] && !bank_write;
+    // A bank takes a new write when its buffer entries in use and the write
+    // on the bus leave one entry free, whatever the bank reads meanwhile
+    assign write_ready[b] = !buffer_full[b] && !(buffer_used[b] && bank_write);
   end
 
   // Bank mux, one-hot AND-OR tree
