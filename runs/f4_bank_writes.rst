@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. f4_bank_writes.rst : throughput phases and payload bank writes, run F4
+.. ===========================================================================
+
+F4 Throughput phases and payload bank writes
+============================================
+
+F4 is the sign-off command's bench and coverage groups (``--only
+lock,design,bench`` and ``--only lock,design,bench,coverage -j 4``) on the
+RTL and bench of the commit that holds this record, against the same groups
+on the RTL of commit bef56c8. Before F4 the workload run measured 8-beat puts
+alone. F4 adds throughput phases for the other request lengths and kinds,
+and mends the payload bank's write rule, which the phases found below one
+flit per cycle.
+
+1 Throughput phases
+-------------------
+
+The workload run now ends with 16 sustained phases after its idle window
+(specification 11.2): puts of each length from 1 to 8 on one stream, the
+pairs 1 and 8, 2 and 7, 3 and 6, and 4 and 5 in turn over the streams, a mix
+of puts, gets, atomics and ordered puts of all lengths, and small puts to one
+destination per stream, with the ordered flag, and to 800 destinations per
+stream. Each phase measures 4,000 cycles with the acks returned 20 to 40
+cycles after the packet. ``throughput_pct`` is the least phase figure, in
+beats per core cycle at the ingress and flits per core cycle at the egress.
+
+The phases come after the idle window rather than before the 8-beat window.
+The power windows then keep their times (``load_start_ns`` 3226.5,
+``load_end_ns`` 15226.5, ``idle_start_ns`` 15617.5, ``idle_end_ns``
+17617.5, the same on both RTLs), the full-load window still holds the 8-beat
+traffic alone, and the power check's dump runs, which stop at the end of
+their window, do not simulate the phases on the netlist.
+
+On the RTL of bef56c8 the run fails::
+
+   FIGURE throughput_len7_pct 77.800
+   throughput len7 over 4000 cycles: ingress 0.7780 beats per core cycle, egress 0.7780 flits per core cycle, in_ready low 888 cycles
+   throughput alt1_8 over 4000 cycles: ingress 0.8185 beats per core cycle, egress 0.8183 flits per core cycle, in_ready low 726 cycles
+   throughput alt2_7 over 4000 cycles: ingress 0.8185 beats per core cycle, egress 0.8183 flits per core cycle, in_ready low 726 cycles
+   throughput mixed over 4000 cycles: ingress 0.9575 beats per core cycle, egress 0.9575 flits per core cycle, in_ready low 170 cycles
+   throughput small_scattered over 4000 cycles: ingress 0.7278 beats per core cycle, egress 0.7275 flits per core cycle, in_ready low 1089 cycles
+   FIGURE throughput_pct 72.750
+   BENCH FAIL throughput 72.750% is below 99.9% (at 94441.501 ns)
+
+2 Cause and fix
+---------------
+
+A bank refused a write in the cycle after a write to it, because with one
+buffer entry a second write could meet a full buffer and a read in the same
+cycle. The head flit is written in the cycle after the packet's last beat.
+After a 7-flit packet at flit p the next write is the following packet's
+second beat, p + 8, and after an 8-flit packet with a one-flit packet behind
+it the next write is that packet's head, also p + 8. Both fall in the bank
+of p in the cycle after the head. The commit or the body beat waited, and
+each such pair cost two ingress cycles: 7 beats in 9 cycles for 7-beat puts,
+9 in 11 for the pairs 1 and 8 and 2 and 7.
+
+Each bank now has two buffer entries, drained oldest first in cycles without
+a read, and a bank takes a write while its entries in use and the write to
+it on the bus come to at most one (specification 3.1). The write on the bus
+takes at most one entry, so the new write always finds a free one, whatever
+the bank reads meanwhile. The flags that the rule reads are registers, so
+the ready cone keeps its depth, and the read path keeps its stages. An
+assertion in ``rtb_payload_bank`` checks that a load never meets a full
+buffer. ``rtb_combiner.sv`` and the other units are unchanged.
+
+The nack run then failed on the mended RTL with ``BENCH FAIL stream 4 nack
+of packet 155 produced no replay (at 21024.501 ns)``. The stream was
+acknowledged to 154, a nack of 153 was taken at 20936.5 ns, and its next put
+was accepted 4 cycles later and sent as new, as interface section *Rewind
+and replay* allows. The reference model had marked that nack optional, but
+its periodic check of pending rewinds did not skip optional ones, as its
+other checks do. It now skips them. The nack run passes on both RTLs with
+the change.
+
+3 Figures
+---------
+
+The table gives the phase figures of the workload run before (RTL of
+bef56c8) and after (this commit), both with the new bench.
+
+================================  ==========  ==========
+figure                            bef56c8     F4
+================================  ==========  ==========
+throughput_workload_pct           100.000     100.000
+throughput_len1_pct to len6_pct   100.000     100.000
+throughput_len7_pct               77.800      100.000
+throughput_len8_pct               100.000     100.000
+throughput_alt1_8_pct             81.825      100.000
+throughput_alt2_7_pct             81.825      100.000
+throughput_alt3_6_pct             100.000     100.000
+throughput_alt4_5_pct             100.000     100.000
+throughput_mixed_pct              95.750      100.000
+throughput_small_pct              100.000     100.000
+throughput_small_ordered_pct      100.000     100.000
+throughput_small_scattered_pct    72.750      72.750
+throughput_pct                    72.750      72.750
+================================  ==========  ==========
+
+The next table gives the function groups. The coverage figures before are
+with the bench of bef56c8, and those after are from a
+run in which the workload run's bar was set to 70 in the working copy,
+because the coverage group takes no failing run. That setting was not
+committed.
+
+================================  ====================  ==========================
+figure                            bef56c8               F4
+================================  ====================  ==========================
+bench items                       16 of 16, and 15 of   15 of 16, workload fails
+                                  16 with the new       on small_scattered
+                                  bench
+lines covered                     99.31% (1,588 of      99.44% (1,610 of 1,619)
+                                  1,599)
+branches covered                  97.88% (461 of 471)   98.10% (465 of 474)
+replay_latency_cycles, worst      9                     9
+bench simulation time             9.5 s of 40 s         11.1 to 11.6 s of 40 s
+================================  ====================  ==========================
+
+A trial bench, not kept, ran 12 phases of random lengths 1 to 8, random
+mixes of each pair, and the mixed traffic with random streams, at seeds 1
+and 2. On bef56c8 they measured 93.45 to 97.25, 81.6 to 90.5 (1 and 8, 2
+and 7) and 95.6 to 96.1. On the mended RTL every one measured 100.000.
+
+4 Not checked
+-------------
+
+``small_scattered`` stays at 72.750 and fails the run. It comes from the
+combiner's slot wait of specification 2.3, not from the payload log, so the
+run passes only once that is mended as well.
+
+The pairs 3 and 6 and 4 and 5 measure 100.000 on both RTLs here. On
+bef56c8 they lose cycles only when a head flit's write meets a read of its
+bank and a write to that bank follows two cycles later, which the strict
+alternation of this bench does not produce. The mend removes that case as
+well, since the later write then finds a free entry, but no bench phase shows
+it.
+
+A probe copy of the RTL, not kept, counted the bank buffer's use over all 12
+runs. No read took its data from a buffer entry, on either RTL, and both
+entries were in use in one cycle of the nack run. The read hit path and the
+second entry's drain are therefore barely exercised by the bench. Mutants,
+gate-level simulation, equivalence, synthesis in the flow, layout and timing
+have not been run on the change. The Murphi pipeline model still has one
+buffer entry per bank.
