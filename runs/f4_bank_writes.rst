@@ -99,10 +99,10 @@ throughput_pct                    72.750      72.750
 ================================  ==========  ==========
 
 The next table gives the function groups. The coverage figures before are
-with the bench of bef56c8, and those after are from a
-run in which the workload run's bar was set to 70 in the working copy,
-because the coverage group takes no failing run. That setting was not
-committed.
+with the bench of bef56c8, and the mutant figures before are run record
+B4's, not run again. The coverage and mutant figures after come from runs
+in which the workload run's bar was set to 70 in the working copy, because
+these groups take no failing run. That setting was not committed.
 
 ================================  ====================  ==========================
 figure                            bef56c8               F4
@@ -113,6 +113,8 @@ bench items                       16 of 16, and 15 of   15 of 16, workload fails
 lines covered                     99.31% (1,588 of      99.44% (1,610 of 1,619)
                                   1,599)
 branches covered                  97.88% (461 of 471)   98.10% (465 of 474)
+mutants, all                      28 of 30 (B4)         28 of 30
+mutants, control logic            20 of 20 (B4)         19 of 20
 replay_latency_cycles, worst      9                     9
 bench simulation time             9.5 s of 40 s         11.1 to 11.6 s of 40 s
 ================================  ====================  ==========================
@@ -139,7 +141,12 @@ it.
 A probe copy of the RTL, not kept, counted the bank buffer's use over all 12
 runs. No read took its data from a buffer entry, on either RTL, and both
 entries were in use in one cycle of the nack run. The read hit path and the
-second entry's drain are therefore barely exercised by the bench. Mutants,
-gate-level simulation, equivalence, synthesis in the flow, layout and timing
-have not been run on the change. The Murphi pipeline model still has one
-buffer entry per bank.
+second entry's drain are therefore barely exercised by the bench. Two of the
+three mutant survivors come from this. ``hit_entry`` inverted in bank 2
+changes only the buffer hit path. ``write_ready[flit[2:0]]`` stuck at 1 in
+the combiner's ``commit_ok`` drops the bank's refusal, which with two
+entries needs a bank read in many consecutive cycles while writes to it
+arrive, and no run makes that. The third, ``write_arrive`` stuck at 1 in the
+egress FIFO's branch enable, survived B4 as well. Gate-level simulation,
+equivalence, synthesis in the flow, layout and timing have not been run on
+the change. The Murphi pipeline model still has one buffer entry per bank.
