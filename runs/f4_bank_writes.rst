@@ -116,8 +116,12 @@ branches covered                  97.88% (461 of 471)   98.10% (465 of 474)
 mutants, all                      28 of 30 (B4)         28 of 30
 mutants, control logic            20 of 20 (B4)         19 of 20
 replay_latency_cycles, worst      9                     9
-bench simulation time             9.5 s of 40 s         11.1 to 11.6 s of 40 s
+bench simulation time             9.5 s of 40 s         11.1 to 14.8 s of 40 s
 ================================  ====================  ==========================
+
+The bench time is the command's ``rtl_simulation_s`` over four runs on a
+shared machine. The workload run alone takes 3.0 to 3.3 s, against 0.5 to
+0.6 s before.
 
 A trial bench, not kept, ran 12 phases of random lengths 1 to 8, random
 mixes of each pair, and the mixed traffic with random streams, at seeds 1
