@@ -221,7 +221,8 @@ input stage stalls behind it.
 condition                                   reason
 ==========================================  ==================================
 the bank of the flit has a free write       no write is lost at a bank
-buffer and no write to it on the bus
+buffer entry besides the one that a write   (section 3.1)
+to it on the bus may take
 the stream's epoch table has a free entry   at most 8 epochs per stream
 when the commit opens an epoch
 the new-record queue holds fewer than 13    room for the records in flight
@@ -671,22 +672,36 @@ flit bits 127:0 and ``u_sram_hi`` bits 255:128, in the instance
 ``u_payload_log.g_bank[b].u_bank``. Consecutive flits fall into consecutive
 banks, so a packet's writes and reads spread over the banks.
 
-Each bank has a read address register, loaded in the issue cycle, a
-one-entry write buffer and a 256-bit read register. The macros are
+Each bank has a read address register, loaded in the issue cycle, a write
+buffer of two entries and a 256-bit read register. The macros are
 single-port, and a read and a write that meet on one bank are resolved as
 follows:
 
 - in a cycle with a read, the macros read, and a write arriving on the bus
-  goes into the buffer,
-- in a cycle without a read, a full buffer is written to the macros and a new
-  write takes its place, or else a new write goes straight to the macros,
-- a read of the row in the buffer, or of the row written in the same cycle,
-  takes its data from the buffer in the next cycle.
+  goes into a free buffer entry,
+- in a cycle without a read, the older buffer entry is written to the macros
+  and a new write goes into a free entry, or with the buffer empty a new
+  write goes straight to the macros,
+- a read of a row in the buffer, or of the row written in the same cycle,
+  takes its data from that entry in the next cycle.
 
-The combiner never sends a write to a bank whose buffer is full, so no write
-is lost and no read waits. The kit's model drives ``rd_out`` unknown in every
-cycle without a read, so the read register is loaded only in the cycle after
-a macro read.
+The combiner sends a write to a bank only when the bank's entries in use and
+the write to that bank on the bus come to at most one. The write on the bus
+then takes at most one entry, and the new write finds the other free whatever
+the bank reads in between, so no write is lost and no read waits. The rule
+reads only registers of the bank and of the write bus. Whether the bank
+reads in the next cycle is known only at the arbiter's issue register, on
+the east side, too late for the combiner's commit.
+
+The second entry is there for the head flit, which is written in the cycle
+after the packet's last beat. The next write falls 8 flits on, in the same
+bank, after a 7-flit packet (the next packet's second beat) and after an
+8-flit packet followed by a one-flit packet. The bank takes both writes in
+consecutive cycles. A write can be held back only after the bank has been
+read in consecutive cycles, which the new engine alone never does, because
+it reads the log's flits in order. The kit's model drives ``rd_out``
+unknown in every cycle without a read, so the read register is loaded only
+in the cycle after a macro read.
 
 3.2 Record log
 --------------
@@ -1103,11 +1118,11 @@ test enable from ``scan_en``) at two levels. This section gives the leaf
 gates, and section 7.5 the branch gates above them. Each leaf gate's
 enable combines the unit, stream and bank conditions of its register group,
 and the gate is placed with its group, so every gated branch has the same
-depth. The RTL has 304 gates at STREAMS = 8. Every register group that is
+depth. The RTL has 313 gates at STREAMS = 8. Every register group that is
 loaded only now and then has its own gate:
 
-- each bank's address register, write buffer, read register and both macro
-  clocks, each record macro, the record write register, each free prefetch
+- each bank's address register, each write buffer entry, the read register
+  and both macro clocks, each record macro, the record write register, each free prefetch
   entry, the walker read register and the east register,
 - every egress FIFO entry and the egress output data register,
 - the combiner's input stage, write bus and head flit, each stream's slot
@@ -1269,8 +1284,9 @@ W8      ``u_completion``            error queue, failure flags,       ``cpl_vali
                                     opening (4 leaf gates)            ``accept_enable`` is low
 B0-B7   ``u_payload_log``           address register, write buffer,   ``read_valid_q``,           ``u_combiner.write_valid``,
         ``.g_bank[b].u_bank``       both macro clocks, read register  ``read_pending_q``,         ``u_egress_arbiter``
-        ``.u_branch_gate``          (5 leaf gates), ``buffer_full``,  ``read_valid`` or           ``.read_issue``
-                                    ``buffer_hit_q``                  ``buffer_full``
+        ``.u_branch_gate``          (6 leaf gates), buffer entry      ``read_valid`` or           ``.read_issue``
+                                    flags and pointers,               ``buffer_used``
+                                    ``buffer_hit_q``
 B8      ``u_payload_log``           east register (1 leaf gate),      ``read_valid``              ``read_valid`` of the eight
         ``.u_branch_b8``            ``read_valid``                                                banks
 R       ``u_record_log``            write register, four macro        ``write_valid_q``, a        the W2 flag,
@@ -1319,7 +1335,7 @@ L1      ``u_egress_fifo``           read half on link_clk:            none      
                                     gate)
 ======  ==========================  ================================  ==========================  ===========================
 
-The regions hold all 305 leaf gates. ``fail_event`` is a register in S1, set
+The regions hold all 313 leaf gates. ``fail_event`` is a register in S1, set
 for one cycle at the edge at which a stream fails. ``unacked_any`` is loaded
 at every edge with the OR of the next values of ``unacked`` over the streams
 that have not failed, because a failed stream keeps unacknowledged packets
@@ -1884,19 +1900,51 @@ the bench checks properties rather than a cycle trace.
 11.2 Bench runs
 ---------------
 
-The bench has at most 12 runs, all within 40 seconds together. The workload
-run holds both clocks at 1.000 ns and prints ``FIGURE throughput_pct``, 100
-times the lesser of ingress beats per core cycle and egress flits per link
-cycle over at least 10,000 cycles of full-size puts. Replay runs print
-``FIGURE replay_latency_cycles``, measured at the port less the FIFO latency.
+The bench has at most 12 runs, all within 40 seconds together. Replay runs
+print ``FIGURE replay_latency_cycles``, measured at the port less the FIFO
+latency.
+
+The workload run holds both clocks at 1.000 ns. It sends 8-beat puts on six
+streams and measures 12,000 cycles of them, which give the activity for
+full-load power (``load_start_ns`` to ``load_end_ns``). After a drain comes
+an idle window of 2,000 cycles (``idle_start_ns`` to ``idle_end_ns``), and
+then the throughput phases given below. Each phase has its own traffic, with
+the acks returned 20 to 40 cycles after the packet, and measures 4,000
+cycles after 600 cycles of settling, before a drain. It prints ``FIGURE
+throughput_NAME_pct``, 100 times the lesser of the beats taken at the ingress
+and the flits sent at the egress per core cycle. A combined flit counts once
+for each of its elements, so that the two rates compare. ``throughput_pct``
+is the least of these figures and of the 8-beat window's
+(``throughput_workload_pct``), and the run fails when it is below 99.9. The
+phases come after the idle window, so that the power windows keep their
+place and the power runs, which stop at the end of their window, do not
+simulate them.
+
+=================================  ==============================================
+phase                              traffic
+=================================  ==============================================
+``len1`` to ``len8``               puts of one length, back to back on stream 1
+``alt1_8`` to ``alt4_5``           puts of 1 and 8, 2 and 7, 3 and 6 or 4 and 5
+                                   beats in turn, each on the next stream
+``mixed``                          puts of 1 to 8 beats, gets of 1 or 2, atomics
+                                   of 1 to 4 and ordered puts of 1 to 8, each on
+                                   the next stream
+``small``                          small puts, each on the next stream, one
+                                   destination per stream, WINDOW 8
+``small_ordered``                  the same with ``ordered`` set
+``small_scattered``                the same without ``ordered``, to 800
+                                   destinations per stream
+=================================  ==============================================
+
 The table gives the runs and what each covers.
 
 ======================  =====================================================
 run                     covers
 ======================  =====================================================
-+test=workload          sustained 8-beat puts on six streams with the link
-                        always ready, ``throughput_pct``, activity for
-                        full-load power, then an idle window for idle power
++test=workload          8-beat puts on six streams with the link always
+                        ready for full-load power, an idle window for idle
+                        power, then the throughput phases and
+                        ``throughput_pct``
 +test=four_streams      four unfenced streams with a 200-cycle ack latency,
                         epochs closed by their distance from the write
                         position, throughput
@@ -1979,10 +2027,13 @@ latency, and the table gives the worst over all runs.
 ==================================  ===========  ========
 figure                              target       measured
 ==================================  ===========  ========
-throughput_pct (workload)           >= 99.9      100.0
+throughput_workload_pct             >= 99.9      100.0
 throughput_four_streams_pct         >= 99.9      100.0
 replay_latency_cycles, worst        <= 10        9
 ==================================  ===========  ========
+
+The throughput phases came in after these runs, and their figures are given
+in run record F4 (``runs/f4_bank_writes.rst``).
 
 The bench measures the replay latency at the port, rounds it up to whole core
 cycles and takes off the FIFO latency. Its worst figure is one cycle above the
@@ -2151,7 +2202,9 @@ behaviour at the ports cycle for cycle as it was. Section 13.4 is made for a
 failing bench run and changes when a replay ends. Section 13.5 is made for
 the idle power of release 1.0 and adds one link cycle to the egress FIFO
 latency. Section 13.6 is made for failing bench cases and changes which
-flits of a rewound stream enter the egress FIFO. The figures of 13.1 to
+flits of a rewound stream enter the egress FIFO. Section 13.7 is made for
+the throughput requirement and adds a second write buffer entry to each
+payload bank. The figures of 13.1 to
 13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
@@ -2416,3 +2469,34 @@ change, and synthesis, timing, gate-level simulation and equivalence have
 not been run on it. The pipeline model of the
 protocol models still drops at egress the flit of a stream rewound in its
 issue cycle and has not been run with the change.
+
+13.7 Payload bank write buffer
+------------------------------
+
+Reason: the throughput phases of the workload run (section 11.2) took 7-beat
+puts at 0.778 beats per core cycle in and out, 1- and 8-beat puts in turn
+and 2- and 7-beat puts in turn at 0.818, and a mix of lengths and opcodes at
+0.958. A bank refused a write in the cycle after a write to it, and the head
+flit's write is followed by one to the same bank after a 7-flit packet and
+after an 8-flit packet with a one-flit packet behind it. Each such pair cost
+two ingress cycles (run record F4, ``runs/f4_bank_writes.rst``).
+
+Change: each bank's write buffer has two entries, and a bank takes a write
+while its entries in use and the write to it on the bus come to at most one
+(section 3.1). The read path, its stages and the replay latency are as they
+were. The table gives the change.
+
+======  =================================  ====================================  ==============================
+change  RTL                                what changed                          reason
+======  =================================  ====================================  ==============================
+F4      ``rtb_payload_bank.sv``,           second write buffer entry, drained    7-beat puts ran at 0.778 and
+        ``rtb_payload_log.sv``             oldest first, and the bank's write    alternating 1 and 8 or 2 and 7
+                                           ready formed from the entries in use  beats at 0.818 beats per cycle
+                                           and the write on the bus
+======  =================================  ====================================  ==============================
+
+The second entry adds 2,160 flip-flops, 8 leaf gates and about 4,100
+two-input multiplexers to the payload log in a generic synthesis of the unit
+alone (Yosys ``read_slang`` and ``synth``), which takes it from 13,611 to
+20,485 cells. The layout has not been run on the change.
+
