@@ -132,123 +132,6 @@ module rtb_combiner
   end
 
   // ==========================================================================
-  // Combining slots
-  // ==========================================================================
-
-  logic [STREAMS-1:0] slot_open;
-  logic [STREAMS-1:0] slot_ready;
-  logic [STREAMS-1:0] slot_fence;
-  logic [11:0]        slot_destination [STREAMS];
-  logic [1:0]         slot_count       [STREAMS];
-  logic [191:0]       slot_payload     [STREAMS];
-
-  // Stage beat against its stream's slot
-  logic        stage_combine;
-  logic        own_open;
-  logic        own_ready;
-  logic [11:0] own_destination;
-  logic [1:0]  own_count;
-  logic        mergeable;
-
-  // A small put with the ordered flag still forms a one-element packet, but never merges
-  assign stage_combine = stage_valid && stage_first && stage_small;
-
-  always_comb begin
-    own_open        = 1'b0;
-    own_ready       = 1'b0;
-    own_destination = '0;
-    own_count       = '0;
-    for (int s = 0; s < STREAMS; s++) begin
-      own_open        = own_open        | (stage_select[s] & slot_open[s]);
-      own_ready       = own_ready       | (stage_select[s] & slot_ready[s]);
-      own_destination = own_destination | ({12{stage_select[s]}} & slot_destination[s]);
-      own_count       = own_count       | ({2{stage_select[s]}} & slot_count[s]);
-    end
-  end
-
-  assign mergeable = own_open && !own_ready && !stage_fence && !stage_ordered && (own_destination == stage_destination) &&
-                     (own_count != 2'd3);
-
-  // Flush candidate, lowest stream first, chosen a cycle ahead. A due slot stays
-  // due until it is flushed, and the slot flushed in this cycle is left out.
-  logic               flush_any;
-  logic [4:0]         flush_stream;
-  logic [STREAMS-1:0] flush_select;
-  logic [STREAMS-1:0] flushing;
-  logic [STREAMS-1:0] flush_candidates;
-  logic               candidate_any;
-  logic [4:0]         candidate_stream;
-
-  assign flush_candidates = slot_ready & ~flushing;
-
-  always_comb begin
-    candidate_any    = 1'b0;
-    candidate_stream = '0;
-    for (int s = STREAMS - 1; s >= 0; s--) begin
-      if (flush_candidates[s]) begin
-        candidate_any    = 1'b1;
-        candidate_stream = 5'(s);
-      end
-    end
-  end
-
-
-  // The chosen slot's contents are registered with the choice. A due slot takes no
-  // more elements, so they cannot change before the flush.
-  logic [STREAMS-1:0] candidate_select;
-  logic [STREAMS-1:0] other_ready;
-  logic [STREAMS-1:0] other_select;
-  logic               other_any;
-  logic               chosen_lowest;
-  logic               flush_now;
-  logic               flush_take;
-  logic               flush_fence;
-  logic [11:0]        flush_destination;
-  logic [1:0]         flush_elements;
-  logic [191:0]       flush_payload;
-  logic               flush_clk;
-
-  assign candidate_select = flush_candidates & ~(flush_candidates - 1'b1);
-
-  // The next choice is either the present one, whose contents are already held, or
-  // the lowest other due slot. That slot's contents are selected from registers
-  // alone, and the commit only decides whether they are loaded.
-  assign other_ready   = slot_ready & ~flush_select;
-  assign other_select  = other_ready & ~(other_ready - 1'b1);
-  assign other_any     = other_ready != '0;
-  assign chosen_lowest = flush_any && ((slot_ready & (flush_select - 1'b1)) == '0);
-
-  rtb_clock_gate u_flush_gate (
-    .clk       (branch_clk),
-    .enable    (other_any),
-    .scan_en   (scan_en),
-    .gated_clk (flush_clk)
-  );
-
-  always_ff @(posedge flush_clk) begin
-    logic               fence_next;
-    logic [11:0]        destination_next;
-    logic [1:0]         elements_next;
-    logic [191:0]       payload_next;
-    fence_next       = 1'b0;
-    destination_next = '0;
-    elements_next    = '0;
-    payload_next     = '0;
-    for (int s = 0; s < STREAMS; s++) begin
-      fence_next       = fence_next       | (other_select[s] & slot_fence[s]);
-      destination_next = destination_next | ({12{other_select[s]}} & slot_destination[s]);
-      elements_next    = elements_next    | ({2{other_select[s]}} & slot_count[s]);
-      payload_next     = payload_next     | ({192{other_select[s]}} & slot_payload[s]);
-    end
-    if (flush_take) begin
-      flush_fence       <= fence_next;
-      flush_destination <= destination_next;
-      flush_elements    <= elements_next;
-      flush_payload     <= payload_next;
-    end
-  end
-
-  // ==========================================================================
   // Request in assembly
   // ==========================================================================
 
@@ -268,13 +151,188 @@ module rtb_combiner
   logic [4:0] restart_stream;
 
   // ==========================================================================
+  // Combining slots
+  // ==========================================================================
+
+  logic [STREAMS-1:0] slot_open;
+  logic [STREAMS-1:0] slot_ready;
+  logic [STREAMS-1:0] slot_fence;
+  logic [11:0]        slot_destination [STREAMS];
+  logic [1:0]         slot_count       [STREAMS];
+  logic [191:0]       slot_payload     [STREAMS];
+
+  // Stage beat against its stream's slot
+  logic         stage_combine;
+  logic         own_open;
+  logic         own_ready;
+  logic         own_fence;
+  logic [11:0]  own_destination;
+  logic [1:0]   own_count;
+  logic [191:0] own_payload;
+  logic         mergeable;
+
+  // A small put with the ordered flag still forms a one-element packet, but never merges
+  assign stage_combine = stage_valid && stage_first && stage_small;
+
+  always_comb begin
+    own_open        = 1'b0;
+    own_ready       = 1'b0;
+    own_fence       = 1'b0;
+    own_destination = '0;
+    own_count       = '0;
+    own_payload     = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      own_open        = own_open        | (stage_select[s] & slot_open[s]);
+      own_ready       = own_ready       | (stage_select[s] & slot_ready[s]);
+      own_fence       = own_fence       | (stage_select[s] & slot_fence[s]);
+      own_destination = own_destination | ({12{stage_select[s]}} & slot_destination[s]);
+      own_count       = own_count       | ({2{stage_select[s]}} & slot_count[s]);
+      own_payload     = own_payload     | ({192{stage_select[s]}} & slot_payload[s]);
+    end
+  end
+
+  assign mergeable = own_open && !own_ready && !stage_fence && !stage_ordered && (own_destination == stage_destination) &&
+                     (own_count != 2'd3);
+
+  // A first beat that its stream's open slot cannot take hands the slot over
+  logic stage_handoff;
+
+  assign stage_handoff = !restart_active && stage_valid && stage_first && own_open && !(stage_small && mergeable);
+
+  // Due slot to hand over when the stage does not, lowest stream first. The
+  // stage's own stream is left to the stage.
+  logic [STREAMS-1:0] pick_candidates;
+  logic [STREAMS-1:0] pick_select;
+  logic               pick_any;
+
+  assign pick_candidates = slot_ready & ~({STREAMS{stage_valid}} & stage_select);
+  assign pick_select     = pick_candidates & ~(pick_candidates - 1'b1);
+  assign pick_any        = pick_candidates != '0;
+
+  // ==========================================================================
+  // Closed packets
+  // ==========================================================================
+
+  // A closed slot's packet waits here for its commit, so the slot can open again
+  // in the same cycle. Two entries, oldest first. A push needs a free entry at
+  // the start of the cycle, which keeps the commit decision out of the slot
+  // gate enables.
+  logic [1:0]         closed_valid;
+  logic               closed_read;
+  logic               closed_write;
+  logic               closed_empty;
+  logic               closed_full;
+  logic [STREAMS-1:0] closed_select      [2];
+  logic [4:0]         closed_stream      [2];
+  logic               closed_fence       [2];
+  logic [11:0]        closed_destination [2];
+  logic [1:0]         closed_elements    [2];
+  logic [191:0]       closed_payload     [2];
+
+  assign closed_empty = closed_valid == 2'b00;
+  assign closed_full  = closed_valid == 2'b11;
+
+  // Oldest entry and the other one
+  logic [STREAMS-1:0] oldest_select;
+  logic [STREAMS-1:0] newest_select;
+  logic [4:0]         oldest_stream;
+  logic               oldest_fence;
+  logic [11:0]        oldest_destination;
+  logic [1:0]         oldest_elements;
+  logic [191:0]       oldest_payload;
+
+  assign oldest_select      = closed_select[closed_read];
+  assign newest_select      = closed_select[!closed_read];
+  assign oldest_stream      = closed_stream[closed_read];
+  assign oldest_fence       = closed_fence[closed_read];
+  assign oldest_destination = closed_destination[closed_read];
+  assign oldest_elements    = closed_elements[closed_read];
+  assign oldest_payload     = closed_payload[closed_read];
+
+  // Closed packets of the stage's stream
+  logic own_in_oldest;
+  logic own_in_newest;
+
+  assign own_in_oldest = !closed_empty && ((oldest_select & stage_select) != '0);
+  assign own_in_newest = closed_full && ((newest_select & stage_select) != '0);
+
+  // Push source: the stage's stream, else the picked slot
+  logic [STREAMS-1:0] push_select;
+  logic [4:0]         push_stream;
+  logic               push_fence;
+  logic [11:0]        push_destination;
+  logic [1:0]         push_elements;
+  logic [191:0]       push_payload;
+  logic               push_try;
+
+  assign push_select = stage_handoff ? stage_select : pick_select;
+  assign push_try    = (stage_handoff || pick_any) && !closed_full;
+
+  always_comb begin
+    push_stream      = '0;
+    push_fence       = 1'b0;
+    push_destination = '0;
+    push_elements    = '0;
+    push_payload     = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      push_stream      = push_stream      | ({5{push_select[s]}} & 5'(s));
+      push_fence       = push_fence       | (push_select[s] & slot_fence[s]);
+      push_destination = push_destination | ({12{push_select[s]}} & slot_destination[s]);
+      push_elements    = push_elements    | ({2{push_select[s]}} & slot_count[s]);
+      push_payload     = push_payload     | ({192{push_select[s]}} & slot_payload[s]);
+    end
+  end
+
+  // An entry loads whenever a push may go to it. It counts only once marked
+  // valid. Reset clears the stream fields, which the commit outputs show while
+  // nothing commits.
+  for (genvar k = 0; k < 2; k++) begin : g_closed
+    logic               entry_clk;
+    logic [STREAMS-1:0] select_q;
+    logic [4:0]         stream_q;
+    logic               fence_q;
+    logic [11:0]        destination_q;
+    logic [1:0]         elements_q;
+    logic [191:0]       payload_q;
+
+    rtb_clock_gate u_entry_gate (
+      .clk       (branch_clk),
+      .enable    (leaf_reset || (push_try && (closed_write == 1'(k)))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        select_q <= '0;
+        stream_q <= '0;
+      end else begin
+        select_q <= push_select;
+        stream_q <= push_stream;
+      end
+      fence_q       <= push_fence;
+      destination_q <= push_destination;
+      elements_q    <= push_elements;
+      payload_q     <= push_payload;
+    end
+
+    assign closed_select[k]      = select_q;
+    assign closed_stream[k]      = stream_q;
+    assign closed_fence[k]       = fence_q;
+    assign closed_destination[k] = destination_q;
+    assign closed_elements[k]    = elements_q;
+    assign closed_payload[k]     = payload_q;
+  end
+
+  // ==========================================================================
   // Commit and write selection
   // ==========================================================================
 
   typedef enum logic [1:0] {
     COMMIT_RESTART = 2'd0,
     COMMIT_HEAD    = 2'd1,
-    COMMIT_SLOT    = 2'd2
+    COMMIT_OWN     = 2'd2,
+    COMMIT_CLOSED  = 2'd3
   } commit_kind_t;
 
   commit_kind_t         kind;
@@ -295,10 +353,12 @@ module rtb_combiner
   logic [63:0]          header;
   logic [255:64]        payload;
 
+  // A handed-over slot commits straight from the slot only while no closed
+  // packet waits, so that it never passes an older packet of its stream
   always_comb begin
-    kind        = COMMIT_SLOT;
+    kind        = COMMIT_CLOSED;
     commit_want = 1'b0;
-    stream      = flush_stream;
+    stream      = oldest_stream;
     flit        = write_pointer;
     if (restart_active) begin
       kind        = COMMIT_RESTART;
@@ -309,12 +369,16 @@ module rtb_combiner
       commit_want = 1'b1;
       stream      = head_stream;
       flit        = request_flit;
-    end else if (flush_any && !request_active) begin
+    end else if (stage_handoff && closed_empty) begin
+      kind        = COMMIT_OWN;
+      commit_want = 1'b1;
+      stream      = stage_stream;
+    end else if (!closed_empty && !request_active) begin
       commit_want = 1'b1;
     end
   end
 
-  // One-hot selects from registers: restart counter, head register or flush choice
+  // One-hot selects from registers: restart counter, head register, stage or oldest entry
   logic [STREAMS-1:0] restart_select;
   logic [STREAMS-1:0] head_select;
   logic [STREAMS-1:0] commit_select;
@@ -323,17 +387,18 @@ module rtb_combiner
     case (kind)
       COMMIT_RESTART: commit_select = restart_select;
       COMMIT_HEAD:    commit_select = head_select;
-      default:        commit_select = flush_select;
+      COMMIT_OWN:     commit_select = stage_select;
+      default:        commit_select = oldest_select;
     endcase
   end
 
   always_comb begin
     stream_epoch = '0;
     stream_last  = '0;
-    fence        = flush_fence;
-    destination  = flush_destination;
-    elements     = flush_elements;
-    payload      = flush_payload;
+    fence        = oldest_fence;
+    destination  = oldest_destination;
+    elements     = oldest_elements;
+    payload      = oldest_payload;
     for (int s = 0; s < STREAMS; s++) begin
       stream_epoch = stream_epoch | ({8{commit_select[s]}} & epoch_number[s*8 +: 8]);
       stream_last  = stream_last  | ({SEQ_BITS{commit_select[s]}} & last_assigned[s*SEQ_BITS +: SEQ_BITS]);
@@ -358,6 +423,12 @@ module rtb_combiner
         length      = request_beats - 1'b1;
         payload     = head_payload;
       end
+      COMMIT_OWN: begin
+        fence       = own_fence;
+        destination = own_destination;
+        elements    = own_count;
+        payload     = own_payload;
+      end
       default: begin
       end
     endcase
@@ -365,21 +436,27 @@ module rtb_combiner
 
   // Epoch flags for each registered select, picked by the kind
   logic open_head;
-  logic open_flush;
+  logic open_own;
+  logic open_oldest;
   logic full_restart;
   logic full_head;
-  logic full_flush;
+  logic full_own;
+  logic full_oldest;
   logic new_head;
-  logic new_flush;
+  logic new_own;
+  logic new_oldest;
   logic blocked;
 
   assign open_head    = (head_select & epoch_open) != '0;
-  assign open_flush   = (flush_select & epoch_open) != '0;
+  assign open_own     = (stage_select & epoch_open) != '0;
+  assign open_oldest  = (oldest_select & epoch_open) != '0;
   assign full_restart = (restart_select & epoch_full) != '0;
   assign full_head    = (head_select & epoch_full) != '0;
-  assign full_flush   = (flush_select & epoch_full) != '0;
+  assign full_own     = (stage_select & epoch_full) != '0;
+  assign full_oldest  = (oldest_select & epoch_full) != '0;
   assign new_head     = head_fence || !open_head;
-  assign new_flush    = flush_fence || !open_flush;
+  assign new_own      = own_fence || !open_own;
+  assign new_oldest   = oldest_fence || !open_oldest;
 
   always_comb begin
     case (kind)
@@ -391,17 +468,43 @@ module rtb_combiner
         new_epoch = new_head;
         blocked   = new_head && full_head;
       end
+      COMMIT_OWN: begin
+        new_epoch = new_own;
+        blocked   = new_own && full_own;
+      end
       default: begin
-        new_epoch = new_flush;
-        blocked   = new_flush && full_flush;
+        new_epoch = new_oldest;
+        blocked   = new_oldest && full_oldest;
       end
     endcase
   end
 
-  assign commit_ok = commit_want && write_ready[flit[2:0]] && !blocked && !queue_almost_full;
-  assign flush_now  = commit_ok && (kind == COMMIT_SLOT);
-  assign flush_take = flush_now || !chosen_lowest;
-  assign epoch     = restart ? 8'd0 : (new_epoch ? stream_epoch + 1'b1 : stream_epoch);
+  logic own_commit;
+  logic closed_pop;
+  logic stage_push;
+  logic pick_push;
+  logic closed_push;
+  logic pointer_commit;
+
+  // Bank ready of both pointers from registers, then the kind
+  logic head_bank_ready;
+  logic pointer_bank_ready;
+  logic flit_bank_ready;
+
+  assign head_bank_ready    = write_ready[request_flit[2:0]];
+  assign pointer_bank_ready = write_ready[write_pointer[2:0]];
+  assign flit_bank_ready    = (kind == COMMIT_HEAD) ? head_bank_ready : pointer_bank_ready;
+
+  assign commit_ok      = commit_want && flit_bank_ready && !blocked && !queue_almost_full;
+  assign own_commit     = commit_ok && (kind == COMMIT_OWN);
+  assign closed_pop     = commit_ok && (kind == COMMIT_CLOSED);
+  assign pointer_commit = commit_ok && (kind != COMMIT_HEAD);
+  assign epoch          = restart ? 8'd0 : (new_epoch ? stream_epoch + 1'b1 : stream_epoch);
+
+  // A handed-over slot that does not commit at once is pushed
+  assign stage_push  = stage_handoff && !closed_full && !own_commit;
+  assign pick_push   = pick_any && !closed_full && !stage_handoff;
+  assign closed_push = stage_push || pick_push;
 
   assign commit_sequence = restart ? 16'd0 : stream_last + 1'b1;
 
@@ -432,7 +535,6 @@ module rtb_combiner
   logic                 body_write;
   logic                 alone_take;
   logic                 combine_take;
-  logic                 own_flush;
   logic                 write_port_free;
 
   assign body_beat  = stage_valid && !stage_first;
@@ -441,9 +543,10 @@ module rtb_combiner
 
   assign write_port_free = !commit_want;
 
-  // A slot that cannot take the beat is closed first
-  assign own_flush = stage_valid && stage_first && own_open && !(stage_combine && mergeable);
-
+  // A small put is taken at once unless its slot must be handed over and both
+  // entries are full. A request's first beat waits for the packets of its
+  // stream that are still closed or open, and is taken in the cycle in which
+  // the last of them commits.
   always_comb begin
     body_write   = 1'b0;
     alone_take   = 1'b0;
@@ -451,12 +554,11 @@ module rtb_combiner
     if (!restart_active && stage_valid) begin
       if (body_beat) begin
         body_write = write_port_free && write_ready[body_flit[2:0]];
-      end else if (own_flush) begin
-        body_write = 1'b0;
       end else if (alone_beat) begin
-        alone_take = !flush_any && (!head_pending || commit_ok);
+        alone_take = (!head_pending || commit_ok) && (!own_open || own_commit) && !own_in_newest &&
+                     (!own_in_oldest || closed_pop);
       end else begin
-        combine_take = !(commit_ok && kind == COMMIT_SLOT && (flush_select & stage_select) != '0);
+        combine_take = !own_open || mergeable || !closed_full;
       end
     end
   end
@@ -469,16 +571,17 @@ module rtb_combiner
 
   logic write_clk;
 
+  // The gate opens for every wanted commit and every body beat, so that no bank,
+  // epoch or queue condition reaches its enable. A load that is not written is
+  // left out by write_valid. A body beat is written only while no commit is
+  // wanted, so the select takes commit_want.
   rtb_clock_gate u_write_gate (
     .clk       (branch_clk),
-    .enable    (commit_ok || body_write),
+    .enable    (commit_want || body_beat),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
-  // In a cycle with the write gate open, commit_ok equals commit_want, because a body
-  // beat is written only while no commit is wanted. The register select avoids the
-  // write-ready and epoch-full terms of commit_ok.
   always_ff @(posedge write_clk) begin
     if (commit_want) begin
       write_flit <= flit;
@@ -524,13 +627,17 @@ module rtb_combiner
   // commit logic lies in front of them. It may name more streams than commit, but
   // never fewer: the restart counter's stream and the one after it, the request's
   // stream while a request is in assembly or a beat waits, the staged beat's
-  // stream, and every due slot.
+  // stream, the stream of a beat that is arriving at the stage, every due slot
+  // and every closed packet.
   logic [STREAMS-1:0] commit_soon_next;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       commit_soon_next[s] = !rst_n || slot_ready[s] ||
                             (stage_valid && stage_select[s]) ||
+                            (beat_valid && beat_stream == 5'(s)) ||
+                            (closed_valid[0] && closed_select[0][s]) ||
+                            (closed_valid[1] && closed_select[1][s]) ||
                             (head_select[s] && (request_active || head_pending || stage_valid)) ||
                             (restart_active && (restart_select[s] || (s > 0 && restart_select[(s + STREAMS - 1) % STREAMS])));
     end
@@ -541,9 +648,9 @@ module rtb_combiner
   // ==========================================================================
 
   logic                 stage_valid_next;
-  logic                 flush_any_next;
-  logic [4:0]           flush_stream_next;
-  logic [STREAMS-1:0]   flush_select_next;
+  logic [1:0]           closed_valid_next;
+  logic                 closed_read_next;
+  logic                 closed_write_next;
   logic                 write_valid_next;
   logic                 restart_active_next;
   logic [4:0]           restart_stream_next;
@@ -558,11 +665,9 @@ module rtb_combiner
 
   always_comb begin
     stage_valid_next    = beat_ready ? beat_valid : stage_valid;
-    flush_any_next      = candidate_any;
-    flush_stream_next   = candidate_stream;
-    for (int s = 0; s < STREAMS; s++) begin
-      flush_select_next[s] = candidate_any && (candidate_stream == 5'(s));
-    end
+    closed_valid_next   = closed_valid;
+    closed_read_next    = closed_read;
+    closed_write_next   = closed_write;
     write_valid_next    = commit_ok || body_write;
     restart_active_next = restart_active;
     restart_stream_next = restart_stream;
@@ -572,11 +677,23 @@ module rtb_combiner
     head_pending_next   = head_pending;
     request_beats_next  = request_beats;
     request_flit_next   = request_flit;
-    write_pointer_next  = write_pointer + FLIT_BITS'(((kind != COMMIT_HEAD) && commit_ok) || alone_take || body_write);
+
+    // A first beat taken beside a slot commit follows the slot's flit
+    write_pointer_next = write_pointer + FLIT_BITS'(pointer_commit) + FLIT_BITS'(alone_take || body_write);
+
+    // Closed packet entries
+    if (closed_pop) begin
+      closed_valid_next[closed_read] = 1'b0;
+      closed_read_next               = !closed_read;
+    end
+    if (closed_push) begin
+      closed_valid_next[closed_write] = 1'b1;
+      closed_write_next               = !closed_write;
+    end
 
     // Credits saved by combining, k - 1 of each kind
     saved_credits_next = '0;
-    if (commit_ok && kind == COMMIT_SLOT && elements != '0) begin
+    if ((own_commit || closed_pop) && elements != '0) begin
       saved_credits_next = elements - 1'b1;
     end
 
@@ -597,7 +714,7 @@ module rtb_combiner
     if (alone_take) begin
       request_active_next = 1'b1;
       head_pending_next   = stage_last;
-      request_flit_next   = write_pointer;
+      request_flit_next   = write_pointer + FLIT_BITS'(pointer_commit);
       request_beats_next  = 3'd1;
     end else if (body_write) begin
       request_beats_next = request_beats + 1'b1;
@@ -606,7 +723,9 @@ module rtb_combiner
 
     if (!rst_n) begin
       stage_valid_next    = 1'b0;
-      flush_any_next      = 1'b0;
+      closed_valid_next   = '0;
+      closed_read_next    = 1'b0;
+      closed_write_next   = 1'b0;
       write_valid_next    = 1'b0;
       restart_active_next = 1'b1;
       restart_stream_next = '0;
@@ -623,9 +742,9 @@ module rtb_combiner
 
   always_ff @(posedge branch_clk) begin
     stage_valid    <= stage_valid_next;
-    flush_any      <= flush_any_next;
-    flush_stream   <= flush_stream_next;
-    flush_select   <= flush_select_next;
+    closed_valid   <= closed_valid_next;
+    closed_read    <= closed_read_next;
+    closed_write   <= closed_write_next;
     write_valid    <= write_valid_next;
     restart_active <= restart_active_next;
     restart_stream <= restart_stream_next;
@@ -642,37 +761,35 @@ module rtb_combiner
 
   // A request in assembly holds the branch open, because commit_soon then keeps
   // the epoch tracker's gate enables of its stream high
-  assign branch_work = stage_valid || head_pending || request_active || flush_any || restart_active || write_valid ||
-                       (saved_credits != '0) || !restart_tag_ready;
+  assign branch_work = stage_valid || head_pending || request_active || (closed_valid != '0) || restart_active ||
+                       write_valid || (saved_credits != '0) || !restart_tag_ready;
 
   // A closed branch changes nothing below it
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !branch_enable) begin
-      assert (!(beat_ready && beat_valid) && !other_any && !(commit_ok || body_write) && !alone_take);
-      assert ({stage_valid_next, flush_any_next, flush_stream_next, flush_select_next, write_valid_next,
+      assert (!(beat_ready && beat_valid) && !push_try && !(commit_want || body_beat) && !alone_take);
+      assert ({stage_valid_next, closed_valid_next, closed_read_next, closed_write_next, write_valid_next,
                restart_active_next, restart_stream_next, restart_select_next, restart_done_next,
                request_active_next, head_pending_next, request_beats_next, request_flit_next, write_pointer_next,
                saved_credits_next, commit_soon_next} ===
-              {stage_valid, flush_any, flush_stream, flush_select, write_valid,
+              {stage_valid, closed_valid, closed_read, closed_write, write_valid,
                restart_active, restart_stream, restart_select, restart_done,
                request_active, head_pending, request_beats, request_flit, write_pointer,
                saved_credits, commit_soon});
     end
   end
 
-  // Enable and select checks
+  // Enable and order checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!commit_want || (commit_select & ~commit_soon) == '0);
       assert (!(commit_ok || body_write) || (commit_ok == commit_want));
-      assert (!flush_any || (flush_select & ~slot_ready) == '0);
-      if (candidate_any) begin
-        if (other_any && flush_take) begin
-          assert (other_select == candidate_select);
-        end else begin
-          assert (candidate_select == flush_select);
-        end
-      end
+      assert (!closed_push || !closed_full);
+      assert (!closed_pop || !closed_empty);
+      assert (!own_commit || closed_empty);
+      assert (!alone_take || (!own_in_newest && (!own_in_oldest || closed_pop)));
+      assert (!(stage_push && pick_push));
+      assert (!pick_push || (pick_select & slot_ready) != '0);
     end
   end
 
@@ -725,9 +842,9 @@ module rtb_combiner
   end
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_slot
+    logic        take_hit;
     logic        open_hit;
     logic        merge_hit;
-    logic        flush_hit;
     logic        close_hit;
     logic [7:0]  timer;
     logic        data_clk;
@@ -742,13 +859,16 @@ module rtb_combiner
     logic [63:0] word1_q;
     logic [63:0] word2_q;
 
-    assign open_hit  = combine_take && stage_select[s] && !own_open;
-    assign merge_hit = combine_take && stage_select[s] && own_open;
-    assign flush_hit   = commit_ok && (kind == COMMIT_SLOT) && flush_select[s];
-    assign flushing[s] = flush_hit;
-    assign close_hit = own_flush && stage_select[s] && !restart_active;
+    // A small put that its open slot cannot take opens the slot again in the
+    // cycle in which the old packet commits or is pushed
+    assign take_hit  = combine_take && stage_select[s];
+    assign open_hit  = take_hit && !mergeable;
+    assign merge_hit = take_hit && mergeable;
+    assign close_hit = (stage_select[s] && (own_commit || stage_push)) || (pick_push && pick_select[s]);
 
-    assign control_enable = leaf_reset || open_q || open_hit;
+    // Registered terms only. The registers hold when the slot is closed and no
+    // small put of the stream is staged.
+    assign control_enable = leaf_reset || open_q || (stage_combine && stage_select[s]);
 
     rtb_clock_gate u_control_gate (
       .clk       (pair_clk[s / 2]),
@@ -789,15 +909,15 @@ module rtb_combiner
         ready_q <= 1'b0;
         count_q <= '0;
         timer   <= '0;
-      end else if (flush_hit) begin
-        open_q  <= 1'b0;
-        ready_q <= 1'b0;
-        count_q <= '0;
       end else if (open_hit) begin
         open_q  <= 1'b1;
         ready_q <= (window == '0) || stage_ordered;
         count_q <= 2'd1;
         timer   <= window;
+      end else if (close_hit) begin
+        open_q  <= 1'b0;
+        ready_q <= 1'b0;
+        count_q <= '0;
       end else if (open_q) begin
         if (merge_hit) begin
           count_q <= count_q + 1'b1;
@@ -805,7 +925,7 @@ module rtb_combiner
         if (timer != '0) begin
           timer <= timer - 1'b1;
         end
-        if ((merge_hit && count_q == 2'd2) || close_hit || timer <= 8'd1 || !stream_enable[s]) begin
+        if ((merge_hit && count_q == 2'd2) || timer <= 8'd1 || !stream_enable[s]) begin
           ready_q <= 1'b1;
         end
       end

@@ -1334,10 +1334,103 @@ module cholet_rtb_tb;
     link.release_hold(1, $realtime);
     require(model.epoch_implicit_closes > span_closes, "an epoch closed by its span among fenced packets");
 
+    // sustained sequences in which a slot is handed over, WINDOW 8
+    combine_rate_cases();
+
     drain();
     require(model.combined_elements > model.combined_packets + 200, "combined packets");
     require(model.epoch_fence_closes > 100 && model.epoch_implicit_closes > 20, "fence and implicit epoch closes");
     finish_run();
+  endtask
+
+  // Sustained rate of a sequence that a closed slot must not slow down. The
+  // requests go out back to back from a quiet block, and from the first beat of
+  // the first to the last beat of the last at most one cycle in 1,000 may pass
+  // without a beat.
+  task automatic sustained_rate(string what, rtb_request requests[$]);
+    longint beats;
+    longint cycles;
+    longint low_start;
+    real    rate;
+    drain(5000);
+    beats     = 0;
+    low_start = in_ready_low_cycles;
+    foreach (requests[i]) begin
+      beats += requests[i].beats.size();
+      push(requests[i]);
+    end
+    wait_engine_idle();
+    cycles = requests[$].last_cycle - requests[0].first_cycle + 1;
+    rate   = real'(beats) / real'(cycles);
+    $display("sustained rate, %s: %0d beats in %0d cycles (%0.4f per cycle), in_ready low in %0d cycles", what, beats,
+             cycles, rate, in_ready_low_cycles - low_start);
+    if (rate < 0.999)
+      bench_fail($sformatf("%s: %0.4f beats per cycle, below 0.999 (%0d beats in %0d cycles)", what, rate, beats, cycles));
+  endtask
+
+  task automatic combine_rate_cases();
+    rtb_request requests[$];
+    int         streams;
+    streams = model.streams;
+
+    // small puts on every stream in turn, scattered destinations
+    requests.delete();
+    for (int i = 0; i < 2000; i++)
+      requests.push_back(small_put(i % streams, random.range(0, 4095)));
+    sustained_rate("small puts on every stream in turn", requests);
+
+    // the same with two destinations per stream, so that slots fill and close
+    requests.delete();
+    for (int i = 0; i < 2000; i++)
+      requests.push_back(small_put(i % streams, 16 * (i % streams) + (i / (3 * streams)) % 2));
+    sustained_rate("small puts on every stream in turn, two destinations", requests);
+
+    // one stream, every put closing the slot of the one before
+    requests.delete();
+    for (int i = 0; i < 1000; i++)
+      requests.push_back(small_put(3, random.range(0, 4095)));
+    sustained_rate("small puts on one stream", requests);
+
+    // ordered small puts, two in a row on each stream, and a fence on some
+    requests.delete();
+    for (int i = 0; i < 1000; i++) begin
+      rtb_request put;
+      put = small_put((i / 2) % streams, random.range(0, 4095), i % 13 == 0);
+      put.ordered = i % 5 != 4;
+      requests.push_back(put);
+    end
+    sustained_rate("ordered and fenced small puts", requests);
+
+    // a small put, then a request of its stream that cannot join the slot
+    requests.delete();
+    for (int i = 0; i < 600; i++) begin
+      requests.push_back(small_put(i % streams, random.range(0, 4095)));
+      case (i % 3)
+        0:       requests.push_back(request(OP_PUT, i % streams, 2));
+        1:       requests.push_back(request(OP_GET, i % streams, 1));
+        default: requests.push_back(request(OP_ATOMIC, i % streams, 1));
+      endcase
+    end
+    sustained_rate("small put and a request of its stream", requests);
+
+    // requests of 1 to 7 beats, each followed by a small put of one stream,
+    // whose slot is handed over while the request's head commits
+    requests.delete();
+    for (int i = 0; i < 400; i++) begin
+      requests.push_back(request(OP_PUT, 1 + i % (streams - 1), random.range(1, 7)));
+      requests.push_back(small_put(0, 200 + (i / 3) % 2));
+    end
+    sustained_rate("requests and small puts of one stream", requests);
+
+    // WINDOW 0, a packet of one element for every small put
+    config_write(REG_WINDOW, 0);
+    wait_engine_idle();
+    requests.delete();
+    for (int i = 0; i < 1000; i++)
+      requests.push_back(small_put((i / 4) % streams, random.range(0, 4095)));
+    sustained_rate("small puts at WINDOW 0", requests);
+    config_write(REG_WINDOW, 8);
+    wait_engine_idle();
   endtask
 
   // Core reset alone, in mid-traffic and mid-transfer.
