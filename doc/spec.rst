@@ -176,16 +176,18 @@ any later request is decoded.
 2.3 Combiner
 ------------
 
-The combiner has one input stage register. In each cycle it does the first
-of these that applies:
+The combiner has one input stage register and commits at most one packet a
+cycle. The commit goes to the first of these that applies:
 
-1. after a core reset, once the restart tag is ready, commit the next
-   restart packet (section 2.10),
-2. commit a pending head flit, and take a new first beat in the same cycle
-   unless a slot flush waits,
-3. with no request in assembly, commit the lowest stream's slot whose flush
-   is due,
-4. process the beat in the input stage.
+1. after a core reset, once the restart tag is ready, the next restart
+   packet (section 2.10),
+2. a pending head flit,
+3. the slot of the staged beat's stream, when the beat is a first beat that
+   the open slot cannot take and no closed packet waits,
+4. with no request in assembly, the oldest closed packet.
+
+The beat in the input stage is processed in the same cycle. A body beat is
+written when no commit is wanted.
 
 A request that becomes a packet of its own takes its flit pointer from the
 flit write pointer on its first beat. The first beat waits in the head
@@ -195,27 +197,52 @@ cycle after the last beat, because the header holds the length. The record
 write, the epoch tracker update and the sequence number all take place at
 this commit. A first beat needs no write slot, so the commit of one request
 shares a cycle with the first beat of the next, and 8-beat puts run at one
-beat per cycle.
+beat per cycle. A first beat that is taken beside the commit of a slot's
+packet takes the flit after that packet's flit, so flits are allocated in
+the order of the commits.
 
 Each stream has a combining slot with an open flag, a due flag, the fence
 and destination, an element count, three 64-bit words and an 8-bit window
-timer. A small put (one beat, opcode 0, ``small`` set, ``ordered`` clear)
-opens a closed slot and loads the timer with WINDOW. It is merged into an
-open slot that is not yet due, has its destination and fewer than three
-elements, when it carries no fence. The slot becomes due when its timer has
-run WINDOW cycles (at once for WINDOW = 0), when its third element merges,
-when its stream is disabled, or when a beat of its stream arrives that it
-cannot take. That beat waits until the slot has committed. A due slot
-commits a one-flit packet and returns its count less one in flit and record
-credits in the same cycle. A small put with ``ordered`` set never merges. It
-closes an open slot of its stream and forms a packet of one element (element
-in word 1, words 2 and 3 at 0) through a slot that is due at once. The next
-due slot to flush is picked one cycle ahead into a register, leaving out the
-slot that flushes in the current cycle, and the commit takes its stream's
-state through registered one-hot selects.
+timer. A small put (one beat, opcode 0, ``small`` set) is merged into its
+stream's open slot when the slot is not due, has its destination and fewer
+than three elements, and the put carries neither a fence nor the ordered
+flag. Any other small put opens the slot with its element in word 1 and
+words 2 and 3 at 0, and loads the timer with WINDOW. A slot opened with
+WINDOW = 0 or by a put with ``ordered`` set is due at once. A slot also
+becomes due when its timer has run WINDOW cycles, when its third element
+merges, or when its stream is disabled.
 
-A commit needs the three conditions below. Otherwise it waits, and the
-input stage stalls behind it.
+A first beat that its stream's open slot cannot take hands the slot over in
+its own cycle. The slot's packet commits at once (item 3) when no head flit
+or restart packet takes the commit and no closed packet waits. Otherwise it
+is pushed into one of two closed packet entries, which commit oldest first.
+A small put opens the slot again in the same cycle, so it is taken at once
+unless both entries were full at the start of the cycle. A first beat of
+any other request waits while a packet of its stream is open or closed, and
+is taken in the cycle in which the last of them commits. A due slot that
+the stage does not hand over is pushed into a free entry, lowest stream
+first, in a cycle in which the stage pushes nothing. A stream's packets
+therefore commit in the order of its requests. A slot's packet is one flit,
+and its commit returns the element count less one in flit and record
+credits.
+
+A push needs an entry that was free at the start of the cycle, and a slot's
+control registers are clocked while the slot is open or a small put of its
+stream is staged. No commit condition therefore reaches the gate enables of
+the slots or of the entries, and the control gate enables are formed from
+registers alone.
+
+Every first beat that needs no write leaves the write bus to a slot's
+packet, so small puts of any mix of streams, destinations, fences and
+ordered flags, and small puts between requests, are taken at one beat per
+cycle. The bus carries one flit a cycle, so a packet that must be written
+where every cycle already carries a body beat or a head flit waits. A
+request that finds its stream's slot open while the previous request's
+head flit commits is taken one cycle later, after the slot's packet.
+
+A commit needs the three conditions below. Otherwise it waits. A waiting
+head flit holds the next first beat, and a waiting slot packet is pushed or
+stays in its entry.
 
 ==========================================  ==================================
 condition                                   reason
@@ -1222,10 +1249,10 @@ branch  gate instance               region and registers              work indic
 W1      ``u_ingress.u_branch_w1``   skid entries (2 leaf gates),      a beat waits in the skid,   ``port_valid``
                                     skid count and pointers, request  or ``return_flit`` or
                                     state, credit return registers    ``return_record`` is set
-W2      ``u_combiner.u_branch_w2``  input stage, flush choice, head,  ``stage_valid``,            ``port_valid``, the flags
-                                    write bus (4 leaf gates),         ``head_pending``,           of W1 and W3 to W6
+W2      ``u_combiner.u_branch_w2``  input stage, closed packets,      ``stage_valid``,            ``port_valid``, the flags
+                                    head, write bus (5 leaf gates),   ``head_pending``,           of W1 and W3 to W6
                                     restart and request state, write  ``request_active``,
-                                    pointer, ``saved_credits``,       ``flush_any``,
+                                    pointer, ``saved_credits``,       ``closed_valid``,
                                     ``commit_soon``; the core copy    ``restart_active``,
                                     of the restart tag (``tag``,      ``write_valid``, saved
                                     ``settle``, ``tag_ready``)        credits, or ``tag_ready``
@@ -1293,7 +1320,7 @@ L1      ``u_egress_fifo``           read half on link_clk:            none      
                                     gate)
 ======  ==========================  ================================  ==========================  ===========================
 
-The regions hold all 305 leaf gates. ``fail_event`` is a register in S1, set
+The regions hold all 306 leaf gates. ``fail_event`` is a register in S1, set
 for one cycle at the edge at which a stream fails. ``unacked_any`` is loaded
 at every edge with the OR of the next values of ``unacked`` over the streams
 that have not failed, because a failed stream keeps unacknowledged packets
@@ -2135,8 +2162,9 @@ ready, the stream select) and the tail as head plus count, and a gate's
 enable is due about one leaf insertion delay ahead of its registers' data.
 
 Change: the combiner registers ``commit_soon``, one bit per stream, which is
-set for the next cycle when the stream's slot is due, its beat is staged,
-its request is in assembly, or the restart counter points at it or at the
+set for the next cycle when the stream's slot is due, its beat is staged or
+arrives at the stage, a closed packet of it waits (section 13.6), its
+request is in assembly, or the restart counter points at it or at the
 stream before it. It may name streams that then do not commit, but never
 misses one that does. The tracker keeps the tail as a one-hot register
 (``tail_select``) next to head and count. Its gates are enabled as the table

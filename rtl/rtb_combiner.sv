@@ -249,11 +249,9 @@ module rtb_combiner
   assign oldest_elements    = closed_elements[closed_read];
   assign oldest_payload     = closed_payload[closed_read];
 
-  // Closed packets of the stage's stream
-  logic own_in_oldest;
+  // A closed packet of the stage's stream behind the oldest one
   logic own_in_newest;
 
-  assign own_in_oldest = !closed_empty && ((oldest_select & stage_select) != '0);
   assign own_in_newest = closed_full && ((newest_select & stage_select) != '0);
 
   // Push source: the stage's stream, else the picked slot
@@ -544,9 +542,9 @@ module rtb_combiner
   assign write_port_free = !commit_want;
 
   // A small put is taken at once unless its slot must be handed over and both
-  // entries are full. A request's first beat waits for the packets of its
-  // stream that are still closed or open, and is taken in the cycle in which
-  // the last of them commits.
+  // entries are full. A request's first beat waits for its stream's open slot
+  // and for the oldest closed packet, and is taken in the cycle in which they
+  // commit. A closed packet therefore never waits for more than one request.
   always_comb begin
     body_write   = 1'b0;
     alone_take   = 1'b0;
@@ -556,7 +554,7 @@ module rtb_combiner
         body_write = write_port_free && write_ready[body_flit[2:0]];
       end else if (alone_beat) begin
         alone_take = (!head_pending || commit_ok) && (!own_open || own_commit) && !own_in_newest &&
-                     (!own_in_oldest || closed_pop);
+                     (closed_empty || closed_pop);
       end else begin
         combine_take = !own_open || mergeable || !closed_full;
       end
@@ -787,7 +785,7 @@ module rtb_combiner
       assert (!closed_push || !closed_full);
       assert (!closed_pop || !closed_empty);
       assert (!own_commit || closed_empty);
-      assert (!alone_take || (!own_in_newest && (!own_in_oldest || closed_pop)));
+      assert (!alone_take || (!own_in_newest && (closed_empty || closed_pop)));
       assert (!(stage_push && pick_push));
       assert (!pick_push || (pick_select & slot_ready) != '0);
     end
