@@ -218,13 +218,14 @@ or restart packet takes the commit and no closed packet waits. Otherwise it
 is pushed into one of two closed packet entries, which commit oldest first.
 A small put opens the slot again in the same cycle, so it is taken at once
 unless both entries were full at the start of the cycle. A first beat of
-any other request waits while a packet of its stream is open or closed, and
-is taken in the cycle in which the last of them commits. A due slot that
-the stage does not hand over is pushed into a free entry, lowest stream
-first, in a cycle in which the stage pushes nothing. A stream's packets
-therefore commit in the order of its requests. A slot's packet is one flit,
-and its commit returns the element count less one in flit and record
-credits.
+any other request is taken when its stream's slot is closed or commits in
+that cycle, when no closed packet waits or the oldest one commits in that
+cycle, and when the other entry holds no packet of its stream. A closed
+packet therefore waits for at most one request. A due slot that the stage
+does not hand over is pushed into a free entry, lowest stream first, in a
+cycle in which the stage pushes nothing. A stream's packets commit in the
+order of its requests. A slot's packet is one flit, and its commit returns
+the element count less one in flit and record credits.
 
 A push needs an entry that was free at the start of the cycle, and a slot's
 control registers are clocked while the slot is open or a small put of its
@@ -233,12 +234,14 @@ the slots or of the entries, and the control gate enables are formed from
 registers alone.
 
 Every first beat that needs no write leaves the write bus to a slot's
-packet, so small puts of any mix of streams, destinations, fences and
-ordered flags, and small puts between requests, are taken at one beat per
-cycle. The bus carries one flit a cycle, so a packet that must be written
-where every cycle already carries a body beat or a head flit waits. A
-request that finds its stream's slot open while the previous request's
-head flit commits is taken one cycle later, after the slot's packet.
+packet. Small puts of any mix of streams, destinations, fences and ordered
+flags, and small puts between requests, are therefore taken at one beat per
+cycle while no bank, epoch limit or new-record queue holds a commit. The
+bus carries one flit a cycle, so a packet that must be written where every
+cycle already carries a body beat or a head flit waits. A request that
+finds its stream's slot open, or a closed packet waiting, while the
+previous request's head flit commits is taken one cycle later, after the
+slot's packet.
 
 A commit needs the three conditions below. Otherwise it waits. A waiting
 head flit holds the next first beat, and a waiting slot packet is pushed or
@@ -2146,7 +2149,8 @@ Sections 13.1 to 13.3 are made for a line of a timing report and leave the
 behaviour at the ports cycle for cycle as it was. Section 13.4 is made for a
 failing bench run and changes when a replay ends. Section 13.5 is made for
 the idle power of release 1.0 and adds one link cycle to the egress FIFO
-latency. The figures of 13.1 to
+latency. Section 13.6 is made for the ingress rate of small puts and
+replaces the flush choice of 13.2. The figures of 13.1 to
 13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
@@ -2209,8 +2213,9 @@ Change: the next choice is either the present one, whose contents the flush
 registers already hold, or the lowest due slot other than the present one.
 That slot's contents are selected from registers alone, and the commit only
 decides whether they are loaded (``flush_take``). The flush gate is enabled
-when such a slot exists. An assertion in ``rtb_combiner`` checks that the
+when such a slot exists. An assertion in ``rtb_combiner`` checked that the
 slot loaded, or the one held, is the slot that the former choice picks.
+Section 13.6 replaced this choice with the closed packet entries.
 
 13.3 Write bus select
 ---------------------
@@ -2380,3 +2385,54 @@ Not yet run on the change: the clock tree stage with the branch level, the
 power check, timing, gate-level simulation of the final netlist and
 equivalence.
 
+13.6 Combiner slot hand-over
+----------------------------
+
+Reason: small puts on every stream in turn to scattered destinations, at
+WINDOW 8 and STREAMS = 8, were taken at 0.728 beats per cycle against the
+one beat per cycle of section 1.1. A small put that its stream's open slot
+could not take made the slot due and waited in the input stage until the
+flush choice of 13.2 had picked the slot and committed it, and every first
+beat waited while a slot flush was pending (run record F5,
+``runs/f5_combiner_slot.rst``).
+
+Change: the staged beat hands its stream's slot over in its own cycle. The
+slot's packet commits at once or waits in one of two closed packet entries,
+and a small put opens the slot again in the same cycle (section 2.3). The
+flush choice, its registers and ``u_flush_gate`` are removed. The gate
+enables change as the table gives.
+
+=====================================  ==================================  ==================================
+gate                                   enable before                       enable now
+=====================================  ==================================  ==================================
+``g_slot[s].u_control_gate``           ``leaf_reset``, ``open_q``, or the  ``leaf_reset``, ``open_q``, or a
+                                       put opens the slot (through         small put of the stream is staged
+                                       ``commit_ok``)
+``g_slot[s].u_data_gate``,             the put opens or merges (through    the put opens or merges, from
+``u_word1_gate``, ``u_word2_gate``     ``commit_ok``)                      combiner registers alone
+``g_closed[k].u_entry_gate``           .                                   ``leaf_reset``, or a push may go
+                                                                           to entry k
+``u_write_gate``                       ``commit_ok`` or a body beat        ``commit_want`` or a body beat
+                                       written
+=====================================  ==================================  ==================================
+
+A write gate load that is not written is left out by ``write_valid``.
+``commit_soon`` also names the stream of a beat that arrives at the stage
+and the streams of the closed packets, because a slot's packet can commit
+in the first cycle of the beat that closes it. The W2 region holds 5 leaf
+gates in place of 4.
+
+The RTL was run as given below. Synthesis, timing, gate-level simulation,
+equivalence, mutants and the power check have not been run on the change.
+
+========================================  =============================================  ====================
+run                                       result                                         output
+========================================  =============================================  ====================
+bench and coverage                        12 of 12 runs pass; lines 99.32%, branches     ``cov``
+                                          97.88%; the seven sustained sequences of
+                                          ``+test=combine`` run at 1.0000 beats per
+                                          cycle
+``+test=combine`` on the RTL of bef56c8   the seven sequences run at 0.251 to 0.729      build folder
+                                          beats per cycle and fail
+four-state reset script                   passes                                         ``reset``
+========================================  =============================================  ====================
