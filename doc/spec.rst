@@ -2423,7 +2423,7 @@ in the first cycle of the beat that closes it. The W2 region holds 5 leaf
 gates in place of 4.
 
 The RTL was run as given below. Synthesis, timing, gate-level simulation,
-equivalence, mutants and the power check have not been run on the change.
+equivalence and the power check have not been run on the change.
 
 ========================================  =============================================  ====================
 run                                       result                                         output
@@ -2435,4 +2435,14 @@ bench and coverage                        12 of 12 runs pass; lines 99.32%, bran
 ``+test=combine`` on the RTL of bef56c8   the seven sequences run at 0.251 to 0.729      build folder
                                           beats per cycle and fail
 four-state reset script                   passes                                         ``reset``
+bench and mutants                         mutants 29 of 30, and 19 of 20 in control      ``mut``
+                                          logic; survivors 10 and 99
 ========================================  =============================================  ====================
+
+Survivor 10 is the one of section 13.5. Survivor 99 is ``commit_hit`` stuck
+at 1 in ``far_next`` of stream 1, which the log-span phase of
+``+test=combine`` caught before the change. That phase relied on the
+commit's new-epoch flag being high in cycles without a commit. The flag now
+follows the oldest closed packet entry, which keeps the last pushed
+stream, so it is often low in those cycles, and the epoch then closes by
+its span in the gaps between the fenced puts.

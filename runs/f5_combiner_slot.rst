@@ -5,9 +5,9 @@
 F5 Combiner slot hand-over
 ==========================
 
-F5 is the sign-off command's bench and coverage groups (``--only
-lock,design,bench,coverage -j 4``) on the RTL and bench of the commit that
-holds this record. It closes an ingress rate below the one beat per cycle
+F5 is the sign-off command's bench, coverage and mutant groups (``--only
+lock,design,bench,coverage -j 4`` and ``--only lock,design,bench,mutants
+-j 4``) on the RTL and bench of the commit that holds this record. It closes an ingress rate below the one beat per cycle
 of the requirements for small puts (specification, section *Combiner*).
 
 1 Failing case
@@ -130,12 +130,26 @@ command on bef56c8 without the new cases.
 figure                            before (bef56c8)            after (F5)
 ================================  ==========================  ==========================
 bench items                       16 of 16                    16 of 16
-lines covered                     .                           99.32% (1,609 of 1,620)
-branches covered                  .                           97.90% (466 of 476)
+lines covered                     99.31% (1,588 of 1,599)     99.32% (1,609 of 1,620)
+branches covered                  97.88% (461 of 471)         97.90% (466 of 476)
 bench simulation time             9.1 s of 40 s               9.7 s of 40 s
+mutants, all                      28 of 30 (record B4)        29 of 30
+mutants, control logic            20 of 20 (record B4)        19 of 20
 replay_latency_cycles, worst      9                           9
 throughput_pct (workload)         100                         100
 ================================  ==========================  ==========================
+
+The mutant run (``--only lock,design,bench,mutants -j 4``) leaves survivors
+10 and 99. Survivor 10 is the known one of the egress FIFO's write branch.
+Survivor 99 is ``commit_hit`` stuck at 1 in ``far_next`` of stream 1, which
+the log-span phase of ``+test=combine`` caught before. That phase relied on
+the commit's new-epoch flag being high in cycles without a commit. The flag
+now follows the oldest closed packet entry, which keeps the last pushed
+stream, so it is often low in such cycles, and the epoch closes by its span
+in the gaps between the fenced puts. A variant of the phase with fast acks
+and the stream's next put right behind the fenced puts was tried and still
+passed with the mutant made by hand, so it was not kept. The bars of 26 of
+30 and 14 of 20 are met.
 
 5 Not checked
 -------------
