@@ -20,8 +20,7 @@ module rtb_payload_bank (
   input  logic [7:0]   write_row,
   input  logic [255:0] write_data,
 
-  output logic         buffer_used,
-  output logic         buffer_full,
+  output logic         write_ready,
   output logic         read_valid,
   output logic [255:0] read_data
 );
@@ -30,6 +29,7 @@ module rtb_payload_bank (
   // is loaded from the present state and the enable's other terms.
   logic read_valid_q;
   logic read_pending_q;
+  logic buffer_full;
   logic bank_active;
   logic branch_terms;
   logic branch_work;
@@ -39,7 +39,7 @@ module rtb_payload_bank (
   assign branch_terms  = any_write || any_read;
   assign branch_enable = bank_active || branch_terms || branch_reset;
   assign branch_open   = branch_enable;
-  assign branch_work   = read_valid_q || read_pending_q || read_valid || buffer_used;
+  assign branch_work   = read_valid_q || read_pending_q || read_valid || buffer_full;
 
   always_ff @(posedge clk) begin
     bank_active <= branch_work || branch_terms;
@@ -68,53 +68,35 @@ module rtb_payload_bank (
     read_row_q <= read_row;
   end
 
-  // Port arbitration: the read goes first, the write waits in the buffer.
-  // The buffer has two entries, so that a write can follow a write to the
-  // same bank in the next cycle while a read holds the macros.
-  logic [1:0]        entry_valid;
-  logic              load_pointer;
-  logic              drain_pointer;
-  logic [1:0][7:0]   buffer_row;
-  logic [1:0][255:0] buffer_data;
-  logic [1:0]        entry_hit;
-  logic              write_hit;
-  logic              buffer_hit;
-  logic              hit_entry;
-  logic              buffer_load;
-  logic              buffer_drain;
-  logic              macro_access;
-  logic              macro_write;
-  logic [7:0]        macro_row;
-  logic [255:0]      macro_write_data;
-  logic [7:0]        drain_row;
-  logic [255:0]      drain_data;
-
-  assign drain_row  = buffer_row[drain_pointer];
-  assign drain_data = buffer_data[drain_pointer];
+  // Port arbitration: the read goes first, the write waits in the buffer
+  logic         buffer_hit;
+  logic         buffer_load;
+  logic         buffer_drain;
+  logic         macro_access;
+  logic         macro_write;
+  logic [7:0]   macro_row;
+  logic [255:0] macro_write_data;
+  logic [7:0]   buffer_row;
+  logic [255:0] buffer_data;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      entry_hit[k] = entry_valid[k] && buffer_row[k] == read_row_q;
-    end
-    write_hit        = write_valid && write_row == read_row_q;
-    buffer_hit       = read_valid_q && (entry_hit != 2'b00 || write_hit);
-    hit_entry        = entry_hit[1] || (entry_hit == 2'b00 && load_pointer);
+    buffer_hit       = read_valid_q && ((buffer_full && buffer_row == read_row_q) || (write_valid && write_row == read_row_q));
     buffer_load      = 1'b0;
     buffer_drain     = 1'b0;
     macro_access     = 1'b0;
     macro_write      = 1'b0;
     macro_row        = read_row_q;
-    macro_write_data = drain_data;
+    macro_write_data = buffer_data;
 
     if (read_valid_q) begin
       macro_access = 1'b1;
       buffer_load  = write_valid;
-    end else if (buffer_used) begin
+    end else if (buffer_full) begin
       macro_access = 1'b1;
       macro_write  = 1'b1;
-      macro_row    = drain_row;
+      macro_row    = buffer_row;
       buffer_load  = write_valid;
-      buffer_drain = 1'b1;
+      buffer_drain = !write_valid;
     end else if (write_valid) begin
       macro_access     = 1'b1;
       macro_write      = 1'b1;
@@ -123,28 +105,27 @@ module rtb_payload_bank (
     end
   end
 
-  // Write buffer entries
-  for (genvar k = 0; k < 2; k++) begin : g_entry
-    logic buffer_clk;
+  // Write buffer
+  logic buffer_clk;
 
-    rtb_clock_gate u_buffer_gate (
-      .clk       (branch_clk),
-      .enable    (buffer_load && load_pointer == 1'(k)),
-      .scan_en   (scan_en),
-      .gated_clk (buffer_clk)
-    );
+  rtb_clock_gate u_buffer_gate (
+    .clk       (branch_clk),
+    .enable    (buffer_load),
+    .scan_en   (scan_en),
+    .gated_clk (buffer_clk)
+  );
 
-    always_ff @(posedge buffer_clk) begin
-      buffer_row[k]  <= write_row;
-      buffer_data[k] <= write_data;
-    end
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_row  <= write_row;
+    buffer_data <= write_data;
   end
 
-  // A write is sent only when the entries in use and the write on the bus
-  // leave one entry free, so a load never finds both in use
+  // The combiner writes only when the buffer stays free for the next cycle, so
+  // a read never meets a full buffer and a write together
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en) begin
-      assert (!buffer_load || !buffer_full);
+      assert (!(read_valid_q && buffer_full && write_valid));
     end
   end
 
@@ -187,62 +168,44 @@ module rtb_payload_bank (
 
   // Read register, loaded only in the cycle after a macro read
   logic buffer_hit_q;
-  logic hit_entry_q;
   logic read_clk;
 
   // Control registers behind the branch
-  logic       read_valid_q_next;
-  logic [1:0] entry_valid_next;
-  logic       load_pointer_next;
-  logic       drain_pointer_next;
-  logic       read_pending_next;
-  logic       read_valid_next;
-  logic       buffer_hit_next;
-  logic       hit_entry_next;
-  logic       buffer_used_next;
-  logic       buffer_full_next;
+  logic read_valid_q_next;
+  logic buffer_full_next;
+  logic read_pending_next;
+  logic read_valid_next;
+  logic buffer_hit_next;
 
   always_comb begin
     read_valid_q_next = rst_n && read_request;
-    entry_valid_next  = entry_valid;
-    if (buffer_drain) begin
-      entry_valid_next[drain_pointer] = 1'b0;
-    end
+    buffer_full_next  = buffer_full;
     if (buffer_load) begin
-      entry_valid_next[load_pointer] = 1'b1;
+      buffer_full_next = 1'b1;
+    end else if (buffer_drain) begin
+      buffer_full_next = 1'b0;
     end
-    entry_valid_next   = {2{rst_n}} & entry_valid_next;
-    load_pointer_next  = rst_n && (load_pointer ^ buffer_load);
-    drain_pointer_next = rst_n && (drain_pointer ^ buffer_drain);
-    read_pending_next  = rst_n && read_valid_q;
-    read_valid_next    = rst_n && read_pending_q;
-    buffer_hit_next    = buffer_hit;
-    hit_entry_next     = hit_entry;
-    buffer_used_next   = entry_valid_next != 2'b00;
-    buffer_full_next   = entry_valid_next == 2'b11;
+    buffer_full_next  = rst_n && buffer_full_next;
+    write_ready       = !buffer_full_next;
+    read_pending_next = rst_n && read_valid_q;
+    read_valid_next   = rst_n && read_pending_q;
+    buffer_hit_next   = buffer_hit;
   end
 
   always_ff @(posedge branch_clk) begin
     read_valid_q   <= read_valid_q_next;
-    entry_valid    <= entry_valid_next;
-    load_pointer   <= load_pointer_next;
-    drain_pointer  <= drain_pointer_next;
+    buffer_full    <= buffer_full_next;
     read_pending_q <= read_pending_next;
     read_valid     <= read_valid_next;
     buffer_hit_q   <= buffer_hit_next;
-    hit_entry_q    <= hit_entry_next;
-    buffer_used    <= buffer_used_next;
-    buffer_full    <= buffer_full_next;
   end
 
   // A closed branch changes nothing below it
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !branch_enable) begin
       assert (!read_request && !buffer_load && !macro_access && !read_pending_q);
-      assert ({read_valid_q_next, entry_valid_next, load_pointer_next, drain_pointer_next, read_pending_next,
-               read_valid_next, buffer_hit_next, hit_entry_next, buffer_used_next, buffer_full_next} ===
-              {read_valid_q, entry_valid, load_pointer, drain_pointer, read_pending_q,
-               read_valid, buffer_hit_q, hit_entry_q, buffer_used, buffer_full});
+      assert ({read_valid_q_next, buffer_full_next, read_pending_next, read_valid_next, buffer_hit_next} ===
+              {read_valid_q, buffer_full, read_pending_q, read_valid, buffer_hit_q});
     end
   end
 
@@ -254,7 +217,7 @@ module rtb_payload_bank (
   );
 
   always_ff @(posedge read_clk) begin
-    read_data <= buffer_hit_q ? buffer_data[hit_entry_q] : macro_read_data;
+    read_data <= buffer_hit_q ? buffer_data : macro_read_data;
   end
 
 endmodule

@@ -26,8 +26,6 @@ module rtb_payload_log
   output logic [255:0]         read_data
 );
 
-  logic [BANKS-1:0] buffer_used;
-  logic [BANKS-1:0] buffer_full;
   logic [BANKS-1:0] bank_open;
   logic [BANKS-1:0] bank_read_valid;
   logic [255:0]     bank_read_data [BANKS];
@@ -53,15 +51,10 @@ module rtb_payload_log
       .write_valid  (bank_write),
       .write_row    (write_flit[FLIT_BITS-1:3]),
       .write_data   (write_data),
-      .buffer_used  (buffer_used[b]),
-      .buffer_full  (buffer_full[b]),
+      .write_ready  (write_ready[b]),
       .read_valid   (bank_read_valid[b]),
       .read_data    (bank_read_data[b])
     );
-
-    // A bank takes a new write when its buffer entries in use and the write
-    // on the bus leave one entry free, whatever the bank reads meanwhile
-    assign write_ready[b] = !buffer_full[b] && !(buffer_used[b] && bank_write);
   end
 
   // Bank mux, one-hot AND-OR tree
