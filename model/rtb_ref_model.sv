@@ -226,6 +226,7 @@ package rtb_ref_model_pkg;
     int        deferred_epoch;
     longint    replay_goal;
     longint    replay_reached;
+    real       full_ack_ns;
 
     // current epoch
     int        epoch;
@@ -289,6 +290,7 @@ package rtb_ref_model_pkg;
       deferred_epoch     = 0;
       replay_goal        = -1;
       replay_reached     = -1;
+      full_ack_ns        = -1;
       epoch              = 0;
       epoch_first        = 0;
       epoch_count        = 0;
@@ -423,6 +425,7 @@ package rtb_ref_model_pkg;
     // restart tag: core resets counted since the last link reset
     bit        link_up;
     int        restart_tag;
+    int        core_tag;
     int        tag_seen;
 
     // credits held by the transmit engine
@@ -445,6 +448,10 @@ package rtb_ref_model_pkg;
     // run controls set by the bench
     bit        expect_no_timeouts;
     bit        latency_valid;
+    bit        replay_end_valid;
+    real       link_period_ns;
+    real       last_flit_ns;
+    int        port_run;
     real       link_ready_since_ns;
 
     // figures and coverage
@@ -469,6 +476,10 @@ package rtb_ref_model_pkg;
         stream_state[s] = new(s);
       expect_no_timeouts  = 0;
       latency_valid       = 0;
+      replay_end_valid    = 0;
+      link_period_ns      = core_period_ns;
+      last_flit_ns        = -1.0e18;
+      port_run            = 0;
       link_ready_since_ns = 0;
       worst_latency       = -1;
       last_latency        = -1;
@@ -492,6 +503,7 @@ package rtb_ref_model_pkg;
       engine_records      = 0;
       link_up             = 0;
       restart_tag         = 0;
+      core_tag            = 0;
       core_reset();
     endfunction
 
@@ -506,6 +518,7 @@ package rtb_ref_model_pkg;
     function void core_reset();
       if (link_up)
         restart_tag = (restart_tag + 1) & 16'hffff;
+      core_tag = restart_tag;
       tag_seen = -1;
       for (int s = 0; s < STREAM_SLOTS; s++) begin
         bit silent;
@@ -552,7 +565,7 @@ package rtb_ref_model_pkg;
         rtb_stream_state   st;
         rtb_pending_rewind rewind;
         st = stream_state[s];
-        if (st.failed || !st.restart_seen)
+        if (st.failed || (!st.restart_seen && !st.waiting_restart))
           continue;
         // A stream with every packet sent and acknowledged is not rewound,
         // so it can drop the rest of a replay cut by the link reset.
@@ -563,7 +576,7 @@ package rtb_ref_model_pkg;
         rewind.acked_low     = st.acked;
         rewind.first_unacked = st.acked + 1;
         rewind.sent_at_event = st.max_sent;
-        rewind.optional      = 0;
+        rewind.optional      = !st.restart_seen;
         st.rewinds.push_back(rewind);
       end
     endfunction
@@ -677,6 +690,7 @@ package rtb_ref_model_pkg;
         st.timer_restart(request.first_ns);
       end
       st.ops.push_back(request);
+      st.full_ack_ns = -1;
     endfunction
 
     function void expect_error(int code, int stream);
@@ -940,7 +954,7 @@ package rtb_ref_model_pkg;
       if (st.failed)
         return;
       if (kind == ACK_RESTART) begin
-        if (!st.waiting_restart || int'(message[15:0]) != restart_tag) begin
+        if (!st.waiting_restart || int'(message[15:0]) != core_tag) begin
           count_drop();
           return;
         end
@@ -982,6 +996,8 @@ package rtb_ref_model_pkg;
       end
       if (st.acked >= st.max_sent && st.replay_reached < st.replay_goal)
         st.replay_reached = st.replay_goal;
+      if (st.acked >= st.max_sent && st.ops.size() == 0 && st.full_ack_ns < 0)
+        st.full_ack_ns = $realtime;
       st.prune();
     endfunction
 
@@ -998,6 +1014,14 @@ package rtb_ref_model_pkg;
       sequence_out = -1;
       restart_out  = 0;
       tag_out      = 0;
+
+      // flits taken in the link cycles just before, which a flit can have waited behind in the FIFO
+      if (ns - last_flit_ns < 1.5 * link_period_ns)
+        port_run++;
+      else
+        port_run = 0;
+      last_flit_ns = ns;
+
       if (stream >= streams) begin
         bench_fail($sformatf("flit of stream %0d, STREAMS is %0d", stream, streams));
         return 0;
@@ -1090,15 +1114,16 @@ package rtb_ref_model_pkg;
           bench_fail($sformatf("stream %0d restart packet header 0x%016h or payload not as specified", st.number, data[63:0]));
         // one tag for every restart packet of a core reset, one up from the
         // previous core reset's unless a link reset came between
-        if (int'(data[79:64]) != restart_tag)
-          bench_fail($sformatf("stream %0d restart packet carries tag %0d, expected %0d", st.number, data[79:64], restart_tag));
+        if (int'(data[79:64]) != core_tag)
+          bench_fail($sformatf("stream %0d restart packet carries tag %0d, expected %0d", st.number, data[79:64], core_tag));
         if (tag_seen >= 0 && int'(data[79:64]) != tag_seen)
           bench_fail($sformatf("stream %0d restart packet carries tag %0d, another of the same core reset carried %0d", st.number,
                                data[79:64], tag_seen));
         tag_seen = int'(data[79:64]);
         if (st.data_seen)
           bench_fail($sformatf("stream %0d restart packet after data packets of the same reset", st.number));
-        if (!st.restart_seen && replay)
+        // a link reset can flush the first sending, and the release rewind then sends it
+        if (!st.restart_seen && replay && !link_rewind_pending(st))
           bench_fail($sformatf("stream %0d first restart packet flagged as replay", st.number));
         if (st.restart_seen && !replay)
           bench_fail($sformatf("stream %0d restart packet sent twice without a replay", st.number));
@@ -1125,6 +1150,18 @@ package rtb_ref_model_pkg;
             bench_fail($sformatf("stream %0d sends new packet %0d while a nack waits for its replay", st.number, sequence_number));
       end else begin
         bit continuation;
+        // Once every packet is acknowledged the replay issues no further packet.
+        // The flit's FIFO write is bounded below by its time at the port less
+        // the FIFO latency and the flits that left just before it.
+        if (!restart && sequence_number <= st.acked && st.full_ack_ns >= 0 && replay_end_valid
+            && link_ready_since_ns < st.full_ack_ns) begin
+          int late;
+          late = int'($ceil((appear_ns - st.full_ack_ns) / core_period_ns - 0.001)) - FIFO_LATENCY
+                 - (port_run < 16 ? port_run : 16);
+          if (late > REPLAY_LATENCY)
+            bench_fail($sformatf("stream %0d replay sends packet %0d %0d core cycles after every packet was acknowledged",
+                                 st.number, sequence_number, late));
+        end
         continuation = sequence_number == st.last_sequence + 1 && !cut && (st.previous_replay || st.previous_restart);
         if (match_rewind(st, sequence_number, data, ns, appear_ns, continuation)) begin
           st.replay_goal = st.max_sent > st.replay_goal ? st.max_sent : st.replay_goal;
@@ -1200,6 +1237,13 @@ package rtb_ref_model_pkg;
       st.previous_replay  = replay;
       st.previous_restart = restart;
       return 1;
+    endfunction
+
+    function bit link_rewind_pending(rtb_stream_state st);
+      foreach (st.rewinds[i])
+        if (st.rewinds[i].cause == CAUSE_LINK)
+          return 1;
+      return 0;
     endfunction
 
     // A replay start that answers a nack or a link reset. A continuing replay
@@ -1616,6 +1660,10 @@ package rtb_ref_model_pkg;
           rtb_pending_rewind rewind;
           rewind = st.rewinds[i];
           if (rewind.cause == CAUSE_LINK) begin
+            if (rewind.optional && ns > rewind.accept_ns + 300 * core_period_ns) begin
+              st.rewinds.delete(i);
+              break;
+            end
             if (ns > rewind.accept_ns + 300 * core_period_ns && link_ready_since_ns < rewind.accept_ns) begin
               if (st.acked < rewind.sent_at_event) begin
                 bench_fail($sformatf("stream %0d has unacknowledged packets and was not replayed after the link reset", s));
@@ -1628,7 +1676,7 @@ package rtb_ref_model_pkg;
           end else if (rewind.optional && ns > rewind.accept_ns + 300 * core_period_ns) begin
             st.rewinds.delete(i);
             break;
-          end else if (latency_valid && link_ready_since_ns < rewind.accept_ns
+          end else if (!rewind.optional && latency_valid && link_ready_since_ns < rewind.accept_ns
                        && ns > rewind.accept_ns + 60 * core_period_ns) begin
             bench_fail($sformatf("stream %0d nack of packet %0d produced no replay", s, rewind.first_unacked));
             st.rewinds.delete();

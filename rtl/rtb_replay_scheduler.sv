@@ -161,7 +161,8 @@ module rtb_replay_scheduler
   end
 
   // Whether a stream has unacknowledged packets is registered. One cycle late is safe,
-  // because a rewind that finds nothing left to send ends at once.
+  // because a rewind that finds nothing is repeated while packets are unacknowledged
+  // and otherwise ends with a replay end.
   // A failed stream keeps unacknowledged packets for good and needs no clock, so
   // the branch term takes only the streams that have not failed
   logic [STREAMS-1:0] unacked_next;
@@ -770,7 +771,9 @@ module rtb_replay_scheduler
   logic [SEQ_BITS-1:0] walker_expected;
   logic [GEN_BITS-1:0] walker_gen;
   logic                walker_walk;
+  logic                walker_acked;
   logic                walker_keep;
+  logic [STREAMS-1:0]  walker_select;
 
   assign walker_stream = walker_record.stream;
 
@@ -778,18 +781,32 @@ module rtb_replay_scheduler
     walker_expected = '0;
     walker_gen      = '0;
     walker_walk     = 1'b0;
+    walker_acked    = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
+      walker_select[s] = (walker_stream == 5'(s));
       if (walker_stream == 5'(s)) begin
         walker_expected = next_sequence[s];
         walker_gen      = gen[s];
         walker_walk     = walk[s];
+        walker_acked    = all_acked[s];
       end
     end
   end
 
+  // A record of a fully acknowledged stream still moves its next sequence on, so a
+  // packet logged before the replay ends is kept in order, but it is not queued
   assign walker_keep = walker_valid && walker_walk && !link_down && (walker_record.sequence_number == walker_expected);
-  assign queue_push  = walker_keep;
-  assign queue_pop   = kept_pop;
+  assign queue_push  = walker_keep && !walker_acked;
+
+  // A kept record is dropped at the queue head once its stream has left replay or has
+  // every packet acknowledged, so an ended replay sends nothing more
+  logic [STREAMS-1:0]     replay_live;
+  logic [QUEUE_DEPTH-1:0] queue_live;
+  logic                   head_drop;
+
+  assign replay_live = in_replay & ~all_acked;
+  assign head_drop   = (queue_count != '0) && !queue_live[queue_head];
+  assign queue_pop   = kept_pop || head_drop;
 
   // Kept records queue
   logic [4:0]             queue_stream [QUEUE_DEPTH];
@@ -806,6 +823,7 @@ module rtb_replay_scheduler
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue_entry
     logic                   entry_clk;
     logic [4:0]             entry_stream;
+    logic [STREAMS-1:0]     entry_select;
     logic [FLIT_BITS-1:0]   entry_flit;
     logic [2:0]             entry_length;
     logic [RECORD_BITS-1:0] entry_record;
@@ -822,6 +840,7 @@ module rtb_replay_scheduler
 
     always_ff @(posedge entry_clk) begin
       entry_stream <= walker_stream;
+      entry_select <= walker_select;
       entry_flit   <= walker_record.flit;
       entry_length <= walker_record.length;
       entry_record <= inflight_index[1];
@@ -833,9 +852,10 @@ module rtb_replay_scheduler
     assign queue_length[q] = entry_length;
     assign queue_record[q] = entry_record;
     assign queue_gen[q]    = entry_gen;
+    assign queue_live[q]   = (entry_select & replay_live) != '0;
   end
 
-  assign kept_valid      = (queue_count != '0);
+  assign kept_valid      = (queue_count != '0) && queue_live[queue_head];
   assign kept_stream     = queue_stream[queue_head];
   assign kept_flit       = queue_flit[queue_head];
   assign kept_length     = queue_length[queue_head];
@@ -902,7 +922,10 @@ module rtb_replay_scheduler
     logic                setup_hit;
     logic                lost_hit;
     logic                keep_hit;
+    logic                write_end;
+    logic                acked_end;
     logic                end_hit;
+    logic                end_latch;
     logic                clear_hit;
     logic                answer_hit;
     logic                passed_hit;
@@ -939,9 +962,14 @@ module rtb_replay_scheduler
     assign demote_hit = setup_walk && setup_behind && !setup_mask[s] && walk_q && joined_q;
     assign join_hit   = walk_q && !joined_q && sweep_active && (position_q == sweep);
 
-    // The replay ends when the walk stands at the write pointer, or the stream is
-    // fully acknowledged, and its work has been issued
-    assign end_hit    = walk_q && (at_write[s] || all_acked[s]) && !stream_busy[s] && !lookup_busy;
+    // The replay ends when the walk stands at the write pointer and its work has been
+    // issued, or, walking or not, once every packet is acknowledged and no packet of
+    // the stream is in progress at egress. Kept records are then dropped.
+    assign write_end  = walk_q && at_write[s] && !stream_busy[s] && !lookup_busy;
+    assign acked_end  = in_replay_q && all_acked[s] && !replay_busy[s];
+    assign end_hit    = write_end || acked_end;
+    assign end_latch  = (end_hit && !rewind_hit && !setup_hit && !lost_hit) || (lost_hit && all_acked[s]) ||
+                        (rewind_hit && rewind_restart_only);
     assign clear_hit  = end_clear && (end_clear_stream == 5'(s));
     assign answer_hit = restart_answer && decide_select[s];
 
@@ -985,7 +1013,7 @@ module rtb_replay_scheduler
     assign timer_low      = (timer[TIMER_BITS-1:1] == '0);
     assign context_enable = leaf_reset || (decide_valid && decide_select[s]) || (candidate_valid && candidate_select[s]) ||
                             (setup_valid && setup_mask[s]) || walk_q || (request_valid && !request_sweep && request_reader == 5'(s)) ||
-                            end_valid_q || (link_held && in_replay_q) || (active_q && timer_low) || pending_q ||
+                            end_valid_q || in_replay_q || (active_q && timer_low) || pending_q ||
                             (link_release && unacked[s]);
 
     rtb_clock_gate u_context_gate (
@@ -1023,15 +1051,22 @@ module rtb_replay_scheduler
           waiting_q <= 1'b0;
         end
 
+        // A rewind of a stream that waits for its restart ack sends the restart
+        // packet without a walk and ends at once. A lookup that finds nothing while
+        // packets are unacknowledged missed a packet committing at that moment, so
+        // the stream stays in replay and is rewound again.
         if (rewind_hit) begin
           gen_q       <= gen_q + 1'b1;
-          end_valid_q <= 1'b0;
+          end_valid_q <= rewind_restart_only;
           walk_q      <= 1'b0;
           in_replay_q <= !rewind_restart_only;
         end else if (setup_hit) begin
           walk_q <= 1'b1;
         end else if (lost_hit) begin
-          in_replay_q <= 1'b0;
+          if (all_acked[s]) begin
+            in_replay_q <= 1'b0;
+            end_valid_q <= 1'b1;
+          end
         end else if (end_hit) begin
           in_replay_q <= 1'b0;
           walk_q      <= 1'b0;
@@ -1040,19 +1075,20 @@ module rtb_replay_scheduler
           end_valid_q <= 1'b0;
         end
 
-        if (rewind_hit || failed_q || !unacked[s]) begin
+        if (rewind_hit || failed_q) begin
           pending_q <= 1'b0;
-        end else if (expire || (link_release && unacked[s])) begin
+        end else if (lost_hit && !all_acked[s]) begin
+          pending_q <= 1'b1;
+        end else if (!unacked[s]) begin
+          pending_q <= 1'b0;
+        end else if (expire || link_release) begin
           pending_q <= 1'b1;
         end
 
-        // A link reset ends every walk, and streams with unacknowledged packets
-        // are rewound again on its release
+        // A link reset ends every walk. Streams with unacknowledged packets stay in
+        // replay and are rewound again on its release.
         if (link_held) begin
           walk_q <= 1'b0;
-          if (!unacked[s]) begin
-            in_replay_q <= 1'b0;
-          end
         end
       end
     end
@@ -1076,7 +1112,7 @@ module rtb_replay_scheduler
           position_q <= position_q + 1'b1;
         end
       end
-      if (end_hit) begin
+      if (end_latch) begin
         end_q <= committed_pointer;
       end
     end

@@ -177,6 +177,8 @@ module cholet_rtb_tb;
     else if (test_name == "stress")
       link_period_ns = core_period_ns * 0.93;
     model   = new(core_period_ns);
+    model.replay_end_valid = link_period_ns == core_period_ns;
+    model.link_period_ns   = link_period_ns;
     random  = new(longint'(seed) * 1000 + test_name.len());
     link    = new(model, random);
     traffic = new(random);
@@ -1428,6 +1430,9 @@ module cholet_rtb_tb;
     cpl_hold = 0;
     wait_core(1500);
     drain();
+
+    // restart packets resent by the rewinds of a link reset's release
+    restart_rewind_cases();
     core_reset_from_idle(0);
     core_reset_from_idle(1);
     finish_run();
@@ -1507,6 +1512,9 @@ module cholet_rtb_tb;
     end
     drain();
     require(model.rewinds_seen >= 8, "replays after link resets");
+
+    // replays acknowledged around a link reset
+    link_reset_end_cases();
     link_reset_from_idle(0);
     link_reset_from_idle(1);
     finish_run();
@@ -1730,6 +1738,9 @@ module cholet_rtb_tb;
       check_first_sendings(1 << y);
     end
     require(model.latency_samples >= 20, "replay latency measured");
+
+    // rewinds that find nothing, or miss a packet as it commits
+    rewind_miss_cases();
     idle_wake_nack();
     finish_run();
   endtask
@@ -1856,7 +1867,7 @@ module cholet_rtb_tb;
     int     replay_packets;
     int     replays;
     int     others_records[3] = '{500, 700, 1100};
-    watchdog_cycles = 90000;
+    watchdog_cycles = 120000;
     model.expect_no_timeouts = 1;
     startup();
     link.latency_min_ns = 60;
@@ -2040,6 +2051,9 @@ module cholet_rtb_tb;
     freed_under_walk();
     freed_ahead_of_walk();
     rewind_full_log();
+
+    // replays ended by their acknowledgement
+    replay_end_on_ack_cases();
     drain();
     finish_run();
   endtask
@@ -2336,9 +2350,301 @@ module cholet_rtb_tb;
     drain();
   endtask
 
+  // ==========================================================================
+  // Replay end on acknowledgement and rewinds without a walk
+  // ==========================================================================
+
+  // Stream 1's replay of one epoch is acknowledged in full as its first flit
+  // reaches the port. The model fails any packet that the replay starts more
+  // than 10 cycles after that, and a packet logged 11 cycles after the ack
+  // must be a first sending.
+  task automatic replay_ended_by_ack(int packets, bit log_later);
+    int     stream;
+    longint first;
+    longint last;
+    longint later;
+    longint limit;
+    stream = 1;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    last  = first + packets - 1;
+    for (int i = 0; i < packets; i++)
+      push(request(OP_PUT, stream, 8, i == 0));
+    wait_engine_idle();
+    wait_sent(stream, last);
+    wait_core(40);
+    link.inject.push_back(ack_message(ACK_NACK, stream, int'(first)));
+    limit = core_cycle + 100;
+    while (model.stream_state[stream].replay_reached != first && core_cycle < limit)
+      @(posedge core_clk);
+    require(model.stream_state[stream].replay_reached == first, "replay of the acknowledged epoch");
+    link.inject.push_back(ack_message(ACK_ACK, stream, int'(last)));
+    while (model.stream_state[stream].acked < last && core_cycle < limit)
+      @(posedge core_clk);
+    if (log_later) begin
+      wait_core(11);
+      later = model.stream_state[stream].max_sent + 1;
+      push(request(OP_PUT, stream, 1));
+      wait_sent(stream, later, 300);
+      if (model.stream_state[stream].packets.exists(later) && model.stream_state[stream].packets[later].first_replay)
+        bench_fail($sformatf("stream %0d packet %0d logged 11 cycles after its replay was acknowledged in full is first sent with eg_replay set",
+                             stream, later));
+    end
+    wait_core(300);
+    link.release_hold(stream, $realtime);
+    drain(5000);
+  endtask
+
+  // Stream 1 replays with the sweep while stream 2's lone walk, ahead of the
+  // sweep, reaches stream 1's next packet. Egress is held until the kept
+  // queue is full, so after its release the walker reads one record at a
+  // time and the lone read of stream 1's packet is the only one in flight.
+  // Stream 1's last packet is acknowledged at each offset around that read,
+  // and a new packet of stream 1 follows 10 cycles after the ack. No record
+  // of stream 1 may be sent once its replay has ended, so the new packet
+  // leaves whole and in order.
+  task automatic ack_end_beside_lone_read(int offset, int fillers);
+    int     joined;
+    int     lone;
+    int     filler;
+    longint joined_first;
+    longint lone_first;
+    longint limit;
+    joined = 1;
+    lone   = 2;
+    filler = 3;
+    drain(5000);
+    link.hold_ns[joined] = 100000;
+    link.hold_ns[lone]   = 100000;
+    joined_first = model.stream_state[joined].max_sent + 1;
+    lone_first   = model.stream_state[lone].max_sent + 1;
+    push(request(OP_PUT, joined, 1, 1));
+    for (int i = 0; i < fillers; i++)
+      push(request(OP_PUT, filler, 1));
+    push(request(OP_PUT, lone, 1, 1));
+    for (int k = 0; k < 7; k++)
+      push(request(OP_PUT, lone, 8));
+    push(request(OP_PUT, joined, 8));
+    for (int k = 0; k < 2; k++)
+      push(request(OP_PUT, lone, 8));
+    wait_engine_idle();
+    wait_sent(joined, joined_first + 1);
+    wait_sent(lone, lone_first + 9);
+    wait_core(40);
+    eg_hold = 1;
+    wait_core(8);
+    link.inject.push_back(ack_message(ACK_NACK, joined, int'(joined_first)));
+    wait_core(6);
+    link.inject.push_back(ack_message(ACK_NACK, lone, int'(lone_first)));
+    wait_core(100);
+    eg_hold = 0;
+    wait_core(offset);
+    link.inject.push_back(ack_message(ACK_ACK, joined, int'(joined_first + 1)));
+    limit = core_cycle + 100;
+    while (model.stream_state[joined].acked < joined_first + 1 && core_cycle < limit)
+      @(posedge core_clk);
+    wait_core(10);
+    push(request(OP_PUT, joined, 1));
+    wait_core(300);
+    link.release_holds($realtime);
+    drain(5000);
+  endtask
+
+  // After a core reset with egress held, the restart packets wait in the
+  // new-record queue. A link reset flushes the egress FIFO, and the release
+  // rewinds send each restart packet again. None may then leave a second
+  // time as a first sending.
+  task automatic restart_rewind_at_link_reset(int delay, int length);
+    drain(5000);
+    eg_hold = 1;
+    wait_core(4);
+    core_reset_pulse(6, 0.3 * core_period_ns);
+    wait_core(delay);
+    link_reset_pulse(length, 0.4 * link_period_ns);
+    eg_hold = 0;
+    for (int s = 0; s < model.streams; s++)
+      while (model.stream_state[s].waiting_restart && core_cycle < watchdog_cycles - 5000)
+        wait_core(10);
+    wait_core(200);
+    drain(5000);
+  endtask
+
+  // Stream 2's lone walk stands at the write position while stream 1's sweep
+  // passes 700 records, so stream 2 stays in replay. Its packet logged during
+  // the replay is sent by it while its record waits behind other streams'
+  // packets in the new-record queue. It is acknowledged as a link reset
+  // begins, and after the release it must not leave again as a first sending.
+  task automatic link_reset_after_replay_ack();
+    int     sweeper;
+    int     lone;
+    int     filler;
+    longint sweep_first;
+    longint lone_first;
+    longint packet;
+    sweeper = 1;
+    lone    = 2;
+    filler  = 3;
+    drain(5000);
+    link.hold_ns[sweeper] = 100000;
+    link.hold_ns[lone]    = 100000;
+    sweep_first = model.stream_state[sweeper].max_sent + 1;
+    lone_first  = model.stream_state[lone].max_sent + 1;
+    push(request(OP_PUT, sweeper, 1, 1));
+    for (int i = 0; i < 700; i++)
+      push(request(OP_PUT, filler, 1));
+    push(request(OP_PUT, lone, 8, 1));
+    wait_engine_idle();
+    wait_sent(lone, lone_first);
+    wait_core(300);
+    link.inject.push_back(ack_message(ACK_NACK, sweeper, int'(sweep_first)));
+    wait_core(4);
+    link.inject.push_back(ack_message(ACK_NACK, lone, int'(lone_first)));
+    wait_core(30);
+    eg_mode    = 1;
+    eg_percent = 50;
+    for (int i = 0; i < 14; i++)
+      push(request(OP_PUT, 4 + i % 4, 8));
+    packet = lone_first + 1;
+    push(request(OP_PUT, lone, 1));
+    wait_engine_idle();
+    wait_sent(lone, packet, 1000);
+    link.inject.push_back(ack_message(ACK_ACK, lone, int'(packet)));
+    link_reset_pulse(10, 0.5 * link_period_ns);
+    eg_mode = 0;
+    wait_core(600);
+    link.release_holds($realtime);
+    drain(5000);
+  endtask
+
+  // Stream 1's replay sends packets 1 to 3 while packet 3's record waits
+  // behind other streams' packets. An ack of 3 and then a nack of 2 follow:
+  // the nack's rewind finds nothing, and packet 3 must not leave again.
+  task automatic rewind_finds_nothing();
+    int     stream;
+    longint first;
+    stream = 1;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 8, 1));
+    push(request(OP_PUT, stream, 8));
+    wait_engine_idle();
+    wait_sent(stream, first + 1);
+    wait_core(40);
+
+    // egress is full of other streams' packets when the nack comes
+    eg_hold = 1;
+    for (int i = 0; i < 10; i++)
+      push(request(OP_PUT, 2 + i % 6, 8));
+    wait_engine_idle();
+    wait_core(20);
+    link.inject.push_back(ack_message(ACK_NACK, stream, int'(first)));
+    wait_core(4);
+    push(request(OP_PUT, stream, 2));
+    wait_engine_idle();
+    wait_core(20);
+    eg_hold = 0;
+    wait_sent(stream, first + 2, 500);
+    wait_core(4);
+    link.inject.push_back(ack_message(ACK_ACK, stream, int'(first + 2)));
+    link.inject.push_back(ack_message(ACK_NACK, stream, int'(first + 1)));
+    wait_core(300);
+    link.release_holds($realtime);
+    drain(5000);
+  endtask
+
+  // Stream 2 has every packet acknowledged. A nack below its acknowledged
+  // sequence is taken while its next packet commits, and the rewind's lookup
+  // misses that packet. The packet must still leave, once and in order,
+  // ahead of the stream's next one.
+  task automatic rewind_beside_commit(int offset);
+    int     stream;
+    longint first;
+    stream = 2;
+    drain(3000);
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 1));
+    while (current == null || current.stream != stream)
+      @(posedge core_clk);
+    while (current != null)
+      @(posedge core_clk);
+    wait_core(offset);
+    link.inject.push_back(ack_message(ACK_NACK, stream, int'(first - 3)));
+    wait_core(22);
+    push(request(OP_PUT, stream, 1));
+    wait_sent(stream, first + 1, 300);
+  endtask
+
+  // Every stream is in replay when a link reset comes. Right after the
+  // release each stream's last packet is acknowledged, highest stream first,
+  // so most acks come before the stream's release rewind. Every stream must
+  // then send its next packet at once.
+  task automatic release_after_full_ack();
+    longint first[STREAM_SLOTS];
+    longint later[STREAM_SLOTS];
+    drain(5000);
+    for (int s = 0; s < model.streams; s++) begin
+      link.hold_ns[s] = 100000;
+      first[s] = model.stream_state[s].max_sent + 1;
+    end
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < model.streams; s++)
+        push(request(OP_PUT, s, 8, k == 0));
+    wait_engine_idle();
+    for (int s = 0; s < model.streams; s++)
+      wait_sent(s, first[s] + 3);
+    wait_core(40);
+    for (int s = 0; s < model.streams; s++)
+      link.inject.push_back(ack_message(ACK_NACK, s, int'(first[s])));
+    wait_core(20);
+    link_reset_pulse(10, 0.5 * link_period_ns);
+    for (int s = model.streams - 1; s >= 0; s--)
+      link.inject.push_back(ack_message(ACK_ACK, s, int'(first[s] + 3)));
+    wait_core(200);
+    for (int s = 0; s < model.streams; s++) begin
+      later[s] = first[s] + 4;
+      push(request(OP_PUT, s, 2));
+    end
+    wait_engine_idle();
+    for (int s = 0; s < model.streams; s++)
+      wait_sent(s, later[s], 300);
+    link.release_holds($realtime);
+    drain(5000);
+  endtask
+
+  // Cases of +test=long_replay: the replay ended by its acknowledgement
+  task automatic replay_end_on_ack_cases();
+    replay_ended_by_ack(24, 0);
+    replay_ended_by_ack(4, 1);
+    for (int offset = 0; offset < 40; offset++)
+      ack_end_beside_lone_read(offset, 60);
+  endtask
+
+  // Cases of +test=nack: rewinds that find nothing or miss a commit
+  task automatic rewind_miss_cases();
+    rewind_finds_nothing();
+    for (int offset = 0; offset < 6; offset++)
+      rewind_beside_commit(offset);
+  endtask
+
+  // Cases of +test=link_reset: replays acknowledged around a link reset
+  task automatic link_reset_end_cases();
+    release_after_full_ack();
+    link_reset_after_replay_ack();
+  endtask
+
+  // Cases of +test=core_reset: restart packets resent by release rewinds
+  task automatic restart_rewind_cases();
+    int delays[6]  = '{9, 13, 17, 21, 26, 30};
+    int lengths[6] = '{5, 7, 9, 11, 12, 6};
+    foreach (delays[i])
+      restart_rewind_at_link_reset(delays[i], lengths[i]);
+  endtask
+
   // One of the cases above alone.
   task automatic run_replay_case();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     model.expect_no_timeouts = 1;
     startup();
     link.latency_min_ns = 60;
@@ -2349,6 +2655,10 @@ module cholet_rtb_tb;
         freed_under_walk();
         freed_ahead_of_walk();
       end
+      "ack_end":          replay_end_on_ack_cases();
+      "rewind_miss":      rewind_miss_cases();
+      "link_end":         link_reset_end_cases();
+      "restart_end":      restart_rewind_cases();
       default:            rewind_full_log();
     endcase
     finish_run();
@@ -2853,7 +3163,7 @@ module cholet_rtb_tb;
       "registers":    run_registers();
       "timeout":      run_timeout();
       "stress":       run_stress();
-      "replay_end", "freed_under_walk", "rewind_full_log":
+      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "link_end", "restart_end":
                       run_replay_case();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
