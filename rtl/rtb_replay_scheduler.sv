@@ -253,6 +253,11 @@ module rtb_replay_scheduler
   // The pending pick is registered. A pick that is no longer pending is dropped in cycle 2.
   logic [STREAMS-1:0] pending_select;
 
+  // A rewind whose lookup found nothing goes ahead of the pending pick
+  logic               queued_any;
+  logic [STREAMS-1:0] queued_select;
+  logic [4:0]         queued_stream;
+
   logic               pending_any_next;
   logic [STREAMS-1:0] pending_select_next;
   logic [4:0]         pending_stream_next;
@@ -314,9 +319,9 @@ module rtb_replay_scheduler
   always_comb begin
     pending_table_acked = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      pending_table_acked = pending_table_acked | ({SEQ_BITS{pending_select[s]}} & acknowledged[s*SEQ_BITS +: SEQ_BITS]);
+      pending_table_acked = pending_table_acked | ({SEQ_BITS{queued_select[s]}} & acknowledged[s*SEQ_BITS +: SEQ_BITS]);
     end
-    pending_first = (ack_advance && (decide_select & pending_select) != '0) ? ack_value + 1'b1 : pending_table_acked + 1'b1;
+    pending_first = (ack_advance && (decide_select & queued_select) != '0) ? ack_value + 1'b1 : pending_table_acked + 1'b1;
   end
 
   logic decide_clk;
@@ -331,7 +336,7 @@ module rtb_replay_scheduler
 
   rtb_clock_gate u_candidate_gate (
     .clk       (branch_clk),
-    .enable    (message_candidate || pending_any),
+    .enable    (message_candidate || queued_any),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
   );
@@ -354,21 +359,21 @@ module rtb_replay_scheduler
 
   always_ff @(posedge candidate_clk) begin
     candidate_message <= message_candidate;
-    candidate_stream  <= message_candidate ? message_stream : pending_stream;
+    candidate_stream  <= message_candidate ? message_stream : queued_stream;
     candidate_first   <= message_candidate ? message_first_next : pending_first;
     for (int s = 0; s < STREAMS; s++) begin
-      candidate_select[s] <= message_candidate ? message_select[s] : pending_select[s];
+      candidate_select[s] <= message_candidate ? message_select[s] : queued_select[s];
     end
   end
 
   // The tracker copies the candidate's table at the end of cycle 1 and searches it in cycle 2
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      lookup_select[s] = message_candidate ? message_select[s] : pending_select[s];
+      lookup_select[s] = message_candidate ? message_select[s] : queued_select[s];
     end
   end
 
-  assign lookup_copy = message_candidate || pending_any;
+  assign lookup_copy = message_candidate || queued_any;
 
   // ==========================================================================
   // Cycle 2: message decision and rewind
@@ -764,6 +769,13 @@ module rtb_replay_scheduler
     setup_behind   = sweep_others && ((setup_low == sweep_low) ? record_before_sweep : sweep_low);
     setup_sweep    = !sweep_others || setup_behind;
   end
+
+  // The copy for the repeated lookup is taken in the cycle in which the first one
+  // found nothing. Its rewind goes in the next cycle when the stream is then
+  // pending, that is when packets are still unacknowledged.
+  assign queued_any    = pending_any || setup_lost;
+  assign queued_select = setup_lost ? setup_mask : pending_select;
+  assign queued_stream = setup_lost ? setup_stream : pending_stream;
 
 
   // Whichever walk read it, a record is kept when it is the next one its own stream needs
@@ -1168,7 +1180,7 @@ module rtb_replay_scheduler
 
   always_comb begin
     decide_valid_next    = message_valid;
-    candidate_valid_next = message_candidate || pending_any;
+    candidate_valid_next = message_candidate || queued_any;
     setup_valid_next     = rewind;
     timer_written_next   = timer_written;
     release_busy_next    = release_busy;
