@@ -1162,7 +1162,11 @@ package rtb_ref_model_pkg;
             bench_fail($sformatf("stream %0d replay sends packet %0d %0d core cycles after every packet was acknowledged",
                                  st.number, sequence_number, late));
         end
-        continuation = sequence_number == st.last_sequence + 1 && !cut && (st.previous_replay || st.previous_restart);
+        // a replay that its stream's full acknowledgement cut short leaves out the
+        // acknowledged packets when a new one is logged before it has ended
+        continuation = !cut && (st.previous_replay || st.previous_restart) &&
+                       (sequence_number == st.last_sequence + 1 ||
+                        (st.previous_replay && sequence_number > st.last_sequence + 1 && st.acked >= sequence_number - 1));
         if (match_rewind(st, sequence_number, data, ns, appear_ns, continuation)) begin
           st.replay_goal = st.max_sent > st.replay_goal ? st.max_sent : st.replay_goal;
         end else if (!continuation) begin

@@ -783,7 +783,6 @@ module rtb_replay_scheduler
   logic [SEQ_BITS-1:0] walker_expected;
   logic [GEN_BITS-1:0] walker_gen;
   logic                walker_walk;
-  logic                walker_acked;
   logic                walker_keep;
   logic [STREAMS-1:0]  walker_select;
 
@@ -793,22 +792,18 @@ module rtb_replay_scheduler
     walker_expected = '0;
     walker_gen      = '0;
     walker_walk     = 1'b0;
-    walker_acked    = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       walker_select[s] = (walker_stream == 5'(s));
       if (walker_stream == 5'(s)) begin
         walker_expected = next_sequence[s];
         walker_gen      = gen[s];
         walker_walk     = walk[s];
-        walker_acked    = all_acked[s];
       end
     end
   end
 
-  // A record of a fully acknowledged stream still moves its next sequence on, so a
-  // packet logged before the replay ends is kept in order, but it is not queued
   assign walker_keep = walker_valid && walker_walk && !link_down && (walker_record.sequence_number == walker_expected);
-  assign queue_push  = walker_keep && !walker_acked;
+  assign queue_push  = walker_keep;
 
   // A kept record is dropped at the queue head once its stream has left replay or has
   // every packet acknowledged, so an ended replay sends nothing more
@@ -1112,8 +1107,13 @@ module rtb_replay_scheduler
         position_q <= setup_record;
         joined_q   <= setup_sweep;
       end else begin
+        // While every packet is acknowledged the walk waits for the stream's next
+        // packet, so no acknowledged record is kept and a packet logged before the
+        // replay ends follows its last one
         if (keep_hit) begin
           next_q <= next_q + 1'b1;
+        end else if (walk_q && all_acked[s]) begin
+          next_q <= last_assigned[s*SEQ_BITS +: SEQ_BITS] + 1'b1;
         end
         if (demote_hit) begin
           position_q <= sweep;

@@ -2356,9 +2356,10 @@ module cholet_rtb_tb;
 
   // Stream 1's replay of one epoch is acknowledged in full as its first flit
   // reaches the port. The model fails any packet that the replay starts more
-  // than 10 cycles after that, and a packet logged 11 cycles after the ack
-  // must be a first sending.
-  task automatic replay_ended_by_ack(int packets, bit log_later);
+  // than 10 cycles after that. A packet logged 11 cycles after the ack must be
+  // a first sending. One logged sooner can come before the replay's end, and
+  // must then follow the replay's last packet whole.
+  task automatic replay_ended_by_ack(int packets, int later_cycles);
     int     stream;
     longint first;
     longint last;
@@ -2382,14 +2383,15 @@ module cholet_rtb_tb;
     link.inject.push_back(ack_message(ACK_ACK, stream, int'(last)));
     while (model.stream_state[stream].acked < last && core_cycle < limit)
       @(posedge core_clk);
-    if (log_later) begin
-      wait_core(11);
+    if (later_cycles >= 0) begin
+      wait_core(later_cycles);
       later = model.stream_state[stream].max_sent + 1;
       push(request(OP_PUT, stream, 1));
       wait_sent(stream, later, 300);
-      if (model.stream_state[stream].packets.exists(later) && model.stream_state[stream].packets[later].first_replay)
-        bench_fail($sformatf("stream %0d packet %0d logged 11 cycles after its replay was acknowledged in full is first sent with eg_replay set",
-                             stream, later));
+      if (later_cycles >= 11 && model.stream_state[stream].packets.exists(later)
+          && model.stream_state[stream].packets[later].first_replay)
+        bench_fail($sformatf("stream %0d packet %0d logged %0d cycles after its replay was acknowledged in full is first sent with eg_replay set",
+                             stream, later, later_cycles));
     end
     wait_core(300);
     link.release_hold(stream, $realtime);
@@ -2615,8 +2617,9 @@ module cholet_rtb_tb;
 
   // Cases of +test=long_replay: the replay ended by its acknowledgement
   task automatic replay_end_on_ack_cases();
-    replay_ended_by_ack(24, 0);
-    replay_ended_by_ack(4, 1);
+    replay_ended_by_ack(24, -1);
+    replay_ended_by_ack(4, 11);
+    replay_ended_by_ack(4, 0);
     for (int offset = 0; offset < 40; offset++)
       ack_end_beside_lone_read(offset, 60);
   endtask
