@@ -347,10 +347,23 @@ the result is registered as the start request (stream, first flit, length,
 first record, first sequence, new generation), the stream's generation
 (3 bits) is incremented, its replay end is made invalid, and it enters
 replay. A rewind of a stream that still waits for its restart ack sends the
-restart packet again and starts no walk. In cycle 3 the arbiter issues the
-first flit from the start request, and the walk is set up. The stream keeps
-records from its first sequence plus 1. If the lookup finds no epoch, the
-stream leaves replay at once.
+restart packet again, starts no walk and does not enter replay. It latches
+a replay end at once (section 2.6), so a restart record that still waits in
+the new-record queue is not sent a second time. In cycle 3 the arbiter
+issues the first flit from the start request, and the walk is set up. The
+stream keeps records from its first sequence plus 1.
+
+If the lookup finds no epoch, every packet in the copied table is
+acknowledged. When the stream's last assigned sequence is also acknowledged
+in cycle 3, the stream leaves replay with a replay end. Otherwise a packet
+that committed at the edge of the copy or in cycle 2 is missing from the
+copy. The stream then stays in replay without a walk, so the new-record
+engine skips that packet's record, and its rewind is taken again. In cycle 3
+the stream is the rewind candidate ahead of the pending pick (a message
+candidate still goes first), its table is copied at the end of the cycle,
+and the repeated rewind is taken in cycle 4 as a pending one. Its first flit
+reaches the egress FIFO input 10 cycles after the nack, against 8 for a
+rewind that finds its epoch at once.
 
 The record walker reads the record log on behalf of every replaying stream.
 One shared sweep serves every stream that has joined it in one pass, and a
@@ -369,18 +382,39 @@ it is. A read is granted when its macro is free (section 3.2), the kept queue
 (4 entries) has room for the reads in flight, and the link is out of reset. A
 record that has been read is kept, whichever walk read it, when its stream is
 walking and its sequence equals the stream's next sequence, which then
-increments.
+increments. While every packet of a walking stream is acknowledged, its next
+sequence is held at the last assigned sequence plus 1, so the walk keeps no
+acknowledged record, and a packet logged before the replay has ended is kept
+right after the replay's last packet. A kept record whose stream has left
+replay or has every packet acknowledged is dropped at the head of the kept
+queue and never reaches the kept engine.
 
 Record positions carry a wrap bit (11 bits for 1,024 records), so a walk at
 the committed pointer is told apart from a walk at the oldest record of a
-full log. A stream's replay ends in the cycle in which its walk (the sweep,
-when joined) stands at the committed pointer or its last assigned sequence
-equals its acknowledged sequence, no read of that walk is in flight, no walk
-is being set up, and the stream has nothing in the kept queue, in the kept
-engine or in a start packet. The second condition matters when other
+full log. A stream's replay ends in one of two ways, given below.
+
+- At the write position: in the cycle in which its walk (the sweep, when
+  joined) stands at the committed pointer, no read of that walk is in
+  flight, no walk is being set up, and the stream has nothing in the kept
+  queue, in the kept engine or in a start packet.
+- On its acknowledgement: in the cycle in which its last assigned sequence
+  equals its acknowledged sequence and it has no packet in the kept engine
+  or in a start packet, whatever the state of its walk. This holds for a
+  walking stream, for one whose rewind is to be taken again, and for one
+  left in replay without a walk by a link reset.
+
+The end on the acknowledgement does not wait for reads in flight or kept
+records, because these can hold only acknowledged packets, and they are
+dropped. From the cycle after the acknowledgement is applied (cycle 3 of the
+message) no further packet of the stream reaches the kept engine, so only a
+packet whose first flit is issued by then is still sent, and the end
+follows its last flit. The acknowledged packets that the replay has not yet
+sent again are left out (interface document, section *Rewind and replay*).
+A packet of the stream that commits before the end clears the condition, and
+the replay then sends it after its last packet. This end matters when other
 replays fill the kept queue and hold a walk far behind its stream's
-acknowledgement. Both sequences are registers that change at the same edge
-as the committed pointer, so the replay end latched in that cycle never
+acknowledgement. The last assigned sequence takes a packet one edge before
+the committed pointer does, so the replay end latched in that cycle never
 lies past a packet that is not yet acknowledged.
 
 Each stream's timer loads TIMEOUT x (PRESCALE + 1) when the stream becomes
@@ -406,17 +440,23 @@ the retry count, and a timer never expires in a cycle with an advance.
 --------------
 
 When a stream's replay ends, the committed record pointer is latched as its
-replay end, with a valid bit. The new-record engine skips a record of that
-stream that lies before a valid replay end, because the replay has already
-sent it. A record of the stream at or past the end clears the valid bit when
-the engine takes it, and so does the record free pointer when it reaches the
-end. Record indices and replay ends carry the wrap bit, and every comparison
-with a replay end is made in ring distance from the record free pointer,
-never as a plain index comparison. A ring distance from the free pointer is
-only meaningful for a record still in the log, which is why an end that the
-free pointer has reached is cleared. Without that, a stream that idles after
-its replay while other streams turn the log would have its next records
-skipped until a timeout (design review case V2, model counterexample C6).
+replay end, with a valid bit. This is done at each of the ends of section
+2.5, including a link reset, and also when a rewind of a stream that waits
+for its restart ack has resent the restart packet, and when a rewind whose
+lookup found nothing leaves replay with every packet acknowledged. No rewind
+therefore leaves a stream with neither replay nor a valid end. The
+new-record engine skips a record of that stream that lies before a valid
+replay end, because the replay or the rewind has already sent it, or because
+it is acknowledged. A record of the stream at or past the end clears the
+valid bit when the engine takes it, and so does the record free pointer when
+it reaches the end. Record indices and replay ends carry the wrap bit, and
+every comparison with a replay end is made in ring distance from the record
+free pointer, never as a plain index comparison. A ring distance from the
+free pointer is only meaningful for a record still in the log, which is why
+an end that the free pointer has reached is cleared. Without that, a stream
+that idles after its replay while other streams turn the log would have its
+next records skipped until a timeout (design review case V2, model
+counterexample C6).
 
 2.7 Egress arbiter
 ------------------
@@ -634,11 +674,16 @@ returns. The completion port sends, in this order of priority:
 
 While the core-side copy of the link reset is asserted, and for one cycle
 after, every send engine is stopped and cleared, the tag pipeline, the count
-of free FIFO entries and the kept queue are cleared, every walk ends, streams
-without unacknowledged packets leave replay, and the timers are held. On its
-release every stream with unacknowledged packets gets a rewind request,
-which does not count towards RETRY_LIMIT. The new engine and the timers wait
-until these rewinds have been taken.
+of free FIFO entries and the kept queue are cleared, every walk ends, and
+the timers are held. Streams without unacknowledged packets leave replay
+with a replay end (section 2.5), so a record that the replay has sent and
+that still waits in the new-record queue is skipped. Streams with
+unacknowledged packets stay in replay without a walk. On its release every
+stream with unacknowledged packets gets a rewind request, which does not
+count towards RETRY_LIMIT. A stream whose packets are all acknowledged
+before its rewind is taken drops the request and leaves replay by the end on
+the acknowledgement. The new engine and the timers wait until these rewinds
+have been taken.
 
 3 Memories
 ==========
@@ -1937,8 +1982,11 @@ Three cases of ``+test=long_replay`` can also be run alone: ``+test=replay_end``
 (a stream acknowledged while a long rewind of another stream holds its walk
 back, with every flit's ``eg_replay`` checked from then on),
 ``+test=freed_under_walk`` (C4) and ``+test=rewind_full_log`` (C5). The
-sign-off command takes at most 12 runs, so they are not registered on their
-own.
+cases of section 13.6 run alone as ``+test=ack_end`` (from
+``+test=long_replay``), ``+test=rewind_miss`` (``+test=nack``),
+``+test=link_end`` (``+test=link_reset``) and ``+test=restart_end``
+(``+test=core_reset``). The sign-off command takes at most 12 runs, so they
+are not registered on their own.
 
 The bench figures are given below, from ``signoff run --only
 lock,design,bench`` on the RTL of commit 361088d at STREAMS = 8, where all 12
@@ -2119,7 +2167,9 @@ Sections 13.1 to 13.3 are made for a line of a timing report and leave the
 behaviour at the ports cycle for cycle as it was. Section 13.4 is made for a
 failing bench run and changes when a replay ends. Section 13.5 is made for
 the idle power of release 1.0 and adds one link cycle to the egress FIFO
-latency. The figures of 13.1 to
+latency. Section 13.6 is made for bench cases written from the interface's
+replay and ordering rules, and changes when a replay ends and what a rewind
+without a walk leaves behind. The figures of 13.1 to
 13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
@@ -2352,3 +2402,54 @@ Not yet run on the change: the clock tree stage with the branch level, the
 power check, timing, gate-level simulation of the final netlist and
 equivalence.
 
+13.6 Replay end and rewinds without a walk
+------------------------------------------
+
+Reason: bench cases written from the interface's rules (sections *Flit
+stream*, *Acknowledgement rules*, *Rewind and replay* and *Resets*) failed on
+the RTL of commit bef56c8. A replay acknowledged in full went on sending, a
+record kept in the cycle of the replay's end was sent after it beside a new
+packet of its stream, a packet already sent by a rewind or replay was sent
+again as new, a rewind that missed a committing packet stranded it until a
+timeout, and a stream left in replay by a link reset sent nothing once its
+packets were acknowledged (run record F4, ``runs/f2_replay_end_repair.rst``).
+The table gives the changes, all in ``rtb_replay_scheduler.sv``.
+
+==========================================  ==========================================  ==========
+what changed                                reason                                      section
+==========================================  ==========================================  ==========
+the end on the acknowledgement waits only   the walk refilled the kept queue with       2.5
+for the stream's packet in progress, in     acknowledged records, so the replay ran to
+every walk state                            the write position
+records of a fully acknowledged stream are  a record kept in the end's cycle was sent   2.5
+not kept, and kept records of a stream out  after the end, interleaved with a new
+of replay or fully acknowledged are         packet of the stream
+dropped at the queue head
+a rewind of a waiting stream latches a      the restart record left in the new-record   2.5, 2.6
+replay end                                  queue was sent again as new
+a rewind that finds nothing latches a       the records it left in the new-record       2.5, 2.6
+replay end when every packet is             queue were sent again as new, or the
+acknowledged, and is taken again at once    packet missed by the lookup was skipped
+otherwise                                   until a timeout
+a link reset ends the replay of a fully     a record sent by the replay was sent again  2.12
+acknowledged stream with a replay end       as new after the release
+==========================================  ==========================================  ==========
+
+The bench model now fails a replay packet whose first flit reaches the
+egress FIFO input more than 10 cycles after its stream was acknowledged in
+full, reads the restart tag of the core reset for restart packets across a
+link reset, and accepts a first restart packet sent by a release rewind. The
+RTL was run as given below, on STREAMS = 8.
+
+================================  ================================================
+run                               result
+================================  ================================================
+bench                             12 of 12 runs, 16 of 16 items; the new cases
+                                  fail on the RTL of bef56c8 (4 of the 12 runs)
+coverage                          lines 99.44%, branches 98.12%
+================================  ================================================
+
+Not yet run on the change: mutants, synthesis, timing, gate-level
+simulation and equivalence. The new terms feed the kept queue's valid output
+and the rewind candidate's select from registers, and their timing is
+unchecked.

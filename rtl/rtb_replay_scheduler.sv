@@ -777,7 +777,6 @@ module rtb_replay_scheduler
   assign queued_select = setup_lost ? setup_mask : pending_select;
   assign queued_stream = setup_lost ? setup_stream : pending_stream;
 
-
   // Whichever walk read it, a record is kept when it is the next one its own stream needs
   logic [4:0]          walker_stream;
   logic [SEQ_BITS-1:0] walker_expected;

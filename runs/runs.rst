@@ -82,6 +82,7 @@ X10    8         routed    -0.4          -0.0004    .           .         .     
 X10    8         swapped   +15.5         0          +7.0        .         .         0    .           85,166      x10_eco_full_route.rst (flow; sign-off failed lvs, drc)
 X10    8         routed    +15.5         0          +7.0        0         .         0    13,908      85,166      x10_eco_full_route.rst (SIGNOFF PASS)
 X11    8         routed    +15.5         0          +7.0        0         .         0    13,908      85,166      x11_clean_make.rst (SIGNOFF PASS, clean make)
+F4     8         bench     .             .          .           .         .         .    .           .           f2_replay_end_repair.rst
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -112,7 +113,8 @@ TNS of round 2 is the sign-off command's, on its final database), and its
 routed row the command's slack check on round 3's final database, stopped
 after that check (record X10). X11 is one make from a clean clone of
 commit ed025da; its stage databases equal X10's, and its row is the sign-off
-command's (record X11).
+command's (record X11). F4 is a bench and coverage run on the RTL of
+specification section 13.6, with no flow stage.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between
