@@ -2447,9 +2447,14 @@ run                               result
 bench                             12 of 12 runs, 16 of 16 items; the new cases
                                   fail on the RTL of bef56c8 (4 of the 12 runs)
 coverage                          lines 99.44%, branches 98.12%
+mutants                           28 of 30, and 19 of 20 in control logic
 ================================  ================================================
 
-Not yet run on the change: mutants, synthesis, timing, gate-level
-simulation and equivalence. The new terms feed the kept queue's valid output
+The mutant survivors are ``write_arrive`` stuck at 1 in the egress FIFO's
+write branch enable (as in 13.5), the stream match of a kept record stuck
+at 1 in the scheduler's ``stream_busy``, which delays the end at the write
+position while other streams' records are kept, and a term of the epoch
+tracker's ``stay_write`` stuck at 1. Not yet run on the change: synthesis,
+timing, gate-level simulation and equivalence. The new terms feed the kept queue's valid output
 and the rewind candidate's select from registers, and their timing is
 unchecked.

@@ -5,8 +5,9 @@
 F4 Replay end and rewinds without a walk
 ========================================
 
-F4 is the sign-off command's groups ``--only lock,design,bench,coverage -j 4``
-on the RTL and bench of the commit that holds this record, at STREAMS = 8.
+F4 is the sign-off command's groups ``--only
+lock,design,bench,coverage,mutants -j 4`` on the RTL and bench of the commit
+that holds this record, at STREAMS = 8.
 It closes six misses of the interface's replay and ordering rules (interface
 document, sections *Flit stream*, *Rewind and replay* and *Resets*) in the
 replay end and rewind logic of ``rtb_replay_scheduler.sv``. The changes are
@@ -144,6 +145,8 @@ bench items                       16 of 16        16 of 16
 bench runs failing on bef56c8     .               4 of 12
 lines covered                     not run         99.44%
 branches covered                  not run         98.12%
+mutants, all                      not run         28 of 30
+mutants, control logic            not run         19 of 20
 replay_latency_cycles, worst      9               9
 core cycles of the four runs      149,053         191,464
 CPU time of the four runs         4.9 s           6.0 s
@@ -152,7 +155,18 @@ bench simulation time             10.9 s          10.4 s of 40 s
 
 The bench time is the command's ``rtl_simulation_s``, which varies by about
 a second from one run to the next on the shared machine. The CPU time of the
-four changed runs rose by about 1.1 s.
+four changed runs rose by about 1.1 s. The mutant survivors are
+``write_arrive`` stuck at 1 in the egress FIFO (a survivor before), the
+stream match of a kept record stuck at 1 in the scheduler's ``stream_busy``,
+and a term of the epoch tracker's ``stay_write`` stuck at 1 for stream 0::
+
+   note: survivor 2 (all): rtl/rtb_replay_scheduler.sv:886: 'queue_stream[q] == 5'(s)' stuck at 1 in 'queue_valid[q] && queue_stream[q] == 5'(s)', in the logic of u_replay_scheduler.stream_busy
+   note: survivor 10 (all): rtl/rtb_egress_fifo.sv:80: u_egress_fifo.write_arrive stuck at 1 in 'write_arrive || core_reset_seen', in the logic of u_egress_fifo.write_branch_enable
+   note: survivor 90 (control): rtl/rtb_epoch_tracker.sv:133: 'count_q[ENTRY_BITS-1:0] == 3'd0' stuck at 1, in the logic of u_epoch_tracker.g_stream[0].stay_write
+
+The first delays the end at the write position while other streams' records
+are kept. No case shows that as a packet sent with ``eg_replay`` set, now
+that the end on the acknowledgement no longer waits for the kept queue.
 
 5 Not checked
 -------------
@@ -165,7 +179,9 @@ race was not built as a case. No case makes a packet commit between the
 acknowledgement and the end, so the replay of a packet after a gap of
 acknowledged packets, which the model now accepts, has not been seen. A
 rewind that finds nothing still cuts a packet of its stream in progress at
-egress without a replay flit to end the fragment. Mutants, synthesis,
-timing, gate-level simulation and equivalence have not been run on the
-changed RTL, and the Murphi pipeline model has not been run with the new end
-conditions.
+egress without a replay flit to end the fragment. Synthesis, timing,
+gate-level simulation and equivalence have not been run on the changed RTL,
+and the Murphi pipeline model has not been run with the new end conditions.
+The valid output of the kept queue now holds a compare of each stream's
+acknowledged and last assigned sequences, and the rewind candidate's select
+a choice on the lookup result, so their timing is unchecked.
