@@ -47,9 +47,11 @@ found       still queued behind other streams             (highest sent 3)``
 missed      nack below the acknowledged sequence 0 to 5   offset 0: ``stream 2 new packet 2 after
 commit      cycles after the next put is accepted         packet 0 (highest sent 0)``
 release     every stream in replay at a link reset, each  ``stream 2 packet 5 not sent in 300
-after ack   acknowledged right after the release          cycles`` (before the model's check of
-                                                          the end on ack was added; now that check
-                                                          fails first, on stream 0)
+after ack   acknowledged right after the release          cycles`` in the first development
+                                                          build, before the model's check of the
+                                                          end on ack took its final form; in the
+                                                          final bench that check fails first,
+                                                          on stream 0
 ==========  ============================================  ========================================
 
 With every new case in place, 4 of the 12 registered runs fail on bef56c8::
@@ -66,8 +68,8 @@ runs, ahead of the new cases.
 2 Cause and fix
 ---------------
 
-The end on the acknowledgement required the stream to be idle: no read in
-flight by its own walk or the sweep, nothing in the kept queue. The walk kept
+The end on the acknowledgement required the stream to be idle, with no read
+in flight by its own walk or the sweep and nothing in the kept queue. The walk kept
 every record whose sequence was the stream's next one, acknowledged or not,
 so it refilled the kept queue and the replay ran on to the write position.
 The same end did not count reads of another lone walk, although such a read
@@ -91,13 +93,17 @@ in order. A stream left in replay without a walk by a link reset leaves it by
 the end on the acknowledgement when its release rewind is no longer needed.
 ``rtb_epoch_tracker.sv`` and ``rtb_egress_arbiter.sv`` are unchanged.
 
-The model gained three rules. It fails a replay packet whose first flit
-reaches the FIFO input more than 10 cycles after the stream was acknowledged
-in full, bounding the FIFO write from below by the time at the port less
-the FIFO latency and the flits that left just before. It keeps the restart
-tag of the core reset for the restart packets across a link reset, and it
-accepts a first restart packet sent by a release rewind. A nack that leaves
-nothing to resend no longer needs a replay.
+The model changed as listed below.
+
+- It fails a replay packet whose first flit reaches the FIFO input more than
+  10 cycles after its stream was acknowledged in full. The FIFO write is
+  bounded from below by the time at the port less the FIFO latency and the
+  flits that left just before.
+- It keeps the restart tag of the core reset for the restart packets across
+  a link reset, and accepts a first restart packet sent by a release rewind.
+- A nack that leaves nothing to resend no longer needs a replay.
+- A replay packet may follow the replay's previous one after a gap of
+  acknowledged packets.
 
 3 Bench cases
 -------------
@@ -184,4 +190,4 @@ gate-level simulation and equivalence have not been run on the changed RTL,
 and the Murphi pipeline model has not been run with the new end conditions.
 The valid output of the kept queue now holds a compare of each stream's
 acknowledged and last assigned sequences, and the rewind candidate's select
-a choice on the lookup result, so their timing is unchecked.
+a choice on the registered lookup result, so their timing is unchecked.
