@@ -85,6 +85,7 @@ X11    8         routed    +15.5         0          +7.0        0         .     
 L1     8         bench     .             .          .           .         .         .    .           .           f3_rewind_latency.rst (RTL change, function groups)
 F4     8         bench     .             .          .           .         .         .    .           .           f4_bank_writes.rst (RTL of the payload bank change)
 F5     8         bench     .             .          .           .         .         .    .           .           f5_combiner_slot.rst (bench, coverage, mutants)
+F6     8         bench     .             .          .           .         .         .    .           .           f6_replay_end_repair.rst (bench, coverage, mutants)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -118,8 +119,9 @@ commit ed025da; its stage databases equal X10's, and its row is the sign-off
 command's (record X11). L1 ran only the function groups of the sign-off
 command on a change of the egress arbiter, F4 ran the bench and coverage
 groups alone on a change of the payload banks, and F5 ran the bench,
-coverage and mutant groups on the combiner's slot hand-over. No layout holds
-any of the three.
+coverage and mutant groups on the combiner's slot hand-over, and F6 the
+same groups on the replay end and rewind repairs. No layout holds any of the
+four.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between
