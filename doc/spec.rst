@@ -250,9 +250,8 @@ stays in its entry.
 ==========================================  ==================================
 condition                                   reason
 ==========================================  ==================================
-the bank of the flit has a free write       no write is lost at a bank
-buffer entry besides the one that a write   (section 3.1)
-to it on the bus may take
+the bank's write buffer is free at the next  no write is lost at a bank
+edge                                        (section 3.1)
 the stream's epoch table has a free entry   at most 8 epochs per stream
 when the commit opens an epoch
 the new-record queue holds fewer than 13    room for the records in flight
@@ -747,36 +746,35 @@ flit bits 127:0 and ``u_sram_hi`` bits 255:128, in the instance
 ``u_payload_log.g_bank[b].u_bank``. Consecutive flits fall into consecutive
 banks, so a packet's writes and reads spread over the banks.
 
-Each bank has a read address register, loaded in the issue cycle, a write
-buffer of two entries and a 256-bit read register. The macros are
+Each bank has a read address register, loaded in the issue cycle, a
+one-entry write buffer and a 256-bit read register. The macros are
 single-port, and a read and a write that meet on one bank are resolved as
 follows:
 
 - in a cycle with a read, the macros read, and a write arriving on the bus
-  goes into a free buffer entry,
-- in a cycle without a read, the older buffer entry is written to the macros
-  and a new write goes into a free entry, or with the buffer empty a new
-  write goes straight to the macros,
-- a read of a row in the buffer, or of the row written in the same cycle,
-  takes its data from that entry in the next cycle.
+  goes into the buffer,
+- in a cycle without a read, a full buffer is written to the macros and a new
+  write takes its place, or else a new write goes straight to the macros,
+- a read of the row in the buffer, or of the row written in the same cycle,
+  takes its data from the buffer in the next cycle.
 
-The combiner sends a write to a bank only when the bank's entries in use and
-the write to that bank on the bus come to at most one. The write on the bus
-then takes at most one entry, and the new write finds the other free whatever
-the bank reads in between, so no write is lost and no read waits. The rule
-reads only registers of the bank and of the write bus. Whether the bank
-reads in the next cycle is known only at the arbiter's issue register, on
-the east side, too late for the combiner's commit.
+The bank's write ready is the inverse of the buffer's next state, which is
+formed from the read address register's valid bit, the buffer flag and the
+write on the bus, all registers. The buffer is full at the next edge only
+when a read meets a write, or a full buffer, in the present cycle. Whether
+the bank reads in the next cycle is known only at the arbiter's issue
+register, on the east side, too late for the combiner's commit, so a write
+is sent only to a bank whose buffer will be free whatever it reads. No write
+is lost and no read waits.
 
-The second entry is there for the head flit, which is written in the cycle
-after the packet's last beat. The next write falls 8 flits on, in the same
-bank, after a 7-flit packet (the next packet's second beat) and after an
-8-flit packet followed by a one-flit packet. The bank takes both writes in
-consecutive cycles. A write can be held back only after the bank has been
-read in consecutive cycles, which the new engine alone never does, because
-it reads the log's flits in order. The kit's model drives ``rd_out``
-unknown in every cycle without a read, so the read register is loaded only
-in the cycle after a macro read.
+A bank therefore takes writes in consecutive cycles unless a read comes
+between. This matters for the head flit, which is written in the cycle after
+the packet's last beat: the next write falls 8 flits on, in the same bank,
+after a 7-flit packet and after an 8-flit packet followed by a one-flit
+packet. A write waits one cycle only where the bank's previous write met a
+read of the bank. The kit's model drives ``rd_out`` unknown in every cycle
+without a read, so the read register is loaded only in the cycle after a
+macro read.
 
 3.2 Record log
 --------------
@@ -1193,11 +1191,11 @@ test enable from ``scan_en``) at two levels. This section gives the leaf
 gates, and section 7.5 the branch gates above them. Each leaf gate's
 enable combines the unit, stream and bank conditions of its register group,
 and the gate is placed with its group, so every gated branch has the same
-depth. The RTL has 313 gates at STREAMS = 8. Every register group that is
+depth. The RTL has 306 gates at STREAMS = 8. Every register group that is
 loaded only now and then has its own gate:
 
-- each bank's address register, each write buffer entry, the read register
-  and both macro clocks, each record macro, the record write register, each free prefetch
+- each bank's address register, write buffer, read register and both macro
+  clocks, each record macro, the record write register, each free prefetch
   entry, the walker read register and the east register,
 - every egress FIFO entry and the egress output data register,
 - the combiner's input stage, write bus and head flit, each stream's slot
@@ -1359,9 +1357,8 @@ W8      ``u_completion``            error queue, failure flags,       ``cpl_vali
                                     opening (4 leaf gates)            ``accept_enable`` is low
 B0-B7   ``u_payload_log``           address register, write buffer,   ``read_valid_q``,           ``u_combiner.write_valid``,
         ``.g_bank[b].u_bank``       both macro clocks, read register  ``read_pending_q``,         ``u_egress_arbiter``
-        ``.u_branch_gate``          (6 leaf gates), buffer entry      ``read_valid`` or           ``.read_issue``
-                                    flags and pointers,               ``buffer_used``
-                                    ``buffer_hit_q``
+        ``.u_branch_gate``          (5 leaf gates), ``buffer_full``,  ``read_valid`` or           ``.read_issue``
+                                    ``buffer_hit_q``                  ``buffer_full``
 B8      ``u_payload_log``           east register (1 leaf gate),      ``read_valid``              ``read_valid`` of the eight
         ``.u_branch_b8``            ``read_valid``                                                banks
 R       ``u_record_log``            write register, four macro        ``write_valid_q``, a        the W2 flag,
@@ -1410,7 +1407,7 @@ L1      ``u_egress_fifo``           read half on link_clk:            none      
                                     gate)
 ======  ==========================  ================================  ==========================  ===========================
 
-The regions hold all 314 leaf gates. ``fail_event`` is a register in S1, set
+The regions hold all 306 leaf gates. ``fail_event`` is a register in S1, set
 for one cycle at the edge at which a stream fails. ``unacked_any`` is loaded
 at every edge with the OR of the next values of ``unacked`` over the streams
 that have not failed, because a failed stream keeps unacknowledged packets
@@ -2281,11 +2278,11 @@ failing bench run and changes when a replay ends. Section 13.5 is made for
 the idle power of release 1.0 and adds one link cycle to the egress FIFO
 latency. Section 13.6 is made for failing bench cases and changes which
 flits of a rewound stream enter the egress FIFO. Section 13.7 is made for
-the throughput requirement and adds a second write buffer entry to each
-payload bank. Section 13.8 is made for the ingress rate of small puts and
-replaces the flush choice of 13.2. Section 13.9 is made for bench cases
-written from the interface's replay and ordering rules, and changes when a
-replay ends and what a rewind without a walk leaves behind. The figures of 13.1 to
+the throughput requirement and changes when a payload bank takes a write.
+Section 13.8 is made for the ingress rate of small puts and replaces the
+flush choice of 13.2. Section 13.9 is made for bench cases written from the
+interface's replay and ordering rules, and changes when a replay ends and
+what a rewind without a walk leaves behind. The figures of 13.1 to
 13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
@@ -2564,24 +2561,24 @@ flit's write is followed by one to the same bank after a 7-flit packet and
 after an 8-flit packet with a one-flit packet behind it. Each such pair cost
 two ingress cycles (run record F4, ``runs/f4_bank_writes.rst``).
 
-Change: each bank's write buffer has two entries, and a bank takes a write
-while its entries in use and the write to it on the bus come to at most one
+Change: a bank's write ready is taken from its buffer's next state, so that
+a write is refused only where the buffer will be full at the next edge
 (section 3.1). The read path, its stages and the replay latency are as they
 were. The table gives the change.
 
 ======  =================================  ====================================  ==============================
 change  RTL                                what changed                          reason
 ======  =================================  ====================================  ==============================
-F4      ``rtb_payload_bank.sv``,           second write buffer entry, drained    7-beat puts ran at 0.778 and
-        ``rtb_payload_log.sv``             oldest first, and the bank's write    alternating 1 and 8 or 2 and 7
-                                           ready formed from the entries in use  beats at 0.818 beats per cycle
-                                           and the write on the bus
+F4      ``rtb_payload_bank.sv``,           write ready from the buffer's next    7-beat puts ran at 0.778 and
+        ``rtb_payload_log.sv``             state, formed in the bank from its    alternating 1 and 8 or 2 and 7
+                                           read valid bit, buffer flag and the   beats at 0.818 beats per cycle
+                                           write on the bus
 ======  =================================  ====================================  ==============================
 
-The second entry adds 2,160 flip-flops, 8 leaf gates and about 4,100
-two-input multiplexers to the payload log in a generic synthesis of the unit
-alone (Yosys ``read_slang`` and ``synth``), which takes it from 13,611 to
-20,485 cells. The layout has not been run on the change.
+The bank keeps one buffer entry, and the change adds no register. An
+assertion in each bank checks that a read never meets a full buffer and a
+write together. With the write ready held at 1 it fails in the nack, timeout
+and second stress runs.
 
 13.8 Combiner slot hand-over
 ----------------------------

@@ -56,14 +56,28 @@ of p in the cycle after the head. The commit or the body beat waited, and
 each such pair cost two ingress cycles: 7 beats in 9 cycles for 7-beat puts,
 9 in 11 for the pairs 1 and 8 and 2 and 7.
 
-Each bank now has two buffer entries, drained oldest first in cycles without
-a read, and a bank takes a write while its entries in use and the write to
-it on the bus come to at most one (specification 3.1). The write on the bus
-takes at most one entry, so the new write always finds a free one, whatever
-the bank reads meanwhile. The flags that the rule reads are registers, so
-the ready cone keeps its depth, and the read path keeps its stages. An
-assertion in ``rtb_payload_bank`` checks that a load never meets a full
-buffer. ``rtb_combiner.sv`` and the other units are unchanged.
+The refusal was stricter than the buffer needs. A write is lost only where
+a read meets a full buffer and a write in one cycle, and whether the buffer
+is full at the next edge is known from registers: the read address
+register's valid bit, the buffer flag and the write on the bus. The bank's
+write ready is now the inverse of that next state (specification 3.1). A
+write to a bank whose previous write went straight to the macros is taken in
+the next cycle, and a write waits one cycle only where the previous write
+met a read of the bank. The ready cone reads the same registers as before,
+the read path keeps its stages, and no register is added. An assertion in
+``rtb_payload_bank`` checks that a read never meets a full buffer and a
+write together. With the write ready held at 1 in a scratch copy it failed
+in the nack, timeout and second stress runs::
+
+   %Error: rtb_payload_bank.sv:128: Assertion failed in cholet_rtb_tb.dut.u_payload_log.g_bank[1].u_bank: 'assert' failed.
+
+The first mend (commit 77a1416) gave each bank a second buffer entry and
+took a write while the entries in use and the write on the bus came to at
+most one. It gave the same phase figures, but added 2,160 flip-flops and
+about 4,100 multiplexers to the payload log, and a trial placement of it
+with the combiner's change of specification 13.8 (flow to global placement
+at 8 threads) gave 91,763 placed cells against 78,992 on bef56c8. It was
+replaced by the present rule before any layout.
 
 The nack run then failed on the mended RTL with ``BENCH FAIL stream 4 nack
 of packet 155 produced no replay (at 21024.501 ns)``. The stream was
