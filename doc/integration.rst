@@ -22,7 +22,12 @@ X10). Run X11, one ``make signoff`` from a clean checkout of commit
 ed025da, rebuilt every stage database of X10 byte for byte and gave SIGNOFF
 PASS with the same figures (record X11). Release 1.0 (commit
 397ff4c, run V1) is the latest release and is not signed off. The hand-off
-views in ``views/`` are X10's.
+views in ``views/`` are X10's. X10 and X11 laid out the RTL of commit
+ed025da. The RTL has since been repaired in its replay end, rewinds, payload
+bank writes and combiner (specification, sections 13.6 to 13.9), and the
+layout of the repaired RTL is not complete, so the figures and views of this
+datasheet are those of the earlier RTL. Its ports, clocks, resets and pin
+placement are unchanged.
 
 1 Outline and layers
 ====================

@@ -91,11 +91,13 @@ the change.
 3 Figures
 ---------
 
-The table gives the phase figures of the workload run before (RTL of
-bef56c8) and after (this commit), both with the new bench.
+The table gives the phase figures of the workload run on the RTL of
+bef56c8 and on that of commit 5c3a6ff, which holds the present bank rule with
+the combiner's slot hand-over (specification 13.8) and the replay repairs
+(13.6, 13.9), both with the new bench. Every figure after is 100.000.
 
 ================================  ==========  ==========
-figure                            bef56c8     F4
+figure                            bef56c8     5c3a6ff
 ================================  ==========  ==========
 throughput_workload_pct           100.000     100.000
 throughput_len1_pct to len6_pct   100.000     100.000
@@ -108,63 +110,47 @@ throughput_alt4_5_pct             100.000     100.000
 throughput_mixed_pct              95.750      100.000
 throughput_small_pct              100.000     100.000
 throughput_small_ordered_pct      100.000     100.000
-throughput_small_scattered_pct    72.750      72.750
-throughput_pct                    72.750      72.750
+throughput_small_scattered_pct    72.750      100.000
+throughput_pct                    72.750      100.000
 ================================  ==========  ==========
 
-The next table gives the function groups. The coverage figures before are
-with the bench of bef56c8, and the mutant figures before are run record
-B4's, not run again. The coverage and mutant figures after come from runs
-in which the workload run's bar was set to 70 in the working copy, because
-these groups take no failing run. That setting was not committed.
+The function groups of the sign-off command (``make function THREADS=3``)
+on 5c3a6ff gave the figures below. The coverage figures before are with the
+bench of bef56c8, and the mutant figures before are run record B4's.
 
 ================================  ====================  ==========================
-figure                            bef56c8               F4
+figure                            bef56c8               5c3a6ff
 ================================  ====================  ==========================
-bench items                       16 of 16, and 15 of   15 of 16, workload fails
-                                  16 with the new       on small_scattered
+bench items                       16 of 16, and 15 of   16 of 16
+                                  16 with the new
                                   bench
-lines covered                     99.31% (1,588 of      99.44% (1,610 of 1,619)
+lines covered                     99.31% (1,588 of      99.45% (1,618 of 1,627)
                                   1,599)
-branches covered                  97.88% (461 of 471)   98.10% (465 of 474)
-mutants, all                      28 of 30 (B4)         28 of 30
-mutants, control logic            20 of 20 (B4)         19 of 20
-replay_latency_cycles, worst      9                     9
-bench simulation time             9.5 s of 40 s         11.1 to 14.8 s of 40 s
+branches covered                  97.88% (461 of 471)   98.14% (476 of 485)
+mutants, all                      28 of 30 (B4)         29 of 30 (survivor 10)
+mutants, control logic            20 of 20 (B4)         20 of 20
+replay_latency_cycles, worst      9                     8
 ================================  ====================  ==========================
 
-The bench time is the command's ``rtl_simulation_s`` over four runs on a
-shared machine. The workload run alone takes 3.0 to 3.3 s, against 0.5 to
-0.6 s before.
-
-A trial bench, not kept, ran 12 phases of random lengths 1 to 8, random
-mixes of each pair, and the mixed traffic with random streams, at seeds 1
-and 2. On bef56c8 they measured 93.45 to 97.25, 81.6 to 90.5 (1 and 8, 2
-and 7) and 95.6 to 96.1. On the mended RTL every one measured 100.000.
+The 12 runs took 15.1 s together on 5c3a6ff, run one after another from the
+command's own command files, against about 9.3 s on bef56c8 and the bar of
+40 s. The workload run alone takes 3.0 s.
 
 4 Not checked
 -------------
 
-``small_scattered`` stays at 72.750 and fails the run. It comes from the
-combiner's slot wait of specification 2.3, not from the payload log, so the
-run passes only once that is mended as well.
-
 The pairs 3 and 6 and 4 and 5 measure 100.000 on both RTLs here. On
 bef56c8 they lose cycles only when a head flit's write meets a read of its
-bank and a write to that bank follows two cycles later, which the strict
-alternation of this bench does not produce. The mend removes that case as
-well, since the later write then finds a free entry, but no bench phase shows
-it.
+bank, which the strict alternation of this bench does not produce, so no
+phase shows that case being mended.
 
-A probe copy of the RTL, not kept, counted the bank buffer's use over all 12
-runs. No read took its data from a buffer entry, on either RTL, and both
-entries were in use in one cycle of the nack run. The read hit path and the
-second entry's drain are therefore barely exercised by the bench. Two of the
-three mutant survivors come from this. ``hit_entry`` inverted in bank 2
-changes only the buffer hit path. ``write_ready[flit[2:0]]`` stuck at 1 in
-the combiner's ``commit_ok`` drops the bank's refusal, which with two
-entries needs a bank read in many consecutive cycles while writes to it
-arrive, and no run makes that. The third, ``write_arrive`` stuck at 1 in the
-egress FIFO's branch enable, survived B4 as well. Gate-level simulation,
-equivalence, synthesis in the flow, layout and timing have not been run on
-the change. The Murphi pipeline model still has one buffer entry per bank.
+A write still waits one cycle where the bank's previous write met a read of
+the bank and the next write goes to the same bank. The phases run without
+replays and did not lose a cycle to it. With replays in progress the read
+pattern is irregular, and no bench figure measures the rate then. The
+assertion's failures with the ready held at 1 show that the case occurs in
+the nack, timeout and stress runs.
+
+Gate-level simulation, equivalence and timing of the change come with the
+layout of the repaired RTL (record X12). The Murphi pipeline model has not
+been run with the change.
