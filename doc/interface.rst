@@ -369,8 +369,8 @@ other streams keep sending. Packets of the stream that are logged during the
 replay are sent by the replay too. A nack that arrives during a replay of its
 stream starts the replay again.
 
-If the stream has a packet partly sent when it is rewound, the rest of that
-packet is not sent. The replay's first flit, which has ``eg_sop`` set, ends
+If the stream has a packet partly sent when it is rewound, the flits of it
+already read from the payload log still leave, and the rest is not sent. The replay's first flit, which has ``eg_sop`` set, ends
 the fragment. A rewind that finds every packet acknowledged sends nothing
 again. A packet that it cuts short is ended by the stream's next packet. The
 receiver discards a fragment.

@@ -138,9 +138,12 @@ u_core_reset_sync,  rtb_reset_sync        reset synchronizers             .     
 u_link_reset_sync
 ==================  ====================  ==============================  ======  ======  =====
 
-The restart tag was added after this count and has 72 flip-flops by its
-register list. The gates column counts the leaf clock gates, 304 in all
-(section 7.3). The 34 branch gates of section 7.5 came in after the count.
+The count is of the RTL before the changes of sections 13.5 to 13.9, and
+section 10 divides the present RTL's synthesized netlist by unit. The
+restart tag was added after this count and has 72 flip-flops by its
+register list. The gates column counts the leaf clock gates of that RTL.
+The present RTL has 306 leaf gates (section 7.3) and the 34 branch gates of
+section 7.5.
 
 2.2 Ingress
 -----------
@@ -1935,8 +1938,8 @@ adds 2,593 (2,133 of them buffers of the fanout cap), scan stitching 28,
 the clock gate copies 1,372, the tree 584, setup repair 24, hold repair
 1,189 and the repair at global route 427.
 
-The table below divides N1's synthesized netlist (the frozen RTL at
-STREAMS = 8) by unit. The netlist is flat, so a cell is counted in the unit
+The table below divides X12's synthesized netlist (the RTL of commit
+5c3a6ff at STREAMS = 8) by unit. The netlist is flat, so a cell is counted in the unit
 named at the start of its instance name, or else of the net that it drives.
 ABC's gates and buffers carry neither, and each is counted in the unit of
 the nearest named cell in its fanout. The logic column holds every cell

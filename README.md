@@ -116,8 +116,12 @@ taps stay out of the rows since X2. The idle power limit, missed in V1 at
 
 The RTL was frozen at commit 486ddf7. The changes since, each with its
 reason, are listed in the specification, section 13: the replay end rule
-(a failing bench run) and the register-fed clock-gate enables and flush
-choice (the timing report of N1).
+(a failing bench run), the register-fed clock-gate enables and flush
+choice (the timing report of N1), the gating above the leaves (idle power),
+and the repairs after X11: the rewind latency of a second rewind, the
+payload bank's write ready, the combiner's slot hand-over, and the replay
+end and rewinds without a walk (bench cases written from the interface and
+the throughput requirement, records L1, F4, F5 and F6).
 
 ## Hand-off views
 
