@@ -253,8 +253,8 @@ stays in its entry.
 ==========================================  ==================================
 condition                                   reason
 ==========================================  ==================================
-the bank's write buffer is free at the next  no write is lost at a bank
-edge                                        (section 3.1)
+the bank's buffer is free at the next edge  no write is lost at a bank
+                                            (section 3.1)
 the stream's epoch table has a free entry   at most 8 epochs per stream
 when the commit opens an epoch
 the new-record queue holds fewer than 13    room for the records in flight

@@ -24,35 +24,35 @@ its first failure, so the lines of cases that follow another case in the
 same run come from a development build of the same tasks with a case
 selector.
 
-==========  ============================================  ========================================
-fault       case                                          first failure on bef56c8
-==========  ============================================  ========================================
-end on ack  24 packets of one epoch acknowledged as the   ``stream 1 replay sends packet 6 18 core
-            replay's first flit reaches the port          cycles after every packet was
-                                                          acknowledged``
-end on ack  4 packets, a new packet 11 cycles after the   ``stream 1 packet 5 logged 11 cycles
-            ack                                           after its replay was acknowledged in
-                                                          full is first sent with eg_replay set``
-kept at     sweep and a lone walk that reads the joined   offset 15 of 40: ``stream 1 replays
-the end     stream's next packet, ack at 40 offsets       from packet 2 with no nack, link reset
-                                                          or timeout expected``, then ``stream 1
-                                                          flit without a start flit``
-restart     core reset with egress held, link reset 9     ``stream 3 restart packet sent twice
-rewind      to 30 cycles after its release (6 resets)     without a replay``
-link reset  lone walk held in replay by a sweep, its      ``stream 2 new packet 2 after packet 2
-            packet sent and acknowledged as a link reset  (highest sent 2)``
-            begins
-nothing     ack of 3, then a nack of 2 below it, with 3   ``stream 1 new packet 3 after packet 3
-found       still queued behind other streams             (highest sent 3)``
-missed      nack below the acknowledged sequence 0 to 5   offset 0: ``stream 2 new packet 2 after
-commit      cycles after the next put is accepted         packet 0 (highest sent 0)``
-release     every stream in replay at a link reset, each  ``stream 2 packet 5 not sent in 300
-after ack   acknowledged right after the release          cycles`` in the first development
-                                                          build, before the model's check of the
-                                                          end on ack took its final form; in the
-                                                          final bench that check fails first,
-                                                          on stream 0
-==========  ============================================  ========================================
+================  ============================================  ========================================
+fault             case                                          first failure on bef56c8
+================  ============================================  ========================================
+end on ack        24 packets of one epoch acknowledged as the   ``stream 1 replay sends packet 6 18 core
+                  replay's first flit reaches the port          cycles after every packet was
+                                                                acknowledged``
+end on ack        4 packets, a new packet 11 cycles after the   ``stream 1 packet 5 logged 11 cycles
+                  ack                                           after its replay was acknowledged in
+                                                                full is first sent with eg_replay set``
+kept at the end   sweep and a lone walk that reads the joined   offset 15 of 40: ``stream 1 replays
+                  stream's next packet, ack at 40 offsets       from packet 2 with no nack, link reset
+                                                                or timeout expected``, then ``stream 1
+                                                                flit without a start flit``
+restart rewind    core reset with egress held, link reset 9     ``stream 3 restart packet sent twice
+                  to 30 cycles after its release (6 resets)     without a replay``
+link reset        lone walk held in replay by a sweep, its      ``stream 2 new packet 2 after packet 2
+                  packet sent and acknowledged as a link reset  (highest sent 2)``
+                  begins
+nothing found     ack of 3, then a nack of 2 below it, with 3   ``stream 1 new packet 3 after packet 3
+                  still queued behind other streams             (highest sent 3)``
+missed commit     nack below the acknowledged sequence 0 to 5   offset 0: ``stream 2 new packet 2 after
+                  cycles after the next put is accepted         packet 0 (highest sent 0)``
+ack at release    every stream in replay at a link reset, each  ``stream 2 packet 5 not sent in 300
+                  acknowledged right after the release          cycles`` in the first development
+                                                                build, before the model's check of the
+                                                                end on ack took its final form; in the
+                                                                final bench that check fails first,
+                                                                on stream 0
+================  ============================================  ========================================
 
 With every new case in place, 4 of the 12 registered runs fail on bef56c8::
 

@@ -86,6 +86,11 @@ L1     8         bench     .             .          .           .         .     
 F4     8         bench     .             .          .           .         .         .    .           .           f4_bank_writes.rst (RTL of the payload bank change)
 F5     8         bench     .             .          .           .         .         .    .           .           f5_combiner_slot.rst (bench, coverage, mutants)
 F6     8         bench     .             .          .           .         .         .    .           .           f6_replay_end_repair.rst (bench, coverage, mutants)
+B      8         cts       +0.8          .          -6.3        .         .         .    .           83,789      x12_repaired_rtl.rst (bef56c8, for comparison)
+B      8         grt       -49.0         .          +9.6        0         .         .    .           84,674      x12_repaired_rtl.rst (bef56c8, for comparison)
+X12    8         placed    +1.7          0          +11.7       0         54.0%     .    13,193      81,942      x12_repaired_rtl.rst
+X12    8         cts       -5.8          .          -19.9       .         .         .    .           87,812      x12_repaired_rtl.rst
+X12    8         grt       -197.1        .          .           0         .         .    .           .           x12_repaired_rtl.rst (stage not finished)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -121,7 +126,9 @@ command on a change of the egress arbiter, F4 ran the bench and coverage
 groups alone on a change of the payload banks, and F5 ran the bench,
 coverage and mutant groups on the combiner's slot hand-over, and F6 the
 same groups on the replay end and rewind repairs. No layout holds any of the
-four.
+four. X12 is the layout of the repaired RTL (commit 5c3a6ff), and B the same
+stages on bef56c8, whose RTL is X11's; X12's grt row is its global route
+repair's last line in the stage log, since the stage had not ended.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

@@ -9,58 +9,68 @@ packet of its oldest unsatisfied fence epoch, while the other streams keep
 sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 1.0 GHz on both clocks, with about 77,000 placed cells at STREAMS = 8.
 
-**Status.** The design is signed off. Run X11
+**Status.** The RTL at this commit is not signed off. Run X11
 (`runs/x11_clean_make.rst`), one `make signoff` with `--record` from a
-clean clone of commit ed025da at 12 threads, gave **`SIGNOFF PASS
-cholet_rtb: 29 passed; not applicable: frozen, antenna, levels, faults,
-record`**, and every own check of the project passed in the same make
-(scan-shift, reset-check, power-check, layout-report, gds-layers,
-view-check and their six self-tests). Every stage database of X11 equals
-that of run X10 (`runs/x10_eco_full_route.rst`), which first closed the
-design as a continuation of an earlier build. The release bars
-(`signoff run --release`) on X11's build have no result on record yet, so
-the latest release is still release 1.0 (commit 397ff4c), which is not
-signed off (run V1).
+clean clone of commit ed025da, gave **`SIGNOFF PASS cholet_rtb: 29 passed;
+not applicable: frozen, antenna, levels, faults, record`** with every own
+check passing. Bench cases written since from the interface and the
+throughput requirement showed that ed025da's RTL breaks the interface's
+replay and ordering rules in six ways, exceeds the replay latency bound
+when a second rewind follows a nack (13 cycles), and takes some legal
+traffic below one flit per cycle (72.75% at worst, scattered small puts).
+The RTL has been repaired (specification, sections 13.6 to 13.9; records
+L1, F4, F5 and F6), and `make function` on commit 5c3a6ff passes the bench,
+coverage and mutant groups with 100.0% throughput in every phase. Its
+layout, run X12 (`runs/x12_repaired_rtl.rst`), one `make signoff` from a
+clean clone of 5c3a6ff at 12 threads, had finished placement and the
+clock tree stage and was in the global route stage when this commit was
+made. Its setup at SS was -5.8 ps after the tree stage and -197.1 ps after
+the global route's repair, where the same stages on X11's RTL gave +0.8 and
+-49.0 ps. Its clock tree came out later and more spread than that of X11's
+RTL, and the worst paths after the tree stage miss by clock skew (record
+X12). It has no sign-off verdict. The latest release is release 1.0
+(commit 397ff4c), which is not signed off (run V1).
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
 
-The routed design of run X10, which X11 rebuilt identically: the payload banks as
-face-to-face macro pairs in the north and south rows, the record log at the
+The routed design of run X10, which X11 rebuilt identically, of the RTL
+before the repairs: the payload banks as face-to-face macro pairs in the north and south rows, the record log at the
 east end of the north row, and the logic in the central strip and the west
 and east regions (the final stage's own picture, scaled by
 `scripts/layout_picture.py`).
 
 ## Targets and results
 
-The table gives each target of the specification with the figure of
-release 1.0's run V1 (commit 397ff4c, `make signoff` from a clean checkout,
-`SIGNOFF FAIL`, record `runs/v1_release_run.rst`) and that of run X11
-(commit ed025da, `make signoff` from a clean checkout, `SIGNOFF PASS`,
-record `runs/x11_clean_make.rst`). X11's sign-off and own-check figures
-equal those of run X10 (record `runs/x10_eco_full_route.rst`) except the
-mutant count. `runs/signoff.csv` holds the figures as the command wrote
-them with `--record` in X11, equal to X10's.
+The table gives each target of the specification with the figure of run
+X11 (commit ed025da, the RTL before the repairs, `make signoff` from a clean
+checkout, `SIGNOFF PASS`, record `runs/x11_clean_make.rst`) and that of the
+present RTL: the function groups of `make function` on commit 5c3a6ff
+(record F4, section 3) and the layout stages of run X12 that have finished
+(record X12). X11's sign-off and own-check figures equal those of run X10
+(record `runs/x10_eco_full_route.rst`) except the mutant count.
+`runs/signoff.csv` holds the figures as the command wrote them with
+`--record` in X11. Release 1.0's figures are in record V1.
 
-| target | specification | measured in V1 (release 1.0) | measured in X11 |
+| target | specification | X11 (ed025da, before the repairs) | present RTL (5c3a6ff; layout X12, unfinished) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | -64.4 ps, 208 endpoints, TNS -2.32 ns | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps |
-| hold at SS, TT and FF | slack >= 0 | +19.5 ps at SS; -22.2 ps at TT, -40.4 ps at FF (5 endpoints), both modes | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes |
-| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 152.4 ps at SS (17 of 419 over); link_clk 65.0 ps (27 of 276 over) | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) |
-| clock pin slew at TT | at most 60 ps | 88.8 ps, 56 pins | 55.8 ps, 0 of 19,244 pins over |
-| slew and capacitance | Liberty's limits | slew over the limit on 59 pins at SS, worst 0.441 ns | no pin over either limit at SS, TT or FF |
-| SLVT share | at most 32% | 7.8% of the logic cells (layout-report) | 8.2%, 7,026 of 85,166 logic cells (layout-report) |
-| idle power, clock network included | at most 15% of full load | 23.03% at TT, final netlist, extracted (power-check misses) | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) |
-| static IR drop per rail | at most 3% | VDD 2.19%, VSS 2.22% (`runs/ir_report_v1.rst`) | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) |
-| register state equal to the RTL | rtl check | 19,280 of 19,290 registers proved, 10 on random cycles; pass | 10 of 60,703 compare points on 20,000 random cycles, the rest proved; pass |
-| replay latency, nack to FIFO input | at most 10 core cycles | 9 (worst over the bench runs) | 9 |
-| throughput, in and out | one flit per core cycle (99.9%) | 100.0% (workload and four-stream runs) | 100.0% |
-| starting utilization | 52% | 52.4% at floorplan, 54.4% routed | 55.0% routed (standard cells and macros over the core) |
-| outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as V1 |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 82,617 placed cells, 20 macros; 75,747 synthesized | 85,166 placed cells, 20 macros; 76,215 synthesized |
-| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | as V1 (routing, gds-layers) |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,068,658 µm of signal wire | drc, lvs and routing pass; 1,073,664 µm of signal wire |
-| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.23%, branches 98.04%; mutants 30 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic |
-| hand-off views | view check within 20 ps | misses at SS: in_ setup 28.6 ps and eg_ setup 25.8 ps from flat timing; FF within 13.2 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | after the tree stage -5.8 ps; after the global route's repair -197.1 ps, against +0.8 and -49.0 ps for X11's RTL in the same stages (record X12); not yet routed |
+| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | after the tree stage -19.9 ps, the worst of SS, TT and FF (X12); not yet routed |
+| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | after the tree stage, on placement parasitics: core_clk 38.3, 29.4 and 26.2 ps (0 of 422 over); link_clk 32.1, 19.6 and 11.6 ps (0 of 282 over) |
+| clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | after the tree stage: 88.7 ps, 82 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
+| slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | not yet measured |
+| SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | 6.1% placed, before the tree (X12) |
+| idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) | not yet measured |
+| static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | not yet measured |
+| register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved; pass | not yet measured |
+| replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | 8 (worst over the bench runs) |
+| throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | 100.0% in every phase of specification 11.2 |
+| starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.0% placed, before the tree (X12) |
+| outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 78,367 synthesized; 87,812 placed after the tree stage (X12) |
+| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | not yet measured |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | not yet measured |
+| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic | 12 runs pass; lines 99.45%, branches 98.14%; mutants 29 of 30 (survivor 10), 20 of 20 in control logic |
+| hand-off views | view check within 20 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) | not yet measured; `views/` holds X10's |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
 about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
@@ -68,28 +78,52 @@ about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
 
 ## Closed and open
 
-Closed in X11, by the sign-off command: every check it makes, with frozen
-not applicable (nothing is frozen), antenna not applicable (the kit has no
-antenna rules) and levels not applicable (no hardened sub-block).
-`signoff/pending` has no row. Closed by the own checks in the same make:
-scan shift, reset, idle power, SLVT share and utilization, the metal stack
-in the GDS, and the hand-off views.
+Closed in X11, by the sign-off command, on the RTL before the repairs: every
+check it makes, with frozen not applicable (nothing is frozen), antenna not
+applicable (the kit has no antenna rules) and levels not applicable (no
+hardened sub-block), and by the own checks in the same make: scan shift,
+reset, idle power, SLVT share and utilization, the metal stack in the GDS,
+and the hand-off views. None of these has been run on the present RTL's
+layout yet.
 
 Open:
 
-- a release from X11's build (see Status);
-- mutants 10 and 12 survive: each holds a branch gate open at idle (the
-  egress FIFO's write half, payload bank 6) and changes only power, which
-  no bench check can see through the ports (record B4); the idle assertion
-  of specification 7.5.9 catches both with assertions on, and mutant runs
-  leave assertions out;
-- link_clk's mean insertion is 541 ps at SS against the 430 ps target of
-  specification 7.5.7 (core_clk 599 ps against 600 ps); the port skew
-  limit is met on both clocks;
-- the combiner's slot gate enables are about 20 levels deep; in X10 they
-  meet setup at SS by 20.9 ps (`g_slot[5].u_control_gate`), so the rule of
-  specification 7.5.7 that registers a failing leaf enable one cycle ahead
-  has not been applied to them;
+- the layout of the present RTL: run X12 has not finished (see Status), so
+  the ECO rounds, the final database, the views, the sign-off run and the
+  own checks of the present RTL have no result, and no release has been
+  made of it;
+- mutant 10 survives: it holds the egress FIFO's write branch gate open at
+  idle and changes only power, which no bench check can see through the
+  ports (record B4); the idle assertion of specification 7.5.9 catches it
+  with assertions on, and mutant runs leave assertions out;
+- in the draws of runs F5 and F6, made on the RTL of their own changes, three
+  more mutants survived that the draw on 5c3a6ff does not hold: the
+  combiner's `commit_hit` stuck at 1 in `far_next`, the stream match of a
+  kept record in the scheduler's `stream_busy`, and a term of the epoch
+  tracker's `stay_write`; no test catches them yet;
+- a rewind that is repeated after its lookup found nothing (a packet
+  committing at that moment) reaches its first replayed flit 10 cycles
+  after the nack, at the bound; no bench case measures that latency, and
+  the timeout form of that race has no test (record F6);
+- a payload bank write waits one cycle where the bank's previous write met
+  a read of it; the throughput phases run without replays and lost no cycle
+  to it, and the rate during replays is not measured (record F4);
+- a request that reaches the combiner while the previous request's head
+  flit commits loses one cycle if its stream's slot is open or a closed
+  packet waits (specification 2.3, record F5);
+- by reasoning, not simulated: with each reset bounded to 1,000 ps to its
+  synchronizer, a link reset asserted shortly before core_rst_n's release
+  can still clear the restart count while the core copies it, and a core
+  reset 1 to 2 link cycles after link_rst_n's release can count to 1
+  rather than 0; the interface's window of 8 core cycles starts at the
+  release;
+- the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
+  which the interface does not state;
+- the pipeline model of `make model` has not been updated for the changes
+  of specification 13.6, 13.7 and 13.9, nor run with them;
+- link_clk's mean insertion was 541 ps at SS in X11 and is 530 ps after
+  X12's tree stage, against the 430 ps target of specification 7.5.7; the
+  port skew limit is met on both clocks;
 - two of the three ECO rounds repair setup to 0 ps and do not split slow
   nets; only the third does (record X10).
 
