@@ -103,8 +103,15 @@ registers of the replay scheduler (``start_record``). The route's setup
 repair left them at -197.1 ps, worse than the -176.6 ps it started from,
 while B's repair reached -49.0 ps. The route stage's hold repair then ran
 for more than 1,000 iterations at -37.2 ps on the scan input of a payload
-bank read register. Why the tree came out later and more spread than B's on
-a netlist that differs in three units has not been found.
+bank read register. The tree stage delays every branch gate to the latest
+branch of its clock. In X12 that is a copy of payload bank 0's gate
+(``u_icg_part1``, 694.6 ps at SS), with bank 5's at 693.5 ps and the egress
+FIFO's f1 at 692.5 ps, where B's latest was bank 6's gate at 666.7 ps. Before that
+balancing, the 107 branch gates and gate copies that both runs have came
+out 34.7 ps later than in B at the median (from 83.3 ps earlier to 198.4 ps
+later), so the whole tree is slower, not only the branches of the changed
+units. The tree stage also made 25 more leaf buffers for distant clock pins
+(46 against 21). Why the tree came out slower has not been found.
 
 3 Not done
 ----------
