@@ -90,7 +90,7 @@ B      8         cts       +0.8          .          -6.3        .         .     
 B      8         grt       -49.0         .          +9.6        0         .         .    .           84,674      x12_repaired_rtl.rst (bef56c8, for comparison)
 X12    8         placed    +1.7          0          +11.7       0         54.0%     .    13,193      81,942      x12_repaired_rtl.rst
 X12    8         cts       -5.8          .          -19.9       .         .         .    .           87,812      x12_repaired_rtl.rst
-X12    8         grt       -197.1        .          .           0         .         .    .           .           x12_repaired_rtl.rst (stage not finished)
+X12    8         grt       -373.1        .          -18.6       0         .         .    .           90,021      x12_repaired_rtl.rst
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -127,8 +127,7 @@ groups alone on a change of the payload banks, and F5 ran the bench,
 coverage and mutant groups on the combiner's slot hand-over, and F6 the
 same groups on the replay end and rewind repairs. No layout holds any of the
 four. X12 is the layout of the repaired RTL (commit 5c3a6ff), and B the same
-stages on bef56c8, whose RTL is X11's; X12's grt row is its global route
-repair's last line in the stage log, since the stage had not ended.
+stages on bef56c8, whose RTL is X11's.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

@@ -62,9 +62,14 @@ clock pin slew at TT, worst       76.4 ps, 11 pins       88.7 ps, 82 pins
 tree stage, run time              957 s                  4,353 s (shared cores)
 global route overflow             0                      0
 setup after global route          -137.6 ps              -176.6 ps
-setup after the route's repair    -49.0 ps               -197.1 ps
-hold after the route's repair     +9.6 ps                not finished
-global route stage, run time      1,142 s                not finished
+setup after the route's setup     .                      -197.1 ps
+repair
+setup after the route's hold      -49.0 ps               -373.1 ps
+repair
+hold after the route's repair     +9.6 ps                -18.6 ps
+hold buffers of the route stage   402                    1,452
+placed cells after the route      84,674                 90,021
+global route stage, run time      1,142 s                2,894 s
 ================================  =====================  =====================
 
 Port registers lie within 50 ps of their clock's mean at every corner after
@@ -103,7 +108,13 @@ registers of the replay scheduler (``start_record``). The route's setup
 repair left them at -197.1 ps, worse than the -176.6 ps it started from,
 while B's repair reached -49.0 ps. The route stage's hold repair then ran
 for more than 1,000 iterations at -37.2 ps on the scan input of a payload
-bank read register. The tree stage delays every branch gate to the latest
+bank read register, added 1,452 hold buffers and left setup at -373.1 ps.
+The stage's timing report gives the worst path from ``lookup_sequence[0]``,
+clocked at 744.5 ps, to ``start_record[5]``, clocked at 626.7 ps, through a
+buffer (``place13831``) that takes 333.0 ps. That buffer's input net comes
+from ``place13832`` (BUFx24) and spans 109 um, while its own net spans 5
+um, so the delay is the input slew at the end of the long net on the
+route's parasitics. The tree stage delays every branch gate to the latest
 branch of its clock. In X12 that is a copy of payload bank 0's gate
 (``u_icg_part1``, 694.6 ps at SS), with bank 5's at 693.5 ps and the egress
 FIFO's f1 at 692.5 ps, where B's latest was bank 6's gate at 666.7 ps. Before that
@@ -116,12 +127,12 @@ units. The tree stage also made 25 more leaf buffers for distant clock pins
 3 Not done
 ----------
 
-At the time of this record (01:10 UTC on 2026-12-26) X12 was in the global
-route stage's hold repair, 2 h 10 min after the make started, against 54
-minutes for B's stages to the same point. The stages after it (detailed
+The global route stage ended at 01:22 UTC on 2026-12-26, 2 h 22 min after
+the make started, against 54 minutes for B's stages to the same point, and
+X12 went on with detailed routing. The stages after it (detailed
 route, three ECO rounds with their routes, threshold swaps, fill, final
 database), the views, the sign-off run and the own checks of the present
-RTL have not run. With a setup miss of about 200 ps at global routing, the
+RTL have not run. With a setup miss of 373 ps at global routing, the
 ECO rounds, which took X10 from -49.0 ps at this point to +15.5 ps, are not
 expected to close X12. The tree stage's balancing for this netlist comes
 first, and the run goes on from it.
