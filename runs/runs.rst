@@ -91,6 +91,7 @@ B      8         grt       -49.0         .          +9.6        0         .     
 X12    8         placed    +1.7          0          +11.7       0         54.0%     .    13,193      81,942      x12_repaired_rtl.rst
 X12    8         cts       -5.8          .          -19.9       .         .         .    .           87,812      x12_repaired_rtl.rst
 X12    8         grt       -373.1        .          -18.6       0         .         .    .           90,021      x12_repaired_rtl.rst
+X12    8         routed    -251.5        .          -5.4        .         .         0    .           .           x12_repaired_rtl.rst (before the ECO rounds)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged

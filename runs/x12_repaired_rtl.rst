@@ -70,6 +70,14 @@ hold after the route's repair     +9.6 ps                -18.6 ps
 hold buffers of the route stage   402                    1,452
 placed cells after the route      84,674                 90,021
 global route stage, run time      1,142 s                2,894 s
+detailed route, violations        .                      0
+detailed route, run time          .                      3,587 s
+routed and extracted, setup       .                      -251.5 ps
+routed and extracted, hold        .                      -5.4 ps
+slew misses, routed               .                      249 pins, worst
+                                                         373.0 ps
+clock pins over 60 ps at TT,      .                      260, worst 125.0 ps
+routed
 ================================  =====================  =====================
 
 Port registers lie within 50 ps of their clock's mean at every corner after
@@ -128,14 +136,18 @@ units. The tree stage also made 25 more leaf buffers for distant clock pins
 ----------
 
 The global route stage ended at 01:22 UTC on 2026-12-26, 2 h 22 min after
-the make started, against 54 minutes for B's stages to the same point, and
-X12 went on with detailed routing. The stages after it (detailed
-route, three ECO rounds with their routes, threshold swaps, fill, final
-database), the views, the sign-off run and the own checks of the present
-RTL have not run. With a setup miss of 373 ps at global routing, the
-ECO rounds, which took X10 from -49.0 ps at this point to +15.5 ps, are not
-expected to close X12. The tree stage's balancing for this netlist comes
-first, and the run goes on from it.
+the make started, against 54 minutes for B's stages to the same point.
+Detailed routing ended at 02:18 UTC with no violation, and the first ECO
+round read the routed, extracted design as given in the table (its
+``eco_summary.txt``). B ran no stage after global routing, so these rows
+have no figure for it. X12 was in that ECO round when this record was
+written, and its later stages, the views, the sign-off run and the own
+checks of the present RTL have no result.
+
+With setup at -251.5 ps on the routed, extracted design, the ECO rounds,
+which took X10 from -49.0 ps at global routing to +15.5 ps, are not
+expected to close X12. The tree stage's result for this netlist is the first
+thing to mend, and the layout goes on from it.
 
 Gate-level simulation, equivalence and the rtl check, which come only with
 a complete sign-off run, have not been run on the present RTL.

@@ -22,11 +22,11 @@ The RTL has been repaired (specification, sections 13.6 to 13.9; records
 L1, F4, F5 and F6), and `make function` on commit 5c3a6ff passes the bench,
 coverage and mutant groups with 100.0% throughput in every phase. Its
 layout, run X12 (`runs/x12_repaired_rtl.rst`), one `make signoff` from a
-clean clone of 5c3a6ff at 12 threads, had finished placement, the clock
-tree and global routing and was in detailed routing when this commit was
-made. Its setup at SS was -5.8 ps after the tree stage and -373.1 ps after
-the global route stage's repairs, where the same stages on X11's RTL gave
-+0.8 and -49.0 ps. Its clock tree came out later and more spread than that of X11's
+clean clone of 5c3a6ff at 12 threads, had routed the design with no
+violation and was in its first ECO round when this commit was made. Its
+setup at SS was -5.8 ps after the tree stage, -373.1 ps after the global
+route stage's repairs, where the same stages on X11's RTL gave +0.8 and
+-49.0 ps, and -251.5 ps routed and extracted. Its clock tree came out later and more spread than that of X11's
 RTL, and the worst paths after the tree stage miss by clock skew (record
 X12). It has no sign-off verdict. The latest release is release 1.0
 (commit 397ff4c), which is not signed off (run V1).
@@ -53,8 +53,8 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 
 | target | specification | X11 (ed025da, before the repairs) | present RTL (5c3a6ff; layout X12, unfinished) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps, against +0.8 and -49.0 ps for X11's RTL in the same stages (record X12); not yet routed |
-| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | after the tree stage -19.9 ps, after the global route stage -18.6 ps, the worst of SS, TT and FF (X12); not yet routed |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps, against +0.8 and -49.0 ps for X11's RTL in the same stages; -251.5 ps routed and extracted, before the ECO rounds (record X12) |
+| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | after the tree stage -19.9 ps, after the global route stage -18.6 ps, routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF (X12) |
 | port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | after the tree stage, on placement parasitics: core_clk 38.3, 29.4 and 26.2 ps (0 of 422 over); link_clk 32.1, 19.6 and 11.6 ps (0 of 282 over) |
 | clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | after the tree stage: 88.7 ps, 82 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
 | slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | not yet measured |
