@@ -169,6 +169,7 @@ check-floorplan-selftest: $(PLACED_ODB) scripts/check_floorplan.tcl tests/cases/
 	grep "FAIL scan chain lengths" $(PNR_DIR)/logs/check_floorplan_bad_chain.log
 	@echo "floorplan check failed on the unbalanced chains, as it must"
 
+GRT_CLOCKS_ODB := $(PNR_DIR)/5_0_grt_clocks.odb
 GRT_ODB       := $(PNR_DIR)/5_1_grt.odb
 ROUTE_ODB     := $(PNR_DIR)/5_2_route.odb
 ECO_ODB       := $(PNR_DIR)/5_3_eco.odb
@@ -193,7 +194,10 @@ route: $(ROUTE_ODB)
 
 final: $(FINAL_GDS)
 
-$(GRT_ODB): $(CTS_ODB) flow/stages/5_1_grt.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+$(GRT_CLOCKS_ODB): $(CTS_ODB) flow/stages/5_0_grt_clocks.tcl flow/stages/clock_common.tcl flow/stages/clock_route_balance.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
+	$(call run_stage,5_0_grt_clocks)
+
+$(GRT_ODB): $(GRT_CLOCKS_ODB) flow/stages/5_1_grt.tcl $(ROUTE_COMMON) $(LATE_REPORTS) $(FUNC_SDC)
 	$(call run_stage,5_1_grt)
 
 $(ROUTE_ODB): $(GRT_ODB) flow/stages/5_2_drt.tcl $(ROUTE_COMMON)

@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_1_grt.tcl : global route, repair on routed estimates, antennas
+# 5_1_grt.tcl : repair on the global routes, antennas
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/stages/settings.tcl
@@ -8,7 +8,7 @@ source $::env(PROJECT_ROOT)/flow/stages/setup.tcl
 source $::env(PROJECT_ROOT)/flow/stages/late_reports.tcl
 
 load_corners $cts_corners
-read_db $pnr_dir/4_1_cts.odb
+read_db $pnr_dir/5_0_grt_clocks.odb
 set ::clock_tree_built 1
 read_constraints 1
 set_propagated_clock [all_clocks]
@@ -20,31 +20,14 @@ dict for {layer rc} $route_layer_rc {
 apply_dont_use
 set_case_analysis 0 [get_ports scan_en]
 
-set summary [open $pnr_dir/reports/grt_summary.txt w]
-puts $summary "Global route"
-slack_heading $summary
+set summary [open $pnr_dir/reports/grt_summary.txt a]
 
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-if {$clock_ndr_cleared} {
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            incr cleared
-        }
-    }
-    puts $summary [format "  %-34s %10d" "clock nets set to default rules" $cleared]
-}
-
+# The routes of 5_0_grt_clocks come with its database
 dict for {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-timed global_route -congestion_report_file $pnr_dir/reports/congestion_grt.rpt -verbose
 estimate_parasitics -global_routing
-slack_line $summary "after global route"
+slack_line $summary "routes read again"
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -152,6 +152,10 @@ set grt_repair_passes   5
 set grt_slew_margin     20
 set grt_cap_margin      20
 
+# Branch balance on the global routes: the target may rise this many delay
+# stages above the median shift, so that late groups can reach it
+set route_balance_room  2
+
 set route_iterations    64
 
 # ----------------------------------------------------------------------------
