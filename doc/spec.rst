@@ -1632,9 +1632,15 @@ the register means below the branch gates of core_clk spread from 609 to
 709 ps at SS routed. Copying the slow leaf gates and moving the branch
 gates toward their clock's median with delay stages was tried on the
 extracted route in the ECO stage (run X5) and on the global routes (run X6,
-record X6). The branch balance on the global routes is not in the flow: two
-global routes of the same netlist placed the latest branch mean 45 ps
-apart, as much as the correction. The slow leaf gates are copied on the
+record X6). Two full global routes of the same netlist placed the latest
+branch mean 45 ps apart, as much as the correction, so the balance on the
+global routes now routes only the changed clock nets again (run X13,
+record X13). It measures the register means below each branch gate, each
+SRAM gate copy and each clock's ungated registers under the placement
+estimate and on the global routes, and adds or removes delay stages until
+every group has moved by about the same time, which keeps the skews that
+the tree stage repaired against. The repair then runs in a session of its
+own on the saved routes. The slow leaf gates are copied on the
 extracted route by the ECO stages, which are in the flow in three rounds
 (run X10, record X10): each round extracts the routed design, copies the
 leaf gates whose clock pins exceed 56 ps at TT, repairs slew, setup and

@@ -92,6 +92,8 @@ X12    8         placed    +1.7          0          +11.7       0         54.0% 
 X12    8         cts       -5.8          .          -19.9       .         .         .    .           87,812      x12_repaired_rtl.rst
 X12    8         grt       -373.1        .          -18.6       0         .         .    .           90,021      x12_repaired_rtl.rst
 X12    8         routed    -251.5        .          -5.4        .         .         0    .           .           x12_repaired_rtl.rst (before the ECO rounds)
+X13    8         grt       -154.7        .          -61.3       0         .         .    .           .           x13_route_balance.rst (after the branch balance, before repair)
+X13    8         grt       -153.2        .          -17.6       0         .         .    .           89,873      x13_route_balance.rst
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -128,7 +130,9 @@ groups alone on a change of the payload banks, and F5 ran the bench,
 coverage and mutant groups on the combiner's slot hand-over, and F6 the
 same groups on the replay end and rewind repairs. No layout holds any of the
 four. X12 is the layout of the repaired RTL (commit 5c3a6ff), and B the same
-stages on bef56c8, whose RTL is X11's.
+stages on bef56c8, whose RTL is X11's. X13 ran the flow of commit f753dbe,
+with the branch balance on the global routes, from X12's tree stage
+database.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between
