@@ -1420,20 +1420,12 @@ module cholet_rtb_tb;
     link.hold_ns[6] = 0;
 
     // an epoch closes by its span of the log while every other packet opens
-    // an epoch of its own
-    drain(5000);
+    // an epoch of its own, and an older epoch retires under a newer one
     span_closes = model.epoch_implicit_closes;
-    link.hold_ns[1] = 100000;
-    push(request(OP_PUT, 1, 1));
-    wait_engine_idle();
-    for (int i = 0; i < 300; i++)
-      push(request(OP_PUT, 2 + i % 6, 1, 1));
-    wait_engine_idle();
-    wait_core(20);
-    push(request(OP_PUT, 1, 1));
-    wait_engine_idle();
-    wait_core(20);
-    link.release_hold(1, $realtime);
+    for (int s = 0; s < model.streams; s++)
+      span_close_among_fences(s);
+    for (int s = 0; s < model.streams; s++)
+      retire_under_newer_epoch(s);
     require(model.epoch_implicit_closes > span_closes, "an epoch closed by its span among fenced packets");
 
     // sustained sequences in which a slot is handed over, WINDOW 8
@@ -1533,6 +1525,82 @@ module cholet_rtb_tb;
     sustained_rate("small puts at WINDOW 0", requests);
     config_write(REG_WINDOW, 8);
     wait_engine_idle();
+  endtask
+
+  // ==========================================================================
+  // Epoch close by span and retirement under a newer epoch
+  // ==========================================================================
+
+  // The stream's epoch of one unfenced packet falls 296 records behind the
+  // write position while every packet of the other streams opens an epoch
+  // of its own, so the stream's next packet, logged right behind them, must
+  // start a new epoch. Two fenced small puts at WINDOW 0 pass through both
+  // closed packet entries first, so that the commit offers no packet of an
+  // open epoch in the cycles between the fenced packets either.
+  task automatic span_close_among_fences(int stream);
+    int     other;
+    longint first;
+    real    latency_min;
+    real    latency_max;
+    drain(5000);
+    other = (stream + 1) % model.streams;
+    config_write(REG_WINDOW, 0);
+    for (int i = 0; i < 2; i++) begin
+      push(small_put(other, 90 + i, 1));
+      wait_engine_idle();
+      wait_core(10);
+    end
+    config_write(REG_WINDOW, 8);
+    wait_engine_idle();
+    wait_core(20);
+
+    latency_min = link.latency_min_ns;
+    latency_max = link.latency_max_ns;
+    link.latency_min_ns = 16;
+    link.latency_max_ns = 36;
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 1));
+    for (int i = 0; i < EPOCH_RECORD_SPAN + 40; i++)
+      push(request(OP_PUT, (stream + 1 + i % (model.streams - 1)) % model.streams, 1, 1));
+    push(request(OP_PUT, stream, 1));
+    wait_engine_idle();
+    wait_sent(stream, first + 1, 1000);
+    if (model.stream_state[stream].packets.exists(first + 1)
+        && model.stream_state[stream].packets[first + 1].epoch == model.stream_state[stream].packets[first].epoch)
+      bench_fail($sformatf("stream %0d packet %0d joins the epoch of packet %0d, which %0d records of other streams follow",
+                           stream, first + 1, first, EPOCH_RECORD_SPAN + 40));
+    link.release_hold(stream, $realtime);
+    link.latency_min_ns = latency_min;
+    link.latency_max_ns = latency_max;
+  endtask
+
+  // The stream's older epoch is acknowledged while its newer epoch waits for
+  // its ack. The older one retires, and its space returns within 40 core
+  // cycles of the ack.
+  task automatic retire_under_newer_epoch(int stream);
+    longint first;
+    longint limit;
+    longint start;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 2, 1));
+    push(request(OP_PUT, stream, 3, 1));
+    wait_engine_idle();
+    wait_sent(stream, first + 1);
+    wait_core(20);
+    link.inject.push_back(ack_message(ACK_ACK, stream, int'(first)));
+    limit = core_cycle + 100;
+    while (model.stream_state[stream].acked < first && core_cycle < limit)
+      @(posedge core_clk);
+    start = core_cycle;
+    while ((model.engine_flits != LOG_FLITS - 3 || model.engine_records != LOG_RECORDS - 1) && core_cycle < start + 40)
+      @(posedge core_clk);
+    if (model.engine_flits != LOG_FLITS - 3 || model.engine_records != LOG_RECORDS - 1)
+      bench_fail($sformatf("stream %0d epoch of packet %0d acknowledged while the next epoch waits: space not returned in 40 core cycles, engine holds %0d flits and %0d records",
+                           stream, first, model.engine_flits, model.engine_records));
+    link.release_hold(stream, $realtime);
   endtask
 
   // Core reset alone, in mid-traffic and mid-transfer.
