@@ -2400,12 +2400,64 @@ module cholet_rtb_tb;
     drain(5000);
   endtask
 
+  // The near stream's replay is one single-flit packet, rewound while the far
+  // stream replays. Egress is held from the cycle after the near nack, while
+  // the FIFO still has space, so the near flit reaches the FIFO within the
+  // replay latency and the near replay is over, while the far stream's kept
+  // records wait. A packet that the near stream logs during the hold must be
+  // a first sending. The far replay is 2 packets further on at the second
+  // delay, so that another kept record is in progress at the hold.
+  task automatic replay_end_beside_held_egress(int near, int far, int delay);
+    longint far_first;
+    longint near_first;
+    longint flits;
+    longint limit;
+    drain(5000);
+    link.hold_ns[far]  = 100000;
+    link.hold_ns[near] = 100000;
+    far_first  = model.stream_state[far].max_sent + 1;
+    near_first = model.stream_state[near].max_sent + 1;
+    for (int i = 0; i < 16; i++)
+      push(request(OP_PUT, far, 8, i == 0));
+    push(request(OP_PUT, near, 1, 1));
+    wait_engine_idle();
+    wait_sent(far, far_first + 15);
+    wait_sent(near, near_first);
+    wait_core(40);
+
+    link.inject.push_back(ack_message(ACK_NACK, far, int'(far_first)));
+    wait_core(delay);
+    flits = egress_stream_flits[near];
+    link.inject.push_back(ack_message(ACK_NACK, near, int'(near_first)));
+    wait_core(3);
+    eg_hold = 1;
+    wait_core(40);
+    push(request(OP_PUT, near, 1));
+    wait_engine_idle();
+    wait_core(20);
+    eg_hold = 0;
+    limit = core_cycle + 100;
+    while (egress_stream_flits[near] == flits && core_cycle < limit)
+      @(posedge core_clk);
+    require(egress_stream_flits[near] == flits + 1, "replay of the near stream's one packet");
+    replay_over[near] = 1;
+    expect_first_sending(near, near_first + 1);
+    wait_core(20);
+    replay_over[near] = 0;
+    link.release_holds($realtime);
+    drain(5000);
+  endtask
+
   task automatic replay_end_cases();
     int offsets[3] = '{20, 45, 70};
     foreach (offsets[i])
       replay_end_beside_long_rewind(offsets[i]);
     for (int s = 0; s < model.streams; s++)
       lone_walk_end(s, (s + 3) % model.streams);
+    for (int s = 0; s < model.streams; s++) begin
+      replay_end_beside_held_egress(s, (s + 3) % model.streams, 30);
+      replay_end_beside_held_egress(s, (s + 3) % model.streams, 46);
+    end
   endtask
 
   // Streams 6 and 7 are rewound ahead of stream 5's sweep, so they walk
