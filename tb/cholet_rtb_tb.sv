@@ -158,6 +158,9 @@ module cholet_rtb_tb;
   int           order_firsts        = 0;
   longint       order_flits         = 0;
 
+  // nacks whose replay latency was measured by the bench
+  int           latency_measured    = 0;
+
   // egress appearance
   real          previous_link_ns    = 0;
   bit           flit_waiting        = 0;
@@ -2873,10 +2876,12 @@ module cholet_rtb_tb;
   // Stream 2 has every packet acknowledged. A nack below its acknowledged
   // sequence is taken while its next packet commits, and the rewind's lookup
   // misses that packet. The packet must still leave, once and in order,
-  // ahead of the stream's next one.
+  // ahead of the stream's next one. Where a replay sends it, the replay's
+  // first flit counts in the replay latency.
   task automatic rewind_beside_commit(int offset);
     int     stream;
     longint first;
+    longint target[$];
     stream = 2;
     drain(3000);
     first = model.stream_state[stream].max_sent + 1;
@@ -2886,10 +2891,13 @@ module cholet_rtb_tb;
     while (current != null)
       @(posedge core_clk);
     wait_core(offset);
+    latency_watch(stream);
     link.inject.push_back(ack_message(ACK_NACK, stream, int'(first - 3)));
     wait_core(22);
     push(request(OP_PUT, stream, 1));
     wait_sent(stream, first + 1, 300);
+    target.push_back(first);
+    check_nack_latencies($sformatf("nack %0d cycles after the request beside its commit", offset), target, 0);
   endtask
 
   // Every stream is in replay when a link reset comes. Right after the
@@ -2940,9 +2948,12 @@ module cholet_rtb_tb;
 
   // Cases of +test=nack: rewinds that find nothing or miss a commit
   task automatic rewind_miss_cases();
+    int measured;
     rewind_finds_nothing();
+    measured = latency_measured;
     for (int offset = 0; offset < 6; offset++)
       rewind_beside_commit(offset);
+    require(latency_measured > measured, "a replay of the packet that commits beside the nack");
   endtask
 
   // Cases of +test=link_reset: replays acknowledged around a link reset
@@ -3434,8 +3445,9 @@ module cholet_rtb_tb;
 
   // Each nack reaches the first replay start flit at its target that enters
   // the FIFO after the nack was taken, within the replay latency. Measured at
-  // the port less the FIFO latency, as the reference model does.
-  task automatic check_nack_latencies(string what, longint target[$]);
+  // the port less the FIFO latency, as the reference model does. Unless a
+  // replay is required, a nack that no replay start follows is passed over.
+  task automatic check_nack_latencies(string what, longint target[$], bit required = 1);
     string text;
     text           = "";
     latency_stream = -1;
@@ -3454,12 +3466,17 @@ module cholet_rtb_tb;
           break;
         end
       end
+      if (!found && !required) begin
+        text = {text, " none"};
+        continue;
+      end
       if (!found) begin
         bench_fail($sformatf("%s: nack %0d at %0.3f ns has no replay start at packet %0d", what, k + 1, latency_nack_ns[k],
                              target[k]));
         continue;
       end
       text = {text, $sformatf(" %0d", latency)};
+      latency_measured++;
       model.latency_samples++;
       model.last_latency = latency;
       if (latency > model.worst_latency)
