@@ -3357,6 +3357,7 @@ module cholet_rtb_tb;
     idle_wake_timeout();
     timer_restart_after_write();
     nack_beside_expiry();
+    timeout_beside_commit();
     finish_run();
   endtask
 
@@ -3560,6 +3561,87 @@ module cholet_rtb_tb;
       link.release_hold(stream, $realtime);
     end
     require(close > 0, "a timeout rewind within 5 cycles of a nack's");
+    config_write(REG_PRESCALE, 0);
+    config_write(REG_TIMEOUT, 400);
+    link.latency_min_ns = 100;
+    link.latency_max_ns = 230;
+    drain(5000);
+  endtask
+
+  // Start flits of one watched stream at the port
+  int          start_stream = -1;
+  longint      start_sequence[$];
+  bit          start_replay[$];
+
+  always @(posedge link_clk)
+    if (start_stream >= 0 && eg_valid && eg_ready && link_rst_n && core_rst_n && eg_sop && int'(eg_stream) == start_stream) begin
+      start_sequence.push_back(longint'(eg_data[63:48]));
+      start_replay.push_back(eg_replay);
+    end
+
+  // Stream 1's timer expires while its one outstanding packet is acknowledged
+  // and its next packet commits (PRESCALE 0, TIMEOUT 100, RETRY_LIMIT 0), over
+  // a grid of ack and request times around the expiry. The timeout's lookup
+  // can then miss the committing packet. The request comes at most one cycle
+  // before the ack, too late for a first sending ahead of the timeout's
+  // rewind, so the packet must leave exactly once and in order, within 40
+  // core cycles of its request, long before the timer could expire again.
+  task automatic timeout_beside_commit();
+    int stream;
+    int replayed;
+    stream   = 1;
+    replayed = 0;
+    eg_mode  = 0;
+    cpl_mode = 0;
+    link.latency_min_ns = 20;
+    link.latency_max_ns = 40;
+    config_write(REG_RETRY_LIMIT, 0);
+    config_write(REG_PRESCALE, 0);
+    config_write(REG_TIMEOUT, 100);
+    drain(5000);
+    for (int ack_offset = 102; ack_offset <= 107; ack_offset++)
+      for (int put_offset = -1; put_offset <= 2; put_offset++) begin
+        longint first;
+        real    base_ns;
+        int     sendings;
+        string  what;
+        what = $sformatf("timeout beside a commit, ack %0d and request %0d cycles after the first request", ack_offset,
+                         ack_offset + put_offset);
+        drain(3000);
+        link.hold_ns[stream] = 100000;
+        first = model.stream_state[stream].max_sent + 1;
+        push(request(OP_PUT, stream, 1, 1));
+        wait_sent(stream, first);
+        start_sequence.delete();
+        start_replay.delete();
+        start_stream = stream;
+        base_ns = last_accept_ns[stream];
+        for (int cycle = 0; cycle <= ack_offset + 2; cycle++) begin
+          while ($realtime < base_ns + cycle * core_period_ns)
+            @(posedge core_clk);
+          if (cycle == ack_offset)
+            link.inject.push_back(ack_message(ACK_ACK, stream, int'(first)));
+          if (cycle == ack_offset + put_offset)
+            push(request(OP_PUT, stream, 1));
+        end
+        wait_engine_idle();
+        wait_sent(stream, first + 1, 40);
+        link.inject.push_back(ack_message(ACK_ACK, stream, int'(first + 1)));
+        wait_core(120);
+        start_stream = -1;
+        sendings = 0;
+        foreach (start_sequence[i])
+          if (start_sequence[i] == first + 1) begin
+            sendings++;
+            if (sendings == 1 && start_replay[i])
+              replayed++;
+          end
+        if (sendings != 1)
+          bench_fail($sformatf("%s: packet %0d left %0d times", what, first + 1, sendings));
+        link.release_hold(stream, $realtime);
+      end
+    $display("timeout beside a commit: %0d of 24 packets first sent by the timeout's replay", replayed);
+    require(replayed > 0, "a packet first sent by the replay of a timeout beside its commit");
     config_write(REG_PRESCALE, 0);
     config_write(REG_TIMEOUT, 400);
     link.latency_min_ns = 100;
