@@ -158,6 +158,9 @@ module cholet_rtb_tb;
   int           order_firsts        = 0;
   longint       order_flits         = 0;
 
+  // nacks whose replay latency was measured by the bench
+  int           latency_measured    = 0;
+
   // egress appearance
   real          previous_link_ns    = 0;
   bit           flit_waiting        = 0;
@@ -1420,20 +1423,12 @@ module cholet_rtb_tb;
     link.hold_ns[6] = 0;
 
     // an epoch closes by its span of the log while every other packet opens
-    // an epoch of its own
-    drain(5000);
+    // an epoch of its own, and an older epoch retires under a newer one
     span_closes = model.epoch_implicit_closes;
-    link.hold_ns[1] = 100000;
-    push(request(OP_PUT, 1, 1));
-    wait_engine_idle();
-    for (int i = 0; i < 300; i++)
-      push(request(OP_PUT, 2 + i % 6, 1, 1));
-    wait_engine_idle();
-    wait_core(20);
-    push(request(OP_PUT, 1, 1));
-    wait_engine_idle();
-    wait_core(20);
-    link.release_hold(1, $realtime);
+    for (int s = 0; s < model.streams; s++)
+      span_close_among_fences(s);
+    for (int s = 0; s < model.streams; s++)
+      retire_under_newer_epoch(s);
     require(model.epoch_implicit_closes > span_closes, "an epoch closed by its span among fenced packets");
 
     // sustained sequences in which a slot is handed over, WINDOW 8
@@ -1533,6 +1528,82 @@ module cholet_rtb_tb;
     sustained_rate("small puts at WINDOW 0", requests);
     config_write(REG_WINDOW, 8);
     wait_engine_idle();
+  endtask
+
+  // ==========================================================================
+  // Epoch close by span and retirement under a newer epoch
+  // ==========================================================================
+
+  // The stream's epoch of one unfenced packet falls 296 records behind the
+  // write position while every packet of the other streams opens an epoch
+  // of its own, so the stream's next packet, logged right behind them, must
+  // start a new epoch. Two fenced small puts at WINDOW 0 pass through both
+  // closed packet entries first, so that the commit offers no packet of an
+  // open epoch in the cycles between the fenced packets either.
+  task automatic span_close_among_fences(int stream);
+    int     other;
+    longint first;
+    real    latency_min;
+    real    latency_max;
+    drain(5000);
+    other = (stream + 1) % model.streams;
+    config_write(REG_WINDOW, 0);
+    for (int i = 0; i < 2; i++) begin
+      push(small_put(other, 90 + i, 1));
+      wait_engine_idle();
+      wait_core(10);
+    end
+    config_write(REG_WINDOW, 8);
+    wait_engine_idle();
+    wait_core(20);
+
+    latency_min = link.latency_min_ns;
+    latency_max = link.latency_max_ns;
+    link.latency_min_ns = 16;
+    link.latency_max_ns = 36;
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 1));
+    for (int i = 0; i < EPOCH_RECORD_SPAN + 40; i++)
+      push(request(OP_PUT, (stream + 1 + i % (model.streams - 1)) % model.streams, 1, 1));
+    push(request(OP_PUT, stream, 1));
+    wait_engine_idle();
+    wait_sent(stream, first + 1, 1000);
+    if (model.stream_state[stream].packets.exists(first + 1)
+        && model.stream_state[stream].packets[first + 1].epoch == model.stream_state[stream].packets[first].epoch)
+      bench_fail($sformatf("stream %0d packet %0d joins the epoch of packet %0d, which %0d records of other streams follow",
+                           stream, first + 1, first, EPOCH_RECORD_SPAN + 40));
+    link.release_hold(stream, $realtime);
+    link.latency_min_ns = latency_min;
+    link.latency_max_ns = latency_max;
+  endtask
+
+  // The stream's older epoch is acknowledged while its newer epoch waits for
+  // its ack. The older one retires, and its space returns within 40 core
+  // cycles of the ack.
+  task automatic retire_under_newer_epoch(int stream);
+    longint first;
+    longint limit;
+    longint start;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 2, 1));
+    push(request(OP_PUT, stream, 3, 1));
+    wait_engine_idle();
+    wait_sent(stream, first + 1);
+    wait_core(20);
+    link.inject.push_back(ack_message(ACK_ACK, stream, int'(first)));
+    limit = core_cycle + 100;
+    while (model.stream_state[stream].acked < first && core_cycle < limit)
+      @(posedge core_clk);
+    start = core_cycle;
+    while ((model.engine_flits != LOG_FLITS - 3 || model.engine_records != LOG_RECORDS - 1) && core_cycle < start + 40)
+      @(posedge core_clk);
+    if (model.engine_flits != LOG_FLITS - 3 || model.engine_records != LOG_RECORDS - 1)
+      bench_fail($sformatf("stream %0d epoch of packet %0d acknowledged while the next epoch waits: space not returned in 40 core cycles, engine holds %0d flits and %0d records",
+                           stream, first, model.engine_flits, model.engine_records));
+    link.release_hold(stream, $realtime);
   endtask
 
   // Core reset alone, in mid-traffic and mid-transfer.
@@ -2332,12 +2403,64 @@ module cholet_rtb_tb;
     drain(5000);
   endtask
 
+  // The near stream's replay is one single-flit packet, rewound while the far
+  // stream replays. Egress is held from the cycle after the near nack, while
+  // the FIFO still has space, so the near flit reaches the FIFO within the
+  // replay latency and the near replay is over, while the far stream's kept
+  // records wait. A packet that the near stream logs during the hold must be
+  // a first sending. The far replay is 2 packets further on at the second
+  // delay, so that another kept record is in progress at the hold.
+  task automatic replay_end_beside_held_egress(int near, int far, int delay);
+    longint far_first;
+    longint near_first;
+    longint flits;
+    longint limit;
+    drain(5000);
+    link.hold_ns[far]  = 100000;
+    link.hold_ns[near] = 100000;
+    far_first  = model.stream_state[far].max_sent + 1;
+    near_first = model.stream_state[near].max_sent + 1;
+    for (int i = 0; i < 16; i++)
+      push(request(OP_PUT, far, 8, i == 0));
+    push(request(OP_PUT, near, 1, 1));
+    wait_engine_idle();
+    wait_sent(far, far_first + 15);
+    wait_sent(near, near_first);
+    wait_core(40);
+
+    link.inject.push_back(ack_message(ACK_NACK, far, int'(far_first)));
+    wait_core(delay);
+    flits = egress_stream_flits[near];
+    link.inject.push_back(ack_message(ACK_NACK, near, int'(near_first)));
+    wait_core(3);
+    eg_hold = 1;
+    wait_core(40);
+    push(request(OP_PUT, near, 1));
+    wait_engine_idle();
+    wait_core(20);
+    eg_hold = 0;
+    limit = core_cycle + 100;
+    while (egress_stream_flits[near] == flits && core_cycle < limit)
+      @(posedge core_clk);
+    require(egress_stream_flits[near] == flits + 1, "replay of the near stream's one packet");
+    replay_over[near] = 1;
+    expect_first_sending(near, near_first + 1);
+    wait_core(20);
+    replay_over[near] = 0;
+    link.release_holds($realtime);
+    drain(5000);
+  endtask
+
   task automatic replay_end_cases();
     int offsets[3] = '{20, 45, 70};
     foreach (offsets[i])
       replay_end_beside_long_rewind(offsets[i]);
     for (int s = 0; s < model.streams; s++)
       lone_walk_end(s, (s + 3) % model.streams);
+    for (int s = 0; s < model.streams; s++) begin
+      replay_end_beside_held_egress(s, (s + 3) % model.streams, 30);
+      replay_end_beside_held_egress(s, (s + 3) % model.streams, 46);
+    end
   endtask
 
   // Streams 6 and 7 are rewound ahead of stream 5's sweep, so they walk
@@ -2753,10 +2876,12 @@ module cholet_rtb_tb;
   // Stream 2 has every packet acknowledged. A nack below its acknowledged
   // sequence is taken while its next packet commits, and the rewind's lookup
   // misses that packet. The packet must still leave, once and in order,
-  // ahead of the stream's next one.
+  // ahead of the stream's next one. Where a replay sends it, the replay's
+  // first flit counts in the replay latency.
   task automatic rewind_beside_commit(int offset);
     int     stream;
     longint first;
+    longint target[$];
     stream = 2;
     drain(3000);
     first = model.stream_state[stream].max_sent + 1;
@@ -2766,10 +2891,13 @@ module cholet_rtb_tb;
     while (current != null)
       @(posedge core_clk);
     wait_core(offset);
+    latency_watch(stream);
     link.inject.push_back(ack_message(ACK_NACK, stream, int'(first - 3)));
     wait_core(22);
     push(request(OP_PUT, stream, 1));
     wait_sent(stream, first + 1, 300);
+    target.push_back(first);
+    check_nack_latencies($sformatf("nack %0d cycles after the request beside its commit", offset), target, 0);
   endtask
 
   // Every stream is in replay when a link reset comes. Right after the
@@ -2820,9 +2948,12 @@ module cholet_rtb_tb;
 
   // Cases of +test=nack: rewinds that find nothing or miss a commit
   task automatic rewind_miss_cases();
+    int measured;
     rewind_finds_nothing();
+    measured = latency_measured;
     for (int offset = 0; offset < 6; offset++)
       rewind_beside_commit(offset);
+    require(latency_measured > measured, "a replay of the packet that commits beside the nack");
   endtask
 
   // Cases of +test=link_reset: replays acknowledged around a link reset
@@ -3226,6 +3357,7 @@ module cholet_rtb_tb;
     idle_wake_timeout();
     timer_restart_after_write();
     nack_beside_expiry();
+    timeout_beside_commit();
     finish_run();
   endtask
 
@@ -3314,8 +3446,9 @@ module cholet_rtb_tb;
 
   // Each nack reaches the first replay start flit at its target that enters
   // the FIFO after the nack was taken, within the replay latency. Measured at
-  // the port less the FIFO latency, as the reference model does.
-  task automatic check_nack_latencies(string what, longint target[$]);
+  // the port less the FIFO latency, as the reference model does. Unless a
+  // replay is required, a nack that no replay start follows is passed over.
+  task automatic check_nack_latencies(string what, longint target[$], bit required = 1);
     string text;
     text           = "";
     latency_stream = -1;
@@ -3334,12 +3467,17 @@ module cholet_rtb_tb;
           break;
         end
       end
+      if (!found && !required) begin
+        text = {text, " none"};
+        continue;
+      end
       if (!found) begin
         bench_fail($sformatf("%s: nack %0d at %0.3f ns has no replay start at packet %0d", what, k + 1, latency_nack_ns[k],
                              target[k]));
         continue;
       end
       text = {text, $sformatf(" %0d", latency)};
+      latency_measured++;
       model.latency_samples++;
       model.last_latency = latency;
       if (latency > model.worst_latency)
@@ -3423,6 +3561,87 @@ module cholet_rtb_tb;
       link.release_hold(stream, $realtime);
     end
     require(close > 0, "a timeout rewind within 5 cycles of a nack's");
+    config_write(REG_PRESCALE, 0);
+    config_write(REG_TIMEOUT, 400);
+    link.latency_min_ns = 100;
+    link.latency_max_ns = 230;
+    drain(5000);
+  endtask
+
+  // Start flits of one watched stream at the port
+  int          start_stream = -1;
+  longint      start_sequence[$];
+  bit          start_replay[$];
+
+  always @(posedge link_clk)
+    if (start_stream >= 0 && eg_valid && eg_ready && link_rst_n && core_rst_n && eg_sop && int'(eg_stream) == start_stream) begin
+      start_sequence.push_back(longint'(eg_data[63:48]));
+      start_replay.push_back(eg_replay);
+    end
+
+  // Stream 1's timer expires while its one outstanding packet is acknowledged
+  // and its next packet commits (PRESCALE 0, TIMEOUT 100, RETRY_LIMIT 0), over
+  // a grid of ack and request times around the expiry. The timeout's lookup
+  // can then miss the committing packet. The request comes at most one cycle
+  // before the ack, too late for a first sending ahead of the timeout's
+  // rewind, so the packet must leave exactly once and in order, within 40
+  // core cycles of its request, long before the timer could expire again.
+  task automatic timeout_beside_commit();
+    int stream;
+    int replayed;
+    stream   = 1;
+    replayed = 0;
+    eg_mode  = 0;
+    cpl_mode = 0;
+    link.latency_min_ns = 20;
+    link.latency_max_ns = 40;
+    config_write(REG_RETRY_LIMIT, 0);
+    config_write(REG_PRESCALE, 0);
+    config_write(REG_TIMEOUT, 100);
+    drain(5000);
+    for (int ack_offset = 102; ack_offset <= 107; ack_offset++)
+      for (int put_offset = -1; put_offset <= 2; put_offset++) begin
+        longint first;
+        real    base_ns;
+        int     sendings;
+        string  what;
+        what = $sformatf("timeout beside a commit, ack %0d and request %0d cycles after the first request", ack_offset,
+                         ack_offset + put_offset);
+        drain(3000);
+        link.hold_ns[stream] = 100000;
+        first = model.stream_state[stream].max_sent + 1;
+        push(request(OP_PUT, stream, 1, 1));
+        wait_sent(stream, first);
+        start_sequence.delete();
+        start_replay.delete();
+        start_stream = stream;
+        base_ns = last_accept_ns[stream];
+        for (int cycle = 0; cycle <= ack_offset + 2; cycle++) begin
+          while ($realtime < base_ns + cycle * core_period_ns)
+            @(posedge core_clk);
+          if (cycle == ack_offset)
+            link.inject.push_back(ack_message(ACK_ACK, stream, int'(first)));
+          if (cycle == ack_offset + put_offset)
+            push(request(OP_PUT, stream, 1));
+        end
+        wait_engine_idle();
+        wait_sent(stream, first + 1, 40);
+        link.inject.push_back(ack_message(ACK_ACK, stream, int'(first + 1)));
+        wait_core(120);
+        start_stream = -1;
+        sendings = 0;
+        foreach (start_sequence[i])
+          if (start_sequence[i] == first + 1) begin
+            sendings++;
+            if (sendings == 1 && start_replay[i])
+              replayed++;
+          end
+        if (sendings != 1)
+          bench_fail($sformatf("%s: packet %0d left %0d times", what, first + 1, sendings));
+        link.release_hold(stream, $realtime);
+      end
+    $display("timeout beside a commit: %0d of 24 packets first sent by the timeout's replay", replayed);
+    require(replayed > 0, "a packet first sent by the replay of a timeout beside its commit");
     config_write(REG_PRESCALE, 0);
     config_write(REG_TIMEOUT, 400);
     link.latency_min_ns = 100;
