@@ -2117,7 +2117,10 @@ replay_latency_cycles, worst        <= 10        9
 ==================================  ===========  ========
 
 The throughput phases came in after these runs, and their figures are given
-in run record F4 (``runs/f4_bank_writes.rst``).
+in run record F4 (``runs/f4_bank_writes.rst``). The cases of run record M1
+measure a rewind whose lookup is repeated (section 13.9), whose first flit
+reaches the FIFO 10 cycles after the nack, so the worst replay latency of
+the present bench is 10 cycles, at the bound.
 
 The bench measures the replay latency at the port, rounds it up to whole core
 cycles and takes off the FIFO latency. Its worst figure is one cycle above the

@@ -62,7 +62,7 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 | idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) | not yet measured |
 | static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | not yet measured |
 | register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved; pass | not yet measured |
-| replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | 8 (worst over the bench runs) |
+| replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | 10 (worst over the bench runs, the repeated rewind of record M1; 8 without that race) |
 | throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | 100.0% in every phase of specification 11.2 |
 | starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.0% placed, before the tree (X12) |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
@@ -96,15 +96,17 @@ Open:
   idle and changes only power, which no bench check can see through the
   ports (record B4); the idle assertion of specification 7.5.9 catches it
   with assertions on, and mutant runs leave assertions out;
-- in the draws of runs F5 and F6, made on the RTL of their own changes, three
-  more mutants survived that the draw on 5c3a6ff does not hold: the
-  combiner's `commit_hit` stuck at 1 in `far_next`, the stream match of a
-  kept record in the scheduler's `stream_busy`, and a term of the epoch
-  tracker's `stay_write`; no test catches them yet;
+- the mutants that survived the draws of runs F5 and F6 (`far_next`,
+  `stream_busy`, `stay_write`) are caught by the bench cases of record M1
+  at every stream and queue entry, judged with hand-made mutants only,
+  since the command's draw on the present RTL holds one instance of each
+  and the earlier bench already caught those;
 - a rewind that is repeated after its lookup found nothing (a packet
   committing at that moment) reaches its first replayed flit 10 cycles
-  after the nack, at the bound; no bench case measures that latency, and
-  the timeout form of that race has no test (record F6);
+  after the nack, at the bound, and sets the bench's worst replay latency;
+  the nack and timeout cases of record M1 meet that race through the
+  present pipeline's cycle counts, and require only that a replay sent the
+  packet, not that the lookup found nothing;
 - a payload bank write waits one cycle where the bank's previous write met
   a read of it; the throughput phases run without replays and lost no cycle
   to it, and the rate during replays is not measured (record F4);
