@@ -33,6 +33,10 @@ const
   -- until its restart ack arrives.
   RESTART_ALONE : true;
 
+  -- A replay ends once every packet of its stream is acknowledged, and the
+  -- acknowledged packets it has not yet sent again are left out.
+  END_ON_ACK : true;
+
 type
   stream_t : scalarset(STREAMS);
   seq_t    : 0..LAST_SEQ;            -- 0 is the restart packet
@@ -187,6 +191,13 @@ begin
         tx[s].send := tx[s].table[e].first;
       end;
     end;
+  end;
+end;
+
+procedure end_on_ack(s : stream_t);
+begin
+  if END_ON_ACK & tx[s].unacked = tx[s].assign then
+    tx[s].send := tx[s].assign;
   end;
 end;
 
@@ -399,6 +410,7 @@ begin
     elsif q >= tx[s].unacked then
       tx[s].unacked := q + 1;
       close_covered(s);
+      end_on_ack(s);
     end;
 
   case NACK:
@@ -412,6 +424,7 @@ begin
         close_covered(s);
       end;
       rewind(s);
+      end_on_ack(s);
     end;
   end;
   up_pop();
