@@ -5,7 +5,7 @@
 MODEL_MK      := $(lastword $(MAKEFILE_LIST))
 MODEL_SRC     ?= model/murphi
 MODEL_OUT     ?= build/model
-MODEL_RUNS    ?= rtb_messages rtb_pipeline rtb_pipeline_progress
+MODEL_RUNS    ?= rtb_messages rtb_pipeline rtb_pipeline_progress rtb_pipeline_inputs
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
@@ -22,13 +22,22 @@ model-tool:
 # Verifiers
 # ----------------------------------------------------------------------------
 
-# The progress run is the pipeline model with its PROGRESS switch set.
+# The progress run is the pipeline model with its PROGRESS switch set, and the
+# inputs run the same model with BOTH_INPUTS set.
 $(MODEL_OUT)/rtb_pipeline_progress.m: $(MODEL_SRC)/rtb_pipeline.m
 	@mkdir -p $(MODEL_OUT)
-	sed 's/^  PROGRESS   : false;/  PROGRESS   : true;/' $< > $@
-	grep -q '^  PROGRESS   : true;' $@
+	sed 's/^  PROGRESS    : false;/  PROGRESS    : true;/' $< > $@
+	grep -q '^  PROGRESS    : true;' $@
+
+$(MODEL_OUT)/rtb_pipeline_inputs.m: $(MODEL_SRC)/rtb_pipeline.m
+	@mkdir -p $(MODEL_OUT)
+	sed 's/^  BOTH_INPUTS : false;/  BOTH_INPUTS : true;/' $< > $@
+	grep -q '^  BOTH_INPUTS : true;' $@
 
 $(MODEL_OUT)/rtb_pipeline_progress.c: $(MODEL_OUT)/rtb_pipeline_progress.m | model-tool
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+$(MODEL_OUT)/rtb_pipeline_inputs.c: $(MODEL_OUT)/rtb_pipeline_inputs.m | model-tool
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_OUT)/%.c: $(MODEL_SRC)/%.m | model-tool
@@ -38,7 +47,7 @@ $(MODEL_OUT)/%.c: $(MODEL_SRC)/%.m | model-tool
 $(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
-.PRECIOUS: $(MODEL_OUT)/%.c $(MODEL_OUT)/rtb_pipeline_progress.m
+.PRECIOUS: $(MODEL_OUT)/%.c $(MODEL_OUT)/rtb_pipeline_progress.m $(MODEL_OUT)/rtb_pipeline_inputs.m
 
 # ----------------------------------------------------------------------------
 # Runs

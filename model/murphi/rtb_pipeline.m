@@ -7,22 +7,24 @@
 -- ----------------------------------------------------------------------------
 
 const
-  STREAMS    : 2;
-  RECORDS    : 4;      -- record ring, record r in macro r mod 2
-  POINTERS   : 8;      -- record pointers carry a wrap bit
-  MACROS     : 2;
-  BANKS      : 2;      -- flit f in bank f mod 2, row f / 2
-  ROWS       : 2;
-  FLITS      : 4;
+  STREAMS     : 2;
+  RECORDS     : 4;     -- record ring, record r in macro r mod 2
+  POINTERS    : 8;     -- record pointers carry a wrap bit
+  MACROS      : 2;
+  BANKS       : 2;     -- flit f in bank f mod 2, row f / 2
+  ROWS        : 2;
+  FLITS       : 4;
 
   -- The progress check runs with one-flit packets, because its liveness pass
-  -- re-fires every rule and takes too long at full size.
-  PROGRESS   : false;
-  MAX_LEN    : PROGRESS ? 1 : 2;
-  EPOCHS     : 2;      -- epoch entries per stream
-  EPOCH_SIZE : 2;      -- records that close an epoch
-  QUEUE      : 2;      -- new-record queue
-  SEQ_MOD    : 16;     -- more than twice the records of one stream
+  -- re-fires every rule and takes too long at full size. So does the run in
+  -- which a cycle can take a new packet and an ack message together.
+  PROGRESS    : false;
+  BOTH_INPUTS : false;
+  MAX_LEN     : (PROGRESS | BOTH_INPUTS) ? 1 : 2;
+  EPOCHS      : 2;     -- epoch entries per stream
+  EPOCH_SIZE  : 2;     -- records that close an epoch
+  QUEUE       : 2;     -- new-record queue
+  SEQ_MOD     : 16;    -- more than twice the records of one stream
 
   -- The rewind compares every entry's last sequence with the first
   -- unacknowledged one, which takes in the acknowledgement of the same cycle
@@ -32,11 +34,48 @@ const
   -- The walker follows the record write pointer while its stream replays.
   WALKER_FOLLOWS : true;
 
+  -- The walk keeps records from the start packet's sequence plus 1, because
+  -- the start request sends the epoch's first packet.
+  WALK_AFTER_START : true;
+
   -- The replay end is the record write pointer, compared in ring distance
   -- from the free pointer, and the free pointer reaching it clears it. The
   -- other form latches the stream's next sequence number instead.
   END_BY_SEQUENCE     : false;
   END_CLEARED_BY_FREE : true;
+
+  -- Every replay end is latched, so the send engine skips the records that
+  -- the replay has sent.
+  END_LATCHED : true;
+
+  -- The send engine skips a record of a stream in replay. The other form
+  -- holds it at the head of the new-record queue until the replay ends, and
+  -- then only the latched end keeps it from being sent again.
+  NEW_SKIPS_REPLAY : true;
+
+  -- A rewind stops its stream's packets in progress at issue.
+  STOP_AT_ISSUE : true;
+
+  -- The stop is made at issue only, and the flits issued up to the rewind's
+  -- edge still leave ahead of the replay's first flit. The rule before
+  -- dropped at egress a flit issued in the cycle of its stream's rewind.
+  ISSUE_CHECK_ONLY : true;
+
+  -- The first flit of a rewound stream goes ahead of every other flit.
+  FIRST_FLIT_AHEAD : true;
+
+  -- The replay ends on the acknowledgement only with no packet of its stream
+  -- in progress at issue.
+  END_WAITS_FOR_PACKET : true;
+
+  -- A rewind that finds no epoch latches a replay end when every packet is
+  -- acknowledged, and is taken again otherwise. The rule before left replay
+  -- with neither.
+  EMPTY_REWIND_END : true;
+
+  -- A payload bank takes a write only when its buffer stays free for the
+  -- write's cycle. Held at 1, a read can meet a full buffer and a write.
+  WRITE_READY_FROM_BUFFER : true;
 
 type
   stream_t : scalarset(STREAMS);
@@ -85,6 +124,7 @@ type
   epoch_t : record
     first_rec  : ptr_t;
     first_flit : flit_t;
+    first_len  : len_t;
     last       : seq_t;
     size       : size_t;
     closed     : boolean;
@@ -97,14 +137,18 @@ type
     table   : array [entry_t] of epoch_t;
   end;
 
-  -- blind: the packet at walk is being read from the epoch's first flit
-  -- before its record is known
+  -- A stream in replay without a walk has a rewind to take again, at once
+  -- or, when a message rewind took its cycle, as a pending one.
   replay_t : record
     active    : boolean;
-    blind     : boolean;
+    walking   : boolean;
+    pending   : boolean;
+    first     : boolean;             -- start packet, first flit not issued
+    skipping  : boolean;             -- walk waits for the next new packet
     walk      : ptr_t;
     flit      : flit_t;
     left      : left_t;
+    due       : 0..2;                -- ghost, cycles left to the start issue
     stop      : ptr_t;               -- write pointer at the rewind
     end_valid : boolean;
     end_rec   : ptr_t;
@@ -132,7 +176,9 @@ type
     stream : stream_t;
     flit   : flit_t;
     replay : boolean;
-    stale  : boolean;                -- its stream was rewound after the issue
+    stale  : boolean;                -- its stream was rewound in the issue cycle
+    start  : boolean;                -- first flit of a rewind
+    expect : seq_t;                  -- ghost, sequence of the rewind's packet
   end;
 
   ack_t : record
@@ -161,6 +207,7 @@ type
     index    : index_t;
     cut_ok   : boolean;              -- a rewind may cut it
     received : seq_t;                -- receiver's next sequence
+    fresh    : seq_t;                -- first sequence never sent
   end;
 
   state_t : record
@@ -272,9 +319,12 @@ begin
          (!opens_epoch(s) | st.tracker[s].count < EPOCHS);
 end;
 
-function bank_free(f : flit_t) : boolean;
+-- The bank's write ready is its buffer's next state, registered in the
+-- cycle before the write. The model decides and writes in one cycle, so the
+-- ready is the buffer flag at the start of that cycle.
+function write_ready(f : flit_t) : boolean;
 begin
-  return !st.wbuf[bank_of(f)].valid;
+  return !WRITE_READY_FROM_BUFFER | !st.wbuf[bank_of(f)].valid;
 end;
 
 function can_start(s : stream_t; len : len_t) : boolean;
@@ -282,7 +332,7 @@ begin
   return !st.writer.busy &
          st.rec_fill < RECORDS &
          st.flit_fill + len <= FLITS &
-         bank_free(st.flit_wp) &
+         write_ready(st.flit_wp) &
          (len > 1 | record_ready(s));
 end;
 
@@ -373,8 +423,14 @@ begin
     if st.replay[s].end_valid & END_BY_SEQUENCE then
       st.replay[s].end_seq := seq_sub(st.replay[s].end_seq, k);
     end;
+    if st.rd.valid then
+      if st.rd.stream = s & st.rd.start then
+        st.rd.expect := seq_sub(st.rd.expect, k);
+      end;
+    end;
     st.watch[s].next := seq_sub(st.watch[s].next, k);
     st.watch[s].received := seq_sub(st.watch[s].received, k);
+    st.watch[s].fresh := seq_sub(st.watch[s].fresh, k);
     if st.watch[s].open then
       st.watch[s].seq := seq_sub(st.watch[s].seq, k);
     end;
@@ -426,9 +482,11 @@ begin
         end;
       end;
       if st.replay[s].active then
-        st.replay[s].walk := ptr_back(st.replay[s].walk, kr);
-        if !WALKER_FOLLOWS then
-          st.replay[s].stop := ptr_back(st.replay[s].stop, kr);
+        if st.replay[s].walking then
+          st.replay[s].walk := ptr_back(st.replay[s].walk, kr);
+          if !WALKER_FOLLOWS then
+            st.replay[s].stop := ptr_back(st.replay[s].stop, kr);
+          end;
         end;
       end;
       if st.replay[s].end_valid & !END_BY_SEQUENCE then
@@ -478,7 +536,9 @@ begin
         end;
       end;
       if st.replay[s].active then
-        st.replay[s].flit := flit_back(st.replay[s].flit, kf);
+        if st.replay[s].walking then
+          st.replay[s].flit := flit_back(st.replay[s].flit, kf);
+        end;
       end;
     end;
   end;
@@ -508,6 +568,7 @@ begin
     st.watch[s].next := 0;
     st.watch[s].open := false;
     st.watch[s].received := 0;
+    st.watch[s].fresh := 0;
     st.walker_rr := s;
     st.issue_rr := s;
   end;
@@ -518,6 +579,82 @@ begin
   st.rd.valid := false;
   for b : bank_t do
     st.wbuf[b].valid := false;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Rewind
+-- ----------------------------------------------------------------------------
+
+-- The replay end latches the record write pointer, or the stream's next
+-- sequence in the other form.
+procedure end_replay(var nx : state_t; s : stream_t);
+begin
+  undefine nx.replay[s];
+  nx.replay[s].active := false;
+  nx.replay[s].end_valid := END_LATCHED;
+  if END_LATCHED & END_BY_SEQUENCE then
+    nx.replay[s].end_seq := st.tracker[s].next;
+  elsif END_LATCHED then
+    nx.replay[s].end_rec := st.rec_wp;
+  end;
+end;
+
+-- The rewind picks the oldest entry whose last sequence is not below the first
+-- unacknowledged one and takes effect at the end of its cycle. With no entry
+-- the replay ends if every packet is acknowledged after the cycle's commit,
+-- and otherwise the stream stays in replay without a walk. The budget is the
+-- ghost count of cycles left before the first replayed flit must be issued.
+--
+-- The block makes that check in the cycle after the lookup. The model makes
+-- it in the lookup's own cycle, from the commit of that cycle, because its
+-- one decode cycle stands for the block's two.
+procedure take_rewind(var nx : state_t; s : stream_t; fu : seq_t; budget : 0..2);
+var e     : ecount_t;
+var truth : 0..POINTERS;
+begin
+  e := EPOCHS;
+  for i : entry_t do
+    if i < st.tracker[s].count & e = EPOCHS then
+      if !REWIND_BYPASS | !before(st.tracker[s].table[i].last, fu) then
+        e := i;
+      end;
+    end;
+  end;
+  truth := true_rewind(s, fu);
+
+  undefine nx.replay[s];
+  nx.replay[s].active := true;
+  nx.replay[s].end_valid := false;
+
+  if e = EPOCHS then
+    assert truth = POINTERS "rewind found no epoch for an unacknowledged packet";
+    if nx.tracker[s].next = nx.tracker[s].acked | !EMPTY_REWIND_END then
+      if EMPTY_REWIND_END then
+        end_replay(nx, s);
+      else
+        undefine nx.replay[s];
+        nx.replay[s].active := false;
+        nx.replay[s].end_valid := false;
+      end;
+    else
+      nx.replay[s].walking := false;
+      nx.replay[s].pending := false;
+      nx.replay[s].due := budget;
+    end;
+  else
+    assert truth = st.tracker[s].table[e].first_rec
+      "rewind to another epoch than the one of the first unacknowledged packet";
+    nx.replay[s].walking := true;
+    nx.replay[s].first := true;
+    nx.replay[s].skipping := false;
+    nx.replay[s].walk := ptr_add(st.tracker[s].table[e].first_rec, WALK_AFTER_START ? 1 : 0);
+    nx.replay[s].flit := st.tracker[s].table[e].first_flit;
+    nx.replay[s].left := st.tracker[s].table[e].first_len;
+    nx.replay[s].due := budget > 1 ? 1 : budget;
+    if !WALKER_FOLLOWS then
+      nx.replay[s].stop := st.rec_wp;
+    end;
   end;
 end;
 
@@ -534,6 +671,7 @@ var nx       : state_t;
 var s        : stream_t;
 var f        : flit_t;
 var b        : bank_t;
+var r        : ptr_t;
 var tag      : tag_t;
 var wr_valid : boolean;
 var wr_flit  : flit_t;
@@ -543,8 +681,7 @@ var stall    : boolean;
 var last     : boolean;
 var fu       : seq_t;
 var q        : seq_t;
-var e        : ecount_t;
-var truth    : 0..POINTERS;
+var budget   : 0..2;
 var pick     : 0..2;                 -- 0 none, 1 replay, 2 new
 var pick_s   : stream_t;
 var popped   : boolean;
@@ -555,7 +692,15 @@ var fresh    : boolean;
 var wait_r   : boolean;
 var wait_n   : boolean;
 var served   : boolean;
+var repeated : boolean;
+var idle_end : boolean;
+var message  : boolean;
+var advanced : boolean;
+var acked    : boolean;
+var reading  : boolean;
+var writing  : boolean;
 var rewound  : array [stream_t] of boolean;
+var ended    : array [stream_t] of boolean;
 var new_s    : stream_t;
 var new_flit : flit_t;
 var joined   : array [stream_t] of boolean;
@@ -566,6 +711,7 @@ begin
   end;
   for t : stream_t do
     rewound[t] := false;
+    ended[t] := false;
     joined[t] := false;
   end;
 
@@ -573,23 +719,41 @@ begin
   -- Bank read, egress and ghost receiver
   -- --------------------------------------------------------------------------
 
-  -- the flit goes to egress in the cycle of its read, unless its stream was
-  -- rewound after the read was issued
+  -- The flit goes to egress in the cycle of its read. A flit issued in its
+  -- stream's rewind cycle leaves ahead of the replay's first flit, which may
+  -- then cut its packet.
   if st.rd.valid then
-    f := st.rd.flit;
-    b := bank_of(f);
     s := st.rd.stream;
-    if st.wbuf[b].valid & st.wbuf[b].row = row_of(f) then
-      tag := st.wbuf[b].tag;
+    if !ISSUE_CHECK_ONLY & st.rd.stale then
+      assert !st.rd.start "first replayed flit dropped, so its nack waits beyond the bound";
     else
-      tag := st.mem[b][row_of(f)];
-    end;
-    if !st.rd.stale then
+      f := st.rd.flit;
+      b := bank_of(f);
+      if st.wbuf[b].valid & st.wbuf[b].row = row_of(f) then
+        tag := st.wbuf[b].tag;
+      else
+        tag := st.mem[b][row_of(f)];
+      end;
       assert !isundefined(tag.stream) "flit read from freed or unwritten space";
       assert tag.stream = s "flit of another stream read";
+      if st.rd.start then
+        assert tag.index = 0 & tag.seq = st.rd.expect
+          "replay starts at another packet than the first of its epoch";
+      end;
       if tag.index = 0 then
+        if !st.rd.replay then
+          assert !before(tag.seq, st.watch[s].fresh) "packet sent again as new";
+        end;
         assert !st.watch[s].open | st.watch[s].cut_ok "packet of a stream interleaved";
-        assert tag.seq = st.watch[s].next "packet leaves out of sequence order";
+        if !st.rd.start then
+          -- in order, or past packets that are all acknowledged
+          assert !before(tag.seq, st.watch[s].next) "packet sent again without a rewind";
+          assert tag.seq = st.watch[s].next | !before(st.tracker[s].acked, tag.seq)
+            "packet leaves out of sequence order";
+        end;
+        if !before(tag.seq, st.watch[s].fresh) then
+          nx.watch[s].fresh := seq_add(tag.seq, 1);
+        end;
         nx.watch[s].open := true;
         nx.watch[s].seq := tag.seq;
         nx.watch[s].index := 0;
@@ -610,71 +774,8 @@ begin
         end;
       end;
     end;
-  end;
-
-  -- --------------------------------------------------------------------------
-  -- Ack port, stage 0 register and stage 1 decode
-  -- --------------------------------------------------------------------------
-
-  undefine nx.ack;
-  nx.ack.valid := false;
-  if akind = 1 then
-    nx.ack.valid := true;
-    nx.ack.kind := ACK;
-    nx.ack.stream := as;
-    nx.ack.seq := seq_sub(st.watch[as].received, aback + 1);
-  elsif akind = 2 then
-    nx.ack.valid := true;
-    nx.ack.kind := NACK;
-    nx.ack.stream := as;
-    nx.ack.seq := seq_sub(st.watch[as].received, aback);
-  end;
-
-  if st.ack.valid then
-    s := st.ack.stream;
-    q := st.ack.seq;
-    if st.ack.kind = ACK then
-      q := seq_add(q, 1);
-    end;
-    fu := st.tracker[s].acked;
-    if before(fu, q) then
-      fu := q;
-    end;
-    nx.tracker[s].acked := fu;
-
-    if st.ack.kind = NACK then
-      -- rewind epoch
-      e := EPOCHS;
-      for i : entry_t do
-        if i < st.tracker[s].count & e = EPOCHS then
-          if !REWIND_BYPASS | !before(st.tracker[s].table[i].last, fu) then
-            e := i;
-          end;
-        end;
-      end;
-      truth := true_rewind(s, fu);
-      if e = EPOCHS then
-        assert truth = POINTERS "rewind found no epoch for an unacknowledged packet";
-      else
-        assert truth = st.tracker[s].table[e].first_rec
-          "rewind to another epoch than the one of the first unacknowledged packet";
-        nx.replay[s].active := true;
-        nx.replay[s].blind := true;
-        nx.replay[s].walk := st.tracker[s].table[e].first_rec;
-        nx.replay[s].flit := st.tracker[s].table[e].first_flit;
-        nx.replay[s].left := 1;
-        if !WALKER_FOLLOWS then
-          nx.replay[s].stop := st.rec_wp;
-        end;
-        nx.replay[s].end_valid := false;
-        undefine nx.replay[s].end_rec;
-        undefine nx.replay[s].end_seq;
-        rewound[s] := true;
-
-        -- ghost egress restarts at the rewind packet
-        nx.watch[s].next := st.log[slot(truth)].seq;
-        nx.watch[s].cut_ok := nx.watch[s].open;
-      end;
+    if st.rd.stale then
+      nx.watch[s].cut_ok := nx.watch[s].open;
     end;
   end;
 
@@ -688,7 +789,7 @@ begin
       s := st.writer.stream;
       f := flit_add(st.writer.flit, st.writer.index);
       last := st.writer.index + 1 = st.writer.len;
-      stall := !bank_free(f) | (last & !record_ready(s));
+      stall := !write_ready(f) | (last & !record_ready(s));
     else
       -- can_start holds for the input
       s := ws;
@@ -742,6 +843,7 @@ begin
           end;
           nx.tracker[s].table[n].first_rec := st.rec_wp;
           nx.tracker[s].table[n].first_flit := nx.writer.flit;
+          nx.tracker[s].table[n].first_len := nx.writer.len;
           nx.tracker[s].table[n].last := st.tracker[s].next;
           nx.tracker[s].table[n].size := 1;
           nx.tracker[s].table[n].closed := false;
@@ -758,6 +860,113 @@ begin
         nx.writer.busy := false;
       else
         nx.writer.index := nx.writer.index + 1;
+      end;
+    end;
+  end;
+
+  -- --------------------------------------------------------------------------
+  -- Ack port, stage 0 register and stage 1 decode
+  -- --------------------------------------------------------------------------
+
+  undefine nx.ack;
+  nx.ack.valid := false;
+  if akind = 1 then
+    nx.ack.valid := true;
+    nx.ack.kind := ACK;
+    nx.ack.stream := as;
+    nx.ack.seq := seq_sub(st.watch[as].received, aback + 1);
+  elsif akind = 2 then
+    nx.ack.valid := true;
+    nx.ack.kind := NACK;
+    nx.ack.stream := as;
+    nx.ack.seq := seq_sub(st.watch[as].received, aback);
+  end;
+
+  message := false;
+  advanced := false;
+  if st.ack.valid then
+    s := st.ack.stream;
+    q := st.ack.seq;
+    if st.ack.kind = ACK then
+      q := seq_add(q, 1);
+    end;
+    fu := st.tracker[s].acked;
+    if before(fu, q) then
+      fu := q;
+      advanced := true;
+    end;
+    nx.tracker[s].acked := fu;
+
+    if st.ack.kind = NACK then
+      -- A nack takes over a rewind of its stream that waits to be taken
+      -- again, and its first flit then also answers the earlier nack. That
+      -- nack needs nothing once every packet is acknowledged.
+      message := true;
+      budget := 2;
+      if st.replay[s].active then
+        if !st.replay[s].walking & st.tracker[s].next != st.tracker[s].acked then
+          assert st.replay[s].due > 0 "first replayed flit later than the bound of its nack";
+          budget := st.replay[s].due - 1;
+        end;
+      end;
+      take_rewind(nx, s, fu, budget);
+      rewound[s] := true;
+    end;
+  end;
+
+  -- --------------------------------------------------------------------------
+  -- Rewinds without a walk, replay ends
+  -- --------------------------------------------------------------------------
+
+  -- A stream left without a walk ends once every packet is acknowledged, or
+  -- its rewind is taken again. A message rewind goes first, and a rewind
+  -- whose lookup found nothing in the cycle before goes ahead of a pending
+  -- one.
+  repeated := false;
+  for k : 0..2 do
+    for t : stream_t do
+      if st.replay[t].active & !rewound[t] then
+        if !st.replay[t].walking then
+          if (k = 0 & !st.replay[t].pending) |
+             (k = 1 & st.replay[t].pending & t != st.walker_rr) |
+             (k = 2 & st.replay[t].pending & t = st.walker_rr) then
+            acked := st.tracker[t].next = st.tracker[t].acked;
+            if acked then
+              end_replay(nx, t);
+              ended[t] := true;
+            else
+              assert st.replay[t].due > 0 "first replayed flit later than the bound of its nack";
+              if !message & !repeated & !(advanced & st.ack.stream = t) then
+                take_rewind(nx, t, st.tracker[t].acked, st.replay[t].due - 1);
+                rewound[t] := true;
+                repeated := true;
+              else
+                nx.replay[t].pending := true;
+                nx.replay[t].due := st.replay[t].due - 1;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- A walking stream ends at the write pointer with its last packet issued,
+  -- or once every packet is acknowledged and none is in progress. Until it
+  -- ends, a fully acknowledged walk waits for the stream's next new packet.
+  for t : stream_t do
+    if st.replay[t].active & !rewound[t] then
+      if st.replay[t].walking then
+        acked := st.tracker[t].next = st.tracker[t].acked;
+        if (st.replay[t].left = 0 &
+            ((WALKER_FOLLOWS & st.replay[t].walk = st.rec_wp) |
+             (!WALKER_FOLLOWS & st.replay[t].walk = st.replay[t].stop))) |
+           (acked & (st.replay[t].left = 0 | !END_WAITS_FOR_PACKET)) then
+          end_replay(nx, t);
+          ended[t] := true;
+        elsif acked then
+          nx.replay[t].skipping := true;
+        end;
       end;
     end;
   end;
@@ -797,10 +1006,12 @@ begin
     -- every walker reads other streams' records too, to pass over them
     for t : stream_t do
       if st.replay[t].active then
-        if st.replay[t].walk = st.rec_fp |
-           (!st.replay[t].blind & st.replay[t].left > 0 &
-            ptr_add(st.replay[t].walk, POINTERS - 1) = st.rec_fp) then
-          skip := true;
+        if st.replay[t].walking then
+          if st.replay[t].walk = st.rec_fp |
+             (st.replay[t].left > 0 &
+              ptr_add(st.replay[t].walk, POINTERS - 1) = st.rec_fp) then
+            skip := true;
+          end;
         end;
       end;
     end;
@@ -823,54 +1034,37 @@ begin
   end;
 
   -- --------------------------------------------------------------------------
-  -- Replay end and record walker
+  -- Record walker
   -- --------------------------------------------------------------------------
 
-  for t : stream_t do
-    if st.replay[t].active & !st.replay[t].blind & st.replay[t].left = 0 &
-       ((WALKER_FOLLOWS & st.replay[t].walk = st.rec_wp) |
-        (!WALKER_FOLLOWS & st.replay[t].walk = st.replay[t].stop)) &
-       !rewound[t] then
-      nx.replay[t].active := false;
-      undefine nx.replay[t].blind;
-      undefine nx.replay[t].walk;
-      undefine nx.replay[t].flit;
-      undefine nx.replay[t].left;
-      undefine nx.replay[t].stop;
-      nx.replay[t].end_valid := true;
-      if END_BY_SEQUENCE then
-        nx.replay[t].end_seq := st.tracker[t].next;
-      else
-        nx.replay[t].end_rec := st.rec_wp;
-      end;
-    end;
-  end;
-
-  -- one walker, taken in turn by the streams that wait for a record
+  -- One walker, taken in turn by the streams that wait for a record. A walk
+  -- that waits for the next new packet passes acknowledged records by.
   served := false;
   for k : 0..1 do
     for t : stream_t do
       if (k = 0 & t != st.walker_rr) | (k = 1 & t = st.walker_rr) then
-        if !served & st.replay[t].active & !rewound[t] &
-           (st.replay[t].blind | st.replay[t].left = 0) &
-           ((WALKER_FOLLOWS & st.replay[t].walk != st.rec_wp) |
-            (!WALKER_FOLLOWS & st.replay[t].walk != st.replay[t].stop)) &
-           !rec_used[macro_of(st.replay[t].walk)] then
-          served := true;
-          rec_used[macro_of(st.replay[t].walk)] := true;
-          nx.walker_rr := t;
-          assert !isundefined(st.log[slot(st.replay[t].walk)].stream)
-            "walker read a freed record";
-          if st.log[slot(st.replay[t].walk)].stream = t then
-            if st.replay[t].blind then
-              nx.replay[t].left := st.replay[t].left + st.log[slot(st.replay[t].walk)].len - 1;
-              nx.replay[t].blind := false;
-            else
-              nx.replay[t].flit := st.log[slot(st.replay[t].walk)].flit;
-              nx.replay[t].left := st.log[slot(st.replay[t].walk)].len;
+        if !served & st.replay[t].active & !rewound[t] & !ended[t] then
+          if st.replay[t].walking then
+            if st.replay[t].left = 0 &
+               ((WALKER_FOLLOWS & st.replay[t].walk != st.rec_wp) |
+                (!WALKER_FOLLOWS & st.replay[t].walk != st.replay[t].stop)) &
+               !rec_used[macro_of(st.replay[t].walk)] then
+              served := true;
+              rec_used[macro_of(st.replay[t].walk)] := true;
+              nx.walker_rr := t;
+              assert !isundefined(st.log[slot(st.replay[t].walk)].stream)
+                "walker read a freed record";
+              if st.log[slot(st.replay[t].walk)].stream = t then
+                if !st.replay[t].skipping |
+                   !before(st.log[slot(st.replay[t].walk)].seq, st.tracker[t].acked) then
+                  nx.replay[t].flit := st.log[slot(st.replay[t].walk)].flit;
+                  nx.replay[t].left := st.log[slot(st.replay[t].walk)].len;
+                  nx.replay[t].skipping := false;
+                end;
+              end;
+              nx.replay[t].walk := ptr_add(st.replay[t].walk, 1);
             end;
           end;
-          nx.replay[t].walk := ptr_add(st.replay[t].walk, 1);
         end;
       end;
     end;
@@ -883,12 +1077,13 @@ begin
   popped := false;
   skip := true;
   if st.sender.busy then
-    if rewound[st.sender.stream] then
+    if rewound[st.sender.stream] & STOP_AT_ISSUE then
       -- a rewind drops the rest of the packet
       undefine nx.sender;
       nx.sender.busy := false;
     end;
-  elsif st.qfill > 0 then
+  elsif st.qfill > 0 &
+        (NEW_SKIPS_REPLAY | !(st.replay[st.queue[0].stream].active | rewound[st.queue[0].stream])) then
     entry := st.queue[0];
     s := entry.stream;
     skip := st.replay[s].active | rewound[s];
@@ -930,18 +1125,21 @@ begin
   -- --------------------------------------------------------------------------
 
   -- Issue works from the registers of the cycle. A flit of a stream rewound
-  -- in the same cycle still takes its bank and is dropped at egress.
+  -- in the same cycle still reads its bank and leaves.
   pick := 0;
   fresh := false;
   wait_r := false;
   for k : 0..3 do
     for t : stream_t do
       if ((k = 0 | k = 2) & t != st.issue_rr) | ((k = 1 | k = 3) & t = st.issue_rr) then
-        if !wait_r & st.replay[t].active & st.replay[t].left > 0 &
-           (k >= 2 | st.replay[t].blind) then
-          wait_r := true;
-          fresh := st.replay[t].blind;
-          pick_s := t;
+        if !wait_r & st.replay[t].active then
+          if st.replay[t].walking then
+            if st.replay[t].left > 0 & (k >= 2 | (FIRST_FLIT_AHEAD & st.replay[t].first)) then
+              wait_r := true;
+              fresh := FIRST_FLIT_AHEAD & st.replay[t].first;
+              pick_s := t;
+            end;
+          end;
         end;
       end;
     end;
@@ -967,14 +1165,24 @@ begin
   undefine nx.rd;
   nx.rd.valid := false;
   if pick = 1 then
+    assert !ended[pick_s] "replay flit issued after its replay ended";
     nx.rd.valid := true;
     nx.rd.stream := pick_s;
     nx.rd.flit := st.replay[pick_s].flit;
     nx.rd.replay := true;
     nx.rd.stale := rewound[pick_s];
-    if !rewound[pick_s] then
+    nx.rd.start := st.replay[pick_s].first;
+    if st.replay[pick_s].first then
+      assert st.replay[pick_s].due > 0 "first replayed flit later than the bound of its nack";
+      r := ptr_add(st.replay[pick_s].walk, WALK_AFTER_START ? POINTERS - 1 : 0);
+      assert !isundefined(st.log[slot(r)].stream) "start packet read from a freed record";
+      nx.rd.expect := st.log[slot(r)].seq;
+    end;
+    if !rewound[pick_s] & !ended[pick_s] then
       nx.replay[pick_s].flit := flit_add(st.replay[pick_s].flit, 1);
       nx.replay[pick_s].left := nx.replay[pick_s].left - 1;
+      nx.replay[pick_s].first := false;
+      undefine nx.replay[pick_s].due;
     end;
     nx.issue_rr := pick_s;
     nx.last_new := false;
@@ -984,6 +1192,7 @@ begin
     nx.rd.flit := new_flit;
     nx.rd.replay := false;
     nx.rd.stale := rewound[new_s];
+    nx.rd.start := false;
     if nx.sender.busy then
       nx.sender.flit := flit_add(nx.sender.flit, 1);
       nx.sender.left := nx.sender.left - 1;
@@ -995,23 +1204,43 @@ begin
     nx.last_new := true;
   end;
 
+  -- a start flit that waits one more cycle spends its budget
+  for t : stream_t do
+    if st.replay[t].active & !rewound[t] & !ended[t] & !(pick = 1 & pick_s = t) then
+      if st.replay[t].walking then
+        if st.replay[t].first then
+          assert st.replay[t].due > 0 "first replayed flit later than the bound of its nack";
+          nx.replay[t].due := st.replay[t].due - 1;
+        end;
+      end;
+    end;
+  end;
+
   -- --------------------------------------------------------------------------
   -- Payload banks: read first, write buffer, drain when idle
   -- --------------------------------------------------------------------------
 
   for k : bank_t do
-    if wr_valid & bank_of(wr_flit) = k then
-      if st.rd.valid & bank_of(st.rd.flit) = k then
+    reading := st.rd.valid & bank_of(st.rd.flit) = k;
+    writing := wr_valid & bank_of(wr_flit) = k;
+    if reading then
+      if writing then
+        assert !st.wbuf[k].valid "read meets a full write buffer and a write";
         nx.wbuf[k].valid := true;
         nx.wbuf[k].row := row_of(wr_flit);
         nx.wbuf[k].tag := wr_tag;
-      else
-        nx.mem[k][row_of(wr_flit)] := wr_tag;
       end;
-    elsif st.wbuf[k].valid & !(st.rd.valid & bank_of(st.rd.flit) = k) then
+    elsif st.wbuf[k].valid then
       nx.mem[k][st.wbuf[k].row] := st.wbuf[k].tag;
-      undefine nx.wbuf[k];
-      nx.wbuf[k].valid := false;
+      if writing then
+        nx.wbuf[k].row := row_of(wr_flit);
+        nx.wbuf[k].tag := wr_tag;
+      else
+        undefine nx.wbuf[k];
+        nx.wbuf[k].valid := false;
+      end;
+    elsif writing then
+      nx.mem[k][row_of(wr_flit)] := wr_tag;
     end;
   end;
 
@@ -1024,15 +1253,40 @@ begin
     end;
   end;
 
-  -- a replay end that the free pointer has reached is of no further use
+  -- A replay end that the free pointer has reached is of no further use.
+  -- Nor is one with no queued record of its stream before it, since every
+  -- later record lies at or past it. The block keeps that one until the
+  -- free pointer or the send engine clears it, and the model drops it at
+  -- once to keep the state count down.
   if END_CLEARED_BY_FREE & !END_BY_SEQUENCE then
     for t : stream_t do
       if nx.replay[t].end_valid then
-        if nx.replay[t].end_rec = nx.rec_fp then
+        idle_end := nx.replay[t].end_rec = nx.rec_fp;
+        if !idle_end then
+          idle_end := true;
+          for i : qslot_t do
+            if i < nx.qfill then
+              if nx.queue[i].stream = t &
+                 ptr_dist(nx.queue[i].index, nx.rec_fp) <
+                 ptr_dist(nx.replay[t].end_rec, nx.rec_fp) then
+                idle_end := false;
+              end;
+            end;
+          end;
+        end;
+        if idle_end then
           nx.replay[t].end_valid := false;
           undefine nx.replay[t].end_rec;
         end;
       end;
+    end;
+  end;
+
+  -- The ghost egress takes a rewind after the last flit issued before it. A
+  -- flit of the stream issued in the rewind cycle carries it to egress.
+  for t : stream_t do
+    if rewound[t] & !(nx.rd.valid & nx.rd.stream = t) then
+      nx.watch[t].cut_ok := nx.watch[t].open;
     end;
   end;
 
@@ -1080,6 +1334,15 @@ ruleset as : stream_t; akind : 1..2; aback : 0..RECORDS do
   ==>
   begin
     cycle(as, 0, as, akind, aback);
+  end;
+end;
+
+ruleset ws : stream_t; wlen : len_t; as : stream_t; akind : 1..2; aback : 0..RECORDS do
+  rule "packet and ack"
+    BOTH_INPUTS & can_start(ws, wlen) & ack_ok(as, akind, aback)
+  ==>
+  begin
+    cycle(ws, wlen, as, akind, aback);
   end;
 end;
 
