@@ -76,25 +76,39 @@ model: $(foreach run,$(MODEL_RUNS),$(MODEL_OUT)/$(run).bin)
 # Self-test
 # ----------------------------------------------------------------------------
 
-# Each model gets a known bug planted in a copy, and make model must fail on
-# that copy with the expected error.
+# Each planted fault switches rules off in a copy of a model, and make model
+# must fail on that copy with the error that the rules prevent. Arguments:
+# model, switches, name of the copy, expected error, further sed edits. The
+# copies run on one thread, so the search is breadth first and the error
+# found is the one of the shortest trace.
 MODEL_TEST := $(MODEL_OUT)/selftest
+
+define model_fault
+	sed $(foreach switch,$(2),-e 's/^  $(switch) : true;/  $(switch) : false;/') $(5) \
+	  $(MODEL_SRC)/$(1).m > $(MODEL_TEST)/$(1)_$(3).m
+	$(foreach switch,$(2),grep -q '^  $(switch) : false;' $(MODEL_TEST)/$(1)_$(3).m &&) true
+	if $(MAKE) --no-print-directory -f $(MODEL_MK) model MODEL_THREADS=1 \
+	     MODEL_SRC=$(MODEL_TEST) MODEL_OUT=$(MODEL_TEST)/out MODEL_RUNS=$(1)_$(3); \
+	  then echo 'model-selftest: planted fault $(3) not found'; exit 1; fi
+	grep -q '$(4)' $(MODEL_TEST)/out/$(1)_$(3).log
+
+endef
+
+# A write that meets a full buffer needs more rows than the model's banks
+# have, so that fault is planted in a copy with 8 flits.
+MODEL_FLITS_8 := -e 's/^  ROWS        : 2;/  ROWS        : 4;/' -e 's/^  FLITS       : 4;/  FLITS       : 8;/'
 
 model-selftest: | model-tool
 	rm -rf $(MODEL_TEST)
 	mkdir -p $(MODEL_TEST)
-	sed 's/^  IMPLICIT_CLOSE : true;/  IMPLICIT_CLOSE : false;/' \
-	  $(MODEL_SRC)/rtb_messages.m > $(MODEL_TEST)/rtb_messages.m
-	grep -q '^  IMPLICIT_CLOSE : false;' $(MODEL_TEST)/rtb_messages.m
-	sed 's/^  REWIND_BYPASS : true;/  REWIND_BYPASS : false;/' \
-	  $(MODEL_SRC)/rtb_pipeline.m > $(MODEL_TEST)/rtb_pipeline.m
-	grep -q '^  REWIND_BYPASS : false;' $(MODEL_TEST)/rtb_pipeline.m
-	if $(MAKE) --no-print-directory -f $(MODEL_MK) model \
-	     MODEL_SRC=$(MODEL_TEST) MODEL_OUT=$(MODEL_TEST)/out MODEL_RUNS=rtb_messages; \
-	  then echo 'model-selftest: planted deadlock not found'; exit 1; fi
-	grep -q 'deadlock' $(MODEL_TEST)/out/rtb_messages.log
-	if $(MAKE) --no-print-directory -f $(MODEL_MK) model \
-	     MODEL_SRC=$(MODEL_TEST) MODEL_OUT=$(MODEL_TEST)/out MODEL_RUNS=rtb_pipeline; \
-	  then echo 'model-selftest: planted rewind fault not found'; exit 1; fi
-	grep -q 'rewind to another epoch' $(MODEL_TEST)/out/rtb_pipeline.log
-	@echo 'model-selftest: both planted faults found'
+	$(call model_fault,rtb_messages,IMPLICIT_CLOSE,close,deadlock)
+	$(call model_fault,rtb_pipeline,REWIND_BYPASS,bypass,rewind to another epoch)
+	$(call model_fault,rtb_pipeline,WALKER_FOLLOWS,follow,packet leaves out of sequence order)
+	$(call model_fault,rtb_pipeline,STOP_AT_ISSUE,stop,flit without its packet start)
+	$(call model_fault,rtb_pipeline,WALK_AFTER_START,start,packet sent again without a rewind)
+	$(call model_fault,rtb_pipeline,NEW_SKIPS_REPLAY END_LATCHED,latch,packet sent again as new)
+	$(call model_fault,rtb_pipeline,ISSUE_CHECK_ONLY,egress,first replayed flit dropped)
+	$(call model_fault,rtb_pipeline,FIRST_FLIT_AHEAD,ahead,first replayed flit later than the bound)
+	$(call model_fault,rtb_pipeline,END_WAITS_FOR_PACKET,wait,replay flit issued after its replay ended)
+	$(call model_fault,rtb_pipeline,WRITE_READY_FROM_BUFFER,ready,read meets a full write buffer,$(MODEL_FLITS_8))
+	@echo 'model-selftest: every planted fault found'
