@@ -48,6 +48,16 @@ rtb_pipeline             3,465,412      18,637,048     106 s        pass
 rtb_pipeline_progress    1,171,265      6,415,837      188 s        pass
 =======================  =============  =============  ===========  ======
 
+These figures are of the models before sections 13.6, 13.7 and 13.9 of the
+specification. Run record M2 brings the models to those sections and adds
+a fourth run, in which one cycle can take a new packet and an ack message.
+There the message model passes with 7,874,778 states in 144 s, the
+pipeline model with 4,971,481 states in 220 s and the progress run with
+765,706 states in 143 s, on 3 threads, and the fourth run fails after
+11,755 states with ``first replayed flit later than the bound of its
+nack`` (case C7 of the specification's section 11.3). The sections below
+describe the models as they were before M2.
+
 The progress run is the pipeline model with its ``PROGRESS`` constant set,
 which selects one-flit packets and turns on the liveness property. The make
 target derives it from the model file with ``sed``. Compiling the three

@@ -2146,9 +2146,11 @@ direction. The pipeline model holds the block's tables cycle by cycle, with
 the retirement loop, the acknowledgement bypass, the record walker, the
 replay ends, the free pointers, the new-record queue and two payload banks
 with their write buffers. Their contents, sizes, results and what each leaves
-out are given in the document *cholet_rtb protocol model checking*. The runs
-of ``make model`` given there pass (8,593,617 states for the message model,
-3,465,412 for the pipeline model and 1,171,265 for its progress run).
+out are given in the document *cholet_rtb protocol model checking*. With the
+changes of sections 13.6, 13.7 and 13.9 (run record M2) the message model
+passes with 7,874,778 states, the pipeline model with 4,971,481 and its
+progress run with 765,706. A fourth run, in which one cycle takes a new
+packet and an ack message, fails on case C7 below.
 
 The models found the cases below. Each was decided as the table says, and the
 rule stands in the section named.
@@ -2172,6 +2174,10 @@ C5     with the log full the walker stands at     wrap bit on record pointers,
 C6     a stale replay end skips an idle           the free pointer reaching a
        stream's new packets once the log has      replay end clears it
        turned past it                             (section 2.6)
+C7     a rewind repeated after its lookup missed  open: the first replayed flit
+       a committing packet waits behind a nack    reaches the FIFO 13 cycles
+       or restart ack of another stream           after the nack in an RTL
+       registered two cycles after its nack       simulation, against 10
 =====  =========================================  ==============================
 
 C1 changed the interface and the RTL. C4 to C6 were already the rules of the

@@ -121,8 +121,18 @@ Open:
   release;
 - the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
   which the interface does not state;
-- the pipeline model of `make model` has not been updated for the changes
-  of specification 13.6, 13.7 and 13.9, nor run with them;
+- `make model` fails on its inputs run, in which one cycle takes a new
+  packet and an ack message: a rewind whose lookup misses a committing
+  packet is repeated only after a nack or restart ack of any other stream
+  registered two cycles behind its nack, and its first replayed flit then
+  reaches the egress FIFO input 13 cycles after the nack in an RTL
+  simulation, against the bound of 10 (record M2); the bench does not hold
+  that input yet, and the message, pipeline and progress runs pass with the
+  changes of specification 13.6, 13.7 and 13.9;
+- at the pipeline model's size of 4 flits no payload bank write meets a
+  full buffer and no record of a replaying stream waits in the new-record
+  queue past its replay's end, so the write ready of 13.7 and the replay
+  end latch are checked only through planted faults (record M2);
 - link_clk's mean insertion was 541 ps at SS in X11 and is 530 ps after
   X12's tree stage, against the 430 ps target of specification 7.5.7; the
   port skew limit is met on both clocks;
