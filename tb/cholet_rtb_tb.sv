@@ -2007,6 +2007,7 @@ module cholet_rtb_tb;
     rewind_miss_cases();
     idle_wake_nack();
     second_nack_latency();
+    repeat_beside_message_cases();
     finish_run();
   endtask
 
@@ -2900,6 +2901,65 @@ module cholet_rtb_tb;
     check_nack_latencies($sformatf("nack %0d cycles after the request beside its commit", offset), target, 0);
   endtask
 
+  // The nack of rewind_beside_commit at offset 0, whose lookup misses the
+  // packet that commits beside it, with a message of another stream taken
+  // delay cycles later: a nack of its one outstanding packet, or a restart
+  // ack that is dropped because the stream does not wait for one. The
+  // repeated rewind's first flit and the other stream's replay must each
+  // meet the replay latency, and both streams' packets leave once and in
+  // order. A message cannot share the first nack's cycle, so delay starts
+  // at 1.
+  task automatic repeat_beside_message(int stream, int other, bit restart, int delay);
+    longint first;
+    longint other_first;
+    longint target[$];
+    string  what;
+    drain(3000);
+
+    // other stream, one packet outstanding
+    link.hold_ns[other] = 100000;
+    other_first = model.stream_state[other].max_sent + 1;
+    push(request(OP_PUT, other, 2, 1));
+    wait_sent(other, other_first);
+    wait_core(40);
+
+    // nack beside the commit, then the other message
+    first = model.stream_state[stream].max_sent + 1;
+    push(request(OP_PUT, stream, 1));
+    while (current == null || current.stream != stream)
+      @(posedge core_clk);
+    while (current != null)
+      @(posedge core_clk);
+    latency_watch(stream);
+    link.inject.push_back(ack_message(ACK_NACK, stream, int'(first - 3)));
+    wait_core(delay);
+    if (restart)
+      link.inject.push_back(ack_message(ACK_RESTART, other, model.restart_tag));
+    else
+      link.inject.push_back(ack_message(ACK_NACK, other, int'(other_first)));
+    wait_core(22);
+    push(request(OP_PUT, stream, 1));
+    wait_sent(stream, first + 1, 300);
+    target.push_back(first);
+    what = $sformatf("stream %0d nack beside its commit, stream %0d %0s %0d cycles later", stream, other,
+                     restart ? "restart ack" : "nack", delay);
+    check_nack_latencies(what, target, 0);
+    link.release_hold(other, $realtime);
+  endtask
+
+  // Cases of +test=nack. They run last, so that a miss here stops no other case.
+  task automatic repeat_beside_message_cases();
+    int streams[3][2] = '{'{2, 5}, '{5, 0}, '{7, 3}};
+    int measured;
+    measured = latency_measured;
+    foreach (streams[i])
+      for (int restart = 0; restart < 2; restart++)
+        for (int delay = 1; delay <= 4; delay++)
+          repeat_beside_message(streams[i][0], streams[i][1], restart[0], delay);
+    require(latency_measured >= measured + 24, "a replay of the packet that commits beside each first nack");
+    drain(5000);
+  endtask
+
   // Every stream is in replay when a link reset comes. Right after the
   // release each stream's last packet is acknowledged, highest stream first,
   // so most acks come before the stream's release rewind. Every stream must
@@ -2985,6 +3045,7 @@ module cholet_rtb_tb;
       end
       "ack_end":          replay_end_on_ack_cases();
       "rewind_miss":      rewind_miss_cases();
+      "repeat_slot":      repeat_beside_message_cases();
       "link_end":         link_reset_end_cases();
       "restart_end":      restart_rewind_cases();
       default:            rewind_full_log();
@@ -3734,7 +3795,8 @@ module cholet_rtb_tb;
       "registers":    run_registers();
       "timeout":      run_timeout();
       "stress":       run_stress();
-      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "link_end", "restart_end":
+      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "repeat_slot", "link_end",
+      "restart_end":
                       run_replay_case();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
