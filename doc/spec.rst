@@ -392,11 +392,25 @@ in cycle 3, the stream leaves replay with a replay end. Otherwise a packet
 that committed at the edge of the copy or in cycle 2 is missing from the
 copy. The stream then stays in replay without a walk, so the new-record
 engine skips that packet's record, and its rewind is taken again. In cycle 3
-the stream is the rewind candidate ahead of the pending pick (a message
-candidate still goes first), its table is copied at the end of the cycle,
-and the repeated rewind is taken in cycle 4 as a pending one. Its first flit
-reaches the egress FIFO input 10 cycles after the nack, against 8 for a
-rewind that finds its epoch at once.
+the stream is the rewind candidate ahead of the pending pick, its table is
+copied at the end of the cycle, and the repeated rewind is taken in cycle 4
+as a pending one. Its first flit reaches the egress FIFO input 10 cycles
+after the nack, against 8 for a rewind that finds its epoch at once, so the
+repeat has no cycle to spare.
+
+A message candidate still goes ahead of the repeat in cycle 3. A nack or
+restart ack of another stream that is registered two cycles after the first
+nack therefore takes the repeat's table copy, even when its decision later
+drops the message, and the repeat waits for the pending path. Its first
+flit then reaches the egress FIFO input 12 cycles after the nack, or 13 when
+the other message's own lookup is repeated as well. This misses the bound of
+10 and is open (section 11.2). Giving the repeat the copy does not mend it.
+The other message's copy then comes one cycle late, which still meets the
+bound when its lookup finds the epoch (9 cycles), but a repeat of that
+lookup puts its first flit 11 cycles after its message. The block makes one
+table copy and one search per cycle, and a repeat cannot copy before the
+missed packet is in the table, so in that input one of the two rewinds
+misses the bound whichever goes first.
 
 The record walker reads the record log on behalf of every replaying stream.
 One shared sweep serves every stream that has joined it in one pass, and a
@@ -2051,7 +2065,9 @@ run                     covers
                         full idle and after the link drained a full FIFO,
                         two nacks of one stream 1 to 8 cycles apart into the
                         same and the next epoch, each within the replay
-                        latency
+                        latency, and last a nack whose lookup misses a
+                        committing packet with a nack or restart ack of
+                        another stream 1 to 4 cycles later
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
                         record log after a replay, replay ends beside other
@@ -2100,7 +2116,8 @@ back, with every flit's ``eg_replay`` checked from then on),
 cases of section 13.9 run alone as ``+test=ack_end`` (from
 ``+test=long_replay``), ``+test=rewind_miss`` (``+test=nack``),
 ``+test=link_end`` (``+test=link_reset``) and ``+test=restart_end``
-(``+test=core_reset``). The sign-off command takes at most 12 runs, so they
+(``+test=core_reset``), and the last cases of ``+test=nack`` run alone as
+``+test=repeat_slot``. The sign-off command takes at most 12 runs, so they
 are not registered on their own.
 
 The bench figures are given below, from ``signoff run --only
@@ -2121,6 +2138,12 @@ in run record F4 (``runs/f4_bank_writes.rst``). The cases of run record M1
 measure a rewind whose lookup is repeated (section 13.9), whose first flit
 reaches the FIFO 10 cycles after the nack, so the worst replay latency of
 the present bench is 10 cycles, at the bound.
+
+The cases of run record F7 (``runs/f7_repeat_latency.rst``) put a nack or
+restart ack of another stream 1 to 4 cycles after such a nack. With the
+second message 2 cycles behind, the repeated rewind's first flit reaches the
+FIFO 12 cycles after its nack, so ``+test=nack`` fails and the bench passes
+15 of 16 items (section 2.5). The miss is open.
 
 The bench measures the replay latency at the port, rounds it up to whole core
 cycles and takes off the FIFO latency. Its worst figure is one cycle above the
