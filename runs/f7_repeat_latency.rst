@@ -72,11 +72,19 @@ make bench                  16 of 16 items, worst       15 of 16, ``+test=nack``
                             replay latency 10 cycles    fails at 12 cycles
 ``+test=rewind_miss``       offset 0 at 10 cycles, the  unchanged
                             others at 8
-make model, inputs run      fails (M2)                  see section 5
+make model, inputs run      fails (M2)                  fails the same way
 ==========================  ==========================  ==========================
 
 The figure ``replay_latency_cycles`` of the failing bench reads 8, because
-the failing run prints no figure.
+the failing run prints no figure. The models are unchanged, and ``make
+model MODEL_THREADS=3`` gave the runs of M2 again::
+
+   rtb_messages             PASS     7874778 states   157 s
+   rtb_pipeline             PASS     4971481 states   220 s
+   rtb_pipeline_progress    PASS      765706 states   144 s
+   rtb_pipeline_inputs      FAIL  exit 1 after 0 s, see build/model/rtb_pipeline_inputs.log
+
+   Assertion failed: build/model/rtb_pipeline_inputs.m:1176.7-93: first replayed flit later than the bound of its nack
 
 5 Not checked
 -------------
