@@ -88,6 +88,7 @@ F5     8         bench     .             .          .           .         .     
 F6     8         bench     .             .          .           .         .         .    .           .           f6_replay_end_repair.rst (bench, coverage, mutants)
 M1     8         bench     .             .          .           .         .         .    .           .           m1_survivor_tests.rst (bench, coverage, mutants)
 M2     .         model     .             .          .           .         .         .    .           .           m2_pipeline_model.rst (Murphi models, inputs run fails)
+F7     8         bench     .             .          .           .         .         .    .           .           f7_repeat_latency.rst (+test=repeat_slot fails at 12 cycles, RTL unchanged)
 B      8         cts       +0.8          .          -6.3        .         .         .    .           83,789      x12_repaired_rtl.rst (bef56c8, for comparison)
 B      8         grt       -49.0         .          +9.6        0         .         .    .           84,674      x12_repaired_rtl.rst (bef56c8, for comparison)
 X12    8         placed    +1.7          0          +11.7       0         54.0%     .    13,193      81,942      x12_repaired_rtl.rst
@@ -132,7 +133,8 @@ groups alone on a change of the payload banks, and F5 ran the bench,
 coverage and mutant groups on the combiner's slot hand-over, and F6 the
 same groups on the replay end and rewind repairs. No layout holds any of the
 four. M1 ran the same groups with new bench cases and no RTL change, and
-M2 the Murphi models of ``make model``. X12 is the layout of the repaired RTL (commit 5c3a6ff), and B the same
+M2 the Murphi models of ``make model``. F7 added the bench case of the
+fault that M2 found, which fails, and changed no RTL. X12 is the layout of the repaired RTL (commit 5c3a6ff), and B the same
 stages on bef56c8, whose RTL is X11's. X13 ran the flow of commit f753dbe,
 with the branch balance on the global routes, from X12's tree stage
 database.

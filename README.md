@@ -62,7 +62,7 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 | idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) | not yet measured |
 | static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | not yet measured |
 | register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved; pass | not yet measured |
-| replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | 10 (worst over the bench runs, the repeated rewind of record M1; 8 without that race) |
+| replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | missed: 12 cycles in `+test=repeat_slot` (record F7) and 13 in an RTL simulation (record M2); 10 over the registered bench runs (record M1) |
 | throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | 100.0% in every phase of specification 11.2 |
 | starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.0% placed, before the tree (X12) |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
@@ -121,14 +121,20 @@ Open:
   release;
 - the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
   which the interface does not state;
-- `make model` fails on its inputs run, in which one cycle takes a new
-  packet and an ack message: a rewind whose lookup misses a committing
-  packet is repeated only after a nack or restart ack of any other stream
-  registered two cycles behind its nack, and its first replayed flit then
-  reaches the egress FIFO input 13 cycles after the nack in an RTL
-  simulation, against the bound of 10 (record M2); the bench does not hold
-  that input yet, and the message, pipeline and progress runs pass with the
-  changes of specification 13.6, 13.7 and 13.9;
+- the replay latency bound is missed: when a nack's rewind lookup misses
+  its stream's committing packet and a nack or restart ack of another
+  stream is registered two cycles later, that message takes the repeated
+  rewind's slot, and the repeat's first flit reaches the egress FIFO input
+  12 cycles after its nack in the bench (`+test=repeat_slot`, record F7)
+  and 13 when the other message's lookup misses as well (record M2),
+  against 10; with one table copy and one search per cycle no priority
+  order meets the bound for both messages, so the RTL is unchanged and the
+  mend needs a second lookup path or a rewind start without the repeated
+  lookup; the case is not among the registered bench runs, since a failing
+  registered run stops the coverage and mutant checks, and `make model`
+  fails on the same fault in its inputs run (its message, pipeline and
+  progress runs pass with the changes of specification 13.6, 13.7 and
+  13.9);
 - at the pipeline model's size of 4 flits no payload bank write meets a
   full buffer and no record of a replaying stream waits in the new-record
   queue past its replay's end, so the write ready of 13.7 and the replay
