@@ -20,16 +20,21 @@ when a second rewind follows a nack (13 cycles), and takes some legal
 traffic below one flit per cycle (72.75% at worst, scattered small puts).
 The RTL has been repaired (specification, sections 13.6 to 13.9; records
 L1, F4, F5 and F6), and `make function` on commit 5c3a6ff passes the bench,
-coverage and mutant groups with 100.0% throughput in every phase. Its
-layout, run X12 (`runs/x12_repaired_rtl.rst`), one `make signoff` from a
-clean clone of 5c3a6ff at 12 threads, had routed the design with no
-violation and was in its first ECO round when this commit was made. Its
-setup at SS was -5.8 ps after the tree stage, -373.1 ps after the global
-route stage's repairs, where the same stages on X11's RTL gave +0.8 and
--49.0 ps, and -251.5 ps routed and extracted. Its clock tree came out later and more spread than that of X11's
-RTL, and the worst paths after the tree stage miss by clock skew (record
-X12). It has no sign-off verdict. The latest release is release 1.0
-(commit 397ff4c), which is not signed off (run V1).
+coverage and mutant groups with 100.0% throughput in every phase. The
+updated protocol model then found that the repairs still miss the replay
+latency bound in one input, a repeated rewind beside another stream's
+message (12 cycles against 10, records M2 and F7), which no small change of
+the present pipeline mends. The layout of the repaired RTL, run X12
+(`runs/x12_repaired_rtl.rst`), missed setup at SS by 373.1 ps after the
+global route stage's repairs, where the same stages on X11's RTL gave
+-49.0 ps. The cause lay in the clock tree under the global routes, which
+clocked whole units 40 ps and some payload and epoch branches up to 170 ps
+later than the tree stage's estimate. The flow now balances the branches on
+the global routes in a stage of its own (record X13), and run X13, from
+X12's tree stage database, reached -153.2 ps setup and -17.6 ps hold after
+the global route stage's repairs. X13 had not finished when this commit was
+made, and the present RTL has no sign-off verdict. The latest release is
+release 1.0 (commit 397ff4c), which is not signed off (run V1).
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
 
@@ -51,10 +56,10 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 `runs/signoff.csv` holds the figures as the command wrote them with
 `--record` in X11. Release 1.0's figures are in record V1.
 
-| target | specification | X11 (ed025da, before the repairs) | present RTL (5c3a6ff; layout X12, unfinished) |
+| target | specification | X11 (ed025da, before the repairs) | present RTL (5c3a6ff; layouts X12 and X13, unfinished) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps, against +0.8 and -49.0 ps for X11's RTL in the same stages; -251.5 ps routed and extracted, before the ECO rounds (record X12) |
-| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | after the tree stage -19.9 ps, after the global route stage -18.6 ps, routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF (X12) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
+| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
 | port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | after the tree stage, on placement parasitics: core_clk 38.3, 29.4 and 26.2 ps (0 of 422 over); link_clk 32.1, 19.6 and 11.6 ps (0 of 282 over) |
 | clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | after the tree stage: 88.7 ps, 82 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
 | slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | not yet measured |
@@ -88,10 +93,18 @@ layout yet.
 
 Open:
 
-- the layout of the present RTL: run X12 has not finished (see Status), so
-  the ECO rounds, the final database, the views, the sign-off run and the
-  own checks of the present RTL have no result, and no release has been
-  made of it;
+- the layout of the present RTL: runs X12 and X13 have not finished (see
+  Status), so the ECO rounds, the final database, the views, the sign-off
+  run and the own checks of the present RTL have no result, and no release
+  has been made of it; the global route stage's repair of X13 worsened its
+  worst endpoint from -96.8 to -219.9 ps in one move and its hold repair
+  spent about 700 buffers after its last gain, on an input path that has
+  13.1 ps of setup for 17.8 ps of hold (record X13);
+- the branch balance on the global routes added 296 delay stages and
+  moved the median core_clk group mean on the routes from 712.9 to
+  793.5 ps at SS in X13, further from the insertion target of at most
+  600 ps (specification 7.5.7), which the tree stage's 641.5 ps already
+  missed;
 - mutant 10 survives: it holds the egress FIFO's write branch gate open at
   idle and changes only power, which no bench check can see through the
   ports (record B4); the idle assertion of specification 7.5.9 catches it
