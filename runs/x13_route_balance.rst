@@ -138,4 +138,15 @@ repair. The hold repair then stopped at -17.8 ps at FF on
 slack left, after 1,180 iterations, and its buffers sit on some setup
 paths: the stage's worst path, -153.2 ps into the egress arbiter's
 ``u_kept_gate`` enable, starts with a 130.6 ps hold buffer
-(``hold26670``) behind the epoch tracker's ``assigned[11]``.
+(``hold26670``) behind the epoch tracker's ``assigned[11]``, which this
+stage's hold repair added (the tree stage's database holds no buffer of
+that name, and its hold buffers end at ``hold25775``). From its 360th
+iteration to its last (1,180) the hold repair added about 700 buffers while
+its total hold slack stayed at -35.0 ps.
+
+A trial of the repair stage alone on X13's ``5_0_grt_clocks.odb``, at 3
+threads, with the hold repair's setup margin at 30 ps instead of 0, repeated
+the setup repair exactly (-205.576 ps in the resizer's own figure) and
+ended at -153.2 ps setup and hold of +9.6, +1.3 and -13.9 ps at SS, TT and
+FF, with 1,022 hold cells. The margin does not keep the hold buffers off
+the worst path, and the flow keeps 0.
