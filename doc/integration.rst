@@ -27,7 +27,11 @@ ed025da. The RTL has since been repaired in its replay end, rewinds, payload
 bank writes and combiner (specification, sections 13.6 to 13.9), and the
 layout of the repaired RTL is not complete, so the figures and views of this
 datasheet are those of the earlier RTL. Its ports, clocks, resets and pin
-placement are unchanged.
+placement are unchanged. The repaired RTL misses the replay latency of the
+interface (section 5.4) in one input: a rewind whose lookup misses its
+stream's committing packet, with a nack or restart ack of another stream two
+cycles behind it, reaches its first replayed flit 12 to 13 cycles after the
+nack (specification, section 2.5).
 
 1 Outline and layers
 ====================
