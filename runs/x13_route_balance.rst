@@ -150,3 +150,19 @@ the setup repair exactly (-205.576 ps in the resizer's own figure) and
 ended at -153.2 ps setup and hold of +9.6, +1.3 and -13.9 ps at SS, TT and
 FF, with 1,022 hold cells. The margin does not keep the hold buffers off
 the worst path, and the flow keeps 0.
+
+4 Not done
+----------
+
+The detailed route started at 05:25 UTC. At 07:40 UTC it had left 131
+violations after its 14th pass and 130 after its 15th, mostly shorts and
+end-of-line keep-outs on M2 and M3, where X12's route ended with none after
+its 16th pass. Each pass then took about 11 minutes with one thread busy.
+The ECO rounds, the final stage, the views, the sign-off run and the own
+checks of X13 have no result, and where the remaining violations lie was
+not read, since the router writes its report only at the end.
+
+The balance holds the groups' means, not the registers inside a group, and
+the worst paths after it run between registers at the two ends of their
+branches' spreads. The route stage's repair problems (the setup repair's
+step at ``start_record[4]`` and the hold repair's stall) are open.
