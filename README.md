@@ -221,7 +221,7 @@ bad-input test. Other targets:
 | `make synth` | ORFS synthesis |
 | `make place` | own stages from floorplan through global placement and placed timing |
 | `make cts` | clock gate copies, clock trees, SRAM clocks, setup and hold repair |
-| `make route` | global route with repair, and detailed route |
+| `make route` | global route with the branch balance on the routes (`5_0_grt_clocks`), repair on those routes (`5_1_grt`), and detailed route |
 | `make eco` | the ECO stages on the routed database, in the chain to GDS: three rounds of extraction, leaf gate copies, slew, setup and hold repair and global route of the changed nets (`5_3_eco`, `5_5_eco2`, `5_7_eco3`), each followed by a detailed route of the whole die from the guides (`5_4_eco_route`, `5_6_eco2_route`, `5_8_eco3_route`), then threshold swaps on the setup paths under 15 ps (`5_9_eco_swap`) |
 | `make final` | fill, final database, extraction, netlist and GDS |
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty models at SS, TT and FF with their early models, netlist, SPEF, SDC of each mode |
