@@ -97,6 +97,7 @@ X12    8         grt       -373.1        .          -18.6       0         .     
 X12    8         routed    -251.5        .          -5.4        .         .         0    .           .           x12_repaired_rtl.rst (before the ECO rounds)
 X13    8         grt       -154.7        .          -61.3       0         .         .    .           .           x13_route_balance.rst (after the branch balance, before repair)
 X13    8         grt       -153.2        .          -17.6       0         .         .    .           89,873      x13_route_balance.rst
+X13    8         routed    .             .          .           .         .         183  .           .           x13_route_balance.rst (stopped in detailed route, not converging)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged

@@ -154,13 +154,15 @@ the worst path, and the flow keeps 0.
 4 Not done
 ----------
 
-The detailed route started at 05:25 UTC. At 07:40 UTC it had left 131
-violations after its 14th pass and 130 after its 15th, mostly shorts and
-end-of-line keep-outs on M2 and M3, where X12's route ended with none after
-its 16th pass. Each pass then took about 11 minutes with one thread busy.
-The ECO rounds, the final stage, the views, the sign-off run and the own
-checks of X13 have no result, and where the remaining violations lie was
-not read, since the router writes its report only at the end.
+The detailed route started at 05:25 UTC and did not converge. It left 131
+violations after its 14th pass, 130 after its 15th, 128 after its 16th and
+183 after its 17th, mostly shorts and end-of-line keep-outs on M2 and M3,
+where X12's route ended with none after its 16th pass. Each pass then took
+about 11 minutes with one thread busy, and the run was stopped by hand at
+08:01 UTC in its 18th pass. The ECO rounds, the final stage, the views, the
+sign-off run and the own checks of X13 have no result. Where the remaining
+violations lie was not read, since the router writes its report only at
+the end; a later run can set ``-drc_report_iter_step`` to have it.
 
 The balance holds the groups' means, not the registers inside a group, and
 the worst paths after it run between registers at the two ends of their

@@ -32,8 +32,9 @@ clocked whole units 40 ps and some payload and epoch branches up to 170 ps
 later than the tree stage's estimate. The flow now balances the branches on
 the global routes in a stage of its own (record X13), and run X13, from
 X12's tree stage database, reached -153.2 ps setup and -17.6 ps hold after
-the global route stage's repairs. X13 had not finished when this commit was
-made, and the present RTL has no sign-off verdict. The latest release is
+the global route stage's repairs. Its detailed route did not converge (183
+violations after 17 passes) and was stopped, and the present RTL has no
+sign-off verdict. The latest release is
 release 1.0 (commit 397ff4c), which is not signed off (run V1).
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
@@ -93,8 +94,8 @@ layout yet.
 
 Open:
 
-- the layout of the present RTL: runs X12 and X13 have not finished (see
-  Status), so the ECO rounds, the final database, the views, the sign-off
+- the layout of the present RTL: X12 was stopped in its first ECO round
+  and X13 in a detailed route that did not converge (see Status), so the ECO rounds, the final database, the views, the sign-off
   run and the own checks of the present RTL have no result, and no release
   has been made of it; the global route stage's repair of X13 worsened its
   worst endpoint from -96.8 to -219.9 ps in one move and its hold repair
