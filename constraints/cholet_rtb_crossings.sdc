@@ -58,7 +58,8 @@ set tag_count_regs [get_cells {u_restart_tag.count*}]
 set tag_count_sync [get_cells {u_restart_tag.g_tag_sync*first_stage*}]
 
 # The count of core resets changes while the core is in reset, or on a link
-# reset, which the interface keeps out of the 8 core cycles after core_rst_n's
-# release in which the core copies it, so each bit crosses alone.
+# reset, which the interface keeps out of the window from 2 core cycles before
+# to 8 after core_rst_n's release, in which the core copies it, so each bit
+# crosses alone.
 set_max_delay $crossing_bound -ignore_clock_latency -from $tag_count_regs -to $tag_count_sync
 set_false_path -hold -from $tag_count_regs -to $tag_count_sync

@@ -194,8 +194,8 @@ restart tag     goes up by one                   count cleared; the tag of
 ==============  ===============================  ================================
 
 The resets can be asserted in any order and alone, except that link_rst_n
-must not be asserted in the 8 core cycles after core_rst_n is released,
-while the core copies the restart tag. Each must be held low for at least 4
+must not be asserted from 2 core cycles before to 8 core cycles after
+core_rst_n is released, while the core copies the restart tag. Each must be held low for at least 4
 cycles of both clocks, so both clocks must run during a reset. At power-up
 both resets are asserted. No port accepts a transfer while the logic behind
 it is in reset.
@@ -215,8 +215,8 @@ The partners must do the following:
   that was sent before it, in either direction (for example, by flushing the
   port's link in both directions with the link reset). The tag is 16 bits,
   so it also repeats after 65,536 core resets without a link reset. A core
-  reset that overlaps a link reset, or that is asserted within 2 link
-  cycles after link_rst_n is released, gives tag 0.
+  reset that overlaps a link reset gives tag 0, and one asserted within 4
+  link cycles after link_rst_n is released gives tag 0 or 1.
 
 5 Port budgets
 ==============

@@ -345,8 +345,8 @@ it, and the receiver answers it. The restart tag tells the two apart. It is a
 count of core resets, kept on link_clk and cleared only by link_rst_n, so it
 differs from one core reset to the next. The block reads it when core_rst_n
 is released and puts it into every restart packet of that reset, a resent
-one included. A core reset that overlaps a link reset, or that is asserted
-within 2 link cycles after link_rst_n is released, gives tag 0.
+one included. A core reset that overlaps a link reset gives tag 0, and one
+asserted within 4 link cycles after link_rst_n is released gives tag 0 or 1.
 
 A message is dropped and counted in DROPPED_ACKS when its kind is reserved,
 its stream is STREAMS or above, its sequence lies beyond the last sequence
@@ -381,7 +381,9 @@ receiver discards a packet whose sequence is below the one it expects.
 A replay ends once it has sent the stream's newest logged packet, or once
 every packet of the stream is acknowledged, whichever comes first. A replay
 has sent a packet once the packet's last flit has been read from the
-payload log, although the flit may still wait in the egress FIFO. In the
+payload log, although the flit may still wait in the egress FIFO. A packet
+logged within a few cycles after the replay has sent the stream's newest
+packet is sent by the replay or as new. In the
 second case the acknowledged packets that the replay has not yet sent again
 are not sent, so the stream's next packet can follow the replay's last one
 with a gap in sequence. At the latest, no replay is in progress once every
@@ -503,9 +505,9 @@ have been taken.
 
 Each reset is asserted asynchronously and released in its own domain through a
 synchronizer. Each must be held for at least 4 cycles of both clocks, so that
-the restart tag counts every core reset. link_rst_n must not be asserted in
-the 8 core cycles after core_rst_n is released, while the core copies the
-restart tag. The outcome of each reset alone is given below, port by port.
+the restart tag counts every core reset. link_rst_n must not be asserted
+from 2 core cycles before to 8 core cycles after core_rst_n is released,
+while the core copies the restart tag. The outcome of each reset alone is given below, port by port.
 
 ==============  ===============================  ================================
 port            core_rst_n alone                 link_rst_n alone

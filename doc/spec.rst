@@ -697,8 +697,8 @@ tag[15:0]                           core_clk   copy of the synchronized count,
 ==================================  =========  =====================================
 
 The count changes while the core is in reset, or on a link reset, which the
-interface keeps out of the 8 core cycles after core_rst_n is released, while
-the core copies it. Its bits may therefore cross one by one. It moves about
+interface keeps out of the window from 2 core cycles before to 8 core cycles
+after core_rst_n is released, while the core copies it. Its bits may therefore cross one by one. It moves about
 three link cycles after core_rst_n asserts, and the
 core side needs two more core cycles, so the copy holds the new value when
 core_rst_n has been low for at least 4 cycles of both clocks. The interface
@@ -890,8 +890,9 @@ two-flop ``rtb_sync_bit``. The FIFO entries are written on core_clk, each
 behind its own clock gate, and read into the egress output registers on
 link_clk only behind the synchronized write pointer. The restart tag is the
 only other data that crosses. It changes while the core is in reset, or on a
-link reset, which the interface keeps out of the 8 core cycles after
-core_rst_n is released, so its bits cross one by one (section 2.10). The two
+link reset, which the interface keeps out of the window from 2 core cycles
+before to 8 core cycles after core_rst_n is released, so its bits cross one
+by one (section 2.10). The two
 resets are asserted
 asynchronously, and each domain sees each reset through a reset
 synchronizer. The table gives every crossing.

@@ -60,8 +60,8 @@ module rtb_restart_tag (
   // ==========================================================================
 
   // The count changes while the core is in reset, or on a link reset, which the
-  // interface keeps out of the 8 core cycles after the core reset's release in which
-  // the core copies it, so each bit crosses on its own. These synchronizers have no
+  // interface keeps out of the window from 2 core cycles before to 8 after the core
+  // reset's release, in which the core copies it, so each bit crosses on its own. These synchronizers have no
   // reset, because they must follow the count during the core reset.
   logic [15:0] count_synced;
 

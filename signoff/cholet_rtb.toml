@@ -118,7 +118,7 @@ reason = "Gray pointers of the egress FIFO"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_restart_tag.count"]
-reason = "count of core resets, changed while the core is in reset, or on a link reset, which the interface keeps out of the 8 core cycles after core_rst_n's release in which the core copies it"
+reason = "count of core resets, changed while the core is in reset, or on a link reset, which the interface keeps out of the window from 2 core cycles before to 8 after core_rst_n's release, in which the core copies it"
 
 [[crossing]]
 scheme = "qualified"

@@ -127,12 +127,6 @@ Open:
 - a request that reaches the combiner while the previous request's head
   flit commits loses one cycle if its stream's slot is open or a closed
   packet waits (specification 2.3, record F5);
-- by reasoning, not simulated: with each reset bounded to 1,000 ps to its
-  synchronizer, a link reset asserted shortly before core_rst_n's release
-  can still clear the restart count while the core copies it, and a core
-  reset 1 to 2 link cycles after link_rst_n's release can count to 1
-  rather than 0; the interface's window of 8 core cycles starts at the
-  release;
 - the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
   which the interface does not state;
 - the replay latency bound is missed: when a nack's rewind lookup misses
