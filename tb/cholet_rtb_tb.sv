@@ -123,6 +123,7 @@ module cholet_rtb_tb;
   int           beat_gap_percent    = 0;
   int           reader_period       = 0;
   longint       next_read_cycle     = 0;
+  real          engine_start_ns     = 0;
 
   // counters
   longint       ingress_beats       = 0;
@@ -160,6 +161,14 @@ module cholet_rtb_tb;
 
   // nacks whose replay latency was measured by the bench
   int           latency_measured    = 0;
+
+  // start flits and taken messages of one watched stream
+  int           watched_stream      = -1;
+  logic [15:0]  watched_sequence[$];
+  bit           watched_replay[$];
+  real          watched_appear_ns[$];
+  logic [63:0]  watched_message[$];
+  real          watched_message_ns[$];
 
   // egress appearance
   real          previous_link_ns    = 0;
@@ -292,7 +301,7 @@ module cholet_rtb_tb;
       else
         present_beat();
     end else if (engine_queue.size() > 0 && model.can_send(engine_queue[0].beats.size(), engine_queue[0].from_traffic ? 4 : 0)
-                 && !random.chance(gap_percent)) begin
+                 && $realtime >= engine_start_ns && !random.chance(gap_percent)) begin
       current = engine_queue.pop_front();
       beat    = 0;
       model.reserve(current.beats.size(), 1);
@@ -334,6 +343,10 @@ module cholet_rtb_tb;
                ack_data[15:0], model.stream_state[trace_stream].acked, model.stream_state[trace_stream].waiting_restart);
     if (taken)
       model.ack_accepted(ack_data);
+    if (taken && int'(ack_data[52:48]) == watched_stream) begin
+      watched_message.push_back(ack_data);
+      watched_message_ns.push_back($realtime);
+    end
     if (core_rst_n)
       link.tick($realtime);
     if (!ack_valid || taken) begin
@@ -400,6 +413,11 @@ module cholet_rtb_tb;
       if (eg_sop) begin
         last_sop_ns[eg_stream] = appear_ns;
         link.packet_start(eg_stream);
+      end
+      if (eg_sop && int'(eg_stream) == watched_stream) begin
+        watched_sequence.push_back(eg_data[63:48]);
+        watched_replay.push_back(eg_replay);
+        watched_appear_ns.push_back(appear_ns);
       end
 
       // While replay and new flits both wait they alternate. The first flit of
@@ -560,6 +578,34 @@ module cholet_rtb_tb;
     value.beats[0][255:128] = '0;
     return value;
   endfunction
+
+  task automatic watch_stream(int stream);
+    watched_sequence.delete();
+    watched_replay.delete();
+    watched_appear_ns.delete();
+    watched_message.delete();
+    watched_message_ns.delete();
+    watched_stream = stream;
+  endtask
+
+  // Time at which the watched stream's port took its first message of a kind
+  function automatic real watched_taken_ns(int kind);
+    foreach (watched_message[i])
+      if (int'(watched_message[i][63:62]) == kind)
+        return watched_message_ns[i];
+    return -1.0;
+  endfunction
+
+  function automatic bit same_edge(real first_ns, real second_ns);
+    return first_ns - second_ns < 0.1 && second_ns - first_ns < 0.1;
+  endfunction
+
+  // The request's first beat is taken at the core edge at taken_ns. The
+  // engine must be idle.
+  task automatic accept_at(rtb_request value, real taken_ns);
+    engine_start_ns = taken_ns - 1.25 * core_period_ns;
+    push(value);
+  endtask
 
   task automatic stream_list(int first, int last);
     traffic.stream_list.delete();

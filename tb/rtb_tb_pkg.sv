@@ -91,6 +91,10 @@ package rtb_tb_pkg;
     logic [63:0] inject[$];
     real         last_due_ns;
 
+    // messages taken at a set core edge, ahead of all others
+    logic [63:0] timed_message[$];
+    real         timed_due_ns[$];
+
     // message sent a set time after the next PRESCALE or TIMEOUT write beat
     bit          follow_armed;
     bit          follow_pending;
@@ -165,6 +169,20 @@ package rtb_tb_pkg;
         $display("trace %0.3f ns: receiver sends kind %0d sequence %0d, due at %0.3f ns", ns, message[63:62], message[15:0], due);
       channel_message.push_back(message);
       channel_due_ns.push_back(due);
+    endfunction
+
+    // The message is offered from the core edge before taken_ns, so the
+    // port takes it at the edge at taken_ns.
+    function void send_at(logic [63:0] message, real taken_ns);
+      int  place;
+      real due;
+      due   = taken_ns - 1.25 * model.core_period_ns;
+      place = timed_due_ns.size();
+      foreach (timed_due_ns[i])
+        if (timed_due_ns[i] > due && place == timed_due_ns.size())
+          place = i;
+      timed_message.insert(place, message);
+      timed_due_ns.insert(place, due);
     endfunction
 
     function void schedule_ack(int stream, longint sequence_number, real ns);
@@ -287,6 +305,8 @@ package rtb_tb_pkg;
       channel_message.delete();
       channel_due_ns.delete();
       inject.delete();
+      timed_message.delete();
+      timed_due_ns.delete();
       follow_armed   = 0;
       follow_pending = 0;
     endfunction
@@ -317,6 +337,11 @@ package rtb_tb_pkg;
         follow_pending = 0;
         follow_sent_ns = ns;
         message        = follow_message;
+        return 1;
+      end
+      if (timed_message.size() > 0 && timed_due_ns[0] <= ns) begin
+        message = timed_message.pop_front();
+        void'(timed_due_ns.pop_front());
         return 1;
       end
       if (inject.size() > 0) begin
@@ -362,7 +387,7 @@ package rtb_tb_pkg;
       foreach (ack_pending[s])
         if (ack_pending[s])
           return 0;
-      return channel_message.size() == 0 && inject.size() == 0 && !follow_armed && !follow_pending;
+      return channel_message.size() == 0 && inject.size() == 0 && timed_message.size() == 0 && !follow_armed && !follow_pending;
     endfunction
   endclass
 
