@@ -2761,6 +2761,100 @@ module cholet_rtb_tb;
     drain(5000);
   endtask
 
+  // Stream 3 sends four 8-beat packets, the first fenced, and none is
+  // acknowledged. A nack of the first is taken at core edge c, an ack of the
+  // last at c + ack_offset, and a 1-beat put of the stream is accepted at
+  // c + put_offset. A put accepted with the ack or later is not logged when
+  // the ack applies, so the ack ends the replay, and no acknowledged packet
+  // may be sent again whose first flit reaches the FIFO more than the
+  // replay latency after the ack. At the offsets of 14 the replay is
+  // reading packet 2 when the ack applies, so it sends packets 1 and 2
+  // alone. An earlier put can be logged first and keep the replay going.
+  // Either way the replayed packets follow in sequence without a gap, and
+  // the new packet leaves once, after the replay's last one.
+  task automatic ack_end_beside_commit(int ack_offset, int put_offset);
+    int         stream;
+    longint     first;
+    longint     later;
+    longint     expected;
+    real        nack_ns;
+    real        ack_ns;
+    int         later_count;
+    int         replayed;
+    rtb_request put;
+    string      what;
+    string      order;
+    longint     target[$];
+    stream = 3;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    later = first + 4;
+    for (int i = 0; i < 4; i++)
+      push(request(OP_PUT, stream, 8, i == 0));
+    wait_engine_idle();
+    wait_sent(stream, first + 3);
+    wait_core(40);
+
+    // nack at edge c, then the ack and the put
+    @(posedge core_clk);
+    nack_ns = $realtime + 3 * core_period_ns;
+    ack_ns  = nack_ns + ack_offset * core_period_ns;
+    put     = request(OP_PUT, stream, 1);
+    latency_watch(stream);
+    watch_stream(stream);
+    link.send_at(ack_message(ACK_NACK, stream, int'(first)), nack_ns);
+    link.send_at(ack_message(ACK_ACK, stream, int'(first + 3)), ack_ns);
+    accept_at(put, nack_ns + put_offset * core_period_ns);
+    wait_engine_idle();
+    wait_sent(stream, later, 400);
+    wait_core(60);
+    watched_stream = -1;
+    what = $sformatf("stream %0d ack %0d cycles and put %0d cycles after the nack", stream, ack_offset, put_offset);
+    require(same_edge(watched_taken_ns(ACK_NACK), nack_ns) && same_edge(watched_taken_ns(ACK_ACK), ack_ns)
+            && same_edge(put.first_ns, nack_ns + put_offset * core_period_ns), {what, ", at their edges"});
+    target.push_back(first);
+    check_nack_latencies(what, target);
+
+    // start flits after the nack, in order
+    order       = "";
+    later_count = 0;
+    replayed    = 0;
+    expected    = first;
+    foreach (watched_sequence[i]) begin
+      longint sequence_number;
+      sequence_number = first + longint'($signed(16'(watched_sequence[i] - 16'(first))));
+      order = {order, $sformatf(" %0d", sequence_number)};
+      if (later_count > 0 && sequence_number != later)
+        bench_fail($sformatf("%s: packet %0d sent after the new packet %0d", what, sequence_number, later));
+      if (sequence_number == later) begin
+        later_count++;
+        continue;
+      end
+      if (!watched_replay[i] || sequence_number > first + 3)
+        continue;
+      replayed++;
+      if (sequence_number != expected)
+        bench_fail($sformatf("%s: the replay sends acknowledged packet %0d after packet %0d, so it went on past the ack that ended it",
+                             what, sequence_number, expected - 1));
+      expected = sequence_number + 1;
+      if (put_offset >= ack_offset && watched_appear_ns[i] > ack_ns) begin
+        int late;
+        late = int'($ceil((watched_appear_ns[i] - ack_ns) / core_period_ns - 0.001)) - FIFO_LATENCY;
+        if (late > REPLAY_LATENCY)
+          bench_fail($sformatf("%s: acknowledged packet %0d sent again, its first flit %0d core cycles after the ack, limit %0d",
+                               what, sequence_number, late, REPLAY_LATENCY));
+      end
+    end
+    if (later_count != 1)
+      bench_fail($sformatf("%s: packet %0d sent %0d times (start flits%s)", what, later, later_count, order));
+    if (ack_offset == 14 && put_offset == 14 && replayed != 2)
+      bench_fail($sformatf("%s: start flits%s, where the replay sends packets %0d and %0d alone", what, order, first, first + 1));
+    $display("%s: start flits%s", what, order);
+    link.release_hold(stream, $realtime);
+    drain(5000);
+  endtask
+
   // Stream 1 replays with the sweep while stream 2's lone walk, ahead of the
   // sweep, reaches stream 1's next packet. Egress is held until the kept
   // queue is full, so after its release the walker reads one record at a
@@ -3051,6 +3145,11 @@ module cholet_rtb_tb;
     replay_ended_by_ack(4, 0);
     for (int offset = 0; offset < 40; offset++)
       ack_end_beside_lone_read(offset, 60);
+    ack_end_beside_commit(14, 14);
+    for (int ack_offset = 12; ack_offset <= 16; ack_offset++)
+      for (int put_offset = ack_offset - 2; put_offset <= ack_offset + 2; put_offset++)
+        if (ack_offset != 14 || put_offset != 14)
+          ack_end_beside_commit(ack_offset, put_offset);
   endtask
 
   // Cases of +test=nack: rewinds that find nothing or miss a commit
