@@ -321,6 +321,9 @@ module cholet_rtb_tb;
     if (failure_count > 0 && stop_cycle < 0)
       stop_cycle = core_cycle + 20;
     if (stop_cycle >= 0 && core_cycle >= stop_cycle) begin
+      // the worst latency so far still reaches the figure
+      if (model.worst_latency >= 0)
+        $display("FIGURE replay_latency_cycles %0d", model.worst_latency);
       $display("run %s stopped after a failure at core cycle %0d", test_name, core_cycle);
       $finish;
     end
