@@ -2056,6 +2056,7 @@ module cholet_rtb_tb;
     rewind_miss_cases();
     idle_wake_nack();
     second_nack_latency();
+    repeat_beside_message_cases();
     finish_run();
   endtask
 
@@ -3089,18 +3090,64 @@ module cholet_rtb_tb;
     link.release_hold(other, $realtime);
   endtask
 
-  // Run alone as +test=repeat_slot, outside the registered runs. It misses the
-  // replay latency bound on the present RTL (specification 2.5), and a failing
-  // registered run would stop the coverage and mutant checks.
+  // Stream 5 has one 2-beat packet outstanding, and stream 2 every packet
+  // acknowledged up to q. A 1-beat put of stream 2 is accepted at core edge
+  // t, a nack of stream 2 with sequence q - 1 is taken at t + delay, and a
+  // nack of stream 5 two cycles later. Packet q + 1 leaves once and in
+  // order, and each nack meets the replay latency.
+  task automatic repeat_beside_nack(int delay);
+    int         stream;
+    int         other;
+    longint     newest;
+    longint     other_first;
+    real        put_ns;
+    rtb_request put;
+    longint     target[$];
+    string      what;
+    stream = 2;
+    other  = 5;
+    drain(3000);
+
+    // stream 5, one packet outstanding
+    link.hold_ns[other] = 100000;
+    other_first = model.stream_state[other].max_sent + 1;
+    push(request(OP_PUT, other, 2));
+    wait_sent(other, other_first);
+    wait_core(40);
+
+    // put at edge t, then the two nacks
+    newest = model.stream_state[stream].max_sent;
+    require(model.stream_state[stream].acked == newest && newest >= 2, "stream 2 acknowledged in full");
+    @(posedge core_clk);
+    put_ns = $realtime + 3 * core_period_ns;
+    put    = request(OP_PUT, stream, 1);
+    latency_watch(stream);
+    accept_at(put, put_ns);
+    link.send_at(ack_message(ACK_NACK, stream, int'(newest - 1)), put_ns + delay * core_period_ns);
+    link.send_at(ack_message(ACK_NACK, other, int'(other_first)), put_ns + (delay + 2) * core_period_ns);
+    wait_engine_idle();
+    wait_sent(stream, newest + 1, 300);
+    wait_core(40);
+    what = $sformatf("stream %0d put at t, its nack at t + %0d, stream %0d nack at t + %0d", stream, delay, other, delay + 2);
+    require(same_edge(put.first_ns, put_ns) && latency_nack_ns.size() == 1
+            && same_edge(latency_nack_ns[0], put_ns + delay * core_period_ns), {what, ", at their edges"});
+    target.push_back(newest + 1);
+    check_nack_latencies(what, target, 0);
+    link.release_hold(other, $realtime);
+  endtask
+
+  // Cases of +test=nack: a rewind repeated beside a message of another stream
   task automatic repeat_beside_message_cases();
     int streams[3][2] = '{'{2, 5}, '{5, 0}, '{7, 3}};
     int measured;
     measured = latency_measured;
+    for (int delay = 1; delay <= 2; delay++)
+      repeat_beside_nack(delay);
     foreach (streams[i])
       for (int restart = 0; restart < 2; restart++)
         for (int delay = 1; delay <= 4; delay++)
           repeat_beside_message(streams[i][0], streams[i][1], restart[0], delay);
-    require(latency_measured >= measured + 24, "a replay of the packet that commits beside each first nack");
+    require(latency_measured >= measured + 26, "a replay of the packet that commits beside each first nack");
     drain(5000);
   endtask
 
@@ -3194,7 +3241,6 @@ module cholet_rtb_tb;
       end
       "ack_end":          replay_end_on_ack_cases();
       "rewind_miss":      rewind_miss_cases();
-      "repeat_slot":      repeat_beside_message_cases();
       "link_end":         link_reset_end_cases();
       "restart_end":      restart_rewind_cases();
       default:            rewind_full_log();
@@ -3944,8 +3990,7 @@ module cholet_rtb_tb;
       "registers":    run_registers();
       "timeout":      run_timeout();
       "stress":       run_stress();
-      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "repeat_slot", "link_end",
-      "restart_end":
+      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "link_end", "restart_end":
                       run_replay_case();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
