@@ -829,8 +829,9 @@ module cholet_rtb_tb;
     drain();
   endtask
 
-  // Every request length, alternating lengths, a mix of opcodes and three
-  // kinds of small put, each sustained. The least figure is returned.
+  // Every request length, alternating lengths, a mix of opcodes, three
+  // kinds of small put and small puts among longer requests, each
+  // sustained. The least figure is returned.
   task automatic throughput_phases(inout real least);
     real percent;
     int  pairs[4][2] = '{'{1, 8}, '{2, 7}, '{3, 6}, '{4, 5}};
@@ -888,6 +889,26 @@ module cholet_rtb_tb;
     throughput_phase("small_scattered", percent);
     if (percent < least)
       least = percent;
+
+    // small put of s, 8-beat put of s + 1, 8-beat put of s, over the streams
+    traffic.set_full_puts();
+    traffic.small_turns = 1;
+    throughput_phase("small_long", percent);
+    if (percent < least)
+      least = percent;
+
+    // 40% small puts, the rest puts, gets and atomics of 1 to 8 beats, on
+    // random streams to destinations 0 to 3
+    traffic.set_full_puts();
+    traffic.round_robin      = 0;
+    traffic.weight_full      = 0;
+    traffic.weight_small     = 2;
+    traffic.weight_request   = 3;
+    traffic.destination_span = 4;
+    throughput_phase("small_mixed", percent);
+    if (percent < least)
+      least = percent;
+    traffic.round_robin = 1;
     traffic.set_full_puts();
   endtask
 

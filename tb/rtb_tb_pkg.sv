@@ -408,6 +408,7 @@ package rtb_tb_pkg;
     int        weight_small;
     int        weight_get;
     int        weight_atomic;
+    int        weight_request;
     int        weight_ordered;
     int        weight_config_read;
     int        weight_bad_opcode;
@@ -422,6 +423,13 @@ package rtb_tb_pkg;
     int        length_index;
     int        streams;
     int        config_stream;
+
+    // destinations 0 to destination_span - 1 on every stream, when not 0
+    int        destination_span;
+
+    // small put of s, 8-beat put of s + 1, 8-beat put of s, then from s + 1
+    bit        small_turns;
+    int        turn_step;
 
     // small-put burst in progress
     int        burst_left;
@@ -447,6 +455,7 @@ package rtb_tb_pkg;
       weight_small         = 0;
       weight_get           = 0;
       weight_atomic        = 0;
+      weight_request       = 0;
       weight_ordered       = 0;
       weight_config_read   = 0;
       weight_bad_opcode    = 0;
@@ -458,6 +467,9 @@ package rtb_tb_pkg;
       destinations         = 1;
       ordered_percent      = 0;
       length_index         = 0;
+      destination_span     = 0;
+      small_turns          = 0;
+      turn_step            = 0;
       put_lengths.delete();
     endfunction
 
@@ -483,6 +495,8 @@ package rtb_tb_pkg;
     endfunction
 
     function int destination_of(int stream);
+      if (destination_span > 0)
+        return random.range(0, destination_span - 1);
       return (stream * 37 + random.range(0, destinations - 1) * 5) & 12'hfff;
     endfunction
 
@@ -507,7 +521,25 @@ package rtb_tb_pkg;
         return request;
       end
 
-      total = weight_full + weight_long + weight_single + weight_small + weight_get + weight_atomic + weight_ordered
+      if (small_turns) begin
+        int position;
+        int stream;
+        position = (turn_step / 3) % stream_list.size();
+        stream   = stream_list[position];
+        case (turn_step % 3)
+          0: begin
+            make(request, OP_PUT, stream, -1, 1);
+            request.small_flag = 1;
+            request.beats[0][255:128] = '0;
+          end
+          1:       make(request, OP_PUT, stream_list[(position + 1) % stream_list.size()], -1, 8);
+          default: make(request, OP_PUT, stream, -1, 8);
+        endcase
+        turn_step++;
+        return request;
+      end
+
+      total = weight_full + weight_long + weight_single + weight_small + weight_get + weight_atomic + weight_request + weight_ordered
               + weight_config_read + weight_bad_opcode + weight_bad_stream + weight_too_long + weight_small_ignored;
       pick = random.range(0, total - 1);
       if ((pick -= weight_full) < 0) begin
@@ -529,6 +561,9 @@ package rtb_tb_pkg;
         make(request, OP_GET, pick_stream(), -1, random.range(1, 2));
       end else if ((pick -= weight_atomic) < 0) begin
         make(request, OP_ATOMIC, pick_stream(), -1, random.range(1, 4));
+      end else if ((pick -= weight_request) < 0) begin
+        int opcodes[3] = '{OP_PUT, OP_GET, OP_ATOMIC};
+        make(request, opcodes[random.range(0, 2)], pick_stream(), -1, random.range(1, 8));
       end else if ((pick -= weight_ordered) < 0) begin
         make(request, OP_PUT, pick_stream(), -1, random.range(1, 8));
         request.ordered = 1;
