@@ -2029,6 +2029,13 @@ phase                              traffic
 ``small_ordered``                  the same with ``ordered`` set
 ``small_scattered``                the same without ``ordered``, to 800
                                    destinations per stream
+``small_long``                     a small put of stream s, an 8-beat put of
+                                   s + 1 and an 8-beat put of s, then the same
+                                   from s + 1, over the streams in turn,
+                                   WINDOW 8
+``small_mixed``                    40% small puts, the rest puts, gets and
+                                   atomics of 1 to 8 beats, on random streams
+                                   to destinations 0 to 3, WINDOW 8
 =================================  ==============================================
 
 The table gives the runs and what each covers.
@@ -2065,13 +2072,25 @@ run                     covers
                         full idle and after the link drained a full FIFO,
                         two nacks of one stream 1 to 8 cycles apart into the
                         same and the next epoch, each within the replay
-                        latency
+                        latency, then a nack whose lookup misses a
+                        committing packet with a nack or restart ack of
+                        another stream 1 to 4 cycles later, and a 1-beat
+                        put of stream 2 taken at edge t with a nack of
+                        stream 2 at sequence q - 1 (q its acknowledged
+                        sequence) at t + 1 and a nack of stream 5's one
+                        outstanding packet at t + 3, and the same at t + 2
+                        and t + 4, every nack within the replay latency
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
                         record log after a replay, replay ends beside other
                         replays, a sweep beside two lone walks that start
                         ahead of it (at most two cycles a record, plus 60),
-                        model cases C4 and C5
+                        model cases C4 and C5, then replays ended by an ack
+                        of the stream's last packet, among them four
+                        unacknowledged 8-beat packets of stream 3 nacked at
+                        edge c with the ack at c + 12 to c + 16 and a 1-beat
+                        put of the stream taken 2 cycles before to 2 cycles
+                        after the ack
 +test=silent            a destination that never acknowledges, the failed
                         stream, its space returned, its requests dropped, a
                         stream that fails while the rest idles
@@ -2112,16 +2131,21 @@ Three cases of ``+test=long_replay`` can also be run alone: ``+test=replay_end``
 back, with every flit's ``eg_replay`` checked from then on),
 ``+test=freed_under_walk`` (C4) and ``+test=rewind_full_log`` (C5). The
 cases of section 13.9 run alone as ``+test=ack_end`` (from
-``+test=long_replay``), ``+test=rewind_miss`` (``+test=nack``),
-``+test=link_end`` (``+test=link_reset``) and ``+test=restart_end``
-(``+test=core_reset``). The sign-off command takes at most 12 runs, so they
-are not registered on their own. ``+test=repeat_slot`` holds a nack whose
-lookup misses a committing packet, with a nack or restart ack of another
-stream 1 to 4 cycles later. It fails on the present RTL (section 2.5, run
-record F7), so it is not part of any registered run, since a failing
-registered run stops the coverage and mutant checks. It is run with the
-bench binary that the sign-off command builds, with ``+test=repeat_slot``
-in place of the registered plusargs.
+``+test=long_replay``, with the replays ended by an ack), ``+test=rewind_miss``
+(``+test=nack``), ``+test=link_end`` (``+test=link_reset``) and
+``+test=restart_end`` (``+test=core_reset``). The sign-off command takes at
+most 12 runs, so they are not registered on their own.
+
+The replays ended by an ack take their nack, ack and put at set core edges,
+and the bench checks each edge. A put taken with the ack or later is not
+logged when the ack applies, so the ack ends the replay (interface document,
+section 5.3). No acknowledged packet may then be sent again whose first flit
+reaches the FIFO more than the replay latency after the ack was taken, and
+with the ack and the put at c + 14 the replay, which is reading its second
+packet, sends its first two packets alone. An earlier put can be logged first
+and keep the replay going. At every offset the replayed packets follow in
+sequence without a gap, and the new packet leaves once, after the replay's
+last one.
 
 The bench figures are given below, from ``signoff run --only
 lock,design,bench`` on the RTL of commit 361088d at STREAMS = 8, where all 12
@@ -2137,30 +2161,23 @@ replay_latency_cycles, worst        <= 10        9
 ==================================  ===========  ========
 
 The throughput phases came in after these runs, and their figures are given
-in run record F4 (``runs/f4_bank_writes.rst``). The cases of run record M1
-measure a rewind whose lookup is repeated (section 13.9), whose first flit
-reaches the FIFO 10 cycles after the nack, so the worst replay latency of
-the present bench is 10 cycles, at the bound.
+in run record F4. A run that stops at a failure still prints its worst
+replay latency. The bench measures the replay latency at the port, rounds it
+up to whole core cycles and takes off the FIFO latency, so its figure is one
+cycle above the stage count of section 2.9, because it includes the phase
+between the two clocks.
 
-The cases of run record F7 (``runs/f7_repeat_latency.rst``) put a nack or
-restart ack of another stream 1 to 4 cycles after such a nack. With the
-second message 2 cycles behind, the repeated rewind's first flit reaches the
-FIFO 12 cycles after its nack, so ``+test=nack`` fails and the bench passes
-15 of 16 items (section 2.5). The miss is open.
+On the RTL of commit 707be65 three runs fail. ``+test=nack`` gives 12 cycles
+to the FIFO input for the nack of stream 2 at t + 1 (section 2.5, run record
+F7). ``+test=long_replay`` sends the last packet again after the ack at
+c + 14 (start flits 1, 2, 4, then the new packet 5). ``+test=workload`` gives
+89.450 for ``small_long`` and 90.075 for ``small_mixed``, so
+``throughput_pct`` reads 89.450. The other nine runs pass.
 
-The bench measures the replay latency at the port, rounds it up to whole core
-cycles and takes off the FIFO latency. Its worst figure is one cycle above the
-stage count of section 2.9, because it includes the phase between the two
-clocks, and within the bound.
-
-The restart tag (section 2.10) came into the RTL after these runs. The
-bench's receiver must return the tag of the restart packet in its restart
-ack, and ``+test=core_reset`` is to hold the case of model counterexample C1
-(a restart packet held in the link across a second core reset, delivered
-after it while the new one is lost). Until both are in, the bench does not
-cover the tag. On the RTL with the tag, ``+test=core_reset`` and
-``+test=stress +seed=2`` fail, because they still expect the old restart
-payload with bits 79:64 at 0, and the other runs pass (14 of 16 items).
+The bench's receiver returns the restart tag of each restart packet
+(section 2.10) in its restart ack, and ``+test=core_reset`` holds model
+counterexample C1: a restart packet held in the link across a second core
+reset and delivered after it while the new one is lost.
 
 11.3 Protocol models
 --------------------
