@@ -148,6 +148,7 @@ module cholet_rtb
   logic                         commit_valid;
   logic [STREAMS-1:0]           commit_streams;
   logic [STREAMS-1:0]           commit_soon;
+  logic [STREAMS-1:0]           commit_hold;
   logic [SEQ_BITS-1:0]          commit_sequence;
   logic                         commit_new_epoch;
   logic                         commit_restart;
@@ -339,6 +340,7 @@ module cholet_rtb
     .epoch_full           (epoch_full),
     .epoch_number         (epoch_number),
     .queue_almost_full    (queue_almost_full),
+    .commit_hold          (commit_hold),
     .restart_done         (restart_done),
     .commit_valid         (commit_valid),
     .commit_streams       (commit_streams),
@@ -552,6 +554,7 @@ module cholet_rtb
     .ack_update_sequence (ack_update_sequence),
     .lookup_copy         (lookup_copy),
     .lookup_select       (lookup_select),
+    .commit_hold         (commit_hold),
     .lookup_valid        (lookup_valid),
     .lookup_sequence     (lookup_sequence),
     .rewind_found        (rewind_found),

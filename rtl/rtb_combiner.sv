@@ -43,6 +43,7 @@ module rtb_combiner
   input  logic [STREAMS-1:0]          epoch_full,
   input  logic [STREAMS*8-1:0]        epoch_number,
   input  logic                        queue_almost_full,
+  input  logic [STREAMS-1:0]          commit_hold,
 
   // Packet commit
   output logic                        restart_done,
@@ -493,7 +494,13 @@ module rtb_combiner
   assign pointer_bank_ready = write_ready[write_pointer[2:0]];
   assign flit_bank_ready    = (kind == COMMIT_HEAD) ? head_bank_ready : pointer_bank_ready;
 
-  assign commit_ok      = commit_want && flit_bank_ready && !blocked && !queue_almost_full;
+  // A stream whose rewind is decided in this cycle does not commit, so that the
+  // rewind lookup sees every packet of it. The hold comes from scheduler registers.
+  logic held;
+
+  assign held = (commit_select & commit_hold) != '0;
+
+  assign commit_ok      = commit_want && flit_bank_ready && !blocked && !held && !queue_almost_full;
   assign own_commit     = commit_ok && (kind == COMMIT_OWN);
   assign closed_pop     = commit_ok && (kind == COMMIT_CLOSED);
   assign pointer_commit = commit_ok && (kind != COMMIT_HEAD);

@@ -428,6 +428,24 @@ module rtb_epoch_tracker
     .gated_clk (snap_clk)
   );
 
+  // The packet that commits at the copy edge is not yet in the table, so it is
+  // registered beside the copy as the newest entry's packet
+  logic                   late_valid;
+  logic                   late_new_epoch;
+  logic [FLIT_BITS-1:0]   late_flit;
+  logic [2:0]             late_length;
+  logic [RECORD_BITS-1:0] late_record;
+  logic [SEQ_BITS-1:0]    late_sequence;
+
+  always_ff @(posedge snap_clk) begin
+    late_valid     <= commit_valid && ((commit_streams & lookup_select) != '0);
+    late_new_epoch <= commit_new_epoch;
+    late_flit      <= commit_flit;
+    late_length    <= commit_length;
+    late_record    <= commit_record;
+    late_sequence  <= commit_sequence;
+  end
+
   always_ff @(posedge snap_clk) begin
     snap_head  <= select_head;
     snap_count <= select_count;
@@ -470,19 +488,40 @@ module rtb_epoch_tracker
     end
   end
 
+  // When no copied entry covers u, the late packet answers as the table that holds
+  // it would: it joined the newest entry, or it is the first of a new epoch
+  logic                  covers_any;
+  logic                  late_covers;
+  logic                  late_joined;
+  logic                  late_opened;
+  logic [ENTRY_BITS-1:0] newest;
+  logic [EPOCHS-1:0]     pick;
+
+  assign covers_any  = (covers != '0);
+  assign late_covers = late_valid && seq_at_least(late_sequence, lookup_sequence);
+  assign late_joined = !covers_any && late_covers && !late_new_epoch;
+  assign late_opened = !covers_any && late_covers && late_new_epoch;
+  assign newest      = snap_head + snap_count[ENTRY_BITS-1:0] - 1'b1;
+
   always_comb begin
-    rewind_flit     = '0;
-    rewind_length   = '0;
-    rewind_record   = '0;
-    rewind_before = '0;
     for (int e = 0; e < EPOCHS; e++) begin
-      rewind_flit     = rewind_flit     | ({FLIT_BITS{hit[e]}} & snap_flit[e]);
-      rewind_length   = rewind_length   | ({3{hit[e]}} & snap_length[e]);
-      rewind_record   = rewind_record   | ({RECORD_BITS{hit[e]}} & snap_record[e]);
-      rewind_before = rewind_before | ({SEQ_BITS{hit[e]}} & snap_before[e]);
+      pick[e] = hit[e] || (late_joined && (newest == 3'(e)));
     end
   end
 
-  assign rewind_found = lookup_valid && (covers != '0);
+  always_comb begin
+    rewind_flit   = late_opened ? late_flit : '0;
+    rewind_length = late_opened ? late_length : '0;
+    rewind_record = late_opened ? late_record : '0;
+    rewind_before = late_opened ? late_sequence - 1'b1 : '0;
+    for (int e = 0; e < EPOCHS; e++) begin
+      rewind_flit   = rewind_flit   | ({FLIT_BITS{pick[e]}} & snap_flit[e]);
+      rewind_length = rewind_length | ({3{pick[e]}} & snap_length[e]);
+      rewind_record = rewind_record | ({RECORD_BITS{pick[e]}} & snap_record[e]);
+      rewind_before = rewind_before | ({SEQ_BITS{pick[e]}} & snap_before[e]);
+    end
+  end
+
+  assign rewind_found = lookup_valid && (covers_any || late_covers);
 
 endmodule

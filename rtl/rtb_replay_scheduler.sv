@@ -44,6 +44,7 @@ module rtb_replay_scheduler
   output logic [SEQ_BITS-1:0]            ack_update_sequence,
   output logic                           lookup_copy,
   output logic [STREAMS-1:0]             lookup_select,
+  output logic [STREAMS-1:0]             commit_hold,
   output logic                           lookup_valid,
   output logic [SEQ_BITS-1:0]            lookup_sequence,
   input  logic                           rewind_found,
@@ -161,8 +162,8 @@ module rtb_replay_scheduler
   end
 
   // Whether a stream has unacknowledged packets is registered. One cycle late is safe,
-  // because a rewind that finds nothing is repeated while packets are unacknowledged
-  // and otherwise ends with a replay end.
+  // because a packet committed in the cycle before has not been sent yet, and a pending
+  // rewind that finds every packet acknowledged ends with a replay end.
   // A failed stream keeps unacknowledged packets for good and needs no clock, so
   // the branch term takes only the streams that have not failed
   logic [STREAMS-1:0] unacked_next;
@@ -253,11 +254,6 @@ module rtb_replay_scheduler
   // The pending pick is registered. A pick that is no longer pending is dropped in cycle 2.
   logic [STREAMS-1:0] pending_select;
 
-  // A rewind whose lookup found nothing goes ahead of the pending pick
-  logic               queued_any;
-  logic [STREAMS-1:0] queued_select;
-  logic [4:0]         queued_stream;
-
   logic               pending_any_next;
   logic [STREAMS-1:0] pending_select_next;
   logic [4:0]         pending_stream_next;
@@ -319,9 +315,9 @@ module rtb_replay_scheduler
   always_comb begin
     pending_table_acked = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      pending_table_acked = pending_table_acked | ({SEQ_BITS{queued_select[s]}} & acknowledged[s*SEQ_BITS +: SEQ_BITS]);
+      pending_table_acked = pending_table_acked | ({SEQ_BITS{pending_select[s]}} & acknowledged[s*SEQ_BITS +: SEQ_BITS]);
     end
-    pending_first = (ack_advance && (decide_select & queued_select) != '0) ? ack_value + 1'b1 : pending_table_acked + 1'b1;
+    pending_first = (ack_advance && (decide_select & pending_select) != '0) ? ack_value + 1'b1 : pending_table_acked + 1'b1;
   end
 
   logic decide_clk;
@@ -336,7 +332,7 @@ module rtb_replay_scheduler
 
   rtb_clock_gate u_candidate_gate (
     .clk       (branch_clk),
-    .enable    (message_candidate || queued_any),
+    .enable    (message_candidate || pending_any),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
   );
@@ -359,21 +355,26 @@ module rtb_replay_scheduler
 
   always_ff @(posedge candidate_clk) begin
     candidate_message <= message_candidate;
-    candidate_stream  <= message_candidate ? message_stream : queued_stream;
+    candidate_stream  <= message_candidate ? message_stream : pending_stream;
     candidate_first   <= message_candidate ? message_first_next : pending_first;
     for (int s = 0; s < STREAMS; s++) begin
-      candidate_select[s] <= message_candidate ? message_select[s] : queued_select[s];
+      candidate_select[s] <= message_candidate ? message_select[s] : pending_select[s];
     end
   end
 
   // The tracker copies the candidate's table at the end of cycle 1 and searches it in cycle 2
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      lookup_select[s] = message_candidate ? message_select[s] : queued_select[s];
+      lookup_select[s] = message_candidate ? message_select[s] : pending_select[s];
     end
   end
 
-  assign lookup_copy = message_candidate || queued_any;
+  assign lookup_copy = message_candidate || pending_any;
+
+  // A packet that commits at the copy edge is registered beside the copy. No packet
+  // of the candidate's stream commits in its decision cycle, so the lookup never
+  // misses one.
+  assign commit_hold = {STREAMS{candidate_valid}} & candidate_select;
 
   // ==========================================================================
   // Cycle 2: message decision and rewind
@@ -770,13 +771,6 @@ module rtb_replay_scheduler
     setup_sweep    = !sweep_others || setup_behind;
   end
 
-  // The copy for the repeated lookup is taken in the cycle in which the first one
-  // found nothing. Its rewind goes in the next cycle when the stream is then
-  // pending, that is when packets are still unacknowledged.
-  assign queued_any    = pending_any || setup_lost;
-  assign queued_select = setup_lost ? setup_mask : pending_select;
-  assign queued_stream = setup_lost ? setup_stream : pending_stream;
-
   // Whichever walk read it, a record is kept when it is the next one its own stream needs
   logic [4:0]          walker_stream;
   logic [SEQ_BITS-1:0] walker_expected;
@@ -974,13 +968,21 @@ module rtb_replay_scheduler
     assign write_end  = walk_q && at_write[s] && !stream_busy[s] && !lookup_busy;
     assign acked_end  = in_replay_q && all_acked[s] && !replay_busy[s];
     assign end_hit    = write_end || acked_end;
-    assign end_latch  = (end_hit && !rewind_hit && !setup_hit && !lost_hit) || (lost_hit && all_acked[s]) ||
+    assign end_latch  = (end_hit && !rewind_hit && !setup_hit && !lost_hit) || lost_hit ||
                         (rewind_hit && rewind_restart_only);
     assign clear_hit  = end_clear && (end_clear_stream == 5'(s));
     assign answer_hit = restart_answer && decide_select[s];
 
     // Once the free pointer reaches the replay end, every record left lies past it
     assign passed_hit = end_valid_q && (free_pointer == end_q);
+
+    // The lookup sees every packet committed before its decision cycle, so one
+    // that finds nothing leaves every packet acknowledged
+    always_ff @(posedge clk) begin
+      if (rst_n && lost_hit) begin
+        assert (all_acked[s]);
+      end
+    end
 
     // Timer runs while the stream has unacknowledged packets
     assign active        = unacked[s] && !failed_q && !link_held && !release_busy;
@@ -1058,9 +1060,8 @@ module rtb_replay_scheduler
         end
 
         // A rewind of a stream that waits for its restart ack sends the restart
-        // packet without a walk and ends at once. A lookup that finds nothing while
-        // packets are unacknowledged missed a packet committing at that moment, so
-        // the stream stays in replay and is rewound again.
+        // packet without a walk and ends at once, and so does one that finds every
+        // packet acknowledged.
         if (rewind_hit) begin
           gen_q       <= gen_q + 1'b1;
           end_valid_q <= rewind_restart_only;
@@ -1069,10 +1070,8 @@ module rtb_replay_scheduler
         end else if (setup_hit) begin
           walk_q <= 1'b1;
         end else if (lost_hit) begin
-          if (all_acked[s]) begin
-            in_replay_q <= 1'b0;
-            end_valid_q <= 1'b1;
-          end
+          in_replay_q <= 1'b0;
+          end_valid_q <= 1'b1;
         end else if (end_hit) begin
           in_replay_q <= 1'b0;
           walk_q      <= 1'b0;
@@ -1083,8 +1082,6 @@ module rtb_replay_scheduler
 
         if (rewind_hit || failed_q) begin
           pending_q <= 1'b0;
-        end else if (lost_hit && !all_acked[s]) begin
-          pending_q <= 1'b1;
         end else if (!unacked[s]) begin
           pending_q <= 1'b0;
         end else if (expire || link_release) begin
@@ -1179,7 +1176,7 @@ module rtb_replay_scheduler
 
   always_comb begin
     decide_valid_next    = message_valid;
-    candidate_valid_next = message_candidate || queued_any;
+    candidate_valid_next = message_candidate || pending_any;
     setup_valid_next     = rewind;
     timer_written_next   = timer_written;
     release_busy_next    = release_busy;
