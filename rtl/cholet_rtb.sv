@@ -224,6 +224,7 @@ module cholet_rtb
   logic [2:0]                   kept_length;
   logic [RECORD_BITS-1:0]       kept_record;
   logic [GEN_BITS-1:0]          kept_generation;
+  logic                         kept_acked;
   logic [STREAMS-1:0]           replay_busy;
   logic                         arbiter_hold;
   logic                         scheduler_hold;
@@ -590,6 +591,7 @@ module cholet_rtb
     .kept_length         (kept_length),
     .kept_record         (kept_record),
     .kept_generation     (kept_generation),
+    .kept_acked          (kept_acked),
     .replay_busy         (replay_busy)
   );
 
@@ -635,6 +637,7 @@ module cholet_rtb
     .kept_length       (kept_length),
     .kept_record       (kept_record),
     .kept_generation   (kept_generation),
+    .kept_acked        (kept_acked),
     .replay_busy       (replay_busy),
     .read_issue        (read_issue),
     .read_flit         (read_flit),

@@ -52,6 +52,7 @@ module rtb_egress_arbiter
   input  logic [2:0]                     kept_length,
   input  logic [RECORD_BITS-1:0]         kept_record,
   input  logic [GEN_BITS-1:0]            kept_generation,
+  input  logic                           kept_acked,
   output logic [STREAMS-1:0]             replay_busy,
 
   // Payload read path
@@ -352,7 +353,8 @@ module rtb_egress_arbiter
   logic                   kept_load;
   logic                   kept_stale;
 
-  assign kept_live  = kept_cur_valid && (kept_cur_gen == gen_of(kept_cur_stream));
+  // Acknowledged packet dropped before its first flit
+  assign kept_live  = kept_cur_valid && (kept_cur_gen == gen_of(kept_cur_stream)) && !(kept_cur_first && kept_acked);
   assign kept_done  = !kept_cur_valid || !kept_live || (kept_issue && kept_cur_left == '0);
   assign kept_stale = (kept_generation != gen_of(kept_stream)) || bit_of(stream_failed, kept_stream);
   assign kept_pop   = kept_valid && kept_done && !link_held;

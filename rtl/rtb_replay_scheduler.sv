@@ -86,6 +86,7 @@ module rtb_replay_scheduler
   output logic [2:0]                     kept_length,
   output logic [RECORD_BITS-1:0]         kept_record,
   output logic [GEN_BITS-1:0]            kept_generation,
+  output logic                           kept_acked,
   input  logic [STREAMS-1:0]             replay_busy
 );
 
@@ -439,6 +440,24 @@ module rtb_replay_scheduler
     end
   end
 
+  // An acknowledgement taken after a rewind moves its stream's next sequence past
+  // the packets that it covers, so the walk keeps none of them. The rewind's own
+  // acknowledgement lands before its walk is set up, so the acknowledged packets of
+  // the rewound epoch are still sent.
+  logic [SEQ_BITS-1:0] ack_next;
+  logic [SEQ_BITS-1:0] decide_next;
+  logic                next_covered;
+
+  always_comb begin
+    decide_next = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      decide_next = decide_next | ({SEQ_BITS{decide_select[s]}} & next_sequence[s]);
+    end
+  end
+
+  assign ack_next     = ack_value + 1'b1;
+  assign next_covered = seq_at_least(ack_value, decide_next);
+
   // A pending rewind goes when its stream still needs it and no ack advances it now
   logic                candidate_pending;
   logic                candidate_waiting;
@@ -537,6 +556,14 @@ module rtb_replay_scheduler
   assign start_valid  = setup_valid && setup_found;
   assign start_stream = setup_stream;
   assign start_record = setup_record;
+
+  // Next sequence of a walk set up now, the start packet's plus 1, against this
+  // cycle's acknowledgement
+  logic [SEQ_BITS-1:0] setup_distance;
+  logic                setup_covered;
+
+  assign setup_distance = ack_value - setup_before;
+  assign setup_covered  = !setup_distance[SEQ_BITS-1] && (setup_distance[SEQ_BITS-2:1] != '0);
 
   logic setup_walk;
   logic setup_lost;
@@ -798,22 +825,29 @@ module rtb_replay_scheduler
   assign walker_keep = walker_valid && walker_walk && !link_down && (walker_record.sequence_number == walker_expected);
   assign queue_push  = walker_keep;
 
-  // A kept record is dropped at the queue head once its stream has left replay or has
-  // every packet acknowledged, so an ended replay sends nothing more
-  logic [STREAMS-1:0]     replay_live;
+  // A kept record is dropped at the queue head once its stream has left replay or an
+  // acknowledgement has covered it, so no acknowledged packet reaches the kept engine
   logic [QUEUE_DEPTH-1:0] queue_live;
+  logic [QUEUE_DEPTH-1:0] queue_acked;
+  logic [QUEUE_DEPTH-1:0] queue_covered;
+  logic                   push_acked;
   logic                   head_drop;
 
-  assign replay_live = in_replay & ~all_acked;
-  assign head_drop   = (queue_count != '0) && !queue_live[queue_head];
-  assign queue_pop   = kept_pop || head_drop;
+  assign head_drop = (queue_count != '0) && !queue_live[queue_head];
+  assign queue_pop = kept_pop || head_drop;
+
+  // A record kept now carries its stream's next sequence, so the compare of the next
+  // sequence decides whether this cycle's acknowledgement covers it
+  assign push_acked = ack_advance && ((decide_select & walker_select) != '0) && next_covered;
 
   // Kept records queue
-  logic [4:0]             queue_stream [QUEUE_DEPTH];
-  logic [FLIT_BITS-1:0]   queue_flit   [QUEUE_DEPTH];
-  logic [2:0]             queue_length [QUEUE_DEPTH];
-  logic [RECORD_BITS-1:0] queue_record [QUEUE_DEPTH];
-  logic [GEN_BITS-1:0]    queue_gen    [QUEUE_DEPTH];
+  logic [4:0]             queue_stream   [QUEUE_DEPTH];
+  logic [STREAMS-1:0]     queue_select   [QUEUE_DEPTH];
+  logic [SEQ_BITS-1:0]    queue_sequence [QUEUE_DEPTH];
+  logic [FLIT_BITS-1:0]   queue_flit     [QUEUE_DEPTH];
+  logic [2:0]             queue_length   [QUEUE_DEPTH];
+  logic [RECORD_BITS-1:0] queue_record   [QUEUE_DEPTH];
+  logic [GEN_BITS-1:0]    queue_gen      [QUEUE_DEPTH];
   logic [1:0]             queue_head;
   logic [1:0]             queue_tail;
   logic [QUEUE_DEPTH-1:0] queue_valid;
@@ -828,6 +862,7 @@ module rtb_replay_scheduler
     logic [2:0]             entry_length;
     logic [RECORD_BITS-1:0] entry_record;
     logic [GEN_BITS-1:0]    entry_gen;
+    logic [SEQ_BITS-1:0]    entry_sequence;
 
     assign queue_enable[q] = queue_push && (queue_tail == 2'(q));
 
@@ -839,20 +874,27 @@ module rtb_replay_scheduler
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_stream <= walker_stream;
-      entry_select <= walker_select;
-      entry_flit   <= walker_record.flit;
-      entry_length <= walker_record.length;
-      entry_record <= inflight_index[1];
-      entry_gen    <= walker_gen;
+      entry_stream   <= walker_stream;
+      entry_select   <= walker_select;
+      entry_flit     <= walker_record.flit;
+      entry_length   <= walker_record.length;
+      entry_record   <= inflight_index[1];
+      entry_gen      <= walker_gen;
+      entry_sequence <= walker_record.sequence_number;
     end
 
-    assign queue_stream[q] = entry_stream;
-    assign queue_flit[q]   = entry_flit;
-    assign queue_length[q] = entry_length;
-    assign queue_record[q] = entry_record;
-    assign queue_gen[q]    = entry_gen;
-    assign queue_live[q]   = (entry_select & replay_live) != '0;
+    assign queue_stream[q]   = entry_stream;
+    assign queue_select[q]   = entry_select;
+    assign queue_sequence[q] = entry_sequence;
+    assign queue_flit[q]     = entry_flit;
+    assign queue_length[q]   = entry_length;
+    assign queue_record[q]   = entry_record;
+    assign queue_gen[q]      = entry_gen;
+    assign queue_live[q]     = ((entry_select & in_replay) != '0) && !queue_acked[q];
+
+    // This cycle's acknowledgement covers the entry
+    assign queue_covered[q] = queue_valid[q] && ack_advance && ((entry_select & decide_select) != '0) &&
+                              seq_at_least(ack_value, entry_sequence);
   end
 
   assign kept_valid      = (queue_count != '0) && queue_live[queue_head];
@@ -861,6 +903,16 @@ module rtb_replay_scheduler
   assign kept_length     = queue_length[queue_head];
   assign kept_record     = queue_record[queue_head];
   assign kept_generation = queue_gen[queue_head];
+
+  // The packet in the kept engine, followed until its first flit is issued, so that
+  // an acknowledgement that covers it before then stops it
+  logic [SEQ_BITS-1:0] engine_sequence;
+  logic [STREAMS-1:0]  engine_select;
+  logic                engine_acked;
+  logic                engine_covered;
+
+  assign engine_covered = ack_advance && ((engine_select & decide_select) != '0) && seq_at_least(ack_value, engine_sequence);
+  assign kept_acked     = engine_acked;
 
   // Streams with replay work still read, queued or in the arbiter
   logic [STREAMS-1:0] stream_busy;
@@ -922,6 +974,7 @@ module rtb_replay_scheduler
     logic                setup_hit;
     logic                lost_hit;
     logic                keep_hit;
+    logic                covered_hit;
     logic                write_end;
     logic                acked_end;
     logic                end_hit;
@@ -954,13 +1007,14 @@ module rtb_replay_scheduler
     logic [SEQ_BITS-1:0] next_q;
     logic [RECORD_BITS:0] end_q;
 
-    assign rewind_hit = rewind_hits[s];
-    assign setup_hit  = setup_walk && (setup_stream == 5'(s));
-    assign lost_hit   = setup_lost && (setup_stream == 5'(s));
-    assign keep_hit   = walker_keep && (walker_stream == 5'(s));
-    assign grant_hit  = lone_grant && (request_reader == 5'(s));
-    assign demote_hit = setup_walk && setup_behind && !setup_mask[s] && walk_q && joined_q;
-    assign join_hit   = walk_q && !joined_q && sweep_active && (position_q == sweep);
+    assign rewind_hit  = rewind_hits[s];
+    assign setup_hit   = setup_walk && (setup_stream == 5'(s));
+    assign lost_hit    = setup_lost && (setup_stream == 5'(s));
+    assign keep_hit    = walker_keep && (walker_stream == 5'(s));
+    assign covered_hit = advance[s] && (setup_hit ? setup_covered : next_covered);
+    assign grant_hit   = lone_grant && (request_reader == 5'(s));
+    assign demote_hit  = setup_walk && setup_behind && !setup_mask[s] && walk_q && joined_q;
+    assign join_hit    = walk_q && !joined_q && sweep_active && (position_q == sweep);
 
     // The replay ends when the walk stands at the write pointer and its work has been
     // issued, or, walking or not, once every packet is acknowledged and no packet of
@@ -1099,17 +1153,16 @@ module rtb_replay_scheduler
     always_ff @(posedge context_clk) begin
       if (setup_hit) begin
         // First packet of the epoch goes with the start request
-        next_q     <= setup_before + 16'd2;
+        next_q     <= covered_hit ? ack_next : setup_before + 16'd2;
         position_q <= setup_record;
         joined_q   <= setup_sweep;
       end else begin
-        // While every packet is acknowledged the walk waits for the stream's next
-        // packet, so no acknowledged record is kept and a packet logged before the
-        // replay ends follows its last one
-        if (keep_hit) begin
+        // The walk passes the records that an acknowledgement covers, and a packet
+        // logged meanwhile follows the replay's last one
+        if (covered_hit) begin
+          next_q <= ack_next;
+        end else if (keep_hit) begin
           next_q <= next_q + 1'b1;
-        end else if (walk_q && all_acked[s]) begin
-          next_q <= last_assigned[s*SEQ_BITS +: SEQ_BITS] + 1'b1;
         end
         if (demote_hit) begin
           position_q <= sweep;
@@ -1171,6 +1224,10 @@ module rtb_replay_scheduler
   logic [1:0]             queue_tail_next;
   logic [2:0]             queue_count_next;
   logic [QUEUE_DEPTH-1:0] queue_valid_next;
+  logic [QUEUE_DEPTH-1:0] queue_acked_next;
+  logic [SEQ_BITS-1:0]    engine_sequence_next;
+  logic [STREAMS-1:0]     engine_select_next;
+  logic                   engine_acked_next;
   logic                   dropped_next;
   logic                   fail_event_next;
 
@@ -1198,6 +1255,10 @@ module rtb_replay_scheduler
     queue_tail_next      = queue_tail;
     queue_count_next     = queue_count + 3'(queue_push) - 3'(queue_pop);
     queue_valid_next     = queue_valid;
+    queue_acked_next     = queue_acked | queue_covered;
+    engine_sequence_next = engine_sequence;
+    engine_select_next   = engine_select;
+    engine_acked_next    = engine_acked || engine_covered;
     dropped_next         = drop;
     fail_event_next      = (fail_now != '0);
 
@@ -1242,9 +1303,18 @@ module rtb_replay_scheduler
     end
 
     if (queue_push) begin
-      queue_tail_next             = queue_tail + 1'b1;
+      queue_tail_next              = queue_tail + 1'b1;
       queue_valid_next[queue_tail] = 1'b1;
+      queue_acked_next[queue_tail] = push_acked;
     end
+
+    // A popped record is live, so only this cycle's acknowledgement can cover it
+    if (kept_pop) begin
+      engine_sequence_next = queue_sequence[queue_head];
+      engine_select_next   = queue_select[queue_head];
+      engine_acked_next    = queue_covered[queue_head];
+    end
+
     if (queue_pop) begin
       queue_head_next             = queue_head + 1'b1;
       queue_valid_next[queue_head] = 1'b0;
@@ -1272,6 +1342,9 @@ module rtb_replay_scheduler
       queue_tail_next      = '0;
       queue_count_next     = '0;
       queue_valid_next     = '0;
+      queue_acked_next     = '0;
+      engine_select_next   = '0;
+      engine_acked_next    = 1'b0;
       dropped_next         = 1'b0;
       fail_event_next      = 1'b0;
     end
@@ -1304,6 +1377,10 @@ module rtb_replay_scheduler
     queue_tail      <= queue_tail_next;
     queue_count     <= queue_count_next;
     queue_valid     <= queue_valid_next;
+    queue_acked     <= queue_acked_next;
+    engine_sequence <= engine_sequence_next;
+    engine_select   <= engine_select_next;
+    engine_acked    <= engine_acked_next;
     dropped_q       <= dropped_next;
     fail_event      <= fail_event_next;
   end
@@ -1357,13 +1434,15 @@ module rtb_replay_scheduler
                request_valid_next, request_sweep_next, request_reader_next, request_index_next, sweep_next,
                inflight_next, inflight_valid_next, inflight_index_next[0], inflight_index_next[1], inflight_sweep_next,
                inflight_reader_next[0], inflight_reader_next[1], queue_head_next, queue_tail_next, queue_count_next,
-               queue_valid_next, dropped_next, fail_event_next} ===
+               queue_valid_next, queue_acked_next, engine_sequence_next, engine_select_next, engine_acked_next,
+               dropped_next, fail_event_next} ===
               {pending_any, pending_select, pending_stream, decide_valid, candidate_valid,
                setup_valid, timer_written_q, release_busy, last_reader, lone_turn,
                request_valid, request_sweep, request_reader, request_index, sweep,
                inflight, inflight_valid, inflight_index[0], inflight_index[1], inflight_sweep,
                inflight_reader[0], inflight_reader[1], queue_head, queue_tail, queue_count,
-               queue_valid, dropped_q, fail_event});
+               queue_valid, queue_acked, engine_sequence, engine_select, engine_acked,
+               dropped_q, fail_event});
     end
   end
 
