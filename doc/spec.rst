@@ -246,7 +246,7 @@ finds its stream's slot open, or a closed packet waiting, while the
 previous request's head flit commits is taken one cycle later, after the
 slot's packet.
 
-A commit needs the three conditions below. Otherwise it waits. A waiting
+A commit needs the four conditions below. Otherwise it waits. A waiting
 head flit holds the next first beat, and a waiting slot packet is pushed or
 stays in its entry.
 
@@ -259,6 +259,9 @@ the stream's epoch table has a free entry   at most 8 epochs per stream
 when the commit opens an epoch
 the new-record queue holds fewer than 13    room for the records in flight
 of its 16 entries
+the stream is not the rewind candidate in   the rewind lookup sees every
+its decision cycle, taken from the          packet of the stream (section
+scheduler's candidate registers             2.4)
 ==========================================  ==================================
 
 The header is built at the commit. The sequence is the last assigned one
@@ -323,14 +326,22 @@ The rewind lookup takes two cycles. At the end of cycle 1 the candidate
 stream's whole table is copied into a snapshot register, selected by the
 candidate's registered one-hot vector, and each entry's first sequence is
 formed during the copy (the retired sequence plus 1 for the head entry, else
-the previous entry's last sequence plus 1). In cycle 2 each valid snapshot
-entry is compared with the first unacknowledged sequence u, which was
-registered in cycle 1. The match vector is turned by the head index, and a
-priority encoder picks the oldest entry whose last sequence is not below u.
-The lookup returns that epoch's first flit, first length, first record and
-first sequence. Entries that u already covers fail the compare, so the
-acknowledgements of the same and earlier cycles count without waiting for
-retirement.
+the previous entry's last sequence plus 1). A packet of the candidate's
+stream that commits at that edge is not yet in the table, so its flit
+pointer, length, record index, sequence and new-epoch flag are registered
+beside the copy. In cycle 2 each valid snapshot entry is compared with the
+first unacknowledged sequence u, which was registered in cycle 1. The match
+vector is turned by the head index, and a priority encoder picks the oldest
+entry whose last sequence is not below u. When no entry matches and the
+registered packet's sequence is not below u, the lookup answers as a copy
+that held the packet would. A packet that joined the open epoch gives the
+newest entry, and one that opened an epoch gives itself, with its sequence
+less 1 as the sequence before the epoch. The lookup returns that epoch's
+first flit, first length, first record and first sequence. Entries that u
+already covers fail the compare, so the acknowledgements of the same and
+earlier cycles count without waiting for retirement. No packet of the
+candidate's stream commits in cycle 2 (section 2.3), so the lookup sees
+every packet of the stream committed up to the end of cycle 2.
 
 2.5 Replay scheduler
 --------------------
@@ -348,7 +359,8 @@ The rewind candidate is chosen in the same cycle. It is the message stream
 for a nack or a restart ack, else the lowest stream with a pending rewind
 request, which was picked a cycle earlier into a register. Its one-hot vector
 selects the table that the epoch tracker copies at the end of cycle 1, and
-its first unacknowledged sequence is registered. In cycle 2 the message is
+its first unacknowledged sequence is registered. The registered vector holds
+the candidate's stream from committing in cycle 2. In cycle 2 the message is
 decided as given below.
 
 ==============================  ===============================================
@@ -386,31 +398,11 @@ the new-record queue is not sent a second time. In cycle 3 the arbiter
 issues the first flit from the start request, and the walk is set up. The
 stream keeps records from its first sequence plus 1.
 
-If the lookup finds no epoch, every packet in the copied table is
-acknowledged. When the stream's last assigned sequence is also acknowledged
-in cycle 3, the stream leaves replay with a replay end. Otherwise a packet
-that committed at the edge of the copy or in cycle 2 is missing from the
-copy. The stream then stays in replay without a walk, so the new-record
-engine skips that packet's record, and its rewind is taken again. In cycle 3
-the stream is the rewind candidate ahead of the pending pick, its table is
-copied at the end of the cycle, and the repeated rewind is taken in cycle 4
-as a pending one. Its first flit reaches the egress FIFO input 10 cycles
-after the nack, against 8 for a rewind that finds its epoch at once, so the
-repeat has no cycle to spare.
-
-A message candidate still goes ahead of the repeat in cycle 3. A nack or
-restart ack of another stream that is registered two cycles after the first
-nack therefore takes the repeat's table copy, even when its decision later
-drops the message, and the repeat waits for the pending path. Its first
-flit then reaches the egress FIFO input 12 cycles after the nack, or 13 when
-the other message's own lookup is repeated as well. This misses the bound of
-10 and is open (section 11.2). Giving the repeat the copy does not mend it.
-The other message's copy then comes one cycle late, which still meets the
-bound when its lookup finds the epoch (9 cycles), but a repeat of that
-lookup puts its first flit 11 cycles after its message. The block makes one
-table copy and one search per cycle, and a repeat cannot copy before the
-missed packet is in the table, so in that input one of the two rewinds
-misses the bound whichever goes first.
+The lookup sees every packet of the stream committed up to the end of cycle
+2 (section 2.4). If it finds no epoch, every packet of the stream is
+therefore acknowledged, and in cycle 3 the stream leaves replay with a replay
+end. A packet that commits later lies at or past that end and is sent as
+new. No rewind takes a second lookup.
 
 The record walker reads the record log on behalf of every replaying stream.
 One shared sweep serves every stream that has joined it in one pass, and a
@@ -429,12 +421,32 @@ it is. A read is granted when its macro is free (section 3.2), the kept queue
 (4 entries) has room for the reads in flight, and the link is out of reset. A
 record that has been read is kept, whichever walk read it, when its stream is
 walking and its sequence equals the stream's next sequence, which then
-increments. While every packet of a walking stream is acknowledged, its next
-sequence is held at the last assigned sequence plus 1, so the walk keeps no
-acknowledged record, and a packet logged before the replay has ended is kept
-right after the replay's last packet. A kept record whose stream has left
-replay or has every packet acknowledged is dropped at the head of the kept
-queue and never reaches the kept engine.
+increments.
+
+An acknowledgement that covers a walked packet's sequence (serial
+arithmetic) stops the packet unless its first flit has already been issued.
+It acts at the edge at which the epoch tracker takes it, the end of its
+message's cycle 2, in three places:
+
+- The walking stream's next sequence becomes the acknowledged sequence plus 1
+  when it is covered, so the walk passes the acknowledged records and keeps a
+  packet logged meanwhile right after the replay's last packet.
+- Each kept queue entry holds its record's sequence and an acknowledged flag,
+  which is set in the cycle in which the record is kept as well. An entry
+  whose flag is set, or whose stream has left replay, is dropped at the head
+  of the kept queue and never reaches the kept engine.
+- The scheduler holds the sequence of the packet in the kept engine and flags
+  it in the same way, and the kept engine drops a flagged packet whose first
+  flit has not been issued (section 2.7).
+
+An acknowledgement taken in the cycle of the setup (cycle 3 of the rewind)
+is applied to the next sequence that the setup loads. The rewind's own
+acknowledgement, that of its nack, is taken before the walk is set up and
+never moves the next sequence, so the acknowledged packets of the rewound
+epoch are still sent (interface document, section *Rewind and replay*). The
+start packet is not stopped, because it answers the nack. Its first flit is
+issued in cycle 3 of the rewind, before a later acknowledgement is applied,
+unless the egress FIFO is full.
 
 Record positions carry a wrap bit (11 bits for 1,024 records), so a walk at
 the committed pointer is told apart from a walk at the oldest record of a
@@ -447,22 +459,20 @@ full log. A stream's replay ends in one of two ways, given below.
 - On its acknowledgement: in the cycle in which its last assigned sequence
   equals its acknowledged sequence and it has no packet in the kept engine
   or in a start packet, whatever the state of its walk. This holds for a
-  walking stream, for one whose rewind is to be taken again, and for one
-  left in replay without a walk by a link reset.
+  walking stream and for one left in replay without a walk by a link reset.
 
 The end on the acknowledgement does not wait for reads in flight or kept
 records, because these can hold only acknowledged packets, and they are
-dropped. From the cycle after the acknowledgement is applied (cycle 3 of the
-message) no further packet of the stream reaches the kept engine, so only a
-packet whose first flit is issued by then is still sent, and the end
-follows its last flit. The acknowledged packets that the replay has not yet
-sent again are left out (interface document, section *Rewind and replay*).
-A packet of the stream that commits before the end clears the condition, and
-the replay then sends it after its last packet. This end matters when other
-replays fill the kept queue and hold a walk far behind its stream's
-acknowledgement. The last assigned sequence takes a packet one edge before
-the committed pointer does, so the replay end latched in that cycle never
-lies past a packet that is not yet acknowledged.
+dropped. It follows the last flit of the packet in progress. The
+acknowledged packets that the replay has not yet sent again are left out
+(interface document, section *Rewind and replay*), apart from a start packet
+that waits for FIFO space. A packet of the stream that commits before the end
+clears the condition. The acknowledged records stay dropped, and the walk
+keeps the new packet and sends it after the replay's last packet. This end
+matters when other replays fill the kept queue and hold a walk far behind its
+stream's acknowledgement. The last assigned sequence takes a packet one edge
+before the committed pointer does, so the replay end latched in that cycle
+never lies past a packet that is not yet acknowledged.
 
 Each stream's timer loads TIMEOUT x (PRESCALE + 1) when the stream becomes
 active (unacknowledged packets, not failed, no link reset and no release
@@ -487,23 +497,23 @@ the retry count, and a timer never expires in a cycle with an advance.
 --------------
 
 When a stream's replay ends, the committed record pointer is latched as its
-replay end, with a valid bit. This is done at each of the ends of section
-2.5, including a link reset, and also when a rewind of a stream that waits
-for its restart ack has resent the restart packet, and when a rewind whose
-lookup found nothing leaves replay with every packet acknowledged. No rewind
-therefore leaves a stream with neither replay nor a valid end. The
+replay end, with a valid bit. This is done at each of the ends of section 2.5,
+including a link reset, and also when a rewind of a stream that waits for its
+restart ack has resent the restart packet, and when a rewind whose lookup
+finds no epoch leaves replay, which it does with every packet acknowledged. No
+rewind therefore leaves a stream with neither replay nor a valid end. The
 new-record engine skips a record of that stream that lies before a valid
 replay end, because the replay or the rewind has already sent it, or because
-it is acknowledged. A record of the stream at or past the end clears the
-valid bit when the engine takes it, and so does the record free pointer when
-it reaches the end. Record indices and replay ends carry the wrap bit, and
-every comparison with a replay end is made in ring distance from the record
-free pointer, never as a plain index comparison. A ring distance from the
-free pointer is only meaningful for a record still in the log, which is why
-an end that the free pointer has reached is cleared. Without that, a stream
-that idles after its replay while other streams turn the log would have its
-next records skipped until a timeout (design review case V2, model
-counterexample C6).
+it is acknowledged. A record of the stream at or past the end clears the valid
+bit when the engine takes it, and so does the record free pointer when it
+reaches the end. Record indices and replay ends carry the wrap bit, and every
+comparison with a replay end is made in ring distance from the record free
+pointer, never as a plain index comparison. A ring distance from the free
+pointer is only meaningful for a record still in the log, which is why an end
+that the free pointer has reached is cleared. Without that, a stream that
+idles after its replay while other streams turn the log would have its next
+records skipped until a timeout (design review case V2, model counterexample
+C6).
 
 2.7 Egress arbiter
 ------------------
@@ -535,12 +545,13 @@ kept queue. Each cycle one flit is issued, chosen in this order:
 3. replay flits (start continuations ahead of the kept engine) and new
    flits, alternating when both wait.
 
-A context whose generation differs from its stream's current one is dropped
-at issue. A flit is issued only while the flits in flight are fewer than the
-free FIFO entries that the write side sees, registered once more, and a flit
-stays counted in flight for one cycle after its FIFO write so that the
-registered count has seen the write. The replay latency bound therefore holds
-while the link accepts flits.
+A context whose generation differs from its stream's current one is dropped at
+issue, and so is a kept engine packet whose first flit has not been issued
+once the scheduler flags it acknowledged (section 2.5). A flit is issued only
+while the flits in flight are fewer than the free FIFO entries that the write
+side sees, registered once more, and a flit stays counted in flight for one
+cycle after its FIFO write so that the registered count has seen the write.
+The replay latency bound therefore holds while the link accepts flits.
 
 The issue decision is registered in the arbiter (the issue register) and
 again at the bank, so the way across the macro field has a cycle of its own.
@@ -601,7 +612,9 @@ edge   step
 
 That is 8 core cycles against the bound of 10, and 12 at the port with the
 FIFO latency of 4 link cycles (interface document, section *Egress FIFO
-latency*). The rewind path gained one register stage after the first
+latency*). It holds for every nack whatever message follows it, because every
+rewind that finds its epoch registers its start request at the end of cycle 2
+(section 2.5). The rewind path gained one register stage after the first
 placement (R5) showed it too deep, and the issue register came in without a
 further cycle, so one of the plan's three spare cycles is used. The bench's
 figure, measured at the port, is given in section 11.2.
@@ -2326,8 +2339,11 @@ the throughput requirement and changes when a payload bank takes a write.
 Section 13.8 is made for the ingress rate of small puts and replaces the
 flush choice of 13.2. Section 13.9 is made for bench cases written from the
 interface's replay and ordering rules, and changes when a replay ends and
-what a rewind without a walk leaves behind. The figures of 13.1 to
-13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
+what a rewind without a walk leaves behind. Section 13.10 is made for two
+faults of the replay end and the replay latency, and changes which
+acknowledged packets a replay leaves out and when a rewind's stream may
+commit. The figures of 13.1 to 13.3 are in run record T2
+(``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
 -----------------------------
@@ -2742,3 +2758,61 @@ tracker's ``stay_write`` stuck at 1. Not yet run on the change: synthesis,
 timing, gate-level simulation and equivalence. The new terms feed the kept queue's valid output
 and the rewind candidate's select from registers, and their timing is
 unchecked.
+
+13.10 Acknowledged packets and the rewind lookup
+------------------------------------------------
+
+Reason: two faults were found on the RTL of commit 707be65. A replay that
+its stream's full acknowledgement had cut short sent acknowledged packets
+again when the stream's next packet committed before the end, because a kept
+record was dropped only while every packet of its stream was acknowledged. A
+rewind whose lookup missed a packet committing beside it was repeated through
+the candidate slot, and a nack or restart ack of another stream registered two
+cycles after the first nack took that slot, so the first replayed flit reached
+the egress FIFO input 12 cycles after the nack (run record F7,
+``runs/f7_repeat_latency.rst``). The table gives the changes.
+
+==========================================  ==========================================  ==========
+what changed                                reason                                      section
+==========================================  ==========================================  ==========
+the packet of the rewind candidate's        the lookup missed it and was repeated       2.4
+stream that commits at the copy edge is
+registered beside the table copy and
+answers the lookup when no entry does
+the rewind candidate's stream does not      the lookup missed a packet committing in    2.3, 2.5
+commit in its decision cycle                that cycle
+the repeated rewind is removed, and a       no lookup misses a packet any more          2.5, 2.6
+lookup that finds nothing leaves replay
+with a replay end
+an acknowledgement moves a walking          acknowledged packets were sent again after  2.5, 2.7
+stream's next sequence past the packets     the acknowledgement that ended the replay
+it covers and flags the kept queue
+entries and the kept engine's packet that
+it covers
+==========================================  ==========================================  ==========
+
+A packet whose commit is held in the decision cycle of a rewind that then
+finds nothing is sent as new, with ``eg_replay`` low. The commit hold comes
+from the scheduler's candidate registers, the acknowledged flags from the
+decision cycle's registers, and the registered packet from the commit, which
+reaches the tracker already. The RTL was run as given below, on STREAMS = 8.
+
+================================  ================================================
+run                               result
+================================  ================================================
+bench                             12 of 12 runs pass
+``+test=repeat_slot``             passes, the first replayed flit of each first
+                                  nack 8 cycles after it (12 on the RTL of
+                                  707be65)
+``+test=nack``,                   worst replay latency 8 cycles (10 on the RTL
+``+test=rewind_miss``             of 707be65)
+``+test=ack_end``,                pass
+``+test=replay_end``,
+``+test=link_end``,
+``+test=restart_end``,
+``+test=freed_under_walk``
+================================  ================================================
+
+Not yet run on the change: coverage, mutants, synthesis, timing, gate-level
+simulation, equivalence and the protocol models. The pipeline model still
+repeats a lookup that misses a committing packet.
