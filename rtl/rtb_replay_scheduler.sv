@@ -833,13 +833,6 @@ module rtb_replay_scheduler
   logic                   push_acked;
   logic                   head_drop;
 
-  assign head_drop = (queue_count != '0) && !queue_live[queue_head];
-  assign queue_pop = kept_pop || head_drop;
-
-  // A record kept now carries its stream's next sequence, so the compare of the next
-  // sequence decides whether this cycle's acknowledgement covers it
-  assign push_acked = ack_advance && ((decide_select & walker_select) != '0) && next_covered;
-
   // Kept records queue
   logic [4:0]             queue_stream   [QUEUE_DEPTH];
   logic [STREAMS-1:0]     queue_select   [QUEUE_DEPTH];
@@ -851,6 +844,13 @@ module rtb_replay_scheduler
   logic [1:0]             queue_head;
   logic [1:0]             queue_tail;
   logic [QUEUE_DEPTH-1:0] queue_valid;
+
+  assign head_drop = (queue_count != '0) && !queue_live[queue_head];
+  assign queue_pop = kept_pop || head_drop;
+
+  // A record kept now carries its stream's next sequence, so the compare of the next
+  // sequence decides whether this cycle's acknowledgement covers it
+  assign push_acked = ack_advance && ((decide_select & walker_select) != '0) && next_covered;
 
   logic [QUEUE_DEPTH-1:0] queue_enable;
 
