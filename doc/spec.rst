@@ -2811,8 +2811,13 @@ bench                             12 of 12 runs pass
 ``+test=link_end``,
 ``+test=restart_end``,
 ``+test=freed_under_walk``
+coverage                          lines 99.46%, branches 98.17%
+mutants                           28 of 30, and 20 of 20 in control logic
+four-state reset script           passes
 ================================  ================================================
 
-Not yet run on the change: coverage, mutants, synthesis, timing, gate-level
-simulation, equivalence and the protocol models. The pipeline model still
-repeats a lookup that misses a committing packet.
+The two mutant survivors are those of section 13.5, ``write_arrive`` stuck at
+1 in the egress FIFO's write branch enable and ``branch_terms`` stuck at 1 in
+bank 6. Not yet run on the change: synthesis, timing, gate-level simulation,
+equivalence and the protocol models. The pipeline model still repeats a
+lookup that misses a committing packet.
