@@ -217,6 +217,7 @@ module cholet_rtb
   logic [2:0]                   start_length;
   logic [RECORD_BITS-1:0]       start_record;
   logic [GEN_BITS-1:0]          start_generation;
+  logic [STREAMS-1:0]           start_acked;
   logic                         kept_valid;
   logic                         kept_pop;
   logic [4:0]                   kept_stream;
@@ -584,6 +585,7 @@ module cholet_rtb
     .start_length        (start_length),
     .start_record        (start_record),
     .start_generation    (start_generation),
+    .start_acked         (start_acked),
     .kept_valid          (kept_valid),
     .kept_pop            (kept_pop),
     .kept_stream         (kept_stream),
@@ -630,6 +632,7 @@ module cholet_rtb
     .start_length      (start_length),
     .start_record      (start_record),
     .start_generation  (start_generation),
+    .start_acked       (start_acked),
     .kept_valid        (kept_valid),
     .kept_pop          (kept_pop),
     .kept_stream       (kept_stream),

@@ -45,6 +45,7 @@ module rtb_egress_arbiter
   input  logic [2:0]                     start_length,
   input  logic [RECORD_BITS-1:0]         start_record,
   input  logic [GEN_BITS-1:0]            start_generation,
+  input  logic [STREAMS-1:0]             start_acked,
   input  logic                           kept_valid,
   output logic                           kept_pop,
   input  logic [4:0]                     kept_stream,
@@ -309,8 +310,10 @@ module rtb_egress_arbiter
   assign incoming_live = start_valid && (start_generation == gen_of(start_stream)) && !bit_of(stream_failed, start_stream) &&
                          !link_held;
 
+  // Acknowledged start dropped before its first flit
   for (genvar s = 0; s < STREAMS; s++) begin : g_start_live
-    assign start_live[s] = start_pending[s] && (start_gen[s] == generation[s*GEN_BITS +: GEN_BITS]) && !stream_failed[s];
+    assign start_live[s] = start_pending[s] && (start_gen[s] == generation[s*GEN_BITS +: GEN_BITS]) && !stream_failed[s] &&
+                           !(start_first[s] && start_acked[s]);
   end
 
   // First flit candidates: the arriving start, then any waiting start

@@ -79,6 +79,7 @@ module rtb_replay_scheduler
   output logic [2:0]                     start_length,
   output logic [RECORD_BITS-1:0]         start_record,
   output logic [GEN_BITS-1:0]            start_generation,
+  output logic [STREAMS-1:0]             start_acked,
   output logic                           kept_valid,
   input  logic                           kept_pop,
   output logic [4:0]                     kept_stream,
@@ -975,6 +976,8 @@ module rtb_replay_scheduler
     logic                lost_hit;
     logic                keep_hit;
     logic                covered_hit;
+    logic                start_cover;
+    logic                start_acked_q;
     logic                write_end;
     logic                acked_end;
     logic                end_hit;
@@ -1016,6 +1019,10 @@ module rtb_replay_scheduler
     assign demote_hit  = setup_walk && setup_behind && !setup_mask[s] && walk_q && joined_q;
     assign join_hit    = walk_q && !joined_q && sweep_active && (position_q == sweep);
 
+    // The start packet is the first of the epoch that holds the first unacknowledged
+    // sequence, so every later advance by an ack or nack covers it
+    assign start_cover = advance[s] && !answer_hit;
+
     // The replay ends when the walk stands at the write pointer and its work has been
     // issued, or, walking or not, once every packet is acknowledged and no packet of
     // the stream is in progress at egress. Kept records are then dropped.
@@ -1035,6 +1042,13 @@ module rtb_replay_scheduler
     always_ff @(posedge clk) begin
       if (rst_n && lost_hit) begin
         assert (all_acked[s]);
+      end
+    end
+
+    // Start packet at or before the first unacknowledged sequence
+    always_ff @(posedge clk) begin
+      if (rst_n && setup_hit) begin
+        assert (seq_at_least(acknowledged[s*SEQ_BITS +: SEQ_BITS], setup_before));
       end
     end
 
@@ -1091,6 +1105,7 @@ module rtb_replay_scheduler
         in_replay_q       <= 1'b0;
         walk_q            <= 1'b0;
         waiting_q <= 1'b1;
+        start_acked_q     <= 1'b0;
         end_valid_q       <= 1'b0;
         pending_q         <= 1'b0;
         failed_q          <= 1'b0;
@@ -1111,6 +1126,13 @@ module rtb_replay_scheduler
 
         if (answer_hit) begin
           waiting_q <= 1'b0;
+        end
+
+        // Start packet acknowledged, taken with the start request as well
+        if (setup_valid && setup_mask[s]) begin
+          start_acked_q <= start_cover;
+        end else if (start_cover) begin
+          start_acked_q <= 1'b1;
         end
 
         // A rewind of a stream that waits for its restart ack sends the restart
@@ -1182,6 +1204,7 @@ module rtb_replay_scheduler
     assign in_replay[s]                            = in_replay_q;
     assign walk[s]                                 = walk_q;
     assign waiting_restart[s]                      = waiting_q;
+    assign start_acked[s]                          = start_acked_q;
     assign end_valid[s]                            = end_valid_q;
     assign pending[s]                              = pending_q;
     assign failed[s]                               = failed_q;
