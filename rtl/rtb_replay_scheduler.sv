@@ -373,11 +373,6 @@ module rtb_replay_scheduler
 
   assign lookup_copy = message_candidate || pending_any;
 
-  // A packet that commits at the copy edge is registered beside the copy. No packet
-  // of the candidate's stream commits in its decision cycle, so the lookup never
-  // misses one.
-  assign commit_hold = {STREAMS{candidate_valid}} & candidate_select;
-
   // ==========================================================================
   // Cycle 2: message decision and rewind
   // ==========================================================================
@@ -1228,6 +1223,7 @@ module rtb_replay_scheduler
 
   logic                   decide_valid_next;
   logic                   candidate_valid_next;
+  logic [STREAMS-1:0]     commit_hold_next;
   logic                   setup_valid_next;
   logic                   timer_written_next;
   logic                   release_busy_next;
@@ -1257,6 +1253,10 @@ module rtb_replay_scheduler
   always_comb begin
     decide_valid_next    = message_valid;
     candidate_valid_next = message_candidate || pending_any;
+    // The candidate's stream does not commit in its decision cycle, so the lookup
+    // sees every packet. The hold has a register of its own, off the candidate
+    // clock, so it can be placed beside the combiner's commit decision.
+    commit_hold_next     = {STREAMS{lookup_copy}} & lookup_select;
     setup_valid_next     = rewind;
     timer_written_next   = timer_written;
     release_busy_next    = release_busy;
@@ -1352,6 +1352,7 @@ module rtb_replay_scheduler
     if (!rst_n) begin
       decide_valid_next    = 1'b0;
       candidate_valid_next = 1'b0;
+      commit_hold_next     = '0;
       setup_valid_next     = 1'b0;
       timer_written_next   = 1'b0;
       release_busy_next    = 1'b0;
@@ -1379,6 +1380,7 @@ module rtb_replay_scheduler
     pending_stream  <= pending_stream_next;
     decide_valid    <= decide_valid_next;
     candidate_valid <= candidate_valid_next;
+    commit_hold     <= commit_hold_next;
     setup_valid     <= setup_valid_next;
     timer_written_q <= timer_written_next;
     release_busy    <= release_busy_next;
@@ -1447,21 +1449,28 @@ module rtb_replay_scheduler
   assign decide_active = decide_valid;
   assign walker_active = request_valid;
 
+  // Commit hold equal to the candidate registers
+  always_ff @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      assert (commit_hold == ({STREAMS{candidate_valid}} & candidate_select));
+    end
+  end
+
   // Closed branches change nothing below them
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !branch_enable) begin
       assert (!message_valid && !(message_candidate || pending_any) && !rewind && !timer_written && !timer_written_q);
       assert (queue_enable == '0 && context_enables == '0 && timer_enables == '0);
       assert ({pending_any_next, pending_select_next, pending_stream_next, decide_valid_next, candidate_valid_next,
-               setup_valid_next, timer_written_next, release_busy_next, last_reader_next, lone_turn_next,
-               request_valid_next, request_sweep_next, request_reader_next, request_index_next, sweep_next,
+               commit_hold_next, setup_valid_next, timer_written_next, release_busy_next, last_reader_next,
+               lone_turn_next, request_valid_next, request_sweep_next, request_reader_next, request_index_next, sweep_next,
                inflight_next, inflight_valid_next, inflight_index_next[0], inflight_index_next[1], inflight_sweep_next,
                inflight_reader_next[0], inflight_reader_next[1], queue_head_next, queue_tail_next, queue_count_next,
                queue_valid_next, queue_acked_next, engine_sequence_next, engine_select_next, engine_acked_next,
                dropped_next, fail_event_next} ===
               {pending_any, pending_select, pending_stream, decide_valid, candidate_valid,
-               setup_valid, timer_written_q, release_busy, last_reader, lone_turn,
-               request_valid, request_sweep, request_reader, request_index, sweep,
+               commit_hold, setup_valid, timer_written_q, release_busy, last_reader,
+               lone_turn, request_valid, request_sweep, request_reader, request_index, sweep,
                inflight, inflight_valid, inflight_index[0], inflight_index[1], inflight_sweep,
                inflight_reader[0], inflight_reader[1], queue_head, queue_tail, queue_count,
                queue_valid, queue_acked, engine_sequence, engine_select, engine_acked,
