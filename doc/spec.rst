@@ -261,7 +261,7 @@ the new-record queue holds fewer than 13    room for the records in flight
 of its 16 entries
 the stream is not the rewind candidate in   the rewind lookup sees every
 its decision cycle, taken from the          packet of the stream (section
-scheduler's candidate registers             2.4)
+scheduler's commit hold register            2.4)
 ==========================================  ==================================
 
 The header is built at the commit. The sequence is the last assigned one
@@ -359,8 +359,11 @@ The rewind candidate is chosen in the same cycle. It is the message stream
 for a nack or a restart ack, else the lowest stream with a pending rewind
 request, which was picked a cycle earlier into a register. Its one-hot vector
 selects the table that the epoch tracker copies at the end of cycle 1, and
-its first unacknowledged sequence is registered. The registered vector holds
-the candidate's stream from committing in cycle 2. In cycle 2 the message is
+its first unacknowledged sequence is registered. The vector is registered
+once more as the commit hold, which keeps the candidate's stream from
+committing in cycle 2. The commit hold is a register of its own, loaded in
+every cycle so that it is clear after a cycle without a candidate, and it is
+placed beside the combiner's commit decision. In cycle 2 the message is
 decided as given below.
 
 ==============================  ===============================================
@@ -423,10 +426,10 @@ record that has been read is kept, whichever walk read it, when its stream is
 walking and its sequence equals the stream's next sequence, which then
 increments.
 
-An acknowledgement that covers a walked packet's sequence (serial
+An acknowledgement that covers a replayed packet's sequence (serial
 arithmetic) stops the packet unless its first flit has already been issued.
 It acts at the edge at which the epoch tracker takes it, the end of its
-message's cycle 2, in three places:
+message's cycle 2, in four places:
 
 - The walking stream's next sequence becomes the acknowledged sequence plus 1
   when it is covered, so the walk passes the acknowledged records and keeps a
@@ -438,15 +441,23 @@ message's cycle 2, in three places:
 - The scheduler holds the sequence of the packet in the kept engine and flags
   it in the same way, and the kept engine drops a flagged packet whose first
   flit has not been issued (section 2.7).
+- Each stream has a start flag, which every advance by an ack or nack sets,
+  and the arbiter drops a flagged start packet whose first flit has not been
+  issued (section 2.7). The start packet is the first of the epoch that holds
+  the rewind's first unacknowledged sequence, so every later advance covers
+  it and no sequence is kept for it.
 
-An acknowledgement taken in the cycle of the setup (cycle 3 of the rewind)
-is applied to the next sequence that the setup loads. The rewind's own
-acknowledgement, that of its nack, is taken before the walk is set up and
-never moves the next sequence, so the acknowledged packets of the rewound
-epoch are still sent (interface document, section *Rewind and replay*). The
-start packet is not stopped, because it answers the nack. Its first flit is
-issued in cycle 3 of the rewind, before a later acknowledgement is applied,
-unless the egress FIFO is full.
+On each of these paths, counted from the edge that registers the
+acknowledging message at the port (edge 0), a covered packet whose first
+flit is issued at edge 2 or earlier is sent whole, and one whose first flit
+is not issued by then is never sent. An acknowledgement whose cycle 2 is the
+setup cycle (cycle 3 of the rewind) is applied to the next sequence and the
+start flag that the setup loads, and the start request's first flit, issued
+in that cycle when the FIFO has room, is still sent. The rewind's own
+acknowledgement, that of its nack, is applied before the walk is set up and
+moves neither, so the acknowledged packets of the rewound epoch are still
+sent (interface document, section *Rewind and replay*). A replay whose
+packets are all stopped sends nothing and ends on the acknowledgement.
 
 Record positions carry a wrap bit (11 bits for 1,024 records), so a walk at
 the committed pointer is told apart from a walk at the oldest record of a
@@ -465,12 +476,11 @@ The end on the acknowledgement does not wait for reads in flight or kept
 records, because these can hold only acknowledged packets, and they are
 dropped. It follows the last flit of the packet in progress. The
 acknowledged packets that the replay has not yet sent again are left out
-(interface document, section *Rewind and replay*), apart from a start packet
-that waits for FIFO space. A packet of the stream that commits before the end
-clears the condition. The acknowledged records stay dropped, and the walk
-keeps the new packet and sends it after the replay's last packet. This end
-matters when other replays fill the kept queue and hold a walk far behind its
-stream's acknowledgement. The last assigned sequence takes a packet one edge
+(interface document, section *Rewind and replay*). A packet of the stream
+that commits before the end clears the condition. The acknowledged records
+stay dropped, and the walk keeps the new packet and sends it after the
+replay's last packet. This end matters when other replays fill the kept
+queue and hold a walk far behind its stream's acknowledgement. The last assigned sequence takes a packet one edge
 before the committed pointer does, so the replay end latched in that cycle
 never lies past a packet that is not yet acknowledged.
 
@@ -546,11 +556,12 @@ kept queue. Each cycle one flit is issued, chosen in this order:
    flits, alternating when both wait.
 
 A context whose generation differs from its stream's current one is dropped at
-issue, and so is a kept engine packet whose first flit has not been issued
-once the scheduler flags it acknowledged (section 2.5). A flit is issued only
-while the flits in flight are fewer than the free FIFO entries that the write
-side sees, registered once more, and a flit stays counted in flight for one
-cycle after its FIFO write so that the registered count has seen the write.
+issue, and so is a start or kept engine packet whose first flit has not been
+issued once the scheduler flags it acknowledged (section 2.5). A flit is
+issued only while the flits in flight are fewer than the free FIFO entries
+that the write side sees, registered once more, and a flit stays counted in
+flight for one cycle after its FIFO write so that the registered count has
+seen the write.
 The replay latency bound therefore holds while the link accepts flits.
 
 The issue decision is registered in the arbiter (the issue register) and
@@ -2780,15 +2791,17 @@ unchecked.
 13.10 Acknowledged packets and the rewind lookup
 ------------------------------------------------
 
-Reason: two faults were found on the RTL of commit 707be65. A replay that
+Reason: three faults were found on the RTL of commit 707be65. A replay that
 its stream's full acknowledgement had cut short sent acknowledged packets
 again when the stream's next packet committed before the end, because a kept
 record was dropped only while every packet of its stream was acknowledged. A
-rewind whose lookup missed a packet committing beside it was repeated through
-the candidate slot, and a nack or restart ack of another stream registered two
-cycles after the first nack took that slot, so the first replayed flit reached
-the egress FIFO input 12 cycles after the nack (run record F7,
-``runs/f7_repeat_latency.rst``). The table gives the changes.
+start packet whose first flit waited for FIFO space was sent however long
+after an acknowledgement that covered it. A rewind whose lookup missed a
+packet committing beside it was repeated through the candidate slot, and a
+nack or restart ack of another stream registered two cycles after the first
+nack took that slot, so the first replayed flit reached the egress FIFO input
+12 cycles after the nack (run record F7, ``runs/f7_repeat_latency.rst``). The
+table gives the changes.
 
 ==========================================  ==========================================  ==========
 what changed                                reason                                      section
@@ -2798,44 +2811,45 @@ stream that commits at the copy edge is
 registered beside the table copy and
 answers the lookup when no entry does
 the rewind candidate's stream does not      the lookup missed a packet committing in    2.3, 2.5
-commit in its decision cycle                that cycle
+commit in its decision cycle, held by a     that cycle, and the hold runs from the
+register of its own                         east region to the combiner's commit
+                                            decision in the west region
 the repeated rewind is removed, and a       no lookup misses a packet any more          2.5, 2.6
 lookup that finds nothing leaves replay
 with a replay end
 an acknowledgement moves a walking          acknowledged packets were sent again after  2.5, 2.7
 stream's next sequence past the packets     the acknowledgement that ended the replay
 it covers and flags the kept queue
-entries and the kept engine's packet that
-it covers
+entries, the kept engine's packet and
+the start packet that it covers
 ==========================================  ==========================================  ==========
 
 A packet whose commit is held in the decision cycle of a rewind that then
-finds nothing is sent as new, with ``eg_replay`` low. The commit hold comes
-from the scheduler's candidate registers, the acknowledged flags from the
-decision cycle's registers, and the registered packet from the commit, which
-reaches the tracker already. The RTL was run as given below, on STREAMS = 8.
+finds nothing is sent as new, with ``eg_replay`` low. The commit hold and
+the start flags come from registers in the scheduler, the other acknowledged
+flags from the decision cycle's registers, and the registered packet from
+the commit, which reaches the tracker already. The RTL was run as given
+below, on STREAMS = 8.
 
 ================================  ================================================
 run                               result
 ================================  ================================================
-bench                             12 of 12 runs pass
-``+test=repeat_slot``             passes, the first replayed flit of each first
-                                  nack 8 cycles after it (12 on the RTL of
-                                  707be65)
-``+test=nack``,                   worst replay latency 8 cycles (10 on the RTL
-``+test=rewind_miss``             of 707be65)
-``+test=ack_end``,                pass
+bench, 12 registered runs         10 pass. ``+test=workload`` fails only on the
+                                  throughput of small puts among longer requests
+                                  (section 2.3). ``+test=nack`` stops on its check
+                                  that each of its 26 cases beside a commit
+                                  measures a replay: with the nack taken one
+                                  cycle after the put, the put's commit is held
+                                  and the packet leaves as new.
+``+test=rewind_miss``,            pass, with a worst replay latency of 8 cycles
+``+test=ack_end``,                in the first two
 ``+test=replay_end``,
 ``+test=link_end``,
 ``+test=restart_end``,
 ``+test=freed_under_walk``
-coverage                          lines 99.46%, branches 98.17%
-mutants                           28 of 30, and 20 of 20 in control logic
 four-state reset script           passes
 ================================  ================================================
 
-The two mutant survivors are those of section 13.5, ``write_arrive`` stuck at
-1 in the egress FIFO's write branch enable and ``branch_terms`` stuck at 1 in
-bank 6. Not yet run on the change: synthesis, timing, gate-level simulation,
-equivalence and the protocol models. The pipeline model still repeats a
-lookup that misses a committing packet.
+Not yet run on the change: coverage, mutants, synthesis, timing, gate-level
+simulation, equivalence and the protocol models. The pipeline model still
+repeats a lookup that misses a committing packet.
