@@ -246,7 +246,7 @@ finds its stream's slot open, or a closed packet waiting, while the
 previous request's head flit commits is taken one cycle later, after the
 slot's packet.
 
-A commit needs the three conditions below. Otherwise it waits. A waiting
+A commit needs the four conditions below. Otherwise it waits. A waiting
 head flit holds the next first beat, and a waiting slot packet is pushed or
 stays in its entry.
 
@@ -259,6 +259,9 @@ the stream's epoch table has a free entry   at most 8 epochs per stream
 when the commit opens an epoch
 the new-record queue holds fewer than 13    room for the records in flight
 of its 16 entries
+the stream is not the rewind candidate in   the rewind lookup sees every
+its decision cycle, taken from the          packet of the stream (section
+scheduler's commit hold register            2.4)
 ==========================================  ==================================
 
 The header is built at the commit. The sequence is the last assigned one
@@ -323,14 +326,22 @@ The rewind lookup takes two cycles. At the end of cycle 1 the candidate
 stream's whole table is copied into a snapshot register, selected by the
 candidate's registered one-hot vector, and each entry's first sequence is
 formed during the copy (the retired sequence plus 1 for the head entry, else
-the previous entry's last sequence plus 1). In cycle 2 each valid snapshot
-entry is compared with the first unacknowledged sequence u, which was
-registered in cycle 1. The match vector is turned by the head index, and a
-priority encoder picks the oldest entry whose last sequence is not below u.
-The lookup returns that epoch's first flit, first length, first record and
-first sequence. Entries that u already covers fail the compare, so the
-acknowledgements of the same and earlier cycles count without waiting for
-retirement.
+the previous entry's last sequence plus 1). A packet of the candidate's
+stream that commits at that edge is not yet in the table, so its flit
+pointer, length, record index, sequence and new-epoch flag are registered
+beside the copy. In cycle 2 each valid snapshot entry is compared with the
+first unacknowledged sequence u, which was registered in cycle 1. The match
+vector is turned by the head index, and a priority encoder picks the oldest
+entry whose last sequence is not below u. When no entry matches and the
+registered packet's sequence is not below u, the lookup answers as a copy
+that held the packet would. A packet that joined the open epoch gives the
+newest entry, and one that opened an epoch gives itself, with its sequence
+less 1 as the sequence before the epoch. The lookup returns that epoch's
+first flit, first length, first record and first sequence. Entries that u
+already covers fail the compare, so the acknowledgements of the same and
+earlier cycles count without waiting for retirement. No packet of the
+candidate's stream commits in cycle 2 (section 2.3), so the lookup sees
+every packet of the stream committed up to the end of cycle 2.
 
 2.5 Replay scheduler
 --------------------
@@ -348,7 +359,11 @@ The rewind candidate is chosen in the same cycle. It is the message stream
 for a nack or a restart ack, else the lowest stream with a pending rewind
 request, which was picked a cycle earlier into a register. Its one-hot vector
 selects the table that the epoch tracker copies at the end of cycle 1, and
-its first unacknowledged sequence is registered. In cycle 2 the message is
+its first unacknowledged sequence is registered. The vector is registered
+once more as the commit hold, which keeps the candidate's stream from
+committing in cycle 2. The commit hold is a register of its own, loaded in
+every cycle so that it is clear after a cycle without a candidate, and it is
+placed beside the combiner's commit decision. In cycle 2 the message is
 decided as given below.
 
 ==============================  ===============================================
@@ -386,31 +401,11 @@ the new-record queue is not sent a second time. In cycle 3 the arbiter
 issues the first flit from the start request, and the walk is set up. The
 stream keeps records from its first sequence plus 1.
 
-If the lookup finds no epoch, every packet in the copied table is
-acknowledged. When the stream's last assigned sequence is also acknowledged
-in cycle 3, the stream leaves replay with a replay end. Otherwise a packet
-that committed at the edge of the copy or in cycle 2 is missing from the
-copy. The stream then stays in replay without a walk, so the new-record
-engine skips that packet's record, and its rewind is taken again. In cycle 3
-the stream is the rewind candidate ahead of the pending pick, its table is
-copied at the end of the cycle, and the repeated rewind is taken in cycle 4
-as a pending one. Its first flit reaches the egress FIFO input 10 cycles
-after the nack, against 8 for a rewind that finds its epoch at once, so the
-repeat has no cycle to spare.
-
-A message candidate still goes ahead of the repeat in cycle 3. A nack or
-restart ack of another stream that is registered two cycles after the first
-nack therefore takes the repeat's table copy, even when its decision later
-drops the message, and the repeat waits for the pending path. Its first
-flit then reaches the egress FIFO input 12 cycles after the nack, or 13 when
-the other message's own lookup is repeated as well. This misses the bound of
-10 and is open (section 11.2). Giving the repeat the copy does not mend it.
-The other message's copy then comes one cycle late, which still meets the
-bound when its lookup finds the epoch (9 cycles), but a repeat of that
-lookup puts its first flit 11 cycles after its message. The block makes one
-table copy and one search per cycle, and a repeat cannot copy before the
-missed packet is in the table, so in that input one of the two rewinds
-misses the bound whichever goes first.
+The lookup sees every packet of the stream committed up to the end of cycle
+2 (section 2.4). If it finds no epoch, every packet of the stream is
+therefore acknowledged, and in cycle 3 the stream leaves replay with a replay
+end. A packet that commits later lies at or past that end and is sent as
+new. No rewind takes a second lookup.
 
 The record walker reads the record log on behalf of every replaying stream.
 One shared sweep serves every stream that has joined it in one pass, and a
@@ -429,12 +424,40 @@ it is. A read is granted when its macro is free (section 3.2), the kept queue
 (4 entries) has room for the reads in flight, and the link is out of reset. A
 record that has been read is kept, whichever walk read it, when its stream is
 walking and its sequence equals the stream's next sequence, which then
-increments. While every packet of a walking stream is acknowledged, its next
-sequence is held at the last assigned sequence plus 1, so the walk keeps no
-acknowledged record, and a packet logged before the replay has ended is kept
-right after the replay's last packet. A kept record whose stream has left
-replay or has every packet acknowledged is dropped at the head of the kept
-queue and never reaches the kept engine.
+increments.
+
+An acknowledgement that covers a replayed packet's sequence (serial
+arithmetic) stops the packet unless its first flit has already been issued.
+It acts at the edge at which the epoch tracker takes it, the end of its
+message's cycle 2, in four places:
+
+- The walking stream's next sequence becomes the acknowledged sequence plus 1
+  when it is covered, so the walk passes the acknowledged records and keeps a
+  packet logged meanwhile right after the replay's last packet.
+- Each kept queue entry holds its record's sequence and an acknowledged flag,
+  which is set in the cycle in which the record is kept as well. An entry
+  whose flag is set, or whose stream has left replay, is dropped at the head
+  of the kept queue and never reaches the kept engine.
+- The scheduler holds the sequence of the packet in the kept engine and flags
+  it in the same way, and the kept engine drops a flagged packet whose first
+  flit has not been issued (section 2.7).
+- Each stream has a start flag, which every advance by an ack or nack sets,
+  and the arbiter drops a flagged start packet whose first flit has not been
+  issued (section 2.7). The start packet is the first of the epoch that holds
+  the rewind's first unacknowledged sequence, so every later advance covers
+  it and no sequence is kept for it.
+
+On each of these paths, counted from the edge that registers the
+acknowledging message at the port (edge 0), a covered packet whose first
+flit is issued at edge 2 or earlier is sent whole, and one whose first flit
+is not issued by then is never sent. An acknowledgement whose cycle 2 is the
+setup cycle (cycle 3 of the rewind) is applied to the next sequence and the
+start flag that the setup loads, and the start request's first flit, issued
+in that cycle when the FIFO has room, is still sent. The rewind's own
+acknowledgement, that of its nack, is applied before the walk is set up and
+moves neither, so the acknowledged packets of the rewound epoch are still
+sent (interface document, section *Rewind and replay*). A replay whose
+packets are all stopped sends nothing and ends on the acknowledgement.
 
 Record positions carry a wrap bit (11 bits for 1,024 records), so a walk at
 the committed pointer is told apart from a walk at the oldest record of a
@@ -447,22 +470,19 @@ full log. A stream's replay ends in one of two ways, given below.
 - On its acknowledgement: in the cycle in which its last assigned sequence
   equals its acknowledged sequence and it has no packet in the kept engine
   or in a start packet, whatever the state of its walk. This holds for a
-  walking stream, for one whose rewind is to be taken again, and for one
-  left in replay without a walk by a link reset.
+  walking stream and for one left in replay without a walk by a link reset.
 
 The end on the acknowledgement does not wait for reads in flight or kept
 records, because these can hold only acknowledged packets, and they are
-dropped. From the cycle after the acknowledgement is applied (cycle 3 of the
-message) no further packet of the stream reaches the kept engine, so only a
-packet whose first flit is issued by then is still sent, and the end
-follows its last flit. The acknowledged packets that the replay has not yet
-sent again are left out (interface document, section *Rewind and replay*).
-A packet of the stream that commits before the end clears the condition, and
-the replay then sends it after its last packet. This end matters when other
-replays fill the kept queue and hold a walk far behind its stream's
-acknowledgement. The last assigned sequence takes a packet one edge before
-the committed pointer does, so the replay end latched in that cycle never
-lies past a packet that is not yet acknowledged.
+dropped. It follows the last flit of the packet in progress. The
+acknowledged packets that the replay has not yet sent again are left out
+(interface document, section *Rewind and replay*). A packet of the stream
+that commits before the end clears the condition. The acknowledged records
+stay dropped, and the walk keeps the new packet and sends it after the
+replay's last packet. This end matters when other replays fill the kept
+queue and hold a walk far behind its stream's acknowledgement. The last assigned sequence takes a packet one edge
+before the committed pointer does, so the replay end latched in that cycle
+never lies past a packet that is not yet acknowledged.
 
 Each stream's timer loads TIMEOUT x (PRESCALE + 1) when the stream becomes
 active (unacknowledged packets, not failed, no link reset and no release
@@ -487,23 +507,23 @@ the retry count, and a timer never expires in a cycle with an advance.
 --------------
 
 When a stream's replay ends, the committed record pointer is latched as its
-replay end, with a valid bit. This is done at each of the ends of section
-2.5, including a link reset, and also when a rewind of a stream that waits
-for its restart ack has resent the restart packet, and when a rewind whose
-lookup found nothing leaves replay with every packet acknowledged. No rewind
-therefore leaves a stream with neither replay nor a valid end. The
+replay end, with a valid bit. This is done at each of the ends of section 2.5,
+including a link reset, and also when a rewind of a stream that waits for its
+restart ack has resent the restart packet, and when a rewind whose lookup
+finds no epoch leaves replay, which it does with every packet acknowledged. No
+rewind therefore leaves a stream with neither replay nor a valid end. The
 new-record engine skips a record of that stream that lies before a valid
 replay end, because the replay or the rewind has already sent it, or because
-it is acknowledged. A record of the stream at or past the end clears the
-valid bit when the engine takes it, and so does the record free pointer when
-it reaches the end. Record indices and replay ends carry the wrap bit, and
-every comparison with a replay end is made in ring distance from the record
-free pointer, never as a plain index comparison. A ring distance from the
-free pointer is only meaningful for a record still in the log, which is why
-an end that the free pointer has reached is cleared. Without that, a stream
-that idles after its replay while other streams turn the log would have its
-next records skipped until a timeout (design review case V2, model
-counterexample C6).
+it is acknowledged. A record of the stream at or past the end clears the valid
+bit when the engine takes it, and so does the record free pointer when it
+reaches the end. Record indices and replay ends carry the wrap bit, and every
+comparison with a replay end is made in ring distance from the record free
+pointer, never as a plain index comparison. A ring distance from the free
+pointer is only meaningful for a record still in the log, which is why an end
+that the free pointer has reached is cleared. Without that, a stream that
+idles after its replay while other streams turn the log would have its next
+records skipped until a timeout (design review case V2, model counterexample
+C6).
 
 2.7 Egress arbiter
 ------------------
@@ -535,12 +555,14 @@ kept queue. Each cycle one flit is issued, chosen in this order:
 3. replay flits (start continuations ahead of the kept engine) and new
    flits, alternating when both wait.
 
-A context whose generation differs from its stream's current one is dropped
-at issue. A flit is issued only while the flits in flight are fewer than the
-free FIFO entries that the write side sees, registered once more, and a flit
-stays counted in flight for one cycle after its FIFO write so that the
-registered count has seen the write. The replay latency bound therefore holds
-while the link accepts flits.
+A context whose generation differs from its stream's current one is dropped at
+issue, and so is a start or kept engine packet whose first flit has not been
+issued once the scheduler flags it acknowledged (section 2.5). A flit is
+issued only while the flits in flight are fewer than the free FIFO entries
+that the write side sees, registered once more, and a flit stays counted in
+flight for one cycle after its FIFO write so that the registered count has
+seen the write.
+The replay latency bound therefore holds while the link accepts flits.
 
 The issue decision is registered in the arbiter (the issue register) and
 again at the bank, so the way across the macro field has a cycle of its own.
@@ -601,7 +623,9 @@ edge   step
 
 That is 8 core cycles against the bound of 10, and 12 at the port with the
 FIFO latency of 4 link cycles (interface document, section *Egress FIFO
-latency*). The rewind path gained one register stage after the first
+latency*). It holds for every nack whatever message follows it, because every
+rewind that finds its epoch registers its start request at the end of cycle 2
+(section 2.5). The rewind path gained one register stage after the first
 placement (R5) showed it too deep, and the issue register came in without a
 further cycle, so one of the plan's three spare cycles is used. The bench's
 figure, measured at the port, is given in section 11.2.
@@ -2030,6 +2054,13 @@ phase                              traffic
 ``small_ordered``                  the same with ``ordered`` set
 ``small_scattered``                the same without ``ordered``, to 800
                                    destinations per stream
+``small_long``                     a small put of stream s, an 8-beat put of
+                                   s + 1 and an 8-beat put of s, then the same
+                                   from s + 1, over the streams in turn,
+                                   WINDOW 8
+``small_mixed``                    40% small puts, the rest puts, gets and
+                                   atomics of 1 to 8 beats, on random streams
+                                   to destinations 0 to 3, WINDOW 8
 =================================  ==============================================
 
 The table gives the runs and what each covers.
@@ -2066,13 +2097,25 @@ run                     covers
                         full idle and after the link drained a full FIFO,
                         two nacks of one stream 1 to 8 cycles apart into the
                         same and the next epoch, each within the replay
-                        latency
+                        latency, then a nack whose lookup misses a
+                        committing packet with a nack or restart ack of
+                        another stream 1 to 4 cycles later, and a 1-beat
+                        put of stream 2 taken at edge t with a nack of
+                        stream 2 at sequence q - 1 (q its acknowledged
+                        sequence) at t + 1 and a nack of stream 5's one
+                        outstanding packet at t + 3, and the same at t + 2
+                        and t + 4, every nack within the replay latency
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
                         record log after a replay, replay ends beside other
                         replays, a sweep beside two lone walks that start
                         ahead of it (at most two cycles a record, plus 60),
-                        model cases C4 and C5
+                        model cases C4 and C5, then replays ended by an ack
+                        of the stream's last packet, among them four
+                        unacknowledged 8-beat packets of stream 3 nacked at
+                        edge c with the ack at c + 12 to c + 16 and a 1-beat
+                        put of the stream taken 2 cycles before to 2 cycles
+                        after the ack
 +test=silent            a destination that never acknowledges, the failed
                         stream, its space returned, its requests dropped, a
                         stream that fails while the rest idles
@@ -2113,16 +2156,21 @@ Three cases of ``+test=long_replay`` can also be run alone: ``+test=replay_end``
 back, with every flit's ``eg_replay`` checked from then on),
 ``+test=freed_under_walk`` (C4) and ``+test=rewind_full_log`` (C5). The
 cases of section 13.9 run alone as ``+test=ack_end`` (from
-``+test=long_replay``), ``+test=rewind_miss`` (``+test=nack``),
-``+test=link_end`` (``+test=link_reset``) and ``+test=restart_end``
-(``+test=core_reset``). The sign-off command takes at most 12 runs, so they
-are not registered on their own. ``+test=repeat_slot`` holds a nack whose
-lookup misses a committing packet, with a nack or restart ack of another
-stream 1 to 4 cycles later. It fails on the present RTL (section 2.5, run
-record F7), so it is not part of any registered run, since a failing
-registered run stops the coverage and mutant checks. It is run with the
-bench binary that the sign-off command builds, with ``+test=repeat_slot``
-in place of the registered plusargs.
+``+test=long_replay``, with the replays ended by an ack), ``+test=rewind_miss``
+(``+test=nack``), ``+test=link_end`` (``+test=link_reset``) and
+``+test=restart_end`` (``+test=core_reset``). The sign-off command takes at
+most 12 runs, so they are not registered on their own.
+
+The replays ended by an ack take their nack, ack and put at set core edges,
+and the bench checks each edge. A put taken with the ack or later is not
+logged when the ack applies, so the ack ends the replay (interface document,
+section 5.3). No acknowledged packet may then be sent again whose first flit
+reaches the FIFO more than the replay latency after the ack was taken, and
+with the ack and the put at c + 14 the replay, which is reading its second
+packet, sends its first two packets alone. An earlier put can be logged first
+and keep the replay going. At every offset the replayed packets follow in
+sequence without a gap, and the new packet leaves once, after the replay's
+last one.
 
 The bench figures are given below, from ``signoff run --only
 lock,design,bench`` on the RTL of commit 361088d at STREAMS = 8, where all 12
@@ -2138,30 +2186,23 @@ replay_latency_cycles, worst        <= 10        9
 ==================================  ===========  ========
 
 The throughput phases came in after these runs, and their figures are given
-in run record F4 (``runs/f4_bank_writes.rst``). The cases of run record M1
-measure a rewind whose lookup is repeated (section 13.9), whose first flit
-reaches the FIFO 10 cycles after the nack, so the worst replay latency of
-the present bench is 10 cycles, at the bound.
+in run record F4. A run that stops at a failure still prints its worst
+replay latency. The bench measures the replay latency at the port, rounds it
+up to whole core cycles and takes off the FIFO latency, so its figure is one
+cycle above the stage count of section 2.9, because it includes the phase
+between the two clocks.
 
-The cases of run record F7 (``runs/f7_repeat_latency.rst``) put a nack or
-restart ack of another stream 1 to 4 cycles after such a nack. With the
-second message 2 cycles behind, the repeated rewind's first flit reaches the
-FIFO 12 cycles after its nack, so ``+test=nack`` fails and the bench passes
-15 of 16 items (section 2.5). The miss is open.
+On the RTL of commit 707be65 three runs fail. ``+test=nack`` gives 12 cycles
+to the FIFO input for the nack of stream 2 at t + 1 (section 2.5, run record
+F7). ``+test=long_replay`` sends the last packet again after the ack at
+c + 14 (start flits 1, 2, 4, then the new packet 5). ``+test=workload`` gives
+89.450 for ``small_long`` and 90.075 for ``small_mixed``, so
+``throughput_pct`` reads 89.450. The other nine runs pass.
 
-The bench measures the replay latency at the port, rounds it up to whole core
-cycles and takes off the FIFO latency. Its worst figure is one cycle above the
-stage count of section 2.9, because it includes the phase between the two
-clocks, and within the bound.
-
-The restart tag (section 2.10) came into the RTL after these runs. The
-bench's receiver must return the tag of the restart packet in its restart
-ack, and ``+test=core_reset`` is to hold the case of model counterexample C1
-(a restart packet held in the link across a second core reset, delivered
-after it while the new one is lost). Until both are in, the bench does not
-cover the tag. On the RTL with the tag, ``+test=core_reset`` and
-``+test=stress +seed=2`` fail, because they still expect the old restart
-payload with bits 79:64 at 0, and the other runs pass (14 of 16 items).
+The bench's receiver returns the restart tag of each restart packet
+(section 2.10) in its restart ack, and ``+test=core_reset`` holds model
+counterexample C1: a restart packet held in the link across a second core
+reset and delivered after it while the new one is lost.
 
 11.3 Protocol models
 --------------------
@@ -2327,8 +2368,11 @@ the throughput requirement and changes when a payload bank takes a write.
 Section 13.8 is made for the ingress rate of small puts and replaces the
 flush choice of 13.2. Section 13.9 is made for bench cases written from the
 interface's replay and ordering rules, and changes when a replay ends and
-what a rewind without a walk leaves behind. The figures of 13.1 to
-13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
+what a rewind without a walk leaves behind. Section 13.10 is made for two
+faults of the replay end and the replay latency, and changes which
+acknowledged packets a replay leaves out and when a rewind's stream may
+commit. The figures of 13.1 to 13.3 are in run record T2
+(``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
 -----------------------------
@@ -2743,3 +2787,69 @@ tracker's ``stay_write`` stuck at 1. Not yet run on the change: synthesis,
 timing, gate-level simulation and equivalence. The new terms feed the kept queue's valid output
 and the rewind candidate's select from registers, and their timing is
 unchecked.
+
+13.10 Acknowledged packets and the rewind lookup
+------------------------------------------------
+
+Reason: three faults were found on the RTL of commit 707be65. A replay that
+its stream's full acknowledgement had cut short sent acknowledged packets
+again when the stream's next packet committed before the end, because a kept
+record was dropped only while every packet of its stream was acknowledged. A
+start packet whose first flit waited for FIFO space was sent however long
+after an acknowledgement that covered it. A rewind whose lookup missed a
+packet committing beside it was repeated through the candidate slot, and a
+nack or restart ack of another stream registered two cycles after the first
+nack took that slot, so the first replayed flit reached the egress FIFO input
+12 cycles after the nack (run record F7, ``runs/f7_repeat_latency.rst``). The
+table gives the changes.
+
+==========================================  ==========================================  ==========
+what changed                                reason                                      section
+==========================================  ==========================================  ==========
+the packet of the rewind candidate's        the lookup missed it and was repeated       2.4
+stream that commits at the copy edge is
+registered beside the table copy and
+answers the lookup when no entry does
+the rewind candidate's stream does not      the lookup missed a packet committing in    2.3, 2.5
+commit in its decision cycle, held by a     that cycle, and the hold runs from the
+register of its own                         east region to the combiner's commit
+                                            decision in the west region
+the repeated rewind is removed, and a       no lookup misses a packet any more          2.5, 2.6
+lookup that finds nothing leaves replay
+with a replay end
+an acknowledgement moves a walking          acknowledged packets were sent again after  2.5, 2.7
+stream's next sequence past the packets     the acknowledgement that ended the replay
+it covers and flags the kept queue
+entries, the kept engine's packet and
+the start packet that it covers
+==========================================  ==========================================  ==========
+
+A packet whose commit is held in the decision cycle of a rewind that then
+finds nothing is sent as new, with ``eg_replay`` low. The commit hold and
+the start flags come from registers in the scheduler, the other acknowledged
+flags from the decision cycle's registers, and the registered packet from
+the commit, which reaches the tracker already. The RTL was run as given
+below, on STREAMS = 8.
+
+================================  ================================================
+run                               result
+================================  ================================================
+bench, 12 registered runs         10 pass. ``+test=workload`` fails only on the
+                                  throughput of small puts among longer requests
+                                  (section 2.3). ``+test=nack`` stops on its check
+                                  that each of its 26 cases beside a commit
+                                  measures a replay: with the nack taken one
+                                  cycle after the put, the put's commit is held
+                                  and the packet leaves as new.
+``+test=rewind_miss``,            pass, with a worst replay latency of 8 cycles
+``+test=ack_end``,                in the first two
+``+test=replay_end``,
+``+test=link_end``,
+``+test=restart_end``,
+``+test=freed_under_walk``
+four-state reset script           passes
+================================  ================================================
+
+Not yet run on the change: coverage, mutants, synthesis, timing, gate-level
+simulation, equivalence and the protocol models. The pipeline model still
+repeats a lookup that misses a committing packet.

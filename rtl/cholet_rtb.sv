@@ -148,6 +148,7 @@ module cholet_rtb
   logic                         commit_valid;
   logic [STREAMS-1:0]           commit_streams;
   logic [STREAMS-1:0]           commit_soon;
+  logic [STREAMS-1:0]           commit_hold;
   logic [SEQ_BITS-1:0]          commit_sequence;
   logic                         commit_new_epoch;
   logic                         commit_restart;
@@ -216,6 +217,7 @@ module cholet_rtb
   logic [2:0]                   start_length;
   logic [RECORD_BITS-1:0]       start_record;
   logic [GEN_BITS-1:0]          start_generation;
+  logic [STREAMS-1:0]           start_acked;
   logic                         kept_valid;
   logic                         kept_pop;
   logic [4:0]                   kept_stream;
@@ -223,6 +225,7 @@ module cholet_rtb
   logic [2:0]                   kept_length;
   logic [RECORD_BITS-1:0]       kept_record;
   logic [GEN_BITS-1:0]          kept_generation;
+  logic                         kept_acked;
   logic [STREAMS-1:0]           replay_busy;
   logic                         arbiter_hold;
   logic                         scheduler_hold;
@@ -339,6 +342,7 @@ module cholet_rtb
     .epoch_full           (epoch_full),
     .epoch_number         (epoch_number),
     .queue_almost_full    (queue_almost_full),
+    .commit_hold          (commit_hold),
     .restart_done         (restart_done),
     .commit_valid         (commit_valid),
     .commit_streams       (commit_streams),
@@ -552,6 +556,7 @@ module cholet_rtb
     .ack_update_sequence (ack_update_sequence),
     .lookup_copy         (lookup_copy),
     .lookup_select       (lookup_select),
+    .commit_hold         (commit_hold),
     .lookup_valid        (lookup_valid),
     .lookup_sequence     (lookup_sequence),
     .rewind_found        (rewind_found),
@@ -580,6 +585,7 @@ module cholet_rtb
     .start_length        (start_length),
     .start_record        (start_record),
     .start_generation    (start_generation),
+    .start_acked         (start_acked),
     .kept_valid          (kept_valid),
     .kept_pop            (kept_pop),
     .kept_stream         (kept_stream),
@@ -587,6 +593,7 @@ module cholet_rtb
     .kept_length         (kept_length),
     .kept_record         (kept_record),
     .kept_generation     (kept_generation),
+    .kept_acked          (kept_acked),
     .replay_busy         (replay_busy)
   );
 
@@ -625,6 +632,7 @@ module cholet_rtb
     .start_length      (start_length),
     .start_record      (start_record),
     .start_generation  (start_generation),
+    .start_acked       (start_acked),
     .kept_valid        (kept_valid),
     .kept_pop          (kept_pop),
     .kept_stream       (kept_stream),
@@ -632,6 +640,7 @@ module cholet_rtb
     .kept_length       (kept_length),
     .kept_record       (kept_record),
     .kept_generation   (kept_generation),
+    .kept_acked        (kept_acked),
     .replay_busy       (replay_busy),
     .read_issue        (read_issue),
     .read_flit         (read_flit),

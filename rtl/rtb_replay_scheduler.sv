@@ -44,6 +44,7 @@ module rtb_replay_scheduler
   output logic [SEQ_BITS-1:0]            ack_update_sequence,
   output logic                           lookup_copy,
   output logic [STREAMS-1:0]             lookup_select,
+  output logic [STREAMS-1:0]             commit_hold,
   output logic                           lookup_valid,
   output logic [SEQ_BITS-1:0]            lookup_sequence,
   input  logic                           rewind_found,
@@ -78,6 +79,7 @@ module rtb_replay_scheduler
   output logic [2:0]                     start_length,
   output logic [RECORD_BITS-1:0]         start_record,
   output logic [GEN_BITS-1:0]            start_generation,
+  output logic [STREAMS-1:0]             start_acked,
   output logic                           kept_valid,
   input  logic                           kept_pop,
   output logic [4:0]                     kept_stream,
@@ -85,6 +87,7 @@ module rtb_replay_scheduler
   output logic [2:0]                     kept_length,
   output logic [RECORD_BITS-1:0]         kept_record,
   output logic [GEN_BITS-1:0]            kept_generation,
+  output logic                           kept_acked,
   input  logic [STREAMS-1:0]             replay_busy
 );
 
@@ -161,8 +164,8 @@ module rtb_replay_scheduler
   end
 
   // Whether a stream has unacknowledged packets is registered. One cycle late is safe,
-  // because a rewind that finds nothing is repeated while packets are unacknowledged
-  // and otherwise ends with a replay end.
+  // because a packet committed in the cycle before has not been sent yet, and a pending
+  // rewind that finds every packet acknowledged ends with a replay end.
   // A failed stream keeps unacknowledged packets for good and needs no clock, so
   // the branch term takes only the streams that have not failed
   logic [STREAMS-1:0] unacked_next;
@@ -253,11 +256,6 @@ module rtb_replay_scheduler
   // The pending pick is registered. A pick that is no longer pending is dropped in cycle 2.
   logic [STREAMS-1:0] pending_select;
 
-  // A rewind whose lookup found nothing goes ahead of the pending pick
-  logic               queued_any;
-  logic [STREAMS-1:0] queued_select;
-  logic [4:0]         queued_stream;
-
   logic               pending_any_next;
   logic [STREAMS-1:0] pending_select_next;
   logic [4:0]         pending_stream_next;
@@ -319,9 +317,9 @@ module rtb_replay_scheduler
   always_comb begin
     pending_table_acked = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      pending_table_acked = pending_table_acked | ({SEQ_BITS{queued_select[s]}} & acknowledged[s*SEQ_BITS +: SEQ_BITS]);
+      pending_table_acked = pending_table_acked | ({SEQ_BITS{pending_select[s]}} & acknowledged[s*SEQ_BITS +: SEQ_BITS]);
     end
-    pending_first = (ack_advance && (decide_select & queued_select) != '0) ? ack_value + 1'b1 : pending_table_acked + 1'b1;
+    pending_first = (ack_advance && (decide_select & pending_select) != '0) ? ack_value + 1'b1 : pending_table_acked + 1'b1;
   end
 
   logic decide_clk;
@@ -336,7 +334,7 @@ module rtb_replay_scheduler
 
   rtb_clock_gate u_candidate_gate (
     .clk       (branch_clk),
-    .enable    (message_candidate || queued_any),
+    .enable    (message_candidate || pending_any),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
   );
@@ -359,21 +357,21 @@ module rtb_replay_scheduler
 
   always_ff @(posedge candidate_clk) begin
     candidate_message <= message_candidate;
-    candidate_stream  <= message_candidate ? message_stream : queued_stream;
+    candidate_stream  <= message_candidate ? message_stream : pending_stream;
     candidate_first   <= message_candidate ? message_first_next : pending_first;
     for (int s = 0; s < STREAMS; s++) begin
-      candidate_select[s] <= message_candidate ? message_select[s] : queued_select[s];
+      candidate_select[s] <= message_candidate ? message_select[s] : pending_select[s];
     end
   end
 
   // The tracker copies the candidate's table at the end of cycle 1 and searches it in cycle 2
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      lookup_select[s] = message_candidate ? message_select[s] : queued_select[s];
+      lookup_select[s] = message_candidate ? message_select[s] : pending_select[s];
     end
   end
 
-  assign lookup_copy = message_candidate || queued_any;
+  assign lookup_copy = message_candidate || pending_any;
 
   // ==========================================================================
   // Cycle 2: message decision and rewind
@@ -437,6 +435,24 @@ module rtb_replay_scheduler
       advance[s] = ack_advance && decide_select[s];
     end
   end
+
+  // An acknowledgement taken after a rewind moves its stream's next sequence past
+  // the packets that it covers, so the walk keeps none of them. The rewind's own
+  // acknowledgement lands before its walk is set up, so the acknowledged packets of
+  // the rewound epoch are still sent.
+  logic [SEQ_BITS-1:0] ack_next;
+  logic [SEQ_BITS-1:0] decide_next;
+  logic                next_covered;
+
+  always_comb begin
+    decide_next = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      decide_next = decide_next | ({SEQ_BITS{decide_select[s]}} & next_sequence[s]);
+    end
+  end
+
+  assign ack_next     = ack_value + 1'b1;
+  assign next_covered = seq_at_least(ack_value, decide_next);
 
   // A pending rewind goes when its stream still needs it and no ack advances it now
   logic                candidate_pending;
@@ -536,6 +552,14 @@ module rtb_replay_scheduler
   assign start_valid  = setup_valid && setup_found;
   assign start_stream = setup_stream;
   assign start_record = setup_record;
+
+  // Next sequence of a walk set up now, the start packet's plus 1, against this
+  // cycle's acknowledgement
+  logic [SEQ_BITS-1:0] setup_distance;
+  logic                setup_covered;
+
+  assign setup_distance = ack_value - setup_before;
+  assign setup_covered  = !setup_distance[SEQ_BITS-1] && (setup_distance[SEQ_BITS-2:1] != '0);
 
   logic setup_walk;
   logic setup_lost;
@@ -770,13 +794,6 @@ module rtb_replay_scheduler
     setup_sweep    = !sweep_others || setup_behind;
   end
 
-  // The copy for the repeated lookup is taken in the cycle in which the first one
-  // found nothing. Its rewind goes in the next cycle when the stream is then
-  // pending, that is when packets are still unacknowledged.
-  assign queued_any    = pending_any || setup_lost;
-  assign queued_select = setup_lost ? setup_mask : pending_select;
-  assign queued_stream = setup_lost ? setup_stream : pending_stream;
-
   // Whichever walk read it, a record is kept when it is the next one its own stream needs
   logic [4:0]          walker_stream;
   logic [SEQ_BITS-1:0] walker_expected;
@@ -804,25 +821,32 @@ module rtb_replay_scheduler
   assign walker_keep = walker_valid && walker_walk && !link_down && (walker_record.sequence_number == walker_expected);
   assign queue_push  = walker_keep;
 
-  // A kept record is dropped at the queue head once its stream has left replay or has
-  // every packet acknowledged, so an ended replay sends nothing more
-  logic [STREAMS-1:0]     replay_live;
+  // A kept record is dropped at the queue head once its stream has left replay or an
+  // acknowledgement has covered it, so no acknowledged packet reaches the kept engine
   logic [QUEUE_DEPTH-1:0] queue_live;
+  logic [QUEUE_DEPTH-1:0] queue_acked;
+  logic [QUEUE_DEPTH-1:0] queue_covered;
+  logic                   push_acked;
   logic                   head_drop;
 
-  assign replay_live = in_replay & ~all_acked;
-  assign head_drop   = (queue_count != '0) && !queue_live[queue_head];
-  assign queue_pop   = kept_pop || head_drop;
-
   // Kept records queue
-  logic [4:0]             queue_stream [QUEUE_DEPTH];
-  logic [FLIT_BITS-1:0]   queue_flit   [QUEUE_DEPTH];
-  logic [2:0]             queue_length [QUEUE_DEPTH];
-  logic [RECORD_BITS-1:0] queue_record [QUEUE_DEPTH];
-  logic [GEN_BITS-1:0]    queue_gen    [QUEUE_DEPTH];
+  logic [4:0]             queue_stream   [QUEUE_DEPTH];
+  logic [STREAMS-1:0]     queue_select   [QUEUE_DEPTH];
+  logic [SEQ_BITS-1:0]    queue_sequence [QUEUE_DEPTH];
+  logic [FLIT_BITS-1:0]   queue_flit     [QUEUE_DEPTH];
+  logic [2:0]             queue_length   [QUEUE_DEPTH];
+  logic [RECORD_BITS-1:0] queue_record   [QUEUE_DEPTH];
+  logic [GEN_BITS-1:0]    queue_gen      [QUEUE_DEPTH];
   logic [1:0]             queue_head;
   logic [1:0]             queue_tail;
   logic [QUEUE_DEPTH-1:0] queue_valid;
+
+  assign head_drop = (queue_count != '0) && !queue_live[queue_head];
+  assign queue_pop = kept_pop || head_drop;
+
+  // A record kept now carries its stream's next sequence, so the compare of the next
+  // sequence decides whether this cycle's acknowledgement covers it
+  assign push_acked = ack_advance && ((decide_select & walker_select) != '0) && next_covered;
 
   logic [QUEUE_DEPTH-1:0] queue_enable;
 
@@ -834,6 +858,7 @@ module rtb_replay_scheduler
     logic [2:0]             entry_length;
     logic [RECORD_BITS-1:0] entry_record;
     logic [GEN_BITS-1:0]    entry_gen;
+    logic [SEQ_BITS-1:0]    entry_sequence;
 
     assign queue_enable[q] = queue_push && (queue_tail == 2'(q));
 
@@ -845,20 +870,27 @@ module rtb_replay_scheduler
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_stream <= walker_stream;
-      entry_select <= walker_select;
-      entry_flit   <= walker_record.flit;
-      entry_length <= walker_record.length;
-      entry_record <= inflight_index[1];
-      entry_gen    <= walker_gen;
+      entry_stream   <= walker_stream;
+      entry_select   <= walker_select;
+      entry_flit     <= walker_record.flit;
+      entry_length   <= walker_record.length;
+      entry_record   <= inflight_index[1];
+      entry_gen      <= walker_gen;
+      entry_sequence <= walker_record.sequence_number;
     end
 
-    assign queue_stream[q] = entry_stream;
-    assign queue_flit[q]   = entry_flit;
-    assign queue_length[q] = entry_length;
-    assign queue_record[q] = entry_record;
-    assign queue_gen[q]    = entry_gen;
-    assign queue_live[q]   = (entry_select & replay_live) != '0;
+    assign queue_stream[q]   = entry_stream;
+    assign queue_select[q]   = entry_select;
+    assign queue_sequence[q] = entry_sequence;
+    assign queue_flit[q]     = entry_flit;
+    assign queue_length[q]   = entry_length;
+    assign queue_record[q]   = entry_record;
+    assign queue_gen[q]      = entry_gen;
+    assign queue_live[q]     = ((entry_select & in_replay) != '0) && !queue_acked[q];
+
+    // This cycle's acknowledgement covers the entry
+    assign queue_covered[q] = queue_valid[q] && ack_advance && ((entry_select & decide_select) != '0) &&
+                              seq_at_least(ack_value, entry_sequence);
   end
 
   assign kept_valid      = (queue_count != '0) && queue_live[queue_head];
@@ -867,6 +899,16 @@ module rtb_replay_scheduler
   assign kept_length     = queue_length[queue_head];
   assign kept_record     = queue_record[queue_head];
   assign kept_generation = queue_gen[queue_head];
+
+  // The packet in the kept engine, followed until its first flit is issued, so that
+  // an acknowledgement that covers it before then stops it
+  logic [SEQ_BITS-1:0] engine_sequence;
+  logic [STREAMS-1:0]  engine_select;
+  logic                engine_acked;
+  logic                engine_covered;
+
+  assign engine_covered = ack_advance && ((engine_select & decide_select) != '0) && seq_at_least(ack_value, engine_sequence);
+  assign kept_acked     = engine_acked;
 
   // Streams with replay work still read, queued or in the arbiter
   logic [STREAMS-1:0] stream_busy;
@@ -928,6 +970,9 @@ module rtb_replay_scheduler
     logic                setup_hit;
     logic                lost_hit;
     logic                keep_hit;
+    logic                covered_hit;
+    logic                start_cover;
+    logic                start_acked_q;
     logic                write_end;
     logic                acked_end;
     logic                end_hit;
@@ -960,13 +1005,18 @@ module rtb_replay_scheduler
     logic [SEQ_BITS-1:0] next_q;
     logic [RECORD_BITS:0] end_q;
 
-    assign rewind_hit = rewind_hits[s];
-    assign setup_hit  = setup_walk && (setup_stream == 5'(s));
-    assign lost_hit   = setup_lost && (setup_stream == 5'(s));
-    assign keep_hit   = walker_keep && (walker_stream == 5'(s));
-    assign grant_hit  = lone_grant && (request_reader == 5'(s));
-    assign demote_hit = setup_walk && setup_behind && !setup_mask[s] && walk_q && joined_q;
-    assign join_hit   = walk_q && !joined_q && sweep_active && (position_q == sweep);
+    assign rewind_hit  = rewind_hits[s];
+    assign setup_hit   = setup_walk && (setup_stream == 5'(s));
+    assign lost_hit    = setup_lost && (setup_stream == 5'(s));
+    assign keep_hit    = walker_keep && (walker_stream == 5'(s));
+    assign covered_hit = advance[s] && (setup_hit ? setup_covered : next_covered);
+    assign grant_hit   = lone_grant && (request_reader == 5'(s));
+    assign demote_hit  = setup_walk && setup_behind && !setup_mask[s] && walk_q && joined_q;
+    assign join_hit    = walk_q && !joined_q && sweep_active && (position_q == sweep);
+
+    // The start packet is the first of the epoch that holds the first unacknowledged
+    // sequence, so every later advance by an ack or nack covers it
+    assign start_cover = advance[s] && !answer_hit;
 
     // The replay ends when the walk stands at the write pointer and its work has been
     // issued, or, walking or not, once every packet is acknowledged and no packet of
@@ -974,13 +1024,28 @@ module rtb_replay_scheduler
     assign write_end  = walk_q && at_write[s] && !stream_busy[s] && !lookup_busy;
     assign acked_end  = in_replay_q && all_acked[s] && !replay_busy[s];
     assign end_hit    = write_end || acked_end;
-    assign end_latch  = (end_hit && !rewind_hit && !setup_hit && !lost_hit) || (lost_hit && all_acked[s]) ||
+    assign end_latch  = (end_hit && !rewind_hit && !setup_hit && !lost_hit) || lost_hit ||
                         (rewind_hit && rewind_restart_only);
     assign clear_hit  = end_clear && (end_clear_stream == 5'(s));
     assign answer_hit = restart_answer && decide_select[s];
 
     // Once the free pointer reaches the replay end, every record left lies past it
     assign passed_hit = end_valid_q && (free_pointer == end_q);
+
+    // The lookup sees every packet committed before its decision cycle, so one
+    // that finds nothing leaves every packet acknowledged
+    always_ff @(posedge clk) begin
+      if (rst_n && lost_hit) begin
+        assert (all_acked[s]);
+      end
+    end
+
+    // Start packet at or before the first unacknowledged sequence
+    always_ff @(posedge clk) begin
+      if (rst_n && setup_hit) begin
+        assert (seq_at_least(acknowledged[s*SEQ_BITS +: SEQ_BITS], setup_before));
+      end
+    end
 
     // Timer runs while the stream has unacknowledged packets
     assign active        = unacked[s] && !failed_q && !link_held && !release_busy;
@@ -1035,6 +1100,7 @@ module rtb_replay_scheduler
         in_replay_q       <= 1'b0;
         walk_q            <= 1'b0;
         waiting_q <= 1'b1;
+        start_acked_q     <= 1'b0;
         end_valid_q       <= 1'b0;
         pending_q         <= 1'b0;
         failed_q          <= 1'b0;
@@ -1057,10 +1123,16 @@ module rtb_replay_scheduler
           waiting_q <= 1'b0;
         end
 
+        // Start packet acknowledged, taken with the start request as well
+        if (setup_valid && setup_mask[s]) begin
+          start_acked_q <= start_cover;
+        end else if (start_cover) begin
+          start_acked_q <= 1'b1;
+        end
+
         // A rewind of a stream that waits for its restart ack sends the restart
-        // packet without a walk and ends at once. A lookup that finds nothing while
-        // packets are unacknowledged missed a packet committing at that moment, so
-        // the stream stays in replay and is rewound again.
+        // packet without a walk and ends at once, and so does one that finds every
+        // packet acknowledged.
         if (rewind_hit) begin
           gen_q       <= gen_q + 1'b1;
           end_valid_q <= rewind_restart_only;
@@ -1069,10 +1141,8 @@ module rtb_replay_scheduler
         end else if (setup_hit) begin
           walk_q <= 1'b1;
         end else if (lost_hit) begin
-          if (all_acked[s]) begin
-            in_replay_q <= 1'b0;
-            end_valid_q <= 1'b1;
-          end
+          in_replay_q <= 1'b0;
+          end_valid_q <= 1'b1;
         end else if (end_hit) begin
           in_replay_q <= 1'b0;
           walk_q      <= 1'b0;
@@ -1083,8 +1153,6 @@ module rtb_replay_scheduler
 
         if (rewind_hit || failed_q) begin
           pending_q <= 1'b0;
-        end else if (lost_hit && !all_acked[s]) begin
-          pending_q <= 1'b1;
         end else if (!unacked[s]) begin
           pending_q <= 1'b0;
         end else if (expire || link_release) begin
@@ -1102,17 +1170,16 @@ module rtb_replay_scheduler
     always_ff @(posedge context_clk) begin
       if (setup_hit) begin
         // First packet of the epoch goes with the start request
-        next_q     <= setup_before + 16'd2;
+        next_q     <= covered_hit ? ack_next : setup_before + 16'd2;
         position_q <= setup_record;
         joined_q   <= setup_sweep;
       end else begin
-        // While every packet is acknowledged the walk waits for the stream's next
-        // packet, so no acknowledged record is kept and a packet logged before the
-        // replay ends follows its last one
-        if (keep_hit) begin
+        // The walk passes the records that an acknowledgement covers, and a packet
+        // logged meanwhile follows the replay's last one
+        if (covered_hit) begin
+          next_q <= ack_next;
+        end else if (keep_hit) begin
           next_q <= next_q + 1'b1;
-        end else if (walk_q && all_acked[s]) begin
-          next_q <= last_assigned[s*SEQ_BITS +: SEQ_BITS] + 1'b1;
         end
         if (demote_hit) begin
           position_q <= sweep;
@@ -1132,6 +1199,7 @@ module rtb_replay_scheduler
     assign in_replay[s]                            = in_replay_q;
     assign walk[s]                                 = walk_q;
     assign waiting_restart[s]                      = waiting_q;
+    assign start_acked[s]                          = start_acked_q;
     assign end_valid[s]                            = end_valid_q;
     assign pending[s]                              = pending_q;
     assign failed[s]                               = failed_q;
@@ -1155,6 +1223,7 @@ module rtb_replay_scheduler
 
   logic                   decide_valid_next;
   logic                   candidate_valid_next;
+  logic [STREAMS-1:0]     commit_hold_next;
   logic                   setup_valid_next;
   logic                   timer_written_next;
   logic                   release_busy_next;
@@ -1174,12 +1243,20 @@ module rtb_replay_scheduler
   logic [1:0]             queue_tail_next;
   logic [2:0]             queue_count_next;
   logic [QUEUE_DEPTH-1:0] queue_valid_next;
+  logic [QUEUE_DEPTH-1:0] queue_acked_next;
+  logic [SEQ_BITS-1:0]    engine_sequence_next;
+  logic [STREAMS-1:0]     engine_select_next;
+  logic                   engine_acked_next;
   logic                   dropped_next;
   logic                   fail_event_next;
 
   always_comb begin
     decide_valid_next    = message_valid;
-    candidate_valid_next = message_candidate || queued_any;
+    candidate_valid_next = message_candidate || pending_any;
+    // The candidate's stream does not commit in its decision cycle, so the lookup
+    // sees every packet. The hold has a register of its own, off the candidate
+    // clock, so it can be placed beside the combiner's commit decision.
+    commit_hold_next     = {STREAMS{lookup_copy}} & lookup_select;
     setup_valid_next     = rewind;
     timer_written_next   = timer_written;
     release_busy_next    = release_busy;
@@ -1201,6 +1278,10 @@ module rtb_replay_scheduler
     queue_tail_next      = queue_tail;
     queue_count_next     = queue_count + 3'(queue_push) - 3'(queue_pop);
     queue_valid_next     = queue_valid;
+    queue_acked_next     = queue_acked | queue_covered;
+    engine_sequence_next = engine_sequence;
+    engine_select_next   = engine_select;
+    engine_acked_next    = engine_acked || engine_covered;
     dropped_next         = drop;
     fail_event_next      = (fail_now != '0);
 
@@ -1245,9 +1326,18 @@ module rtb_replay_scheduler
     end
 
     if (queue_push) begin
-      queue_tail_next             = queue_tail + 1'b1;
+      queue_tail_next              = queue_tail + 1'b1;
       queue_valid_next[queue_tail] = 1'b1;
+      queue_acked_next[queue_tail] = push_acked;
     end
+
+    // A popped record is live, so only this cycle's acknowledgement can cover it
+    if (kept_pop) begin
+      engine_sequence_next = queue_sequence[queue_head];
+      engine_select_next   = queue_select[queue_head];
+      engine_acked_next    = queue_covered[queue_head];
+    end
+
     if (queue_pop) begin
       queue_head_next             = queue_head + 1'b1;
       queue_valid_next[queue_head] = 1'b0;
@@ -1262,6 +1352,7 @@ module rtb_replay_scheduler
     if (!rst_n) begin
       decide_valid_next    = 1'b0;
       candidate_valid_next = 1'b0;
+      commit_hold_next     = '0;
       setup_valid_next     = 1'b0;
       timer_written_next   = 1'b0;
       release_busy_next    = 1'b0;
@@ -1275,6 +1366,9 @@ module rtb_replay_scheduler
       queue_tail_next      = '0;
       queue_count_next     = '0;
       queue_valid_next     = '0;
+      queue_acked_next     = '0;
+      engine_select_next   = '0;
+      engine_acked_next    = 1'b0;
       dropped_next         = 1'b0;
       fail_event_next      = 1'b0;
     end
@@ -1286,6 +1380,7 @@ module rtb_replay_scheduler
     pending_stream  <= pending_stream_next;
     decide_valid    <= decide_valid_next;
     candidate_valid <= candidate_valid_next;
+    commit_hold     <= commit_hold_next;
     setup_valid     <= setup_valid_next;
     timer_written_q <= timer_written_next;
     release_busy    <= release_busy_next;
@@ -1307,6 +1402,10 @@ module rtb_replay_scheduler
     queue_tail      <= queue_tail_next;
     queue_count     <= queue_count_next;
     queue_valid     <= queue_valid_next;
+    queue_acked     <= queue_acked_next;
+    engine_sequence <= engine_sequence_next;
+    engine_select   <= engine_select_next;
+    engine_acked    <= engine_acked_next;
     dropped_q       <= dropped_next;
     fail_event      <= fail_event_next;
   end
@@ -1350,23 +1449,32 @@ module rtb_replay_scheduler
   assign decide_active = decide_valid;
   assign walker_active = request_valid;
 
+  // Commit hold equal to the candidate registers
+  always_ff @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      assert (commit_hold == ({STREAMS{candidate_valid}} & candidate_select));
+    end
+  end
+
   // Closed branches change nothing below them
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !branch_enable) begin
       assert (!message_valid && !(message_candidate || pending_any) && !rewind && !timer_written && !timer_written_q);
       assert (queue_enable == '0 && context_enables == '0 && timer_enables == '0);
       assert ({pending_any_next, pending_select_next, pending_stream_next, decide_valid_next, candidate_valid_next,
-               setup_valid_next, timer_written_next, release_busy_next, last_reader_next, lone_turn_next,
-               request_valid_next, request_sweep_next, request_reader_next, request_index_next, sweep_next,
+               commit_hold_next, setup_valid_next, timer_written_next, release_busy_next, last_reader_next,
+               lone_turn_next, request_valid_next, request_sweep_next, request_reader_next, request_index_next, sweep_next,
                inflight_next, inflight_valid_next, inflight_index_next[0], inflight_index_next[1], inflight_sweep_next,
                inflight_reader_next[0], inflight_reader_next[1], queue_head_next, queue_tail_next, queue_count_next,
-               queue_valid_next, dropped_next, fail_event_next} ===
+               queue_valid_next, queue_acked_next, engine_sequence_next, engine_select_next, engine_acked_next,
+               dropped_next, fail_event_next} ===
               {pending_any, pending_select, pending_stream, decide_valid, candidate_valid,
-               setup_valid, timer_written_q, release_busy, last_reader, lone_turn,
-               request_valid, request_sweep, request_reader, request_index, sweep,
+               commit_hold, setup_valid, timer_written_q, release_busy, last_reader,
+               lone_turn, request_valid, request_sweep, request_reader, request_index, sweep,
                inflight, inflight_valid, inflight_index[0], inflight_index[1], inflight_sweep,
                inflight_reader[0], inflight_reader[1], queue_head, queue_tail, queue_count,
-               queue_valid, dropped_q, fail_event});
+               queue_valid, queue_acked, engine_sequence, engine_select, engine_acked,
+               dropped_q, fail_event});
     end
   end
 

@@ -123,6 +123,7 @@ module cholet_rtb_tb;
   int           beat_gap_percent    = 0;
   int           reader_period       = 0;
   longint       next_read_cycle     = 0;
+  real          engine_start_ns     = 0;
 
   // counters
   longint       ingress_beats       = 0;
@@ -160,6 +161,14 @@ module cholet_rtb_tb;
 
   // nacks whose replay latency was measured by the bench
   int           latency_measured    = 0;
+
+  // start flits and taken messages of one watched stream
+  int           watched_stream      = -1;
+  logic [15:0]  watched_sequence[$];
+  bit           watched_replay[$];
+  real          watched_appear_ns[$];
+  logic [63:0]  watched_message[$];
+  real          watched_message_ns[$];
 
   // egress appearance
   real          previous_link_ns    = 0;
@@ -292,7 +301,7 @@ module cholet_rtb_tb;
       else
         present_beat();
     end else if (engine_queue.size() > 0 && model.can_send(engine_queue[0].beats.size(), engine_queue[0].from_traffic ? 4 : 0)
-                 && !random.chance(gap_percent)) begin
+                 && $realtime >= engine_start_ns && !random.chance(gap_percent)) begin
       current = engine_queue.pop_front();
       beat    = 0;
       model.reserve(current.beats.size(), 1);
@@ -312,6 +321,9 @@ module cholet_rtb_tb;
     if (failure_count > 0 && stop_cycle < 0)
       stop_cycle = core_cycle + 20;
     if (stop_cycle >= 0 && core_cycle >= stop_cycle) begin
+      // the worst latency so far still reaches the figure
+      if (model.worst_latency >= 0)
+        $display("FIGURE replay_latency_cycles %0d", model.worst_latency);
       $display("run %s stopped after a failure at core cycle %0d", test_name, core_cycle);
       $finish;
     end
@@ -334,6 +346,10 @@ module cholet_rtb_tb;
                ack_data[15:0], model.stream_state[trace_stream].acked, model.stream_state[trace_stream].waiting_restart);
     if (taken)
       model.ack_accepted(ack_data);
+    if (taken && int'(ack_data[52:48]) == watched_stream) begin
+      watched_message.push_back(ack_data);
+      watched_message_ns.push_back($realtime);
+    end
     if (core_rst_n)
       link.tick($realtime);
     if (!ack_valid || taken) begin
@@ -400,6 +416,11 @@ module cholet_rtb_tb;
       if (eg_sop) begin
         last_sop_ns[eg_stream] = appear_ns;
         link.packet_start(eg_stream);
+      end
+      if (eg_sop && int'(eg_stream) == watched_stream) begin
+        watched_sequence.push_back(eg_data[63:48]);
+        watched_replay.push_back(eg_replay);
+        watched_appear_ns.push_back(appear_ns);
       end
 
       // While replay and new flits both wait they alternate. The first flit of
@@ -560,6 +581,34 @@ module cholet_rtb_tb;
     value.beats[0][255:128] = '0;
     return value;
   endfunction
+
+  task automatic watch_stream(int stream);
+    watched_sequence.delete();
+    watched_replay.delete();
+    watched_appear_ns.delete();
+    watched_message.delete();
+    watched_message_ns.delete();
+    watched_stream = stream;
+  endtask
+
+  // Time at which the watched stream's port took its first message of a kind
+  function automatic real watched_taken_ns(int kind);
+    foreach (watched_message[i])
+      if (int'(watched_message[i][63:62]) == kind)
+        return watched_message_ns[i];
+    return -1.0;
+  endfunction
+
+  function automatic bit same_edge(real first_ns, real second_ns);
+    return first_ns - second_ns < 0.1 && second_ns - first_ns < 0.1;
+  endfunction
+
+  // The request's first beat is taken at the core edge at taken_ns. The
+  // engine must be idle.
+  task automatic accept_at(rtb_request value, real taken_ns);
+    engine_start_ns = taken_ns - 1.25 * core_period_ns;
+    push(value);
+  endtask
 
   task automatic stream_list(int first, int last);
     traffic.stream_list.delete();
@@ -780,8 +829,9 @@ module cholet_rtb_tb;
     drain();
   endtask
 
-  // Every request length, alternating lengths, a mix of opcodes and three
-  // kinds of small put, each sustained. The least figure is returned.
+  // Every request length, alternating lengths, a mix of opcodes, three
+  // kinds of small put and small puts among longer requests, each
+  // sustained. The least figure is returned.
   task automatic throughput_phases(inout real least);
     real percent;
     int  pairs[4][2] = '{'{1, 8}, '{2, 7}, '{3, 6}, '{4, 5}};
@@ -839,6 +889,26 @@ module cholet_rtb_tb;
     throughput_phase("small_scattered", percent);
     if (percent < least)
       least = percent;
+
+    // small put of s, 8-beat put of s + 1, 8-beat put of s, over the streams
+    traffic.set_full_puts();
+    traffic.small_turns = 1;
+    throughput_phase("small_long", percent);
+    if (percent < least)
+      least = percent;
+
+    // 40% small puts, the rest puts, gets and atomics of 1 to 8 beats, on
+    // random streams to destinations 0 to 3
+    traffic.set_full_puts();
+    traffic.round_robin      = 0;
+    traffic.weight_full      = 0;
+    traffic.weight_small     = 2;
+    traffic.weight_request   = 3;
+    traffic.destination_span = 4;
+    throughput_phase("small_mixed", percent);
+    if (percent < least)
+      least = percent;
+    traffic.round_robin = 1;
     traffic.set_full_puts();
   endtask
 
@@ -2007,6 +2077,7 @@ module cholet_rtb_tb;
     rewind_miss_cases();
     idle_wake_nack();
     second_nack_latency();
+    repeat_beside_message_cases();
     finish_run();
   endtask
 
@@ -2715,6 +2786,100 @@ module cholet_rtb_tb;
     drain(5000);
   endtask
 
+  // Stream 3 sends four 8-beat packets, the first fenced, and none is
+  // acknowledged. A nack of the first is taken at core edge c, an ack of the
+  // last at c + ack_offset, and a 1-beat put of the stream is accepted at
+  // c + put_offset. A put accepted with the ack or later is not logged when
+  // the ack applies, so the ack ends the replay, and no acknowledged packet
+  // may be sent again whose first flit reaches the FIFO more than the
+  // replay latency after the ack. At the offsets of 14 the replay is
+  // reading packet 2 when the ack applies, so it sends packets 1 and 2
+  // alone. An earlier put can be logged first and keep the replay going.
+  // Either way the replayed packets follow in sequence without a gap, and
+  // the new packet leaves once, after the replay's last one.
+  task automatic ack_end_beside_commit(int ack_offset, int put_offset);
+    int         stream;
+    longint     first;
+    longint     later;
+    longint     expected;
+    real        nack_ns;
+    real        ack_ns;
+    int         later_count;
+    int         replayed;
+    rtb_request put;
+    string      what;
+    string      order;
+    longint     target[$];
+    stream = 3;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    later = first + 4;
+    for (int i = 0; i < 4; i++)
+      push(request(OP_PUT, stream, 8, i == 0));
+    wait_engine_idle();
+    wait_sent(stream, first + 3);
+    wait_core(40);
+
+    // nack at edge c, then the ack and the put
+    @(posedge core_clk);
+    nack_ns = $realtime + 3 * core_period_ns;
+    ack_ns  = nack_ns + ack_offset * core_period_ns;
+    put     = request(OP_PUT, stream, 1);
+    latency_watch(stream);
+    watch_stream(stream);
+    link.send_at(ack_message(ACK_NACK, stream, int'(first)), nack_ns);
+    link.send_at(ack_message(ACK_ACK, stream, int'(first + 3)), ack_ns);
+    accept_at(put, nack_ns + put_offset * core_period_ns);
+    wait_engine_idle();
+    wait_sent(stream, later, 400);
+    wait_core(60);
+    watched_stream = -1;
+    what = $sformatf("stream %0d ack %0d cycles and put %0d cycles after the nack", stream, ack_offset, put_offset);
+    require(same_edge(watched_taken_ns(ACK_NACK), nack_ns) && same_edge(watched_taken_ns(ACK_ACK), ack_ns)
+            && same_edge(put.first_ns, nack_ns + put_offset * core_period_ns), {what, ", at their edges"});
+    target.push_back(first);
+    check_nack_latencies(what, target);
+
+    // start flits after the nack, in order
+    order       = "";
+    later_count = 0;
+    replayed    = 0;
+    expected    = first;
+    foreach (watched_sequence[i]) begin
+      longint sequence_number;
+      sequence_number = first + longint'($signed(16'(watched_sequence[i] - 16'(first))));
+      order = {order, $sformatf(" %0d", sequence_number)};
+      if (later_count > 0 && sequence_number != later)
+        bench_fail($sformatf("%s: packet %0d sent after the new packet %0d", what, sequence_number, later));
+      if (sequence_number == later) begin
+        later_count++;
+        continue;
+      end
+      if (!watched_replay[i] || sequence_number > first + 3)
+        continue;
+      replayed++;
+      if (sequence_number != expected)
+        bench_fail($sformatf("%s: the replay sends acknowledged packet %0d after packet %0d, so it went on past the ack that ended it",
+                             what, sequence_number, expected - 1));
+      expected = sequence_number + 1;
+      if (put_offset >= ack_offset && watched_appear_ns[i] > ack_ns) begin
+        int late;
+        late = int'($ceil((watched_appear_ns[i] - ack_ns) / core_period_ns - 0.001)) - FIFO_LATENCY;
+        if (late > REPLAY_LATENCY)
+          bench_fail($sformatf("%s: acknowledged packet %0d sent again, its first flit %0d core cycles after the ack, limit %0d",
+                               what, sequence_number, late, REPLAY_LATENCY));
+      end
+    end
+    if (later_count != 1)
+      bench_fail($sformatf("%s: packet %0d sent %0d times (start flits%s)", what, later, later_count, order));
+    if (ack_offset == 14 && put_offset == 14 && replayed != 2)
+      bench_fail($sformatf("%s: start flits%s, where the replay sends packets %0d and %0d alone", what, order, first, first + 1));
+    $display("%s: start flits%s", what, order);
+    link.release_hold(stream, $realtime);
+    drain(5000);
+  endtask
+
   // Stream 1 replays with the sweep while stream 2's lone walk, ahead of the
   // sweep, reaches stream 1's next packet. Egress is held until the kept
   // queue is full, so after its release the walker reads one record at a
@@ -2946,18 +3111,64 @@ module cholet_rtb_tb;
     link.release_hold(other, $realtime);
   endtask
 
-  // Run alone as +test=repeat_slot, outside the registered runs. It misses the
-  // replay latency bound on the present RTL (specification 2.5), and a failing
-  // registered run would stop the coverage and mutant checks.
+  // Stream 5 has one 2-beat packet outstanding, and stream 2 every packet
+  // acknowledged up to q. A 1-beat put of stream 2 is accepted at core edge
+  // t, a nack of stream 2 with sequence q - 1 is taken at t + delay, and a
+  // nack of stream 5 two cycles later. Packet q + 1 leaves once and in
+  // order, and each nack meets the replay latency.
+  task automatic repeat_beside_nack(int delay);
+    int         stream;
+    int         other;
+    longint     newest;
+    longint     other_first;
+    real        put_ns;
+    rtb_request put;
+    longint     target[$];
+    string      what;
+    stream = 2;
+    other  = 5;
+    drain(3000);
+
+    // stream 5, one packet outstanding
+    link.hold_ns[other] = 100000;
+    other_first = model.stream_state[other].max_sent + 1;
+    push(request(OP_PUT, other, 2));
+    wait_sent(other, other_first);
+    wait_core(40);
+
+    // put at edge t, then the two nacks
+    newest = model.stream_state[stream].max_sent;
+    require(model.stream_state[stream].acked == newest && newest >= 2, "stream 2 acknowledged in full");
+    @(posedge core_clk);
+    put_ns = $realtime + 3 * core_period_ns;
+    put    = request(OP_PUT, stream, 1);
+    latency_watch(stream);
+    accept_at(put, put_ns);
+    link.send_at(ack_message(ACK_NACK, stream, int'(newest - 1)), put_ns + delay * core_period_ns);
+    link.send_at(ack_message(ACK_NACK, other, int'(other_first)), put_ns + (delay + 2) * core_period_ns);
+    wait_engine_idle();
+    wait_sent(stream, newest + 1, 300);
+    wait_core(40);
+    what = $sformatf("stream %0d put at t, its nack at t + %0d, stream %0d nack at t + %0d", stream, delay, other, delay + 2);
+    require(same_edge(put.first_ns, put_ns) && latency_nack_ns.size() == 1
+            && same_edge(latency_nack_ns[0], put_ns + delay * core_period_ns), {what, ", at their edges"});
+    target.push_back(newest + 1);
+    check_nack_latencies(what, target, 0);
+    link.release_hold(other, $realtime);
+  endtask
+
+  // Cases of +test=nack: a rewind repeated beside a message of another stream
   task automatic repeat_beside_message_cases();
     int streams[3][2] = '{'{2, 5}, '{5, 0}, '{7, 3}};
     int measured;
     measured = latency_measured;
+    for (int delay = 1; delay <= 2; delay++)
+      repeat_beside_nack(delay);
     foreach (streams[i])
       for (int restart = 0; restart < 2; restart++)
         for (int delay = 1; delay <= 4; delay++)
           repeat_beside_message(streams[i][0], streams[i][1], restart[0], delay);
-    require(latency_measured >= measured + 24, "a replay of the packet that commits beside each first nack");
+    require(latency_measured >= measured + 26, "a replay of the packet that commits beside each first nack");
     drain(5000);
   endtask
 
@@ -3005,6 +3216,11 @@ module cholet_rtb_tb;
     replay_ended_by_ack(4, 0);
     for (int offset = 0; offset < 40; offset++)
       ack_end_beside_lone_read(offset, 60);
+    ack_end_beside_commit(14, 14);
+    for (int ack_offset = 12; ack_offset <= 16; ack_offset++)
+      for (int put_offset = ack_offset - 2; put_offset <= ack_offset + 2; put_offset++)
+        if (ack_offset != 14 || put_offset != 14)
+          ack_end_beside_commit(ack_offset, put_offset);
   endtask
 
   // Cases of +test=nack: rewinds that find nothing or miss a commit
@@ -3046,7 +3262,6 @@ module cholet_rtb_tb;
       end
       "ack_end":          replay_end_on_ack_cases();
       "rewind_miss":      rewind_miss_cases();
-      "repeat_slot":      repeat_beside_message_cases();
       "link_end":         link_reset_end_cases();
       "restart_end":      restart_rewind_cases();
       default:            rewind_full_log();
@@ -3796,8 +4011,7 @@ module cholet_rtb_tb;
       "registers":    run_registers();
       "timeout":      run_timeout();
       "stress":       run_stress();
-      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "repeat_slot", "link_end",
-      "restart_end":
+      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "link_end", "restart_end":
                       run_replay_case();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
