@@ -37,6 +37,10 @@ const
   -- acknowledged packets it has not yet sent again are left out.
   END_ON_ACK : true;
 
+  -- An ack taken during a replay leaves out every packet that it covers,
+  -- not only those of a fully acknowledged stream.
+  ACK_LEAVES_OUT : true;
+
 type
   stream_t : scalarset(STREAMS);
   seq_t    : 0..LAST_SEQ;            -- 0 is the restart packet
@@ -410,7 +414,14 @@ begin
     elsif q >= tx[s].unacked then
       tx[s].unacked := q + 1;
       close_covered(s);
-      end_on_ack(s);
+      if ACK_LEAVES_OUT then
+        if tx[s].send < tx[s].unacked then
+          tx[s].send := tx[s].unacked;
+        end;
+      else
+        end_on_ack(s);
+      end;
+      assert tx[s].send >= tx[s].unacked "packet left to send again after an ack that covers it";
     end;
 
   case NACK:
