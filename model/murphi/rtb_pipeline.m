@@ -68,10 +68,20 @@ const
   -- in progress at issue.
   END_WAITS_FOR_PACKET : true;
 
-  -- A rewind that finds no epoch latches a replay end when every packet is
-  -- acknowledged, and is taken again otherwise. The rule before left replay
-  -- with neither.
-  EMPTY_REWIND_END : true;
+  -- The stream of a nack in decode does not commit in that cycle.
+  COMMIT_HOLD : true;
+
+  -- A packet of the nack's stream that commits as the nack is registered is
+  -- missing from the table copy, so the lookup also looks at that packet.
+  LATE_PACKET : true;
+
+  -- An ack taken during a replay moves the walk's next sequence past the
+  -- records that it covers.
+  WALK_PASSES_ACKED : true;
+
+  -- The same ack drops a kept packet that it covers while the packet's first
+  -- flit is not issued, the start packet included.
+  KEPT_DROP : true;
 
   -- A payload bank takes a write only when its buffer stays free for the
   -- write's cycle. Held at 1, a read can meet a full buffer and a write.
@@ -137,18 +147,17 @@ type
     table   : array [entry_t] of epoch_t;
   end;
 
-  -- A stream in replay without a walk has a rewind to take again, at once
-  -- or, when a message rewind took its cycle, as a pending one.
+  -- The packet in progress is the start packet or the kept engine's.
   replay_t : record
     active    : boolean;
-    walking   : boolean;
-    pending   : boolean;
-    first     : boolean;             -- start packet, first flit not issued
-    skipping  : boolean;             -- walk waits for the next new packet
     walk      : ptr_t;
+    next      : seq_t;               -- next sequence that the walk keeps
+    seq       : seq_t;               -- packet in progress
     flit      : flit_t;
     left      : left_t;
-    due       : 0..2;                -- ghost, cycles left to the start issue
+    head      : boolean;             -- its first flit not issued
+    first     : boolean;             -- start packet, first flit not issued
+    covered   : boolean;             -- ghost, an ack advanced since the rewind
     stop      : ptr_t;               -- write pointer at the rewind
     end_valid : boolean;
     end_rec   : ptr_t;
@@ -181,11 +190,15 @@ type
     expect : seq_t;                  -- ghost, sequence of the rewind's packet
   end;
 
+  -- A nack also registers whether its stream committed a packet in the same
+  -- cycle, and whether that packet opened an epoch.
   ack_t : record
     valid  : boolean;
     kind   : kind_t;
     stream : stream_t;
     seq    : seq_t;
+    late   : boolean;
+    opened : boolean;
   end;
 
   buffer_t : record
@@ -327,13 +340,30 @@ begin
   return !WRITE_READY_FROM_BUFFER | !st.wbuf[bank_of(f)].valid;
 end;
 
+-- The nack in decode is the rewind candidate, and its stream's commit waits.
+function held(s : stream_t) : boolean;
+begin
+  return COMMIT_HOLD & st.ack.valid & st.ack.kind = NACK & st.ack.stream = s;
+end;
+
 function can_start(s : stream_t; len : len_t) : boolean;
 begin
   return !st.writer.busy &
          st.rec_fill < RECORDS &
          st.flit_fill + len <= FLITS &
          write_ready(st.flit_wp) &
-         (len > 1 | record_ready(s));
+         (len > 1 | (record_ready(s) & !held(s)));
+end;
+
+-- Contents of a flit, from its bank's write buffer or from the array
+function flit_tag(f : flit_t) : tag_t;
+var b : bank_t;
+begin
+  b := bank_of(f);
+  if st.wbuf[b].valid & st.wbuf[b].row = row_of(f) then
+    return st.wbuf[b].tag;
+  end;
+  return st.mem[b][row_of(f)];
 end;
 
 -- Ghost rewind point: the first record of the epoch that holds sequence fu,
@@ -420,6 +450,12 @@ begin
         end;
       end;
     end;
+    if st.replay[s].active then
+      st.replay[s].next := seq_sub(st.replay[s].next, k);
+      if st.replay[s].left > 0 then
+        st.replay[s].seq := seq_sub(st.replay[s].seq, k);
+      end;
+    end;
     if st.replay[s].end_valid & END_BY_SEQUENCE then
       st.replay[s].end_seq := seq_sub(st.replay[s].end_seq, k);
     end;
@@ -482,11 +518,9 @@ begin
         end;
       end;
       if st.replay[s].active then
-        if st.replay[s].walking then
-          st.replay[s].walk := ptr_back(st.replay[s].walk, kr);
-          if !WALKER_FOLLOWS then
-            st.replay[s].stop := ptr_back(st.replay[s].stop, kr);
-          end;
+        st.replay[s].walk := ptr_back(st.replay[s].walk, kr);
+        if !WALKER_FOLLOWS then
+          st.replay[s].stop := ptr_back(st.replay[s].stop, kr);
         end;
       end;
       if st.replay[s].end_valid & !END_BY_SEQUENCE then
@@ -536,7 +570,7 @@ begin
         end;
       end;
       if st.replay[s].active then
-        if st.replay[s].walking then
+        if st.replay[s].left > 0 then
           st.replay[s].flit := flit_back(st.replay[s].flit, kf);
         end;
       end;
@@ -600,58 +634,73 @@ begin
   end;
 end;
 
--- The rewind picks the oldest entry whose last sequence is not below the first
--- unacknowledged one and takes effect at the end of its cycle. With no entry
--- the replay ends if every packet is acknowledged after the cycle's commit,
--- and otherwise the stream stays in replay without a walk. The budget is the
--- ghost count of cycles left before the first replayed flit must be issued.
+-- The lookup searches the table as it stood before the nack's register edge,
+-- and picks the oldest entry whose last sequence is not below the first
+-- unacknowledged one. A packet of the stream that committed at that edge is
+-- not in that copy. When no copied entry covers the sequence and that packet
+-- does, the answer is the newest entry, which the packet joined or opened.
+-- The rewind takes effect at the end of its cycle.
 --
--- The block makes that check in the cycle after the lookup. The model makes
--- it in the lookup's own cycle, from the commit of that cycle, because its
--- one decode cycle stands for the block's two.
-procedure take_rewind(var nx : state_t; s : stream_t; fu : seq_t; budget : 0..2);
-var e     : ecount_t;
-var truth : 0..POINTERS;
+-- The model decodes a message in one cycle, which stands for the block's
+-- cycles 1 and 2. The block copies the table at the end of cycle 1, so the
+-- nack's register edge here stands for the block's copy edge.
+procedure take_rewind(var nx : state_t; s : stream_t; fu : seq_t);
+var n      : ecount_t;
+var copied : ecount_t;
+var last   : seq_t;
+var e      : ecount_t;
+var r      : ptr_t;
+var truth  : 0..POINTERS;
 begin
+  n := st.tracker[s].count;
+  copied := n;
+  if st.ack.late & st.ack.opened then
+    copied := n - 1;
+  end;
+
+  -- search of the copy
   e := EPOCHS;
   for i : entry_t do
-    if i < st.tracker[s].count & e = EPOCHS then
-      if !REWIND_BYPASS | !before(st.tracker[s].table[i].last, fu) then
+    if i < copied & e = EPOCHS then
+      last := st.tracker[s].table[i].last;
+      if st.ack.late & !st.ack.opened & i = n - 1 then
+        last := seq_sub(last, 1);
+      end;
+      if !REWIND_BYPASS | !before(last, fu) then
         e := i;
       end;
     end;
   end;
+
+  -- late packet
+  if e = EPOCHS & st.ack.late & LATE_PACKET then
+    if !before(seq_sub(st.tracker[s].next, 1), fu) then
+      e := n - 1;
+    end;
+  end;
+
   truth := true_rewind(s, fu);
 
-  undefine nx.replay[s];
-  nx.replay[s].active := true;
-  nx.replay[s].end_valid := false;
-
   if e = EPOCHS then
+    -- nothing to send again
     assert truth = POINTERS "rewind found no epoch for an unacknowledged packet";
-    if nx.tracker[s].next = nx.tracker[s].acked | !EMPTY_REWIND_END then
-      if EMPTY_REWIND_END then
-        end_replay(nx, s);
-      else
-        undefine nx.replay[s];
-        nx.replay[s].active := false;
-        nx.replay[s].end_valid := false;
-      end;
-    else
-      nx.replay[s].walking := false;
-      nx.replay[s].pending := false;
-      nx.replay[s].due := budget;
-    end;
+    assert nx.tracker[s].next = fu "rewind lookup missed a committed packet";
+    end_replay(nx, s);
   else
-    assert truth = st.tracker[s].table[e].first_rec
+    r := st.tracker[s].table[e].first_rec;
+    assert truth = r
       "rewind to another epoch than the one of the first unacknowledged packet";
-    nx.replay[s].walking := true;
-    nx.replay[s].first := true;
-    nx.replay[s].skipping := false;
-    nx.replay[s].walk := ptr_add(st.tracker[s].table[e].first_rec, WALK_AFTER_START ? 1 : 0);
+    undefine nx.replay[s];
+    nx.replay[s].active := true;
+    nx.replay[s].end_valid := false;
+    nx.replay[s].walk := ptr_add(r, WALK_AFTER_START ? 1 : 0);
+    nx.replay[s].seq := st.log[slot(r)].seq;
+    nx.replay[s].next := seq_add(st.log[slot(r)].seq, WALK_AFTER_START ? 1 : 0);
     nx.replay[s].flit := st.tracker[s].table[e].first_flit;
     nx.replay[s].left := st.tracker[s].table[e].first_len;
-    nx.replay[s].due := budget > 1 ? 1 : budget;
+    nx.replay[s].head := true;
+    nx.replay[s].first := true;
+    nx.replay[s].covered := false;
     if !WALKER_FOLLOWS then
       nx.replay[s].stop := st.rec_wp;
     end;
@@ -681,7 +730,6 @@ var stall    : boolean;
 var last     : boolean;
 var fu       : seq_t;
 var q        : seq_t;
-var budget   : 0..2;
 var pick     : 0..2;                 -- 0 none, 1 replay, 2 new
 var pick_s   : stream_t;
 var popped   : boolean;
@@ -692,10 +740,10 @@ var fresh    : boolean;
 var wait_r   : boolean;
 var wait_n   : boolean;
 var served   : boolean;
-var repeated : boolean;
 var idle_end : boolean;
-var message  : boolean;
 var advanced : boolean;
+var late     : boolean;
+var opened   : boolean;
 var acked    : boolean;
 var reading  : boolean;
 var writing  : boolean;
@@ -727,13 +775,7 @@ begin
     if !ISSUE_CHECK_ONLY & st.rd.stale then
       assert !st.rd.start "first replayed flit dropped, so its nack waits beyond the bound";
     else
-      f := st.rd.flit;
-      b := bank_of(f);
-      if st.wbuf[b].valid & st.wbuf[b].row = row_of(f) then
-        tag := st.wbuf[b].tag;
-      else
-        tag := st.mem[b][row_of(f)];
-      end;
+      tag := flit_tag(st.rd.flit);
       assert !isundefined(tag.stream) "flit read from freed or unwritten space";
       assert tag.stream = s "flit of another stream read";
       if st.rd.start then
@@ -784,12 +826,14 @@ begin
   -- --------------------------------------------------------------------------
 
   wr_valid := false;
+  late := false;
+  opened := false;
   if st.writer.busy | wlen > 0 then
     if st.writer.busy then
       s := st.writer.stream;
       f := flit_add(st.writer.flit, st.writer.index);
       last := st.writer.index + 1 = st.writer.len;
-      stall := !write_ready(f) | (last & !record_ready(s));
+      stall := !write_ready(f) | (last & (!record_ready(s) | held(s)));
     else
       -- can_start holds for the input
       s := ws;
@@ -836,6 +880,10 @@ begin
         nx.rec_fill := st.rec_fill + 1;
         nx.tracker[s].next := seq_add(st.tracker[s].next, 1);
 
+        -- a nack of the stream registered at this edge sees the packet late
+        late := akind = 2 & as = s;
+        opened := opens_epoch(s);
+
         n := st.tracker[s].count;
         if opens_epoch(s) then
           if n > 0 then
@@ -880,9 +928,10 @@ begin
     nx.ack.kind := NACK;
     nx.ack.stream := as;
     nx.ack.seq := seq_sub(st.watch[as].received, aback);
+    nx.ack.late := late;
+    nx.ack.opened := late & opened;
   end;
 
-  message := false;
   advanced := false;
   if st.ack.valid then
     s := st.ack.stream;
@@ -898,75 +947,26 @@ begin
     nx.tracker[s].acked := fu;
 
     if st.ack.kind = NACK then
-      -- A nack takes over a rewind of its stream that waits to be taken
-      -- again, and its first flit then also answers the earlier nack. That
-      -- nack needs nothing once every packet is acknowledged.
-      message := true;
-      budget := 2;
-      if st.replay[s].active then
-        if !st.replay[s].walking & st.tracker[s].next != st.tracker[s].acked then
-          assert st.replay[s].due > 0 "first replayed flit later than the bound of its nack";
-          budget := st.replay[s].due - 1;
-        end;
-      end;
-      take_rewind(nx, s, fu, budget);
+      take_rewind(nx, s, fu);
       rewound[s] := true;
     end;
   end;
 
   -- --------------------------------------------------------------------------
-  -- Rewinds without a walk, replay ends
+  -- Replay ends
   -- --------------------------------------------------------------------------
 
-  -- A stream left without a walk ends once every packet is acknowledged, or
-  -- its rewind is taken again. A message rewind goes first, and a rewind
-  -- whose lookup found nothing in the cycle before goes ahead of a pending
-  -- one.
-  repeated := false;
-  for k : 0..2 do
-    for t : stream_t do
-      if st.replay[t].active & !rewound[t] then
-        if !st.replay[t].walking then
-          if (k = 0 & !st.replay[t].pending) |
-             (k = 1 & st.replay[t].pending & t != st.walker_rr) |
-             (k = 2 & st.replay[t].pending & t = st.walker_rr) then
-            acked := st.tracker[t].next = st.tracker[t].acked;
-            if acked then
-              end_replay(nx, t);
-              ended[t] := true;
-            else
-              assert st.replay[t].due > 0 "first replayed flit later than the bound of its nack";
-              if !message & !repeated & !(advanced & st.ack.stream = t) then
-                take_rewind(nx, t, st.tracker[t].acked, st.replay[t].due - 1);
-                rewound[t] := true;
-                repeated := true;
-              else
-                nx.replay[t].pending := true;
-                nx.replay[t].due := st.replay[t].due - 1;
-              end;
-            end;
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- A walking stream ends at the write pointer with its last packet issued,
-  -- or once every packet is acknowledged and none is in progress. Until it
-  -- ends, a fully acknowledged walk waits for the stream's next new packet.
+  -- A replay ends at the write pointer with its last packet issued, or once
+  -- every packet is acknowledged and none is in progress.
   for t : stream_t do
     if st.replay[t].active & !rewound[t] then
-      if st.replay[t].walking then
-        acked := st.tracker[t].next = st.tracker[t].acked;
-        if (st.replay[t].left = 0 &
-            ((WALKER_FOLLOWS & st.replay[t].walk = st.rec_wp) |
-             (!WALKER_FOLLOWS & st.replay[t].walk = st.replay[t].stop))) |
-           (acked & (st.replay[t].left = 0 | !END_WAITS_FOR_PACKET)) then
-          end_replay(nx, t);
-          ended[t] := true;
-        elsif acked then
-          nx.replay[t].skipping := true;
-        end;
+      acked := st.tracker[t].next = st.tracker[t].acked;
+      if (st.replay[t].left = 0 &
+          ((WALKER_FOLLOWS & st.replay[t].walk = st.rec_wp) |
+           (!WALKER_FOLLOWS & st.replay[t].walk = st.replay[t].stop))) |
+         (acked & (st.replay[t].left = 0 | !END_WAITS_FOR_PACKET)) then
+        end_replay(nx, t);
+        ended[t] := true;
       end;
     end;
   end;
@@ -1006,12 +1006,10 @@ begin
     -- every walker reads other streams' records too, to pass over them
     for t : stream_t do
       if st.replay[t].active then
-        if st.replay[t].walking then
-          if st.replay[t].walk = st.rec_fp |
-             (st.replay[t].left > 0 &
-              ptr_add(st.replay[t].walk, POINTERS - 1) = st.rec_fp) then
-            skip := true;
-          end;
+        if st.replay[t].walk = st.rec_fp |
+           (st.replay[t].left > 0 &
+            ptr_add(st.replay[t].walk, POINTERS - 1) = st.rec_fp) then
+          skip := true;
         end;
       end;
     end;
@@ -1038,32 +1036,33 @@ begin
   -- --------------------------------------------------------------------------
 
   -- One walker, taken in turn by the streams that wait for a record. A walk
-  -- that waits for the next new packet passes acknowledged records by.
+  -- keeps its stream's record with the next sequence and passes the others.
   served := false;
   for k : 0..1 do
     for t : stream_t do
       if (k = 0 & t != st.walker_rr) | (k = 1 & t = st.walker_rr) then
         if !served & st.replay[t].active & !rewound[t] & !ended[t] then
-          if st.replay[t].walking then
-            if st.replay[t].left = 0 &
-               ((WALKER_FOLLOWS & st.replay[t].walk != st.rec_wp) |
-                (!WALKER_FOLLOWS & st.replay[t].walk != st.replay[t].stop)) &
-               !rec_used[macro_of(st.replay[t].walk)] then
-              served := true;
-              rec_used[macro_of(st.replay[t].walk)] := true;
-              nx.walker_rr := t;
-              assert !isundefined(st.log[slot(st.replay[t].walk)].stream)
-                "walker read a freed record";
-              if st.log[slot(st.replay[t].walk)].stream = t then
-                if !st.replay[t].skipping |
-                   !before(st.log[slot(st.replay[t].walk)].seq, st.tracker[t].acked) then
-                  nx.replay[t].flit := st.log[slot(st.replay[t].walk)].flit;
-                  nx.replay[t].left := st.log[slot(st.replay[t].walk)].len;
-                  nx.replay[t].skipping := false;
-                end;
+          if st.replay[t].left = 0 &
+             ((WALKER_FOLLOWS & st.replay[t].walk != st.rec_wp) |
+              (!WALKER_FOLLOWS & st.replay[t].walk != st.replay[t].stop)) &
+             !rec_used[macro_of(st.replay[t].walk)] then
+            served := true;
+            rec_used[macro_of(st.replay[t].walk)] := true;
+            nx.walker_rr := t;
+            r := st.replay[t].walk;
+            assert !isundefined(st.log[slot(r)].stream) "walker read a freed record";
+            if st.log[slot(r)].stream = t then
+              assert !before(st.replay[t].next, st.log[slot(r)].seq)
+                "walk passed a packet that it needs";
+              if st.log[slot(r)].seq = st.replay[t].next then
+                nx.replay[t].next := seq_add(st.replay[t].next, 1);
+                nx.replay[t].seq := st.log[slot(r)].seq;
+                nx.replay[t].flit := st.log[slot(r)].flit;
+                nx.replay[t].left := st.log[slot(r)].len;
+                nx.replay[t].head := true;
               end;
-              nx.replay[t].walk := ptr_add(st.replay[t].walk, 1);
             end;
+            nx.replay[t].walk := ptr_add(r, 1);
           end;
         end;
       end;
@@ -1133,12 +1132,10 @@ begin
     for t : stream_t do
       if ((k = 0 | k = 2) & t != st.issue_rr) | ((k = 1 | k = 3) & t = st.issue_rr) then
         if !wait_r & st.replay[t].active then
-          if st.replay[t].walking then
-            if st.replay[t].left > 0 & (k >= 2 | (FIRST_FLIT_AHEAD & st.replay[t].first)) then
-              wait_r := true;
-              fresh := FIRST_FLIT_AHEAD & st.replay[t].first;
-              pick_s := t;
-            end;
+          if st.replay[t].left > 0 & (k >= 2 | (FIRST_FLIT_AHEAD & st.replay[t].first)) then
+            wait_r := true;
+            fresh := FIRST_FLIT_AHEAD & st.replay[t].first;
+            pick_s := t;
           end;
         end;
       end;
@@ -1173,16 +1170,31 @@ begin
     nx.rd.stale := rewound[pick_s];
     nx.rd.start := st.replay[pick_s].first;
     if st.replay[pick_s].first then
-      assert st.replay[pick_s].due > 0 "first replayed flit later than the bound of its nack";
       r := ptr_add(st.replay[pick_s].walk, WALK_AFTER_START ? POINTERS - 1 : 0);
       assert !isundefined(st.log[slot(r)].stream) "start packet read from a freed record";
       nx.rd.expect := st.log[slot(r)].seq;
     end;
+
+    -- Once an ack taken after the rewind is applied, no packet that it
+    -- covers starts to issue.
+    if st.replay[pick_s].head & st.replay[pick_s].covered then
+      tag := flit_tag(st.replay[pick_s].flit);
+      if !isundefined(tag.stream) then
+        assert !before(tag.seq, st.tracker[pick_s].acked)
+          "packet sent again after an ack that covers it";
+      end;
+    end;
+
     if !rewound[pick_s] & !ended[pick_s] then
-      nx.replay[pick_s].flit := flit_add(st.replay[pick_s].flit, 1);
-      nx.replay[pick_s].left := nx.replay[pick_s].left - 1;
+      nx.replay[pick_s].left := st.replay[pick_s].left - 1;
+      nx.replay[pick_s].head := false;
       nx.replay[pick_s].first := false;
-      undefine nx.replay[pick_s].due;
+      if nx.replay[pick_s].left = 0 then
+        undefine nx.replay[pick_s].flit;
+        undefine nx.replay[pick_s].seq;
+      else
+        nx.replay[pick_s].flit := flit_add(st.replay[pick_s].flit, 1);
+      end;
     end;
     nx.issue_rr := pick_s;
     nx.last_new := false;
@@ -1204,13 +1216,37 @@ begin
     nx.last_new := true;
   end;
 
-  -- a start flit that waits one more cycle spends its budget
+  -- The start request is issued in the cycle after the decode, the block's
+  -- cycle 3, so its flit enters the egress FIFO 8 cycles after the nack.
   for t : stream_t do
-    if st.replay[t].active & !rewound[t] & !ended[t] & !(pick = 1 & pick_s = t) then
-      if st.replay[t].walking then
-        if st.replay[t].first then
-          assert st.replay[t].due > 0 "first replayed flit later than the bound of its nack";
-          nx.replay[t].due := st.replay[t].due - 1;
+    if st.replay[t].active & st.replay[t].first & !ended[t] & !(pick = 1 & pick_s = t) then
+      error "first replayed flit later than 8 cycles after its nack";
+    end;
+  end;
+
+  -- --------------------------------------------------------------------------
+  -- Acknowledgement during a replay
+  -- --------------------------------------------------------------------------
+
+  -- An ack acts at the end of its decode cycle, the block's cycle 2. The
+  -- walk's next sequence moves past the packets that it covers, and a packet
+  -- in progress that it covers is dropped unless its first flit has been
+  -- issued by then. A rewind's own nack moves nothing, so the acknowledged
+  -- packets of the rewound epoch are still sent.
+  if advanced & st.ack.kind = ACK then
+    s := st.ack.stream;
+    if nx.replay[s].active then
+      nx.replay[s].covered := true;
+      if WALK_PASSES_ACKED & before(nx.replay[s].next, fu) then
+        nx.replay[s].next := fu;
+      end;
+      if KEPT_DROP & nx.replay[s].left > 0 then
+        if nx.replay[s].head & before(nx.replay[s].seq, fu) then
+          nx.replay[s].left := 0;
+          nx.replay[s].head := false;
+          nx.replay[s].first := false;
+          undefine nx.replay[s].flit;
+          undefine nx.replay[s].seq;
         end;
       end;
     end;
