@@ -2203,11 +2203,13 @@ direction. The pipeline model holds the block's tables cycle by cycle, with
 the retirement loop, the acknowledgement bypass, the record walker, the
 replay ends, the free pointers, the new-record queue and two payload banks
 with their write buffers. Their contents, sizes, results and what each leaves
-out are given in the document *cholet_rtb protocol model checking*. With the
-changes of sections 13.6, 13.7 and 13.9 (run record M2) the message model
-passes with 7,874,778 states, the pipeline model with 4,971,481 and its
-progress run with 765,706. A fourth run, in which one cycle takes a new
-packet and an ack message, fails on case C7 below.
+out are given in the document *cholet_rtb protocol model checking*. On the
+rules of section 13.10 the message model passes with 7,152,620 states, the
+pipeline model with 3,906,500, its progress run with 636,648 and its run in
+which one cycle takes a new packet and an ack message with 1,225,208. The
+pipeline model checks that a rewind lookup that finds nothing leaves every
+packet acknowledged, and that no packet starts to issue once an ack taken
+after its rewind and covering it has been applied.
 
 The models found the cases below. Each was decided as the table says, and the
 rule stands in the section named.
@@ -2231,19 +2233,25 @@ C5     with the log full the walker stands at     wrap bit on record pointers,
 C6     a stale replay end skips an idle           the free pointer reaching a
        stream's new packets once the log has      replay end clears it
        turned past it                             (section 2.6)
-C7     a rewind repeated after its lookup missed  open: the first replayed flit
-       a committing packet waits behind a nack    reaches the FIFO 13 cycles
-       or restart ack of another stream           after the nack in an RTL
-       registered two cycles after its nack       simulation, against 10
+C10    a rewind repeated after its lookup missed  the lookup also answers from
+       a committing packet waits behind a nack    the packet committing at the
+       or restart ack of another stream           table copy edge, and the
+       registered two cycles after its nack, so   rewind candidate's stream
+       its first flit reaches the FIFO 12 or 13   does not commit in its
+       cycles after the nack                      decision cycle, so no rewind
+                                                  is repeated (sections 2.3 to
+                                                  2.5)
 =====  =========================================  ==============================
 
-C1 changed the interface and the RTL. C4 to C6 were already the rules of the
-RTL, and the models show what breaks without them. The models also confirm
-the fixes of the design review: without the implicit epoch close the message
-model deadlocks (DR1), without the acknowledgement bypass the rewind picks an
-acknowledged epoch (DR8), and a walker that stops at the write pointer of the
-rewind loses a packet logged during the replay (DR4). Each counterexample
-becomes a bench case (document *cholet_rtb design review*).
+C1 and C10 changed the RTL, and C1 the interface as well. C4 to C6 were
+already the rules of the RTL, and the models show what breaks without them.
+The models also confirm the fixes of the design review: without the implicit
+epoch close the message model deadlocks (DR1), without the acknowledgement
+bypass the rewind picks an acknowledged epoch (DR8), and a walker that stops
+at the write pointer of the rewind loses a packet logged during the replay
+(DR4). Without the leave-out of section 2.5 an acknowledged packet is sent
+again after the ack that covers it. Each counterexample becomes a bench case
+(document *cholet_rtb design review*).
 
 11.4 Own scripts
 ----------------
@@ -2459,8 +2467,7 @@ F3      ``rtb_replay_scheduler.sv``        a replay also ends once its stream's 
 ======  =================================  ====================================  ==============================
 
 The run record of F3 gives the failing lines and the figures after the
-change. The pipeline model of the protocol models has not been run with the
-new end condition.
+change. The protocol models hold the new end condition (section 11.3).
 
 13.5 Gating above the leaves
 ----------------------------
@@ -2624,9 +2631,8 @@ before. The replay scheduler is unchanged. The tag pipeline loses its 15
 generation flip-flops, and the FIFO write enable loses the generation
 multiplexer and compare. The bench, coverage and mutant groups pass on the
 change, and synthesis, timing, gate-level simulation and equivalence have
-not been run on it. The pipeline model of the
-protocol models still drops at egress the flit of a stream rewound in its
-issue cycle and has not been run with the change.
+not been run on it. The pipeline model of the protocol models holds the
+change (section 11.3).
 
 13.7 Payload bank write buffer
 ------------------------------
@@ -2836,6 +2842,6 @@ four-state reset script           passes
 
 The two mutant survivors are those of section 13.5, ``write_arrive`` stuck at
 1 in the egress FIFO's write branch enable and ``branch_terms`` stuck at 1 in
-bank 6. Not yet run on the change: synthesis, timing, gate-level simulation,
-equivalence and the protocol models. The pipeline model still repeats a
-lookup that misses a committing packet.
+bank 6. The protocol models hold the change and pass (section 11.3). Not yet
+run on the change: synthesis, timing, gate-level simulation and
+equivalence.
