@@ -377,10 +377,11 @@ receiver discards a fragment.
 
 Already acknowledged packets of the rewound epoch are sent again, and the
 receiver discards a packet whose sequence is below the one it expects. An
-ack or nack that advances the acknowledged sequence during the replay
-leaves out each packet that it covers, unless that packet's first flit is
-read from the payload log within 2 core cycles after the message is taken.
-A replay that this leaves without any packet sends nothing.
+ack that advances the acknowledged sequence during the replay leaves out
+each packet that it covers, unless that packet's first flit is read from the
+payload log within 2 core cycles after the ack is taken. A replay that this
+leaves without any packet sends nothing. A nack during the replay rewinds
+the stream again, as above.
 
 A replay ends once it has sent the stream's newest logged packet, or once
 every packet of the stream is acknowledged, whichever comes first. A replay
