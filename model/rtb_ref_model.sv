@@ -19,6 +19,11 @@ package rtb_ref_model_pkg;
   localparam int FIFO_LATENCY      = 4;
   localparam int INGRESS_SLACK     = 3;
   localparam int REPLAY_LATENCY    = 10;
+  localparam int ACK_READ_WINDOW   = 2;
+  localparam int READ_TO_FIFO      = 5;
+
+  // 16 FIFO entries and the egress output register
+  localparam int FIFO_CAPACITY     = 17;
 
   localparam int OP_PUT          = 0;
   localparam int OP_GET          = 1;
@@ -160,6 +165,8 @@ package rtb_ref_model_pkg;
     longint sent_at_event;
     real    matched_ns;
     bit     optional;
+    bit     cancellable;    // later acknowledgement covered every packet
+    longint cancel_sent;
   endclass
 
   localparam int CAUSE_NACK = 0;
@@ -228,6 +235,12 @@ package rtb_ref_model_pkg;
     longint    replay_reached;
     real       full_ack_ns;
 
+    // advances by ack or nack, and rewinds
+    real       advance_ns[$];
+    longint    advance_value[$];
+    real       rewind_ns[$];
+    real       rewind_end_ns[$];
+
     // current epoch
     int        epoch;
     longint    epoch_first;
@@ -291,6 +304,10 @@ package rtb_ref_model_pkg;
       replay_goal        = -1;
       replay_reached     = -1;
       full_ack_ns        = -1;
+      advance_ns.delete();
+      advance_value.delete();
+      rewind_ns.delete();
+      rewind_end_ns.delete();
       epoch              = 0;
       epoch_first        = 0;
       epoch_count        = 0;
@@ -360,6 +377,25 @@ package rtb_ref_model_pkg;
         count++;
       end
       return count;
+    endfunction
+
+    function void note_advance(real ns);
+      advance_ns.push_back(ns);
+      advance_value.push_back(acked);
+      if (advance_ns.size() > 64) begin
+        void'(advance_ns.pop_front());
+        void'(advance_value.pop_front());
+      end
+    endfunction
+
+    // a rewind taken from ns to end_ns
+    function void note_rewind(real ns, real end_ns);
+      rewind_ns.push_back(ns);
+      rewind_end_ns.push_back(end_ns);
+      if (rewind_ns.size() > 64) begin
+        void'(rewind_ns.pop_front());
+        void'(rewind_end_ns.pop_front());
+      end
     endfunction
 
     function void timer_restart(real ns);
@@ -452,6 +488,7 @@ package rtb_ref_model_pkg;
     real       link_period_ns;
     real       last_flit_ns;
     int        port_run;
+    real       take_ns[$];
     real       link_ready_since_ns;
 
     // figures and coverage
@@ -460,6 +497,7 @@ package rtb_ref_model_pkg;
     int        latency_samples;
     int        rewinds_seen;
     int        timeout_rewinds;
+    int        covered_starts;
     int        combined_packets;
     int        combined_elements;
     int        epoch_implicit_closes;
@@ -486,6 +524,7 @@ package rtb_ref_model_pkg;
       latency_samples     = 0;
       rewinds_seen        = 0;
       timeout_rewinds     = 0;
+      covered_starts      = 0;
       combined_packets    = 0;
       combined_elements   = 0;
       epoch_implicit_closes = 0;
@@ -578,6 +617,8 @@ package rtb_ref_model_pkg;
         rewind.sent_at_event = st.max_sent;
         rewind.optional      = !st.restart_seen;
         st.rewinds.push_back(rewind);
+        // the release rewinds wait their turn, one stream a cycle
+        st.note_rewind(ns, ns + 300 * core_period_ns);
       end
     endfunction
 
@@ -944,6 +985,8 @@ package rtb_ref_model_pkg;
       int     kind;
       int     stream;
       longint sequence_number;
+      longint first_unacked;
+      longint acked_before;
       kind   = int'(message[63:62]);
       stream = int'(message[52:48]);
       if (kind == ACK_RESERVED || stream >= streams) begin
@@ -960,6 +1003,7 @@ package rtb_ref_model_pkg;
         end
         st.waiting_restart = 0;
         st.advance(0, $realtime);
+        st.note_rewind($realtime, $realtime);
         return;
       end
       if (st.waiting_restart) begin
@@ -977,13 +1021,24 @@ package rtb_ref_model_pkg;
         bench_fail($sformatf("bench sent ack %0d to stream %0d that may or may not be assigned", sequence_number, stream));
         return;
       end
-      if (kind == ACK_ACK) begin
-        st.advance(sequence_number, $realtime);
-      end else begin
+      first_unacked = sequence_number > st.acked + 1 ? sequence_number : st.acked + 1;
+      acked_before  = st.acked;
+      st.advance(kind == ACK_ACK ? sequence_number : sequence_number - 1, $realtime);
+      if (st.acked > acked_before) begin
+        st.note_advance($realtime);
+        cancel_rewinds(st);
+      end
+      if (kind == ACK_NACK) begin
         rtb_pending_rewind rewind;
-        longint first_unacked;
-        first_unacked = sequence_number > st.acked + 1 ? sequence_number : st.acked + 1;
-        st.advance(sequence_number - 1, $realtime);
+        st.note_rewind($realtime, $realtime);
+
+        // the new rewind takes over a replay left with nothing to send
+        for (int i = st.rewinds.size() - 1; i >= 0; i--)
+          if (st.rewinds[i].cancellable) begin
+            st.rewinds[i].matched_ns = $realtime;
+            st.recent.push_back(st.rewinds[i]);
+            st.rewinds.delete(i);
+          end
         rewind               = new();
         rewind.cause         = CAUSE_NACK;
         rewind.accept_ns     = $realtime;
@@ -999,6 +1054,28 @@ package rtb_ref_model_pkg;
       if (st.acked >= st.max_sent && st.ops.size() == 0 && st.full_ack_ns < 0)
         st.full_ack_ns = $realtime;
       st.prune();
+    endfunction
+
+    // An ack or nack that covers every packet sent before the replay's first
+    // flit is read leaves the replay with nothing to send. With the FIFO
+    // free the first flit is read within the replay latency less the read
+    // pipeline, so only a message within ACK_READ_WINDOW cycles of the nack
+    // can do that. The FIFO counts as free when eg_ready was high from 40
+    // cycles before the nack.
+    function void cancel_rewinds(rtb_stream_state st);
+      if (st.acked < st.max_sent)
+        return;
+      foreach (st.rewinds[i]) begin
+        rtb_pending_rewind rewind;
+        rewind = st.rewinds[i];
+        if (rewind.cause != CAUSE_NACK || rewind.cancellable || rewind.accept_ns >= $realtime)
+          continue;
+        if ($realtime - rewind.accept_ns < (ACK_READ_WINDOW + 0.5) * core_period_ns
+            || link_ready_since_ns >= rewind.accept_ns - 40 * core_period_ns) begin
+          rewind.cancellable = 1;
+          rewind.cancel_sent = st.max_sent;
+        end
+      end
     endfunction
 
     // ========================================================================
@@ -1021,6 +1098,9 @@ package rtb_ref_model_pkg;
       else
         port_run = 0;
       last_flit_ns = ns;
+      take_ns.push_back(ns);
+      if (take_ns.size() > 2 * FIFO_CAPACITY)
+        void'(take_ns.pop_front());
 
       if (stream >= streams) begin
         bench_fail($sformatf("flit of stream %0d, STREAMS is %0d", stream, streams));
@@ -1145,11 +1225,13 @@ package rtb_ref_model_pkg;
           bench_fail($sformatf("stream %0d new packet %0d after packet %0d (highest sent %0d)", st.number, sequence_number,
                                st.last_sequence, st.max_sent));
         foreach (st.rewinds[i])
-          if (st.rewinds[i].cause == CAUSE_NACK && !st.rewinds[i].optional && latency_valid
+          if (st.rewinds[i].cause == CAUSE_NACK && !st.rewinds[i].optional && !st.rewinds[i].cancellable && latency_valid
               && ns > st.rewinds[i].accept_ns + 40 * core_period_ns)
             bench_fail($sformatf("stream %0d sends new packet %0d while a nack waits for its replay", st.number, sequence_number));
       end else begin
         bit continuation;
+        if (!restart)
+          check_covered_replay(st, sequence_number, ns, appear_ns);
         // Once every packet is acknowledged the replay issues no further packet.
         // The flit's FIFO write is bounded below by its time at the port less
         // the FIFO latency and the flits that left just before it.
@@ -1260,10 +1342,14 @@ package rtb_ref_model_pkg;
       for (int i = 0; i < st.rewinds.size(); i++) begin
         rtb_pending_rewind rewind;
         rewind = st.rewinds[i];
-        if (!rewind_target_ok(st, sequence_number, data, rewind_low(st, rewind), rewind_high(st, rewind)))
+        if (!rewind_target_ok(st, sequence_number, data, rewind_low(st, rewind), rewind_high(st, rewind))
+            && !covered_start_ok(st, rewind, sequence_number))
           continue;
+        // a packet logged after the acknowledgement that emptied the replay
+        // is no measure of the nack's latency
         if (rewind.cause == CAUSE_NACK && !rewind.optional && !continuation && latency_valid
-            && link_ready_since_ns < rewind.accept_ns - 40 * core_period_ns) begin
+            && link_ready_since_ns < rewind.accept_ns - 40 * core_period_ns
+            && !(rewind.cancellable && sequence_number > rewind.cancel_sent)) begin
           int latency;
           latency = int'($ceil((appear_ns - rewind.accept_ns) / core_period_ns - 0.001)) - FIFO_LATENCY;
           latency_samples++;
@@ -1296,6 +1382,80 @@ package rtb_ref_model_pkg;
           if (rewind_target_ok(st, sequence_number, data, rewind_low(st, st.recent[i]), rewind_high(st, st.recent[i])))
             return 1;
       return 0;
+    endfunction
+
+    // An ack or nack taken after the rewind can cover the first packets of its
+    // epoch, and the replay then starts past them.
+    function bit covered_start_ok(rtb_stream_state st, rtb_pending_rewind rewind, longint sequence_number);
+      return rewind.cause == CAUSE_NACK && st.acked > rewind.acked_low && sequence_number <= st.acked + 1
+             && sequence_number >= st.epoch_start(rewind.first_unacked);
+    endfunction
+
+    // Least core cycles from since_ns to the FIFO write of the flit taken
+    // last. A flit behind FIFO_CAPACITY others that were taken after a time
+    // cannot have been in the FIFO then. With eg_ready high since before
+    // since_ns and both clocks alike, a flit waits in the FIFO no longer than
+    // the flits that left just before it.
+    function int fifo_write_after(real since_ns, real appear_ns);
+      int after;
+      after = -1000;
+      if (take_ns.size() > FIFO_CAPACITY)
+        after = int'($ceil((take_ns[take_ns.size() - 1 - FIFO_CAPACITY] - since_ns) / core_period_ns - 0.001));
+      if (replay_end_valid && link_ready_since_ns < since_ns) begin
+        int waited;
+        waited = int'($ceil((appear_ns - since_ns) / core_period_ns - 0.001)) - FIFO_LATENCY
+                 - (port_run < FIFO_CAPACITY - 1 ? port_run : FIFO_CAPACITY - 1);
+        if (waited > after)
+          after = waited;
+      end
+      return after;
+    endfunction
+
+    // An ack or nack taken during a replay leaves out every packet that it
+    // covers, unless the packet's first flit was read from the log within
+    // ACK_READ_WINDOW cycles of the message, READ_TO_FIFO cycles ahead of its
+    // FIFO write. A message counts from the latest rewind before it, and only
+    // until the stream's timer, restarted by the message, could have rewound
+    // the stream again.
+    function void check_covered_replay(rtb_stream_state st, longint sequence_number, real ns, real appear_ns);
+      foreach (st.advance_ns[i]) begin
+        int after;
+        bit rewound;
+        if (st.advance_value[i] < sequence_number)
+          continue;
+        rewound = 0;
+        foreach (st.rewind_ns[j])
+          if (st.rewind_ns[j] <= ns && st.rewind_end_ns[j] >= st.advance_ns[i])
+            rewound = 1;
+        if (rewound || !timer_quiet(st, st.advance_ns[i] - 64 * core_period_ns, ns))
+          continue;
+        after = fifo_write_after(st.advance_ns[i], appear_ns);
+        covered_starts++;
+        if (after > ACK_READ_WINDOW + READ_TO_FIFO)
+          bench_fail($sformatf("stream %0d replay sends packet %0d, which the acknowledgement of %0d taken at %0.3f ns covers: its first flit reaches the FIFO %0d or more core cycles after that, limit %0d",
+                               st.number, sequence_number, st.advance_value[i], st.advance_ns[i], after,
+                               ACK_READ_WINDOW + READ_TO_FIFO));
+        return;
+      end
+    endfunction
+
+    // The stream's timer cannot have expired from from_ns to to_ns. A timeout
+    // waits its turn to rewind, so from_ns lies well before the message.
+    function bit timer_quiet(rtb_stream_state st, real from_ns, real to_ns);
+      real last;
+      last = -1.0;
+      foreach (st.restart_ns[i])
+        if (st.restart_ns[i] <= from_ns)
+          last = st.restart_ns[i];
+      if (last < 0)
+        return 0;
+      foreach (st.restart_ns[i])
+        if (st.restart_ns[i] > from_ns && st.restart_ns[i] <= to_ns) begin
+          if (st.restart_ns[i] - last >= timeout_bound(last) * core_period_ns)
+            return 0;
+          last = st.restart_ns[i];
+        end
+      return to_ns - last < timeout_bound(last) * core_period_ns;
     endfunction
 
     function longint rewind_low(rtb_stream_state st, rtb_pending_rewind rewind);
@@ -1677,10 +1837,10 @@ package rtb_ref_model_pkg;
               st.rewinds.delete(i);
               break;
             end
-          end else if (rewind.optional && ns > rewind.accept_ns + 300 * core_period_ns) begin
+          end else if ((rewind.optional || rewind.cancellable) && ns > rewind.accept_ns + 300 * core_period_ns) begin
             st.rewinds.delete(i);
             break;
-          end else if (!rewind.optional && latency_valid && link_ready_since_ns < rewind.accept_ns
+          end else if (!rewind.optional && !rewind.cancellable && latency_valid && link_ready_since_ns < rewind.accept_ns
                        && ns > rewind.accept_ns + 60 * core_period_ns) begin
             bench_fail($sformatf("stream %0d nack of packet %0d produced no replay", s, rewind.first_unacked));
             st.rewinds.delete();
@@ -1709,7 +1869,7 @@ package rtb_ref_model_pkg;
         if (st.replay_reached < st.replay_goal)
           return $sformatf("stream %0d replay stopped at packet %0d, newest packet %0d", s, st.replay_reached, st.replay_goal);
         foreach (st.rewinds[i])
-          if (st.rewinds[i].cause == CAUSE_NACK && !st.rewinds[i].optional)
+          if (st.rewinds[i].cause == CAUSE_NACK && !st.rewinds[i].optional && !st.rewinds[i].cancellable)
             return $sformatf("stream %0d has a nack with no replay", s);
       end
       if (errors.size() > 0)

@@ -768,6 +768,8 @@ module cholet_rtb_tb;
     $display("run %s: %0d rewinds (%0d by timeout), %0d fence and %0d implicit epoch closes, %0d completions, %0d reads",
              test_name, model.rewinds_seen, model.timeout_rewinds, model.epoch_fence_closes, model.epoch_implicit_closes,
              completions, model.reads_seen);
+    $display("run %s: %0d replayed start flits of packets that an ack or nack during the replay covers", test_name,
+             model.covered_starts);
     $display("run %s: receiver %0d executed, %0d duplicates, %0d corrupted, %0d nacks, %0d acks lost",
              test_name, link.packets_executed, link.duplicates, link.corrupted, link.nacks_sent, link.acks_lost);
     if (failure_count == 0)
@@ -2743,10 +2745,11 @@ module cholet_rtb_tb;
   // ==========================================================================
 
   // Stream 1's replay of one epoch is acknowledged in full as its first flit
-  // reaches the port. The model fails any packet that the replay starts more
-  // than 10 cycles after that. A packet logged 11 cycles after the ack must be
-  // a first sending. One logged sooner can come before the replay's end, and
-  // must then follow the replay's last packet whole.
+  // reaches the port. The model fails any packet of it whose first flit
+  // reaches the FIFO more than 7 cycles after the ack. A packet logged 11
+  // cycles after the ack must be a first sending. One logged sooner can come
+  // before the replay's end, and must then follow the replay's last packet
+  // whole.
   task automatic replay_ended_by_ack(int packets, int later_cycles);
     int     stream;
     longint first;
@@ -2789,14 +2792,13 @@ module cholet_rtb_tb;
   // Stream 3 sends four 8-beat packets, the first fenced, and none is
   // acknowledged. A nack of the first is taken at core edge c, an ack of the
   // last at c + ack_offset, and a 1-beat put of the stream is accepted at
-  // c + put_offset. A put accepted with the ack or later is not logged when
-  // the ack applies, so the ack ends the replay, and no acknowledged packet
-  // may be sent again whose first flit reaches the FIFO more than the
-  // replay latency after the ack. At the offsets of 14 the replay is
-  // reading packet 2 when the ack applies, so it sends packets 1 and 2
-  // alone. An earlier put can be logged first and keep the replay going.
-  // Either way the replayed packets follow in sequence without a gap, and
-  // the new packet leaves once, after the replay's last one.
+  // c + put_offset. The ack leaves out every packet whose first flit is read
+  // 3 or more cycles after it, so none may reach the FIFO more than 7 cycles
+  // after the ack, whether the put keeps the replay going or not. At the
+  // offsets of 14 the replay is reading packet 2 when the ack applies, so it
+  // sends packets 1 and 2 alone. The replayed packets follow in sequence
+  // without a gap, and the new packet leaves once, after the replay's last
+  // one.
   task automatic ack_end_beside_commit(int ack_offset, int put_offset);
     int         stream;
     longint     first;
@@ -2860,15 +2862,17 @@ module cholet_rtb_tb;
         continue;
       replayed++;
       if (sequence_number != expected)
-        bench_fail($sformatf("%s: the replay sends acknowledged packet %0d after packet %0d, so it went on past the ack that ended it",
+        bench_fail($sformatf("%s: the replay sends acknowledged packet %0d after packet %0d, so it went on past the ack that covers it",
                              what, sequence_number, expected - 1));
       expected = sequence_number + 1;
-      if (put_offset >= ack_offset && watched_appear_ns[i] > ack_ns) begin
+      // The link takes a flit every cycle and only this stream sends, so no
+      // flit waits in the FIFO.
+      if (watched_appear_ns[i] > ack_ns) begin
         int late;
         late = int'($ceil((watched_appear_ns[i] - ack_ns) / core_period_ns - 0.001)) - FIFO_LATENCY;
-        if (late > REPLAY_LATENCY)
+        if (late > ACK_READ_WINDOW + READ_TO_FIFO)
           bench_fail($sformatf("%s: acknowledged packet %0d sent again, its first flit %0d core cycles after the ack, limit %0d",
-                               what, sequence_number, late, REPLAY_LATENCY));
+                               what, sequence_number, late, ACK_READ_WINDOW + READ_TO_FIFO));
       end
     end
     if (later_count != 1)
