@@ -3161,18 +3161,23 @@ module cholet_rtb_tb;
     link.release_hold(other, $realtime);
   endtask
 
-  // Cases of +test=nack: a rewind repeated beside a message of another stream
+  // Cases of +test=nack: a rewind repeated beside a message of another stream.
+  // A nack taken one cycle after the put can rewind before the put's packet
+  // is logged and then find nothing to send, so only one of the two delays
+  // must replay that packet.
   task automatic repeat_beside_message_cases();
     int streams[3][2] = '{'{2, 5}, '{5, 0}, '{7, 3}};
     int measured;
     measured = latency_measured;
     for (int delay = 1; delay <= 2; delay++)
       repeat_beside_nack(delay);
+    require(latency_measured > measured, "a replay of the packet of a put beside a nack");
+    measured = latency_measured;
     foreach (streams[i])
       for (int restart = 0; restart < 2; restart++)
         for (int delay = 1; delay <= 4; delay++)
           repeat_beside_message(streams[i][0], streams[i][1], restart[0], delay);
-    require(latency_measured >= measured + 26, "a replay of the packet that commits beside each first nack");
+    require(latency_measured >= measured + 24, "a replay of the packet that commits beside each first nack");
     drain(5000);
   endtask
 
