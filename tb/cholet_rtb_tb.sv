@@ -2080,6 +2080,7 @@ module cholet_rtb_tb;
     idle_wake_nack();
     second_nack_latency();
     repeat_beside_message_cases();
+    full_fifo_cases();
     finish_run();
   endtask
 
@@ -3161,6 +3162,93 @@ module cholet_rtb_tb;
     link.release_hold(other, $realtime);
   endtask
 
+  // Stream 3 has four 1-flit packets sent and none acknowledged. With
+  // eg_ready held low, 48 flits of other streams fill the egress FIFO, and a
+  // nack of the second packet is taken at core edge c. An ack of the fourth
+  // is taken at c + ack_offset, and eg_ready rises rise_offset cycles after
+  // it. The FIFO has no space from before the nack until then, so the
+  // replay's first flit cannot be read within 2 cycles of the ack, and the
+  // ack leaves the replay with nothing to send. A put of the stream accepted
+  // 4 cycles after the ack must leave once and in order.
+  task automatic nack_behind_full_fifo(int ack_offset, int rise_offset);
+    int     stream;
+    longint first;
+    longint later;
+    longint held_flits;
+    real    nack_ns;
+    real    ack_ns;
+    int     later_count;
+    string  what;
+    string  order;
+    stream = 3;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    later = first + 4;
+    for (int i = 0; i < 4; i++)
+      push(request(OP_PUT, stream, 1, i == 0));
+    wait_engine_idle();
+    wait_sent(stream, first + 3);
+    wait_core(40);
+
+    // egress full of other streams' flits
+    eg_hold = 1;
+    wait_core(4);
+    held_flits = egress_flits;
+    for (int i = 0; i < 6; i++)
+      push(request(OP_PUT, 4 + i % 3, 8));
+    wait_engine_idle();
+    wait_core(40);
+
+    // nack at edge c, the ack, the put, then eg_ready
+    @(posedge core_clk);
+    nack_ns = $realtime + 3 * core_period_ns;
+    ack_ns  = nack_ns + ack_offset * core_period_ns;
+    watch_stream(stream);
+    link.send_at(ack_message(ACK_NACK, stream, int'(first + 1)), nack_ns);
+    link.send_at(ack_message(ACK_ACK, stream, int'(first + 3)), ack_ns);
+    accept_at(request(OP_PUT, stream, 1), ack_ns + 4 * core_period_ns);
+    while ($realtime < ack_ns + rise_offset * core_period_ns)
+      @(posedge core_clk);
+    what = $sformatf("stream %0d nack at c, ack at c + %0d, eg_ready high at c + %0d", stream, ack_offset,
+                     ack_offset + rise_offset);
+    require(egress_flits == held_flits, {what, ", with no flit taken while eg_ready is low"});
+    eg_hold = 0;
+    wait_engine_idle();
+    wait_sent(stream, later, 400);
+    wait_core(60);
+    watched_stream = -1;
+    require(same_edge(watched_taken_ns(ACK_NACK), nack_ns) && same_edge(watched_taken_ns(ACK_ACK), ack_ns),
+            {what, ", at their edges"});
+
+    // start flits after the nack
+    order       = "";
+    later_count = 0;
+    foreach (watched_sequence[i]) begin
+      longint sequence_number;
+      sequence_number = first + longint'($signed(16'(watched_sequence[i] - 16'(first))));
+      order = {order, $sformatf(" %0d", sequence_number)};
+      if (sequence_number == later)
+        later_count++;
+      else
+        bench_fail($sformatf("%s: packet %0d sent again, which the ack covered %0d cycles before egress had space", what,
+                             sequence_number, rise_offset));
+    end
+    if (later_count != 1)
+      bench_fail($sformatf("%s: packet %0d sent %0d times (start flits%s)", what, later, later_count, order));
+    $display("%s: start flits%s", what, order);
+    link.release_hold(stream, $realtime);
+    drain(5000);
+  endtask
+
+  // Cases of +test=nack: a replay that an ack empties while the FIFO is full
+  task automatic full_fifo_cases();
+    int ack_offsets[5] = '{1, 2, 3, 5, 8};
+    foreach (ack_offsets[i])
+      for (int rise_offset = 10; rise_offset <= 30; rise_offset += 20)
+        nack_behind_full_fifo(ack_offsets[i], rise_offset);
+  endtask
+
   // Cases of +test=nack: a rewind repeated beside a message of another stream.
   // A nack taken one cycle after the put can rewind before the put's packet
   // is logged and then find nothing to send, so only one of the two delays
@@ -3273,6 +3361,7 @@ module cholet_rtb_tb;
       "rewind_miss":      rewind_miss_cases();
       "link_end":         link_reset_end_cases();
       "restart_end":      restart_rewind_cases();
+      "full_fifo":        full_fifo_cases();
       default:            rewind_full_log();
     endcase
     finish_run();
@@ -4020,7 +4109,7 @@ module cholet_rtb_tb;
       "registers":    run_registers();
       "timeout":      run_timeout();
       "stress":       run_stress();
-      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "link_end", "restart_end":
+      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "link_end", "restart_end", "full_fifo":
                       run_replay_case();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
