@@ -2093,7 +2093,13 @@ run                     covers
                         stream 2 at sequence q - 1 (q its acknowledged
                         sequence) at t + 1 and a nack of stream 5's one
                         outstanding packet at t + 3, and the same at t + 2
-                        and t + 4, every nack within the replay latency
+                        and t + 4, every replay within the replay latency,
+                        then a nack of stream 3 at edge c while 48 flits
+                        of other streams hold the egress FIFO full, an ack
+                        of all its packets at c + 1 to c + 8 and
+                        ``eg_ready`` rising 10 or 30 cycles after the ack,
+                        with no replay and the stream's next packet sent
+                        once
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
                         record log after a replay, replay ends beside other
@@ -2147,19 +2153,34 @@ back, with every flit's ``eg_replay`` checked from then on),
 cases of section 13.9 run alone as ``+test=ack_end`` (from
 ``+test=long_replay``, with the replays ended by an ack), ``+test=rewind_miss``
 (``+test=nack``), ``+test=link_end`` (``+test=link_reset``) and
-``+test=restart_end`` (``+test=core_reset``). The sign-off command takes at
+``+test=restart_end`` (``+test=core_reset``), and the full FIFO cases of
+``+test=nack`` run alone as ``+test=full_fifo``. The sign-off command takes at
 most 12 runs, so they are not registered on their own.
 
+An ack or nack taken during a replay leaves out each packet that it covers,
+unless the packet's first flit is read within 2 core cycles of the message
+(interface document, section 5.3). The read comes 5 cycles ahead of the FIFO
+write (section 2.8), so the reference model fails a replayed packet whose
+first flit reaches the FIFO 8 or more cycles after a message that covers it.
+It bounds the FIFO write from the port in two ways. A flit taken after 17
+others (16 FIFO entries and the output register) that were taken after a
+time cannot have been in the FIFO at that time, and with ``eg_ready`` high
+since before the message a flit waits in the FIFO no longer than the flits
+that left just before it. A message counts from the stream's latest rewind,
+which for a link reset is up to 300 cycles after the release, and only while
+the stream's timer cannot have expired. A nack may then have no replay when a
+later ack or nack covers every packet sent, within 2 cycles of the nack or
+while the FIFO may be full, and its replay may start past the packets that
+such a message covers. The replay latency still applies to every replay that
+sends a packet that was sent before.
+
 The replays ended by an ack take their nack, ack and put at set core edges,
-and the bench checks each edge. A put taken with the ack or later is not
-logged when the ack applies, so the ack ends the replay (interface document,
-section 5.3). No acknowledged packet may then be sent again whose first flit
-reaches the FIFO more than the replay latency after the ack was taken, and
-with the ack and the put at c + 14 the replay, which is reading its second
-packet, sends its first two packets alone. An earlier put can be logged first
-and keep the replay going. At every offset the replayed packets follow in
-sequence without a gap, and the new packet leaves once, after the replay's
-last one.
+and the bench checks each edge. No acknowledged packet may be sent again
+whose first flit reaches the FIFO more than 7 cycles after the ack was
+taken, and with the ack and the put at c + 14 the replay, which is reading
+its second packet, sends its first two packets alone. At every offset the
+replayed packets follow in sequence without a gap, and the new packet
+leaves once, after the replay's last one.
 
 The bench figures are given below, from ``signoff run --only
 lock,design,bench`` on the RTL of commit 361088d at STREAMS = 8, where all 12
@@ -2177,9 +2198,8 @@ replay_latency_cycles, worst        <= 10        9
 The throughput phases came in after these runs, and their figures are given
 in run record F4. A run that stops at a failure still prints its worst
 replay latency. The bench measures the replay latency at the port, rounds it
-up to whole core cycles and takes off the FIFO latency, so its figure is one
-cycle above the stage count of section 2.9, because it includes the phase
-between the two clocks.
+up to whole core cycles and takes off the FIFO latency. On the RTL of commit
+8aeccad its figure equals the stage count of section 2.9.
 
 On the RTL of commit 707be65 three runs fail. ``+test=nack`` gives 12 cycles
 to the FIFO input for the nack of stream 2 at t + 1 (section 2.5, run record
@@ -2187,6 +2207,13 @@ F7). ``+test=long_replay`` sends the last packet again after the ack at
 c + 14 (start flits 1, 2, 4, then the new packet 5). ``+test=workload`` gives
 89.450 for ``small_long`` and 90.075 for ``small_mixed``, so
 ``throughput_pct`` reads 89.450. The other nine runs pass.
+
+On the RTL of commit 8aeccad the bench described here fails two runs.
+``+test=nack`` stops at its first full FIFO case, in which the replay sends
+its start packet once ``eg_ready`` rises, 12 cycles after the ack that
+covered it (section 2.5 keeps the start packet). ``+test=workload`` gives the
+same throughput figures as above. The other ten runs pass, and the worst
+replay latency is 8 cycles.
 
 The bench's receiver returns the restart tag of each restart packet
 (section 2.10) in its restart ack, and ``+test=core_reset`` holds model
