@@ -1414,9 +1414,9 @@ package rtb_ref_model_pkg;
     // An ack or nack taken during a replay leaves out every packet that it
     // covers, unless the packet's first flit was read from the log within
     // ACK_READ_WINDOW cycles of the message, READ_TO_FIFO cycles ahead of its
-    // FIFO write. A message counts from the latest rewind before it, and only
-    // until the stream's timer, restarted by the message, could have rewound
-    // the stream again.
+    // FIFO write. A message is passed over when a rewind may have been taken
+    // at or after it, and when the stream's timer may have expired from 64
+    // cycles before it, because a rewind resends its acknowledged packets.
     function void check_covered_replay(rtb_stream_state st, longint sequence_number, real ns, real appear_ns);
       foreach (st.advance_ns[i]) begin
         int after;
