@@ -216,8 +216,11 @@ module rtb_combiner
   // A closed slot's packet waits here for its commit, so the slot can open again
   // in the same cycle. Two entries, oldest first. A push needs a free entry at
   // the start of the cycle, which keeps the commit decision out of the slot
-  // gate enables.
+  // gate enables. The push takes the packet's flit from the write pointer, so
+  // flits stay in commit order. An entry pushed while a head flit waits is
+  // behind that request and commits after it.
   logic [1:0]         closed_valid;
+  logic [1:0]         closed_behind;
   logic               closed_read;
   logic               closed_write;
   logic               closed_empty;
@@ -228,13 +231,15 @@ module rtb_combiner
   logic [11:0]        closed_destination [2];
   logic [1:0]         closed_elements    [2];
   logic [191:0]       closed_payload     [2];
+  logic [FLIT_BITS-1:0] closed_flit      [2];
 
   assign closed_empty = closed_valid == 2'b00;
   assign closed_full  = closed_valid == 2'b11;
 
-  // Oldest entry and the other one
+  // Oldest entry
   logic [STREAMS-1:0] oldest_select;
-  logic [STREAMS-1:0] newest_select;
+  logic               oldest_ahead;
+  logic [FLIT_BITS-1:0] oldest_flit;
   logic [4:0]         oldest_stream;
   logic               oldest_fence;
   logic [11:0]        oldest_destination;
@@ -242,17 +247,13 @@ module rtb_combiner
   logic [191:0]       oldest_payload;
 
   assign oldest_select      = closed_select[closed_read];
-  assign newest_select      = closed_select[!closed_read];
+  assign oldest_ahead       = closed_valid[closed_read] && !closed_behind[closed_read];
+  assign oldest_flit        = closed_flit[closed_read];
   assign oldest_stream      = closed_stream[closed_read];
   assign oldest_fence       = closed_fence[closed_read];
   assign oldest_destination = closed_destination[closed_read];
   assign oldest_elements    = closed_elements[closed_read];
   assign oldest_payload     = closed_payload[closed_read];
-
-  // A closed packet of the stage's stream behind the oldest one
-  logic own_in_newest;
-
-  assign own_in_newest = closed_full && ((newest_select & stage_select) != '0);
 
   // Push source: the stage's stream, else the picked slot
   logic [STREAMS-1:0] push_select;
@@ -262,9 +263,13 @@ module rtb_combiner
   logic [1:0]         push_elements;
   logic [191:0]       push_payload;
   logic               push_try;
+  logic               pick_allowed;
 
-  assign push_select = stage_handoff ? stage_select : pick_select;
-  assign push_try    = (stage_handoff || pick_any) && !closed_full;
+  // No flit is taken between the beats of a request, so a due slot is pushed
+  // only while no request is in assembly or its last beat has been taken
+  assign pick_allowed = !request_active || head_pending;
+  assign push_select  = stage_handoff ? stage_select : pick_select;
+  assign push_try     = (stage_handoff || (pick_any && pick_allowed)) && !closed_full;
 
   always_comb begin
     push_stream      = '0;
@@ -292,6 +297,7 @@ module rtb_combiner
     logic [11:0]        destination_q;
     logic [1:0]         elements_q;
     logic [191:0]       payload_q;
+    logic [FLIT_BITS-1:0] flit_q;
 
     rtb_clock_gate u_entry_gate (
       .clk       (branch_clk),
@@ -312,6 +318,7 @@ module rtb_combiner
       destination_q <= push_destination;
       elements_q    <= push_elements;
       payload_q     <= push_payload;
+      flit_q        <= write_pointer;
     end
 
     assign closed_select[k]      = select_q;
@@ -320,7 +327,12 @@ module rtb_combiner
     assign closed_destination[k] = destination_q;
     assign closed_elements[k]    = elements_q;
     assign closed_payload[k]     = payload_q;
+    assign closed_flit[k]        = flit_q;
   end
+
+  logic body_beat;
+
+  assign body_beat = stage_valid && !stage_first;
 
   // ==========================================================================
   // Commit and write selection
@@ -351,17 +363,22 @@ module rtb_combiner
   logic [63:0]          header;
   logic [255:64]        payload;
 
-  // A handed-over slot commits straight from the slot only while no closed
-  // packet waits, so that it never passes an older packet of its stream
+  // Closed packets ahead of the request commit before its head flit, in a
+  // cycle without a body beat. A handed-over slot commits straight from the
+  // slot only while no closed packet waits, so that it never passes an older
+  // packet of its stream.
   always_comb begin
     kind        = COMMIT_CLOSED;
     commit_want = 1'b0;
     stream      = oldest_stream;
-    flit        = write_pointer;
+    flit        = oldest_flit;
     if (restart_active) begin
       kind        = COMMIT_RESTART;
       commit_want = restart_tag_ready;
       stream      = restart_stream;
+      flit        = write_pointer;
+    end else if (oldest_ahead) begin
+      commit_want = !body_beat;
     end else if (head_pending) begin
       kind        = COMMIT_HEAD;
       commit_want = 1'b1;
@@ -371,8 +388,7 @@ module rtb_combiner
       kind        = COMMIT_OWN;
       commit_want = 1'b1;
       stream      = stage_stream;
-    end else if (!closed_empty && !request_active) begin
-      commit_want = 1'b1;
+      flit        = write_pointer;
     end
   end
 
@@ -479,29 +495,40 @@ module rtb_combiner
 
   logic own_commit;
   logic closed_pop;
+  logic head_commit;
   logic stage_push;
   logic pick_push;
   logic closed_push;
   logic pointer_commit;
 
-  // Bank ready of both pointers from registers, then the kind
+  // Bank ready of each flit source from registers, then the kind
   logic head_bank_ready;
+  logic oldest_bank_ready;
   logic pointer_bank_ready;
   logic flit_bank_ready;
 
   assign head_bank_ready    = write_ready[request_flit[2:0]];
+  assign oldest_bank_ready  = write_ready[oldest_flit[2:0]];
   assign pointer_bank_ready = write_ready[write_pointer[2:0]];
-  assign flit_bank_ready    = (kind == COMMIT_HEAD) ? head_bank_ready : pointer_bank_ready;
+
+  always_comb begin
+    case (kind)
+      COMMIT_HEAD:   flit_bank_ready = head_bank_ready;
+      COMMIT_CLOSED: flit_bank_ready = oldest_bank_ready;
+      default:       flit_bank_ready = pointer_bank_ready;
+    endcase
+  end
 
   assign commit_ok      = commit_want && flit_bank_ready && !blocked && !queue_almost_full;
   assign own_commit     = commit_ok && (kind == COMMIT_OWN);
   assign closed_pop     = commit_ok && (kind == COMMIT_CLOSED);
-  assign pointer_commit = commit_ok && (kind != COMMIT_HEAD);
+  assign head_commit    = commit_ok && (kind == COMMIT_HEAD);
+  assign pointer_commit = commit_ok && ((kind == COMMIT_RESTART) || (kind == COMMIT_OWN));
   assign epoch          = restart ? 8'd0 : (new_epoch ? stream_epoch + 1'b1 : stream_epoch);
 
   // A handed-over slot that does not commit at once is pushed
   assign stage_push  = stage_handoff && !closed_full && !own_commit;
-  assign pick_push   = pick_any && !closed_full && !stage_handoff;
+  assign pick_push   = pick_any && pick_allowed && !closed_full && !stage_handoff;
   assign closed_push = stage_push || pick_push;
 
   assign commit_sequence = restart ? 16'd0 : stream_last + 1'b1;
@@ -527,34 +554,29 @@ module rtb_combiner
   // Stage beat processing
   // ==========================================================================
 
-  logic                 body_beat;
   logic                 alone_beat;
   logic [FLIT_BITS-1:0] body_flit;
   logic                 body_write;
   logic                 alone_take;
   logic                 combine_take;
-  logic                 write_port_free;
 
-  assign body_beat  = stage_valid && !stage_first;
   assign alone_beat = stage_valid && stage_first && !stage_combine;
   assign body_flit  = request_flit + FLIT_BITS'(request_beats);
 
-  assign write_port_free = !commit_want;
-
   // A small put is taken at once unless its slot must be handed over and both
-  // entries are full. A request's first beat waits for its stream's open slot
-  // and for the oldest closed packet, and is taken in the cycle in which they
-  // commit. A closed packet therefore never waits for more than one request.
+  // entries are full. A request's first beat is taken in the cycle in which the
+  // previous head flit commits and its stream's open slot commits or is pushed.
+  // No closed packet commits beside a body beat, so a body beat is written
+  // whenever its bank is ready.
   always_comb begin
     body_write   = 1'b0;
     alone_take   = 1'b0;
     combine_take = 1'b0;
     if (!restart_active && stage_valid) begin
       if (body_beat) begin
-        body_write = write_port_free && write_ready[body_flit[2:0]];
+        body_write = !commit_want && write_ready[body_flit[2:0]];
       end else if (alone_beat) begin
-        alone_take = (!head_pending || commit_ok) && (!own_open || own_commit) && !own_in_newest &&
-                     (closed_empty || closed_pop);
+        alone_take = (!head_pending || head_commit) && (!own_open || own_commit || stage_push);
       end else begin
         combine_take = !own_open || mergeable || !closed_full;
       end
@@ -647,6 +669,7 @@ module rtb_combiner
 
   logic                 stage_valid_next;
   logic [1:0]           closed_valid_next;
+  logic [1:0]           closed_behind_next;
   logic                 closed_read_next;
   logic                 closed_write_next;
   logic                 write_valid_next;
@@ -676,17 +699,24 @@ module rtb_combiner
     request_beats_next  = request_beats;
     request_flit_next   = request_flit;
 
-    // A first beat taken beside a slot commit follows the slot's flit
-    write_pointer_next = write_pointer + FLIT_BITS'(pointer_commit) + FLIT_BITS'(alone_take || body_write);
+    // A first beat taken beside a slot commit or push follows the slot's flit
+    write_pointer_next = write_pointer + FLIT_BITS'(pointer_commit) + FLIT_BITS'(closed_push) +
+                         FLIT_BITS'(alone_take || body_write);
 
-    // Closed packet entries
+    // Closed packet entries. A head flit's commit puts every entry ahead of
+    // the next request.
+    closed_behind_next = closed_behind;
     if (closed_pop) begin
       closed_valid_next[closed_read] = 1'b0;
       closed_read_next               = !closed_read;
     end
     if (closed_push) begin
-      closed_valid_next[closed_write] = 1'b1;
-      closed_write_next               = !closed_write;
+      closed_valid_next[closed_write]  = 1'b1;
+      closed_behind_next[closed_write] = request_active;
+      closed_write_next                = !closed_write;
+    end
+    if (head_commit) begin
+      closed_behind_next = '0;
     end
 
     // Credits saved by combining, k - 1 of each kind
@@ -704,7 +734,7 @@ module rtb_combiner
       end
     end
 
-    if (kind == COMMIT_HEAD && commit_ok) begin
+    if (head_commit) begin
       head_pending_next   = 1'b0;
       request_active_next = 1'b0;
     end
@@ -712,7 +742,7 @@ module rtb_combiner
     if (alone_take) begin
       request_active_next = 1'b1;
       head_pending_next   = stage_last;
-      request_flit_next   = write_pointer + FLIT_BITS'(pointer_commit);
+      request_flit_next   = write_pointer + FLIT_BITS'(pointer_commit) + FLIT_BITS'(closed_push);
       request_beats_next  = 3'd1;
     end else if (body_write) begin
       request_beats_next = request_beats + 1'b1;
@@ -722,6 +752,7 @@ module rtb_combiner
     if (!rst_n) begin
       stage_valid_next    = 1'b0;
       closed_valid_next   = '0;
+      closed_behind_next  = '0;
       closed_read_next    = 1'b0;
       closed_write_next   = 1'b0;
       write_valid_next    = 1'b0;
@@ -741,6 +772,7 @@ module rtb_combiner
   always_ff @(posedge branch_clk) begin
     stage_valid    <= stage_valid_next;
     closed_valid   <= closed_valid_next;
+    closed_behind  <= closed_behind_next;
     closed_read    <= closed_read_next;
     closed_write   <= closed_write_next;
     write_valid    <= write_valid_next;
@@ -766,12 +798,12 @@ module rtb_combiner
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !branch_enable) begin
       assert (!(beat_ready && beat_valid) && !push_try && !(commit_want || body_beat) && !alone_take);
-      assert ({stage_valid_next, closed_valid_next, closed_read_next, closed_write_next, write_valid_next,
-               restart_active_next, restart_stream_next, restart_select_next, restart_done_next,
+      assert ({stage_valid_next, closed_valid_next, closed_behind_next, closed_read_next, closed_write_next,
+               write_valid_next, restart_active_next, restart_stream_next, restart_select_next, restart_done_next,
                request_active_next, head_pending_next, request_beats_next, request_flit_next, write_pointer_next,
                saved_credits_next, commit_soon_next} ===
-              {stage_valid, closed_valid, closed_read, closed_write, write_valid,
-               restart_active, restart_stream, restart_select, restart_done,
+              {stage_valid, closed_valid, closed_behind, closed_read, closed_write,
+               write_valid, restart_active, restart_stream, restart_select, restart_done,
                request_active, head_pending, request_beats, request_flit, write_pointer,
                saved_credits, commit_soon});
     end
@@ -781,11 +813,13 @@ module rtb_combiner
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!commit_want || (commit_select & ~commit_soon) == '0);
-      assert (!(commit_ok || body_write) || (commit_ok == commit_want));
+      assert (!write_valid_next || (commit_ok == commit_want));
       assert (!closed_push || !closed_full);
       assert (!closed_pop || !closed_empty);
       assert (!own_commit || closed_empty);
-      assert (!alone_take || (!own_in_newest && (closed_empty || closed_pop)));
+      assert (!closed_push || !request_active || head_pending);
+      assert (!head_commit || !oldest_ahead);
+      assert (!(commit_want && body_beat && !restart_active));
       assert (!(stage_push && pick_push));
       assert (!pick_push || (pick_select & slot_ready) != '0);
     end
