@@ -184,10 +184,11 @@ cycle. The commit goes to the first of these that applies:
 
 1. after a core reset, once the restart tag is ready, the next restart
    packet (section 2.10),
-2. a pending head flit,
-3. the slot of the staged beat's stream, when the beat is a first beat that
-   the open slot cannot take and no closed packet waits,
-4. with no request in assembly, the oldest closed packet.
+2. the oldest closed packet, when it is ahead of the pending or next head
+   flit and no body beat is staged,
+3. a pending head flit,
+4. the slot of the staged beat's stream, when the beat is a first beat that
+   the open slot cannot take and no closed packet waits.
 
 The beat in the input stage is processed in the same cycle. A body beat is
 written when no commit is wanted.
@@ -195,14 +196,14 @@ written when no commit is wanted.
 A request that becomes a packet of its own takes its flit pointer from the
 flit write pointer on its first beat. The first beat waits in the head
 register, and body beats are written to the payload log as they arrive, at
-the packet's pointer plus the beat index. The head flit is written in the
-cycle after the last beat, because the header holds the length. The record
-write, the epoch tracker update and the sequence number all take place at
-this commit. A first beat needs no write slot, so the commit of one request
-shares a cycle with the first beat of the next, and 8-beat puts run at one
-beat per cycle. A first beat that is taken beside the commit of a slot's
-packet takes the flit after that packet's flit, so flits are allocated in
-the order of the commits.
+the packet's pointer plus the beat index. The head flit is written at the
+earliest in the cycle after the last beat, because the header holds the
+length. The record write, the epoch tracker update and the sequence number
+all take place at this commit. A first beat needs no write slot, so the
+commit of one request shares a cycle with the first beat of the next, and
+8-beat puts run at one beat per cycle. A first beat that is taken beside the
+commit or the push of a slot's packet takes the flit after that packet's
+flit, so flits are allocated in the order of the commits.
 
 Each stream has a combining slot with an open flag, a due flag, the fence
 and destination, an element count, three 64-bit words and an 8-bit window
@@ -216,19 +217,31 @@ becomes due when its timer has run WINDOW cycles, when its third element
 merges, or when its stream is disabled.
 
 A first beat that its stream's open slot cannot take hands the slot over in
-its own cycle. The slot's packet commits at once (item 3) when no head flit
-or restart packet takes the commit and no closed packet waits. Otherwise it
-is pushed into one of two closed packet entries, which commit oldest first.
-A small put opens the slot again in the same cycle, so it is taken at once
-unless both entries were full at the start of the cycle. A first beat of
-any other request is taken when its stream's slot is closed or commits in
-that cycle, when no closed packet waits or the oldest one commits in that
-cycle, and when the other entry holds no packet of its stream. A closed
-packet therefore waits for at most one request. A due slot that the stage
-does not hand over is pushed into a free entry, lowest stream first, in a
-cycle in which the stage pushes nothing. A stream's packets commit in the
-order of its requests. A slot's packet is one flit, and its commit returns
-the element count less one in flit and record credits.
+its own cycle. The slot's packet commits at once (item 4) when no restart
+packet, closed packet or head flit takes the commit. Otherwise it is pushed
+into one of two closed packet entries, which commit oldest first. A push
+takes the packet's flit from the flit write pointer. A small put opens the
+slot again in the same cycle, so it is taken at once unless both entries
+were full at the start of the cycle. A first beat of any other request is
+taken when no head flit is pending or the pending one commits in that
+cycle, and when its stream's slot is closed, commits or is pushed in that
+cycle. A due slot that the stage does not hand over is pushed into a free
+entry, lowest stream first, in a cycle in which the stage pushes nothing
+and no request lies between its first and last beat, because a request's
+beats take consecutive flits. A slot's packet is one flit, and its commit
+returns the element count less one in flit and record credits.
+
+A closed packet pushed before a request's first beat is taken, or in the
+same cycle, is ahead of that request and commits before its head flit (item
+2). A closed packet pushed while a head flit is pending and does not commit
+is behind that request and commits after its head flit. The commits
+therefore follow the flit order, and a stream's packets commit in the order
+of its requests. A closed packet ahead of a request commits in the first
+cycle without a body beat, which is the cycle after the request's last beat
+when the packet was pushed beside its first beat. The head flit then
+commits one cycle later. A small put that follows the request is taken
+while the closed packet commits, since it needs no head register, and the
+first beat of a following request waits one cycle.
 
 A push needs an entry that was free at the start of the cycle, and a slot's
 control registers are clocked while the slot is open or a small put of its
@@ -237,18 +250,16 @@ the slots or of the entries, and the control gate enables are formed from
 registers alone.
 
 Every first beat that needs no write leaves the write bus to a slot's
-packet. Small puts of any mix of streams, destinations, fences and ordered
-flags, and small puts between requests, are therefore taken at one beat per
-cycle while no bank, epoch limit or new-record queue holds a commit. The
-bus carries one flit a cycle, so a packet that must be written where every
-cycle already carries a body beat or a head flit waits. A request that
-finds its stream's slot open, or a closed packet waiting, while the
-previous request's head flit commits is taken one cycle later, after the
-slot's packet.
+packet or to a head flit. Small puts of any mix of streams, destinations,
+fences and ordered flags, and small puts between requests, are therefore
+taken at one beat per cycle while no bank, epoch limit or new-record queue
+holds a commit. The bus carries one flit a cycle, so a packet that must be
+written where every cycle already carries a body beat or a head flit waits.
 
 A commit needs the three conditions below. Otherwise it waits. A waiting
-head flit holds the next first beat, and a waiting slot packet is pushed or
-stays in its entry.
+head flit holds the next first beat, a waiting closed packet ahead of a
+request holds that request's head flit, and a waiting slot packet is pushed
+or stays in its entry.
 
 ==========================================  ==================================
 condition                                   reason
@@ -2326,8 +2337,10 @@ the throughput requirement and changes when a payload bank takes a write.
 Section 13.8 is made for the ingress rate of small puts and replaces the
 flush choice of 13.2. Section 13.9 is made for bench cases written from the
 interface's replay and ordering rules, and changes when a replay ends and
-what a rewind without a walk leaves behind. The figures of 13.1 to
-13.3 are in run record T2 (``runs/t02_gate_enable_setup.rst``).
+what a rewind without a walk leaves behind. Section 13.10 is made for the
+ingress rate of small puts among longer requests and changes when a closed
+packet takes its flit. The figures of 13.1 to 13.3 are in run record T2
+(``runs/t02_gate_enable_setup.rst``).
 
 13.1 Epoch table gate enables
 -----------------------------
@@ -2742,3 +2755,69 @@ tracker's ``stay_write`` stuck at 1. Not yet run on the change: synthesis,
 timing, gate-level simulation and equivalence. The new terms feed the kept queue's valid output
 and the rewind candidate's select from registers, and their timing is
 unchecked.
+
+13.10 Closed packet flits
+-------------------------
+
+Reason: two inputs at WINDOW 8, with requests back to back and the acks
+returned 20 to 40 cycles after each packet, were taken below the one beat
+per cycle of section 1.1. In the first, a small put of stream s, an 8-beat
+put of stream s + 1 and an 8-beat put of stream s follow each other, with s
+taking each of the 8 streams in turn. It ran at 17 beats in 19 cycles. The
+first beat of the put of s met the open slot of s in the cycle in which the
+head flit of s + 1 took the commit, so the slot was pushed and the beat
+waited one cycle for its commit, and the ingress lost a second cycle behind
+the beat. The second input is random requests on random streams, 40% small
+puts and the rest puts, gets and atomics of 1 to 8 beats, to destinations 0
+to 3. It lost cycles to the same wait and to first beats that waited for
+the oldest closed packet.
+
+Change: only ``rtb_combiner.sv`` changes, as the table gives. The closed
+entries gain an 11-bit flit and a flag each, and no gate is added.
+
+=============================================  ============================================
+what changed                                   reason
+=============================================  ============================================
+a push takes the packet's flit from the        a first beat taken in the push's cycle
+write pointer (``closed_flit``)                follows the packet's flit, so the flits
+                                               stay in commit order
+a closed packet ahead of the request           the request's first beat no longer
+commits before its head flit, in a cycle       waits for it
+without a body beat, and one pushed while
+a head flit waits is marked behind it
+(``closed_behind``)
+a first beat waits for no closed packet and    the wait cost the ingress two cycles
+for no commit of its stream's slot
+a due slot is pushed only outside a            a request's beats take consecutive flits
+request's body beats
+=============================================  ============================================
+
+The table gives the rates in beats per core cycle at the ingress, over 4,000
+cycles after 600, from testbench runs with the two inputs added as phases
+(seed 1). The egress rates agree to within 0.001. Every throughput phase of
+the workload run and every sustained sequence of ``+test=combine`` stays at
+100.000% and 1.0000.
+
+==============================  =======  ==========  ==========
+input                           STREAMS  before      after
+==============================  =======  ==========  ==========
+small put, two 8-beat puts      8        0.8945      1.0000
+small put, two 8-beat puts      24       0.8945      1.0000
+random requests                 8        0.9050      0.9343
+random requests                 24       0.8952      0.9277
+==============================  =======  ==========  ==========
+
+The random input stays below one beat per cycle. Few of its small puts
+merge, so the write bus carries 0.997 flits per beat at STREAMS = 8 and
+0.998 at 24, and nearly every cycle of a request holds a body beat. A
+closed packet pushed beside a request's first beat therefore commits after
+the request's last beat, and the first beat of a following request waits
+one cycle (section 2.3). Every wait at the combiner in these runs was of
+this kind, except one body beat that waited for its bank (section 3.1) and,
+at STREAMS = 24, one small put that found both entries full.
+
+The bench's 12 registered runs pass at STREAMS = 8. Synthesis, timing,
+gate-level simulation, equivalence, coverage, mutants and the power check
+have not been run on the change. The four-state reset script does not
+compile with Icarus on this RTL or on that of 707be65
+(``rtb_replay_scheduler.sv`` uses ``queue_head`` ahead of its declaration).
