@@ -34,7 +34,8 @@ item                                  value
 core_clk, link_clk                    1.000 ns each, asynchronous to each other
 scan shift                            10.0 ns on both clocks
 throughput                            one flit per core cycle in and out,
-                                      sustained
+                                      sustained (missed with random small
+                                      puts among longer requests, 13.11)
 replay latency                        at most 10 core cycles from the nack's
                                       acceptance to the first replayed flit at
                                       the egress FIFO input
@@ -820,8 +821,8 @@ is sent only to a bank whose buffer will be free whatever it reads. No write
 is lost and no read waits.
 
 A bank therefore takes writes in consecutive cycles unless a read comes
-between. This matters for the head flit, which is written in the cycle after
-the packet's last beat: the next write falls 8 flits on, in the same bank,
+between. This matters for the head flit, which is written at the earliest
+in the cycle after the packet's last beat: the next write falls 8 flits on, in the same bank,
 after a 7-flit packet and after an 8-flit packet followed by a one-flit
 packet. A write waits one cycle only where the bank's previous write met a
 read of the bank. The kit's model drives ``rd_out`` unknown in every cycle
@@ -2204,38 +2205,26 @@ its second packet, sends its first two packets alone. At every offset the
 replayed packets follow in sequence without a gap, and the new packet
 leaves once, after the replay's last one.
 
-The bench figures are given below, from ``signoff run --only
-lock,design,bench`` on the RTL of commit 361088d at STREAMS = 8, where all 12
-runs passed (run record B1). Every run with a replay prints its worst replay
-latency, and the table gives the worst over all runs.
+The bench figures are given below, from ``make function THREADS=8`` on the
+RTL of this commit at STREAMS = 8 (run records F8 and F9). Every run with a
+replay prints its worst replay latency, and the table gives the worst over
+all runs. A run that stops at a failure still prints its worst replay
+latency.
 
 ==================================  ===========  ========
 figure                              target       measured
 ==================================  ===========  ========
 throughput_workload_pct             >= 99.9      100.0
 throughput_four_streams_pct         >= 99.9      100.0
-replay_latency_cycles, worst        <= 10        9
+throughput_pct, least phase         >= 99.9      93.55
+replay_latency_cycles, worst        <= 10        8
 ==================================  ===========  ========
 
-The throughput phases came in after these runs, and their figures are given
-in run record F4. A run that stops at a failure still prints its worst
-replay latency. The bench measures the replay latency at the port, rounds it
-up to whole core cycles and takes off the FIFO latency. On the RTL of commit
-8aeccad its figure equals the stage count of section 2.9.
-
-On the RTL of commit 707be65 three runs fail. ``+test=nack`` gives 12 cycles
-to the FIFO input for the nack of stream 2 at t + 1 (section 2.5, run record
-F7). ``+test=long_replay`` sends the last packet again after the ack at
-c + 14 (start flits 1, 2, 4, then the new packet 5). ``+test=workload`` gives
-89.450 for ``small_long`` and 90.075 for ``small_mixed``, so
-``throughput_pct`` reads 89.450. The other nine runs pass.
-
-On the RTL of commit 8aeccad the bench described here fails two runs.
-``+test=nack`` stops at its first full FIFO case, in which the replay sends
-its start packet once ``eg_ready`` rises, 12 cycles after the ack that
-covered it (section 2.5 keeps the start packet). ``+test=workload`` gives the
-same throughput figures as above. The other ten runs pass, and the worst
-replay latency is 8 cycles.
+The bench measures the replay latency at the port, rounds it up to whole
+core cycles and takes off the FIFO latency, and its figure equals the stage
+count of section 2.9. ``+test=workload`` fails on ``small_mixed``, which
+misses the throughput target (section 13.11), and the other eleven runs
+pass.
 
 The bench's receiver returns the restart tag of each restart packet
 (section 2.10) in its restart ack, and ``+test=core_reset`` holds model
@@ -2875,30 +2864,24 @@ finds nothing is sent as new, with ``eg_replay`` low. The commit hold and
 the start flags come from registers in the scheduler, the other acknowledged
 flags from the decision cycle's registers, and the registered packet from
 the commit, which reaches the tracker already. The RTL was run as given
-below, on STREAMS = 8.
+below, on STREAMS = 8 (run record F8).
 
 ================================  ================================================
 run                               result
 ================================  ================================================
-bench, 12 registered runs         10 pass. ``+test=workload`` fails only on the
-                                  throughput of small puts among longer requests
-                                  (section 2.3). ``+test=nack`` stops on its check
-                                  that each of its 26 cases beside a commit
-                                  measures a replay: with the nack taken one
-                                  cycle after the put, the put's commit is held
-                                  and the packet leaves as new.
-``+test=rewind_miss``,            pass, with a worst replay latency of 8 cycles
-``+test=ack_end``,                in the first two
-``+test=replay_end``,
-``+test=link_end``,
-``+test=restart_end``,
-``+test=freed_under_walk``
+bench, 12 registered runs         11 pass, with a worst replay latency of 8
+                                  cycles. ``+test=workload`` fails only on the
+                                  throughput of ``small_mixed`` (section 13.11).
+coverage, mutants                 not run, since ``+test=workload`` fails
 four-state reset script           passes
+protocol models                   pass (section 11.3)
+trial placement of commit         +1.3 ps setup at SS after the placement
+8aeccad, without the start        repair
+flags
 ================================  ================================================
 
-The protocol models hold the change and pass (section 11.3). Not yet run on
-the change: coverage, mutants, synthesis, timing, gate-level simulation and
-equivalence.
+Not yet run on the change: synthesis and timing of the final form, gate-level
+simulation and equivalence.
 
 13.11 Closed packet flits
 -------------------------

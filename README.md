@@ -14,28 +14,21 @@ sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 clean clone of commit ed025da, gave **`SIGNOFF PASS cholet_rtb: 29 passed;
 not applicable: frozen, antenna, levels, faults, record`** with every own
 check passing. Bench cases written since from the interface and the
-throughput requirement showed that ed025da's RTL breaks the interface's
-replay and ordering rules in six ways, exceeds the replay latency bound
-when a second rewind follows a nack (13 cycles), and takes some legal
-traffic below one flit per cycle (72.75% at worst, scattered small puts).
-The RTL has been repaired (specification, sections 13.6 to 13.9; records
-L1, F4, F5 and F6), and `make function` on commit 5c3a6ff passes the bench,
-coverage and mutant groups with 100.0% throughput in every phase. The
-updated protocol model then found that the repairs still miss the replay
-latency bound in one input, a repeated rewind beside another stream's
-message (12 cycles against 10, records M2 and F7), which no small change of
-the present pipeline mends. The layout of the repaired RTL, run X12
-(`runs/x12_repaired_rtl.rst`), missed setup at SS by 373.1 ps after the
-global route stage's repairs, where the same stages on X11's RTL gave
--49.0 ps. The cause lay in the clock tree under the global routes, which
-clocked whole units 40 ps and some payload and epoch branches up to 170 ps
-later than the tree stage's estimate. The flow now balances the branches on
-the global routes in a stage of its own (record X13), and run X13, from
-X12's tree stage database, reached -153.2 ps setup and -17.6 ps hold after
-the global route stage's repairs. Its detailed route did not converge (183
-violations after 17 passes) and was stopped, and the present RTL has no
-sign-off verdict. The latest release is
-release 1.0 (commit 397ff4c), which is not signed off (run V1).
+throughput requirement showed that ed025da's RTL broke the interface's
+replay and ordering rules, exceeded the replay latency bound and took some
+legal traffic below one flit per cycle. The RTL has been repaired
+(specification, sections 13.6 to 13.11; records L1, F4 to F6, F8 and F9).
+`make function THREADS=8` on this RTL gives **`SIGNOFF PARTIAL`** with
+bench, coverage and mutants open: 15 of 16 bench items pass, with a worst
+replay latency of 8 core cycles, and the
+throughput target is missed at **93.55%** in one phase, random requests
+with 40% small puts (`small_mixed`, record F9), so the coverage and mutant
+groups, which need every registered run to pass, cannot run. Both are
+listed in `signoff/pending`. The layouts of the repaired RTL (runs X12 and
+X13, `runs/x12_repaired_rtl.rst`, `runs/x13_route_balance.rst`) did not
+reach sign-off, and run X14 of the present RTL has reached placement only
+(`runs/runs.rst`). The latest release is release 1.0 (commit 397ff4c),
+which is not signed off (run V1).
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
 
@@ -57,7 +50,7 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 `runs/signoff.csv` holds the figures as the command wrote them with
 `--record` in X11. Release 1.0's figures are in record V1.
 
-| target | specification | X11 (ed025da, before the repairs) | present RTL (5c3a6ff; layouts X12 and X13, unfinished) |
+| target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of this commit, records F8 and F9; layout figures of X12 and X13 on 5c3a6ff, unfinished) |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
 | hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
@@ -68,14 +61,14 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 | idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) | not yet measured |
 | static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | not yet measured |
 | register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved; pass | not yet measured |
-| replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | missed: 12 cycles in `+test=repeat_slot` (record F7) and 13 in an RTL simulation (record M2); 10 over the registered bench runs (record M1) |
-| throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | 100.0% in every phase of specification 11.2 |
+| replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | 8 cycles, worst over the 12 registered bench runs (record F8) |
+| throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | **missed: 93.55%** in `small_mixed` (random requests, 40% small puts); 100.0% in every other phase of specification 11.2 (record F9) |
 | starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.0% placed, before the tree (X12) |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
 | size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 78,367 synthesized; 87,812 placed after the tree stage (X12) |
 | metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | not yet measured |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | not yet measured |
-| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic | 12 runs pass; lines 99.45%, branches 98.14%; mutants 29 of 30 (survivor 10), 20 of 20 in control logic |
+| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic | 11 of 12 runs pass, `+test=workload` fails on the throughput miss; coverage and mutants cannot run while it fails (`signoff/pending`) |
 | hand-off views | view check within 20 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) | not yet measured; `views/` holds X10's |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
@@ -94,10 +87,12 @@ layout yet.
 
 Open:
 
-- the layout of the present RTL: X12 was stopped in its first ECO round
-  and X13 in a detailed route that did not converge (see Status), so the ECO rounds, the final database, the views, the sign-off
-  run and the own checks of the present RTL have no result, and no release
-  has been made of it; the global route stage's repair of X13 worsened its
+- the layout of the present RTL: X14 has reached placement only, X12 (an
+  earlier RTL) was stopped in its first ECO round and X13 in a detailed
+  route that did not converge, whose violations were not located, so the
+  ECO rounds, the final database, the views, the sign-off run and the own
+  checks of the present RTL have no result, and no release has been made
+  of it; the global route stage's repair of X13 worsened its
   worst endpoint from -96.8 to -219.9 ps in one move and its hold repair
   spent about 700 buffers after its last gain, on an input path that has
   13.1 ps of setup for 17.8 ps of hold (record X13);
@@ -115,38 +110,30 @@ Open:
   at every stream and queue entry, judged with hand-made mutants only,
   since the command's draw on the present RTL holds one instance of each
   and the earlier bench already caught those;
-- a rewind that is repeated after its lookup found nothing (a packet
-  committing at that moment) reaches its first replayed flit 10 cycles
-  after the nack, at the bound, and sets the bench's worst replay latency;
-  the nack and timeout cases of record M1 meet that race through the
-  present pipeline's cycle counts, and require only that a replay sent the
-  packet, not that the lookup found nothing;
 - a payload bank write waits one cycle where the bank's previous write met
   a read of it; the throughput phases run without replays and lost no cycle
   to it, and the rate during replays is not measured (record F4);
-- a request that reaches the combiner while the previous request's head
-  flit commits loses one cycle if its stream's slot is open or a closed
-  packet waits (specification 2.3, record F5);
+- the throughput target is missed at 93.55% in the bench phase
+  `small_mixed` (random requests, 40% small puts, the rest 1 to 8 beats):
+  few of its small puts merge, so the one-flit-a-cycle write bus is nearly
+  full, and a closed packet pushed beside a request's first beat commits
+  only after the request's last beat, which holds the next first beat;
+  three further changes (a hold register, two write lanes, two lanes and a
+  second head register) reached 0.957, 0.979 and 0.994 and were not taken
+  (record F9); while `+test=workload` fails, the coverage and mutant groups
+  cannot run on this RTL;
+- a nack or restart ack holds its stream's commits in its decision cycle,
+  so a packet that would commit then leaves one cycle later, as new when
+  the rewind finds every packet acknowledged, and a storm of messages on
+  one stream holds that stream's ingress for as long as it lasts (record
+  F8);
 - the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
   which the interface does not state;
-- the replay latency bound is missed: when a nack's rewind lookup misses
-  its stream's committing packet and a nack or restart ack of another
-  stream is registered two cycles later, that message takes the repeated
-  rewind's slot, and the repeat's first flit reaches the egress FIFO input
-  12 cycles after its nack in the bench (`+test=repeat_slot`, record F7)
-  and 13 when the other message's lookup misses as well (record M2),
-  against 10; with one table copy and one search per cycle no priority
-  order meets the bound for both messages, so the RTL is unchanged and the
-  mend needs a second lookup path or a rewind start without the repeated
-  lookup; the case is not among the registered bench runs, since a failing
-  registered run stops the coverage and mutant checks, and `make model`
-  fails on the same fault in its inputs run (its message, pipeline and
-  progress runs pass with the changes of specification 13.6, 13.7 and
-  13.9);
 - at the pipeline model's size of 4 flits no payload bank write meets a
   full buffer and no record of a replaying stream waits in the new-record
   queue past its replay's end, so the write ready of 13.7 and the replay
-  end latch are checked only through planted faults (record M2);
+  end latch are checked only through planted faults, and the drop of a
+  covered start packet only by an assertion (record M3);
 - link_clk's mean insertion was 541 ps at SS in X11 and is 530 ps after
   X12's tree stage, against the 430 ps target of specification 7.5.7; the
   port skew limit is met on both clocks;
