@@ -98,6 +98,9 @@ X12    8         routed    -251.5        .          -5.4        .         .     
 X13    8         grt       -154.7        .          -61.3       0         .         .    .           .           x13_route_balance.rst (after the branch balance, before repair)
 X13    8         grt       -153.2        .          -17.6       0         .         .    .           89,873      x13_route_balance.rst
 X13    8         routed    .             .          .           .         .         183  .           .           x13_route_balance.rst (stopped in detailed route, not converging)
+F8     8         bench     .             .          .           .         .         .    .           .           f8_acknowledged_replay.rst (bench; coverage and mutants not run)
+F9     8         bench     .             .          .           .         .         .    .           .           f9_combiner_throughput.rst (workload fails at 93.55%)
+M3     .         model     .             .          .           .         .         .    .           .           m3_repaired_models.rst (Murphi models, all four runs pass)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -138,7 +141,9 @@ M2 the Murphi models of ``make model``. F7 added the bench case of the
 fault that M2 found, which fails, and changed no RTL. X12 is the layout of the repaired RTL (commit 5c3a6ff), and B the same
 stages on bef56c8, whose RTL is X11's. X13 ran the flow of commit f753dbe,
 with the branch balance on the global routes, from X12's tree stage
-database.
+database. F8 and F9 ran the bench, coverage and mutant groups on the
+lookup, leave-out and closed packet changes, where coverage and mutants
+could not run, and M3 the Murphi models of the same rules.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between
