@@ -97,6 +97,14 @@ its figure.
 
 Because the workload run fails, the sign-off command's coverage and mutant
 groups cannot run on this RTL (both need every registered run to pass), and
-they are listed as open. The registered runs at STREAMS = 24 were not run,
+they are listed as open. A diagnostic run outside the repository, on a copy
+of commit 583b1fd whose bench prints the least throughput instead of
+failing on it (``signoff run --only lock,design,bench,coverage,mutants -j
+6``), gave 16 of 16 bench items, lines 99.59% (1,682 of 1,689), branches
+98.41% (494 of 502), and mutants 28 of 30 caught with 20 of 20 in control
+logic. Its two survivors are ``write_arrive`` stuck at 1 in the egress
+FIFO's write branch enable and ``branch_terms`` stuck at 1 in bank 6, both
+of which hold a clock gate open and change only power. These figures are
+not the sign-off command's on the committed bench. The registered runs at STREAMS = 24 were not run,
 since the bench is sized for 8 streams. Synthesis and timing of the change
 are those of run X14 (placement only).

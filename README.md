@@ -121,7 +121,9 @@ Open:
   three further changes (a hold register, two write lanes, two lanes and a
   second head register) reached 0.957, 0.979 and 0.994 and were not taken
   (record F9); while `+test=workload` fails, the coverage and mutant groups
-  cannot run on this RTL;
+  cannot run on this RTL, and a diagnostic run with that check printed
+  instead of failing read lines 99.59%, branches 98.41% and mutants 28 of
+  30 (record F9);
 - a nack or restart ack holds its stream's commits in its decision cycle,
   so a packet that would commit then leaves one cycle later, as new when
   the rewind finds every packet acknowledged, and a storm of messages on
