@@ -101,10 +101,12 @@ Open:
   793.5 ps at SS in X13, further from the insertion target of at most
   600 ps (specification 7.5.7), which the tree stage's 641.5 ps already
   missed;
-- mutant 10 survives: it holds the egress FIFO's write branch gate open at
-  idle and changes only power, which no bench check can see through the
-  ports (record B4); the idle assertion of specification 7.5.9 catches it
-  with assertions on, and mutant runs leave assertions out;
+- the mutant that holds the egress FIFO's write branch gate open at idle
+  survives, and in the diagnostic run of record F9 so does one that holds
+  bank 6's branch gate open; both change only power, which no bench check
+  can see through the ports (record B4), and the idle assertion of
+  specification 7.5.9 catches the first with assertions on, while mutant
+  runs leave assertions out;
 - the mutants that survived the draws of runs F5 and F6 (`far_next`,
   `stream_busy`, `stay_write`) are caught by the bench cases of record M1
   at every stream and queue entry, judged with hand-made mutants only,
