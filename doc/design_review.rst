@@ -839,7 +839,102 @@ every branch of both domains from full idle. In scan shift every gate passes
 the clock. The branch enables have about 700 ps at SS, which the terms from
 other regions meet with buffering.
 
-5 Budgets
+5 Lookup and closed packet changes
+=================================
+
+The changes of specification sections 13.10 and 13.11 were reviewed against
+the requirements, the interface document and the changed specification
+alone. The findings are given below. None has yet been worked through the
+RTL or the bench, so each may be a gap in the plan's text as well as in the
+design, and the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A stream holds only its restart packet. Its restart ack is
+       registered at edge 0, and in cycle 1 the comparison finds no packet
+       after the restart packet. Its data packet P commits at edge 1, which
+       the commit hold does not cover. In cycle 2 the stream stops waiting
+       and is not rewound. P was prefetched at edge 2 with its skip decided
+       while the stream still waited, so P is skipped and the stream's next
+       packet leaves first. P leaves only after a nack or a timeout.
+     - medium: order broken until a timeout
+     - Not decided. Either the restart ack's rewind test takes the packet
+       that commits at the copy edge, or the hold covers cycle 1 as well.
+     - Open: not yet run on the RTL or the bench.
+   * - H2
+     - A timeout request is queued in the cycle before an ack that covers
+       every packet is applied. Its candidate cycle finds no unacknowledged
+       packet and takes no rewind. Section 2.5 does not say that the request
+       is then cleared. If it stays, the stream is the candidate in every
+       cycle without a message, the commit hold is set in every such cycle,
+       and the combiner's in-order commits stop for every stream.
+     - high if the request stays, none if it is cleared
+     - State in section 2.5 that a pending request of a stream without
+       unacknowledged packets is dropped in its decision cycle.
+     - Open: the RTL's pending pick was not read for this case.
+   * - H3
+     - A nack that does not advance the acknowledged sequence leaves the
+       timer running. The timer expires two cycles later and queues a
+       second rewind of the same stream, which restarts the replay at the
+       same epoch, so the epoch's first packet starts twice at the port.
+     - medium: bandwidth, and section 5.7 of the interface says one rewind
+     - Not decided. Either a rewind by message restarts the timer, or the
+       interface states the second start.
+     - Open: specification 2.9 describes the second rewind; no case
+       compares it with the interface.
+   * - H4
+     - A kept record loads into the kept engine at the edge at which an ack
+       that covers it applies its flags. The queue entry's flag is not set,
+       since the entry leaves the queue at that edge, and the engine's flag
+       may compare the previous packet's sequence, so the covered packet is
+       sent.
+     - low: a duplicate that the receiver discards
+     - Set the engine's flag also from the packet that it loads at that
+       edge.
+     - Open: the bench's sweep of record F8 did not report it.
+   * - H5
+     - The interface's window for a covered packet ("read from the payload
+       log within 2 core cycles") can be taken as the read issue or as the
+       macro read, two edges apart, and gives no delay from that read to
+       the egress FIFO input.
+     - low: the interface is not complete enough to verify from
+     - Name the read issue and give the 5 cycles to the FIFO input.
+     - Open.
+   * - H6
+     - A nack of a stream whose head flit is pending holds that head flit
+       in the nack's decision cycle, and the waiting head flit holds the
+       next first beat of every stream. Back-to-back messages of one stream
+       cost the ingress one cycle each.
+     - low: throughput during message storms
+     - None yet. Listed as a weakness in the README.
+     - Open: no throughput phase holds nacks.
+
+The same review worked further cases and found no fault in them. A nack
+with its stream's packet committing at edges 0, 1, 2 or 3, joining the open
+epoch or opening one, answers as the interface states. A stale nack with a
+packet committing at edge 1 rewinds to that packet, and a prefetched copy
+is killed by the generation. A lookup that finds nothing leaves the held
+packet to leave as new, past the latched replay end. Acks one edge before
+and one edge after a nack, a walk jump with reads in flight and the end on the
+acknowledgement follow the rules of 2.5. Back-to-back nacks of one or of
+three streams each reach the FIFO input in 8 cycles. In the combiner, an
+8-beat put that hands over its own slot, due pushes after a last beat, two
+entries ahead of one request, a 1-beat get with a hand-over and a fenced
+slot keep the flits in commit order. Two questions fell outside the
+sections read: whether a start packet read four edges after its commit
+finds its head flit written or forwarded by the bank (section 3.1), and
+whether the timer of section 2.5 stops while a stream has nothing
+unacknowledged.
+
+6 Budgets
 =========
 
 The budgets that close on paper are derived in the specification: the

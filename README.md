@@ -131,6 +131,10 @@ Open:
   the rewind finds every packet acknowledged, and a storm of messages on
   one stream holds that stream's ingress for as long as it lasts (record
   F8);
+- a review of specification 13.10 and 13.11 against the plan found six
+  cases (H1 to H6 of the design review document, one high if the plan's
+  open point goes the wrong way: a timeout request whose rewind is not
+  taken), none yet worked through the RTL or the bench;
 - the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
   which the interface does not state;
 - at the pipeline model's size of 4 flits no payload bank write meets a
