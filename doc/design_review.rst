@@ -845,8 +845,9 @@ other regions meet with buffering.
 The changes of specification sections 13.10 and 13.11 were reviewed against
 the requirements, the interface document and the changed specification
 alone. The findings are given below. None has yet been worked through the
-RTL or the bench, so each may be a gap in the plan's text as well as in the
-design, and the last column says so.
+RTL or the bench, except H2, whose rule was read in the RTL. Each of the
+others may be a gap in the plan's text as well as in the design, and the
+last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -877,9 +878,10 @@ design, and the last column says so.
        cycle without a message, the commit hold is set in every such cycle,
        and the combiner's in-order commits stop for every stream.
      - high if the request stays, none if it is cleared
-     - State in section 2.5 that a pending request of a stream without
-       unacknowledged packets is dropped in its decision cycle.
-     - Open: the RTL's pending pick was not read for this case.
+     - The RTL drops a pending request once its stream has no
+       unacknowledged packet (``pending_q`` in the scheduler), so the
+       request does not stay. Section 2.5 now says so.
+     - Read in the RTL, not run in a bench case.
    * - H3
      - A nack that does not advance the acknowledged sequence leaves the
        timer running. The timer expires two cycles later and queues a

@@ -401,7 +401,7 @@ is written at the end of cycle 2.
 
 A rewind is taken in cycle 2 from the message, or else from the candidate's
 pending request (a timeout or the release of a link reset) if the stream
-still has unacknowledged packets and no acknowledgement in that cycle. In
+still has unacknowledged packets and no acknowledgement in that cycle. A pending request is dropped once its stream has no unacknowledged packet. In
 the same cycle the tracker searches the copied table. At the end of cycle 2
 the result is registered as the start request (stream, first flit, length,
 first record, first sequence, new generation), the stream's generation

@@ -132,9 +132,12 @@ Open:
   one stream holds that stream's ingress for as long as it lasts (record
   F8);
 - a review of specification 13.10 and 13.11 against the plan found six
-  cases (H1 to H6 of the design review document, one high if the plan's
-  open point goes the wrong way: a timeout request whose rewind is not
-  taken), none yet worked through the RTL or the bench;
+  cases (H1 to H6 of the design review document); H2 is answered by the
+  RTL as read, and the other five (a restart ack beside a packet that
+  commits at its copy edge, a second rewind from a timer that a nack
+  leaves running, a kept record that loads as its ack applies, the read
+  meant by interface 5.3, and commit holds during message storms) are not
+  yet worked through the RTL or the bench;
 - the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
   which the interface does not state;
 - at the pipeline model's size of 4 flits no payload bank write meets a
