@@ -101,6 +101,7 @@ X13    8         routed    .             .          .           .         .     
 F8     8         bench     .             .          .           .         .         .    .           .           f8_acknowledged_replay.rst (bench; coverage and mutants not run)
 F9     8         bench     .             .          .           .         .         .    .           .           f9_combiner_throughput.rst (workload fails at 93.55%)
 M3     .         model     .             .          .           .         .         .    .           .           m3_repaired_models.rst (Murphi models, all four runs pass)
+X14    8         placed    +1.5          0          +12.0       0         54.4%     .    13,466      84,746      runs.rst (commit 3dcdad3, placement only)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -143,7 +144,10 @@ stages on bef56c8, whose RTL is X11's. X13 ran the flow of commit f753dbe,
 with the branch balance on the global routes, from X12's tree stage
 database. F8 and F9 ran the bench, coverage and mutant groups on the
 lookup, leave-out and closed packet changes, where coverage and mutants
-could not run, and M3 the Murphi models of the same rules.
+could not run, and M3 the Murphi models of the same rules. X14 is ``make
+place THREADS=8 FLOW_THREADS=8`` from a clean clone of commit 3dcdad3, the
+RTL of F8 and F9, and stopped after placement for want of time in its
+session (80,849 cells synthesized, SLVT 5.4% placed).
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

@@ -52,20 +52,20 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 
 | target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of this commit, records F8 and F9; layout figures of X12 and X13 on 5c3a6ff, unfinished) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | +1.5 ps placed with ideal clocks on this RTL (X14); on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
 | hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
 | port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | after the tree stage, on placement parasitics: core_clk 38.3, 29.4 and 26.2 ps (0 of 422 over); link_clk 32.1, 19.6 and 11.6 ps (0 of 282 over) |
 | clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | after the tree stage: 88.7 ps, 82 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
 | slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | not yet measured |
-| SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | 6.1% placed, before the tree (X12) |
+| SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | 5.4% placed, before the tree (X14) |
 | idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) | not yet measured |
 | static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | not yet measured |
 | register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved; pass | not yet measured |
 | replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | 8 cycles, worst over the 12 registered bench runs (record F8) |
 | throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | **missed: 93.55%** in `small_mixed` (random requests, 40% small puts); 100.0% in every other phase of specification 11.2 (record F9) |
-| starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.0% placed, before the tree (X12) |
+| starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.4% placed, before the tree (X14) |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 78,367 synthesized; 87,812 placed after the tree stage (X12) |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 80,849 synthesized, 84,746 placed before the tree (X14); 87,812 placed after the tree stage (X12) |
 | metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | not yet measured |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | not yet measured |
 | bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic | 11 of 12 runs pass, `+test=workload` fails on the throughput miss; coverage and mutants cannot run while it fails (`signoff/pending`) |
