@@ -98,7 +98,7 @@ its figure.
 Because the workload run fails, the sign-off command's coverage and mutant
 groups cannot run on this RTL (both need every registered run to pass), and
 they are listed as open. A diagnostic run outside the repository, on a copy
-of commit 583b1fd whose bench prints the least throughput instead of
+of commit c85df6d whose bench prints the least throughput instead of
 failing on it (``signoff run --only lock,design,bench,coverage,mutants -j
 6``), gave 16 of 16 bench items, lines 99.59% (1,682 of 1,689), branches
 98.41% (494 of 502), and mutants 28 of 30 caught with 20 of 20 in control
