@@ -177,9 +177,10 @@ reason, are listed in the specification, section 13: the replay end rule
 (a failing bench run), the register-fed clock-gate enables and flush
 choice (the timing report of N1), the gating above the leaves (idle power),
 and the repairs after X11: the rewind latency of a second rewind, the
-payload bank's write ready, the combiner's slot hand-over, and the replay
-end and rewinds without a walk (bench cases written from the interface and
-the throughput requirement, records L1, F4, F5 and F6).
+payload bank's write ready, the combiner's slot hand-over, the replay
+end and rewinds without a walk, the rewind lookup with the acknowledged
+replay packets, and the closed packet flits (bench cases written from the
+interface and the throughput requirement, records L1, F4 to F6, F8 and F9).
 
 ## Hand-off views
 
