@@ -845,9 +845,9 @@ other regions meet with buffering.
 The changes of specification sections 13.10 and 13.11 were reviewed against
 the requirements, the interface document and the changed specification
 alone. The findings are given below. None has yet been worked through the
-RTL or the bench, except H2, whose rule was read in the RTL. Each of the
-others may be a gap in the plan's text as well as in the design, and the
-last column says so.
+RTL or the bench, except H1 and H2, whose rules were read in the RTL. Each
+of the others may be a gap in the plan's text as well as in the design, and
+the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -867,9 +867,12 @@ last column says so.
        while the stream still waited, so P is skipped and the stream's next
        packet leaves first. P leaves only after a nack or a timeout.
      - medium: order broken until a timeout
-     - Not decided. Either the restart ack's rewind test takes the packet
-       that commits at the copy edge, or the hold covers cycle 1 as well.
-     - Open: not yet run on the RTL or the bench.
+     - Not made yet. The RTL forms the test in cycle 1 from the last
+       assigned sequence (``decide_last_zero`` in the scheduler), which a
+       commit at edge 1 does not reach, so the fault holds as read. The
+       rewind can also be taken when the tracker has registered a packet of
+       the stream at the copy edge, which the lookup then finds.
+     - Open: read in the RTL, no bench case yet.
    * - H2
      - A timeout request is queued in the cycle before an ack that covers
        every packet is applied. Its candidate cycle finds no unacknowledged

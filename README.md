@@ -133,8 +133,10 @@ Open:
   F8);
 - a review of specification 13.10 and 13.11 against the plan found six
   cases (H1 to H6 of the design review document); H2 is answered by the
-  RTL as read, and the other five (a restart ack beside a packet that
-  commits at its copy edge, a second rewind from a timer that a nack
+  RTL as read; H1 holds in the RTL as read and is not mended: a restart
+  ack whose stream's first data packet commits at the ack's table copy
+  edge takes no rewind, so that packet is skipped until a nack or a
+  timeout; the other four (a second rewind from a timer that a nack
   leaves running, a kept record that loads as its ack applies, the read
   meant by interface 5.3, and commit holds during message storms) are not
   yet worked through the RTL or the bench;
