@@ -34,8 +34,7 @@ item                                  value
 core_clk, link_clk                    1.000 ns each, asynchronous to each other
 scan shift                            10.0 ns on both clocks
 throughput                            one flit per core cycle in and out,
-                                      sustained (missed with random small
-                                      puts among longer requests, 13.11)
+                                      sustained
 replay latency                        at most 10 core cycles from the nack's
                                       acceptance to the first replayed flit at
                                       the egress FIFO input
@@ -181,18 +180,20 @@ any later request is decoded.
 ------------
 
 The combiner has one input stage register and commits at most one packet a
+cycle. It writes the payload log on two lanes, lane 0 for even flits and
+lane 1 for odd flits (section 3.1), at most one flit on each lane in a
 cycle. The commit goes to the first of these that applies:
 
 1. after a core reset, once the restart tag is ready, the next restart
    packet (section 2.10),
-2. the oldest closed packet, when it is ahead of the pending or next head
-   flit and no body beat is staged,
-3. a pending head flit,
+2. the oldest closed packet, when no pending head flit is ahead of it,
+3. the oldest pending head flit,
 4. the slot of the staged beat's stream, when the beat is a first beat that
    the open slot cannot take and no closed packet waits.
 
 The beat in the input stage is processed in the same cycle. A body beat is
-written when no commit is wanted.
+written on its flit's lane, and a commit whose flit falls on the other lane
+shares the cycle with it.
 
 A request that becomes a packet of its own takes its flit pointer from the
 flit write pointer on its first beat. The first beat waits in the head
@@ -200,11 +201,18 @@ register, and body beats are written to the payload log as they arrive, at
 the packet's pointer plus the beat index. The head flit is written at the
 earliest in the cycle after the last beat, because the header holds the
 length. The record write, the epoch tracker update and the sequence number
-all take place at this commit. A first beat needs no write slot, so the
-commit of one request shares a cycle with the first beat of the next, and
-8-beat puts run at one beat per cycle. A first beat that is taken beside the
+all take place at this commit. A first beat needs no write, so the commit
+of one request shares a cycle with the first beat of the next, and 8-beat
+puts run at one beat per cycle. A first beat that is taken beside the
 commit or the push of a slot's packet takes the flit after that packet's
 flit, so flits are allocated in the order of the commits.
+
+When the next request's first beat is taken while the head register still
+holds a complete request whose head flit does not commit in that cycle, that
+request moves to the waiting head register. Head flits commit oldest first,
+the waiting one before the head register's. A first beat therefore waits only
+while both registers hold head flits and the waiting one does not commit in
+that cycle.
 
 Each stream has a combining slot with an open flag, a due flag, the fence
 and destination, an element count, three 64-bit words and an 8-bit window
@@ -224,25 +232,23 @@ into one of two closed packet entries, which commit oldest first. A push
 takes the packet's flit from the flit write pointer. A small put opens the
 slot again in the same cycle, so it is taken at once unless both entries
 were full at the start of the cycle. A first beat of any other request is
-taken when no head flit is pending or the pending one commits in that
-cycle, and when its stream's slot is closed, commits or is pushed in that
-cycle. A due slot that the stage does not hand over is pushed into a free
+taken when a head register is free for it as given above, and when its
+stream's slot is closed, commits or is pushed in that cycle. A due slot that the stage does not hand over is pushed into a free
 entry, lowest stream first, in a cycle in which the stage pushes nothing
 and no request lies between its first and last beat, because a request's
 beats take consecutive flits. A slot's packet is one flit, and its commit
 returns the element count less one in flit and record credits.
 
-A closed packet pushed before a request's first beat is taken, or in the
-same cycle, is ahead of that request and commits before its head flit (item
-2). A closed packet pushed while a head flit is pending and does not commit
-is behind that request and commits after its head flit. The commits
-therefore follow the flit order, and a stream's packets commit in the order
-of its requests. A closed packet ahead of a request commits in the first
-cycle without a body beat, which is the cycle after the request's last beat
-when the packet was pushed beside its first beat. The head flit then
-commits one cycle later. A small put that follows the request is taken
-while the closed packet commits, since it needs no head register, and the
-first beat of a following request waits one cycle.
+A closed entry counts the head flits that are pending, and do not commit,
+in its push cycle (``closed_heads``). Each head flit's commit counts it
+down, and the entry commits (item 2) once its count is 0. A closed packet
+pushed before a request's first beat is taken, or in the same cycle, is
+therefore ahead of that request and commits before its head flit, and one
+pushed while head flits are pending commits after them. The commits follow
+the flit order, and a stream's packets commit in the order of its requests.
+A closed packet ahead of a request commits beside the request's body beats,
+in the first cycle in which its flit's lane carries no body beat, so the
+head flit is not held behind it.
 
 A push needs an entry that was free at the start of the cycle, and a slot's
 control registers are clocked while the slot is open or a small put of its
@@ -250,15 +256,20 @@ stream is staged. No commit condition therefore reaches the gate enables of
 the slots or of the entries, and the control gate enables are formed from
 registers alone.
 
-Every first beat that needs no write leaves the write bus to a slot's
-packet or to a head flit. Small puts of any mix of streams, destinations,
-fences and ordered flags, and small puts between requests, are therefore
-taken at one beat per cycle while no bank, epoch limit or new-record queue
-holds a commit. The bus carries one flit a cycle, so a packet that must be
-written where every cycle already carries a body beat or a head flit waits.
+A request's beats take consecutive flits, so its body beats alternate
+between the lanes, and the other lane is free for a commit in every cycle
+of the request. A body beat whose bank is not ready (section 3.1) parks in
+its lane register and is written in the first cycle in which the bank is
+ready. The stage goes on with the next beat, which takes the other lane.
+While a beat is parked, its lane takes no other write, and no head flit
+commits, so every flit of a packet has reached its bank before the packet's
+record is written. Small puts of any mix of streams, destinations, fences
+and ordered flags, small puts between requests, and random mixes of small
+puts and longer requests are therefore taken at one beat per cycle while no
+epoch limit or new-record queue holds a commit (section 11.2).
 
-A commit needs the four conditions below. Otherwise it waits. A waiting
-head flit holds the next first beat, a waiting closed packet ahead of a
+A commit needs the five conditions below. Otherwise it waits. Two waiting
+head flits hold the next first beat, a waiting closed packet ahead of a
 request holds that request's head flit, and a waiting slot packet is pushed
 or stays in its entry.
 
@@ -267,6 +278,9 @@ condition                                   reason
 ==========================================  ==================================
 the bank's buffer is free at the next edge  no write is lost at a bank
                                             (section 3.1)
+the flit's lane carries no body beat in     one flit per lane and cycle, and
+the cycle and holds no parked beat, and no  a packet is logged only once its
+beat is parked when it is a head flit       flits have reached their banks
 the stream's epoch table has a free entry   at most 8 epochs per stream
 when the commit opens an epoch
 the new-record queue holds fewer than 13    room for the records in flight
@@ -793,18 +807,23 @@ have been taken.
 3.1 Payload log
 ---------------
 
-The payload log holds 2,048 flits in 8 banks. Flit f is in bank f mod 8, at
-row f / 8. Each bank is a pair of fakeram_256x128 macros, ``u_sram_lo`` holding
-flit bits 127:0 and ``u_sram_hi`` bits 255:128, in the instance
-``u_payload_log.g_bank[b].u_bank``. Consecutive flits fall into consecutive
-banks, so a packet's writes and reads spread over the banks.
+The payload log holds 2,048 flits in 8 banks. Flit f is in bank
+4 (f mod 2) + (f mod 8) / 2, at row f / 8, so the even flits are in banks 0
+to 3 of the north row and the odd flits in banks 4 to 7 of the south row.
+Each bank is a pair of fakeram_256x128 macros, ``u_sram_lo`` holding flit
+bits 127:0 and ``u_sram_hi`` bits 255:128, in the instance
+``u_payload_log.g_bank[b].u_bank``. Consecutive flits fall into different
+banks and alternate between the rows, so a packet's writes and reads spread
+over the banks, and its writes over the two write lanes. Lane 0 carries the
+north row's writes and lane 1 the south row's, each with its own flit,
+data and valid from a register in the combiner.
 
 Each bank has a read address register, loaded in the issue cycle, a
 one-entry write buffer and a 256-bit read register. The macros are
 single-port, and a read and a write that meet on one bank are resolved as
 follows:
 
-- in a cycle with a read, the macros read, and a write arriving on the bus
+- in a cycle with a read, the macros read, and a write arriving on the lane
   goes into the buffer,
 - in a cycle without a read, a full buffer is written to the macros and a new
   write takes its place, or else a new write goes straight to the macros,
@@ -813,7 +832,7 @@ follows:
 
 The bank's write ready is the inverse of the buffer's next state, which is
 formed from the read address register's valid bit, the buffer flag and the
-write on the bus, all registers. The buffer is full at the next edge only
+write on the lane, all registers. The buffer is full at the next edge only
 when a read meets a write, or a full buffer, in the present cycle. Whether
 the bank reads in the next cycle is known only at the arbiter's issue
 register, on the east side, too late for the combiner's commit, so a write
@@ -821,11 +840,9 @@ is sent only to a bank whose buffer will be free whatever it reads. No write
 is lost and no read waits.
 
 A bank therefore takes writes in consecutive cycles unless a read comes
-between. This matters for the head flit, which is written at the earliest
-in the cycle after the packet's last beat: the next write falls 8 flits on, in the same bank,
-after a 7-flit packet and after an 8-flit packet followed by a one-flit
-packet. A write waits one cycle only where the bank's previous write met a
-read of the bank. The kit's model drives ``rd_out`` unknown in every cycle
+between. A write waits only where the bank's previous write met a read of
+the bank. A commit then waits, and a body beat parks in its lane register
+(section 2.3), so the stage does not stall on it. The kit's model drives ``rd_out`` unknown in every cycle
 without a read, so the read register is loaded only in the cycle after a
 macro read.
 
@@ -1152,14 +1169,15 @@ for the bank registers and the buses.
 The west region holds ingress, combiner, configuration and completion. The
 east region holds the ack decode, epoch tracker, replay scheduler, send
 engine, egress arbiter and egress FIFO, with the link_clk registers at the
-east edge. The central strip carries the write bus east from the combiner to
-the banks and the read bus east from the banks to the egress arbiter.
+east edge. The central strip carries the two write lanes east from the
+combiner, lane 0 into the channels of the north row and lane 1 into those of
+the south row, and the read bus east from the banks to the egress arbiter.
 
 6.4 Buses and tracks
 --------------------
 
 Signals route on M2 to M7. The macros block M1 to M4 over their whole area,
-so wires over the macro rows use M5 to M7. The read and write buses run east
+so wires over the macro rows use M5 to M7. The read bus and the write lanes run east
 along the central strip and may cross the macro rows on M6, with M5 and M7
 for the vertical legs into the channels. The power grid over the macro rows
 is kept to the straps that the IR limit needs, because the buses compete with
@@ -1175,8 +1193,8 @@ M4          48 nm   central strip (47.46 µm)    988
 M6          64 nm   whole height (215.46 µm)    3,366
 ==========  ======  ==========================  ===========
 
-The write bus needs about 256 data wires and the bank addresses and enables
-across any cut. The read bus needs 256 wires at a cut if the bank mux merges
+The write lanes need about 2 x 256 data wires and the bank addresses and
+enables across any cut of the strip. The read bus needs 256 wires at a cut if the bank mux merges
 the banks along the strip, and at most 8 x 256 = 2,048 near the east end if
 every bank's read register runs to the east register. Either fits the
 4,354 tracks less the straps.
@@ -1252,7 +1270,8 @@ loaded only now and then has its own gate:
   clocks, each record macro, the record write register, each free prefetch
   entry, the walker read register and the east register,
 - every egress FIFO entry and the egress output data register,
-- the combiner's input stage, write bus and head flit, each stream's slot
+- the combiner's input stage, each write lane, the head flit and the
+  waiting head flit, each stream's slot
   control and each slot word,
 - each epoch table entry (first pointers and last sequence apart), each
   stream's epoch state and the rewind table copy,
@@ -1391,12 +1410,14 @@ W1      ``u_ingress.u_branch_w1``   skid entries (2 leaf gates),      a beat wai
                                     skid count and pointers, request  or ``return_flit`` or
                                     state, credit return registers    ``return_record`` is set
 W2      ``u_combiner.u_branch_w2``  input stage, closed packets,      ``stage_valid``,            ``port_valid``, the flags
-                                    head, write bus (5 leaf gates),   ``head_pending``,           of W1 and W3 to W6
-                                    restart and request state, write  ``request_active``,
-                                    pointer, ``saved_credits``,       ``closed_valid``,
+                                    head, waiting head, write lanes   ``head_pending``,           of W1 and W3 to W6
+                                    (7 leaf gates), restart and       ``request_active``,
+                                    request state, write pointer,     ``wait_valid``,
+                                    ``saved_credits``,                ``closed_valid``,
                                     ``commit_soon``; the core copy    ``restart_active``,
-                                    of the restart tag (``tag``,      ``write_valid``, saved
-                                    ``settle``, ``tag_ready``)        credits, or ``tag_ready``
+                                    of the restart tag (``tag``,      ``write_valid``,
+                                    ``settle``, ``tag_ready``)        ``parked``, saved
+                                                                      credits, or ``tag_ready``
                                                                       low
 W3-W6   ``u_combiner``              slots of streams 2k and 2k + 1:   ``open_q`` of either        ``stage_valid``
         ``.g_slot_branch[k]``       control, first element, words 1   stream
@@ -1533,7 +1554,7 @@ event                  taken at edge 0 by       branches open at the edges that 
 first beat after idle  ``port_valid``,          1: W1, W2, W7, W8. 2: W3 to W6
                        ``port_data``            (``stage_valid``). At the commit: R and T0
                                                 to T7 (W2 flag), every bank
-                                                (``write_valid``) one edge after the write bus
+                                                (``write_valid``) one edge after the write lane
 nack                   ``message_valid``,       1: S1, S2, T8. 2: T0 to T7
                        ``message_candidate``    (``decide_valid``). 3: A2 (``start_valid``).
                                                 4: the banks (``read_issue``), held by their
@@ -1598,7 +1619,7 @@ forced window ends with the reset and no register behind a forced gate takes
 an edge after it. The term can change between edges only when a reset is
 asserted again in the cycle after a release, while the registers are being
 reset. A leaf gate whose registers have no reset is never forced on. Forced
-open during a link reset alone, such a gate would load the write bus into a
+open during a link reset alone, such a gate would load a write lane into a
 bank's waiting write buffer and the current commit into every epoch entry,
 which the link reset must keep, and the egress output register would change
 ``eg_data``, which holds its last value in reset.
@@ -2216,15 +2237,14 @@ figure                              target       measured
 ==================================  ===========  ========
 throughput_workload_pct             >= 99.9      100.0
 throughput_four_streams_pct         >= 99.9      100.0
-throughput_pct, least phase         >= 99.9      93.55
+throughput_pct, least phase         >= 99.9      100.0
 replay_latency_cycles, worst        <= 10        8
 ==================================  ===========  ========
 
 The bench measures the replay latency at the port, rounds it up to whole
 core cycles and takes off the FIFO latency, and its figure equals the stage
-count of section 2.9. ``+test=workload`` fails on ``small_mixed``, which
-misses the throughput target (section 13.11), and the other eleven runs
-pass.
+count of section 2.9. The figures are those of run record F10, in which
+all twelve runs pass.
 
 The bench's receiver returns the restart tag of each restart packet
 (section 2.10) in its restart ack, and ``+test=core_reset`` holds model
@@ -2407,7 +2427,9 @@ what a rewind without a walk leaves behind. Section 13.10 is made for two
 faults of the replay end and the replay latency, and changes which
 acknowledged packets a replay leaves out and when a rewind's stream may
 commit. Section 13.11 is made for the ingress rate of small puts among
-longer requests and changes when a closed packet takes its flit. The
+longer requests and changes when a closed packet takes its flit. Section
+13.12 is made for the same ingress rate with random requests and gives the
+combiner two write lanes and a second head register. The
 figures of 13.1 to 13.3 are in run record T2
 (``runs/t02_gate_enable_setup.rst``).
 
@@ -2943,5 +2965,47 @@ one cycle (section 2.3). Every wait at the combiner in these runs was of
 this kind, except one body beat that waited for its bank (section 3.1) and,
 at STREAMS = 24, one small put that found both entries full.
 
-The random input is the bench phase ``small_mixed``, whose figure misses
-the throughput target and is listed as open (run record F9).
+Section 13.12 takes the random input, the bench phase ``small_mixed``, to
+one beat per cycle.
+
+13.12 Write lanes and a waiting head flit
+-----------------------------------------
+
+Reason: the random input of section 13.11 (phase ``small_mixed`` of section
+11.2) was taken at 0.9355 beats per cycle in the bench, against one flit
+per core cycle in section 1.1. With one write bus, the bus carried 0.997
+flits per beat, so every cycle of a request held a body beat or a head flit
+and a closed packet found no cycle for its write.
+
+Change: ``rtb_combiner.sv``, ``rtb_payload_log.sv`` and the top level
+change, as the table gives.
+
+=============================================  ============================================
+what changed                                   reason
+=============================================  ============================================
+two write lanes from two registers in the      a commit takes the lane that the body
+combiner, lane 0 for even flits and lane 1     beat of its cycle leaves free, so closed
+for odd flits                                  packets and head flits commit between a
+                                               request's body beats
+flit f in bank 4 (f mod 2) + (f mod 8) / 2,    each lane feeds one macro row, and a
+even flits in the north row and odd flits in   request's flits alternate between the lanes
+the south row
+a waiting head register (``wait_*``) behind    a first beat is taken while one head flit
+the head register                              waits to commit
+a closed entry counts the head flits ahead     the commits keep the flit order with two
+of it (``closed_heads``)                       head flits pending
+a body beat whose bank is not ready parks in   the stage does not stall on a bank whose
+its lane register (``parked``), and no head    previous write met a read, and a packet is
+flit commits while a beat is parked            logged only once its flits are written
+=============================================  ============================================
+
+The table gives the ingress rates in beats per core cycle over 4,000 cycles
+after 600, from the workload run (seed 1). Every other throughput phase of
+the workload run stays at 100.000%.
+
+==============================  =======  ==========  ==========
+input                           STREAMS  before      after
+==============================  =======  ==========  ==========
+random requests                 8        0.9355      1.0000
+==============================  =======  ==========  ==========
+

@@ -156,9 +156,9 @@ module cholet_rtb
   logic [2:0]                   commit_length;
   record_t                      commit_record;
   logic [1:0]                   saved_credits;
-  logic                         payload_write_valid;
-  logic [FLIT_BITS-1:0]         payload_write_flit;
-  logic [255:0]                 payload_write_data;
+  logic [1:0]                   payload_write_valid;
+  logic [1:0][FLIT_BITS-1:0]    payload_write_flit;
+  logic [1:0][255:0]            payload_write_data;
   logic [BANKS-1:0]             payload_write_ready;
   logic [FLIT_BITS-1:0]         flit_write_pointer;
 

@@ -58,10 +58,10 @@ module rtb_combiner
   output record_t                     commit_record,
   output logic [1:0]                  saved_credits,
 
-  // Payload write bus
-  output logic                        write_valid,
-  output logic [FLIT_BITS-1:0]        write_flit,
-  output logic [255:0]                write_data,
+  // Payload write lanes, lane 0 for even flits and lane 1 for odd flits
+  output logic [1:0]                  write_valid,
+  output logic [1:0][FLIT_BITS-1:0]   write_flit,
+  output logic [1:0][255:0]           write_data,
   input  logic [BANKS-1:0]            write_ready,
   output logic [FLIT_BITS-1:0]        flit_write_pointer
 );
@@ -145,6 +145,17 @@ module rtb_combiner
   logic [11:0]          head_destination;
   logic [4:0]           head_stream;
   logic                 head_fence;
+
+  // Waiting head flit: a complete request whose head flit has not committed
+  // when the next request's first beat is taken moves here
+  logic                 wait_valid;
+  logic [FLIT_BITS-1:0] wait_flit;
+  logic [2:0]           wait_beats;
+  logic [255:64]        wait_payload;
+  logic [2:0]           wait_opcode;
+  logic [11:0]          wait_destination;
+  logic [4:0]           wait_stream;
+  logic                 wait_fence;
   logic [FLIT_BITS-1:0] write_pointer;
 
   // Restart packets after reset
@@ -218,10 +229,10 @@ module rtb_combiner
   // in the same cycle. Two entries, oldest first. A push needs a free entry at
   // the start of the cycle, which keeps the commit decision out of the slot
   // gate enables. The push takes the packet's flit from the write pointer, so
-  // flits stay in commit order. An entry pushed while a head flit waits is
-  // behind that request and commits after it.
+  // flits stay in commit order. An entry counts the head flits ahead of it,
+  // which commit first.
   logic [1:0]         closed_valid;
-  logic [1:0]         closed_behind;
+  logic [1:0]         closed_heads [2];
   logic               closed_read;
   logic               closed_write;
   logic               closed_empty;
@@ -248,7 +259,7 @@ module rtb_combiner
   logic [191:0]       oldest_payload;
 
   assign oldest_select      = closed_select[closed_read];
-  assign oldest_ahead       = closed_valid[closed_read] && !closed_behind[closed_read];
+  assign oldest_ahead       = closed_valid[closed_read] && (closed_heads[closed_read] == 2'd0);
   assign oldest_flit        = closed_flit[closed_read];
   assign oldest_stream      = closed_stream[closed_read];
   assign oldest_fence       = closed_fence[closed_read];
@@ -331,9 +342,36 @@ module rtb_combiner
     assign closed_flit[k]        = flit_q;
   end
 
-  logic body_beat;
+  logic                 body_beat;
+  logic                 alone_beat;
+  logic [FLIT_BITS-1:0] body_flit;
 
-  assign body_beat = stage_valid && !stage_first;
+  assign body_beat  = stage_valid && !stage_first;
+  assign alone_beat = stage_valid && stage_first && !stage_combine;
+  assign body_flit  = request_flit + FLIT_BITS'(request_beats);
+
+  // Oldest head flit: the waiting one, else the head register's
+  logic                 front_pending;
+  logic [STREAMS-1:0]   head_select;
+  logic [STREAMS-1:0]   wait_select;
+  logic [STREAMS-1:0]   front_select;
+  logic [FLIT_BITS-1:0] front_flit;
+  logic [2:0]           front_beats;
+  logic [255:64]        front_payload;
+  logic [2:0]           front_opcode;
+  logic [11:0]          front_destination;
+  logic [4:0]           front_stream;
+  logic                 front_fence;
+
+  assign front_pending     = wait_valid || head_pending;
+  assign front_select      = wait_valid ? wait_select : head_select;
+  assign front_flit        = wait_valid ? wait_flit : request_flit;
+  assign front_beats       = wait_valid ? wait_beats : request_beats;
+  assign front_payload     = wait_valid ? wait_payload : head_payload;
+  assign front_opcode      = wait_valid ? wait_opcode : head_opcode;
+  assign front_destination = wait_valid ? wait_destination : head_destination;
+  assign front_stream      = wait_valid ? wait_stream : head_stream;
+  assign front_fence       = wait_valid ? wait_fence : head_fence;
 
   // ==========================================================================
   // Commit and write selection
@@ -347,6 +385,7 @@ module rtb_combiner
   } commit_kind_t;
 
   commit_kind_t         kind;
+  logic                 commit_try;
   logic                 commit_want;
   logic [4:0]           stream;
   logic [FLIT_BITS-1:0] flit;
@@ -364,44 +403,51 @@ module rtb_combiner
   logic [63:0]          header;
   logic [255:64]        payload;
 
-  // Closed packets ahead of the request commit before its head flit, in a
-  // cycle without a body beat. A handed-over slot commits straight from the
-  // slot only while no closed packet waits, so that it never passes an older
-  // packet of its stream.
+  // Closed packets ahead of the request commit before its head flit, also
+  // between its body beats when the two flits take different write lanes. A
+  // handed-over slot commits straight from the slot only while no closed
+  // packet waits, so that it never passes an older packet of its stream.
   always_comb begin
-    kind        = COMMIT_CLOSED;
-    commit_want = 1'b0;
-    stream      = oldest_stream;
-    flit        = oldest_flit;
+    kind       = COMMIT_CLOSED;
+    commit_try = 1'b0;
+    stream     = oldest_stream;
+    flit       = oldest_flit;
     if (restart_active) begin
-      kind        = COMMIT_RESTART;
-      commit_want = restart_tag_ready;
-      stream      = restart_stream;
-      flit        = write_pointer;
+      kind       = COMMIT_RESTART;
+      commit_try = restart_tag_ready;
+      stream     = restart_stream;
+      flit       = write_pointer;
     end else if (oldest_ahead) begin
-      commit_want = !body_beat;
-    end else if (head_pending) begin
-      kind        = COMMIT_HEAD;
-      commit_want = 1'b1;
-      stream      = head_stream;
-      flit        = request_flit;
+      commit_try = 1'b1;
+    end else if (front_pending) begin
+      kind       = COMMIT_HEAD;
+      commit_try = 1'b1;
+      stream     = front_stream;
+      flit       = front_flit;
     end else if (stage_handoff && closed_empty) begin
-      kind        = COMMIT_OWN;
-      commit_want = 1'b1;
-      stream      = stage_stream;
-      flit        = write_pointer;
+      kind       = COMMIT_OWN;
+      commit_try = 1'b1;
+      stream     = stage_stream;
+      flit       = write_pointer;
     end
   end
 
+  // A body beat keeps its lane, and a parked body beat holds its lane. A head
+  // flit waits while a body beat is parked, so every flit of a logged packet
+  // has reached its bank.
+  logic [1:0] parked;
+
+  assign commit_want = commit_try && !parked[flit[0]] && !(body_beat && (flit[0] == body_flit[0])) &&
+                       !(kind == COMMIT_HEAD && parked != '0);
+
   // One-hot selects from registers: restart counter, head register, stage or oldest entry
   logic [STREAMS-1:0] restart_select;
-  logic [STREAMS-1:0] head_select;
   logic [STREAMS-1:0] commit_select;
 
   always_comb begin
     case (kind)
       COMMIT_RESTART: commit_select = restart_select;
-      COMMIT_HEAD:    commit_select = head_select;
+      COMMIT_HEAD:    commit_select = front_select;
       COMMIT_OWN:     commit_select = stage_select;
       default:        commit_select = oldest_select;
     endcase
@@ -431,12 +477,12 @@ module rtb_combiner
         payload     = {176'd0, restart_tag};
       end
       COMMIT_HEAD: begin
-        fence       = head_fence;
-        destination = head_destination;
+        fence       = front_fence;
+        destination = front_destination;
         elements    = '0;
-        opcode      = head_opcode;
-        length      = request_beats - 1'b1;
-        payload     = head_payload;
+        opcode      = front_opcode;
+        length      = front_beats - 1'b1;
+        payload     = front_payload;
       end
       COMMIT_OWN: begin
         fence       = own_fence;
@@ -462,14 +508,14 @@ module rtb_combiner
   logic new_oldest;
   logic blocked;
 
-  assign open_head    = (head_select & epoch_open) != '0;
+  assign open_head    = (front_select & epoch_open) != '0;
   assign open_own     = (stage_select & epoch_open) != '0;
   assign open_oldest  = (oldest_select & epoch_open) != '0;
   assign full_restart = (restart_select & epoch_full) != '0;
-  assign full_head    = (head_select & epoch_full) != '0;
+  assign full_head    = (front_select & epoch_full) != '0;
   assign full_own     = (stage_select & epoch_full) != '0;
   assign full_oldest  = (oldest_select & epoch_full) != '0;
-  assign new_head     = head_fence || !open_head;
+  assign new_head     = front_fence || !open_head;
   assign new_own      = own_fence || !open_own;
   assign new_oldest   = oldest_fence || !open_oldest;
 
@@ -508,7 +554,7 @@ module rtb_combiner
   logic pointer_bank_ready;
   logic flit_bank_ready;
 
-  assign head_bank_ready    = write_ready[request_flit[2:0]];
+  assign head_bank_ready    = write_ready[front_flit[2:0]];
   assign oldest_bank_ready  = write_ready[oldest_flit[2:0]];
   assign pointer_bank_ready = write_ready[write_pointer[2:0]];
 
@@ -561,19 +607,15 @@ module rtb_combiner
   // Stage beat processing
   // ==========================================================================
 
-  logic                 alone_beat;
-  logic [FLIT_BITS-1:0] body_flit;
   logic                 body_write;
   logic                 alone_take;
   logic                 combine_take;
 
-  assign alone_beat = stage_valid && stage_first && !stage_combine;
-  assign body_flit  = request_flit + FLIT_BITS'(request_beats);
 
   // A small put is taken at once unless its slot must be handed over and both
-  // entries are full. A request's first beat is taken in the cycle in which the
-  // previous head flit commits and its stream's open slot commits or is pushed.
-  // No closed packet commits beside a body beat, so a body beat is written
+  // entries are full. A request's first beat is taken while a head register is
+  // free, in the cycle in which its stream's open slot commits or is pushed.
+  // A commit never takes a body beat's lane, so a body beat is written
   // whenever its bank is ready.
   always_comb begin
     body_write   = 1'b0;
@@ -581,9 +623,9 @@ module rtb_combiner
     combine_take = 1'b0;
     if (!restart_active && stage_valid) begin
       if (body_beat) begin
-        body_write = !commit_want && write_ready[body_flit[2:0]];
+        body_write = !parked[body_flit[0]];
       end else if (alone_beat) begin
-        alone_take = (!head_pending || head_commit) && (!own_open || own_commit || stage_push);
+        alone_take = !(request_active && wait_valid && !head_commit) && (!own_open || own_commit || stage_push);
       end else begin
         combine_take = !own_open || mergeable || !closed_full;
       end
@@ -593,29 +635,36 @@ module rtb_combiner
   assign stage_done = body_write || alone_take || combine_take;
 
   // ==========================================================================
-  // Write bus register
+  // Write lane registers
   // ==========================================================================
 
-  logic write_clk;
+  // A lane's gate opens for every wanted commit and every body beat of its
+  // lane, so that no bank, epoch or queue condition reaches its enable. A load
+  // that is not written is left out by write_valid.
+  logic [1:0] lane_commit;
+  logic [1:0] lane_body;
 
-  // The gate opens for every wanted commit and every body beat, so that no bank,
-  // epoch or queue condition reaches its enable. A load that is not written is
-  // left out by write_valid. A body beat is written only while no commit is
-  // wanted, so the select takes commit_want.
-  rtb_clock_gate u_write_gate (
-    .clk       (branch_clk),
-    .enable    (commit_want || body_beat),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
-  );
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic lane_clk;
 
-  always_ff @(posedge write_clk) begin
-    if (commit_want) begin
-      write_flit <= flit;
-      write_data <= {payload, header};
-    end else begin
-      write_flit <= body_flit;
-      write_data <= stage_data;
+    assign lane_commit[l] = commit_want && (flit[0] == 1'(l));
+    assign lane_body[l]   = body_beat && (body_flit[0] == 1'(l)) && !parked[l];
+
+    rtb_clock_gate u_write_gate (
+      .clk       (branch_clk),
+      .enable    (lane_commit[l] || lane_body[l]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (lane_commit[l]) begin
+        write_flit[l] <= flit;
+        write_data[l] <= {payload, header};
+      end else begin
+        write_flit[l] <= body_flit;
+        write_data[l] <= stage_data;
+      end
     end
   end
 
@@ -643,6 +692,30 @@ module rtb_combiner
     head_fence       <= stage_fence;
   end
 
+  // Loaded whenever the head register may move, and counted only when it does
+  logic wait_clk;
+  logic head_move;
+
+  assign head_move = alone_take && request_active && (wait_valid || !head_commit);
+
+  rtb_clock_gate u_wait_gate (
+    .clk       (branch_clk),
+    .enable    (alone_beat && request_active && (!wait_valid || head_commit)),
+    .scan_en   (scan_en),
+    .gated_clk (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    wait_flit        <= request_flit;
+    wait_beats       <= request_beats;
+    wait_payload     <= head_payload;
+    wait_opcode      <= head_opcode;
+    wait_destination <= head_destination;
+    wait_stream      <= head_stream;
+    wait_select      <= head_select;
+    wait_fence       <= head_fence;
+  end
+
   assign flit_write_pointer = write_pointer;
 
 
@@ -666,6 +739,7 @@ module rtb_combiner
                             (closed_valid[0] && closed_select[0][s]) ||
                             (closed_valid[1] && closed_select[1][s]) ||
                             (head_select[s] && (request_active || head_pending || stage_valid)) ||
+                            (wait_valid && wait_select[s]) ||
                             (restart_active && (restart_select[s] || (s > 0 && restart_select[(s + STREAMS - 1) % STREAMS])));
     end
   end
@@ -676,10 +750,12 @@ module rtb_combiner
 
   logic                 stage_valid_next;
   logic [1:0]           closed_valid_next;
-  logic [1:0]           closed_behind_next;
+  logic [1:0]           closed_heads_next [2];
+  logic                 wait_valid_next;
   logic                 closed_read_next;
   logic                 closed_write_next;
-  logic                 write_valid_next;
+  logic [1:0]           write_valid_next;
+  logic [1:0]           parked_next;
   logic                 restart_active_next;
   logic [4:0]           restart_stream_next;
   logic [STREAMS-1:0]   restart_select_next;
@@ -696,7 +772,15 @@ module rtb_combiner
     closed_valid_next   = closed_valid;
     closed_read_next    = closed_read;
     closed_write_next   = closed_write;
-    write_valid_next    = commit_ok || body_write;
+    // A body beat whose bank is not ready parks in its lane register and is
+    // written once the bank is ready
+    for (int l = 0; l < 2; l++) begin
+      write_valid_next[l] = (commit_ok && lane_commit[l]) ||
+                            (body_write && lane_body[l] && write_ready[body_flit[2:0]]) ||
+                            (parked[l] && write_ready[write_flit[l][2:0]]);
+      parked_next[l]      = (body_write && lane_body[l] && !write_ready[body_flit[2:0]]) ||
+                            (parked[l] && !write_ready[write_flit[l][2:0]]);
+    end
     restart_active_next = restart_active;
     restart_stream_next = restart_stream;
     restart_select_next = restart_select;
@@ -710,21 +794,26 @@ module rtb_combiner
     write_pointer_next = write_pointer + FLIT_BITS'(pointer_commit) + FLIT_BITS'(closed_push) +
                          FLIT_BITS'(alone_take || body_write);
 
-    // Closed packet entries. A head flit's commit puts every entry ahead of
-    // the next request.
-    closed_behind_next = closed_behind;
+    // Closed packet entries. A pushed entry follows every head flit that
+    // waits after this cycle, and each head flit's commit counts down.
+    for (int k = 0; k < 2; k++) begin
+      closed_heads_next[k] = closed_heads[k];
+      if (head_commit && closed_heads[k] != 2'd0) begin
+        closed_heads_next[k] = closed_heads[k] - 1'b1;
+      end
+    end
     if (closed_pop) begin
       closed_valid_next[closed_read] = 1'b0;
       closed_read_next               = !closed_read;
     end
     if (closed_push) begin
-      closed_valid_next[closed_write]  = 1'b1;
-      closed_behind_next[closed_write] = request_active;
-      closed_write_next                = !closed_write;
+      closed_valid_next[closed_write] = 1'b1;
+      closed_heads_next[closed_write] = 2'(wait_valid) + 2'(head_pending) - 2'(head_commit);
+      closed_write_next               = !closed_write;
     end
-    if (head_commit) begin
-      closed_behind_next = '0;
-    end
+
+    // Waiting head flit
+    wait_valid_next = head_move || (wait_valid && !head_commit);
 
     // Credits saved by combining, k - 1 of each kind
     saved_credits_next = '0;
@@ -741,7 +830,7 @@ module rtb_combiner
       end
     end
 
-    if (head_commit) begin
+    if (head_commit && !wait_valid) begin
       head_pending_next   = 1'b0;
       request_active_next = 1'b0;
     end
@@ -759,10 +848,12 @@ module rtb_combiner
     if (!rst_n) begin
       stage_valid_next    = 1'b0;
       closed_valid_next   = '0;
-      closed_behind_next  = '0;
+      closed_heads_next   = '{default: '0};
+      wait_valid_next     = 1'b0;
       closed_read_next    = 1'b0;
       closed_write_next   = 1'b0;
-      write_valid_next    = 1'b0;
+      write_valid_next    = '0;
+      parked_next         = '0;
       restart_active_next = 1'b1;
       restart_stream_next = '0;
       restart_select_next = STREAMS'(1);
@@ -779,10 +870,12 @@ module rtb_combiner
   always_ff @(posedge branch_clk) begin
     stage_valid    <= stage_valid_next;
     closed_valid   <= closed_valid_next;
-    closed_behind  <= closed_behind_next;
+    closed_heads   <= closed_heads_next;
+    wait_valid     <= wait_valid_next;
     closed_read    <= closed_read_next;
     closed_write   <= closed_write_next;
     write_valid    <= write_valid_next;
+    parked         <= parked_next;
     restart_active <= restart_active_next;
     restart_stream <= restart_stream_next;
     restart_select <= restart_select_next;
@@ -798,19 +891,21 @@ module rtb_combiner
 
   // A request in assembly holds the branch open, because commit_soon then keeps
   // the epoch tracker's gate enables of its stream high
-  assign branch_work = stage_valid || head_pending || request_active || (closed_valid != '0) || restart_active ||
-                       write_valid || (saved_credits != '0) || !restart_tag_ready;
+  assign branch_work = stage_valid || head_pending || request_active || wait_valid || (closed_valid != '0) || restart_active ||
+                       (write_valid != '0) || (parked != '0) || (saved_credits != '0) || !restart_tag_ready;
 
   // A closed branch changes nothing below it
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !branch_enable) begin
       assert (!(beat_ready && beat_valid) && !push_try && !(commit_want || body_beat) && !alone_take);
-      assert ({stage_valid_next, closed_valid_next, closed_behind_next, closed_read_next, closed_write_next,
-               write_valid_next, restart_active_next, restart_stream_next, restart_select_next, restart_done_next,
+      assert ({stage_valid_next, closed_valid_next, closed_heads_next[0], closed_heads_next[1], wait_valid_next,
+               closed_read_next, closed_write_next,
+               write_valid_next, parked_next, restart_active_next, restart_stream_next, restart_select_next, restart_done_next,
                request_active_next, head_pending_next, request_beats_next, request_flit_next, write_pointer_next,
                saved_credits_next, commit_soon_next} ===
-              {stage_valid, closed_valid, closed_behind, closed_read, closed_write,
-               write_valid, restart_active, restart_stream, restart_select, restart_done,
+              {stage_valid, closed_valid, closed_heads[0], closed_heads[1], wait_valid,
+               closed_read, closed_write,
+               write_valid, parked, restart_active, restart_stream, restart_select, restart_done,
                request_active, head_pending, request_beats, request_flit, write_pointer,
                saved_credits, commit_soon});
     end
@@ -820,13 +915,14 @@ module rtb_combiner
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!commit_want || (commit_select & ~commit_soon) == '0);
-      assert (!write_valid_next || (commit_ok == commit_want));
       assert (!closed_push || !closed_full);
       assert (!closed_pop || !closed_empty);
       assert (!own_commit || closed_empty);
       assert (!closed_push || !request_active || head_pending);
       assert (!head_commit || !oldest_ahead);
-      assert (!(commit_want && body_beat && !restart_active));
+      assert (!wait_valid || head_pending || request_active);
+      assert (!head_move || !wait_valid || head_commit);
+      assert ((lane_commit & lane_body) == '0);
       assert (!(stage_push && pick_push));
       assert (!pick_push || (pick_select & slot_ready) != '0);
     end

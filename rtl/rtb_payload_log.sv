@@ -11,10 +11,11 @@ module rtb_payload_log
   input  logic                 branch_reset,
   output logic                 branch_open,
 
-  // Write bus
-  input  logic                 write_valid,
-  input  logic [FLIT_BITS-1:0] write_flit,
-  input  logic [255:0]         write_data,
+  // Write lanes, lane 0 for even flits (banks 0 to 3, north row) and lane 1
+  // for odd flits (banks 4 to 7, south row). Write ready by flit mod 8.
+  input  logic [1:0]                  write_valid,
+  input  logic [1:0][FLIT_BITS-1:0]   write_flit,
+  input  logic [1:0][255:0]           write_data,
   output logic [BANKS-1:0]     write_ready,
 
   // Read issue
@@ -31,27 +32,32 @@ module rtb_payload_log
   logic [255:0]     bank_read_data [BANKS];
 
   // Banks
+  // Flit f is in bank 4 * (f mod 2) + (f mod 8) / 2, so consecutive flits
+  // alternate between the rows and their lanes
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int LANE = b / 4;
+    localparam logic [2:0] LOW = {2'(b % 4), 1'(b / 4)};
+
     logic bank_write;
     logic bank_read;
 
-    assign bank_write = write_valid && (write_flit[2:0] == 3'(b));
-    assign bank_read  = read_issue && (read_flit[2:0] == 3'(b));
+    assign bank_write = write_valid[LANE] && (write_flit[LANE][2:1] == LOW[2:1]);
+    assign bank_read  = read_issue && (read_flit[2:0] == LOW);
 
     rtb_payload_bank u_bank (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .branch_reset (branch_reset),
-      .any_write    (write_valid),
+      .any_write    (write_valid != '0),
       .any_read     (read_issue),
       .branch_open  (bank_open[b]),
       .read_request (bank_read),
       .read_row     (read_flit[FLIT_BITS-1:3]),
       .write_valid  (bank_write),
-      .write_row    (write_flit[FLIT_BITS-1:3]),
-      .write_data   (write_data),
-      .write_ready  (write_ready[b]),
+      .write_row    (write_flit[LANE][FLIT_BITS-1:3]),
+      .write_data   (write_data[LANE]),
+      .write_ready  (write_ready[LOW]),
       .read_valid   (bank_read_valid[b]),
       .read_data    (bank_read_data[b])
     );
