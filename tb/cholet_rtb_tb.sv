@@ -1771,6 +1771,7 @@ module cholet_rtb_tb;
     restart_rewind_cases();
     core_reset_from_idle(0);
     core_reset_from_idle(1);
+    restart_ack_commit_cases();
     finish_run();
   endtask
 
@@ -2081,6 +2082,7 @@ module cholet_rtb_tb;
     second_nack_latency();
     repeat_beside_message_cases();
     full_fifo_cases();
+    kept_load_ack_cases();
     finish_run();
   endtask
 
@@ -2885,6 +2887,95 @@ module cholet_rtb_tb;
     drain(5000);
   endtask
 
+  // Stream 3 sends eight packets of 1 to 3 flits in one epoch, none
+  // acknowledged, and a nack of the first is taken at core edge c. An ack of
+  // packet first + covered is taken at c + offset. Over the offsets and the
+  // packets covered, the ack is applied at every edge at which the kept
+  // engine loads a record of the replay, also with that record the newest
+  // one that the ack covers. A covered packet whose first flit is read 3 or
+  // more cycles after the ack is left out, so none may reach the FIFO more
+  // than 7 cycles after the ack. The rest of the replay goes on in order.
+  task automatic ack_beside_kept_load(int offset, int covered);
+    int     stream;
+    int     lengths[8] = '{2, 1, 1, 3, 1, 2, 1, 1};
+    longint first;
+    longint expected;
+    real    nack_ns;
+    real    ack_ns;
+    string  what;
+    string  order;
+    stream = 3;
+    drain(5000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    foreach (lengths[i])
+      push(request(OP_PUT, stream, lengths[i], i == 0));
+    wait_engine_idle();
+    wait_sent(stream, first + 7);
+    wait_core(40);
+
+    // nack at edge c, then the ack
+    @(posedge core_clk);
+    nack_ns = $realtime + 3 * core_period_ns;
+    ack_ns  = nack_ns + offset * core_period_ns;
+    watch_stream(stream);
+    link.send_at(ack_message(ACK_NACK, stream, int'(first)), nack_ns);
+    link.send_at(ack_message(ACK_ACK, stream, int'(first + covered)), ack_ns);
+    while ($realtime < ack_ns + 60 * core_period_ns)
+      @(posedge core_clk);
+    watched_stream = -1;
+    what = $sformatf("stream %0d ack of packet %0d of 8, %0d cycles after the nack", stream, covered + 1, offset);
+    require(same_edge(watched_taken_ns(ACK_NACK), nack_ns) && same_edge(watched_taken_ns(ACK_ACK), ack_ns),
+            {what, ", at their edges"});
+
+    // replayed packets in order, none covered and late
+    order    = "";
+    expected = first;
+    foreach (watched_sequence[i]) begin
+      longint sequence_number;
+      sequence_number = first + longint'($signed(16'(watched_sequence[i] - 16'(first))));
+      order = {order, $sformatf(" %0d", sequence_number)};
+      if (!watched_replay[i])
+        continue;
+      if (sequence_number < expected)
+        bench_fail($sformatf("%s: the replay sends packet %0d after packet %0d", what, sequence_number, expected - 1));
+      expected = sequence_number + 1;
+      // The link takes a flit every cycle and only this stream sends, so no
+      // flit waits in the FIFO.
+      if (sequence_number <= first + covered && watched_appear_ns[i] > ack_ns) begin
+        int late;
+        late = int'($ceil((watched_appear_ns[i] - ack_ns) / core_period_ns - 0.001)) - FIFO_LATENCY;
+        if (late > ACK_READ_WINDOW + READ_TO_FIFO)
+          bench_fail($sformatf("%s: acknowledged packet %0d sent again, its first flit %0d core cycles after the ack, limit %0d",
+                               what, sequence_number, late, ACK_READ_WINDOW + READ_TO_FIFO));
+      end
+    end
+    if (covered < 7 && expected != first + 8)
+      bench_fail($sformatf("%s: the replay ends at packet %0d of 8 (start flits%s)", what, expected - first, order));
+    link.release_hold(stream, $realtime);
+  endtask
+
+  // Cases of +test=nack: acks applied as the kept engine loads
+  task automatic kept_load_ack_cases();
+    int  covered_starts;
+    real latency_min_ns;
+    real latency_max_ns;
+    covered_starts = model.covered_starts;
+    latency_min_ns = link.latency_min_ns;
+    latency_max_ns = link.latency_max_ns;
+    link.latency_min_ns = 20;
+    link.latency_max_ns = 40;
+    for (int offset = 1; offset <= 20; offset++)
+      for (int covered = 0; covered < 8; covered++)
+        ack_beside_kept_load(offset, covered);
+    $display("acks beside kept engine loads: %0d replayed start flits of covered packets judged by the model",
+             model.covered_starts - covered_starts);
+    require(model.covered_starts > covered_starts, "replayed packets that an ack during the replay covers");
+    link.latency_min_ns = latency_min_ns;
+    link.latency_max_ns = latency_max_ns;
+    drain(5000);
+  endtask
+
   // Stream 1 replays with the sweep while stream 2's lone walk, ahead of the
   // sweep, reaches stream 1's next packet. Egress is held until the kept
   // queue is full, so after its release the walker reads one record at a
@@ -2956,6 +3047,89 @@ module cholet_rtb_tb;
       while (model.stream_state[s].waiting_restart && core_cycle < watchdog_cycles - 5000)
         wait_core(10);
     wait_core(200);
+    drain(5000);
+  endtask
+
+  // After a core reset stream 4 holds only its restart packet, which waits
+  // on the link. Its restart ack is taken at core edge a, and a 1-beat put of
+  // the stream is accepted at a + offset. Over the offsets the put's packet
+  // commits at each edge around the one at which the restart ack's lookup
+  // copies the stream's epoch table. The packet must leave before the
+  // stream's next one, accepted at a + 30, and within 200 core cycles of the
+  // ack. A timeout at the reset values of TIMEOUT and PRESCALE comes after
+  // 4,096 cycles.
+  task automatic restart_ack_beside_commit(int offset);
+    int         stream;
+    int         tag;
+    real        ack_ns;
+    real        put_ns;
+    real        first_ns;
+    real        next_ns;
+    longint     limit;
+    rtb_request put;
+    string      what;
+    string      order;
+    stream = 4;
+    what   = $sformatf("stream %0d put %0d cycles after its restart ack", stream, offset);
+    drain(5000);
+
+    // restart packet held on the link
+    link.hold_restart[stream] = 1;
+    core_reset_pulse(4, 0.4 * core_period_ns);
+    limit = core_cycle + 3000;
+    while (!model.credits_loaded && core_cycle < limit)
+      @(posedge core_clk);
+    for (int s = 0; s < model.streams; s++)
+      while (s != stream && model.stream_state[s].waiting_restart && core_cycle < limit)
+        @(posedge core_clk);
+    while (!link.held_valid[stream] && core_cycle < limit)
+      @(posedge core_clk);
+    require(link.held_valid[stream] && model.stream_state[stream].waiting_restart,
+            {what, ", with its restart packet held on the link"});
+    wait_core(20);
+
+    // restart ack at edge a, the put around it
+    tag = link.take_held(stream);
+    @(posedge core_clk);
+    ack_ns = $realtime + 12 * core_period_ns;
+    put_ns = ack_ns + offset * core_period_ns;
+    put    = request(OP_PUT, stream, 1);
+    watch_stream(stream);
+    link.send_at(ack_message(ACK_RESTART, stream, tag), ack_ns);
+    accept_at(put, put_ns);
+    while ($realtime < ack_ns + 30 * core_period_ns)
+      @(posedge core_clk);
+    push(request(OP_PUT, stream, 1));
+    wait_engine_idle();
+    limit = core_cycle + 300;
+    while (model.stream_state[stream].max_sent < 2 && core_cycle < limit)
+      @(posedge core_clk);
+    wait_core(20);
+    watched_stream = -1;
+    require(same_edge(watched_taken_ns(ACK_RESTART), ack_ns) && same_edge(put.first_ns, put_ns), {what, ", at their edges"});
+
+    // packet 1 ahead of packet 2, well before a timeout
+    order    = "";
+    first_ns = -1.0;
+    next_ns  = -1.0;
+    foreach (watched_sequence[i]) begin
+      order = {order, $sformatf(" %0d", watched_sequence[i])};
+      if (watched_sequence[i] == 1 && first_ns < 0)
+        first_ns = watched_appear_ns[i];
+      if (watched_sequence[i] == 2 && next_ns < 0)
+        next_ns = watched_appear_ns[i];
+    end
+    if (first_ns < 0)
+      bench_fail($sformatf("%s: packet 1 not sent (start flits%s)", what, order));
+    else if (next_ns >= 0 && next_ns < first_ns)
+      bench_fail($sformatf("%s: packet 2 left ahead of packet 1 (start flits%s)", what, order));
+    else if (first_ns > ack_ns + 200 * core_period_ns)
+      bench_fail($sformatf("%s: packet 1 left %0.0f core cycles after the restart ack, limit 200", what,
+                           (first_ns - ack_ns) / core_period_ns));
+    if (next_ns < 0)
+      bench_fail($sformatf("%s: packet 2 not sent (start flits%s)", what, order));
+    $display("%s: start flits%s, packet 1 at the port %0.0f core cycles after the ack", what, order,
+             (first_ns - ack_ns) / core_period_ns);
     drain(5000);
   endtask
 
@@ -3344,6 +3518,12 @@ module cholet_rtb_tb;
       restart_rewind_at_link_reset(delays[i], lengths[i]);
   endtask
 
+  // Cases of +test=core_reset: a restart ack beside its stream's first commit
+  task automatic restart_ack_commit_cases();
+    for (int offset = -8; offset <= 4; offset++)
+      restart_ack_beside_commit(offset);
+  endtask
+
   // One of the cases above alone.
   task automatic run_replay_case();
     watchdog_cycles = 60000;
@@ -3362,6 +3542,7 @@ module cholet_rtb_tb;
       "link_end":         link_reset_end_cases();
       "restart_end":      restart_rewind_cases();
       "full_fifo":        full_fifo_cases();
+      "kept_load":        kept_load_ack_cases();
       default:            rewind_full_log();
     endcase
     finish_run();
@@ -3733,6 +3914,7 @@ module cholet_rtb_tb;
     timer_restart_after_write();
     nack_beside_expiry();
     timeout_beside_commit();
+    expiry_after_nack_cases();
     finish_run();
   endtask
 
@@ -3943,6 +4125,94 @@ module cholet_rtb_tb;
     drain(5000);
   endtask
 
+  // Stream 2 has four 2-flit packets in one epoch, none acknowledged, with
+  // PRESCALE 0, TIMEOUT 200 and RETRY_LIMIT 0. An ack of the first packet,
+  // taken at core edge a, reloads the timer at a + 2, so it runs out at
+  // a + 202. A nack of the second packet acknowledges nothing new and leaves
+  // the timer running. It is taken at a + 202 - after. The nack meets the
+  // replay latency, and the epoch's first packet starts at most once for
+  // each rewind. A nack and a timeout in one cycle are one rewind, so with
+  // after at 0 the packet starts once. The interface allows a second start
+  // when the two are a cycle or more apart, so that is only counted.
+  task automatic expiry_after_nack(int after, inout string counts);
+    int     stream;
+    int     starts;
+    int     cycles;
+    longint first;
+    longint target[$];
+    real    ack_ns;
+    real    nack_ns;
+    real    start_ns[$];
+    string  what;
+    stream = 2;
+    what   = $sformatf("timer expiry %0d cycles after a nack that does not advance", after);
+    drain(3000);
+    link.hold_ns[stream] = 100000;
+    first = model.stream_state[stream].max_sent + 1;
+    for (int i = 0; i < 4; i++)
+      push(request(OP_PUT, stream, 2, i == 0));
+    wait_engine_idle();
+    wait_sent(stream, first + 3);
+    wait_core(20);
+
+    // ack at edge a, nack before or after the expiry
+    cycles = model.timeout * (model.prescale + 1) + 2 - after;
+    @(posedge core_clk);
+    ack_ns  = $realtime + 3 * core_period_ns;
+    nack_ns = ack_ns + cycles * core_period_ns;
+    latency_watch(stream);
+    watch_stream(stream);
+    link.send_at(ack_message(ACK_ACK, stream, int'(first)), ack_ns);
+    link.send_at(ack_message(ACK_NACK, stream, int'(first + 1)), nack_ns);
+    while ($realtime < nack_ns + 80 * core_period_ns)
+      @(posedge core_clk);
+    watched_stream = -1;
+    require(same_edge(watched_taken_ns(ACK_ACK), ack_ns) && same_edge(watched_taken_ns(ACK_NACK), nack_ns),
+            {what, ", at their edges"});
+    target.push_back(first);
+    check_nack_latencies(what, target);
+
+    // starts of the epoch's first packet after the nack
+    foreach (watched_sequence[i])
+      if (watched_sequence[i] == 16'(first) && watched_replay[i] && watched_appear_ns[i] > nack_ns)
+        start_ns.push_back(watched_appear_ns[i]);
+    starts = start_ns.size();
+    if (starts == 0 || starts > 2)
+      bench_fail($sformatf("%s: the epoch's first packet %0d started %0d times, once for each rewind expected", what, first,
+                           starts));
+    else if (after == 0 && starts != 1)
+      bench_fail($sformatf("%s: the epoch's first packet %0d started %0d times where the nack and the timeout are one rewind",
+                           what, first, starts));
+    if (starts == 2)
+      $display("%s: the epoch's first packet %0d started twice, %0.0f core cycles apart", what, first,
+               (start_ns[1] - start_ns[0]) / core_period_ns);
+    else
+      $display("%s: the epoch's first packet %0d started %0d times", what, first, starts);
+    counts = {counts, $sformatf(" %0d:%0d", after, starts)};
+    link.release_hold(stream, $realtime);
+  endtask
+
+  // Cases of +test=timeout: a timer that expires around a nack
+  task automatic expiry_after_nack_cases();
+    string counts;
+    counts   = "";
+    eg_mode  = 0;
+    cpl_mode = 0;
+    link.latency_min_ns = 20;
+    link.latency_max_ns = 40;
+    config_write(REG_RETRY_LIMIT, 0);
+    config_write(REG_PRESCALE, 0);
+    config_write(REG_TIMEOUT, 200);
+    drain(5000);
+    for (int after = -3; after <= 5; after++)
+      expiry_after_nack(after, counts);
+    $display("timer expiry after a nack, starts of the epoch's first packet by cycles after the nack:%s", counts);
+    config_write(REG_TIMEOUT, 400);
+    link.latency_min_ns = 100;
+    link.latency_max_ns = 230;
+    drain(5000);
+  endtask
+
   // Start flits of one watched stream at the port
   int          start_stream = -1;
   longint      start_sequence[$];
@@ -4109,7 +4379,8 @@ module cholet_rtb_tb;
       "registers":    run_registers();
       "timeout":      run_timeout();
       "stress":       run_stress();
-      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "link_end", "restart_end", "full_fifo":
+      "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "link_end", "restart_end", "full_fifo",
+      "kept_load":
                       run_replay_case();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));

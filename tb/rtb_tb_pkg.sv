@@ -299,6 +299,18 @@ package rtb_tb_pkg;
       end
     endfunction
 
+    // A restart packet held on the link reaches the receiver now, and the
+    // bench sends its restart ack at an edge of its own. Returns the tag.
+    function int take_held(int stream);
+      held_valid[stream]      = 0;
+      expected[stream]        = 1;
+      awaiting[stream]        = 0;
+      discard_current[stream] = 0;
+      ack_pending[stream]     = 0;
+      ack_sequence[stream]    = 0;
+      return held_tag[stream];
+    endfunction
+
     // The link layer drops the messages in flight when the block's core
     // reset is asserted.
     function void core_reset();
