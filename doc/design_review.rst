@@ -845,9 +845,9 @@ other regions meet with buffering.
 The changes of specification sections 13.10 and 13.11 were reviewed against
 the requirements, the interface document and the changed specification
 alone. The findings are given below. None has yet been worked through the
-RTL or the bench, except H1 and H2, whose rules were read in the RTL. Each
-of the others may be a gap in the plan's text as well as in the design, and
-the last column says so.
+RTL or the bench, except H1, H2 and H4, whose rules were read in the RTL.
+Each of the others may be a gap in the plan's text as well as in the design,
+and the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -866,13 +866,16 @@ the last column says so.
        and is not rewound. P was prefetched at edge 2 with its skip decided
        while the stream still waited, so P is skipped and the stream's next
        packet leaves first. P leaves only after a nack or a timeout.
-     - medium: order broken until a timeout
-     - Not made yet. The RTL forms the test in cycle 1 from the last
-       assigned sequence (``decide_last_zero`` in the scheduler), which a
-       commit at edge 1 does not reach, so the fault holds as read. The
-       rewind can also be taken when the tracker has registered a packet of
-       the stream at the copy edge, which the lookup then finds.
-     - Open: read in the RTL, no bench case yet.
+     - none: P leaves as new, in order
+     - None needed. P is registered by the record log at edge 1 and by the
+       new-record queue at edge 2, so the prefetch takes it at edge 3 at the
+       earliest, after the stream stopped waiting at edge 2. P is not
+       skipped and leaves as new with ``eg_replay`` low, 13 cycles after
+       the restart ack at the ports. The test in cycle 1 (``decide_last_zero`` in
+       the scheduler) counts exactly the packets that can be prefetched at
+       edge 2. Specification 2.10 now says so.
+     - Read in the RTL and run in a directed simulation with P committing
+       at edges 0, 1 and 3 to 6; no bench case yet.
    * - H2
      - A timeout request is queued in the cycle before an ack that covers
        every packet is applied. Its candidate cycle finds no unacknowledged
@@ -901,10 +904,16 @@ the last column says so.
        since the entry leaves the queue at that edge, and the engine's flag
        may compare the previous packet's sequence, so the covered packet is
        sent.
-     - low: a duplicate that the receiver discards
-     - Set the engine's flag also from the packet that it loads at that
-       edge.
-     - Open: the bench's sweep of record F8 did not report it.
+     - none: the packet is dropped
+     - None needed. The RTL already loads the engine's flag with the
+       packet from the queue entry's compare with the same ack
+       (``queue_covered`` in the scheduler), so the packet is flagged at
+       that edge and dropped before its first flit. Specification 2.5 now
+       says so.
+     - Read in the RTL. In the registered runs 23 such loads occur
+       (``+test=nack``, ``+test=long_replay``, ``+test=timeout``), and none
+       sends its packet. With the load term removed, ``+test=nack`` and
+       ``+test=long_replay`` fail.
    * - H5
      - The interface's window for a covered packet ("read from the payload
        log within 2 core cycles") can be taken as the read issue or as the

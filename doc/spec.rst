@@ -389,8 +389,8 @@ nack, sequence q                the acknowledged sequence becomes q - 1 when
                                 plus 1
 restart ack, sequence equal to  the acknowledged sequence becomes 0, the
 the restart tag                 stream stops waiting, and it is rewound at 1
-                                when it logged packets after its restart
-                                packet
+                                when packets after its restart packet have
+                                committed (section 2.10)
 ==============================  ===============================================
 
 The decode drops, counts or ignores the messages that the interface
@@ -451,8 +451,10 @@ message's cycle 2, in four places:
   whose flag is set, or whose stream has left replay, is dropped at the head
   of the kept queue and never reaches the kept engine.
 - The scheduler holds the sequence of the packet in the kept engine and flags
-  it in the same way, and the kept engine drops a flagged packet whose first
-  flit has not been issued (section 2.7).
+  it in the same way. The flag is loaded with the packet from the queue
+  entry's own compare, so a packet that enters the kept engine at the edge at
+  which an ack that covers it applies is flagged as well. The kept engine
+  drops a flagged packet whose first flit has not been issued (section 2.7).
 - Each stream has a start flag, which every advance by an ack or nack sets,
   and the arbiter drops a flagged start packet whose first flit has not been
   issued (section 2.7). The start packet is the first of the epoch that holds
@@ -690,7 +692,20 @@ equal the restart tag. Until it arrives the stream sends no other packet and
 takes no other ack or nack, which are dropped and counted in DROPPED_ACKS.
 Requests of a waiting stream are still logged. The restart ack rewinds the
 stream to sequence 1, so the replay sends what was held, with ``eg_replay``
-set. A lost restart packet or restart ack is covered by the timeout, which
+set.
+
+Counted from the edge that registers the restart ack (edge 0), the rewind is
+taken when a packet after the restart packet has committed at edge 0 or
+earlier, which the last assigned sequence shows in cycle 1. Such a packet can
+reach the prefetch register at edge 2, while the stream still waits, and is
+skipped there. Without such a packet no rewind is taken. A packet that
+commits at edge 1 is registered by the record log and then by the new-record
+queue, so it reaches the prefetch register at edge 3 at the earliest. The
+stream has stopped waiting at edge 2, so that packet leaves as new, with
+``eg_replay`` low. The commit hold keeps the stream from committing at edge
+2, and later packets leave as new as well.
+
+A lost restart packet or restart ack is covered by the timeout, which
 sends the restart packet again. The resent packet is read from the payload
 log, so it carries the same tag.
 

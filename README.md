@@ -133,13 +133,10 @@ Open:
   F8);
 - a review of specification 13.10 and 13.11 against the plan found six
   cases (H1 to H6 of the design review document); H2 is answered by the
-  RTL as read; H1 holds in the RTL as read and is not mended: a restart
-  ack whose stream's first data packet commits at the ack's table copy
-  edge takes no rewind, so that packet is skipped until a nack or a
-  timeout; the other four (a second rewind from a timer that a nack
-  leaves running, a kept record that loads as its ack applies, the read
-  meant by interface 5.3, and commit holds during message storms) are not
-  yet worked through the RTL or the bench;
+  RTL as read, and H1 and H4 by the RTL as read and simulated, with no
+  change; the other three (a second rewind from a timer that a nack
+  leaves running, the read meant by interface 5.3, and commit holds
+  during message storms) are not yet worked through the RTL or the bench;
 - the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
   which the interface does not state;
 - at the pipeline model's size of 4 flits no payload bank write meets a
