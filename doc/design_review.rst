@@ -844,10 +844,10 @@ other regions meet with buffering.
 
 The changes of specification sections 13.10 and 13.11 were reviewed against
 the requirements, the interface document and the changed specification
-alone. The findings are given below. None has yet been worked through the
-RTL or the bench, except H1, H2 and H4, whose rules were read in the RTL.
-Each of the others may be a gap in the plan's text as well as in the design,
-and the last column says so.
+alone. The findings are given below. H1, H2 and H4 were read in the RTL,
+and H1, H3 and H4 have bench cases. H5 and H6 have not been worked through
+the RTL or the bench. Each of those may be a gap in the plan's text as well
+as in the design, and the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -874,8 +874,11 @@ and the last column says so.
        the restart ack at the ports. The test in cycle 1 (``decide_last_zero`` in
        the scheduler) counts exactly the packets that can be prefetched at
        edge 2. Specification 2.10 now says so.
-     - Read in the RTL and run in a directed simulation with P committing
-       at edges 0, 1 and 3 to 6; no bench case yet.
+     - Read in the RTL. Bench case ``restart_ack_beside_commit`` in
+       ``+test=core_reset`` takes P's request from 8 cycles before to 4
+       after the restart ack (13 cases, P at the copy edge among them):
+       P leaves before the stream's next packet in every case, 11 to 19
+       core cycles after the ack.
    * - H2
      - A timeout request is queued in the cycle before an ack that covers
        every packet is applied. Its candidate cycle finds no unacknowledged
@@ -894,10 +897,13 @@ and the last column says so.
        second rewind of the same stream, which restarts the replay at the
        same epoch, so the epoch's first packet starts twice at the port.
      - medium: bandwidth, and section 5.7 of the interface says one rewind
-     - Not decided. Either a rewind by message restarts the timer, or the
-       interface states the second start.
-     - Open: specification 2.9 describes the second rewind; no case
-       compares it with the interface.
+     - The interface states the second start (section 5.7): a timeout
+       that expires in another cycle than the nack is a rewind of its own.
+       No RTL change.
+     - Bench case ``expiry_after_nack`` in ``+test=timeout`` sweeps the
+       expiry from 3 cycles before to 5 after a nack that does not
+       advance: one start from 1 before to 2 after, two starts otherwise,
+       and the nack's replay latency holds in every case.
    * - H4
      - A kept record loads into the kept engine at the edge at which an ack
        that covers it applies its flags. The queue entry's flag is not set,
@@ -913,15 +919,20 @@ and the last column says so.
      - Read in the RTL. In the registered runs 23 such loads occur
        (``+test=nack``, ``+test=long_replay``, ``+test=timeout``), and none
        sends its packet. With the load term removed, ``+test=nack`` and
-       ``+test=long_replay`` fail.
+       ``+test=long_replay`` fail. Bench case ``ack_beside_kept_load`` in
+       ``+test=nack`` takes an ack of each packet of an 8-packet replay 1
+       to 20 cycles after the nack (160 cases), which hits every load edge
+       of the kept engine, and passes.
    * - H5
      - The interface's window for a covered packet ("read from the payload
        log within 2 core cycles") can be taken as the read issue or as the
        macro read, two edges apart, and gives no delay from that read to
        the egress FIFO input.
      - low: the interface is not complete enough to verify from
-     - Name the read issue and give the 5 cycles to the FIFO input.
-     - Open.
+     - Interface 5.3 now names the read issue and gives the 5 cycles from
+       it to the FIFO input, 7 in all after the ack.
+     - The bench's rule for interface 5.3 fails a covered packet whose
+       first flit enters the FIFO 8 or more core cycles after the ack.
    * - H6
      - A nack of a stream whose head flit is pending holds that head flit
        in the nack's decision cycle, and the waiting head flit holds the

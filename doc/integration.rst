@@ -24,13 +24,10 @@ PASS with the same figures (record X11). Release 1.0 (commit
 397ff4c, run V1) is the latest release and is not signed off. The hand-off
 views in ``views/`` are X10's. X10 and X11 laid out the RTL of commit
 ed025da. The RTL has since been repaired in its replay end, rewinds, payload
-bank writes and combiner (specification, sections 13.6 to 13.11), and the
+bank writes and combiner (specification, sections 13.6 to 13.12), and the
 layout of the repaired RTL is not complete, so the figures and views of this
 datasheet are those of the earlier RTL. Its ports, clocks, resets and pin
-placement are unchanged. The repaired RTL takes random requests with 40%
-small puts among puts, gets and atomics of 1 to 8 beats at 0.9355 beats per
-core cycle, below the one flit per cycle of the requirements (specification,
-section 13.11).
+placement are unchanged.
 
 1 Outline and layers
 ====================

@@ -378,8 +378,11 @@ receiver discards a fragment.
 Already acknowledged packets of the rewound epoch are sent again, and the
 receiver discards a packet whose sequence is below the one it expects. An
 ack that advances the acknowledged sequence during the replay leaves out
-each packet that it covers, unless that packet's first flit is read from the
-payload log within 2 core cycles after the ack is taken. A replay that this
+each packet that it covers, unless the read of that packet's first flit from
+the payload log is issued within 2 core cycles after the ack is taken. A
+flit enters the egress FIFO 5 core cycles after its read is issued, so the
+first flit of a covered packet that still leaves enters the FIFO at most 7
+core cycles after the ack. A replay that this
 leaves without any packet sends nothing. A nack during the replay rewinds
 the stream again, as above.
 
@@ -453,6 +456,9 @@ The outcome where requests meet on one resource is given below.
   arrival order (section 2.3).
 - A timeout that expires in the cycle in which an ack advances the stream is
   cancelled. A nack and a timeout of one stream in one cycle cause one rewind.
+  A timeout that expires in another cycle than the nack is a rewind of its
+  own and may start the replay a second time, so the epoch's first packet
+  can leave twice.
 - A read and a write of one payload bank in one cycle are not seen at the
   ports. The read goes first and the write waits in the bank's buffer.
 - A rewind while the stream has a packet in progress at egress ends that

@@ -349,6 +349,12 @@ rewind requests (a nack at the first unacknowledged sequence stands for a
 timeout), the egress FIFO and the link clock (egress always takes a flit),
 the kept queue, the shared sweep and the prefetch register.
 
+The write side writes one flit a cycle in flit order. The combiner of the
+block has two write lanes, a waiting head register and parked body beats
+(specification, section *Combiner*), none of which the model holds. The
+block logs a packet only once all its flits have reached their bank or its
+write buffer, which is the order that the model's write side assumes.
+
 The read path is two register stages (issue, then bank read and egress)
 instead of the six of the specification. Each replaying stream has its own
 walk position and holds at most one kept packet, its packet in progress,

@@ -2131,7 +2131,10 @@ run                     covers
                         with acks in flight and ``cpl_ready`` held low, a
                         late restart ack, a reset while a completion word
                         waits, a reset of exactly 4 cycles from full idle
-                        with and without flits held in the FIFO
+                        with and without flits held in the FIFO, a restart
+                        ack with the stream's first data packet accepted
+                        from 8 cycles before to 4 after it, which leaves
+                        before the stream's next packet
 +test=link_reset        link reset alone in mid-traffic with a flit held at
                         the reset, a transfer in the first cycle after it, a
                         link reset during a replay, a reset of exactly 4
@@ -2158,7 +2161,10 @@ run                     covers
                         of all its packets at c + 1 to c + 8 and
                         ``eg_ready`` rising 10 or 30 cycles after the ack,
                         with no replay and the stream's next packet sent
-                        once
+                        once, then an ack of each packet of an 8-packet
+                        replay 1 to 20 cycles after its nack, at every
+                        load edge of the kept engine, under the rule of
+                        interface 5.3
 +test=long_replay       a long replay with new records of its stream, the
                         other streams meanwhile, more than a turn of the
                         record log after a replay, replay ends beside other
@@ -2187,7 +2193,10 @@ run                     covers
                         cycles after a TIMEOUT write, whose timeout must
                         follow the new value, a nack taken in the cycles
                         before its stream's timer expires, within the
-                        replay latency
+                        replay latency, and a timer expiry from 3 cycles
+                        before to 5 after a nack that does not advance,
+                        with one or two starts of the epoch's first packet
+                        (interface 5.7)
 +test=stress +seed=1    every kind of traffic at once, with a reset chosen
                         by the seed, link_clk period 0.93 times core_clk's
 +test=stress +seed=2    the same with link_clk period 1.37 times core_clk's
@@ -3015,12 +3024,14 @@ flit commits while a beat is parked            logged only once its flits are wr
 =============================================  ============================================
 
 The table gives the ingress rates in beats per core cycle over 4,000 cycles
-after 600, from the workload run (seed 1). Every other throughput phase of
-the workload run stays at 100.000%.
+after 600, from the workload run (seed 1, run record F10), the STREAMS = 24
+row from a build of the bench with that value. Every other throughput phase
+of the workload run stays at 100.000%.
 
 ==============================  =======  ==========  ==========
 input                           STREAMS  before      after
 ==============================  =======  ==========  ==========
 random requests                 8        0.9355      1.0000
+random requests                 24       0.9277      1.0000
 ==============================  =======  ==========  ==========
 

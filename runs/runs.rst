@@ -102,6 +102,8 @@ F8     8         bench     .             .          .           .         .     
 F9     8         bench     .             .          .           .         .         .    .           .           f9_combiner_throughput.rst (workload fails at 93.55%)
 M3     .         model     .             .          .           .         .         .    .           .           m3_repaired_models.rst (Murphi models, all four runs pass)
 X14    8         placed    +1.5          0          +12.0       0         54.4%     .    13,466      84,746      runs.rst (commit 3dcdad3, placement only)
+X14    8         cts       -63.4         .          .           .         .         .    .           87,575      runs.rst (after the tree and its setup repair; stopped in hold repair)
+F10    8         bench     .             .          .           .         .         .    .           .           f10_write_lanes.rst (bench, coverage and mutants pass)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -147,7 +149,13 @@ lookup, leave-out and closed packet changes, where coverage and mutants
 could not run, and M3 the Murphi models of the same rules. X14 is ``make
 place THREADS=8 FLOW_THREADS=8`` from a clean clone of commit 3dcdad3, the
 RTL of F8 and F9, and stopped after placement for want of time in its
-session (80,849 cells synthesized, SLVT 5.4% placed).
+session (80,849 cells synthesized, SLVT 5.4% placed). A later ``make
+route THREADS=12 FLOW_THREADS=12`` on the same build ran the tree stage:
+-324.9 ps setup at SS after the tree, -63.4 ps after its setup repair
+(2,059 s), with hold at -145.4 ps before hold repair. It was stopped
+during hold repair, whose last printed row read +8.3 ps, because the RTL of
+F10 replaced the netlist. F10 ran the function groups on the combiner's two
+write lanes.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

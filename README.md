@@ -17,18 +17,18 @@ check passing. Bench cases written since from the interface and the
 throughput requirement showed that ed025da's RTL broke the interface's
 replay and ordering rules, exceeded the replay latency bound and took some
 legal traffic below one flit per cycle. The RTL has been repaired
-(specification, sections 13.6 to 13.11; records L1, F4 to F6, F8 and F9).
-`make function THREADS=8` on this RTL gives **`SIGNOFF PARTIAL`** with
-bench, coverage and mutants open: 15 of 16 bench items pass, with a worst
-replay latency of 8 core cycles, and the
-throughput target is missed at **93.55%** in one phase, random requests
-with 40% small puts (`small_mixed`, record F9), so the coverage and mutant
-groups, which need every registered run to pass, cannot run. Both are
-listed in `signoff/pending`. The layouts of the repaired RTL (runs X12 and
-X13, `runs/x12_repaired_rtl.rst`, `runs/x13_route_balance.rst`) did not
-reach sign-off, and run X14 of the present RTL has reached placement only
-(`runs/runs.rst`). The latest release is release 1.0 (commit 397ff4c),
-which is not signed off (run V1).
+(specification, sections 13.6 to 13.12; records L1, F4 to F6 and F8 to
+F10). `make function THREADS=4` on this RTL (record F10) gives
+**`SIGNOFF PARTIAL`** with lock, design, bench, coverage and mutants
+passing: 16 of 16 bench items, every throughput phase at 100.0%, a worst
+replay latency of 8 core cycles, lines 99.59%, branches 98.46%, and 29 of
+30 mutants caught with 20 of 20 in control logic. The layouts of the
+repaired RTL have not reached sign-off: X12 and X13 (earlier RTL,
+`runs/x12_repaired_rtl.rst`, `runs/x13_route_balance.rst`) stopped in
+their routing stages and X14 in its tree stage, and X15, the layout of
+this RTL from a clean clone of commit 72200ca, had not finished when this
+commit was made (`runs/runs.rst`). The latest release is release 1.0
+(commit 397ff4c), which is not signed off (run V1).
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
 
@@ -50,9 +50,9 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 `runs/signoff.csv` holds the figures as the command wrote them with
 `--record` in X11. Release 1.0's figures are in record V1.
 
-| target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of this commit, records F8 and F9; layout figures of X12 and X13 on 5c3a6ff, unfinished) |
+| target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of this commit, record F10; layout figures of X12 and X13 on 5c3a6ff and X14 on 3dcdad3, unfinished) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | +1.5 ps placed with ideal clocks on this RTL (X14); on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | +1.5 ps placed with ideal clocks on 3dcdad3 (X14), -63.4 ps after X14's tree and setup repair, before hold repair; on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
 | hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
 | port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | after the tree stage, on placement parasitics: core_clk 38.3, 29.4 and 26.2 ps (0 of 422 over); link_clk 32.1, 19.6 and 11.6 ps (0 of 282 over) |
 | clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | after the tree stage: 88.7 ps, 82 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
@@ -62,13 +62,13 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 | static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | not yet measured |
 | register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved; pass | not yet measured |
 | replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | 8 cycles, worst over the 12 registered bench runs (record F8) |
-| throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | **missed: 93.55%** in `small_mixed` (random requests, 40% small puts); 100.0% in every other phase of specification 11.2 (record F9) |
+| throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | 100.0% in every phase of specification 11.2, `small_mixed` (random requests, 40% small puts) included (record F10) |
 | starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.4% placed, before the tree (X14) |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 80,849 synthesized, 84,746 placed before the tree (X14); 87,812 placed after the tree stage (X12) |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 81,954 synthesized (record F10); 84,746 placed before the tree on 3dcdad3 (X14); 87,812 placed after the tree stage (X12) |
 | metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | not yet measured |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | not yet measured |
-| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic | 11 of 12 runs pass, `+test=workload` fails on the throughput miss; coverage and mutants cannot run while it fails (`signoff/pending`) |
+| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic | 12 runs pass; lines 99.59%, branches 98.46%; mutants 29 of 30 (survivor 11), 20 of 20 in control logic (record F10) |
 | hand-off views | view check within 20 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) | not yet measured; `views/` holds X10's |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
@@ -87,12 +87,13 @@ layout yet.
 
 Open:
 
-- the layout of the present RTL: X14 has reached placement only, X12 (an
-  earlier RTL) was stopped in its first ECO round and X13 in a detailed
-  route that did not converge, whose violations were not located, so the
-  ECO rounds, the final database, the views, the sign-off run and the own
-  checks of the present RTL have no result, and no release has been made
-  of it; the global route stage's repair of X13 worsened its
+- the layout of the present RTL: X15 had not finished when this commit
+  was made, X14 (the RTL before specification 13.12) was stopped in its
+  tree stage, X12 (an earlier RTL) in its first ECO round and X13 in a
+  detailed route that did not converge, whose violations were not located,
+  so the ECO rounds, the final database, the views, the sign-off run and
+  the own checks of the present RTL have no result, and no release has
+  been made of it; the global route stage's repair of X13 worsened its
   worst endpoint from -96.8 to -219.9 ps in one move and its hold repair
   spent about 700 buffers after its last gain, on an input path that has
   13.1 ps of setup for 17.8 ps of hold (record X13);
@@ -102,8 +103,8 @@ Open:
   600 ps (specification 7.5.7), which the tree stage's 641.5 ps already
   missed;
 - the mutant that holds the egress FIFO's write branch gate open at idle
-  survives, and in the diagnostic run of record F9 so does one that holds
-  bank 6's branch gate open; both change only power, which no bench check
+  survives (record F10), and in the diagnostic run of record F9 so did one
+  that holds bank 6's branch gate open; both change only power, which no bench check
   can see through the ports (record B4), and the idle assertion of
   specification 7.5.9 catches the first with assertions on, while mutant
   runs leave assertions out;
@@ -112,31 +113,26 @@ Open:
   at every stream and queue entry, judged with hand-made mutants only,
   since the command's draw on the present RTL holds one instance of each
   and the earlier bench already caught those;
-- a payload bank write waits one cycle where the bank's previous write met
-  a read of it; the throughput phases run without replays and lost no cycle
-  to it, and the rate during replays is not measured (record F4);
-- the throughput target is missed at 93.55% in the bench phase
-  `small_mixed` (random requests, 40% small puts, the rest 1 to 8 beats):
-  few of its small puts merge, so the one-flit-a-cycle write bus is nearly
-  full, and a closed packet pushed beside a request's first beat commits
-  only after the request's last beat, which holds the next first beat;
-  three further changes (a hold register, two write lanes, two lanes and a
-  second head register) reached 0.957, 0.979 and 0.994 and were not taken
-  (record F9); while `+test=workload` fails, the coverage and mutant groups
-  cannot run on this RTL, and a diagnostic run with that check printed
-  instead of failing read lines 99.59%, branches 98.41% and mutants 28 of
-  30 (record F9);
+- a payload bank write waits where the bank's previous write met a read
+  of it; a body beat then parks in its lane register and the ingress goes
+  on, but a parked beat holds its lane and every head flit's commit, and
+  the ingress rate during replays, where reads are many, is not measured
+  (records F4 and F10);
+- the throughput phases were measured at STREAMS = 8 in the registered
+  runs; at STREAMS = 24 only `+test=workload` was run, in a build outside
+  the repository (record F10);
 - a nack or restart ack holds its stream's commits in its decision cycle,
   so a packet that would commit then leaves one cycle later, as new when
   the rewind finds every packet acknowledged, and a storm of messages on
   one stream holds that stream's ingress for as long as it lasts (record
   F8);
 - a review of specification 13.10 and 13.11 against the plan found six
-  cases (H1 to H6 of the design review document); H2 is answered by the
-  RTL as read, and H1 and H4 by the RTL as read and simulated, with no
-  change; the other three (a second rewind from a timer that a nack
-  leaves running, the read meant by interface 5.3, and commit holds
-  during message storms) are not yet worked through the RTL or the bench;
+  cases (H1 to H6 of the design review document); H1, H2 and H4 are
+  answered by the RTL as read, H1 and H4 with bench cases that pass, H3
+  (a second rewind from a timer expiry in another cycle than the nack) by
+  the interface text and a bench case, and H5 by the interface text; H6
+  (commit holds during message storms) is open, since no throughput phase
+  holds nacks; specification 13.12 has had no such review;
 - the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
   which the interface does not state;
 - at the pipeline model's size of 4 flits no payload bank write meets a
@@ -178,8 +174,9 @@ choice (the timing report of N1), the gating above the leaves (idle power),
 and the repairs after X11: the rewind latency of a second rewind, the
 payload bank's write ready, the combiner's slot hand-over, the replay
 end and rewinds without a walk, the rewind lookup with the acknowledged
-replay packets, and the closed packet flits (bench cases written from the
-interface and the throughput requirement, records L1, F4 to F6, F8 and F9).
+replay packets, the closed packet flits, and the combiner's two write lanes
+(bench cases written from the interface and the throughput requirement,
+records L1, F4 to F6 and F8 to F10).
 
 ## Hand-off views
 
