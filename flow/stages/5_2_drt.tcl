@@ -27,7 +27,10 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock $min_clock_layer-$max_clock_layer
 
-timed detailed_route -output_drc $pnr_dir/reports/drt_violations.rpt -droute_end_iter $route_iterations -verbose 1
+# A report every 5 passes shows where the violations of a route that does
+# not converge lie
+timed detailed_route -output_drc $pnr_dir/reports/drt_violations.rpt -droute_end_iter $route_iterations \
+    -drc_report_iter_step 5 -verbose 1
 
 # No antenna rules in the kit's LEF; the check still runs on the routed wires
 set violations [check_antennas -report_file $pnr_dir/reports/drt_antennas.rpt]

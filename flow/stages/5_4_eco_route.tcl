@@ -75,7 +75,7 @@ for {set attempt 1} {1} {incr attempt} {
     file delete $violations_file
     set failed [catch {
         tee -variable route_log [list timed detailed_route -output_drc $violations_file \
-            -droute_end_iter $route_iterations -verbose 1]
+            -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1]
     } message]
     if {!$failed} {
         break
