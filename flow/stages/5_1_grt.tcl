@@ -88,6 +88,54 @@ global_route -end_incremental
 set violations [check_antennas -report_file $pnr_dir/reports/grt_antennas.rpt]
 puts $summary [format "  %-34s %10s" "antenna violations" $violations]
 
+# ----------------------------------------------------------------------------
+# Hold cell sizes
+# ----------------------------------------------------------------------------
+
+# The branch balance of 5_0_grt_clocks delays launch clocks, which adds hold
+# slack to paths whose hold cells the tree stage sized without it. A hold
+# cell whose output has negative setup slack takes the smallest hold cell
+# that keeps its hold slack at the margin and gains setup.
+proc trim_hold_cells {} {
+    global hold_cells hold_margin
+    set db [ord::get_db]
+    set trimmed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch $hold_cells $master]
+        if {$size <= 0} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/Y]
+        set setup [get_property $pin slack_max]
+        if {$setup >= 0} {
+            continue
+        }
+        set best $master
+        foreach smaller [lrange $hold_cells 0 [expr {$size - 1}]] {
+            $inst swapMaster [$db findMaster $smaller]
+            if {[get_property $pin slack_min] >= $hold_margin && [get_property $pin slack_max] > $setup} {
+                set best $smaller
+                break
+            }
+        }
+        if {[[$inst getMaster] getName] ne $best} {
+            $inst swapMaster [$db findMaster $best]
+        }
+        if {$best ne $master} {
+            incr trimmed
+        }
+    }
+    return $trimmed
+}
+# A smaller hold cell keeps its pins within the global route cells of its
+# nets, so the routes stand and only the parasitics are estimated again.
+# Sized in the same session ahead of repair_design, the resizer stopped with
+# EST-0104, so the sizes change after the repairs.
+puts $summary [format "  %-34s %10d" "hold cells made smaller" [trim_hold_cells]]
+estimate_parasitics -global_routing
+slack_line $summary "after hold cell sizes"
+
 save_stage 5_1_grt
 write_guides $pnr_dir/5_1_grt.guide
 
