@@ -959,7 +959,172 @@ finds its head flit written or forwarded by the bank (section 3.1), and
 whether the timer of section 2.5 stops while a stream has nothing
 unacknowledged.
 
-6 Budgets
+6 Write lanes
+=============
+
+The change of specification section 13.12 (two write lanes, the waiting
+head register, ``closed_heads`` and parked body beats) was reviewed against
+the interface document (sections 2, 4 and 5) and specification sections
+2.2, 2.3, 2.7, 2.8, 3.1, 3.3, 7.3, 7.5 and 13.11, and read in
+``rtb_combiner.sv``, ``rtb_payload_log.sv`` and ``rtb_payload_bank.sv``.
+The findings are given below. No case loses, doubles or reorders data, and
+every bench case passes. J2 costs a cycle at the ingress, and J6 and J7 are
+gaps in a check and in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Put A of stream 1 waits in the waiting head register and put B of
+       stream 2 in the head register, both complete. Stream 2's slot was
+       pushed at B's first beat (count 1) and stream 3's slot at the first
+       beat of a get of stream 3 (count 2), which waits in the stage. If
+       an entry committed before a head flit that it counts, the records
+       would leave the flit order, and freeing in log order (section 3.3)
+       would return flits of a packet not yet sent.
+     - none: the order holds
+     - None needed. An entry takes the head flits pending after its push
+       cycle, every head commit counts both entries down, the newer entry
+       never counts fewer than the older, and only the oldest is offered.
+       The commits are A, stream 2's slot, B, stream 3's slot, the get,
+       the order of their flits.
+     - Bench case ``heads_behind_held_egress`` in ``+test=combine``: egress
+       is held behind a replay of stream 4 until the new-record queue holds
+       every commit, 13 to 16 one-flit puts put the held commits at four
+       places in the sequence, and 8 pairs of put lengths are taken.
+   * - J2
+     - A waits with every flit written, B's last body beat parks, and the
+       get's first beat is staged. The RTL holds every head flit while any
+       beat is parked, so A's head flit waits for B's bank and the get waits
+       a cycle, although section 2.3 takes random mixes at one beat per
+       cycle.
+     - low: one ingress cycle for each such park
+     - None needed for function. Holding only the head flit whose request
+       owns the parked beat would save the cycle. The small_mixed phase
+       still reads 100.000%, and none of the workload run's 18 parks meets
+       two head flits.
+     - Bench case ``parked_beat_beside_heads`` in ``+test=long_replay``
+       (256 cases) reaches the park with both head flits waiting and the
+       get's push in the same cycle (11 times), and the get waits one
+       cycle each time. The model passes every case.
+   * - J3
+     - B's last body beat parks on lane 0 because the write of a closed
+       packet 8 flits before it met a read of their bank. In the release
+       cycle a commit or the next body beat of lane 0 loads the lane
+       register, or the other lane writes the same bank, and the parked
+       flit is lost or written twice.
+     - none: no write is lost or doubled
+     - None needed. A commit and a body beat both skip a parked lane, the
+       release sets ``write_valid`` for one cycle, and the lanes feed
+       disjoint macro rows. The release is decided on the bank's write
+       ready, which is formed from registers (section 3.1), so the
+       released write finds an empty buffer even when the bank reads in
+       that cycle.
+     - ``parked_beat_beside_heads`` and ``lanes_beside_replay`` in
+       ``+test=long_replay`` (22 parks), the model's payload checks and
+       the bank's assertion that no read meets a full buffer and a write.
+   * - J4
+     - A head flit commits in the cycle in which a parked beat of its
+       request is released, or a start packet is read four edges after
+       its commit (the question left open in section 5), and the read
+       finds the bank's old data.
+     - none: every flit is written before its read
+     - None needed. The head flit commits at the earliest in the cycle
+       after the release, when the beat is written, and is itself written
+       at the next edge. A packet's first read issue comes three edges
+       after its commit at the earliest (sections 2.9 and 3.2), and the
+       macro reads two edges after the issue (section 2.8), so the flit is
+       in the macro or in the buffer, which also forwards a write of the
+       row read in the same cycle.
+     - ``lanes_beside_replay`` and ``parked_beat_beside_heads`` in
+       ``+test=long_replay``, where replays start and new packets leave
+       beside commits and parked beats.
+   * - J5
+     - The core is reset while egress is held, both head registers and both
+       closed entries are in use and requests are still offered. A valid,
+       parked or count register that survives would write a stale flit over
+       a restart packet or commit a packet of the old sequence space.
+     - none: the reset clears them
+     - None needed. Every valid, parked and count register below W2 is
+       reset, the restart packets take flits 0 to 7 on alternate lanes,
+       and a staged first beat needs no lane.
+     - Bench case ``reset_beside_waiting_heads`` in ``+test=core_reset``
+       (3 offsets): restart packets, absolute credits and the requests
+       offered through the reset pass the model.
+   * - J6
+     - The closed-branch assertion of W2 does not include the enable of
+       ``u_wait_gate``, although section 7.5.9 asks that every leaf enable
+       below a closed branch be low. The enable is low today whenever the
+       stage is empty, but a later term in it would not be caught.
+     - low: a check that misses a class of faults
+     - Add ``!(alone_beat && request_active)`` to the assertion.
+     - Read in the RTL. Not run, because this review changes no RTL.
+   * - J7
+     - Section 2.3 says that a first beat waits only while both head
+       registers are full and the waiting one does not commit. The RTL
+       also holds it while its stream's open slot finds both closed entries
+       full, and while a parked beat holds the waiting head flit (J2).
+       Section 3.1 says that the stage does not stall on a parked beat,
+       but the beat after next stalls if a park lasts two cycles.
+     - low: the text is not complete enough to verify from
+     - Section 2.3 should list the three waits, and section 3.1 the stall
+       behind a park of two cycles.
+     - Read in the RTL. Every park in the runs lasted one cycle except one
+       of two cycles in ``+test=stress +seed=1``, and no body beat stalled
+       behind a parked lane.
+
+The review worked further cases and found no fault in them. An 8-beat
+request wraps ``request_beats`` and ``wait_beats`` to 0 and gives length 7.
+The head register moves to the waiting one in the cycle of the waiting
+flit's commit, and a push in the cycle of a head commit takes the count
+after it. A closed packet ahead of a request commits on the lane that the
+body beat leaves free and never passes a head flit that it counts. A fence
+that needs a ninth epoch blocks in either head register until an ack
+retires an epoch, which ``+test=combine`` already covers. A closed packet's
+saved credits are registered at its pop, one commit a cycle, so two returns
+never meet. The lane gates open on ``commit_want`` and body beats, which
+carry no bank, epoch or queue condition, and the slot and entry gates take
+registers alone. The enables of ``u_head_gate`` and ``u_wait_gate`` carry
+the head commit, and with it the banks' write ready, as the head gate did
+before the change, which section 2.3 allows.
+
+A probe in the combiner, not committed, counted the states that the cases
+aim at in local bench builds of the worktree (Verilator 5.046, -j 4, with
+plain models of the macro and the clock gate cell). The table gives the
+counts without and with the new cases. Every registered run passed in both
+builds.
+
+=====================  ============  ======================  ==========================
+run                    parked beats  parks with both head    cycles with both head
+                                     flits waiting           registers and both closed
+                                                             entries in use
+=====================  ============  ======================  ==========================
+``+test=combine``      1, 1          0, 0                    2, 463
+``+test=core_reset``   8, 8          1, 1                    54, 201
+``+test=long_replay``  0, 22         0, 11                   0, 1,802
+=====================  ============  ======================  ==========================
+
+Each of the 11 parks with both head flits waiting fell in the cycle of the
+get's push, with both entries just emptied. A park with both head flits and
+both entries waiting needs a park of two cycles and was not reached.
+
+``make bench`` with the new cases passed every registered run, the 12 runs
+taking 19.3 s together (``+test=long_replay`` 4.4 s)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 90 s
+
+Coverage, mutants and the gate-level runs were not run for these cases. The
+cases run at STREAMS = 8 only.
+
+7 Budgets
 =========
 
 The budgets that close on paper are derived in the specification: the

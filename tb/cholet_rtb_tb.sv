@@ -1506,6 +1506,10 @@ module cholet_rtb_tb;
     // sustained sequences in which a slot is handed over, WINDOW 8
     combine_rate_cases();
 
+    // two head flits and both closed entries waiting at once
+    for (int round = 0; round < 8; round++)
+      heads_behind_held_egress(round);
+
     drain();
     require(model.combined_elements > model.combined_packets + 200, "combined packets");
     require(model.epoch_fence_closes > 100 && model.epoch_implicit_closes > 20, "fence and implicit epoch closes");
@@ -1600,6 +1604,56 @@ module cholet_rtb_tb;
     sustained_rate("small puts at WINDOW 0", requests);
     config_write(REG_WINDOW, 8);
     wait_engine_idle();
+  endtask
+
+  // A put of stream a, a small put of stream a + 1, a small put of stream
+  // a + 2, a put of stream a + 1 that hands over its slot, and a get of
+  // stream a + 2 that hands over its own. With the commits held, two head
+  // flits wait with a closed packet behind each of them.
+  task automatic push_lane_pattern(int stream, int first_beats, int second_beats, int destination);
+    push(request(OP_PUT, stream, first_beats));
+    push(small_put(stream + 1, destination));
+    push(small_put(stream + 2, destination));
+    push(request(OP_PUT, stream + 1, second_beats));
+    push(request(OP_GET, stream + 2, 1));
+  endtask
+
+  // Each round holds the acks of stream 4's twelve 8-flit packets and nacks
+  // the first while egress is held, so the replay waits behind a full FIFO.
+  // 13 to 16 one-flit puts of stream 5 then fill the new-record queue (13
+  // entries, the prefetch register and the new engine) until every commit
+  // waits, and three lane patterns of streams 1 to 3 follow. Egress is
+  // released after 150 cycles, and the commits resume beside body beats
+  // while replay and new flits alternate on the banks. The round sets the
+  // two put lengths and the number of one-flit puts.
+  task automatic heads_behind_held_egress(int round);
+    int     lengths[8][2] = '{'{8, 2}, '{1, 8}, '{2, 7}, '{3, 3}, '{5, 1}, '{7, 4}, '{4, 6}, '{6, 5}};
+    longint first;
+    longint next[4];
+    wait_engine_idle();
+    link.hold_ns[4] = 100000;
+    first = model.stream_state[4].max_sent + 1;
+    for (int i = 0; i < 12; i++)
+      push(request(OP_PUT, 4, 8));
+    wait_engine_idle();
+    wait_sent(4, first + 11);
+    for (int s = 1; s <= 3; s++)
+      next[s] = model.stream_state[s].max_sent + 1;
+
+    eg_hold = 1;
+    wait_core(4);
+    link.inject.push_back(ack_message(ACK_NACK, 4, int'(first)));
+    for (int i = 0; i < 13 + round % 4; i++)
+      push(request(OP_PUT, 5, 1));
+    for (int k = 0; k < 3; k++)
+      push_lane_pattern(1, lengths[round][0], lengths[round][1], 30 + k);
+    wait_core(150);
+    eg_hold = 0;
+    wait_engine_idle();
+    wait_sent(1, next[1] + 2);
+    wait_sent(2, next[2] + 5);
+    wait_sent(3, next[3] + 5);
+    link.release_hold(4, $realtime);
   endtask
 
   // ==========================================================================
@@ -1772,7 +1826,38 @@ module cholet_rtb_tb;
     core_reset_from_idle(0);
     core_reset_from_idle(1);
     restart_ack_commit_cases();
+
+    // core reset while head flits and closed packets wait
+    for (int offset = 0; offset < 3; offset++)
+      reset_beside_waiting_heads(offset);
     finish_run();
+  endtask
+
+  // Egress is held until the new-record queue holds back every commit, and
+  // four lane patterns of streams 1 to 3 arrive, so both head registers and
+  // both closed entries are in use. The core reset comes offset cycles
+  // later, with requests still offered. After it the restart packets take
+  // flits 0 to 7 on both lanes, and the requests offered through the reset
+  // are logged behind them.
+  task automatic reset_beside_waiting_heads(int offset);
+    drain(5000);
+    eg_hold = 1;
+    wait_core(4);
+    for (int i = 0; i < 14 + offset; i++)
+      push(request(OP_PUT, 5, 1));
+    for (int k = 0; k < 4; k++)
+      push_lane_pattern(1, 3 + k, 8 - k, 50 + k);
+    wait_core(120 + offset);
+    core_reset_pulse(6, 0.3 * core_period_ns);
+    eg_hold = 0;
+    while (!model.credits_loaded && core_cycle < watchdog_cycles - 3000)
+      @(posedge core_clk);
+    require(model.credits_loaded, "absolute credits after the reset beside waiting head flits");
+    wait_engine_idle();
+    for (int s = 0; s < model.streams; s++)
+      while (model.stream_state[s].waiting_restart && core_cycle < watchdog_cycles - 3000)
+        @(posedge core_clk);
+    drain();
   endtask
 
   // Link reset alone, in mid-traffic and mid-transfer, which never counts as
@@ -2208,7 +2293,7 @@ module cholet_rtb_tb;
     int     replay_packets;
     int     replays;
     int     others_records[3] = '{500, 700, 1100};
-    watchdog_cycles = 120000;
+    watchdog_cycles = 170000;
     model.expect_no_timeouts = 1;
     startup();
     link.latency_min_ns = 60;
@@ -2395,8 +2480,142 @@ module cholet_rtb_tb;
 
     // replays ended by their acknowledgement
     replay_end_on_ack_cases();
+
+    // combiner write lanes beside replay reads
+    lanes_beside_replay();
+    parked_beat_beside_heads();
     drain();
     finish_run();
+  endtask
+
+  // Stream 1 holds 40 unacknowledged 8-flit packets and is nacked three
+  // times, 600 cycles apart, while requests of streams 2 to 7 arrive back to
+  // back. Replay and new flits alternate, so a bank is read in nearly every
+  // cycle and the new-record queue backs up behind the shared link. Head
+  // flits and closed packets then wait while body beats go on, and the lane
+  // writes meet reads of their banks. The first pass takes random requests
+  // (40% small puts, the rest puts, gets and atomics of 1 to 8 beats, to
+  // destinations 0 to 3), the second lane patterns of streams 2 to 4 and 5
+  // to 7 with a first put of 1 to 7 beats and an 8-beat second put.
+  task automatic lanes_beside_replay();
+    for (int pass = 0; pass < 2; pass++)
+      lanes_beside_replay_pass(pass);
+  endtask
+
+  task automatic lanes_beside_replay_pass(int pass);
+    longint first;
+    longint beats;
+    longint replayed;
+    drain(5000);
+    link.hold_ns[1] = 100000;
+    first = model.stream_state[1].max_sent + 1;
+    for (int i = 0; i < 40; i++)
+      push(request(OP_PUT, 1, 8));
+    wait_engine_idle();
+    wait_sent(1, first + 39);
+
+    stream_list(2, 7);
+    traffic.set_full_puts();
+    traffic.round_robin      = 0;
+    traffic.weight_full      = 0;
+    traffic.weight_small     = 2;
+    traffic.weight_request   = 3;
+    traffic.destination_span = 4;
+    beats    = ingress_beats;
+    replayed = egress_replay_flits;
+    traffic_on = pass == 0;
+    for (int i = 0; i < 3; i++) begin
+      link.inject.push_back(ack_message(ACK_NACK, 1, int'(first)));
+      for (int k = 0; k < 600; k++) begin
+        if (pass == 1 && engine_queue.size() < 5)
+          push_lane_pattern(2 + 3 * (k % 2), 1 + (k / 2) % 7, 8, 10 + k % 3);
+        @(posedge core_clk);
+      end
+    end
+    traffic_on = 0;
+    wait_engine_idle();
+    $display("lanes beside replay reads, %s: %0d beats taken and %0d flits replayed in 1,800 cycles",
+             pass == 0 ? "random requests" : "lane patterns", ingress_beats - beats, egress_replay_flits - replayed);
+    require(egress_replay_flits - replayed >= 600, "replay flits beside new requests");
+    require(ingress_beats - beats >= 600, "requests taken during the replays");
+    link.release_hold(1, $realtime);
+    traffic.round_robin = 1;
+    traffic.set_full_puts();
+    drain();
+  endtask
+
+  // Stream 0 keeps eight open epochs with its acks held. A fenced small put
+  // of it, which needs a ninth epoch, and a small put of it to another
+  // destination wait in both closed entries at flits g and g + 1. A small put
+  // of stream 3 opens its slot, and a 2-beat put of stream 1, a 5-beat put of
+  // stream 2 and a get of stream 3 follow, so the second put's last flit
+  // g + 8 falls in the bank of flit g and on the lane of the first put's
+  // head flit g + 2. The ack that retires stream 0's oldest epoch is taken 0
+  // to 15 cycles after the first put, so the two closed packets commit
+  // beside every body beat of the second put, while a replay of stream 7
+  // reads a bank in nearly every cycle. Where flit g's write meets a read of
+  // its bank, the last body beat parks while both head flits wait and the
+  // get hands over its slot. Each offset is taken 16 times, at other places
+  // of the replay.
+  task automatic parked_beat_beside_heads();
+    longint epoch_last[$];
+    longint next_sequence;
+    longint first;
+    longint trials;
+    drain(5000);
+    config_write(REG_WINDOW, 8);
+    wait_engine_idle();
+    link.hold_ns[0] = 100000;
+    first = model.stream_state[0].max_sent + 1;
+    for (int i = 0; i < EPOCH_LIMIT; i++) begin
+      push(request(OP_PUT, 0, 1, 1));
+      epoch_last.push_back(first + i);
+    end
+    next_sequence = first + EPOCH_LIMIT;
+    wait_engine_idle();
+    wait_sent(0, next_sequence - 1);
+
+    trials = 0;
+    for (int block = 0; block < 16; block++) begin
+      longint replay_first;
+      link.hold_ns[7] = 100000;
+      replay_first = model.stream_state[7].max_sent + 1;
+      for (int i = 0; i < 24; i++)
+        push(request(OP_PUT, 7, 8));
+      wait_engine_idle();
+      wait_sent(7, replay_first + 23);
+      for (int offset = 0; offset < 16; offset++) begin
+        real start_ns;
+        if (offset % 2 == 0)
+          link.inject.push_back(ack_message(ACK_NACK, 7, int'(replay_first + block % 4)));
+
+        // both closed entries held behind stream 0's ninth epoch
+        push(small_put(0, 70, 1));
+        push(small_put(0, 71));
+        wait_engine_idle();
+        wait_core(14);
+        push(small_put(3, 72));
+        wait_engine_idle();
+
+        @(posedge core_clk);
+        start_ns = $realtime + 4 * core_period_ns;
+        accept_at(request(OP_PUT, 1, 2), start_ns);
+        push(request(OP_PUT, 2, 5));
+        push(request(OP_GET, 3, 1));
+        link.send_at(ack_message(ACK_ACK, 0, int'(epoch_last.pop_front())), start_ns + offset * core_period_ns);
+        epoch_last.push_back(next_sequence + 1);
+        next_sequence += 2;
+        wait_engine_idle();
+        wait_sent(0, next_sequence - 1, 200);
+        wait_core(10);
+        trials++;
+      end
+      link.release_hold(7, $realtime);
+      wait_core(40);
+    end
+    $display("parked beat beside two head flits: %0d cases", trials);
+    link.release_hold(0, $realtime);
+    drain();
   endtask
 
   // ==========================================================================
