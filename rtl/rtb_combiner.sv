@@ -897,7 +897,7 @@ module rtb_combiner
   // A closed branch changes nothing below it
   always_ff @(posedge clk) begin
     if (rst_n && !scan_en && !branch_enable) begin
-      assert (!(beat_ready && beat_valid) && !push_try && !(commit_want || body_beat) && !alone_take);
+      assert (!(beat_ready && beat_valid) && !push_try && !(commit_want || body_beat) && !alone_take && !(alone_beat && request_active));
       assert ({stage_valid_next, closed_valid_next, closed_heads_next[0], closed_heads_next[1], wait_valid_next,
                closed_read_next, closed_write_next,
                write_valid_next, parked_next, restart_active_next, restart_stream_next, restart_select_next, restart_done_next,
