@@ -1063,8 +1063,13 @@ gaps in a check and in the text.
        below a closed branch be low. The enable is low today whenever the
        stage is empty, but a later term in it would not be caught.
      - low: a check that misses a class of faults
-     - Add ``!(alone_beat && request_active)`` to the assertion.
-     - Read in the RTL. Not run, because this review changes no RTL.
+     - ``!(alone_beat && request_active)`` is now part of the assertion.
+       Synthesis leaves it out, and the netlist is byte-identical to run
+       X15's.
+     - Seen to fail once on a bad input: in a copy whose W2 enable drops
+       while a first beat waits behind a complete request, the new term
+       fails first in ``+test=combine`` at 4,179 ns. The 12 registered runs
+       pass on the RTL as committed (record F10).
    * - J7
      - Section 2.3 says that a first beat waits only while both head
        registers are full and the waiting one does not commit. The RTL
@@ -1073,8 +1078,8 @@ gaps in a check and in the text.
        Section 3.1 says that the stage does not stall on a parked beat,
        but the beat after next stalls if a park lasts two cycles.
      - low: the text is not complete enough to verify from
-     - Section 2.3 should list the three waits, and section 3.1 the stall
-       behind a park of two cycles.
+     - Section 2.3 now lists the three waits and the cycle of J2, and
+       section 3.1 the stall behind a park of two cycles.
      - Read in the RTL. Every park in the runs lasted one cycle except one
        of two cycles in ``+test=stress +seed=1``, and no body beat stalled
        behind a parked lane.

@@ -210,9 +210,10 @@ flit, so flits are allocated in the order of the commits.
 When the next request's first beat is taken while the head register still
 holds a complete request whose head flit does not commit in that cycle, that
 request moves to the waiting head register. Head flits commit oldest first,
-the waiting one before the head register's. A first beat therefore waits only
-while both registers hold head flits and the waiting one does not commit in
-that cycle.
+the waiting one before the head register's. A first beat waits while both
+registers hold head flits and the waiting one does not commit in that cycle,
+while its stream's open slot must be handed over and both closed entries
+are full, and while a parked body beat holds the waiting head flit (below).
 
 Each stream has a combining slot with an open flag, a due flag, the fence
 and destination, an element count, three 64-bit words and an 8-bit window
@@ -263,10 +264,13 @@ its lane register and is written in the first cycle in which the bank is
 ready. The stage goes on with the next beat, which takes the other lane.
 While a beat is parked, its lane takes no other write, and no head flit
 commits, so every flit of a packet has reached its bank before the packet's
-record is written. Small puts of any mix of streams, destinations, fences
+record is written. The hold takes in a waiting head flit whose flits are all
+written, so a first beat behind two head flits then waits a cycle. A park
+that lasts two cycles stalls the next body beat of its lane. Small puts of any mix of streams, destinations, fences
 and ordered flags, small puts between requests, and random mixes of small
 puts and longer requests are therefore taken at one beat per cycle while no
-epoch limit or new-record queue holds a commit (section 11.2).
+epoch limit or new-record queue holds a commit, apart from the rare waits
+above (section 11.2).
 
 A commit needs the five conditions below. Otherwise it waits. Two waiting
 head flits hold the next first beat, a waiting closed packet ahead of a
@@ -857,7 +861,8 @@ is lost and no read waits.
 A bank therefore takes writes in consecutive cycles unless a read comes
 between. A write waits only where the bank's previous write met a read of
 the bank. A commit then waits, and a body beat parks in its lane register
-(section 2.3), so the stage does not stall on it. The kit's model drives ``rd_out`` unknown in every cycle
+(section 2.3), so the stage stalls only when the park lasts two cycles and
+the next body beat of that lane arrives. The kit's model drives ``rd_out`` unknown in every cycle
 without a read, so the read register is loaded only in the cycle after a
 macro read.
 
