@@ -78,6 +78,13 @@ FIFO's write branch enable, which holds a clock gate open and changes only
 power. The mutant of bank 6's ``branch_terms`` that survived in record F9
 was set aside by the command's rule this time.
 
+The same command on commit 53bc158, which adds the bench cases of design
+review sections 5 and 6 and the closed-branch term of finding J6, gave the
+same verdict and figures: bench 16 of 16 (253 s), coverage 3 of 3, mutants
+2 of 2, lines 99.59%, branches 98.46%, 29 of 30 and 20 of 20 mutants
+caught, survivor 11 again, ``bench_replay_latency_cycles`` 8 and every
+throughput phase 100.
+
 Synthesis (``make synth`` in the change's worktree, the RTL of this commit)
 gives 81,954 standard cells, against 80,849 in X14, with 3,544 flops in
 the combiner against 3,013. The bench cases of design review H1, H3 and
