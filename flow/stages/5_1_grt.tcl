@@ -53,8 +53,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 timed repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin -max_utilization $cts_utilization
 set_case_analysis 0 [get_ports scan_en]
+# Buffer removal is left out. In X13 and X15 one removal took the worst
+# endpoint from -96.8 to -219.9 ps and from -136.7 to -226.6 ps in a single
+# move: the merged net kept the parasitics of its shorter part until the
+# next estimate, so the move was judged on a wire it no longer had.
 timed repair_timing -setup -setup_margin $setup_margin -repair_tns $grt_repair_tns -max_passes $grt_repair_passes \
-    -skip_last_gasp -max_utilization $cts_utilization -verbose
+    -skip_buffer_removal -skip_last_gasp -max_utilization $cts_utilization -verbose
 set cells_setup [placed_cell_count]
 
 repair_hold_guarded 0
