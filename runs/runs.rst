@@ -104,6 +104,10 @@ M3     .         model     .             .          .           .         .     
 X14    8         placed    +1.5          0          +12.0       0         54.4%     .    13,466      84,746      runs.rst (commit 3dcdad3, placement only)
 X14    8         cts       -63.4         .          .           .         .         .    .           87,575      runs.rst (after the tree and its setup repair; stopped in hold repair)
 F10    8         bench     .             .          .           .         .         .    .           .           f10_write_lanes.rst (bench, coverage and mutants pass)
+X15    8         placed    +2.9          0          +11.7       0         54.7%     .    13,669      85,756      x15_write_lanes_layout.rst (commit 72200ca)
+X15    8         cts       -22.7         .          -14.5       .         .         .    .           91,597      x15_write_lanes_layout.rst
+X15    8         grt       -225.1        .          +1.3        0         .         .    .           92,971      x15_write_lanes_layout.rst (first 5_1_grt, with buffer removal)
+X15    8         grt       -82.5         .          +1.3        0         .         .    .           92,974      x15_write_lanes_layout.rst (5_1_grt without buffer removal)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -155,7 +159,8 @@ route THREADS=12 FLOW_THREADS=12`` on the same build ran the tree stage:
 (2,059 s), with hold at -145.4 ps before hold repair. It was stopped
 during hold repair, whose last printed row read +8.3 ps, because the RTL of
 F10 replaced the netlist. F10 ran the function groups on the combiner's two
-write lanes.
+write lanes, and X15 is the layout of that RTL, unfinished (its record
+names the commits that its clone was pulled to).
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

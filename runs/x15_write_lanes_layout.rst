@@ -1,0 +1,95 @@
+.. ===========================================================================
+.. x15_write_lanes_layout.rst : layout of the two-lane combiner RTL, run X15
+.. ===========================================================================
+
+X15 Layout of the two-lane combiner RTL
+=======================================
+
+X15 is the layout of the RTL of record F10. It is one ``make -j3 signoff
+THREADS=12 FLOW_THREADS=12 SIGNOFF_FLAGS=--record`` with an empty ``HOME``
+in a clean clone of commit 72200ca, with ``build/`` a link to a cache
+folder. The clone was pulled to later commits while the run went on:
+
+- before the route stage: a0ae0c2 (the detailed route writes its violation
+  report every 5 passes), dc847cd (hold cell sizes in ``5_1_grt``) and
+  8730224 (one closed-branch assertion in ``rtb_combiner.sv``);
+- after the first ``5_1_grt``: 619c21a (setup repair in ``5_1_grt`` without
+  buffer removal), upon which the run was stopped in its first minutes of
+  detailed route and started again, and ``5_1_grt`` ran again.
+
+8730224 changes one assertion, which synthesis leaves out: ``make synth``
+on 8730224 writes a netlist byte-identical to X15's (md5 83505bcd), so the
+file's date was set back after the pull and no stage ran again for it.
+Every figure below is at SS in func mode unless it says otherwise, from the
+stage summaries in ``build/pnr/reports``.
+
+1 Stages
+--------
+
+========================  =========  ====================================================
+stage                     time (s)   result
+========================  =========  ====================================================
+synthesis                 229        81,954 standard cells, 20 macros
+global placement          344        .
+placed timing and scan    201        85,756 placed cells (13,668.8 µm²), utilization
+                                     54.7%, SLVT 6.1%, setup -179.2 ps before repair,
+                                     +2.9 ps after, with ideal clocks
+tree stage ``4_1_cts``    6,489      after the tree -334.9 ps setup, -120.4 / -99.9 /
+                                     -97.5 ps hold (SS / TT / FF); after setup repair
+                                     -110.9 ps; after hold repair and the last setup
+                                     pass -22.7 ps setup, hold -5.1 / -3.5 / -14.5 ps;
+                                     2,800 hold buffers, 91,597 placed cells
+global route and branch   695        after global route -168.9 ps setup, hold -22.7 /
+balance ``5_0``                      -21.9 / -23.6 ps; 120 delay stages added, 1
+                                     removed; median core_clk group 713.0 -> 744.5 ps;
+                                     after the balance -171.4 ps, hold -22.2 / -14.7 /
+                                     -14.1 ps
+first ``5_1_grt``         1,642      after repair -225.1 ps setup, hold +9.1 / +13.1 /
+                                     +1.3 ps; 637 cells from setup repair, 618 hold cells,
+                                     92,971 placed cells; 13 hold cells made smaller, no
+                                     change to the worst slack
+second ``5_1_grt``        1,489      setup repair -171.4 -> -109.2 ps; after repair
+(619c21a)                            -82.5 ps setup, hold +9.1 / +13.1 / +1.3 ps; 643
+                                     cells from setup repair, 615 hold cells, 92,974
+                                     placed cells; 13 hold cells made smaller, no change
+                                     to the worst slack; 0 global route overflow
+========================  =========  ====================================================
+
+The tree stage's clock figures: core_clk register latency 651.7 ps mean at
+SS (582.2 to 749.1), link_clk 464.3 ps; port registers within 55.4 ps of
+their clock's mean at SS (2 of 422 core_clk port registers over 50 ps, 0
+at TT and FF), within 26.1 ps on link_clk; clock pin slew at TT at most
+79.3 ps, 63 pins over 60 ps.
+
+2 The first 5_1_grt
+-------------------
+
+The setup repair of the first ``5_1_grt`` took the worst endpoint from
+-171.4 to -136.7 ps in 35 iterations, and then, in one move that removed a
+buffer and inserted one (iteration 40), to -226.6 ps. It never came back
+(-226.1 ps at its end). The worst path after the stage, from
+``u_replay_scheduler.lookup_sequence[0]`` to ``start_record[5]``, holds a
+BUFx12f of 245.0 ps and an OR4x2 of 166.9 ps, both driving the wire that
+the removal had merged. X13's route stage made the same jump, from -96.8 to
+-219.9 ps on ``start_record[4]`` (record X13). The removal is judged on the
+parasitics of the merged net's shorter part, which are estimated again only
+later. ``5_1_grt`` now repairs without buffer removal
+(``-skip_buffer_removal``), as the tree stage's last setup pass already did.
+With that, the second ``5_1_grt`` ended at -82.5 ps, against -225.1 ps in
+the first and -153.2 ps in X13. Its worst paths run from
+``u_replay_scheduler.lookup_sequence[0]`` to ``start_record[5]`` (-82.5 ps)
+and ``start_record[2]`` (-64.1 ps), and from ``u_combiner.stage_select[3]``
+to ``u_ingress.request_class[1]`` (-55.5 ps).
+
+The hold cell sizes of commit dc847cd were tried first on X13's
+``5_1_grt.odb`` (a probe with the stage's own sequence): 42 hold cells made
+smaller, setup -153.2 -> -126.3 ps, hold at FF -17.6 -> -17.7 ps. On X15
+they found 13 cells and left the worst slack as it was, since its worst
+paths hold no hold cell.
+
+3 Not done
+----------
+
+The detailed route had not finished when this record was written, and the
+ECO rounds, the final database, the views, the
+sign-off run and the own checks of X15 have no result yet.

@@ -25,9 +25,12 @@ replay latency of 8 core cycles, lines 99.59%, branches 98.46%, and 29 of
 30 mutants caught with 20 of 20 in control logic. The layouts of the
 repaired RTL have not reached sign-off: X12 and X13 (earlier RTL,
 `runs/x12_repaired_rtl.rst`, `runs/x13_route_balance.rst`) stopped in
-their routing stages and X14 in its tree stage, and X15, the layout of
-this RTL from a clean clone of commit 72200ca, had not finished when this
-commit was made (`runs/runs.rst`). The latest release is release 1.0
+their routing stages and X14 in its tree stage. X15, the layout of this
+RTL (`runs/x15_write_lanes_layout.rst`), was in its detailed route when
+this commit was made: -22.7 ps setup at SS after the tree stage and -82.5
+ps after the global route stage's repair, with hold met at SS, TT and FF
+there; its ECO rounds, final database, views, sign-off run and own checks
+have no result yet. The latest release is release 1.0
 (commit 397ff4c), which is not signed off (run V1).
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
@@ -50,22 +53,22 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 `runs/signoff.csv` holds the figures as the command wrote them with
 `--record` in X11. Release 1.0's figures are in record V1.
 
-| target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of this commit, record F10; layout figures of X12 and X13 on 5c3a6ff and X14 on 3dcdad3, unfinished) |
+| target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of this commit, record F10; layout figures of X15 on this RTL, unfinished, and of X12 and X13 on 5c3a6ff) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | +1.5 ps placed with ideal clocks on 3dcdad3 (X14), -63.4 ps after X14's tree and setup repair, before hold repair; on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
-| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
-| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | after the tree stage, on placement parasitics: core_clk 38.3, 29.4 and 26.2 ps (0 of 422 over); link_clk 32.1, 19.6 and 11.6 ps (0 of 282 over) |
-| clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | after the tree stage: 88.7 ps, 82 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | X15: +2.9 ps placed with ideal clocks, -22.7 ps after the tree stage, -82.5 ps after the global route stage's repair (record X15); on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
+| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | X15: after the tree stage -14.5 ps (at FF), after the global route stage +1.3 ps, the worst of SS, TT and FF; after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
+| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | X15 after the tree stage, on placement parasitics: core_clk 55.4, 34.3 and 23.4 ps (2 of 422 over at SS); link_clk 26.1, 21.2 and 19.4 ps (0 of 282 over) |
+| clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | X15 after the tree stage: 79.3 ps, 63 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
 | slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | not yet measured |
-| SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | 5.4% placed, before the tree (X14) |
+| SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | 6.1% placed, before the tree (X15) |
 | idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) | not yet measured |
 | static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | not yet measured |
 | register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved; pass | not yet measured |
 | replay latency, nack to FIFO input | at most 10 core cycles | 9 in the bench of its commit; 13 with a second rewind in the present bench (record L1) | 8 cycles, worst over the 12 registered bench runs (record F8) |
 | throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | 100.0% in every phase of specification 11.2, `small_mixed` (random requests, 40% small puts) included (record F10) |
-| starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.4% placed, before the tree (X14) |
+| starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.7% placed, before the tree (X15) |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 81,954 synthesized (record F10); 84,746 placed before the tree on 3dcdad3 (X14); 87,812 placed after the tree stage (X12) |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 81,954 synthesized, 85,756 placed before the tree, 92,974 after the global route stage (X15) |
 | metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | not yet measured |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | not yet measured |
 | bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic | 12 runs pass; lines 99.59%, branches 98.46%; mutants 29 of 30 (survivor 11), 20 of 20 in control logic (record F10) |
@@ -87,21 +90,24 @@ layout yet.
 
 Open:
 
-- the layout of the present RTL: X15 had not finished when this commit
-  was made, X14 (the RTL before specification 13.12) was stopped in its
-  tree stage, X12 (an earlier RTL) in its first ECO round and X13 in a
-  detailed route that did not converge, whose violations were not located,
-  so the ECO rounds, the final database, the views, the sign-off run and
-  the own checks of the present RTL have no result, and no release has
-  been made of it; the global route stage's repair of X13 worsened its
-  worst endpoint from -96.8 to -219.9 ps in one move and its hold repair
-  spent about 700 buffers after its last gain, on an input path that has
-  13.1 ps of setup for 17.8 ps of hold (record X13);
+- the layout of the present RTL: X15 was in its detailed route when this
+  commit was made, -82.5 ps short in setup at SS on the global routes, X14
+  (the RTL before specification 13.12) was stopped in its tree stage, X12
+  (an earlier RTL) in its first ECO round and X13 in a detailed route that
+  did not converge, whose violations were not located, so the ECO rounds,
+  the final database, the views, the sign-off run and the own checks of
+  the present RTL have no result, and no release has been made of it; the
+  global route stage's repair worsened the worst endpoint in one buffer
+  removal in X13 and in X15's first run of the stage, and now repairs
+  without buffer removal (record X15); X13's hold repair spent about 700
+  buffers after its last gain, on an input path that has 13.1 ps of setup
+  for 17.8 ps of hold (record X13);
 - the branch balance on the global routes added 296 delay stages and
   moved the median core_clk group mean on the routes from 712.9 to
-  793.5 ps at SS in X13, further from the insertion target of at most
-  600 ps (specification 7.5.7), which the tree stage's 641.5 ps already
-  missed;
+  793.5 ps at SS in X13, and 120 stages from 713.0 to 744.5 ps in X15,
+  further from the insertion target of at most 600 ps (specification
+  7.5.7), which the tree stage's mean register latency (651.7 ps in X15)
+  already misses;
 - the mutant that holds the egress FIFO's write branch gate open at idle
   survives (record F10), and in the diagnostic run of record F9 so did one
   that holds bank 6's branch gate open; both change only power, which no bench check
@@ -140,9 +146,11 @@ Open:
   queue past its replay's end, so the write ready of 13.7 and the replay
   end latch are checked only through planted faults, and the drop of a
   covered start packet only by an assertion (record M3);
-- link_clk's mean insertion was 541 ps at SS in X11 and is 530 ps after
-  X12's tree stage, against the 430 ps target of specification 7.5.7; the
-  port skew limit is met on both clocks;
+- link_clk's mean insertion was 541 ps at SS in X11, 530 ps after X12's
+  tree stage and 464.3 ps after X15's, against the 430 ps target of
+  specification 7.5.7; the port skew limit was met on both clocks in X11,
+  and after X15's tree stage 2 of 422 core_clk port registers are up to
+  55.4 ps off the mean at SS;
 - two of the three ECO rounds repair setup to 0 ps and do not split slow
   nets; only the third does (record X10).
 
