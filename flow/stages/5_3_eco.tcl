@@ -64,6 +64,44 @@ note [format "  %-34s %8s %8s" "" "pins" "worst"]
 electrical_lines "before"
 
 # ----------------------------------------------------------------------------
+# Round without misses
+# ----------------------------------------------------------------------------
+
+# Rounds 2 and 3 repair only a route that misses their setup margin, hold,
+# an electrical limit or the ECO clock slew limit. Otherwise the round keeps
+# the database as it is and its route stage keeps every wire, which saves a
+# full detailed route (about an hour).
+source $::env(PROJECT_ROOT)/flow/stages/clock_common.tcl
+set eco_setup_margin [expr {$::eco_round == $eco_last_round ? $eco_last_setup_margin : $setup_margin}]
+if {$::eco_round > 1} {
+    set round_misses {}
+    foreach corner $cts_corners {
+        if {[worst_slack $corner max] < $eco_setup_margin} {
+            lappend round_misses "setup at $corner"
+        }
+        if {[worst_slack $corner min] < 0.0} {
+            lappend round_misses "hold at $corner"
+        }
+    }
+    foreach check {max_slew max_capacitance max_fanout} {
+        if {[lindex [electrical_misses $check] 0] > 0} {
+            lappend round_misses $check
+        }
+    }
+    if {[llength [lindex [slow_clock_pins $eco_clock_slew_limit] 0]] > 0} {
+        lappend round_misses "clock pin slew"
+    }
+    if {[llength $round_misses] == 0} {
+        note "  nothing to repair: the database is kept"
+        close $summary
+        file delete $pnr_dir/$eco_stage.spef
+        save_stage $eco_stage
+        exit 0
+    }
+    note "  to repair: [join $round_misses {, }]"
+}
+
+# ----------------------------------------------------------------------------
 # Snapshot
 # ----------------------------------------------------------------------------
 
@@ -104,7 +142,6 @@ foreach inst [$block getInsts] {
 
 # Leaf gates copied where a clock pin is over the ECO limit at TT on the
 # extracted wires (clock_common.tcl)
-source $::env(PROJECT_ROOT)/flow/stages/clock_common.tcl
 set gate_copies [split_slow_leaf_gates $eco_clock_slew_limit $eco_gate_split_size $eco_gate_split_span]
 connect_supplies
 set held_gates [concat $held_gates $gate_copies]
@@ -125,9 +162,10 @@ if {$::eco_round == $eco_last_round} {
 }
 note [format "  %-34s %8d" "slow nets split" $split_nets]
 set_case_analysis 0 [get_ports scan_en]
-set eco_setup_margin [expr {$::eco_round == $eco_last_round ? $eco_last_setup_margin : $setup_margin}]
+# No buffer removal, as at global route: the merged net would keep the
+# extracted parasitics of its shorter part
 timed repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns -max_passes $eco_repair_passes \
-    -skip_last_gasp -max_utilization $cts_utilization -verbose
+    -skip_buffer_removal -skip_last_gasp -max_utilization $cts_utilization -verbose
 set cells_setup [placed_cell_count]
 
 # Hold cells stay off the shared part of an input's net, from the port

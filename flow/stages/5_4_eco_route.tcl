@@ -66,51 +66,72 @@ proc destroy_signal_wires {} {
     }
     return $destroyed
 }
-note [format "  %-34s %8d" "nets with wires destroyed" [destroy_signal_wires]]
 
-# The router can stop with DRT-1231 on a pin without an access point. Those
-# nets are routed globally again, and the router runs again.
-set violations_file $pnr_dir/reports/${eco_tag}_drt_violations.rpt
-for {set attempt 1} {1} {incr attempt} {
-    file delete $violations_file
-    set failed [catch {
-        tee -variable route_log [list timed detailed_route -output_drc $violations_file \
-            -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1]
-    } message]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= 3 || [llength $pins] == 0} {
-        error "detailed route failed: $message"
-    }
-    foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        set net [expr {$iterm ne "NULL" ? [$iterm getNet] : "NULL"}]
-        if {$net ne "NULL"} {
-            puts "Route again: [$net getName] (pin $pin without access)"
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            grt::add_net_to_route $net
+# A repair stage that found nothing to repair leaves every signal net with
+# its wires, and the route is kept
+proc unrouted_signal_nets {} {
+    global block
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getTermCount] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            incr count
         }
     }
-    timed global_route -allow_congestion -verbose
-    note [format "  %-34s %8d" "wires destroyed, attempt [expr {$attempt + 1}]" [destroy_signal_wires]]
+    return $count
 }
-if {![file exists $violations_file]} {
-    error "detailed route wrote no $violations_file"
-}
-set report [open $violations_file]
-set route_violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-note [format "  %-34s %8d" "detailed route violations" $route_violations]
+set route_kept [expr {[unrouted_signal_nets] == 0}]
+if {$route_kept} {
+    note "  repair changed no net: the route is kept"
+} else {
+    note [format "  %-34s %8d" "nets with wires destroyed" [destroy_signal_wires]]
 
-if {$route_violations > 0} {
-    write_db $pnr_dir/${eco_stage}_failed.odb
-    close $summary
-    puts "ERROR detailed route left $route_violations violations; see $violations_file"
-    exit 1
+    # The router can stop with DRT-1231 on a pin without an access point. Those
+    # nets are routed globally again, and the router runs again.
+    set violations_file $pnr_dir/reports/${eco_tag}_drt_violations.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $violations_file
+        set failed [catch {
+            tee -variable route_log [list timed detailed_route -output_drc $violations_file \
+                -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1]
+        } message]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {$attempt >= 3 || [llength $pins] == 0} {
+            error "detailed route failed: $message"
+        }
+        foreach {match pin} $pins {
+            set iterm [$block findITerm $pin]
+            set net [expr {$iterm ne "NULL" ? [$iterm getNet] : "NULL"}]
+            if {$net ne "NULL"} {
+                puts "Route again: [$net getName] (pin $pin without access)"
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                grt::add_net_to_route $net
+            }
+        }
+        timed global_route -allow_congestion -verbose
+        note [format "  %-34s %8d" "wires destroyed, attempt [expr {$attempt + 1}]" [destroy_signal_wires]]
+    }
+    if {![file exists $violations_file]} {
+        error "detailed route wrote no $violations_file"
+    }
+    set report [open $violations_file]
+    set route_violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    note [format "  %-34s %8d" "detailed route violations" $route_violations]
+
+    if {$route_violations > 0} {
+        write_db $pnr_dir/${eco_stage}_failed.odb
+        close $summary
+        puts "ERROR detailed route left $route_violations violations; see $violations_file"
+        exit 1
+    }
 }
 save_stage $eco_stage
 
