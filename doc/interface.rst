@@ -439,7 +439,9 @@ the acknowledged sequence advances. When an expiry brings the count to
 RETRY_LIMIT (not 0) or above it, the stream is failed instead of rewound: its
 packets are dropped, their space is freed and returned as credits, its bit in
 FAILED is set, its bit in STREAM_ENABLE is cleared and an error completion
-(code 2) is sent. A failed stream stays failed until a core reset.
+(code 2) is sent. A failed stream stays failed until a core reset. The count
+is four bits wide. While RETRY_LIMIT is 0 it wraps from 15 to 0, and a limit
+written later is compared with the wrapped count.
 
 A rewind resends the whole epoch, acknowledged packets included, and only an
 advance of the acknowledged sequence restarts the timer. TIMEOUT x (PRESCALE +
