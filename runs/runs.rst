@@ -108,6 +108,7 @@ X15    8         placed    +2.9          0          +11.7       0         54.7% 
 X15    8         cts       -22.7         .          -14.5       .         .         .    .           91,597      x15_write_lanes_layout.rst
 X15    8         grt       -225.1        .          +1.3        0         .         .    .           92,971      x15_write_lanes_layout.rst (first 5_1_grt, with buffer removal)
 X15    8         grt       -82.5         .          +1.3        0         .         .    .           92,974      x15_write_lanes_layout.rst (5_1_grt without buffer removal)
+F11    16, 24    bench     .             .          .           .         .         .    .           .           f11_stream_counts.rst (combine, link_reset, nack and long_replay fail at 24, nack at 16)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -160,7 +161,9 @@ route THREADS=12 FLOW_THREADS=12`` on the same build ran the tree stage:
 during hold repair, whose last printed row read +8.3 ps, because the RTL of
 F10 replaced the netlist. F10 ran the function groups on the combiner's two
 write lanes, and X15 is the layout of that RTL, unfinished (its record
-names the commits that its clone was pulled to).
+names the commits that its clone was pulled to). F11 ran the twelve
+registered bench runs at STREAMS = 16 and 24 on commit 75a6826, in a bench
+build outside the sign-off command, with no RTL change.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between
