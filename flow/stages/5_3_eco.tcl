@@ -140,9 +140,10 @@ foreach inst [$block getInsts] {
 # Clock pin slew
 # ----------------------------------------------------------------------------
 
-# Leaf gates copied where a clock pin is over the ECO limit at TT on the
-# extracted wires (clock_common.tcl)
+# Leaf gates and leaf buffers copied where a clock pin is over the ECO limit
+# at TT on the extracted wires (clock_common.tcl, eco_common.tcl)
 set gate_copies [split_slow_leaf_gates $eco_clock_slew_limit $eco_gate_split_size $eco_gate_split_span]
+split_slow_leaf_buffers $eco_clock_slew_limit $eco_gate_split_size $eco_gate_split_span
 connect_supplies
 set held_gates [concat $held_gates $gate_copies]
 

@@ -109,3 +109,63 @@ proc split_slow_nets {share buffer_cell} {
     }
     return $count
 }
+
+# A clock buffer with a register clock pin over the limit at TT is copied
+# for each group of its register loads, as the leaf gates are
+# (split_slow_leaf_gates). Other loads stay on the buffer. The tree builder
+# leaves such buffers on the ungated branches, with 27 loads over 40 um or
+# 13 over 134 um in X15. Returns the copies.
+proc split_slow_leaf_buffers {limit size span} {
+    global block
+    lassign [slow_clock_pins $limit] slow_pins worst_slew
+    set slow_buffers {}
+    foreach pin $slow_pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        set driver [net_driver $net]
+        if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            dict set slow_buffers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+
+    set copies {}
+    dict for {name buffer} $slow_buffers {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(ICG|BUF|INV|HB)} [$master getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 0} {
+            continue
+        }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set keyed {}
+        foreach group [split_loads $loads $size $span] {
+            lassign [centre_of $group] x y
+            lappend keyed [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $group]
+        }
+        set index 0
+        foreach pair [lrange [lsort -integer -index 0 $keyed] 1 end] {
+            incr index
+            set copy [odb::dbInst_create $block [$buffer getMaster] "${name}_split$index"]
+            set copy_net [odb::dbNet_create $block "[$output getName]_split$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $copy_net
+            foreach iterm [lindex $pair 1] {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation {*}[centre_of [lindex $pair 1]]
+            $copy setPlacementStatus PLACED
+            lappend copies $copy
+        }
+    }
+    note [format "  %-34s %8d" "leaf buffers split" [dict size $slow_buffers]]
+    note [format "  %-34s %8d" "  buffer copies added" [llength $copies]]
+    return $copies
+}
