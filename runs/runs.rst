@@ -108,6 +108,7 @@ X15    8         placed    +2.9          0          +11.7       0         54.7% 
 X15    8         cts       -22.7         .          -14.5       .         .         .    .           91,597      x15_write_lanes_layout.rst
 X15    8         grt       -225.1        .          +1.3        0         .         .    .           92,971      x15_write_lanes_layout.rst (first 5_1_grt, with buffer removal)
 X15    8         grt       -82.5         .          +1.3        0         .         .    .           92,974      x15_write_lanes_layout.rst (5_1_grt without buffer removal)
+X15    8         route     -87.0         -35.5      -7.7        0         .         0    .           92,974      x15_write_lanes_layout.rst (detailed route, before the ECO rounds)
 F11    16, 24    bench     .             .          .           .         .         .    .           .           f11_stream_counts.rst (combine, link_reset, nack and long_replay fail at 24, nack at 16)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 

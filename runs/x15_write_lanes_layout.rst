@@ -87,7 +87,101 @@ smaller, setup -153.2 -> -126.3 ps, hold at FF -17.6 -> -17.7 ps. On X15
 they found 13 cells and left the worst slack as it was, since its worst
 paths hold no hold cell.
 
-3 Not done
+3 Detailed route
+----------------
+
+The session that ran the detailed route was stopped in its second pass,
+and the stage ran again from ``5_1_grt.odb`` with the same figures: 63,691
+violations after pass 0 and 17,510 after pass 1. It reached none after its
+17th pass (3,797 s, peak 33.6 GB at 12 threads), with 1,142,209 µm of
+signal wire and no antenna violation. The reports of passes 5, 10 and 15
+were written as set. The route of X13 on the RTL before had stalled at
+about 130 violations.
+
+On the flow's extraction of the route, before the first ECO round (SS,
+TT, FF, in ps)::
+
+    worst slack, setup and hold (ps)                  SS                TT                FF
+    routed, extracted                     -87.0     -4.3    162.8      9.5    223.5     -7.7
+    slew misses, before                       2     18.4
+    clock pins over 60.0 ps at TT           116    102.2
+
+4 Where setup is lost
+---------------------
+
+A probe session read the detailed route with the stage's extraction at SS
+alone, once with propagated clocks and once with ideal clocks (the
+probe's script was not committed). The table gives the result.
+
+=====================  =========  ==========  ==========
+clocks                 failing    worst (ps)  TNS (ns)
+                       endpoints
+=====================  =========  ==========  ==========
+propagated             1,543      -87.0       -35.5
+ideal                  75         -48.1       -0.69
+=====================  =========  ==========  ==========
+
+With ideal clocks the worst path runs from ``u_epoch_tracker.snap_last`` to
+``u_replay_scheduler.start_record`` (-48.1 ps), and the next ones from
+``u_combiner.stage_select`` to ``u_epoch_tracker.g_stream[*].head_last``
+(16 endpoints, -34.3 ps), ``u_combiner.g_closed[*].payload_q`` (22, -13.4
+ps) and ``u_combiner.write_data`` (5, -11.4 ps). ``stage_select`` selects the
+staged beat's own slot, whose 192-bit payload, destination and count are
+multiplexed from every slot, and reaches those loads through two buffers of
+fanout 23 with slews of 135 and 142 ps (about 250 ps from the register's
+output to the first gate). Placement with ideal clocks had read +2.9 ps,
+so the routed wires cost the worst logic path about 50 ps.
+
+With the tree, the worst path is a clock-gating check: ``stage_select[4]``
+to the enable of ``u_combiner.g_closed[0].u_entry_gate`` (-87.0 ps). The
+launching register is clocked through the branch gate
+``u_combiner.u_branch_w2.u_icg_part3``, a delay stage and a route stage in
+front of it, and the stage gate, and its clock arrives at 703.7 ps, while
+the clock pin of the entry gate, one level above its registers, sees the
+clock at 546.9 ps. The core_clk register latencies spread from 582.2 to
+749.1 ps after the tree stage (section 1), so paths between the two ends of
+that spread, and every enable check of a gate against a register below two
+gates, lose up to about 150 ps to the tree. Of the 1,543 failing
+endpoints, 1,468 meet their timing with ideal clocks.
+
+The slow clock pins that no leaf gate drives (42 of 342 over 56 ps) are
+the loads of three BUFx8 leaf buffers of the ungated core_clk branch:
+``clkbuf_leaf_3`` and ``clkbuf_leaf_9`` with 27 ingress port registers
+each over about 40 µm at the west edge (up to 87.6 ps), and
+``clkbuf_leaf_32`` with 13 loads from x = 166 to x = 301 µm (up to 102.2
+ps). Commit 603bdd9 copies such buffers in the ECO rounds as the leaf gates
+are copied: on this route it made 14 copies.
+
+5 ECO round 1
+-------------
+
+The first run of ``5_3_eco`` (commit 75a6826) was stopped in its hold
+repair once the slow leaf buffers had been found, so that every ECO round
+of X15 runs the scripts of 603bdd9. In that run the setup repair took
+-94.8 ps (its own first reading) to -40.4 ps in 609 s, with 860 cells
+resized (754 of them threshold swaps), 92 pin swaps and 7 clones, and no
+buffer: every rebuffer move stopped with ``RSZ-0075 makeBufferedNet failed``
+(1,001 warnings), since the repair on the extracted route has no global
+route or placement estimate to build a buffer tree from.
+
+The second run (603bdd9) gave, before its route::
+
+    leaf gates split                         26
+      gate copies added                      82
+      slow pins not behind a leaf gate       42
+    leaf buffers split                        3
+      buffer copies added                    14
+    cells added                             876
+      of them delay cells at port loads        8
+    cells resized                            99
+    threshold swaps in place                711
+    nets routed again                      2095
+    repaired, new nets unextracted        -67.3     11.3    134.3     15.1    223.5      5.5
+    repair stage run time (s)              1912
+
+ROUND1_ROUTE
+
+6 Not done
 ----------
 
 The detailed route had not finished when this record was written, and the

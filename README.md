@@ -26,11 +26,13 @@ replay latency of 8 core cycles, lines 99.59%, branches 98.46%, and 29 of
 repaired RTL have not reached sign-off: X12 and X13 (earlier RTL,
 `runs/x12_repaired_rtl.rst`, `runs/x13_route_balance.rst`) stopped in
 their routing stages and X14 in its tree stage. X15, the layout of this
-RTL (`runs/x15_write_lanes_layout.rst`), was in its detailed route when
-this commit was made: -22.7 ps setup at SS after the tree stage and -82.5
-ps after the global route stage's repair, with hold met at SS, TT and FF
-there; its ECO rounds, final database, views, sign-off run and own checks
-have no result yet. The latest release is release 1.0
+RTL (`runs/x15_write_lanes_layout.rst`), routed with no violation and read
+-87.0 ps of setup at SS on its own extraction before the ECO rounds, with
+hold -7.7 ps at FF. With ideal clocks the same route misses on 75
+endpoints by at most 48.1 ps, against 1,543 endpoints with the clock tree,
+so most of the miss lies in the tree's spread of register latencies. X15
+was in its ECO rounds when this commit was made, and its final database,
+views, sign-off run and own checks have no result yet. The latest release is release 1.0
 (commit 397ff4c), which is not signed off (run V1).
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
@@ -55,10 +57,10 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 
 | target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of this commit, record F10; layout figures of X15 on this RTL, unfinished, and of X12 and X13 on 5c3a6ff) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | X15: +2.9 ps placed with ideal clocks, -22.7 ps after the tree stage, -82.5 ps after the global route stage's repair (record X15); on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
-| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | X15: after the tree stage -14.5 ps (at FF), after the global route stage +1.3 ps, the worst of SS, TT and FF; after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | X15: +2.9 ps placed with ideal clocks, -22.7 ps after the tree stage, -82.5 ps after the global route stage's repair, -87.0 ps detailed-routed and extracted before the ECO rounds, -48.1 ps on that route with ideal clocks (record X15); on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
+| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | X15: after the tree stage -14.5 ps (at FF), after the global route stage +1.3 ps, detailed-routed -7.7 ps (at FF), the worst of SS, TT and FF; after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
 | port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | X15 after the tree stage, on placement parasitics: core_clk 55.4, 34.3 and 23.4 ps (2 of 422 over at SS); link_clk 26.1, 21.2 and 19.4 ps (0 of 282 over) |
-| clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | X15 after the tree stage: 79.3 ps, 63 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
+| clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | X15 after the tree stage: 79.3 ps, 63 pins over; detailed-routed, before the ECO rounds: 102.2 ps, 116 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
 | slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | not yet measured |
 | SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | 6.1% placed, before the tree (X15) |
 | idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) | not yet measured |
@@ -90,8 +92,12 @@ layout yet.
 
 Open:
 
-- the layout of the present RTL: X15 was in its detailed route when this
-  commit was made, -82.5 ps short in setup at SS on the global routes, X14
+- the layout of the present RTL: X15 was in its ECO rounds when this
+  commit was made, -87.0 ps short in setup at SS on its detailed route
+  before them, where 1,468 of the 1,543 failing endpoints meet with ideal
+  clocks and the worst logic path (`snap_last` to `start_record`) misses by
+  48.1 ps; `u_combiner.stage_select` reaches the 192-bit own-slot
+  multiplexer through two buffers of fanout 23 (record X15); X14
   (the RTL before specification 13.12) was stopped in its tree stage, X12
   (an earlier RTL) in its first ECO round and X13 in a detailed route that
   did not converge, whose violations were not located, so the ECO rounds,
@@ -124,9 +130,14 @@ Open:
   on, but a parked beat holds its lane and every head flit's commit, and
   the ingress rate during replays, where reads are many, is not measured
   (records F4 and F10);
-- the throughput phases were measured at STREAMS = 8 in the registered
-  runs; at STREAMS = 24 only `+test=workload` was run, in a build outside
-  the repository (record F10);
+- at STREAMS = 16 and 24 (`scripts/bench_streams.sh`, record F11) the
+  registered runs do not all pass: at 16, `+test=nack` stops at its
+  watchdog, and at 24 so do `+test=nack` and `+test=long_replay`,
+  `+test=combine` holds acks past the timeout and sees timeout replays that
+  it does not expect, and `+test=link_reset` puts more flits than the
+  payload log holds behind held acks; each comes from a limit of the bench
+  set at STREAMS = 8, and no port rule was seen broken; `small_mixed` reads
+  99.975 at both counts and the worst replay latency is 8 cycles;
 - a nack or restart ack holds its stream's commits in its decision cycle,
   so a packet that would commit then leaves one cycle later, as new when
   the rewind finds every packet acknowledged, and a storm of messages on
@@ -138,9 +149,8 @@ Open:
   (a second rewind from a timer expiry in another cycle than the nack) by
   the interface text and a bench case, and H5 by the interface text; H6
   (commit holds during message storms) is open, since no throughput phase
-  holds nacks; specification 13.12 has had no such review;
-- the timeout count is 4 bits and wraps from 15 to 0 when RETRY_LIMIT is 0,
-  which the interface does not state;
+  holds nacks; the write lanes of specification 13.12 were reviewed in
+  section 6 of the same document (J1 to J7, no fault);
 - at the pipeline model's size of 4 flits no payload bank write meets a
   full buffer and no record of a replaying stream waits in the new-record
   queue past its replay's end, so the write ready of 13.7 and the replay
@@ -152,7 +162,11 @@ Open:
   and after X15's tree stage 2 of 422 core_clk port registers are up to
   55.4 ps off the mean at SS;
 - two of the three ECO rounds repair setup to 0 ps and do not split slow
-  nets; only the third does (record X10).
+  nets; only the third does (record X10); the ECO rounds' setup repair
+  inserts no buffer, since every rebuffer move stops with `RSZ-0075` on
+  the extracted route, so it can only size, swap thresholds and pins and
+  clone gates (record X15); rounds 2 and 3 keep the database and its
+  route when nothing misses.
 
 ## History
 
