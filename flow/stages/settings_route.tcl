@@ -10,8 +10,11 @@ set cts_corners         {ss tt ff}
 # Given BUFx24, the tree builder used it on every level, and the part of the
 # tree above the gates, which runs with no traffic, took 5.5 mW of internal
 # power. BUFx12 at most also cut the spread of core_clk from 109 to 93 ps.
-set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer   BUFx12_ASAP7_75t_R
+# Every cell of the tree is LVT. With RVT, X15's registers sat 12 to 13
+# cells below the core_clk port and read 700.9 ps of mean latency on the
+# detailed route, and 1,468 of its 1,543 setup misses met with ideal clocks.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx12_ASAP7_75t_L
 
 # Leaf clusters of up to 12 sinks within 40 um. The tree's sinks are the
 # clock gates and the 766 ungated registers, which lie scattered over the
@@ -37,11 +40,11 @@ set macro_row_margin        2.0
 # Clock pins farther than the reach from their leaf buffer get a buffer of
 # their own cluster
 set clock_leaf_reach        45.0
-set clock_leaf_buffer       BUFx8_ASAP7_75t_R
+set clock_leaf_buffer       BUFx8_ASAP7_75t_L
 
 # Delay buffers in front of the ungated registers' part of each tree, until
 # its mean late arrival is within the tolerance of the gated registers'
-set clock_delay_buffer      BUFx4_ASAP7_75t_R
+set clock_delay_buffer      BUFx4_ASAP7_75t_L
 set clock_delay_tolerance   10.0
 set clock_delay_stages_max  10
 
@@ -53,8 +56,8 @@ set clock_delay_stages_max  10
 # 150 um away.
 set macro_clock_lead    85.0
 set macro_tap_reach     150.0
-set macro_gate_cell     ICGx5_ASAP7_75t_R
-set macro_tap_buffer    BUFx16f_ASAP7_75t_R
+set macro_gate_cell     ICGx5_ASAP7_75t_L
+set macro_tap_buffer    BUFx16f_ASAP7_75t_L
 
 set hold_margin         10.0
 
@@ -97,10 +100,10 @@ set gate_cluster_size   24
 set gate_cluster_span   30.0
 # With no tree below it, a gate drives its registers itself: an ICGx5 gives
 # about 45 ps of slew at 23 fF at TT, an ICGx2 about 100
-set gate_cell           ICGx5_ASAP7_75t_R
+set gate_cell           ICGx5_ASAP7_75t_L
 # A branch gate takes the place of one buffer level of its region's tree and
 # drives that tree's root buffer, so it is sized like a BUFx12
-set branch_gate_cell    ICGx8DC_ASAP7_75t_R
+set branch_gate_cell    ICGx8DC_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing
