@@ -110,6 +110,7 @@ X15    8         grt       -225.1        .          +1.3        0         .     
 X15    8         grt       -82.5         .          +1.3        0         .         .    .           92,974      x15_write_lanes_layout.rst (5_1_grt without buffer removal)
 X15    8         route     -87.0         -35.5      -7.7        0         .         0    .           92,974      x15_write_lanes_layout.rst (detailed route, before the ECO rounds)
 F11    16, 24    bench     .             .          .           .         .         .    .           .           f11_stream_counts.rst (combine, link_reset, nack and long_replay fail at 24, nack at 16)
+F12    8, 24     bench     .             .          .           .         .         .    .           .           f12_ingress_rates.rst (ingress below 1.0 beside replays and nack storms, a nack every cycle fails)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -164,7 +165,9 @@ F10 replaced the netlist. F10 ran the function groups on the combiner's two
 write lanes, and X15 is the layout of that RTL, unfinished (its record
 names the commits that its clone was pulled to). F11 ran the twelve
 registered bench runs at STREAMS = 16 and 24 on commit 75a6826, in a bench
-build outside the sign-off command, with no RTL change.
+build outside the sign-off command, with no RTL change. F12 measured
+the ingress rate beside replays and nack storms in the same build, with a
+case of its own, at STREAMS = 8 and 24.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

@@ -1,16 +1,31 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bench_streams.sh : registered bench runs at a chosen STREAMS
+# bench_streams.sh : registered or case bench runs at a chosen STREAMS
 # ============================================================================
 set -euo pipefail
 
-# Usage: scripts/bench_streams.sh STREAMS [THREADS]
+# Usage: scripts/bench_streams.sh STREAMS [THREADS] [CASE]
 # from the project's root, results in build/bench_streams/streams_STREAMS
-streams=${1:?usage: scripts/bench_streams.sh STREAMS [THREADS]}
+# CASE is a bench case file tests/cases/bench_NAME.sv with a task run_NAME,
+# which the bench copy includes as +test=NAME. Its runs, one plusarg line
+# each in bench_NAME.runs, replace the registered ones, and the results go
+# to streams_STREAMS_NAME.
+streams=${1:?usage: scripts/bench_streams.sh STREAMS [THREADS] [CASE]}
 threads=${2:-3}
+case_file=${3:-}
 root=$(pwd)
 out_dir=$root/build/bench_streams/streams_$streams
 run_seconds=${RUN_SECONDS:-900}
+if [ -n "$case_file" ]; then
+    case_file=$root/$case_file
+    case_name=$(basename "$case_file" .sv)
+    case_test=${case_name#bench_}
+    out_dir=${out_dir}_$case_test
+    if [ ! -f "$case_file" ] || [ ! -f "${case_file%.sv}.runs" ]; then
+        echo "no case file $case_file with its run list"
+        exit 2
+    fi
+fi
 
 if [ ! -f design.json ] || [ ! -f tb/cholet_rtb_tb.sv ]; then
     echo "run from the project's root"
@@ -28,6 +43,9 @@ bench_files=$(design_field '" ".join(d["bench"]["files"])')
 bench_top=$(design_field 'd["bench"]["top"]')
 period_ns=$(design_field 'd["clocks"][0]["period_ns"]')
 design_field '"\n".join(d["bench"]["plusargs"])' > "$out_dir/plusargs.txt"
+if [ -n "$case_file" ]; then
+    grep -v -E '^\s*(#|$)' "${case_file%.sv}.runs" > "$out_dir/plusargs.txt"
+fi
 
 # SRAM models
 # The kit's fakeram models OR each write into the old word, which the macros
@@ -65,6 +83,20 @@ for file in $bench_files; do
         if [ "$(grep -c "cholet_rtb #(.STREAMS($streams)) dut (" "$out_dir/sources/$bench_top.sv")" != 1 ]; then
             echo "FAIL no single instance of cholet_rtb found in $file"
             exit 1
+        fi
+        if [ -n "$case_file" ]; then
+            # Case tasks at the end of the module, and a test of the case's name
+            awk -v include_file="$case_file" -v test="$case_test" '
+                /^endmodule/ { printf "`include \"%s\"\n\n", include_file }
+                { print }
+                /^      "stress": +run_stress\(\);$/ { printf "      \"%s\": run_%s();\n", test, test }
+            ' "$out_dir/sources/$bench_top.sv" > "$out_dir/sources/case_top.sv"
+            mv "$out_dir/sources/case_top.sv" "$out_dir/sources/$bench_top.sv"
+            if [ "$(grep -c "^.include \"$case_file\"" "$out_dir/sources/$bench_top.sv")" != 1 ] ||
+               [ "$(grep -c "\"$case_test\": run_$case_test();" "$out_dir/sources/$bench_top.sv")" != 1 ]; then
+                echo "FAIL the case $case_name was not added to the bench copy"
+                exit 1
+            fi
         fi
         bench_copy+=("$out_dir/sources/$bench_top.sv")
     else
@@ -121,6 +153,9 @@ while read -r plusargs; do
     printf "%-22s %-6s %-9s %-8s %-8s %s\n" "$name" "$result" "${cycles:-.}" "${latency:-.}" "$seconds" \
         "${figures:-.}" | tee -a "$summary"
     grep -m3 -E 'BENCH FAIL|%Error|Assertion failed|stopped after a failure' "$log" | sed 's/^/    /' | tee -a "$summary" || true
+    if [ -n "$case_file" ]; then
+        grep '^RATE' "$log" | sed 's/^/    /' | tee -a "$summary" || true
+    fi
 done < "$out_dir/plusargs.txt"
 
 echo "STREAMS $streams: $failed of $(grep -c . "$out_dir/plusargs.txt") runs failed; summary in $summary"
