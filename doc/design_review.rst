@@ -940,7 +940,11 @@ as in the design, and the last column says so.
        cost the ingress one cycle each.
      - low: throughput during message storms
      - None yet. Listed as a weakness in the README.
-     - Open: no throughput phase holds nacks.
+     - Measured in record F12 (not a registered bench run): with a nack of
+       a busy stream every 2, 4 or 8 cycles the ingress of all streams
+       reads 0.32, 0.46 and 0.50 flits per cycle at STREAMS = 8, and with
+       one every cycle it stops for the whole storm, which fails the rate
+       case's assignment bound. Open.
 
 The same review worked further cases and found no fault in them. A nack
 with its stream's packet committing at edges 0, 1, 2 or 3, joining the open

@@ -125,11 +125,14 @@ Open:
   at every stream and queue entry, judged with hand-made mutants only,
   since the command's draw on the present RTL holds one instance of each
   and the earlier bench already caught those;
-- a payload bank write waits where the bank's previous write met a read
-  of it; a body beat then parks in its lane register and the ingress goes
-  on, but a parked beat holds its lane and every head flit's commit, and
-  the ingress rate during replays, where reads are many, is not measured
-  (records F4 and F10);
+- beside a replay that never ends, the ingress falls to the egress share
+  left for new flits (0.85 flits per cycle with a nack every 256 cycles,
+  0.73 every 128, at STREAMS = 8), held by the new-record queue, which
+  holds the combiner's commits at 13 of its 16 entries, and not by parked
+  body beats; with nacks every 32 to 64 cycles the payload log fills and
+  the ingress falls to about 0.36; the interface's section on ingress flow
+  control does not name the queue as a cause of `in_ready` low (record
+  F12, a measurement case outside the registered bench);
 - at STREAMS = 16 and 24 (`scripts/bench_streams.sh`, record F11) the
   registered runs do not all pass: at 16, `+test=nack` stops at its
   watchdog, and at 24 so do `+test=nack` and `+test=long_replay`,
@@ -148,8 +151,10 @@ Open:
   answered by the RTL as read, H1 and H4 with bench cases that pass, H3
   (a second rewind from a timer expiry in another cycle than the nack) by
   the interface text and a bench case, and H5 by the interface text; H6
-  (commit holds during message storms) is open, since no throughput phase
-  holds nacks; the write lanes of specification 13.12 were reviewed in
+  (commit holds during message storms) is open: a nack of a busy stream
+  every 2 to 8 cycles takes every stream's ingress to 0.32 to 0.50 flits
+  per cycle, and one every cycle stops it for the whole storm and fails
+  the rate case's assignment bound (record F12); the write lanes of specification 13.12 were reviewed in
   section 6 of the same document (J1 to J7, no fault);
 - at the pipeline model's size of 4 flits no payload bank write meets a
   full buffer and no record of a replaying stream waits in the new-record
