@@ -188,6 +188,9 @@ credits are returned, and it gets no error completion of its own.
 core cycles after the first credit message has been accepted on the
 completion port. It also falls when a fence needs a ninth open epoch of its
 stream, or when the log write side is full, until space is free again. It
+can also fall while 13 logged packets wait to be sent for the first time,
+which happens when replays take most of the egress, and while a packet's
+commit waits on the decision of a nack or restart ack of its stream. It
 does not otherwise depend on ``in_valid``.
 
 3 Completion

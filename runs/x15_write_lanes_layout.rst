@@ -179,11 +179,20 @@ The second run (603bdd9) gave, before its route::
     repaired, new nets unextracted        -67.3     11.3    134.3     15.1    223.5      5.5
     repair stage run time (s)              1912
 
-ROUND1_ROUTE
+Its setup repair ended at -67.3 ps on ``u_ingress.in_ready_q``, against
+-40.4 ps in the first run. The new leaf buffer copies clock 27 ingress port
+registers, and their nets have no parasitics until they are routed, so
+those registers read an early clock and the paths into them lose the
+difference. The hold repair (934 s) left +5.5 ps at FF.
 
-6 Not done
-----------
+6 Stop
+------
 
-The detailed route had not finished when this record was written, and the
-ECO rounds, the final database, the views, the
-sign-off run and the own checks of X15 have no result yet.
+X15 was stopped at 21:57 UTC, four minutes into round 1's route, since
+the ECO rounds cannot insert buffers and the tree accounts for most of the
+miss (section 4). Its databases up to ``5_3_eco.odb`` are kept in the
+run's cache folder. Run X16 (record X16) starts from X15's scan-stitched
+placement with the clock tree in LVT.
+
+The ECO rounds, the final database, the views, the sign-off run and the own
+checks of X15 have no result.
