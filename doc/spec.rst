@@ -1705,6 +1705,12 @@ the idle power at the tree stage from 5.16% to 8.91% of full load (Q4),
 which is within the budget but leaves the idle clock network at
 1.97 mW. The link_clk mean of about 516 ps misses the 430 ps target.
 
+Every cell of the tree is LVT: buffers, leaf and delay buffers, branch,
+leaf and SRAM gates and the SRAM clock taps. On the placement of run X15
+the RVT tree gave a core_clk register mean of 651.7 ps at SS after the
+tree stage, and the LVT tree 537.9 ps, with link_clk at 398.2 ps and 1,662
+hold buffers against 2,800 (runs X15 and X16).
+
 No branch gate, branch copy or SRAM clock tap stands in a macro row. A
 gate whose loads centre on a macro or in a channel of at most 20 um between
 two macros of a row goes to the row's edge that faces the core's centre, and
