@@ -109,6 +109,8 @@ X15    8         cts       -22.7         .          -14.5       .         .     
 X15    8         grt       -225.1        .          +1.3        0         .         .    .           92,971      x15_write_lanes_layout.rst (first 5_1_grt, with buffer removal)
 X15    8         grt       -82.5         .          +1.3        0         .         .    .           92,974      x15_write_lanes_layout.rst (5_1_grt without buffer removal)
 X15    8         route     -87.0         -35.5      -7.7        0         .         0    .           92,974      x15_write_lanes_layout.rst (detailed route, before the ECO rounds)
+X16    8         cts       -12.7         .          -10.6       .         .         .    .           90,459      x16_lvt_clock_tree.rst (LVT tree on X15's placement, commit 44241b2)
+X16    8         grt       -78.2         .          +8.2        0         .         .    .           91,629      x16_lvt_clock_tree.rst
 F11    16, 24    bench     .             .          .           .         .         .    .           .           f11_stream_counts.rst (combine, link_reset, nack and long_replay fail at 24, nack at 16)
 F12    8, 24     bench     .             .          .           .         .         .    .           .           f12_ingress_rates.rst (ingress below 1.0 beside replays and nack storms, a nack every cycle fails)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================

@@ -55,7 +55,50 @@ lead their registers by 69.9 to 94.7 ps at SS and 34.1 to 55.6 ps at FF
 (target 85 ps at SS).
 
 
-2 Not done
+2 Global route
+--------------
+
+The branch balance on the global routes added 59 delay stages (X15: 120)
+and moved the median core_clk group from 584.7 to 598.2 ps at SS (X15:
+713.0 to 744.5). The route stage's figures (SS, TT, FF)::
+
+    worst slack, setup and hold (ps)                  SS                TT                FF
+    after global route                   -362.6      7.4   -110.1     -6.3     31.4    -18.0
+    after branch balance                 -362.6      8.4   -110.1     -0.3     31.4    -10.2
+    after repair                          -78.2     22.5    132.4     17.0    234.7      8.2
+    cells added by setup repair               593
+    hold cells                                521
+    placed cells                            91629
+
+The first line precedes the design repair, which added 575 buffers on 297
+nets (X15: 638 on 340); the setup repair began at -187.0 ps with 1,916
+violating endpoints (X15: -171.4 ps, 1,765). The table compares the
+stage's end with X15's.
+
+=======================================  ===============  ===============
+figure (global route stage)              X15, RVT tree    X16, LVT tree
+=======================================  ===============  ===============
+setup after repair                       -82.5 ps         -78.2 ps
+hold after repair, SS / TT / FF          +9.1 / +13.1 /   +22.5 / +17.0 /
+                                         +1.3 ps          +8.2 ps
+cells from setup repair                  643              593
+hold cells                               615              521
+placed cells                             92,974           91,629
+stage time                               1,489 s          844 s
+=======================================  ===============  ===============
+
+The worst paths now run from ``u_combiner.stage_select[3]`` to
+``u_epoch_tracker.g_stream[4].head_last[12]`` (-78.2 ps) and to
+``u_config.dropped_acks`` (-65.8 ps). Their launch clock arrives at
+609.1 ps, and the data take about 940 ps from the register's output
+through some 20 cells, so they are limited by their logic, as the same
+family was on X15's route with ideal clocks (-34.3 ps). X15's worst family
+at this stage, ``lookup_sequence`` to ``start_record``, is no longer among
+the worst.
+
+3 Not done
 ----------
 
-NOT_DONE
+The detailed route started at 23:29 UTC and had not finished when this
+record was written. The ECO rounds, the final database, the views, the
+sign-off run and the own checks of X16 have no result yet.

@@ -30,8 +30,15 @@ RTL (`runs/x15_write_lanes_layout.rst`), routed with no violation and read
 -87.0 ps of setup at SS on its own extraction before the ECO rounds, with
 hold -7.7 ps at FF. With ideal clocks the same route misses on 75
 endpoints by at most 48.1 ps, against 1,543 endpoints with the clock tree,
-so most of the miss lies in the tree's spread of register latencies. X15
-was in its ECO rounds when this commit was made, and its final database,
+so most of the miss lies in the clock tree. X15 was stopped in its first
+ECO round. X16 (`runs/x16_lvt_clock_tree.rst`) repeats it from the tree
+stage with every tree cell in LVT: on the same placement the core_clk
+mean fell from 651.7 to 537.9 ps at SS, the hold buffers from 2,800 to
+1,662 and the port registers' worst offset from 55.4 to 37.8 ps, and the
+global route stage ended at -78.2 ps of setup (X15 -82.5) with hold met,
+its worst paths now limited by their logic (`u_combiner.stage_select` to
+the epoch tracker, about 940 ps of data path). X16 was in its detailed
+route when this commit was made, and its ECO rounds, final database,
 views, sign-off run and own checks have no result yet. The latest release is release 1.0
 (commit 397ff4c), which is not signed off (run V1).
 
@@ -57,10 +64,10 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 
 | target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of this commit, record F10; layout figures of X15 on this RTL, unfinished, and of X12 and X13 on 5c3a6ff) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | X15: +2.9 ps placed with ideal clocks, -22.7 ps after the tree stage, -82.5 ps after the global route stage's repair, -87.0 ps detailed-routed and extracted before the ECO rounds, -48.1 ps on that route with ideal clocks (record X15); on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
-| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | X15: after the tree stage -14.5 ps (at FF), after the global route stage +1.3 ps, detailed-routed -7.7 ps (at FF), the worst of SS, TT and FF; after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
-| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | X15 after the tree stage, on placement parasitics: core_clk 55.4, 34.3 and 23.4 ps (2 of 422 over at SS); link_clk 26.1, 21.2 and 19.4 ps (0 of 282 over) |
-| clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | X15 after the tree stage: 79.3 ps, 63 pins over; detailed-routed, before the ECO rounds: 102.2 ps, 116 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | X16 (LVT tree): -12.7 ps after the tree stage, -78.2 ps after the global route stage's repair (record X16); X15: +2.9 ps placed with ideal clocks, -22.7 ps after the tree stage, -82.5 ps after the global route stage's repair, -87.0 ps detailed-routed and extracted before the ECO rounds, -48.1 ps on that route with ideal clocks (record X15); on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
+| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | X16: after the tree stage -10.6 ps (at FF), after the global route stage +8.2 ps (at FF); X15: after the tree stage -14.5 ps (at FF), after the global route stage +1.3 ps, detailed-routed -7.7 ps (at FF), the worst of SS, TT and FF; after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
+| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | X16 after the tree stage, on placement parasitics: core_clk 37.8, 30.1 and 25.4 ps (0 of 422 over); link_clk 21.6, 17.8 and 17.2 ps (0 of 282 over); X15: core_clk 55.4 ps at SS (2 of 422 over) |
+| clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | X16 after the tree stage: 74.4 ps, 28 pins over; X15 after the tree stage: 79.3 ps, 63 pins over; detailed-routed, before the ECO rounds: 102.2 ps, 116 pins over (X11's tree stage had 76.4 ps, 11 pins, before its ECO rounds) |
 | slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | not yet measured |
 | SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | 6.1% placed, before the tree (X15) |
 | idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted; clock network 79.4% of idle power (power-check) | not yet measured |
@@ -108,12 +115,12 @@ Open:
   without buffer removal (record X15); X13's hold repair spent about 700
   buffers after its last gain, on an input path that has 13.1 ps of setup
   for 17.8 ps of hold (record X13);
-- the branch balance on the global routes added 296 delay stages and
-  moved the median core_clk group mean on the routes from 712.9 to
-  793.5 ps at SS in X13, and 120 stages from 713.0 to 744.5 ps in X15,
-  further from the insertion target of at most 600 ps (specification
-  7.5.7), which the tree stage's mean register latency (651.7 ps in X15)
-  already misses;
+- with the LVT tree of X16 the tree stage's mean core_clk register
+  latency is 537.9 ps at SS and link_clk's 398.2 ps, within the targets of
+  specification 7.5.7 (600 and 430 ps), and the branch balance moved the
+  median core_clk group from 584.7 to 598.2 ps on the global routes; the
+  figures on the detailed route are not yet measured (in X15, with the
+  RVT tree, the registers' mean read 700.9 ps there);
 - the mutant that holds the egress FIFO's write branch gate open at idle
   survives (record F10), and in the diagnostic run of record F9 so did one
   that holds bank 6's branch gate open; both change only power, which no bench check
@@ -161,11 +168,6 @@ Open:
   queue past its replay's end, so the write ready of 13.7 and the replay
   end latch are checked only through planted faults, and the drop of a
   covered start packet only by an assertion (record M3);
-- link_clk's mean insertion was 541 ps at SS in X11, 530 ps after X12's
-  tree stage and 464.3 ps after X15's, against the 430 ps target of
-  specification 7.5.7; the port skew limit was met on both clocks in X11,
-  and after X15's tree stage 2 of 422 core_clk port registers are up to
-  55.4 ps off the mean at SS;
 - two of the three ECO rounds repair setup to 0 ps and do not split slow
   nets; only the third does (record X10); the ECO rounds' setup repair
   inserts no buffer, since every rebuffer move stops with `RSZ-0075` on
