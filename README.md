@@ -99,12 +99,16 @@ layout yet.
 
 Open:
 
-- the layout of the present RTL: X15 was in its ECO rounds when this
-  commit was made, -87.0 ps short in setup at SS on its detailed route
-  before them, where 1,468 of the 1,543 failing endpoints meet with ideal
-  clocks and the worst logic path (`snap_last` to `start_record`) misses by
+- the layout of the present RTL: X16 was in its detailed route when this
+  commit was made, -78.2 ps short in setup at SS after its global route
+  stage, on paths from `u_combiner.stage_select` into the epoch tracker
+  and the configuration registers that are limited by their logic (about
+  940 ps of data path); X15, with the RVT tree, read -87.0 ps on its
+  detailed route, where 1,468 of the 1,543 failing endpoints met with ideal
+  clocks and the worst logic path (`snap_last` to `start_record`) missed by
   48.1 ps; `u_combiner.stage_select` reaches the 192-bit own-slot
-  multiplexer through two buffers of fanout 23 (record X15); X14
+  multiplexer through two buffers of fanout 23 (record X15); no RTL change
+  for these paths has been made; X14
   (the RTL before specification 13.12) was stopped in its tree stage, X12
   (an earlier RTL) in its first ECO round and X13 in a detailed route that
   did not converge, whose violations were not located, so the ECO rounds,
