@@ -81,6 +81,7 @@ module rtb_combiner
   logic         stage_ordered;
   logic         stage_small;
   logic [STREAMS-1:0] stage_select;
+  logic [STREAMS-1:0] first_select;
   logic         stage_done;
   logic         stage_clk;
 
@@ -129,6 +130,7 @@ module rtb_combiner
     stage_small       <= beat_small;
     for (int s = 0; s < STREAMS; s++) begin
       stage_select[s] <= (beat_stream == 5'(s));
+      first_select[s] <= beat_first && (beat_stream == 5'(s));
     end
   end
 
@@ -176,7 +178,6 @@ module rtb_combiner
   // Stage beat against its stream's slot
   logic         stage_combine;
   logic         own_open;
-  logic         own_ready;
   logic         own_fence;
   logic [11:0]  own_destination;
   logic [1:0]   own_count;
@@ -187,15 +188,11 @@ module rtb_combiner
   assign stage_combine = stage_valid && stage_first && stage_small;
 
   always_comb begin
-    own_open        = 1'b0;
-    own_ready       = 1'b0;
     own_fence       = 1'b0;
     own_destination = '0;
     own_count       = '0;
     own_payload     = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      own_open        = own_open        | (stage_select[s] & slot_open[s]);
-      own_ready       = own_ready       | (stage_select[s] & slot_ready[s]);
       own_fence       = own_fence       | (stage_select[s] & slot_fence[s]);
       own_destination = own_destination | ({12{stage_select[s]}} & slot_destination[s]);
       own_count       = own_count       | ({2{stage_select[s]}} & slot_count[s]);
@@ -203,8 +200,22 @@ module rtb_combiner
     end
   end
 
-  assign mergeable = own_open && !own_ready && !stage_fence && !stage_ordered && (own_destination == stage_destination) &&
-                     (own_count != 2'd3);
+  // The stage select feeds several hundred data loads and arrives late. The
+  // slot checks are read on first beats only, so they take a copy of the
+  // select that is loaded with the first flag and has a fanout of three. Each
+  // slot is matched against the staged beat from registers, and the copy only
+  // picks the match.
+  logic [STREAMS-1:0] slot_match;
+  logic [STREAMS-1:0] slot_stop;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_match
+    assign slot_match[s] = slot_open[s] && !slot_ready[s] && (slot_destination[s] == stage_destination) &&
+                           (slot_count[s] != 2'd3);
+    assign slot_stop[s]  = ((slot_fence[s] || !epoch_open[s]) && epoch_full[s]) || commit_hold[s];
+  end
+
+  assign own_open  = (first_select & slot_open) != '0;
+  assign mergeable = !stage_fence && !stage_ordered && ((first_select & slot_match) != '0);
 
   // A first beat that its stream's open slot cannot take hands the slot over
   logic stage_handoff;
@@ -283,20 +294,37 @@ module rtb_combiner
   assign push_select  = stage_handoff ? stage_select : pick_select;
   assign push_try     = (stage_handoff || (pick_any && pick_allowed)) && !closed_full;
 
+  // Both sources are read in parallel and the handoff picks one, because the
+  // handoff comes from the merge check and is late
+  logic [4:0]   own_stream;
+  logic [4:0]   pick_stream;
+  logic         pick_fence;
+  logic [11:0]  pick_destination;
+  logic [1:0]   pick_elements;
+  logic [191:0] pick_payload;
+
   always_comb begin
-    push_stream      = '0;
-    push_fence       = 1'b0;
-    push_destination = '0;
-    push_elements    = '0;
-    push_payload     = '0;
+    own_stream       = '0;
+    pick_stream      = '0;
+    pick_fence       = 1'b0;
+    pick_destination = '0;
+    pick_elements    = '0;
+    pick_payload     = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      push_stream      = push_stream      | ({5{push_select[s]}} & 5'(s));
-      push_fence       = push_fence       | (push_select[s] & slot_fence[s]);
-      push_destination = push_destination | ({12{push_select[s]}} & slot_destination[s]);
-      push_elements    = push_elements    | ({2{push_select[s]}} & slot_count[s]);
-      push_payload     = push_payload     | ({192{push_select[s]}} & slot_payload[s]);
+      own_stream       = own_stream       | ({5{stage_select[s]}} & 5'(s));
+      pick_stream      = pick_stream      | ({5{pick_select[s]}} & 5'(s));
+      pick_fence       = pick_fence       | (pick_select[s] & slot_fence[s]);
+      pick_destination = pick_destination | ({12{pick_select[s]}} & slot_destination[s]);
+      pick_elements    = pick_elements    | ({2{pick_select[s]}} & slot_count[s]);
+      pick_payload     = pick_payload     | ({192{pick_select[s]}} & slot_payload[s]);
     end
   end
+
+  assign push_stream      = stage_handoff ? own_stream : pick_stream;
+  assign push_fence       = stage_handoff ? own_fence : pick_fence;
+  assign push_destination = stage_handoff ? own_destination : pick_destination;
+  assign push_elements    = stage_handoff ? own_count : pick_elements;
+  assign push_payload     = stage_handoff ? own_payload : pick_payload;
 
   // An entry loads whenever a push may go to it. It counts only once marked
   // valid. Reset clears the stream fields, which the commit outputs show while
@@ -377,22 +405,11 @@ module rtb_combiner
   // Commit and write selection
   // ==========================================================================
 
-  typedef enum logic [1:0] {
-    COMMIT_RESTART = 2'd0,
-    COMMIT_HEAD    = 2'd1,
-    COMMIT_OWN     = 2'd2,
-    COMMIT_CLOSED  = 2'd3
-  } commit_kind_t;
-
-  commit_kind_t         kind;
-  logic                 commit_try;
   logic                 commit_want;
   logic [4:0]           stream;
   logic [FLIT_BITS-1:0] flit;
   logic                 fence;
   logic                 restart;
-  logic [7:0]           stream_epoch;
-  logic [SEQ_BITS-1:0]  stream_last;
   logic                 new_epoch;
   logic                 commit_ok;
   logic [7:0]           epoch;
@@ -407,95 +424,61 @@ module rtb_combiner
   // between its body beats when the two flits take different write lanes. A
   // handed-over slot commits straight from the slot only while no closed
   // packet waits, so that it never passes an older packet of its stream.
-  always_comb begin
-    kind       = COMMIT_CLOSED;
-    commit_try = 1'b0;
-    stream     = oldest_stream;
-    flit       = oldest_flit;
-    if (restart_active) begin
-      kind       = COMMIT_RESTART;
-      commit_try = restart_tag_ready;
-      stream     = restart_stream;
-      flit       = write_pointer;
-    end else if (oldest_ahead) begin
-      commit_try = 1'b1;
-    end else if (front_pending) begin
-      kind       = COMMIT_HEAD;
-      commit_try = 1'b1;
-      stream     = front_stream;
-      flit       = front_flit;
-    end else if (stage_handoff && closed_empty) begin
-      kind       = COMMIT_OWN;
-      commit_try = 1'b1;
-      stream     = stage_stream;
-      flit       = write_pointer;
-    end
-  end
+  // The kinds are one-hot, and only the stage's own kind waits for the handoff.
+  logic restart_kind;
+  logic oldest_kind;
+  logic head_kind;
+  logic own_room;
+  logic own_kind;
+
+  assign restart_kind = restart_active;
+  assign oldest_kind  = !restart_active && oldest_ahead;
+  assign head_kind    = !restart_active && !oldest_ahead && front_pending;
+  assign own_room     = !restart_active && !oldest_ahead && !front_pending && closed_empty;
+  assign own_kind     = own_room && stage_handoff;
 
   // A body beat keeps its lane, and a parked body beat holds its lane. A head
   // flit waits while a body beat is parked, so every flit of a logged packet
   // has reached its bank.
   logic [1:0] parked;
+  logic       pointer_want;
+  logic       oldest_want;
+  logic       head_want;
 
-  assign commit_want = commit_try && !parked[flit[0]] && !(body_beat && (flit[0] == body_flit[0])) &&
-                       !(kind == COMMIT_HEAD && parked != '0);
+  assign pointer_want = !parked[write_pointer[0]] && !(body_beat && (write_pointer[0] == body_flit[0]));
+  assign oldest_want  = !parked[oldest_flit[0]] && !(body_beat && (oldest_flit[0] == body_flit[0]));
+  assign head_want    = !parked[front_flit[0]] && !(body_beat && (front_flit[0] == body_flit[0])) && (parked == '0);
 
-  // One-hot selects from registers: restart counter, head register, stage or oldest entry
-  logic [STREAMS-1:0] restart_select;
-  logic [STREAMS-1:0] commit_select;
+  assign commit_want = (restart_kind && restart_tag_ready && pointer_want) || (oldest_kind && oldest_want) ||
+                       (head_kind && head_want) || (own_kind && pointer_want);
+
+  // Epoch number and last sequence of each registered select
+  logic [STREAMS-1:0]  restart_select;
+  logic [7:0]          head_number;
+  logic [7:0]          own_number;
+  logic [7:0]          oldest_number;
+  logic [SEQ_BITS-1:0] head_assigned;
+  logic [SEQ_BITS-1:0] own_assigned;
+  logic [SEQ_BITS-1:0] oldest_assigned;
 
   always_comb begin
-    case (kind)
-      COMMIT_RESTART: commit_select = restart_select;
-      COMMIT_HEAD:    commit_select = front_select;
-      COMMIT_OWN:     commit_select = stage_select;
-      default:        commit_select = oldest_select;
-    endcase
-  end
-
-  always_comb begin
-    stream_epoch = '0;
-    stream_last  = '0;
-    fence        = oldest_fence;
-    destination  = oldest_destination;
-    elements     = oldest_elements;
-    payload      = oldest_payload;
+    head_number     = '0;
+    own_number      = '0;
+    oldest_number   = '0;
+    head_assigned   = '0;
+    own_assigned    = '0;
+    oldest_assigned = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      stream_epoch = stream_epoch | ({8{commit_select[s]}} & epoch_number[s*8 +: 8]);
-      stream_last  = stream_last  | ({SEQ_BITS{commit_select[s]}} & last_assigned[s*SEQ_BITS +: SEQ_BITS]);
+      head_number     = head_number     | ({8{front_select[s]}} & epoch_number[s*8 +: 8]);
+      own_number      = own_number      | ({8{stage_select[s]}} & epoch_number[s*8 +: 8]);
+      oldest_number   = oldest_number   | ({8{oldest_select[s]}} & epoch_number[s*8 +: 8]);
+      head_assigned   = head_assigned   | ({SEQ_BITS{front_select[s]}} & last_assigned[s*SEQ_BITS +: SEQ_BITS]);
+      own_assigned    = own_assigned    | ({SEQ_BITS{stage_select[s]}} & last_assigned[s*SEQ_BITS +: SEQ_BITS]);
+      oldest_assigned = oldest_assigned | ({SEQ_BITS{oldest_select[s]}} & last_assigned[s*SEQ_BITS +: SEQ_BITS]);
     end
-    opcode  = OP_PUT;
-    length  = '0;
-    restart = 1'b0;
-    case (kind)
-      COMMIT_RESTART: begin
-        restart     = 1'b1;
-        fence       = 1'b0;
-        destination = '0;
-        elements    = '0;
-        opcode      = OP_RESTART;
-        payload     = {176'd0, restart_tag};
-      end
-      COMMIT_HEAD: begin
-        fence       = front_fence;
-        destination = front_destination;
-        elements    = '0;
-        opcode      = front_opcode;
-        length      = front_beats - 1'b1;
-        payload     = front_payload;
-      end
-      COMMIT_OWN: begin
-        fence       = own_fence;
-        destination = own_destination;
-        elements    = own_count;
-        payload     = own_payload;
-      end
-      default: begin
-      end
-    endcase
   end
 
-  // Epoch flags for each registered select, picked by the kind
+  // Epoch flags of each registered select
   logic open_head;
   logic open_own;
   logic open_oldest;
@@ -506,7 +489,6 @@ module rtb_combiner
   logic new_head;
   logic new_own;
   logic new_oldest;
-  logic blocked;
 
   assign open_head    = (front_select & epoch_open) != '0;
   assign open_own     = (stage_select & epoch_open) != '0;
@@ -519,72 +501,154 @@ module rtb_combiner
   assign new_own      = own_fence || !open_own;
   assign new_oldest   = oldest_fence || !open_oldest;
 
+  // Sequence and epoch of each source, so that no adder follows the kind
+  logic [SEQ_BITS-1:0] head_sequence;
+  logic [SEQ_BITS-1:0] own_sequence;
+  logic [SEQ_BITS-1:0] oldest_sequence;
+  logic [7:0]          head_epoch;
+  logic [7:0]          own_epoch;
+  logic [7:0]          oldest_epoch;
+
+  assign head_sequence   = head_assigned + 1'b1;
+  assign own_sequence    = own_assigned + 1'b1;
+  assign oldest_sequence = oldest_assigned + 1'b1;
+  assign head_epoch      = new_head ? head_number + 1'b1 : head_number;
+  assign own_epoch       = new_own ? own_number + 1'b1 : own_number;
+  assign oldest_epoch    = new_oldest ? oldest_number + 1'b1 : oldest_number;
+
+  // Commit fields from the registered kinds, the oldest entry's when none of
+  // them commits
+  logic [STREAMS-1:0]   other_select;
+  logic [4:0]           other_stream;
+  logic [FLIT_BITS-1:0] other_flit;
+  logic                 other_fence;
+  logic                 other_restart;
+  logic                 other_new_epoch;
+  logic [SEQ_BITS-1:0]  other_sequence;
+  logic [7:0]           other_epoch;
+  logic [2:0]           other_length;
+  logic [1:0]           other_elements;
+  logic [2:0]           other_opcode;
+  logic [11:0]          other_destination;
+  logic [255:64]        other_payload;
+
   always_comb begin
-    case (kind)
-      COMMIT_RESTART: begin
-        new_epoch = 1'b1;
-        blocked   = full_restart;
-      end
-      COMMIT_HEAD: begin
-        new_epoch = new_head;
-        blocked   = new_head && full_head;
-      end
-      COMMIT_OWN: begin
-        new_epoch = new_own;
-        blocked   = new_own && full_own;
-      end
-      default: begin
-        new_epoch = new_oldest;
-        blocked   = new_oldest && full_oldest;
-      end
-    endcase
+    other_select      = oldest_select;
+    other_stream      = oldest_stream;
+    other_flit        = oldest_flit;
+    other_fence       = oldest_fence;
+    other_restart     = 1'b0;
+    other_new_epoch   = new_oldest;
+    other_sequence    = oldest_sequence;
+    other_epoch       = oldest_epoch;
+    other_length      = '0;
+    other_elements    = oldest_elements;
+    other_opcode      = OP_PUT;
+    other_destination = oldest_destination;
+    other_payload     = oldest_payload;
+    if (restart_kind) begin
+      other_select      = restart_select;
+      other_stream      = restart_stream;
+      other_flit        = write_pointer;
+      other_fence       = 1'b0;
+      other_restart     = 1'b1;
+      other_new_epoch   = 1'b1;
+      other_sequence    = '0;
+      other_epoch       = '0;
+      other_elements    = '0;
+      other_opcode      = OP_RESTART;
+      other_destination = '0;
+      other_payload     = {176'd0, restart_tag};
+    end else if (head_kind) begin
+      other_select      = front_select;
+      other_stream      = front_stream;
+      other_flit        = front_flit;
+      other_fence       = front_fence;
+      other_new_epoch   = new_head;
+      other_sequence    = head_sequence;
+      other_epoch       = head_epoch;
+      other_length      = front_beats - 1'b1;
+      other_elements    = '0;
+      other_opcode      = front_opcode;
+      other_destination = front_destination;
+      other_payload     = front_payload;
+    end
+  end
+
+  // The stage's own slot last
+  logic [STREAMS-1:0] commit_select;
+
+  always_comb begin
+    commit_select   = other_select;
+    stream          = other_stream;
+    flit            = other_flit;
+    fence           = other_fence;
+    restart         = other_restart;
+    new_epoch       = other_new_epoch;
+    commit_sequence = other_sequence;
+    epoch           = other_epoch;
+    length          = other_length;
+    elements        = other_elements;
+    opcode          = other_opcode;
+    destination     = other_destination;
+    payload         = other_payload;
+    if (own_kind) begin
+      commit_select   = stage_select;
+      stream          = stage_stream;
+      flit            = write_pointer;
+      fence           = own_fence;
+      restart         = 1'b0;
+      new_epoch       = new_own;
+      commit_sequence = own_sequence;
+      epoch           = own_epoch;
+      length          = '0;
+      elements        = own_count;
+      opcode          = OP_PUT;
+      destination     = own_destination;
+      payload         = own_payload;
+    end
   end
 
   logic own_commit;
   logic closed_pop;
   logic head_commit;
+  logic restart_commit;
   logic stage_push;
   logic pick_push;
   logic closed_push;
   logic pointer_commit;
 
-  // Bank ready of each flit source from registers, then the kind
-  logic head_bank_ready;
-  logic oldest_bank_ready;
-  logic pointer_bank_ready;
-  logic flit_bank_ready;
-
-  assign head_bank_ready    = write_ready[front_flit[2:0]];
-  assign oldest_bank_ready  = write_ready[oldest_flit[2:0]];
-  assign pointer_bank_ready = write_ready[write_pointer[2:0]];
-
-  always_comb begin
-    case (kind)
-      COMMIT_HEAD:   flit_bank_ready = head_bank_ready;
-      COMMIT_CLOSED: flit_bank_ready = oldest_bank_ready;
-      default:       flit_bank_ready = pointer_bank_ready;
-    endcase
-  end
-
-  // A stream whose rewind is decided in this cycle does not commit, so that the
+  // Bank ready, epoch room and rewind hold of each source from registers. A
+  // stream whose rewind is decided in this cycle does not commit, so that the
   // rewind lookup sees every packet of it. The hold comes from scheduler registers.
-  logic held;
+  logic restart_ok;
+  logic oldest_ok;
+  logic head_ok;
+  logic own_ok;
+  logic own_due;
 
-  assign held = (commit_select & commit_hold) != '0;
+  assign restart_ok = restart_tag_ready && pointer_want && write_ready[write_pointer[2:0]] && !full_restart &&
+                      ((restart_select & commit_hold) == '0);
+  assign oldest_ok  = oldest_want && write_ready[oldest_flit[2:0]] && !(new_oldest && full_oldest) &&
+                      ((oldest_select & commit_hold) == '0);
+  assign head_ok    = head_want && write_ready[front_flit[2:0]] && !(new_head && full_head) &&
+                      ((front_select & commit_hold) == '0);
+  assign own_ok     = pointer_want && write_ready[write_pointer[2:0]] && ((first_select & slot_stop) == '0);
 
-  assign commit_ok      = commit_want && flit_bank_ready && !blocked && !held && !queue_almost_full;
-  assign own_commit     = commit_ok && (kind == COMMIT_OWN);
-  assign closed_pop     = commit_ok && (kind == COMMIT_CLOSED);
-  assign head_commit    = commit_ok && (kind == COMMIT_HEAD);
-  assign pointer_commit = commit_ok && ((kind == COMMIT_RESTART) || (kind == COMMIT_OWN));
-  assign epoch          = restart ? 8'd0 : (new_epoch ? stream_epoch + 1'b1 : stream_epoch);
+  // The stage's own commit once its slot is handed over
+  assign own_due = own_room && own_ok && !queue_almost_full;
+
+  assign restart_commit = restart_kind && restart_ok && !queue_almost_full;
+  assign closed_pop     = oldest_kind && oldest_ok && !queue_almost_full;
+  assign head_commit    = head_kind && head_ok && !queue_almost_full;
+  assign own_commit     = own_due && stage_handoff;
+  assign commit_ok      = restart_commit || closed_pop || head_commit || own_commit;
+  assign pointer_commit = restart_commit || own_commit;
 
   // A handed-over slot that does not commit at once is pushed
   assign stage_push  = stage_handoff && !closed_full && !own_commit;
   assign pick_push   = pick_any && pick_allowed && !closed_full && !stage_handoff;
   assign closed_push = stage_push || pick_push;
-
-  assign commit_sequence = restart ? 16'd0 : stream_last + 1'b1;
 
   assign header = {commit_sequence, epoch, restart, fence, length, elements, opcode, stream, destination, 13'd0};
 
@@ -625,7 +689,9 @@ module rtb_combiner
       if (body_beat) begin
         body_write = !parked[body_flit[0]];
       end else if (alone_beat) begin
-        alone_take = !(request_active && wait_valid && !head_commit) && (!own_open || own_commit || stage_push);
+        // Such a beat is no small put, so an open slot is always handed over and
+        // the take needs no merge check
+        alone_take = !(request_active && wait_valid && !head_commit) && (!own_open || own_due || !closed_full);
       end else begin
         combine_take = !own_open || mergeable || !closed_full;
       end
@@ -924,6 +990,8 @@ module rtb_combiner
       assert (!head_move || !wait_valid || head_commit);
       assert ((lane_commit & lane_body) == '0);
       assert (!(stage_push && pick_push));
+      assert (!(alone_beat && !restart_active && own_open) || stage_handoff);
+      assert (!stage_valid || first_select == (stage_select & {STREAMS{stage_first}}));
       assert (!pick_push || (pick_select & slot_ready) != '0);
     end
   end

@@ -99,6 +99,9 @@ module rtb_epoch_tracker
     logic                   idle_close;
     logic                   state_event;
     logic [EPOCHS-1:0]      tail_select;
+    logic [EPOCHS-1:0]      head_select;
+    logic [EPOCHS-1:0]      next_select;
+    logic [SEQ_BITS-1:0]    next_entry_last;
     logic                   due_close;
     logic [ENTRY_BITS-1:0]  tail;
     logic                   table_clk;
@@ -125,6 +128,7 @@ module rtb_epoch_tracker
     // Both are formed for the present head and for the next one, and the retirement
     // only selects, so the loop holds neither a table mux nor a comparison.
     assign next_head   = head_q + 1'b1;
+    assign next_select = {head_select[EPOCHS-2:0], head_select[EPOCHS-1]};
     assign head_closed = (count_q > 4'd1) || !open_flag;
     assign next_acked  = ack_hit ? ack_update_sequence : acked;
     // A packet committed now is never covered yet, because no acknowledgement
@@ -133,9 +137,9 @@ module rtb_epoch_tracker
     assign stay_write   = commit_hit && (commit_new_epoch ? (count_q[ENTRY_BITS-1:0] == 3'd0) : (count_q[ENTRY_BITS-1:0] == 3'd1));
     assign move_write   = commit_hit && (commit_new_epoch ? (count_q[ENTRY_BITS-1:0] == 3'd1) : (count_q[ENTRY_BITS-1:0] == 3'd2));
     assign stay_last    = stay_write ? commit_sequence : head_last;
-    assign move_last    = move_write ? commit_sequence : last_q[next_head];
+    assign move_last    = move_write ? commit_sequence : next_entry_last;
     assign stay_covered = !stay_write && seq_at_least(next_acked, head_last);
-    assign move_covered = !move_write && seq_at_least(next_acked, last_q[next_head]);
+    assign move_covered = !move_write && seq_at_least(next_acked, next_entry_last);
     assign next_last   = retire ? move_last : stay_last;
     assign retire      = (count_q != '0) && head_closed && head_covered;
 
@@ -258,6 +262,15 @@ module rtb_epoch_tracker
       assign length_q[e] = entry_length;
     end
 
+    // The next head's entry is read through a one-hot copy of the head, so no
+    // adder or decoder lies in front of its comparison
+    always_comb begin
+      next_entry_last = '0;
+      for (int e = 0; e < EPOCHS; e++) begin
+        next_entry_last = next_entry_last | ({SEQ_BITS{next_select[e]}} & last_q[e]);
+      end
+    end
+
     // Stream state
     always_ff @(posedge state_clk) begin
       if (!rst_n) begin
@@ -272,14 +285,16 @@ module rtb_epoch_tracker
         head_last    <= '0;
         head_covered <= 1'b0;
         tail_select  <= EPOCHS'(1);
+        head_select  <= EPOCHS'(1);
       end else if (fail_hit) begin
         count_q  <= '0;
         open_flag <= 1'b0;
         tail_select <= EPOCHS'(1) << head_q;
       end else begin
         if (retire) begin
-          head_q  <= next_head;
-          retired <= head_last;
+          head_q      <= next_head;
+          head_select <= next_select;
+          retired     <= head_last;
         end
         head_last    <= next_last;
         if (state_event) begin
@@ -322,6 +337,7 @@ module rtb_epoch_tracker
         assert (!(state_event || fail_hit) || state_enable);
         assert (!commit_hit || commit_soon[s]);
         assert (tail_select == EPOCHS'(1) << tail);
+        assert (head_select == EPOCHS'(1) << head_q);
       end
     end
 
