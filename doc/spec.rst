@@ -344,9 +344,11 @@ head's last sequence and a flag saying whether the acknowledged sequence
 covers it are registers. Every cycle both are formed for the present head and
 for the entry after it, from the new acknowledged sequence and from a
 committing packet that writes the entry, and the retirement only selects
-between the two. The loop therefore holds neither a table multiplexer nor a
-comparison, and nothing in it is shared between streams, so it does not grow
-with STREAMS. On a retirement the head advances, the count drops, and the
+between the two. The entry after the head is read through a one-hot copy of
+the head position (``head_select``), which rotates on each retirement, so no
+adder or decoder lies in front of its comparison. The loop therefore holds
+neither a table multiplexer nor a comparison, and nothing in it is shared
+between streams, so it does not grow with STREAMS. On a retirement the head advances, the count drops, and the
 retired sequence takes the head's last sequence. The acknowledged sequence
 is registered at the end of the decode cycle, so an epoch retires at the
 earliest in the cycle after its acknowledgement. An open epoch closes in that
@@ -2464,7 +2466,9 @@ acknowledged packets a replay leaves out and when a rewind's stream may
 commit. Section 13.11 is made for the ingress rate of small puts among
 longer requests and changes when a closed packet takes its flit. Section
 13.12 is made for the same ingress rate with random requests and gives the
-combiner two write lanes and a second head register. The
+combiner two write lanes and a second head register. Section 13.13 is made
+for the timing reports of runs X15 and X16 and, like 13.1 to 13.3, leaves
+the behaviour at the ports cycle for cycle as it was. The
 figures of 13.1 to 13.3 are in run record T2
 (``runs/t02_gate_enable_setup.rst``).
 
@@ -3046,3 +3050,104 @@ random requests                 8        0.9355      1.0000
 random requests                 24       0.9277      1.0000
 ==============================  =======  ==========  ==========
 
+
+13.13 Merge check, commit choice and the next head entry
+---------------------------------------------------------
+
+Reason: after global route, run X16 ends at -78.2 ps setup at
+``u_epoch_tracker.g_stream[4].head_last[12]`` and at -65.8 ps at
+``u_config.dropped_acks``. Both paths start at
+``u_combiner.stage_select[3]`` and hold about 940 ps of logic in some 20
+cells. With ideal clocks, the detailed route of run X15 fails at 75
+endpoints. The stage select starts the paths to ``head_last`` (16 endpoints,
+down to -34.3 ps), to the closed packet entries (-13.4 ps) and to the write
+lanes (-11.4 ps), and ``head_q`` starts the paths to ``head_covered``
+(-23.7 ps). The stage select takes the slot's 192-bit payload, destination
+and count from every slot, so it drives several hundred loads through
+buffers. The merge check compared the destination after this multiplexer.
+The handoff then chose the commit kind, the kind chose the commit select,
+and the select chose the stream's last sequence, which was incremented
+before it reached the epoch tracker's head registers. The handoff also
+reached ``in_ready`` through the take of a first beat. In the tracker, the
+entry after the head was found by adding 1 to ``head_q`` and decoding the
+result, ahead of a 16-bit comparison.
+
+Change: ``rtb_combiner.sv`` and ``rtb_epoch_tracker.sv`` change as the
+table gives. Every port keeps its value in every cycle.
+
+==============================================  ==============================================
+what changed                                    reason
+==============================================  ==============================================
+each slot is matched against the staged beat    the comparison does not wait for the select's
+from registers, and ``first_select``, a copy    buffers, and the copy has three loads a bit
+of the select loaded with the first flag,
+picks the match, the open flag and the
+commit stop
+the commit kinds are one-hot flags from         the handoff is the last term of ``commit_ok``
+registers, and the bank ready, epoch room and
+rewind hold of each source are formed in
+parallel
+each source's sequence and epoch are            no adder follows the kind
+incremented before the choice
+the commit fields of the registered kinds are   the handoff drives one 2-to-1 select
+chosen first, and the slot's fields last
+the slot of the stage and the picked slot are   the handoff drives one 2-to-1 select
+both read for a push
+a first beat of a request is taken without      such a beat is no small put, so an open slot
+the merge check                                 is always handed over
+the tracker keeps a one-hot copy of the head    the entry after the head is read without an
+(``head_select``)                               adder or a decoder
+==============================================  ==============================================
+
+Three assertions check the change in every bench run. ``first_select``
+equals the stage select of a staged first beat, the open slot of a staged
+first beat that is no small put is handed over, and ``head_select`` equals
+1 shifted left by ``head_q``.
+
+Both RTL versions were synthesized by the flow's synthesis target and timed
+with OpenSTA on the netlist at SS with the functional constraints, ideal
+clocks and no wire load. The table gives the worst path of each family,
+with its cells from clock-to-Q to D.
+
+=====================================================  ==============  ==============
+path family                                            before          after
+=====================================================  ==============  ==============
+any core_clk register to register                      150.8 ps, 24    232.0 ps, 16
+stage select to ``head_last``                          175.4 ps, 23    298.8 ps, 20
+any start to ``head_last``                             175.4 ps, 23    277.1 ps, 18
+stage select to ``dropped_acks``                       150.8 ps, 24    365.5 ps, 16
+stage select to ``u_ingress`` registers                153.8 ps, 25    355.3 ps, 18
+stage select to ``write_data``                         187.7 ps, 20    335.2 ps, 16
+stage select to ``g_closed[*].payload_q``              366.9 ps, 14    373.6 ps, 12
+head position to ``head_covered``                      174.6 ps, 21    373.3 ps, 16
+any start to ``head_covered``                          162.1 ps, 18    258.0 ps, 19
+``snap_last`` to ``start_record`` (unchanged)          189.5 ps, 19    283.7 ps, 18
+``message_select`` to ``lookup_sequence`` (unchanged)  180.8 ps, 19    276.4 ps, 19
+replay timer (unchanged)                               202.6 ps, 12    314.4 ps, 11
+``buffer_hit_q`` to ``read_data`` (unchanged)          707.2 ps, 5     707.2 ps, 5
+reset synchronizer to ``cpl_valid`` (unchanged)        153.8 ps, 6     133.0 ps, 7
+=====================================================  ==============  ==============
+
+The stage select families are the stage select and ``first_select`` after
+the change. Paths whose logic did not change gained 94 to 112 ps, because
+ABC maps the whole flattened design again. Slack differences of that size
+are therefore not a result of the change, and the cell counts are the firmer
+figure. The worst slack of the netlist moved from 150.8 ps to 133.0 ps,
+at the reset output path of the last row, whose logic did not change and
+which placement buffers again. The table gives the cell counts of the two
+netlists.
+
+=====================  ==========  ==========
+cells                  before      after
+=====================  ==========  ==========
+flops                  20,164      20,236
+buffers, inverters     14,461      14,349
+logic                  46,985      48,147
+standard cells         81,954      83,076
+SLVT share             12.0%       13.8%
+=====================  ==========  ==========
+
+The bench passes 16 of 16 items on the change. Placement, clock tree,
+routing, extraction, gate-level simulation, equivalence and the power check
+have not been run on it, so the layout figures of runs X15 and X16 are not
+measured again.
