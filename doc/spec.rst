@@ -3130,8 +3130,11 @@ reset synchronizer to ``cpl_valid`` (unchanged)        153.8 ps, 6     133.0 ps,
 
 The stage select families are the stage select and ``first_select`` after
 the change. Paths whose logic did not change gained 94 to 112 ps, because
-ABC maps the whole flattened design again. Slack differences of that size
-are therefore not a result of the change, and the cell counts are the firmer
+ABC maps the whole flattened design again. A trial change of the rewind
+lookup's answer alone, which gave no fewer cells and was not kept, moved
+every family outside the lookup by +9 to -46 ps. Slack differences of that
+size are
+therefore not a result of the change, and the cell counts are the firmer
 figure. The worst slack of the netlist moved from 150.8 ps to 133.0 ps,
 at the reset output path of the last row, whose logic did not change and
 which placement buffers again. The table gives the cell counts of the two
@@ -3147,7 +3150,9 @@ standard cells         81,954      83,076
 SLVT share             12.0%       13.8%
 =====================  ==========  ==========
 
-The bench passes 16 of 16 items on the change. Placement, clock tree,
-routing, extraction, gate-level simulation, equivalence and the power check
-have not been run on it, so the layout figures of runs X15 and X16 are not
-measured again.
+On the change, the bench passes 16 of 16 items, coverage reaches 99.60% of
+lines and 98.44% of branches, and the mutants run catches 29 of 30 (20 of
+20 in control logic). The survivor is mutant 11 in ``u_egress_fifo``, whose
+logic did not change. Placement, clock tree, routing, extraction,
+gate-level simulation, equivalence and the power check have not been run
+on it, so the layout figures of runs X15 and X16 are not measured again.
