@@ -111,6 +111,7 @@ X15    8         grt       -82.5         .          +1.3        0         .     
 X15    8         route     -87.0         -35.5      -7.7        0         .         0    .           92,974      x15_write_lanes_layout.rst (detailed route, before the ECO rounds)
 X16    8         cts       -12.7         .          -10.6       .         .         .    .           90,459      x16_lvt_clock_tree.rst (LVT tree on X15's placement, commit 44241b2)
 X16    8         grt       -78.2         .          +8.2        0         .         .    .           91,629      x16_lvt_clock_tree.rst
+F13    8         function  .             .          .           .         .         .    .           83,076      spec.rst 13.13 (bench 16 of 16, lines 99.60%, branches 98.44%, mutants 29 of 30; cells synthesized)
 F11    16, 24    bench     .             .          .           .         .         .    .           .           f11_stream_counts.rst (combine, link_reset, nack and long_replay fail at 24, nack at 16)
 F12    8, 24     bench     .             .          .           .         .         .    .           .           f12_ingress_rates.rst (ingress below 1.0 beside replays and nack storms, a nack every cycle fails)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
@@ -169,7 +170,10 @@ names the commits that its clone was pulled to). F11 ran the twelve
 registered bench runs at STREAMS = 16 and 24 on commit 75a6826, in a bench
 build outside the sign-off command, with no RTL change. F12 measured
 the ingress rate beside replays and nack storms in the same build, with a
-case of its own, at STREAMS = 8 and 24.
+case of its own, at STREAMS = 8 and 24. X16 is X15 again from the tree
+stage with the LVT tree of commit 44241b2. F13 is ``make function
+THREADS=3`` on the RTL of specification 13.13 (commit 238b14c), which has
+no layout yet.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

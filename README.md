@@ -39,7 +39,15 @@ global route stage ended at -78.2 ps of setup (X15 -82.5) with hold met,
 its worst paths now limited by their logic (`u_combiner.stage_select` to
 the epoch tracker, about 940 ps of data path). X16 was in its detailed
 route when this commit was made, and its ECO rounds, final database,
-views, sign-off run and own checks have no result yet. The latest release is release 1.0
+views, sign-off run and own checks have no result yet. The RTL at this
+commit also shortens those paths (specification 13.13: the combiner's
+merge check and commit choice, and the epoch tracker's next head entry,
+with every port unchanged cycle for cycle). On the synthesized netlist with
+ideal clocks that takes the worst families from 20 to 25 cells to 16 to
+20, and `make function THREADS=3` on it passes the bench (16 of 16),
+coverage (lines 99.60%, branches 98.44%) and mutants (29 of 30, 20 of 20
+in control logic). This RTL has not been laid out: X16 is the layout of
+the RTL before it, and the change has had no design review. The latest release is release 1.0
 (commit 397ff4c), which is not signed off (run V1).
 
 <img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
@@ -107,8 +115,11 @@ Open:
   detailed route, where 1,468 of the 1,543 failing endpoints met with ideal
   clocks and the worst logic path (`snap_last` to `start_record`) missed by
   48.1 ps; `u_combiner.stage_select` reaches the 192-bit own-slot
-  multiplexer through two buffers of fanout 23 (record X15); no RTL change
-  for these paths has been made; X14
+  multiplexer through two buffers of fanout 23 (record X15); the RTL of
+  specification 13.13 shortens those paths but has no layout and no design
+  review; the families from `snap_last` and `lookup_sequence` to
+  `start_record`, `buffer_hit_q` to the bank read data, and the replay
+  timer are not changed; X14
   (the RTL before specification 13.12) was stopped in its tree stage, X12
   (an earlier RTL) in its first ECO round and X13 in a detailed route that
   did not converge, whose violations were not located, so the ECO rounds,
