@@ -18,15 +18,15 @@ throughput requirement showed that ed025da's RTL broke the interface's
 replay and ordering rules, exceeded the replay latency bound and took some
 legal traffic below one flit per cycle. The RTL has been repaired
 (specification, sections 13.6 to 13.12; records L1, F4 to F6 and F8 to
-F10). `make function THREADS=4` on this RTL (record F10) gives
-**`SIGNOFF PARTIAL`** with lock, design, bench, coverage and mutants
+F10). `make function THREADS=4` on the RTL of section 13.12 (record F10)
+gives **`SIGNOFF PARTIAL`** with lock, design, bench, coverage and mutants
 passing: 16 of 16 bench items, every throughput phase at 100.0%, a worst
 replay latency of 8 core cycles, lines 99.59%, branches 98.46%, and 29 of
 30 mutants caught with 20 of 20 in control logic. The layouts of the
 repaired RTL have not reached sign-off: X12 and X13 (earlier RTL,
 `runs/x12_repaired_rtl.rst`, `runs/x13_route_balance.rst`) stopped in
-their routing stages and X14 in its tree stage. X15, the layout of this
-RTL (`runs/x15_write_lanes_layout.rst`), routed with no violation and read
+their routing stages and X14 in its tree stage. X15, the layout of the
+RTL of section 13.12 (`runs/x15_write_lanes_layout.rst`), routed with no violation and read
 -87.0 ps of setup at SS on its own extraction before the ECO rounds, with
 hold -7.7 ps at FF. With ideal clocks the same route misses on 75
 endpoints by at most 48.1 ps, against 1,543 endpoints with the clock tree,
