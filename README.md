@@ -70,7 +70,7 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 `runs/signoff.csv` holds the figures as the command wrote them with
 `--record` in X11. Release 1.0's figures are in record V1.
 
-| target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of this commit, record F10; layout figures of X15 on this RTL, unfinished, and of X12 and X13 on 5c3a6ff) |
+| target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of the RTL of specification 13.12, record F10, and of this commit, F13; layout figures of X15 and X16 on the RTL of 13.12, unfinished, and of X12 and X13 on 5c3a6ff) |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func (u_egress_arbiter.new_head[0] to a replay context's end_valid_q); shift +591.5 ps | X16 (LVT tree): -12.7 ps after the tree stage, -78.2 ps after the global route stage's repair (record X16); X15: +2.9 ps placed with ideal clocks, -22.7 ps after the tree stage, -82.5 ps after the global route stage's repair, -87.0 ps detailed-routed and extracted before the ECO rounds, -48.1 ps on that route with ideal clocks (record X15); on 5c3a6ff after the tree stage -5.8 ps; after the global route stage's repairs -373.1 ps in X12, against +0.8 and -49.0 ps for X11's RTL in the same stages, and -153.2 ps in X13 with the branch balance on the routes (record X13); X12 routed and extracted -251.5 ps before the ECO rounds |
 | hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | X16: after the tree stage -10.6 ps (at FF), after the global route stage +8.2 ps (at FF); X15: after the tree stage -14.5 ps (at FF), after the global route stage +1.3 ps, detailed-routed -7.7 ps (at FF), the worst of SS, TT and FF; after the tree stage -19.9 ps, after the global route stage -18.6 ps (X12) and -17.6 ps (X13, at FF), X12 routed and extracted -5.4 ps before the ECO rounds, the worst of SS, TT and FF |
@@ -85,10 +85,10 @@ present RTL: the function groups of `make function` on commit 5c3a6ff
 | throughput, in and out | one flit per core cycle (99.9%) | 100.0% on 8-beat puts in the bench of its commit; 72.75% as the least phase of the present bench (record F4) | 100.0% in every phase of specification 11.2, `small_mixed` (random requests, 40% small puts) included (record F10) |
 | starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.7% placed, before the tree (X15) |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 81,954 synthesized, 85,756 placed before the tree, 92,974 after the global route stage (X15) |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 83,076 synthesized at this commit (F13); 81,954 synthesized, 85,756 placed before the tree, 92,974 after the global route stage (X15) |
 | metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | not yet measured |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | not yet measured |
-| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic | 12 runs pass; lines 99.59%, branches 98.46%; mutants 29 of 30 (survivor 11), 20 of 20 in control logic (record F10) |
+| bench, coverage, mutants | sign-off bars | 12 runs pass; lines 99.31%, branches 97.88%; mutants 28 of 30 (survivors 10 and 12), 20 of 20 in control logic | 12 runs pass; lines 99.59%, branches 98.46%; mutants 29 of 30 (survivor 11), 20 of 20 in control logic (record F10); F13, this commit: 12 runs pass; lines 99.60%, branches 98.44%; mutants 29 of 30 (survivor 11), 20 of 20 in control logic |
 | hand-off views | view check within 20 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) | not yet measured; `views/` holds X10's |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
