@@ -96,9 +96,47 @@ family was on X15's route with ideal clocks (-34.3 ps). X15's worst family
 at this stage, ``lookup_sequence`` to ``start_record``, is no longer among
 the worst.
 
-3 Not done
+3 Detailed route and ECO round 1
+--------------------------------
+
+The detailed route reached no violation after its 13th pass (62,185 after
+pass 0, 16,578 after pass 1; 4,039 s, peak 33.7 GB at 12 threads), with
+1,135,039 µm of signal wire and no antenna violation. Round 1 of the ECO
+read and repaired (SS, TT, FF)::
+
+    worst slack, setup and hold (ps)                  SS                TT                FF
+    routed, extracted                    -105.4     22.2    142.3      8.9    241.2     -2.5
+    clock pins over 60.0 ps at TT            28     87.0
+    leaf gates split                          5
+      gate copies added                      25
+    leaf buffers split                        4
+      buffer copies added                    25
+    cells added                             501
+    threshold swaps in place                758
+    nets routed again                      1261
+    repaired, new nets unextracted        -48.9     11.6    160.9     14.9    241.2      4.1
+    repair stage run time (s)               638
+
+The table compares the detailed route with X15's.
+
+=======================================  ===============  ===============
+figure (detailed route, extracted)       X15, RVT tree    X16, LVT tree
+=======================================  ===============  ===============
+setup at SS                              -87.0 ps         -105.4 ps
+hold, SS / TT / FF                       -4.3 / +9.5 /    +22.2 / +8.9 /
+                                         -7.7 ps          -2.5 ps
+clock pins over 60 ps at TT              116              28
+round 1's repair, setup estimate         -67.3 ps         -48.9 ps
+=======================================  ===============  ===============
+
+The worst setup path of X16's detailed route was not read. The global
+route stage's worst paths were limited by their logic (section 2), and
+the RTL of specification 13.13, which shortens them, was made after X16
+began and is not in it.
+
+4 Not done
 ----------
 
-The detailed route started at 23:29 UTC and had not finished when this
-record was written. The ECO rounds, the final database, the views, the
-sign-off run and the own checks of X16 have no result yet.
+Round 1's route (``5_4_eco_route``) started at about 00:45 UTC and had not
+finished when this record was written. Rounds 2 and 3, the final database,
+the views, the sign-off run and the own checks of X16 have no result.

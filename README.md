@@ -37,9 +37,10 @@ mean fell from 651.7 to 537.9 ps at SS, the hold buffers from 2,800 to
 1,662 and the port registers' worst offset from 55.4 to 37.8 ps, and the
 global route stage ended at -78.2 ps of setup (X15 -82.5) with hold met,
 its worst paths now limited by their logic (`u_combiner.stage_select` to
-the epoch tracker, about 940 ps of data path). X16 was in its detailed
-route when this commit was made, and its ECO rounds, final database,
-views, sign-off run and own checks have no result yet. The RTL at this
+the epoch tracker, about 940 ps of data path). Its detailed route read
+-105.4 ps of setup at SS with hold -2.5 ps at FF, and it was in its first
+ECO round when this commit was made; its final database, views, sign-off
+run and own checks have no result yet. The RTL at this
 commit also shortens those paths (specification 13.13: the combiner's
 merge check and commit choice, and the epoch tracker's next head entry,
 with every port unchanged cycle for cycle). On the synthesized netlist with
@@ -107,9 +108,10 @@ layout yet.
 
 Open:
 
-- the layout of the present RTL: X16 was in its detailed route when this
-  commit was made, -78.2 ps short in setup at SS after its global route
-  stage, on paths from `u_combiner.stage_select` into the epoch tracker
+- the layout of the present RTL: none has been made; X16, of the RTL of
+  specification 13.12, was in its first ECO round when this commit was
+  made, -105.4 ps short in setup at SS on its detailed route and -78.2 ps
+  after its global route stage, on paths from `u_combiner.stage_select` into the epoch tracker
   and the configuration registers that are limited by their logic (about
   940 ps of data path); X15, with the RVT tree, read -87.0 ps on its
   detailed route, where 1,468 of the 1,543 failing endpoints met with ideal
