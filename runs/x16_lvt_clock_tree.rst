@@ -129,9 +129,17 @@ clock pins over 60 ps at TT              116              28
 round 1's repair, setup estimate         -67.3 ps         -48.9 ps
 =======================================  ===============  ===============
 
-The worst setup path of X16's detailed route was not read. The global
-route stage's worst paths were limited by their logic (section 2), and
-the RTL of specification 13.13, which shortens them, was made after X16
+A probe session read the detailed route at SS on its own extraction (the
+probe's script was not committed). The worst families by endpoint start
+at ``u_combiner.stage_select[3]``: ``u_epoch_tracker.g_stream[*].head_last``
+(128 endpoints, -105.4 ps), ``u_epoch_tracker.late_sequence`` (10, -85.2
+ps), ``g_stream[*].assigned`` (120, -80.3 ps) and
+``u_record_log.write_record_q`` (17, -68.5 ps), and the stage and head gate
+enables of the combiner (-63.4 to -72.8 ps). The others are the SRAM write
+data from ``u_payload_log.g_bank[3].u_bank.read_valid_q`` (48 pins, -74.7
+ps), gate enables from the banks' ``read_valid`` (-67.8 to -70.4 ps) and
+the replay timers (48, -69.4 ps). The stage select families are the ones
+that the RTL of specification 13.13 shortens. That RTL was made after X16
 began and is not in it.
 
 4 Not done
