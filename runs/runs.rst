@@ -111,7 +111,7 @@ X15    8         grt       -82.5         .          +1.3        0         .     
 X15    8         route     -87.0         -35.5      -7.7        0         .         0    .           92,974      x15_write_lanes_layout.rst (detailed route, before the ECO rounds)
 X16    8         cts       -12.7         .          -10.6       .         .         .    .           90,459      x16_lvt_clock_tree.rst (LVT tree on X15's placement, commit 44241b2)
 X16    8         grt       -78.2         .          +8.2        0         .         .    .           91,629      x16_lvt_clock_tree.rst
-X16    8         route     -105.4        .          -2.5        0         .         0    .           91,629      x16_lvt_clock_tree.rst (detailed route, before the ECO rounds)
+X16    8         route     -105.4        -44.3      -2.5        0         .         0    .           91,629      x16_lvt_clock_tree.rst (detailed route, before the ECO rounds)
 F13    8         function  .             .          .           .         .         .    .           83,076      spec.rst 13.13 (bench 16 of 16, lines 99.60%, branches 98.44%, mutants 29 of 30; cells synthesized)
 F11    16, 24    bench     .             .          .           .         .         .    .           .           f11_stream_counts.rst (combine, link_reset, nack and long_replay fail at 24, nack at 16)
 F12    8, 24     bench     .             .          .           .         .         .    .           .           f12_ingress_rates.rst (ingress below 1.0 beside replays and nack storms, a nack every cycle fails)
