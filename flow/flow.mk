@@ -5,6 +5,10 @@
 SHELL          := /bin/bash
 BUILD          ?= build
 FLOW_THREADS   := 8
+# ECO rounds that repair and route again (1 to 3); the stages of a round
+# above the count keep their source database. A change of the count does
+# not remake the ECO stages by itself.
+ECO_ROUNDS     ?= 3
 PYTHON_EXE     ?= python3
 
 PLATFORM_SRC   := $(FLOW_HOME)/platforms/asap7
@@ -25,7 +29,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 OPENROAD_RUN = env PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) \
-               SYNTH_NETLIST=$(NETLIST) FLOW_THREADS=$(FLOW_THREADS) \
+               SYNTH_NETLIST=$(NETLIST) FLOW_THREADS=$(FLOW_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) \
                QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(FLOW_THREADS)
 
 STAGE_COMMON := flow/stages/settings.tcl flow/stages/setup.tcl

@@ -16,6 +16,16 @@ if {![info exists ::eco_round]} {
 lassign [dict get {1 {5_2_route 5_3_eco eco} 2 {5_4_eco_route 5_5_eco2 eco2} 3 {5_6_eco2_route 5_7_eco3 eco3}} \
              $::eco_round] eco_source eco_stage eco_tag
 
+# A round above the flow's count (ECO_ROUNDS) keeps the database as it is
+if {$::eco_round > $eco_rounds} {
+    read_db $pnr_dir/$eco_source.odb
+    set summary [open $pnr_dir/reports/${eco_tag}_summary.txt w]
+    puts $summary "ECO round $::eco_round not run: the flow runs $eco_rounds round(s) (ECO_ROUNDS); the database is kept"
+    close $summary
+    save_stage $eco_stage
+    exit 0
+}
+
 set stage_start [clock seconds]
 load_corners $cts_corners
 read_db $pnr_dir/$eco_source.odb

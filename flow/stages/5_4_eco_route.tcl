@@ -16,6 +16,16 @@ if {![info exists ::eco_round]} {
 lassign [dict get {1 {5_3_eco 5_4_eco_route eco} 2 {5_5_eco2 5_6_eco2_route eco2} 3 {5_7_eco3 5_8_eco3_route eco3}} \
              $::eco_round] eco_source eco_stage eco_tag
 
+# A round above the flow's count (ECO_ROUNDS) keeps the database as it is
+if {$::eco_round > $eco_rounds} {
+    read_db $pnr_dir/$eco_source.odb
+    set summary [open $pnr_dir/reports/${eco_tag}_summary.txt a]
+    puts $summary "  route of round $::eco_round not run: the route is kept"
+    close $summary
+    save_stage $eco_stage
+    exit 0
+}
+
 set stage_start [clock seconds]
 load_corners $cts_corners
 read_db $pnr_dir/$eco_source.odb

@@ -183,11 +183,18 @@ set eco_cap_margin      10
 set eco_repair_tns      10
 set eco_repair_passes   5
 
-# The last round (3) repairs setup to this margin in ps, since the full
+# The flow runs ECO_ROUNDS rounds (flow.mk: 3 unless make is given 1 or 2);
+# the stages of a round above that count keep their source database as it is.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+if {$eco_rounds ni {1 2 3}} {
+    error "ECO_ROUNDS is $eco_rounds; it must be 1, 2 or 3"
+}
+
+# The last round repairs setup to this margin in ps, since the full
 # detailed route after a round reads worse than the round's estimate (X10:
 # round 2 estimated +0.4 ps and read -3.5 ps routed; round 1, with 384 new
-# cells, -8.5 and -35.5 ps). Rounds 1 and 2 repair to $setup_margin.
-set eco_last_round          3
+# cells, -8.5 and -35.5 ps). The rounds before it repair to $setup_margin.
+set eco_last_round          $eco_rounds
 set eco_last_setup_margin   10.0
 
 # In the last round, a signal net that is still over the slew limit on the
