@@ -2235,8 +2235,16 @@ cases of section 13.9 run alone as ``+test=ack_end`` (from
 ``+test=long_replay``, with the replays ended by an ack), ``+test=rewind_miss``
 (``+test=nack``), ``+test=link_end`` (``+test=link_reset``) and
 ``+test=restart_end`` (``+test=core_reset``), and the full FIFO cases of
-``+test=nack`` run alone as ``+test=full_fifo``. The sign-off command takes at
-most 12 runs, so they are not registered on their own.
+``+test=nack`` run alone as ``+test=full_fifo``. A registered run stops at its
+first miss, so single cases also run alone, to show which of them fail on an
+RTL with several faults: ``+test=release_ack`` and ``+test=reset_after_ack``
+(``+test=link_reset``), ``+test=finds_nothing``, ``+test=beside_commit``,
+``+test=repeat_nack`` and ``+test=second_nack`` (``+test=nack``),
+``+test=lone_read`` and ``+test=ack_commit`` (``+test=long_replay``),
+``+test=nack_expiry``, ``+test=expiry`` and ``+test=timeout_commit``
+(``+test=timeout``), and ``+test=combine_rates`` (``+test=combine``). The
+sign-off command takes at most 12 runs, so none of these is registered on its
+own.
 
 An ack or nack taken during a replay leaves out each packet that it covers,
 unless the packet's first flit is read within 2 core cycles of the message

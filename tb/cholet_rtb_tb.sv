@@ -3762,6 +3762,40 @@ module cholet_rtb_tb;
       "restart_end":      restart_rewind_cases();
       "full_fifo":        full_fifo_cases();
       "kept_load":        kept_load_ack_cases();
+      "release_ack":      release_after_full_ack();
+      "reset_after_ack":  link_reset_after_replay_ack();
+      "finds_nothing":    rewind_finds_nothing();
+      "beside_commit":    begin
+        for (int offset = 0; offset < 6; offset++)
+          rewind_beside_commit(offset);
+      end
+      "lone_read":        begin
+        for (int offset = 0; offset < 40; offset++)
+          ack_end_beside_lone_read(offset, 60);
+      end
+      "ack_commit":       ack_end_beside_commit(14, 14);
+      "repeat_nack":      begin
+        // stream 2 acknowledged in full up to packet 2 or later
+        for (int i = 0; i < 2; i++)
+          push(request(OP_PUT, 2, 1));
+        drain(5000);
+        for (int delay = 1; delay <= 2; delay++)
+          repeat_beside_nack(delay);
+      end
+      "second_nack":      second_nack_latency();
+      "nack_expiry":      begin
+        model.expect_no_timeouts = 0;
+        nack_beside_expiry();
+      end
+      "expiry":           begin
+        model.expect_no_timeouts = 0;
+        expiry_after_nack_cases();
+      end
+      "timeout_commit":   begin
+        model.expect_no_timeouts = 0;
+        timeout_beside_commit();
+      end
+      "combine_rates":    combine_rate_cases();
       default:            rewind_full_log();
     endcase
     finish_run();
@@ -4599,7 +4633,8 @@ module cholet_rtb_tb;
       "timeout":      run_timeout();
       "stress":       run_stress();
       "replay_end", "freed_under_walk", "rewind_full_log", "ack_end", "rewind_miss", "link_end", "restart_end", "full_fifo",
-      "kept_load":
+      "kept_load", "release_ack", "reset_after_ack", "finds_nothing", "beside_commit", "lone_read", "ack_commit", "repeat_nack",
+      "second_nack", "nack_expiry", "expiry", "timeout_commit", "combine_rates":
                       run_replay_case();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
