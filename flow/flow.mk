@@ -5,7 +5,7 @@
 SHELL          := /bin/bash
 BUILD          ?= build
 FLOW_THREADS   := 8
-# ECO rounds that repair and route again (1 to 3); the stages of a round
+# ECO rounds that repair and route again (0 to 3); the stages of a round
 # above the count keep their source database. A change of the count does
 # not remake the ECO stages by itself.
 ECO_ROUNDS     ?= 3

@@ -31,6 +31,14 @@ read_db $pnr_dir/5_8_eco3_route.odb
 set_routing_and_rc
 set block [ord::get_db_block]
 
+# Nets named as a cell lose their parasitics in SPEF; with no ECO round
+# before this stage they still have their names (5_3_eco.tcl)
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 timed extract_routed $pnr_dir/5_9_eco_swap.spef
 set ::clock_tree_built 1
 read_constraints 1

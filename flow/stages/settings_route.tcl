@@ -183,11 +183,11 @@ set eco_cap_margin      10
 set eco_repair_tns      10
 set eco_repair_passes   5
 
-# The flow runs ECO_ROUNDS rounds (flow.mk: 3 unless make is given 1 or 2);
+# The flow runs ECO_ROUNDS rounds (flow.mk: 3 unless make is given 0 to 2);
 # the stages of a round above that count keep their source database as it is.
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-if {$eco_rounds ni {1 2 3}} {
-    error "ECO_ROUNDS is $eco_rounds; it must be 1, 2 or 3"
+if {$eco_rounds ni {0 1 2 3}} {
+    error "ECO_ROUNDS is $eco_rounds; it must be 0, 1, 2 or 3"
 }
 
 # The last round repairs setup to this margin in ps, since the full
