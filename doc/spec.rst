@@ -2107,6 +2107,10 @@ phase                              traffic
 ``len1`` to ``len8``               puts of one length, back to back on stream 1
 ``alt1_8`` to ``alt4_5``           puts of 1 and 8, 2 and 7, 3 and 6 or 4 and 5
                                    beats in turn, each on the next stream
+``alt3_6_held``                    400 puts of 3 and 6 beats in turn over the
+                                   streams from a quiet block, with the egress
+                                   held for the first 24 to 31 cycles, one run
+                                   for each hold
 ``mixed``                          puts of 1 to 8 beats, gets of 1 or 2, atomics
                                    of 1 to 4 and ordered puts of 1 to 8, each on
                                    the next stream
@@ -2123,6 +2127,11 @@ phase                              traffic
                                    atomics of 1 to 8 beats, on random streams
                                    to destinations 0 to 3, WINDOW 8
 =================================  ==============================================
+
+The ``alt3_6_held`` phase measures the beats taken from the first beat to the
+last of each run and gives the least of its eight rates. The hold makes the
+reads trail the writes, and the eight holds place the reads in every bank
+relative to the head flit writes, which come after each packet's last beat.
 
 The table gives the runs and what each covers.
 

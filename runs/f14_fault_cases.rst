@@ -12,9 +12,9 @@ ed025da (the RTL of layout X11, before the replay, rewind and rate repairs),
 that of commit 707be65 (after the first repairs) and that of commit 1f7ac0c,
 the present RTL. Each of the eight faults that the repairs mend must have a
 case in a registered run that fails on the RTL that showed it and passes on
-the present RTL. Every fault already had one, and no case was added. The
-bench gained names that run single cases alone, and the registered runs
-are unchanged.
+the present RTL. Every fault had one except the pair 3 and 6 of fault 4, and
+the workload run gained the phase ``alt3_6_held`` for it (section 4). The
+bench also gained names that run single cases alone.
 
 1 Runs
 ------
@@ -22,7 +22,11 @@ are unchanged.
 ``make bench`` (``signoff run signoff/cholet_rtb.toml --only
 lock,design,bench``) passed 16 of 16 items on 1f7ac0c and again on the
 commit that holds this record, with every throughput figure at 100 and a
-worst replay latency of 8 core cycles.
+worst replay latency of 8 core cycles. With the phase ``alt3_6_held`` it
+passed 16 of 16 again on the present RTL, with ``throughput_alt3_6_held_pct``
+100.000 (1800 beats in 1800 cycles at each hold). The workload run then
+takes 120,099 core cycles (104,635 before) and 3.1 s, its watchdog is
+140,000 cycles, and the twelve registered runs take 14.3 s together.
 
 For the old RTL the bench was built outside the sign-off command with the
 command's own Verilator line and options (``--timing --x-initial unique
@@ -71,11 +75,16 @@ fault  breaks                    run          case (alone)                  1f7a
                                                                                                    core cycles after that, limit 7 (at 12682.870 ns)
 
 4      rate of 7-beat puts and   workload     phases len7, alt1_8, alt2_7   passes,       ed025da  77.800, 81.825 and 81.825, throughput 72.750% is
-       of the pairs 1/8 and 2/7                                             100.000 each           below 99.9% (at 103970.501 ns)
+       of the pairs 1/8 and 2/7                                             100.000 each           below 99.9% (at 119404.501 ns)
        (requirements 2)
 
-4      rate of the pairs 3/6     workload     phases alt3_6, alt4_5         passes,       ed025da  passes, 100.000 each, so no case of these pairs
-       and 4/5 (requirements 2)                                             100.000 each           fails
+4      rate of the pair 3/6      workload     phase alt3_6_held             passes,       ed025da  99.889, 1800 beats in 1802 cycles after an egress
+       after an egress hold                                                 100.000                hold of 28 cycles (1800 at holds 24 to 27 and 29
+       (requirements 2)                                                                            to 31), in the run's miss throughput 72.750% (at
+                                                                                                   119404.501 ns)
+
+4      rate of the pair 4/5      workload     none                          .             ed025da  no input found that slows it (section 4)
+       (requirements 2)
 
 5a     small puts on every       combine,     combine_rate_cases            passes,       ed025da  small puts on every stream in turn: 0.7278 beats
        stream in turn            workload     (combine_rates), phase        1.0000 and             per cycle, below 0.999 (2000 beats in 2748 cycles)
@@ -148,7 +157,7 @@ cycles), and the first miss is at 3 cycles by the bench's count.
 
 The registered runs stop at these first misses::
 
-   ed025da   workload      throughput 72.750% is below 99.9% (at 103970.501 ns)
+   ed025da   workload      throughput 72.750% is below 99.9% (at 119404.501 ns)
    ed025da   combine       small puts on every stream in turn: 0.7278 beats per cycle, below 0.999 (2000 beats in 2748 cycles) (at 36173.501 ns)
    ed025da   core_reset    stream 3 restart packet sent twice without a replay (at 16216.870 ns)
    ed025da   link_reset    stream 2 replay sends packet 216, which the acknowledgement of 218 taken at 10277.501 ns covers: its first flit reaches the FIFO 50 or more core cycles after that, limit 7 (at 10343.870 ns)
@@ -161,6 +170,11 @@ The registered runs stop at these first misses::
    707be65   long_replay   stream 1 replay sends packet 186, which the acknowledgement of 221 taken at 5974.501 ns covers: its first flit reaches the FIFO 19 or more core cycles after that, limit 7 (at 6009.870 ns)
    707be65   timeout       stream 0 replay sends packet 6, which the acknowledgement of 7 taken at 563.501 ns covers: its first flit reaches the FIFO 15 or more core cycles after that, limit 7 (at 597.870 ns)
 
+The ed025da workload line is from the run with the phase ``alt3_6_held``,
+which prints ``FIGURE throughput_alt3_6_held_pct 99.889`` before it. The
+707be65 lines, and those of the other runs, are from the bench before that
+phase. The workload run was not run again on 707be65.
+
 The four_streams, silent, registers and both stress runs pass on both old
 trees, and core_reset and link_reset pass on 707be65. The core_reset miss on
 ed025da is in the case of fault 7a. A rerun with ``+trace_stream=3``
@@ -170,27 +184,80 @@ replay runs stop long before their cases, at the reference model's check
 that a replay leaves out the packets that an acknowledgement covers (the
 rule of fault 6), so only the cases run alone show that each of them fails.
 
-4 Not checked
--------------
+4 The pairs 3/6 and 4/5
+-----------------------
 
-The pairs 3 and 6 and 4 and 5 of fault 4 were not seen below one beat per
-cycle on ed025da. Besides the workload phases, a scratch bench (not kept)
-measured 400 back-to-back puts of the pairs 3/6 and 4/5 from a quiet block:
-over the streams and on one stream in both orders, over the streams after a
-lead put of 1 to 8 beats, and over the streams with egress held for 4 to 84
-cycles at the start. Every figure was 1.0000, except that egress held for
-36, 60 and 84 cycles cost 2 to 4 cycles (0.9978 at worst). In the same bench
-the 7-beat puts gave 0.7782 and the pairs 1/8 and 2/7 0.8189, as in the
-workload phases. No case for the pairs 3/6 and 4/5 fails on ed025da, and
-none was added, because no input that slows them was found.
+On ed025da a bank's write ready is low in the cycle after a write to the
+bank is on the write bus, and while its one-entry buffer is full. The buffer
+fills when a read of the bank meets a write on the bus, and it empties in
+the next cycle without a read of the bank. A write is therefore refused
+where the write before it went to the same bank, or where the write two
+cycles before it did and the bank was read in between.
 
-Coverage, mutants, the Murphi models and the gate-level runs were not run,
-since neither the RTL nor a registered run changed. The old trees were run
-at 1.0 ns on both clocks only, as registered, and at STREAMS = 8.
+A packet of n beats at flit p writes its body beats to p + 1 to p + n - 1,
+one a cycle, and its head flit to p in the cycle after the last beat, and
+the next request's body beats follow. With 3 and 6 beats from flit p the
+writes run p + 1, p + 2, p, p + 4 to p + 8, p + 3, p + 10, p + 11, p + 9,
+and so on. Two writes to one bank in a row come only after a 7-flit packet
+(p, then p + 8) or an 8-flit packet with a 1-flit packet behind it, which
+is the fault's loss for 7-beat puts and the pairs 1/8 and 2/7. Two writes to
+one bank with one cycle between them come only after a 6-flit packet with a
+packet of 3 or more flits behind it (head p + 3, then p + 10 and p + 11),
+and the second waits when a read of that bank meets the head write. With 4
+and 5 the nearest pair is three cycles apart (head p + 4, then p + 10 to
+p + 12), and the buffer stays full that long only when the bank is read in
+two cycles in a row. Reads of new flits go through the log in order and
+never do that. A loss of the pair 4/5 therefore needs replay reads beside
+the new ones, and no such input was tried, because a replay takes egress
+cycles from new flits.
+
+A trace of the payload log in a scratch copy of the bench (not kept) gave
+the read of a new packet's first flit issued 4 cycles after its head write
+is on the bus, and at the bank one cycle later. With 3/6 the reader waits
+for each 6-flit packet's head, so the read in the cycle of that head write
+is of the flit 5 places before it, in another bank. A read of the head's
+bank needs the reads 3 cycles later (or 11, 19 and so on). While the reader
+waits for the commits, a lost write delays the reads by as much, so
+back-to-back traffic from a quiet block never loses a cycle. Once the reads
+trail the writes, after the egress has been held, they no longer wait for
+the commits. The lost write then costs the ingress 2 cycles and moves the
+reads off the head's bank, so it happens once after each hold.
+
+The scratch bench measured 400 puts of the pairs over the streams from a
+quiet block, with the egress held for 0 to 90 cycles from the first push.
+The table gives the cycles from the first beat to the last, 1800 being one
+beat per cycle.
+
+============================  ========================================  ====================================
+input                         ed025da                                   1f7ac0c
+============================  ========================================  ====================================
+3/6, holds 0 to 81            1802 (0.9989) at holds 28, 36, 44, 52,    1800 at every hold
+                              60, 68 and 76, 1800 at the others
+3/6 on stream 1 alone, and    1802 at the same holds                    not run
+6/3 over the streams
+4/5, holds 0 to 82            1800 at every hold                        1800 at every hold
+3/6 and 4/5, longer holds     1802 to 1810 from hold 82 or 83 on        1800 up to hold 85, 1802 to 1806
+                                                                        from hold 86 on
+============================  ========================================  ====================================
+
+Above the holds in the last row the held packets reach the 13 that may wait
+for their first sending (interface section 2.5), and the ingress stops on
+both RTLs, so those figures measure the hold and not the banks. The case
+``held_egress_pairs`` of the phase ``alt3_6_held`` pushes the 400 puts of
+3/6 with holds of 24 to 31 cycles, one run for each, so that one hold puts
+the reads in the head's bank whatever the pipeline depth, and it fails below
+0.999 beats per cycle. The pair 4/5 has no failing case, because no input of
+4- and 5-beat puts without replays slows it on ed025da. No input here gave
+a sustained rate below one beat per cycle for either pair on ed025da, so the
+loss of 3/6 is 2 cycles after a hold.
+
+Coverage, mutants, the Murphi models and the gate-level runs were not run.
+The old trees were run at 1.0 ns on both clocks only, as registered, and at
+STREAMS = 8.
 
 5 Run table
 -----------
 
 The row of this run in the table of runs::
 
-   F14    8         bench     .             .          .           .         .         .    .           .           f14_fault_cases.rst (cases of the eight repaired faults fail on ed025da or 707be65 and pass at 1f7ac0c; pairs 3/6 and 4/5 not slowed)
+   F14    8         bench     .             .          .           .         .         .    .           .           f14_fault_cases.rst (cases of the eight repaired faults fail on ed025da or 707be65 and pass at 1f7ac0c; pair 3/6 slowed after an egress hold, phase alt3_6_held; pair 4/5 not slowed)

@@ -831,6 +831,34 @@ module cholet_rtb_tb;
     drain();
   endtask
 
+  // 3- and 6-beat puts alternating over the streams from a quiet block,
+  // with the egress held for the first 24 to 31 cycles of each run. The
+  // reads then trail the writes by the hold, so the eight runs meet the head
+  // writes in every bank. The least rate, first beat to last, is returned.
+  task automatic held_egress_pairs(output real percent);
+    rtb_request requests[$];
+    longint     cycles;
+    percent = 100.0;
+    for (int hold = 24; hold < 32; hold++) begin
+      drain(5000);
+      requests.delete();
+      for (int i = 0; i < 400; i++)
+        requests.push_back(request(OP_PUT, i % model.streams, i % 2 ? 6 : 3));
+      eg_hold = 1;
+      foreach (requests[i])
+        push(requests[i]);
+      wait_core(hold);
+      eg_hold = 0;
+      wait_engine_idle();
+      cycles = requests[$].last_cycle - requests[0].first_cycle + 1;
+      $display("throughput alt3_6 after egress held %0d cycles: 1800 beats in %0d cycles (%0.4f per cycle)", hold, cycles,
+               1800.0 / real'(cycles));
+      if (180000.0 / real'(cycles) < percent)
+        percent = 180000.0 / real'(cycles);
+    end
+    drain();
+  endtask
+
   // Every request length, alternating lengths, a mix of opcodes, three
   // kinds of small put and small puts among longer requests, each
   // sustained. The least figure is returned.
@@ -912,6 +940,12 @@ module cholet_rtb_tb;
       least = percent;
     traffic.round_robin = 1;
     traffic.set_full_puts();
+
+    // the pair 3/6 after a short egress hold
+    held_egress_pairs(percent);
+    $display("FIGURE throughput_alt3_6_held_pct %0.3f", percent);
+    if (percent < least)
+      least = percent;
   endtask
 
   // ==========================================================================
@@ -1344,7 +1378,7 @@ module cholet_rtb_tb;
   task automatic run_workload();
     real percent;
     real least;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 140000;
     model.expect_no_timeouts = 1;
     startup();
     stream_list(0, 5);
