@@ -115,6 +115,11 @@ X16    8         route     -105.4        -44.3      -2.5        0         .     
 F13    8         function  .             .          .           .         .         .    .           83,076      spec.rst 13.13 (bench 16 of 16, lines 99.60%, branches 98.44%, mutants 29 of 30; cells synthesized)
 F11    16, 24    bench     .             .          .           .         .         .    .           .           f11_stream_counts.rst (combine, link_reset, nack and long_replay fail at 24, nack at 16)
 F12    8, 24     bench     .             .          .           .         .         .    .           .           f12_ingress_rates.rst (ingress below 1.0 beside replays and nack storms, a nack every cycle fails)
+F14    8         bench     .             .          .           .         .         .    .           .           f14_fault_cases.rst (cases of the eight repaired faults fail on ed025da or 707be65 and pass at 1f7ac0c; pair 3/6 slowed after an egress hold, phase alt3_6_held; pair 4/5 not slowed)
+F15    8         function  .             .          .           .         .         .    .           .           runs.rst (commit d9398a0: bench 16 of 16, lines 99.60%, branches 98.44%, mutants 29 of 30)
+X17    8         placed    +2.1          0          +11.8       0         54.7%     .    13,711      85,449      x17_present_rtl.rst (commit 1f7ac0c, RTL of specification 13.13)
+X17    8         cts       +0.2          .          -13.5       .         .         .    .           90,380      x17_present_rtl.rst
+X17    8         grt       -88.6         .          +5.1        0         .         .    .           92,172      x17_present_rtl.rst
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -173,8 +178,13 @@ build outside the sign-off command, with no RTL change. F12 measured
 the ingress rate beside replays and nack storms in the same build, with a
 case of its own, at STREAMS = 8 and 24. X16 is X15 again from the tree
 stage with the LVT tree of commit 44241b2. F13 is ``make function
-THREADS=3`` on the RTL of specification 13.13 (commit 238b14c), which has
-no layout yet.
+THREADS=3`` on the RTL of specification 13.13 (commit 238b14c). F14 ran
+the registered bench runs and their single cases against the RTL of
+ed025da, 707be65 and 1f7ac0c (its record). F15 is ``make function
+THREADS=6`` on commit d9398a0, whose RTL is that of specification 13.13
+and whose bench holds the phase ``alt3_6_held``; its figures are in the
+README. X17 is one ``make signoff`` from a clean clone of commit 1f7ac0c,
+the layout of the RTL of specification 13.13.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between
