@@ -171,9 +171,22 @@ read about 90 ps slower routed than estimated. The launch clock still runs
 through the seven delay stages of the ungated register group (598.5 ps
 against 515.9 ps at the capturing context register).
 
-6 Not done
+6 Threshold swaps
+-----------------
+
+The swap stage, whose margin of 15 ps takes in every failing path here,
+swapped 1,920 cells one flavour faster in four passes (846, 801, 232 and
+41) in 924 s, took none back for hold, and made 1,834 swaps on the saved
+route. No wire changed. It read (SS, TT, FF)::
+
+    worst slack, setup and hold (ps)                  SS                TT                FF
+    routed, extracted                    -174.3     19.1    110.2      5.8    209.8     -2.1
+    swapped, extracted                    -72.2     19.1    122.5      5.8    216.0     -2.1
+    slew misses, after                       18     75.0
+
+7 Not done
 ----------
 
-The threshold swaps, the final database, the views, the sign-off run and
-the own checks of X17 were running when this record was written and have
+The final database, the views, the sign-off run and the own checks of X17
+were running when this record was written and have
 no result in it.

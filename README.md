@@ -19,18 +19,18 @@ ordering rules, the replay latency bound and the throughput requirement in
 the cases of record F14 (`runs/f14_fault_cases.rst`). The present RTL
 passes the function groups (`make function`, record F15: bench 16 of 16,
 lines 99.60%, branches 98.44%, mutants 29 of 30). Its layout, run X17
-(`runs/x17_present_rtl.rst`, the RTL and flow of commit 1f7ac0c), routed with no violation and read -174.3 ps of setup at SS and -2.1 ps of hold at FF on its detailed route, with no ECO round, since its detailed route took 3 h 27 min in a session too short for another; its final database, views, sign-off run and own checks have no result at this commit.
+(`runs/x17_present_rtl.rst`, the RTL and flow of commit 1f7ac0c), routed with no violation and read -174.3 ps of setup at SS and -2.1 ps of hold at FF on its detailed route, and -72.2 ps of setup after the threshold swaps, with no ECO round, since its detailed route took 3 h 27 min in a session too short for another; its final database, views, sign-off run and own checks have no result at this commit.
 The RTL was frozen at commit 486ddf7, and specification section 13 lists
 every change since with its reason. The latest release is release 1.0
 (commit 397ff4c), which is not signed off (run V1).
 
-<img src="doc/images/routed_x10.png" alt="Routed layout" width="480">
+<img src="doc/images/routed_x17.png" alt="Routed layout" width="480">
 
-The routed design of run X10, which X11 rebuilt identically, of the RTL
-before the repairs: the payload banks as face-to-face macro pairs in the
-north and south rows, the record log at the east end of the north row, and
-the logic in the central strip and the west and east regions (the final
-stage's own picture, scaled by `scripts/layout_picture.py`).
+The final database of run X17, of the present RTL: the payload banks as
+face-to-face macro pairs in the north and south rows, the record log at the
+east end of the north row, and the logic in the central strip and the west
+and east regions (the final stage's own picture, scaled by
+`scripts/layout_picture.py`).
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ sign-off command wrote with `--record` in X11.
 
 | target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of F15; layout stages of X17, unfinished) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func; shift +591.5 ps | X17: +2.1 ps placed with ideal clocks, +0.2 ps after the tree stage, -88.6 ps after the global route stage, -174.3 ps detailed-routed and extracted with no ECO round (TNS -25.6 ns), from `u_replay_scheduler.unacked` to the replay contexts' retry counters |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func; shift +591.5 ps | X17: +2.1 ps placed with ideal clocks, +0.2 ps after the tree stage, -88.6 ps after the global route stage, -174.3 ps detailed-routed and extracted with no ECO round (TNS -25.6 ns), from `u_replay_scheduler.unacked` to the replay contexts' retry counters, and -72.2 ps after the swap stage's 1,920 threshold swaps |
 | hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | X17: -13.5 ps at FF after the tree stage, +5.1 ps after the global route stage, -2.1 ps at FF detailed-routed (SS +19.1, TT +5.8) |
 | port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | after the tree stage, on placement parasitics: core_clk 34.1, 20.8 and 17.1 ps (0 of 422 over); link_clk 13.0, 10.2 and 8.5 ps (0 of 282 over) |
 | clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | after the tree stage: 70.0 ps, 11 pins over |
