@@ -57,7 +57,7 @@ sign-off command wrote with `--record` in X11.
 | metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | not measured |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | routed with no violation after 33 passes; 1,169,023 µm of signal wire; drc and lvs not run |
 | bench, coverage, mutants | sign-off bars | 12 runs pass in the bench of its commit; lines 99.31%, branches 97.88%; mutants 28 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.60%, branches 98.44%; mutants 29 of 30 (survivor 11), 20 of 20 in control logic |
-| hand-off views | view check within 20 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) | not measured; `views/` holds X10's |
+| hand-off views | view check within 20 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) | {{VIEWS}} |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
 about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
@@ -110,9 +110,8 @@ about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
 the final database: the LEF abstract, Liberty models at SS, TT and FF with
 an early model of each for min analysis, the GDS, the netlist, SPEF for
 each corner and the SDC of each mode. The LEF and the Liberty models
-committed in `views/` are X10's, from the final database of the swap
-stage, and the sign-off command's rebuilt check compares them with the
-ones just built. The integration datasheet `doc/integration.rst` gives the pins,
+committed in `views/` are X17's, from its final database, and the
+sign-off command's rebuilt check compares them with the ones just built. The integration datasheet `doc/integration.rst` gives the pins,
 clocks, resets, port budgets, scan, power feed and the placement of the
 four copies, with the figures of X10, and marks the figures that rest on the SRAMs' typical-only and
 abstract models as estimates. `make ir-report IR_OUT=<sign-off output folder> IR_RUN=<run>`
