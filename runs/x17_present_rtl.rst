@@ -12,7 +12,8 @@ with an empty build folder and ``HOME``::
 
     make -j3 signoff THREADS=12 FLOW_THREADS=12 ECO_ROUNDS=1 SIGNOFF_FLAGS=--record
 
-The make started at 06:14:24 UTC on 2026-12-27. Every figure is at SS in
+The make started at 06:14:24 UTC on 2026-12-27 and, after the detailed
+route, went on with no ECO round (section 5). Every figure is at SS in
 func mode unless it says otherwise, from the stage summaries in
 ``build/pnr/reports``.
 
@@ -184,9 +185,70 @@ route. No wire changed. It read (SS, TT, FF)::
     swapped, extracted                    -72.2     19.1    122.5      5.8    216.0     -2.1
     slew misses, after                       18     75.0
 
-7 Not done
+7 Final database, views and sign-off
+------------------------------------
+
+The final stage (152 s) read the same slack as the swap stage, with 92,172
+placed cells, and the views were written from 11:02 to 11:06 UTC. The LEF
+and the SS, TT and FF models were copied into the clone's ``views/`` as
+each was written, before the sign-off run began, and are the ones now
+committed. The sign-off command ran with ``--record`` from 11:10 UTC, with the
+pending list of d9398a0, which held only the slack row. Its verdict::
+
+    SIGNOFF FAIL cholet_rtb (not signed off): 24 passed; failed: gatesim, drc,
+    clocks, electrical; open: slack; not applicable: frozen, antenna, levels,
+    faults, record
+
+The run ended at 12:33 UTC (4,880 s). The table gives each failed or open
+check with its figure, and the main figures of the checks that passed.
+
+=============  ========================================================
+check          figure
+=============  ========================================================
+slack (open)   setup func SS -72.2 ps on 55 of 44,493 endpoints (TNS
+               -0.83 ns), from ``u_egress_fifo.write_reset_seen`` to the
+               record log gate enables; hold FF -2.1 ps on 23 endpoints,
+               bank 2's ``buffer_data`` to SRAM ``wd_in``, both modes
+clocks         core_clk port registers 53.0, 54.1 and 55.4 ps off their
+               mean at SS, TT and FF (2 of 419, bank 6's
+               ``buffer_data``); clock pin slew 86.4 ps at TT, 34 of
+               20,237 pins over 60 ps
+electrical     slew over 0.32 ns on 18 pins at SS (worst 0.395 ns), 7 at
+               TT and 4 at FF, in both modes
+drc            3 markers of V1.S.2 at (181.55, 95.75), (155.84, 126.53)
+               and (230.68, 101.15) µm on the 154 of 770 windows sampled
+gatesim        22 of 24: ``+test=timeout`` fails on the synthesized and the
+               final netlist from all four start states
+bench          16 of 16, throughput 100% in every phase, replay latency 8
+coverage       lines 99.60%, branches 98.44%
+mutants        29 of 30 (survivor 11), 20 of 20 in control logic
+rtl, equiv     pass; 11 of 63,685 compare points on 20,000 random cycles
+power, ir      102.3 mW at TT on the workload; VDD 2.24%, VSS 2.25%
+routing, lvs   pass; 0 opens, shorts or rule violations, nothing above M7
+goals          throughput 100, replay latency 8, die 73,071 µm²
+rebuilt        5 of 5, with X17's views in ``views/``
+=============  ========================================================
+
+The command wrote ``runs/signoff.csv`` with ``--record``, and that file is
+now committed.
+
+The gate-level failure was looked at further. The RTL bench passes
+``+test=timeout`` from random start states (``+verilator+rand+reset+2``
+with seeds 1 and 2, and ``+verilator+rand+reset+1``), the rtl check proves
+the final netlist's register state equal to the RTL's but for 11 of 63,685
+compare points left to 20,000 random cycles, and the equiv check passes.
+The gatesim check alone (``signoff run ... --only gatesim``) on the
+synthesized netlist of the RTL of specification 13.12 (commit 8730224, in a
+separate clone) fails in the same run at the same time with the same
+lines, so the fault predates specification 13.13. Its cause was not found.
+
+{{OWN}}
+
+8 Not done
 ----------
 
-The final database, the views, the sign-off run and the own checks of X17
-were running when this record was written and have
-no result in it.
+No ECO round ran, so the hold, slew and setup repair on the extracted
+route and the long-net split of the last round are missing from this
+layout. The drc markers were not located on a picture. The cause of the
+gate-level failure of ``+test=timeout`` was not found, and the present
+bench was not run on the netlist of ed025da.

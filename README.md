@@ -9,17 +9,26 @@ packet of its oldest unsatisfied fence epoch, while the other streams keep
 sending. The block is built flat on ASAP7 with the metal stack cut to M7, at
 1.0 GHz on both clocks, with about 92,000 placed cells at STREAMS = 8.
 
-**Status.** The RTL at this commit is not signed off, and no layout of it
-has finished. The last layout that finished and passed sign-off is run X11
-(`runs/x11_clean_make.rst`), one `make signoff` from a clean clone of commit
-ed025da, with **`SIGNOFF PASS cholet_rtb: 29 passed; not applicable: frozen,
-antenna, levels, faults, record`**. Its RTL predates the repairs of
-specification sections 13.6 to 13.13 and breaks the interface's replay and
-ordering rules, the replay latency bound and the throughput requirement in
-the cases of record F14 (`runs/f14_fault_cases.rst`). The present RTL
-passes the function groups (`make function`, record F15: bench 16 of 16,
-lines 99.60%, branches 98.44%, mutants 29 of 30). Its layout, run X17
-(`runs/x17_present_rtl.rst`, the RTL and flow of commit 1f7ac0c), routed with no violation and read -174.3 ps of setup at SS and -2.1 ps of hold at FF on its detailed route, and -72.2 ps of setup after the threshold swaps, with no ECO round, since its detailed route took 3 h 27 min in a session too short for another; its final database, views, sign-off run and own checks have no result at this commit.
+**Status.** The RTL at this commit is not signed off. Its layout, run X17
+(`runs/x17_present_rtl.rst`), is one `make signoff` of the RTL and flow of
+commit 1f7ac0c, which went on after its detailed route at commit d9398a0
+with no ECO round (`ECO_ROUNDS=0`), because the detailed route took 3 h 27
+min and an ECO round's full route would not have finished in the session.
+It reached GDS, views and a complete sign-off run with **`SIGNOFF FAIL
+cholet_rtb (not signed off): 24 passed; failed: gatesim, drc, clocks,
+electrical; open: slack; not applicable: frozen, antenna, levels, faults,
+record`**. Each miss stands in `signoff/pending` with its figure: setup
+-72.2 ps at SS and hold -2.1 ps at FF, port-register skew up to 55.4 ps and
+clock pin slew 86.4 ps, 18 slew pins, 3 drc markers, and `+test=timeout`
+failing on both netlists (a fault that the synthesized netlist of the RTL
+of specification 13.12 shows too, whose cause was not found). {{OWNSTATUS}}
+The last layout that passed sign-off is run X11 (`runs/x11_clean_make.rst`),
+one `make signoff` from a clean clone of commit ed025da, with **`SIGNOFF
+PASS cholet_rtb: 29 passed; not applicable: frozen, antenna, levels,
+faults, record`**. Its RTL predates the repairs of specification sections
+13.6 to 13.13 and breaks the interface's replay and ordering rules, the
+replay latency bound and the throughput requirement in the cases of record
+F14 (`runs/f14_fault_cases.rst`), each of which passes on the present RTL.
 The RTL was frozen at commit 486ddf7, and specification section 13 lists
 every change since with its reason. The latest release is release 1.0
 (commit 397ff4c), which is not signed off (run V1).
@@ -35,28 +44,28 @@ and east regions (the final stage's own picture, scaled by
 ## Targets and results
 
 The table gives each target of the specification with the figure of X11
-and that of the present RTL. `runs/signoff.csv` holds the figures that the
-sign-off command wrote with `--record` in X11.
+and that of X17. `runs/signoff.csv` holds the figures that the sign-off
+command wrote with `--record` in X17.
 
-| target | specification | X11 (ed025da, before the repairs) | present RTL (function groups of F15; layout stages of X17, unfinished) |
+| target | specification | X11 (ed025da, before the repairs) | X17 (present RTL, no ECO round) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func; shift +591.5 ps | X17: +2.1 ps placed with ideal clocks, +0.2 ps after the tree stage, -88.6 ps after the global route stage, -174.3 ps detailed-routed and extracted with no ECO round (TNS -25.6 ns), from `u_replay_scheduler.unacked` to the replay contexts' retry counters, and -72.2 ps after the swap stage's 1,920 threshold swaps |
-| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | X17: -13.5 ps at FF after the tree stage, +5.1 ps after the global route stage, -2.1 ps at FF detailed-routed (SS +19.1, TT +5.8) |
-| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | after the tree stage, on placement parasitics: core_clk 34.1, 20.8 and 17.1 ps (0 of 422 over); link_clk 13.0, 10.2 and 8.5 ps (0 of 282 over) |
-| clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | after the tree stage: 70.0 ps, 11 pins over |
-| slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | not measured |
-| SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | 7.7% placed, before the tree |
-| idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted (power-check) | not measured |
-| static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | not measured |
-| register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved | not measured |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0 GHz both clocks | slack >= 0 | +15.5 ps in func; shift +591.5 ps | -72.2 ps in func on 55 endpoints (TNS -0.83 ns), from `u_egress_fifo.write_reset_seen` to the record log gate enables; -174.3 ps routed before the threshold swaps, -88.6 ps after the global route stage |
+| hold at SS, TT and FF | slack >= 0 | +11.3 ps at SS, +14.2 ps at TT, +7.0 ps at FF, both modes | -2.1 ps at FF on 23 endpoints, both modes; +19.1 ps at SS, +5.8 ps at TT |
+| port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | core_clk 53.0, 54.1 and 55.4 ps at SS, TT and FF (2 of 419 over, bank 6's `buffer_data`) |
+| clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | 86.4 ps, 34 of 20,237 pins over |
+| slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | slew over 0.32 ns on 18 pins at SS (worst 0.395 ns), 7 at TT, 4 at FF; no capacitance miss |
+| SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | {{SLVT}} |
+| idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted (power-check) | {{IDLE}} |
+| static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | VDD 2.24%, VSS 2.25%, with 102.3 mW at TT on the workload |
+| register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved | 11 of 63,685 compare points on 20,000 random cycles, the rest proved; pass |
 | replay latency, nack to FIFO input | at most 10 core cycles | 13 cycles in the present bench (records L1 and F14) | 8 cycles, worst over the 12 registered runs |
 | throughput, in and out | one flit per core cycle (99.9%) | 72.75% as the least phase of the present bench (record F14) | 100.0% in every phase of specification 11.2 |
 | starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.7% placed, before the tree |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
-| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 83,076 synthesized, 85,449 placed before the tree, 92,172 after the global route stage |
-| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | not measured |
-| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | routed with no violation after 33 passes; 1,169,023 µm of signal wire; drc and lvs not run |
-| bench, coverage, mutants | sign-off bars | 12 runs pass in the bench of its commit; lines 99.31%, branches 97.88%; mutants 28 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.60%, branches 98.44%; mutants 29 of 30 (survivor 11), 20 of 20 in control logic |
+| size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 83,076 synthesized, 92,172 placed cells, 20 macros |
+| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | nothing above M7 in routing; {{GDS}} |
+| DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | lvs and routing pass, 1,169,020 µm of signal wire; drc fails on 3 V1.S.2 markers |
+| bench, coverage, mutants | sign-off bars | 12 runs pass in the bench of its commit; lines 99.31%, branches 97.88%; mutants 28 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.60%, branches 98.44%; mutants 29 of 30 (survivor 11), 20 of 20 in control logic; gate level 22 of 24 (`+test=timeout` fails on both netlists) |
 | hand-off views | view check within 20 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) | {{VIEWS}} |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
@@ -65,7 +74,20 @@ about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
 
 ## Open items
 
-- The layout of the present RTL has not finished (X17, above). Its detailed route spent 2 of its 3.5 hours on about 50 violations in one area of 25 x 40 µm at the die's centre, with half again as many clock gates as the core's average and 52% of the area in cells against 33%, and read 85.7 ps worse in setup than the global route stage (record X17).
+- X17 has no ECO round. Its detailed route spent 2 of its 3.5 hours on
+  about 50 violations in one area of 25 x 40 µm at the die's centre, with
+  half again as many clock gates as the core's average and 52% of the area
+  in cells against 33%, and read 85.7 ps worse in setup than the global
+  route stage; the threshold swaps took -174.3 ps to -72.2 ps. The worst
+  routed families are `u_replay_scheduler.unacked` and `link_down` into the
+  replay contexts' retry counters (a fanout tree with long wires, launched
+  through seven delay stages of the branch balance), the replay timers, the
+  record log gate enables from `write_reset_seen`, and the SRAM write data
+  from the banks' `buffer_full` (record X17).
+- `+test=timeout` fails at gate level on the synthesized and final
+  netlists, and on the synthesized netlist of the RTL of specification
+  13.12, while the RTL passes from random start states and the rtl and
+  equiv checks pass; the cause was not found (record X17).
 - The ECO rounds' setup repair inserts no buffer, since every rebuffer
   move stops with `RSZ-0075` on the extracted route, so it can only size,
   swap thresholds and pins and clone gates (record X15).
