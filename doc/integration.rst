@@ -7,27 +7,52 @@ cholet_rtb integration datasheet
 =======================================
 
 cholet_rtb is the transmit retry buffer of one NIC port. It is a flat hard
-block on ASAP7 with nothing above M7, 20 SRAM macros and about 77,000 placed
+block on ASAP7 with nothing above M7, 20 SRAM macros and about 92,000 placed
 standard cells, and it runs core_clk and link_clk at 1.0 GHz each. The NIC
 places four copies, one per port, between the transmit engine on the west
 and the link layer on the east. Ports, formats and registers are given in
 the document *cholet_rtb interface*, and the design in *cholet_rtb
 specification*.
 
-The figures below come from run X10, read from its final database, its
+The figures below come from run X17, read from its final database, its
 extracted parasitics, its sign-off checks and the project's own checks,
-unless a figure names another run. The sign-off command's verdict on X10
-was SIGNOFF PASS (28 checks passed, none failed; document *Runs*, record
-X10). Run X11, one ``make signoff`` from a clean checkout of commit
-ed025da, rebuilt every stage database of X10 byte for byte and gave SIGNOFF
-PASS with the same figures (record X11). Release 1.0 (commit
-397ff4c, run V1) is the latest release and is not signed off. The hand-off
-views in ``views/`` are X10's. X10 and X11 laid out the RTL of commit
-ed025da. The RTL has since been repaired in its replay end, rewinds, payload
-bank writes and combiner (specification, sections 13.6 to 13.12), and the
-layout of the repaired RTL is not complete, so the figures and views of this
-datasheet are those of the earlier RTL. Its ports, clocks, resets and pin
-placement are unchanged.
+unless a figure names another run. X17 is the layout of commit 1f7ac0c, with
+the RTL of specification section 13.13. It was routed at that commit and
+finished at commit d9398a0, which changes only the flow, with no ECO round.
+Its timing is therefore that of a layout without ECO repair. The hand-off
+views in ``views/`` are X17's. The sign-off command's verdict on X17 is::
+
+    SIGNOFF FAIL cholet_rtb (not signed off): 24 passed; failed: gatesim, drc, clocks, electrical; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+X17 misses these checks:
+
+- slack (open, on the pending list): setup in func mode at SS -72.2 ps,
+  55 of 44,493 endpoints (0.83 ns in all), and hold at FF in func and
+  shift mode -2.1 ps, 23 endpoints, the worst at a write data pin of a
+  payload macro.
+- clocks: port register skew on core_clk 53.0, 54.1 and 55.4 ps at SS, TT
+  and FF against the limit of 50 ps, and clock pin slew at TT 86.4 ps
+  against 60 ps (section 3).
+- electrical: signal slew over 320 ps at 18 pins at SS, 7 at TT and 4 at
+  FF, the worst 395 ps, in both modes.
+- drc: 3 markers of rule V1.S.2 (V1 corner-to-corner spacing), which stock
+  blocks do not have.
+- gatesim: case ``test=timeout`` fails on the synthesized and on the final
+  netlist, while the RTL bench passes it. After the timeout, stream 1
+  replays from packet 53, not from the epoch of its first unacknowledged
+  packet (46 to 53).
+
+Of the project's own checks in the same run, scan-shift passed and
+reset-check failed, because Icarus Verilog stops on a syntax error at line
+917 of ``rtl/rtb_combiner.sv`` (the reset branch of the combiner), so the
+four-state simulation cannot run. The other own checks (power-check,
+layout-report, gds-layers, view-check and the six self-tests) had not
+finished when these figures were taken and give no X17 result here. The
+layout report of section 1 was run separately on the same final database.
+
+The last signed-off layout is run X10 (document *Runs*, record X10), of the
+RTL before the repairs of specification sections 13.6 to 13.13. The ports,
+clocks, resets and pin sides are unchanged since then.
 
 1 Outline and layers
 ====================
@@ -39,15 +64,16 @@ item                       value
 =========================  ==================================================
 die, frozen outline        341.28 x 214.11 µm (73,071 µm²), long east to west
 core                       core margin 1.08 µm on every side
-placed cells               85,166 standard cells and 20 macros (X10, routed)
+placed cells               92,172 standard cells and 20 macros (X17, routed)
 routing layers             M1 to M7, no shape on V7, M8, V8, M9 or above
 pin layers                 M4 on west and east, M5 on south
 supply                     VDD and VSS on M7 straps, 0.70 V typical
 =========================  ==================================================
 
 The outline was frozen at the RTL freeze from run R12, and the floorplan
-stage holds it whatever the synthesized netlist (V1: 52.4% utilization at
-the floorplan; X10: 55.0% routed, standard cells and macros over the core).
+stage holds it whatever the synthesized netlist (X17: 54.7% utilization
+placed, before the clock tree, and 56.5% routed, standard cells and macros
+over the core).
 
 The top must not route over the block. The variant has no M8 or M9, and the
 block uses M1 to M7 over its whole area for signals and its own supply
@@ -59,20 +85,20 @@ straps, so the whole outline is an obstruction on every routing layer.
 Pins are placed by the placement stage on the edges that the floorplan
 gives each interface (``flow/stages/2_3_pins.tcl``), at a least spacing of
 two tracks. Their order within an edge follows the cells behind them, so it
-is not the bit order. The table gives each interface's pins in run N1, read
-from the final DEF. Positions are along the edge from the die's lower-left
+is not the bit order. The table gives each interface's pins in run X17, read
+from its final DEF. Positions are along the edge from the die's lower-left
 corner.
 
 ============  =====  =====  ====  ====================  ================
 interface     edge   layer  pins  span (µm)             least pitch (µm)
 ============  =====  =====  ====  ====================  ================
-in\_          west   M4     284   y 83.868 to 213.372   0.096
-cpl\_         west   M4     34    y 2.076 to 120.924    0.096
-ack\_         east   M4     66    y 0.732 to 128.316    0.096
-eg\_          east   M4     266   y 70.620 to 129.084   0.096
-scan_in,      south  M5     32    x 155.484 to 158.460  0.096
+in\_          west   M4     284   y 82.428 to 213.372   0.096
+cpl\_         west   M4     34    y 6.972 to 127.740    0.096
+ack\_         east   M4     66    y 0.732 to 126.492    0.096
+eg\_          east   M4     266   y 56.316 to 132.060   0.096
+scan_in,      south  M5     32    x 155.676 to 158.748  0.096
 scan_out
-core_clk,     south  M5     5     x 185.052 to 185.436  0.096
+core_clk,     south  M5     5     x 157.212 to 185.628  1.632
 link_clk,
 resets,
 scan_en
@@ -81,7 +107,7 @@ scan_en
 Every signal pin is 0.084 x 0.024 µm on M4 and 0.024 x 0.084 µm on M5, on
 the kit's track grid (48 nm on both layers). The west edge holds 318 pins,
 the east edge 332 and the south edge 37, all south pins within the 30 µm
-span at the centre of the south edge (x = 155.45 to 185.45 µm) where the
+span at the centre of the south edge (x = 155.64 to 185.64 µm) where the
 south macro row leaves its corridor. The supply is not on pins at the edge
 but on the M7 straps (section 7).
 
@@ -108,7 +134,7 @@ link_clk    1000 ps    10,000 ps     asynchronous to core_clk in func,
 The port budgets of section 5, but for the resets, count from the mean clock
 arrival at the block's registers, so the top balances each clock to the
 insertion delay below. The figures are from
-``scripts/layout/clock_report.tcl`` on X10's final database with its
+``scripts/layout/clock_report.tcl`` on X17's final database with its
 extracted parasitics, func mode, propagated clocks (register arrivals midway
 between early and late, as the sign-off command takes them, without macros
 and clock gates). The table gives the insertion delay of the registers and
@@ -118,45 +144,53 @@ how far the port registers stand from the mean.
 clock       corner  registers  mean (ps)        least to most    port registers
                                                 (ps)             from the mean (ps)
 ==========  ======  =========  ===============  ===============  ==================
-core_clk    SS      18,931     599.0            554.4 to 703.6   -44.5 to +40.8
-core_clk    TT      18,931     418.5            383.9 to 500.9   -27.2 to +42.4
-core_clk    FF      18,931     317.2            288.3 to 386.1   -18.0 to +40.5
-link_clk    SS      313        541.0            517.0 to 570.3   -20.0 to +29.4
-link_clk    TT      313        376.5            343.5 to 393.9   -29.1 to +17.4
-link_clk    FF      313        283.7            246.7 to 299.3   -33.0 to +15.6
+core_clk    SS      19,924     555.3            487.2 to 669.0   -44.2 to +46.3
+core_clk    TT      19,924     405.3            356.5 to 500.0   -35.8 to +41.0
+core_clk    FF      19,924     320.7            280.1 to 402.9   -31.2 to +36.7
+link_clk    SS      313        394.9            375.1 to 433.6   -19.6 to +12.5
+link_clk    TT      313        278.0            256.9 to 306.1   -20.9 to +10.1
+link_clk    FF      313        212.8            191.2 to 234.3   -21.4 to +8.7
 ==========  ======  =========  ===============  ===============  ==================
 
-The table takes the registers of the four interfaces' ports. With the
-scan ports and resets as well, and against the mean of the port registers,
-the latest core_clk port register is
-``u_payload_log.g_bank[6].u_bank.buffer_data[97]``, +67.1 ps at SS, and
-``u_core_reset_sync.first_stage`` +50.6 ps at TT and +42.9 ps at FF;
-link_clk stays within 37.6 ps.
+The table takes the registers of the four interfaces' ports (388 on
+core_clk and 278 on link_clk). With the scan ports and resets as well (422
+and 282 registers), and against the mean of the port registers, the latest
+core_clk port register is ``u_payload_log.g_bank[6].u_bank.buffer_data[56]``
+at +49.7, +48.6 and +49.2 ps at SS, TT and FF, and link_clk stays within
+21.0 ps. Against the mean of all registers, that set reaches +53.0, +54.1
+and +55.4 ps on core_clk at SS, TT and FF.
 
 The limit on the port registers is 50 ps (5% of the period) from the mean
 at every corner. The sign-off command's clocks check, which takes the mean
-of all registers, finds no port register over it in X10: core_clk within
-47.1, 42.4 and 40.5 ps at SS, TT and FF (0 of 419), link_clk within 29.4,
-29.1 and 33.0 ps (0 of 278). Release 1.0's V1 had 17 of 419 and 27 of 276
-over at SS, up to 152 ps. Clock pin slew at TT reaches at most 55.8 ps in
-X10 (0 of 19,264 pins over the limit of 60 ps).
+of all registers, fails it on core_clk in X17. There 2 of 419 port
+registers are over at each corner, the latest
+``u_payload_log.g_bank[6].u_bank.buffer_data[56]`` at 53.0, 54.1 and 55.4
+ps at SS, TT and FF. The link_clk port registers pass, within 19.6, 20.9
+and 21.4 ps (0 of 278). Clock pin slew at TT reaches 86.4 ps in X17
+(``u_payload_log.g_bank[6].u_bank.buffer_data[46]``), and 34 of 20,237
+pins are over the limit of 60 ps, which the clocks check also fails.
+The slow pins are on 5 clock nets, the worst a gated net of payload bank 6
+with 17 flops over 22 x 19 µm.
 
 The SRAM clock pins are hung on the tree ahead of their bank's registers,
 so that each macro is clocked earlier than the registers that talk to it
-(target 85 ps at SS). This lead covers the macros' 50 ps input hold. The
-table gives the lead over the 20 macros.
+(target 85 ps at SS). This lead, with the delay of the data path, covers
+the macros' 50 ps input hold. The table gives the lead over the 20 macros
+in X17.
 
 ======  =========  =========  =========  =====================================
 corner  least      mean       most       least at
 ======  =========  =========  =========  =====================================
-SS      64.5 ps    90.9 ps    124.2 ps   u_payload_log.g_bank[7].u_bank.u_sram_hi
-TT      44.6 ps    63.8 ps    84.9 ps    u_payload_log.g_bank[1].u_bank.u_sram_lo
-FF      30.8 ps    48.0 ps    62.2 ps    the same macro
+SS      37.6 ps    68.3 ps    97.6 ps    u_payload_log.g_bank[6].u_bank.u_sram_hi
+TT      25.7 ps    48.8 ps    68.3 ps    u_payload_log.g_bank[2].u_bank.u_sram_lo
+FF      18.3 ps    37.6 ps    51.3 ps    the same macro
 ======  =========  =========  =========  =====================================
 
-The lead of each macro at each corner is in the report of
-``clock_report.tcl`` (``make clock-report``), which was run on X10's
-final database with 2 threads.
+In X17 the lead at SS falls short of the 85 ps target at 19 of the 20
+macros, and below 50 ps at 4 of them (8 at TT and 19 at FF). The lead of
+each macro at each corner is in the report of ``clock_report.tcl`` (``make
+clock-report``), which was run on X17's final database and its SPEF with 1
+thread.
 
 4 Resets
 ========
@@ -253,24 +287,27 @@ run at 100 MHz from the tester (10,000 ps, section 5). ``scan_en`` also
 drives the test enable of every clock gate, so every register is clocked
 in shift. The chain of ``scan_in[i]`` ends at ``scan_out[i]``. The table gives
 the chains after the clock tree (``reports/scan_chains_cts.txt``), as
-``make scan-shift`` traced them in X10's final netlist.
+``make scan-shift`` traced them in X17's final database.
 
 =========  =====================  ==================  =====================
 chain      ports                  scan flops          lockup latch
 =========  =====================  ==================  =====================
-0          scan_in[0], scan_out   1,203 (306 on       scan_lockup_0
-           [0]                    link_clk, 897 on    (DLLx1_ASAP7_75t_R)
+0          scan_in[0], scan_out   1,265 (306 on       scan_lockup_0
+           [0]                    link_clk, 959 on    (DLLx3_ASAP7_75t_R)
                                   core_clk)
-1 to 15    scan_in[1..15],        1,202 each          none
-           scan_out[1..15]
+1          scan_in[1], scan_out   1,265               none
+           [1]
+2 to 15    scan_in[2..15],        1,264 each          none
+           scan_out[2..15]
 =========  =====================  ==================  =====================
 
-The chains hold 19,233 scan flops. The link_clk flops lead chain 0, and the
+The chains hold 20,226 scan flops. The link_clk flops lead chain 0, and the
 lockup latch, clocked by the last link_clk flop's clock, passes the chain
-to its core_clk part. A pattern therefore needs 1,203 shift cycles, 120.3 µs
+to its core_clk part. A pattern therefore needs 1,265 shift cycles, 126.5 µs
 at 100 MHz. The flops of the reset synchronizers have an asynchronous reset
 and are not in the chains. ``make scan-shift`` shifts a pattern through each
-chain of the final netlist.
+chain of the final netlist. In X17 it shifted 2,594 cycles through the 16
+chains with no mismatch.
 
 7 Power
 =======
@@ -287,25 +324,25 @@ VDD    45      4.168 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
 VSS    45      3.080 + 40 k, k = 0 to 8    21.080 + 40 j, j = 0 to 4
 =====  ======  ==========================  ==========================
 
-The sign-off command's ir check of X10, at the typical corner and the
-workload's power, gives the figures below (record *Static IR drop, run X10*,
-``runs/ir_report_x10.rst``).
+The sign-off command's ir check of X17, at the typical corner and the
+workload's power, gives the figures below (record *Static IR drop, run X17*,
+``runs/ir_report_x17.rst``). The check passed on both rails.
 
 =====================================  ==================================
 figure                                 value
 =====================================  ==================================
-power, macros included                 95.4 mW
-current per rail at 0.70 V             136 mA
-mean current per feed point            3.03 mA
-static drop, VDD                       1.94% (13.6 mV)
-static drop, VSS                       2.01% (14.1 mV)
-left of the 3% for the top             0.99% (6.9 mV) on the worse rail
+power, macros included                 102.3 mW
+current per rail at 0.70 V             146 mA
+mean current per feed point            3.25 mA
+static drop, VDD                       2.24% (15.7 mV)
+static drop, VSS                       2.25% (15.7 mV)
+left of the 3% for the top             0.75% (5.2 mV) on the worse rail
 =====================================  ==================================
 
 The limit is 3% per rail for the block and the top together, because their
-drops add. The block takes 2.01% of it when the feed points land directly on
+drops add. The block takes 2.25% of it when the feed points land directly on
 its straps. If the top puts any grid between the package and the block, that
-grid must drop at most 0.99% (6.9 mV), or the 3% must be split between the
+grid must drop at most 0.75% (5.2 mV), or the 3% must be split between the
 two levels and the block judged again against its part.
 
 8 Placing four copies
@@ -369,13 +406,15 @@ parasitics under the name of their corner. The timing models are written
 without the block's port drivers and loads, which the top supplies. The top
 reads each corner's model for max analysis and its early model for min
 analysis, because a model has one clock-to-output arc for each output and
-write_timing_model takes it from the latest path. On X10's database the view
-check reads every interface's inputs and outputs within 14.9 ps of flat
-timing at SS and 4.9 ps at FF (tolerance 20 ps; document *Runs*, record
-X10). The Liberty models
-are only as good as the SRAM views behind them (section 10).
+write_timing_model takes it from the latest path. The view check
+(``make view-check``) compares the models with flat timing, but it had not
+run on X17's views when these figures were taken, so their difference from
+flat timing is not measured in X17. The Liberty models are only as
+good as the SRAM views behind them (section 10), and X17's are those of a
+layout without ECO repair, with the setup and hold misses listed at the top
+of this datasheet.
 
-The LEF and the SS, TT and FF models committed in ``views/`` are X10's,
+The LEF and the SS, TT and FF models committed in ``views/`` are X17's,
 written by ``make views`` without the output load and each in a session of
 its own corner. The early models are built with them and are not
 committed.
