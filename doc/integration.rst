@@ -45,10 +45,9 @@ X17 misses these checks:
 Of the project's own checks in the same run, scan-shift passed and
 reset-check failed, because Icarus Verilog stops on a syntax error at line
 917 of ``rtl/rtb_combiner.sv`` (the reset branch of the combiner), so the
-four-state simulation cannot run. The other own checks (power-check,
-layout-report, gds-layers, view-check and the six self-tests) had not
-finished when these figures were taken and give no X17 result here. The
-layout report of section 1 was run separately on the same final database.
+four-state simulation cannot run. layout-report, gds-layers and
+view-check, run by hand on the same build, passed. power-check and the six
+self-tests have no X17 result.
 
 The last signed-off layout is run X10 (document *Runs*, record X10), of the
 RTL before the repairs of specification sections 13.6 to 13.13. The ports,
@@ -406,10 +405,9 @@ parasitics under the name of their corner. The timing models are written
 without the block's port drivers and loads, which the top supplies. The top
 reads each corner's model for max analysis and its early model for min
 analysis, because a model has one clock-to-output arc for each output and
-write_timing_model takes it from the latest path. The view check
-(``make view-check``) compares the models with flat timing, but it had not
-run on X17's views when these figures were taken, so their difference from
-flat timing is not measured in X17. The Liberty models are only as
+write_timing_model takes it from the latest path. On X17's views the view
+check (``make view-check``) reads every interface's inputs and outputs
+within 17.6 ps of flat timing at SS and 4.0 ps at FF (tolerance 20 ps). The Liberty models are only as
 good as the SRAM views behind them (section 10), and X17's are those of a
 layout without ECO repair, with the setup and hold misses listed at the top
 of this datasheet.

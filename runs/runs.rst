@@ -120,6 +120,8 @@ F15    8         function  .             .          .           .         .     
 X17    8         placed    +2.1          0          +11.8       0         54.7%     .    13,711      85,449      x17_present_rtl.rst (commit 1f7ac0c, RTL of specification 13.13)
 X17    8         cts       +0.2          .          -13.5       .         .         .    .           90,380      x17_present_rtl.rst
 X17    8         grt       -88.6         .          +5.1        0         .         .    .           92,172      x17_present_rtl.rst
+X17    8         route     -174.3        -25.6      -2.1        0         .         0    .           92,172      x17_present_rtl.rst (detailed route, no ECO round)
+X17    8         routed    -72.2         -0.83      -2.1        0         .         0    14,988      92,172      x17_present_rtl.rst (after the threshold swaps; SIGNOFF FAIL)
 =====  ========  ========  ============  =========  ==========  ========  ========  ===  ==========  ==========  ================================
 
 N1s is N1's routed database as the sign-off command's slack group judged
@@ -184,7 +186,9 @@ ed025da, 707be65 and 1f7ac0c (its record). F15 is ``make function
 THREADS=6`` on commit d9398a0, whose RTL is that of specification 13.13
 and whose bench holds the phase ``alt3_6_held``; its figures are in the
 README. X17 is one ``make signoff`` from a clean clone of commit 1f7ac0c,
-the layout of the RTL of specification 13.13.
+the layout of the RTL of specification 13.13, which went on after its
+detailed route at commit d9398a0 with no ECO round; its routed row gives
+the sign-off command's figures.
 
 Runs R4 to R10 ran RTL that was being tuned and was not committed on its
 own: R4 and R5 the RTL between commits 05c4b90 and 93c595d, R7 and R8 between

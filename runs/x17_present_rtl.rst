@@ -242,13 +242,28 @@ synthesized netlist of the RTL of specification 13.12 (commit 8730224, in a
 separate clone) fails in the same run at the same time with the same
 lines, so the fault predates specification 13.13. Its cause was not found.
 
-{{OWN}}
+The make's own checks began at 12:34 UTC. scan-shift passed (16 chains,
+2,594 shift cycles, no mismatch). reset-check failed because it could not
+run: Icarus Verilog 13 stops with a syntax error at
+``rtl/rtb_combiner.sv:917``, the assignment pattern ``'{default: '0}`` to
+``closed_heads_next``, a line of specification 13.12's write lanes, so the
+four-state reset simulation has not run on the RTL since that change.
+power-check was still running when the session ended, so neither it nor
+the checks after it in the make have a result from the make.
+layout-report, gds-layers and view-check were run by hand on the same build
+(``make layout-report``, ``make gds-layers`` and ``make view-check``)
+while power-check ran. layout-report and gds-layers passed: SLVT 9.4% (8,676 of 92,172 logic cells, limit 32%) and no
+shape on M8, M9, V7, V8 or V9 in the GDS. view-check, run the same way, passed: every
+interface's inputs and outputs lie within 17.6 ps of flat timing at SS and
+4.0 ps at FF (tolerance 20 ps), and the 687 LEF signal pins equal the RTL
+port bits.
 
 8 Not done
 ----------
 
 No ECO round ran, so the hold, slew and setup repair on the extracted
 route and the long-net split of the last round are missing from this
-layout. The drc markers were not located on a picture. The cause of the
+layout. The drc markers were not located on a picture. power-check,
+the self-tests of the own checks and the idle power figure have no result. The cause of the
 gate-level failure of ``+test=timeout`` was not found, and the present
 bench was not run on the netlist of ed025da.

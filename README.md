@@ -21,7 +21,7 @@ record`**. Each miss stands in `signoff/pending` with its figure: setup
 -72.2 ps at SS and hold -2.1 ps at FF, port-register skew up to 55.4 ps and
 clock pin slew 86.4 ps, 18 slew pins, 3 drc markers, and `+test=timeout`
 failing on both netlists (a fault that the synthesized netlist of the RTL
-of specification 13.12 shows too, whose cause was not found). {{OWNSTATUS}}
+of specification 13.12 shows too, whose cause was not found). Of the own checks, scan-shift, layout-report, gds-layers and view-check pass, reset-check fails because Icarus cannot parse a line of the combiner, and power-check and the self-tests have no result, since the session ended while power-check ran.
 The last layout that passed sign-off is run X11 (`runs/x11_clean_make.rst`),
 one `make signoff` from a clean clone of commit ed025da, with **`SIGNOFF
 PASS cholet_rtb: 29 passed; not applicable: frozen, antenna, levels,
@@ -54,19 +54,19 @@ command wrote with `--record` in X17.
 | port registers within 50 ps of the mean | at SS, TT and FF | core_clk 47.1, 42.4 and 40.5 ps (0 of 419 over); link_clk 29.4, 29.1 and 33.0 ps (0 of 278 over) | core_clk 53.0, 54.1 and 55.4 ps at SS, TT and FF (2 of 419 over, bank 6's `buffer_data`) |
 | clock pin slew at TT | at most 60 ps | 55.8 ps, 0 of 19,244 pins over | 86.4 ps, 34 of 20,237 pins over |
 | slew and capacitance | Liberty's limits | no pin over either limit at SS, TT or FF | slew over 0.32 ns on 18 pins at SS (worst 0.395 ns), 7 at TT, 4 at FF; no capacitance miss |
-| SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | {{SLVT}} |
-| idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted (power-check) | {{IDLE}} |
-| static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | VDD 2.24%, VSS 2.25%, with 102.3 mW at TT on the workload |
+| SLVT share | at most 32% | 8.2%, 7,026 of 85,166 logic cells (layout-report) | 9.4%, 8,676 of 92,172 logic cells (layout-report) |
+| idle power, clock network included | at most 15% of full load | 10.24% at TT, routed, extracted (power-check) | not measured: power-check had not finished when the session ended |
+| static IR drop per rail | at most 3% | VDD 1.94%, VSS 2.01% (`runs/ir_report_x10.rst`) | VDD 2.24%, VSS 2.25%, with 102.3 mW at TT on the workload (`runs/ir_report_x17.rst`) |
 | register state equal to the RTL | rtl check | 10 of 60,703 compare points on 20,000 random cycles, the rest proved | 11 of 63,685 compare points on 20,000 random cycles, the rest proved; pass |
 | replay latency, nack to FIFO input | at most 10 core cycles | 13 cycles in the present bench (records L1 and F14) | 8 cycles, worst over the 12 registered runs |
 | throughput, in and out | one flit per core cycle (99.9%) | 72.75% as the least phase of the present bench (record F14) | 100.0% in every phase of specification 11.2 |
 | starting utilization | 52% | 55.0% routed (standard cells and macros over the core) | 54.7% placed, before the tree |
 | outline | frozen at RTL freeze | die 341.28 x 214.11 µm (73,071 µm²), core 339.12 x 211.95 µm | as X11 |
 | size | about 77,000 placed cells and 20 macros (corrected from about 50,000) | 85,166 placed cells, 20 macros; 76,215 synthesized | 83,076 synthesized, 92,172 placed cells, 20 macros |
-| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | nothing above M7 in routing; {{GDS}} |
+| metal stack | no shape above M7 | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) | nothing above M7 in routing; no shape on M8, M9, V7, V8 or V9 in the GDS (gds-layers) |
 | DRC, LVS, routing | clean | drc, lvs and routing pass; 1,073,664 µm of signal wire | lvs and routing pass, 1,169,020 µm of signal wire; drc fails on 3 V1.S.2 markers |
 | bench, coverage, mutants | sign-off bars | 12 runs pass in the bench of its commit; lines 99.31%, branches 97.88%; mutants 28 of 30, 20 of 20 in control logic | 12 runs pass; lines 99.60%, branches 98.44%; mutants 29 of 30 (survivor 11), 20 of 20 in control logic; gate level 22 of 24 (`+test=timeout` fails on both netlists) |
-| hand-off views | view check within 20 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) | {{VIEWS}} |
+| hand-off views | view check within 20 ps | within 14.9 ps of flat timing at SS and 4.9 ps at FF; 687 LEF pins equal to the RTL ports, on their sides (view-check) | within 17.6 ps of flat timing at SS and 4.0 ps at FF; 687 LEF pins equal to the RTL ports (view-check, run by hand on X17's build) |
 
 The size estimate of about 50,000 placed cells in the plan was corrected to
 about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
@@ -135,7 +135,7 @@ each corner and the SDC of each mode. The LEF and the Liberty models
 committed in `views/` are X17's, from its final database, and the
 sign-off command's rebuilt check compares them with the ones just built. The integration datasheet `doc/integration.rst` gives the pins,
 clocks, resets, port budgets, scan, power feed and the placement of the
-four copies, with the figures of X10, and marks the figures that rest on the SRAMs' typical-only and
+four copies, with the figures of X17, and marks the figures that rest on the SRAMs' typical-only and
 abstract models as estimates. `make ir-report IR_OUT=<sign-off output folder> IR_RUN=<run>`
 writes the IR drop record of a sign-off run. Every ECO stage that X10 and
 X11 ran is a stage of the present flow (`make eco`), and no ECO script or
