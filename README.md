@@ -88,6 +88,10 @@ about 77,000 at STREAMS = 8, since no STREAMS value from 8 to 24 reaches
   netlists, and on the synthesized netlist of the RTL of specification
   13.12, while the RTL passes from random start states and the rtl and
   equiv checks pass; the cause was not found (record X17).
+- `make reset-check` cannot run: Icarus Verilog 13 stops with a syntax
+  error at `rtl/rtb_combiner.sv:917` (the assignment pattern
+  `'{default: '0}`), so the four-state reset simulation has not run since
+  specification 13.12's write lanes.
 - The ECO rounds' setup repair inserts no buffer, since every rebuffer
   move stops with `RSZ-0075` on the extracted route, so it can only size,
   swap thresholds and pins and clone gates (record X15).
